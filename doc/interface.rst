@@ -1,0 +1,411 @@
+Courante-BFR resampler: interface
+=================================
+
+The block has three AXI interfaces: the feedback stream from the MAC (AXI4-Stream
+slave, ``fb_axis_``), the precoder stream (AXI4-Stream master, ``pc_axis_``) and
+the register port (AXI4-Lite slave, ``axil_``). Each interface takes the reset of
+its own clock domain as ARESETn, shared with its partner.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 14 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.12 GHz
+   * - ``mac_clk``
+     - in
+     - 1
+     -
+     - MAC stream clock, 640 MHz, asynchronous to core_clk
+   * - ``reg_clk_en``
+     - in
+     - 1
+     - core_clk
+     - register clock enable, high in alternate core_clk cycles
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - synchronous reset of the core domain, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - reg_clk
+     - synchronous reset of the register domain, active low
+   * - ``mac_rst_n``
+     - in
+     - 1
+     - mac_clk
+     - synchronous reset of the MAC domain, active low
+   * - ``irq``
+     - out
+     - 1
+     - reg_clk
+     - interrupt, active high, level
+   * - ``fb_axis_tdata``
+     - in
+     - 64
+     - mac_clk
+     - report data
+   * - ``fb_axis_tkeep``
+     - in
+     - 8
+     - mac_clk
+     - byte enables, all ones on every beat of a valid report
+   * - ``fb_axis_tlast``
+     - in
+     - 1
+     - mac_clk
+     - last beat of a report
+   * - ``fb_axis_tvalid``
+     - in
+     - 1
+     - mac_clk
+     -
+   * - ``fb_axis_tready``
+     - out
+     - 1
+     - mac_clk
+     -
+   * - ``pc_axis_tdata``
+     - out
+     - 64
+     - core_clk
+     - two interpolated samples
+   * - ``pc_axis_tuser``
+     - out
+     - 16
+     - core_clk
+     - slot, entry and tone of the lower sample
+   * - ``pc_axis_tlast``
+     - out
+     - 1
+     - core_clk
+     - last beat of a replay
+   * - ``pc_axis_tvalid``
+     - out
+     - 1
+     - core_clk
+     -
+   * - ``pc_axis_tready``
+     - in
+     - 1
+     - core_clk
+     -
+   * - ``axil_awaddr``
+     - in
+     - 8
+     - reg_clk
+     - byte address; bits 1:0 are ignored
+   * - ``axil_awvalid``, ``axil_awready``
+     - in, out
+     - 1
+     - reg_clk
+     -
+   * - ``axil_wdata``
+     - in
+     - 32
+     - reg_clk
+     -
+   * - ``axil_wstrb``
+     - in
+     - 4
+     - reg_clk
+     - ignored: every write is a full-word write
+   * - ``axil_wvalid``, ``axil_wready``
+     - in, out
+     - 1
+     - reg_clk
+     -
+   * - ``axil_bresp``
+     - out
+     - 2
+     - reg_clk
+     - OKAY (0) or SLVERR (2)
+   * - ``axil_bvalid``, ``axil_bready``
+     - out, in
+     - 1
+     - reg_clk
+     -
+   * - ``axil_araddr``
+     - in
+     - 8
+     - reg_clk
+     - byte address; bits 1:0 are ignored
+   * - ``axil_arvalid``, ``axil_arready``
+     - in, out
+     - 1
+     - reg_clk
+     -
+   * - ``axil_rdata``
+     - out
+     - 32
+     - reg_clk
+     -
+   * - ``axil_rresp``
+     - out
+     - 2
+     - reg_clk
+     - always OKAY
+   * - ``axil_rvalid``, ``axil_rready``
+     - out, in
+     - 1
+     - reg_clk
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in functional mode; 1 holds every clock gate open
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 0 in functional mode; 1 shifts the scan chains
+   * - ``scan_in``
+     - in
+     - 8
+     - shift clocks
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift clocks
+     - chain outputs (driven low until the chains are stitched)
+
+Clocks
+------
+
+``reg_clk`` is made inside the block from ``core_clk`` by a clock gate. The gate's
+enable is a core_clk register that samples ``reg_clk_en``. If ``reg_clk_en`` is
+sampled high at core_clk edge k, reg_clk rises at core_clk edge k + 1. The
+register port is timed against reg_clk, so a master on the register port must
+clock itself on exactly those core_clk edges. A master that uses the edge at
+which ``reg_clk_en`` is sampled high runs on the opposite phase and loses
+transfers. ``reg_clk_en`` must keep its pattern (high in alternate cycles) at all
+times, also while any reset is asserted.
+
+In test mode (``test_mode`` = 1) every clock gate is open and reg_clk equals
+core_clk.
+
+Feedback report
+---------------
+
+A report is a packet of 64-bit beats. Beat 0 is the header; the angle data
+follows. ``fb_axis_tkeep`` must be 0xFF on every beat and ``fb_axis_tlast`` is set
+on the last beat only.
+
+Header (beat 0):
+
+=======  =============  ==========================================
+Bits     Field          Rule
+=======  =============  ==========================================
+7:0      format         0xBF
+9:8      slot           profile slot 0 to 3
+11:10    codebook       0 to 3
+14:12    columns - 1    1
+17:15    rows - 1       7
+63:18    reserved       ignored
+=======  =============  ==========================================
+
+The angle data is one bit stream: bit i of beat b (b >= 1) is stream bit
+64 (b - 1) + i. Tone m = 0 to 63 occupies stream bits T m to T m + T - 1, with T
+the bits per tone of the codebook. Within a tone the 26 fields follow in this
+order, each with its least significant bit first: phi(0,0) to phi(6,0),
+psi(1,0) to psi(7,0), phi(1,1) to phi(6,1), psi(2,1) to psi(7,1). A phi field
+has b_phi bits and a psi field b_psi bits.
+
+=========  ======  ======  =============  ==================
+Codebook   b_psi   b_phi   Bits per tone  Beats in a report
+=========  ======  ======  =============  ==================
+0          2       4       78             79
+1          4       6       130            131
+2          5       7       156            157
+3          7       9       208            209
+=========  ======  ======  =============  ==================
+
+A report with a wrong header field, a ``tkeep`` other than 0xFF on any beat, a
+``tlast`` before its last beat, or no ``tlast`` on its last beat is dropped. A
+dropped report ends at its ``tlast``, so beats are discarded up to and including
+the next ``tlast``. It counts once in REPORTS_DROPPED and raises the error
+interrupt. A complete report counts in REPORTS_OK and queues an ingest job for
+its slot.
+
+The feedback port accepts beats whenever the 16-beat FIFO has room. The core reads
+a report's header only once a corner-turn buffer is free, so a MAC that sends
+faster than the transform runs sees ``fb_axis_tready`` low for long stretches.
+
+Precoder stream
+---------------
+
+A replay job of slot s sends 8,192 beats, entry-major. Each beat carries two
+samples of one entry, each 28 bits wide:
+
+=======  ===============================
+Bits     Field
+=======  ===============================
+13:0     I of tone k
+27:14    Q of tone k
+31:28    zero
+45:32    I of tone k + 32
+59:46    Q of tone k + 32
+63:60    zero
+=======  ===============================
+
+Samples are two's complement in units of 2**-12 (a matrix entry of magnitude one
+is 4096), saturated to -8192..8191.
+
+``pc_axis_tuser`` = {slot (15:14), entry (13:10), tone k (9:0)}. The order is
+entry e = 0 to 15, then k1 = 0 to 31, then k2 = 0, 2, ... 30, with k = k1 + 32 k2.
+``pc_axis_tlast`` is set on the last beat of the job (entry 15, tone 991). The
+stream follows AXI4-Stream: once ``pc_axis_tvalid`` is high it stays high with
+stable data until ``pc_axis_tready`` is high. Back-pressure of any length only
+stalls the transform.
+
+Registers
+---------
+
+Addresses are byte addresses. Reads of an undefined address return zero, and
+writes to it or to a read-only register are ignored; both answer OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 60
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 31:16 0x4246, 15:8 version 0x01, 7:0 number of butterfly units
+   * - 0x04
+     - CTRL
+     - RW
+     - 0 AUTO_REPLAY, 1 DONE_IRQ_EN, 2 ERROR_IRQ_EN; reset 0
+   * - 0x08
+     - REPLAY
+     - WO
+     - 1:0 slot. Each accepted write queues one replay job; reads return zero
+   * - 0x0C
+     - STATUS
+     - RO
+     - 3:0 SLOT_VALID, 4 BUSY (a job runs or waits), 5 QUEUE_FULL (four replay
+       commands wait), 6 CORE_RESET (the core is in reset), 7 FIFO_RESET (the
+       feedback FIFO's reset handshake is in progress)
+   * - 0x10
+     - IRQ_STATUS
+     - RW1C
+     - 0 DONE (a replay job ended), 1 ERROR (a report was dropped or a replay
+       was refused); writing 1 clears a bit
+   * - 0x14
+     - REPORTS_OK
+     - RO
+     - 15:0 complete reports, wrapping
+   * - 0x18
+     - REPORTS_DROPPED
+     - RO
+     - 15:0 dropped reports, wrapping
+   * - 0x1C
+     - REPLAYS_DONE
+     - RO
+     - 15:0 finished replay jobs, wrapping
+   * - 0x20
+     - REPLAYS_REFUSED
+     - RO
+     - 15:0 refused replays, wrapping
+   * - 0x24 to 0x30
+     - WINDOW_START0 to 3
+     - RW
+     - 5:0 window start n0 of the slot, two's complement, -32 to 31; reset 0
+
+``irq`` is high while (DONE and DONE_IRQ_EN) or (ERROR and ERROR_IRQ_EN). Counters
+and IRQ_STATUS count events since the last register reset.
+
+The port handles one write and one read at a time. A write is accepted when
+``axil_awvalid`` and ``axil_wvalid`` are both high, in one cycle for both channels,
+and answered on B one cycle later. A read is answered on R one cycle after it is
+accepted. No write is accepted while the core is in reset (STATUS.CORE_RESET);
+reads are.
+
+Jobs and their order
+--------------------
+
+The core runs one job at a time from a queue, in the order in which jobs were
+queued.
+
+- An ingest job is queued when a report is complete in its corner-turn buffer.
+  With AUTO_REPLAY set at that moment, a replay of the same slot belongs to the
+  same queue item and runs directly after the ingest, with no other job between.
+- A replay job is queued by each accepted write to REPLAY. If four replay
+  commands already wait, the write is answered SLVERR, counts in
+  REPLAYS_REFUSED and sets ERROR. An auto-replay does not count against the four.
+- If an ingest and a replay command are queued in the same cycle, the ingest is
+  queued first.
+
+The window start of a slot is copied from WINDOW_START when the slot's ingest job
+starts, and that copy serves the ingest and every later replay of the slot. A
+write to WINDOW_START during a job, or a register reset, affects only the next
+ingest of the slot.
+
+Each slot has a valid bit (STATUS.SLOT_VALID). It is cleared by a core reset and
+when an ingest into the slot starts, and set when that ingest has written its last
+tap. A replay job of a slot that is not valid when the job starts sends nothing,
+counts in REPLAYS_REFUSED and sets ERROR. A replay of a slot whose ingest is
+queued ahead of it sends the new profile.
+
+Register writes during a job change CTRL and WINDOW_START at once. AUTO_REPLAY is
+read when an ingest job is queued.
+
+Resets
+------
+
+Resets are synchronous and active low. Each passes a two-stage register pipeline
+in its own domain, so the logic behind it enters and leaves reset two clock edges
+after the port. Minimum lengths:
+
+=============  ==================================  ====================================================
+Reset          Minimum length                      Reason
+=============  ==================================  ====================================================
+core_rst_n     4 core_clk cycles                   two pipeline stages, then one reg_clk period so that
+                                                   the register port sees the core in reset
+reg_rst_n      3 reg_clk cycles (6 core_clk)       two pipeline stages and one edge with the reset
+                                                   applied
+mac_rst_n      4 mac_clk cycles, core_clk running  two pipeline stages and the crossing of the FIFO
+                                                   reset request into the core domain
+=============  ==================================  ====================================================
+
+``mac_rst_n`` alone resets the FIFO's write side. The FIFO's read side follows
+through a request and acknowledge handshake with the write side frozen; the
+handshake also aborts the unpacker, the decoder, the aligner and a partly written
+corner-turn buffer. ``fb_axis_tready`` stays low until the handshake has
+completed, at most 16 mac_clk cycles after the reset ends. A report cut by the
+reset counts in REPORTS_DROPPED.
+
+``core_rst_n`` alone clears the core's jobs, the queue, the slot valid bits, the
+front end and the precoder stream, and leaves the FIFO and its contents intact, so
+the MAC port keeps accepting beats until the FIFO is full. If the reset fell
+inside a report (a beat without ``tlast`` had been read from the FIFO), the
+unpacker drops beats up to and including the next ``tlast`` and counts a dropped
+report; otherwise the next report is processed normally.
+``pc_axis_tvalid`` is low from the second core_clk edge after ``core_rst_n`` is
+sampled low.
+
+``reg_rst_n`` alone clears the registers, counters and IRQ_STATUS; the core
+finishes its current job and the queued ones. A register write during the reset
+is not accepted.
+
+At power-up all three resets are asserted together, with both clocks running and
+``reg_clk_en`` toggling.

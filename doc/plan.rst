@@ -1,0 +1,312 @@
+Courante-BFR resampler: design specification
+============================================
+
+The resampler takes one compressed beamforming feedback report for one user and
+one 80 MHz segment, rebuilds the 8x2 steering matrix V on each of the 64 grouped
+tones, and interpolates it to all 1,024 tones of the segment. Interpolation runs
+in the delay domain: a 64-point IFFT per matrix entry, truncation to a window of
+32 taps, and a pruned 1,024-point FFT back to every tone. The 32-tap profiles of
+four slots are kept in the profile store and can be replayed to the precoder as
+often as it needs them. A 160 MHz user takes two reports and two slots. One
+instance serves each radio. The block is flat on ASAP7, top module ``bfr_top``.
+
+The ports, registers, report format and output order are given in the interface
+document (doc/interface.rst). This document gives the arithmetic, the units and
+their schedule, the memories, clocks, resets, floorplan and budgets.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Feedback ingress
+     - ``bfr_fb_ingress``, ``bfr_async_fifo``, ``bfr_sync``
+     - mac_clk to core_clk
+     - AXI4-Stream slave, 16-deep asynchronous FIFO of 73-bit beats (data, keep, last)
+   * - Unpacker
+     - ``bfr_unpack``
+     - core_clk
+     - header check, extraction of 13 phi and 13 psi fields per tone, length check
+   * - Angle decoder
+     - ``bfr_angle_decode``, ``bfr_sincos_rom``
+     - core_clk
+     - cos and sin from a quarter-wave table, Givens and phase rotations that rebuild V
+   * - Phase aligner
+     - ``bfr_phase_align``, ``bfr_cordic``, ``bfr_sincos_rom``
+     - core_clk
+     - column inner products with the previous tone, CORDIC angle, running phase sum, derotation
+   * - Corner-turn
+     - ``bfr_corner_turn``, 8 x ``bfr_sram_128x64``
+     - core_clk
+     - two buffers of four banks, written tone-major, read entry-major
+   * - Transform control
+     - ``bfr_xform_ctrl``
+     - core_clk
+     - job queue, per-slot window start and valid bit, kernel rounds, tap broadcast, profile write buffer
+   * - Butterfly units
+     - ``bfr_bfly_unit``, ``bfr_twiddle_rom``
+     - core_clk
+     - radix-2 butterfly and load-path twiddle multiplier, each with its own twiddle table, over two 32-sample halves
+   * - Profile store
+     - ``bfr_profile_store``, 4 x ``bfr_sram_256x64``
+     - core_clk
+     - one slot per bank, 16 entries x 32 taps
+   * - Precoder egress
+     - ``bfr_pc_egress``
+     - core_clk
+     - drains kernel results in order, packs two 14-bit I/Q samples a beat, AXI4-Stream master
+   * - Registers
+     - ``bfr_regs``
+     - reg_clk
+     - AXI4-Lite slave, control, replay command, window start per slot, status, counters, interrupt
+   * - Clock and reset
+     - ``bfr_clock_gate``, ``bfr_reset_ctrl``
+     - all
+     - ICG wrapper, reset pipelines, reg_clk phase
+
+The number of butterfly units is the parameter ``BFLY_UNITS`` of ``bfr_top``
+(accepted 2 to 6).
+
+Numerics
+--------
+
+Every value below is an integer. A complex sample is a pair of 16-bit two's
+complement integers (I, Q). Unless a step says otherwise, a sample of magnitude
+one is 16384 (Q1.14). The reference model implements exactly these steps.
+
+Rounding
+~~~~~~~~
+
+``rnd(p, k)`` is ``(p + 2**(k-1)) >> k`` with an arithmetic shift (round half
+up). ``sat16(v)`` clips to -32768..32767 and ``sat14(v)`` to -8192..8191.
+
+Complex multiply by a table value ``w = (wr, wi)``::
+
+    re = rnd(xr*wr - xi*wi, 14)
+    im = rnd(xr*wi + xi*wr, 14)
+
+Both products of a part are summed exactly before the single rounding.
+
+Sine table
+~~~~~~~~~~
+
+One quarter-wave table serves the decoder, the aligner and every twiddle table:
+``T[j] = round(16384 * sin(pi * j / 512))`` for j = 0 to 256 (round half away
+from zero; T[256] = 16384). For an index ``a`` on the grid of pi/512 (a full
+turn is 1,024)::
+
+    q = (a >> 8) & 3,  r = a & 255
+    sin(a) = T[r], T[256 - r], -T[r], -T[256 - r]   for q = 0, 1, 2, 3
+    cos(a) = sin(a + 256)
+
+The twiddle ``W(j)`` = exp(-2 pi i j / 1024) is ``(cos(j), -sin(j))`` on the same
+grid, with j taken modulo 1,024.
+
+Angle fields
+~~~~~~~~~~~~
+
+A report uses one of four codebooks:
+
+=========  ======  ======  ================
+codebook   b_psi   b_phi   bits per tone
+=========  ======  ======  ================
+0          2       4       78
+1          4       6       130
+2          5       7       156
+3          7       9       208
+=========  ======  ======  ================
+
+A field value k maps to a grid index (pi/512 units)::
+
+    phi: a = (2k + 1) << (9 - b_phi)
+    psi: a = (2k + 1) << (7 - b_psi)
+
+so phi = pi (2k+1) / 2**b_phi and psi = pi (2k+1) / 2**(b_psi+2), as in IEEE
+802.11 compressed beamforming.
+
+Angle decoding
+~~~~~~~~~~~~~~
+
+Rows are r = 0 to 7 and columns c = 0, 1. The matrix is
+
+    V = D1 G(1,0)' G(2,0)' ... G(7,0)' D2 G(2,1)' G(3,1)' ... G(7,1)' I
+
+with I the first two columns of the 8x8 identity (16384 on the diagonal).
+``G(l,i)'`` acts on rows i and l with angle psi(l,i), for every column, on the I
+and Q parts alike::
+
+    x_i' = rnd(cos * x_i - sin * x_l, 14)
+    x_l' = rnd(sin * x_i + cos * x_l, 14)
+
+``D1`` multiplies row r = 0 to 6 by exp(i phi(r,0)); ``D2`` multiplies rows
+r = 1 to 6 by exp(i phi(r,1)) (complex multiply above with ``w = (cos, sin)``);
+row 7 keeps its phase. The product is applied from the right: G(7,1)' first,
+then G(6,1)' down to G(2,1)', D2, G(7,0)' down to G(1,0)', and D1 last.
+
+The fields of a tone, in transmission order, are phi(0,0) ... phi(6,0),
+psi(1,0) ... psi(7,0), phi(1,1) ... phi(6,1), psi(2,1) ... psi(7,1): 7 + 7 + 6
++ 6 = 26 fields.
+
+Matrix entry e = 2r + c holds V[r][c].
+
+Phase alignment
+~~~~~~~~~~~~~~~
+
+The decoder's columns carry an arbitrary phase per tone, which would spread the
+delay profile. For tone m and column c (using the decoder outputs V of tones m-1
+and m, before alignment)::
+
+    p = sum over r of conj(V[m-1][r][c]) * V[m][r][c]     (exact, units of 2**-28)
+    x0 = p.re >> 14,  y0 = p.im >> 14                     (arithmetic shifts)
+    theta = cordic(x0, y0)                                (16 bits, a full turn is 65,536)
+    phase[m][c] = (phase[m-1][c] + theta) mod 65536,  phase[0][c] = 0
+    a = ((phase[m][c] + 32) >> 6) & 1023
+    V'[m][r][c] = V[m][r][c] * (cos(a), -sin(a))          (complex multiply above)
+
+Tone 0 is passed unrotated (a = 0 gives the exact unit factor).
+
+``cordic(x, y)`` is a vectoring CORDIC on 20-bit signed values::
+
+    if x < 0: x, y, z = -x, -y, 32768   else z = 0
+    for i in 0 .. 13:
+        if y >= 0: x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+        else:      x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+    return z mod 65536
+
+with ``A[i] = round(atan(2**-i) * 65536 / (2 pi))`` = 8192, 4836, 2555, 1297,
+651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+
+Transform
+~~~~~~~~~
+
+Notation: ``bitrev5(j)`` reverses the five bits of j. A radix-2 decimation-in-time
+butterfly on stored words a and b with twiddle w and scale s (0 or 1)::
+
+    t  = b * w                  (complex multiply above)
+    a' = sat16(rnd(a + t, s))   (rnd(v, 0) is v)
+    b' = sat16(rnd(a - t, s))
+
+A 32-point kernel on a half stores its inputs at bitrev5 of their index, then
+runs stages g = 0 to 4 in that order, 16 butterflies each, in butterfly order
+u = 0 to 15: the pair is i = u with a zero inserted at bit g, and i + 2**g, and
+the twiddle is W(d * (i mod 2**g) * 2**(9-g)) with d = +1 for the forward FFT and
+-1 for the inverse. The result for index k then stands at word k.
+
+Ingest of entry e into slot b with window start n0 (signed, -32 to 31, latched
+for the slot when its ingest job starts):
+
+1. For tone m = 0 to 63, x[m] = V'[m][e] * W(-16 m n0) (pre-rotation).
+2. Even tones x[2j] are loaded into half 0 at word bitrev5(j), odd tones x[2j+1]
+   into half 1 at word bitrev5(j).
+3. Both halves run the inverse kernel (d = -1) with s = 1 on every stage.
+4. Combine, for n = 0 to 31: ``h[n] = sat16(rnd(E[n] + O[n] * W(-16 n), 1))``,
+   with E and O the words n of halves 0 and 1.
+
+h[n] is the tap at delay n0 + n, scaled by 1/64 against the sum, so a flat matrix
+gives h[0] equal to its entry.
+
+Replay of entry e of slot b, for k1 = 0 to 31:
+
+1. For tap n = 0 to 31, with t = n + n0, the word at bitrev5(t mod 32) is loaded
+   with ``h[n] * W(t * k1)``.
+2. The forward kernel (d = +1) runs with s = 1 on stages 0 and 1 and s = 0 on
+   stages 2, 3 and 4.
+3. Word k2 holds tone k = k1 + 32 k2, and the output sample is ``sat14`` of it
+   (I and Q), in units of 2**-12.
+
+The output is the tone value divided by 4 in the stored format, that is the
+interpolated V in Q1.12. For a window that holds the whole profile the output at
+tone 16m equals V'[m] within rounding.
+
+Approximate multipliers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The multipliers are exact. The reference model evaluates approximate summing of
+the low partial-product rows; its result and the decision are recorded below.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model (``model/``) implements every step above in integers and the same
+algorithm in double precision, and reports the error vector of the fixed-point
+output against the double-precision one.
+
+Unit interfaces
+---------------
+
+Every unit interface inside the core is a valid and ready handshake: a word moves
+in a cycle in which both are high, and valid, once high, stays high with its
+data until it moves.
+
+Resets and clocks
+~~~~~~~~~~~~~~~~~
+
+``bfr_reset_ctrl`` passes each reset port through two registers of its own clock
+(``core_rst_n``, ``reg_rst_n`` on reg_clk, ``mac_rst_n``). It also gives:
+
+- ``reg_edge``: a core_clk register that samples ``reg_clk_en``. It is the enable
+  of the reg_clk gate, so it is high in exactly the core cycles that end with a
+  reg_clk edge.
+- ``core_in_reset``: a core_clk register, high while the core reset port or either
+  pipeline stage is low.
+- ``fe_rst_n``: a core_clk register, low while the core is in reset or the FIFO's
+  reset handshake holds the read side (``fifo_resetting``). It resets the decoder,
+  the aligner and the corner-turn's write side.
+- ``test_en`` = ``test_mode`` or ``scan_en``, the test enable of every clock gate.
+
+``bfr_clock_gate`` ORs the inverted domain reset into its enable, so registers
+behind a gate see clock edges during reset. The reg_clk gate ties that reset input
+high, because reg_clk must keep its rate during every reset.
+
+Registers and core
+~~~~~~~~~~~~~~~~~~
+
+``bfr_regs`` holds both sides of the crossing between reg_clk and core_clk.
+
+- ``replay_cmd_valid`` and ``replay_cmd_slot``: a one-cycle core pulse for each
+  REPLAY write answered OKAY, in the core cycle after the reg_clk edge that took
+  the write. So one write gives exactly one command.
+- ``replay_queue_full``, ``slot_valid``, ``busy`` and ``fifo_resetting``: core
+  levels, sampled at reg_clk edges.
+- ``ev_report_ok``, ``ev_report_dropped``, ``ev_replay_done`` and
+  ``ev_replay_refused``: one-cycle core pulses; two of one kind can come in
+  consecutive cycles. They are accumulated in core registers and moved into the
+  counters at the next reg_clk edge, so none is lost or counted twice.
+- ``auto_replay`` and ``window_start`` (slot s at bits 6s+5 to 6s): register
+  outputs, read by the core when it queues or starts a job.
+
+Feedback ingress and unpacker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bfr_fb_ingress`` gives the FIFO's read side as a stream of beats (``beat_data``,
+``beat_keep``, ``beat_last``). ``in_report`` is set by a popped beat without last
+and cleared by a popped beat with last; only the FIFO's reset handshake clears it.
+``fifo_resetting`` is high while the handshake holds the read side, and
+``beat_valid`` is low then.
+
+``bfr_unpack`` accepts a header only when no report is open and the transform
+shows a free corner-turn buffer (``ct_free``). A report stays open from its header
+until the transform reports its last tone written (``ct_report_done``), or until
+it is dropped. It sends one transfer per tone (``tone_index`` 0 to 63, the 26
+fields as grid indices of 10 bits, field f at bits 10f+9 to 10f in transmission
+order, ``tone_slot``, and ``tone_last`` on tone 63). Tone 63 is sent only after
+its report's last beat has been checked. When a report is dropped after some of
+its tones were sent, it sends one abort transfer (``tone_abort``). It pulses
+``ev_report_ok`` on ``ct_report_done`` and ``ev_report_dropped`` once for each
+dropped report, including a report that a FIFO reset cuts while it is open. After
+a core reset it drops beats up to and including the next ``tlast`` if
+``in_report`` is set.
+
+Decoder, aligner and corner-turn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder and the aligner pass tones and abort transfers in order. A matrix is
+512 bits, entry e at bits 32e+31 to 32e as {Q, I}. The aligner restarts its phase
+sums at tone 0. The corner-turn writes each tone into the current write buffer;
+on the last tone it queues the buffer's ingest job and pulses ``ct_report_done``;
+on an abort it frees the buffer.
