@@ -310,3 +310,28 @@ The decoder and the aligner pass tones and abort transfers in order. A matrix is
 sums at tone 0. The corner-turn writes each tone into the current write buffer;
 on the last tone it queues the buffer's ingest job and pulses ``ct_report_done``;
 on an abort it frees the buffer.
+
+Butterfly unit
+~~~~~~~~~~~~~~
+
+``bfr_bfly_unit`` holds two halves of 32 words ({Q, I}, 16 bits each) and three
+ports, all driven by the transform control. Its kernel index is
+k1 = ``k1_base`` + ``UNIT`` (modulo 32).
+
+- Load: ``load_data`` goes through the load-path multiplier into word
+  bitrev5(``load_index``) of ``load_half``. The twiddle exponent is
+  ``load_exponent``, or ``load_exponent`` times k1 modulo 1,024 when
+  ``load_by_k1`` is set. The word is visible to a read issued 5 cycles later.
+- Butterfly: ``bf_stage`` g, ``bf_index`` u, ``bf_inverse`` (d = -1) and
+  ``bf_scale`` s select the butterfly of the Numerics section on ``bf_half``.
+  Both results are visible to a read issued 6 cycles later. Issuing stages in
+  order with butterflies u = 0 to 15 back to back is always safe, because a word
+  of stage g + 1 is read at least 8 cycles after the stage-g butterfly that wrote it.
+- Combine: ``cb_index`` n reads word n of both halves and gives h[n] of the
+  Numerics section on ``cb_out_data`` 5 cycles later, with ``cb_out_valid``.
+- Drain: ``rd_index`` and ``rd_half`` give the word on ``rd_data`` 2 cycles later.
+
+A half takes loads or butterfly results in a cycle, never both. Each half is
+clocked through its own clock gate, enabled while a write to it is in flight.
+``bfr_twiddle_rom`` gives W(exponent) one cycle after the exponent; every
+multiplier of the unit has its own table.
