@@ -335,3 +335,80 @@ A half takes loads or butterfly results in a cycle, never both. Each half is
 clocked through its own clock gate, enabled while a write to it is in flight.
 ``bfr_twiddle_rom`` gives W(exponent) one cycle after the exponent; every
 multiplier of the unit has its own table.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Use
+   * - ``u_transform.u_corner_turn.g_bank[0..3]``
+     - fakeram7_128x64
+     - 128 x 64
+     - corner-turn buffer 0
+   * - ``u_transform.u_corner_turn.g_bank[4..7]``
+     - fakeram7_128x64
+     - 128 x 64
+     - corner-turn buffer 1
+   * - ``u_transform.u_profile_store.g_bank[0..3]``
+     - fakeram_256x64
+     - 256 x 64
+     - profile of slot 0 to 3
+
+Tone k of a corner-turn buffer is held in bank (k div 2) mod 4 at address
+16 (k div 8) + 8 (k mod 2) + m, word m holding entries 2m (bits 31:0) and 2m + 1
+(bits 63:32). Even and odd tones therefore spread over all four banks of a
+buffer. The front end writes one buffer while the transform reads the other, so
+writer and reader never share a bank. Profile bank b holds slot b, word
+16 e + n/2 holding taps n (bits 31:0) and n + 1 of entry e.
+
+All macros are single-port, and each macro's read data is registered beside its
+pins by its wrapper, so a read takes two cycles. The platform gives the macros
+typical-only Liberty views, so figures that rest on them are estimates, and the
+macros carry a 10% timing derate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - core_clk
+     - port, 1.12 GHz
+     - 892.857 ps
+     - every processing unit, the FIFO's read side
+   * - reg_clk
+     - clock gate on core_clk, enabled by ``reg_edge``
+     - 1,785.714 ps
+     - register port and register file
+   * - mac_clk
+     - port, 640 MHz, asynchronous
+     - 1,562.5 ps
+     - the FIFO's write side
+
+reg_clk is a generated clock of core_clk, so paths between the register file and
+the core are timed as synchronous, across a 2:1 phase. The only asynchronous
+crossing is the feedback FIFO: Gray pointers and the reset handshake pass
+two-stage synchronizers (``bfr_sync``), and the constraints bound each crossing
+by a maximum delay of 890 ps.
+
+The reset rules seen at the ports are those of the interface document. Inside,
+each reset passes a two-register pipeline of its own clock, and the
+register-to-core command and event paths follow the Unit interfaces section.
+
+Modes are ``func`` and ``shift``. In ``shift`` both ``test_mode`` and ``scan_en``
+are 1, every clock gate is held open through its test enable, core_clk and mac_clk
+shift at 100 MHz, and reg_clk is core_clk passed through its gate. Every
+flip-flop is a scan flip-flop. Chains never mix the core_clk and mac_clk domains,
+a link between gated branches gets hold margin for their skew, and no chain ends
+on a synchronizer's first stage. The flow's own constraints leave ``scan_en`` and
+``test_mode`` free, so shift paths through the open gates are timed and
+hold-repaired during layout; the sign-off modes set them by case analysis.

@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by
+working concrete cases through it. The first review found R1 to R11, the second
+S1 to S6. Each row gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. Bench runs are named by their
+plusargs (see the verification plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The replay ignored the window start. With n0 = -8 every tone t came out
+       rotated by 2 pi n0 t / 1024 (tone 64 by 180 degrees), and a bit-exact model
+       would have carried the same error.
+     - high
+     - Replay kernel k1 loads tap n into input (n + n0) mod 32 with the pre-twiddle
+       W((n + n0) k1). n0 is held per slot.
+     - model check against a direct DFT of the truncated profile for n0 = 0 and
+       -8; bench cases wl1, bw160a and bw160b (n0 = -8), wl2 and wl3
+   * - R2
+     - reg_clk rises on every other core edge. A one-cycle replay strobe sampled
+       at two core edges queued two replays, and a one-cycle core event launched
+       between reg edges was lost.
+     - high
+     - The core takes a command only in the core cycle after a reg_clk edge
+       (``reg_edge``); events are accumulated in core registers until the next
+       reg_clk edge.
+     - bench run ``test=ordering``: back-to-back REPLAY writes and events in both
+       core phases, one output packet per command
+   * - R3
+     - One twiddle table could not feed the units (four or more reads a cycle).
+     - medium
+     - Each multiplier of each butterfly unit has its own table.
+     - first synthesis count per unit; ``FIGURE segment_cycles``
+   * - R4
+     - At 5 and 6 units the shared egress bounds a round, the combine writes
+       faster than a bank takes, and even tones fell into two banks.
+     - medium
+     - Rounds of max(88, 16U) cycles, a profile write buffer, tone k in bank
+       (k div 2) mod 4.
+     - ``FIGURE segment_cycles`` at the chosen count; the model's cycle estimate
+       for 2 to 6 units
+   * - R5
+     - The FIFO reset rule could not be built: beats accepted during a core reset
+       were lost, a MAC reset left the unpacker mid-report, and a Gray pointer
+       reset to zero could be seen as another value.
+     - high
+     - Only ``mac_rst_n`` resets the write side; the read side follows through a
+       four-phase handshake with the write side frozen. A core reset leaves the
+       FIFO intact.
+     - bench run ``test=resets``: each reset alone in mid-report, all together,
+       at minimum length, from a random start, in each cycle of a FIFO transfer
+   * - R6
+     - A register reset with a write response pending left the master waiting, and
+       a core reset dropped ``pc_axis_tvalid`` with ``tready`` low.
+     - high
+     - Each AXI interface takes its domain's reset as ARESETn, shared with its
+       partner; the interface says so. SLVERR during reset was not adopted,
+       because it drives BVALID high in reset.
+     - bench run ``test=resets`` with the partner models reset alongside and an
+       access in the first cycle after each reset
+   * - R7
+     - Synchronous resets behind closed clock gates never saw an edge, so outputs
+       left reset unknown.
+     - medium
+     - Every functional clock gate takes its domain's reset into its enable;
+       ``reg_clk_en`` keeps its pattern during every reset.
+     - four-state simulation with no unknown control output after reset; bench
+       from random start states
+   * - R8
+     - In shift every gate has SE at 1, which the timer treats as passing no
+       edge, so the flow left gated registers untimed; reg_clk divided by two
+       would run at 20 ns.
+     - medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free; only the
+       sign-off modes set them. reg_clk is divided by one in shift.
+     - sign-off slack in mode shift at SS and FF; scan shift simulation
+   * - R9
+     - The locked periods were rounded up, and nothing bounded the unit count.
+     - high
+     - Periods 0.892857 and 1.785714 ns; a goal bounds ``bench_butterfly_units``
+       to 2 to 6.
+     - sign-off ``sdc`` and ``goals``
+   * - R10
+     - The cell table summed wrongly and the outline left too little room for
+       the tree and repair.
+     - medium
+     - 20,000 fixed cells and 9,500 a unit; the outline is sized at RTL freeze
+       from the synthesized area, the scan factor and the first pass's growth.
+     - first synthesis count; utilization on the routed design
+   * - R11
+     - M6 and M8 are both horizontal, so the top mesh could not reach M6.
+     - medium
+     - Sparse M7 straps join M6 to M8, with cut pitches on the via arrays.
+     - sign-off ``grid`` and ``ir``
+   * - S1
+     - The window start lived in the register domain. A register reset during a
+       replay, or a WINDOW_START write for the next report, changed n0 between
+       the ingest and the replay, so entries were rotated against each other and
+       the precoder got a wrong matrix without any error.
+     - high
+     - n0 is copied per slot in the core domain when the slot's ingest starts,
+       and that copy serves the ingest and every replay.
+     - bench run ``test=resets`` (register reset mid-replay) and ``test=ordering``
+       (WINDOW_START written after the ingest)
+   * - S2
+     - Auto-replay was queued behind the next ingest, so two reports for one slot
+       in a row overwrote the first profile before it was sent.
+     - high
+     - An ingest and its auto-replay form one queue item, run back to back.
+     - bench run ``test=ordering``: reports for one slot faster than the
+       transform, each replayed exactly once with its own data
+   * - S3
+     - The reg_clk edge was not defined against ``reg_clk_en``, so a master could
+       run on the opposite phase and lose the address of a write.
+     - high
+     - reg_clk rises at the core edge after the one at which ``reg_clk_en`` is
+       sampled high, and the master must use exactly those edges.
+     - every bench run: the register master's clock is made from that rule,
+       independently of the block
+   * - S4
+     - A core reset between reports discarded the next complete report.
+     - medium
+     - An in-report flag beside the FIFO read pointer, cleared only by the FIFO
+       reset handshake; after a core reset beats are dropped only if it is set.
+     - bench run ``test=resets``: core reset between reports and inside one
+   * - S5
+     - A core reset during an ingest left a slot with a mix of two profiles that
+       could still be replayed.
+     - medium
+     - A valid bit per slot, cleared by a core reset and at ingest start, set after
+       the last tap; a replay of an invalid slot is refused and counted.
+     - bench run ``test=resets``: replay after a core reset is refused
+   * - S6
+     - A REPLAY write during a core reset was acknowledged and lost.
+     - medium
+     - The register port accepts no write while the core is in reset.
+     - bench run ``test=resets``: a REPLAY write during the reset and in the
+       first cycle after it
