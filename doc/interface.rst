@@ -338,7 +338,8 @@ The port handles one write and one read at a time. A write is accepted when
 ``axil_awvalid`` and ``axil_wvalid`` are both high, in one cycle for both channels,
 and answered on B one cycle later. A read is answered on R one cycle after it is
 accepted. No write is accepted while the core is in reset (STATUS.CORE_RESET);
-reads are.
+reads are. A write accepted at the reg_clk edge at which the core enters reset
+is answered OKAY and has no effect on the core.
 
 Jobs and their order
 --------------------

@@ -17,4 +17,29 @@ module bfr_fb_ingress (
   output logic        in_report,
   output logic        fifo_resetting
 );
+
+  bfr_async_fifo #(
+    .WIDTH(73)
+  ) u_fifo (
+    .wr_clk      (mac_clk),
+    .wr_rst_n    (mac_rst_n),
+    .wr_valid    (fb_axis_tvalid),
+    .wr_ready    (fb_axis_tready),
+    .wr_data     ({fb_axis_tlast, fb_axis_tkeep, fb_axis_tdata}),
+    .rd_clk      (core_clk),
+    .rd_valid    (beat_valid),
+    .rd_ready    (beat_ready),
+    .rd_data     ({beat_last, beat_keep, beat_data}),
+    .rd_resetting(fifo_resetting)
+  );
+
+  // report open at the read side
+  always_ff @(posedge core_clk) begin
+    if (fifo_resetting) begin
+      in_report <= 1'b0;
+    end else if (beat_valid && beat_ready) begin
+      in_report <= !beat_last;
+    end
+  end
+
 endmodule
