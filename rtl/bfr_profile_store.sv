@@ -1,0 +1,82 @@
+module bfr_profile_store (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        wr_valid,
+  input  logic [1:0]  wr_slot,
+  input  logic [7:0]  wr_addr,
+  input  logic [63:0] wr_data,
+
+  input  logic        rd_valid,
+  input  logic [1:0]  rd_slot,
+  input  logic [7:0]  rd_addr,
+  output logic [63:0] rd_data
+);
+
+  // request registers
+  logic        write_q;
+  logic        read_q;
+  logic [1:0]  slot_q;
+  logic [7:0]  addr_q;
+  logic [63:0] data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+      read_q  <= 1'b0;
+    end else begin
+      write_q <= wr_valid;
+      read_q  <= rd_valid & ~wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      slot_q <= wr_slot;
+      addr_q <= wr_addr;
+      data_q <= wr_data;
+    end else if (rd_valid) begin
+      slot_q <= rd_slot;
+      addr_q <= rd_addr;
+    end
+  end
+
+  // banks, one per slot
+  logic [3:0][63:0] bank_rdata;
+
+  for (genvar index = 0; index < 4; index++) begin : g_bank
+    logic hit;
+
+    assign hit = (write_q | read_q) & (slot_q == 2'(index));
+
+    bfr_sram_256x64 u_bank (
+      .clk  (clk),
+      .ce   (hit),
+      .we   (write_q),
+      .addr (addr_q),
+      .wdata(data_q),
+      .rdata(bank_rdata[index])
+    );
+  end
+
+  // slot select behind the read registers
+  logic [1:0] select_slot [2];
+  logic [1:0] select_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 2'b00;
+    end else begin
+      select_valid <= {select_valid[0], read_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_slot[0] <= slot_q;
+    select_slot[1] <= select_slot[0];
+    if (select_valid[1]) begin
+      rd_data <= bank_rdata[select_slot[1]];
+    end
+  end
+
+endmodule
