@@ -1,5 +1,5 @@
 module bfr_top #(
-  parameter int BFLY_UNITS = 3
+  parameter int BFLY_UNITS = 2
 ) (
   input  logic        core_clk,
   input  logic        mac_clk,
