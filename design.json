@@ -25,27 +25,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.892857, "target_ns": 0.892857},
-    {"port": "mac_clk", "period_ns": 1.5625, "target_ns": 1.5625}
+    {
+      "port": "core_clk",
+      "period_ns": 0.892857,
+      "target_ns": 0.892857
+    },
+    {
+      "port": "mac_clk",
+      "period_ns": 1.5625,
+      "target_ns": 1.5625
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": true},
-    {"port": "mac_rst_n", "active": "low", "sync": true}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "mac_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "bfr_tb",
-    "files": ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x64.sv", "tb/bfr_tb.sv"],
+    "files": [
+      "tb/models/fakeram7_128x64.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/bfr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=resets_core",
+      "+test=resets_mac",
+      "+test=resets_reg"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/bfr_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bfr_flow.sdc"]},
-  "goal": {"figure": "segment_cycles_at_4_units", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A High Speed Approximate Multiplier Design, Computer Engineering, 2019"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bfr_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "segment_cycles_at_4_units",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A High Speed Approximate Multiplier Design, Computer Engineering, 2019"
+    ]
+  }
 }
