@@ -1,0 +1,1690 @@
+module bfr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CASES = 8;
+  localparam int REPLAY_BEATS = 8192;
+  localparam int REPORT_DEPTH = 256;
+  localparam int FIFO_DEPTH = 16;
+
+  localparam int WL0 = 0;
+  localparam int WL1 = 1;
+  localparam int WL2 = 2;
+  localparam int WL3 = 3;
+  localparam int CB0 = 4;
+  localparam int BW160A = 5;
+  localparam int BW160B = 6;
+  localparam int FLAT = 7;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h04;
+  localparam logic [7:0] ADDR_REPLAY = 8'h08;
+  localparam logic [7:0] ADDR_STATUS = 8'h0C;
+  localparam logic [7:0] ADDR_IRQ_STATUS = 8'h10;
+  localparam logic [7:0] ADDR_REPORTS_OK = 8'h14;
+  localparam logic [7:0] ADDR_REPORTS_DROPPED = 8'h18;
+  localparam logic [7:0] ADDR_REPLAYS_DONE = 8'h1C;
+  localparam logic [7:0] ADDR_REPLAYS_REFUSED = 8'h20;
+  localparam logic [7:0] ADDR_WINDOW_START = 8'h24;
+
+  localparam logic [31:0] AUTO_REPLAY = 32'h1;
+  localparam logic [31:0] DONE_IRQ_EN = 32'h2;
+  localparam logic [31:0] ERROR_IRQ_EN = 32'h4;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // report variants sent by the MAC model
+  localparam int GOOD = 0;
+  // header variants carry the field bit to invert in their beat number
+  localparam int BAD_FORMAT = 1;
+  localparam int BAD_COLUMNS = 2;
+  localparam int BAD_ROWS = 3;
+  localparam int BAD_KEEP = 4;
+  localparam int EARLY_LAST = 5;
+  localparam int NO_LAST = 6;
+  localparam int RESERVED_SET = 7;
+
+  localparam real DRIVE_SKEW = 0.15;
+  localparam real MAC_SKEW = 0.3;
+
+  string case_name [CASES] = '{"wl0", "wl1", "wl2", "wl3", "cb0", "bw160a", "bw160b", "flat"};
+  int case_slot [CASES] = '{0, 1, 2, 3, 1, 2, 3, 0};
+  int case_codebook [CASES] = '{3, 3, 2, 1, 0, 3, 3, 3};
+  int case_n0 [CASES] = '{0, -8, 4, -3, 0, -8, -8, 0};
+
+  typedef struct {
+    int case_index;
+    int kind;
+    int beat;
+    logic [45:0] reserved;
+  } report_t;
+
+  // ports
+  logic core_clk;
+  logic mac_clk;
+  logic reg_clk_en;
+  logic core_rst_n;
+  logic reg_rst_n;
+  logic mac_rst_n;
+  logic irq;
+
+  logic [63:0] fb_axis_tdata;
+  logic [7:0] fb_axis_tkeep;
+  logic fb_axis_tlast;
+  logic fb_axis_tvalid;
+  logic fb_axis_tready;
+
+  logic [63:0] pc_axis_tdata;
+  logic [15:0] pc_axis_tuser;
+  logic pc_axis_tlast;
+  logic pc_axis_tvalid;
+  logic pc_axis_tready;
+
+  logic [7:0] axil_awaddr;
+  logic axil_awvalid;
+  logic axil_awready;
+  logic [31:0] axil_wdata;
+  logic [3:0] axil_wstrb;
+  logic axil_wvalid;
+  logic axil_wready;
+  logic [1:0] axil_bresp;
+  logic axil_bvalid;
+  logic axil_bready;
+  logic [7:0] axil_araddr;
+  logic axil_arvalid;
+  logic axil_arready;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+  logic axil_rvalid;
+  logic axil_rready;
+
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  bfr_top dut (
+    .core_clk(core_clk),
+    .mac_clk(mac_clk),
+    .reg_clk_en(reg_clk_en),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .mac_rst_n(mac_rst_n),
+    .irq(irq),
+    .fb_axis_tdata(fb_axis_tdata),
+    .fb_axis_tkeep(fb_axis_tkeep),
+    .fb_axis_tlast(fb_axis_tlast),
+    .fb_axis_tvalid(fb_axis_tvalid),
+    .fb_axis_tready(fb_axis_tready),
+    .pc_axis_tdata(pc_axis_tdata),
+    .pc_axis_tuser(pc_axis_tuser),
+    .pc_axis_tlast(pc_axis_tlast),
+    .pc_axis_tvalid(pc_axis_tvalid),
+    .pc_axis_tready(pc_axis_tready),
+    .axil_awaddr(axil_awaddr),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_bresp(axil_bresp),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_araddr(axil_araddr),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  string test_name = "workload";
+  int errors = 0;
+  int checks = 0;
+  bit checks_on = 0;
+  real deadline_ns = 200000.0;
+  real core_period = 0.892857;
+  real mac_period = 1.5625;
+  longint core_cycle = 0;
+  longint mac_cycle = 0;
+
+  logic axil_clk = 0;
+  logic axil_sample = 0;
+  logic enable_seen = 0;
+  bit reg_edge_next = 0;
+
+  logic [75:0] report_mem [CASES * REPORT_DEPTH];
+  logic [83:0] expect_mem [CASES * REPLAY_BEATS];
+
+  function automatic void pass(string what);
+    checks++;
+    $display("check %s: ok", what);
+  endfunction
+
+  function automatic void fail(string what);
+    errors++;
+    $display("check %s: FAIL", what);
+  endfunction
+
+  function automatic void check_value(string what, longint got, longint want);
+    if (got == want) begin
+      pass($sformatf("%s = %0d", what, got));
+    end else begin
+      fail($sformatf("%s = %0d, expected %0d", what, got, want));
+    end
+  endfunction
+
+  function automatic void check_hex(string what, logic [31:0] got, logic [31:0] want);
+    if (got == want) begin
+      pass($sformatf("%s = 0x%08h", what, got));
+    end else begin
+      fail($sformatf("%s = 0x%08h, expected 0x%08h", what, got, want));
+    end
+  endfunction
+
+  function automatic int report_length(int index);
+    case (case_codebook[index])
+      0: return 79;
+      1: return 131;
+      2: return 157;
+      default: return 209;
+    endcase
+  endfunction
+
+  // clocks
+  // edges are placed at absolute times, so the mean period is exact at 1 ps resolution.
+  // the register master clock rises on the core edges after reg_clk_en was sampled high.
+  initial begin : core_clock_gen
+    real start;
+    real half;
+    longint n;
+    core_clk = 0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    half = core_period / 2.0;
+    start = 2.0;
+    n = 0;
+    #(start);
+    forever begin
+      core_clk = 1;
+      axil_sample = 0;
+      axil_clk = enable_seen;
+      enable_seen = reg_clk_en;
+      core_cycle++;
+      n++;
+      #(start + real'(2 * n - 1) * half - $realtime);
+      core_clk = 0;
+      axil_clk = 0;
+      axil_sample = enable_seen;
+      #(start + real'(2 * n) * half - $realtime);
+    end
+  end
+
+  initial reg_clk_en = 0;
+
+  always @(posedge core_clk) begin
+    reg_clk_en <= ~reg_clk_en;
+  end
+
+  // the mac period is stretched by 0.03% so that its phase against core_clk drifts through
+  // every alignment. the nominal 7:4 ratio would only ever show four phases.
+  initial begin : mac_clock_gen
+    real start;
+    real half;
+    longint n;
+    mac_clk = 0;
+    mac_period = 1.5625 * 1.0003;
+    half = mac_period / 2.0;
+    start = 2.3713;
+    void'($value$plusargs("mac_start_ns=%f", start));
+    n = 0;
+    #(start);
+    forever begin
+      mac_clk = 1;
+      mac_cycle++;
+      n++;
+      #(start + real'(2 * n - 1) * half - $realtime);
+      mac_clk = 0;
+      #(start + real'(2 * n) * half - $realtime);
+    end
+  end
+
+  // drive and sample points
+  task automatic core_drive();
+    @(posedge core_clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic reg_drive();
+    @(posedge axil_clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic reg_sample();
+    @(posedge axil_sample);
+  endtask
+
+  task automatic mac_drive();
+    @(posedge mac_clk);
+    #(MAC_SKEW);
+  endtask
+
+  task automatic mac_sample();
+    @(negedge mac_clk);
+  endtask
+
+  // reset port history per domain
+  logic [3:0] core_rst_hist = 4'hF;
+  logic [3:0] reg_rst_hist = 4'hF;
+  logic [3:0] mac_rst_hist = 4'hF;
+
+  always @(posedge core_clk) begin
+    core_rst_hist <= {core_rst_hist[2:0], core_rst_n};
+  end
+
+  always @(posedge axil_clk) begin
+    reg_rst_hist <= {reg_rst_hist[2:0], reg_rst_n};
+  end
+
+  always @(posedge mac_clk) begin
+    mac_rst_hist <= {mac_rst_hist[2:0], mac_rst_n};
+  end
+
+  // partner outputs gated by ARESETn
+  logic mac_valid = 0;
+  logic pc_ready = 0;
+  logic master_awvalid = 0;
+  logic master_wvalid = 0;
+  logic master_arvalid = 0;
+  logic master_bready = 1;
+  logic master_rready = 1;
+
+  assign fb_axis_tvalid = mac_valid & mac_rst_n;
+  assign pc_axis_tready = pc_ready & core_rst_n;
+  assign axil_awvalid = master_awvalid & reg_rst_n;
+  assign axil_wvalid = master_wvalid & reg_rst_n;
+  assign axil_arvalid = master_arvalid & reg_rst_n;
+  assign axil_bready = master_bready & reg_rst_n;
+  assign axil_rready = master_rready & reg_rst_n;
+
+  initial begin
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    mac_rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 8'h00;
+    fb_axis_tdata = '0;
+    fb_axis_tkeep = '0;
+    fb_axis_tlast = 0;
+    axil_awaddr = '0;
+    axil_wdata = '0;
+    axil_wstrb = 4'hF;
+    axil_araddr = '0;
+  end
+
+  // case files
+  task automatic load_cases();
+    int fd;
+    string path;
+    logic [75:0] header;
+    for (int c = 0; c < CASES; c++) begin
+      for (int b = 0; b < REPORT_DEPTH; b++) begin
+        report_mem[c * REPORT_DEPTH + b] = '1;
+      end
+      expect_mem[c * REPLAY_BEATS] = '1;
+      expect_mem[c * REPLAY_BEATS + REPLAY_BEATS - 1] = '1;
+      path = $sformatf("tests/cases/%s.report.hex", case_name[c]);
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("case file %s missing", path));
+        continue;
+      end
+      $fclose(fd);
+      $readmemh(path, report_mem, c * REPORT_DEPTH, c * REPORT_DEPTH + report_length(c) - 1);
+      path = $sformatf("tests/cases/%s.expect.hex", case_name[c]);
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("case file %s missing", path));
+        continue;
+      end
+      $fclose(fd);
+      $readmemh(path, expect_mem, c * REPLAY_BEATS, c * REPLAY_BEATS + REPLAY_BEATS - 1);
+      header = report_mem[c * REPORT_DEPTH];
+      if (header[75:73] != 0 || header[7:0] != 8'hBF || header[9:8] != case_slot[c][1:0]
+          || header[11:10] != case_codebook[c][1:0] || header[14:12] != 3'd1 || header[17:15] != 3'd7) begin
+        fail($sformatf("case %s header 0x%h does not match its slot and codebook", case_name[c], header[63:0]));
+      end
+      if (report_mem[c * REPORT_DEPTH + report_length(c) - 1][75:72] != 4'b0001) begin
+        fail($sformatf("case %s report is not %0d beats with tlast on the last", case_name[c], report_length(c)));
+      end
+      if (expect_mem[c * REPLAY_BEATS][83:81] != 0 || expect_mem[c * REPLAY_BEATS + REPLAY_BEATS - 1][83:80] != 4'b0001) begin
+        fail($sformatf("case %s expect file is not %0d beats", case_name[c], REPLAY_BEATS));
+      end
+    end
+  endtask
+
+  // precoder model and output scoreboard
+  int pc_ready_percent = 100;
+  bit pc_stall = 0;
+  bit pc_steer = 0;
+  int expected_replays [$];
+  int beat_index = 0;
+  int packet_mismatches = 0;
+  int packets_done = 0;
+  int unexpected_beats = 0;
+  int mismatch_prints = 0;
+  longint packet_end_cycle [$];
+  int packet_end_phase [2] = '{0, 0};
+  int packet_started [CASES] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int beats_total = 0;
+
+  initial begin : precoder_model
+    forever begin
+      core_drive();
+      // steering holds the last beat of a replay for the wanted core phase, so that job
+      // ends, and the jobs behind them, alternate between the two phases.
+      if (pc_stall) begin
+        pc_ready = 0;
+      end else if (pc_steer && beat_index == REPLAY_BEATS - 1) begin
+        pc_ready = (enable_seen == packets_done[0]);
+      end else if (pc_ready_percent >= 100) begin
+        pc_ready = 1;
+      end else begin
+        pc_ready = ($urandom_range(99) < pc_ready_percent);
+      end
+    end
+  end
+
+  function automatic void expect_replay(int index);
+    expected_replays.push_back(index);
+  endfunction
+
+  function automatic void scoreboard_flush(string reason);
+    if (expected_replays.size() != 0) begin
+      $display("note: %s cuts replay %s after %0d beats with %0d mismatches; %0d expected replays dropped",
+               reason, case_name[expected_replays[0]], beat_index, packet_mismatches, expected_replays.size());
+      if (packet_mismatches != 0) begin
+        fail($sformatf("replay %s before the cut", case_name[expected_replays[0]]));
+      end
+    end
+    expected_replays.delete();
+    beat_index = 0;
+    packet_mismatches = 0;
+  endfunction
+
+  function automatic void scoreboard_beat();
+    logic [83:0] want;
+    logic [83:0] got;
+    int index;
+    beats_total++;
+    if (expected_replays.size() == 0) begin
+      unexpected_beats++;
+      if (unexpected_beats <= 4) begin
+        fail($sformatf("unexpected precoder beat tuser 0x%04h tdata 0x%016h", pc_axis_tuser, pc_axis_tdata));
+      end
+      return;
+    end
+    index = expected_replays[0];
+    want = expect_mem[index * REPLAY_BEATS + beat_index];
+    got = {3'b000, pc_axis_tlast, pc_axis_tuser, pc_axis_tdata};
+    if (beat_index == 0) begin
+      packet_started[index]++;
+    end
+    if (got != want) begin
+      packet_mismatches++;
+      if (mismatch_prints < 8) begin
+        mismatch_prints++;
+        $display("mismatch %s beat %0d: tlast %0d tuser 0x%04h tdata 0x%016h, expected tlast %0d tuser 0x%04h tdata 0x%016h",
+                 case_name[index], beat_index, got[80], got[79:64], got[63:0], want[80], want[79:64], want[63:0]);
+      end
+    end
+    beat_index++;
+    if (beat_index == REPLAY_BEATS) begin
+      if (packet_mismatches == 0) begin
+        pass($sformatf("replay %s slot %0d, %0d beats", case_name[index], case_slot[index], REPLAY_BEATS));
+      end else begin
+        fail($sformatf("replay %s slot %0d, %0d of %0d beats differ", case_name[index], case_slot[index],
+                       packet_mismatches, REPLAY_BEATS));
+      end
+      void'(expected_replays.pop_front());
+      beat_index = 0;
+      packet_mismatches = 0;
+      packets_done++;
+      packet_end_cycle.push_back(core_cycle + 1);
+      packet_end_phase[reg_edge_next]++;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    reg_edge_next = axil_sample;
+    if (checks_on && pc_axis_tvalid && pc_axis_tready) begin
+      scoreboard_beat();
+    end
+  end
+
+  task automatic wait_packets(int count, int limit_cycles);
+    longint start;
+    start = core_cycle;
+    while (packets_done < count && core_cycle - start < limit_cycles) begin
+      @(posedge core_clk);
+    end
+    if (packets_done < count) begin
+      fail($sformatf("%0d replays ended within %0d cycles, expected %0d (beat %0d of the current one)",
+                     packets_done, limit_cycles, count, beat_index));
+    end
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic wait_beats(int count, int limit_cycles);
+    longint start;
+    start = core_cycle;
+    while (beat_index < count && core_cycle - start < limit_cycles) begin
+      @(posedge core_clk);
+    end
+    if (beat_index < count) begin
+      fail($sformatf("precoder beat %0d within %0d cycles", count, limit_cycles));
+    end
+    #(DRIVE_SKEW);
+  endtask
+
+  // MAC model
+  report_t mac_queue [$];
+  bit mac_busy = 0;
+  int mac_beat = 0;
+  int mac_beats_accepted = 0;
+  int mac_reports_sent = 0;
+  int mac_reports_cut = 0;
+  int mac_idle_percent = 0;
+  int sweep_beat = -1;
+  int sweep_delay = 0;
+  int sweep_length = 4;
+  longint mac_accept_edge = 0;
+
+  function automatic logic [75:0] report_beat(report_t report, int beat);
+    logic [75:0] word;
+    logic [63:0] data;
+    logic [7:0] keep;
+    logic last;
+    word = report_mem[report.case_index * REPORT_DEPTH + beat];
+    data = word[63:0];
+    keep = word[71:64];
+    last = word[72];
+    if (beat == 0) begin
+      case (report.kind)
+        BAD_FORMAT: data[report.beat] = ~data[report.beat];
+        BAD_COLUMNS: data[12 + report.beat] = ~data[12 + report.beat];
+        BAD_ROWS: data[15 + report.beat] = ~data[15 + report.beat];
+        RESERVED_SET: data[63:18] = report.reserved;
+        default: ;
+      endcase
+    end
+    if (report.kind == BAD_KEEP && beat == report.beat) begin
+      keep = 8'hF7;
+    end
+    if (report.kind == EARLY_LAST && beat == report.beat) begin
+      last = 1;
+    end
+    if (report.kind == NO_LAST && beat == report_length(report.case_index) - 1) begin
+      last = 0;
+    end
+    return {3'b000, last, keep, data};
+  endfunction
+
+  function automatic void send_report(int index, int kind = GOOD, int beat = 0);
+    report_t report;
+    report.case_index = index;
+    report.kind = kind;
+    report.beat = beat;
+    report.reserved = {14'($urandom()), $urandom()};
+    mac_queue.push_back(report);
+  endfunction
+
+  // tready must be high again within 16 mac_clk cycles of the first edge after the reset
+  task automatic mac_release_check();
+    int waited;
+    waited = 0;
+    forever begin
+      mac_sample();
+      if (fb_axis_tready || waited > 40) begin
+        break;
+      end
+      waited++;
+    end
+    if (waited <= 16) begin
+      pass($sformatf("fb_axis_tready high %0d mac_clk cycles after the mac reset", waited));
+    end else begin
+      fail($sformatf("fb_axis_tready still low %0d mac_clk cycles after the mac reset", waited));
+    end
+  endtask
+
+  // entered after the swept beat's edge, or at its sample point for no delay
+  task automatic sweep_reset(int delay);
+    if (delay > 1) begin
+      repeat (delay - 1) mac_drive();
+    end
+    mac_rst_n = 0;
+    repeat (sweep_length) mac_drive();
+    mac_rst_n = 1;
+    mac_release_check();
+  endtask
+
+  initial begin : mac_model
+    report_t report;
+    logic [75:0] word;
+    int length;
+    bit cut;
+    forever begin
+      mac_drive();
+      mac_valid = 0;
+      if (mac_queue.size() == 0 || !mac_rst_n) begin
+        continue;
+      end
+      report = mac_queue.pop_front();
+      length = report_length(report.case_index);
+      if (report.kind == EARLY_LAST) begin
+        length = report.beat + 1;
+      end
+      mac_busy = 1;
+      mac_beats_accepted = 0;
+      cut = 0;
+      for (mac_beat = 0; mac_beat < length; mac_beat++) begin
+        while (mac_idle_percent > 0 && $urandom_range(99) < mac_idle_percent && mac_rst_n) begin
+          mac_valid = 0;
+          mac_drive();
+        end
+        word = report_beat(report, mac_beat);
+        fb_axis_tdata = word[63:0];
+        fb_axis_tkeep = word[71:64];
+        fb_axis_tlast = word[72];
+        mac_valid = 1;
+        forever begin
+          mac_sample();
+          if (!mac_rst_n) begin
+            cut = 1;
+            break;
+          end
+          if (fb_axis_tready) begin
+            if (mac_beat == sweep_beat && sweep_delay == 0) begin
+              mac_rst_n = 0;
+              cut = 1;
+              fork
+                sweep_reset(0);
+              join_none
+            end
+            break;
+          end
+          mac_drive();
+        end
+        if (cut) begin
+          break;
+        end
+        mac_drive();
+        mac_beats_accepted++;
+        mac_accept_edge = mac_cycle;
+        if (mac_beat == sweep_beat && sweep_delay > 0) begin
+          fork
+            sweep_reset(sweep_delay);
+          join_none
+        end
+      end
+      mac_valid = 0;
+      if (cut) begin
+        mac_reports_cut++;
+        $display("note: MAC abandons report %s after %0d of %0d beats", case_name[report.case_index],
+                 mac_beats_accepted, length);
+      end else begin
+        mac_reports_sent++;
+      end
+      mac_busy = 0;
+    end
+  end
+
+  task automatic wait_mac_idle(int limit_cycles);
+    longint start;
+    start = core_cycle;
+    while ((mac_busy || mac_queue.size() != 0) && core_cycle - start < limit_cycles) begin
+      @(posedge core_clk);
+    end
+    if (mac_busy || mac_queue.size() != 0) begin
+      fail($sformatf("MAC port took %0d reports within %0d cycles (%0d left)", mac_reports_sent, limit_cycles,
+                     mac_queue.size()));
+    end
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic wait_mac_beats(int count, int limit_cycles);
+    longint start;
+    start = core_cycle;
+    while (!(mac_busy && mac_beats_accepted >= count) && core_cycle - start < limit_cycles) begin
+      @(posedge core_clk);
+    end
+    if (!(mac_busy && mac_beats_accepted >= count)) begin
+      fail($sformatf("MAC port took %0d beats within %0d cycles", count, limit_cycles));
+    end
+    #(DRIVE_SKEW);
+  endtask
+
+  // register port master
+  bit master_busy = 0;
+  longint write_accept_cycle = 0;
+
+  task automatic master_acquire();
+    while (master_busy) begin
+      @(posedge axil_clk);
+    end
+    master_busy = 1;
+  endtask
+
+  task automatic reg_write_resp(logic [7:0] address, logic [31:0] data, output logic [1:0] response,
+                                input logic [3:0] strobe = 4'hF);
+    int waited;
+    master_acquire();
+    response = 2'bxx;
+    reg_drive();
+    while (!reg_rst_n) begin
+      reg_drive();
+    end
+    axil_awaddr = address;
+    axil_wdata = data;
+    axil_wstrb = strobe;
+    master_awvalid = 1;
+    master_wvalid = 1;
+    waited = 0;
+    forever begin
+      reg_sample();
+      if (!reg_rst_n) begin
+        break;
+      end
+      if (axil_awready && axil_wready) begin
+        break;
+      end
+      waited++;
+      if (waited == 4000) begin
+        fail($sformatf("write to 0x%02h accepted within %0d register cycles", address, waited));
+      end
+      reg_drive();
+    end
+    reg_drive();
+    master_awvalid = 0;
+    master_wvalid = 0;
+    if (reg_rst_n) begin
+      write_accept_cycle = core_cycle;
+      waited = 0;
+      forever begin
+        reg_sample();
+        if (axil_bvalid || !reg_rst_n || waited == 100) begin
+          break;
+        end
+        waited++;
+        reg_drive();
+      end
+      if (axil_bvalid) begin
+        response = axil_bresp;
+      end else if (reg_rst_n) begin
+        fail($sformatf("write response for 0x%02h", address));
+      end
+      reg_drive();
+    end
+    master_busy = 0;
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data, logic [1:0] want = OKAY);
+    logic [1:0] response;
+    reg_write_resp(address, data, response);
+    if (response !== want) begin
+      fail($sformatf("write 0x%08h to 0x%02h answered %0d, expected %0d", data, address, response, want));
+    end
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    int waited;
+    master_acquire();
+    data = 'x;
+    reg_drive();
+    while (!reg_rst_n) begin
+      reg_drive();
+    end
+    axil_araddr = address;
+    master_arvalid = 1;
+    waited = 0;
+    forever begin
+      reg_sample();
+      if (axil_arready || !reg_rst_n) begin
+        break;
+      end
+      waited++;
+      if (waited == 4000) begin
+        fail($sformatf("read of 0x%02h accepted within %0d register cycles", address, waited));
+      end
+      reg_drive();
+    end
+    reg_drive();
+    master_arvalid = 0;
+    if (reg_rst_n) begin
+      reg_sample();
+      if (axil_rvalid) begin
+        data = axil_rdata;
+      end else begin
+        fail($sformatf("read data for 0x%02h one cycle after the address", address));
+      end
+      reg_drive();
+    end
+    master_busy = 0;
+  endtask
+
+  task automatic check_reg(string name, logic [7:0] address, logic [31:0] mask, logic [31:0] want);
+    logic [31:0] data;
+    reg_read(address, data);
+    check_hex(name, data & mask, want & mask);
+  endtask
+
+  task automatic poll_reg(string name, logic [7:0] address, logic [31:0] mask, logic [31:0] want, int limit_cycles);
+    logic [31:0] data;
+    longint start;
+    start = core_cycle;
+    forever begin
+      reg_read(address, data);
+      if ((data & mask) == (want & mask) || core_cycle - start > limit_cycles) begin
+        break;
+      end
+      core_wait(32);
+    end
+    if ((data & mask) == (want & mask)) begin
+      pass($sformatf("%s reaches 0x%08h after %0d cycles", name, want & mask, core_cycle - start));
+    end else begin
+      fail($sformatf("%s = 0x%08h after %0d cycles, expected 0x%08h", name, data & mask, limit_cycles, want & mask));
+    end
+  endtask
+
+  // expected counters
+  int want_ok = 0;
+  int want_dropped = 0;
+  int want_done = 0;
+  int want_refused = 0;
+
+  task automatic check_counters(string tag);
+    check_reg($sformatf("%s REPORTS_OK", tag), ADDR_REPORTS_OK, 32'hFFFF, want_ok);
+    check_reg($sformatf("%s REPORTS_DROPPED", tag), ADDR_REPORTS_DROPPED, 32'hFFFF, want_dropped);
+    check_reg($sformatf("%s REPLAYS_DONE", tag), ADDR_REPLAYS_DONE, 32'hFFFF, want_done);
+    check_reg($sformatf("%s REPLAYS_REFUSED", tag), ADDR_REPLAYS_REFUSED, 32'hFFFF, want_refused);
+  endtask
+
+  task automatic check_irq_pin(string tag, logic want);
+    reg_sample();
+    if (irq === want) begin
+      pass($sformatf("%s irq = %0d", tag, want));
+    end else begin
+      fail($sformatf("%s irq = %0d, expected %0d", tag, irq, want));
+    end
+  endtask
+
+  task automatic set_window(int slot, int n0);
+    reg_write(ADDR_WINDOW_START + 8'(4 * slot), 32'(n0) & 32'h3F);
+  endtask
+
+  // resets, each held for an exact number of its own clock's edges
+  longint core_release_cycle = 0;
+
+  task automatic core_reset(int cycles);
+    core_drive();
+    core_rst_n = 0;
+    scoreboard_flush("core reset");
+    repeat (cycles) core_drive();
+    core_rst_n = 1;
+    core_release_cycle = core_cycle;
+  endtask
+
+  task automatic reg_reset(int cycles);
+    reg_drive();
+    reg_rst_n = 0;
+    repeat (cycles) reg_drive();
+    reg_rst_n = 1;
+  endtask
+
+  task automatic mac_reset(int cycles);
+    mac_drive();
+    mac_rst_n = 0;
+    repeat (cycles) mac_drive();
+    mac_rst_n = 1;
+    mac_release_check();
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    mac_rst_n = 0;
+    repeat (4) @(posedge core_clk);
+    checks_on = 1;
+    repeat (12) mac_drive();
+    fork
+      begin
+        core_drive();
+        core_rst_n = 1;
+      end
+      begin
+        reg_drive();
+        reg_rst_n = 1;
+      end
+      begin
+        mac_drive();
+        mac_rst_n = 1;
+      end
+    join
+    core_wait(48);
+  endtask
+
+  task automatic check_status(string tag, logic [31:0] want);
+    check_reg($sformatf("%s STATUS", tag), ADDR_STATUS, 32'hFF, want);
+  endtask
+
+  task automatic read_units(output int units);
+    logic [31:0] id;
+    reg_read(ADDR_ID, id);
+    check_hex("ID identifier and version", id & 32'hFFFFFF00, 32'h42460100);
+    units = id[7:0];
+    if (units >= 2 && units <= 6) begin
+      pass($sformatf("butterfly units %0d within 2 to 6", units));
+    end else begin
+      fail($sformatf("butterfly units %0d outside 2 to 6", units));
+    end
+  endtask
+
+  // protocol assertions
+  pc_stable: assert property (@(negedge core_clk) disable iff (!checks_on || !core_rst_n)
+      pc_axis_tvalid && !pc_axis_tready |=> pc_axis_tvalid && $stable({pc_axis_tdata, pc_axis_tuser, pc_axis_tlast}))
+    else fail("pc_axis holds tvalid and its payload until tready");
+
+  pc_reset_valid: assert property (@(negedge core_clk) disable iff (!checks_on)
+      !core_rst_hist[2] |-> !pc_axis_tvalid)
+    else fail("pc_axis_tvalid low from the second core_clk edge after core_rst_n is sampled low");
+
+  fb_reset_ready: assert property (@(negedge mac_clk) disable iff (!checks_on)
+      !mac_rst_hist[2] |-> !fb_axis_tready)
+    else fail("fb_axis_tready low while the MAC domain is in reset");
+
+  b_stable: assert property (@(posedge axil_sample) disable iff (!checks_on || !reg_rst_n)
+      axil_bvalid && !axil_bready |=> axil_bvalid && $stable(axil_bresp))
+    else fail("axil B holds bvalid and bresp until bready");
+
+  r_stable: assert property (@(posedge axil_sample) disable iff (!checks_on || !reg_rst_n)
+      axil_rvalid && !axil_rready |=> axil_rvalid && $stable({axil_rdata, axil_rresp}))
+    else fail("axil R holds rvalid and its data until rready");
+
+  r_okay: assert property (@(posedge axil_sample) disable iff (!checks_on || !reg_rst_n)
+      axil_rvalid |-> axil_rresp == OKAY)
+    else fail("axil rresp is OKAY");
+
+  b_code: assert property (@(posedge axil_sample) disable iff (!checks_on || !reg_rst_n)
+      axil_bvalid |-> axil_bresp == OKAY || axil_bresp == SLVERR)
+    else fail("axil bresp is OKAY or SLVERR");
+
+  aw_with_w: assert property (@(posedge axil_sample) disable iff (!checks_on || !reg_rst_n)
+      axil_awvalid && axil_wvalid |-> axil_awready == axil_wready)
+    else fail("axil accepts AW and W in the same cycle");
+
+  b_next_cycle: assert property (@(posedge axil_sample) disable iff (!checks_on || !reg_rst_n)
+      axil_awvalid && axil_awready && axil_wvalid && axil_wready |=> axil_bvalid)
+    else fail("axil answers a write on B one cycle after it is accepted");
+
+  r_next_cycle: assert property (@(posedge axil_sample) disable iff (!checks_on || !reg_rst_n)
+      axil_arvalid && axil_arready |=> axil_rvalid)
+    else fail("axil answers a read on R one cycle after it is accepted");
+
+  reg_reset_quiet: assert property (@(posedge axil_sample) disable iff (!checks_on)
+      !reg_rst_hist[2] |-> !axil_bvalid && !axil_rvalid)
+    else fail("axil bvalid and rvalid low while the register domain is in reset");
+
+  reg_reset_accept: assert property (@(posedge axil_sample) disable iff (!checks_on)
+      !reg_rst_hist[1] |-> !(axil_awvalid && axil_awready && axil_wvalid && axil_wready) && !(axil_arvalid && axil_arready))
+    else fail("axil accepts nothing while the register domain is in reset");
+
+  core_reset_write: assert property (@(posedge axil_sample) disable iff (!checks_on)
+      core_rst_hist[2:0] != 3'b111 |-> !(axil_awvalid && axil_awready && axil_wvalid && axil_wready))
+    else fail("axil accepts no write while the core is in reset");
+
+  // one answer per request
+  int writes_open = 0;
+  int reads_open = 0;
+
+  always @(posedge axil_sample) begin
+    if (checks_on) begin
+      if (reg_rst_hist[2] == 0) begin
+        writes_open = 0;
+        reads_open = 0;
+      end
+      if (axil_bvalid && axil_bready) begin
+        if (writes_open == 0) begin
+          fail("axil write response without a write");
+        end else begin
+          writes_open--;
+        end
+      end
+      if (axil_rvalid && axil_rready) begin
+        if (reads_open == 0) begin
+          fail("axil read data without a read");
+        end else begin
+          reads_open--;
+        end
+      end
+      if (axil_awvalid && axil_awready && axil_wvalid && axil_wready) begin
+        writes_open++;
+      end
+      if (axil_arvalid && axil_arready) begin
+        reads_open++;
+      end
+    end
+  end
+
+  // watchdog
+  initial begin : watchdog
+    forever begin
+      #(1000.0);
+      if ($realtime > deadline_ns) begin
+        $display("watchdog: test %s still running at %0.0f ns (core cycle %0d, %0d replays ended, beat %0d)",
+                 test_name, $realtime, core_cycle, packets_done, beat_index);
+        errors++;
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  task automatic finish_bench();
+    core_wait(200);
+    if (expected_replays.size() != 0) begin
+      fail($sformatf("%0d expected replays never sent (first %s)", expected_replays.size(),
+                     case_name[expected_replays[0]]));
+    end
+    if (unexpected_beats != 0) begin
+      fail($sformatf("%0d unexpected precoder beats", unexpected_beats));
+    end
+    $display("test %s: %0d checks, %0d failed, %0d precoder beats, %0d core cycles", test_name, checks + errors,
+             errors, beats_total, core_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // tests
+  task automatic test_workload();
+    int units;
+    int order [8] = '{WL0, WL1, WL2, WL3, CB0, BW160A, BW160B, FLAT};
+    longint spacing;
+    longint steady;
+    deadline_ns = 400000.0;
+    power_up();
+    read_units(units);
+    $display("FIGURE butterfly_units %0d", units);
+    for (int slot = 0; slot < 4; slot++) begin
+      set_window(slot, case_n0[order[slot]]);
+    end
+    reg_write(ADDR_CTRL, AUTO_REPLAY | DONE_IRQ_EN);
+    pc_ready_percent = 97;
+    mac_idle_percent = 5;
+    foreach (order[i]) begin
+      send_report(order[i]);
+      expect_replay(order[i]);
+    end
+
+    // window start of reused slots
+    for (int i = 4; i < 8; i++) begin
+      int earlier;
+      earlier = order[i];
+      for (int j = 0; j < i; j++) begin
+        if (case_slot[order[j]] == case_slot[order[i]]) begin
+          earlier = order[j];
+        end
+      end
+      while (packet_started[earlier] == 0 && packets_done < 8) begin
+        core_wait(64);
+      end
+      if (case_n0[order[i]] != case_n0[earlier]) begin
+        set_window(case_slot[order[i]], case_n0[order[i]]);
+      end
+    end
+
+    wait_packets(8, 8 * 40000);
+    core_wait(64);
+    want_ok = 8;
+    want_done = 8;
+    check_counters("workload");
+    check_status("workload", 32'h0F);
+    check_reg("workload IRQ_STATUS", ADDR_IRQ_STATUS, 32'h3, 32'h1);
+    check_irq_pin("workload", 1);
+
+    steady = 0;
+    for (int i = 1; i < packet_end_cycle.size(); i++) begin
+      spacing = packet_end_cycle[i] - packet_end_cycle[i - 1];
+      $display("segment %0d ends %0d cycles after segment %0d", i, spacing, i - 1);
+      if (i >= 2 && spacing > steady) begin
+        steady = spacing;
+      end
+    end
+    if (packet_end_cycle.size() == 8) begin
+      $display("FIGURE segment_cycles %0d", steady);
+      if (steady * units <= 64000) begin
+        pass($sformatf("segment_cycles %0d at %0d units is %0d at four, within 16000", steady, units,
+                       steady * units / 4));
+      end else begin
+        fail($sformatf("segment_cycles %0d at %0d units is %0d at four, above 16000", steady, units,
+                       steady * units / 4));
+      end
+    end
+  endtask
+
+  task automatic test_ordering();
+    logic [7:0] undefined_address [10] = '{8'h34, 8'h38, 8'h3C, 8'h40, 8'h44, 8'h64, 8'h80, 8'h84, 8'hA4, 8'hFC};
+    int units;
+    logic [1:0] response;
+    logic [31:0] data;
+    deadline_ns = 400000.0;
+    power_up();
+
+    // register map
+    read_units(units);
+    check_reg("ID at 0x02", 8'h02, 32'hFFFFFFFF, 32'h42460100 | units);
+    check_status("idle", 32'h00);
+    check_reg("CTRL reset", ADDR_CTRL, 32'h7, 32'h0);
+    reg_write(ADDR_CTRL, 32'hFFFFFFFF);
+    check_reg("CTRL all ones", ADDR_CTRL, 32'h7, 32'h7);
+    reg_write(ADDR_CTRL, 32'hFFFFFFF8);
+    check_reg("CTRL upper bits only", ADDR_CTRL, 32'h7, 32'h0);
+    reg_write(8'h07, 32'h5);
+    check_reg("CTRL through 0x07", ADDR_CTRL, 32'h7, 32'h5);
+    reg_write_resp(ADDR_CTRL, 32'h3, response, 4'h0);
+    check_value("CTRL write with wstrb 0 answer", response, OKAY);
+    check_reg("CTRL after wstrb 0", ADDR_CTRL, 32'h7, 32'h3);
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_write(ADDR_WINDOW_START + 8'(4 * slot), 32'h20 + 32'(slot * 13));
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      check_reg($sformatf("WINDOW_START%0d", slot), ADDR_WINDOW_START + 8'(4 * slot), 32'h3F,
+                32'h20 + 32'(slot * 13));
+    end
+    reg_write(ADDR_ID, 32'h0);
+    check_reg("ID after a write", ADDR_ID, 32'hFFFFFFFF, 32'h42460100 | units);
+    reg_write(ADDR_STATUS, 32'hFF);
+    check_status("after a write", 32'h00);
+    reg_write(ADDR_REPORTS_OK, 32'hFFFF);
+    reg_write(ADDR_REPLAYS_REFUSED, 32'hFFFF);
+    check_counters("read-only");
+    foreach (undefined_address[i]) begin
+      reg_write(undefined_address[i], 32'hFFFFFFFF);
+    end
+    check_reg("CTRL after undefined writes", ADDR_CTRL, 32'h7, 32'h3);
+    check_reg("WINDOW_START0 after undefined writes", ADDR_WINDOW_START, 32'h3F, 32'h20);
+    check_status("after undefined writes", 32'h00);
+    check_counters("after undefined writes");
+    foreach (undefined_address[i]) begin
+      check_reg($sformatf("undefined 0x%02h", undefined_address[i]), undefined_address[i], 32'hFFFFFFFF, 32'h0);
+    end
+    check_reg("REPLAY read", ADDR_REPLAY, 32'hFFFFFFFF, 32'h0);
+    check_reg("IRQ_STATUS reset", ADDR_IRQ_STATUS, 32'h3, 32'h0);
+    for (int slot = 0; slot < 4; slot++) begin
+      set_window(slot, case_n0[slot]);
+    end
+
+    // replay of an empty slot
+    reg_write(ADDR_CTRL, DONE_IRQ_EN | ERROR_IRQ_EN);
+    check_irq_pin("no event", 0);
+    reg_write(ADDR_REPLAY, 32'hFFFFFFFE);
+    core_wait(200);
+    want_refused = 1;
+    check_counters("invalid slot");
+    check_reg("invalid slot IRQ_STATUS", ADDR_IRQ_STATUS, 32'h3, 32'h2);
+    check_irq_pin("invalid slot", 1);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    check_reg("IRQ_STATUS after clearing DONE", ADDR_IRQ_STATUS, 32'h3, 32'h2);
+    reg_write(ADDR_CTRL, DONE_IRQ_EN);
+    check_irq_pin("ERROR masked", 0);
+    reg_write(ADDR_CTRL, DONE_IRQ_EN | ERROR_IRQ_EN);
+    reg_write(ADDR_IRQ_STATUS, 32'h2);
+    check_reg("IRQ_STATUS after clearing ERROR", ADDR_IRQ_STATUS, 32'h3, 32'h0);
+    check_irq_pin("cleared", 0);
+
+    // replay around an ingest of its slot
+    send_report(WL0);
+    poll_reg("wl0 ingested", ADDR_STATUS, 32'h1F, 32'h01, 30000);
+    want_ok = 1;
+    send_report(FLAT);
+    wait_mac_beats(20, 4000);
+    reg_write(ADDR_REPLAY, 32'h0);
+    expect_replay(WL0);
+    poll_reg("flat complete", ADDR_REPORTS_OK, 32'hFFFF, 32'h2, 30000);
+    want_ok = 2;
+    reg_write(ADDR_REPLAY, 32'h0);
+    expect_replay(FLAT);
+    wait_packets(2, 120000);
+    want_done = 2;
+
+    // full queue, events in both phases
+    pc_ready_percent = 90;
+    pc_steer = 1;
+    reg_write(ADDR_REPLAY, 32'h0);
+    expect_replay(FLAT);
+    wait_beats(16, 4000);
+    reg_write(ADDR_REPLAY, 32'h3);
+    reg_write(ADDR_REPLAY, 32'h3);
+    reg_write(ADDR_REPLAY, 32'h0);
+    reg_write(ADDR_REPLAY, 32'h0);
+    check_status("four commands wait", 32'h31);
+    reg_write(ADDR_REPLAY, 32'h0, SLVERR);
+    expect_replay(FLAT);
+    expect_replay(FLAT);
+    send_report(WL1, BAD_FORMAT);
+    send_report(CB0, EARLY_LAST, 0);
+    send_report(CB0, EARLY_LAST, 0);
+    send_report(WL2, BAD_ROWS);
+    send_report(CB0, RESERVED_SET);
+    wait_packets(5, 160000);
+    want_refused += 3;
+    want_done += 3;
+    want_dropped += 4;
+    want_ok += 1;
+    wait_mac_idle(20000);
+    poll_reg("cb0 ingested", ADDR_STATUS, 32'h1F, 32'h03, 20000);
+    check_counters("full queue");
+    check_reg("full queue IRQ_STATUS", ADDR_IRQ_STATUS, 32'h3, 32'h3);
+    check_irq_pin("full queue", 1);
+    if (packet_end_phase[0] != 0 && packet_end_phase[1] != 0) begin
+      pass($sformatf("replays ended in both core phases (%0d before a reg_clk edge, %0d between)",
+                     packet_end_phase[1], packet_end_phase[0]));
+    end else begin
+      fail($sformatf("replays ended in one core phase only (%0d before a reg_clk edge, %0d between)",
+                     packet_end_phase[1], packet_end_phase[0]));
+    end
+    reg_write(ADDR_CTRL, ERROR_IRQ_EN);
+    check_irq_pin("ERROR enabled alone", 1);
+    reg_write(ADDR_IRQ_STATUS, 32'h2);
+    check_reg("IRQ_STATUS with DONE left", ADDR_IRQ_STATUS, 32'h3, 32'h1);
+    check_irq_pin("DONE with ERROR_IRQ_EN", 0);
+    reg_write(ADDR_CTRL, DONE_IRQ_EN);
+    check_irq_pin("DONE with DONE_IRQ_EN", 1);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    check_irq_pin("full queue cleared", 0);
+    pc_steer = 0;
+
+    // auto-replay never overtaken
+    pc_ready_percent = 100;
+    reg_write(ADDR_CTRL, AUTO_REPLAY | DONE_IRQ_EN);
+    send_report(WL0);
+    send_report(FLAT);
+    send_report(WL0);
+    expect_replay(WL0);
+    expect_replay(FLAT);
+    expect_replay(WL0);
+    wait_packets(8, 180000);
+    core_wait(64);
+    want_ok += 3;
+    want_done += 3;
+    check_counters("auto-replay");
+    check_status("auto-replay", 32'h03);
+  endtask
+
+  // register reads alongside traffic
+  bit watch_registers = 0;
+
+  task automatic watch_loop();
+    logic [31:0] data;
+    int reads;
+    int done_before;
+    reads = 0;
+    while (watch_registers) begin
+      if (beat_index > 0) begin
+        reg_read(ADDR_STATUS, data);
+        if (data[4] != 1 && beat_index > 0) begin
+          fail($sformatf("STATUS.BUSY low during a replay (STATUS 0x%02h)", data[7:0]));
+        end
+      end
+      done_before = packets_done;
+      reg_read(ADDR_REPLAYS_DONE, data);
+      if (data[15:0] > packets_done || data[15:0] + 1 < done_before) begin
+        fail($sformatf("REPLAYS_DONE %0d read while %0d replays had ended", data[15:0], packets_done));
+      end
+      reads += 2;
+      core_wait($urandom_range(40));
+    end
+    pass($sformatf("%0d register reads alongside traffic", reads));
+  endtask
+
+  task automatic test_backpressure();
+    deadline_ns = 300000.0;
+    power_up();
+    set_window(1, case_n0[WL1]);
+    set_window(2, case_n0[WL2]);
+    reg_write(ADDR_CTRL, AUTO_REPLAY);
+    pc_stall = 1;
+    watch_registers = 1;
+    fork
+      watch_loop();
+    join_none
+    send_report(WL1);
+    expect_replay(WL1);
+    send_report(WL2);
+    expect_replay(WL2);
+    while (!pc_axis_tvalid) begin
+      core_drive();
+    end
+    core_wait(3000);
+    pass("pc_axis_tvalid held 3000 cycles before the first beat");
+    pc_stall = 0;
+    pc_ready_percent = 50;
+    wait_beats(2000, 20000);
+    pc_stall = 1;
+    core_wait(2500);
+    pc_stall = 0;
+    pc_ready_percent = 20;
+    wait_beats(2600, 20000);
+    pc_ready_percent = 100;
+    wait_packets(1, 80000);
+    pc_ready_percent = 60;
+    wait_beats(4000, 20000);
+    pc_stall = 1;
+    core_wait(4000);
+    pc_stall = 0;
+    pc_ready_percent = 95;
+    wait_packets(2, 80000);
+    watch_registers = 0;
+    core_wait(64);
+    want_ok = 2;
+    want_done = 2;
+    check_counters("back-pressure");
+    check_status("back-pressure", 32'h06);
+  endtask
+
+  task automatic test_malformed();
+    deadline_ns = 300000.0;
+    power_up();
+    set_window(1, case_n0[CB0]);
+    set_window(3, case_n0[WL3]);
+    reg_write(ADDR_CTRL, AUTO_REPLAY | ERROR_IRQ_EN);
+    mac_idle_percent = 10;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      send_report(CB0, BAD_FORMAT, bit_index);
+    end
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      send_report(CB0, BAD_COLUMNS, bit_index);
+      send_report(CB0, BAD_ROWS, bit_index);
+    end
+    send_report(WL3, BAD_FORMAT, 0);
+    send_report(CB0, BAD_KEEP, 40);
+    send_report(CB0, BAD_KEEP, 0);
+    send_report(CB0, BAD_KEEP, 78);
+    send_report(CB0, EARLY_LAST, 30);
+    send_report(CB0, EARLY_LAST, 0);
+    wait_mac_idle(60000);
+    poll_reg("malformed reports dropped", ADDR_REPORTS_DROPPED, 32'hFFFF, 32'd20, 30000);
+    want_dropped = 20;
+    check_counters("malformed");
+    check_status("malformed", 32'h00);
+    check_reg("malformed IRQ_STATUS", ADDR_IRQ_STATUS, 32'h3, 32'h2);
+    check_irq_pin("malformed", 1);
+
+    // a report without tlast takes the next one with it, as one drop
+    send_report(CB0, NO_LAST);
+    send_report(WL3);
+    send_report(CB0, RESERVED_SET);
+    expect_replay(CB0);
+    send_report(WL3);
+    expect_replay(WL3);
+    wait_packets(2, 160000);
+    core_wait(64);
+    want_dropped += 1;
+    want_ok += 2;
+    want_done += 2;
+    check_counters("missing tlast");
+    check_status("missing tlast", 32'h0A);
+  endtask
+
+  task automatic test_resets_core();
+    logic [31:0] data;
+    longint release_cycle;
+    int accepted_during;
+    deadline_ns = 300000.0;
+    power_up();
+    check_status("random start", 32'h00);
+    check_counters("random start");
+    set_window(0, case_n0[WL0]);
+    set_window(2, case_n0[WL2]);
+    set_window(3, case_n0[WL3]);
+    reg_write(ADDR_CTRL, DONE_IRQ_EN | ERROR_IRQ_EN);
+    send_report(WL0);
+    poll_reg("wl0 ingested", ADDR_STATUS, 32'h1F, 32'h01, 30000);
+    want_ok = 1;
+
+    // core reset in mid-replay
+    reg_write(ADDR_REPLAY, 32'h0);
+    expect_replay(WL0);
+    wait_beats(1500, 10000);
+    core_reset(4);
+    core_wait(16);
+    check_status("after a core reset in mid-replay", 32'h00);
+    check_counters("after a core reset in mid-replay");
+    reg_write(ADDR_REPLAY, 32'h0);
+    core_wait(200);
+    want_refused = 1;
+    check_counters("replay after a core reset");
+
+    // write held over a core reset
+    fork
+      core_reset(24);
+      begin
+        core_wait(6);
+        check_reg("STATUS during a core reset", ADDR_STATUS, 32'h40, 32'h40);
+        reg_write(ADDR_REPLAY, 32'h0);
+      end
+    join
+    release_cycle = core_release_cycle;
+    if (write_accept_cycle - release_cycle >= 4 && write_accept_cycle - release_cycle <= 7) begin
+      pass($sformatf("write held over a core reset accepted %0d core cycles after the release",
+                     write_accept_cycle - release_cycle));
+    end else begin
+      fail($sformatf("write held over a core reset accepted %0d core cycles after the release, expected 4 to 7",
+                     write_accept_cycle - release_cycle));
+    end
+    core_wait(200);
+    want_refused = 2;
+    check_counters("write held over a core reset");
+    check_reg("IRQ_STATUS after refusals", ADDR_IRQ_STATUS, 32'h3, 32'h2);
+    reg_write(ADDR_IRQ_STATUS, 32'h3);
+
+    // core reset between reports
+    reg_write(ADDR_CTRL, AUTO_REPLAY | DONE_IRQ_EN | ERROR_IRQ_EN);
+    fork
+      core_reset(80);
+      begin
+        core_wait(4);
+        send_report(WL0);
+        expect_replay(WL0);
+      end
+    join
+    // the read side may hold one beat outside the 16-beat FIFO
+    accepted_during = mac_beats_accepted;
+    if (accepted_during == FIFO_DEPTH || accepted_during == FIFO_DEPTH + 1) begin
+      pass($sformatf("%0d beats taken during a core reset", accepted_during));
+    end else begin
+      fail($sformatf("%0d beats taken during a core reset, expected %0d or %0d", accepted_during, FIFO_DEPTH,
+                     FIFO_DEPTH + 1));
+    end
+    wait_packets(1, 80000);
+    core_wait(64);
+    want_ok = 2;
+    want_done = 1;
+    check_counters("core reset between reports");
+
+    // core reset inside a report
+    send_report(WL2);
+    wait_mac_beats(60, 20000);
+    core_reset(4);
+    send_report(WL3);
+    expect_replay(WL3);
+    wait_beats(3000, 40000);
+
+    // core reset with the precoder stalled
+    pc_stall = 1;
+    core_wait(300);
+    core_reset(4);
+    pc_stall = 0;
+    core_wait(300);
+    want_ok = 3;
+    want_dropped = 1;
+    check_counters("core reset inside a report");
+    check_status("core reset with the precoder stalled", 32'h00);
+    check_reg("IRQ_STATUS after an in-report drop", ADDR_IRQ_STATUS, 32'h3, 32'h3);
+  endtask
+
+  task automatic test_resets_mac();
+    logic [31:0] data;
+    deadline_ns = 400000.0;
+    power_up();
+    check_status("random start", 32'h00);
+    check_counters("random start");
+    for (int slot = 0; slot < 4; slot++) begin
+      set_window(slot, case_n0[slot]);
+    end
+    set_window(1, case_n0[CB0]);
+    reg_write(ADDR_CTRL, AUTO_REPLAY);
+
+    // mac reset in mid-report
+    send_report(WL0);
+    expect_replay(WL0);
+    wait_beats(200, 40000);
+    send_report(CB0);
+    wait_mac_beats(30, 4000);
+    mac_reset(4);
+    send_report(CB0);
+    expect_replay(CB0);
+    wait_packets(2, 120000);
+    core_wait(64);
+    want_ok = 2;
+    want_dropped = 1;
+    want_done = 2;
+    check_counters("mac reset in mid-report");
+
+    // long mac reset
+    fork
+      mac_reset(40);
+      begin
+        core_wait(24);
+        check_reg("STATUS during a mac reset", ADDR_STATUS, 32'hC0, 32'h80);
+      end
+    join
+    core_wait(40);
+    check_status("after a long mac reset", 32'h03);
+
+    // mac reset swept over a beat's transfer
+    reg_write(ADDR_CTRL, 32'h0);
+    for (int delay = 0; delay < 8; delay++) begin
+      sweep_beat = 24;
+      sweep_delay = delay;
+      send_report(CB0);
+      wait_mac_idle(20000);
+      sweep_beat = -1;
+      core_wait(80);
+      send_report(CB0);
+      want_dropped++;
+      want_ok++;
+      poll_reg($sformatf("report after a mac reset %0d cycles into a transfer", delay), ADDR_REPORTS_OK, 32'hFFFF,
+               want_ok, 30000);
+      check_reg($sformatf("REPORTS_DROPPED after a mac reset %0d cycles into a transfer", delay),
+                ADDR_REPORTS_DROPPED, 32'hFFFF, want_dropped);
+    end
+
+    // on the header the cut report may not have opened yet, so it counts at most once
+    for (int delay = 0; delay < 4; delay++) begin
+      logic [31:0] dropped;
+      sweep_beat = 0;
+      sweep_delay = delay;
+      send_report(CB0);
+      wait_mac_idle(20000);
+      sweep_beat = -1;
+      core_wait(80);
+      send_report(CB0);
+      want_ok++;
+      poll_reg($sformatf("report after a mac reset %0d cycles into the header", delay), ADDR_REPORTS_OK, 32'hFFFF,
+               want_ok, 30000);
+      reg_read(ADDR_REPORTS_DROPPED, dropped);
+      if (dropped[15:0] == want_dropped || (delay > 0 && dropped[15:0] == want_dropped + 1)) begin
+        pass($sformatf("REPORTS_DROPPED after a mac reset %0d cycles into the header = %0d", delay, dropped[15:0]));
+      end else begin
+        fail($sformatf("REPORTS_DROPPED after a mac reset %0d cycles into the header = %0d, expected %0d%s", delay,
+                       dropped[15:0], want_dropped, delay > 0 ? " or one more" : ""));
+      end
+      want_dropped = dropped[15:0];
+    end
+    reg_write(ADDR_REPLAY, 32'h1);
+    expect_replay(CB0);
+    wait_packets(3, 80000);
+    core_wait(64);
+    want_done++;
+    check_counters("mac reset sweep");
+  endtask
+
+  task automatic test_resets_reg();
+    logic [31:0] data;
+    logic [1:0] response;
+    longint release_cycle;
+    deadline_ns = 400000.0;
+    power_up();
+    check_status("random start", 32'h00);
+    check_counters("random start");
+    check_reg("CTRL at random start", ADDR_CTRL, 32'h7, 32'h0);
+    check_reg("IRQ_STATUS at random start", ADDR_IRQ_STATUS, 32'h3, 32'h0);
+    for (int slot = 0; slot < 4; slot++) begin
+      check_reg($sformatf("WINDOW_START%0d at random start", slot), ADDR_WINDOW_START + 8'(4 * slot), 32'h3F, 0);
+    end
+    check_irq_pin("random start", 0);
+    set_window(1, case_n0[WL1]);
+    reg_write(ADDR_CTRL, AUTO_REPLAY | DONE_IRQ_EN | ERROR_IRQ_EN);
+    send_report(WL1);
+    expect_replay(WL1);
+    wait_beats(500, 40000);
+    reg_write(ADDR_REPLAY, 32'h1);
+    expect_replay(WL1);
+    wait_beats(3000, 20000);
+
+    // register reset with responses pending
+    master_acquire();
+    reg_drive();
+    axil_awaddr = ADDR_WINDOW_START + 8'd4;
+    axil_wdata = 32'h15;
+    master_awvalid = 1;
+    master_wvalid = 1;
+    master_bready = 0;
+    axil_araddr = ADDR_CTRL;
+    master_arvalid = 1;
+    master_rready = 0;
+    reg_drive();
+    master_awvalid = 0;
+    master_wvalid = 0;
+    master_arvalid = 0;
+    repeat (3) reg_drive();
+    if (axil_bvalid && axil_rvalid) begin
+      pass("write response and read data pending before a register reset");
+    end else begin
+      fail("write response and read data pending before a register reset");
+    end
+    master_busy = 0;
+    reg_reset(3);
+    master_bready = 1;
+    master_rready = 1;
+    release_cycle = core_cycle;
+    reg_write(ADDR_WINDOW_START + 8'd4, 32'h05);
+    if (write_accept_cycle - release_cycle <= 8) begin
+      pass($sformatf("first write after a register reset accepted %0d core cycles after the release",
+                     write_accept_cycle - release_cycle));
+    end else begin
+      fail($sformatf("first write after a register reset accepted %0d core cycles after the release",
+                     write_accept_cycle - release_cycle));
+    end
+    check_reg("CTRL after a register reset", ADDR_CTRL, 32'h7, 32'h0);
+    check_irq_pin("after a register reset", 0);
+    wait_packets(2, 120000);
+    core_wait(64);
+    want_done = 2;
+    check_counters("register reset in mid-replay");
+    check_reg("IRQ_STATUS after a register reset", ADDR_IRQ_STATUS, 32'h3, 32'h1);
+
+    // window start latched at ingest
+    reg_write(ADDR_REPLAY, 32'h1);
+    expect_replay(WL1);
+    wait_packets(3, 60000);
+    want_done = 3;
+
+    // all three resets together
+    set_window(0, case_n0[WL0]);
+    reg_write(ADDR_CTRL, AUTO_REPLAY);
+    reg_write(ADDR_REPLAY, 32'h1);
+    expect_replay(WL1);
+    wait_beats(1000, 20000);
+    send_report(WL0);
+    wait_mac_beats(40, 4000);
+    fork
+      core_reset(4);
+      reg_reset(3);
+      mac_reset(4);
+    join
+    core_wait(64);
+    want_ok = 0;
+    want_done = 0;
+    want_refused = 0;
+    check_reg("REPORTS_OK after all resets", ADDR_REPORTS_OK, 32'hFFFF, 0);
+    check_reg("REPLAYS_DONE after all resets", ADDR_REPLAYS_DONE, 32'hFFFF, 0);
+    reg_read(ADDR_REPORTS_DROPPED, data);
+    if (data[15:0] <= 1) begin
+      pass($sformatf("REPORTS_DROPPED after all resets = %0d", data[15:0]));
+    end else begin
+      fail($sformatf("REPORTS_DROPPED after all resets = %0d, expected 0 or 1", data[15:0]));
+    end
+    want_dropped = data[15:0];
+    check_status("after all resets", 32'h00);
+    set_window(0, case_n0[WL0]);
+    reg_write(ADDR_CTRL, AUTO_REPLAY);
+    send_report(WL0);
+    expect_replay(WL0);
+    wait_packets(4, 80000);
+
+    // core and mac resets together
+    set_window(3, case_n0[WL3]);
+    send_report(WL3);
+    wait_mac_beats(50, 4000);
+    fork
+      core_reset(4);
+      mac_reset(4);
+    join
+    core_wait(64);
+    reg_read(ADDR_REPORTS_DROPPED, data);
+    if (data[15:0] == want_dropped || data[15:0] == want_dropped + 1) begin
+      pass($sformatf("REPORTS_DROPPED after core and mac resets = %0d", data[15:0]));
+    end else begin
+      fail($sformatf("REPORTS_DROPPED after core and mac resets = %0d, expected %0d or %0d", data[15:0],
+                     want_dropped, want_dropped + 1));
+    end
+    want_dropped = data[15:0];
+    send_report(WL3);
+    expect_replay(WL3);
+    wait_packets(5, 80000);
+    core_wait(64);
+    want_ok = 2;
+    want_done = 2;
+    check_counters("core and mac resets");
+    check_status("core and mac resets", 32'h08);
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    load_cases();
+    if (errors != 0) begin
+      finish_bench();
+    end
+    case (test_name)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "backpressure": test_backpressure();
+      "malformed": test_malformed();
+      "resets_core": test_resets_core();
+      "resets_mac": test_resets_mac();
+      "resets_reg": test_resets_reg();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
