@@ -336,8 +336,8 @@ and IRQ_STATUS count events since the last register reset.
 
 The port handles one write and one read at a time. A write is accepted when
 ``axil_awvalid`` and ``axil_wvalid`` are both high, in one cycle for both channels,
-and answered on B one cycle later. A read is answered on R one cycle after it is
-accepted. No write is accepted while the core is in reset (STATUS.CORE_RESET);
+and answered on B in the reg_clk cycle after the one in which it is accepted. A
+read is answered on R in the reg_clk cycle after it is accepted. No write is accepted while the core is in reset (STATUS.CORE_RESET);
 reads are. A write accepted at the reg_clk edge at which the core enters reset
 is answered OKAY and has no effect on the core.
 
@@ -364,8 +364,9 @@ ingest of the slot.
 Each slot has a valid bit (STATUS.SLOT_VALID). It is cleared by a core reset and
 when an ingest into the slot starts, and set when that ingest has written its last
 tap. A replay job of a slot that is not valid when the job starts sends nothing,
-counts in REPLAYS_REFUSED and sets ERROR. A replay of a slot whose ingest is
-queued ahead of it sends the new profile.
+counts in REPLAYS_REFUSED and sets ERROR; it does not count in REPLAYS_DONE and
+does not set DONE. A replay of a slot whose ingest is queued ahead of it sends
+the new profile.
 
 Register writes during a job change CTRL and WINDOW_START at once. AUTO_REPLAY is
 read when an ingest job is queued.
@@ -393,11 +394,13 @@ through a request and acknowledge handshake with the write side frozen; the
 handshake also aborts the unpacker, the decoder, the aligner and a partly written
 corner-turn buffer. ``fb_axis_tready`` stays low until the handshake has
 completed, at most 16 mac_clk cycles after the reset ends. A report cut by the
-reset counts in REPORTS_DROPPED.
+reset after its header was read counts in REPORTS_DROPPED; a report whose
+header had not been read from the FIFO is discarded without a count.
 
 ``core_rst_n`` alone clears the core's jobs, the queue, the slot valid bits, the
 front end and the precoder stream, and leaves the FIFO and its contents intact, so
-the MAC port keeps accepting beats until the FIFO is full. If the reset fell
+the MAC port keeps accepting beats until the FIFO is full (up to 17 beats: 16 in
+the FIFO and one held in the read register). If the reset fell
 inside a report (a beat without ``tlast`` had been read from the FIFO), the
 unpacker drops beats up to and including the next ``tlast`` and counts a dropped
 report; otherwise the next report is processed normally.
