@@ -331,7 +331,11 @@ k1 = ``k1_base`` + ``UNIT`` (modulo 32).
   Numerics section on ``cb_out_data`` 5 cycles later, with ``cb_out_valid``.
 - Drain: ``rd_index`` and ``rd_half`` give the word on ``rd_data`` 2 cycles later.
 
-A half takes loads or butterfly results in a cycle, never both. Each half is
+A half takes loads or butterfly results in a cycle, never both. A butterfly and a
+combine share one datapath, so ``bf_valid`` and ``cb_valid`` are never high in the
+same cycle. The load product keeps the low 16 bits of I and Q without saturation;
+its inputs stay below 23,170 in magnitude, so it cannot overflow. A core reset
+drops every request in flight, and the working store has no reset. Each half is
 clocked through its own clock gate, enabled while a write to it is in flight.
 ``bfr_twiddle_rom`` gives W(exponent) one cycle after the exponent; every
 multiplier of the unit has its own table.
