@@ -335,7 +335,12 @@ A half takes loads or butterfly results in a cycle, never both. A butterfly and 
 combine share one datapath, so ``bf_valid`` and ``cb_valid`` are never high in the
 same cycle. The load product keeps the low 16 bits of I and Q without saturation;
 its inputs stay below 23,170 in magnitude, so it cannot overflow. A core reset
-drops every request in flight, and the working store has no reset. Each half is
+drops every request in flight, and the working store has no reset. A drain read
+never comes in the same cycle as a combine, or as a butterfly on the same half,
+because the drain shares the halves' read ports with them. Each half is held as
+two banks of 16 words split by word parity, so the two words of a butterfly
+always fall in different banks, and every complex multiply uses three real
+multiplies. Each half is
 clocked through its own clock gate, enabled while a write to it is in flight.
 ``bfr_twiddle_rom`` gives W(exponent) one cycle after the exponent; every
 multiplier of the unit has its own table.
@@ -416,3 +421,62 @@ a link between gated branches gets hold margin for their skew, and no chain ends
 on a synchronizer's first stage. The flow's own constraints leave ``scan_en`` and
 ``test_mode`` free, so shift paths through the open gates are timed and
 hold-repaired during layout; the sign-off modes set them by case analysis.
+
+Transform schedule
+------------------
+
+A replay runs in periods. In each period the units compute round q in one half,
+while the other half is drained of round q - 1 and loaded with the taps of round
+q + 1. Unit u is drained in drain steps 16u to 16u + 31, in two streams 16 steps
+apart, and the egress holds 16 beats, one per beat of a kernel. A word is loaded
+again only after the last unit has read it, in the drain's word order, so each
+tap load reads its own profile word (32 profile reads a round). A period takes at
+least 85 cycles, and at least 16U + 26 cycles plus egress stalls.
+
+An ingest round loads 64 tones in 64 cycles. The corner-turn reads four lanes a
+cycle, lane w reading tone c + 2w, so one cycle's reads fall in four different
+banks. Both inverse kernels then run back to back, and unit pairs combine one
+cycle apart so that the profile bank takes one word a cycle.
+
+Cycles per segment, measured on the transform's unit bench with auto-replay and
+no back-pressure:
+
+=====  =======  =======  ========  ==========================
+Units  Ingest   Replay   Segment   Scaled to four units
+=====  =======  =======  ========  ==========================
+2      2,264    21,876   24,141    12,071
+3      1,896    15,108   17,005    12,754
+4      1,264    13,236   14,501    14,501
+5      1,396    13,812   15,209    19,011
+6      1,047    13,876   14,924    22,386
+=====  =======  =======  ========  ==========================
+
+The specification's limit is 16,000 cycles scaled to four units. At five and six
+units the egress (16U + 26 cycles a period) sets the rate and the limit is
+missed, so the design is built for two to four units. The front end takes about
+5,900 cycles a report (83 cycles a tone in the decoder, 71 in the aligner), so
+it never limits.
+
+Size
+----
+
+The first synthesis at three butterfly units counted 86,796 cells:
+
+==============================  ======  =====================
+Unit                            Cells   Plan's estimate
+==============================  ======  =====================
+butterfly unit (each)           17,600  9,500
+phase aligner                   10,184  4,500
+angle decoder                    7,290  4,500
+feedback ingress                 4,561  1,500
+precoder egress                  4,348  1,500
+transform control                2,577  2,500
+corner-turn                      2,098  2,000
+unpacker                         1,379  1,500
+profile store                      903    800
+registers, clocks, resets          722  2,000
+==============================  ======  =====================
+
+The plan underestimated the butterfly unit (its eight 16-bit multipliers and
+three 64-word read ports) and the front end. ``BFLY_UNITS`` is set to 2, the
+count nearest 48,000.

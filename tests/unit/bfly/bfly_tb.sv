@@ -112,6 +112,10 @@ module bfly_tb;
                        cb_valid, cb_index, rd_valid, rd_half, rd_index, section, cb_check,
                        cb_expect_valid, cb_expect_data, rd_check, rd_expect_data);
       if (fields == 25) begin
+        // the drain shares its bank ports with the butterfly and the combine
+        assert (!(rd_valid && (cb_valid || (bf_valid && bf_half == rd_half))))
+          else $error("cycle %0d: drain of half %0d in the same cycle as a butterfly or combine reading it",
+                      cycle, rd_half);
         if (cb_check != 0) begin
           compare(cycle, section, "cb_out_valid", {31'd0, cb_out_valid}, cb_expect_valid);
           if (cb_expect_valid != 0) begin

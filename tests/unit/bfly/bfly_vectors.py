@@ -218,6 +218,10 @@ class Schedule:
             raise ValueError(f"{port} port used twice in cycle {cycle}")
         if port in ("bf", "cb") and (entry["bf_valid"] or entry["cb_valid"]):
             raise ValueError(f"butterfly and combine meet in cycle {cycle}")
+        merged = entry | fields
+        if merged["rd_valid"] and (merged["cb_valid"] or
+                                   (merged["bf_valid"] and merged["bf_half"] == merged["rd_half"])):
+            raise ValueError(f"drain meets a butterfly or combine on half {merged['rd_half']} in cycle {cycle}")
         entry.update(fields)
         self.sections[cycle] = section
 
@@ -431,7 +435,7 @@ def build(unit_number, seed, case_jobs):
     for offset in (3, 40, 83, 100):
         schedule.reset(cycle + offset, 1, "midreset")
     schedule.load(cycle + 84, "midreset", 1, 5, (7, -7), 3)
-    schedule.drain(cycle + 90, "midreset", 1, [bitrev5(5)])
+    schedule.drain(cycle + 112, "midreset", 1, [bitrev5(5)])
     cycle += 120
 
     # cases from the reference model
