@@ -454,8 +454,8 @@ Units  Ingest   Replay   Segment   Scaled to four units
 The specification's limit is 16,000 cycles scaled to four units. At five and six
 units the egress (16U + 26 cycles a period) sets the rate and the limit is
 missed, so the design is built for two to four units. The front end takes about
-5,900 cycles a report (83 cycles a tone in the decoder, 71 in the aligner), so
-it never limits.
+7,700 cycles a report (97 cycles a tone in the decoder, 104 in the aligner),
+within its budget of 8,000, so it never limits.
 
 Size
 ----

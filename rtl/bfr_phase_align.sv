@@ -27,16 +27,17 @@ module bfr_phase_align (
   localparam logic [2:0] HOLD      = 3'd5;
 
   // Both matrices are circular shift registers read at entry 0, so they need no
-  // read multiplexers. A derotated entry re-enters at entry 15 three shifts after
-  // its read, so the derotation pass takes 19 shifts instead of 16.
-  localparam logic [4:0] LAST_PRODUCT_SHIFT  = 5'd15;
-  localparam logic [4:0] LAST_DEROTATE_SHIFT = 5'd18;
+  // read multiplexers. An entry takes two cycles on the two multipliers (real part,
+  // then imaginary part), so both passes shift on odd counts only. A derotated
+  // entry re-enters at entry 15 two shifts after its read, so the derotation pass
+  // takes 18 shifts instead of 16.
+  localparam logic [5:0] LAST_PRODUCT_COUNT  = 6'd31;
+  localparam logic [5:0] LAST_DEROTATE_COUNT = 6'd35;
 
   logic [2:0]  state;
-  logic [4:0]  count;
+  logic [5:0]  count;
   logic        accept;
   logic        shift;
-  logic        derotate;
   logic        copy_previous;
   logic [2:0]  stage_valid;
   logic        column_1;
@@ -51,13 +52,12 @@ module bfr_phase_align (
   // control
   assign in_ready = state == FREE;
   assign accept   = state == FREE && in_valid;
-  assign shift    = state == PRODUCT || state == DEROTATE;
-  assign derotate = state == DEROTATE;
+  assign shift    = (state == PRODUCT || state == DEROTATE) && count[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= FREE;
-      count        <= 5'd0;
+      count        <= 6'd0;
       column_1     <= 1'b0;
       stage_valid  <= 3'd0;
       cordic_start <= 1'b0;
@@ -67,7 +67,7 @@ module bfr_phase_align (
       case (state)
         FREE: begin
           if (accept) begin
-            count <= 5'd0;
+            count <= 6'd0;
             if (in_abort) begin
               state <= HOLD;
             end else if (in_index == 6'd0) begin
@@ -81,15 +81,15 @@ module bfr_phase_align (
           state <= HOLD;
         end
         PRODUCT: begin
-          count <= count + 5'd1;
-          if (count == LAST_PRODUCT_SHIFT) begin
+          count <= count + 6'd1;
+          if (count == LAST_PRODUCT_COUNT) begin
             state <= ANGLE;
-            count <= 5'd0;
+            count <= 6'd0;
           end
         end
         ANGLE: begin
-          if (count == 5'd0 && stage_valid == 3'b100) begin
-            count        <= 5'd1;
+          if (count == 6'd0 && stage_valid == 3'b100) begin
+            count        <= 6'd1;
             column_1     <= 1'b0;
             cordic_start <= 1'b1;
           end
@@ -97,15 +97,15 @@ module bfr_phase_align (
             column_1 <= 1'b1;
             if (column_1) begin
               state <= DEROTATE;
-              count <= 5'd0;
+              count <= 6'd0;
             end else begin
               cordic_start <= 1'b1;
             end
           end
         end
         DEROTATE: begin
-          count <= count + 5'd1;
-          if (count == LAST_DEROTATE_SHIFT) begin
+          count <= count + 6'd1;
+          if (count == LAST_DEROTATE_COUNT) begin
             state <= HOLD;
           end
         end
@@ -142,14 +142,14 @@ module bfr_phase_align (
       for (int e = 0; e < 15; e++) begin
         current[e] <= current[e + 1];
       end
-      current[15] <= derotate ? derotated : current[0];
+      current[15] <= state == DEROTATE ? derotated : current[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (copy_previous) begin
       previous <= current;
-    end else if (state == PRODUCT) begin
+    end else if (state == PRODUCT && count[0]) begin
       for (int e = 0; e < 15; e++) begin
         previous[e] <= previous[e + 1];
       end
@@ -167,81 +167,79 @@ module bfr_phase_align (
     end
   end
 
-  // derotation angles, (phase + 32) >> 6 on the 1,024 grid
-  logic [9:0] turn [2];
+  // derotation angle, (phase + 32) >> 6 on the 1,024 grid
+  // It is registered two cycles ahead of the read that uses it, which is why the
+  // column here is the one of count + 2.
+  logic       turn_column;
+  logic [9:0] turn;
+
+  assign turn_column = state == DEROTATE && !count[1];
 
   always_ff @(posedge clk) begin
-    turn[0] <= phase[0][15:6] + 10'(phase[0][5]);
-    turn[1] <= phase[1][15:6] + 10'(phase[1][5]);
+    turn <= phase[turn_column][15:6] + 10'(phase[turn_column][5]);
   end
 
-  // operand read and table lookup, column = entry bit 0
-  logic signed [15:0] cos_2;
-  logic signed [15:0] sin_2;
-  logic [31:0]        a_2;
-  logic [31:0]        b_2;
-  logic               odd_2;
+  // operand read and table lookup
+  // The table is addressed one cycle ahead of the read, so that the operand
+  // select sits in front of a register rather than in front of the multipliers.
+  logic signed [15:0] cos_1;
+  logic signed [15:0] sin_1;
+  logic signed [15:0] a_real;
+  logic signed [15:0] a_imag;
+  logic signed [15:0] b_first_2;
+  logic signed [15:0] b_second_2;
+  logic               column_2;
+  logic               imag_2;
 
   bfr_sincos_rom u_sincos_rom (
     .clk       (clk),
-    .angle     (turn[count[0]]),
-    .cos_value (cos_2),
-    .sin_value (sin_2)
+    .angle     (turn),
+    .cos_value (cos_1),
+    .sin_value (sin_1)
   );
 
+  // conj(a) * b with a = previous entry, or a = (cos, sin) when derotating.
+  // The real part is a.re * b.re + a.im * b.im and the imaginary part is
+  // a.re * b.im - a.im * b.re, so the two multipliers take b's halves swapped.
   always_ff @(posedge clk) begin
-    a_2   <= previous[0];
-    b_2   <= current[0];
-    odd_2 <= count[0];
+    a_real     <= state == DEROTATE ? cos_1 : previous[0][15:0];
+    a_imag     <= state == DEROTATE ? sin_1 : previous[0][31:16];
+    b_first_2  <= count[0] ? current[0][31:16] : current[0][15:0];
+    b_second_2 <= count[0] ? current[0][15:0] : current[0][31:16];
+    column_2   <= count[1];
+    imag_2     <= count[0];
   end
-
-  // conj(a) * b with a = previous entry, or a = (cos, sin) when derotating
-  logic signed [15:0] a_real;
-  logic signed [15:0] a_imag;
-  logic signed [15:0] b_real;
-  logic signed [15:0] b_imag;
-
-  assign a_real = derotate ? cos_2 : a_2[15:0];
-  assign a_imag = derotate ? sin_2 : a_2[31:16];
-  assign b_real = b_2[15:0];
-  assign b_imag = b_2[31:16];
 
   // partial products, operand b split into a signed high and an unsigned low byte
-  logic signed [23:0] rr_high_3;
-  logic signed [24:0] rr_low_3;
-  logic signed [23:0] ii_high_3;
-  logic signed [24:0] ii_low_3;
-  logic signed [23:0] ri_high_3;
-  logic signed [24:0] ri_low_3;
-  logic signed [23:0] ir_high_3;
-  logic signed [24:0] ir_low_3;
-  logic               odd_3;
+  logic signed [23:0] first_high_3;
+  logic signed [24:0] first_low_3;
+  logic signed [23:0] second_high_3;
+  logic signed [24:0] second_low_3;
+  logic               column_3;
+  logic               imag_3;
 
   always_ff @(posedge clk) begin
-    rr_high_3 <= a_real * $signed(b_real[15:8]);
-    rr_low_3  <= a_real * $signed({1'b0, b_real[7:0]});
-    ii_high_3 <= a_imag * $signed(b_imag[15:8]);
-    ii_low_3  <= a_imag * $signed({1'b0, b_imag[7:0]});
-    ri_high_3 <= a_real * $signed(b_imag[15:8]);
-    ri_low_3  <= a_real * $signed({1'b0, b_imag[7:0]});
-    ir_high_3 <= a_imag * $signed(b_real[15:8]);
-    ir_low_3  <= a_imag * $signed({1'b0, b_real[7:0]});
-    odd_3     <= odd_2;
+    first_high_3  <= a_real * $signed(b_first_2[15:8]);
+    first_low_3   <= a_real * $signed({1'b0, b_first_2[7:0]});
+    second_high_3 <= a_imag * $signed(b_second_2[15:8]);
+    second_low_3  <= a_imag * $signed({1'b0, b_second_2[7:0]});
+    column_3      <= column_2;
+    imag_3        <= imag_2;
   end
 
-  // products
-  logic signed [31:0] rr_4;
-  logic signed [31:0] ii_4;
-  logic signed [31:0] ri_4;
-  logic signed [31:0] ir_4;
-  logic               odd_4;
+  // products, summed or differenced exactly
+  logic signed [32:0] part_4;
+  logic               column_4;
+  logic               imag_4;
 
   always_ff @(posedge clk) begin
-    rr_4  <= {rr_high_3, 8'd0} + 32'(rr_low_3);
-    ii_4  <= {ii_high_3, 8'd0} + 32'(ii_low_3);
-    ri_4  <= {ri_high_3, 8'd0} + 32'(ri_low_3);
-    ir_4  <= {ir_high_3, 8'd0} + 32'(ir_low_3);
-    odd_4 <= odd_3;
+    if (imag_3) begin
+      part_4 <= 33'($signed({first_high_3, 8'd0})) + 33'(first_low_3) - 33'($signed({second_high_3, 8'd0})) - 33'(second_low_3);
+    end else begin
+      part_4 <= 33'($signed({first_high_3, 8'd0})) + 33'(first_low_3) + 33'($signed({second_high_3, 8'd0})) + 33'(second_low_3);
+    end
+    column_4 <= column_3;
+    imag_4   <= imag_3;
   end
 
   // inner products, exact
@@ -254,19 +252,25 @@ module bfr_phase_align (
       sum_real[1] <= 36'sd0;
       sum_imag[0] <= 36'sd0;
       sum_imag[1] <= 36'sd0;
+    end else if (stage_valid[2] && imag_4) begin
+      sum_imag[column_4] <= sum_imag[column_4] + 36'(part_4);
     end else if (stage_valid[2]) begin
-      sum_real[odd_4] <= sum_real[odd_4] + 36'(rr_4) + 36'(ii_4);
-      sum_imag[odd_4] <= sum_imag[odd_4] + 36'(ri_4) - 36'(ir_4);
+      sum_real[column_4] <= sum_real[column_4] + 36'(part_4);
     end
   end
 
-  // derotated entry
-  logic [15:0] real_rounded;
-  logic [15:0] imag_rounded;
+  // derotated entry, real part first
+  logic [15:0] part_rounded;
 
-  assign real_rounded = 16'((rr_4 + ii_4 + 32'sd8192) >>> 14);
-  assign imag_rounded = 16'((ri_4 - ir_4 + 32'sd8192) >>> 14);
-  assign derotated    = {imag_rounded, real_rounded};
+  assign part_rounded = 16'((part_4 + 33'sd8192) >>> 14);
+
+  always_ff @(posedge clk) begin
+    if (imag_4) begin
+      derotated[31:16] <= part_rounded;
+    end else begin
+      derotated[15:0] <= part_rounded;
+    end
+  end
 
   // angle of the inner product
   bfr_cordic u_cordic (

@@ -12,7 +12,7 @@ ALIGN_RTL    := $(RTL)/bfr_phase_align.sv $(RTL)/bfr_cordic.sv $(RTL)/bfr_sincos
 UNPACK_RTL   := $(RTL)/bfr_unpack.sv
 FRONTEND_RTL := $(UNPACK_RTL) $(RTL)/bfr_angle_decode.sv $(ALIGN_RTL)
 
-.PHONY: all lint vectors run clean
+.PHONY: all lint plan vectors run clean
 
 all: lint run
 
@@ -20,6 +20,10 @@ lint:
 	verilator --lint-only -Wall $(DECODE_RTL) --top-module bfr_angle_decode
 	verilator --lint-only -Wall $(ALIGN_RTL) --top-module bfr_phase_align
 	verilator --lint-only -Wall $(UNPACK_RTL) --top-module bfr_unpack
+
+# the decoder's step plan against its step list and read-after-write distances
+plan:
+	python3 decode_plan_check.py $(RTL)/bfr_angle_decode.sv
 
 vectors: $(foreach c,$(CASES),$(BUILD)/vectors/$(c)/aligned.hex)
 
@@ -41,7 +45,7 @@ $(BUILD)/frontend/tb: $(FRONTEND_RTL) tb_frontend.sv
 BENCHES := decode align unpack frontend
 
 # every bench runs every case; a missing PASS line fails the run
-run: vectors $(foreach b,$(BENCHES),$(BUILD)/$(b)/tb)
+run: plan vectors $(foreach b,$(BENCHES),$(BUILD)/$(b)/tb)
 	@status=0; \
 	for bench in $(BENCHES); do \
 	  for case in $(CASES); do \
