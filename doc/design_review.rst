@@ -71,8 +71,11 @@ plusargs (see the verification plan).
      - Synchronous resets behind closed clock gates never saw an edge, so outputs
        left reset unknown.
      - medium
-     - Every functional clock gate takes its domain's reset into its enable;
-       ``reg_clk_en`` keeps its pattern during every reset.
+     - Every functional clock gate in front of registers with a reset takes its
+       domain's reset into its enable; ``reg_clk_en`` keeps its pattern during
+       every reset. Gates in front of flip-flops without reset (working-store
+       words, FIFO entries) stay closed in reset, so that the reset cannot
+       overwrite data that must survive it.
      - four-state simulation with no unknown control output after reset; bench
        from random start states
    * - R8

@@ -261,7 +261,11 @@ Resets and clocks
 
 ``bfr_clock_gate`` ORs the inverted domain reset into its enable, so registers
 behind a gate see clock edges during reset. The reg_clk gate ties that reset input
-high, because reg_clk must keep its rate during every reset.
+high, because reg_clk must keep its rate during every reset. The gates of the
+butterfly units' working-store words and of the FIFO entries also tie it high:
+those flip-flops have no reset, and a gate opened by a reset would overwrite
+data that must survive it (FIFO beats that the core can still read, and words
+of the working store).
 
 Registers and core
 ~~~~~~~~~~~~~~~~~~
@@ -335,13 +339,14 @@ A half takes loads or butterfly results in a cycle, never both. A butterfly and 
 combine share one datapath, so ``bf_valid`` and ``cb_valid`` are never high in the
 same cycle. The load product keeps the low 16 bits of I and Q without saturation;
 its inputs stay below 23,170 in magnitude, so it cannot overflow. A core reset
-drops every request in flight, and the working store has no reset. A drain read
+drops every request in flight, and the working store has no reset. Every word of the working store
+is clocked through its own clock gate, enabled only in the cycle in which its
+write lands. A drain read
 never comes in the same cycle as a combine, or as a butterfly on the same half,
 because the drain shares the halves' read ports with them. Each half is held as
 two banks of 16 words split by word parity, so the two words of a butterfly
 always fall in different banks, and every complex multiply uses three real
-multiplies. Each half is
-clocked through its own clock gate, enabled while a write to it is in flight.
+multiplies.
 ``bfr_twiddle_rom`` gives W(exponent) one cycle after the exponent; every
 multiplier of the unit has its own table.
 
@@ -480,3 +485,18 @@ registers, clocks, resets          722  2,000
 The plan underestimated the butterfly unit (its eight 16-bit multipliers and
 three 64-word read ports) and the front end. ``BFLY_UNITS`` is set to 2, the
 count nearest 48,000.
+
+Three area passes followed, each leaving every output bit unchanged: three-real
+multiply complex products and parity-banked halves in the butterfly unit,
+shared two-multiplier datapaths in the decoder and the aligner, and a clock gate
+per word of the working store and per FIFO entry in place of hold multiplexers.
+At two butterfly units the block then synthesizes to 48,593 cells:
+
+==============================  ======
+Unit                            Cells
+==============================  ======
+butterfly unit 0                11,421
+butterfly unit 1                11,469
+rest of the block               25,703
+total                           48,593
+==============================  ======

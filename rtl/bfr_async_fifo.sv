@@ -11,7 +11,9 @@ module bfr_async_fifo #(
   output logic             rd_valid,
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
-  output logic             rd_resetting
+  output logic             rd_resetting,
+
+  input  logic             test_en
 );
 
   localparam int DEPTH = 16;
@@ -116,12 +118,28 @@ module bfr_async_fifo #(
 
   assign wr_ready = wr_open && wr_rst_n;
 
-  // the free entry at the write pointer is written whenever the port is ready, so
-  // wr_valid steers only the pointer and not the enables of the whole array.
-  always_ff @(posedge wr_clk) begin
-    if (wr_ready) begin
-      memory[wr_pointer[3:0]] <= wr_data;
+  // one clock gate per entry
+  // the free entry at the write pointer is clocked whenever the port is ready, so
+  // wr_valid steers only the pointer and not the gate enables. The gates tie their
+  // reset input high, because an entry has no reset and a gate opened by wr_rst_n
+  // would overwrite beats that the read side still pops before the handshake holds it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] beat;
+
+    bfr_clock_gate u_gate (
+      .clk    (wr_clk),
+      .rst_n  (1'b1),
+      .enable (wr_ready && wr_pointer[3:0] == 4'(entry)),
+      .test_en(test_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= wr_data;
     end
+
+    assign memory[entry] = beat;
   end
 
   // read side

@@ -366,8 +366,7 @@ module bfr_bfly_unit #(
   assign half1_read_entry[1] = half1_butterfly_read ? pair_bank1_entry : other_read_entry;
 
   // operation stage 2: bank reads and pre-adds
-  logic [31:0]        half0_banks [2][16];
-  logic [31:0]        half1_banks [2][16];
+  logic [31:0]        store_words [2][2][16];
   logic [31:0]        bank_words [2][2];
   logic               bf_valid_s2;
   logic               cb_valid_s2;
@@ -391,8 +390,8 @@ module bfr_bfly_unit #(
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      bank_words[0][bank] = half0_banks[bank][half0_read_entry[bank]];
-      bank_words[1][bank] = half1_banks[bank][half1_read_entry[bank]];
+      bank_words[0][bank] = store_words[0][bank][half0_read_entry[bank]];
+      bank_words[1][bank] = store_words[1][bank][half1_read_entry[bank]];
     end
   end
 
@@ -608,21 +607,15 @@ module bfr_bfly_unit #(
   // bank write ports
   // a load and a butterfly result never meet on one half, and the two results
   // of a butterfly go to different banks, so each bank takes one word a cycle
-  logic        half0_clk;
-  logic        half1_clk;
-  logic        half0_butterfly_write;
-  logic        half1_butterfly_write;
-  logic        half0_write [2];
-  logic        half1_write [2];
-  logic [3:0]  half0_write_entry [2];
-  logic [3:0]  half1_write_entry [2];
-  logic [31:0] half0_write_data [2];
-  logic [31:0] half1_write_data [2];
+  logic        half_write [2][2];
+  logic [3:0]  half_write_entry [2][2];
+  logic [31:0] half_write_data [2][2];
+  logic        half_butterfly_write [2];
   logic [3:0]  bank_entry_s6 [2];
   logic [31:0] bank_result_s6 [2];
 
-  assign half0_butterfly_write = bf_valid_s6 & ~half_s6;
-  assign half1_butterfly_write = bf_valid_s6 & half_s6;
+  assign half_butterfly_write[0] = bf_valid_s6 & ~half_s6;
+  assign half_butterfly_write[1] = bf_valid_s6 & half_s6;
 
   assign bank_entry_s6[0]  = bank0_entry_s6;
   assign bank_entry_s6[1]  = bank1_entry_s6;
@@ -630,51 +623,39 @@ module bfr_bfly_unit #(
   assign bank_result_s6[1] = bank1_result_s6;
 
   always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      half0_write[bank]       = half0_butterfly_write
-                                | (load_valid_s5 & ~load_half_s5 & (load_bank_s5 == 1'(bank)));
-      half1_write[bank]       = half1_butterfly_write
-                                | (load_valid_s5 & load_half_s5 & (load_bank_s5 == 1'(bank)));
-      half0_write_entry[bank] = half0_butterfly_write ? bank_entry_s6[bank] : load_entry_s5;
-      half1_write_entry[bank] = half1_butterfly_write ? bank_entry_s6[bank] : load_entry_s5;
-      half0_write_data[bank]  = half0_butterfly_write ? bank_result_s6[bank] : load_result_s5;
-      half1_write_data[bank]  = half1_butterfly_write ? bank_result_s6[bank] : load_result_s5;
-    end
-  end
-
-  // working store
-  bfr_clock_gate u_half0_gate (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .enable (half0_write[0] | half0_write[1]),
-    .test_en(test_en),
-    .gclk   (half0_clk)
-  );
-
-  bfr_clock_gate u_half1_gate (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .enable (half1_write[0] | half1_write[1]),
-    .test_en(test_en),
-    .gclk   (half1_clk)
-  );
-
-  always_ff @(posedge half0_clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int entry = 0; entry < 16; entry++) begin
-        if (half0_write[bank] && half0_write_entry[bank] == 4'(entry)) begin
-          half0_banks[bank][entry] <= half0_write_data[bank];
-        end
+    for (int half = 0; half < 2; half++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        half_write[half][bank]       = half_butterfly_write[half]
+                                       | (load_valid_s5 & (load_half_s5 == 1'(half))
+                                          & (load_bank_s5 == 1'(bank)));
+        half_write_entry[half][bank] = half_butterfly_write[half] ? bank_entry_s6[bank] : load_entry_s5;
+        half_write_data[half][bank]  = half_butterfly_write[half] ? bank_result_s6[bank] : load_result_s5;
       end
     end
   end
 
-  always_ff @(posedge half1_clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int entry = 0; entry < 16; entry++) begin
-        if (half1_write[bank] && half1_write_entry[bank] == 4'(entry)) begin
-          half1_banks[bank][entry] <= half1_write_data[bank];
+  // working store, one clock gate per word
+  // the word gates tie their reset input high, because the store has no reset
+  // and a gate held open by rst_n would overwrite every word during a core reset
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      for (genvar entry = 0; entry < 16; entry++) begin : g_word
+        logic        word_clk;
+        logic [31:0] word;
+
+        bfr_clock_gate u_gate (
+          .clk    (clk),
+          .rst_n  (1'b1),
+          .enable (half_write[half][bank] && half_write_entry[half][bank] == 4'(entry)),
+          .test_en(test_en),
+          .gclk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+          word <= half_write_data[half][bank];
         end
+
+        assign store_words[half][bank][entry] = word;
       end
     end
   end

@@ -15,7 +15,9 @@ module bfr_fb_ingress (
   output logic [7:0]  beat_keep,
   output logic        beat_last,
   output logic        in_report,
-  output logic        fifo_resetting
+  output logic        fifo_resetting,
+
+  input  logic        test_en
 );
 
   bfr_async_fifo #(
@@ -30,7 +32,8 @@ module bfr_fb_ingress (
     .rd_valid    (beat_valid),
     .rd_ready    (beat_ready),
     .rd_data     ({beat_last, beat_keep, beat_data}),
-    .rd_resetting(fifo_resetting)
+    .rd_resetting(fifo_resetting),
+    .test_en     (test_en)
   );
 
   // report open at the read side

@@ -153,7 +153,8 @@ module bfr_top #(
     .beat_keep     (beat_keep),
     .beat_last     (beat_last),
     .in_report     (in_report),
-    .fifo_resetting(fifo_resetting)
+    .fifo_resetting(fifo_resetting),
+    .test_en       (test_en)
   );
 
   // unpacker

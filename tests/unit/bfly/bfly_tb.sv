@@ -2,7 +2,7 @@ module bfly_tb;
 
   parameter int UNIT = 5;
 
-  localparam int SECTIONS = 7;
+  localparam int SECTIONS = 8;
 
   logic        clk;
   logic        rst_n;
@@ -57,7 +57,7 @@ module bfly_tb;
     .rd_data      (rd_data)
   );
 
-  string section_names [SECTIONS] = '{"reset", "ingest", "replay", "latency", "rounding", "midreset", "cases"};
+  string section_names [SECTIONS] = '{"reset", "ingest", "replay", "latency", "rounding", "retention", "midreset", "cases"};
 
   int checks [SECTIONS];
   int faults [SECTIONS];

@@ -23,7 +23,7 @@ INPUT_FIELDS = [
     ("rd_valid", 1), ("rd_half", 1), ("rd_index", 5),
 ]
 
-SECTIONS = ["reset", "ingest", "replay", "latency", "rounding", "midreset", "cases"]
+SECTIONS = ["reset", "ingest", "replay", "latency", "rounding", "retention", "midreset", "cases"]
 
 
 # numerics
@@ -421,6 +421,30 @@ def build(unit_number, seed, case_jobs):
     cycle += 3 + LOAD_LATENCY
     schedule.combine(cycle, "rounding", [2, 11])
     cycle += 10
+
+    # words not written keep their values across writes to their neighbours
+    kept = ([3, 12, 17, 30], [5, 10, 21, 24])
+    for half in range(2):
+        for word in range(32):
+            schedule.load(cycle, "retention", half, bitrev5(word), random_sample(generator, 20000), 0)
+            cycle += 1
+    cycle += LOAD_LATENCY
+    for half in range(2):
+        other = 1 - half
+        rewritten = [word for word in range(32) if word not in kept[half]]
+        indices = [index for index in range(16) if index not in kept[other] and index + 16 not in kept[other]]
+        for repeat in range(2):
+            for offset, word in enumerate(rewritten):
+                schedule.load(cycle + offset, "retention", half, bitrev5(word),
+                              random_sample(generator, 20000), 0)
+            for offset, index in enumerate(indices):
+                schedule.at(cycle + offset, "retention", bf_valid=1, bf_half=other, bf_stage=4,
+                            bf_index=index, bf_inverse=0, bf_scale=1)
+            cycle += len(rewritten)
+        cycle += BUTTERFLY_LATENCY
+    schedule.drain(cycle, "retention", 0)
+    schedule.drain(cycle + 32, "retention", 1)
+    cycle += 72
 
     # resets with work in flight, then access in the first cycle after each
     schedule.combine(cycle, "midreset", range(6))

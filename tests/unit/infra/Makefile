@@ -26,7 +26,8 @@ all: lint run
 lint:
 	verilator --lint-only -Wall $(filter-out %ICGx2_ASAP7_75t_R.sv,$(RTL)) --top-module bfr_reset_ctrl \
 	  $(ROOT)/tb/models/ICGx2_ASAP7_75t_R.sv -Wno-MULTITOP
-	verilator --lint-only -Wall $(ROOT)/rtl/bfr_sync.sv $(ROOT)/rtl/bfr_async_fifo.sv $(ROOT)/rtl/bfr_fb_ingress.sv --top-module bfr_fb_ingress
+	verilator --lint-only -Wall $(ROOT)/rtl/bfr_sync.sv $(ROOT)/rtl/bfr_clock_gate.sv $(ROOT)/tb/models/ICGx2_ASAP7_75t_R.sv \
+	  $(ROOT)/rtl/bfr_async_fifo.sv $(ROOT)/rtl/bfr_fb_ingress.sv --top-module bfr_fb_ingress
 	verilator --lint-only -Wall $(ROOT)/rtl/bfr_regs.sv --top-module bfr_regs
 
 $(BUILD)/obj/infra_tb: $(RTL) $(BENCH)
@@ -51,7 +52,8 @@ run: bench
 	@! grep -q "^FAIL" $(BUILD)/results.txt
 
 # each mutant must make the bench fail
-MUTANTS := replay_both_phases event_overwrite tready_in_reset read_pointer_kept
+MUTANTS := replay_both_phases event_overwrite tready_in_reset read_pointer_kept \
+           entry_gate_in_reset entry_gate_any_entry
 
 broken: $(BUILD)/obj/infra_tb
 	@rm -f $(BUILD)/mutants.txt

@@ -177,7 +177,8 @@ module infra_tb;
     .beat_keep     (beat_keep),
     .beat_last     (beat_last),
     .in_report     (in_report),
-    .fifo_resetting(fifo_resetting)
+    .fifo_resetting(fifo_resetting),
+    .test_en       (test_en)
   );
 
   task automatic fail(string message);

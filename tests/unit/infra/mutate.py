@@ -22,6 +22,18 @@ MUTANTS = {
         "assign wr_ready = wr_open;",
         "mac_reset",
     ),
+    "entry_gate_in_reset": (
+        "bfr_async_fifo.sv",
+        "      .rst_n  (1'b1),",
+        "      .rst_n  (wr_rst_n),",
+        "mac_reset",
+    ),
+    "entry_gate_any_entry": (
+        "bfr_async_fifo.sv",
+        "      .enable (wr_ready && wr_pointer[3:0] == 4'(entry)),",
+        "      .enable (wr_ready),",
+        "fifo",
+    ),
     "read_pointer_kept": (
         "bfr_async_fifo.sv",
         "      rd_pointer_next = '0;",
