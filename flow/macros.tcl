@@ -1,0 +1,80 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site_width 0.054
+# eight rows, so that the M4 pins of a macro on a row also sit on their tracks
+set macro_step_y 2.16
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDefUnits]}
+}
+
+# macros by master, in order of their bank index
+proc banks {master_name path} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match *$path* $name] && [regexp {g_bank\\?\[([0-9]+)\\?\]} $name -> index]} {
+      lappend found [list $index $inst]
+    }
+  }
+  lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }
+}
+
+# lower left corner on the placement grid of the core
+proc on_grid {value origin step} {
+  expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_width [expr {$core_right - $core_x}]
+
+set corner_turn [banks fakeram7_128x64 u_corner_turn]
+set profile_store [banks fakeram_256x64 u_profile_store]
+if {[llength $corner_turn] != 8 || [llength $profile_store] != 4} {
+  error "macros: found [llength $corner_turn] corner-turn and [llength $profile_store] profile banks, expected 8 and 4"
+}
+
+proc place {inst x y orient} {
+  global core_x core_y site_width macro_step_y
+  set x [on_grid $x $core_x $site_width]
+  set y [on_grid $y $core_y $macro_step_y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# corner-turn: buffer 0 in a mirrored column, buffer 1 beside it, pins facing one channel
+set bank_width [microns [[[lindex $corner_turn 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $corner_turn 0] getMaster] getHeight]]
+set channel 20.0
+set column_0 [expr {$core_x + 0.2 * $core_width}]
+set column_1 [expr {$column_0 + $bank_width + $channel}]
+set column_bottom [on_grid [expr {$core_top - 4 * $bank_height}] $core_y $macro_step_y]
+foreach inst $corner_turn index {0 1 2 3 4 5 6 7} {
+  set y [expr {$column_bottom + (3 - ($index % 4)) * $bank_height}]
+  if {$index < 4} {
+    place $inst $column_0 $y MY
+  } else {
+    place $inst $column_1 $y R0
+  }
+}
+
+# profile store: a row on the south edge, each bank with its pin channel to the west
+set bank_width [microns [[[lindex $profile_store 0] getMaster] getWidth]]
+set row_start [expr {$column_1 + $bank_width + 10.0}]
+set pitch [expr {($core_right - 4.0 - $row_start) / 4}]
+if {$pitch < $bank_width + 6.0} {
+  error "macros: profile store pin channels of [expr {$pitch - $bank_width}] um are too narrow"
+}
+foreach inst $profile_store index {0 1 2 3} {
+  set x [expr {$row_start + $index * $pitch + ($pitch - $bank_width)}]
+  place $inst $x $core_y R0
+}
+
+foreach inst [concat $corner_turn $profile_store] {
+  $inst setPlacementStatus LOCKED
+}
