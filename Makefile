@@ -13,7 +13,7 @@ ORFS_HOME = $(abspath $(BUILD))/orfs
 PLACED_DEF = $(BUILD)/placed.def
 RTL_FILES = $(wildcard rtl/*.sv)
 
-.PHONY: all ci ci-function ci-model tech synth floorplan place placed check-constraints check-floorplan equivalence early margins margins-cts picture ci-flow clean-flow
+.PHONY: all ci ci-function ci-model slvt tech synth floorplan place placed check-constraints check-floorplan equivalence early margins margins-cts picture ci-flow clean-flow
 all: ci-flow
 
 -include $(TECH_MK)
@@ -39,6 +39,8 @@ check-floorplan: $(PLACED_DEF)
 	BFR_DEF=$(PLACED_DEF) BFR_CONFIG=flow/config.mk BFR_REPORT=$(BUILD)/floorplan_check.txt \
 	  $(call run_check,checks/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
+slvt: $(PLACED_DEF)
+	python3 checks/slvt_share.py $(PLACED_DEF) $(BUILD)/slvt_share.txt
 
 # slack that the worst endpoints lose from stage to stage, against the stage margins
 SYNTH_MARGIN_PS = 120
@@ -83,6 +85,7 @@ ci-flow:
 	$(MAKE) placed
 	$(MAKE) check-constraints
 	$(MAKE) check-floorplan
+	$(MAKE) slvt
 	$(MAKE) equivalence
 	$(MAKE) early
 

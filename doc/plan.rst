@@ -500,3 +500,82 @@ butterfly unit 1                11,469
 rest of the block               25,703
 total                           48,593
 ==============================  ======
+
+Floorplan
+---------
+
+The die is a rectangle, 3 wide by 2 high, sized for 53% utilization of the core
+less the keep-out (standard cells with taps, without fill and decap, plus the
+macros), as measured on the routed design. Until RTL freeze the outline is
+computed at each floorplan from the synthesized netlist:
+
+- standard cells as synthesized (7,523 um2 at 48,593 cells);
+- scan replacement at 0.073 um2 for each of the 13,244 flip-flops;
+- five hold buffers for each of the 880 SRAM inputs;
+- 16% for the clock tree and timing repair, a midpoint of the 8 to 24% expected,
+  until a routed run measures it;
+- taps at a 25 um pitch, the macros (5,698 um2) and the 30 x 30 um keep-out.
+
+This gives a die of 223.02 x 148.50 um. The outline is fixed at RTL freeze from
+the synthesized area, the measured scan factor and the growth of the first full
+pass.
+
+.. code-block:: text
+
+    N +-------------------------------------------------------------+
+      |        | CT    |    | CT    |                     | keep-out|
+    W | front  | buf 0 | ch | buf 1 |  butterfly units    | 30 x 30 | E
+      | end    | 4 x   |    | 4 x   |  transform control  +---------+
+   MAC|        | 128x64|    | 128x64|                     |  egress | precoder
+      |        | (MY)  |    | (R0)  |  [PS0][PS1][PS2][PS3]         |
+    S +-------------------------------------------------------------+
+        register port, clocks, resets, scan
+
+- The corner-turn stands in two columns of four banks between the front end and
+  the butterfly units. Buffer 0 is mirrored (MY) so that both columns face their
+  pins into one channel, which holds the bank multiplexers and read registers.
+- The profile store is a row of four banks on the south edge under the butterfly
+  units, each with a pin channel on its west side.
+- The MAC stream enters on the west edge, the precoder stream leaves on the east
+  edge below the keep-out, and the register port, clocks, resets and test pins
+  are on the south edge.
+- The keep-out is a hard placement blockage and a routing blockage on M1 to M4,
+  with the rails cut there.
+- Macros sit on the placement grid in R0 or MY with a halo; rows beside them are
+  at least 14 um high or blocked.
+
+Signals and clocks route on M2 to M7. The power grid has M1 and M2 rails, M5 and
+M6 straps, sparse M7 straps that join M6 to M8 (both horizontal), a strap grid
+over each macro that reaches its M4 supply pins, and M8 and M9 straps that carry
+the block's supply pins. The via arrays between M6, M7 and M8 use a cut pitch
+that keeps the deck's via spacing. The static IR drop is at most 3% on each rail,
+with each 128x64 macro drawing 2.5 mW and each 256x64 macro 4 mW.
+
+Timing
+------
+
+Setup is met at SS (0.63 V, 100 C) with 5% derates and 27 ps of setup
+uncertainty, hold at SS and FF with 8 ps. The SRAM read paths end in a register
+beside each macro. Long paths are pipelined in the RTL: every multiplier has two
+stages, the sine and twiddle tables one, and the CORDIC runs one iteration a cycle.
+The running phase sum is one adder and one register, so its loop closes in one
+cycle. SLVT cells are at most 28% of instances.
+
+Each stage margin is the slack that the worst 500 endpoints may lose into the
+next stage.
+
+============  ==============  ================================
+Stage         Margin          First measured loss (worst 500)
+============  ==============  ================================
+synthesis     120 ps          145 ps worst, 85 ps median
+placement     60 ps           44 ps worst, 3 ps median
+clock tree    35 ps           not measured yet
+global route  30 ps           not measured yet
+============  ==============  ================================
+
+The loss from synthesis to placement exceeds the synthesis margin, because the
+synthesized netlist is timed without wires; the synthesis margin is revised once
+the correlation of the first full pass is known. The per-layer RC of M1 to M7 is
+fitted to OpenRCX extraction of this block, and estimates must agree with
+extraction: wire capacitance within 10% on 95% of nets over 20 um, and the worst
+500 endpoint slacks within 30 ps.
