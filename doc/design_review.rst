@@ -56,8 +56,9 @@ plusargs (see the verification plan).
      - Only ``mac_rst_n`` resets the write side; the read side follows through a
        four-phase handshake with the write side frozen. A core reset leaves the
        FIFO intact.
-     - bench run ``test=resets``: each reset alone in mid-report, all together,
-       at minimum length, from a random start, in each cycle of a FIFO transfer
+     - bench runs ``test=resets_core``, ``test=resets_mac`` and
+       ``test=resets_reg``: each reset alone in mid-report, all together, at
+       minimum length, from a random start, in each cycle of a FIFO transfer
    * - R6
      - A register reset with a write response pending left the master waiting, and
        a core reset dropped ``pc_axis_tvalid`` with ``tready`` low.
@@ -65,8 +66,8 @@ plusargs (see the verification plan).
      - Each AXI interface takes its domain's reset as ARESETn, shared with its
        partner; the interface says so. SLVERR during reset was not adopted,
        because it drives BVALID high in reset.
-     - bench run ``test=resets`` with the partner models reset alongside and an
-       access in the first cycle after each reset
+     - bench runs ``test=resets_core`` and ``test=resets_reg`` with the partner
+       models reset alongside and an access in the first cycle after each reset
    * - R7
      - Synchronous resets behind closed clock gates never saw an edge, so outputs
        left reset unknown.
@@ -112,8 +113,9 @@ plusargs (see the verification plan).
      - high
      - n0 is copied per slot in the core domain when the slot's ingest starts,
        and that copy serves the ingest and every replay.
-     - bench run ``test=resets`` (register reset mid-replay) and ``test=ordering``
-       (WINDOW_START written after the ingest)
+     - bench runs ``test=resets_reg`` (register reset mid-replay, WINDOW_START
+       written after the ingest) and ``test=workload`` (window start rewritten
+       while the slot's earlier profile replays)
    * - S2
      - Auto-replay was queued behind the next ingest, so two reports for one slot
        in a row overwrote the first profile before it was sent.
@@ -134,17 +136,17 @@ plusargs (see the verification plan).
      - medium
      - An in-report flag beside the FIFO read pointer, cleared only by the FIFO
        reset handshake; after a core reset beats are dropped only if it is set.
-     - bench run ``test=resets``: core reset between reports and inside one
+     - bench run ``test=resets_core``: core reset between reports and inside one
    * - S5
      - A core reset during an ingest left a slot with a mix of two profiles that
        could still be replayed.
      - medium
      - A valid bit per slot, cleared by a core reset and at ingest start, set after
        the last tap; a replay of an invalid slot is refused and counted.
-     - bench run ``test=resets``: replay after a core reset is refused
+     - bench run ``test=resets_core``: replay after a core reset is refused
    * - S6
      - A REPLAY write during a core reset was acknowledged and lost.
      - medium
      - The register port accepts no write while the core is in reset.
-     - bench run ``test=resets``: a REPLAY write during the reset and in the
-       first cycle after it
+     - bench run ``test=resets_core``: a REPLAY write held through the reset is
+       taken only after it
