@@ -1,4 +1,6 @@
-module bfr_corner_turn (
+module bfr_corner_turn #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         fe_rst_n,
@@ -26,9 +28,9 @@ module bfr_corner_turn (
   input  logic         rd_valid,
   input  logic         rd_buffer,
   input  logic [5:0]   rd_tone,
-  input  logic [3:0]   rd_lane_enable,
-  input  logic [11:0]  rd_lane_word,
-  output logic [255:0] rd_lane_data
+  input  logic [LANES-1:0]    rd_lane_enable,
+  input  logic [3*LANES-1:0]  rd_lane_word,
+  output logic [64*LANES-1:0] rd_lane_data
 );
 
   // write side
@@ -124,13 +126,18 @@ module bfr_corner_turn (
   logic [3:0]      bank_read;
   logic [3:0][6:0] bank_read_addr;
   logic            read_buffer;
+  logic [3:0]      lane_enable;
+  logic [11:0]     lane_word;
+
+  assign lane_enable = 4'(rd_lane_enable);
+  assign lane_word   = 12'(rd_lane_word);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_read <= 4'b0000;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        bank_read[bank] <= rd_valid & rd_lane_enable[2'(bank - int'(rd_tone[2:1]))];
+        bank_read[bank] <= rd_valid & lane_enable[2'(bank - int'(rd_tone[2:1]))];
       end
     end
   end
@@ -143,7 +150,7 @@ module bfr_corner_turn (
         logic [2:0] group;
         lane  = 2'(bank - int'(rd_tone[2:1]));
         group = 3'((rd_tone + {3'd0, lane, 1'b0}) >> 3);
-        bank_read_addr[bank] <= {group, rd_tone[0], rd_lane_word[3*lane +: 3]};
+        bank_read_addr[bank] <= {group, rd_tone[0], lane_word[3*lane +: 3]};
       end
     end
   end
@@ -205,7 +212,7 @@ module bfr_corner_turn (
   );
 
   always_ff @(posedge lane_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [1:0] bank;
       bank = 2'(lane + int'(select_rotation[2]));
       rd_lane_data[64*lane +: 64] <= bank_rdata[{select_buffer[2], bank}];

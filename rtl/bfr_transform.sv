@@ -45,11 +45,15 @@ module bfr_transform #(
   logic         ct_rd_valid;
   logic         ct_rd_buffer;
   logic [5:0]   ct_rd_tone;
-  logic [3:0]   ct_rd_lane_enable;
-  logic [11:0]  ct_rd_lane_word;
-  logic [255:0] ct_rd_lane_data;
+  localparam int LANES = (UNITS + 1) / 2;
 
-  bfr_corner_turn u_corner_turn (
+  logic [LANES-1:0]    ct_rd_lane_enable;
+  logic [3*LANES-1:0]  ct_rd_lane_word;
+  logic [64*LANES-1:0] ct_rd_lane_data;
+
+  bfr_corner_turn #(
+    .LANES (LANES)
+  ) u_corner_turn (
     .clk           (clk),
     .rst_n         (rst_n),
     .fe_rst_n      (fe_rst_n),

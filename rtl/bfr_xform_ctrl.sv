@@ -23,9 +23,9 @@ module bfr_xform_ctrl #(
   output logic                         ct_rd_valid,
   output logic                         ct_rd_buffer,
   output logic [5:0]                   ct_rd_tone,
-  output logic [3:0]                   ct_rd_lane_enable,
-  output logic [11:0]                  ct_rd_lane_word,
-  input  logic [255:0]                 ct_rd_lane_data,
+  output logic [(BFLY_UNITS+1)/2-1:0]    ct_rd_lane_enable,
+  output logic [3*((BFLY_UNITS+1)/2)-1:0] ct_rd_lane_word,
+  input  logic [64*((BFLY_UNITS+1)/2)-1:0] ct_rd_lane_data,
 
   output logic                         ps_wr_valid,
   output logic [1:0]                   ps_wr_slot,
@@ -267,22 +267,27 @@ module bfr_xform_ctrl #(
   logic [UNITS-1:0]      ingest_active;
   logic [UNITS-1:0][1:0] ingest_lane;
   logic [UNITS-1:0][3:0] ingest_entry;
-  logic [3:0]            lane_used;
-  logic [11:0]           lane_word;
+  logic [GROUPS-1:0]     lane_used;
+  logic [3*GROUPS-1:0]   lane_word;
+  logic [255:0]          lane_data;
+
+  assign lane_data = 256'(ct_rd_lane_data);
 
   always_comb begin
-    lane_used = 4'b0000;
+    lane_used = '0;
     for (int unit = 0; unit < UNITS; unit++) begin
       logic [4:0] entry;
       entry               = ingest_base + 5'(unit);
       ingest_active[unit] = (entry < 5'd16);
       ingest_entry[unit]  = entry[3:0];
       ingest_lane[unit]   = 2'(entry[4:1] - ingest_base[4:1]);
-      if (ingest_active[unit]) begin
-        lane_used[ingest_lane[unit]] = 1'b1;
+      for (int lane = 0; lane < GROUPS; lane++) begin
+        if (ingest_active[unit] && ingest_lane[unit] == 2'(lane)) begin
+          lane_used[lane] = 1'b1;
+        end
       end
     end
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < GROUPS; lane++) begin
       lane_word[3*lane +: 3] = 3'(ingest_base[3:1] + 3'(lane));
     end
   end
@@ -719,7 +724,7 @@ module bfr_xform_ctrl #(
         logic [63:0] word;
         tone    = tone_base[READ_LATENCY - 1] + {3'd0, ingest_lane[unit], 1'b0};
         product = 6'(tone * active_n0);
-        word    = ct_rd_lane_data[64*ingest_lane[unit] +: 64];
+        word    = lane_data[64*ingest_lane[unit] +: 64];
         load_half[unit]     <= tone[0];
         load_index[unit]    <= tone[5:1];
         load_data[unit]     <= ingest_entry[unit][0] ? word[63:32] : word[31:0];
