@@ -226,8 +226,16 @@ tone 16m equals V'[m] within rounding.
 Approximate multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The multipliers are exact. The reference model evaluates approximate summing of
-the low partial-product rows; its result and the decision are recorded below.
+The multipliers are exact. The reference model evaluated approximate summing of
+the low partial-product rows ("A High Speed Approximate Multiplier Design",
+Computer Engineering, 2019, section 2) for the butterfly multipliers, with the
+lowest L columns ORed instead of added. The worst output error vector against
+exact arithmetic over the eight cases is -50.8 dB at L = 8, -46.2 dB at L = 10
+and -39.8 dB at L = 12, which breaks the -40 dB limit. At L = 10 one registered
+16x16 multiplier synthesizes to 825 cells against 951 exact. The saving is
+small against the unit's working store, the error is biased, and the margin to
+the limit is thin, so approximate summing is not adopted. The model's figures
+are in the reference-model document.
 
 Reference model
 ~~~~~~~~~~~~~~~
