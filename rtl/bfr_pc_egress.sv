@@ -144,6 +144,7 @@ module bfr_pc_egress #(
       beat_busy      <= '0;
       beat_count     <= '0;
       pc_axis_tvalid <= 1'b0;
+      pc_axis_tlast  <= 1'b0;
       ev_replay_done <= 1'b0;
     end else begin
       ev_replay_done <= pc_axis_tvalid & pc_axis_tready & pc_axis_tlast;
@@ -151,6 +152,7 @@ module bfr_pc_egress #(
         beat_busy[place] <= 1'b0;
         beat_count       <= beat_count + 13'd1;
         pc_axis_tvalid   <= 1'b1;
+        pc_axis_tlast    <= &beat_count;
       end else if (pc_axis_tready) begin
         pc_axis_tvalid <= 1'b0;
       end
@@ -166,7 +168,6 @@ module bfr_pc_egress #(
     if (take) begin
       pc_axis_tdata <= {4'd0, store_data[place][55:28], 4'd0, store_data[place][27:0]};
       pc_axis_tuser <= {store_slot[place], beat_count[12:9], beat_count[3:0], 1'b0, beat_count[8:4]};
-      pc_axis_tlast <= &beat_count;
     end
   end
 
