@@ -404,8 +404,8 @@ the FIFO and one held in the read register). If the reset fell
 inside a report (a beat without ``tlast`` had been read from the FIFO), the
 unpacker drops beats up to and including the next ``tlast`` and counts a dropped
 report; otherwise the next report is processed normally.
-``pc_axis_tvalid`` is low from the second core_clk edge after ``core_rst_n`` is
-sampled low.
+``pc_axis_tvalid`` and ``pc_axis_tlast`` are low from the second core_clk edge
+after ``core_rst_n`` is sampled low.
 
 ``reg_rst_n`` alone clears the registers, counters and IRQ_STATUS; the core
 finishes its current job and the queued ones. A register write during the reset
