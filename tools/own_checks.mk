@@ -1,0 +1,18 @@
+# simulator steps of the own checks
+
+POPPY ?= poppy
+
+# four-state RTL simulation from power-up, in build folder $(1), with report $(2)
+define simulate_four_state
+	printf '%s\n' $(FOUR_STATE_FILES) > $(1)/files.f
+	cd $(1) && $(POPPY) sim -f files.f --top bfr_four_state_tb --threads 1 --build-threads $(NUM_CORES) \
+	  --timescale 1ps/1fs +report=$(abspath $(2)) > sim.log 2>&1; status=$$?; grep '^four_state:' sim.log; exit $$status
+endef
+
+# shift through every chain of netlist $(2) in build folder $(1), with the kit's cell models and no timing
+# the exit status goes to sim.status, so that the judge still writes a report after a crash
+define simulate_scan_shift
+	printf '%s\n' $(abspath $(1))/models/*.v $(SCAN_SHIFT_MODELS) $(abspath $(2)) $(PROJECT_DIR)/checks/scan_shift/bfr_scan_shift_tb.sv > $(1)/files.f
+	cd $(1) && $(POPPY) sim -f files.f --top bfr_scan_shift_tb --threads 1 --build-threads $(NUM_CORES) -nospecify \
+	  --timescale 1ns/1ps +cycles=$$(cat cycles) > sim.log 2>&1; echo $$? > sim.status; grep '^scan_shift:' sim.log || true
+endef
