@@ -2,6 +2,7 @@ PROJECT_DIR := $(abspath .)
 BUILD ?= build/bfr
 DESIGN_JSON ?= design.json
 NUM_CORES ?= 4
+LAYOUT_CORES ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_LIST = LVT RVT SLVT
 
@@ -13,7 +14,7 @@ ORFS_HOME = $(abspath $(BUILD))/orfs
 PLACED_DEF = $(BUILD)/placed.def
 RTL_FILES = $(wildcard rtl/*.sv)
 
-.PHONY: all ci ci-function ci-model slvt tech synth floorplan place placed check-constraints check-floorplan equivalence early margins margins-cts picture ci-flow clean-flow
+.PHONY: all ci ci-function ci-model slvt tech synth floorplan place placed cts route finish final check-constraints check-floorplan check-scan equivalence early margins margins-cts margins-route picture picture-final signoff own-checks ci-flow clean-flow
 all: ci-flow
 
 -include $(TECH_MK)
@@ -30,6 +31,27 @@ floorplan: $(TECH_MK) flow-floorplan
 place: $(TECH_MK) flow-place
 placed: $(PLACED_DEF)
 
+# clock tree, routing with the last repair and fill, then the final database and GDS
+FINAL_DIR = $(BUILD)/final
+FINAL_DEF = $(FINAL_DIR)/bfr_top.def
+cts: $(TECH_MK) flow-cts
+route: $(TECH_MK) flow-route
+finish: $(TECH_MK) flow-finish
+final: $(FINAL_DEF)
+
+$(ORFS_RESULTS)/6_final.gds:
+	$(MAKE) NUM_CORES=$(LAYOUT_CORES) finish
+
+$(FINAL_DEF): $(ORFS_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/bfr_top.odb
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/bfr_top.gds
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/bfr_top.v
+	cp $(ORFS_RESULTS)/6_final.spef $(FINAL_DIR)/bfr_top.spef
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/bfr_top.sdc
+	cp $(ORFS_RESULTS)/scan_chains.tsv $(ORFS_RESULTS)/scan_chain_summary.tsv $(FINAL_DIR)/
+	cp $(ORFS_RESULTS)/6_final.def $@
+
 # checks of the placed design
 check-constraints: $(PLACED_DEF)
 	BFR_DEF=$(PLACED_DEF) BFR_SDC=constraints/bfr_flow.sdc \
@@ -38,6 +60,12 @@ check-constraints: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	BFR_DEF=$(PLACED_DEF) BFR_CONFIG=flow/config.mk BFR_REPORT=$(BUILD)/floorplan_check.txt \
 	  $(call run_check,checks/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+
+# scan chains as stitched, on the placed design or, with SCAN_DEF, the final one
+SCAN_DEF ?= $(PLACED_DEF)
+check-scan: $(SCAN_DEF)
+	BFR_DEF=$(SCAN_DEF) BFR_CHAINS=$(ORFS_RESULTS)/scan_chains.tsv BFR_CHAIN_SUMMARY=$(ORFS_RESULTS)/scan_chain_summary.tsv \
+	  BFR_REPORT=$(BUILD)/scan_check.txt $(call run_check,checks/check_scan.tcl,$(BUILD)/check_scan.log)
 
 slvt: $(PLACED_DEF)
 	python3 checks/slvt_share.py $(PLACED_DEF) $(BUILD)/slvt_share.txt
@@ -50,7 +78,7 @@ $(BUILD)/slack_place.tsv: STAGE_ODB = 3_place.odb
 $(BUILD)/slack_cts.tsv: STAGE_ODB = 4_cts.odb
 $(BUILD)/slack_cts.tsv: CLOCK_TREE = 1
 $(BUILD)/slack_%.tsv: $(PLACED_DEF) checks/stage_slack.tcl
-	BFR_ODB=$(ORFS_RESULTS)/$(STAGE_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_CLOCK_TREE=$(CLOCK_TREE) BFR_OUT=$@ \
+	BFR_ODB=$(ORFS_RESULTS)/$(STAGE_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_CLOCK_TREE=$(CLOCK_TREE) BFR_GLOBAL_ROUTE=$(GLOBAL_ROUTE) BFR_SPEF=$(SPEF) BFR_LAYER_RC=$(LAYER_RC) BFR_OUT=$@ \
 	  $(PNR_RUN) checks/stage_slack.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
 margins: $(BUILD)/slack_synth.tsv $(BUILD)/slack_place.tsv
@@ -59,20 +87,52 @@ margins: $(BUILD)/slack_synth.tsv $(BUILD)/slack_place.tsv
 margins-cts: $(BUILD)/slack_place.tsv $(BUILD)/slack_cts.tsv
 	tclsh checks/stage_margin.tcl $^ $(PLACE_MARGIN_PS)
 
+CTS_MARGIN_PS = 35
+$(BUILD)/slack_route.tsv: STAGE_ODB = 5_1_grt.odb
+$(BUILD)/slack_route.tsv: CLOCK_TREE = 1
+$(BUILD)/slack_route.tsv: GLOBAL_ROUTE = 1
+GLOBAL_ROUTE_MARGIN_PS = 30
+$(BUILD)/slack_final.tsv: STAGE_ODB = 6_final.odb
+$(BUILD)/slack_final.tsv: CLOCK_TREE = 1
+$(BUILD)/slack_final.tsv: SPEF = $(ORFS_RESULTS)/6_final.spef
+margins-route: $(BUILD)/slack_cts.tsv $(BUILD)/slack_route.tsv $(BUILD)/slack_final.tsv
+	tclsh checks/stage_margin.tcl $(BUILD)/slack_cts.tsv $(BUILD)/slack_route.tsv $(CTS_MARGIN_PS)
+	tclsh checks/stage_margin.tcl $(BUILD)/slack_route.tsv $(BUILD)/slack_final.tsv $(GLOBAL_ROUTE_MARGIN_PS)
+
 # layout picture of the placed design
 picture: $(PLACED_DEF)
 	mkdir -p doc/images
 	BFR_DEF=$(abspath $(PLACED_DEF)) BFR_IMAGE=$(PROJECT_DIR)/doc/images/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 1 flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
 
+# picture of the final layout, power straps hidden
+picture-final: $(FINAL_DEF)
+	mkdir -p doc/images
+	BFR_DEF=$(abspath $(FINAL_DEF)) BFR_IMAGE=$(PROJECT_DIR)/doc/images/final.png BFR_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 1 flow/picture.tcl > $(BUILD)/picture_final.log 2>&1 || (tail -20 $(BUILD)/picture_final.log; exit 1)
+
 early: $(PLACED_DEF)
 	signoff run signoff/bfr.toml --early $(PLACED_DEF)
+
+# the whole sign-off from a clean checkout, then the project's own checks
+OWN_CHECKS ?= check-floorplan check-scan
+own-checks: SCAN_DEF = $(FINAL_DEF)
+signoff:
+	$(MAKE) tech
+	$(MAKE) synth
+	$(MAKE) NUM_CORES=$(LAYOUT_CORES) place
+	$(MAKE) NUM_CORES=$(LAYOUT_CORES) route
+	$(MAKE) NUM_CORES=$(LAYOUT_CORES) finish
+	$(MAKE) final
+	signoff run signoff/bfr.toml --out build/signoff/full; status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 # continuous integration: bench and mutants, the model's self-tests, then the flow
 ci: ci-function ci-model ci-flow
 
 ci-function:
-	signoff run signoff/bfr.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/bfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci-model:
 	python3 model/test_model.py
@@ -85,9 +145,85 @@ ci-flow:
 	$(MAKE) placed
 	$(MAKE) check-constraints
 	$(MAKE) check-floorplan
+	$(MAKE) check-scan
 	$(MAKE) slvt
 	$(MAKE) equivalence
 	$(MAKE) early
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# own checks beyond sign-off: four-state reset, scan shift, RC fit, correlation, utilization
+OWN_DIR ?= build/ownchecks
+ROUTED_ODB ?= $(FINAL_DIR)/bfr_top.odb
+ROUTED_NETLIST ?= $(FINAL_DIR)/bfr_top.v
+CHAIN_SUMMARY ?= $(FINAL_DIR)/scan_chain_summary.tsv
+GROUTED_ODB ?= $(ORFS_RESULTS)/5_1_grt.odb
+LAYER_RC ?= flow/layer_rc.tcl
+ROUTE_MARGIN_PS = 30
+
+.PHONY: four-state scan-shift rc-fit correlation utilization
+own-checks: four-state scan-shift rc-fit correlation utilization
+
+include tools/own_checks.mk
+
+FOUR_STATE_DIR = $(OWN_DIR)/four_state
+FOUR_STATE_REPORT ?= runs/four_state.txt
+FOUR_STATE_RTL ?= $(PROJECT_DIR)/rtl
+FOUR_STATE_FILES = $(patsubst $(PROJECT_DIR)/rtl/%,$(FOUR_STATE_RTL)/%,$(SOURCES)) \
+  $(addprefix $(PROJECT_DIR)/,tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv \
+  checks/four_state/bfr_gate_probe.sv checks/four_state/bfr_four_state_tb.sv)
+
+four-state:
+	rm -f $(FOUR_STATE_REPORT)
+	mkdir -p $(FOUR_STATE_DIR)
+	$(call simulate_four_state,$(FOUR_STATE_DIR),$(FOUR_STATE_REPORT))
+	grep -q '^result: pass' $(FOUR_STATE_REPORT)
+
+SCAN_SHIFT_DIR = $(OWN_DIR)/scan_shift
+SCAN_SHIFT_REPORT ?= runs/scan_shift.txt
+SCAN_SHIFT_MODELS = $(addprefix $(PROJECT_DIR)/tb/models/,ICGx2_ASAP7_75t_R.sv fakeram7_128x64.sv fakeram_256x64.sv)
+
+scan-shift:
+	rm -f $(SCAN_SHIFT_REPORT)
+	rm -rf $(SCAN_SHIFT_DIR) && mkdir -p $(SCAN_SHIFT_DIR)
+	python3 checks/scan_shift/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(SCAN_SHIFT_DIR)/models ICGx2_ASAP7_75t_R
+	python3 checks/scan_shift/chains.py trace $(ROUTED_NETLIST) $(SCAN_SHIFT_DIR)
+	$(call simulate_scan_shift,$(SCAN_SHIFT_DIR),$(ROUTED_NETLIST))
+	python3 checks/scan_shift/chains.py judge $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_DIR)/sim.log $(SCAN_SHIFT_REPORT) $(CHAIN_SUMMARY)
+
+RC_FIT_DIR = $(OWN_DIR)/rc_fit
+RC_FIT_REPORT ?= runs/rc_fit.txt
+
+rc-fit:
+	rm -f $(RC_FIT_REPORT)
+	mkdir -p $(RC_FIT_DIR)
+	BFR_ROUTED_ODB=$(ROUTED_ODB) BFR_OUT=$(RC_FIT_DIR) $(PNR_RUN) checks/rc_fit/extract.tcl > $(RC_FIT_DIR)/extract.log 2>&1 \
+	  || (tail -20 $(RC_FIT_DIR)/extract.log; exit 1)
+	python3 checks/rc_fit/fit_rc.py $(RC_FIT_DIR)/routed.def $(RC_FIT_DIR)/routed.spef $(PLATFORM_DIR)/setRC.tcl $(LAYER_RC) $(RC_FIT_REPORT)
+
+CORRELATION_DIR = $(OWN_DIR)/correlation
+CORRELATION_REPORT ?= runs/correlation.txt
+CORRELATION_SPEF ?= $(RC_FIT_DIR)/routed.spef
+
+# the estimates use the RC just fitted to the same routed design
+correlation: rc-fit
+	rm -f $(CORRELATION_REPORT)
+	mkdir -p $(CORRELATION_DIR)
+	BFR_ODB=$(GROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(LAYER_RC) \
+	  BFR_NETS_OUT=$(CORRELATION_DIR)/estimated_nets.tsv BFR_SLACK_OUT=$(CORRELATION_DIR)/estimated_slack.tsv \
+	  $(PNR_RUN) checks/correlation/parasitics.tcl > $(CORRELATION_DIR)/estimated.log 2>&1 || (tail -20 $(CORRELATION_DIR)/estimated.log; exit 1)
+	BFR_ODB=$(ROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_SPEF=$(CORRELATION_SPEF) \
+	  BFR_NETS_OUT=$(CORRELATION_DIR)/extracted_nets.tsv BFR_SLACK_OUT=$(CORRELATION_DIR)/extracted_slack.tsv \
+	  $(PNR_RUN) checks/correlation/parasitics.tcl > $(CORRELATION_DIR)/extracted.log 2>&1 || (tail -20 $(CORRELATION_DIR)/extracted.log; exit 1)
+	tclsh checks/stage_margin.tcl $(CORRELATION_DIR)/estimated_slack.tsv $(CORRELATION_DIR)/extracted_slack.tsv $(ROUTE_MARGIN_PS) \
+	  > $(CORRELATION_DIR)/margin.txt; echo $$? >> $(CORRELATION_DIR)/margin.txt
+	python3 checks/correlation/compare.py $(CORRELATION_DIR) $(CORRELATION_REPORT)
+
+UTILIZATION_REPORT ?= runs/utilization.txt
+
+utilization:
+	rm -f $(UTILIZATION_REPORT)
+	mkdir -p $(OWN_DIR)
+	BFR_ODB=$(ROUTED_ODB) BFR_CONFIG=flow/config.mk BFR_REPORT=$(UTILIZATION_REPORT) \
+	  $(PNR_RUN) checks/correlation/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; tail -14 $(OWN_DIR)/utilization.log; exit $$status

@@ -13,7 +13,11 @@ if {[info exists ::env(BFR_CLOCK_TREE)] && $::env(BFR_CLOCK_TREE) eq "1"} {
   set ::clock_tree_built 1
 }
 source $::env(BFR_SDC)
-source $platform/setRC.tcl
+if {[info exists ::env(BFR_LAYER_RC)] && $::env(BFR_LAYER_RC) ne ""} {
+  source $::env(BFR_LAYER_RC)
+} else {
+  source $platform/setRC.tcl
+}
 
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -22,7 +26,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+if {[info exists ::env(BFR_SPEF)] && $::env(BFR_SPEF) ne ""} {
+  read_spef $::env(BFR_SPEF)
+} elseif {[info exists ::env(BFR_GLOBAL_ROUTE)] && $::env(BFR_GLOBAL_ROUTE) eq "1"} {
+  set_routing_layers -signal M2-M7
+  global_route
+  estimate_parasitics -global_routing
+} elseif {$placed} {
   estimate_parasitics -placement
 }
 

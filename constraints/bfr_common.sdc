@@ -65,8 +65,12 @@ set axil_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb
   axil_bready axil_araddr[*] axil_arvalid axil_rready}]
 set axil_outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
   axil_rdata[*] axil_rresp[*] axil_rvalid}]
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set test_enables [get_ports {test_mode scan_en}]
+# chains 0 to 6 hold the core_clk flip-flops, chain 7 those of mac_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set mac_scan_in [get_ports {scan_in[7]}]
+set mac_scan_out [get_ports {scan_out[7]}]
 
 if {$bfr_mode eq "shift"} {
   port_delays $mac_ref 3000 $fb_inputs $fb_outputs
@@ -75,8 +79,10 @@ if {$bfr_mode eq "shift"} {
   port_delays $core_ref 3000 [get_ports {reg_clk_en core_rst_n}] {}
   port_delays $reg_ref 3000 [get_ports reg_rst_n] [get_ports irq]
   port_delays $mac_ref 3000 [get_ports mac_rst_n] {}
-  port_delays $core_ref 3000 $test_inputs $test_outputs -add_delay
-  port_delays $mac_ref 3000 $test_inputs $test_outputs -add_delay
+  port_delays $core_ref 3000 $test_enables {} -add_delay
+  port_delays $mac_ref 3000 $test_enables {} -add_delay
+  port_delays $core_ref 3000 $core_scan_in $core_scan_out
+  port_delays $mac_ref 3000 $mac_scan_in $mac_scan_out
 } else {
   # MAC feedback stream, west edge
   port_delays $mac_ref 700 $fb_inputs $fb_outputs
@@ -92,17 +98,18 @@ if {$bfr_mode eq "shift"} {
   port_delays $reg_ref [expr {$reg_period / 2}] [get_ports reg_rst_n] [get_ports irq]
   port_delays $mac_ref [expr {$mac_period / 2}] [get_ports mac_rst_n] {}
 
-  # test ports, timed against both shift clocks
-  set test_enables [get_ports {test_mode scan_en}]
+  # test enables against both shift clocks, and each chain's ports against its own clock
   if {$bfr_mode eq "flow"} {
     # In the flow the enables are free, and they change only in shift, where 7 ns remain after the
     # port delay. Timing them from the port edge at the functional period is still stricter.
     port_delays $core_ref 0 $test_enables {} -add_delay
     port_delays $mac_ref 0 $test_enables {} -add_delay
-    set test_inputs [get_ports {scan_in[*]}]
+  } else {
+    port_delays $core_ref [expr {$core_period / 2}] $test_enables {} -add_delay
+    port_delays $mac_ref [expr {$mac_period / 2}] $test_enables {} -add_delay
   }
-  port_delays $core_ref [expr {$core_period / 2}] $test_inputs $test_outputs -add_delay
-  port_delays $mac_ref [expr {$mac_period / 2}] $test_inputs $test_outputs -add_delay
+  port_delays $core_ref [expr {$core_period / 2}] $core_scan_in $core_scan_out
+  port_delays $mac_ref [expr {$mac_period / 2}] $mac_scan_in $mac_scan_out
 }
 
 # feedback FIFO crossing

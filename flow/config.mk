@@ -19,6 +19,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# wire estimates of every stage, fitted to extraction of the routed block
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/die_area.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
@@ -32,6 +35,9 @@ export BFR_UTILIZATION = 53
 export BFR_ASPECT = 1.5
 export BFR_CORE_MARGIN = 2.16
 export BFR_KEEPOUT = 30
+# The outline is fixed at RTL freeze from the growth measured on the routed design, so a later netlist cannot move it.
+export BFR_DIE_WIDTH = 216.00
+export BFR_DIE_HEIGHT = 143.64
 
 # placement
 export GPL_TIMING_DRIVEN = 1
@@ -39,11 +45,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The fitted estimates land within -7 to +12 ps of extraction, so setup repair aims 20 ps above zero.
+export SETUP_SLACK_MARGIN = 20
 
-# routing and reports
+# routing, the last repair and fill
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/eco.tcl
+
+# reports
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl

@@ -28,7 +28,8 @@ foreach inst [$block getInsts] {
 set scan_area_per_flop 0.073
 set hold_buffers_per_pin 5
 set hold_buffer_area [expr {0.054 * 3 * 0.27}]
-set tree_and_repair 0.16
+# The first routed pass grew the scan netlist by 4.8% in the tree, hold buffers and repair.
+set tree_and_repair 0.05
 set utilization [expr {$::env(BFR_UTILIZATION) / 100.0}]
 set aspect $::env(BFR_ASPECT)
 set margin $::env(BFR_CORE_MARGIN)
@@ -60,12 +61,14 @@ set grid_y 0.54
 set height [expr {ceil($height / $grid_y) * $grid_y}]
 puts "die_area: height [format %.2f $height] um from the netlist"
 
+set width [expr {ceil($aspect * $height / $grid_x) * $grid_x}]
+
 # a fixed outline wins over the estimate
 if {[info exists ::env(BFR_DIE_HEIGHT)] && $::env(BFR_DIE_HEIGHT) ne ""} {
-  set height [expr {ceil($::env(BFR_DIE_HEIGHT) / $grid_y) * $grid_y}]
-  puts "die_area: height [format %.2f $height] um as fixed"
+  set height $::env(BFR_DIE_HEIGHT)
+  set width $::env(BFR_DIE_WIDTH)
+  puts "die_area: [format %.2f $width] x [format %.2f $height] um as fixed"
 }
-set width [expr {ceil($aspect * $height / $grid_x) * $grid_x}]
 set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - pow($keepout - $margin, 2)}]
 
 puts "die_area: synthesized cells [format %.1f $cell_area] um2, $flops flip-flops, macros [format %.1f $macro_area] um2"

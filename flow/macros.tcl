@@ -51,11 +51,14 @@ proc place {inst x y orient} {
 set bank_width [microns [[[lindex $corner_turn 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $corner_turn 0] getMaster] getHeight]]
 set channel 20.0
+# Abutted banks left the router's wire to a bank's top pin too close to the bank above, so the
+# banks of a column stand one macro step apart.
+set bank_pitch [expr {$bank_height + $macro_step_y}]
 set column_0 [expr {$core_x + 0.2 * $core_width}]
 set column_1 [expr {$column_0 + $bank_width + $channel}]
-set column_bottom [on_grid [expr {$core_top - 4 * $bank_height}] $core_y $macro_step_y]
+set column_bottom [on_grid [expr {$core_top - 3 * $bank_pitch - $bank_height}] $core_y $macro_step_y]
 foreach inst $corner_turn index {0 1 2 3 4 5 6 7} {
-  set y [expr {$column_bottom + (3 - ($index % 4)) * $bank_height}]
+  set y [expr {$column_bottom + (3 - ($index % 4)) * $bank_pitch}]
   if {$index < 4} {
     place $inst $column_0 $y MY
   } else {

@@ -8,7 +8,13 @@ foreach macro {fakeram7_128x64 fakeram_256x64} {
 }
 read_def $::env(BFR_DEF)
 
-# macros, keep-out and the density of the cells, which are too small to draw at this width
-save_image -width 800 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  -display_option {{Misc/Instances/*} false} -display_option {{Heat Maps/Placement Density} true} \
-  -display_option {{Instances/Physical/*} false} $::env(BFR_IMAGE)
+set options {-display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}}
+if {[info exists ::env(BFR_ROUTED)]} {
+  # routed layout with its signal and clock wires, fill cells left out
+  lappend options -display_option {{Instances/Physical/*} false}
+} else {
+  # macros, keep-out and the density of the cells, which are too small to draw at this width
+  lappend options -display_option {{Misc/Instances/*} false} -display_option {{Heat Maps/Placement Density} true} \
+    -display_option {{Instances/Physical/*} false}
+}
+save_image -width 800 {*}$options $::env(BFR_IMAGE)

@@ -1,0 +1,152 @@
+# scan chains of a placed or routed design against the chain list written when they were stitched
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro {fakeram7_128x64 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(BFR_DEF)
+
+set block [ord::get_db_block]
+set misses 0
+set lines {}
+
+proc result {name ok text} {
+  global lines misses
+  lappend lines [format "%-16s %-4s %s" $name [expr {$ok ? "pass" : "MISS"}] $text]
+  if {!$ok} {
+    incr misses
+  }
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# port behind a clock pin, through the tree's buffers and inverters and the clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set iterm [driver $net]
+    if {$iterm eq "NULL"} {
+      break
+    }
+    set inst [$iterm getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+# scan path back from a net to the flip-flop or port that drives it, through buffers and inverters
+proc scan_source {net inversions_name} {
+  upvar $inversions_name inversions
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set iterm [driver $net]
+    if {$iterm eq "NULL"} {
+      return [list none ""]
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list flop $inst]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return [list none $master]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none loop]
+}
+
+# chain list
+set expected {}
+set channel [open $::env(BFR_CHAINS) r]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] chain position name clock
+  dict lappend expected $chain $name
+}
+close $channel
+set summary {}
+set channel [open $::env(BFR_CHAIN_SUMMARY) r]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] chain clock length scan_in scan_out polarity
+  dict set summary $chain [list $clock $length $polarity]
+}
+close $channel
+
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+
+# each chain traced back from its scan output
+set on_chain 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set inversions 0
+  set order {}
+  set clocks {}
+  set fault ""
+  lassign [scan_source [$scan_out getNet] inversions] kind source
+  while {$kind eq "flop"} {
+    set order [linsert $order 0 [string map {\\ {}} [$source getName]]]
+    dict incr clocks [clock_root [[$source findITerm CLK] getNet]]
+    if {[llength $order] > $flops} {
+      set fault "loop"
+      break
+    }
+    incr inversions
+    lassign [scan_source [[$source findITerm SI] getNet] inversions] kind source
+  }
+  if {$fault eq "" && ($kind ne "port" || $source ne "scan_in\[$chain\]")} {
+    set fault "starts at $kind $source"
+  }
+  incr on_chain [llength $order]
+  lassign [dict get $summary $chain] clock length polarity
+  set measured [expr {$inversions % 2 ? "inverted" : "true"}]
+  set last [lindex $order end]
+
+  set ok [expr {$fault eq "" && [dict keys $clocks] eq [list $clock] && [llength $order] == $length
+    && $measured eq $polarity && $order eq [dict get $expected $chain]
+    && ![regexp {_sync\.stage1} $last]}]
+  result chain_$chain $ok [format "%d flip-flops on %s, %s; %s" [llength $order] [join [dict keys $clocks] /] $measured \
+    [expr {$fault eq "" ? "ends on $last" : $fault}]]
+}
+result all_flops [expr {$on_chain == $flops}] "$on_chain of $flops scan flip-flops on a chain"
+
+set channel [open $::env(BFR_REPORT) w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+if {$misses} {
+  puts "check_scan: $misses misses"
+  exit 1
+}
+puts "check_scan: every chain as listed"
