@@ -4,3 +4,12 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 003-clock-tree-trial,2026-12-23,f8cadd0 with uncommitted RTL,clock tree (4_1),15.70,0.00,10.16,,not routed,11611
 004-reworked-units,2026-12-23,4e4ceb9,placement (3_5),4.80,0.00,0.85,0.0998,not routed,9031
 004-reworked-units,2026-12-23,4e4ceb9,clock tree (4_1),15.36,0.00,10.45,,not routed,
+005-first-route,2026-12-23,8d0d0df with uncommitted layout scripts,global route (5_1),-145.09,-1128.55,,0,not routed,
+005-first-route,2026-12-23,240c3b6 RTL with uncommitted layout scripts,routed (5_2),10.24,0.00,5.91,0,6,9363
+005-first-route,2026-12-23,240c3b6 RTL with uncommitted layout scripts,routed (5_2),13.71,0.00,7.42,0,0,9359
+007-sram-clock-buffers,2026-12-23,240c3b6 RTL with uncommitted layout scripts,routed (5_2),17.89,0.00,9.83,0,0,9327
+008-outline-and-wire-rc,2026-12-23,0f9eaec with uncommitted layout scripts,routed (5_2),15.40,0.00,6.56,0,0,9348
+008-outline-and-wire-rc,2026-12-23,0f9eaec with uncommitted layout scripts,routed (5_2),3.71,0.00,9.44,0,0,9298
+008-outline-and-wire-rc,2026-12-23,0f9eaec with uncommitted layout scripts,routed (5_2),22.60,0.00,9.45,0,0,9299
+009-full-signoff,2026-12-23,c67db86 with uncommitted layout scripts,sign-off (whole run),31.43,0.00,9.10,0,0,9299
+009-full-signoff,2026-12-23,c67db86 with uncommitted layout scripts and sign-off entries,sign-off (third whole run: PASS),31.43,0.00,9.10,0,0,9299
