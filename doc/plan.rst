@@ -431,7 +431,8 @@ are 1, every clock gate is held open through its test enable, core_clk and mac_c
 shift at 100 MHz, and reg_clk is core_clk passed through its gate. Every
 flip-flop is a scan flip-flop. Chains never mix the core_clk and mac_clk domains,
 a link between gated branches gets hold margin for their skew, and no chain ends
-on a synchronizer's first stage. The flow's own constraints leave ``scan_en`` and
+on a synchronizer's first stage. Chains 0 to 6 hold the core_clk flip-flops and
+chain 7 those of mac_clk. The flow's own constraints leave ``scan_en`` and
 ``test_mode`` free, so shift paths through the open gates are timed and
 hold-repaired during layout; the sign-off modes set them by case analysis.
 
@@ -509,24 +510,25 @@ rest of the block               25,703
 total                           48,593
 ==============================  ======
 
+Sizing the corner-turn's read lanes by the number of units then brought the
+synthesized count to 48,284 cells, the count of the RTL at freeze.
+
 Floorplan
 ---------
 
 The die is a rectangle, 3 wide by 2 high, sized for 53% utilization of the core
 less the keep-out (standard cells with taps, without fill and decap, plus the
-macros), as measured on the routed design. Until RTL freeze the outline is
-computed at each floorplan from the synthesized netlist:
+macros), as measured on the routed design. The outline was sized from the synthesized netlist:
 
 - standard cells as synthesized (7,523 um2 at 48,593 cells);
 - scan replacement at 0.073 um2 for each of the 13,244 flip-flops;
 - five hold buffers for each of the 880 SRAM inputs;
-- 16% for the clock tree and timing repair, a midpoint of the 8 to 24% expected,
-  until a routed run measures it;
+- 5% for the clock tree, hold buffers and timing repair, as measured on the first
+  routed pass (4.8%);
 - taps at a 25 um pitch, the macros (5,698 um2) and the 30 x 30 um keep-out.
 
-This gives a die of 223.02 x 148.50 um. The outline is fixed at RTL freeze from
-the synthesized area, the measured scan factor and the growth of the first full
-pass.
+The outline is fixed at RTL freeze at 216.00 x 143.64 um (31,026 um2), which the
+routed design fills to 52.2%.
 
 .. code-block:: text
 
@@ -575,15 +577,25 @@ next stage.
 ============  ==============  ================================
 Stage         Margin          First measured loss (worst 500)
 ============  ==============  ================================
-synthesis     120 ps          145 ps worst, 85 ps median
-placement     60 ps           44 ps worst, 3 ps median
-clock tree    35 ps           not measured yet
-global route  30 ps           not measured yet
+synthesis     120 ps          127 ps worst, 67 ps median
+placement     60 ps           40 ps worst, -1 ps median
+clock tree    35 ps           45 ps worst, 2 ps median
+global route  30 ps           11 ps worst, 0 ps median
 ============  ==============  ================================
 
-The loss from synthesis to placement exceeds the synthesis margin, because the
-synthesized netlist is timed without wires; the synthesis margin is revised once
-the correlation of the first full pass is known. The per-layer RC of M1 to M7 is
+Each row gives the loss from that stage into the next, measured on the routed
+design of record (run 009). The loss from synthesis to placement exceeds the
+synthesis margin, because the synthesized netlist is timed without wires, and
+one endpoint that repair downsized at global route exceeds the clock-tree
+margin; both stand as open items. The per-layer RC of M1 to M7 is
 fitted to OpenRCX extraction of this block, and estimates must agree with
 extraction: wire capacitance within 10% on 95% of nets over 20 um, and the worst
 500 endpoint slacks within 30 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1c9592d (two butterfly units, 48,284 cells
+synthesized). The outline is fixed at 216.00 x 143.64 um. A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded in
+``runs/``.

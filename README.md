@@ -8,54 +8,54 @@ matrices, aligns their phase from tone to tone, and interpolates them to all
 replayed to the precoder on request. The block is flat on ASAP7 with twelve SRAM
 macros and runs at 1.12 GHz.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/final.png)
 
 ## Targets
 
-Figures come from commit 4e4ceb9 (the RTL of record), built by `make ci` and
-recorded in `runs/` (run 004). The design has not been routed yet, so it is
-not signed off: no whole `signoff run` has been made.
+The RTL is frozen at commit 1c9592d. Figures come from the routed design of
+record (run 008, pass 3, built from that RTL) and its whole sign-off run
+(run 009), unless a row names another run. Sign-off gave SIGNOFF PASS in both
+modes at every corner. Three targets that the project's own scripts measure
+are still missed (see Status), so the release is not yet complete.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 48,000 (ceiling 96,000) | 48,593 synthesized | run 004 |
+| Standard cells | about 48,000 (ceiling 96,000) | 48,284 synthesized, 54,303 routed | run 008 |
 | Butterfly units | 2 to 6, nearest 48,000 cells | 2 | bench `FIGURE butterfly_units` |
 | Cycles per segment, scaled to 4 units | at most 16,000 | 12,071 (24,142 at 2 units) | bench run `test=workload` |
 | Front end, cycles per report | at most 8,000 | 7,687 to 7,716 | front-end unit bench |
-| Error vector against double precision | none set | -42.7 to -52.4 dB | `python3 model/bfr_double.py` |
-| Setup at SS, 892.857 ps, OCV and 27 ps uncertainty | WNS >= 0 | +4.8 ps placed, +15.4 ps after a clock-tree trial | runs 004 |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +10.45 ps at FF after the clock-tree trial | run 004 |
-| Utilization, routed | 53% | 47.9% placed (routed not measured) | floorplan check, run 004 |
-| Keep-out, pin edges, macro orientation, layers | as planned | pass | floorplan check, run 004 |
+| Setup at SS with OCV and 27 ps uncertainty | WNS >= 0 | +31.4 ps (func), +551.7 ps (shift), TNS 0 | run 009 |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +29.2 ps SS, +9.1 ps FF | run 009 |
+| Port budgets (700, 360, 890 ps) and clocks | as specified | pass; skew 16.8 ps, worst clock slew 34.7 ps | run 009 |
 | SLVT share of instances | at most 28% | 5.8% placed | `checks/slvt_share.py`, run 004 |
-| Static IR drop per rail | at most 3% | not measured (no routed design) | |
-| RC correlation, stage margins after routing | see the specification | not measured | |
-| Stage margin, synthesis to placement | 120 ps | 145 ps lost (worst of 500) | run 004 |
-| Stage margin, placement to clock tree | 60 ps | 44 ps lost | run 004 |
-| Bench on the RTL | every run passes | 11 of 11 | `signoff run --only bench` |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` |
-| Equivalence, placed netlist to RTL | proved | equivalent | `make equivalence` |
+| Static IR drop per rail | at most 3% | 2.40% | run 009 |
+| Outline, utilization (routed) | 3:2, 53% | 216.00 x 143.64 um, 52.2% | `make utilization`, run 008 |
+| Keep-out, pin edges, macro orientation, layers | as planned | pass | floorplan check |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | run 009 |
+| Scan chains | every flip-flop, per domain | 8 chains, 13,170 flip-flops, shift simulation passes | `make scan-shift` |
+| Four-state simulation | no unknown control output after reset | pass | `make four-state` |
+| Wire capacitance against extraction | within 10% on 95% of nets over 20 um | 53.3% | `make correlation`, run 008 |
+| Worst 500 endpoint slacks against extraction | within 30 ps | within 30 ps (-6.9 to +11.8 ps) | run 008 |
+| Stage losses, synthesis, placement, clock tree, global route | 120, 60, 35, 30 ps | 127.3, 40.4, 45.0, 11.2 ps | run 009 |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | 11 of 11 runs, 99.8% of lines and 99.6% of branches, 29 of 30 and 20 of 20 | sign-off run 009 |
+| Error vector against double precision | none set | -42.7 to -52.4 dB | `python3 model/bfr_double.py` |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the whole RTL at
-full size, the top-level testbench, constraints by mode, and the flow through
-placement on the designed floorplan within the period at SS.
+Closed: the specification and interface, the reference model, the RTL at full
+size (frozen), the top-level testbench with coverage and mutants, constraints
+by mode, the layout to GDS with scan, clock tree and routing, and a whole
+sign-off run with SIGNOFF PASS.
 
-Open:
+Open (also in `signoff/pending`):
 
-- Scan stitching, clock tree, routing, GDS and the whole sign-off run in both
-  modes.
-- The own checks that sign-off does not make: scan shift simulation, four-state
-  simulation, RC fit, correlation, routed utilization.
-- RTL freeze and the outline fixed from the first full pass.
-- Two mutants survive, and neither can be seen at the ports: a profile bank's
-  chip enable stuck at one (power only), and the word index of a corner-turn
-  read lane that is unused at two units.
-- At two units three of the corner-turn's four read lanes are unused logic; 32
-  of their registers are removed at the floorplan. Sizing the lanes by
-  `BFLY_UNITS` is open.
-- The loss from synthesis to placement exceeds the synthesis margin.
+- Wire-capacitance correlation: 53.3% of nets within 10% against 95%.
+- Stage losses above their margins from synthesis to placement (127.3 ps
+  against 120) and from the clock tree to global route (45.0 ps against 35).
+- `make signoff` from a clean checkout: see runs/ for its first result.
+- One mutant survives that no port can observe: a profile bank's chip enable
+  stuck at one, which only costs power.
+- Utilization is 52.2%, within one point of the 53% that sized the outline.
 
 ## Documents
 
@@ -83,8 +83,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the bench and the mutants through `signoff run --only
-lock,design,bench,mutants`, the reference model's self-tests, synthesis,
+It runs the bench, coverage and mutants through `signoff run --only
+lock,design,bench,coverage,mutants`, the reference model's self-tests, synthesis,
 floorplan, scan replacement and placement with their checks, the equivalence
 check of the placed netlist against the RTL, and `signoff run --early` on the
 placed DEF.
+
+`make signoff` rebuilds the design from a clean checkout to GDS and runs the
+whole `signoff run signoff/bfr.toml` and the project's own checks
+(`make own-checks`). It runs outside CI.
