@@ -160,6 +160,7 @@ ROUTED_NETLIST ?= $(FINAL_DIR)/bfr_top.v
 CHAIN_SUMMARY ?= $(FINAL_DIR)/scan_chain_summary.tsv
 GROUTED_ODB ?= $(ORFS_RESULTS)/5_1_grt.odb
 LAYER_RC ?= flow/layer_rc.tcl
+FITTED_RC = $(OWN_DIR)/rc_fit/layer_rc.tcl
 ROUTE_MARGIN_PS = 30
 
 .PHONY: four-state scan-shift rc-fit correlation utilization
@@ -200,7 +201,7 @@ rc-fit:
 	mkdir -p $(RC_FIT_DIR)
 	BFR_ROUTED_ODB=$(ROUTED_ODB) BFR_OUT=$(RC_FIT_DIR) $(PNR_RUN) checks/rc_fit/extract.tcl > $(RC_FIT_DIR)/extract.log 2>&1 \
 	  || (tail -20 $(RC_FIT_DIR)/extract.log; exit 1)
-	python3 checks/rc_fit/fit_rc.py $(RC_FIT_DIR)/routed.def $(RC_FIT_DIR)/routed.spef $(PLATFORM_DIR)/setRC.tcl $(LAYER_RC) $(RC_FIT_REPORT)
+	python3 checks/rc_fit/fit_rc.py $(RC_FIT_DIR)/routed.def $(RC_FIT_DIR)/routed.spef $(PLATFORM_DIR)/setRC.tcl $(FITTED_RC) $(RC_FIT_REPORT)
 
 CORRELATION_DIR = $(OWN_DIR)/correlation
 CORRELATION_REPORT ?= runs/correlation.txt
@@ -210,7 +211,7 @@ CORRELATION_SPEF ?= $(RC_FIT_DIR)/routed.spef
 correlation: rc-fit
 	rm -f $(CORRELATION_REPORT)
 	mkdir -p $(CORRELATION_DIR)
-	BFR_ODB=$(GROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(LAYER_RC) \
+	BFR_ODB=$(GROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(FITTED_RC) \
 	  BFR_NETS_OUT=$(CORRELATION_DIR)/estimated_nets.tsv BFR_SLACK_OUT=$(CORRELATION_DIR)/estimated_slack.tsv \
 	  $(PNR_RUN) checks/correlation/parasitics.tcl > $(CORRELATION_DIR)/estimated.log 2>&1 || (tail -20 $(CORRELATION_DIR)/estimated.log; exit 1)
 	BFR_ODB=$(ROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_SPEF=$(CORRELATION_SPEF) \
@@ -219,6 +220,10 @@ correlation: rc-fit
 	tclsh checks/stage_margin.tcl $(CORRELATION_DIR)/estimated_slack.tsv $(CORRELATION_DIR)/extracted_slack.tsv $(ROUTE_MARGIN_PS) \
 	  > $(CORRELATION_DIR)/margin.txt; echo $$? >> $(CORRELATION_DIR)/margin.txt
 	python3 checks/correlation/compare.py $(CORRELATION_DIR) $(CORRELATION_REPORT)
+
+# the flow reads flow/layer_rc.tcl; a new fit replaces it only by this target
+layer-rc: rc-fit
+	cp $(FITTED_RC) $(LAYER_RC)
 
 UTILIZATION_REPORT ?= runs/utilization.txt
 

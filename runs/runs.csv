@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 008-outline-and-wire-rc,2026-12-23,0f9eaec with uncommitted layout scripts,routed (5_2),22.60,0.00,9.45,0,0,9299
 009-full-signoff,2026-12-23,c67db86 with uncommitted layout scripts,sign-off (whole run),31.43,0.00,9.10,0,0,9299
 009-full-signoff,2026-12-23,c67db86 with uncommitted layout scripts and sign-off entries,sign-off (third whole run: PASS),31.43,0.00,9.10,0,0,9299
+010-make-signoff,2026-12-23,86e27e9 (clean checkout),make signoff (whole run: PASS),31.43,0.00,9.10,0,0,9299

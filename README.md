@@ -15,7 +15,8 @@ macros and runs at 1.12 GHz.
 The RTL is frozen at commit 1c9592d. Figures come from the routed design of
 record (run 008, pass 3, built from that RTL) and its whole sign-off run
 (run 009), unless a row names another run. Sign-off gave SIGNOFF PASS in both
-modes at every corner. Three targets that the project's own scripts measure
+modes at every corner, and again in `make signoff` from a clean checkout of
+commit 86e27e9 (run 010, the same figures). Three targets that the project's own scripts measure
 are still missed (see Status), so the release is not yet complete.
 
 | Target | Specification | Measured | Source |
@@ -34,8 +35,8 @@ are still missed (see Status), so the release is not yet complete.
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | run 009 |
 | Scan chains | every flip-flop, per domain | 8 chains, 13,170 flip-flops, shift simulation passes | `make scan-shift` |
 | Four-state simulation | no unknown control output after reset | pass | `make four-state` |
-| Wire capacitance against extraction | within 10% on 95% of nets over 20 um | 53.3% | `make correlation`, run 008 |
-| Worst 500 endpoint slacks against extraction | within 30 ps | within 30 ps (-6.9 to +11.8 ps) | run 008 |
+| Wire capacitance against extraction | within 10% on 95% of nets over 20 um | 51.3% | `make correlation`, run 010 |
+| Worst 500 endpoint slacks against extraction | within 30 ps | 499 of 500 (one at +46.9 ps) | `make correlation`, run 010 |
 | Stage losses, synthesis, placement, clock tree, global route | 120, 60, 35, 30 ps | 127.3, 40.4, 45.0, 11.2 ps | run 009 |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | 11 of 11 runs, 99.8% of lines and 99.6% of branches, 29 of 30 and 20 of 20 | sign-off run 009 |
 | Error vector against double precision | none set | -42.7 to -52.4 dB | `python3 model/bfr_double.py` |
@@ -49,10 +50,10 @@ sign-off run with SIGNOFF PASS.
 
 Open (also in `signoff/pending`):
 
-- Wire-capacitance correlation: 53.3% of nets within 10% against 95%.
+- Correlation of estimates with extraction: 51.3% of nets within 10% against
+  95%, and one of the worst 500 endpoint slacks 46.9 ps off against 30 ps.
 - Stage losses above their margins from synthesis to placement (127.3 ps
   against 120) and from the clock tree to global route (45.0 ps against 35).
-- `make signoff` from a clean checkout: see runs/ for its first result.
 - One mutant survives that no port can observe: a profile bank's chip enable
   stuck at one, which only costs power.
 - Utilization is 52.2%, within one point of the 53% that sized the outline.
