@@ -11,7 +11,7 @@ often as it needs them. A 160 MHz user takes two reports and two slots. One
 instance serves each radio. The block is flat on ASAP7, top module ``bfr_top``.
 
 The ports, registers, report format and output order are given in the interface
-document (doc/interface.rst). This document gives the arithmetic, the units and
+document. This document gives the arithmetic, the units and
 their schedule, the memories, clocks, resets, floorplan and budgets.
 
 Units and data flow

@@ -60,15 +60,19 @@ Open (also in `signoff/pending`):
 
 ## Documents
 
-- `doc/plan.rst`: the specification (arithmetic, units, schedule, memories,
-  clocks, size).
-- `doc/interface.rst`: ports, registers, report and output formats, job order
-  and resets.
-- `doc/integration.rst`: what the SoC top must provide.
-- `doc/design_review.rst`: the review table.
-- `doc/model.rst`, `doc/verification.rst`, `doc/resets.rst`: the reference
-  model, the test plan and the reset derivations.
-- `runs/`: the table of runs and a record of each run that decided something.
+The documents are in `doc/`, written as a reference manual:
+
+- the design specification (arithmetic, units, schedule, memories, clocks,
+  floorplan, timing, size and RTL freeze);
+- the interface (ports, registers, report and output formats, job order and
+  resets);
+- the integration notes, for the SoC top;
+- the design review table;
+- the reference model, the verification plan, the reset derivations and the
+  layout.
+
+`runs/` holds the table of runs and a record of each run that decided
+something.
 
 ## Tools
 
