@@ -102,3 +102,9 @@ max = 16000
 figure = "bench_butterfly_units"
 min = 2
 max = 6
+
+# outline fixed at RTL freeze: 216.00 x 143.64 um, sized for 53% utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 31020
+max = 31030
