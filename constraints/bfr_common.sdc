@@ -2,10 +2,12 @@ if {$bfr_mode eq "shift"} {
   set core_period 10000.0
   set mac_period 10000.0
   set reg_divide 1
+  set reg_edges {1 2 3}
 } else {
   set core_period 892.857
   set mac_period 1562.5
   set reg_divide 2
+  set reg_edges {1 2 5}
 }
 set reg_period [expr {$core_period * $reg_divide}]
 
@@ -13,8 +15,10 @@ set reg_period [expr {$core_period * $reg_divide}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # reg_clk
-# In shift the gate is held open by its test enable, so reg_clk follows core_clk edge for edge.
-create_generated_clock -name reg_clk -source [get_ports core_clk] -divide_by $reg_divide \
+# The gate passes one high phase of core_clk in every other cycle, so reg_clk is high for half a
+# core period, not half its own. In shift the gate is held open by its test enable, so reg_clk
+# follows core_clk edge for edge.
+create_generated_clock -name reg_clk -source [get_ports core_clk] -edges $reg_edges \
   [get_pins u_reset_ctrl.u_reg_clk_gate.u_icg/GCLK]
 
 # mac_clk

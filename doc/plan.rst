@@ -417,7 +417,10 @@ Clocks, resets and modes
      - the FIFO's write side
 
 reg_clk is a generated clock of core_clk, so paths between the register file and
-the core are timed as synchronous, across a 2:1 phase. The only asynchronous
+the core are timed as synchronous, across a 2:1 phase. The gate passes one high
+phase of core_clk in every other cycle, so reg_clk is high for 446.4 ps and low
+for 1,339.3 ps. The constraints give it as edges 1, 2 and 5 of core_clk rather
+than a division by two, which would give it a 50% duty cycle. The only asynchronous
 crossing is the feedback FIFO: Gray pointers and the reset handshake pass
 two-stage synchronizers (``bfr_sync``), and the constraints bound each crossing
 by a maximum delay of 890 ps.
