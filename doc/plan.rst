@@ -388,6 +388,14 @@ buffer. The front end writes one buffer while the transform reads the other, so
 writer and reader never share a bank. Profile bank b holds slot b, word
 16 e + n/2 holding taps n (bits 31:0) and n + 1 of entry e.
 
+A profile bank is enabled only in a cycle in which the schedule writes or reads
+it. An ingest of slot b writes each of bank b's 256 words once, and a replay of
+slot b reads 32 words a round in 512 rounds (16 entries by 32 values of k1),
+16,384 reads in all. No other bank is enabled during either job, and every bank
+is disabled while the transform is idle or in reset. The power and IR figures
+budget 4 mW a bank on this rule, so a bank that is enabled in any other cycle is
+a fault even though no output shows it.
+
 All macros are single-port, and each macro's read data is registered beside its
 pins by its wrapper, so a read takes two cycles. The platform gives the macros
 typical-only Liberty views, so figures that rest on them are estimates, and the
