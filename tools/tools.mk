@@ -8,10 +8,10 @@ EQCHECK ?= eqcheck
 PNR_RUN = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
 
 # synthesis
-$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) constraints/bfr_common.sdc constraints/bfr_flow.sdc tools/synth.tcl $(TECH_MK)
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256 $(TECH_MK)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(DESIGN_JSON) constraints/bfr_flow.sdc $(PLATFORM_DIR) $(TECH_DIR) $(SYNTH_DIR) \
-	  $(NUM_CORES) $(VT_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	  $(SYNTH_CORES) $(VT_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046|cells in all" $(SYNTH_DIR)/synth.log
 
 # place and route through the stock flow, with the synthesized netlist in place of its own synthesis
@@ -21,20 +21,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(ORFS_HOME) \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(LAYOUT_CORES) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   CTS_BUF_LIST="$(CTS_BUF_LIST)" \
   TOOL_FLOORPLAN_TCL=$(PROJECT_DIR)/tools/hooks/floorplan.tcl \
-  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc \
+  $(foreach hook,$(wildcard $(PROJECT_DIR)/flow/*.tcl $(PROJECT_DIR)/tools/hooks/*.tcl),-o $(hook))
 
-# a new netlist starts the layout afresh, since the flow's make is told that its input never changes
+# a netlist that changed in content starts the layout afresh, since the flow's make is told that its
+# input never changes
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
-	rm -rf $(ORFS_HOME)
-	mkdir -p $(ORFS_RESULTS)
-	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	if cmp -s $(SYNTH_NETLIST) $@; then touch $@; else \
+	  rm -rf $(ORFS_HOME) && mkdir -p $(ORFS_RESULTS) && cp $(SYNTH_NETLIST) $@; fi
 	echo 'source $(PROJECT_DIR)/constraints/bfr_flow.sdc' > $(ORFS_RESULTS)/1_2_yosys.sdc
 
 flow-%: $(ORFS_RESULTS)/1_2_yosys.v
+	python3 flow/restart.py flow/config.mk $(ORFS_RESULTS) $(STAMP_DIR) $(wildcard constraints/*.sdc)
 	$(ORFS) $*
 
 # placed database as DEF and netlists for the checks
