@@ -2,7 +2,9 @@ PROJECT_DIR := $(abspath .)
 BUILD ?= build/bfr
 DESIGN_JSON ?= design.json
 NUM_CORES ?= 4
-LAYOUT_CORES ?= 8
+# synthesis and layout results depend on the thread count, so both are pinned
+SYNTH_CORES := 4
+LAYOUT_CORES := 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_LIST = LVT RVT SLVT
 
@@ -17,12 +19,28 @@ RTL_FILES = $(wildcard rtl/*.sv)
 .PHONY: all ci ci-function ci-model slvt tech synth floorplan place placed cts route finish final check-constraints check-floorplan check-scan equivalence early margins margins-cts margins-route picture picture-final signoff own-checks ci-flow clean-flow
 all: ci-flow
 
+# a stage is redone when its inputs change in content: each stamp is rewritten only then
+STAMP_DIR = $(BUILD)/stamps
+SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) tools/synth.tcl
+TECH_INPUTS = flow/tech_setup.tcl
+.PHONY: always
+$(STAMP_DIR)/synth.sha256: always
+	mkdir -p $(@D)
+	sha256sum $(SYNTH_INPUTS) > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+$(STAMP_DIR)/tech.sha256: always
+	mkdir -p $(@D)
+	sha256sum $(TECH_INPUTS) > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
 -include $(TECH_MK)
 include tools/tools.mk
 
 # technology set-up from the installed kit
 tech: $(TECH_MK)
-$(TECH_MK): flow/tech_setup.tcl
+$(TECH_MK): $(STAMP_DIR)/tech.sha256
 	tclsh flow/tech_setup.tcl $(PLATFORM_DIR) $(TECH_DIR) $(VT_LIST)
 
 # synthesis, floorplan and placement
