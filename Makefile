@@ -133,7 +133,8 @@ early: $(PLACED_DEF)
 	signoff run signoff/bfr.toml --early $(PLACED_DEF)
 
 # the whole sign-off from a clean checkout, then the project's own checks
-OWN_CHECKS ?= check-floorplan check-scan
+OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization
+OWN_OPEN_ITEMS ?= checks/open_items.tsv
 own-checks: SCAN_DEF = $(FINAL_DEF)
 signoff:
 	$(MAKE) tech
@@ -142,9 +143,18 @@ signoff:
 	$(MAKE) NUM_CORES=$(LAYOUT_CORES) route
 	$(MAKE) NUM_CORES=$(LAYOUT_CORES) finish
 	$(MAKE) final
-	signoff run signoff/bfr.toml --out build/signoff/full; status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+	signoff run signoff/bfr.toml --out build/signoff/full; status=$$?; $(MAKE) own-verdict || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# each own check alone, then the verdict against the open items
+own-verdict:
+	mkdir -p $(OWN_DIR)
+	rm -f $(OWN_DIR)/status.tsv
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory SCAN_DEF=$(FINAL_DEF) $$check > $(OWN_DIR)/$$check.log 2>&1; echo "$$check	$$?" >> $(OWN_DIR)/status.tsv; \
+	done
+	python3 checks/own_verdict.py $(OWN_DIR)/status.tsv $(OWN_OPEN_ITEMS)
 
 # continuous integration: bench and mutants, the model's self-tests, then the flow
 ci: ci-function ci-model ci-flow
@@ -181,8 +191,7 @@ LAYER_RC ?= flow/layer_rc.tcl
 FITTED_RC = $(OWN_DIR)/rc_fit/layer_rc.tcl
 ROUTE_MARGIN_PS = 30
 
-.PHONY: four-state scan-shift rc-fit correlation utilization
-own-checks: four-state scan-shift rc-fit correlation utilization
+.PHONY: own-verdict four-state scan-shift rc-fit correlation utilization
 
 include tools/own_checks.mk
 
