@@ -38,6 +38,7 @@ $(STAMP_DIR)/tech.sha256: always
 -include $(TECH_MK)
 include tools/tools.mk
 
+
 # technology set-up from the installed kit
 tech: $(TECH_MK)
 $(TECH_MK): $(STAMP_DIR)/tech.sha256
@@ -223,18 +224,23 @@ scan-shift:
 RC_FIT_DIR = $(OWN_DIR)/rc_fit
 RC_FIT_REPORT ?= runs/rc_fit.txt
 
-rc-fit:
+# extraction with OpenRCX in the open tool, as sign-off runs it
+rc-fit: $(FINAL_DEF)
 	rm -f $(RC_FIT_REPORT)
 	mkdir -p $(RC_FIT_DIR)
-	BFR_ROUTED_ODB=$(ROUTED_ODB) BFR_OUT=$(RC_FIT_DIR) $(PNR_RUN) checks/rc_fit/extract.tcl > $(RC_FIT_DIR)/extract.log 2>&1 \
-	  || (tail -20 $(RC_FIT_DIR)/extract.log; exit 1)
-	python3 checks/rc_fit/fit_rc.py $(RC_FIT_DIR)/routed.def $(RC_FIT_DIR)/routed.spef $(PLATFORM_DIR)/setRC.tcl $(FITTED_RC) $(RC_FIT_REPORT)
+	BFR_ROUTED_DEF=$(FINAL_DEF) BFR_OUT=$(RC_FIT_DIR) openroad -exit -no_init -threads $(NUM_CORES) checks/rc_fit/extract.tcl \
+	  > $(RC_FIT_DIR)/extract.log 2>&1 || (tail -20 $(RC_FIT_DIR)/extract.log; exit 1)
+	python3 checks/rc_fit/fit_rc.py $(FINAL_DEF) $(RC_FIT_DIR)/routed.spef $(PLATFORM_DIR)/setRC.tcl $(FITTED_RC) $(RC_FIT_REPORT)
 
 CORRELATION_DIR = $(OWN_DIR)/correlation
 CORRELATION_REPORT ?= runs/correlation.txt
 CORRELATION_SPEF ?= $(RC_FIT_DIR)/routed.spef
 
-# the estimates use the RC just fitted to the same routed design
+# the estimates use the RC just fitted to the same routed design, and the capacitance error is split
+# into its length and per-length parts, with the estimates tried against it
+CORRELATION_TABLE ?= runs/correlation_table.txt
+CORRELATION_ATTEMPTS ?= runs/correlation_attempts.txt
+
 correlation: rc-fit
 	rm -f $(CORRELATION_REPORT)
 	mkdir -p $(CORRELATION_DIR)
@@ -244,6 +250,16 @@ correlation: rc-fit
 	BFR_ODB=$(ROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_SPEF=$(CORRELATION_SPEF) \
 	  BFR_NETS_OUT=$(CORRELATION_DIR)/extracted_nets.tsv BFR_SLACK_OUT=$(CORRELATION_DIR)/extracted_slack.tsv \
 	  $(PNR_RUN) checks/correlation/parasitics.tcl > $(CORRELATION_DIR)/extracted.log 2>&1 || (tail -20 $(CORRELATION_DIR)/extracted.log; exit 1)
+	rm -f $(CORRELATION_TABLE) $(CORRELATION_ATTEMPTS)
+	BFR_ODB=$(GROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(FITTED_RC) BFR_OUT=$(CORRELATION_DIR)/gr_lengths.tsv \
+	  $(PNR_RUN) checks/correlation/gr_lengths.tcl > $(CORRELATION_DIR)/gr_lengths.log 2>&1 || (tail -20 $(CORRELATION_DIR)/gr_lengths.log; exit 1)
+	BFR_ODB=$(GROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(FITTED_RC) BFR_FORECAST=1 \
+	  BFR_NETS_OUT=$(CORRELATION_DIR)/forecast_nets.tsv BFR_SLACK_OUT=$(CORRELATION_DIR)/forecast_slack.tsv \
+	  $(PNR_RUN) checks/correlation/parasitics.tcl > $(CORRELATION_DIR)/forecast.log 2>&1 || (tail -20 $(CORRELATION_DIR)/forecast.log; exit 1)
+	python3 checks/correlation/decompose.py $(FINAL_DEF) $(FITTED_RC) $(CORRELATION_DIR)/gr_lengths.tsv \
+	  $(CORRELATION_DIR)/estimated_nets.tsv $(CORRELATION_DIR)/extracted_nets.tsv $(CORRELATION_DIR)/table.tsv $(CORRELATION_TABLE)
+	python3 checks/correlation/attempts.py $(CORRELATION_DIR)/table.tsv $(CORRELATION_DIR)/gr_lengths.tsv \
+	  $(ORFS_RESULTS)/route.guide $(FITTED_RC) $(CORRELATION_DIR)/forecast_nets.tsv $(CORRELATION_ATTEMPTS)
 	tclsh checks/stage_margin.tcl $(CORRELATION_DIR)/estimated_slack.tsv $(CORRELATION_DIR)/extracted_slack.tsv $(ROUTE_MARGIN_PS) \
 	  > $(CORRELATION_DIR)/margin.txt; echo $$? >> $(CORRELATION_DIR)/margin.txt
 	python3 checks/correlation/compare.py $(CORRELATION_DIR) $(CORRELATION_REPORT)

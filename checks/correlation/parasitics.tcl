@@ -16,6 +16,9 @@ if {[info exists ::env(BFR_SPEF)]} {
   set source "extracted from $::env(BFR_SPEF)"
 } else {
   source $::env(BFR_LAYER_RC)
+  if {[info exists ::env(BFR_FORECAST)]} {
+    set_extraction_rules_file $platform/rcx_patterns.rules
+  }
   estimate_parasitics -global_routing
   set source "estimated from global routes with $::env(BFR_LAYER_RC)"
 }
