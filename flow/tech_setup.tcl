@@ -66,13 +66,6 @@ foreach {pattern reason} $own_patterns {
   lappend report "$pattern\t$reason"
 }
 
-# every platform pattern must stay in the list
-foreach pattern $platform_patterns {
-  if {$pattern ni $patterns} {
-    error "platform pattern $pattern was dropped"
-  }
-}
-
 proc barred {cell patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $cell]} {
@@ -110,5 +103,42 @@ set channel [open $out_dir/tech.mk w]
 puts $channel "export DONT_USE_CELLS = [join $patterns]"
 puts $channel "export CTS_BUF_LIST = [join $clock_buffers]"
 close $channel
+
+# The list reaches the flow on make's command line, where it replaces the platform's own, so a
+# pattern missing from it would be lost without a word. What was written is read back and held to the
+# don't-use list of the kit that the flow runs with, as make evaluates it.
+if {![info exists ::env(FLOW_HOME)]} {
+  error "FLOW_HOME is not set, so the written list cannot be held to the installed kit"
+}
+set kit_config $::env(FLOW_HOME)/platforms/asap7/config.mk
+# A calling make passes its command-line variables down in MAKEFLAGS, which would override the kit's value.
+set kit_patterns [exec env -u MAKEFLAGS -u MFLAGS -u DONT_USE_CELLS make --no-print-directory -s -f $kit_config \
+  --eval {tech-dont-use: ; @echo $(DONT_USE_CELLS)} tech-dont-use]
+if {![llength $kit_patterns]} {
+  error "no DONT_USE_CELLS from $kit_config"
+}
+
+set flow_list {}
+foreach line [split [read_text $out_dir/tech.mk] \n] {
+  regexp {^export DONT_USE_CELLS = (.*)$} $line -> flow_list
+}
+set synthesis_list {}
+foreach line [split [read_text $out_dir/dont_use.txt] \n] {
+  if {[string trim $line] ne ""} {
+    lappend synthesis_list [lindex [split $line \t] 0]
+  }
+}
+set dropped {}
+foreach pattern $kit_patterns {
+  foreach {user list} [list flow $flow_list synthesis $synthesis_list] {
+    if {$pattern ni $list} {
+      lappend dropped "$pattern ($user)"
+    }
+  }
+}
+if {[llength $dropped]} {
+  file delete $out_dir/tech.mk $out_dir/dont_use.txt $out_dir/clock_cells.txt
+  error "tech_setup: the list drops the installed kit's [join $dropped {, }]; nothing is left in $out_dir"
+}
 
 puts "tech_setup: [llength $cells] cells, [llength $patterns] don't-use patterns, [llength $clock_buffers] clock buffers, [llength $clock_inverters] clock inverters"
