@@ -1,0 +1,669 @@
+Courante-BFR resampler: flow
+============================
+
+The block is built by OpenROAD-flow-scripts on the ASAP7 platform installed in
+``$FLOW_HOME``, with the project's settings (``flow/config.mk``) and hook
+scripts (``flow/*.tcl``). Synthesis runs outside the flow, and its netlist
+enters the flow in place of the flow's own synthesis. Everything the flow
+needs from the kit (cell lists, libraries, LEF, extraction rules) is read from
+the installed platform at build time, and nothing of the kit is copied into
+the repository. This is the group's first ASAP7 block, so the settings below
+are meant to carry over to the next one, with the floorplan, pins and macros
+redone for it.
+
+The synthesis tool, the place-and-route tool, the simulator and the
+equivalence checker are named, with their versions and the step that each
+runs, in "Tools", the README of the ``tools/`` folder. Everything that names
+them stays in that folder. The scripts in ``flow/``, ``checks/`` and
+``constraints/`` use OpenROAD's commands and variables only.
+
+Building the block
+------------------
+
+The build needs ``FLOW_HOME`` set, the four tools and ``signoff`` on the path,
+``tclsh``, and Python 3 with NumPy. From a clean checkout:
+
+.. code-block:: sh
+
+   make tech
+   make synth NUM_CORES=8
+   make place NUM_CORES=8
+   make route NUM_CORES=8
+   make finish NUM_CORES=8
+   make final
+
+``make final`` copies the routed database, GDS, netlist, SPEF, SDC and scan
+chain files into ``build/bfr/final``. ``make signoff NUM_CORES=8`` runs the
+same steps, then the whole ``signoff run signoff/bfr.toml`` and the project's
+own checks (``make own-checks``). It took 20 min 14 s in run 010, most of it
+in sign-off. ``make ci`` runs what CI runs: the bench, coverage and mutants,
+the reference model's self-tests, and the flow through placement with its
+checks, the equivalence check and the early sign-off.
+
+Thread counts must be pinned, because the results depend on them. The same
+RTL and scripts synthesized to 48,296 cells on 4 threads and to 47,991 on 8 in
+one rebuild log of commit 92afdcd, and the layout then differs too. That
+build, the design of record, was synthesized and laid out on 8 threads, which
+the commands above repeat. ``NUM_CORES`` sets the
+threads of synthesis, the checks and any layout target called directly (4 by
+default), and ``LAYOUT_CORES`` those of the layout inside ``make signoff`` and
+``make final`` (8 by default). Run 010 showed that the layout repeats exactly
+at a fixed thread count.
+
+Each layout stage saves its database in ``build/bfr/orfs``. A change to a
+hook is run again from the first stage that it touches, for example
+``make flow-clean_cts NUM_CORES=8`` and then ``make route NUM_CORES=8``. A new
+synthesized netlist deletes ``build/bfr/orfs`` and starts the layout afresh,
+since the flow's make is told (with ``-o``) that its input never changes.
+Editing the constraints or the RTL therefore rebuilds from synthesis.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - Stage
+     - Target
+     - Scripts
+     - Work of the project's own
+   * - technology set-up
+     - ``make tech``
+     - ``flow/tech_setup.tcl``
+     - don't-use and clock cell lists from the installed kit
+   * - synthesis
+     - ``make synth``
+     - the synthesis script in ``tools/``
+     - netlist at the slow corner with the don't-use list, registers kept by name
+   * - floorplan
+     - ``make floorplan``
+     - ``die_area.tcl``, ``floorplan.tcl``, ``scan_swap.tcl``, ``macros.tcl``, ``pdn.tcl``
+     - outline, keep-out, scan flip-flops, macros, power grid
+   * - placement
+     - ``make place``
+     - ``scan_stitch.tcl``, ``pins.tcl``
+     - scan chains after the first global placement, pins by edge
+   * - clock tree
+     - ``make cts``
+     - ``pre_cts.tcl``, ``post_cts.tcl``
+     - SRAM clocks, constraints read again, repair
+   * - global and detailed route
+     - ``make route``
+     - stock
+     - repair on global-route parasitics
+   * - last repair and fill
+     - ``make route``
+     - ``eco.tcl``
+     - timing on extracted wires at both corners
+   * - final
+     - ``make finish``, ``make final``
+     - ``final_report.tcl``
+     - M8 and M9 resistance for the drop analysis, GDS merge
+
+Technology set-up
+~~~~~~~~~~~~~~~~~
+
+``flow/tech_setup.tcl`` reads the kit's ``config.mk`` and the slow Liberty
+files of the three threshold voltages in use, and writes three files into
+``build/bfr/tech``: ``tech.mk`` (``DONT_USE_CELLS`` and ``CTS_BUF_LIST``, which
+the Makefile includes and passes to the flow), ``dont_use.txt`` (each pattern
+with its source or reason, which synthesis reads) and ``clock_cells.txt``. The
+lists only tighten the kit's. Every pattern of the platform stays in the list,
+and each pattern that the project adds must match at least one cell of the
+libraries, or the set-up stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Pattern
+     - Source
+     - Reason
+   * - ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``
+     - platform
+     - the platform's weak cells, kept out for pin access and congestion
+   * - ``SDF*``, ``ICG*``
+     - platform
+     - scan flip-flops and clock gates, which enter the netlist only through
+       the scan swap and the RTL's clock-gate wrapper, so repair cannot pick them
+   * - ``DFFHQx4_ASAP7*``
+     - project
+     - the only flip-flop with a true output, and it has no scan twin
+   * - ``DFFLQ*_ASAP7*``
+     - project
+     - falling-edge flip-flops, while every register of the design is rising-edge
+   * - ``DFFASRHQN*_ASAP7*``
+     - project
+     - asynchronous set and reset, which no scan flip-flop has
+   * - ``DHL*_ASAP7*``, ``DLL*_ASAP7*``
+     - project
+     - latches, which cannot be scanned
+
+The clock tree takes the buffers of the first threshold voltage (LVT) that the
+list leaves free, with a drive of 4 or more: BUFx4 to BUFx24 and the ``f``
+variants, ten cells. The inverters of the same rule (CKINVDC and INV, x4 and
+up) are listed in ``clock_cells.txt`` for reference, and the flow's tree
+builder is given the buffers only.
+
+The list reaches the flow on make's command line, where it replaces the
+platform's own value, so a platform pattern missing from it would free those
+cells in every stage without a message. After writing, the script therefore
+reads back ``tech.mk`` and ``dont_use.txt`` and holds both to the don't-use list
+of ``$FLOW_HOME/platforms/asap7/config.mk`` as make evaluates it, which is the
+kit that every layout stage reads. A miss deletes the three files and stops
+the build. The refusal was seen on a copy of the kit's ``config.mk`` without
+``*xp*_ASAP7*`` (run record "Technology set-up: a platform pattern dropped
+from the don't-use list")::
+
+  tech_setup: the list drops the installed kit's *xp*_ASAP7* (flow), *xp*_ASAP7* (synthesis); nothing is left in build/flow_setup/after
+
+On the installed kit the script reports
+``606 cells, 9 don't-use patterns, 10 clock buffers, 13 clock inverters``.
+
+Synthesis
+~~~~~~~~~
+
+The synthesis script reads the slow-corner Liberty of LVT, RVT and SLVT with
+the SRAM views last, the technology and cell LEF, the don't-use list and
+``constraints/bfr_flow.sdc``, and writes a flat netlist. Registers keep their
+names and polarity, so that the equivalence check and sign-off's RTL check can
+pair them, and the instantiated clock gates are kept as written. The units keep
+their borders only to count cells by unit (``unit_counts.tsv``). The netlist
+is copied into the flow as ``1_2_yosys.v``, and the flow's SDC copy only
+sources ``constraints/bfr_flow.sdc``, so that the clock tree stage can read the
+original again.
+
+Floorplan
+~~~~~~~~~
+
+``die_area.tcl`` (``PRE_FLOORPLAN_TCL``) computes the outline from the
+synthesized netlist: synthesized cells, 0.073 um2 of scan per flip-flop, five
+hold buffers per SRAM input, 5% for the tree and repair, taps, macros and the
+keep-out, at 53% utilization and 3:2. The derivation is that of the Floorplan
+section of the specification. Since RTL freeze the outline is fixed at
+216.00 x 143.64 um (``BFR_DIE_WIDTH``, ``BFR_DIE_HEIGHT``), and the script only
+prints its estimate beside it. In the build of commit 92afdcd::
+
+  die_area: synthesized cells 7636.1 um2, 13170 flip-flops, macros 5698.2 um2
+  die_area: tree and repair 5%, cells at routing 9229.4 um2
+  die_area: utilization at routing 52.6%, now 46.4%
+
+``floorplan.tcl`` (``POST_FLOORPLAN_TCL``) draws the 30 x 30 um keep-out at the
+northeast corner as a hard placement blockage with routing obstructions on M1
+to M4, and cuts the rows at its west edge, so that rails and taps stop there.
+It then swaps the flip-flops for scan flip-flops (see Placement and scan) and
+sources the place-and-route tool's own floorplan hook from ``tools/``, which
+turns off that tool's crosstalk repair. No limit asks for crosstalk repair, and its
+buffers crowded the die.
+
+``macros.tcl`` (``MACRO_PLACEMENT_TCL``) finds the twelve SRAMs by master and
+bank index and places them on the placement grid: the corner-turn in two
+columns of four banks, buffer 0 mirrored (MY) and buffer 1 in R0, with a 20 um
+channel between them that faces both columns' pins, and the profile store in
+a row on the south edge with a pin channel west of each bank. The banks of a
+column stand one macro step (2.16 um) apart, because abutted banks left the
+router no room beside the top pin of the lower bank (run 005). Macros are
+locked, so the stock macro placer that runs after the hook finds nothing to
+place.
+
+``pins.tcl`` (``PRE_IO_PLACEMENT_TCL``) sets the pin regions: the MAC stream on
+the west edge, the precoder stream on the east edge below the keep-out, and
+the rest on the south edge west of the profile store. The stock pin placer
+then places each pin within its region, on M4 on the west and east edges and
+on M5 on the south edge.
+
+Power grid
+~~~~~~~~~~
+
+``pdn.tcl`` (``PDN_TCL``) replaces the platform's grid, which ends on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width, spacing, pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018, rails at 0.54
+     - standard cell rails
+   * - M5
+     - vertical
+     - 0.12, 0.072, 5.4
+     - core mesh
+   * - M6
+     - horizontal
+     - 0.288, 0.096, 5.4
+     - core mesh
+   * - M7
+     - vertical
+     - 0.544, 0.48, 21.6
+     - joins M6 to M8
+   * - M8
+     - horizontal
+     - 1.6, 1.6, 21.6
+     - top mesh
+   * - M9
+     - vertical
+     - 1.6, 1.6, 21.6
+     - top mesh and the block's supply pins
+   * - M5 over each SRAM
+     - vertical
+     - 0.12, 0.072, 2.7
+     - reaches the macros' M4 supply pins
+
+M6 and M8 are both horizontal, so without the sparse M7 straps the top mesh
+would have no crossing with the core mesh. The via arrays from M6 up are given
+a cut pitch (0.078 um from M6 to M8, 0.114 um from M8 to M9), because the
+default arrays break the deck's cut spacing. The M7 straps take their tracks
+from signal routing on M7.
+
+Placement and scan
+~~~~~~~~~~~~~~~~~~
+
+The place-and-route tool has no scan insertion of its own, so scan is made by
+two database scripts. ``scan_swap.tcl`` (from ``floorplan.tcl``) replaces every
+flip-flop by the SDFH scan flip-flop of the same drive and threshold voltage,
+ties its SE pin to ``scan_en``, and loops its SI pin to its own output until
+the chains exist. The swap happens before placement, so that the placer and
+the timing see the real cells. ``scan_stitch.tcl``
+(``POST_GLOBAL_PLACE_SKIP_IO_TCL``) runs after the first global placement,
+when locations are known, and stitches eight chains: chains 0 to 6 on core_clk
+(reg_clk and the gated branches count as core_clk) and chain 7 on mac_clk, the
+split that the constraints give the scan ports. Each chain runs up the west
+half of its column and back down the east half, so both of its ends lie near
+the south edge with the scan pins. A synchronizer's first stage is always
+followed by its own second stage, so that no chain ends on it. The order is
+written to ``scan_chains.tsv`` and the figures to ``scan_chain_summary.tsv``.
+The SDFH cell has only an inverting output, so a chain of odd length returns
+the complement of what was shifted in.
+
+Global placement is timing- and routability-driven at a density of 0.62. The
+stock resizing and detailed placement follow.
+
+Clock tree
+~~~~~~~~~~
+
+``pre_cts.tcl`` takes the twelve SRAM clock pins off the tree, because the tree
+builder would otherwise give the macros a tree of their own, clocked well ahead
+of the read registers beside them. It also estimates clock wires with the M5
+RC, since the tree's trunks route on the upper layers and the platform's clock
+estimate overstates the insertion delay. The stock tree builder then builds
+both trees from the ten clock buffers of the technology set-up.
+
+``post_cts.tcl`` gives each SRAM a buffer of its own beside its clock pin (the
+master of the nearest leaf buffer), fed from the net that feeds that leaf
+buffer. Hanging the SRAMs on leaf nets instead slowed the edge at the
+registers of a shared leaf to 118.6 ps, against the 60 ps limit (run 007).
+The hook then removes the port delays, sets ``::clock_tree_built`` and reads
+``constraints/bfr_flow.sdc`` again, so that port delays count from the mean
+clock arrival of the built tree rather than from the ideal edge. Read before
+the tree, every input kept a delay of 0 from the ideal edge while the
+registers were 130 to 160 ps late, and hold repair added 1,273 buffers where
+195 were needed (run 003). The stock repair of the stage is skipped
+(``SKIP_CTS_REPAIR_TIMING``) for the same reason, and the hook runs it after
+the constraints.
+
+Repair
+~~~~~~
+
+Timing is repaired by the stock steps of the floorplan, placement and global
+route stages and by the clock tree hook, setup at the slow corner and hold at
+both corners once the tree exists. Setup repair aims 20 ps above zero
+(``SETUP_SLACK_MARGIN``), because the fitted wire estimates sit slightly on the
+optimistic side of extraction: with a margin of 0 the routed design kept
+3.7 ps, with 20 it kept 22.6 ps (run 008). Hold repair aims 10 ps above the
+8 ps hold uncertainty (``HOLD_SLACK_MARGIN``), which left +9.1 ps at FF in
+sign-off (run 009). In the build of commit 92afdcd the clock tree stage inserted
+1,062 hold buffers and resized 9,681 cells, 7,870 of them by threshold voltage.
+
+Last repair
+~~~~~~~~~~~
+
+``eco.tcl`` (``PRE_FILLCELL_TCL``) extracts the routed wires with the kit's
+OpenRCX rules, reads them at both corners and times setup at SS and hold at SS
+and FF. When all three are met it changes nothing. Otherwise it repairs setup
+and then hold with no margin, since the timing is now on extracted wires,
+reroutes only the nets whose pins changed or moved, and extracts and times the
+result again. In the build of commit 92afdcd::
+
+  eco: before, setup 30.41 ps at slow, hold 27.04 ps at slow and 10.06 ps at fast
+  eco: nothing to repair
+
+The repair branch was tried once, on a copy of the routed database with the
+setup uncertainty raised to 60 ps: from -10.4 ps it resized 54 cells, added
+12 hold buffers, rerouted 29 nets without a router marker and ended at
++0.2 ps (run 009). Fill cells are placed after the hook.
+
+Final
+~~~~~
+
+``final_report.tcl`` (``PRE_FINAL_REPORT_TCL``) gives M8 and M9 a resistance
+(8.4e-3 and 8.9e-3, the extraction rules' values). The platform gives them
+none, which stops the flow's drop analysis. The stock final stage then writes
+the database, netlist, SPEF and DEF, and KLayout merges the GDS. The fakeram
+macros have no layout, so their cells are empty in the GDS.
+
+Wire RC
+-------
+
+Every stage estimates wires with the per-layer RC in ``flow/layer_rc.tcl``
+(``LAYER_PARASITICS_FILE``), in place of the platform's ``setRC.tcl``, which was
+fitted to other designs. The committed values were fitted to OpenRCX
+extraction of the routed design of run 005 (run 006). Resistance is in ohm/um
+and capacitance in fF/um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fitted R
+     - Fitted C
+     - Platform R
+     - Platform C
+   * - M1
+     - 70.42
+     - 0 (held)
+     - 70.42
+     - 0
+   * - M2
+     - 29.70
+     - 0.1817
+     - 46.23
+     - 0.1845
+   * - M3
+     - 31.28
+     - 0.1465
+     - 36.33
+     - 0.1540
+   * - M4
+     - 18.03
+     - 0.1485
+     - 20.31
+     - 0.1894
+   * - M5
+     - 18.99
+     - 0.1395
+     - 19.30
+     - 0.1716
+   * - M6
+     - 11.88
+     - 0.1280
+     - 11.86
+     - 0.1761
+   * - M7
+     - 12.51
+     - 0.1329
+     - 12.53
+     - 0.1470
+   * - signal wire (routed mix)
+     - 36.41
+     - 0.1433
+     - 32.32
+     - 0.1733
+   * - clock wire (routed mix)
+     - 47.58
+     - 0.1448
+     - 51.40
+     - 0.1445
+
+Vias V1 to V6 were fitted within 2% of the platform's values. M1 carries no
+signal wire (signals route on M2 to M7), so it keeps the platform's values.
+The capacitance that the fit gives is lower on every layer, most on M4 to M6,
+where the platform's values overstate this block's wiring. On the first pass
+of run 008, estimated from global routes and compared with extraction of the
+routed result, the fitted RC put 53.3% of the nets over 20 um within 10% of
+their capacitance (45.9% with the platform's) and the worst 500 endpoint
+slacks within -6.9 to +11.8 ps (-23.3 to +5.9 ps). The specification's 95% is
+not met. Even with the routed lengths, one value per layer fits only about
+55% of the nets, whose capacitance per micron ranges from 0.115 to
+0.195 fF/um (5th to 95th percentile) with their neighbours (run 006).
+
+To fit the RC to another block:
+
+1. Build it to GDS with the platform's RC, by pointing ``LAYER_PARASITICS_FILE``
+   at ``$(PLATFORM_DIR)/setRC.tcl``.
+2. Run ``make rc-fit``. It extracts the routed database with the kit's OpenRCX
+   rules, reads each net's length per layer and vias from the DEF, and fits
+   per-layer resistance and capacitance and per-via resistance by least squares
+   of the relative error over the nets of 20 um and more. Layers with less than
+   0.5% of the wire length keep the platform's values. The signal and clock
+   wire RC are the routed layer mix of those nets. The fit fails when fewer
+   than 1,000 nets match between DEF and SPEF, when a routed net has no
+   parasitics, or when a value comes out zero or negative. Its report goes to
+   ``runs/rc_fit.txt`` and the new file to ``build/ownchecks/rc_fit``.
+3. Run ``make layer-rc`` to copy the fit over ``flow/layer_rc.tcl``, and
+   commit it with the run that made it. Only this target replaces the flow's
+   file, so a sign-off run leaves the committed inputs alone.
+4. Build the layout again from the floorplan (``make flow-clean_floorplan``,
+   then the layout targets), since every stage reads the file, and run
+   ``make correlation``, which compares the estimate from global routes with
+   extraction of the routed design.
+
+Stage margins
+-------------
+
+Each stage has a setup margin, the slack that the worst 500 endpoints of that
+stage may lose by the next one. ``make margins`` compares synthesis with
+placement, ``make margins-cts`` placement with the clock tree, and
+``make margins-route`` the clock tree with global route and global route with
+the routed design. Each stage's database is timed at SS in the place-and-route
+tool with the parasitics of that stage: none for the synthesized netlist,
+placement estimates for placement and the tree, global routes for global
+route, and the final SPEF for the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Worst loss
+     - Median loss
+   * - synthesis
+     - 120 ps
+     - 127.3 ps
+     - 67 ps
+   * - placement
+     - 60 ps
+     - 40.4 ps
+     - -1.4 ps
+   * - clock tree
+     - 35 ps
+     - 45.0 ps
+     - 1.8 ps
+   * - global route
+     - 30 ps
+     - 11.2 ps
+     - 0.2 ps
+
+The losses are those of the routed design of run 008 (pass 3), which run 009
+signed off, and will be measured again on the design of record after the
+closure runs. Two margins are exceeded and stand as open items. Synthesis
+times its netlist without wires, so its slack is optimistic by the wires,
+the slower scan flip-flops and the placement repair. One endpoint of the phase
+aligner (``second_low_3[12]``) lost 45.0 ps from the tree to global route,
+because repair at global route gives back slack above its 20 ps target for
+area and leakage and downsized it. The median loss of every stage after
+synthesis is within 2 ps.
+
+Settings that differ from the stock flow
+----------------------------------------
+
+The stock values are those of the ASAP7 platform's ``config.mk`` or, where it
+sets none, of the flow's defaults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 20 38
+
+   * - Setting
+     - Stock
+     - Project
+     - Reason
+   * - ``ASAP7_USE_VT``
+     - RVT
+     - LVT RVT SLVT
+     - 1.12 GHz at SS needs the faster cells, within the specification's SLVT
+       cap of 28% (5.8% placed, run 004); LVT comes first, so flip-flops, clock
+       buffers, ties, taps and fill are LVT
+   * - ``CORNER``
+     - BC
+     - WC
+     - a step that reads one corner reads the slow one
+   * - ``CORNERS``, ``SLOW_LIB_FILES``, ``FAST_LIB_FILES``
+     - one corner
+     - slow and fast, macros' views in both
+     - setup is repaired at SS and hold at SS and FF
+   * - ``ADDITIONAL_LEFS``, ``ADDITIONAL_LIBS``
+     - none
+     - the two fakeram macros
+     - the SRAMs
+   * - ``DONT_USE_CELLS``
+     - platform's four patterns
+     - nine patterns
+     - see Technology set-up
+   * - ``CTS_BUF_LIST``
+     - chosen by the tree builder
+     - ten LVT buffers
+     - see Technology set-up
+   * - ``LAYER_PARASITICS_FILE``
+     - platform ``setRC.tcl``
+     - ``flow/layer_rc.tcl``
+     - see Wire RC
+   * - ``PRE_FLOORPLAN_TCL``
+     - outline from ``CORE_UTILIZATION``
+     - ``die_area.tcl``
+     - outline derived from the netlist, fixed at RTL freeze
+   * - ``POST_FLOORPLAN_TCL``
+     - none
+     - ``floorplan.tcl``
+     - keep-out, rows cut at it, scan swap
+   * - ``MACRO_PLACEMENT_TCL``
+     - automatic macro placement
+     - ``macros.tcl``
+     - corner-turn columns and profile store row by query
+   * - ``MACRO_PLACE_HALO``
+     - 10 10
+     - 2 2
+     - equal to the rows' halo. It has no effect, because the macros are
+       locked before the macro placer runs
+   * - ``PRE_IO_PLACEMENT_TCL``
+     - pins anywhere
+     - ``pins.tcl``
+     - pins by edge
+   * - ``PDN_TCL``
+     - grid on M1, M2, M5 and M6
+     - ``pdn.tcl``
+     - grid to M9, supply pins on M9, SRAM grid
+   * - ``PLACE_DENSITY``
+     - 0.60
+     - 0.62
+     - no run records a reason. The design of record was built with it
+   * - ``POST_GLOBAL_PLACE_SKIP_IO_TCL``
+     - none
+     - ``scan_stitch.tcl``
+     - scan chains by location
+   * - ``PRE_CTS_TCL``, ``POST_CTS_TCL``
+     - none
+     - ``pre_cts.tcl``, ``post_cts.tcl``
+     - SRAM clocks, clock wire RC, constraints read again
+   * - ``SKIP_CTS_REPAIR_TIMING``
+     - 0
+     - 1
+     - repair only after the constraints are read again
+   * - ``SETUP_SLACK_MARGIN``
+     - 0
+     - 20 ps
+     - see Repair
+   * - ``HOLD_SLACK_MARGIN``
+     - 0
+     - 10 ps
+     - see Repair
+   * - ``PRE_FILLCELL_TCL``
+     - none
+     - ``eco.tcl``
+     - last repair on extracted wires
+   * - ``PRE_FINAL_REPORT_TCL``
+     - none
+     - ``final_report.tcl``
+     - M8 and M9 resistance
+   * - ``SDC_FILE``, and the SDC copy of the flow
+     - the synthesis SDC
+     - ``constraints/bfr_flow.sdc``, sourced
+     - the original must stay readable after the tree (``BFR_SDC_FILE``)
+   * - synthesis
+     - the flow's own
+     - the netlist of the synthesis tool, passed with ``-o``
+     - see Synthesis
+   * - the place-and-route tool's floorplan hook (in ``tools/``)
+     - crosstalk repair on
+     - off
+     - no limit asks for it, and its buffers crowded the die
+
+``MIN_ROUTING_LAYER`` (M2), ``MAX_ROUTING_LAYER`` (M7), ``MACRO_ROWS_HALO_X``
+and ``_Y`` (2 um), ``GPL_TIMING_DRIVEN`` and ``GPL_ROUTABILITY_DRIVEN`` (1)
+keep their stock values. They stand in ``flow/config.mk`` because the floorplan
+check reads the routing layers from it. The ``BFR_`` variables are the
+project's own and feed the floorplan hooks.
+
+Run time
+--------
+
+Wall time of each stage in the build of commit 92afdcd, on 8 threads, from the
+flow's logs. Synthesis writes no time into its log. By difference, the two
+syntheses in the same rebuild log (on 4 and on 8 threads) took about 50 s
+together, and the whole log 2 min 48 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Peak memory
+   * - netlist into the database (1_synth)
+     - 0.8 s
+     - 0.5 GB
+   * - floorplan, outline, keep-out, scan swap (2_1)
+     - 2.4 s
+     - 0.8 GB
+   * - macros, taps, power grid (2_2 to 2_4)
+     - 2.4 s
+     - 0.5 GB
+   * - first global placement and scan stitching (3_1)
+     - 1.4 s
+     - 0.5 GB
+   * - pins (3_2)
+     - 0.7 s
+     - 0.5 GB
+   * - global placement (3_3)
+     - 8.1 s
+     - 1.2 GB
+   * - resizing (3_4)
+     - 3.5 s
+     - 1.1 GB
+   * - detailed placement (3_5)
+     - 3.3 s
+     - 1.0 GB
+   * - clock tree and repair (4_1)
+     - 13.3 s
+     - 1.6 GB
+   * - global route and repair (5_1)
+     - 9.0 s
+     - 1.5 GB
+   * - detailed route (5_2)
+     - 5.2 s
+     - 1.5 GB
+   * - last repair and fill (5_3)
+     - 2.4 s
+     - 1.0 GB
+   * - final database, report, GDS merge (6_1, 6_report)
+     - 12.5 s
+     - 1.3 GB
+   * - layout in all
+     - 65 s
+     -
+
+Sign-off takes far longer than the layout: 19 to 23 minutes for a whole run
+(run 009).
