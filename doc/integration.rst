@@ -1,80 +1,507 @@
-Integration notes
-=================
+Courante-BFR resampler: integration notes
+=========================================
 
-The resampler is delivered as a hard block with its GDS, LEF abstract, Liberty
-timing views, netlist, SPEF and constraints. One instance serves each radio.
+The resampler is a hard block of 216.00 x 143.64 um on ASAP7, laid out flat
+with twelve SRAM macros. One instance serves each radio, so the tri-band chip
+holds three. Its signal pins lie on M4 (west and east edges) and M5 (south
+edge), its supply pins are straps on M9, and a 30 x 30 um area at its
+northeast corner is left free for the process and thermal monitor. Inside the
+block, signals and clocks route on M2 to M7, and M5 to M9 carry its power
+grid. The ports and the behaviour seen at them are given in the interface
+document. These notes give what the SoC top must do around the block.
 
-Clocks
-------
+Views
+-----
 
-``core_clk`` (1.12 GHz) and ``mac_clk`` (640 MHz) are independent inputs. The
-block makes reg_clk itself from core_clk. ``reg_clk_en`` must be high in alternate
-core_clk cycles at all times, including every reset, and the register master
-must be clocked on the core_clk edges that follow a cycle in which
-``reg_clk_en`` was high (see the Clocks section of the interface document). The
-register port's delays in the block's constraints are given against that clock.
+``make views`` builds the hand-off views from the routed database that
+``make final`` leaves in ``build/bfr/final``.
 
-No clock may stop while its domain is out of reset. core_clk must run during a
-MAC reset, because the FIFO's read side follows the MAC reset by a handshake on
-core_clk.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
 
-Resets
-------
+   * - View
+     - What it is
+     - Made from
+   * - GDS
+     - the block's layout with its standard cells. The fakeram macros have no
+       layout in the kit, so their cells are empty
+     - KLayout's merge in the flow
+   * - LEF abstract
+     - outline, signal pins on M4 and M5, supply pins on M9, obstructions, and
+       the keep-out open on M1 to M4
+     - the routed database
+   * - Liberty timing models at SS, TT and FF
+     - port timing against the block's clock pins, with the clock insertion
+       delay that the top balances
+     - the routed database and its extracted wires, a model per corner
+   * - netlist
+     - the routed netlist without physical cells
+     - the final stage of the flow
+   * - SPEF
+     - the routed wires' parasitics
+     - OpenRCX with the kit's single rule set
+   * - SDC
+     - the block's constraints by mode (``func``, ``shift``)
+     - ``constraints/``
+   * - scan chain file
+     - each chain's order from ``scan_in`` (chain, position, instance, clock),
+       its length and its polarity
+     - the scan stitching step of the flow
+   * - power and drop summary
+     - the block's power, supply current and static drop on each rail
+     - the power and drop analysis of the routed design
 
-The three resets are synchronous and active low, each in its own clock domain,
-and may be asserted together or alone. At power-up all three are asserted
-together for at least the longest minimum length of the interface document, with
-both clocks running. Each AXI partner shares the reset of its domain as
-ARESETn: the MAC with ``mac_rst_n``, the precoder with ``core_rst_n`` and the
-register master with ``reg_rst_n``.
+A timing model written with several corners loaded carries the slow corner's
+clock-to-output in every corner, and one written with the constraints'
+driving cell on the clock port counts that driver into every arc. Either
+hides hold misses at the top, so the top should compare a model's FF
+clock-to-output and clock pin latency with the figures below before it relies
+on it.
 
-Pins and budgets
-----------------
+Clocks and the register port
+----------------------------
+
+``core_clk`` (1.12 GHz) and ``mac_clk`` (640 MHz) are independent inputs.
+reg_clk is made inside the block by a clock gate on core_clk, whose enable is a
+core_clk register that samples ``reg_clk_en``. If ``reg_clk_en`` is sampled high
+at core_clk edge k, reg_clk rises at core_clk edge k + 1 (interface, section
+Clocks). The gate passes one high phase of core_clk every other cycle, so
+reg_clk is high for 446.4 ps and low for 1,339.3 ps, and the constraints give
+it as edges 1, 2 and 5 of core_clk.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
+   * - core_clk rising edge
+     - k
+     - k + 1
+     - k + 2
+     - k + 3
+   * - ``reg_clk_en`` sampled
+     - 1
+     - 0
+     - 1
+     - 0
+   * - reg_clk
+     - low
+     - rises, high for half a core period
+     - low
+     - rises
+
+The top must do three things:
+
+- Drive ``reg_clk_en`` from a core_clk register, high in alternate cycles at
+  all times, including every reset.
+- Clock the register master on exactly the core_clk edges at which reg_clk
+  rises, with the same waveform (edges 1, 2 and 5 of core_clk in the top's
+  constraints). A master clocked on the edge at which ``reg_clk_en`` is
+  sampled high runs on the opposite phase and loses transfers.
+- Keep core_clk running while any domain is out of reset, and during
+  ``mac_rst_n``, whose handshake runs on core_clk.
+
+Clock arrival and port timing
+-----------------------------
+
+Every port delay of the block counts from the mean arrival of its clock at the
+block's registers. For an input, data that the top launches on an edge
+arriving at the same time as that mean must reach the pin within the budget,
+and must not change at the pin before that edge, since the minimum delays are
+0. For an output, the top has the budget from the pin to its capturing
+register, clocked at the same time. The top therefore balances its tree so
+that its registers on these paths see their clock when the block's registers
+do. Sign-off holds the registers on port paths within 30 ps of their clock's
+mean arrival at every corner, and measured a port skew of 5.4 ps (run 009).
+
+The table gives the mean arrival at the registers, midway between early and
+late, measured from the clock port with the BUFx4_ASAP7_75t_R driver that the
+constraints put on it. The figures come from the build of commit 92afdcd with
+its extracted wires and the constraints of commit 7c6625c, through the same
+mean-arrival helper that the constraints use. They will be replaced by those
+of the final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 11,837
+     - 205.9 ps
+     - 151.3 ps
+     - 121.4 ps
+   * - reg_clk (from the core_clk port)
+     - 137
+     - 211.4 ps
+     - 154.7 ps
+     - 123.4 ps
+   * - mac_clk
+     - 1,196
+     - 178.1 ps
+     - 134.1 ps
+     - 109.2 ps
+
+The late arrival of the core_clk registers spreads from 215.2 to 238.0 ps at
+SS, and the twelve SRAM clock pins lie close to them (230.5 to 243.3 ps), because
+each SRAM hangs on its own buffer beside the register leaves. The Liberty
+models built by ``make views`` give the insertion delay to the top's tree
+builder and timer, and the top's own driver replaces the BUFx4 of these
+figures.
+
+Resets
+------
+
+The three resets are synchronous and active low, each an input of its own
+clock domain, timed at half a period against that clock. The top drives each
+from a register of that domain, such as the output of its reset synchronizer.
+At power-up all three are asserted together, with both clocks running and
+``reg_clk_en`` toggling, for at least the minimum lengths of the interface
+document (section Resets). Each AXI partner takes the reset of its domain as
+ARESETn, so that its VALID outputs are low while the block's side is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
      - Clock
-     - Budget outside the block
-   * - MAC feedback (``fb_axis_``)
-     - west
+     - Shared as ARESETn with
+     - Port budget
+   * - ``core_rst_n``
+     - core_clk
+     - the precoder
+     - 446.4 ps
+   * - ``reg_rst_n``
+     - reg_clk
+     - the register master
+     - 892.9 ps
+   * - ``mac_rst_n``
+     - mac_clk
+     - the MAC
+     - 781.25 ps
+
+Crossings
+---------
+
+The only asynchronous crossing is the feedback FIFO inside the block, between
+mac_clk and core_clk, with Gray pointers and its reset handshake through
+two-stage synchronizers, each path bounded at 890 ps. The top adds none. The
+MAC stream ports belong to mac_clk and every other functional port to core_clk
+or reg_clk, so the top must drive and capture each port in its own clock
+domain, and constrain mac_clk as asynchronous to core_clk.
+
+Pins and budgets by edge
+------------------------
+
+``flow/pins.tcl`` fixes the region of each group of pins, and the flow's pin
+placer chooses each pin's place within it. Positions below are pin centres in
+the design of record (commit 92afdcd), in um along the edge from the block's
+southwest corner. The LEF abstract is the reference for the exact places. Each
+pin is 0.024 um wide and 0.084 um deep, on a track of its layer. Budgets are
+the time outside the block, maximum delay, with a minimum of 0. Every port is
+characterized with a BUFx4_ASAP7_75t_R driver and a 5 fF load.
+
+West edge (x = 0), M4, the whole edge allowed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Budget
+     - Position (y)
+   * - ``fb_axis_tvalid``
+     - in
      - mac_clk
      - 700 ps
-   * - precoder (``pc_axis_``)
-     - east, below the keep-out
+     - 100.716
+   * - ``fb_axis_tready``
+     - out
+     - mac_clk
+     - 700 ps
+     - 101.964
+   * - ``fb_axis_tdata[63:0]``
+     - in
+     - mac_clk
+     - 700 ps
+     - 104.844 to 137.964
+   * - ``fb_axis_tlast``
+     - in
+     - mac_clk
+     - 700 ps
+     - 113.868
+   * - ``fb_axis_tkeep[7:0]``
+     - in
+     - mac_clk
+     - 700 ps
+     - 131.052 to 137.868
+
+East edge (x = 216.00), M4, from 0 to 111.64 um, below the keep-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Budget
+     - Position (y)
+   * - ``pc_axis_tdata[63:0]``
+     - out
      - core_clk
      - 360 ps
-   * - register port (``axil_``)
-     - south
+     - 2.316 to 47.628
+   * - ``pc_axis_tuser[15:0]``
+     - out
+     - core_clk
+     - 360 ps
+     - 2.220 to 111.564
+   * - ``pc_axis_tready``
+     - in
+     - core_clk
+     - 360 ps
+     - 105.996
+   * - ``pc_axis_tvalid``
+     - out
+     - core_clk
+     - 360 ps
+     - 108.972
+   * - ``pc_axis_tlast``
+     - out
+     - core_clk
+     - 360 ps
+     - 110.700
+
+South edge (y = 0), M5, from 0 to 114.64 um, west of the profile store:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Budget
+     - Position (x)
+   * - ``axil_awaddr[7:0]``, ``axil_araddr[7:0]``
+     - in
      - reg_clk
      - 890 ps
-   * - clocks, resets, ``reg_clk_en``, ``irq``
+     - 0.780 to 105.900
+   * - ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``
+     - in
+     - reg_clk
+     - 890 ps
+     - 1.164 to 104.268
+   * - ``axil_awvalid``, ``axil_wvalid``, ``axil_bready``, ``axil_arvalid``, ``axil_rready``
+     - in
+     - reg_clk
+     - 890 ps
+     - 102.540 to 106.860
+   * - ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_bresp[1:0]``, ``axil_arready``, ``axil_rvalid``
+     - out
+     - reg_clk
+     - 890 ps
+     - 102.060 to 106.956
+   * - ``axil_rdata[31:0]``, ``axil_rresp[1:0]``
+     - out
+     - reg_clk
+     - 890 ps
+     - 106.572 to 113.964
+   * - ``irq``
+     - out
+     - reg_clk
+     - 892.9 ps
+     - 105.036
+   * - ``core_clk``
+     - in
+     - clock
+     -
+     - 85.644
+   * - ``mac_clk``
+     - in
+     - clock
+     -
+     - 74.316
+   * - ``reg_clk_en``, ``core_rst_n``
+     - in
+     - core_clk
+     - 446.4 ps
+     - 101.196, 100.236
+   * - ``reg_rst_n``
+     - in
+     - reg_clk
+     - 892.9 ps
+     - 100.524
+   * - ``mac_rst_n``
+     - in
+     - mac_clk
+     - 781.25 ps
+     - 76.332
+   * - ``test_mode``, ``scan_en``
+     - in
+     - core_clk and mac_clk
+     - 3 ns in shift
+     - 113.388, 107.820
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - in, out
+     - core_clk
+     - 3 ns in shift
+     - 19.308 to 114.636
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - in, out
+     - mac_clk
+     - 3 ns in shift
+     - 34.476, 75.276
+
+In functional mode ``test_mode`` and ``scan_en`` are held at 0, and the scan
+ports carry a budget of half a period of their chain's clock.
+
+Supply
+------
+
+VDD and VSS are pins on M9, ten vertical straps each, 1.6 um wide, at a pitch
+of 21.6 um, running from y = 2.15 to 141.49 um. The VDD straps are centred at
+x = 16.16 + 21.6 n um and the VSS straps at x = 12.96 + 21.6 n um, for n = 0
+to 9. The top joins every strap along its length, from the pad layer above or
+with its own straps, because the block's drop is measured with each rail fed
+over all of its M9 straps.
+
+Sign-off's power figure for the block is 94.6 mW at the typical corner, from
+the testbench's workload run (run 009). The SRAMs enter the power and drop
+analysis at the specification's 2.5 mW (128x64) and 4 mW (256x64) each. At
+0.70 V the block draws about 135 mA on each rail. The specification holds the
+block's own static drop to 3% of the supply on each rail, and sign-off measured
+2.40% (run 009). The drops of the levels add, so the top's share of the chip's
+IR budget is that budget less the block's 3%, measured from the top's supply
+sources to the block's M9 straps. The chip's budget is not part of this
+block's specification. Power at SS and FF, and the drop at any corner but the
+typical one, were not analysed.
+
+Keep-out and monitor
+--------------------
+
+The keep-out spans x = 186.00 to 216.00 um and y = 113.64 to 143.64 um of the
+block. It holds no standard cell, row, tap or rail, and no wire of the block
+on M1 to M4. The block's VDD and VSS mesh crosses it on M5 to M9, and in the
+design of record no signal wire of the block crosses it on any layer. The
+monitor is an instance of the top, placed inside the keep-out, and must use
+M1 to M4 only. Its supply and its signals must reach it on M1 to M4 through
+the keep-out's north and east sides, which are the block's outer edges. The
+rest of the block is the block's own on every layer, and the block offers no
+pin in the keep-out, so the M5 to M9 straps above the monitor cannot feed it.
+The top must leave a routing channel along those two edges.
+
+Orientations
+------------
+
+The rows are horizontal, and ASAP7 alternates layer directions, so a copy may
+only be mirrored, never turned by 90 degrees. A turned copy would put its M4
+pins on horizontal edges and its M9 straps across the top's M9 direction. The
+keep-out and the monitor turn with the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - MAC stream
+     - Precoder stream
+     - Register port, clocks, test
+     - Keep-out
+     - Origin on the top's tracks
+   * - R0
+     - west
+     - east
      - south
-     - own clock
-     - half a period
-   * - test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
+     - northeast
+     - x and y on multiples of 0.048 um
+   * - MY
+     - east
+     - west
      - south
-     - shift clocks at 100 MHz
-     - 3 ns
+     - northwest
+     - x on 0.024 um plus a multiple of 0.048 um, y on a multiple of 0.048 um
+   * - MX
+     - west
+     - east
+     - north
+     - southeast
+     - x and y on multiples of 0.048 um
+   * - R180
+     - east
+     - west
+     - north
+     - southwest
+     - x on 0.024 um plus a multiple of 0.048 um, y on a multiple of 0.048 um
 
-Delays count from the mean clock arrival at the block's registers. Every port
-is characterized with a BUFx4_ASAP7_75t_R driver and a 5 fF load.
+The pins lie on the block's M4 and M5 tracks, 0.012 um plus a multiple of
+0.048 um from its origin. The width, 216.00 um, is a whole number of track
+pitches (4,500), so a copy mirrored about the y axis has its south pins half a
+pitch (0.024 um) off the tracks unless its origin moves by that much. The
+height, 143.64 um, is an odd number of half pitches, which keeps the M4 pins
+of a copy mirrored about the x axis on track.
 
-Physical
---------
-
-The block keeps a 30 x 30 um area at its northeast corner free of cells and of
-M1 to M4 for the process and thermal monitor. Signals use M2 to M7; M8 and M9
-carry the block's supply pins. The block's static IR drop is held to 3% of the
-supply on each rail; the SoC top must budget its own drop on top of that, since
-the drops of the levels add.
+The three copies may take any of these, as long as each precoder stream faces
+its adjacent precoder (360 ps), each MAC stream has its 700 ps path to the MAC,
+and each keep-out keeps a free edge of the top for the monitor's wiring.
 
 Test
 ----
 
-Every flip-flop is on one of eight scan chains, ``scan_in[i]`` to
-``scan_out[i]``, with the core_clk and mac_clk domains on separate chains. In
-shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 100 MHz and
-every clock gate is open. In functional mode both must be 0.
+Every flip-flop is a scan flip-flop on one of eight chains, ``scan_in[i]`` to
+``scan_out[i]``. A chain never mixes clocks, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+     - Polarity at ``scan_out``
+   * - 0, 2, 3, 4, 5
+     - core_clk
+     - 1,710
+     - true
+   * - 1
+     - core_clk
+     - 1,716
+     - true
+   * - 6
+     - core_clk
+     - 1,708
+     - true
+   * - 7
+     - mac_clk
+     - 1,196
+     - true
+
+Lengths are those of the design of record (commit 92afdcd), 13,170 flip-flops
+in all, and the scan chain file gives the order. Every chain has an even
+length, so ``scan_out`` returns the values shifted in. In shift mode
+``test_mode`` and ``scan_en`` are 1, core_clk and mac_clk run at 100 MHz,
+every clock gate is held open, and reg_clk is core_clk passed through its gate.
+Loading the longest chain takes 1,716 shift cycles, 17.2 us. The project's
+scan shift simulation passes through every chain of the routed netlist of
+run 010, whose chains have the same lengths (``make scan-shift``).
+
+Not analysed
+------------
+
+- Only the functional and shift modes are constrained and signed off. No
+  capture or at-speed test mode is timed.
+- No test patterns were generated, so the fault coverage of the chains is
+  unknown.
+- Power and drop were analysed at the typical corner only. Dynamic drop and
+  current density were not analysed (the kit's LEF gives no current limits,
+  and sign-off does not judge them).
+- The block was neither repaired nor analysed for crosstalk.
+- The fakeram macros have typical-only Liberty views and no layout, so every
+  figure that rests on them is an estimate, and their paths carry a 10%
+  derate.
+- The block's Liberty models are not compared with its layout, and there is
+  no flat timing of the block with the top's tree.
+- The top's routing to the monitor and the monitor's own needs are outside
+  this analysis.
