@@ -479,8 +479,8 @@ route, and the final SPEF for the routed design.
      - 0.2 ps
 
 The losses are those of the routed design of run 008 (pass 3), which run 009
-signed off, and will be measured again on the design of record after the
-closure runs. Two margins are exceeded and stand as open items. Synthesis
+signed off. They are measured again whenever the design of record changes.
+Two margins are exceeded and stand as open items. Synthesis
 times its netlist without wires, so its slack is optimistic by the wires,
 the slower scan flip-flops and the placement repair. One endpoint of the phase
 aligner (``second_low_3[12]``) lost 45.0 ps from the tree to global route,
