@@ -10,11 +10,12 @@ TECH_DIR = $(BUILD)/tech
 TECH_MK = $(TECH_DIR)/tech.mk
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bfr_top.v
+WIRE_LOAD = checks/wire_load/wire_load.tsv
 ORFS_HOME = $(abspath $(BUILD))/orfs
 PLACED_DEF = $(BUILD)/placed.def
 RTL_FILES = $(wildcard rtl/*.sv)
 
-.PHONY: all ci ci-function ci-model slvt tech synth floorplan place placed cts route finish final check-constraints check-floorplan check-scan equivalence early margins margins-cts margins-route picture picture-final signoff own-checks ci-flow clean-flow
+.PHONY: all ci ci-function ci-model slvt tech synth floorplan place placed cts route finish final check-constraints check-floorplan check-scan equivalence early margins margins-cts margins-route margins-all slvt-routed wire-load picture picture-final signoff own-checks ci-flow clean-flow
 all: ci-flow
 
 -include $(TECH_MK)
@@ -70,34 +71,76 @@ check-scan: $(SCAN_DEF)
 slvt: $(PLACED_DEF)
 	python3 checks/slvt_share.py $(PLACED_DEF) $(BUILD)/slvt_share.txt
 
-# slack that the worst endpoints lose from stage to stage, against the stage margins
+SLVT_REPORT ?= runs/slvt_share.txt
+
+slvt-routed: $(FINAL_DEF)
+	python3 checks/slvt_share.py $(FINAL_DEF) $(SLVT_REPORT)
+
+# wire load by fanout for the synthesis stage, fitted to the placed design; only this target replaces it
+WIRE_LOAD_DIR = $(BUILD)/wire_load
+WIRE_LOAD_REPORT ?= runs/wire_load.txt
+
+wire-load:
+	mkdir -p $(WIRE_LOAD_DIR)
+	BFR_ODB=$(ORFS_RESULTS)/3_place.odb BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(LAYER_RC) BFR_NETS_OUT=$(WIRE_LOAD_DIR)/placed_nets.tsv \
+	  $(PNR_RUN) checks/wire_load/placed_nets.tcl > $(WIRE_LOAD_DIR)/placed_nets.log 2>&1 || (tail -20 $(WIRE_LOAD_DIR)/placed_nets.log; exit 1)
+	python3 checks/wire_load/fit_wire_load.py $(WIRE_LOAD_DIR)/placed_nets.tsv $(WIRE_LOAD) $(WIRE_LOAD_REPORT)
+
+# slack that the worst 500 endpoints lose from each stage into the next, against the stage margins
 SYNTH_MARGIN_PS = 120
 PLACE_MARGIN_PS = 60
+CTS_MARGIN_PS = 35
+GLOBAL_ROUTE_MARGIN_PS = 30
+STAGES = synth place cts route final
+STAGE_PAIRS = synth:place:$(SYNTH_MARGIN_PS) place:cts:$(PLACE_MARGIN_PS) cts:route:$(CTS_MARGIN_PS) route:final:$(GLOBAL_ROUTE_MARGIN_PS)
+MARGINS_REPORT ?= $(BUILD)/stage_margins.txt
+
+$(BUILD)/slack_synth.tsv: $(ORFS_RESULTS)/1_synth.odb $(WIRE_LOAD)
 $(BUILD)/slack_synth.tsv: STAGE_ODB = 1_synth.odb
+$(BUILD)/slack_synth.tsv: STAGE_WIRE_LOAD = $(WIRE_LOAD)
+$(BUILD)/slack_place.tsv: $(ORFS_RESULTS)/3_place.odb
 $(BUILD)/slack_place.tsv: STAGE_ODB = 3_place.odb
+$(BUILD)/slack_cts.tsv: $(ORFS_RESULTS)/4_cts.odb
 $(BUILD)/slack_cts.tsv: STAGE_ODB = 4_cts.odb
 $(BUILD)/slack_cts.tsv: CLOCK_TREE = 1
-$(BUILD)/slack_%.tsv: $(PLACED_DEF) checks/stage_slack.tcl
-	BFR_ODB=$(ORFS_RESULTS)/$(STAGE_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_CLOCK_TREE=$(CLOCK_TREE) BFR_GLOBAL_ROUTE=$(GLOBAL_ROUTE) BFR_SPEF=$(SPEF) BFR_LAYER_RC=$(LAYER_RC) BFR_OUT=$@ \
-	  $(PNR_RUN) checks/stage_slack.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
-
-margins: $(BUILD)/slack_synth.tsv $(BUILD)/slack_place.tsv
-	tclsh checks/stage_margin.tcl $^ $(SYNTH_MARGIN_PS)
-
-margins-cts: $(BUILD)/slack_place.tsv $(BUILD)/slack_cts.tsv
-	tclsh checks/stage_margin.tcl $^ $(PLACE_MARGIN_PS)
-
-CTS_MARGIN_PS = 35
+$(BUILD)/slack_route.tsv: $(ORFS_RESULTS)/5_1_grt.odb
 $(BUILD)/slack_route.tsv: STAGE_ODB = 5_1_grt.odb
 $(BUILD)/slack_route.tsv: CLOCK_TREE = 1
 $(BUILD)/slack_route.tsv: GLOBAL_ROUTE = 1
-GLOBAL_ROUTE_MARGIN_PS = 30
+$(BUILD)/slack_final.tsv: $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef
 $(BUILD)/slack_final.tsv: STAGE_ODB = 6_final.odb
 $(BUILD)/slack_final.tsv: CLOCK_TREE = 1
 $(BUILD)/slack_final.tsv: SPEF = $(ORFS_RESULTS)/6_final.spef
+$(BUILD)/slack_%.tsv: checks/stage_slack.tcl checks/stage_design.tcl checks/wire_load/apply.tcl constraints/bfr_flow.sdc constraints/bfr_common.sdc
+	BFR_ODB=$(ORFS_RESULTS)/$(STAGE_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_CLOCK_TREE=$(CLOCK_TREE) BFR_GLOBAL_ROUTE=$(GLOBAL_ROUTE) \
+	  BFR_SPEF=$(SPEF) BFR_LAYER_RC=$(LAYER_RC) BFR_WIRE_LOAD=$(STAGE_WIRE_LOAD) BFR_OUT=$@ \
+	  $(PNR_RUN) checks/stage_slack.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+
+define stage_margin
+	tclsh checks/stage_margin.tcl $(BUILD)/slack_$(1).tsv $(BUILD)/slack_$(2).tsv $(3)
+endef
+
+margins: $(BUILD)/slack_synth.tsv $(BUILD)/slack_place.tsv
+	$(call stage_margin,synth,place,$(SYNTH_MARGIN_PS))
+
+margins-cts: $(BUILD)/slack_place.tsv $(BUILD)/slack_cts.tsv
+	$(call stage_margin,place,cts,$(PLACE_MARGIN_PS))
+
 margins-route: $(BUILD)/slack_cts.tsv $(BUILD)/slack_route.tsv $(BUILD)/slack_final.tsv
-	tclsh checks/stage_margin.tcl $(BUILD)/slack_cts.tsv $(BUILD)/slack_route.tsv $(CTS_MARGIN_PS)
-	tclsh checks/stage_margin.tcl $(BUILD)/slack_route.tsv $(BUILD)/slack_final.tsv $(GLOBAL_ROUTE_MARGIN_PS)
+	$(call stage_margin,cts,route,$(CTS_MARGIN_PS))
+	$(call stage_margin,route,final,$(GLOBAL_ROUTE_MARGIN_PS))
+
+# every pair is measured and reported, and any miss fails the target
+margins-all: $(foreach stage,$(STAGES),$(BUILD)/slack_$(stage).tsv)
+	rm -f $(MARGINS_REPORT)
+	for stage in $(STAGES); do \
+	  echo "$$stage: $$(grep -h -E '^(worst slack max|tns max)' $(BUILD)/slack_$$stage.log | tr '\n' ' ')" >> $(MARGINS_REPORT); \
+	done
+	status=0; for pair in $(STAGE_PAIRS); do \
+	  set -- $$(echo $$pair | tr : ' '); \
+	  echo "$$1 to $$2:" >> $(MARGINS_REPORT); \
+	  $(call stage_margin,$$1,$$2,$$3) >> $(MARGINS_REPORT) || status=1; \
+	done; cat $(MARGINS_REPORT); exit $$status
 
 # layout picture of the placed design
 picture: $(PLACED_DEF)
@@ -115,8 +158,9 @@ early: $(PLACED_DEF)
 	signoff run signoff/bfr.toml --early $(PLACED_DEF)
 
 # the whole sign-off from a clean checkout, then the project's own checks
-OWN_CHECKS ?= check-floorplan check-scan
+OWN_CHECKS ?= check-floorplan check-scan margins-all slvt-routed
 own-checks: SCAN_DEF = $(FINAL_DEF)
+own-checks: MARGINS_REPORT = runs/stage_margins.txt
 signoff:
 	$(MAKE) tech
 	$(MAKE) synth
