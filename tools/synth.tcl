@@ -1,6 +1,6 @@
-# gatesyn tools/synth.tcl DESIGN_JSON SDC PLATFORM_DIR TECH_DIR OUT_DIR THREADS VT...
-lassign $argv design_json sdc_file platform_dir tech_dir out_dir threads
-set vts [lrange $argv 6 end]
+# gatesyn tools/synth.tcl DESIGN_JSON SDC PLATFORM_DIR TECH_DIR OUT_DIR THREADS WIRE_LOAD VT...
+lassign $argv design_json sdc_file platform_dir tech_dir out_dir threads wire_load_file
+set vts [lrange $argv 7 end]
 file mkdir $out_dir
 
 proc read_text {path} {
@@ -85,7 +85,21 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# wire load per sink and per micron, fitted to the placed block
+set wire_load [dict create]
+foreach line [split [read_text $wire_load_file] \n] {
+  lassign [split $line \t] key value
+  dict set wire_load $key $value
+}
+foreach key {sink per_um} {
+  if {![dict exists $wire_load $key] || ![string is double -strict [dict get $wire_load $key]]} {
+    error "no $key in $wire_load_file"
+  }
+}
+set_layout_estimate -figures [list wire_per_sink [dict get $wire_load sink] wire_per_um [dict get $wire_load per_um]]
+
 synthesize -stages $out_dir/stages
+report_estimate -path_count 1
 
 write_netlist -flat -paths $out_dir/$top.v
 write_cell_counts -netlist $out_dir/$top.v -top $top -macro_lib $platform_dir/lib/NLDM/fakeram7_128x64.lib $out_dir/cell_counts.txt

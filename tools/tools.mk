@@ -8,11 +8,12 @@ EQCHECK ?= eqcheck
 PNR_RUN = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
 
 # synthesis
-$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) constraints/bfr_common.sdc constraints/bfr_flow.sdc tools/synth.tcl $(TECH_MK)
+$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) constraints/bfr_common.sdc constraints/bfr_flow.sdc tools/synth.tcl $(TECH_MK) $(WIRE_LOAD)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(DESIGN_JSON) constraints/bfr_flow.sdc $(PLATFORM_DIR) $(TECH_DIR) $(SYNTH_DIR) \
-	  $(NUM_CORES) $(VT_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	  $(NUM_CORES) $(WIRE_LOAD) $(VT_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046|cells in all" $(SYNTH_DIR)/synth.log
+	grep -A1 "^Module bfr_top" $(SYNTH_DIR)/synth.log
 
 # place and route through the stock flow, with the synthesized netlist in place of its own synthesis
 ORFS_RESULTS = $(ORFS_HOME)/results/asap7/bfr/base
