@@ -56,6 +56,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
 # routing, the last repair and fill
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/eco.tcl
 
 # reports
