@@ -132,7 +132,7 @@ margins-route: $(BUILD)/slack_cts.tsv $(BUILD)/slack_route.tsv $(BUILD)/slack_fi
 
 # every pair is measured and reported, and any miss fails the target
 margins-all: $(foreach stage,$(STAGES),$(BUILD)/slack_$(stage).tsv)
-	rm -f $(MARGINS_REPORT)
+	printf 'Stage margins of the worst 500 endpoints (make margins-all)\n\nDatabases: %s\n\n' $(patsubst $(PROJECT_DIR)/%,%,$(ORFS_RESULTS)) > $(MARGINS_REPORT)
 	for stage in $(STAGES); do \
 	  echo "$$stage: $$(grep -h -E '^(worst slack max|tns max)' $(BUILD)/slack_$$stage.log | tr '\n' ' ')" >> $(MARGINS_REPORT); \
 	done

@@ -72,7 +72,7 @@ def main():
     print(text)
     if len(sys.argv) > 2:
         with open(sys.argv[2], "w") as report:
-            report.write(text + "\n")
+            report.write(f"SLVT share of the standard cells\n\nDesign: {sys.argv[1]}\n\n{text}\n")
     return 0 if verdict == "pass" else 1
 
 

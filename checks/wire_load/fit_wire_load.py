@@ -83,6 +83,7 @@ def main():
         f"wire_load: total wire {placed:.0f} fF placed, {fitted:.0f} fF by the table",
     ]
     with open(sys.argv[3], "w") as report:
+        report.write("Wire load by fanout, fitted to the estimated wires of the placed design (make wire-load)\n\n")
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0
