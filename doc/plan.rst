@@ -583,22 +583,40 @@ The running phase sum is one adder and one register, so its loop closes in one
 cycle. SLVT cells are at most 28% of instances.
 
 Each stage margin is the slack that the worst 500 endpoints may lose into the
-next stage.
+next stage. The synthesis stage is timed with a wire load by fanout, fitted to
+the estimated wires of the placed design, and synthesis takes the same fit as
+its wire load per sink and per micron. The repair after global route keeps
+every cell on its threshold voltage, because moving cells of paths that had met
+to slower thresholds there cost up to 43.5 ps.
 
-============  ==============  ================================
-Stage         Margin          First measured loss (worst 500)
-============  ==============  ================================
-synthesis     120 ps          127 ps worst, 67 ps median
-placement     60 ps           40 ps worst, -1 ps median
-clock tree    35 ps           45 ps worst, 2 ps median
-global route  30 ps           11 ps worst, 0 ps median
-============  ==============  ================================
+.. list-table::
+   :header-rows: 1
 
-Each row gives the loss from that stage into the next, measured on the routed
-design of record (run 009). The loss from synthesis to placement exceeds the
-synthesis margin, because the synthesized netlist is timed without wires, and
-one endpoint that repair downsized at global route exceeds the clock-tree
-margin; both stand as open items. The per-layer RC of M1 to M7 is
+   * - Stage
+     - Margin
+     - Worst loss, run 009
+     - Worst and median loss, stage-margin run
+   * - synthesis
+     - 120 ps
+     - 127.3 ps (timed without wires)
+     - 28.1 ps, -34.7 ps
+   * - placement
+     - 60 ps
+     - 40.4 ps
+     - 43.9 ps, -0.3 ps
+   * - clock tree
+     - 35 ps
+     - 45.0 ps
+     - 26.0 ps, -4.5 ps
+   * - global route
+     - 30 ps
+     - 11.2 ps
+     - 10.4 ps, -0.1 ps
+
+Each row gives the loss from that stage into the next. The stage-margin run
+built the RTL of commit 1c9592d from synthesis to the routed design with the
+wire load and the repair setting above, and every loss is within its margin.
+The margins are those of the first estimate. The per-layer RC of M1 to M7 is
 fitted to OpenRCX extraction of this block, and estimates must agree with
 extraction: wire capacitance within 10% on 95% of nets over 20 um, and the worst
 500 endpoint slacks within 30 ps.
