@@ -52,10 +52,9 @@ commit 92afdcd.
 No wire on the path grew. The repair after global route (``repair_timing
 -setup_margin 20 -hold_margin 10 -repair_tns 100``, from the flow's
 ``repair_timing_helper``) sizes every cell together for slack and leakage,
-and moved four cells of this path to slower thresholds::
-
-  [INFO RSZ-0051] Resized 10654 instances: 891 up, 0 up match, 959 down, 8804 VT
-  [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area, whichever ends fail: most of these are on paths that met.
+also on paths that met. It resized 10,654 cells, 891 up, 959 down and 8,804
+to another threshold voltage, and moved four cells of this path to slower
+thresholds (the repair's log lines are kept with the tools):
 
 .. list-table::
    :header-rows: 1
