@@ -1,5 +1,8 @@
 # fanout, half-perimeter and estimated wire capacitance of every signal net of a placed database
 source [file join [file dirname [info script]] .. stage_design.tcl]
+if {!$placed} {
+  error "placed_nets: $::env(BFR_ODB) is not placed"
+}
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
