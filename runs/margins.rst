@@ -191,8 +191,9 @@ stays inside its 60 ps margin. The routed design had no router marker, the
 last repair found nothing to do (``eco: before, setup 30.46 ps at slow, hold
 25.81 ps at slow and 9.73 ps at fast``), the design area was 14,967 um2
 against 14,988 um2 and the global-route wire 424,950 um against 439,701 um.
-The placed netlist was proved equal to the RTL, and the constraint,
-floorplan and scan checks passed. SLVT cells are 6.6% of the placed and 8.6%
+The placed netlist was proved equal to the RTL, the constraint, floorplan and
+scan checks passed, and the early sign-off of the placed DEF passed
+(placement, exceptions, constrained, sdc). SLVT cells are 6.6% of the placed and 8.6%
 of the routed standard cells (8.1% routed in the design of record).
 
 Sign-off timing of the routed design
@@ -239,6 +240,9 @@ How each check was seen to fail
    * - ``checks/stage_slack.tcl``
      - a wire load table without its slope
      - ``wire_load: no sink``, no table written
+   * - ``checks/wire_load/placed_nets.tcl``
+     - the synthesized database
+     - ``1_synth.odb is not placed``
    * - ``checks/wire_load/fit_wire_load.py``
      - a nets table with a field cut off
      - ``placed_nets.tsv:500 has 3 fields``
