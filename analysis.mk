@@ -1,0 +1,69 @@
+# analyses of the routed design: the known risks, crosstalk, power, IR drop and pictures
+
+ANALYSIS_DIR = $(BUILD)/analysis
+ANALYSIS_CORES ?= 2
+ANALYSIS_DEF = $(FINAL_DIR)/bfr_top.def
+ANALYSIS_ODB = $(FINAL_DIR)/bfr_top.odb
+ANALYSIS_SPEF = $(FINAL_DIR)/bfr_top.spef
+ANALYSIS_SDC = constraints/bfr_func.sdc
+ACTIVITY = $(ANALYSIS_DIR)/activity/workload_bits.tsv
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(ANALYSIS_CORES)
+IMAGES = doc/images/units.png doc/images/clock_tree.png doc/images/congestion.png doc/images/ir_drop.png
+
+include tools/analysis.mk
+
+.PHONY: analyses
+analyses: $(ANALYSIS_DIR)/risks.tsv $(ANALYSIS_DIR)/crosstalk.tsv $(ANALYSIS_DIR)/congestion.tsv $(ANALYSIS_DIR)/ir.tsv \
+  $(foreach corner,SS TT FF,$(ANALYSIS_DIR)/power_$(corner).tsv) $(ANALYSIS_DIR)/standby_SS.tsv $(IMAGES)
+	@for table in $(filter %.tsv,$^); do echo "== $$table"; column -t -s "$$(printf '\t')" $$table; done
+
+$(ANALYSIS_DIR)/risks.tsv $(ANALYSIS_DIR)/crosstalk.tsv $(ANALYSIS_DIR)/power_%.tsv $(ANALYSIS_DIR)/standby_%.tsv: NUM_CORES = $(ANALYSIS_CORES)
+ANALYSIS_TIMING = BFR_ODB=$(ANALYSIS_ODB) BFR_SDC=$(ANALYSIS_SDC) BFR_SPEF=$(ANALYSIS_SPEF)
+
+# workload activity from the RTL bench
+$(ACTIVITY): $(RTL_FILES) tb/bfr_tb.sv analysis/bfr_power_tb.sv analysis/saif_bits.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call simulate_workload,$(@D),$(@D)/workload.saif)
+	python3 analysis/saif_bits.py $(@D)/workload.saif bfr_power_tb/bench/dut $@
+
+# slack of the known risks and the SLVT share, at SS
+$(ANALYSIS_DIR)/risks.tsv: $(ANALYSIS_DEF) analysis/risks.tcl analysis/load.tcl
+	mkdir -p $(@D)
+	$(ANALYSIS_TIMING) BFR_CORNER=SS BFR_OUT=$@ $(PNR_RUN) analysis/risks.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+
+# setup and hold at SS with switching neighbours timed
+$(ANALYSIS_DIR)/crosstalk.tsv: $(ANALYSIS_DEF) $(CROSSTALK_SCRIPT) analysis/load.tcl
+	mkdir -p $(@D)
+	$(ANALYSIS_TIMING) BFR_CORNER=SS BFR_OUT=$@ $(PNR_RUN) $(CROSSTALK_SCRIPT) > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+
+# power with the workload's activity at each corner, and standby leakage with none
+$(ANALYSIS_DIR)/power_%.tsv: $(ANALYSIS_DEF) $(ACTIVITY) analysis/power.tcl analysis/activity.tcl analysis/load.tcl
+	mkdir -p $(@D)
+	$(ANALYSIS_TIMING) BFR_CORNER=$* BFR_ACTIVITY=$(ACTIVITY) BFR_OUT=$@ $(PNR_RUN) analysis/power.tcl > $(@:.tsv=.log) 2>&1 \
+	  || (tail -20 $(@:.tsv=.log); exit 1)
+
+$(ANALYSIS_DIR)/standby_%.tsv: $(ANALYSIS_DEF) analysis/power.tcl analysis/load.tcl
+	mkdir -p $(@D)
+	$(ANALYSIS_TIMING) BFR_CORNER=$* BFR_ACTIVITY= BFR_OUT=$@ $(PNR_RUN) analysis/power.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+
+# global-route usage and its map
+$(ANALYSIS_DIR)/congestion.tsv doc/images/congestion.png &: $(ANALYSIS_DEF) analysis/congestion.tcl analysis/design.tcl
+	mkdir -p $(ANALYSIS_DIR) doc/images
+	BFR_DEF=$(ANALYSIS_DEF) BFR_OUT_DIR=$(ANALYSIS_DIR) BFR_OUT=$(ANALYSIS_DIR)/congestion.tsv BFR_IMAGE=$(ANALYSIS_DIR)/congestion.png \
+	  $(OPENROAD_RUN) analysis/congestion.tcl > $(ANALYSIS_DIR)/congestion.log 2>&1 || (tail -20 $(ANALYSIS_DIR)/congestion.log; exit 1)
+	convert $(ANALYSIS_DIR)/congestion.png -colors 64 doc/images/congestion.png
+
+# static IR drop at TT and its map
+$(ANALYSIS_DIR)/ir.tsv doc/images/ir_drop.png &: $(ANALYSIS_DEF) $(ACTIVITY) analysis/ir_map.tcl analysis/activity.tcl analysis/design.tcl
+	mkdir -p $(ANALYSIS_DIR) doc/images
+	BFR_DEF=$(ANALYSIS_DEF) BFR_SDC=$(ANALYSIS_SDC) BFR_SPEF=$(ANALYSIS_SPEF) BFR_ACTIVITY=$(ACTIVITY) BFR_OUT_DIR=$(ANALYSIS_DIR) \
+	  BFR_OUT=$(ANALYSIS_DIR)/ir.tsv BFR_IMAGE=$(ANALYSIS_DIR)/ir_drop.png \
+	  $(OPENROAD_RUN) analysis/ir_map.tcl > $(ANALYSIS_DIR)/ir.log 2>&1 || (tail -20 $(ANALYSIS_DIR)/ir.log; exit 1)
+	convert $(ANALYSIS_DIR)/ir_drop.png -colors 64 doc/images/ir_drop.png
+
+# placement by unit and the clock trees
+doc/images/units.png doc/images/clock_tree.png &: $(ANALYSIS_DEF) analysis/pictures.tcl analysis/design.tcl analysis/draw.py
+	mkdir -p $(ANALYSIS_DIR) doc/images
+	BFR_DEF=$(ANALYSIS_DEF) BFR_OUT_DIR=$(ANALYSIS_DIR) $(OPENROAD_RUN) analysis/pictures.tcl > $(ANALYSIS_DIR)/pictures.log 2>&1 \
+	  || (tail -20 $(ANALYSIS_DIR)/pictures.log; exit 1)
+	$(PYTHON_EXE) analysis/draw.py $(ANALYSIS_DIR)/cells.tsv $(ANALYSIS_DIR)/clock.tsv doc/images/units.png doc/images/clock_tree.png
