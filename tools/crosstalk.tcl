@@ -54,11 +54,11 @@ summary tables
 # The aim's own factors are held at one, so that the only term added is that of switching neighbours.
 set_signoff_parts -fitted_terms 0 -crosstalk_terms 0
 set_signoff_aim -share 1 -early 1 -coupling 1 -stacks 0 -ports 0 -pins 0
-summary aim_quiet
+summary corrections_at_one
 
 set_signoff_parts -fitted_terms 0 -crosstalk_terms 1
 set_signoff_aim -share 1 -early 1 -coupling 2 -stacks 0 -ports 0 -pins 0
-summary aim_crosstalk
+summary neighbours
 
 # endpoints that fail setup once neighbours are timed, with their slack on plain tables
 set failing [open [file rootname $::env(BFR_OUT)]_failing.tsv w]
