@@ -257,8 +257,8 @@ neighbours, from the coupling capacitance of the extraction and the timing
 windows of the neighbours. ``make analyses`` times the routed design three
 times at SS: on plain tables, as sign-off does; with the tool's corrections
 switched on but each held at one, which must and does give the plain figures;
-and with the neighbours' coupling as the only correction. ``tools/README.rst``
-gives the settings.
+and with the neighbours' coupling as the only correction. The settings are
+given in "Tools", section Notes.
 
 .. list-table::
    :header-rows: 1

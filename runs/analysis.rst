@@ -6,8 +6,8 @@ was analysed with ``make analyses`` and with a partial sign-off run,
 ``signoff run signoff/bfr.toml --only power,slack --out
 build/signoff/analysis_power -j 1``. The constraints read were those of commit
 7c6625c, in which reg_clk is given by edges 1, 2 and 5 of core_clk; the build
-itself was laid out with reg_clk as a division by two. The figures are in the
-analysis document.
+itself was laid out with reg_clk as a division by two. The figures are in
+"Courante-BFR resampler: analysis of the routed design".
 
 Crosstalk
 ---------
@@ -16,9 +16,9 @@ The place-and-route tool's timing with switching neighbours, which the flow
 leaves off, was run once on the routed design at SS in mode ``func``::
 
   crosstalk: tables         setup worst   30.2 ps, worst 500 mean   59.4 ps,   0 failing
-  crosstalk: aim_quiet      setup worst   30.2 ps, worst 500 mean   59.4 ps,   0 failing
-  crosstalk: aim_crosstalk  setup worst  -28.4 ps, worst 500 mean    6.7 ps, 166 failing, reference 500 change: mean  -47.1, largest  -81.1 ps
-  crosstalk: aim_crosstalk  hold  worst    4.6 ps, worst 500 mean   21.0 ps,   0 failing, reference 500 change: mean   -5.2, largest  -22.1 ps
+  crosstalk: corrections_at_one setup worst   30.2 ps, worst 500 mean   59.4 ps,   0 failing
+  crosstalk: neighbours     setup worst  -28.4 ps, worst 500 mean    6.7 ps, 166 failing, reference 500 change: mean  -47.1, largest  -81.1 ps
+  crosstalk: neighbours     hold  worst    4.6 ps, worst 500 mean   21.0 ps,   0 failing, reference 500 change: mean   -5.2, largest  -22.1 ps
   tns max -1380.0
 
 .. list-table::
@@ -50,7 +50,7 @@ multipliers and in the decoder and aligner. On plain tables 150 of them keep
 the worst 500. The layout was never
 repaired for it, because the floorplan hook turns the cures off. The fix is to turn them back on and close the layout
 with them. That is a change of the flow and was not made here. The run between
-the two (``aim_quiet``, corrections on but held at one) gives the plain figures
+the two (``corrections_at_one``) gives the plain figures
 exactly, so the whole change comes from the neighbours.
 
 Power and sign-off
