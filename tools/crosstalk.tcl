@@ -1,4 +1,4 @@
-# setup and hold of the routed design at SS with and without the timing of switching neighbours
+# setup and hold of the routed design at one corner with and without the timing of switching neighbours
 source [file join [file dirname [info script]] .. analysis load.tcl]
 
 proc endpoint_slacks {delay count {limit {}}} {
@@ -16,7 +16,11 @@ proc endpoint_slacks {delay count {limit {}}} {
 }
 
 proc pin_slack {name delay} {
-  return [get_property [get_pins $name] [dict get {max slack_max min slack_min} $delay]]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  return [get_property $pin [dict get {max slack_max min slack_min} $delay]]
 }
 
 set summary_table [open $::env(BFR_OUT) w]
@@ -60,12 +64,15 @@ set_signoff_parts -fitted_terms 0 -crosstalk_terms 1
 set_signoff_aim -share 1 -early 1 -coupling 2 -stacks 0 -ports 0 -pins 0
 summary neighbours
 
-# endpoints that fail setup once neighbours are timed, with their slack on plain tables
+# endpoints that fail once neighbours are timed, with their slack on plain tables
 set failing [open [file rootname $::env(BFR_OUT)]_failing.tsv w]
-puts $failing "endpoint\tslack_ps\ttables_slack_ps"
-dict for {name slack} [endpoint_slacks max 1000000 0] {
-  set before [expr {[dict exists [dict get $reference max] $name] ? [format %.1f [dict get [dict get $reference max] $name]] : ""}]
-  puts $failing [format "%s\t%.1f\t%s" $name $slack $before]
+puts $failing "check\tendpoint\tslack_ps\ttables_slack_ps"
+foreach delay {max min} {
+  set plain [dict get $reference $delay]
+  dict for {name slack} [endpoint_slacks $delay 1000000 0] {
+    set before [expr {[dict exists $plain $name] ? [format %.1f [dict get $plain $name]] : ""}]
+    puts $failing [format "%s\t%s\t%.1f\t%s" [dict get {max setup min hold} $delay] $name $slack $before]
+  }
 }
 close $failing
 
