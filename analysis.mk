@@ -7,17 +7,18 @@ ANALYSIS_ODB = $(FINAL_DIR)/bfr_top.odb
 ANALYSIS_SPEF = $(FINAL_DIR)/bfr_top.spef
 ANALYSIS_SDC = constraints/bfr_func.sdc
 ACTIVITY = $(ANALYSIS_DIR)/activity/workload_bits.tsv
+PYTHON_EXE ?= python3
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(ANALYSIS_CORES)
 IMAGES = doc/images/units.png doc/images/clock_tree.png doc/images/congestion.png doc/images/ir_drop.png
 
 include tools/analysis.mk
 
 .PHONY: analyses
-analyses: $(ANALYSIS_DIR)/risks.tsv $(ANALYSIS_DIR)/crosstalk.tsv $(ANALYSIS_DIR)/congestion.tsv $(ANALYSIS_DIR)/ir.tsv \
+analyses: $(ANALYSIS_DIR)/risks_SS.tsv $(ANALYSIS_DIR)/risks_FF.tsv $(ANALYSIS_DIR)/crosstalk_SS.tsv $(ANALYSIS_DIR)/crosstalk_FF.tsv $(ANALYSIS_DIR)/congestion.tsv $(ANALYSIS_DIR)/ir.tsv \
   $(foreach corner,SS TT FF,$(ANALYSIS_DIR)/power_$(corner).tsv) $(ANALYSIS_DIR)/standby_SS.tsv $(IMAGES)
 	@for table in $(filter %.tsv,$^); do echo "== $$table"; column -t -s "$$(printf '\t')" $$table; done
 
-$(ANALYSIS_DIR)/risks.tsv $(ANALYSIS_DIR)/crosstalk.tsv $(ANALYSIS_DIR)/power_%.tsv $(ANALYSIS_DIR)/standby_%.tsv: NUM_CORES = $(ANALYSIS_CORES)
+$(ANALYSIS_DIR)/risks_%.tsv $(ANALYSIS_DIR)/crosstalk_%.tsv $(ANALYSIS_DIR)/power_%.tsv $(ANALYSIS_DIR)/standby_%.tsv: NUM_CORES = $(ANALYSIS_CORES)
 ANALYSIS_TIMING = BFR_ODB=$(ANALYSIS_ODB) BFR_SDC=$(ANALYSIS_SDC) BFR_SPEF=$(ANALYSIS_SPEF)
 
 # workload activity from the RTL bench
@@ -26,15 +27,15 @@ $(ACTIVITY): $(RTL_FILES) tb/bfr_tb.sv analysis/bfr_power_tb.sv analysis/saif_bi
 	$(call simulate_workload,$(@D),$(@D)/workload.saif)
 	python3 analysis/saif_bits.py $(@D)/workload.saif bfr_power_tb/bench/dut $@
 
-# slack of the known risks and the SLVT share, at SS
-$(ANALYSIS_DIR)/risks.tsv: $(ANALYSIS_DEF) analysis/risks.tcl analysis/load.tcl
+# slack of the known risks and the SLVT share, at SS and FF
+$(ANALYSIS_DIR)/risks_%.tsv: $(ANALYSIS_DEF) analysis/risks.tcl analysis/load.tcl
 	mkdir -p $(@D)
-	$(ANALYSIS_TIMING) BFR_CORNER=SS BFR_OUT=$@ $(PNR_RUN) analysis/risks.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+	$(ANALYSIS_TIMING) BFR_CORNER=$* BFR_OUT=$@ $(PNR_RUN) analysis/risks.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
-# setup and hold at SS with switching neighbours timed
-$(ANALYSIS_DIR)/crosstalk.tsv: $(ANALYSIS_DEF) $(CROSSTALK_SCRIPT) analysis/load.tcl
+# setup and hold with switching neighbours timed, at SS and FF
+$(ANALYSIS_DIR)/crosstalk_%.tsv: $(ANALYSIS_DEF) $(CROSSTALK_SCRIPT) analysis/risks.tcl analysis/load.tcl
 	mkdir -p $(@D)
-	$(ANALYSIS_TIMING) BFR_CORNER=SS BFR_OUT=$@ $(PNR_RUN) $(CROSSTALK_SCRIPT) > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+	$(ANALYSIS_TIMING) BFR_CORNER=$* BFR_OUT=$@ $(PNR_RUN) $(CROSSTALK_SCRIPT) > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
 # power with the workload's activity at each corner, and standby leakage with none
 $(ANALYSIS_DIR)/power_%.tsv: $(ANALYSIS_DEF) $(ACTIVITY) analysis/power.tcl analysis/activity.tcl analysis/load.tcl
