@@ -13,7 +13,7 @@ Every figure here was measured on the design of record built from commit
 92afdcd (a copy of its build, with the files of ``build/bfr/final``) by
 ``make analyses``, which writes its tables to ``build/bfr/analysis`` and its
 pictures to ``doc/images``. On that build ``make analyses`` takes 4 minutes
-24 seconds with its default of two threads (``ANALYSIS_CORES``), three of them
+43 seconds with its default of two threads (``ANALYSIS_CORES``), three of them
 in the IR analysis. It needs the final database, DEF and SPEF, and builds them
 first when they are missing.
 
@@ -255,10 +255,10 @@ The floorplan hook turns off the place-and-route tool's crosstalk repair, and
 sign-off times no crosstalk. The tool's timing can add the effect of switching
 neighbours, from the coupling capacitance of the extraction and the timing
 windows of the neighbours. ``make analyses`` times the routed design three
-times at SS: on plain tables, as sign-off does; with the tool's corrections
-switched on but each held at one, which must and does give the plain figures;
-and with the neighbours' coupling as the only correction. The settings are
-given in "Tools", section Notes.
+times at SS and again at FF: on plain tables, as sign-off does; with the
+tool's corrections switched on but each held at one, which must and does give
+the plain figures; and with the neighbours' coupling as the only correction.
+The settings are given in "Tools", section Notes.
 
 .. list-table::
    :header-rows: 1
@@ -268,40 +268,60 @@ given in "Tools", section Notes.
      - With crosstalk
      - Change of the worst
      - Change over the plain worst 500, mean and largest
-   * - setup, worst
+   * - setup at SS, worst
      - +30.2 ps
      - -28.4 ps
      - -58.6 ps
      - -47.1 ps, -81.1 ps
-   * - setup, mean of the worst 500
+   * - setup at SS, mean of the worst 500
      - +59.4 ps
      - +6.7 ps
      -
      -
-   * - setup, failing endpoints
+   * - setup at SS, failing endpoints
      - 0
      - 166 (total -1,380 ps)
      -
      -
-   * - hold, worst
+   * - hold at SS, worst
      - +27.0 ps
      - +4.6 ps
      - -22.5 ps
      - -5.2 ps, -22.1 ps
-   * - hold, mean of the worst 500
-     - +43.6 ps
-     - +21.0 ps
+   * - hold at FF, worst
+     - +10.2 ps
+     - -11.9 ps
+     - -22.1 ps
+     - -3.1 ps, -7.4 ps
+   * - hold at FF, mean of the worst 500
+     - +12.7 ps
+     - -3.5 ps
      -
      -
+   * - hold at FF, failing endpoints
+     - 0
+     - 479 (total -1,774 ps)
+     -
+     -
+   * - setup at FF, worst
+     - +270.9 ps
+     - +207.9 ps
+     - -63.0 ps
+     - -22.6 ps, -76.2 ps
 
 **With crosstalk timed, the design of record fails setup at SS by 28.4 ps on
-166 endpoints.** Hold still passes, by 4.6 ps. Of the failing endpoints 122 lie
-in the butterfly units (the twiddle table registers, the operand and product
-registers of both multipliers and the result registers), 24 in the angle
-decoder and 15 in the phase aligner (their table and multiplier registers), 3
-on the FIFO read data, 1 in the unpacker and 1 on a scan output. The worst path runs from a load exponent
-register of ``g_unit[1]`` through the twiddle table's logic into
-``u_load_twiddle.u_table.cos_value[13]``.
+166 endpoints and hold at FF by 11.9 ps on 479 endpoints.** Of the setup
+failures 122 lie in the butterfly units (the twiddle table registers, the
+operand and product registers of both multipliers and the result registers),
+24 in the angle decoder and 15 in the phase aligner (their table and
+multiplier registers), 3 on the FIFO read data, 1 in the unpacker and 1 on a
+scan output. The worst runs from a load exponent register of ``g_unit[1]``
+through the twiddle table's logic into ``u_load_twiddle.u_table.cos_value[13]``.
+Of the hold failures 469 are words of the feedback FIFO's entries, which take
+the MAC port's data, 9 are data pins of two corner-turn banks and a profile
+bank, and the worst is the first synchronizer stage of ``mac_rst_n``. None of
+the failing hold endpoints is among the plain worst 500, so they lose more
+than 13 ps each to their neighbours.
 
 For the risks above the change is as follows.
 
@@ -326,6 +346,25 @@ For the risks above the change is as follows.
    * - precoder outputs
      - +162.5 ps
      - +20.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Hold at FF, plain
+     - Hold at FF, with crosstalk
+   * - phase sum loop
+     - +16.5 ps
+     - +13.9 ps
+   * - into the corner-turn macros
+     - +14.7 ps
+     - -0.7 ps
+   * - corner-turn read registers onward
+     - +13.1 ps
+     - +10.5 ps
+   * - precoder outputs
+     - +46.1 ps
+     - +44.8 ps
 
 The design of record is therefore not safe against crosstalk. The remedy is to
 turn the tool's crosstalk cures back on in the floorplan hook and close the
@@ -511,8 +550,8 @@ Each picture is of the design of record built from commit 92afdcd.
 Limits of these figures
 -----------------------
 
-- Timing with crosstalk was run at SS in mode ``func`` only. Hold with
-  crosstalk at FF and mode ``shift`` were not analysed.
+- Timing with crosstalk was run at SS and FF in mode ``func`` only. Mode
+  ``shift`` and the TT corner were not analysed with it.
 - Power rests on RTL activity carried through the logic by the timer, and the
   combinational part is overstated (see Power). Glitches are not counted.
 - The SRAM figures (bank paths, macro power and leakage) rest on typical-only
