@@ -13,7 +13,8 @@ Crosstalk
 ---------
 
 The place-and-route tool's timing with switching neighbours, which the flow
-leaves off, was run once on the routed design at SS in mode ``func``::
+leaves off, was run on the routed design at SS and at FF in mode ``func``. At
+SS::
 
   crosstalk: tables         setup worst   30.2 ps, worst 500 mean   59.4 ps,   0 failing
   crosstalk: corrections_at_one setup worst   30.2 ps, worst 500 mean   59.4 ps,   0 failing
@@ -42,16 +43,26 @@ leaves off, was run once on the routed design at SS in mode ``func``::
    * - precoder outputs
      - +162.5 ps
      - +20.2 ps
+   * - worst hold slack at FF
+     - +10.2 ps
+     - -11.9 ps
+   * - hold endpoints failing at FF
+     - 0
+     - 479 (total -1,774 ps)
 
-The design of record breaks setup once crosstalk is timed. The failing paths
-are the block's deepest, in the butterfly units' twiddle tables and
-multipliers and in the decoder and aligner. On plain tables 150 of them keep
-30 to 75 ps and 16 more than 80 ps, and the neighbours take up to 81 ps from
-the worst 500. The layout was never
-repaired for it, because the floorplan hook turns the cures off. The fix is to turn them back on and close the layout
-with them. That is a change of the flow and was not made here. The run between
-the two (``corrections_at_one``) gives the plain figures
-exactly, so the whole change comes from the neighbours.
+At FF the worst hold path is the first synchronizer stage of ``mac_rst_n``
+(-11.9 ps), and 469 of the failures are words of the feedback FIFO's entries,
+which take the MAC port's data.
+
+The design of record breaks setup at SS and hold at FF once crosstalk is
+timed. The failing setup paths are the block's deepest, in the butterfly
+units' twiddle tables and multipliers and in the decoder and aligner. On plain
+tables 150 of them keep 30 to 75 ps and 16 more than 80 ps, and the neighbours
+take up to 81 ps from the worst 500. The layout was never repaired for
+crosstalk, because the floorplan hook turns the cures off. The fix is to turn
+them back on and close the layout with them, which is a change of the flow and
+was not made here. The run between the two (``corrections_at_one``) gives the
+plain figures exactly, so the whole change comes from the neighbours.
 
 Power and sign-off
 ------------------
@@ -88,16 +99,17 @@ Faults met on the way
 Run time
 --------
 
-``make analyses`` on the copied build, from an empty ``build/bfr/analysis``:
-4 minutes 24 seconds with the default ``ANALYSIS_CORES=2`` and 4 minutes 21
-seconds with 1, since the IR analysis of both nets takes 3 minutes of it and
-gains nothing from a second thread. Both runs wrote the same tables.
+``make analyses`` on the copied build, from an empty ``build/bfr/analysis``,
+took 4 minutes 21 seconds with ``ANALYSIS_CORES=1`` and 4 minutes 24 seconds
+with the default of 2, and wrote the same tables. The IR analysis of both nets
+takes 3 minutes of it and gains nothing from a second thread. With the FF
+corner added to the risks and the crosstalk timing, the last run took 4 minutes
+43 seconds on a shared machine.
 
 Not run
 -------
 
-- Crosstalk at FF, crosstalk in mode ``shift``, and any layout with the cures
-  on.
+- Crosstalk in mode ``shift`` and at TT, and any layout with the cures on.
 - Gate-level activity for ``make analyses``; the combinational power stands on
   the timer's propagation.
 - ``make analyses`` on a build made afresh by the flow. It ran unattended on
