@@ -232,3 +232,4 @@ utilization:
 	mkdir -p $(OWN_DIR)
 	BFR_ODB=$(ROUTED_ODB) BFR_CONFIG=flow/config.mk BFR_REPORT=$(UTILIZATION_REPORT) \
 	  $(PNR_RUN) checks/correlation/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; tail -14 $(OWN_DIR)/utilization.log; exit $$status
+include views.mk

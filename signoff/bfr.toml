@@ -48,3 +48,11 @@ reason = "the register port answers every read with OKAY, as the interface gives
 what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wstrb[0]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "byte-address bits 1:0 and the write strobes are ignored by the interface (full-word writes), and no register field above bit 5 is writable"
+
+[[rebuilt]]
+committed = "views/bfr_top.lef"
+built = "build/bfr/views/bfr_top.lef"
+
+[[rebuilt]]
+committed = "views/bfr_top_*.lib"
+built = "build/bfr/views/bfr_top_*.lib"

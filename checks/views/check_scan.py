@@ -1,0 +1,85 @@
+import pathlib
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scan_shift"))
+import chains
+
+view_path, netlist, report_path = sys.argv[1:4]
+
+# the view, chain by chain
+view = {}
+chain = None
+for number, line in enumerate(open(view_path), 1):
+    line = line.strip()
+    if not line or line.startswith("#"):
+        continue
+    key, _, value = line.partition(" ")
+    if key == "chain":
+        chain = int(value)
+        view[chain] = {"flops": []}
+    elif chain is None:
+        sys.exit(f"{view_path}:{number}: line outside a chain: {line}")
+    elif key in ("clock", "length", "polarity", "scan_in", "scan_out"):
+        view[chain][key] = value
+    elif key.isdigit():
+        if int(key) != len(view[chain]["flops"]) + 1:
+            sys.exit(f"{view_path}:{number}: position {key} out of order")
+        view[chain]["flops"].append(value)
+    elif key == "end":
+        chain = None
+    else:
+        sys.exit(f"{view_path}:{number}: unread line: {line}")
+
+# the shift simulation's lengths and polarities, and its verdict
+report = pathlib.Path(report_path).read_text()
+if not re.search(r"^result: pass$", report, re.M):
+    sys.exit(f"{report_path}: the scan shift simulation did not pass")
+shifted = {}
+for found in re.finditer(r"^\s*(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", report, re.M):
+    shifted[int(found.group(1))] = (int(found.group(4)), int(found.group(5)))
+
+# the order in the netlist, traced as the shift simulation's testbench expects it
+flops, passes, sinks = chains.read_netlist(netlist)
+misses = []
+if sorted(view) != list(range(chains.CHAINS)) or sorted(shifted) != list(range(chains.CHAINS)):
+    misses.append(f"chains in the view {sorted(view)}, in the simulation {sorted(shifted)}")
+for chain in sorted(view):
+    entry = view[chain]
+    order = []
+    net = f"scan_in[{chain}]"
+    inversions = 0
+    end = None
+    while True:
+        links = chains.next_link(net, passes, sinks)
+        if len(links) != 1:
+            misses.append(f"chain {chain}: {len(links)} links after {net} in the netlist")
+            break
+        kind, target, inverted = links[0]
+        inversions += inverted
+        if kind == "port":
+            end = f"scan_out[{target}]"
+            break
+        order.append(target)
+        inversions += 1
+        net = flops[target]["QN"]
+    polarity = "true" if inversions % 2 == 0 else "false"
+    if entry.get("scan_in") != f"scan_in[{chain}]":
+        misses.append(f"chain {chain}: scan_in {entry.get('scan_in')}, netlist scan_in[{chain}]")
+    if entry.get("scan_out") != end:
+        misses.append(f"chain {chain}: scan_out {entry.get('scan_out')}, netlist {end}")
+    if entry["flops"] != order:
+        first = next((i for i, (a, b) in enumerate(zip(entry["flops"], order)) if a != b), min(len(order), len(entry["flops"])))
+        misses.append(f"chain {chain}: order differs from the netlist at position {first + 1}")
+    if int(entry.get("length", -1)) != len(entry["flops"]):
+        misses.append(f"chain {chain}: length {entry.get('length')}, {len(entry['flops'])} flip-flops listed")
+    if chain in shifted and shifted[chain] != (len(entry["flops"]), 0 if entry.get("polarity") == "true" else 1):
+        misses.append(f"chain {chain}: view {len(entry['flops'])}, {entry.get('polarity')}; shifted {shifted[chain]}")
+    if entry.get("polarity") != polarity:
+        misses.append(f"chain {chain}: polarity {entry.get('polarity')}, netlist {polarity}")
+    print(f"scan view: chain {chain} {entry.get('clock')} length {len(entry['flops'])} polarity {entry.get('polarity')}")
+
+for miss in misses:
+    print(f"scan view: {miss}")
+print(f"scan view: {'MISS' if misses else 'pass'}")
+sys.exit(1 if misses else 0)

@@ -1,0 +1,19 @@
+import re
+import sys
+
+netlist, out = sys.argv[1:3]
+
+# The scan outputs are compared apart from the function, so they become internal wires.
+text = open(netlist).read()
+header = re.search(r"module\s+bfr_top\s*\((.*?)\);", text, re.S)
+if not header:
+    sys.exit(f"{netlist}: no module bfr_top header")
+ports = [name.strip() for name in header.group(1).split(",")]
+if "scan_out" not in ports:
+    sys.exit(f"{netlist}: no port scan_out")
+kept = ",\n    ".join(name for name in ports if name != "scan_out")
+text = text[:header.start(1)] + kept + text[header.end(1):]
+text, count = re.subn(r"^(\s*)output(\s+\[7:0\]\s+scan_out;)", r"\1wire\2", text, count=1, flags=re.M)
+if count != 1:
+    sys.exit(f"{netlist}: no declaration output [7:0] scan_out")
+open(out, "w").write(text)

@@ -1,0 +1,224 @@
+Hand-off views
+==============
+
+The SoC top places three instances of ``bfr_top``, one for each radio, as a
+hard block. It receives the block as the views below, all made from the routed
+and filled design in ``build/bfr/final`` and the flow's results, so that every
+view describes the same layout. No view is made from an earlier stage.
+
+Views
+-----
+
+``make views`` writes the views into ``build/bfr/views``. ``make
+commit-views`` then copies the abstract and the three timing models into
+``views/`` and writes ``views/manifest.tsv``, which gives every committed and
+built file with its size, SHA-256 and the commit and make target of the run
+that built it. Sign-off compares the committed abstract and models with the
+built ones (``[[rebuilt]]`` in ``signoff/bfr.toml``), so a layout that changes
+without new committed views fails there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``bfr_top.gds``, ``bfr_top.def``
+     - routed and filled layout, copies of the final ones
+     - ``make final``
+   * - ``bfr_top.lef``
+     - abstract: size, pins, supply pins on M8 and M9, obstructions
+     - ``flow/views/abstract.tcl``, ``flow/views/abstract.py``
+   * - ``bfr_top_SS.lib``, ``bfr_top_TT.lib``, ``bfr_top_FF.lib``
+     - timing model of mode ``func`` at each corner
+     - ``flow/views/timing_model.tcl``, ``flow/views/insertion.py``
+   * - ``bfr_top.v``
+     - final netlist with the scan chains, without fill and tap cells
+     - ``make final``
+   * - ``bfr_top_rc0.spef``
+     - extracted parasitics of the routed design
+     - ``flow/views/extract.tcl``
+   * - ``bfr_top_func.sdc``, ``bfr_top_shift.sdc``
+     - constraints of each mode, as the timer read them
+     - ``flow/views/write_sdc.tcl``
+   * - ``bfr_top.scan``
+     - scan chains in shift order
+     - ``flow/views/scan_chains.py``
+   * - ``bfr_top_power.txt``
+     - power and static drop, current of each supply pin
+     - ``flow/views/power_summary.py``
+   * - ``manifest.tsv``
+     - size, SHA-256 and run of each built view
+     - ``flow/views/manifest.py``
+
+``make views`` takes about 13 minutes, most of it in sign-off's power and drop
+analysis. The timing models, abstract and parasitics take under a minute.
+
+Abstract
+--------
+
+The abstract is 216.00 x 143.64 um. Its 281 signal pins are the routed design's
+own pin shapes, on M4 on the west and east edges and on M5 on the south edge.
+Each supply pin (``VDD``, ``VSS``) has its ten M9 straps, which are the block's
+pins in the DEF, and its seven M8 straps, on which the top may also land.
+
+Every layer that the layout uses is obstructed over the whole die, except that
+M1 to M4 are left open over the 30 x 30 um keep-out at the northeast corner
+(x from 186.00 to 216.00 um, y from 113.64 to 143.64 um). The process and
+thermal monitor of the top goes there. The keep-out holds no cell and no shape
+of M1 to M4, and the block's M5 to M9 wires and straps still cross it.
+
+Timing models
+-------------
+
+Each model is written in a session of its own, in which only the libraries of
+its corner are loaded, from the functional constraints less the
+``set_driving_cell`` lines. A port driver in the constraints would be counted
+into every arc of the model, and the top drives the ports itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Standard cells
+     - SRAM macros
+   * - ``bfr_top_SS.lib``
+     - the kit's SS libraries (0.63 V, 100 C)
+     - typical views, with a 10% derate
+   * - ``bfr_top_TT.lib``
+     - the kit's TT libraries (0.70 V, 25 C)
+     - typical views, with a 10% derate
+   * - ``bfr_top_FF.lib``
+     - the kit's FF libraries (0.77 V, 0 C)
+     - typical views, with a 10% derate
+
+The platform gives the fakeram macros a typical view only, so that view is read
+at every corner. Paths through the macros are therefore estimates at SS and FF.
+
+The delay arcs to the outputs are given without derates, and the top's own 5%
+derates apply to them as to any cell. The setup and hold arcs of the inputs
+already carry the block's derates. The model has two clock pins. ``core_clk``
+also carries the arcs of the register port, because reg_clk is made inside the
+block from core_clk. These arcs are against the core_clk edge on which reg_clk
+rises, and reg_clk rises only on every other edge, so the top must time the
+register port with two core_clk cycles for setup (see the Clocks section of
+the interface document).
+
+The port budgets of the constraints count from the mean clock arrival at the
+block's registers. The model's ``min_clock_tree_path`` and
+``max_clock_tree_path`` are therefore set to the mean early and the mean late
+arrival at the registers of each clock pin, at zero input slew, so that the
+top's tree is balanced to the same point. The spread of the registers about
+that mean is in the layout document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS early, late
+     - TT early, late
+     - FF early, late
+   * - core_clk (11,986 registers)
+     - 164.7, 195.7 ps
+     - 125.0, 147.7 ps
+     - 102.9, 120.8 ps
+   * - reg_clk, through core_clk (137 registers)
+     - 170.4, 200.8 ps
+     - 128.5, 150.7 ps
+     - 105.1, 122.4 ps
+   * - mac_clk (1,196 registers)
+     - 151.1, 181.4 ps
+     - 115.6, 137.5 ps
+     - 95.4, 112.7 ps
+
+These arrivals have no port driver, so they are shorter than those of the
+clock table in the layout document, which include the BUFx4 driver of the
+constraints.
+
+Parasitics and constraints
+--------------------------
+
+The parasitics are extracted with OpenRCX and the kit's rules, one file for
+each model in the rules. The ASAP7 rules hold one model, which sign-off also
+uses at SS, TT and FF, so there is one file. The technology LEF gives no via
+resistance, so vias count as shorts here, as in the flow's own extraction.
+
+The constraint files are written by the timer after it has read
+``constraints/bfr_func.sdc`` or ``constraints/bfr_shift.sdc`` on the routed
+netlist at SS. The port delays in them refer to the register whose clock
+arrival at SS lies nearest the mean, as the constraints choose it, and they
+keep the drivers and loads of the specification.
+
+Scan chains
+-----------
+
+``bfr_top.scan`` lists each of the eight chains as a block of lines:
+
+.. code-block:: text
+
+   chain 0
+   clock core_clk
+   length 1710
+   polarity true
+   scan_in scan_in[0]
+   1 u_angle_decode.second_low_3[13]$_DFF_P_
+   ...
+   scan_out scan_out[0]
+   end
+
+Position 1 is the flip-flop next to ``scan_in``. Every flip-flop is an SDFH cell
+(scan data at SI, output at QN), so every stage inverts, and ``polarity true``
+means that ``scan_out`` gives back the values put in at ``scan_in``. Chains 0 to
+6 shift on core_clk, chain 7 on mac_clk. The file is written from the stitch
+record of the layout.
+
+Power
+-----
+
+``bfr_top_power.txt`` is taken from sign-off's power and ir checks, run on the
+same layout by ``make views``: the typical corner, mode ``func``, with the
+activity of the bench's workload run simulated on the final netlist, and the
+SRAMs at their Liberty power and the specification's 2.5 mW and 4 mW. Each rail
+is fed over its M9 pins. The current of each supply pin is the current of the
+M8 to M9 vias under its straps.
+
+Checks
+------
+
+``make check-views`` holds each view to the design that it came from. Its
+reports go to ``build/bfr/views/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - View
+     - Check
+   * - ``check-views-lef``
+     - abstract
+     - size equal to the DEF's die and the GDS's; every signal pin the DEF's
+       shape, layer and direction, on the die edge; supply pins on M8 and M9
+       with the DEF's M9 shapes; every pin shape drawn in the GDS; every drawn
+       metal covered by an obstruction or a pin; no obstruction of M1 to M4 and
+       no shape of M1 to M4 in the GDS inside the keep-out
+   * - ``check-views-liberty``
+     - timing models
+     - each model, in a wrapper of the block's ports, against the routed
+       netlist with the same parasitics at the same corner, both timed by
+       OpenSTA: the setup requirement of every input, the latest and earliest
+       output arrival, within 2 ps; hold arcs never more than 2 ps below the
+       block's; and the clock tree paths equal to the registers' mean arrival
+   * - ``check-views-netlist``
+     - final netlist
+     - equivalence with the RTL, scan outputs apart and ``scan_en`` at 0
+   * - ``check-views-scan``
+     - scan chains
+     - ``make scan-shift`` on the final netlist passes; each chain's ports and
+       flip-flop order equal the order traced through the netlist; length and
+       polarity equal those shifted in the simulation
+
+The hold arc of an input is the latest clock arrival plus hold time over all
+the endpoints of the port, less the shortest data path over all of them, each
+taken apart. It can therefore lie above the worst single endpoint, which is
+pessimistic for hold at the top. The check holds it to that bound within 2 ps
+and reports how far it lies above the block's worst endpoint.

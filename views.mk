@@ -1,0 +1,148 @@
+# hand-off views of the routed block for the SoC top
+
+VIEWS_DIR = $(BUILD)/views
+VIEW_LOGS = $(VIEWS_DIR)/logs
+VIEW_WORK = $(VIEWS_DIR)/work
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_CORES ?= 1
+STA ?= sta
+KEEPOUT_UM = $(shell sed -n 's/^export BFR_KEEPOUT = //p' flow/config.mk)
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+RCX_MODELS = $(shell awk '$$1 == "DensityModel" { print $$2 }' $(RCX_RULES))
+
+VIEW_GDS = $(VIEWS_DIR)/bfr_top.gds
+VIEW_DEF = $(VIEWS_DIR)/bfr_top.def
+VIEW_LEF = $(VIEWS_DIR)/bfr_top.lef
+VIEW_NETLIST = $(VIEWS_DIR)/bfr_top.v
+VIEW_SPEFS = $(foreach model,$(RCX_MODELS),$(VIEWS_DIR)/bfr_top_rc$(model).spef)
+VIEW_SPEF = $(firstword $(VIEW_SPEFS))
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bfr_top_$(corner).lib)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/bfr_top_$(mode).sdc)
+VIEW_SCAN = $(VIEWS_DIR)/bfr_top.scan
+VIEW_POWER = $(VIEWS_DIR)/bfr_top_power.txt
+VIEW_FILES = $(VIEW_GDS) $(VIEW_DEF) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_SCAN) $(VIEW_POWER)
+VIEW_MANIFEST = $(VIEWS_DIR)/manifest.tsv
+
+# committed copies, which sign-off compares with the ones built here
+COMMITTED_VIEWS = views/bfr_top.lef $(foreach corner,$(VIEW_CORNERS),views/bfr_top_$(corner).lib)
+
+.PHONY: views check-views check-views-lef check-views-liberty check-views-scan commit-views
+views check-views: NUM_CORES = $(VIEW_CORES)
+
+views: $(VIEW_MANIFEST)
+
+$(VIEW_MANIFEST): $(VIEW_FILES) flow/views/manifest.py
+	python3 flow/views/manifest.py build "make views" $@ $(VIEW_FILES)
+
+# copies of the final layout and netlist
+$(VIEWS_DIR)/bfr_top.%: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/bfr_top.$* $@
+
+# extraction with each model of the kit's rules
+ifeq ($(strip $(RCX_MODELS)),)
+$(error no extraction model found in $(RCX_RULES))
+endif
+$(VIEWS_DIR)/bfr_top_rc%.spef: $(FINAL_DEF) flow/views/extract.tcl
+	mkdir -p $(VIEW_LOGS)
+	BFR_ODB=$(ROUTED_ODB) RCX_RULES=$(RCX_RULES) BFR_MODEL=$* BFR_SPEF=$@ \
+	  $(PNR_RUN) flow/views/extract.tcl > $(VIEW_LOGS)/extract_rc$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/extract_rc$*.log; exit 1)
+
+# abstract with the keep-out open on M1 to M4 and the M8 straps as supply pins
+$(VIEW_LEF): $(FINAL_DEF) flow/views/abstract.tcl flow/views/abstract.py flow/config.mk
+	mkdir -p $(VIEW_LOGS) $(VIEW_WORK)
+	BFR_ODB=$(ROUTED_ODB) BFR_OUT=$(VIEW_WORK)/bfr_top.raw.lef \
+	  $(PNR_RUN) flow/views/abstract.tcl > $(VIEW_LOGS)/abstract.log 2>&1 || (tail -20 $(VIEW_LOGS)/abstract.log; exit 1)
+	python3 flow/views/abstract.py $(VIEW_WORK)/bfr_top.raw.lef $(FINAL_DEF) $(KEEPOUT_UM) $@
+
+# The models are written from the functional constraints without the port drivers, because
+# write_timing_model would count the driver of the clock port into every arc.
+MODEL_SDC = $(VIEW_WORK)/model_sdc/bfr_func.sdc
+$(MODEL_SDC): constraints/bfr_func.sdc constraints/bfr_common.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/bfr_common.sdc > $(@D)/bfr_common.sdc
+	test $$(grep -c '^set_driving_cell' constraints/bfr_common.sdc) -gt 0
+	! grep -q set_driving_cell $(@D)/bfr_common.sdc
+	cp constraints/bfr_func.sdc $@
+
+# one session for each corner, with only that corner's libraries loaded
+$(VIEWS_DIR)/bfr_top_%.lib: $(FINAL_DEF) $(VIEW_SPEF) $(MODEL_SDC) flow/views/timing_model.tcl flow/views/libraries.tcl flow/views/insertion.py
+	mkdir -p $(VIEW_LOGS) $(VIEW_WORK)
+	PLATFORM_DIR=$(PLATFORM_DIR) BFR_CORNER=$* BFR_ODB=$(ROUTED_ODB) BFR_SPEF=$(VIEW_SPEF) BFR_SDC=$(MODEL_SDC) \
+	  BFR_OUT=$(VIEW_WORK)/bfr_top_$* $(PNR_RUN) flow/views/timing_model.tcl > $(VIEW_LOGS)/model_$*.log 2>&1 \
+	  || (tail -20 $(VIEW_LOGS)/model_$*.log; exit 1)
+	python3 flow/views/insertion.py $(VIEW_WORK)/bfr_top_$*.raw.lib $(VIEW_WORK)/bfr_top_$*.insertion.tsv $@
+
+# each mode's constraints with the reference pins of the slow corner written out
+$(VIEWS_DIR)/bfr_top_%.sdc: $(FINAL_DEF) $(VIEW_SPEF) constraints/bfr_%.sdc constraints/bfr_common.sdc flow/views/write_sdc.tcl flow/views/libraries.tcl
+	mkdir -p $(VIEW_LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) BFR_CORNER=SS BFR_NETLIST=$(ROUTED_NETLIST) BFR_SPEF=$(VIEW_SPEF) \
+	  BFR_SDC=constraints/bfr_$*.sdc BFR_OUT=$@ $(STA) -no_splash -exit flow/views/write_sdc.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1)
+	test -s $@
+
+$(VIEW_SCAN): $(FINAL_DEF) flow/views/scan_chains.py
+	python3 flow/views/scan_chains.py $(FINAL_DIR)/scan_chains.tsv $(CHAIN_SUMMARY) $@
+
+# Power and drop come from sign-off's own power and ir checks, whose activity is the bench's
+# workload simulated on the final netlist, so the current per pin rests on the same run as the limit.
+SIGNOFF_POWER_DIR = $(VIEWS_DIR)/signoff_power
+SIGNOFF_CORES ?= 3
+$(SIGNOFF_POWER_DIR)/report.json: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	signoff run signoff/bfr.toml --only power,ir -j $(SIGNOFF_CORES) --out $(SIGNOFF_POWER_DIR) > $(VIEWS_DIR)/signoff_power.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/signoff_power.log; exit 1)
+
+$(VIEW_POWER): $(SIGNOFF_POWER_DIR)/report.json $(VIEW_DEF) flow/views/power_summary.py
+	python3 flow/views/power_summary.py $(SIGNOFF_POWER_DIR) $(VIEW_DEF) $@
+
+# committed views, taken from a finished build
+commit-views: $(VIEW_MANIFEST)
+	mkdir -p views
+	cp $(VIEW_LEF) $(VIEW_LIBS) views/
+	python3 flow/views/manifest.py commit $(VIEW_MANIFEST) views/manifest.tsv $(COMMITTED_VIEWS)
+
+# checks of each view against the design that it came from
+CHECK_DIR = $(VIEWS_DIR)/checks
+# The model may be at most 2 ps optimistic on any arc. Its hold arcs come out up to 10 ps longer
+# than the block's worst endpoint, which is safe at the top, so pessimism is allowed up to 12 ps.
+OPTIMISTIC_PS = 2
+PESSIMISTIC_PS = 12
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/block_$(corner).tsv)
+check-views: check-views-lef check-views-liberty check-views-netlist check-views-scan
+
+CHECK_LEF ?= $(VIEW_LEF)
+check-views-lef: $(CHECK_LEF) $(VIEW_GDS) $(VIEW_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) checks/views/check_lef.py $(CHECK_LEF) $(VIEW_DEF) $(VIEW_GDS) $(KEEPOUT_UM) > $(CHECK_DIR)/lef.txt; \
+	  status=$$?; cat $(CHECK_DIR)/lef.txt; exit $$status
+
+CHECK_LIB_DIR ?= $(VIEWS_DIR)
+check-views-liberty: $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/liberty_$(corner).txt)
+
+$(CHECK_DIR)/block_%.tsv: $(VIEW_NETLIST) $(VIEW_SPEF) $(MODEL_SDC) checks/views/port_timing.tcl
+	mkdir -p $(CHECK_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) BFR_SIDE=block BFR_CORNER=$* BFR_NETLIST=$(VIEW_NETLIST) BFR_SPEF=$(VIEW_SPEF) \
+	  BFR_SDC=$(MODEL_SDC) BFR_OUT=$@ $(STA) -no_splash -exit checks/views/port_timing.tcl > $(CHECK_DIR)/block_$*.log 2>&1 \
+	  || (tail -20 $(CHECK_DIR)/block_$*.log; exit 1)
+
+# the model in a wrapper of the block's ports, timed as a cell of the top
+$(CHECK_DIR)/liberty_%.txt: $(CHECK_LIB_DIR)/bfr_top_%.lib $(CHECK_DIR)/block_%.tsv checks/views/wrapper.py checks/views/compare_arcs.py FORCE
+	python3 checks/views/wrapper.py $(VIEW_NETLIST) $< $(CHECK_DIR)/wrapper_$*.v $(CHECK_DIR)/wrapper_$*.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) BFR_SIDE=model BFR_CORNER=$* BFR_MODEL=$< BFR_WRAPPER=$(CHECK_DIR)/wrapper_$*.v \
+	  BFR_WRAPPER_SDC=$(CHECK_DIR)/wrapper_$*.sdc BFR_OUT=$(CHECK_DIR)/model_$*.tsv \
+	  $(STA) -no_splash -exit checks/views/port_timing.tcl > $(CHECK_DIR)/model_$*.log 2>&1 || (tail -20 $(CHECK_DIR)/model_$*.log; exit 1)
+	python3 checks/views/compare_arcs.py $(CHECK_DIR)/block_$*.tsv $(CHECK_DIR)/model_$*.tsv $(VIEW_WORK)/bfr_top_$*.insertion.tsv \
+	  $< $(OPTIMISTIC_PS) $(PESSIMISTIC_PS) $* $@
+
+# the chain file against the netlist and the shift simulation through every chain
+CHECK_SCAN ?= $(VIEW_SCAN)
+check-views-scan: $(CHECK_SCAN) $(VIEW_NETLIST)
+	$(MAKE) --no-print-directory scan-shift NUM_CORES=$(NUM_CORES) ROUTED_NETLIST=$(VIEW_NETLIST) OWN_DIR=$(CHECK_DIR) SCAN_SHIFT_REPORT=$(CHECK_DIR)/scan_shift.txt
+	python3 checks/views/check_scan.py $(CHECK_SCAN) $(VIEW_NETLIST) $(CHECK_DIR)/scan_shift.txt
+
+.PHONY: FORCE
+FORCE:
+
+include tools/views.mk
