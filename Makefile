@@ -321,3 +321,4 @@ utilization:
 	  $(PNR_RUN) checks/correlation/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; tail -14 $(OWN_DIR)/utilization.log; exit $$status
 
 include analysis.mk
+include views.mk
