@@ -1,6 +1,10 @@
 # setup and hold of the routed design at one corner with and without the timing of switching neighbours
 source [file join [file dirname [info script]] .. analysis load.tcl]
 
+# the database keeps the flow's aim, so the plain tables come with it off
+set_signoff_aim -off
+set_signoff_parts -reset
+
 proc endpoint_slacks {delay count {limit {}}} {
   set slacks [dict create]
   set options [expr {$limit eq "" ? {} : [list -slack_max $limit]}]
@@ -56,12 +60,12 @@ proc summary {analysis} {
 summary tables
 
 # The aim's own factors are held at one, so that the only term added is that of switching neighbours.
-set_signoff_parts -fitted_terms 0 -crosstalk_terms 0
+set_signoff_parts -layout 0 -tight_blocks 0 -solid_blocks 0 -timecheck_fences 0 -fitted_terms 0 -crosstalk_terms 0
 set_signoff_aim -share 1 -early 1 -coupling 1 -stacks 0 -ports 0 -pins 0
 summary corrections_at_one
 
-set_signoff_parts -fitted_terms 0 -crosstalk_terms 1
-set_signoff_aim -share 1 -early 1 -coupling 2 -stacks 0 -ports 0 -pins 0
+# the flow's own aim, as the floorplan hook sets it
+source [file join [file dirname [info script]] hooks floorplan.tcl]
 summary neighbours
 
 # endpoints that fail once neighbours are timed, with their slack on plain tables
