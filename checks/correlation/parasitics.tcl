@@ -46,9 +46,9 @@ foreach net [$block getNets] {
 }
 close $channel
 
-# endpoints, in the format of the stage slack tables
+# every endpoint, in the format of the stage slack tables
 with_output_to_variable report {
-  report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -format end -digits 2
+  report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 2
 }
 set slacks [dict create]
 foreach line [split $report \n] {
@@ -57,6 +57,9 @@ foreach line [split $report \n] {
       dict set slacks $endpoint $slack
     }
   }
+}
+if {[dict size $slacks] == 0} {
+  error "parasitics: no endpoint slack in the report"
 }
 set channel [open $::env(BFR_SLACK_OUT) w]
 puts $channel "endpoint\tslack_ps"
