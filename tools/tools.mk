@@ -4,7 +4,9 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
-# layout scripts with OpenROAD commands run in the place-and-route tool
+# layout scripts with OpenROAD commands run in the place-and-route tool, and time on plain tables
+# where they source this hook
+export TOOL_PLAIN_TCL = $(PROJECT_DIR)/tools/hooks/plain_timing.tcl
 PNR_RUN = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
 
 # synthesis
