@@ -8,6 +8,8 @@ foreach macro {fakeram7_128x64 fakeram_256x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(BFR_ODB)
+# the layout times crosstalk, and these figures are on plain tables as sign-off reads them
+source $::env(TOOL_PLAIN_TCL)
 if {[info exists ::env(BFR_CLOCK_TREE)] && $::env(BFR_CLOCK_TREE) eq "1"} {
   set ::clock_tree_built 1
 }
