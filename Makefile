@@ -177,6 +177,8 @@ early: $(PLACED_DEF)
 	signoff run signoff/bfr.toml --early $(PLACED_DEF)
 
 # the whole sign-off from a clean checkout, then the project's own checks
+# (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization margins-all slvt-routed
 OWN_OPEN_ITEMS ?= checks/open_items.tsv
 own-checks: SCAN_DEF = $(FINAL_DEF)
@@ -188,7 +190,8 @@ signoff:
 	$(MAKE) NUM_CORES=$(LAYOUT_CORES) route
 	$(MAKE) NUM_CORES=$(LAYOUT_CORES) finish
 	$(MAKE) final
-	signoff run signoff/bfr.toml --out build/signoff/full; status=$$?; $(MAKE) own-verdict || status=1; exit $$status
+	$(MAKE) $(VIEW_LEF) $(VIEW_LIBS)
+	signoff run signoff/bfr.toml --out build/signoff/full $(SIGNOFF_FLAGS); status=$$?; $(MAKE) own-verdict || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
 
