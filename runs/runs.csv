@@ -14,3 +14,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 009-full-signoff,2026-12-23,c67db86 with uncommitted layout scripts,sign-off (whole run),31.43,0.00,9.10,0,0,9299
 009-full-signoff,2026-12-23,c67db86 with uncommitted layout scripts and sign-off entries,sign-off (third whole run: PASS),31.43,0.00,9.10,0,0,9299
 010-make-signoff,2026-12-23,86e27e9 (clean checkout),make signoff (whole run: PASS),31.43,0.00,9.10,0,0,9299
+011-rebuild,2026-12-23,92afdcd (another machine),routed (6_final),30.16,0.00,not recorded,0,0,not recorded
+012-rc-and-register-clock,2026-12-23,2e9bfdd,sign-off (slack and clocks only),30.70,0.00,9.10,0,0,not recorded
+013-crosstalk-cures (013a),2026-12-23,6ffa347 with the wire load of run 011,sign-off (slack only),78.70,0.00,11.28,6 tracks,0,9398
+013-crosstalk-cures (013b),2026-12-23,fb8d3f6,sign-off (slack only),69.67,0.00,10.55,1 track,0,9444
