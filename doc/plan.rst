@@ -587,7 +587,9 @@ next stage. The synthesis stage is timed with a wire load by fanout, fitted to
 the estimated wires of the placed design, and synthesis takes the same fit as
 its wire load per sink and per micron. The repair after global route keeps
 every cell on its threshold voltage, because moving cells of paths that had met
-to slower thresholds there cost up to 43.5 ps.
+to slower thresholds there cost up to 43.5 ps. Every layout stage times the
+crosstalk of switching neighbours and repairs for it, while the losses below
+are measured on plain tables, as sign-off times.
 
 .. list-table::
    :header-rows: 1
@@ -595,31 +597,31 @@ to slower thresholds there cost up to 43.5 ps.
    * - Stage
      - Margin
      - Worst loss, run 009
-     - Worst and median loss, stage-margin run
+     - Worst and median loss, run 013
    * - synthesis
      - 120 ps
      - 127.3 ps (timed without wires)
-     - 28.1 ps, -34.7 ps
+     - -5.8 ps, -74.6 ps
    * - placement
      - 60 ps
      - 40.4 ps
-     - 43.9 ps, -0.3 ps
+     - 33.9 ps, -21.2 ps
    * - clock tree
      - 35 ps
      - 45.0 ps
-     - 26.0 ps, -4.5 ps
+     - 17.4 ps, -4.4 ps
    * - global route
      - 30 ps
      - 11.2 ps
-     - 10.4 ps, -0.1 ps
+     - 11.0 ps, +3.9 ps
 
-Each row gives the loss from that stage into the next. The stage-margin run
-built the RTL of commit 1c9592d from synthesis to the routed design with the
-wire load and the repair setting above, and every loss is within its margin.
-The margins are those of the first estimate. The per-layer RC of M1 to M7 is
-fitted to OpenRCX extraction of this block, and estimates must agree with
-extraction: wire capacitance within 10% on 95% of nets over 20 um, and the worst
-500 endpoint slacks within 30 ps.
+Each row gives the loss from that stage into the next, on the design of record
+(run 013, commit fb8d3f6), and every loss is within its margin. A negative loss
+is a gain, since the placement repair aims at crosstalk timing, which is
+stricter than the synthesis estimate. The margins are those of the first
+estimate. The per-layer RC of M1 to M7 is fitted to OpenRCX extraction of this
+block, and estimates must agree with extraction: wire capacitance within 10% on
+95% of nets over 20 um, and the worst 500 endpoint slacks within 30 ps.
 
 RTL freeze
 ----------
