@@ -20,21 +20,18 @@ RTL_FILES = $(wildcard rtl/*.sv)
 .PHONY: all ci ci-function ci-model slvt tech synth floorplan place placed cts route finish final check-constraints check-floorplan check-scan equivalence early margins margins-cts margins-route margins-all slvt-routed wire-load picture picture-final signoff own-checks ci-flow clean-flow
 all: ci-flow
 
-# a stage is redone when its inputs change in content: each stamp is rewritten only then
+# a stage is redone when its inputs change in content: each stamp is rewritten only then, through a
+# file of its own shell, since several makes may run side by side
 STAMP_DIR = $(BUILD)/stamps
 SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) tools/synth.tcl $(WIRE_LOAD)
 TECH_INPUTS = flow/tech_setup.tcl
 .PHONY: always
 $(STAMP_DIR)/synth.sha256: always
 	mkdir -p $(@D)
-	sha256sum $(SYNTH_INPUTS) > $@.new
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
+	sha256sum $(SYNTH_INPUTS) > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 $(STAMP_DIR)/tech.sha256: always
 	mkdir -p $(@D)
-	sha256sum $(TECH_INPUTS) > $@.new
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
+	sha256sum $(TECH_INPUTS) > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 
 -include $(TECH_MK)
 include tools/tools.mk
