@@ -30,10 +30,12 @@ COMMITTED_VIEWS = views/bfr_top.lef $(foreach corner,$(VIEW_CORNERS),views/bfr_t
 .PHONY: views check-views check-views-lef check-views-liberty check-views-scan commit-views
 views check-views: NUM_CORES = $(VIEW_CORES)
 
+# VIEWS_RUN names the run of the layout in the manifest, such as VIEWS_RUN='run 013'
+VIEWS_RUN ?=
 views: $(VIEW_MANIFEST)
 
 $(VIEW_MANIFEST): $(VIEW_FILES) flow/views/manifest.py
-	python3 flow/views/manifest.py build "make views" $@ $(VIEW_FILES)
+	python3 flow/views/manifest.py build "make views$(if $(VIEWS_RUN), for $(VIEWS_RUN))" $@ $(VIEW_FILES)
 
 # copies of the final layout and netlist
 $(VIEWS_DIR)/bfr_top.%: $(FINAL_DEF)
