@@ -9,36 +9,47 @@ the east edge, where the keep-out narrows the way out for the precoder stream.
 This document gives what the routed design of record shows for each, its
 timing with crosstalk, its power and its IR drop.
 
-Every figure here was measured on the design of record built from commit
-92afdcd (a copy of its build, with the files of ``build/bfr/final``) by
-``make analyses``, which writes its tables to ``build/bfr/analysis`` and its
-pictures to ``doc/images``. On that build ``make analyses`` takes 4 minutes
-43 seconds with its default of two threads (``ANALYSIS_CORES``), three of them
-in the IR analysis. It needs the final database, DEF and SPEF, and builds them
-first when they are missing.
+Every figure here was measured on the design of record, run 013 (the layout
+013b, built from commit fb8d3f6 with the layout's crosstalk cures on), by
+``make analyses``. The target writes its tables to ``build/bfr/analysis`` and
+its pictures to ``doc/images``, and needs the final database, DEF and SPEF in
+``build/bfr/final``, which it builds first when they are missing. On run 013
+it took about 11 minutes with its default of two threads
+(``ANALYSIS_CORES``), 8 of them in the IR analysis, on a machine that was also
+running the sign-off power run of the hand-off views.
 
 Method
 ------
 
 Timing is read in the place-and-route tool at SS (0.63 V, 100 C) with the
 functional constraints of sign-off's ``func`` mode, propagated clocks and the
-flow's own extraction of the routed design (``bfr_top.spef``). The constraints
-are those that give reg_clk as edges 1, 2 and 5 of core_clk, while the build
-was laid out with reg_clk as a division by two. Sign-off extracts afresh, so
-its figures differ by a few picoseconds:
+flow's own extraction of the routed design (``bfr_top.spef``). The layout
+database keeps the aim of timing switching neighbours, and the analysis turns
+it off, so these figures are on plain tables as sign-off reads them, except in
+the Crosstalk section. Sign-off extracts afresh, so its figures differ by a
+few picoseconds:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (func, SS)
+   * - Figure (func, run 013)
      - ``make analyses``
-     - Sign-off on the same build
-   * - worst setup slack
-     - +30.2 ps
-     - +35.6 ps
-   * - worst hold slack
-     - +27.0 ps
-     - +27.1 ps
+     - Sign-off on the same layout
+   * - worst setup slack at SS
+     - +64.5 ps
+     - +69.7 ps
+   * - worst hold slack at SS
+     - +31.3 ps
+     - +31.2 ps
+   * - worst setup slack at FF
+     - +282.8 ps
+     - +284.6 ps
+   * - worst hold slack at FF
+     - +10.9 ps
+     - +10.5 ps
+
+The sign-off figures come from the partial run of run 013
+(``--only slack,electrical``).
 
 The logic depth of a path is the number of cells between its launching
 register (or input port) and its capturing register, buffers included. A
@@ -56,24 +67,27 @@ the write select in one cycle.
 .. list-table::
    :header-rows: 1
 
-   * - Path
+   * - Path (run 013, SS)
+     - Endpoints
      - Setup slack
      - Hold slack
      - Cells on the worst path
    * - phase sum to phase sum (the loop)
-     - +71.0 ps
-     - +52.0 ps
-     - 23
+     - 59
+     - +147.6 ps
+     - +50.2 ps
+     - 20
    * - any register into the phase sums
-     - +61.4 ps (from ``column_1``)
+     - 64
+     - +126.3 ps (from ``u_cordic.z[0]``)
      -
-     - 23
+     - 19
 
-The worst loop path runs from ``phase[1][0]`` through the operand select, a
-carry chain of 10 full adders and 2 majority gates with their inverters, and
-the write select into ``phase[0][15]``. With 71 ps to spare the loop is not the block's critical path
-(+30.2 ps, in the butterfly units). With crosstalk timed it keeps +50.7 ps, and
-the path from the column select +29.0 ps.
+The worst loop path runs from ``phase[0][0]`` through the operand select and
+the carry chain into ``phase[0][15]``, 20 cells deep. The loop keeps 148 ps, a
+sixth of the period, and is not near the block's critical path (+64.5 ps, in
+the butterfly units). With crosstalk timed it keeps +129.0 ps, and the path
+from the CORDIC +103.3 ps. Its hold at FF is +14.6 ps.
 
 Butterfly multipliers
 ---------------------
@@ -86,59 +100,67 @@ them (``load_result_s5``, ``twiddled_*_s4``).
 .. list-table::
    :header-rows: 1
 
-   * - Unit
+   * - Unit (run 013, SS)
      - Stage
+     - Endpoints
      - Setup slack
      - Cells on the worst path
      - Worst path starts at
    * - ``g_unit[0]``
      - product
-     - +32.3 ps
-     - 23
-     - load twiddle table register
+     - 582
+     - +75.2 ps
+     - 21
+     - load twiddle table (``u_table.sin_value[1]``)
    * - ``g_unit[0]``
      - sum and round
-     - +47.0 ps
-     - 17
-     - ``load_product_re_high_s4``
+     - 359
+     - +89.5 ps
+     - 18
+     - ``product_common_high_s3``
    * - ``g_unit[1]``
      - product
-     - +36.0 ps
-     - 16
-     - ``twiddle_re_s2``
+     - 582
+     - +64.5 ps
+     - 21
+     - load twiddle table (``u_table.sin_value[0]``)
    * - ``g_unit[1]``
      - sum and round
-     - +30.8 ps
+     - 359
+     - +77.3 ps
      - 19
-     - ``product_im_high_s3``
+     - ``load_product_common_low_s4``
 
-The multipliers meet 1.12 GHz at SS with 30.8 ps or more, and they hold the
-block's worst paths. They do so with a small SLVT share. Instances are counted
-by their RTL name, so the buffers that the flow added count for the block only.
+The multipliers meet 1.12 GHz at SS with 64.5 ps or more, and the product
+stage of ``g_unit[1]`` holds the block's worst path. Instances are counted by
+their RTL name, so the buffers that the flow added count for the block only.
 Fill, decap and tap cells and the macros are left out.
 
 .. list-table::
    :header-rows: 1
 
-   * - Scope
+   * - Scope (run 013)
      - Logic instances
      - SLVT instances
      - SLVT share
    * - ``u_transform.g_unit[0]``
-     - 11,211
-     - 1,350
-     - 12.0%
+     - 11,228
+     - 2,029
+     - 18.1%
    * - ``u_transform.g_unit[1]``
-     - 11,237
-     - 1,262
-     - 11.2%
+     - 11,266
+     - 2,037
+     - 18.1%
    * - whole block
-     - 53,988
-     - 4,370
-     - 8.1%
+     - 57,114
+     - 7,308
+     - 12.8%
 
-The specification's cap is 28% of instances, so the units hold their timing
-with less than half of it.
+The specification's cap is 28% of instances. The units use 18.1%, and the
+block 12.8%, against 12.0%, 11.2% and 8.1% before the crosstalk cures. The
+share rose with the cures, because repair meets the neighbours' delay largely
+by threshold voltage: 15,101 of the 18,022 cells resized at the clock tree
+stage changed it, against 7,870 in the layout before run 013.
 
 Corner-turn banks
 -----------------
@@ -151,21 +173,30 @@ the read lanes carry those registers on to the butterfly units.
 .. list-table::
    :header-rows: 1
 
-   * - Paths
-     - Setup slack
-     - Hold slack
+   * - Paths (run 013)
+     - Endpoints
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
    * - into the macros (address, data, enables)
-     - +307.6 ps
-     - +78.2 ps
+     - 584
+     - +217.1 ps
+     - +114.2 ps
+     - +26.6 ps
    * - out of the macros into the read registers
-     - +556.5 ps
-     - +166.4 ps
+     - 512
+     - +553.7 ps
+     - +149.5 ps
+     - +164.3 ps
    * - read registers onward
-     - +418.9 ps
-     - +44.1 ps
+     - 576
+     - +455.6 ps
+     - +38.0 ps
+     - +14.6 ps
 
 The macros' timing views are typical only, so the bank paths are estimates
-with the 10% derate of the constraints. Their slack is ample at both ends.
+with the 10% derate of the constraints. Their setup slack is ample at both
+ends, and the closest figure is the hold of the read registers onward at FF.
 
 Global-route usage is the routed placement routed again by the open global
 router (OpenROAD) with the flow's settings (M2 to M7, 0.25 layer adjustment)
@@ -176,7 +207,7 @@ the regions, since the macros block M1 to M4.
 .. list-table::
    :header-rows: 1
 
-   * - Region
+   * - Region (run 013)
      - Gcells
      - Mean usage
      - 95th percentile
@@ -187,23 +218,23 @@ the regions, since the macros block M1 to M4.
      - 53.6%
      - 73.0%
      - 91.9%
-     - 0.1%
+     - 0.0%
    * - ring of 5 um around both columns, channel included
      - 10,856
-     - 49.2%
-     - 73.0%
+     - 48.0%
+     - 70.3%
      - 91.9%
      - 0.0%
    * - whole die, off the macros
      - 77,747
-     - 49.8%
+     - 49.4%
      - 71.4%
      - 100%
      - 0.1%
 
-The channel carries about 4 points more than the die on average and has no
-gcell at capacity, so the wide buses into and out of the banks route without
-crowding.
+The channel carries about 4 points more than the die on average and has one
+gcell above 90% and none at capacity, so the wide buses into and out of the
+banks route without crowding.
 
 East edge and precoder outputs
 ------------------------------
@@ -211,165 +242,173 @@ East edge and precoder outputs
 .. list-table::
    :header-rows: 1
 
-   * - Paths
-     - Setup slack
-     - Hold slack
+   * - Paths (run 013)
+     - Endpoints
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
      - Cells on the worst setup path
    * - ``pc_axis_tdata``, ``_tuser``, ``_tlast``, ``_tvalid`` outputs
-     - +162.5 ps
-     - +98.8 ps
-     - 4
+     - 82
+     - +267.0 ps
+     - +87.8 ps
+     - +40.4 ps
+     - 2
    * - from ``pc_axis_tready``
-     - +118.8 ps
-     - +87.9 ps
-     - 8
+     - 112
+     - +67.8 ps
+     - +105.6 ps
+     - +40.4 ps
+     - 9
 
-The precoder egress is placed between the butterfly units, at 128 to 159 um
-from the west edge (the middle 90% of its cells), and not against the east edge
-below the keep-out. Each output therefore leaves through a port buffer near the
-egress and a long wire to its pin.
+The placed design matches the floorplan of the specification: the precoder
+egress stands on the east edge below the keep-out. Its 2,362 cells lie
+between 4.1 and 35.6 um from the east edge and between 59.8 and 88.2 um from
+the south edge (the middle 90% of their centres, median 17.6 um from the
+edge), and the highest of them is 13.8 um below the keep-out, which starts at
+113.64 um. The east pins lie between 2.2 and 87.9 um, so the egress faces
+them directly.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (83 precoder port nets)
+   * - Figure (83 precoder port nets, run 013)
      - Mean
      - Longest
    * - routed length of the port net
-     - 50.1 um
-     - 107.1 um
+     - 3.3 um
+     - 5.6 um
    * - distance of its driving cell from the east edge
-     - 39.0 um
-     - 79.9 um
+     - 2.7 um
+     - 4.1 um
 
-The strip 15 um deep along the east edge, from the lowest precoder pin to the
-highest, routes at 43.6% on average (95th percentile 66.7%, highest 85.7%), and
-the keep-out itself at 31.1%, since only M5 to M7 pass over it. The edge is not
-crowded. The long port nets are the cost, and they matter once crosstalk is
-timed (see below).
+Each output leaves through a port buffer beside its pin. The strip 15 um deep
+along the east edge, from the south edge to 5 um above the highest precoder pin
+(0 to 93.0 um), routes at 42.7% on average (95th percentile 65.7%, highest
+80.0%), and the keep-out at 31.2% (highest 45.7%), since only M5 to M7 pass
+over it. The edge is not crowded. The closest precoder path is from
+``pc_axis_tready`` into the egress registers, 9 cells deep, with +67.8 ps at SS.
 
 Crosstalk
 ---------
 
-The floorplan hook turns off the place-and-route tool's crosstalk repair, and
-sign-off times no crosstalk. The tool's timing can add the effect of switching
-neighbours, from the coupling capacitance of the extraction and the timing
-windows of the neighbours. ``make analyses`` times the routed design three
-times at SS and again at FF: on plain tables, as sign-off does; with the
-tool's corrections switched on but each held at one, which must and does give
-the plain figures; and with the neighbours' coupling as the only correction.
-The settings are given in "Tools", section Notes.
+Sign-off times no crosstalk. The place-and-route tool can add the effect of
+switching neighbours to its timing, from the coupling capacitance of the
+extraction and the timing windows of the neighbours. From run 013 on every
+layout step from the floorplan on times with the neighbours and cures the nets
+that they disturb. ``make analyses`` times the routed design three times at
+SS and again at FF: on plain tables, as sign-off does; with the tool's
+corrections switched on but each held at one, which must and does give the
+plain figures; and with the neighbours' coupling as the only correction. The
+settings are given in "Tools", section Notes.
+
+The design of record before run 013 (commit 92afdcd, laid out without the
+cures) failed once its neighbours were timed: setup at SS by 28.4 ps on 166
+endpoints, mostly in the butterfly units, and hold at FF by 11.9 ps on 479
+endpoints, mostly the words of the feedback FIFO's entries. Run 013 was laid
+out with the cures and passes both:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Plain tables
-     - With crosstalk
-     - Change of the worst
+     - Before (92afdcd), with crosstalk
+     - Run 013, plain tables
+     - Run 013, with crosstalk
      - Change over the plain worst 500, mean and largest
    * - setup at SS, worst
-     - +30.2 ps
      - -28.4 ps
-     - -58.6 ps
-     - -47.1 ps, -81.1 ps
+     - +64.5 ps
+     - +20.8 ps
+     - -27.6 ps, -59.2 ps
    * - setup at SS, mean of the worst 500
-     - +59.4 ps
      - +6.7 ps
-     -
+     - +101.9 ps
+     - +73.0 ps
      -
    * - setup at SS, failing endpoints
-     - 0
      - 166 (total -1,380 ps)
-     -
+     - 0
+     - 0
      -
    * - hold at SS, worst
-     - +27.0 ps
      - +4.6 ps
-     - -22.5 ps
-     - -5.2 ps, -22.1 ps
+     - +31.3 ps
+     - +29.6 ps
+     - -2.4 ps, -11.2 ps
    * - hold at FF, worst
-     - +10.2 ps
      - -11.9 ps
-     - -22.1 ps
-     - -3.1 ps, -7.4 ps
+     - +10.9 ps
+     - +9.6 ps
+     - -1.0 ps, -5.1 ps
    * - hold at FF, mean of the worst 500
-     - +12.7 ps
      - -3.5 ps
-     -
+     - +13.7 ps
+     - +12.3 ps
      -
    * - hold at FF, failing endpoints
-     - 0
      - 479 (total -1,774 ps)
-     -
+     - 0
+     - 0
      -
    * - setup at FF, worst
-     - +270.9 ps
      - +207.9 ps
-     - -63.0 ps
-     - -22.6 ps, -76.2 ps
+     - +282.8 ps
+     - +262.1 ps
+     - -12.4 ps, -43.6 ps
 
-**With crosstalk timed, the design of record fails setup at SS by 28.4 ps on
-166 endpoints and hold at FF by 11.9 ps on 479 endpoints.** Of the setup
-failures 122 lie in the butterfly units (the twiddle table registers, the
-operand and product registers of both multipliers and the result registers),
-24 in the angle decoder and 15 in the phase aligner (their table and
-multiplier registers), 3 on the FIFO read data, 1 in the unpacker and 1 on a
-scan output. The worst runs from a load exponent register of ``g_unit[1]``
-through the twiddle table's logic into ``u_load_twiddle.u_table.cos_value[13]``.
-Of the hold failures 469 are words of the feedback FIFO's entries, which take
-the MAC port's data, 9 are data pins of two corner-turn banks and a profile
-bank, and the worst is the first synchronizer stage of ``mac_rst_n``. None of
-the failing hold endpoints is among the plain worst 500, so they lose more
-than 13 ps each to their neighbours.
+The neighbours still take up to 59 ps from a setup path at SS, but the layout
+now leaves room for it: the plain worst slack rose from +30.2 to +64.5 ps, and
+no endpoint fails with crosstalk at either corner. The worst path with
+crosstalk is the product stage of ``g_unit[1]``, from the load twiddle table
+(``u_table.cos_value[0]``) into ``load_product_common_high_s4[18]``, 24 cells
+deep.
 
-For the risks above the change is as follows.
+For the risks the change is as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Paths
-     - Setup, plain
-     - Setup, with crosstalk
+   * - Paths (run 013)
+     - Setup at SS, plain
+     - Setup at SS, with crosstalk
    * - phase sum loop
-     - +71.0 ps
-     - +50.7 ps
+     - +147.6 ps
+     - +129.0 ps
    * - multipliers, product stage (unit 0, unit 1)
-     - +32.3, +36.0 ps
-     - -19.1, -16.2 ps
+     - +75.2, +64.5 ps
+     - +40.6, +20.8 ps
    * - multipliers, sum and round (unit 0, unit 1)
-     - +47.0, +30.8 ps
-     - -6.7, -7.8 ps
+     - +89.5, +77.3 ps
+     - +62.1, +50.8 ps
    * - into the corner-turn macros
-     - +307.6 ps
-     - +229.2 ps
+     - +217.1 ps
+     - +153.2 ps
    * - precoder outputs
-     - +162.5 ps
-     - +20.2 ps
+     - +267.0 ps
+     - +234.0 ps
+   * - from ``pc_axis_tready``
+     - +67.8 ps
+     - +51.3 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - Paths
+   * - Paths (run 013)
      - Hold at FF, plain
      - Hold at FF, with crosstalk
    * - phase sum loop
-     - +16.5 ps
-     - +13.9 ps
+     - +14.6 ps
+     - +12.4 ps
    * - into the corner-turn macros
-     - +14.7 ps
-     - -0.7 ps
+     - +26.6 ps
+     - +16.4 ps
    * - corner-turn read registers onward
-     - +13.1 ps
-     - +10.5 ps
+     - +14.6 ps
+     - +12.7 ps
    * - precoder outputs
-     - +46.1 ps
-     - +44.8 ps
-
-The design of record is therefore not safe against crosstalk. The remedy is to
-turn the tool's crosstalk cures back on in the floorplan hook and close the
-layout with them. Until that build is analysed, the margins above hold only
-for a sign-off that leaves crosstalk out.
+     - +40.4 ps
+     - +38.3 ps
 
 Power
 -----
@@ -387,108 +426,94 @@ at every corner and are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Group (mW)
+   * - Group, run 013 (mW)
      - SS: internal, switching, leakage
      - SS total
      - TT total
      - FF total
    * - sequential
-     - 9.17, 0.52, 0.07
-     - 9.75
-     - 12.21
-     - 15.66
+     - 9.12, 0.49, 0.07
+     - 9.68
+     - 12.13
+     - 15.59
    * - combinational
-     - 7.38, 6.75, 0.30
-     - 14.43
-     - 16.79
-     - 22.25
+     - 8.39, 7.01, 0.59
+     - 15.99
+     - 17.82
+     - 23.59
    * - clock tree
-     - 1.38, 2.56, 0.03
-     - 3.96
-     - 4.98
-     - 6.54
+     - 1.08, 2.51, 0.03
+     - 3.62
+     - 4.57
+     - 5.97
    * - SRAM macros
      - 36.15, 0.00, 1.55
      - 37.71
      - 37.71
      - 37.71
    * - total
-     - 54.07, 9.82, 1.95
-     - 65.85
-     - 71.68
-     - 82.16
+     - 54.75, 10.01, 2.24
+     - 66.99
+     - 72.22
+     - 82.85
 
-At TT the totals split into 57.27 mW internal, 12.81 mW switching and 1.60 mW
-leakage, and at FF into 63.78, 16.80 and 1.58 mW.
+At TT the totals split into 57.52 mW internal, 13.06 mW switching and 1.64 mW
+leakage, and at FF into 64.12, 17.13 and 1.61 mW. Against the design before
+run 013 the combinational logic draws 1.6 mW more at SS, with about 5,000 hold
+buffers and more SLVT cells, and the clock tree 0.3 mW less.
 
 Sign-off also takes the workload. Its configuration sets no ``power.workload``,
 so it uses the bench run named ``workload``, in mode ``func`` and at its
 default corner, TT. It simulates that run on the final netlist without cell
-delays and reports:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Sign-off figure (TT)
-     - Value
-   * - ``power_mw``
-     - 94.84 mW
-   * - internal, switching, leakage
-     - 50.31, 6.94, 1.60 mW
-   * - clock, sequential, combinational
-     - 4.86, 11.22, 5.06 mW
-   * - macros (Liberty and 2.5 or 4 mW for each macro from ``power.macro_mw``)
-     - 73.71 mW
-   * - workload length, energy
-     - 179,681.6 ns, 17,041 nJ
-
-The two agree on the clock tree (5.0 against 4.9 mW) and the flip-flops (12.2
-against 11.2 mW). The combinational figure here is three times sign-off's,
-because the timer's propagation treats the inputs of each gate as independent,
-where sign-off counts the toggles that the gates really make. Sign-off's
-figure is the one to use for the logic. Its total is nonetheless higher,
+delays. The run that ``make views`` makes on run 013 gives 94.85 mW, of which
+73.71 mW are the macros (their Liberty power and 2.5 or 4 mW for each macro
+from ``power.macro_mw``), 4.45 mW the clock tree and 1.64 mW leakage. The
+clock tree agrees with the figure above within 3%. Sign-off's total is higher,
 because it adds the specification's 36 mW of SRAM current to the macros'
-Liberty power.
+Liberty power, and its figure is the one to use for the logic, since the
+timer's propagation treats the inputs of each gate as independent and
+overstates the combinational power.
 
 Standby leakage
 ~~~~~~~~~~~~~~~
 
-With no activity at all, at SS:
+With no data activity, at SS. The clocks keep their waveforms in this
+analysis, so only its leakage is used here.
 
 .. list-table::
    :header-rows: 1
 
-   * - Threshold voltage
+   * - Threshold voltage (run 013)
      - Instances
      - Leakage
      - Share of the cells' leakage
    * - LVT
-     - 8,817
-     - 0.074 mW
-     - 24%
+     - 10,762
+     - 0.087 mW
+     - 18%
    * - RVT
-     - 40,801
-     - 0.071 mW
-     - 23%
+     - 39,044
+     - 0.070 mW
+     - 14%
    * - SLVT
-     - 4,370
-     - 0.165 mW
-     - 53%
+     - 7,308
+     - 0.337 mW
+     - 68%
    * - all standard cells
-     - 53,988
-     - 0.310 mW
+     - 57,114
+     - 0.494 mW
      - 100%
    * - SRAM macros (typical view, estimate)
      - 12
      - 1.547 mW
      -
 
-An SLVT instance leaks about 38 nW at SS, against 8 nW for LVT and 2 nW for
-RVT. The 8.1% SLVT share thus gives half of the standard cells' standby
-leakage. At the cap of 28%, with the extra SLVT cells taken from RVT, the cells
-would leak about 0.70 mW, more than twice as much. The SRAMs' leakage comes
-from their typical view at every corner and is five times that of all the
-cells.
+An SLVT instance leaks about 46 nW at SS, against 8 nW for LVT and 2 nW for
+RVT. The 12.8% SLVT share thus gives two thirds of the standard cells' standby
+leakage, against half at 8.1% before run 013. At the cap of 28%, with the
+extra SLVT cells taken from RVT, the cells would leak about 0.88 mW. The
+SRAMs' leakage comes from their typical view at every corner and is three
+times that of all the cells.
 
 IR drop
 -------
@@ -501,12 +526,12 @@ values), and every M9 strap of the block's supply pins as a source.
 .. list-table::
    :header-rows: 1
 
-   * - Net
+   * - Net (run 013)
      - Worst drop
      - Mean drop
      - Limit
    * - VDD
-     - 15.3 mV (2.18%)
+     - 15.6 mV (2.22%)
      - 5.2 mV
      - 3%
    * - VSS
@@ -514,14 +539,16 @@ values), and every M9 strap of the block's supply pins as a source.
      - 5.5 mV
      - 3%
 
-Sign-off's own analysis gave 2.40% on the design of its run 009. The drop is
-highest in the bank channel and in the gaps between the profile-store banks,
-where the macro currents join those of the densest logic.
+Sign-off's own analysis of run 013, in ``make views``, gives 2.29% on VDD and
+2.40% on VSS. The drop is highest in the bank channel and in the gaps between
+the profile-store banks, where the macro currents join those of the densest
+logic.
 
 Pictures
 --------
 
-Each picture is of the design of record built from commit 92afdcd.
+Each picture is of the design of record, run 013 (commit fb8d3f6), as
+``make analyses`` draws it.
 
 .. figure:: images/units.png
 
@@ -545,7 +572,7 @@ Each picture is of the design of record built from commit 92afdcd.
 .. figure:: images/ir_drop.png
 
    Static IR drop on VDD at TT with the workload's activity, from blue (least)
-   to red (15.3 mV). The macros carry no cell pins and show black.
+   to red (15.6 mV). The macros carry no cell pins and show black.
 
 Limits of these figures
 -----------------------
@@ -558,3 +585,5 @@ Limits of these figures
   views and are estimates.
 - Global-route usage comes from the open router on the final placement, not
   from the routes of the flow's own global-route stage.
+- Only one layout of run 013 was analysed. Layouts of the same inputs differ
+  by several picoseconds from one machine to the next (run 011).
