@@ -1,94 +1,115 @@
 Analysis of the design of record
 ================================
 
-A copy of the design of record's build (commit 92afdcd, routed and extracted)
-was analysed with ``make analyses`` and with a partial sign-off run,
-``signoff run signoff/bfr.toml --only power,slack --out
-build/signoff/analysis_power -j 1``. The constraints read were those of commit
-7c6625c, in which reg_clk is given by edges 1, 2 and 5 of core_clk; the build
-itself was laid out with reg_clk as a division by two. The figures are in
+The design of record, run 013 (the layout 013b, commit fb8d3f6), was analysed
+with ``make analyses`` on its own build, from the files of
+``build/bfr/final``, and its sign-off figures were taken from the partial
+sign-off of run 013 (``--only slack,electrical``) and from the power and drop
+run of ``make views`` (``--only power,ir``). The figures are in
 "Courante-BFR resampler: analysis of the routed design".
+
+The first analysis, of the design before run 013 (commit 92afdcd, run 011 with
+the RC of run 012), found that the layout failed once switching neighbours
+were timed. Run 013 turned the layout's crosstalk cures on, and this analysis
+repeats that timing on the new layout.
 
 Crosstalk
 ---------
 
-The place-and-route tool's timing with switching neighbours, which the flow
-leaves off, was run on the routed design at SS and at FF in mode ``func``. At
-SS::
+The place-and-route tool's timing with switching neighbours was run on the
+routed design at SS and at FF in mode ``func``. At SS::
 
-  crosstalk: tables         setup worst   30.2 ps, worst 500 mean   59.4 ps,   0 failing
-  crosstalk: corrections_at_one setup worst   30.2 ps, worst 500 mean   59.4 ps,   0 failing
-  crosstalk: neighbours     setup worst  -28.4 ps, worst 500 mean    6.7 ps, 166 failing, reference 500 change: mean  -47.1, largest  -81.1 ps
-  crosstalk: neighbours     hold  worst    4.6 ps, worst 500 mean   21.0 ps,   0 failing, reference 500 change: mean   -5.2, largest  -22.1 ps
-  tns max -1380.0
+  crosstalk: tables         setup worst   64.5 ps, worst 500 mean  101.9 ps,   0 failing
+  crosstalk: neighbours     setup worst   20.8 ps, worst 500 mean   73.0 ps,   0 failing, reference 500 change: mean  -27.6, largest  -59.2 ps
+  crosstalk: neighbours     hold  worst   29.6 ps, worst 500 mean   41.9 ps,   0 failing
+
+and at FF::
+
+  crosstalk: neighbours     hold  worst    9.6 ps, worst 500 mean   12.3 ps,   0 failing
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (func, SS)
-     - Plain tables
-     - With crosstalk
-   * - worst setup slack
+   * - Figure (func)
+     - Before (92afdcd), plain
+     - Before (92afdcd), with crosstalk
+     - Run 013, plain
+     - Run 013, with crosstalk
+   * - worst setup slack at SS
      - +30.2 ps
      - -28.4 ps
-   * - setup endpoints failing
+     - +64.5 ps
+     - +20.8 ps
+   * - setup endpoints failing at SS
      - 0
      - 166 (total -1,380 ps)
-   * - worst hold slack
+     - 0
+     - 0
+   * - worst hold slack at SS
      - +27.0 ps
      - +4.6 ps
+     - +31.3 ps
+     - +29.6 ps
    * - butterfly product stage, unit 0 and unit 1
      - +32.3, +36.0 ps
      - -19.1, -16.2 ps
+     - +75.2, +64.5 ps
+     - +40.6, +20.8 ps
    * - precoder outputs
      - +162.5 ps
      - +20.2 ps
+     - +267.0 ps
+     - +234.0 ps
    * - worst hold slack at FF
      - +10.2 ps
      - -11.9 ps
+     - +10.9 ps
+     - +9.6 ps
    * - hold endpoints failing at FF
      - 0
      - 479 (total -1,774 ps)
+     - 0
+     - 0
 
-At FF the worst hold path is the first synchronizer stage of ``mac_rst_n``
-(-11.9 ps), and 469 of the failures are words of the feedback FIFO's entries,
-which take the MAC port's data.
-
-The design of record breaks setup at SS and hold at FF once crosstalk is
-timed. The failing setup paths are the block's deepest, in the butterfly
-units' twiddle tables and multipliers and in the decoder and aligner. On plain
-tables 150 of them keep 30 to 75 ps and 16 more than 80 ps, and the neighbours
-take up to 81 ps from the worst 500. The layout was never repaired for
-crosstalk, because the floorplan hook turns the cures off. The fix is to turn
-them back on and close the layout with them, which is a change of the flow and
-was not made here. The run between the two (``corrections_at_one``) gives the
-plain figures exactly, so the whole change comes from the neighbours.
+The neighbours still cost up to 59 ps on a setup path, as before, but the
+layout now repairs for them, so the plain slack starts 34 ps higher and no
+endpoint fails. The run with the corrections held at one again gives the
+plain figures exactly. The list of failing endpoints
+(``crosstalk_SS_failing.tsv``, ``crosstalk_FF_failing.tsv``) is empty at both
+corners.
 
 Power and sign-off
 ------------------
 
-The partial sign-off passed both checks in 23 minutes::
+The power and drop run of ``make views`` on run 013 passed both checks::
 
-  PASS  slack        36 of 36 items passed, 1235 s
-  PASS  power        4 of 4 items passed, 1358 s
+  PASS  power        4 of 4 items passed, 935 s
           note: activity comes from a run without cell delays, so glitch power is left out
-  figures: power_mw=94.841 period_ns=0.89286 setup_slack_ns=0.03562 hold_slack_ns=0.010146
+  PASS  ir           2 of 2 items passed, 1185 s
+  figures: power_mw=94.851
 
-Its workload power (94.84 mW at TT) takes the bench run named ``workload`` on
-the final netlist. ``make analyses`` takes the same run on the RTL (179.7 us,
-as in sign-off) and gives each register of the routed netlist its bit's
-activity, which gives 71.68 mW at TT. The flip-flops and the clock tree agree
-within 10%, the logic is overstated three times by the timer's propagation,
-and sign-off adds 36 mW of SRAM current from ``power.macro_mw``.
+Its workload power (94.85 mW at TT) takes the bench run named ``workload`` on
+the final netlist, and its drop is 2.29% on VDD and 2.40% on VSS.
+``make analyses`` takes the same run on the RTL (179.7 us) and gives each
+register of the routed netlist its bit's activity, which gives 72.22 mW at TT
+and a drop of 2.22% and 2.33%. The clock tree agrees within 3% (4.57 against
+4.45 mW). The difference in the total is sign-off's 36 mW of SRAM current from
+``power.macro_mw``, less the logic that the timer's propagation overstates.
+
+All 13,170 flip-flops, 163 clock gates, 768 SRAM pins and 146 inputs of the
+routed netlist took their activity. The SLVT share of the standard cells rose
+from 8.1% to 12.8% (7,308 of 57,114), and their standby leakage at SS from
+0.310 to 0.494 mW, two thirds of it in the SLVT cells.
 
 Faults met on the way
 ---------------------
 
+None on run 013. The first analysis met three, whose fixes stay in place:
+
 - The activity check stopped the first power run on a bad input:
   ``activity: only 84 of 13170 registers found``. The database writes the
   brackets of instance names with a backslash, which the RTL names lack. The
-  names are now taken without it, and all 13,170 flip-flops, 163 clock gates,
-  768 SRAM pins and 146 inputs are found. Below 98% of any kind the run stops.
+  names are now taken without it. Below 98% of any kind the run stops.
 - The open tool's drop analysis stopped with PSM-0021 until the platform's
   layer resistances were read, with M8 and M9 set as in the flow's final stage.
 - Neither heat map is filled before the offscreen viewer exists, so a small
@@ -99,18 +120,20 @@ Faults met on the way
 Run time
 --------
 
-``make analyses`` on the copied build, from an empty ``build/bfr/analysis``,
-took 4 minutes 21 seconds with ``ANALYSIS_CORES=1`` and 4 minutes 24 seconds
-with the default of 2, and wrote the same tables. The IR analysis of both nets
-takes 3 minutes of it and gains nothing from a second thread. With the FF
-corner added to the risks and the crosstalk timing, the last run took 4 minutes
-43 seconds on a shared machine.
+``make analyses`` on run 013, from the risks to the pictures, took about
+11 minutes with the default of two threads. The IR analysis of both nets took
+8 minutes 23 seconds of it, against 3 minutes on the earlier copy, because
+the machine was also running the sign-off power and drop run of
+``make views``. The timing of the risks and the crosstalk at both corners took
+under a minute.
 
 Not run
 -------
 
-- Crosstalk in mode ``shift`` and at TT, and any layout with the cures on.
-- Gate-level activity for ``make analyses``; the combinational power stands on
+- Crosstalk in mode ``shift`` and at TT.
+- Gate-level activity for ``make analyses``. The combinational power stands on
   the timer's propagation.
-- ``make analyses`` on a build made afresh by the flow. It ran unattended on
-  the copy, from empty output folders.
+- Sign-off's ``clocks`` check on run 013, so the port skew of this layout was
+  not measured.
+- A second layout of the same inputs. Run 011 showed that layouts differ from
+  one machine to the next, so the figures hold for this layout only.
