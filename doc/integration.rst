@@ -111,45 +111,43 @@ and must not change at the pin before that edge, since the minimum delays are
 register, clocked at the same time. The top therefore balances its tree so
 that its registers on these paths see their clock when the block's registers
 do. Sign-off holds the registers on port paths within 30 ps of their clock's
-mean arrival at every corner, and measured a port skew of 5.4 ps (run 009).
+mean arrival at every corner. It measured a port skew of 5.4 ps in run 009 and
+0.68 ps on reg_clk in run 012. Its ``clocks`` check was not run on run 013, so
+the port skew of the design of record is not measured.
 
-The table gives the mean arrival at the registers, midway between early and
-late, measured from the clock port with the BUFx4_ASAP7_75t_R driver that the
-constraints put on it. The figures come from the build of commit 92afdcd with
-its extracted wires and the constraints of commit 7c6625c, through the same
-mean-arrival helper that the constraints use. They will be replaced by those
-of the final views.
+The table gives the mean arrival at the registers, midway between the mean
+early and the mean late arrival, from the clock pin at zero input slew and
+without a port driver. The figures are those of the timing models of run 013
+(commit fb8d3f6), which carry them as the clock tree paths of each clock pin.
+The top's own driver adds its delay to them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Clock (run 013)
      - Registers
      - SS
      - TT
      - FF
    * - core_clk
-     - 11,837
-     - 205.9 ps
-     - 151.3 ps
-     - 121.4 ps
-   * - reg_clk (from the core_clk port)
+     - 11,986
+     - 200.1 ps
+     - 150.3 ps
+     - 122.9 ps
+   * - reg_clk (from the core_clk pin)
      - 137
-     - 211.4 ps
-     - 154.7 ps
-     - 123.4 ps
+     - 195.6 ps
+     - 145.8 ps
+     - 117.8 ps
    * - mac_clk
      - 1,196
-     - 178.1 ps
-     - 134.1 ps
-     - 109.2 ps
+     - 179.1 ps
+     - 133.3 ps
+     - 107.3 ps
 
-The late arrival of the core_clk registers spreads from 215.2 to 238.0 ps at
-SS, and the twelve SRAM clock pins lie close to them (230.5 to 243.3 ps), because
-each SRAM hangs on its own buffer beside the register leaves. The Liberty
-models built by ``make views`` give the insertion delay to the top's tree
-builder and timer, and the top's own driver replaces the BUFx4 of these
-figures.
+The early and late arrivals of each clock are given in the views document.
+Each SRAM hangs on its own buffer beside the register leaves, so its clock pin
+sees about the registers' arrival.
 
 Resets
 ------
@@ -198,8 +196,9 @@ Pins and budgets by edge
 
 ``flow/pins.tcl`` fixes the region of each group of pins, and the flow's pin
 placer chooses each pin's place within it. Positions below are pin centres in
-the design of record (commit 92afdcd), in um along the edge from the block's
-southwest corner. The LEF abstract is the reference for the exact places. Each
+the abstract of the design of record (run 013, commit fb8d3f6), in um along the
+edge from the block's southwest corner. Every pin keeps its edge, layer and
+region from the earlier design, and only its place within the region moved. The LEF abstract is the reference for the exact places. Each
 pin is 0.024 um wide and 0.084 um deep, on a track of its layer. Budgets are
 the time outside the block, maximum delay, with a minimum of 0. Every port is
 characterized with a BUFx4_ASAP7_75t_R driver and a 5 fF load.
@@ -218,27 +217,27 @@ West edge (x = 0), M4, the whole edge allowed:
      - in
      - mac_clk
      - 700 ps
-     - 100.716
+     - 105.900
    * - ``fb_axis_tready``
      - out
      - mac_clk
      - 700 ps
-     - 101.964
+     - 106.956
    * - ``fb_axis_tdata[63:0]``
      - in
      - mac_clk
      - 700 ps
-     - 104.844 to 137.964
+     - 109.164 to 139.020
    * - ``fb_axis_tlast``
      - in
      - mac_clk
      - 700 ps
-     - 113.868
+     - 112.332
    * - ``fb_axis_tkeep[7:0]``
      - in
      - mac_clk
      - 700 ps
-     - 131.052 to 137.868
+     - 130.764 to 138.828
 
 East edge (x = 216.00), M4, from 0 to 111.64 um, below the keep-out:
 
@@ -254,27 +253,27 @@ East edge (x = 216.00), M4, from 0 to 111.64 um, below the keep-out:
      - out
      - core_clk
      - 360 ps
-     - 2.316 to 47.628
+     - 2.220 to 84.204
    * - ``pc_axis_tuser[15:0]``
      - out
      - core_clk
      - 360 ps
-     - 2.220 to 111.564
+     - 2.508 to 87.948
    * - ``pc_axis_tready``
      - in
      - core_clk
      - 360 ps
-     - 105.996
+     - 85.548
    * - ``pc_axis_tvalid``
      - out
      - core_clk
      - 360 ps
-     - 108.972
+     - 85.836
    * - ``pc_axis_tlast``
      - out
      - core_clk
      - 360 ps
-     - 110.700
+     - 85.740
 
 South edge (y = 0), M5, from 0 to 114.64 um, west of the profile store:
 
@@ -290,72 +289,72 @@ South edge (y = 0), M5, from 0 to 114.64 um, west of the profile store:
      - in
      - reg_clk
      - 890 ps
-     - 0.780 to 105.900
+     - 0.780 to 106.380
    * - ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``
      - in
      - reg_clk
      - 890 ps
-     - 1.164 to 104.268
+     - 1.164 to 104.652
    * - ``axil_awvalid``, ``axil_wvalid``, ``axil_bready``, ``axil_arvalid``, ``axil_rready``
      - in
      - reg_clk
      - 890 ps
-     - 102.540 to 106.860
+     - 102.156 to 107.244
    * - ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_bresp[1:0]``, ``axil_arready``, ``axil_rvalid``
      - out
      - reg_clk
      - 890 ps
-     - 102.060 to 106.956
+     - 102.252 to 107.340
    * - ``axil_rdata[31:0]``, ``axil_rresp[1:0]``
      - out
      - reg_clk
      - 890 ps
-     - 106.572 to 113.964
+     - 106.764 to 114.348
    * - ``irq``
      - out
      - reg_clk
      - 892.9 ps
-     - 105.036
+     - 105.324
    * - ``core_clk``
      - in
      - clock
      -
-     - 85.644
+     - 87.372
    * - ``mac_clk``
      - in
      - clock
      -
-     - 74.316
+     - 73.068
    * - ``reg_clk_en``, ``core_rst_n``
      - in
      - core_clk
      - 446.4 ps
-     - 101.196, 100.236
+     - 101.004, 84.684
    * - ``reg_rst_n``
      - in
      - reg_clk
      - 892.9 ps
-     - 100.524
+     - 100.620
    * - ``mac_rst_n``
      - in
      - mac_clk
      - 781.25 ps
-     - 76.332
+     - 72.300
    * - ``test_mode``, ``scan_en``
      - in
      - core_clk and mac_clk
      - 3 ns in shift
-     - 113.388, 107.820
+     - 113.196, 107.628
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - in, out
      - core_clk
      - 3 ns in shift
-     - 19.308 to 114.636
+     - 14.892 to 114.636
    * - ``scan_in[7]``, ``scan_out[7]``
      - in, out
      - mac_clk
      - 3 ns in shift
-     - 34.476, 75.276
+     - 41.100, 72.492
 
 In functional mode ``test_mode`` and ``scan_en`` are held at 0, and the scan
 ports carry a budget of half a period of their chain's clock.
@@ -370,24 +369,52 @@ to 9. The top joins every strap along its length, from the pad layer above or
 with its own straps, because the block's drop is measured with each rail fed
 over all of its M9 straps.
 
-Sign-off's power figure for the block is 94.6 mW at the typical corner, from
-the testbench's workload run (run 009). The SRAMs enter the power and drop
-analysis at the specification's 2.5 mW (128x64) and 4 mW (256x64) each. At
-0.70 V the block draws about 135 mA on each rail. The specification holds the
-block's own static drop to 3% of the supply on each rail, and sign-off measured
-2.40% (run 009). The drops of the levels add, so the top's share of the chip's
-IR budget is that budget less the block's 3%, measured from the top's supply
-sources to the block's M9 straps. The chip's budget is not part of this
-block's specification. Power at SS and FF, and the drop at any corner but the
-typical one, were not analysed.
+The power summary of the views gives the block's power and supply current
+from sign-off's power and ir checks on run 013: the typical corner (0.70 V),
+mode ``func``, the testbench's workload run simulated on the final netlist,
+and the SRAMs at their Liberty power and the specification's 2.5 mW (128x64)
+and 4 mW (256x64) each. The SRAM figures make the totals estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 013, TT)
+     - VDD
+     - VSS
+   * - current
+     - 135.50 mA
+     - 135.50 mA
+   * - current of one M9 strap
+     - 6.45 to 18.86 mA
+     - 7.18 to 19.10 mA
+   * - worst static drop
+     - 2.29%
+     - 2.40%
+
+The block draws 94.85 mW in all, of which 73.71 mW are the macros, 4.45 mW the
+clock tree and 1.64 mW leakage. The current of a strap is that of the M8 to M9
+vias under it. The specification holds the block's own static drop to 3% of
+the supply on each rail. The drops of the levels add, so the top's share of
+the chip's IR budget is that budget less the block's 3%, measured from the
+top's supply sources to the block's M9 straps. The chip's budget is not part
+of this block's specification.
+
+Sign-off measures power at TT only. The project's own analysis of run 013,
+with the RTL's activity carried through the logic by the timer, gives
+66.99 mW at SS, 72.22 mW at TT and 82.85 mW at FF, with the SRAMs at their
+Liberty power alone (37.71 mW) and the logic overstated. These are analysis
+figures, not sign-off's, and are given for the spread between corners. Its
+static drop at TT is 2.22% on VDD and 2.33% on VSS. The drop at SS and FF was
+not analysed.
 
 Keep-out and monitor
 --------------------
 
 The keep-out spans x = 186.00 to 216.00 um and y = 113.64 to 143.64 um of the
 block. It holds no standard cell, row, tap or rail, and no wire of the block
-on M1 to M4. The block's VDD and VSS mesh crosses it on M5 to M9, and in the
-design of record no signal wire of the block crosses it on any layer. The
+on M1 to M4. The block's VDD and VSS mesh crosses it on M5 to M9, and the router
+may use M5 to M7 over it. In run 013 four signal nets of butterfly unit 1 run
+on M5 and M6 inside it. The
 monitor is an instance of the top, placed inside the keep-out, and must use
 M1 to M4 only. Its supply and its signals must reach it on M1 to M4 through
 the keep-out's north and east sides, which are the block's outer edges. The
@@ -478,14 +505,14 @@ Every flip-flop is a scan flip-flop on one of eight chains, ``scan_in[i]`` to
      - 1,196
      - true
 
-Lengths are those of the design of record (commit 92afdcd), 13,170 flip-flops
-in all, and the scan chain file gives the order. Every chain has an even
+Lengths are those of the design of record (run 013), 13,170 flip-flops in
+all, and the scan chain file gives the order. Every chain has an even
 length, so ``scan_out`` returns the values shifted in. In shift mode
 ``test_mode`` and ``scan_en`` are 1, core_clk and mac_clk run at 100 MHz,
 every clock gate is held open, and reg_clk is core_clk passed through its gate.
 Loading the longest chain takes 1,716 shift cycles, 17.2 us. The project's
-scan shift simulation passes through every chain of the routed netlist of
-run 010, whose chains have the same lengths (``make scan-shift``).
+scan shift simulation passes through every chain of the final netlist of
+run 013 (``make check-views-scan``).
 
 Not analysed
 ------------
@@ -494,14 +521,23 @@ Not analysed
   capture or at-speed test mode is timed.
 - No test patterns were generated, so the fault coverage of the chains is
   unknown.
-- Power and drop were analysed at the typical corner only. Dynamic drop and
-  current density were not analysed (the kit's LEF gives no current limits,
-  and sign-off does not judge them).
-- The block was neither repaired nor analysed for crosstalk.
+- Sign-off's power and drop are at the typical corner only. Power at SS and
+  FF comes from the project's own analysis, and the drop was analysed at TT
+  only. Dynamic drop and current density were not analysed (the kit's LEF
+  gives no current limits, and sign-off does not judge them).
+- Sign-off times no crosstalk. The layout is repaired for it, and the
+  project's analysis of run 013 times it at SS and FF in mode ``func``
+  (setup +20.8 ps at SS, hold +9.6 ps at FF, no endpoint failing). Mode
+  ``shift`` and TT were not timed with it.
+- The port skew of run 013 was not measured (see Clock arrival and port
+  timing).
 - The fakeram macros have typical-only Liberty views and no layout, so every
   figure that rests on them is an estimate, and their paths carry a 10%
   derate.
-- The block's Liberty models are not compared with its layout, and there is
-  no flat timing of the block with the top's tree.
+- Each Liberty model is compared with the routed block at its corner (views
+  document, section Checks). On run 013 the TT and FF models pass, and the SS
+  model misses by being 16.3 ps pessimistic on the setup of ``axil_arvalid``,
+  beyond the 12 ps allowed. There is no flat timing of the block with the
+  top's tree.
 - The top's routing to the monitor and the monitor's own needs are outside
   this analysis.
