@@ -26,36 +26,39 @@ The build needs ``FLOW_HOME`` set, the four tools and ``signoff`` on the path,
 .. code-block:: sh
 
    make tech
-   make synth NUM_CORES=8
-   make place NUM_CORES=8
-   make route NUM_CORES=8
-   make finish NUM_CORES=8
+   make synth
+   make place
+   make route
+   make finish
    make final
 
 ``make final`` copies the routed database, GDS, netlist, SPEF, SDC and scan
-chain files into ``build/bfr/final``. ``make signoff NUM_CORES=8`` runs the
-same steps, then the whole ``signoff run signoff/bfr.toml`` and the project's
-own checks (``make own-checks``). It took 20 min 14 s in run 010, most of it
-in sign-off. ``make ci`` runs what CI runs: the bench, coverage and mutants,
+chain files into ``build/bfr/final``. These steps took about 5 minutes in
+run 013. ``make signoff`` runs the same steps, builds the abstract and timing
+models that sign-off compares, then runs the whole
+``signoff run signoff/bfr.toml`` and the project's own checks
+(``make own-checks``). It took 20 min 14 s in run 010, most of it in
+sign-off. ``make views`` then builds the hand-off views (views document). ``make ci`` runs what CI runs: the bench, coverage and mutants,
 the reference model's self-tests, and the flow through placement with its
 checks, the equivalence check and the early sign-off.
 
-Thread counts must be pinned, because the results depend on them. The same
-RTL and scripts synthesized to 48,296 cells on 4 threads and to 47,991 on 8 in
-one rebuild log of commit 92afdcd, and the layout then differs too. That
-build, the design of record, was synthesized and laid out on 8 threads, which
-the commands above repeat. ``NUM_CORES`` sets the
-threads of synthesis, the checks and any layout target called directly (4 by
-default), and ``LAYOUT_CORES`` those of the layout inside ``make signoff`` and
-``make final`` (8 by default). Run 010 showed that the layout repeats exactly
-at a fixed thread count.
+Thread counts are pinned, because the results depend on them. The same RTL
+and scripts synthesized to 48,296 cells on 4 threads and to 47,991 on 8 in one
+rebuild of commit 92afdcd, and the layout then differs too. The Makefile
+therefore fixes synthesis at 4 threads (``SYNTH_CORES``) and every layout
+stage at 8 (``LAYOUT_CORES``), whatever target calls them. ``NUM_CORES`` sets
+only the threads of the checks and analyses (4 by default). At these counts
+the layout repeats exactly on one machine, but not from one machine to the
+next (run 011), so every figure names the run that made it.
 
-Each layout stage saves its database in ``build/bfr/orfs``. A change to a
-hook is run again from the first stage that it touches, for example
-``make flow-clean_cts NUM_CORES=8`` and then ``make route NUM_CORES=8``. A new
-synthesized netlist deletes ``build/bfr/orfs`` and starts the layout afresh,
-since the flow's make is told (with ``-o``) that its input never changes.
-Editing the constraints or the RTL therefore rebuilds from synthesis.
+Each layout stage saves its database in ``build/bfr/orfs``. Each stage is
+redone when its inputs change in content: ``flow/restart.py`` compares the
+hooks and settings that each stage reads, and the constraints, with the
+stamps of the last run and removes the first result of the first stage that
+changed, so the flow redoes that stage and every later one. A new synthesized
+netlist deletes ``build/bfr/orfs`` and starts the layout afresh, since the
+flow's make is told (with ``-o``) that its input never changes. Editing the
+constraints, the RTL or the wire load therefore rebuilds from synthesis.
 
 Stages
 ------
@@ -90,8 +93,8 @@ Stages
      - SRAM clocks, constraints read again, repair
    * - global and detailed route
      - ``make route``
-     - stock
-     - repair on global-route parasitics
+     - ``global_route.tcl``
+     - repair on global-route parasitics, thresholds kept
    * - last repair and fill
      - ``make route``
      - ``eco.tcl``
@@ -174,6 +177,22 @@ is copied into the flow as ``1_2_yosys.v``, and the flow's SDC copy only
 sources ``constraints/bfr_flow.sdc``, so that the clock tree stage can read the
 original again.
 
+Synthesis times its netlist with a wire load by fanout
+(``checks/wire_load/wire_load.tsv``), which ``make wire-load`` fits to the
+estimated wires of the placed design and is the only target that replaces.
+The table was fitted again in commit fb8d3f6 to the placement of run 013a,
+laid out with the OpenRCX layer RC and the crosstalk cures
+(``runs/wire_load.txt``)::
+
+  wire_load: fanout 1, 2, 4, 8, 16: 0.31, 0.47, 1.33, 2.50, 3.31 fF
+  wire_load: total wire 37551 fF placed, 37774 fF by the table
+
+The refit gives 38% less wire at fanout 8 and 11% less in total than the table
+that run 011 used, which was fitted before the OpenRCX layer RC and the cures. Above
+fanout 47, where fewer than 30 nets give a mean, the load is 0.191 fF plus
+0.168 fF a sink. In run 013 synthesis gave 48,158 cells and estimated that
+the clock is missed by 14 ps, which placement and repair then closed.
+
 Floorplan
 ~~~~~~~~~
 
@@ -183,19 +202,18 @@ hold buffers per SRAM input, 5% for the tree and repair, taps, macros and the
 keep-out, at 53% utilization and 3:2. The derivation is that of the Floorplan
 section of the specification. Since RTL freeze the outline is fixed at
 216.00 x 143.64 um (``BFR_DIE_WIDTH``, ``BFR_DIE_HEIGHT``), and the script only
-prints its estimate beside it. In the build of commit 92afdcd::
+prints its estimate beside it. In run 013::
 
-  die_area: synthesized cells 7636.1 um2, 13170 flip-flops, macros 5698.2 um2
-  die_area: tree and repair 5%, cells at routing 9229.4 um2
-  die_area: utilization at routing 52.6%, now 46.4%
+  die_area: synthesized cells 7642.1 um2, 13170 flip-flops, macros 5698.2 um2
+  die_area: tree and repair 5%, cells at routing 9235.8 um2
+  die_area: utilization at routing 52.6%, now 46.5%
 
 ``floorplan.tcl`` (``POST_FLOORPLAN_TCL``) draws the 30 x 30 um keep-out at the
 northeast corner as a hard placement blockage with routing obstructions on M1
 to M4, and cuts the rows at its west edge, so that rails and taps stop there.
 It then swaps the flip-flops for scan flip-flops (see Placement and scan) and
 sources the place-and-route tool's own floorplan hook from ``tools/``, which
-turns off that tool's crosstalk repair. No limit asks for crosstalk repair, and its
-buffers crowded the die.
+sets the crosstalk timing of the layout (see Crosstalk).
 
 ``macros.tcl`` (``MACRO_PLACEMENT_TCL``) finds the twelve SRAMs by master and
 bank index and places them on the placement grid: the corner-turn in two
@@ -306,6 +324,32 @@ registers were 130 to 160 ps late, and hold repair added 1,273 buffers where
 (``SKIP_CTS_REPAIR_TIMING``) for the same reason, and the hook runs it after
 the constraints.
 
+Crosstalk
+~~~~~~~~~
+
+Every layout step from the floorplan on times each net with its switching
+neighbours, from the coupling capacitance of the wire estimate or extraction
+and the timing windows of the neighbours, and repairs the nets that they slow
+or speed up. The floorplan hook in ``tools/`` sets this in the database, so
+every later stage reads it. The timing adds the neighbours' coupling and
+nothing else: the late and early factors stay at one, the tool's fitted terms
+are off, and the other layout steps that the same setting would turn on keep
+the stock flow's behaviour.
+
+Sign-off times plain tables. Without the cures, the design before run 013 met
+sign-off but failed by 28.4 ps of setup at SS on 166 endpoints and by 11.9 ps
+of hold at FF on 479 once its neighbours were timed. Laid out with them, run
+013 keeps +20.8 ps and +9.6 ps with neighbours and +69.7 ps and +10.5 ps at
+sign-off. The scripts that report sign-off's figures from these databases
+(stage margins, correlation, clock arrivals, the analyses and the timing
+models) source the plain-timing hook of ``tools/``, which turns the setting off
+for their session, so they time plain tables as sign-off does.
+
+Hold repair pays its 10 ps margin on top of the neighbours' share, which the
+tool reports as a margin paid twice. The margin covers the spread of estimates
+against extraction, not crosstalk, so it stays. The cures made the layout
+about three times longer than before (see Run time).
+
 Repair
 ~~~~~~
 
@@ -315,9 +359,29 @@ both corners once the tree exists. Setup repair aims 20 ps above zero
 (``SETUP_SLACK_MARGIN``), because the fitted wire estimates sit slightly on the
 optimistic side of extraction: with a margin of 0 the routed design kept
 3.7 ps, with 20 it kept 22.6 ps (run 008). Hold repair aims 10 ps above the
-8 ps hold uncertainty (``HOLD_SLACK_MARGIN``), which left +9.1 ps at FF in
-sign-off (run 009). In the build of commit 92afdcd the clock tree stage inserted
-1,062 hold buffers and resized 9,681 cells, 7,870 of them by threshold voltage.
+8 ps hold uncertainty (``HOLD_SLACK_MARGIN``), which left +10.5 ps at FF in
+sign-off (run 013).
+
+Repair at global route keeps every cell on its threshold voltage
+(``global_route.tcl``, ``PRE_GLOBAL_ROUTE_TCL``). Left free, it moved cells of
+paths that had met to slower thresholds for leakage and took up to 43 ps from
+endpoints that the clock tree stage had closed, more than that stage's margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair in run 013
+     - Clock tree stage
+     - Global route stage
+   * - hold buffers inserted
+     - 3,676
+     - 1,300
+   * - cells resized
+     - 18,022 (15,101 by threshold voltage)
+     - 2,604 (none by threshold voltage)
+   * - buffers inserted and removed for setup
+     - 966 and 657
+     - none
 
 Last repair
 ~~~~~~~~~~~
@@ -327,9 +391,10 @@ OpenRCX rules, reads them at both corners and times setup at SS and hold at SS
 and FF. When all three are met it changes nothing. Otherwise it repairs setup
 and then hold with no margin, since the timing is now on extracted wires,
 reroutes only the nets whose pins changed or moved, and extracts and times the
-result again. In the build of commit 92afdcd::
+result again. Like every layout step it times with the neighbours. In
+run 013::
 
-  eco: before, setup 30.41 ps at slow, hold 27.04 ps at slow and 10.06 ps at fast
+  eco: before, setup 6.59 ps at slow, hold 27.94 ps at slow and 8.97 ps at fast
   eco: nothing to repair
 
 The repair branch was tried once, on a copy of the routed database with the
@@ -352,8 +417,10 @@ Wire RC
 Every stage estimates wires with the per-layer RC in ``flow/layer_rc.tcl``
 (``LAYER_PARASITICS_FILE``), in place of the platform's ``setRC.tcl``, which was
 fitted to other designs. The committed values were fitted to OpenRCX
-extraction of the routed design of run 005 (run 006). Resistance is in ohm/um
-and capacitance in fF/um.
+extraction, which sign-off runs, of the routed design of run 012. Before that
+run they were fitted to the place-and-route tool's own extraction, which reads
+about 11% more capacitance at the median. Resistance is in ohm/um and
+capacitance in fF/um.
 
 .. list-table::
    :header-rows: 1
@@ -369,57 +436,57 @@ and capacitance in fF/um.
      - 70.42
      - 0
    * - M2
-     - 29.70
-     - 0.1817
+     - 29.72
+     - 0.1430
      - 46.23
      - 0.1845
    * - M3
      - 31.28
-     - 0.1465
+     - 0.1324
      - 36.33
      - 0.1540
    * - M4
      - 18.03
-     - 0.1485
+     - 0.1376
      - 20.31
      - 0.1894
    * - M5
-     - 18.99
-     - 0.1395
+     - 18.98
+     - 0.1252
      - 19.30
      - 0.1716
    * - M6
      - 11.88
-     - 0.1280
+     - 0.1327
      - 11.86
      - 0.1761
    * - M7
      - 12.51
-     - 0.1329
+     - 0.1383
      - 12.53
      - 0.1470
    * - signal wire (routed mix)
-     - 36.41
-     - 0.1433
+     - 36.64
+     - 0.1337
      - 32.32
      - 0.1733
    * - clock wire (routed mix)
-     - 47.58
-     - 0.1448
+     - 49.05
+     - 0.1340
      - 51.40
      - 0.1445
 
 Vias V1 to V6 were fitted within 2% of the platform's values. M1 carries no
 signal wire (signals route on M2 to M7), so it keeps the platform's values.
-The capacitance that the fit gives is lower on every layer, most on M4 to M6,
-where the platform's values overstate this block's wiring. On the first pass
-of run 008, estimated from global routes and compared with extraction of the
-routed result, the fitted RC put 53.3% of the nets over 20 um within 10% of
-their capacitance (45.9% with the platform's) and the worst 500 endpoint
-slacks within -6.9 to +11.8 ps (-23.3 to +5.9 ps). The specification's 95% is
-not met. Even with the routed lengths, one value per layer fits only about
-55% of the nets, whose capacitance per micron ranges from 0.115 to
-0.195 fF/um (5th to 95th percentile) with their neighbours (run 006).
+The capacitance that the fit gives is lower than the platform's on every
+layer, most on M4 to M6. On run 013, estimated from global routes and
+compared with OpenRCX extraction of the routed result (``make correlation``),
+the fitted RC puts 55.3% of the 4,401 nets over 20 um within 10% of their
+capacitance, and the worst 500 endpoint slacks agree within -5.8 to +7.1 ps,
+against 30 ps. The specification's 95% is not met and stands as an open item.
+Even routed lengths with the routed density of each net reach only 67.1%, so
+the rest is the exact shape of the neighbours, which no estimate before
+routing has.
 
 To fit the RC to another block:
 
@@ -435,7 +502,8 @@ To fit the RC to another block:
    parasitics, or when a value comes out zero or negative. Its report goes to
    ``runs/rc_fit.txt`` and the new file to ``build/ownchecks/rc_fit``.
 3. Run ``make layer-rc`` to copy the fit over ``flow/layer_rc.tcl``, and
-   commit it with the run that made it. Only this target replaces the flow's
+   commit it with the run that made it. Fit the wire load of synthesis again
+   on the new placement (``make wire-load``, see Synthesis). Only this target replaces the flow's
    file, so a sign-off run leaves the committed inputs alone.
 4. Build the layout again from the floorplan (``make flow-clean_floorplan``,
    then the layout targets), since every stage reads the file, and run
@@ -446,47 +514,51 @@ Stage margins
 -------------
 
 Each stage has a setup margin, the slack that the worst 500 endpoints of that
-stage may lose by the next one. ``make margins`` compares synthesis with
-placement, ``make margins-cts`` placement with the clock tree, and
-``make margins-route`` the clock tree with global route and global route with
-the routed design. Each stage's database is timed at SS in the place-and-route
-tool with the parasitics of that stage: none for the synthesized netlist,
-placement estimates for placement and the tree, global routes for global
-route, and the final SPEF for the routed design.
+stage may lose by the next one. ``make margins-all`` measures every pair and
+fails on any miss, and ``make margins``, ``make margins-cts`` and
+``make margins-route`` measure them one at a time. Each stage's database is
+timed at SS on plain tables, as sign-off reads them, with the parasitics of
+that stage: the wire load by fanout for the synthesized netlist, placement
+estimates for placement and the tree, global routes for global route, and the
+final SPEF for the routed design. A loss below zero is a gain.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
+   * - Stage (run 013)
      - Margin
      - Worst loss
      - Median loss
+     - Endpoint of the worst loss
    * - synthesis
      - 120 ps
-     - 127.3 ps
-     - 67 ps
+     - -5.8 ps
+     - -74.6 ps
+     - ``g_unit[0].u_unit.load_product_common_low_s4[20]``
    * - placement
      - 60 ps
-     - 40.4 ps
-     - -1.4 ps
+     - 33.9 ps
+     - -21.2 ps
+     - ``u_angle_decode.first_low_3[16]``
    * - clock tree
      - 35 ps
-     - 45.0 ps
-     - 1.8 ps
+     - 17.4 ps
+     - -4.4 ps
+     - ``u_pc_egress.pc_axis_tdata[38]``
    * - global route
      - 30 ps
-     - 11.2 ps
-     - 0.2 ps
+     - 11.0 ps
+     - 3.9 ps
+     - ``g_unit[0].u_unit.operand_sum_s2[16]``
 
-The losses are those of the routed design of run 008 (pass 3), which run 009
-signed off. They are measured again whenever the design of record changes.
-Two margins are exceeded and stand as open items. Synthesis
-times its netlist without wires, so its slack is optimistic by the wires,
-the slower scan flip-flops and the placement repair. One endpoint of the phase
-aligner (``second_low_3[12]``) lost 45.0 ps from the tree to global route,
-because repair at global route gives back slack above its 20 ps target for
-area and leakage and downsized it. The median loss of every stage after
-synthesis is within 2 ps.
+Every loss of run 013 is within its margin (``runs/stage_margins.txt``). The
+worst slack of each stage was -56.5 ps after synthesis, +42.3 ps after
+placement, +65.8 ps after the clock tree, +69.6 ps after global route and
++64.5 ps routed. Synthesis times with the wire load, so it does not
+overstate the slack of the placed design, and its worst 500 endpoints gain
+75 ps at the median into placement, where repair closes the 56.5 ps that it
+misses. The two margins that run 008 exceeded (synthesis by 7.3 ps and the
+clock tree by 10.0 ps) are met.
 
 Settings that differ from the stock flow
 ----------------------------------------
@@ -506,8 +578,8 @@ sets none, of the flow's defaults.
      - RVT
      - LVT RVT SLVT
      - 1.12 GHz at SS needs the faster cells, within the specification's SLVT
-       cap of 28% (5.8% placed, run 004); LVT comes first, so flip-flops, clock
-       buffers, ties, taps and fill are LVT
+       cap of 28% (12.8% routed, run 013). LVT comes first, so flip-flops,
+       clock buffers, ties, taps and fill are LVT
    * - ``CORNER``
      - BC
      - WC
@@ -560,7 +632,8 @@ sets none, of the flow's defaults.
    * - ``PLACE_DENSITY``
      - 0.60
      - 0.62
-     - no run records a reason. The design of record was built with it
+     - no run records why it was raised. Lowered to 0.56 (run 012), it gave
+       no gain in routed slack, so it stays
    * - ``POST_GLOBAL_PLACE_SKIP_IO_TCL``
      - none
      - ``scan_stitch.tcl``
@@ -573,6 +646,10 @@ sets none, of the flow's defaults.
      - 0
      - 1
      - repair only after the constraints are read again
+   * - ``PRE_GLOBAL_ROUTE_TCL``
+     - none
+     - ``global_route.tcl``
+     - repair at global route keeps threshold voltages (``SKIP_VT_SWAP``)
    * - ``SETUP_SLACK_MARGIN``
      - 0
      - 20 ps
@@ -598,9 +675,13 @@ sets none, of the flow's defaults.
      - the netlist of the synthesis tool, passed with ``-o``
      - see Synthesis
    * - the place-and-route tool's floorplan hook (in ``tools/``)
-     - crosstalk repair on
-     - off
-     - no limit asks for it, and its buffers crowded the die
+     - plain tables
+     - neighbours' coupling timed and cured from the floorplan on
+     - see Crosstalk
+   * - synthesis wire load (``checks/wire_load/wire_load.tsv``)
+     - none
+     - mean wire by fanout of the placed design
+     - see Synthesis
 
 ``MIN_ROUTING_LAYER`` (M2), ``MAX_ROUTING_LAYER`` (M7), ``MACRO_ROWS_HALO_X``
 and ``_Y`` (2 um), ``GPL_TIMING_DRIVEN`` and ``GPL_ROUTABILITY_DRIVEN`` (1)
@@ -611,59 +692,61 @@ project's own and feed the floorplan hooks.
 Run time
 --------
 
-Wall time of each stage in the build of commit 92afdcd, on 8 threads, from the
-flow's logs. Synthesis writes no time into its log. By difference, the two
-syntheses in the same rebuild log (on 4 and on 8 threads) took about 50 s
-together, and the whole log 2 min 48 s.
+Wall time of each stage in run 013, with synthesis on 4 threads and the
+layout on 8, from the flow's logs. The synthesis log gives no time. By the
+times of its files, it took about 25 s.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
+   * - Stage (run 013)
      - Wall time
      - Peak memory
    * - netlist into the database (1_synth)
-     - 0.8 s
+     - 1.9 s
      - 0.5 GB
    * - floorplan, outline, keep-out, scan swap (2_1)
-     - 2.4 s
+     - 8.0 s
      - 0.8 GB
    * - macros, taps, power grid (2_2 to 2_4)
-     - 2.4 s
+     - 6.2 s
      - 0.5 GB
    * - first global placement and scan stitching (3_1)
-     - 1.4 s
-     - 0.5 GB
+     - 5.9 s
+     - 0.6 GB
    * - pins (3_2)
-     - 0.7 s
+     - 1.8 s
      - 0.5 GB
    * - global placement (3_3)
-     - 8.1 s
+     - 32.5 s
      - 1.2 GB
    * - resizing (3_4)
-     - 3.5 s
+     - 15.1 s
      - 1.1 GB
    * - detailed placement (3_5)
-     - 3.3 s
+     - 13.2 s
      - 1.0 GB
    * - clock tree and repair (4_1)
-     - 13.3 s
+     - 45.5 s
      - 1.6 GB
    * - global route and repair (5_1)
-     - 9.0 s
+     - 22.8 s
      - 1.5 GB
    * - detailed route (5_2)
-     - 5.2 s
-     - 1.5 GB
+     - 13.5 s
+     - 1.6 GB
    * - last repair and fill (5_3)
-     - 2.4 s
-     - 1.0 GB
+     - 5.9 s
+     - 1.1 GB
    * - final database, report, GDS merge (6_1, 6_report)
-     - 12.5 s
+     - 29.8 s
      - 1.3 GB
    * - layout in all
-     - 65 s
+     - 202 s
      -
 
-Sign-off takes far longer than the layout: 19 to 23 minutes for a whole run
-(run 009).
+The layout took 65 s before the crosstalk cures (commit 92afdcd, on another
+machine). Timing the neighbours in every repair makes global placement, the
+clock tree and global route two and a half to four times longer. Sign-off takes far
+longer than the layout: 19 to 23 minutes for a whole run (run 009), and
+11 minutes for the slack and electrical checks alone (run 013).
