@@ -146,8 +146,8 @@ The top's own driver adds its delay to them.
      - 107.3 ps
 
 The early and late arrivals of each clock are given in the views document.
-Each SRAM hangs on its own buffer beside the register leaves, so its clock pin
-sees about the registers' arrival.
+Each SRAM hangs on its own buffer beside the register leaves. The arrival at
+the SRAM clock pins was not measured on run 013.
 
 Resets
 ------
