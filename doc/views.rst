@@ -263,9 +263,40 @@ Results on run 013:
 
 The SS model misses only by pessimism, on the register port's
 ``axil_arvalid``. It is safe at the top but fails the check, and stands as an
-open item of the views. An earlier run of the same checks on the same views
-ended differently at two points: the FF model missed by 10.0 ps of optimism on
-the setup of ``fb_axis_tdata[25]`` (model 4.10 ps, block 14.10 ps), and the
-equivalence job ran out of its 540 s budget without a verdict. The results
-above are those of the later run. The cause of the difference was not found,
-so the FF model and the equivalence are not yet shown to repeat.
+open item of the views. The block's own figure for that arc was traced path by
+path (366.90 ps of data, 20.22 ps of setup and a clock arrival of 179.70 ps
+give 207.42 ps), and leaving out the credit for the tree shared inside the
+clock gate did not move it, so the difference lies in the model's clock of the
+register-clock domain. Its cause was not found.
+
+Each check was seen to fail on a bad input, given through the make variables
+that name the view under test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``check-views-lef``
+     - ``CHECK_LEF``: the abstract with ``pc_axis_tdata[0]`` moved 1 um
+       inside the die
+     - miss: the pin is not on the edge, differs from the DEF and is not
+       drawn in the GDS there
+   * - ``check-views-liberty``
+     - ``CHECK_LIB_DIR``: the FF model with every setup value of
+       ``fb_axis_tdata[25]`` lowered by 10 ps
+     - miss: 10.00 ps optimistic (model 4.10 ps, block 14.10 ps)
+   * - ``check-views-netlist``
+     - ``VIEWS_EQ_NETLIST``: the final netlist with one AND2 cell of butterfly
+       unit 1 replaced by an OR2
+     - fail: no verdict within the 540 s budget (exit 2), which the check
+       counts as a failure; the difference was not located
+   * - ``check-views-scan``
+     - ``CHECK_SCAN``: the chain file with the second and third flip-flops of
+       chain 0 swapped
+     - miss: the order differs from the netlist at position 2
+
+The proof on the bad netlist ended without a verdict, not with a
+counterexample, so it shows that the check does not pass a changed netlist
+but not that it would name the change.
