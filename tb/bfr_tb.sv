@@ -1236,6 +1236,18 @@ module bfr_tb;
     want_done += 3;
     check_counters("auto-replay");
     check_status("auto-replay", 32'h03);
+
+    // profile kept over an ingest into another slot
+    reg_write(ADDR_CTRL, DONE_IRQ_EN);
+    send_report(WL2);
+    poll_reg("wl2 ingested", ADDR_STATUS, 32'h1F, 32'h07, 30000);
+    reg_write(ADDR_REPLAY, 32'h0);
+    expect_replay(WL0);
+    wait_packets(9, 40000);
+    core_wait(64);
+    want_ok += 1;
+    want_done += 1;
+    check_counters("slot 0 after an ingest into slot 2");
   endtask
 
   // register reads alongside traffic
