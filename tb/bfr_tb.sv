@@ -466,6 +466,7 @@ module bfr_tb;
       packets_done++;
       packet_end_cycle.push_back(core_cycle + 1);
       packet_end_phase[reg_edge_next]++;
+      bank_replay_ended(index);
     end
   endfunction
 
@@ -513,6 +514,7 @@ module bfr_tb;
   int sweep_delay = 0;
   int sweep_length = 4;
   longint mac_accept_edge = 0;
+  bit mac_swallow_next = 0;
 
   function automatic logic [75:0] report_beat(report_t report, int beat);
     logic [75:0] word;
@@ -648,6 +650,14 @@ module bfr_tb;
                  mac_beats_accepted, length);
       end else begin
         mac_reports_sent++;
+        if (mac_swallow_next) begin
+          mac_swallow_next = 0;
+        end else if (report.kind == GOOD || report.kind == RESERVED_SET) begin
+          bank_report_whole(case_slot[report.case_index]);
+        end
+        if (report.kind == NO_LAST) begin
+          mac_swallow_next = 1;
+        end
       end
       mac_busy = 0;
     end
@@ -677,6 +687,221 @@ module bfr_tb;
     end
     #(DRIVE_SKEW);
   endtask
+
+  // profile bank schedule
+  // every enabled cycle of a profile bank must belong to an ingest (256 writes) or a
+  // replay (32 reads a round) of its own slot, taken in the order the jobs are queued.
+  localparam int PROFILE_BANKS = 4;
+  localparam int INGEST_WRITES = 256;
+
+  bind fakeram_256x64 bfr_bank_probe u_probe (
+    .clk(clk),
+    .ce_in(ce_in),
+    .we_in(we_in)
+  );
+
+  int butterfly_units = 0;
+  longint bank_enabled [PROFILE_BANKS] = '{0, 0, 0, 0};
+  longint bank_writes [PROFILE_BANKS] = '{0, 0, 0, 0};
+  longint bank_reads [PROFILE_BANKS] = '{0, 0, 0, 0};
+  int bank_ingests [PROFILE_BANKS] = '{0, 0, 0, 0};
+  int bank_replays [PROFILE_BANKS] = '{0, 0, 0, 0};
+  int job_bank = -1;
+  bit job_write = 0;
+  int job_accesses = 0;
+  int read_jobs_ahead = 0;
+  int ingest_slots [$];
+  int bank_faults = 0;
+  int bank_fault_kinds [string];
+
+  function automatic int replay_reads();
+    int units;
+    units = (butterfly_units < 1) ? 1 : butterfly_units;
+    return 16 * ((32 + units - 1) / units) * 32;
+  endfunction
+
+  function automatic int job_length();
+    return job_write ? INGEST_WRITES : replay_reads();
+  endfunction
+
+  function automatic string job_name();
+    string kind;
+    string access;
+    kind = "replay";
+    access = "reads";
+    if (job_write) begin
+      kind = "ingest";
+      access = "writes";
+    end
+    return $sformatf("%s of slot %0d (%0d of %0d %s)", kind, job_bank, job_accesses, job_length(), access);
+  endfunction
+
+  // the first four faults of each kind are printed
+  function automatic void bank_fault(string kind, string what);
+    bank_faults++;
+    if (!bank_fault_kinds.exists(kind)) begin
+      bank_fault_kinds[kind] = 0;
+    end
+    bank_fault_kinds[kind]++;
+    if (bank_fault_kinds[kind] <= 4) begin
+      fail(what);
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  function automatic void bank_report_whole(int slot);
+    ingest_slots.push_back(slot);
+  endfunction
+
+  function automatic void bank_replay_ended(int index);
+    if (read_jobs_ahead == 0) begin
+      bank_fault("early replay", $sformatf("replay %s ended before its %0d reads of profile bank %0d", case_name[index],
+                           replay_reads(), case_slot[index]));
+    end else begin
+      read_jobs_ahead--;
+    end
+  endfunction
+
+  function automatic void bank_job_close();
+    int found;
+    if (job_write) begin
+      found = -1;
+      foreach (ingest_slots[i]) begin
+        if (found < 0 && ingest_slots[i] == job_bank) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        bank_fault("unexplained ingest", $sformatf("profile bank %0d took %0d writes with no report for slot %0d", job_bank, job_accesses,
+                             job_bank));
+      end else begin
+        // reports ahead of the matched one were dropped by the block
+        repeat (found + 1) void'(ingest_slots.pop_front());
+      end
+      bank_ingests[job_bank]++;
+    end else begin
+      if (read_jobs_ahead >= expected_replays.size()) begin
+        bank_fault("unexplained replay", $sformatf("profile bank %0d took %0d reads with no replay expected", job_bank, job_accesses));
+      end else if (case_slot[expected_replays[read_jobs_ahead]] != job_bank) begin
+        bank_fault("replay order", $sformatf("profile bank %0d took %0d reads where replay %s of slot %0d was next", job_bank,
+                             job_accesses, case_name[expected_replays[read_jobs_ahead]],
+                             case_slot[expected_replays[read_jobs_ahead]]));
+      end else begin
+        read_jobs_ahead++;
+      end
+      bank_replays[job_bank]++;
+    end
+    job_bank = -1;
+  endfunction
+
+  function automatic void bank_cycle();
+    int count;
+    int bank;
+    bit write;
+    count = 0;
+    bank = -1;
+    for (int b = 0; b < PROFILE_BANKS; b++) begin
+      if (bfr_bank_pins::enabled[b]) begin
+        count++;
+        bank = b;
+        bank_enabled[b]++;
+        if (bfr_bank_pins::written[b]) begin
+          bank_writes[b]++;
+        end else begin
+          bank_reads[b]++;
+        end
+      end
+    end
+
+    // the transform leaves reset two edges after the port
+    if (!core_rst_hist[2]) begin
+      if (count != 0) begin
+        bank_fault("reset", $sformatf("profile bank %0d enabled in a core reset (core cycle %0d)", bank, core_cycle));
+      end
+      if (job_bank >= 0) begin
+        $display("note: core reset cuts the %s", job_name());
+      end
+      job_bank = -1;
+      read_jobs_ahead = 0;
+      ingest_slots.delete();
+      return;
+    end
+    if (count == 0) begin
+      return;
+    end
+    if (count > 1) begin
+      bank_fault("banks together", $sformatf("%0d profile banks enabled in core cycle %0d", count, core_cycle));
+      return;
+    end
+
+    write = bfr_bank_pins::written[bank];
+    if (job_bank >= 0 && (bank != job_bank || write != job_write)) begin
+      string access;
+      access = write ? "written" : "read";
+      bank_fault("inside a job", $sformatf("profile bank %0d %s in core cycle %0d, inside the %s", bank, access, core_cycle,
+                           job_name()));
+      job_bank = -1;
+    end
+    if (job_bank < 0) begin
+      job_bank = bank;
+      job_write = write;
+      job_accesses = 0;
+      if (write && !(bank inside {ingest_slots})) begin
+        bank_fault("unexplained ingest", $sformatf("profile bank %0d written in core cycle %0d with no report for slot %0d", bank,
+                             core_cycle, bank));
+      end
+    end
+    job_accesses++;
+    if (job_accesses == job_length()) begin
+      bank_job_close();
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (checks_on) begin
+      bank_cycle();
+    end
+    bfr_bank_pins::clear();
+  end
+
+  task automatic check_bank_probes();
+    bit seen [PROFILE_BANKS] = '{0, 0, 0, 0};
+    int distinct;
+    logic [31:0] id;
+    distinct = 0;
+    foreach (bfr_bank_pins::probe_bank[i]) begin
+      if (bfr_bank_pins::probe_bank[i] >= 0 && bfr_bank_pins::probe_bank[i] < PROFILE_BANKS
+          && !seen[bfr_bank_pins::probe_bank[i]]) begin
+        seen[bfr_bank_pins::probe_bank[i]] = 1;
+        distinct++;
+      end
+    end
+    if (bfr_bank_pins::probes_attached == PROFILE_BANKS && distinct == PROFILE_BANKS) begin
+      pass("one probe on each profile bank macro");
+    end else begin
+      fail($sformatf("%0d profile bank probes, banks %p", bfr_bank_pins::probes_attached, bfr_bank_pins::probe_bank));
+    end
+    reg_read(ADDR_ID, id);
+    butterfly_units = id[7:0];
+  endtask
+
+  function automatic void check_banks_at_end();
+    if (job_bank >= 0) begin
+      bank_fault("open job", $sformatf("profile bank job left open at the end: %s", job_name()));
+    end
+    if (read_jobs_ahead != 0) begin
+      bank_fault("unsent replay", $sformatf("%0d replays read from the profile banks never reached the precoder", read_jobs_ahead));
+    end
+    for (int b = 0; b < PROFILE_BANKS; b++) begin
+      $display("profile bank %0d: %0d enabled cycles, %0d writes, %0d reads, %0d ingests, %0d replays", b,
+               bank_enabled[b], bank_writes[b], bank_reads[b], bank_ingests[b], bank_replays[b]);
+    end
+    if (bank_faults == 0) begin
+      pass($sformatf("profile banks enabled only for their jobs, %0d writes an ingest and %0d reads a replay",
+                     INGEST_WRITES, replay_reads()));
+    end
+  endfunction
 
   // register port master
   bit master_busy = 0;
@@ -885,6 +1110,7 @@ module bfr_tb;
       end
     join
     core_wait(48);
+    check_bank_probes();
   endtask
 
   task automatic check_status(string tag, logic [31:0] want);
@@ -1012,6 +1238,7 @@ module bfr_tb;
     if (unexpected_beats != 0) begin
       fail($sformatf("%0d unexpected precoder beats", unexpected_beats));
     end
+    check_banks_at_end();
     $display("test %s: %0d checks, %0d failed, %0d precoder beats, %0d core cycles", test_name, checks + errors,
              errors, beats_total, core_cycle);
     if (errors == 0) begin
