@@ -58,8 +58,6 @@
     "files": [
       "tb/models/fakeram7_128x64.sv",
       "tb/models/fakeram_256x64.sv",
-      "tb/bfr_bank_pins.sv",
-      "tb/bfr_bank_probe.sv",
       "tb/bfr_tb.sv"
     ],
     "inc": [],

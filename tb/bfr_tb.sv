@@ -689,16 +689,11 @@ module bfr_tb;
   endtask
 
   // profile bank schedule
-  // every enabled cycle of a profile bank must belong to an ingest (256 writes) or a
-  // replay (32 reads a round) of its own slot, taken in the order the jobs are queued.
+  // the macro models hand over their pins through bfr_bank_pins. every enabled cycle of a
+  // profile bank must belong to an ingest (256 writes) or a replay (32 reads a round) of
+  // its own slot, taken in the order the jobs are queued.
   localparam int PROFILE_BANKS = 4;
   localparam int INGEST_WRITES = 256;
-
-  bind fakeram_256x64 bfr_bank_probe u_probe (
-    .clk(clk),
-    .ce_in(ce_in),
-    .we_in(we_in)
-  );
 
   int butterfly_units = 0;
   longint bank_enabled [PROFILE_BANKS] = '{0, 0, 0, 0};
@@ -862,25 +857,25 @@ module bfr_tb;
     if (checks_on) begin
       bank_cycle();
     end
-    bfr_bank_pins::clear();
+    for (int b = 0; b < PROFILE_BANKS; b++) begin
+      bfr_bank_pins::enabled[b] = 0;
+      bfr_bank_pins::written[b] = 0;
+    end
   end
 
-  task automatic check_bank_probes();
-    bit seen [PROFILE_BANKS] = '{0, 0, 0, 0};
-    int distinct;
+  task automatic check_bank_models();
     logic [31:0] id;
-    distinct = 0;
-    foreach (bfr_bank_pins::probe_bank[i]) begin
-      if (bfr_bank_pins::probe_bank[i] >= 0 && bfr_bank_pins::probe_bank[i] < PROFILE_BANKS
-          && !seen[bfr_bank_pins::probe_bank[i]]) begin
-        seen[bfr_bank_pins::probe_bank[i]] = 1;
-        distinct++;
+    int found;
+    found = 0;
+    for (int b = 0; b < PROFILE_BANKS; b++) begin
+      if (bfr_bank_pins::attached[b] == 1) begin
+        found++;
       end
     end
-    if (bfr_bank_pins::probes_attached == PROFILE_BANKS && distinct == PROFILE_BANKS) begin
-      pass("one probe on each profile bank macro");
+    if (found == PROFILE_BANKS) begin
+      pass("one macro model on each profile bank");
     end else begin
-      fail($sformatf("%0d profile bank probes, banks %p", bfr_bank_pins::probes_attached, bfr_bank_pins::probe_bank));
+      fail($sformatf("profile bank macro models found per bank: %p", bfr_bank_pins::attached));
     end
     reg_read(ADDR_ID, id);
     butterfly_units = id[7:0];
@@ -1110,7 +1105,7 @@ module bfr_tb;
       end
     join
     core_wait(48);
-    check_bank_probes();
+    check_bank_models();
   endtask
 
   task automatic check_status(string tag, logic [31:0] want);

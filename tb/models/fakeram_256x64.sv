@@ -1,3 +1,23 @@
+// the testbench's view of the pins is left out when a synthesis front end reads
+// this model, because those front ends can't write package variables
+`ifndef SYNTHESIS
+package bfr_bank_pins;
+
+  bit enabled [4];
+  bit written [4];
+  int attached [4];
+
+  // an unknown chip enable counts as enabled
+  function automatic void sample(int bank, logic chip_enable, logic write_enable);
+    if (bank >= 0 && bank < 4) begin
+      enabled[bank] = (chip_enable !== 1'b0);
+      written[bank] = (write_enable === 1'b1);
+    end
+  endfunction
+
+endpackage
+`endif
+
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -18,5 +38,29 @@ module fakeram_256x64 (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // pins seen by the testbench's profile bank check
+  // the bank number comes from the instance path, which keeps g_bank[b] in flattened netlists too
+  int bank = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int index = 0; index + 7 < path.len(); index++) begin
+      if (path.substr(index, index + 6) == "g_bank[") begin
+        bank = int'(path.getc(index + 7)) - int'("0");
+        break;
+      end
+    end
+    if (bank >= 0 && bank < 4) begin
+      bfr_bank_pins::attached[bank]++;
+    end
+  end
+
+  always @(posedge clk) begin
+    bfr_bank_pins::sample(bank, ce_in, we_in);
+  end
+`endif
 
 endmodule
