@@ -7,6 +7,8 @@ module bfr_tb;
   localparam int REPLAY_BEATS = 8192;
   localparam int REPORT_DEPTH = 256;
   localparam int FIFO_DEPTH = 16;
+  localparam int PROFILE_BANKS = 4;
+  localparam int INGEST_WRITES = 256;
 
   localparam int WL0 = 0;
   localparam int WL1 = 1;
@@ -470,10 +472,18 @@ module bfr_tb;
     end
   endfunction
 
+  // one process for every falling-edge check keeps the simulation fast
   always @(negedge core_clk) begin
     reg_edge_next = axil_sample;
     if (checks_on && pc_axis_tvalid && pc_axis_tready) begin
       scoreboard_beat();
+    end
+    if (checks_on) begin
+      bank_cycle();
+    end
+    for (int b = 0; b < PROFILE_BANKS; b++) begin
+      bfr_bank_pins::enabled[b] = 0;
+      bfr_bank_pins::written[b] = 0;
     end
   end
 
@@ -692,9 +702,6 @@ module bfr_tb;
   // the macro models hand over their pins through bfr_bank_pins. every enabled cycle of a
   // profile bank must belong to an ingest (256 writes) or a replay (32 reads a round) of
   // its own slot, taken in the order the jobs are queued.
-  localparam int PROFILE_BANKS = 4;
-  localparam int INGEST_WRITES = 256;
-
   int butterfly_units = 0;
   longint bank_enabled [PROFILE_BANKS] = '{0, 0, 0, 0};
   longint bank_writes [PROFILE_BANKS] = '{0, 0, 0, 0};
@@ -852,16 +859,6 @@ module bfr_tb;
       bank_job_close();
     end
   endfunction
-
-  always @(negedge core_clk) begin
-    if (checks_on) begin
-      bank_cycle();
-    end
-    for (int b = 0; b < PROFILE_BANKS; b++) begin
-      bfr_bank_pins::enabled[b] = 0;
-      bfr_bank_pins::written[b] = 0;
-    end
-  end
 
   task automatic check_bank_models();
     logic [31:0] id;
