@@ -2,11 +2,19 @@ Courante-BFR resampler: verification
 ====================================
 
 The top-level testbench ``bfr_tb`` (tb/bfr_tb.sv) drives ``bfr_top`` at its
-ports only and checks it against "Courante-BFR resampler: interface" and the
+ports and checks it against "Courante-BFR resampler: interface" and the
 reference model's test cases. It was written from the specification, without
-the RTL bodies. Findings R1 to R11 are those of the design review. It instantiates the design once as ``dut`` with its default parameters
-and runs in Verilator with ``--binary --timing``, as sign-off builds it. One
-binary serves every run, and the plusarg ``+test=NAME`` selects the run.
+the RTL bodies. Its only view inside the block is the pins of the profile bank
+macro models (see Profile bank enables). It instantiates the design once as
+``dut`` with its default parameters, so with two butterfly units
+(``BFLY_UNITS`` = 2), and runs in Verilator with ``--binary --timing``, as
+sign-off builds it. One binary serves every run, and the plusarg
+``+test=NAME`` selects the run. Findings R1 to R11 and S1 to S6 are those of the
+design review.
+
+The RTL is frozen at commit 1c9592d. Every figure below was measured on that
+RTL and names the run that made it. The function runs are sign-off's bench,
+coverage and mutant checks (``make ci-function``).
 
 Testbench
 ---------
@@ -29,7 +37,9 @@ Clocks
      - toggled on every ``core_clk`` edge, during resets too
    * - register master clock
      - rises on the ``core_clk`` edges that follow an edge at which
-       ``reg_clk_en`` was high (interface, section Clocks)
+       ``reg_clk_en`` was high (interface, section Clocks), and falls at the
+       next falling edge of ``core_clk``, as reg_clk does. This is the rule of
+       finding S3, built independently of the block
 
 The nominal MAC and core periods are in the ratio 7:4, which would show the
 crossing only four phase alignments. The small stretch lets the MAC phase drift
@@ -123,6 +133,59 @@ is checked from edge k + 2 on. The core is in reset for the register port
 (STATUS.CORE_RESET) from the edge that first samples ``core_rst_n`` low until
 three edges have sampled it high.
 
+Profile bank enables
+~~~~~~~~~~~~~~~~~~~~
+
+The power and IR figures budget 4 mW a profile bank on the rule that a bank is
+enabled only in a cycle in which the transform schedule writes or reads it
+(design specification, Memories). An enable in any other cycle need not show
+at a port, so the pins are watched in the ``fakeram_256x64`` macro model, the
+one that sign-off simulates. Each instance
+takes its bank number from its instance path, which contains ``g_bank[b]`` in
+the RTL and in the flattened netlists alike, and hands the chip enable and write
+enable seen at each clock edge to the testbench through the package
+``bfr_bank_pins``. The model's storage and read behaviour are unchanged, and a
+synthesis front end (``SYNTHESIS`` defined) reads it without this part. The
+testbench uses no bind or hierarchical name into the design, because sign-off's
+design check refuses both. A run fails unless exactly one model instance is found for each of the
+four banks.
+
+The testbench groups the enabled cycles into jobs and holds them to its own
+queue of reports and replays. A replay reads 32 words a round in 16 x ceil(32/U)
+rounds, with U read from the ID register after the power-up reset, so 8,192
+reads at two units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Message of the first failure
+   * - no bank is enabled while the transform is in reset, that is from the
+       second ``core_clk`` edge after ``core_rst_n`` is sampled low until the
+       second edge after it is sampled high
+     - ``profile bank B enabled in a core reset``
+   * - at most one bank is enabled in a cycle
+     - ``N profile banks enabled in core cycle C``
+   * - an ingest of slot b is exactly 256 writes of bank b, and a replay exactly
+       32 reads a round of bank b, with no other bank and no other kind of
+       access until the job is complete
+     - ``profile bank B read in core cycle C, inside the ingest of slot b``
+   * - an ingest belongs to a report for its slot that the MAC model has sent
+       whole since the last core reset
+     - ``profile bank B took 256 writes with no report for slot B``
+   * - replays read the banks in the order in which the precoder receives them,
+       and each replay's reads are complete before its last beat
+     - ``profile bank B took R reads where replay X of slot S was next``
+   * - at the end of the run no job is open and every replay that was read has
+       reached the precoder
+     - ``profile bank job left open at the end``
+
+An enable in an idle cycle therefore opens a job that no report or replay
+explains, or one that is still open when the next job or the end of the run
+arrives. A core reset drops the job in progress with a note, as the scoreboard
+drops the replays that it cuts. Each run ends with one line per bank that gives
+its enabled cycles, writes, reads, ingests and replays.
+
 Runs
 ----
 
@@ -148,7 +211,7 @@ value, and each outcome is checked after reset alone.
        ``FIGURE segment_cycles``, the largest spacing of replay ends from the
        third segment on, and fails if it exceeds 64,000 / U cycles.
      - Feedback report, Precoder stream, Jobs and their order
-     - R1 (wl1 and bw160 with n0 = -8), R3, R4
+     - R1 (wl1 and bw160 with n0 = -8), R3, R4, S1
    * - ordering
      - Register map (ID at 0x00 and 0x02, CTRL through 0x07 and with
        ``wstrb`` = 0, WINDOW_START, writes to read-only and undefined
@@ -162,8 +225,11 @@ value, and each outcome is checked after reset alone.
        fall in both phases, together with drops of back-to-back one-beat
        reports. Then three reports for one slot with AUTO_REPLAY arrive
        faster than the transform and must be replayed once each, in order.
+       Last, a report is ingested into slot 2 without AUTO_REPLAY and slot 0
+       is replayed once more, so its profile must have come through an ingest
+       into another bank unchanged.
      - Registers, Jobs and their order
-     - R2
+     - R2, S2
    * - backpressure
      - ``tready`` low for 3,000 cycles before the first beat and for 2,500 and
        4,000 cycles inside replays, otherwise 20% to 95% random, while a second
@@ -189,7 +255,7 @@ value, and each outcome is checked after reset alone.
        inside a report drops its tail once. A core reset with the precoder
        stalled drops ``tvalid`` without a transfer.
      - Resets (``core_rst_n``)
-     - R5, R6, R7
+     - R5, R6, R7, S4, S5, S6
    * - resets_mac
      - A minimum-length MAC reset in mid-report while a replay runs, which
        continues unharmed. STATUS.FIFO_RESET is read during a long MAC reset.
@@ -209,7 +275,7 @@ value, and each outcome is checked after reset alone.
        minimum lengths in mid-traffic, then core and MAC resets together in
        mid-report, each followed by a processed report.
      - Resets (``reg_rst_n``, all together)
-     - R5, R6, R7
+     - R5, R6, R7, S1
 
 The run list in design.json repeats the three reset runs and the ordering run
 with other seeds and MAC phases, eleven runs in all.
@@ -217,18 +283,19 @@ with other seeds and MAC phases, eleven runs in all.
 Interpretations
 ---------------
 
-Where the interface document leaves a detail open, the testbench takes the
-reading below.
+Where the specification leaves a detail open, or gives two answers, the
+testbench takes the reading below.
 
-- A replay that is refused because its slot is not valid counts in
-  REPLAYS_REFUSED and sets ERROR only. It does not count in REPLAYS_DONE and
-  does not set DONE.
 - "Answered on B one cycle later" means that ``bvalid`` is high in the register
   cycle after the one in which the write is accepted. The same holds for R.
 - Fields that a register does not define are masked before comparison.
-- During a core reset the MAC port takes 16 or 17 beats. The current RTL takes
-  17, which points to one beat held at the FIFO's read side in addition to the
-  16 beats of the FIFO.
+- The design specification's Memories section gives 16,384 reads a replay, as
+  512 rounds of 32 reads (one value of k1 a round). Its Transform schedule
+  section runs U kernels of one entry in each round, which gives
+  16 x ceil(32/U) rounds. The testbench takes the schedule's count, which is
+  8,192 reads at two units. The Memories figure holds for one unit only.
+- During a core reset the MAC port takes up to 17 beats. The testbench accepts
+  16 or 17, and the RTL takes 17.
 - A report whose header is still in the FIFO when a MAC reset arrives has not
   been opened, so it may vanish without a count. The header sweep accepts zero
   or one drop for it.
@@ -239,18 +306,26 @@ reading below.
 Running
 -------
 
-``tests/bench/run.sh`` builds the testbench from the sources and bench files in
-design.json with the same Verilator options as sign-off, runs every plusargs
-entry from the repository root with ``+period_ns`` appended, and prints a line
-per run. A run passes when it exits normally, its last line is ``BENCH PASS`` and
-it printed neither ``BENCH FAIL`` nor ``%Error``. Given plusargs on the command
-line, it runs only those. Build output goes to build/bench/.
+``make ci-function`` runs the testbench through sign-off's bench, coverage and
+mutant checks (``signoff run signoff/bfr.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/function``). Sign-off
+builds the testbench from the sources and bench files in design.json, runs every
+plusargs entry from the repository root with ``+period_ns`` appended, and passes
+a run when its last line is ``BENCH PASS`` with no ``BENCH FAIL``, ``$error``,
+failed assertion or crash. Each run's log in build/signoff/function/bench/ has a
+``.cmd`` file beside it that repeats the run alone.
+
+The eleven runs also pass in the team's simulator in four-state mode (tools/),
+with the reset runs started from random register values in ``bfr_top`` in place
+of ``+verilator+rand+reset+2``. No make target runs them there.
 
 Results
 -------
 
-Measured on the RTL with ``BFLY_UNITS`` = 2. Run times are wall-clock seconds
-of one run on one thread, build excluded.
+From the function run of commit 340807d (run record "Profile bank enables in
+the testbench"). Run times are the CPU seconds that Verilator reports for each
+run on one thread, build excluded, with the runs started one after another on a
+quiet machine.
 
 .. list-table::
    :header-rows: 1
@@ -262,55 +337,185 @@ of one run on one thread, build excluded.
      - Run time (s)
    * - workload
      - pass
-     - 18
-     - 199,430
-     - 1.3
+     - 20
+     - 201,246
+     - 4.9
    * - ordering (two seeds)
      - pass
-     - 79
-     - 201,559
-     - 1.0 and 1.9
+     - 87
+     - 237,171 and 237,173
+     - 4.6 and 4.7
    * - backpressure
      - pass
-     - 9
-     - 65,391
-     - 0.4
+     - 11
+     - 67,195
+     - 1.7
    * - malformed
      - pass
-     - 15
-     - 74,199
-     - 0.4
+     - 17
+     - 81,135
+     - 2.2
    * - resets_core (two seeds)
      - pass
-     - 34
-     - 61,951
-     - 0.3 and 0.4
+     - 36
+     - 67,851 and 67,853
+     - 1.5 and 1.4
    * - resets_mac (two seeds)
      - pass
-     - 56
-     - 154,443
-     - 0.7 and 0.7
+     - 58
+     - 179,029 and 179,033
+     - 3.6 and 3.9
    * - resets_reg (two seeds)
      - pass
-     - 38
-     - 139,407
-     - 1.2 and 0.7
+     - 40
+     - 145,433 and 145,435
+     - 3.0 and 3.0
 
-The eleven runs take 9.0 s together. The workload gives ``segment_cycles``
-24,142 at two units, which is 12,071 when scaled to four units against the
-limit of 16,000. The spacing of replay ends varies by two cycles from segment to
-segment. An earlier build with three units gave 17,007 (12,755 at four).
+The eleven runs take 34.4 s together, against 33.3 s for the testbench before
+the bank check and the last ordering step, measured the same way. Inside the
+function run, where the runs share the machine with sign-off's other work, they
+took 50 s, and sign-off notes that more than 40 s slows its gatesim and mutant
+checks. The workload gives ``segment_cycles`` 24,142 at two units, which is
+12,071 when scaled to four units against the limit of 16,000. The spacing of
+replay ends lies between 24,138 and 24,143 cycles.
 
-Sign-off's mutant check, run on the three-unit build, caught 28 of 30 mutants
-over all modules and 19 of 20 in control logic. The survivors are a profile bank
-chip enable stuck at 1, one address constant of an ingest lane, and a tone
-completion term in the corner-turn that no port sequence reaches. Its coverage
-check gave 99.8% of lines and 99.6% of branches.
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
 
-Each check was seen to fail on a bad input: a replay beat changed in one bit
-of an expect file, a report header with the wrong slot, a missing case file, a
-truncated expect file, an unknown test name, and the protocol assertions
-against a register port that answered out of turn.
+.. list-table::
+   :header-rows: 1
 
-The netlist simulations from random starts were not run, because no netlist
-was available.
+   * - Figure
+     - Function run of 7c6625c
+     - Function run of 340807d
+     - Sign-off's bar
+   * - bench runs passed
+     - 11 of 11
+     - 11 of 11
+     - all
+   * - lines reached
+     - 99.8% (1,541 of 1,544)
+     - 99.8% (1,541 of 1,544)
+     - 90%
+   * - branches reached
+     - 99.6% (817 of 820)
+     - 99.6% (817 of 820)
+     - 90%
+   * - mutants caught over all modules
+     - 29 of 30
+     - 30 of 30
+     - 85%
+   * - mutants caught in control logic
+     - 20 of 20
+     - 20 of 20 (one more proved equivalent)
+     - 70%
+
+The one survivor on 7c6625c was the chip enable of profile bank 0
+(``u_transform.u_profile_store.g_bank[0].u_bank``) stuck at 1. Two checks now
+catch it. The bank check fails every run from the first cycle that it watches,
+because the bank is enabled in the power-up reset, and again at every idle
+cycle and at every ingest into another slot. The scoreboard also fails both
+ordering runs. The bank's write enable is the profile store's common write
+request, so with its chip enable stuck the bank takes every word written into
+another slot, and the last replay of slot 0 in the ordering run sends the
+profile of slot 2. The workload never replays a slot after an ingest into
+another one, which is why no run saw this before. One control mutant (the core
+reset stuck at 0 on the tap-valid pipeline of the transform control) was proved
+to change no output, and sign-off drew another in its place.
+
+The lines and branches not reached are the default of the sine table's case
+statement (no index above 256), the default of the transform control's ingest
+state machine (no unused state code is entered) and the branch for an ingest
+group other than the last, which two butterfly units, forming one group, never
+take.
+
+Netlist and other simulations
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - What it checks
+     - Result
+     - Run
+   * - bench on the netlists (sign-off's gatesim check)
+     - every bench run on the synthesized and on the routed netlist, from three
+       random starts and from all ones
+     - not run with this testbench
+     - run 010 passed it with the testbench before the last ordering step and
+       the bank check
+   * - four-state simulation (``make four-state``)
+     - no unknown control output and no unknown or closed clock-gate enable after
+       the power-up reset, with both streams idle
+     - pass, 163 clock gates, 674 samples, no unknown
+     - run 010
+   * - scan shift (``make scan-shift``)
+     - every chain of the routed netlist shifts with its length and polarity,
+       with the kit's cell models and no timing
+     - pass, 8 of 8 chains, 13,170 flip-flops
+     - run 010
+
+The placed netlist is also proved equal to the RTL in CI (``make
+equivalence``), which this plan does not cover.
+
+How each check was seen to fail
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - scoreboard
+     - one bit of a replay beat changed in an expect file
+     - the run fails
+   * - case table
+     - a report header with the wrong slot
+     - the run fails before any stimulus
+   * - case files
+     - a missing case file, and a truncated expect file
+     - the run fails before any stimulus
+   * - test selection
+     - an unknown test name
+     - the run fails
+   * - protocol assertions
+     - a register port that answered out of turn
+     - the assertions fail
+   * - profile bank enables
+     - chip enable of profile bank 0 tied to 1 in a copy of the RTL
+     - all eleven runs fail, in Verilator and in the four-state simulator, each
+       first with ``profile bank 0 enabled in a core reset (core cycle 4)``
+       and then with enables inside jobs, two banks in one cycle and reads
+       that no replay explains
+   * - profile bank macro models found
+     - the bank number looked for under another name in a copy of the model
+     - the run fails with ``profile bank macro models found per bank`` and
+       four zeros
+   * - profile kept over an ingest into another slot (ordering)
+     - the same copy of the RTL
+     - both ordering runs fail with all 8,192 beats of the last wl0 replay
+       wrong
+
+The four-state and scan shift checks were seen to fail in run 006.
+
+Not checked
+-----------
+
+- The read count of a replay is held to the Transform schedule's 8,192 at two
+  units, not to the 16,384 of the Memories section (see Interpretations). Only
+  two butterfly units were simulated, so the count at other unit numbers is
+  derived, not seen.
+- The bank check observes the pins of the RTL's macro models. Power itself is
+  measured only by sign-off's power check, and the corner-turn banks have no
+  enable rule in the specification and are not checked.
+- A job that a core reset cuts is dropped with a note, so a stray enable just
+  before a core reset is not counted.
+- Ingests are matched to reports that the MAC model sent whole. A report that
+  the block drops after a core or MAC reset stays available as a match, so a
+  stray ingest into that slot would pass until the next core reset.
+- The bank check was not run on the netlists (sign-off's gatesim check). In the
+  synthesized netlist the macro instances keep ``g_bank[b]`` in their escaped
+  names, which is what the macro model looks for, but no netlist run has
+  confirmed it.
