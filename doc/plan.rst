@@ -390,8 +390,9 @@ writer and reader never share a bank. Profile bank b holds slot b, word
 
 A profile bank is enabled only in a cycle in which the schedule writes or reads
 it. An ingest of slot b writes each of bank b's 256 words once, and a replay of
-slot b reads 32 words a round in 512 rounds (16 entries by 32 values of k1),
-16,384 reads in all. No other bank is enabled during either job, and every bank
+slot b reads 32 words a round in 16 ceil(32/U) rounds, since each round serves
+U of the 32 values of k1 for one of the 16 entries. With two butterfly units
+that is 256 rounds and 8,192 reads. No other bank is enabled during either job, and every bank
 is disabled while the transform is idle or in reset. The power and IR figures
 budget 4 mW a bank on this rule, so a bank that is enabled in any other cycle is
 a fault even though no output shows it.
