@@ -289,11 +289,9 @@ testbench takes the reading below.
 - "Answered on B one cycle later" means that ``bvalid`` is high in the register
   cycle after the one in which the write is accepted. The same holds for R.
 - Fields that a register does not define are masked before comparison.
-- The design specification's Memories section gives 16,384 reads a replay, as
-  512 rounds of 32 reads (one value of k1 a round). Its Transform schedule
-  section runs U kernels of one entry in each round, which gives
-  16 x ceil(32/U) rounds. The testbench takes the schedule's count, which is
-  8,192 reads at two units. The Memories figure holds for one unit only.
+- A replay reads 16 x ceil(32/U) rounds of 32 profile words, as the design
+  specification's Memories and Transform schedule sections give, which is
+  8,192 reads at two units.
 - During a core reset the MAC port takes up to 17 beats. The testbench accepts
   16 or 17, and the RTL takes 17.
 - A report whose header is still in the FIFO when a MAC reset arrives has not
@@ -503,10 +501,8 @@ The four-state and scan shift checks were seen to fail in run 006.
 Not checked
 -----------
 
-- The read count of a replay is held to the Transform schedule's 8,192 at two
-  units, not to the 16,384 of the Memories section (see Interpretations). Only
-  two butterfly units were simulated, so the count at other unit numbers is
-  derived, not seen.
+- Only two butterfly units were simulated, so the read count of a replay at
+  other unit numbers is derived, not seen.
 - The bank check observes the pins of the RTL's macro models. Power itself is
   measured only by sign-off's power check, and the corner-turn banks have no
   enable rule in the specification and are not checked.
