@@ -22,17 +22,16 @@ macro model, which sign-off's design check refused::
   FAIL  design       13 of 14 items passed, 10 s
           fail bench/inside: 1 places where the bench reaches inside the design: tb/bfr_tb.sv:697 bind fakeram_256x64
 
-The specification's read count could not be used as written. Memories gives
-16,384 reads a replay (512 rounds), while its Transform schedule runs two
-kernels of one entry in each round at two butterfly units, so 256 rounds. The
-RTL follows the schedule, and every run reports it, for example the ordering
+The specification's Memories section first gave 16,384 reads a replay (512
+rounds), while its Transform schedule runs two kernels of one entry in each
+round at two butterfly units, so 256 rounds. The RTL follows the schedule, and every run reports it, for example the ordering
 run::
 
   profile bank 0: 75008 enabled cycles, 1280 writes, 73728 reads, 5 ingests, 9 replays
   check profile banks enabled only for their jobs, 256 writes an ingest and 8192 reads a replay: ok
 
-The check takes 16 x ceil(32/U) rounds, with U from the ID register. The
-Memories figure needs correcting in the specification.
+The check takes 16 x ceil(32/U) rounds, with U from the ID register, and the
+Memories section now gives the same count.
 
 A copy of the RTL with bank 0's enable tied to 1 fails all eleven runs in
 Verilator and in the four-state simulator, and the true RTL passes all eleven
