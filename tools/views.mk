@@ -1,6 +1,6 @@
 # equivalence of the final netlist of the views and the RTL
 
-VIEWS_EQ_DIR = $(realpath $(BUILD))/views/eqcheck
+VIEWS_EQ_DIR = $(realpath $(BUILD))/views/equivalence
 VIEWS_EQ_NETLIST ?= $(VIEW_NETLIST)
 VIEWS_EQ_CORES ?= $(NUM_CORES)
 
