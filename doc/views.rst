@@ -191,7 +191,7 @@ Checks
 
 ``make check-views`` holds each view to the design that it came from. Its
 reports go to ``build/bfr/views/checks``, and the equivalence job to
-``build/bfr/views/eqcheck``.
+``build/bfr/views/equivalence``.
 
 .. list-table::
    :header-rows: 1
