@@ -39,7 +39,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	echo 'source $(PROJECT_DIR)/constraints/bfr_flow.sdc' > $(ORFS_RESULTS)/1_2_yosys.sdc
 
 flow-%: $(ORFS_RESULTS)/1_2_yosys.v
-	python3 flow/restart.py flow/config.mk $(ORFS_RESULTS) $(STAMP_DIR) $(wildcard constraints/*.sdc)
+	python3 flow/restart.py flow/config.mk $(ORFS_RESULTS) $(STAMP_DIR) $(wildcard constraints/*.sdc) tools/hooks/floorplan.tcl
 	$(ORFS) $*
 
 # placed database as DEF and netlists for the checks
