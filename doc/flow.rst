@@ -48,12 +48,14 @@ rebuild of commit 92afdcd, and the layout then differs too. The Makefile
 therefore fixes synthesis at 4 threads (``SYNTH_CORES``) and every layout
 stage at 8 (``LAYOUT_CORES``), whatever target calls them. ``NUM_CORES`` sets
 only the threads of the checks and analyses (4 by default). At these counts
-the layout repeats exactly on one machine, but not from one machine to the
-next (run 011), so every figure names the run that made it.
+the layout repeats exactly on one machine (a restart of run 013 from the
+floorplan gave the same final DEF), but not from one machine to the next
+(run 011), so every figure names the run that made it.
 
 Each layout stage saves its database in ``build/bfr/orfs``. Each stage is
 redone when its inputs change in content: ``flow/restart.py`` compares the
-hooks and settings that each stage reads, and the constraints, with the
+hooks and settings that each stage reads, the constraints and the tools'
+floorplan hook with the
 stamps of the last run and removes the first result of the first stage that
 changed, so the flow redoes that stage and every later one. A new synthesized
 netlist deletes ``build/bfr/orfs`` and starts the layout afresh, since the
