@@ -18,3 +18,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 012-rc-and-register-clock,2026-12-23,2e9bfdd,sign-off (slack and clocks only),30.70,0.00,9.10,0,0,not recorded
 013-crosstalk-cures (013a),2026-12-23,6ffa347 with the wire load of run 011,sign-off (slack only),78.70,0.00,11.28,6 tracks,0,9398
 013-crosstalk-cures (013b),2026-12-23,fb8d3f6,sign-off (slack only),69.67,0.00,10.55,1 track,0,9444
+014-whole-signoff,2026-12-23,7ac1bc2 (layout of run 013),sign-off (whole run: PASS),69.67,0.00,10.55,1 track,0,9444

@@ -1,17 +1,17 @@
 name,figure,value
 bfr,bench_butterfly_units,2
 bfr,bench_segment_cycles,24142
-bfr,cell_area_um2,9155.39
+bfr,cell_area_um2,9444.47
 bfr,core_area_um2,29491.3
 bfr,die_area_um2,31026.2
 bfr,excepted_endpoints,340
 bfr,exceptions,8
-bfr,hold_slack_ns,0.0091
+bfr,hold_slack_ns,0.010545
 bfr,max_delays_ns,0.89
 bfr,period_ns,0.892857
-bfr,power_mw,94.6214
+bfr,power_mw,94.8504
 bfr,segment_cycles_at_4_units,12071
-bfr,setup_slack_ns,0.03143
-bfr,synth_cells,48284
+bfr,setup_slack_ns,0.069668
+bfr,synth_cells,48146
 bfr,timed_endpoints,55028
-bfr,wire_length_um,323058
+bfr,wire_length_um,320601
