@@ -8,55 +8,90 @@ matrices, aligns their phase from tone to tone, and interpolates them to all
 replayed to the precoder on request. The block is flat on ASAP7 with twelve SRAM
 macros and runs at 1.12 GHz.
 
-![Routed design](doc/images/final.png)
+![Routed design, run 013](doc/images/final.png)
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`, which brings this section. Its design of record is run 013: the RTL
+frozen at commit 1c9592d, laid out with the crosstalk of switching neighbours
+timed and repaired at every layout stage (commit fb8d3f6 and later, which
+rebuild the same layout). Its whole sign-off run, `make signoff
+SIGNOFF_FLAGS=--record` (run 014), gave SIGNOFF PASS in both modes at every
+corner with the outline goal. The hand-off views are built and checked by
+make, and the abstract and timing models are committed in `views/`. Two of the
+project's own checks stand open (see Status), so the block is signed off by
+`signoff` but not every target of the specification is met.
+
+The reproduction of these figures by `make signoff` from a clean checkout of
+the release, with the release bars of sign-off, stays open until its run is
+recorded in `runs/`.
 
 ## Targets
 
-The RTL is frozen at commit 1c9592d. Figures come from the routed design of
-record (run 008, pass 3, built from that RTL) and its whole sign-off run
-(run 009), unless a row names another run. Sign-off gave SIGNOFF PASS in both
-modes at every corner, and again in `make signoff` from a clean checkout of
-commit 86e27e9 (run 010, the same figures). Three targets that the project's own scripts measure
-are still missed (see Status), so the release is not yet complete.
+Figures come from the whole sign-off run 014 on the design of record (run 013)
+unless a row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 48,000 (ceiling 96,000) | 48,284 synthesized, 54,303 routed | run 008 |
+| Standard cells | about 48,000 (ceiling 96,000) | 48,146 synthesized, 57,114 routed | run 014, run 013 |
 | Butterfly units | 2 to 6, nearest 48,000 cells | 2 | bench `FIGURE butterfly_units` |
-| Cycles per segment, scaled to 4 units | at most 16,000 | 12,071 (24,142 at 2 units) | bench run `test=workload` |
+| Cycles per segment, scaled to 4 units | at most 16,000 | 12,071 (24,142 at 2 units) | bench run `test=workload`, run 014 |
 | Front end, cycles per report | at most 8,000 | 7,687 to 7,716 | front-end unit bench |
-| Setup at SS with OCV and 27 ps uncertainty | WNS >= 0 | +31.4 ps (func), +551.7 ps (shift), TNS 0 | run 009 |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +29.2 ps SS, +9.1 ps FF | run 009 |
-| Port budgets (700, 360, 890 ps) and clocks | as specified | pass; skew 16.8 ps, worst clock slew 34.7 ps | run 009 |
-| SLVT share of instances | at most 28% | 5.8% placed | `checks/slvt_share.py`, run 004 |
-| Static IR drop per rail | at most 3% | 2.40% | run 009 |
-| Outline, utilization (routed) | 3:2, 53% | 216.00 x 143.64 um, 52.2% | `make utilization`, run 008 |
-| Keep-out, pin edges, macro orientation, layers | as planned | pass | floorplan check |
-| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | run 009 |
+| Setup with OCV and 27 ps uncertainty | WNS >= 0 | +69.7 ps func at SS, +545.0 ps shift, TNS 0 | run 014 |
+| Hold, 8 ps uncertainty | >= 0 | +31.2 ps at SS, +10.5 ps at FF | run 014 |
+| Setup and hold with crosstalk timed (not a sign-off check) | >= 0 | +20.8 ps setup at SS, +9.6 ps hold at FF, no endpoint failing | `make analyses`, run 013 |
+| Port budgets (700, 360, 890 ps) and clocks | as specified | pass; port skew at most 5.1 ps, worst clock slew 36.0 ps | run 014 |
+| SLVT share of instances | at most 28% | 12.8% of the routed standard cells | `make slvt-routed`, run 013 |
+| Static IR drop per rail | at most 3% | 2.29% VDD, 2.40% VSS | run 014 |
+| Power, workload at TT | none set | 94.85 mW (SRAMs at their stated power, an estimate) | run 014 |
+| Outline, utilization (routed) | 3:2, 53% | 216.00 x 143.64 um (31,026 um2, goal 31,020 to 31,030), 53.2% | run 014, `make utilization` |
+| Keep-out, pin edges, macro orientation, layers | as planned | pass | `make check-floorplan` |
+| DRC, LVS, routing | clean | pass, 0 router markers | run 014 |
 | Scan chains | every flip-flop, per domain | 8 chains, 13,170 flip-flops, shift simulation passes | `make scan-shift` |
 | Four-state simulation | no unknown control output after reset | pass | `make four-state` |
-| Wire capacitance against extraction | within 10% on 95% of nets over 20 um | 51.3% | `make correlation`, run 010 |
-| Worst 500 endpoint slacks against extraction | within 30 ps | 499 of 500 (one at +46.9 ps) | `make correlation`, run 010 |
-| Stage losses, synthesis, placement, clock tree, global route | 120, 60, 35, 30 ps | 127.3, 40.4, 45.0, 11.2 ps | run 009 |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | 11 of 11 runs, 99.8% of lines and 99.6% of branches, 29 of 30 and 20 of 20 | sign-off run 009 |
+| Wire capacitance against extraction | within 10% on 95% of nets over 20 um | 55.3% of 4,401 nets (open) | `make correlation`, run 013 |
+| Worst 500 endpoint slacks against extraction | within 30 ps | 500 of 500, largest 7.1 ps | `make correlation`, run 013 |
+| Stage losses: synthesis, placement, clock tree, global route | 120, 60, 35, 30 ps | -5.8, 33.9, 17.4, 11.0 ps | `make margins-all`, run 013 |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | 11 of 11 runs, 99.8% of lines and 99.6% of branches, 30 of 30 and 20 of 20 | run 014 |
+| Hand-off views against the block | as stated in the views manual | abstract, final netlist and scan chains pass; timing models pass at TT and FF, SS 16.3 ps pessimistic on one arc (open) | `make check-views`, run 013 |
 | Error vector against double precision | none set | -42.7 to -52.4 dB | `python3 model/bfr_double.py` |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL at full
-size (frozen), the top-level testbench with coverage and mutants, constraints
-by mode, the layout to GDS with scan, clock tree and routing, and a whole
-sign-off run with SIGNOFF PASS.
+size (frozen), the top-level testbench with coverage, mutants and the profile
+bank enable check, constraints by mode with the register clock's true
+waveform, the layout to GDS with scan, clock tree, routing and crosstalk
+repair, the stage margins, the hand-off views, the flow manual, the analyses of
+the known risks, the integration notes, and a whole sign-off run with SIGNOFF
+PASS.
 
-Open (also in `signoff/pending`):
+Open, in the project's own list of open items (`checks/open_items.tsv`, read
+by `make signoff`):
 
-- Correlation of estimates with extraction: 51.3% of nets within 10% against
-  95%, and one of the worst 500 endpoint slacks 46.9 ps off against 30 ps.
-- Stage losses above their margins from synthesis to placement (127.3 ps
-  against 120) and from the clock tree to global route (45.0 ps against 35).
-- One mutant survives that no port can observe: a profile bank's chip enable
-  stuck at one, which only costs power.
-- Utilization is 52.2%, within one point of the 53% that sized the outline.
+- Correlation of wire capacitance at global route with extraction: 55.3% of
+  nets over 20 um within 10%, against 95% (run 013). Three estimates were
+  tried and reach 46.1%, 65.2% and 67.4%. Even routed lengths with each net's
+  routed density reach only 67.1%, so the rest is the exact shape of each
+  net's neighbours, which no estimate before detailed routing has.
+- The SS timing model of the hand-off views is 16.3 ps pessimistic on the
+  setup arc of `axil_arvalid`, against 12 ps allowed. Every other arc agrees
+  within 8.5 ps and the TT and FF models pass. The cause lies in the model's
+  clock of the register-clock domain and was not found.
+
+Sign-off's own list (`signoff/pending`) is empty. No locked limit misstates
+the specification.
+
+Known weaknesses, not targets:
+
+- Crosstalk was timed in mode `func` at SS and FF only, and with the
+  place-and-route tool's own extraction.
+- The equivalence check of the views was seen to fail on a changed netlist
+  only by running out of its budget, not with a counterexample.
+- The bench checks the profile bank enables at two butterfly units only, and
+  the corner-turn banks have no enable rule.
+- The layout repeats exactly on one machine at the pinned thread counts, but
+  not from one machine to another (run 011).
 
 ## Documents
 
@@ -67,6 +102,11 @@ The documents are in `doc/`, written as a reference manual:
 - the interface (ports, registers, report and output formats, job order and
   resets);
 - the integration notes, for the SoC top;
+- the flow manual, for rebuilding this block and bringing up the next ASAP7
+  block;
+- the hand-off views and their checks;
+- the analyses of the known risks (phase loop, butterfly multipliers,
+  corner-turn banks, east edge, crosstalk, power and IR drop);
 - the design review table;
 - the reference model, the verification plan, the reset derivations and the
   layout.
@@ -94,6 +134,23 @@ floorplan, scan replacement and placement with their checks, the equivalence
 check of the placed netlist against the RTL, and `signoff run --early` on the
 placed DEF.
 
-`make signoff` rebuilds the design from a clean checkout to GDS and runs the
-whole `signoff run signoff/bfr.toml` and the project's own checks
-(`make own-checks`). It runs outside CI.
+`make signoff` rebuilds the design from a clean checkout to GDS, builds the
+abstract and timing models that sign-off compares with the committed ones,
+runs the whole `signoff run signoff/bfr.toml`, and then each of the project's
+own checks, judged against `checks/open_items.tsv`. It runs outside CI and
+takes about 50 minutes (run 014). `SIGNOFF_FLAGS=--record` writes the run's
+figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
+release bars.
+
+Other targets:
+
+| Command | What it does |
+|---|---|
+| `make views VIEWS_RUN='run N'` | hand-off views of the routed design into `build/bfr/views` (GDS, DEF, abstract, timing models at SS, TT and FF, netlist, SPEF, SDC of each mode, scan chains, power and IR summary, manifest) |
+| `make check-views` | each view against the design it came from |
+| `make commit-views` | copies the abstract and timing models into `views/` with their manifest |
+| `make analyses` | the known risks, crosstalk, power, IR drop and layout pictures |
+| `make margins-all`, `make correlation`, `make slvt-routed` | stage losses, estimates against extraction, SLVT share |
+
+The flow, its settings and how to rebuild the block are in the flow manual,
+the views in the views manual.
