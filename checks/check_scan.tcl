@@ -71,7 +71,8 @@ proc scan_source {net inversions_name} {
     if {[string match SDFH* $master]} {
       return [list flop $inst]
     }
-    if {[string match INV* $master]} {
+    # repair may put a clock inverter of the kit on a scan path, which is a plain inverter there
+    if {[string match INV* $master] || [string match CKINVDC* $master]} {
       incr inversions
     } elseif {![string match BUF* $master]} {
       return [list none $master]
