@@ -12,7 +12,7 @@ macros and runs at 1.12 GHz.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`, which brings this section. Its design of record is run 013: the RTL
+Release 1.0 is the commit tagged `release-1.0`. Its design of record is run 013: the RTL
 frozen at commit 1c9592d, laid out with the crosstalk of switching neighbours
 timed and repaired at every layout stage (commit fb8d3f6 and later, which
 rebuild the same layout). Its whole sign-off run, `make signoff
