@@ -12,7 +12,8 @@ macros and runs at 1.12 GHz.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. Its design of record is run 013: the RTL
+Release 1.0 is the commit tagged `release-1.0` (336c631). Its design of record is
+run 013: the RTL
 frozen at commit 1c9592d, laid out with the crosstalk of switching neighbours
 timed and repaired at every layout stage (commit fb8d3f6 and later, which
 rebuild the same layout). Its whole sign-off run, `make signoff
@@ -22,13 +23,14 @@ make, and the abstract and timing models are committed in `views/`. Two of the
 project's own checks stand open (see Status), so the block is signed off by
 `signoff` but not every target of the specification is met.
 
-The reproduction of these figures by `make signoff` from a clean checkout of
-the release, with the release bars of sign-off, stays open until its run is
-recorded in `runs/`.
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the tag
+(commit 336c631, run 015) rebuilt the same layout, byte for byte, and gave
+SIGNOFF PASS with the release bars, its figures within 2% of run 014's record.
 
 ## Targets
 
-Figures come from the whole sign-off run 014 on the design of record (run 013)
+Figures come from the whole sign-off run 014 (commit 7ac1bc2) on the design of
+record (run 013), reproduced by run 015 at the release commit,
 unless a row names another source.
 
 | Target | Specification | Measured | Source |
