@@ -322,3 +322,4 @@ utilization:
 
 include analysis.mk
 include views.mk
+include eco.mk

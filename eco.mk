@@ -1,0 +1,60 @@
+# ECO 1, the report interrupt, made on the routed database of release 1.0
+# The frozen RTL, bench and scripts stay as they are. The patches in eco/ are applied to a copy, which
+# is synthesized for equivalence and simulated by the bench, and a layout script changes the routed
+# release 1.0 database into release 1.1.
+
+ECO_DIR = build/eco1
+ECO_SRC = $(ECO_DIR)/src
+ECO_JSON = $(ECO_SRC)/design.json
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = rtl tb tests model design.json doc/plan.rst doc/interface.rst
+ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/bfr_top.v
+ECO_RESULTS = $(ORFS_HOME)/results/asap7/bfr/eco1
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_FINAL_DEF = $(ECO_FINAL_DIR)/bfr_top.def
+ECO_SCRIPTS = $(wildcard flow/eco1/*.tcl)
+
+.PHONY: eco-sources eco-synth eco1 eco1-layout
+
+$(STAMP_DIR)/eco_sources.sha256: always
+	mkdir -p $(@D)
+	find $(ECO_COPIED) $(ECO_PATCHES) -type f | sort | xargs sha256sum > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
+
+# the patched copy of the sources
+eco-sources: $(ECO_JSON)
+
+$(ECO_JSON): $(STAMP_DIR)/eco_sources.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/doc
+	cp -r rtl tb tests model design.json $(ECO_SRC)/
+	cp doc/plan.rst doc/interface.rst $(ECO_SRC)/doc/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+
+# the patched RTL, synthesized as release 1.0 was: sign-off proves the ECO netlist equal to it
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(ECO_JSON)
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN_JSON=$(ECO_JSON) RTL_FILES='$(ECO_SRC)/rtl/*.sv' synth
+
+# the layout change on the routed release 1.0 database, then the flow's final report and GDS merge
+eco1: $(ECO_FINAL_DEF)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DEF) $(ECO_SYNTH_NETLIST) $(ECO_SCRIPTS) constraints/bfr_flow.sdc constraints/bfr_common.sdc
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	BFR_START_ODB=$(FINAL_DIR)/bfr_top.odb BFR_START_SPEF=$(FINAL_DIR)/bfr_top.spef BFR_START_CHAINS=$(FINAL_DIR)/scan_chains.tsv \
+	  BFR_SDC=constraints/bfr_flow.sdc BFR_ECO_NETLIST=$(ECO_SYNTH_NETLIST) BFR_OUT=$(ECO_RESULTS) BFR_LAYER_RC=$(LAYER_RC) \
+	  $(PNR_RUN) flow/eco1/report_irq.tcl > $(ECO_RESULTS)/eco1.log 2>&1 || (tail -40 $(ECO_RESULTS)/eco1.log; exit 1)
+	grep '^eco1:' $(ECO_RESULTS)/eco1.log
+
+$(ECO_FINAL_DEF): $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DIR)/bfr_top.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/bfr_top.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/bfr_top.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/bfr_top.spef
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL_DIR)/bfr_top.sdc
+	cp $(ECO_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chain_summary.tsv $(ECO_FINAL_DIR)/
+	cp $(ECO_RESULTS)/6_final.def $@
