@@ -103,13 +103,14 @@ wire-load:
 	python3 checks/wire_load/fit_wire_load.py $(WIRE_LOAD_DIR)/placed_nets.tsv $(WIRE_LOAD) $(WIRE_LOAD_REPORT)
 
 # slack that the worst 500 endpoints lose from each stage into the next, against the stage margins
-SYNTH_MARGIN_PS = 120
+SYNTH_MARGIN_PS = 55
 PLACE_MARGIN_PS = 60
 CTS_MARGIN_PS = 35
-GLOBAL_ROUTE_MARGIN_PS = 30
+GLOBAL_ROUTE_MARGIN_PS = 25
 STAGES = synth place cts route final
 STAGE_PAIRS = synth:place:$(SYNTH_MARGIN_PS) place:cts:$(PLACE_MARGIN_PS) cts:route:$(CTS_MARGIN_PS) route:final:$(GLOBAL_ROUTE_MARGIN_PS)
 MARGINS_REPORT ?= $(BUILD)/stage_margins.txt
+MARGINS_LAYOUT ?= the current build
 
 $(BUILD)/slack_synth.tsv: $(ORFS_RESULTS)/1_synth.odb $(WIRE_LOAD)
 $(BUILD)/slack_synth.tsv: STAGE_ODB = 1_synth.odb
@@ -148,7 +149,8 @@ margins-route: $(BUILD)/slack_cts.tsv $(BUILD)/slack_route.tsv $(BUILD)/slack_fi
 
 # every pair is measured and reported, and any miss fails the target
 margins-all: $(foreach stage,$(STAGES),$(BUILD)/slack_$(stage).tsv)
-	printf 'Stage margins of the worst 500 endpoints (make margins-all)\n\nDatabases: %s\n\n' $(patsubst $(PROJECT_DIR)/%,%,$(ORFS_RESULTS)) > $(MARGINS_REPORT)
+	printf 'Stage margins of the worst 500 endpoints (make margins-all)\n\nDatabases: %s\nLayout: %s\nCommit: %s\n\n' $(patsubst $(PROJECT_DIR)/%,%,$(ORFS_RESULTS)) \
+	  '$(MARGINS_LAYOUT)' "$$(git describe --always --dirty 2>/dev/null || echo 'not a git checkout')" > $(MARGINS_REPORT)
 	for stage in $(STAGES); do \
 	  echo "$$stage: $$(grep -h -E '^(worst slack max|tns max)' $(BUILD)/slack_$$stage.log | tr '\n' ' ')" >> $(MARGINS_REPORT); \
 	done
@@ -234,7 +236,8 @@ CHAIN_SUMMARY ?= $(FINAL_DIR)/scan_chain_summary.tsv
 GROUTED_ODB ?= $(ORFS_RESULTS)/5_1_grt.odb
 LAYER_RC ?= flow/layer_rc.tcl
 FITTED_RC = $(OWN_DIR)/rc_fit/layer_rc.tcl
-ROUTE_MARGIN_PS = 30
+# global route into the routed design, the same margin as the stage check
+ROUTE_MARGIN_PS = $(GLOBAL_ROUTE_MARGIN_PS)
 
 .PHONY: own-verdict four-state scan-shift rc-fit correlation utilization
 
