@@ -592,37 +592,93 @@ to slower thresholds there cost up to 43.5 ps. Every layout stage times the
 crosstalk of switching neighbours and repairs for it, while the losses below
 are measured on plain tables, as sign-off times.
 
+The margins that the flow's first release hands on are derived from the
+losses measured in runs 009 to 015. A stage's margin is its worst measured loss
+plus the spread of that loss from one layout to the next, rounded up to a
+multiple of 5 ps. A margin can come down from the first estimate (120, 60, 35
+and 30 ps) but is never raised above it, so a loss over the first estimate stays
+a miss. Two groups of losses are listed but not counted, because a later change
+of the flow removed their cause. These are the synthesis losses of the netlist
+timed without wires, before the wire load, and the clock tree losses before the
+repair at global route kept threshold voltages.
+
+The spread is 11.5 ps. Run 011 built the design of run 009 again on another
+machine, and the worst loss of the four stages moved by 9.5, 11.5, 1.5 and
+4.4 ps between the two. One pair of layouts cannot tell the stages apart, so
+the largest move is used for every stage. The two builds were timed with the
+constraints and slack tables of their day, so part of the move comes from the
+measurement.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - First estimate
+     - Losses measured
+     - Worst counted
+     - Spread
      - Margin
-     - Worst loss, run 009
-     - Worst and median loss, run 013
+     - Rule
    * - synthesis
      - 120 ps
-     - 127.3 ps (timed without wires)
-     - -5.8 ps, -74.6 ps
+     - - 127.3 ps without wires (run 009)
+       - 136.8 ps without wires, 39.2 ps with the wire load (run 011)
+       - 28.1 ps (stage-margin run)
+       - -5.8 ps (run 013)
+     - 39.2 ps
+     - 11.5 ps
+     - 55 ps
+     - 50.7 ps rounded up. The losses without wires exceed 120 ps and stand
+       as misses of runs 009 and 011.
    * - placement
      - 60 ps
-     - 40.4 ps
-     - 33.9 ps, -21.2 ps
+     - - 40.4 ps (run 009)
+       - 28.9 ps (run 011)
+       - 43.9 ps (stage-margin run)
+       - 33.9 ps (run 013)
+     - 43.9 ps
+     - 11.5 ps
+     - 60 ps
+     - 55.4 ps rounded up, which is the first estimate
    * - clock tree
      - 35 ps
-     - 45.0 ps
-     - 17.4 ps, -4.4 ps
+     - - 45.0 ps (run 009)
+       - 43.5 ps (run 011)
+       - 26.0 ps (stage-margin run)
+       - 17.4 ps (run 013)
+     - 26.0 ps
+     - 11.5 ps
+     - 35 ps
+     - 37.5 ps is above the first estimate, which stays. The losses of runs
+       009 and 011 exceed 35 ps and stand as misses of those runs.
    * - global route
      - 30 ps
+     - - 11.2 ps (run 009)
+       - 6.8 ps (run 011)
+       - 10.4 ps (stage-margin run)
+       - 11.0 ps (run 013)
      - 11.2 ps
-     - 11.0 ps, +3.9 ps
+     - 11.5 ps
+     - 25 ps
+     - 22.7 ps rounded up
 
-Each row gives the loss from that stage into the next, on the design of record
-(run 013, commit fb8d3f6), and every loss is within its margin. A negative loss
-is a gain, since the placement repair aims at crosstalk timing, which is
-stricter than the synthesis estimate. The margins are those of the first
-estimate. The per-layer RC of M1 to M7 is fitted to OpenRCX extraction of this
-block, and estimates must agree with extraction: wire capacitance within 10% on
-95% of nets over 20 um, and the worst 500 endpoint slacks within 30 ps.
+Each loss runs from that stage into the next. The stage-margin run is the run
+record "Stage margins" (``runs/margins.rst``), made on the build of run 011 with
+the wire load and the repair that keeps threshold voltages. Run 013 is its
+variant 013b, the design of record and the layout of release 1.0. Runs 010, 012
+and 013a did not measure the stage losses. Runs 014 and 015 rebuilt the layout
+of 013b unchanged and passed the stage check, and their losses were not
+recorded apart.
+
+On the layout of release 1.0, ``make margins-all`` measures losses of -5.8,
+33.9, 17.4 and 11.0 ps against margins of 55, 60, 35 and 25 ps, so every stage
+is within its margin (``runs/stage_margins.txt``). A negative loss is a gain,
+since the placement repair aims at crosstalk timing, which is stricter than the
+synthesis estimate. The clock tree margin leaves only 9 ps above its worst
+counted loss, less than the spread, and only two runs count for it. The
+per-layer RC of M1 to M7 is fitted to OpenRCX extraction of this block, and
+estimates must agree with extraction: wire capacitance within 10% on 95% of
+nets over 20 um, and the worst 500 endpoint slacks within 30 ps.
 
 RTL freeze
 ----------
