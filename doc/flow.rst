@@ -490,6 +490,24 @@ Even routed lengths with the routed density of each net reach only 67.1%, so
 the rest is the exact shape of the neighbours, which no estimate before
 routing has.
 
+The best estimate tried reaches 67.4% (``runs/correlation_attempts.txt``). It
+scales the flow's estimate of each net by a factor fitted to extraction, from
+the global-route usage of the gcells that the net crosses, its pins and via
+stacks per micron, and its share of M2 and M3. The flow does not use it,
+because the place-and-route tool's estimator takes one resistance and
+capacitance per layer and corner (``set_layer_rc``, ``set_wire_rc``) and
+applies them to the layer lengths of each global route
+(``estimate_parasitics -global_routing``). A factor for each net would reach
+the timing only as written parasitics, read in place of the estimate before
+the repair at global route. That changes what the global-route stage reads,
+and with it the layout of release 1.0. The factors are also fitted to the
+extraction of the same routed design that they are judged on, so a flow would
+have to carry them over from an earlier layout, which was not tried, and at
+67.4% it would still miss the 95%. The correlation check therefore reports the
+estimate that the layout uses, with the attempts beside it. The tool's own
+estimate from the kit's extraction rules (attempt 1, 46.1%) can take separate
+factors for lone and crowded wires, and these were not tried.
+
 To fit the RC to another block:
 
 1. Build it to GDS with the platform's RC, by pointing ``LAYER_PARASITICS_FILE``
@@ -516,8 +534,13 @@ Stage margins
 -------------
 
 Each stage has a setup margin, the slack that the worst 500 endpoints of that
-stage may lose by the next one. ``make margins-all`` measures every pair and
-fails on any miss, and ``make margins``, ``make margins-cts`` and
+stage may lose by the next one. The flow's first release sets them to 55 ps for
+synthesis, 60 ps for placement, 35 ps for the clock tree and 25 ps for global
+route (``SYNTH_MARGIN_PS``, ``PLACE_MARGIN_PS``, ``CTS_MARGIN_PS`` and
+``GLOBAL_ROUTE_MARGIN_PS`` in the Makefile). They are derived from the losses
+of runs 009 to 015 in the specification, section Timing. The correlation check
+holds global route to the same margin. ``make margins-all`` measures every pair
+and fails on any miss, and ``make margins``, ``make margins-cts`` and
 ``make margins-route`` measure them one at a time. Each stage's database is
 timed at SS on plain tables, as sign-off reads them, with the parasitics of
 that stage: the wire load by fanout for the synthesized netlist, placement
@@ -533,7 +556,7 @@ final SPEF for the routed design. A loss below zero is a gain.
      - Median loss
      - Endpoint of the worst loss
    * - synthesis
-     - 120 ps
+     - 55 ps
      - -5.8 ps
      - -74.6 ps
      - ``g_unit[0].u_unit.load_product_common_low_s4[20]``
@@ -548,19 +571,21 @@ final SPEF for the routed design. A loss below zero is a gain.
      - -4.4 ps
      - ``u_pc_egress.pc_axis_tdata[38]``
    * - global route
-     - 30 ps
+     - 25 ps
      - 11.0 ps
      - 3.9 ps
      - ``g_unit[0].u_unit.operand_sum_s2[16]``
 
-Every loss of run 013 is within its margin (``runs/stage_margins.txt``). The
-worst slack of each stage was -56.5 ps after synthesis, +42.3 ps after
-placement, +65.8 ps after the clock tree, +69.6 ps after global route and
-+64.5 ps routed. Synthesis times with the wire load, so it does not
-overstate the slack of the placed design, and its worst 500 endpoints gain
-75 ps at the median into placement, where repair closes the 56.5 ps that it
-misses. The two margins that run 008 exceeded (synthesis by 7.3 ps and the
-clock tree by 10.0 ps) are met.
+Every loss of run 013 is within its margin (``runs/stage_margins.txt``, made
+again with these margins on the layout of release 1.0). The worst slack of each
+stage was -56.5 ps after synthesis, +42.3 ps after placement, +65.8 ps after
+the clock tree, +69.6 ps after global route and +64.5 ps routed. Synthesis
+times with the wire load, so it does not overstate the slack of the placed
+design, and its worst 500 endpoints gain 75 ps at the median into placement,
+where repair closes the 56.5 ps that it misses. Run 009 lost 127.3 ps from
+synthesis, timed without wires, and 45.0 ps from the clock tree, both over the
+first estimates of 120 and 35 ps. No run measured since the wire load and the
+repair that keeps threshold voltages at global route has lost as much.
 
 Settings that differ from the stock flow
 ----------------------------------------
