@@ -504,7 +504,8 @@ and with it the layout of release 1.0. The factors are also fitted to the
 extraction of the same routed design that they are judged on, so a flow would
 have to carry them over from an earlier layout, which was not tried, and at
 67.4% it would still miss the 95%. The correlation check therefore reports the
-estimate that the layout uses, with the attempts beside it. The tool's own
+flow's own estimate, the fitted per-layer RC on the global routes, with the
+attempts beside it. The tool's own
 estimate from the kit's extraction rules (attempt 1, 46.1%) can take separate
 factors for lone and crowded wires, and these were not tried.
 
