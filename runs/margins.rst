@@ -266,3 +266,67 @@ the losses from run to run is unknown. The correlation check still writes the
 2,000 worst endpoints of each path group, so the stricter stage check can fail
 it on an endpoint that it did not write. ``make signoff`` was not run from a
 clean checkout.
+
+Derived margins on the layout of release 1.0
+--------------------------------------------
+
+The specification now derives each stage margin from the losses of runs 009
+to 015 (section Timing): the worst loss counted plus 11.5 ps of spread between
+the builds of runs 009 and 011, rounded up to 5 ps and never above the first
+estimate. Synthesis comes down from 120 to 55 ps and global route from 30 to
+25 ps. Placement and the clock tree keep 60 and 35 ps. The correlation check's
+margin from global route into the routed design (``ROUTE_MARGIN_PS``) now
+follows the global-route margin, and its 30 ps limit on slack agreement is
+unchanged.
+
+``make margins-all NUM_CORES=4`` timed the five databases of run 013 (013b)
+afresh, with the derived margins of commit 7296fbc, in 23 s of wall time
+(``runs/stage_margins.txt``)::
+
+  stage_margin: worst loss -5.8 ps at u_transform.g_unit[0].u_unit.load_product_common_low_s4[20]$_DFF_P_/D (42.32 to 48.08 ps), median -74.6 ps, margin 55 ps
+  stage_margin: worst loss 33.9 ps at u_angle_decode.first_low_3[16]$_DFF_P_/D (116.97 to 83.09 ps), median -21.2 ps, margin 60 ps
+  stage_margin: worst loss 17.4 ps at u_transform.u_pc_egress.pc_axis_tdata[38]$_DFFE_PP_/D (116.42 to 99.01 ps), median -4.4 ps, margin 35 ps
+  stage_margin: worst loss 11.0 ps at u_transform.g_unit[0].u_unit.operand_sum_s2[16]$_DFF_P_/D (121.45 to 110.40 ps), median 3.9 ps, margin 25 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First estimate
+     - Derived margin
+     - Worst loss, run 013
+   * - synthesis
+     - 120 ps
+     - 55 ps
+     - -5.8 ps
+   * - placement
+     - 60 ps
+     - 60 ps
+     - 33.9 ps
+   * - clock tree
+     - 35 ps
+     - 35 ps
+     - 17.4 ps
+   * - global route
+     - 30 ps
+     - 25 ps
+     - 11.0 ps
+
+Every loss and slack equals that of the report committed for run 013, to the
+hundredth of a picosecond. With ``GLOBAL_ROUTE_MARGIN_PS=10`` on the same
+tables the target failed (make exit 2)::
+
+  stage_margin: worst loss 11.0 ps at u_transform.g_unit[0].u_unit.operand_sum_s2[16]$_DFF_P_/D (121.45 to 110.40 ps), median 3.9 ps, margin 10 ps
+  stage_margin: the margin is exceeded
+
+``make correlation NUM_CORES=4`` on the same layout gave the committed
+figures again (55.3% of 4,401 nets, slacks within -5.8 to +7.1 ps), and its
+global-route loss of 7.1 ps lies within the new 25 ps margin. The three other
+reports of that target came out byte for byte as committed.
+
+The derived margins were checked on this one layout only. The spread rests on
+one pair of builds, timed with the constraints and slack tables of their day,
+and only the stage-margin run and run 013 count for the clock tree, whose
+margin leaves 9 ps above its worst counted loss. The losses of runs 010, 012
+and 013a were not measured, and those of runs 014 and 015 were not recorded
+apart. Setup is checked at SS alone.
