@@ -666,9 +666,9 @@ Each loss runs from that stage into the next. The stage-margin run is the run
 record "Stage margins" (``runs/margins.rst``), made on the build of run 011 with
 the wire load and the repair that keeps threshold voltages. Run 013 is its
 variant 013b, the design of record and the layout of release 1.0. Runs 010, 012
-and 013a did not measure the stage losses. Runs 014 and 015 rebuilt the layout
-of 013b unchanged and passed the stage check, and their losses were not
-recorded apart.
+and 013a did not measure the stage losses. Runs 014 and 015 signed off the
+layout of 013b, which run 015 rebuilt byte for byte from a clean checkout.
+Their stage checks passed, and their losses were not recorded apart.
 
 On the layout of release 1.0, ``make margins-all`` measures losses of -5.8,
 33.9, 17.4 and 11.0 ps against margins of 55, 60, 35 and 25 ps, so every stage
