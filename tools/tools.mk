@@ -7,6 +7,7 @@ EQCHECK ?= eqcheck
 # layout scripts with OpenROAD commands run in the place-and-route tool, and time on plain tables
 # where they source this hook
 export TOOL_PLAIN_TCL = $(PROJECT_DIR)/tools/hooks/plain_timing.tcl
+export TOOL_FORECAST_TCL = $(PROJECT_DIR)/tools/hooks/forecast.tcl
 PNR_RUN = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
 
 # synthesis
