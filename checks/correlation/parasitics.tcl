@@ -19,7 +19,7 @@ if {[info exists ::env(BFR_SPEF)]} {
 } else {
   source $::env(BFR_LAYER_RC)
   if {[info exists ::env(BFR_FORECAST)]} {
-    set_extraction_rules_file $platform/rcx_patterns.rules
+    source $::env(TOOL_FORECAST_TCL)
   }
   estimate_parasitics -global_routing
   set source "estimated from global routes with $::env(BFR_LAYER_RC)"
