@@ -4,11 +4,14 @@
 # release 1.0 database into release 1.1.
 
 ECO_DIR = build/eco1
+
+# the patched synthesis below is a make of its own in the ECO's folder, which must not see these rules
+ifneq ($(BUILD),$(ECO_DIR)/bfr)
 ECO_SRC = $(ECO_DIR)/src
 ECO_JSON = $(ECO_SRC)/design.json
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl tb tests model design.json doc/plan.rst doc/interface.rst
-ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/bfr_top.v
+ECO_SYNTH_NETLIST = $(ECO_DIR)/bfr/synth/bfr_top.v
 ECO_RESULTS = $(ORFS_HOME)/results/asap7/bfr/eco1
 ECO_FINAL_DIR = $(ECO_DIR)/final
 ECO_FINAL_DEF = $(ECO_FINAL_DIR)/bfr_top.def
@@ -34,15 +37,18 @@ $(ECO_JSON): $(STAMP_DIR)/eco_sources.sha256
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_SYNTH_NETLIST): $(ECO_JSON)
-	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN_JSON=$(ECO_JSON) RTL_FILES='$(ECO_SRC)/rtl/*.sv' synth
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR)/bfr DESIGN_JSON=$(ECO_JSON) RTL_FILES='$(ECO_SRC)/rtl/*.sv' synth
 
 # the layout change on the routed release 1.0 database, then the flow's final report and GDS merge
 eco1: $(ECO_FINAL_DEF)
+
+eco1-layout: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DEF) $(ECO_SYNTH_NETLIST) $(ECO_SCRIPTS) constraints/bfr_flow.sdc constraints/bfr_common.sdc
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	BFR_START_ODB=$(FINAL_DIR)/bfr_top.odb BFR_START_SPEF=$(FINAL_DIR)/bfr_top.spef BFR_START_CHAINS=$(FINAL_DIR)/scan_chains.tsv \
 	  BFR_SDC=constraints/bfr_flow.sdc BFR_ECO_NETLIST=$(ECO_SYNTH_NETLIST) BFR_OUT=$(ECO_RESULTS) BFR_LAYER_RC=$(LAYER_RC) \
+	  BFR_DONT_USE="$(DONT_USE_CELLS)" \
 	  $(PNR_RUN) flow/eco1/report_irq.tcl > $(ECO_RESULTS)/eco1.log 2>&1 || (tail -40 $(ECO_RESULTS)/eco1.log; exit 1)
 	grep '^eco1:' $(ECO_RESULTS)/eco1.log
 
@@ -58,3 +64,5 @@ $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL_DIR)/bfr_top.sdc
 	cp $(ECO_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chain_summary.tsv $(ECO_FINAL_DIR)/
 	cp $(ECO_RESULTS)/6_final.def $@
+
+endif
