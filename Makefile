@@ -179,7 +179,7 @@ early: $(PLACED_DEF)
 # (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization margins-all slvt-routed check-views
-OWN_OPEN_ITEMS ?= checks/open_items.tsv
+OWN_OPEN_ITEMS ?= signoff/pending
 own-checks: SCAN_DEF = $(FINAL_DEF)
 own-checks: MARGINS_REPORT = runs/stage_margins.txt
 signoff:

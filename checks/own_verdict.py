@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""usage: own_verdict.py STATUS OPEN_ITEMS, with STATUS holding a line 'check<TAB>exit status' for each own check run"""
+"""usage: own_verdict.py STATUS PENDING, with STATUS holding a line 'check<TAB>exit status' for each own check run
+
+PENDING is sign-off's list of open items. Its rows whose key has no colon are the project's own checks."""
 import pathlib
 import sys
 
@@ -9,9 +11,9 @@ def read_rows(path):
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
-        fields = line.split("\t")
-        if len(fields) < 2 or not fields[0] or not fields[1].strip():
-            raise ValueError(f"{path}:{number}: expected a check and a reason (or status) separated by a tab")
+        fields = line.split(None, 1)
+        if len(fields) < 2 or not fields[1].strip():
+            raise ValueError(f"{path}:{number}: expected a key and a reason (or status)")
         rows.append((fields[0], fields[1].strip()))
     return rows
 
@@ -19,7 +21,7 @@ def read_rows(path):
 def main(status_path, open_path):
     try:
         status = read_rows(status_path)
-        listed = dict(read_rows(open_path))
+        listed = {key: reason for key, reason in read_rows(open_path) if ":" not in key}
     except (OSError, ValueError) as error:
         print(f"own checks: {error}")
         print("OWN CHECKS FAIL")
