@@ -175,11 +175,13 @@ picture-final: $(FINAL_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/bfr.toml --early $(PLACED_DEF)
 
-# the whole sign-off from a clean checkout, then the project's own checks
+# the whole sign-off from a clean checkout, then the project's own checks, then the same for ECO 1
 # (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization margins-all slvt-routed check-views
 OWN_OPEN_ITEMS ?= signoff/pending
+# rows of release 1.0's own checks; those of ECO 1 begin with eco1-
+OWN_KEYS ?= ^(?!eco1-)
 own-checks: SCAN_DEF = $(FINAL_DEF)
 own-checks: MARGINS_REPORT = runs/stage_margins.txt
 signoff:
@@ -190,7 +192,9 @@ signoff:
 	$(MAKE) NUM_CORES=$(LAYOUT_CORES) finish
 	$(MAKE) final
 	$(MAKE) $(VIEW_LEF) $(VIEW_LIBS)
-	signoff run signoff/bfr.toml --out build/signoff/full $(SIGNOFF_FLAGS); status=$$?; $(MAKE) own-verdict || status=1; exit $$status
+	signoff run signoff/bfr.toml --out build/signoff/full $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) own-verdict || status=1; \
+	  $(MAKE) eco1-signoff || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
 
@@ -201,7 +205,7 @@ own-verdict:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory SCAN_DEF=$(FINAL_DEF) $$check > $(OWN_DIR)/$$check.log 2>&1; echo "$$check	$$?" >> $(OWN_DIR)/status.tsv; \
 	done
-	python3 checks/own_verdict.py $(OWN_DIR)/status.tsv $(OWN_OPEN_ITEMS)
+	python3 checks/own_verdict.py $(OWN_DIR)/status.tsv $(OWN_OPEN_ITEMS) '$(OWN_KEYS)'
 
 # continuous integration: bench and mutants, the model's self-tests, then the flow
 ci: ci-function ci-model ci-flow
@@ -246,9 +250,10 @@ include tools/own_checks.mk
 FOUR_STATE_DIR = $(OWN_DIR)/four_state
 FOUR_STATE_REPORT ?= runs/four_state.txt
 FOUR_STATE_RTL ?= $(PROJECT_DIR)/rtl
+FOUR_STATE_BENCH ?= $(PROJECT_DIR)/checks/four_state
 FOUR_STATE_FILES = $(patsubst $(PROJECT_DIR)/rtl/%,$(FOUR_STATE_RTL)/%,$(SOURCES)) \
-  $(addprefix $(PROJECT_DIR)/,tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv \
-  checks/four_state/bfr_gate_probe.sv checks/four_state/bfr_four_state_tb.sv)
+  $(addprefix $(PROJECT_DIR)/,tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv) \
+  $(addprefix $(FOUR_STATE_BENCH)/,bfr_gate_probe.sv bfr_four_state_tb.sv)
 
 four-state:
 	rm -f $(FOUR_STATE_REPORT)

@@ -10,7 +10,7 @@ ifneq ($(BUILD),$(ECO_DIR)/bfr)
 ECO_SRC = $(ECO_DIR)/src
 ECO_JSON = $(ECO_SRC)/design.json
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED = rtl tb tests model design.json doc/plan.rst doc/interface.rst
+ECO_COPIED = rtl tb tests model design.json doc/plan.rst doc/interface.rst checks/four_state
 ECO_SYNTH_NETLIST = $(ECO_DIR)/bfr/synth/bfr_top.v
 ECO_RESULTS = $(ORFS_HOME)/results/asap7/bfr/eco1
 ECO_FINAL_DIR = $(ECO_DIR)/final
@@ -28,9 +28,10 @@ eco-sources: $(ECO_JSON)
 
 $(ECO_JSON): $(STAMP_DIR)/eco_sources.sha256
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/doc
+	mkdir -p $(ECO_SRC)/doc $(ECO_SRC)/checks
 	cp -r rtl tb tests model design.json $(ECO_SRC)/
 	cp doc/plan.rst doc/interface.rst $(ECO_SRC)/doc/
+	cp -r checks/four_state $(ECO_SRC)/checks/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 
 # the patched RTL, synthesized as release 1.0 was: sign-off proves the ECO netlist equal to it
@@ -64,5 +65,56 @@ $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL_DIR)/bfr_top.sdc
 	cp $(ECO_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chain_summary.tsv $(ECO_FINAL_DIR)/
 	cp $(ECO_RESULTS)/6_final.def $@
+
+
+# ECO 1 after release 1.0: its layout, views, sign-off and own checks
+.PHONY: eco1-signoff
+eco1-signoff:
+	$(MAKE) eco-sources
+	$(MAKE) eco-synth
+	$(MAKE) NUM_CORES=$(LAYOUT_CORES) eco1
+	$(MAKE) eco1-views-built
+	signoff run signoff/bfr_eco1.toml --out build/signoff/eco1 $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) eco1-own-verdict || status=1; exit $$status
+
+# the project's own checks on the ECO design; stage margins and correlation belong to release 1.0's flow
+ECO_OWN_DIR = $(ECO_DIR)/own
+ECO_REPORTS = runs/eco1
+ECO_OWN_CHECKS = eco1-check-floorplan eco1-check-scan eco1-scan-shift eco1-four-state eco1-utilization eco1-slvt-routed
+.PHONY: eco1-own-checks eco1-own-verdict $(ECO_OWN_CHECKS)
+
+eco1-own-checks: $(ECO_OWN_CHECKS)
+
+eco1-own-verdict:
+	$(MAKE) --no-print-directory own-verdict OWN_CHECKS="$(ECO_OWN_CHECKS)" OWN_DIR=$(ECO_OWN_DIR) OWN_KEYS='^eco1-' 
+
+eco1-check-floorplan: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_OWN_DIR) $(ECO_REPORTS)
+	BFR_DEF=$(ECO_FINAL_DEF) BFR_CONFIG=flow/config.mk BFR_REPORT=$(ECO_REPORTS)/floorplan_check.txt \
+	  $(call run_check,checks/check_floorplan.tcl,$(ECO_OWN_DIR)/check_floorplan.log)
+
+eco1-check-scan: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_OWN_DIR) $(ECO_REPORTS)
+	BFR_DEF=$(ECO_FINAL_DEF) BFR_CHAINS=$(ECO_FINAL_DIR)/scan_chains.tsv BFR_CHAIN_SUMMARY=$(ECO_FINAL_DIR)/scan_chain_summary.tsv \
+	  BFR_REPORT=$(ECO_REPORTS)/scan_check.txt $(call run_check,checks/check_scan.tcl,$(ECO_OWN_DIR)/check_scan.log)
+
+eco1-scan-shift: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_REPORTS)
+	$(MAKE) --no-print-directory scan-shift ROUTED_NETLIST=$(ECO_FINAL_DIR)/bfr_top.v CHAIN_SUMMARY=$(ECO_FINAL_DIR)/scan_chain_summary.tsv \
+	  SCAN_SHIFT_DIR=$(ECO_OWN_DIR)/scan_shift SCAN_SHIFT_REPORT=$(ECO_REPORTS)/scan_shift.txt
+
+eco1-four-state: $(ECO_JSON)
+	mkdir -p $(ECO_REPORTS)
+	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL=$(abspath $(ECO_SRC)/rtl) FOUR_STATE_BENCH=$(abspath $(ECO_SRC)/checks/four_state) \
+	  FOUR_STATE_DIR=$(ECO_OWN_DIR)/four_state \
+	  FOUR_STATE_REPORT=$(ECO_REPORTS)/four_state.txt
+
+eco1-utilization: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_REPORTS)
+	$(MAKE) --no-print-directory utilization ROUTED_ODB=$(ECO_FINAL_DIR)/bfr_top.odb OWN_DIR=$(ECO_OWN_DIR) UTILIZATION_REPORT=$(ECO_REPORTS)/utilization.txt
+
+eco1-slvt-routed: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_REPORTS)
+	python3 checks/slvt_share.py $(ECO_FINAL_DEF) $(ECO_REPORTS)/slvt_share.txt
 
 endif

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""usage: own_verdict.py STATUS PENDING, with STATUS holding a line 'check<TAB>exit status' for each own check run
+"""usage: own_verdict.py STATUS PENDING [KEYS], with STATUS holding a line 'check<TAB>exit status' for each own check run
 
-PENDING is sign-off's list of open items. Its rows whose key has no colon are the project's own checks."""
+PENDING is sign-off's list of open items. Its rows whose key has no colon are the project's own checks, and of
+those the rows whose key matches the regular expression KEYS belong to the design judged here."""
 import pathlib
+import re
 import sys
 
 
@@ -18,10 +20,10 @@ def read_rows(path):
     return rows
 
 
-def main(status_path, open_path):
+def main(status_path, open_path, keys=""):
     try:
         status = read_rows(status_path)
-        listed = {key: reason for key, reason in read_rows(open_path) if ":" not in key}
+        listed = {key: reason for key, reason in read_rows(open_path) if ":" not in key and re.match(keys, key)}
     except (OSError, ValueError) as error:
         print(f"own checks: {error}")
         print("OWN CHECKS FAIL")
@@ -57,4 +59,4 @@ def main(status_path, open_path):
 
 
 if __name__ == "__main__":
-    sys.exit(main(*sys.argv[1:3]))
+    sys.exit(main(*sys.argv[1:4]))

@@ -3,7 +3,7 @@ name = "bfr-eco1"
 design = "build/eco1/src/design.json"
 
 [files]
-synth = "build/eco1/synth/bfr_top.v"
+synth = "build/eco1/bfr/synth/bfr_top.v"
 def = "build/eco1/final/bfr_top.def"
 gds = "build/eco1/final/bfr_top.gds"
 
@@ -60,7 +60,7 @@ built = "build/eco1/views/bfr_top_*.lib"
 
 # release 1.0's routed layout is kept except where the ECO had to change it
 [frozen]
-start = "build/bfr/final/bfr_top.odb"
+start = "build/bfr/final/bfr_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "to be filled"

@@ -4,7 +4,7 @@ chains.py trace NETLIST OUT_DIR
 chains.py judge OUT_DIR SIM_LOG REPORT [CHAIN_SUMMARY]
 
 The chain summary of the stitch, where given, must agree in length and polarity.
-Its polarity "true" means that a chain passes its data uninverted.
+Its polarity "true" means that a chain passes its data uninverted, and "inverted" that it returns the complement.
 """
 import json
 import pathlib
@@ -108,8 +108,10 @@ def read_stitch(path):
     stitched = {}
     for line in lines[1:]:
         row = dict(zip(header, line.split("\t")))
-        inverted = {"true": 0, "false": 1}.get(row["polarity"].lower())
-        stitched[int(row["chain"])] = (int(row["length"]), inverted)
+        polarity = row["polarity"].lower()
+        if polarity not in ("true", "inverted"):
+            raise ValueError(f"{path}: chain {row['chain']} has polarity '{row['polarity']}'")
+        stitched[int(row["chain"])] = (int(row["length"]), 1 if polarity == "inverted" else 0)
     return stitched
 
 

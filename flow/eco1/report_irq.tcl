@@ -240,7 +240,7 @@ proc gate {name master output args} {
   if {$cell eq "NULL"} {
     error "eco1: no cell $master"
   }
-  set inst [odb::dbInst_create $::block $cell "u_regs.eco1_$name"]
+  set inst [odb::dbInst_create $::block $cell "u_regs.eco1_cell_$name"]
   place_new $inst
   [$inst findITerm Y] connect $output
   foreach {pin net} $args {
