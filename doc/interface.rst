@@ -6,6 +6,10 @@ slave, ``fb_axis_``), the precoder stream (AXI4-Stream master, ``pc_axis_``) and
 the register port (AXI4-Lite slave, ``axil_``). Each interface takes the reset of
 its own clock domain as ARESETn, shared with its partner.
 
+This document describes release 1.1. It differs from release 1.0 only in the
+report interrupt (sections Registers and Interrupt), and the values of
+release 1.0 are given where they differ.
+
 Ports
 -----
 
@@ -290,11 +294,13 @@ writes to it or to a read-only register are ignored; both answer OKAY.
    * - 0x00
      - ID
      - RO
-     - 31:16 0x4246, 15:8 version 0x01, 7:0 number of butterfly units
+     - 31:16 0x4246, 15:8 version 0x02 (0x01 in release 1.0), 7:0 number of
+       butterfly units
    * - 0x04
      - CTRL
      - RW
-     - 0 AUTO_REPLAY, 1 DONE_IRQ_EN, 2 ERROR_IRQ_EN; reset 0
+     - 0 AUTO_REPLAY, 1 DONE_IRQ_EN, 2 ERROR_IRQ_EN, 3 REPORT_IRQ_EN (reads 0
+       in release 1.0), all reset to 0
    * - 0x08
      - REPLAY
      - WO
@@ -308,8 +314,8 @@ writes to it or to a read-only register are ignored; both answer OKAY.
    * - 0x10
      - IRQ_STATUS
      - RW1C
-     - 0 DONE (a replay job ended), 1 ERROR (a report was dropped or a replay
-       was refused); writing 1 clears a bit
+     - 0 DONE, 1 ERROR, 2 REPORT (reads 0 in release 1.0), as given in
+       section Interrupt
    * - 0x14
      - REPORTS_OK
      - RO
@@ -331,8 +337,8 @@ writes to it or to a read-only register are ignored; both answer OKAY.
      - RW
      - 5:0 window start n0 of the slot, two's complement, -32 to 31; reset 0
 
-``irq`` is high while (DONE and DONE_IRQ_EN) or (ERROR and ERROR_IRQ_EN). Counters
-and IRQ_STATUS count events since the last register reset.
+The four counters count events since the last register reset and wrap from
+65,535 to 0.
 
 The port handles one write and one read at a time. A write is accepted when
 ``axil_awvalid`` and ``axil_wvalid`` are both high, in one cycle for both channels,
@@ -370,6 +376,61 @@ the new profile.
 
 Register writes during a job change CTRL and WINDOW_START at once. AUTO_REPLAY is
 read when an ingest job is queued.
+
+Interrupt
+---------
+
+``irq`` is high while (DONE and DONE_IRQ_EN) or (ERROR and ERROR_IRQ_EN) or
+(REPORT and REPORT_IRQ_EN). Release 1.0 has the first two terms only. ``irq``
+is a reg_clk register that takes its new value at the same edge as IRQ_STATUS
+and CTRL, so it follows a bit that is set or cleared, or an enable that is
+written, at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 50 30
+
+   * - Bit
+     - Field
+     - Set when
+     - Number of events in
+   * - 0
+     - DONE
+     - a replay job has ended
+     - REPLAYS_DONE
+   * - 1
+     - ERROR
+     - a report is dropped or a replay is refused
+     - REPORTS_DROPPED, REPLAYS_REFUSED
+   * - 2
+     - REPORT
+     - an ingest job has stored a profile in its slot (release 1.1)
+     - REPORTS_OK, as explained below
+
+Each bit of IRQ_STATUS stays 1 until a write of 1 to that bit or a register
+reset clears it. A write of 0 leaves a bit unchanged. An event that reaches the
+register side at the reg_clk edge that takes a write of 1 to its bit wins over
+the write, and the bit stays 1, so an event that arrives while software clears
+the bit is not lost. A bit does not count events. After two events and no
+clear it reads 1, and the number of events is in the counter given above.
+
+REPORT is set by the store of a profile, not by the arrival of its report. The
+store event is the core cycle in which the ingest job sets its slot's
+SLOT_VALID bit. If that bit is set at core_clk edge t, REPORT (and ``irq`` when
+REPORT_IRQ_EN is 1) is set at whichever of core_clk edges t + 2 and t + 3 is a
+reg_clk edge. A read returns the register values from before the reg_clk edge
+that accepts it, so REPORT reads 1 one or two reg_clk cycles after SLOT_VALID
+first reads 1, and never before it. Software that reads REPORT as 1 and then
+reads STATUS therefore finds the slot valid, unless a core reset or a later
+ingest job into the same slot has cleared the bit since. REPORT does not name
+the slot.
+
+REPORTS_OK counts a report when its ingest job is queued, which is earlier than
+the store. The ingest job runs only after the jobs queued ahead of it, so the
+count can precede the store by several whole replay jobs. REPORTS_OK is
+therefore not the source of REPORT. Every report counted in REPORTS_OK is
+stored and sets REPORT, except one whose ingest job is still queued or running
+and one that a core reset has dropped.
 
 Resets
 ------
@@ -410,6 +471,41 @@ after ``core_rst_n`` is sampled low.
 ``reg_rst_n`` alone clears the registers, counters and IRQ_STATUS; the core
 finishes its current job and the queued ones. A register write during the reset
 is not accepted.
+
+The report interrupt of release 1.1 behaves as follows in each reset applied
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - Reset
+     - REPORT and REPORT_IRQ_EN
+     - Store during the reset
+     - Report not yet stored
+   * - ``reg_rst_n``
+     - cleared
+     - sets nothing, because a store event that comes while the register
+       domain is in reset is dropped
+     - sets REPORT if its store comes after the reset has ended
+   * - ``core_rst_n``
+     - kept
+     - none, because the transform control is held in reset
+     - sets nothing. Its ingest job, queued or running, is dropped with the
+       queue and nothing is stored.
+   * - ``mac_rst_n``
+     - kept
+     - sets REPORT as without the reset
+     - sets nothing if its ingest job was not yet queued, because the reset
+       aborts the front end and the partly written corner-turn buffer. Once
+       the ingest job is queued, the store follows and sets REPORT.
+
+A core reset clears SLOT_VALID but not REPORT, so after a core reset REPORT
+can read 1 while the stored slot reads not valid. This includes a store in the
+last core cycles before the core enters reset, which still sets REPORT. A
+store event waits in the core domain only until the next reg_clk edge, as the
+other events do, so the minimum reset lengths above hold for release 1.1
+unchanged.
 
 At power-up all three resets are asserted together, with both clocks running and
 ``reg_clk_en`` toggling.
