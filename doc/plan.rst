@@ -289,6 +289,17 @@ Registers and core
   ``ev_replay_refused``: one-cycle core pulses; two of one kind can come in
   consecutive cycles. They are accumulated in core registers and moved into the
   counters at the next reg_clk edge, so none is lost or counted twice.
+- ``ev_profile_stored`` (release 1.1): a one-cycle core pulse when an ingest
+  job has stored its profile. It is the transform control's buffer release
+  (``release_valid``), which is high in the first core cycle in which the
+  stored slot's valid bit reads 1. The pulse sets the one-bit core register
+  ``pending_profile_stored`` beside the event accumulators. Like them, it is
+  cleared at the core edge that is also a reg_clk edge, where the register side
+  takes its old value and sets REPORT. REPORT is therefore set two or three core
+  cycles after the slot's valid bit is set, never before it. Two stores are at least an
+  ingest job apart, so one bit holds every store until it is taken.
+  ``ev_report_ok`` is not the source of REPORT, because it comes when the
+  ingest job is queued, which can be several replay jobs before the store.
 - ``auto_replay`` and ``window_start`` (slot s at bits 6s+5 to 6s): register
   outputs, read by the core when it queues or starts a job.
 
@@ -438,13 +449,31 @@ The reset rules seen at the ports are those of the interface document. Inside,
 each reset passes a two-register pipeline of its own clock, and the
 register-to-core command and event paths follow the Unit interfaces section.
 
+The store event of release 1.1 passes each reset as the other events do.
+
+- A core reset resets the transform control, whose release then stays low, and
+  ``pending_profile_stored`` takes a pulse only while the core is out of reset.
+  A report whose ingest job is queued or running is dropped with the queue, so
+  nothing is stored and REPORT is not set.
+- A register reset clears REPORT and REPORT_IRQ_EN. ``pending_profile_stored``
+  is cleared at every reg_clk edge whether or not the register side takes it,
+  so a store during the reset is dropped.
+- A MAC reset aborts the front end and a partly written corner-turn buffer, and
+  with them a report whose ingest job is not yet queued. It leaves a queued
+  ingest job alone, which stores its profile and sets REPORT.
+
+The flag is emptied at the same edges as the event accumulators, so the
+minimum reset lengths are those of release 1.0.
+
 Modes are ``func`` and ``shift``. In ``shift`` both ``test_mode`` and ``scan_en``
 are 1, every clock gate is held open through its test enable, core_clk and mac_clk
 shift at 100 MHz, and reg_clk is core_clk passed through its gate. Every
 flip-flop is a scan flip-flop. Chains never mix the core_clk and mac_clk domains,
 a link between gated branches gets hold margin for their skew, and no chain ends
 on a synchronizer's first stage. Chains 0 to 6 hold the core_clk flip-flops and
-chain 7 those of mac_clk. The flow's own constraints leave ``scan_en`` and
+chain 7 those of mac_clk. In release 1.1 the three flip-flops that the ECO adds
+(REPORT, REPORT_IRQ_EN and ``pending_profile_stored``) are stitched into
+chain 2 beside the register block's own flip-flops. The flow's own constraints leave ``scan_en`` and
 ``test_mode`` free, so shift paths through the open gates are timed and
 hold-repaired during layout; the sign-off modes set them by case analysis.
 
@@ -631,3 +660,8 @@ The RTL is frozen at commit 1c9592d (two butterfly units, 48,284 cells
 synthesized). The outline is fixed at 216.00 x 143.64 um. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded in
 ``runs/``.
+
+Release 1.1 adds the report interrupt as a functional ECO on the routed
+database of release 1.0. The frozen RTL and scripts stay as they are and
+rebuild that database. The RTL change is a patch that make applies to a copy,
+and the ECO's run record gives its figures.
