@@ -150,3 +150,77 @@ plusargs (see the verification plan).
      - The register port accepts no write while the core is in reset.
      - bench run ``test=resets_core``: a REPLAY write held through the reset is
        taken only after it
+
+ECO 1 (report interrupt)
+------------------------
+
+The plan of ECO 1, which makes release 1.1, was reviewed against the
+requirements in the same way, by working cases through it in operation, at
+resets and mode changes, and against the budgets. The review found E1 to E5.
+Runs of the ECO's own sign-off configuration are named by its checks, and their
+results are given in the ECO's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - REPORT was to be set from REPORTS_OK, which counts a report before its
+       ingest job stores it. With a replay running, the interrupt for a report
+       to the empty slot 2 rose a whole replay job before SLOT_VALID[2]. The
+       handler found the slot empty, cleared REPORT and got no second
+       interrupt.
+     - high
+     - REPORT is set by a new store event, the core cycle in which the ingest
+       job sets SLOT_VALID. The event is carried to the register domain like
+       the other events and dropped in reset, so a report cut by a reset
+       before its store sets nothing.
+     - bench run ``test=report_irq``: REPORT and SLOT_VALID read together after
+       each stored report, an ingest during a running replay, and a MAC reset
+       and a core reset between ``tlast`` and the store
+   * - E2
+     - The routed database has no free sites, because fill and decap cover
+       every empty one. The new logic had no sites to go to, so legalizing it
+       would have moved placed cells, and both the frozen placement check and
+       the target on removed cells failed as planned.
+     - medium
+     - Every placed instance is fixed. Fill and decap are removed only in a
+       named region beside the register block and refilled after routing. The
+       cell counts exclude fill, decap and taps, and the region is a named
+       exception of the frozen check.
+     - the ECO sign-off's ``frozen`` check with the refilled region as its
+       named exception, and ``cells_moved`` 0
+   * - E3
+     - New clock pins on a reg_clk leaf delay its other sinks at FF. A hold
+       path with a few ps of slack in release 1.0 can then fail although it
+       passes no touched net, and a repair of the touched paths alone would
+       not see it.
+     - medium
+     - After the ECO the whole design is timed in both modes at SS and FF, and
+       every failing endpoint whose clock arrival or driver load changed is
+       repaired.
+     - the ECO sign-off's ``slack`` in modes ``func`` and ``shift`` at SS and
+       FF, after that timing and repair
+   * - E4
+     - On a gated leaf such as that of the REPORTS_OK counter, REPORT would be
+       set but not cleared while the gate is closed, so ``irq`` stayed high.
+       On the leaf of CTRL it would never be set.
+     - medium
+     - Each new flip-flop is clocked from the branch that the patched RTL
+       gives it, found by query.
+     - the ECO sign-off's equivalence of the ECO netlist with the patched RTL,
+       with clock gates proved as enables, and the bench on the netlist of
+       the patched design
+   * - E5
+     - The plan said that IRQ_STATUS counts events since the last register
+       reset, which one RW1C bit cannot do. After two reports it reads 1.
+     - low
+     - The interface states the bit's set, clear, reset and same-cycle
+       priority, and REPORTS_OK holds the count.
+     - bench run ``test=report_irq``: clear by a write of 1, and an event and a
+       clear in the same reg_clk cycle
