@@ -505,14 +505,60 @@ Every flip-flop is a scan flip-flop on one of eight chains, ``scan_in[i]`` to
      - 1,196
      - true
 
-Lengths are those of the design of record (run 013), 13,170 flip-flops in
-all, and the scan chain file gives the order. Every chain has an even
-length, so ``scan_out`` returns the values shifted in. In shift mode
+Lengths are those of the design of record of release 1.0 (run 013), 13,170
+flip-flops in all, and the scan chain file gives the order. Every chain of
+release 1.0 has an even length, so ``scan_out`` returns the values shifted in. In shift mode
 ``test_mode`` and ``scan_en`` are 1, core_clk and mac_clk run at 100 MHz,
 every clock gate is held open, and reg_clk is core_clk passed through its gate.
 Loading the longest chain takes 1,716 shift cycles, 17.2 us. The project's
 scan shift simulation passes through every chain of the final netlist of
 run 013 (``make check-views-scan``).
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed layout of release 1.0 changed by a functional ECO
+that adds the report interrupt. Ports, pins, pin order, outline, the placement
+of every existing cell and the clock tree are kept. The new logic and three
+scan flip-flops are placed in one region beside the register block. The
+figures in these notes are those of release 1.0, and those of release 1.1 are
+given in the ECO's run record.
+
+For the SoC top the change is as follows.
+
+- No port is added or changed, and every pin keeps its place, so the wiring
+  and the budgets of the top stay as they are.
+- The LEF abstract is that of release 1.0.
+- The GDS, the netlist, the SPEF, the scan chain file and the timing models
+  are new, built from the ECO's routed database, and are in ``views/eco1/``.
+  The top must use these timing models, because the ECO's new clock sinks
+  and repair can change the block's clock arrival and port timing. The
+  constraints by mode are those of release 1.0, since no port or clock
+  changes.
+- ID reads version 0x02 in bits 15:8, against 0x01 in release 1.0, so software
+  can tell the releases apart.
+- CTRL bit 3 (REPORT_IRQ_EN) and IRQ_STATUS bit 2 (REPORT) are new, and
+  ``irq`` has REPORT as a third source (interface, section Interrupt).
+- Scan chain 2 holds three more flip-flops than in release 1.0 and stays
+  shorter than chain 1, so loading the chains takes as long as before. Every
+  stage inverts, so the chain's polarity at ``scan_out`` depends on its
+  length. The test program must take the order, length and polarity of every
+  chain from the scan chain file of release 1.1.
+
+Software that replays a profile on its own command, rather than by
+AUTO_REPLAY, can wait for the interrupt instead of polling SLOT_VALID:
+
+1. Set REPORT_IRQ_EN in CTRL, keeping the other bits of CTRL.
+2. When ``irq`` rises, read IRQ_STATUS.
+3. If REPORT is 1, write 1 to bit 2 of IRQ_STATUS to clear it.
+4. Read STATUS. Each slot whose SLOT_VALID bit is 1 holds a stored profile.
+
+REPORT is cleared before STATUS is read, so a profile stored after the clear
+sets REPORT again and raises ``irq`` once more, even if the STATUS read has
+already shown it. A store that comes in the same reg_clk cycle as the clear
+keeps REPORT set. REPORT does not name the slot, and it is set once for any
+number of stores before the clear. SLOT_VALID shows which slots hold a
+profile, not which profiles are new.
 
 Not analysed
 ------------
