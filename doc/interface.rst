@@ -382,9 +382,9 @@ Interrupt
 
 ``irq`` is high while (DONE and DONE_IRQ_EN) or (ERROR and ERROR_IRQ_EN) or
 (REPORT and REPORT_IRQ_EN). Release 1.0 has the first two terms only. ``irq``
-is a reg_clk register that takes its new value at the same edge as IRQ_STATUS
-and CTRL, so it follows a bit that is set or cleared, or an enable that is
-written, at that edge.
+is a reg_clk register. It changes at the reg_clk edge at which a bit of
+IRQ_STATUS is set or cleared or an enable in CTRL is written, not one cycle
+later.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +415,8 @@ the bit is not lost. A bit does not count events. After two events and no
 clear it reads 1, and the number of events is in the counter given above.
 
 REPORT is set by the store of a profile, not by the arrival of its report. The
-store event is the core cycle in which the ingest job sets its slot's
-SLOT_VALID bit. If that bit is set at core_clk edge t, REPORT (and ``irq`` when
+store event is the first core cycle in which the stored slot's SLOT_VALID
+bit is 1. If that bit is set at core_clk edge t, REPORT (and ``irq`` when
 REPORT_IRQ_EN is 1) is set at whichever of core_clk edges t + 2 and t + 3 is a
 reg_clk edge. A read returns the register values from before the reg_clk edge
 that accepts it, so REPORT reads 1 one or two reg_clk cycles after SLOT_VALID
