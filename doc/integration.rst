@@ -507,9 +507,10 @@ Every flip-flop is a scan flip-flop on one of eight chains, ``scan_in[i]`` to
 
 Lengths are those of the design of record of release 1.0 (run 013), 13,170
 flip-flops in all, and the scan chain file gives the order. Every chain of
-release 1.0 has an even length, so ``scan_out`` returns the values shifted in. In shift mode
-``test_mode`` and ``scan_en`` are 1, core_clk and mac_clk run at 100 MHz,
-every clock gate is held open, and reg_clk is core_clk passed through its gate.
+release 1.0 has an even length, so ``scan_out`` returns the values shifted in.
+In shift mode ``test_mode`` and ``scan_en`` are 1, core_clk and mac_clk run at
+100 MHz, every clock gate is held open, and reg_clk is core_clk passed through
+its gate.
 Loading the longest chain takes 1,716 shift cycles, 17.2 us. The project's
 scan shift simulation passes through every chain of the final netlist of
 run 013 (``make check-views-scan``).
@@ -530,8 +531,8 @@ For the SoC top the change is as follows.
   and the budgets of the top stay as they are.
 - The LEF abstract is that of release 1.0.
 - The GDS, the netlist, the SPEF, the scan chain file and the timing models
-  are new, built from the ECO's routed database, and are in ``views/eco1/``.
-  The top must use these timing models, because the ECO's new clock sinks
+  are built again from the ECO's routed database. Its views are kept in
+  ``views/eco1/`` as those of release 1.0 are kept in ``views/``. The top must use these timing models, because the ECO's new clock sinks
   and repair can change the block's clock arrival and port timing. The
   constraints by mode are those of release 1.0, since no port or clock
   changes.

@@ -295,9 +295,10 @@ Registers and core
   stored slot's valid bit reads 1. The pulse sets the one-bit core register
   ``pending_profile_stored`` beside the event accumulators. Like them, it is
   cleared at the core edge that is also a reg_clk edge, where the register side
-  takes its old value and sets REPORT. REPORT is therefore set two or three core
-  cycles after the slot's valid bit is set, never before it. Two stores are at least an
-  ingest job apart, so one bit holds every store until it is taken.
+  takes its old value and sets REPORT. REPORT is therefore set two or three
+  core cycles after the slot's valid bit is set, never before it. Two stores
+  are at least an ingest job apart, so one bit holds every store until it is
+  taken.
   ``ev_report_ok`` is not the source of REPORT, because it comes when the
   ingest job is queued, which can be several replay jobs before the store.
 - ``auto_replay`` and ``window_start`` (slot s at bits 6s+5 to 6s): register
@@ -473,9 +474,9 @@ a link between gated branches gets hold margin for their skew, and no chain ends
 on a synchronizer's first stage. Chains 0 to 6 hold the core_clk flip-flops and
 chain 7 those of mac_clk. In release 1.1 the three flip-flops that the ECO adds
 (REPORT, REPORT_IRQ_EN and ``pending_profile_stored``) are stitched into
-chain 2 beside the register block's own flip-flops. The flow's own constraints leave ``scan_en`` and
-``test_mode`` free, so shift paths through the open gates are timed and
-hold-repaired during layout; the sign-off modes set them by case analysis.
+chain 2 beside the register block's own flip-flops. The flow's own
+constraints leave ``scan_en`` and ``test_mode`` free, so shift paths through
+the open gates are timed and hold-repaired during layout; the sign-off modes set them by case analysis.
 
 Transform schedule
 ------------------
