@@ -22,6 +22,10 @@ a reg_clk edge. The core cycle that follows a reg_clk edge is the one with
   also a reg_clk edge the counter takes that register and the register restarts
   from the event of that cycle. At most two events arrive between reg_clk edges,
   so none is lost or counted twice.
+- Release 1.1 adds the store event, which only sets the REPORT bit, so a one-bit
+  core register holds it in the same way: it is cleared at the core edge that is
+  also a reg_clk edge, where the register side takes it, and it takes no event
+  while the core is in reset.
 
 Paths from core_clk registers into reg_clk registers are timed as synchronous
 paths of one core period.
