@@ -1,5 +1,5 @@
 ROOT  := $(abspath ../../..)
-BUILD ?= /var/cache/bfr-build/infra
+BUILD ?= $(ROOT)/build/infra
 JOBS  ?= 2
 
 RTL := \
