@@ -62,8 +62,8 @@ built = "build/eco1/views/bfr_top_*.lib"
 [frozen]
 start = "build/bfr/final/bfr_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled"
+except = ["u_regs.ctrl[3]$_SDFF_PP0_", "u_regs.irq_report$_SDFF_PP0_", "u_regs.pending_profile_stored$_DFF_P_"]
+reason = "the ECO's three new flip-flops are new sinks of the clock leaves of their neighbours in the register block, and the fill and decap of the region eco1_report_irq beside the register block were removed for the new cells and placed again after routing"
 
 [[goal]]
 figure = "cells_added"
