@@ -1,6 +1,12 @@
 # hand-off views of the routed block for the SoC top
 
-VIEWS_DIR = $(BUILD)/views
+# Release 1.0 by default. Another routed database, such as an ECO's, gives its own final folder
+# (FINAL_DIR), views folder, committed folder, RTL and sign-off configuration.
+VIEWS_DIR ?= $(BUILD)/views
+COMMITTED_VIEWS_DIR ?= views
+VIEWS_DESIGN_JSON ?= $(DESIGN_JSON)
+VIEWS_RTL_DIR ?= rtl
+VIEWS_SIGNOFF_CONFIG ?= signoff/bfr.toml
 VIEW_LOGS = $(VIEWS_DIR)/logs
 VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = SS TT FF
@@ -24,8 +30,15 @@ VIEW_POWER = $(VIEWS_DIR)/bfr_top_power.txt
 VIEW_FILES = $(VIEW_GDS) $(VIEW_DEF) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_SCAN) $(VIEW_POWER)
 VIEW_MANIFEST = $(VIEWS_DIR)/manifest.tsv
 
+# The flow's own final folder is made by make final. Any other is taken as it stands, so that a
+# missing ECO database stops here and is never replaced by release 1.0's final files.
+VIEWS_FINAL = $(FINAL_DIR)/bfr_top.odb
+ifeq ($(abspath $(FINAL_DIR)),$(abspath $(BUILD)/final))
+$(VIEWS_FINAL): $(FINAL_DEF)
+endif
+
 # committed copies, which sign-off compares with the ones built here
-COMMITTED_VIEWS = views/bfr_top.lef $(foreach corner,$(VIEW_CORNERS),views/bfr_top_$(corner).lib)
+COMMITTED_VIEWS = $(addprefix $(COMMITTED_VIEWS_DIR)/,bfr_top.lef $(foreach corner,$(VIEW_CORNERS),bfr_top_$(corner).lib))
 
 .PHONY: views check-views check-views-lef check-views-liberty check-views-scan commit-views
 views check-views: NUM_CORES = $(VIEW_CORES)
@@ -38,7 +51,7 @@ $(VIEW_MANIFEST): $(VIEW_FILES) flow/views/manifest.py
 	python3 flow/views/manifest.py build "make views$(if $(VIEWS_RUN), for $(VIEWS_RUN))" $@ $(VIEW_FILES)
 
 # copies of the final layout and netlist
-$(VIEWS_DIR)/bfr_top.%: $(FINAL_DEF)
+$(VIEWS_DIR)/bfr_top.%: $(VIEWS_FINAL)
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_DIR)/bfr_top.$* $@
 
@@ -46,17 +59,17 @@ $(VIEWS_DIR)/bfr_top.%: $(FINAL_DEF)
 ifeq ($(strip $(RCX_MODELS)),)
 $(error no extraction model found in $(RCX_RULES))
 endif
-$(VIEWS_DIR)/bfr_top_rc%.spef: $(FINAL_DEF) flow/views/extract.tcl
+$(VIEWS_DIR)/bfr_top_rc%.spef: $(VIEWS_FINAL) flow/views/extract.tcl
 	mkdir -p $(VIEW_LOGS)
 	BFR_ODB=$(ROUTED_ODB) RCX_RULES=$(RCX_RULES) BFR_MODEL=$* BFR_SPEF=$@ \
 	  $(PNR_RUN) flow/views/extract.tcl > $(VIEW_LOGS)/extract_rc$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/extract_rc$*.log; exit 1)
 
 # abstract with the keep-out open on M1 to M4 and the M8 straps as supply pins
-$(VIEW_LEF): $(FINAL_DEF) flow/views/abstract.tcl flow/views/abstract.py flow/config.mk
+$(VIEW_LEF): $(VIEWS_FINAL) flow/views/abstract.tcl flow/views/abstract.py flow/config.mk
 	mkdir -p $(VIEW_LOGS) $(VIEW_WORK)
 	BFR_ODB=$(ROUTED_ODB) BFR_OUT=$(VIEW_WORK)/bfr_top.raw.lef \
 	  $(PNR_RUN) flow/views/abstract.tcl > $(VIEW_LOGS)/abstract.log 2>&1 || (tail -20 $(VIEW_LOGS)/abstract.log; exit 1)
-	python3 flow/views/abstract.py $(VIEW_WORK)/bfr_top.raw.lef $(FINAL_DEF) $(KEEPOUT_UM) $@
+	python3 flow/views/abstract.py $(VIEW_WORK)/bfr_top.raw.lef $(FINAL_DIR)/bfr_top.def $(KEEPOUT_UM) $@
 
 # The models are written from the functional constraints without the port drivers, because
 # write_timing_model would count the driver of the clock port into every arc.
@@ -69,7 +82,7 @@ $(MODEL_SDC): constraints/bfr_func.sdc constraints/bfr_common.sdc
 	cp constraints/bfr_func.sdc $@
 
 # one session for each corner, with only that corner's libraries loaded
-$(VIEWS_DIR)/bfr_top_%.lib: $(FINAL_DEF) $(VIEW_SPEF) $(MODEL_SDC) flow/views/timing_model.tcl flow/views/libraries.tcl flow/views/insertion.py
+$(VIEWS_DIR)/bfr_top_%.lib: $(VIEWS_FINAL) $(VIEW_SPEF) $(MODEL_SDC) flow/views/timing_model.tcl flow/views/libraries.tcl flow/views/insertion.py
 	mkdir -p $(VIEW_LOGS) $(VIEW_WORK)
 	PLATFORM_DIR=$(PLATFORM_DIR) BFR_CORNER=$* BFR_ODB=$(ROUTED_ODB) BFR_SPEF=$(VIEW_SPEF) BFR_SDC=$(MODEL_SDC) \
 	  BFR_OUT=$(VIEW_WORK)/bfr_top_$* $(PNR_RUN) flow/views/timing_model.tcl > $(VIEW_LOGS)/model_$*.log 2>&1 \
@@ -77,23 +90,23 @@ $(VIEWS_DIR)/bfr_top_%.lib: $(FINAL_DEF) $(VIEW_SPEF) $(MODEL_SDC) flow/views/ti
 	python3 flow/views/insertion.py $(VIEW_WORK)/bfr_top_$*.raw.lib $(VIEW_WORK)/bfr_top_$*.insertion.tsv $@
 
 # each mode's constraints with the reference pins of the slow corner written out
-$(VIEWS_DIR)/bfr_top_%.sdc: $(FINAL_DEF) $(VIEW_SPEF) constraints/bfr_%.sdc constraints/bfr_common.sdc flow/views/write_sdc.tcl flow/views/libraries.tcl
+$(VIEWS_DIR)/bfr_top_%.sdc: $(VIEWS_FINAL) $(VIEW_SPEF) constraints/bfr_%.sdc constraints/bfr_common.sdc flow/views/write_sdc.tcl flow/views/libraries.tcl
 	mkdir -p $(VIEW_LOGS)
 	PLATFORM_DIR=$(PLATFORM_DIR) BFR_CORNER=SS BFR_NETLIST=$(ROUTED_NETLIST) BFR_SPEF=$(VIEW_SPEF) \
 	  BFR_SDC=constraints/bfr_$*.sdc BFR_OUT=$@ $(STA) -no_splash -exit flow/views/write_sdc.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 \
 	  || (tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1)
 	test -s $@
 
-$(VIEW_SCAN): $(FINAL_DEF) flow/views/scan_chains.py
+$(VIEW_SCAN): $(VIEWS_FINAL) flow/views/scan_chains.py
 	python3 flow/views/scan_chains.py $(FINAL_DIR)/scan_chains.tsv $(CHAIN_SUMMARY) $@
 
 # Power and drop come from sign-off's own power and ir checks, whose activity is the bench's
 # workload simulated on the final netlist, so the current per pin rests on the same run as the limit.
-SIGNOFF_POWER_DIR = $(VIEWS_DIR)/signoff_power
+SIGNOFF_POWER_DIR ?= build/signoff/views_power_$(subst /,_,$(patsubst build/%,%,$(VIEWS_DIR)))
 SIGNOFF_CORES ?= 3
-$(SIGNOFF_POWER_DIR)/report.json: $(FINAL_DEF)
+$(SIGNOFF_POWER_DIR)/report.json: $(VIEWS_FINAL)
 	mkdir -p $(VIEWS_DIR)
-	signoff run signoff/bfr.toml --only power,ir -j $(SIGNOFF_CORES) --out $(SIGNOFF_POWER_DIR) > $(VIEWS_DIR)/signoff_power.log 2>&1 \
+	signoff run $(VIEWS_SIGNOFF_CONFIG) --only power,ir -j $(SIGNOFF_CORES) --out $(SIGNOFF_POWER_DIR) > $(VIEWS_DIR)/signoff_power.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/signoff_power.log; exit 1)
 
 $(VIEW_POWER): $(SIGNOFF_POWER_DIR)/report.json $(VIEW_DEF) flow/views/power_summary.py
@@ -101,12 +114,17 @@ $(VIEW_POWER): $(SIGNOFF_POWER_DIR)/report.json $(VIEW_DEF) flow/views/power_sum
 
 # committed views, taken from a finished build
 commit-views: $(VIEW_MANIFEST)
-	mkdir -p views
-	cp $(VIEW_LEF) $(VIEW_LIBS) views/
-	python3 flow/views/manifest.py commit $(VIEW_MANIFEST) views/manifest.tsv $(COMMITTED_VIEWS)
+	mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $(VIEW_LEF) $(VIEW_LIBS) $(COMMITTED_VIEWS_DIR)/
+	python3 flow/views/manifest.py commit $(VIEW_MANIFEST) $(COMMITTED_VIEWS_DIR)/manifest.tsv $(COMMITTED_VIEWS)
 
 # checks of each view against the design that it came from
 CHECK_DIR = $(VIEWS_DIR)/checks
+
+# the netlist is proved equal to the files of the design list, each taken from VIEWS_RTL_DIR
+VIEWS_RTL_FILES = $(addprefix $(abspath $(VIEWS_RTL_DIR))/,$(notdir $(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VIEWS_DESIGN_JSON))))
+
 # The model may be at most 2 ps optimistic on any arc. Its hold arcs come out up to 10 ps longer
 # than the block's worst endpoint, which is safe at the top, so pessimism is allowed up to 12 ps.
 OPTIMISTIC_PS = 2
