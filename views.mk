@@ -125,6 +125,14 @@ CHECK_DIR = $(VIEWS_DIR)/checks
 VIEWS_RTL_FILES = $(addprefix $(abspath $(VIEWS_RTL_DIR))/,$(notdir $(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VIEWS_DESIGN_JSON))))
 
+# a copy of the final netlist with one input of the D cone of u_regs.axil_rvalid inverted, on which
+# the equivalence check must fail with a difference (check-views-netlist-bad)
+BAD_NETLIST_DIR = $(VIEWS_DIR)/bad_netlist
+BAD_NETLIST = $(BAD_NETLIST_DIR)/bfr_top.v
+$(BAD_NETLIST): $(VIEW_NETLIST) checks/views/bad_netlist.py
+	mkdir -p $(@D)
+	python3 checks/views/bad_netlist.py $(VIEW_NETLIST) u_regs.axil_rvalid B $@
+
 # The model may be at most 2 ps optimistic on any arc. Its hold arcs come out up to 10 ps longer
 # than the block's worst endpoint, which is safe at the top, so pessimism is allowed up to 12 ps.
 OPTIMISTIC_PS = 2
