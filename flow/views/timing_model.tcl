@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(BFR_ODB)
 # the layout times crosstalk, and these figures are on plain tables as sign-off reads them
 source $::env(TOOL_PLAIN_TCL)
+source $::env(TOOL_VIEWS_TCL)
 read_spef $::env(BFR_SPEF)
 set ::clock_tree_built 1
 source $::env(BFR_SDC)
