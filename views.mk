@@ -133,10 +133,9 @@ $(BAD_NETLIST): $(VIEW_NETLIST) checks/views/bad_netlist.py
 	mkdir -p $(@D)
 	python3 checks/views/bad_netlist.py $(VIEW_NETLIST) u_regs.axil_rvalid B $@
 
-# The model may be at most 2 ps optimistic on any arc. Its hold arcs come out up to 10 ps longer
-# than the block's worst endpoint, which is safe at the top, so pessimism is allowed up to 12 ps.
+# every arc of the model within 2 ps of the block's figure
 OPTIMISTIC_PS = 2
-PESSIMISTIC_PS = 12
+PESSIMISTIC_PS = 2
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/block_$(corner).tsv)
 check-views: check-views-lef check-views-liberty check-views-netlist check-views-scan
 
