@@ -46,5 +46,7 @@ check-views-netlist: $(VIEWS_EQ_NETLIST)
 VIEWS_EQ_BAD_DIR = $(shell readlink -m $(BAD_NETLIST_DIR))/equivalence
 check-views-netlist-bad: $(BAD_NETLIST)
 	! $(MAKE) --no-print-directory check-views-netlist VIEWS_EQ_NETLIST=$(BAD_NETLIST) VIEWS_EQ_DIR=$(VIEWS_EQ_BAD_DIR)
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print("verdict:", report["verdict"], "exit", report["exit_code"]); sys.exit(report["exit_code"] != 1)' \
-	  $(VIEWS_EQ_BAD_DIR)/report.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  first = (report.get("comparison", {}).get("differences") or [{}])[0]; \
+	  print("bad netlist: exit %s, difference at %s in frame %s, %.0f s" % (report["exit_code"], first.get("golden"), \
+	  first.get("frames"), report["resources"]["wall_s"])); sys.exit(report["exit_code"] != 1 or not first)' $(VIEWS_EQ_BAD_DIR)/report.json
