@@ -51,9 +51,10 @@ without new committed views fails there.
      - size, SHA-256 and run of each built view
      - ``flow/views/manifest.py``
 
-``make views`` took about 25 minutes on run 013, most of it in sign-off's
-power and ir checks (935 s and 1,185 s on 3 threads, ``SIGNOFF_CORES``). The
-timing models, abstract and parasitics take a few minutes.
+``make views`` took about 22 minutes on run 013, most of it in sign-off's
+power and ir checks, which run side by side (883 s and 1,078 s on 3 threads,
+``SIGNOFF_CORES``). The timing models, abstract and parasitics take a few
+minutes.
 
 Abstract
 --------
@@ -76,6 +77,12 @@ Each model is written in a session of its own, in which only the libraries of
 its corner are loaded, from the functional constraints less the
 ``set_driving_cell`` lines. A port driver in the constraints would be counted
 into every arc of the model, and the top drives the ports itself.
+
+The place-and-route tool times the inputs of a gate that share one net as
+switching together, unless told otherwise. OpenSTA, in sign-off and in the
+check below, times them one at a time, so the models' sessions do the same.
+Timed together, the AO332x1 ``u_regs._0806_`` on the ``axil_arvalid`` path,
+whose A1 and B1 are on one net, is 16.9 ps slower at SS for a falling output.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +218,8 @@ reports go to ``build/bfr/views/checks``, and the equivalence job to
      - each model, in a wrapper of the block's ports, against the routed
        netlist with the same parasitics at the same corner, both timed by
        OpenSTA: the setup and hold requirement of every input and the latest
-       and earliest output arrival, at most 2 ps optimistic and at most 12 ps
-       pessimistic; and the clock tree paths equal to the registers' mean
-       arrival
+       and earliest output arrival, within 2 ps of the block's figure either
+       way; and the clock tree paths equal to the registers' mean arrival
    * - ``check-views-netlist``
      - final netlist
      - equivalence with the RTL, scan outputs apart and ``scan_en`` at 0
@@ -223,12 +229,7 @@ reports go to ``build/bfr/views/checks``, and the equivalence job to
        flip-flop order equal the order traced through the netlist; length and
        polarity equal those shifted in the simulation
 
-The hold arc of an input is the latest clock arrival plus hold time over all
-the endpoints of the port, less the shortest data path over all of them, each
-taken apart. It can therefore lie up to about 10 ps above the worst single
-endpoint, which is safe at the top, so the check allows 12 ps of pessimism.
-
-Results on run 013:
+Results on run 013 (views of commit 691ce5e):
 
 .. list-table::
    :header-rows: 1
@@ -240,34 +241,56 @@ Results on run 013:
      - pass
      - 216.0 x 143.64 um, 281 signal pins, 17 shapes on each of VDD and VSS
    * - model at SS
-     - miss
-     - the setup of ``axil_arvalid`` is 16.34 ps pessimistic (model 223.76 ps,
-       block 207.42 ps); hold 8.48 ps; outputs within 0.5 ps; most optimistic
-       0.14 ps
+     - pass
+     - most pessimistic 0.48 ps (``scan_out[0]``, latest output), most
+       optimistic 0.14 ps; setup of ``axil_arvalid`` 207.51 ps against the
+       block's 207.42 ps
    * - model at TT
      - pass
-     - most pessimistic 10.52 ps (setup of ``axil_arvalid``), most optimistic
-       0.14 ps
+     - most pessimistic 0.35 ps, most optimistic 0.14 ps
    * - model at FF
      - pass
-     - most pessimistic 7.16 ps (setup of ``axil_arvalid``), most optimistic
-       0.11 ps
+     - most pessimistic 0.32 ps, most optimistic 0.11 ps
    * - final netlist
      - equivalent
-     - proved in 42 s on 4 threads
+     - proved in 46 s on 4 threads
    * - scan chains
      - pass
      - 13,170 of 13,170 flip-flops on the eight chains, 2,036 shift cycles,
        lengths and polarities equal in the netlist, the simulation and the
        stitch record
 
-The SS model misses only by pessimism, on the register port's
-``axil_arvalid``. It is safe at the top but fails the check, and stands as an
-open item of the views. The block's own figure for that arc was traced path by
-path (366.90 ps of data, 20.22 ps of setup and a clock arrival of 179.70 ps
-give 207.42 ps), and leaving out the credit for the tree shared inside the
-clock gate did not move it, so the difference lies in the model's clock of the
-register-clock domain. Its cause was not found.
+Before the models were written with inputs timed one at a time, the SS model
+failed the check. Its setup arc of ``axil_arvalid`` was 16.34 ps above the
+block's (223.76 ps against 207.42 ps), while the clock arrival at the
+capturing register ``u_regs.axil_rdata[2]`` was the same in the model's
+session and the block's (179.67 and 179.70 ps at SS). The data path differed
+at one gate. The falling edge through ``u_regs._0806_`` took 82.01 ps in the
+model's session and 65.07 ps in OpenSTA, because both A1 and B1 of that
+AO332x1 hang on the net from ``rebuffer1047``. The rising edge differed by
+5.6 ps, and the hold arcs of ``axil_awaddr[6]`` and ``axil_awaddr[7]`` and the
+setup arc of ``axil_wdata[0]`` had the same cause. Those hold arcs had been
+taken as a property of the model writer, and pessimism was allowed up to
+12 ps for them. Every arc now agrees within 0.5 ps, so the check allows 2 ps
+either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Most pessimistic arc, run 013 models of commit 6cfb3e9
+     - Most pessimistic arc, now
+   * - SS
+     - 16.34 ps (setup of ``axil_arvalid``), hold 8.48 ps (``axil_awaddr[6]``)
+     - 0.48 ps (``scan_out[0]``), setup 0.44 ps, hold 0.04 ps
+   * - TT
+     - 10.52 ps (setup of ``axil_arvalid``)
+     - 0.35 ps (``scan_out[2]``)
+   * - FF
+     - 7.16 ps (setup of ``axil_arvalid``)
+     - 0.32 ps (``scan_out[3]``)
+
+The abstract and the clock tree paths came out unchanged.
 
 Each check was seen to fail on a bad input, given through the make variables
 that name the view under test:
@@ -287,16 +310,78 @@ that name the view under test:
      - ``CHECK_LIB_DIR``: the FF model with every setup value of
        ``fb_axis_tdata[25]`` lowered by 10 ps
      - miss: 10.00 ps optimistic (model 4.10 ps, block 14.10 ps)
+   * - ``check-views-liberty``
+     - ``CHECK_LIB_DIR``: the SS model of commit 6cfb3e9, written with joint
+       inputs
+     - miss at 2 ps: six arcs, the largest the setup of ``axil_arvalid``,
+       16.34 ps pessimistic
    * - ``check-views-netlist``
-     - ``VIEWS_EQ_NETLIST``: the final netlist with one AND2 cell of butterfly
-       unit 1 replaced by an OR2
-     - fail: no verdict within the 540 s budget (exit 2), which the check
-       counts as a failure; the difference was not located
+     - ``make check-views-netlist-bad``: the final netlist with input B of
+       the NOR2 ``u_regs._1133_``, in the D cone of ``u_regs.axil_rvalid``,
+       inverted
+     - fail with a difference: ``axil_rvalid`` differs in frame 17 (exit 1),
+       found in 418 s of the 540 s budget
    * - ``check-views-scan``
      - ``CHECK_SCAN``: the chain file with the second and third flip-flops of
        chain 0 swapped
      - miss: the order differs from the netlist at position 2
 
-The proof on the bad netlist ended without a verdict, not with a
-counterexample, so it shows that the check does not pass a changed netlist
-but not that it would name the change.
+``make check-views-netlist-bad`` writes the changed copy into
+``build/bfr/views/bad_netlist`` and runs the netlist check on it in a folder
+of its own there. It passes only where the check fails with a difference. A
+proof that ends without a verdict fails it. The inverter sits between the
+net ``u_regs._0575_`` and the gate, so ``axil_rvalid`` rises after the reset
+with no read. The two lines of the run were::
+
+  build/bfr/views/bad_netlist/bfr_top.v: input B of \u_regs._1133_ (NOR2x1_ASAP7_75t_R), net \u_regs._0575_, inverted in the D cone of \u_regs.axil_rvalid$_SDFF_PP0_
+  bad netlist: exit 1, difference at axil_rvalid in frame 17, 418 s
+
+The run was made twice, with the same result and time. It uses 77% of the
+budget, so a slower machine could see it end without a verdict. The check
+names the inverter among its suspect cells but gives an input buffer of
+``axil_araddr[2]`` first, and its waves (``difference.vcd``) are marked
+incomplete, so it shows that a changed register cone is found, not where.
+The tools' notes hold the checker's own lines. An earlier bad input, one AND2
+of butterfly unit 1 replaced by an OR2, ended without a verdict within the
+budget.
+
+Views of another database
+-------------------------
+
+The same targets build, check and commit the views of another routed database,
+such as that of an ECO, when it is named by these make variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Release 1.0
+     - Meaning
+   * - ``FINAL_DIR``
+     - ``build/bfr/final``
+     - final DEF, database, GDS, netlist and chain files
+   * - ``VIEWS_DIR``
+     - ``build/bfr/views``
+     - built views, checks and the equivalence job
+   * - ``COMMITTED_VIEWS_DIR``
+     - ``views``
+     - committed abstract, models and manifest
+   * - ``VIEWS_RTL_DIR``
+     - ``rtl``
+     - folder of the RTL that the netlist is proved against
+   * - ``VIEWS_DESIGN_JSON``
+     - ``design.json``
+     - design list whose files are taken from ``VIEWS_RTL_DIR``
+   * - ``VIEWS_SIGNOFF_CONFIG``
+     - ``signoff/bfr.toml``
+     - sign-off configuration of the power and ir checks
+   * - ``VIEWS_RUN``
+     - ``run 013``
+     - run named in the manifest
+
+Only the flow's own final folder is built by ``make final``. Any other must
+exist, and make stops where it does not, so the views of a missing database
+are never built from release 1.0's files. The constraints stay those of
+``constraints/``, and the equivalence job keeps the hints of release 1.0's
+synthesis unless ``VIEWS_EQ_HINTS`` names others. The power and ir run goes to
+``build/signoff/views_power_`` followed by the views folder's name.
