@@ -10,7 +10,7 @@ ifneq ($(BUILD),$(ECO_DIR)/bfr)
 ECO_SRC = $(ECO_DIR)/src
 ECO_JSON = $(ECO_SRC)/design.json
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED = rtl tb tests model design.json doc/plan.rst doc/interface.rst checks/four_state
+ECO_COPIED = rtl tb design.json checks/four_state
 ECO_SYNTH_NETLIST = $(ECO_DIR)/bfr/synth/bfr_top.v
 ECO_RESULTS = $(ORFS_HOME)/results/asap7/bfr/eco1
 ECO_FINAL_DIR = $(ECO_DIR)/final
@@ -26,13 +26,20 @@ $(STAMP_DIR)/eco_sources.sha256: always
 # the patched copy of the sources
 eco-sources: $(ECO_JSON)
 
+# Synthesis reads a design list's files from its own folder and sign-off from the project's root, so
+# sign-off gets a second list that names the patched copies from the root.
+ECO_SIGNOFF_JSON = $(ECO_DIR)/design.json
+
 $(ECO_JSON): $(STAMP_DIR)/eco_sources.sha256
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/doc $(ECO_SRC)/checks
-	cp -r rtl tb tests model design.json $(ECO_SRC)/
-	cp doc/plan.rst doc/interface.rst $(ECO_SRC)/doc/
+	mkdir -p $(ECO_SRC)/checks
+	cp -r rtl tb design.json $(ECO_SRC)/
 	cp -r checks/four_state $(ECO_SRC)/checks/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[3] + name for name in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[3] + name for name in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $@ $(ECO_SIGNOFF_JSON) $(ECO_SRC)/
 
 # the patched RTL, synthesized as release 1.0 was: sign-off proves the ECO netlist equal to it
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -77,11 +84,30 @@ eco1-signoff:
 	signoff run signoff/bfr_eco1.toml --out build/signoff/eco1 $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) eco1-own-verdict || status=1; exit $$status
 
+# hand-off views of the ECO design, built and checked by the rules of release 1.0's views
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_VIEWS_VARS = FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) COMMITTED_VIEWS_DIR=views/eco1 \
+  VIEWS_RTL_DIR=$(ECO_SRC)/rtl VIEWS_DESIGN_JSON=$(ECO_JSON) VIEWS_SIGNOFF_CONFIG=signoff/bfr_eco1.toml \
+  VIEWS_EQ_HINTS=$(ECO_DIR)/bfr/synth/stages
+.PHONY: eco1-views eco1-views-built eco1-check-views eco1-commit-views
+
+eco1-views-built: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) $(ECO_VIEWS_DIR)/bfr_top.lef $(foreach corner,SS TT FF,$(ECO_VIEWS_DIR)/bfr_top_$(corner).lib)
+
+eco1-views: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) views VIEWS_RUN='$(VIEWS_RUN)'
+
+eco1-check-views: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) check-views
+
+eco1-commit-views: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) commit-views VIEWS_RUN='$(VIEWS_RUN)'
+
 # the project's own checks on the ECO design; stage margins and correlation belong to release 1.0's flow
 ECO_OWN_DIR = $(ECO_DIR)/own
 ECO_REPORTS = runs/eco1
-ECO_OWN_CHECKS = eco1-check-floorplan eco1-check-scan eco1-scan-shift eco1-four-state eco1-utilization eco1-slvt-routed
-.PHONY: eco1-own-checks eco1-own-verdict $(ECO_OWN_CHECKS)
+ECO_OWN_CHECKS = eco1-check-floorplan eco1-check-scan eco1-scan-shift eco1-four-state eco1-utilization eco1-slvt-routed eco1-check-views
+.PHONY: eco1-own-checks eco1-own-verdict $(filter-out eco1-check-views,$(ECO_OWN_CHECKS))
 
 eco1-own-checks: $(ECO_OWN_CHECKS)
 

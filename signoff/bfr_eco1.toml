@@ -1,6 +1,6 @@
 include = "signoff/bfr.limits.toml"
 name = "bfr-eco1"
-design = "build/eco1/src/design.json"
+design = "build/eco1/design.json"
 
 [files]
 synth = "build/eco1/bfr/synth/bfr_top.v"
