@@ -515,3 +515,278 @@ Not checked
   synthesized netlist the macro instances keep ``g_bank[b]`` in their escaped
   names, which is what the macro model looks for, but no netlist run has
   confirmed it.
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 adds the report interrupt of the design specification, section
+ECO 1. The testbench and run list of release 1.0 stay as they are. Their
+changes are the patches ``eco/report_irq_tb.patch`` and
+``eco/report_irq_design.patch``, which ``make eco-sources`` applies with the RTL
+patch to a copy in build/eco1/src, and ``signoff/bfr_eco1.toml`` runs that copy.
+The copy's design.json names the copied RTL and testbench by their path from the
+repository root (``build/eco1/src/rtl/...``), because sign-off reads every path
+in design.json from the root. With the release 1.0 names it simulated the
+release 1.0 RTL and testbench, and passed.
+
+Changes to the eleven runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - Release 1.1
+   * - ID bits 15:8 (every run, and ordering's reads at 0x00 and 0x02)
+     - 0x01
+     - 0x02
+   * - CTRL
+     - bits 2:0, with 0xFFFFFFF8 as the upper-bits write
+     - bits 3:0, with 0xFFFFFFF0 as the upper-bits write
+   * - IRQ_STATUS
+     - bits 1:0
+     - bits 2:0, with REPORT expected after a store: workload 0x5, ordering
+       0x7 and 0x5, resets_core 0x6 and 0x7. REPORT is expected clear in
+       malformed (drops only, 0x2) and after the register reset of
+       resets_reg (0x1)
+
+The run report_irq
+~~~~~~~~~~~~~~~~~~
+
+The run sends cb0 (slot 1) for every store unless the table names another
+report. While REPORT_IRQ_EN is the only enable, a monitor holds ``irq`` to the
+profile stores seen at the bank macro models (section Profile bank enables):
+``irq`` may rise only 1 to 12 core cycles after the last profile write of an
+ingest, and it must be high within 12 cycles of every store. A store is watched
+by reading REPORTS_OK, IRQ_STATUS and STATUS in turn until REPORT and the slot's
+SLOT_VALID both read 1. Because IRQ_STATUS is read before STATUS, a REPORT read
+as 1 with SLOT_VALID read 0 afterwards is a failure, and REPORT must read 1 in
+the first IRQ_STATUS read after SLOT_VALID reads 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Step
+     - Stimulus
+     - Checks
+   * - register fields
+     - power-up reset, then REPORT_IRQ_EN written
+     - ID bits 31:8 read 0x424602, CTRL and IRQ_STATUS read 0 after reset,
+       CTRL reads 0x8 after the write, ``irq`` low without REPORT
+   * - first store
+     - one report
+     - REPORT with SLOT_VALID[1], REPORTS_OK read ahead of the store while
+       REPORT reads 0, ``irq`` low after a write of 1 to bit 2
+   * - ingest behind a replay (E1)
+     - a replay of slot 1, and wl3 (slot 3) sent once it runs
+     - REPORTS_OK counts wl3 during the replay while REPORT and SLOT_VALID[3]
+       read 0, and REPORT comes with SLOT_VALID[3] after the replay
+   * - RW1C and enables
+     - DONE from the replay, ERROR from a refused replay of slot 2
+     - writes of 0 and of bits 31:3 clear nothing, bit 2 alone clears REPORT
+       and keeps DONE and ERROR, ``irq`` for all eight settings of the three
+       enables with IRQ_STATUS at 0x7, 0x3 and 0x4
+   * - clear at the store event
+     - three stores with REPORT at 1, each with a write of 1 to bit 2 aimed
+       one register cycle before, at, and one cycle after the edge that takes
+       the store event
+     - ``irq`` in every register cycle, then REPORT. In turn, ``irq`` is low
+       for one cycle and REPORT reads 1, ``irq`` stays high and REPORT reads
+       1, and ``irq`` is low from the clear on and REPORT reads 0
+   * - register reset in mid-traffic
+     - minimum-length register reset 300 cycles into an ingest, REPORT and
+       REPORT_IRQ_EN set
+     - the first read, issued in the first cycle after the release, is
+       accepted within 8 core cycles and gives CTRL 0, then IRQ_STATUS 0 and
+       ``irq`` low. The ingest goes on, and its store sets REPORT again
+   * - register reset over a store
+     - register reset from 200 cycles before the expected store to 40 after it
+     - the store falls inside the reset, IRQ_STATUS reads 0 after it and
+       SLOT_VALID[1] reads 1
+   * - core reset before the store (E1)
+     - minimum-length core reset 1,000 cycles into an ingest
+     - no store, REPORTS_OK has counted the report, REPORT and STATUS read 0
+   * - MAC reset after ``tlast`` (E1)
+     - the last beat held until the front end waits for it, then a
+       minimum-length MAC reset 60 mac_clk cycles after ``tlast``
+     - no store, one more drop, ERROR set, REPORT 0, SLOT_VALID[1] 0
+   * - store after the resets
+     - one report
+     - REPORT with SLOT_VALID[1]
+
+The clear is aimed from what the bench sees at the bank pins. An ingest's last
+profile write comes a fixed span after its first (2,012 core cycles at two
+units), and ``irq`` shows the store event a fixed offset after the last write
+for each core phase of that write. Both are measured on earlier stores, as is
+the delay from a clear's accept edge to ``irq``. When the next ingest starts,
+its first write fixes the expected edge of the store event, and the clear is
+held back so that its accept edge makes the two take effect in one register
+cycle, or one cycle apart. A case counts as hit only if the clear was accepted
+at the aimed edge and the last write came in the expected cycle. Otherwise the
+store only measures the offset and the next store is tried, and the run fails
+if the three cases are not hit within five stores. The judgment rests on the
+ports (``irq`` and IRQ_STATUS), and the bank pins give only the timing.
+
+A sweep in the patched RTL showed that the unpacker counts a report in the
+cycle its corner-turn buffer completes. A MAC reset up to 126 mac_clk cycles
+after ``tlast`` cut the report, and from 127 cycles on it was counted and
+stored, so no delay gives a report that is counted but not stored. The MAC
+step therefore checks only that a report cut after its ``tlast`` sets nothing.
+The replay and core reset steps are the ones that tell a REPORT taken from the
+store from one taken at the unpacker's count.
+
+Interpretations for release 1.1:
+
+- "REPORT reads 1 at most about two reg_clk cycles after SLOT_VALID" is taken
+  as REPORT read 1 in the IRQ_STATUS read after the STATUS read that shows
+  SLOT_VALID (six register cycles later), and ``irq`` high within 12 core
+  cycles of the last profile write.
+- A store event that arrives while the register domain is in reset is dropped,
+  so REPORT stays 0 after the reset.
+- A report cut by a MAC reset after its ``tlast`` counts in REPORTS_DROPPED and
+  sets ERROR, as a report cut after its header does.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the function run ``build/signoff/eco1_function2`` (run record "Testbench
+of the report interrupt"). CPU seconds are Verilator's own figure for each run
+on one thread, with the runs repeated one after another from their ``.cmd``
+files on a quiet machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Checks
+     - Core cycles
+     - CPU (s)
+   * - workload
+     - pass
+     - 20
+     - 201,246
+     - 3.3
+   * - ordering (two seeds)
+     - pass
+     - 87
+     - 237,173 and 237,171
+     - 4.0 and 4.1
+   * - backpressure
+     - pass
+     - 11
+     - 67,195
+     - 1.2
+   * - malformed
+     - pass
+     - 17
+     - 81,135
+     - 1.4
+   * - resets_core (two seeds)
+     - pass
+     - 36
+     - 67,851 and 67,853
+     - 1.3 and 1.2
+   * - resets_mac (two seeds)
+     - pass
+     - 58
+     - 179,029 and 179,033
+     - 3.0 and 3.0
+   * - resets_reg (two seeds)
+     - pass
+     - 40
+     - 145,433 and 145,435
+     - 2.5 and 2.6
+   * - report_irq
+     - pass
+     - 52
+     - 126,459
+     - 2.1
+
+The twelve runs take 29.8 s together. Inside the function run, on a loaded
+machine, sign-off gave ``rtl_simulation_s`` 37.7 s against the budget of 40 s.
+Lines reached are 1,547 of 1,550 (99.8%) and branches 819 of 822 (99.6%), the
+same three items as in release 1.0.
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+``--seed`` gives another draw. Mutants on the patched lines of bfr_regs.sv,
+bfr_top.sv and bfr_transform.sv are few in each draw, so seven more draws
+were run (``build/signoff/eco1_mutants_seedN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+     - Mutants on the patched lines
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - bfr_regs.sv:207, REPORT's hold term stuck at 0 and its clear term
+       stuck at 0, both caught first by resets_core through its IRQ_STATUS
+       reads
+   * - seed 2
+     - 29 of 30
+     - 16 of 20
+     - bfr_regs.sv:229, DONE_IRQ_EN inverted in the ``irq`` term, caught
+       by report_irq
+   * - seed 3
+     - 27 of 30
+     - 18 of 20
+     - none
+   * - seed 4
+     - 29 of 30
+     - 19 of 20
+     - none
+   * - seed 5
+     - 29 of 30
+     - 18 of 20
+     - bfr_regs.sv:146, the CTRL write condition inverted, caught by
+       report_irq. bfr_regs.sv:80, the core reset term of the store event's
+       pending flag stuck at 1, survived
+   * - seed 6
+     - 29 of 30
+     - 18 of 20
+     - none
+   * - seed 7
+     - 28 of 30
+     - 19 of 20
+     - bfr_regs.sv:206, the clear of ERROR stuck at 0, caught by report_irq
+   * - seed 8
+     - 26 of 30
+     - 17 of 20
+     - none
+
+Every draw passes both bars. Six of the seven mutants on the patched lines were
+caught. The survivors of the other draws are in release 1.0 logic.
+
+The survivor on bfr_regs.sv:80 lets a store event through in the one core cycle
+in which the core's reset has reached the register block but not yet the
+transform. It shows only with a core reset timed so that this cycle is the
+store's own. The testbench sees the store only as the last profile write at the
+bank pins, and the cycle in which the store event is raised lies one or two
+cycles after that write. The specification says that the event is dropped while
+the core is in reset, and also that the logic enters reset two edges after the
+port, so it does not fix this cycle's outcome either. No test was added for it.
+The interface document must first state from which edge after ``core_rst_n`` is
+sampled low a store event is dropped.
+
+The bench patched for release 1.1 was also run on the release 1.0 RTL, where
+report_irq must fail. It fails 28 of 61 checks, the first of them::
+
+  check ID identifier and version = 0x42460100, expected 0x42460200: FAIL
+  check CTRL with REPORT_IRQ_EN = 0x00000000, expected 0x00000008: FAIL
+  check irq low 12 core cycles after the profile store in core cycle 10102: FAIL
+  check cb0: REPORT still 0 one read after SLOT_VALID[1] read 1: FAIL
+
+Not checked in release 1.1:
+
+- A core reset in the cycles around the store itself, for the reason given
+  with the surviving mutant above.
+- Two store events in one register cycle. Ingests are at least 2,012 cycles
+  apart at two units, so the event's pending count never exceeds one.
+- The testbench on the ECO netlists (sign-off's gatesim check) and in the
+  team's simulator.
