@@ -774,8 +774,12 @@ port, so it does not fix this cycle's outcome either. No test was added for it.
 The interface document must first state from which edge after ``core_rst_n`` is
 sampled low a store event is dropped.
 
-The bench patched for release 1.1 was also run on the release 1.0 RTL, where
-report_irq must fail. It fails 28 of 61 checks, the first of them::
+The bench was also run on copies of the patched RTL with REPORT fed from
+REPORTS_OK's event (the fault of finding E1) and with a clear that wins over a
+store event in the same cycle. report_irq fails 24 of 65 checks on the first,
+from the first store on, and on the second it fails the aimed same-cycle case
+and the case after it. On the release 1.0 RTL it fails 28 of 61 checks, the
+first of them::
 
   check ID identifier and version = 0x42460100, expected 0x42460200: FAIL
   check CTRL with REPORT_IRQ_EN = 0x00000000, expected 0x00000008: FAIL

@@ -4,8 +4,8 @@ Testbench of the report interrupt
 The bench changes for release 1.1 are ``eco/report_irq_tb.patch`` and
 ``eco/report_irq_design.patch``. They were written from the ECO 1 section of the
 design specification, findings E1 to E5 of the design review and the interface
-of release 1.0, and the RTL patch was read only to diagnose the surviving mutant
-below. The verification plan (section Release 1.1) describes the new run
+of release 1.0. The RTL patch was read only after report_irq was written, to
+diagnose the surviving mutant and to make the bad inputs below. The verification plan (section Release 1.1) describes the new run
 report_irq and the changes to the eleven runs.
 
 Sign-off read the release 1.0 sources
@@ -165,10 +165,25 @@ with ``+test=report_irq``. It fails 28 of 61 checks and ends with BENCH FAIL::
   test report_irq: 61 checks, 28 failed, 8192 precoder beats, 141947 core cycles
   BENCH FAIL
 
+Two copies of the patched RTL in build/ (not committed) were run the same way.
+In the first, bfr_top feeds the register block's store input from REPORTS_OK's
+event, which is the fault of finding E1. It fails 24 of 65 checks, at the first
+store and again behind the replay::
+
+  check irq rose in core cycle 7842, not within 12 cycles after a profile store (last in 0): FAIL
+  check cb0: REPORT read 1 before SLOT_VALID[1] (core cycle 7855): FAIL
+  check wl3 behind a replay: REPORT read 1 before SLOT_VALID[3] (core cycle 18177): FAIL
+
+In the second, bfr_regs lets a clear win over a store event in the same
+register cycle. Only the aimed case fails, and the case after it, which then
+starts with REPORT already 0::
+
+  check clear and store event in the same register cycle: irq wrong in 13 of 33 cycles, then REPORT = 0, expected 1: FAIL
+  check clear one register cycle after the store event: irq wrong in 19 of 32 cycles, then REPORT = 0, expected 0: FAIL
+  test report_irq: 52 checks, 2 failed, 8192 precoder beats, 126459 core cycles
+
 Not run
 -------
 
-- No RTL with REPORT taken from the unpacker's count (the fault of finding E1)
-  was built, so the replay and core reset steps were not seen to fail on it.
-  No draw placed a mutant on the store event's source in bfr_transform.sv.
 - The gatesim check, the team's simulator and the ECO netlists were not run.
+- No draw placed a mutant on the store event's source in bfr_transform.sv.
