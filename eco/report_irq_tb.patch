@@ -398,8 +398,8 @@
 +    end
 +  endtask
 +
-+  // the clear is aimed from the ingest's first profile write, its span and the irq offset already
-+  // seen for a store in the same core phase, so it runs in the ingest before the one it aims at
++  // the clear is aimed when the ingest's first profile write is seen, from the span of earlier
++  // ingests and the irq offset already seen for a store in the same core phase
 +  longint clear_offset = -1;
 +
 +  task automatic clear_at_store(int shift, output bit aimed);
