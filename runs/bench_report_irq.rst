@@ -82,7 +82,7 @@ Sign-off's own figure inside the loaded run was 37.7 s against the 40 s budget.
      - 34.4 s
      - 29.8 s
 
-The two run-time figures come from different sessions of the same machine and
+The two run-time figures were measured at different times on the same machine and
 are not a measured speed-up.
 
 Other draws
