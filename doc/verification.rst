@@ -705,8 +705,9 @@ files on a quiet machine.
      - 126,459
      - 2.1
 
-The twelve runs take 29.8 s together. Inside the function run, on a loaded
-machine, sign-off gave ``rtl_simulation_s`` 37.7 s against the budget of 40 s.
+The twelve runs take 29.8 s together on one thread. Sign-off runs four at a
+time and adds their times, which gave ``rtl_simulation_s`` 37.7 s in the
+function run and 50.2 s in a later bench run, against the budget of 40 s.
 Lines reached are 1,547 of 1,550 (99.8%) and branches 819 of 822 (99.6%), the
 same three items as in release 1.0.
 

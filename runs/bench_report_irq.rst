@@ -56,6 +56,16 @@ and the eleven runs passed with the same check counts and cycle counts as in
 release 1.0. Run one after another on a quiet machine from their ``.cmd``
 files, the twelve runs took 29.8 s of CPU, of which report_irq took 2.1 s.
 Sign-off's own figure inside the loaded run was 37.7 s against the 40 s budget.
+A last design and bench run on the committed patches, on a quiet machine
+(``build/signoff/eco1_bench_final``, 16 of 16 items), gave 50.2 s and the note::
+
+  note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+
+Sign-off starts four runs at a time, and each then took about 1.7 times its
+single-thread time (report_irq 3.6 s against 2.1 s). The eleven runs of release
+1.0 gave the same 50 s note in the run record "Profile bank enables in the
+testbench", so the sign-off figure is over 40 s with or without report_irq, and
+only the single-thread total of 29.8 s is within the budget.
 
 .. list-table::
    :header-rows: 1
