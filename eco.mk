@@ -52,10 +52,11 @@ eco1: $(ECO_FINAL_DEF)
 
 eco1-layout: $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DEF) $(ECO_SYNTH_NETLIST) $(ECO_SCRIPTS) constraints/bfr_flow.sdc constraints/bfr_common.sdc
+# the script builds the gates of the RTL patch, so it is redone when either changes
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DEF) eco/report_irq_rtl.patch $(ECO_SCRIPTS) constraints/bfr_flow.sdc constraints/bfr_common.sdc
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	BFR_START_ODB=$(FINAL_DIR)/bfr_top.odb BFR_START_SPEF=$(FINAL_DIR)/bfr_top.spef BFR_START_CHAINS=$(FINAL_DIR)/scan_chains.tsv \
-	  BFR_SDC=constraints/bfr_flow.sdc BFR_ECO_NETLIST=$(ECO_SYNTH_NETLIST) BFR_OUT=$(ECO_RESULTS) BFR_LAYER_RC=$(LAYER_RC) \
+	  BFR_SDC=constraints/bfr_flow.sdc BFR_OUT=$(ECO_RESULTS) BFR_LAYER_RC=$(LAYER_RC) \
 	  BFR_DONT_USE="$(DONT_USE_CELLS)" \
 	  $(PNR_RUN) flow/eco1/report_irq.tcl > $(ECO_RESULTS)/eco1.log 2>&1 || (tail -40 $(ECO_RESULTS)/eco1.log; exit 1)
 	grep '^eco1:' $(ECO_RESULTS)/eco1.log
