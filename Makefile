@@ -207,8 +207,8 @@ own-verdict:
 	done
 	python3 checks/own_verdict.py $(OWN_DIR)/status.tsv $(OWN_OPEN_ITEMS) '$(OWN_KEYS)'
 
-# continuous integration: bench and mutants, the model's self-tests, then the flow
-ci: ci-function ci-model ci-flow
+# continuous integration: bench and mutants, the bench of ECO 1, the model's self-tests, then the flow
+ci: ci-function ci-eco ci-model ci-flow
 
 ci-function:
 	signoff run signoff/bfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -75,6 +75,11 @@ $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.def $@
 
 
+# the patched bench on the patched RTL, in continuous integration
+.PHONY: ci-eco
+ci-eco: $(ECO_JSON)
+	signoff run signoff/bfr_eco1.toml --only design,bench --out build/signoff/eco1_function
+
 # ECO 1 after release 1.0: its layout, views, sign-off and own checks
 .PHONY: eco1-signoff
 eco1-signoff:
