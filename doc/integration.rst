@@ -582,9 +582,10 @@ Not analysed
   figure that rests on them is an estimate, and their paths carry a 10%
   derate.
 - Each Liberty model is compared with the routed block at its corner (views
-  document, section Checks). On run 013 the TT and FF models pass, and the SS
-  model misses by being 16.3 ps pessimistic on the setup of ``axil_arvalid``,
-  beyond the 12 ps allowed. There is no flat timing of the block with the
-  top's tree.
+  document, section Checks). The models of run 013 now agree with the block
+  within 0.5 ps at SS, TT and FF. The models committed with release 1.0 were
+  16.3 ps pessimistic at SS on the setup of ``axil_arvalid``, because the
+  model writer timed two inputs of one gate on a shared net as switching
+  together. There is no flat timing of the block with the top's tree.
 - The top's routing to the monitor and the monitor's own needs are outside
   this analysis.
