@@ -413,6 +413,63 @@ none, which stops the flow's drop analysis. The stock final stage then writes
 the database, netlist, SPEF and DEF, and KLayout merges the GDS. The fakeram
 macros have no layout, so their cells are empty in the GDS.
 
+Functional ECO
+--------------
+
+A functional change to a routed release is made on its database, so that the
+release's RTL, bench and scripts stay as they were and still rebuild it. The
+RTL and bench changes are patches in ``eco/``. ``make eco-sources`` applies
+them to a copy in ``build/eco1/src`` and ``make eco-synth`` synthesizes that
+copy as the release was synthesized, which is the netlist that sign-off
+proves the ECO equal to. ``make eco1`` runs ``flow/eco1/report_irq.tcl`` on
+the routed database and then the flow's final report and GDS merge in the
+flow variant ``eco1``. The script saves a database after each step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Database
+     - Step
+   * - ``eco1_1_region``
+     - every release instance locked, and the fill and decap cells inside the
+       named region removed
+   * - ``eco1_2_logic``
+     - the new gates and flip-flops made from the patch, with the read and
+       write decodes and the corrections at existing D pins
+   * - ``eco1_3_scan``
+     - each new flip-flop stitched after its neighbour on that neighbour's
+       chain, with the chain table and summary written again
+   * - ``eco1_4_placed``
+     - the new cells legalized into the free sites of the region
+   * - ``eco1_5_routed``
+     - incremental global routing and detailed routing of the nets whose pins
+       changed
+   * - ``eco1_6_repairN``
+     - only where an endpoint fails at either corner: repair, legalization and
+       incremental routing again, at most three rounds
+   * - ``6_1_fill``
+     - the region filled again, the held placement status restored, and the
+       figures timed on plain tables
+
+No tool computes a functional patch, so the gates are written in the script
+from the patched RTL, and the registers take the names that synthesis gives
+them. The flip-flops of the kit have only an inverting output, so each
+register that the patch reads is taken as its inverse. Each such signal is
+taken from the copy that the layout buffered nearest the region, found by a
+walk through the buffers and inverters behind the register. Tapped at the
+core reset's own flip-flop instead, the new load lengthened a net that already
+crossed 65 um of the die and cost 120 ps on a path into the FIFO (run 016).
+
+Each new flip-flop takes its clock and scan enable from the nets of its
+neighbour in the register block, so it sits on the same branch of the tree,
+gated or not, as the patched RTL gives it. The whole design is then timed at
+both corners on extracted wires with the flow's constraints, which leave
+``scan_en`` and ``test_mode`` free, so functional and shift paths are timed
+together. The ECO's own sign-off configuration keeps ports, pins, outline,
+placement and the clock tree through its ``[frozen]`` table, with the new
+sinks as its named exceptions.
+
 Wire RC
 -------
 
