@@ -269,7 +269,7 @@
  
      // window start latched at ingest
      reg_write(ADDR_REPLAY, 32'h1);
-@@ -1899,6 +1927,448 @@
+@@ -1899,6 +1927,488 @@
      check_status("core and mac resets", 32'h08);
    endtask
  
@@ -479,6 +479,42 @@
 +      fail($sformatf("%s: irq wrong in %0d of %0d cycles, then REPORT = %0d, expected %0d", what, wrong, samples,
 +                     irq_status[2], shift <= 0));
 +    end
++  endtask
++
++  // the ingest is repeated from the same state, so its last profile write comes ingest_span cycles
++  // after its first. SLOT_VALID is set STORE_LAG edges after the core edge at which the bank pins show
++  // that write. The lag was measured once with the bench reading the slot valid bits inside the block,
++  // which sign-off does not allow in the committed bench.
++  localparam int STORE_LAG = 2;
++
++  task automatic core_reset_at_store(int lead, string what, logic [31:0] want);
++    int started;
++    longint predicted_end;
++    longint store_edge;
++    reg_write(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_ERROR | IRQ_REPORT);
++    check_reg($sformatf("%s: IRQ_STATUS before", what), ADDR_IRQ_STATUS, 32'h7, 32'h0);
++    started = ingests_started;
++    send_report(CB0);
++    while (ingests_started == started) begin
++      @(posedge core_clk);
++    end
++    predicted_end = ingest_start_cycle + ingest_span;
++    store_edge = predicted_end + STORE_LAG;
++    while (core_cycle < store_edge - lead - 2) begin
++      @(posedge core_clk);
++    end
++    core_reset(4);
++    core_wait(40);
++    if (ingests_ended == 0 || ingest_end_cycle != predicted_end) begin
++      fail($sformatf("%s: aim missed, last profile write in core cycle %0d, expected in %0d", what, ingest_end_cycle,
++                     predicted_end));
++      return;
++    end
++    pass($sformatf("%s: SLOT_VALID[1] set in core cycle %0d, core_rst_n sampled low in %0d", what, store_edge,
++                   store_edge - lead));
++    check_reg($sformatf("%s: IRQ_STATUS", what), ADDR_IRQ_STATUS, 32'h7, want);
++    check_status($sformatf("%s:", what), 32'h00);
++    check_irq_pin($sformatf("%s:", what), want[2]);
 +  endtask
 +
 +  task automatic test_report_irq();
@@ -713,12 +749,16 @@
 +    send_report(CB0);
 +    watch_store("store after the core and MAC resets", 1, 20000, counted_early);
 +    report_watch = 0;
++
++    // core reset at the store
++    core_reset_at_store(1, "core reset sampled low one edge before the store", 32'h0);
++    core_reset_at_store(0, "core reset sampled low at the store", IRQ_REPORT);
 +  endtask
 +
    initial begin : main
      void'($value$plusargs("test=%s", test_name));
      load_cases();
-@@ -1913,6 +2383,7 @@
+@@ -1913,6 +2423,7 @@
        "resets_core": test_resets_core();
        "resets_mac": test_resets_mac();
        "resets_reg": test_resets_reg();
