@@ -500,12 +500,14 @@ alone.
        aborts the front end and the partly written corner-turn buffer. Once
        the ingest job is queued, the store follows and sets REPORT.
 
-A core reset clears SLOT_VALID but not REPORT, so after a core reset REPORT
-can read 1 while the stored slot reads not valid. This includes a store in the
-last core cycles before the core enters reset, which still sets REPORT. A
-store event waits in the core domain only until the next reg_clk edge, as the
-other events do, so the minimum reset lengths above hold for release 1.1
-unchanged.
+A core reset clears SLOT_VALID but not REPORT, so after a core reset REPORT can
+read 1 while the stored slot reads not valid. A store whose SLOT_VALID bit is
+set at or before the core_clk edge at which ``core_rst_n`` is sampled low still
+sets REPORT. A store whose bit is set at the next edge sets nothing, because its
+store event falls in the cycle in which the core logic is in reset, and the
+reset clears the bit at the edge after. A store event waits in the core domain
+only until the next reg_clk edge, as the other events do, so the minimum reset
+lengths above hold for release 1.1 unchanged.
 
 At power-up all three resets are asserted together, with both clocks running and
 ``reg_clk_en`` toggling.
