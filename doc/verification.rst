@@ -615,6 +615,11 @@ the first IRQ_STATUS read after SLOT_VALID reads 1.
    * - store after the resets
      - one report
      - REPORT with SLOT_VALID[1]
+   * - core reset at the store
+     - the same report twice, each with a minimum-length core reset sampled
+       low one edge before the edge that sets SLOT_VALID[1], then at that edge
+     - the last profile write in the predicted cycle, then IRQ_STATUS 0x0 and
+       ``irq`` low, then IRQ_STATUS 0x4 and ``irq`` high, STATUS 0 after both
 
 The clear is aimed from what the bench sees at the bank pins. An ingest's last
 profile write comes a fixed span after its first (2,012 core cycles at two
@@ -628,6 +633,15 @@ at the aimed edge and the last write came in the expected cycle. Otherwise the
 store only measures the offset and the next store is tried, and the run fails
 if the three cases are not hit within five stores. The judgment rests on the
 ports (``irq`` and IRQ_STATUS), and the bank pins give only the timing.
+
+The core reset at the store is aimed in the same way. Each of its ingests
+repeats the one before from the same state, so its last profile write comes the
+measured span after its first, and SLOT_VALID is set two core cycles after the
+core edge at which the bank pins show that write. The two cycles were measured
+once by reading the slot valid bits inside the block. Sign-off does not let the
+committed bench do that, so the bench holds the lag as a constant
+(``STORE_LAG``). A case counts as hit only if the last write came in the
+predicted cycle, and otherwise the run fails.
 
 A sweep in the patched RTL showed that the unpacker counts a report in the
 cycle its corner-turn buffer completes. A MAC reset up to 126 mac_clk cycles
@@ -654,7 +668,8 @@ Results of release 1.1
 From the function run ``build/signoff/eco1_function2`` (run record "Testbench
 of the report interrupt"). CPU seconds are Verilator's own figure for each run
 on one thread, with the runs repeated one after another from their ``.cmd``
-files on a quiet machine.
+files on a quiet machine. The report_irq row is from the later bench run
+``build/signoff/bench2_bench``, after the core reset at the store was added.
 
 .. list-table::
    :header-rows: 1
@@ -701,13 +716,16 @@ files on a quiet machine.
      - 2.5 and 2.6
    * - report_irq
      - pass
-     - 52
-     - 126,459
-     - 2.1
+     - 62
+     - 146,578
+     - 2.8
 
-The twelve runs take 29.8 s together on one thread. Sign-off runs four at a
-time and adds their times, which gave ``rtl_simulation_s`` 37.7 s in the
-function run and 50.2 s in a later bench run, against the budget of 40 s.
+The twelve runs took 29.8 s together on one thread before the core reset at
+the store was added. Sign-off runs four at a time and adds their times, which
+gave ``rtl_simulation_s`` 37.7 s in the function run, 50.2 s in a later bench
+run and 30.7 s in bench2_bench, against the budget of 40 s. The three were
+measured at different times on a machine shared with other work, so their
+spread is not a measured change of the bench.
 Lines reached are 1,547 of 1,550 (99.8%) and branches 819 of 822 (99.6%), the
 same three items as in release 1.0.
 
@@ -747,7 +765,8 @@ were run (``build/signoff/eco1_mutants_seedN``).
      - 18 of 20
      - bfr_regs.sv:146, the CTRL write condition inverted, caught by
        report_irq. bfr_regs.sv:80, the core reset term of the store event's
-       pending flag stuck at 1, survived
+       pending flag stuck at 1, survived, and is caught by report_irq since
+       the core reset at the store was added
    * - seed 6
      - 29 of 30
      - 18 of 20
@@ -762,18 +781,23 @@ were run (``build/signoff/eco1_mutants_seedN``).
      - none
 
 Every draw passes both bars. Six of the seven mutants on the patched lines were
-caught. The survivors of the other draws are in release 1.0 logic.
+caught in these draws. The survivors of the other draws are in release 1.0
+logic.
 
 The survivor on bfr_regs.sv:80 lets a store event through in the one core cycle
 in which the core's reset has reached the register block but not yet the
-transform. It shows only with a core reset timed so that this cycle is the
-store's own. The testbench sees the store only as the last profile write at the
-bank pins, and the cycle in which the store event is raised lies one or two
-cycles after that write. The specification says that the event is dropped while
-the core is in reset, and also that the logic enters reset two edges after the
-port, so it does not fix this cycle's outcome either. No test was added for it.
-The interface document must first state from which edge after ``core_rst_n`` is
-sampled low a store event is dropped.
+transform. The interface now fixes that cycle's outcome, and the core reset at
+the store catches the mutant. In the seed 5 draw with the current bench
+(``build/signoff/bench2_mutants_seed5``) it fails the case aimed one edge before
+the store::
+
+  check core reset sampled low one edge before the store: IRQ_STATUS = 0x00000004, expected 0x00000000: FAIL
+  check core reset sampled low one edge before the store: irq = 1, expected 0: FAIL
+
+That draw now catches 29 of 30 mutants over all modules and 19 of 20 in control
+logic, and its two survivors are in release 1.0 logic (bfr_profile_store.sv:38
+and bfr_angle_decode.sv:157). The default draw still catches 30 of 30 and 20 of
+20 (``build/signoff/bench2_mutants_default``).
 
 The bench was also run on copies of the patched RTL with REPORT fed from
 REPORTS_OK's event (the fault of finding E1) and with a clear that wins over a
@@ -789,8 +813,13 @@ first of them::
 
 Not checked in release 1.1:
 
-- A core reset in the cycles around the store itself, for the reason given
-  with the surviving mutant above.
+- The lag of two core cycles from the last profile write at the bank pins to
+  the edge that sets SLOT_VALID, which was measured once by reading the slot
+  valid bits inside the block and is held as a constant.
+- The edge at which REPORT is set after a store. The earlier of the two
+  ``irq`` offsets puts it at t + 3 after the edge t that sets SLOT_VALID, so
+  in the other core phase it comes at t + 4 or later, where the interface
+  gives t + 2 or t + 3. The monitor allows 1 to 12 cycles after the last write.
 - Two store events in one register cycle. Ingests are at least 2,012 cycles
   apart at two units, so the event's pending count never exceeds one.
 - The testbench on the ECO netlists (sign-off's gatesim check) and in the
