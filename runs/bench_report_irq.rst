@@ -129,7 +129,8 @@ build/signoff/eco1_mutants_seedN`` for N from 2 to 8, four at a time.
      - 29 of 30
      - 18 of 20
      - bfr_regs.sv:146 CTRL write condition inverted, caught.
-       bfr_regs.sv:80 core reset term of the store event stuck at 1, survived
+       bfr_regs.sv:80 core reset term of the store event stuck at 1,
+       survived (caught since, see Core reset at the store)
    * - 6
      - 29 of 30
      - 18 of 20
@@ -151,14 +152,110 @@ The survivor of draw 5 is::
 
   note: survivor 108 (control): .../eco1/src/rtl/bfr_regs.sv:80: u_reset_ctrl.core_rst_n stuck at 1 in 'ev_profile_stored & core_rst_n', in the logic of u_regs.pending_profile_stored
 
-The register block drops a core event in the cycle after the core's reset
-pipeline has asserted its output, one edge before the transform's flip-flops are
-reset. The mutant keeps a store event raised in exactly that cycle. A test would
-need a core reset whose second stage lands on the store's own cycle, which lies
-one or two cycles after the last profile write that the bench sees, and the
-specification does not say which outcome that cycle must have. It stays a
-listed survivor until the interface states from which edge after ``core_rst_n``
-is sampled low a store event is dropped.
+The mutant keeps a store event raised in the cycle after the edge at which the
+core's reset pipeline asserts its output, one edge before the transform's
+flip-flops are reset.
+
+Core reset at the store
+-----------------------
+
+The interface (section Resets) now gives the boundary. A store whose SLOT_VALID
+bit is set at or before the core_clk edge at which ``core_rst_n`` is sampled low
+sets REPORT, and one whose bit is set at the next edge sets nothing. report_irq
+ends with two more ingests of cb0, each with a minimum-length core reset aimed
+at the edge that sets SLOT_VALID[1].
+
+The first version (``build/signoff/bench2_try1``) timed the reset from the slot
+valid bits read inside the block and expected a store to be dropped only when
+its bit is set at the second edge after ``core_rst_n`` is sampled low. Both
+cases failed::
+
+  check core reset sampled low two edges before the store: aim missed, SLOT_VALID[1] last set in core cycle 126237, aimed at 136264: FAIL
+  check core reset sampled low one edge before the store: IRQ_STATUS = 0x00000000, expected 0x00000004: FAIL
+
+The reset clears SLOT_VALID at the second edge, so no store sets its bit there,
+and a store whose bit was set at the first edge set nothing. Sign-off's design
+check also failed that version::
+
+  fail bench/inside: 2 places where the bench reaches inside the design: .../tb/bfr_tb.sv:488 dut.slot_valid, .../tb/bfr_tb.sv:492 dut.slot_valid
+
+The probe still gave the timing. SLOT_VALID[1] was set 2,014 core cycles after
+the first profile write, two cycles after the last write seen at the bank pins.
+A second version (``build/signoff/bench2_try2``) took that lag from the ``irq``
+offsets and the interface's rule that REPORT is set at t + 2 or t + 3. It came
+out as three cycles, so the case aimed one edge before the store was in fact
+aimed at the store::
+
+  check core reset sampled low one edge before the store: IRQ_STATUS = 0x00000004, expected 0x00000000: FAIL
+
+The committed bench aims from the last write at the bank pins with a lag of two
+cycles held as a constant, and a case counts only if that write comes in the
+predicted cycle. ``make eco-sources``, then ``signoff run signoff/bfr_eco1.toml
+--only design,bench,coverage --out build/signoff/bench2_bench``::
+
+  PASS  design       14 of 14 items passed, 7 s
+  PASS  bench        16 of 16 items passed, 61 s
+  PASS  coverage     3 of 3 items passed, 66 s
+  check core reset sampled low one edge before the store: SLOT_VALID[1] set in core cycle 136264, core_rst_n sampled low in 136263: ok
+  check core reset sampled low one edge before the store: IRQ_STATUS = 0x00000000: ok
+  check core reset sampled low at the store: SLOT_VALID[1] set in core cycle 146323, core_rst_n sampled low in 146323: ok
+  check core reset sampled low at the store: IRQ_STATUS = 0x00000004: ok
+  test report_irq: 62 checks, 0 failed, 8192 precoder beats, 146578 core cycles
+
+``signoff run signoff/bfr_eco1.toml --only design,mutants --seed 5 --out
+build/signoff/bench2_mutants_seed5`` passed both bars, with 29 of 30 mutants
+caught over all modules and 19 of 20 in control logic. Mutant 108 now fails
+report_irq::
+
+  check core reset sampled low one edge before the store: IRQ_STATUS = 0x00000004, expected 0x00000000: FAIL
+  check core reset sampled low one edge before the store: irq = 1, expected 0: FAIL
+
+The two survivors left are in release 1.0 logic::
+
+  note: survivor 12 (all): .../eco1/src/rtl/bfr_profile_store.sv:38: u_transform.u_profile_store.rd_valid stuck at 1 as the condition of 'end else if (rd_valid) begin', in the logic of u_transform.u_profile_store.slot_q
+  note: survivor 97 (control): .../eco1/src/rtl/bfr_angle_decode.sv:157: 'state == FREE && in_valid' stuck at 1, in the logic of u_angle_decode.out_abort
+
+The default draw (``build/signoff/bench2_mutants_default``) still catches 30 of
+30 and 20 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (eco1_function2, eco1_bench_final and the seed 5 draw above)
+     - After (bench2_bench and bench2_mutants_seed5)
+   * - report_irq checks
+     - 52
+     - 62
+   * - report_irq core cycles
+     - 126,459
+     - 146,578
+   * - report_irq CPU, sign-off's log
+     - 3.6 s (four runs at a time)
+     - 2.8 s (four runs at a time)
+   * - ``rtl_simulation_s``, twelve runs
+     - 37.7 s and 50.2 s
+     - 30.7 s
+   * - lines and branches reached
+     - 1,547 of 1,550, 819 of 822
+     - 1,547 of 1,550, 819 of 822
+   * - seed 5 draw, all modules and control logic
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+   * - mutant 108 (bfr_regs.sv:80)
+     - survived
+     - caught by report_irq
+
+The run-time figures come from runs on a machine shared with other work (load
+average about 19 in bench2_bench), so they are not a measured change.
+
+Two points stay open. The lag of two cycles rests on the one probe and is not
+measured again by the committed bench, so a change in the ingest's last cycles
+shows as a missed aim and not as a wrong lag. And the earlier of the two ``irq``
+offsets put REPORT at t + 3 after the edge t that sets SLOT_VALID, so in the
+other core phase REPORT comes at t + 4 or later, where the interface gives
+t + 2 or t + 3. The bench does not check that rule, because its monitor allows
+``irq`` 1 to 12 core cycles after the last write.
 
 Bad input
 ---------
