@@ -53,6 +53,9 @@ eco1: $(ECO_FINAL_DEF)
 eco1-layout: $(ECO_RESULTS)/6_1_fill.odb
 
 # the script builds the gates of the RTL patch, so it is redone when either changes
+# Its routing depends on the thread count, which is pinned like the flow's.
+ECO_CORES := 4
+$(ECO_RESULTS)/6_1_fill.odb: NUM_CORES = $(ECO_CORES)
 $(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DEF) eco/report_irq_rtl.patch $(ECO_SCRIPTS) constraints/bfr_flow.sdc constraints/bfr_common.sdc
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	BFR_START_ODB=$(FINAL_DIR)/bfr_top.odb BFR_START_SPEF=$(FINAL_DIR)/bfr_top.spef BFR_START_CHAINS=$(FINAL_DIR)/scan_chains.tsv \

@@ -63,7 +63,7 @@ for chain in sorted(view):
         order.append(target)
         inversions += 1
         net = flops[target]["QN"]
-    polarity = "true" if inversions % 2 == 0 else "false"
+    polarity = "true" if inversions % 2 == 0 else "inverted"
     if entry.get("scan_in") != f"scan_in[{chain}]":
         misses.append(f"chain {chain}: scan_in {entry.get('scan_in')}, netlist scan_in[{chain}]")
     if entry.get("scan_out") != end:

@@ -11,7 +11,7 @@ for row in csv.DictReader(open(order_path), delimiter="\t"):
 lines = [
     "# Scan chains of bfr_top in shift order, written by flow/views/scan_chains.py from the stitch record.",
     "# Each flip-flop is an SDFH cell: data in at SI, out at QN, so every stage inverts.",
-    "# A chain's polarity is \"true\" where scan_out gives back the values put in at scan_in.",
+    "# A chain's polarity is \"true\" where scan_out gives back the values put in at scan_in, and \"inverted\" where it gives their complement.",
 ]
 for chain in sorted(summary):
     row = summary[chain]
