@@ -385,3 +385,26 @@ are never built from release 1.0's files. The constraints stay those of
 ``constraints/``, and the equivalence job keeps the hints of release 1.0's
 synthesis unless ``VIEWS_EQ_HINTS`` names others. The power and ir run goes to
 ``build/signoff/views_power_`` followed by the views folder's name.
+
+Release 1.1
+-----------
+
+The views of release 1.1 describe the ECO design in ``build/eco1/final``.
+``make eco1-views VIEWS_RUN='run 016'`` builds them into ``build/eco1/views``
+with the variables above, ``make eco1-check-views`` runs the same checks on
+them (the netlist against the patched RTL in ``build/eco1/src/rtl``), and
+``make eco1-commit-views`` copies the abstract and the models into
+``views/eco1/`` with their manifest. The ECO's sign-off configuration compares
+those copies with the views that ``make signoff`` builds.
+
+For the SoC top the changes are these:
+
+- The abstract is the same as release 1.0's, byte for byte, since the ECO kept
+  every pin, the outline and the obstructions.
+- The timing models are new, written from the ECO design with the same
+  scripts. They were not compared arc by arc with release 1.0's models; each
+  is checked against its own block as above.
+- The scan file gives chain 2 three more flip-flops (1,713), and that chain
+  now returns the complement of what is shifted in.
+- The power and drop summary of run 016 gives 94.85 mW and a worst drop of
+  2.29% on VDD and 2.40% on VSS, as for release 1.0.
