@@ -7,7 +7,12 @@ version 0x02) as a functional ECO of the routed database of release 1.0 (run
 ``make eco-sources`` to a copy, and synthesized as release 1.0 was (``make
 eco-synth``, 47,650 cells). The layout script is ``flow/eco1/report_irq.tcl``
 and ``make eco1`` runs it and then the flow's final report and GDS merge. The
-script took 16 s on 8 threads and the whole ``make eco1`` 23 s.
+script took 16 s on 8 threads and the whole ``make eco1`` 23 s. Its routing
+depends on the thread count, so the script's count is now pinned at 4: a
+remake on 4 threads routed the same 73 nets differently and gave +64.60 ps of
+setup at the flow's slow corner on plain tables, against +64.47 ps on 8. The
+database of record is the 4-thread one, which the whole sign-off runs 017 and
+018 judge; the sign-off figures below are those of the 8-thread run.
 
 The patch and the gates
 -----------------------
