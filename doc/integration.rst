@@ -532,8 +532,9 @@ For the SoC top the change is as follows.
 - The LEF abstract is that of release 1.0.
 - The GDS, the netlist, the SPEF, the scan chain file and the timing models
   are built again from the ECO's routed database. Its views are kept in
-  ``views/eco1/`` as those of release 1.0 are kept in ``views/``. The top must use these timing models, because the ECO's new clock sinks
-  and repair can change the block's clock arrival and port timing. The
+  ``views/eco1/`` as those of release 1.0 are kept in ``views/``. The top
+  must use these timing models, because the ECO's new clock sinks and
+  rerouted nets can change the block's clock arrival and port timing. The
   constraints by mode are those of release 1.0, since no port or clock
   changes.
 - ID reads version 0x02 in bits 15:8, against 0x01 in release 1.0, so software
