@@ -15,3 +15,20 @@ bfr,setup_slack_ns,0.069668
 bfr,synth_cells,48146
 bfr,timed_endpoints,55028
 bfr,wire_length_um,320601
+bfr-eco1,bench_butterfly_units,2
+bfr-eco1,bench_segment_cycles,24142
+bfr-eco1,cell_area_um2,9448.57
+bfr-eco1,cells_removed_or_resized,0
+bfr-eco1,core_area_um2,29491.3
+bfr-eco1,die_area_um2,31026.2
+bfr-eco1,excepted_endpoints,340
+bfr-eco1,exceptions,8
+bfr-eco1,hold_slack_ns,0.010545
+bfr-eco1,max_delays_ns,0.89
+bfr-eco1,period_ns,0.892857
+bfr-eco1,power_mw,94.8548
+bfr-eco1,segment_cycles_at_4_units,12071
+bfr-eco1,setup_slack_ns,0.069667
+bfr-eco1,synth_cells,47638
+bfr-eco1,timed_endpoints,55040
+bfr-eco1,wire_length_um,321124

@@ -10,28 +10,56 @@ macros and runs at 1.12 GHz.
 
 ![Routed design, run 013](doc/images/final.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `release-1.0` (336c631). Its design of record is
-run 013: the RTL
-frozen at commit 1c9592d, laid out with the crosstalk of switching neighbours
-timed and repaired at every layout stage (commit fb8d3f6 and later, which
-rebuild the same layout). Its whole sign-off run, `make signoff
-SIGNOFF_FLAGS=--record` (run 014), gave SIGNOFF PASS in both modes at every
-corner with the outline goal. The hand-off views are built and checked by
-make, and the abstract and timing models are committed in `views/`. Two of the
-project's own checks stand open (see Status), so the block is signed off by
-`signoff` but not every target of the specification is met.
+| Release | Commit | Design of record | Sign-off runs | Signed off |
+|---|---|---|---|---|
+| 1.0 | 336c631 | run 013 (RTL frozen at 1c9592d) | run 014 (`--record`), run 015 (`--release`, clean checkout) | no |
+| 1.1 | the commit that records run 017 | run 016 (ECO 1 on the routed database of run 013) | run 017 (`--record`), run 018 (`--release`, clean checkout) | no |
 
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the tag
-(commit 336c631, run 015) rebuilt the same layout, byte for byte, and gave
-SIGNOFF PASS with the release bars, its figures within 2% of run 014's record.
+Neither release is signed off. By the specification, a design is signed off
+only when one `make signoff` gives SIGNOFF PASS at every level and the
+project's own checks pass. `signoff` itself gives SIGNOFF PASS for both
+releases, but the project's own correlation check misses its target (see
+Status), so the block goes to integration as not signed off.
 
-## Targets
+Release 1.1 is release 1.0 with ECO 1, the report interrupt, made on the
+routed database of release 1.0 (see its section below). Its figures come from
+run 017 (commits a841780 to 277d632) and the runs named in each row.
+
+## Release 1.1: ECO 1, the report interrupt
+
+IRQ_STATUS bit 2 (REPORT) is set when an ingest job stores a profile in its
+slot, CTRL bit 3 (REPORT_IRQ_EN) lets it raise `irq`, and the ID version is
+0x02. The RTL and bench of release 1.0 stay as they are; the changes are
+patches in `eco/` that make applies to a copy, and `make eco1` changes the
+routed release 1.0 database by the script `flow/eco1/report_irq.tcl`. Ports,
+pins, the outline, the placement of every release 1.0 cell and the clock tree
+are kept. The run records are `runs/016-eco1-report-interrupt.rst` and
+`runs/017-record-release-1.1.rst`.
+
+| Target of ECO 1 | Goal | Measured | Source |
+|---|---|---|---|
+| Logic cells added, hold buffers included | at most 120 | 36 (33 gates, 3 scan flip-flops, no hold buffer) | ECO sign-off `frozen`, run 017 |
+| Placed logic cells moved | 0 | 0 | run 017 |
+| Cells removed or resized outside the new logic | at most 20 | 0 | run 017 |
+| Nets routed again | none set | 78 | run 017 |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run signoff/bfr_eco1.toml`, run 017 |
+| Setup, func at SS / shift at SS | >= 0 | +69.7 / +545.0 ps, as release 1.0 | run 017 |
+| Hold at SS / FF | >= 0 | +31.2 / +10.5 ps, as release 1.0 | run 017 |
+| Equivalence of the ECO netlist with the patched RTL | proved | proved, 6 of 6 items | run 017 |
+| Bench on the patched design, coverage, mutants | pass, 90%, 85% and 70% | 12 of 12 runs on RTL, 24 of 24 gate-level items, 99.8% of lines and 99.6% of branches, 30 of 30 and 20 of 20 | run 017 |
+| Static IR drop, power at TT | 3% per rail, none set | 2.29% VDD and 2.40% VSS, 94.85 mW | run 017, views of run 016 |
+| Scan shift, four-state, floorplan, utilization, SLVT share, views | pass | pass: chain 2 at 1,713 flip-flops shifts inverted as stitched, 12.8% SLVT, every timing model within 2 ps of the block | `make eco1-own-verdict`, run 017 |
+
+Stage margins and correlation belong to the flow of release 1.0 and were not
+run again for the ECO.
+
+## Release 1.0: targets
 
 Figures come from the whole sign-off run 014 (commit 7ac1bc2) on the design of
-record (run 013), reproduced by run 015 at the release commit,
-unless a row names another source.
+record (run 013), reproduced by run 015 at the release commit and by
+run 017, unless a row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -53,47 +81,64 @@ unless a row names another source.
 | Four-state simulation | no unknown control output after reset | pass | `make four-state` |
 | Wire capacitance against extraction | within 10% on 95% of nets over 20 um | 55.3% of 4,401 nets (open) | `make correlation`, run 013 |
 | Worst 500 endpoint slacks against extraction | within 30 ps | 500 of 500, largest 7.1 ps | `make correlation`, run 013 |
-| Stage losses: synthesis, placement, clock tree, global route | 120, 60, 35, 30 ps | -5.8, 33.9, 17.4, 11.0 ps | `make margins-all`, run 013 |
+| Stage losses: synthesis, placement, clock tree, global route | 55, 60, 35, 25 ps, derived from runs 009 to 015 | -5.8, 33.9, 17.4, 11.0 ps | `make margins-all`, run 013 |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | 11 of 11 runs, 99.8% of lines and 99.6% of branches, 30 of 30 and 20 of 20 | run 014 |
-| Hand-off views against the block | as stated in the views manual | abstract, final netlist and scan chains pass; timing models pass at TT and FF, SS 16.3 ps pessimistic on one arc (open) | `make check-views`, run 013 |
+| Hand-off views against the block | as stated in the views manual | pass: abstract, final netlist, scan chains; timing models within 0.5 ps of the block at SS, TT and FF (16.3 ps at SS in release 1.0's own views) | `make check-views`, views of run 013 rebuilt |
 | Error vector against double precision | none set | -42.7 to -52.4 dB | `python3 model/bfr_double.py` |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the RTL at full
-size (frozen), the top-level testbench with coverage, mutants and the profile
-bank enable check, constraints by mode with the register clock's true
-waveform, the layout to GDS with scan, clock tree, routing and crosstalk
-repair, the stage margins, the hand-off views, the flow manual, the analyses of
-the known risks, the integration notes, and a whole sign-off run with SIGNOFF
-PASS.
+Closed: the specification and interface of release 1.1, the reference model,
+the RTL at full size (frozen), the top-level testbench with coverage, mutants
+and the profile bank enable check, constraints by mode with the register
+clock's true waveform, the layout to GDS with scan, clock tree, routing and
+crosstalk repair, the stage margins derived from the runs, the hand-off views
+of both releases and their checks, the flow manual, the analyses of the known
+risks, the integration notes, ECO 1 with its own sign-off configuration, and
+whole sign-off runs in which `signoff` gives SIGNOFF PASS.
 
-Open, in the project's own list of open items (`checks/open_items.tsv`, read
-by `make signoff`):
+Open items stand in `signoff/pending`, which `make signoff` reads. Sign-off's
+own rows are none. The project's own row is:
 
-- Correlation of wire capacitance at global route with extraction: 55.3% of
-  nets over 20 um within 10%, against 95% (run 013). Three estimates were
-  tried and reach 46.1%, 65.2% and 67.4%. Even routed lengths with each net's
-  routed density reach only 67.1%, so the rest is the exact shape of each
-  net's neighbours, which no estimate before detailed routing has.
-- The SS timing model of the hand-off views is 16.3 ps pessimistic on the
-  setup arc of `axil_arvalid`, against 12 ps allowed. Every other arc agrees
-  within 8.5 ps and the TT and FF models pass. The cause lies in the model's
-  clock of the register-clock domain and was not found.
+- `correlation`: wire capacitance at global route against extraction. The
+  flow's own estimate puts 55.3% of the 4,401 nets over 20 um within 10%,
+  against 95% (run 013). The best of three attempts, a factor for each net
+  from global-route usage, pin access and its share of M2 and M3, reaches
+  67.4%, and it stays out of the flow because the router's estimator takes one
+  value per layer (flow manual, section on correlation). Even routed lengths
+  with each net's routed density reach only 67.1%, so the cause is the exact
+  shape of each net's neighbours, which no estimate before detailed routing
+  has. The slack part of the target is met: the worst 500 endpoint slacks
+  agree within 30 ps, the largest difference 7.1 ps.
 
-Sign-off's own list (`signoff/pending`) is empty. No locked limit misstates
-the specification.
+With that row present, `signoff run signoff/bfr.toml --release` on release
+1.0's build gave SIGNOFF PASS with 30 checks passed and its record within 2%
+(out folder `release_a1`, commit 3d8243d), since the command judges only its
+own checks.
+
+No locked limit misstates the specification.
 
 Known weaknesses, not targets:
 
 - Crosstalk was timed in mode `func` at SS and FF only, and with the
   place-and-route tool's own extraction.
-- The equivalence check of the views was seen to fail on a changed netlist
-  only by running out of its budget, not with a counterexample.
+- The views' equivalence check finds the difference in a changed register
+  cone in 418 s of its 540 s budget, so a slower machine could run out of time
+  first.
 - The bench checks the profile bank enables at two butterfly units only, and
   the corner-turn banks have no enable rule.
 - The layout repeats exactly on one machine at the pinned thread counts, but
   not from one machine to another (run 011).
+- The clock-tree margin is 9 ps above its worst counted loss, and the spread
+  between layouts rests on one pair of builds.
+- The store event's source in the transform controller lies 99 um from the
+  ECO's region, so its net is the one long wire that ECO 1 adds.
+- The bench does not check REPORT's delay after SLOT_VALID against the two or
+  three core cycles that the interface gives. An aim that the bench derived
+  from that delay came out one cycle off, and the cause was not found.
+- The bench's runs take 46 s in sign-off's count for release 1.1 (42 s for
+  release 1.0), over the 40 s that keeps gate-level runs and mutants quick.
+- Crosstalk was not timed on the ECO design.
 
 ## Documents
 
@@ -131,16 +176,20 @@ The test command, which CI runs, is
     make ci
 
 It runs the bench, coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the reference model's self-tests, synthesis,
+lock,design,bench,coverage,mutants`, the patched bench of release 1.1 on the
+patched RTL (`signoff run signoff/bfr_eco1.toml --only design,bench`), the
+reference model's self-tests, synthesis,
 floorplan, scan replacement and placement with their checks, the equivalence
 check of the placed netlist against the RTL, and `signoff run --early` on the
 placed DEF.
 
-`make signoff` rebuilds the design from a clean checkout to GDS, builds the
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, builds the
 abstract and timing models that sign-off compares with the committed ones,
 runs the whole `signoff run signoff/bfr.toml`, and then each of the project's
-own checks, judged against `checks/open_items.tsv`. It runs outside CI and
-takes about 50 minutes (run 014). `SIGNOFF_FLAGS=--record` writes the run's
+own checks, judged against the rows of `signoff/pending`. It then builds
+ECO 1 on that database (`make eco1`), its views, and runs `signoff run
+signoff/bfr_eco1.toml` and the own checks of the ECO design. It runs outside
+CI and takes about 85 minutes (run 017). `SIGNOFF_FLAGS=--record` writes the run's
 figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars.
 
@@ -153,6 +202,10 @@ Other targets:
 | `make commit-views` | copies the abstract and timing models into `views/` with their manifest |
 | `make analyses` | the known risks, crosstalk, power, IR drop and layout pictures |
 | `make margins-all`, `make correlation`, `make slvt-routed` | stage losses, estimates against extraction, SLVT share |
+| `make eco-sources`, `make eco-synth` | the patched copy of the RTL and bench in `build/eco1/src`, and its synthesis |
+| `make eco1` | ECO 1 on the routed release 1.0 database, to GDS in `build/eco1/final` |
+| `make eco1-views VIEWS_RUN='run N'`, `make eco1-check-views`, `make eco1-commit-views` | hand-off views of the ECO design, their checks, and the committed copies in `views/eco1/` |
+| `make eco1-own-verdict` | the project's own checks on the ECO design |
 
 The flow, its settings and how to rebuild the block are in the flow manual,
 the views in the views manual.
