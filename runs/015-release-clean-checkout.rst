@@ -1,7 +1,7 @@
 015: release 1.0 from a clean checkout, with the release bars
 ==============================================================
 
-A fresh clone of the commit tagged ``release-1.0`` (336c631), with an empty
+A fresh clone of commit 336c631 (release 1.0), with an empty
 build folder, was built and judged by ``make signoff SIGNOFF_FLAGS=--release``.
 This is the release run of sign-off and the clean-checkout rebuild in one. It
 took 49 minutes 37 seconds of wall time, with CI running beside it for the

@@ -19,7 +19,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 013-crosstalk-cures (013a),2026-12-23,6ffa347 with the wire load of run 011,sign-off (slack only),78.70,0.00,11.28,6 tracks,0,9398
 013-crosstalk-cures (013b),2026-12-23,fb8d3f6,sign-off (slack only),69.67,0.00,10.55,1 track,0,9444
 014-whole-signoff,2026-12-23,7ac1bc2 (layout of run 013),sign-off (whole run: PASS),69.67,0.00,10.55,1 track,0,9444
-015-release-clean-checkout,2026-12-23,336c631 (release-1.0; clean checkout),make signoff --release (whole run: PASS),69.67,0.00,10.55,1 track,0,9444
+015-release-clean-checkout,2026-12-23,336c631 (release 1.0; clean checkout),make signoff --release (whole run: PASS),69.67,0.00,10.55,1 track,0,9444
 015b-release-bars-with-pending,2026-12-23,3d8243d (release 1.0 build),signoff --release with pending rows (whole run: PASS),69.67,0.00,10.55,1 track,0,9444
 016-eco1-report-interrupt,2026-12-23,37514b5 (ECO 1 on the routed database of run 013),ECO to GDS; sign-off layout and timing checks,69.67,0.00,10.55,not reported (incremental),0,9449
 017-record-release-1.1,2026-12-23,a841780 to 277d632 (release 1.0 and ECO 1),make signoff --record (both levels: PASS; own checks open on correlation),69.67,0.00,10.55,1 track (release 1.0),0,9449
