@@ -15,7 +15,7 @@ macros and runs at 1.12 GHz.
 | Release | Commit | Design of record | Sign-off runs | Signed off |
 |---|---|---|---|---|
 | 1.0 | 336c631 | run 013 (RTL frozen at 1c9592d) | run 014 (`--record`), run 015 (`--release`, clean checkout) | no |
-| 1.1 | the commit that records run 017 | run 016 (ECO 1 on the routed database of run 013) | run 017 (`--record`), run 018 (`--release`, clean checkout) | no |
+| 1.1 | 26cf622 | run 016 (ECO 1 on the routed database of run 013) | run 017 (`--record`), run 018 (`--release`, clean checkout) | no |
 
 Neither release is signed off. By the specification, a design is signed off
 only when one `make signoff` gives SIGNOFF PASS at every level and the
@@ -25,7 +25,10 @@ Status), so the block goes to integration as not signed off.
 
 Release 1.1 is release 1.0 with ECO 1, the report interrupt, made on the
 routed database of release 1.0 (see its section below). Its figures come from
-run 017 (commits a841780 to 277d632) and the runs named in each row.
+run 017 (commits a841780 to 277d632) and the runs named in each row. Run 018
+rebuilt release 1.1 from a clean checkout of 26cf622 with the release bars:
+SIGNOFF PASS at both levels, records within 2%, release 1.0's final DEF the
+same byte for byte as before the ECO, and CI passed on the same commit.
 
 ## Release 1.1: ECO 1, the report interrupt
 
