@@ -180,8 +180,8 @@ early: $(PLACED_DEF)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization margins-all slvt-routed check-views
 OWN_OPEN_ITEMS ?= signoff/pending
-# rows of release 1.0's own checks; those of ECO 1 begin with eco1-
-OWN_KEYS ?= ^(?!eco1-)
+# every row of the open items is one of this design's own checks
+OWN_KEYS ?= .
 own-checks: SCAN_DEF = $(FINAL_DEF)
 own-checks: MARGINS_REPORT = runs/stage_margins.txt
 signoff:
@@ -193,8 +193,7 @@ signoff:
 	$(MAKE) final
 	$(MAKE) $(VIEW_LEF) $(VIEW_LIBS)
 	signoff run signoff/bfr.toml --out build/signoff/full $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) own-verdict || status=1; \
-	  $(MAKE) eco1-signoff || status=1; exit $$status
+	  $(MAKE) own-verdict || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
 
@@ -207,8 +206,8 @@ own-verdict:
 	done
 	python3 checks/own_verdict.py $(OWN_DIR)/status.tsv $(OWN_OPEN_ITEMS) '$(OWN_KEYS)'
 
-# continuous integration: bench and mutants, the bench of ECO 1, the model's self-tests, then the flow
-ci: ci-function ci-eco ci-model ci-flow
+# continuous integration: bench and mutants, the model's self-tests, then the flow
+ci: ci-function ci-model ci-flow
 
 ci-function:
 	signoff run signoff/bfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -330,4 +329,3 @@ utilization:
 
 include analysis.mk
 include views.mk
-include eco.mk

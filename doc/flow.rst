@@ -416,6 +416,11 @@ macros have no layout, so their cells are empty in the GDS.
 Functional ECO
 --------------
 
+This section describes ECO 1 as made at release 1.1's commit (26cf622). Since
+release 1.1, ECO 1 is folded into the mainline RTL and bench, and its patches,
+layout script, sign-off configuration and make rules are retired from the
+mainline; ``git checkout 26cf622 && make signoff`` rebuilds it.
+
 A functional change to a routed release is made on its database, so that the
 release's RTL, bench and scripts stay as they were and still rebuild it. The
 RTL and bench changes are patches in ``eco/``. ``make eco-sources`` applies

@@ -531,8 +531,9 @@ For the SoC top the change is as follows.
   and the budgets of the top stay as they are.
 - The LEF abstract is that of release 1.0.
 - The GDS, the netlist, the SPEF, the scan chain file and the timing models
-  are built again from the ECO's routed database. Its views are kept in
-  ``views/eco1/`` as those of release 1.0 are kept in ``views/``. The top
+  are built again from the ECO's routed database. At release 1.1's commit
+  its views were kept in ``views/eco1/``; since ECO 1 was folded into the
+  mainline they stand in ``views/`` until release 1.2's views replace them. The top
   must use these timing models, because the ECO's new clock sinks and
   rerouted nets can change the block's clock arrival and port timing. The
   constraints by mode are those of release 1.0, since no port or clock

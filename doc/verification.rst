@@ -520,7 +520,10 @@ Release 1.1 (ECO 1)
 -------------------
 
 Release 1.1 adds the report interrupt of the design specification, section
-ECO 1. The testbench and run list of release 1.0 stay as they are. Their
+ECO 1. This section describes release 1.1's commit (26cf622). Since then the
+patches below are folded into the mainline testbench, run list and four-state
+bench, and the mainline bench is release 1.1's. At that commit, the testbench
+and run list of release 1.0 stay as they are. Their
 changes are the patches ``eco/report_irq_tb.patch`` and
 ``eco/report_irq_design.patch``, which ``make eco-sources`` applies with the RTL
 patch to a copy in build/eco1/src, and ``signoff/bfr_eco1.toml`` runs that copy.

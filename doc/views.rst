@@ -389,7 +389,9 @@ synthesis unless ``VIEWS_EQ_HINTS`` names others. The power and ir run goes to
 Release 1.1
 -----------
 
-The views of release 1.1 describe the ECO design in ``build/eco1/final``.
+At release 1.1's commit (26cf622), the views of release 1.1 describe the ECO
+design in ``build/eco1/final``; these targets are retired from the mainline
+and that commit rebuilds them.
 ``make eco1-views VIEWS_RUN='run 016'`` builds them into ``build/eco1/views``
 with the variables above, ``make eco1-check-views`` runs the same checks on
 them (the netlist against the patched RTL in ``build/eco1/src/rtl``), and

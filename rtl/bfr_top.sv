@@ -88,6 +88,7 @@ module bfr_top #(
   logic        ev_report_dropped;
   logic        ev_replay_done;
   logic        ev_replay_refused;
+  logic        ev_profile_stored;
 
   bfr_regs #(
     .BFLY_UNITS (BFLY_UNITS)
@@ -127,7 +128,8 @@ module bfr_top #(
     .ev_report_ok     (ev_report_ok),
     .ev_report_dropped(ev_report_dropped),
     .ev_replay_done   (ev_replay_done),
-    .ev_replay_refused(ev_replay_refused)
+    .ev_replay_refused(ev_replay_refused),
+    .ev_profile_stored(ev_profile_stored)
   );
 
   // feedback ingress
@@ -273,6 +275,7 @@ module bfr_top #(
     .busy             (busy),
     .ev_replay_done   (ev_replay_done),
     .ev_replay_refused(ev_replay_refused),
+    .ev_profile_stored(ev_profile_stored),
     .pc_axis_tdata    (pc_axis_tdata),
     .pc_axis_tuser    (pc_axis_tuser),
     .pc_axis_tlast    (pc_axis_tlast),

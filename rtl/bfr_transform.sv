@@ -25,6 +25,7 @@ module bfr_transform #(
   output logic         busy,
   output logic         ev_replay_done,
   output logic         ev_replay_refused,
+  output logic         ev_profile_stored,
 
   output logic [63:0]  pc_axis_tdata,
   output logic [15:0]  pc_axis_tuser,
@@ -248,5 +249,8 @@ module bfr_transform #(
     .pc_axis_tready(pc_axis_tready),
     .ev_replay_done(ev_replay_done)
   );
+
+  // the buffer is released in the first cycle that the stored slot reads valid
+  assign ev_profile_stored = release_valid;
 
 endmodule

@@ -24,7 +24,17 @@ releases, but the project's own correlation check misses its target (see
 Status), so the block goes to integration as not signed off.
 
 Release 1.1 is release 1.0 with ECO 1, the report interrupt, made on the
-routed database of release 1.0 (see its section below). Its figures come from
+routed database of release 1.0 (see its section below). Since release 1.1,
+ECO 1 is folded into the mainline RTL, bench and design list, and the files
+that served only the ECO on release 1.0's database (its patches, layout
+script, sign-off configuration and make rules) are retired from the mainline;
+the run records stay. Each earlier release is rebuilt from its own commit:
+
+| Release | Rebuild | What it builds |
+|---|---|---|
+| 1.0 | `git checkout 336c631 && make signoff` | release 1.0 from synthesis to GDS, its views and sign-off |
+| 1.1 | `git checkout 26cf622 && make signoff` | release 1.0 as above, then ECO 1 on its routed database (`build/eco1/final`), its views and the sign-off of both levels |
+ Its figures come from
 run 017 (commits a841780 to 277d632) and the runs named in each row. Run 018
 rebuilt release 1.1 from a clean checkout of 26cf622 with the release bars:
 SIGNOFF PASS at both levels, records within 2%, release 1.0's final DEF the
@@ -34,8 +44,9 @@ same byte for byte as before the ECO, and CI passed on the same commit.
 
 IRQ_STATUS bit 2 (REPORT) is set when an ingest job stores a profile in its
 slot, CTRL bit 3 (REPORT_IRQ_EN) lets it raise `irq`, and the ID version is
-0x02. The RTL and bench of release 1.0 stay as they are; the changes are
-patches in `eco/` that make applies to a copy, and `make eco1` changes the
+0x02. At release 1.1's commit the RTL and bench of release 1.0 stay as they
+are; the changes are patches in `eco/` that make applies to a copy, and
+`make eco1` changes the
 routed release 1.0 database by the script `flow/eco1/report_irq.tcl`. Ports,
 pins, the outline, the placement of every release 1.0 cell and the clock tree
 are kept. The run records are `runs/016-eco1-report-interrupt.rst` and
@@ -179,20 +190,18 @@ The test command, which CI runs, is
     make ci
 
 It runs the bench, coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the patched bench of release 1.1 on the
-patched RTL (`signoff run signoff/bfr_eco1.toml --only design,bench`), the
-reference model's self-tests, synthesis,
+lock,design,bench,coverage,mutants` (the bench of release 1.1 on the mainline
+RTL, which holds ECO 1), the reference model's self-tests, synthesis,
 floorplan, scan replacement and placement with their checks, the equivalence
 check of the placed netlist against the RTL, and `signoff run --early` on the
 placed DEF.
 
-`make signoff` rebuilds release 1.0 from a clean checkout to GDS, builds the
-abstract and timing models that sign-off compares with the committed ones,
-runs the whole `signoff run signoff/bfr.toml`, and then each of the project's
-own checks, judged against the rows of `signoff/pending`. It then builds
-ECO 1 on that database (`make eco1`), its views, and runs `signoff run
-signoff/bfr_eco1.toml` and the own checks of the ECO design. It runs outside
-CI and takes about 85 minutes (run 017). `SIGNOFF_FLAGS=--record` writes the run's
+`make signoff` rebuilds the mainline design from a clean checkout to GDS,
+builds the abstract and timing models that sign-off compares with the
+committed ones, runs the whole `signoff run signoff/bfr.toml`, and then each
+of the project's own checks, judged against the rows of `signoff/pending`.
+It runs outside CI. At release 1.1's commit it also built ECO 1 and took
+about 85 minutes (run 017). `SIGNOFF_FLAGS=--record` writes the run's
 figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars.
 
@@ -205,10 +214,6 @@ Other targets:
 | `make commit-views` | copies the abstract and timing models into `views/` with their manifest |
 | `make analyses` | the known risks, crosstalk, power, IR drop and layout pictures |
 | `make margins-all`, `make correlation`, `make slvt-routed` | stage losses, estimates against extraction, SLVT share |
-| `make eco-sources`, `make eco-synth` | the patched copy of the RTL and bench in `build/eco1/src`, and its synthesis |
-| `make eco1` | ECO 1 on the routed release 1.0 database, to GDS in `build/eco1/final` |
-| `make eco1-views VIEWS_RUN='run N'`, `make eco1-check-views`, `make eco1-commit-views` | hand-off views of the ECO design, their checks, and the committed copies in `views/eco1/` |
-| `make eco1-own-verdict` | the project's own checks on the ECO design |
 
 The flow, its settings and how to rebuild the block are in the flow manual,
 the views in the views manual.
