@@ -166,7 +166,9 @@ module bfr_corner_turn #(
     assign read_hit  = bank_read[index % 4] & (read_buffer == 1'(index / 4));
 
     bfr_sram_128x64 u_bank (
-      .clk  (clk),
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .test_en(test_en),
       .ce   (write_hit | read_hit),
       .we   (write_hit),
       .addr (write_hit ? bank_write_addr : bank_read_addr[index % 4]),

@@ -1,6 +1,7 @@
 module bfr_profile_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        wr_valid,
   input  logic [1:0]  wr_slot,
@@ -50,7 +51,9 @@ module bfr_profile_store (
     assign hit = (write_q | read_q) & (slot_q == 2'(index));
 
     bfr_sram_256x64 u_bank (
-      .clk  (clk),
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .test_en(test_en),
       .ce   (hit),
       .we   (write_q),
       .addr (addr_q),

@@ -1,5 +1,7 @@
 module bfr_sram_256x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,10 +9,21 @@ module bfr_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // macro clock, passed only for the edge of an access
+  logic macro_clk;
+
+  bfr_clock_gate u_macro_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (ce),
+    .test_en(test_en),
+    .gclk   (macro_clk)
+  );
+
   logic [63:0] macro_rdata;
 
   fakeram_256x64 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),
@@ -18,8 +31,23 @@ module bfr_sram_256x64 (
     .rd_out (macro_rdata)
   );
 
-  // read data register beside the macro pins
+  // read data register beside the macro pins, loaded only in the cycle after a read
+  logic read_done;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_done <= ce & ~we;
+  end
+
+  bfr_clock_gate u_read_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (read_done),
+    .test_en(test_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata <= macro_rdata;
   end
 

@@ -96,6 +96,7 @@ module bfr_transform #(
   bfr_profile_store u_profile_store (
     .clk     (clk),
     .rst_n   (rst_n),
+    .test_en (test_en),
     .wr_valid(ps_wr_valid),
     .wr_slot (ps_wr_slot),
     .wr_addr (ps_wr_addr),
