@@ -51,7 +51,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# lead of each SRAM clock pin over its earliest input register at the fast corner, in ps
+export BFR_MACRO_CLOCK_LEAD = 45
+export BFR_MACRO_CLOCK_LEAD_MIN = 35
+export BFR_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+# leakage recovery keeps the clock-tree stage's margin at every endpoint, in ps
+export BFR_RECOVERY_MARGIN = 35
 # The fitted estimates land within -7 to +12 ps of extraction, so setup repair aims 20 ps above zero.
 export SETUP_SLACK_MARGIN = 20
 

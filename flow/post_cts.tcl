@@ -1,4 +1,3 @@
-# SRAM clocks on the register tree
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -8,80 +7,248 @@ proc net_driver {net} {
   return NULL
 }
 
-proc clock_trunk {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} {
-      return NULL
-    }
-    set net [$input getNet]
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# earliest arrival over the corners, so at the fast one, and latest, so at the slow one
+proc clock_arrival {pin {edge min}} {
+  set arrival [get_property $pin arrival_${edge}_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "post_cts: [get_full_name $pin] has no clock arrival"
   }
-  return NULL
+  return $arrival
+}
+
+proc earliest_arrival {pins {edge min}} {
+  tcl::mathfunc::min {*}[lmap pin $pins { clock_arrival $pin $edge }]
+}
+
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return [clock_arrival [get_ports [[lindex [$net getBTerms] 0] getName]]]
+  }
+  return [clock_arrival [sta_pin $driver]]
+}
+
+proc net_location {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return [[$driver getInst] getLocation]
+}
+
+# trunk nets: the register tree ahead of every gate, from the root down through its buffers
+proc trunk_nets {root} {
+  set parents [dict create $root NULL]
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && ![string match macro_clock_buffer_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+          dict set parents $output $net
+        }
+      }
+    }
+  }
+  return $parents
+}
+
+# clock pins of the registers whose outputs reach a macro's inputs
+proc input_register_clocks {macro} {
+  set inputs {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend inputs [sta_pin $iterm]
+    }
+  }
+  set clocks {}
+  foreach cell [get_cells -quiet [get_fanin -to $inputs -flat -only_cells -startpoints_only]] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} {
+      lappend clocks $clock_pin
+    }
+  }
+  return $clocks
 }
 
 set block [ord::get_db_block]
-set leaves {}
-foreach net [$block getNets] {
-  set registers 0
-  set driver NULL
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# The macro clock is scheduled early. Each gate hangs by a drive buffer of its own on the trunk net
+# that passes nearest its macro among those early enough to leave the macro pin BFR_MACRO_CLOCK_LEAD ps
+# ahead of the earliest input register at the fast corner. The buffer sits at the net's nearest pin
+# and the gate beside the macro pin, which is never moved. The delay from the trunk to the pin is
+# first taken as 30 ps and then measured, and a gate that lands short of its lead is hung again.
+set lead $::env(BFR_MACRO_CLOCK_LEAD)
+set trunk [trunk_nets [$block findNet [lindex $::macro_gates 0 2]]]
+set buffer_master [[ord::get_db] findMaster $::env(BFR_MACRO_CLOCK_BUFFER)]
+set base 30.0
+set slope 0.4
+
+proc nearest_pin {net x y} {
+  set best {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
-              && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $pin_x $pin_y]
     }
   }
-  if {$registers == 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  lappend leaves [list $net [[$driver getInst] getLocation]]
+  return $best
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest leaf
-# buffer, so that it is clocked with the registers without loading their leaf.
-set index 0
-foreach pair $::sram_clocks {
-  lassign $pair name root_name
-  set inst [$block findInst $name]
-  set root [$block findNet $root_name]
-  set pin [[$inst findITerm clk] getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+# the trunk net whose arrival and nearest pin give the latest predicted macro pin arrival within the
+# target, by a delay of base plus slope times the Manhattan distance to the gate
+# Where no net reaches the target, the earliest predicted one is taken.
+proc hang_gate {trunk buffer x y target base slope} {
   set best NULL
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net location
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {($best eq "NULL" || $distance < $best_distance) && [clock_trunk $net] eq $root} {
+  set earliest NULL
+  dict for {net parent} $trunk {
+    lassign [nearest_pin $net $x $y] distance tap_x tap_y
+    set predicted [expr {[net_arrival $net] + $base + $slope * [ord::dbu_to_microns $distance]}]
+    if {$earliest eq "NULL" || $predicted < $earliest_predicted} {
+      set earliest $net
+      set earliest_predicted $predicted
+      set earliest_tap [list $tap_x $tap_y]
+    }
+    if {$predicted <= $target && ($best eq "NULL" || $predicted > $best_predicted)} {
       set best $net
-      set best_distance $distance
+      set best_predicted $predicted
+      set best_tap [list $tap_x $tap_y]
     }
   }
   if {$best eq "NULL"} {
-    error "post_cts: no leaf of $root_name near $name"
+    set best $earliest
+    set best_tap $earliest_tap
   }
-  set leaf_buffer [[net_driver $best] getInst]
-  set feed [[$leaf_buffer findITerm A] getNet]
-
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  $buffer setLocation $x $y
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $best
+  $buffer setLocation {*}$best_tap
   $buffer setPlacementStatus PLACED
-  puts "post_cts: $name on its own [[$leaf_buffer getMaster] getName] from [$feed getName], beside [$best getName]"
+  return 1
+}
+
+set hung {}
+set index 0
+foreach entry $::macro_gates {
+  lassign $entry gate_name macro_name root_name
+  set gate [$block findInst $gate_name]
+  set macro [$block findInst $macro_name]
+  if {[net_driver [[$macro findITerm clk] getNet]] ne [$gate findITerm GCLK]} {
+    error "post_cts: the clock pin of $macro_name is not behind its gate $gate_name"
+  }
+  if {![dict exists $trunk [$block findNet $root_name]]} {
+    error "post_cts: $gate_name was taken off $root_name, which is not on the trunk"
+  }
+  set registers [input_register_clocks $macro]
+  if {![llength $registers]} {
+    error "post_cts: no input register of $macro_name"
+  }
+
+  set pin_box [[$macro findITerm clk] getBBox]
+  set x [expr {[$pin_box xMin] - [ord::microns_to_dbu 3.0]}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
+  hang_gate $trunk $buffer $x $y [expr {[earliest_arrival $registers] - $lead}] $base $slope
+  lappend hung [list $macro $buffer $registers $x $y]
   incr index
+}
+estimate_parasitics -placement
+
+# the delay from trunk to pin, fitted to what was measured, picks the nets of the next round
+proc fit_delay {hung} {
+  set samples {}
+  foreach entry $hung {
+    lassign $entry macro buffer registers x y
+    set net [[$buffer findITerm A] getNet]
+    set distance [ord::dbu_to_microns [lindex [nearest_pin $net $x $y] 0]]
+    lappend samples [list $distance [expr {[clock_arrival [sta_pin [$macro findITerm clk]]] - [net_arrival $net]}]]
+  }
+  set count [llength $samples]
+  set sum_x 0.0; set sum_y 0.0; set sum_xx 0.0; set sum_xy 0.0
+  foreach sample $samples {
+    lassign $sample distance delay
+    set sum_x [expr {$sum_x + $distance}]
+    set sum_y [expr {$sum_y + $delay}]
+    set sum_xx [expr {$sum_xx + $distance * $distance}]
+    set sum_xy [expr {$sum_xy + $distance * $delay}]
+  }
+  set spread [expr {$count * $sum_xx - $sum_x * $sum_x}]
+  if {$spread < 1e-6} {
+    return [list [expr {$sum_y / $count}] 0.0]
+  }
+  set slope [expr {max(0.0, ($count * $sum_xy - $sum_x * $sum_y) / $spread)}]
+  set base [expr {($sum_y - $slope * $sum_x) / $count}]
+  set worst 0.0
+  foreach sample $samples {
+    lassign $sample distance delay
+    set worst [expr {max($worst, $delay - $base - $slope * $distance)}]
+  }
+  return [list [expr {$base + $worst}] $slope]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  lassign [fit_delay $hung] base slope
+  puts [format "post_cts: round %d, trunk to pin %.1f ps plus %.3f ps/um" $round $base $slope]
+  set moved 0
+  foreach entry $hung {
+    lassign $entry macro buffer registers x y
+    set arrival [clock_arrival [sta_pin [$macro findITerm clk]]]
+    set earliest [earliest_arrival $registers]
+    set net [[$buffer findITerm A] getNet]
+    puts [format "post_cts: round %d %s pin %.1f earliest register %.1f on %s at %.1f, %.1f um" $round [$macro getName] \
+      $arrival $earliest [$net getName] [net_arrival $net] [ord::dbu_to_microns [lindex [nearest_pin $net $x $y] 0]]]
+    if {$earliest - $arrival >= $lead} {
+      continue
+    }
+    hang_gate $trunk $buffer $x $y [expr {$earliest - $lead}] $base $slope
+    if {[[$buffer findITerm A] getNet] ne $net} {
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+puts [format "post_cts: %-50s %9s %9s %9s %9s" macro pin_ff regs_ff lead_ff lead_ss]
+foreach entry $hung {
+  lassign $entry macro buffer registers
+  set pin [sta_pin [$macro findITerm clk]]
+  set earliest_fast [earliest_arrival $registers]
+  set earliest_slow [earliest_arrival $registers max]
+  set arrival_fast [clock_arrival $pin]
+  set arrival_slow [clock_arrival $pin max]
+  puts [format "post_cts: %-50s %9.1f %9.1f %9.1f %9.1f" [$macro getName] $arrival_fast $earliest_fast \
+    [expr {$earliest_fast - $arrival_fast}] [expr {$earliest_slow - $arrival_slow}]]
+  if {$earliest_fast - $arrival_fast < $::env(BFR_MACRO_CLOCK_LEAD_MIN)} {
+    error "post_cts: [$macro getName] is short of its lead"
+  }
+}
 
 # Port delays read before the tree count from the ideal clock edge, and a later delay with a reference
 # pin stands beside them instead of replacing them, so they are removed before the constraints are read again.
@@ -94,4 +261,107 @@ set ::clock_tree_built 1
 source $::env(BFR_SDC_FILE)
 
 repair_timing_helper
+
+# Leakage recovery: cells with slack to spare move to the next slower threshold voltage, SLVT to LVT
+# and LVT to RVT, in passes from the largest slack down. A pass that leaves an endpoint under the
+# clock-tree stage's margin takes back its own moves on the failing paths. Cells of the clock network
+# are not touched, so the tree and the macro clock schedule stay as built; routing and the final stage
+# keep every threshold voltage.
+proc threshold_counts {} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  return $counts
+}
+
+proc clock_cells {} {
+  set cells [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+        set clock 1
+      }
+    }
+    if {!$clock} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set cells [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return $cells
+}
+
+proc slower_master {master} {
+  set name [$master getName]
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+
+proc cell_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [sta_pin $iterm] slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+set margin $::env(BFR_RECOVERY_MARGIN)
+set held [clock_cells]
+puts "post_cts: threshold voltages before recovery [threshold_counts], [dict size $held] clock cells held"
+puts [format "post_cts: before recovery, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+foreach floor {400 250 170 120 90 65 50} {
+  set moved [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $held [$inst getName]] || [$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM LOCKED}} {
+      continue
+    }
+    set slower [slower_master [$inst getMaster]]
+    if {$slower eq "NULL" || [cell_slack $inst] < $floor} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    dict set moved [get_full_name $cell] [list [$inst getName] [[$inst getMaster] getName]]
+    replace_cell $cell [$slower getName]
+  }
+
+  set taken_back 0
+  for {set round 0} {$round < 20 && [worst_slack -max] < $margin} {incr round} {
+    set undone 0
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $moved $name]} {
+          lassign [dict get $moved $name] inst_name master_name
+          replace_cell [get_cells $inst_name] $master_name
+          dict unset moved $name
+          incr undone
+        }
+      }
+    }
+    incr taken_back $undone
+    if {!$undone} {
+      break
+    }
+  }
+  puts [format "post_cts: recovery above %d ps, %d cells moved, %d taken back, worst setup %.1f ps" $floor \
+    [expr {[dict size $moved]}] $taken_back [worst_slack -max]]
+}
+puts "post_cts: threshold voltages after recovery [threshold_counts]"
+puts [format "post_cts: after recovery, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 detailed_placement
