@@ -17,7 +17,7 @@ ORFS_HOME = $(abspath $(BUILD))/orfs
 PLACED_DEF = $(BUILD)/placed.def
 RTL_FILES = $(wildcard rtl/*.sv)
 
-.PHONY: all ci ci-function ci-model slvt tech synth floorplan place placed cts route finish final check-constraints check-floorplan check-scan equivalence early margins margins-cts margins-route margins-all slvt-routed wire-load picture picture-final signoff own-checks ci-flow clean-flow
+.PHONY: all ci ci-function ci-model slvt tech synth floorplan place placed spares frozen-pins cts route finish final check-constraints check-floorplan check-scan check-scan-unlisted scan-shift-unlisted equivalence early margins margins-cts margins-route margins-all slvt-routed wire-load picture picture-final signoff own-checks ci-flow clean-flow
 all: ci-flow
 
 # a stage is redone when its inputs change in content: each stamp is rewritten only then, through a
@@ -48,6 +48,14 @@ floorplan: $(TECH_MK) flow-floorplan
 place: $(TECH_MK) flow-place
 placed: $(PLACED_DEF)
 
+# spare cells by group for the integration notes, from the placed database or, with SPARE_ODB, another
+SPARE_ODB ?= $(ORFS_RESULTS)/3_place.odb
+SPARE_LIST ?= $(BUILD)/spares.tsv
+spares:
+	BFR_ODB=$(SPARE_ODB) BFR_OUT=$(SPARE_LIST) $(PNR_RUN) flow/spare_list.tcl > $(BUILD)/spare_list.log 2>&1 \
+	  || (tail -20 $(BUILD)/spare_list.log; exit 1)
+	cat $(SPARE_LIST:.tsv=.txt)
+
 # clock tree, routing with the last repair and fill, then the final database and GDS
 FINAL_DIR = $(BUILD)/final
 FINAL_DEF = $(FINAL_DIR)/bfr_top.def
@@ -69,6 +77,16 @@ $(FINAL_DEF): $(ORFS_RESULTS)/6_final.gds
 	cp $(ORFS_RESULTS)/scan_chains.tsv $(ORFS_RESULTS)/scan_chain_summary.tsv $(FINAL_DIR)/
 	cp $(ORFS_RESULTS)/6_final.def $@
 
+# outline, ports, pins and pin order of release 1.1 for sign-off's frozen check, from its final
+# database, which is built from release 1.1's own commit (RELEASE11_ODB)
+FROZEN_PINS = signoff/bfr_release11_pins.def
+frozen-pins:
+	test -n "$(RELEASE11_ODB)" || (echo 'frozen-pins: give RELEASE11_ODB, the final database of release 1.1'; exit 1)
+	mkdir -p $(BUILD)
+	BFR_ODB=$(RELEASE11_ODB) BFR_OUT=$(FROZEN_PINS) $(PNR_RUN) flow/frozen_pins.tcl > $(BUILD)/frozen_pins.log 2>&1 \
+	  || (tail -20 $(BUILD)/frozen_pins.log; exit 1)
+	tail -1 $(BUILD)/frozen_pins.log
+
 # checks of the placed design
 check-constraints: $(PLACED_DEF)
 	BFR_DEF=$(PLACED_DEF) BFR_SDC=constraints/bfr_flow.sdc \
@@ -83,6 +101,26 @@ SCAN_DEF ?= $(PLACED_DEF)
 check-scan: $(SCAN_DEF)
 	BFR_DEF=$(SCAN_DEF) BFR_CHAINS=$(ORFS_RESULTS)/scan_chains.tsv BFR_CHAIN_SUMMARY=$(ORFS_RESULTS)/scan_chain_summary.tsv \
 	  BFR_REPORT=$(BUILD)/scan_check.txt $(call run_check,checks/check_scan.tcl,$(BUILD)/check_scan.log)
+
+# each scan check must fail on a copy of its input in which one spare flip-flop is renamed, so that
+# it is an unchained flip-flop that no exclusion covers
+UNLISTED_DIR = $(BUILD)/unlisted_spare
+UNLISTED_NAME = unlisted_flop
+unlisted_copy = sed 's/\b$(shell grep -m1 -o 'spare_g[0-9a-z_]*_flop' $(1))\b/$(UNLISTED_NAME)/g' $(1) > $(2)
+
+check-scan-unlisted: $(SCAN_DEF)
+	mkdir -p $(UNLISTED_DIR)
+	$(call unlisted_copy,$(SCAN_DEF),$(UNLISTED_DIR)/design.def)
+	BFR_DEF=$(UNLISTED_DIR)/design.def BFR_CHAINS=$(ORFS_RESULTS)/scan_chains.tsv BFR_CHAIN_SUMMARY=$(ORFS_RESULTS)/scan_chain_summary.tsv \
+	  BFR_REPORT=$(UNLISTED_DIR)/scan_check.txt $(PNR_RUN) checks/check_scan.tcl > $(UNLISTED_DIR)/check_scan.log 2>&1; \
+	  status=$$?; cat $(UNLISTED_DIR)/scan_check.txt; test $$status -ne 0 && grep -q '^all_flops  *MISS' $(UNLISTED_DIR)/scan_check.txt
+
+scan-shift-unlisted:
+	mkdir -p $(UNLISTED_DIR)
+	$(call unlisted_copy,$(ROUTED_NETLIST),$(UNLISTED_DIR)/netlist.v)
+	! $(MAKE) --no-print-directory scan-shift ROUTED_NETLIST=$(UNLISTED_DIR)/netlist.v OWN_DIR=$(UNLISTED_DIR) \
+	  SCAN_SHIFT_REPORT=$(UNLISTED_DIR)/scan_shift.txt
+	grep -q '^1 scan flip-flops on no chain' $(UNLISTED_DIR)/scan_shift.txt
 
 slvt: $(PLACED_DEF)
 	python3 checks/slvt_share.py $(PLACED_DEF) $(BUILD)/slvt_share.txt

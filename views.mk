@@ -40,7 +40,7 @@ endif
 # committed copies, which sign-off compares with the ones built here
 COMMITTED_VIEWS = $(addprefix $(COMMITTED_VIEWS_DIR)/,bfr_top.lef $(foreach corner,$(VIEW_CORNERS),bfr_top_$(corner).lib))
 
-.PHONY: views check-views check-views-lef check-views-liberty check-views-scan commit-views
+.PHONY: views check-views check-views-lef check-views-liberty check-views-scan check-views-scan-unlisted commit-views
 views check-views: NUM_CORES = $(VIEW_CORES)
 
 # VIEWS_RUN names the run of the layout in the manifest, such as VIEWS_RUN='run 013'
@@ -168,6 +168,15 @@ CHECK_SCAN ?= $(VIEW_SCAN)
 check-views-scan: $(CHECK_SCAN) $(VIEW_NETLIST)
 	$(MAKE) --no-print-directory scan-shift NUM_CORES=$(NUM_CORES) ROUTED_NETLIST=$(VIEW_NETLIST) OWN_DIR=$(CHECK_DIR) SCAN_SHIFT_REPORT=$(CHECK_DIR)/scan_shift.txt
 	python3 checks/views/check_scan.py $(CHECK_SCAN) $(VIEW_NETLIST) $(CHECK_DIR)/scan_shift.txt
+
+# the chain file against a copy of the netlist in which one spare flip-flop is renamed, which must fail
+check-views-scan-unlisted: $(CHECK_SCAN) $(VIEW_NETLIST) $(CHECK_DIR)/scan_shift.txt
+	mkdir -p $(CHECK_DIR)/unlisted_spare
+	$(call unlisted_copy,$(VIEW_NETLIST),$(CHECK_DIR)/unlisted_spare/netlist.v)
+	! python3 checks/views/check_scan.py $(CHECK_SCAN) $(CHECK_DIR)/unlisted_spare/netlist.v $(CHECK_DIR)/scan_shift.txt \
+	  > $(CHECK_DIR)/unlisted_spare/check_scan.txt
+	cat $(CHECK_DIR)/unlisted_spare/check_scan.txt
+	grep -q '^scan view: 1 scan flip-flops of the netlist in no chain of the view: $(UNLISTED_NAME)' $(CHECK_DIR)/unlisted_spare/check_scan.txt
 
 .PHONY: FORCE
 FORCE:

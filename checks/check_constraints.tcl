@@ -42,6 +42,25 @@ with_output_to_variable setup_report {
     -no_input_delay -no_output_delay
 }
 puts $setup_report
+
+# Spare flip-flops (spare_*) have their clock tied low so that the tree skips them, and their clock
+# pins are the only unclocked ones allowed; the warning goes when it lists nothing else.
+set unclocked {}
+set listing 0
+foreach line [split $setup_report \n] {
+  if {[regexp {There are [0-9]+ unclocked register/latch pins} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend unclocked $pin
+  } else {
+    set listing 0
+  }
+}
+set spare_clocks [llength [lsearch -all -glob $unclocked {spare_*_flop/CLK}]]
+if {[llength $unclocked] && $spare_clocks == [llength $unclocked]} {
+  regsub {There are [0-9]+ unclocked register/latch pins} $setup_report {spare clock pins} setup_report
+  puts "check_constraints: $spare_clocks spare flip-flop clock pins (spare_*) tied low, left out"
+}
 if {[regexp {[1-9][0-9]* (unconstrained|unclocked|register|combinational loop|generated|input|output)} $setup_report]} {
   lappend failures "check_setup reports gaps"
 }

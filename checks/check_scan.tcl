@@ -100,10 +100,24 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Spare flip-flops (spare_*) join no chain by design, so they are left out of the count by name,
+# each with its clock tied low; any other unchained flip-flop is a miss.
 set flops 0
+set spares 0
+set live_spares {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![string match spare_* [$inst getName]]} {
     incr flops
+    continue
+  }
+  incr spares
+  set clock [[$inst findITerm CLK] getNet]
+  set source [expr {$clock eq "NULL" ? "NULL" : [driver $clock]}]
+  if {$source eq "NULL" || ![string match TIELO* [[[$source getInst] getMaster] getName]]} {
+    lappend live_spares [$inst getName]
   }
 }
 
@@ -141,6 +155,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     [expr {$fault eq "" ? "ends on $last" : $fault}]]
 }
 result all_flops [expr {$on_chain == $flops}] "$on_chain of $flops scan flip-flops on a chain"
+result spare_flops [expr {![llength $live_spares]}] [expr {[llength $live_spares]
+  ? "spare flip-flops with a clock not tied low: [join [lrange $live_spares 0 9]]"
+  : "$spares spare flip-flops (spare_*) left out, clock tied low and on no chain"}]
 
 set channel [open $::env(BFR_REPORT) w]
 puts $channel [join $lines \n]

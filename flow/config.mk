@@ -46,6 +46,7 @@ export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl

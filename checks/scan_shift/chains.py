@@ -13,6 +13,8 @@ import sys
 
 CHAINS = 8
 WINDOW = 256
+# spare flip-flops have clock and data tied low and join no chain, so they are counted apart by name
+SPARE_PREFIX = "spare_"
 
 instance_pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 pin_pattern = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
@@ -91,7 +93,9 @@ def trace(netlist, out_dir):
             inversions += 1
             net = flops[target]["QN"]
         chains.append({"chain": chain, "length": length, "polarity": inversions % 2, "fault": fault})
-    summary = {"flops": len(flops), "on_chains": len(placed), "chains": chains}
+    spares = sorted(name for name in flops if name.startswith(SPARE_PREFIX))
+    summary = {"flops": len(flops) - len(spares), "on_chains": len(placed - set(spares)), "spares": len(spares),
+               "spares_on_chains": sorted(placed & set(spares)), "chains": chains}
     out = pathlib.Path(out_dir)
     out.mkdir(parents=True, exist_ok=True)
     (out / "trace.json").write_text(json.dumps(summary, indent=1))
@@ -99,7 +103,8 @@ def trace(netlist, out_dir):
     (out / "cycles").write_text(f"{max(longest, 1024) + WINDOW + 64}\n")
     for entry in chains:
         print(f"chains: chain {entry['chain']} length {entry['length']} polarity {entry['polarity']} {entry['fault']}")
-    print(f"chains: {len(placed)} of {len(flops)} scan flip-flops on a chain")
+    print(f"chains: {summary['on_chains']} of {summary['flops']} scan flip-flops on a chain, "
+          f"{len(spares)} spare flip-flops ({SPARE_PREFIX}*) left out")
 
 
 def read_stitch(path):
@@ -155,6 +160,8 @@ def judge(out_dir, sim_log, report_path, summary_path=None):
         rows.append(f"{chain:>5} {entry['length']:>9} {entry['polarity']:>9}   {shown}")
     if summary["on_chains"] != summary["flops"]:
         misses.append(f"{summary['flops'] - summary['on_chains']} scan flip-flops on no chain")
+    if summary["spares_on_chains"]:
+        misses.append(f"spare flip-flops on a chain: {' '.join(summary['spares_on_chains'][:10])}")
     if cycles is None:
         misses.append("the simulation did not finish")
     status = pathlib.Path(sim_log).with_name("sim.status")
@@ -168,6 +175,7 @@ def judge(out_dir, sim_log, report_path, summary_path=None):
         f"Chain summary: {summary_path}" if summary_path else "Chain summary: none given",
         f"test_mode = scan_en = 1, both shift clocks at 100 MHz, {cycles} cycles, the last {WINDOW} outputs compared.",
         f"{summary['on_chains']} of {summary['flops']} scan flip-flops lie on a chain.",
+        f"{summary['spares']} spare flip-flops ({SPARE_PREFIX}*) are left out by name: clock and data tied low, on no chain.",
         "",
         "chain  netlist   netlist   shifted shifted    stitch stitch",
         "       length    polarity  length  polarity   length polarity",

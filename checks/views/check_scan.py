@@ -79,6 +79,17 @@ for chain in sorted(view):
         misses.append(f"chain {chain}: polarity {entry.get('polarity')}, netlist {polarity}")
     print(f"scan view: chain {chain} {entry.get('clock')} length {len(entry['flops'])} polarity {entry.get('polarity')}")
 
+# every scan flip-flop of the netlist in the view, the spares apart
+listed = {name for entry in view.values() for name in entry["flops"]}
+spares = {name for name in flops if name.startswith(chains.SPARE_PREFIX)}
+unlisted = sorted(set(flops) - spares - listed)
+if unlisted:
+    misses.append(f"{len(unlisted)} scan flip-flops of the netlist in no chain of the view: {' '.join(unlisted[:10])}")
+if listed & spares:
+    misses.append(f"spare flip-flops in a chain of the view: {' '.join(sorted(listed & spares)[:10])}")
+print(f"scan view: {len(listed - spares)} of {len(set(flops) - spares)} scan flip-flops in the view, "
+      f"{len(spares)} spare flip-flops ({chains.SPARE_PREFIX}*) left out, tied off and on no chain")
+
 for miss in misses:
     print(f"scan view: {miss}")
 print(f"scan view: {'MISS' if misses else 'pass'}")
