@@ -1,9 +1,18 @@
-# setup and hold of the routed design at one corner with and without the timing of switching neighbours
+# setup and hold of the routed design in one mode at one corner, with and without the timing of switching neighbours
 source [file join [file dirname [info script]] .. analysis load.tcl]
 
 # the database keeps the flow's aim, so the plain tables come with it off
 set_signoff_aim -off
 set_signoff_parts -reset
+
+# every register, gate and macro clock pin must see a clock, or its paths would go untimed
+set mode [expr {[info exists ::env(BFR_MODE)] ? $::env(BFR_MODE) : "func"}]
+set clock_pins_out [file rootname $::env(BFR_OUT)]_unclocked.tsv
+source [file join [file dirname [info script]] .. analysis clock_pins.tcl]
+if {$unclocked_pins > 0} {
+  error "crosstalk: FAIL, $unclocked_pins register, gate or SRAM macro clock pins have no clock in mode $mode at $corner\
+ (listed in $clock_pins_out, first [lindex $unclocked 0 1])"
+}
 
 proc endpoint_slacks {delay count {limit {}}} {
   set slacks [dict create]
@@ -28,7 +37,7 @@ proc pin_slack {name delay} {
 }
 
 set summary_table [open $::env(BFR_OUT) w]
-puts $summary_table "analysis\tcheck\tworst_ps\tworst_500_mean_ps\tworst_500_least_ps\tfailing_endpoints\tchange_worst_ps\tchange_500_mean_ps\tchange_500_largest_ps"
+puts $summary_table "mode\tcorner\tanalysis\tcheck\tworst_ps\tworst_500_mean_ps\tworst_500_least_ps\tfailing_endpoints\tchange_worst_ps\tchange_500_mean_ps\tchange_500_largest_ps\tworst_endpoint\tunclocked_clock_pins"
 
 # plain tables, as sign-off times; its worst 500 endpoints are followed through the other analyses
 set reference [dict create]
@@ -50,10 +59,11 @@ proc summary {analysis} {
     set failing [dict size [endpoint_slacks $delay 1000000 0]]
     set change_mean [expr {[tcl::mathop::+ {*}$changes] / [llength $changes]}]
     set change_largest [tcl::mathfunc::min {*}$changes]
-    puts $::summary_table [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%d\t%.1f\t%.1f\t%.1f" $analysis $check [lindex $values 0] $mean [lindex $values end] $failing \
-      [expr {[lindex $values 0] - $first}] $change_mean $change_largest]
-    puts [format "crosstalk: %-14s %-5s worst %6.1f ps, worst 500 mean %6.1f ps, %3d failing, reference 500 change: mean %6.1f, largest %6.1f ps" \
-      $analysis $check [lindex $values 0] $mean $failing $change_mean $change_largest]
+    puts $::summary_table [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%d\t%.1f\t%.1f\t%.1f\t%s\t%d" $::mode $::corner $analysis $check \
+      [lindex $values 0] $mean [lindex $values end] $failing [expr {[lindex $values 0] - $first}] $change_mean $change_largest \
+      [lindex [dict keys $worst] 0] $::unclocked_pins]
+    puts [format "crosstalk: %-5s %-14s %-5s worst %6.1f ps, worst 500 mean %6.1f ps, %3d failing, reference 500 change: mean %6.1f, largest %6.1f ps" \
+      $::mode $analysis $check [lindex $values 0] $mean $failing $change_mean $change_largest]
   }
 }
 
