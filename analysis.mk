@@ -14,7 +14,7 @@ IMAGES = doc/images/units.png doc/images/clock_tree.png doc/images/congestion.pn
 include tools/analysis.mk
 
 .PHONY: analyses
-analyses: $(ANALYSIS_DIR)/risks_SS.tsv $(ANALYSIS_DIR)/risks_FF.tsv $(ANALYSIS_DIR)/crosstalk_SS.tsv $(ANALYSIS_DIR)/crosstalk_FF.tsv $(ANALYSIS_DIR)/congestion.tsv $(ANALYSIS_DIR)/ir.tsv \
+analyses: $(ANALYSIS_DIR)/risks_SS.tsv $(ANALYSIS_DIR)/risks_FF.tsv $(ANALYSIS_DIR)/crosstalk.tsv $(ANALYSIS_DIR)/congestion.tsv $(ANALYSIS_DIR)/ir.tsv \
   $(foreach corner,SS TT FF,$(ANALYSIS_DIR)/power_$(corner).tsv) $(ANALYSIS_DIR)/standby_SS.tsv $(IMAGES)
 	@for table in $(filter %.tsv,$^); do echo "== $$table"; column -t -s "$$(printf '\t')" $$table; done
 
@@ -32,10 +32,49 @@ $(ANALYSIS_DIR)/risks_%.tsv: $(ANALYSIS_DEF) analysis/risks.tcl analysis/load.tc
 	mkdir -p $(@D)
 	$(ANALYSIS_TIMING) BFR_CORNER=$* BFR_OUT=$@ $(PNR_RUN) analysis/risks.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
-# setup and hold with switching neighbours timed, at SS and FF
-$(ANALYSIS_DIR)/crosstalk_%.tsv: $(ANALYSIS_DEF) $(CROSSTALK_SCRIPT) analysis/risks.tcl analysis/load.tcl
+# setup and hold with switching neighbours timed, in both modes at SS and FF (crosstalk_func_SS.tsv)
+CROSSTALK_RUNS = $(foreach mode,func shift,$(foreach corner,SS FF,$(ANALYSIS_DIR)/crosstalk_$(mode)_$(corner).tsv))
+CROSSTALK_SDC_func = constraints/bfr_func.sdc
+CROSSTALK_SDC_shift = analysis/shift_timing.sdc
+CROSSTALK_INPUTS = $(ANALYSIS_DEF) $(CROSSTALK_SCRIPT) analysis/clock_pins.tcl analysis/risks.tcl analysis/load.tcl \
+  analysis/shift_timing.sdc $(wildcard constraints/*.sdc)
+crosstalk_mode = $(word 1,$(subst _, ,$(1)))
+crosstalk_corner = $(word 2,$(subst _, ,$(1)))
+define crosstalk_run
+	BFR_ODB=$(ANALYSIS_ODB) BFR_SPEF=$(ANALYSIS_SPEF) BFR_SDC=$(CROSSTALK_SDC_$(call crosstalk_mode,$(1))) \
+	  BFR_MODE=$(call crosstalk_mode,$(1)) BFR_CORNER=$(call crosstalk_corner,$(1)) BFR_OUT=$(2) $(PNR_RUN) $(CROSSTALK_SCRIPT)
+endef
+
+$(ANALYSIS_DIR)/crosstalk_%.tsv: $(CROSSTALK_INPUTS)
 	mkdir -p $(@D)
-	$(ANALYSIS_TIMING) BFR_CORNER=$* BFR_OUT=$@ $(PNR_RUN) $(CROSSTALK_SCRIPT) > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+	$(call crosstalk_run,$*,$@) > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); rm -f $@; exit 1)
+
+# worst setup and hold of each mode and corner, on plain tables and with neighbours
+$(ANALYSIS_DIR)/crosstalk.tsv: $(CROSSTALK_RUNS)
+	awk -F '\t' 'BEGIN {OFS = "\t"; checks["setup"]; checks["hold"]; print "mode", "corner", "setup_plain_ps", "setup_crosstalk_ps", "hold_plain_ps", "hold_crosstalk_ps", "unclocked_clock_pins"} \
+	  FNR == 1 {next} {key = $$1 "\t" $$2; if (!(key in order)) {order[key] = ++count; names[count] = key} value[key, $$3, $$4] = $$5; unclocked[key] = $$13} \
+	  END {if (count != 4) {print "crosstalk: " count " of 4 mode and corner tables" > "/dev/stderr"; exit 1} \
+	  for (i = 1; i <= count; i++) {key = names[i]; split("tables neighbours", analyses, " "); \
+	  for (a in analyses) for (check in checks) if (!((key, analyses[a], check) in value)) {print "crosstalk: no " analyses[a] " " check " row for " key > "/dev/stderr"; exit 1} \
+	  print key, value[key, "tables", "setup"], value[key, "neighbours", "setup"], \
+	  value[key, "tables", "hold"], value[key, "neighbours", "hold"], unclocked[key]}}' $^ > $@ || (rm -f $@; exit 1)
+	column -t -s "$$(printf '\t')" $@
+
+# The same shift run with one clock gate's arcs disabled must fail on its unclocked registers. The gate
+# is named by CROSSTALK_BAD_GATE.
+CROSSTALK_BAD_GATE ?= u_transform.u_corner_turn.u_lane_gate.u_icg
+.PHONY: crosstalk crosstalk-bad
+crosstalk-bad: NUM_CORES = $(ANALYSIS_CORES)
+crosstalk: $(ANALYSIS_DIR)/crosstalk.tsv
+crosstalk-bad: $(CROSSTALK_INPUTS)
+	mkdir -p $(ANALYSIS_DIR)/bad
+	if BFR_CUT_CLOCK='$(CROSSTALK_BAD_GATE)' $(call crosstalk_run,shift_SS,$(ANALYSIS_DIR)/bad/crosstalk_shift_SS.tsv) \
+	  > $(ANALYSIS_DIR)/bad/crosstalk_shift_SS.log 2>&1; then \
+	  echo "crosstalk-bad: the shift analysis passed with $(CROSSTALK_BAD_GATE) cut"; exit 1; fi
+	grep -qF "arcs of $(CROSSTALK_BAD_GATE) (" $(ANALYSIS_DIR)/bad/crosstalk_shift_SS.log
+	grep "^clock pins:\|crosstalk: FAIL" $(ANALYSIS_DIR)/bad/crosstalk_shift_SS.log
+	grep -q "crosstalk: FAIL, [1-9][0-9]* register" $(ANALYSIS_DIR)/bad/crosstalk_shift_SS.log
+	echo "crosstalk-bad: the shift analysis failed as it must with $(CROSSTALK_BAD_GATE) cut"
 
 # power with the workload's activity at each corner, and standby leakage with none
 $(ANALYSIS_DIR)/power_%.tsv: $(ANALYSIS_DEF) $(ACTIVITY) analysis/power.tcl analysis/activity.tcl analysis/load.tcl

@@ -410,6 +410,97 @@ For the risks the change is as follows.
      - +40.4 ps
      - +38.3 ps
 
+Crosstalk in both modes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make crosstalk`` times the routed design with its neighbours in both
+modes, at SS for setup and FF for hold, and writes one table for each mode
+and corner (``crosstalk_func_SS.tsv`` to ``crosstalk_shift_FF.tsv``) and a
+summary of the four (``crosstalk.tsv``). Mode ``func`` uses sign-off's
+functional constraints. Mode ``shift`` uses ``analysis/shift_timing.sdc``,
+which takes sign-off's shift clocking (10 ns, reg_clk divided by 1, 3 ns port
+delays) but leaves ``test_mode`` and ``scan_en`` free. Sign-off's own shift
+mode sets both to 1 by case analysis, and a clock gate held open by a
+constant test enable can pass no edge in the layout's timer, which would
+leave every gated register, the SRAM macros and their read registers
+untimed. Left free, the enables keep the gates passing core_clk and mac_clk.
+Both enables are held at 1 for the whole of shift, so paths from them are
+false in this analysis, because their 3 ns port delay would otherwise meet
+the 890 ps bound between mac_clk and core_clk. The functional inputs of the
+scan flip-flops are timed at the shift clocks as well, which is no wider than
+sign-off's shift constraints in this timer, since case analysis of the scan
+enable does not remove those checks.
+
+Before any timing, every clock pin must carry a clock: those of the
+registers (13,173), of the 12 SRAM macros (``clk`` of ``fakeram7_128x64`` and
+``fakeram_256x64``, whatever drives it, a clock gate included) and of the
+clock gates (163). A pin without one fails the run with a nonzero exit and
+the message ``crosstalk: FAIL``, and the pins are listed in
+``crosstalk_<mode>_<corner>_unclocked.tsv``. A run that finds other than 12
+macro clock pins fails as well.
+
+``make crosstalk-bad`` runs the shift analysis at SS with the arcs of one
+clock gate disabled, named by ``CROSSTALK_BAD_GATE``
+(``u_transform.u_corner_turn.u_lane_gate.u_icg`` by default), and passes only
+when that run fails on unclocked pins. On release 1.1 it failed as it must,
+with 64 register clock pins (the read lane registers behind that gate)
+without a clock. With the macro clock buffer ``sram_clock_buffer_0`` named
+instead, it failed on the one macro pin behind it
+(``u_transform.u_corner_turn.g_bank[0].u_bank.u_macro/clk``).
+
+The figures below are those of release 1.1, its final design of record (runs
+017 and 018), timed by ``make crosstalk`` with ``FINAL_DIR`` set to that
+release's final folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.1
+     - Setup, plain
+     - Setup, with crosstalk
+     - Hold, plain
+     - Hold, with crosstalk
+     - Clock pins without a clock
+   * - func at SS
+     - +64.6 ps
+     - +24.2 ps
+     - +31.3 ps
+     - +29.6 ps
+     - 0
+   * - func at FF
+     - +282.8 ps
+     - +261.8 ps
+     - +10.9 ps
+     - +4.9 ps
+     - 0
+   * - shift at SS
+     - +540.6 ps
+     - +442.6 ps
+     - +31.3 ps
+     - +25.8 ps
+     - 0
+   * - shift at FF
+     - +720.4 ps
+     - +667.4 ps
+     - +10.9 ps
+     - +1.4 ps
+     - 0
+
+No endpoint fails in either mode. The closest figure is hold at FF with
+crosstalk. In ``func`` it ends at ``u_regs.ctrl[3]`` (D), a flip-flop that
+ECO 1 added (release 1.0 kept +9.6 ps on run 013). In ``shift`` it ends at
+the functional input of ``u_regs.irq`` (+1.4 ps), which shift never
+captures. The worst shift setup path is the feedback FIFO's read
+data under the 890 ps crossing bound. The same runs with sign-off's shift
+constraints in place of ``analysis/shift_timing.sdc`` also found every clock
+pin clocked, gave the same plain figures, and gave +454.9 ps of setup at SS
+and +3.4 ps of hold at FF with crosstalk, so the gates held open by case
+analysis did pass their edges in this version of the timer on release 1.1.
+
+The mainline gates each macro clock and each read-data register. The check
+reads the macro pins and registers themselves, so those gates need nothing
+of their own, but no routed database of the mainline existed to run it on.
+
 Power
 -----
 
@@ -577,8 +668,9 @@ Each picture is of the design of record, run 013 (commit fb8d3f6), as
 Limits of these figures
 -----------------------
 
-- Timing with crosstalk was run at SS and FF in mode ``func`` only. Mode
-  ``shift`` and the TT corner were not analysed with it.
+- Timing with crosstalk was run at SS and FF in mode ``func`` only on run
+  013. Both modes were timed on release 1.1 only (see Crosstalk in both
+  modes). The TT corner was not analysed with it.
 - Power rests on RTL activity carried through the logic by the timer, and the
   combinational part is overstated (see Power). Glitches are not counted.
 - The SRAM figures (bank paths, macro power and leakage) rest on typical-only

@@ -11,8 +11,9 @@ script took 16 s on 8 threads and the whole ``make eco1`` 23 s. Its routing
 depends on the thread count, so the script's count is now pinned at 4: a
 remake on 4 threads routed the same 73 nets differently and gave +64.60 ps of
 setup at the flow's slow corner on plain tables, against +64.47 ps on 8. The
-database of record is the 4-thread one, which the whole sign-off runs 017 and
-018 judge; the sign-off figures below are those of the 8-thread run.
+database of record is the one that the whole sign-off runs 017 and 018 judge
+(final DEF SHA-256 5fd8b336...). The tables below name the database and run
+of each figure.
 
 The patch and the gates
 -----------------------
@@ -73,29 +74,41 @@ script's timing of the unchanged database.
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
-     - ECO 1
+     - Release 1.0 (run 013 database; flow figures from the first ECO run, sign-off from run 014)
+     - ECO 1, first database (8 threads, this run; sign-off ``eco1_layout2``)
+     - ECO 1, database of record (flow figures from its ``eco1.log``, sign-off from run 017)
    * - setup at the flow's slow corner, crosstalk timed
+     - +4.41 ps
      - +4.41 ps
      - +4.41 ps
    * - hold at the flow's fast corner, crosstalk timed
      - +8.98 ps
      - +4.71 ps (``u_regs.ctrl[3]`` D, a new endpoint)
+     - +4.71 ps
+   * - setup at the flow's slow corner, plain tables
+     - not recorded
+     - +64.47 ps
+     - +64.60 ps
    * - setup, sign-off, func at SS
+     - +69.7 ps
      - +69.7 ps
      - +69.7 ps
    * - setup, sign-off, shift at SS
      - +545.0 ps
      - +545.0 ps
+     - +545.0 ps
    * - hold, sign-off, at SS
+     - +31.2 ps
      - +31.2 ps
      - +31.2 ps
    * - hold, sign-off, at FF
      - +10.5 ps
      - +10.5 ps
+     - +10.5 ps
    * - port skew, worst clock slew
      - 5.1 ps, 36.0 ps
      - 5.1 ps, 36.0 ps
+     - not recorded
 
 The frozen check
 ----------------
@@ -108,14 +121,15 @@ DEF. The first run printed::
             fail clock_tree: 3 changes: u_regs.ctrl[3]$_SDFF_PP0_ (added),
             u_regs.irq_report$_SDFF_PP0_ (added), u_regs.pending_profile_stored$_DFF_P_ (added)
 
-The three new sinks are now its named exceptions. Sign-off's figures:
+The three new sinks are now its named exceptions. Sign-off's figures, which
+run 017 gave again on the database of record:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Measured
+     - Measured (first database, ``eco1_layout2``, and run 017)
    * - cells added (logic, fill, decap and taps not counted)
      - at most 120
      - 36
@@ -136,3 +150,22 @@ The bench, coverage, mutants, gate-level runs, power, IR drop, DRC, LVS and
 the timing models were left out of this run, and are judged by the whole
 sign-off runs of the ECO. Stage margins and correlation belong to the flow of
 release 1.0 and are not run again for the ECO.
+
+Correction
+----------
+
+The timing table first gave a single ECO 1 column, whose figures were those
+of the first database, laid out on 8 threads and judged by ``eco1_layout2``.
+That database was superseded. The table now gives the figures of the first
+database and of the database of record in columns of their own, each named
+by its run. The figures of the database of record come from its ECO log
+(``after routing, setup 4.41 ps at slow, hold 27.88 ps at slow and 4.71 ps at
+fast`` and ``final, setup 64.60 ps at slow``) and from run 017. Every
+sign-off figure agrees at the resolution given, and the port skew was not
+recorded for the database of record.
+
+Note that the ECO log of the database of record reports 8 threads at its
+start, although ``ECO_CORES`` is 4. ``make signoff`` makes the ECO
+with ``NUM_CORES`` set on the command line of the inner make, which takes
+precedence over the pin of the ECO's own rule. The database of record is
+therefore named here by its runs and its DEF, not by a thread count.
