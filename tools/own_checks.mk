@@ -16,3 +16,12 @@ define simulate_scan_shift
 	cd $(1) && $(POPPY) sim -f files.f --top bfr_scan_shift_tb --threads 1 --build-threads $(NUM_CORES) -nospecify \
 	  --timescale 1ns/1ps +cycles=$$(cat cycles) > sim.log 2>&1; echo $$? > sim.status; grep '^scan_shift:' sim.log || true
 endef
+
+# report delay bench on the files listed in $(2), with reg_clk_en starting at $(3), in build folder $(1)
+# it runs from the project root, where the bench finds its case file, and leaves its exit status in sim_$(3).status
+define simulate_report_delay
+	printf '%s\n' $(2) > $(1)/files.f
+	$(POPPY) sim -f $(1)/files.f --top bfr_report_delay_tb --threads 1 --build-threads $(NUM_CORES) \
+	  +reg_phase=$(3) > $(1)/sim_$(3).log 2>&1; echo $$? > $(1)/sim_$(3).status
+	grep -E '^(check .*FAIL|report delay|test report_delay|BENCH)' $(1)/sim_$(3).log || true
+endef
