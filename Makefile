@@ -260,6 +260,33 @@ four-state:
 	$(call simulate_four_state,$(FOUR_STATE_DIR),$(FOUR_STATE_REPORT))
 	grep -q '^result: pass' $(FOUR_STATE_REPORT)
 
+# report delay bench in both reg_clk phases
+REPORT_DELAY_DIR = build/report_delay
+REPORT_DELAY_BENCH = $(addprefix $(PROJECT_DIR)/,tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_128x64.sv \
+  tb/models/fakeram_256x64.sv tb_extra/bfr_report_delay_tb.sv)
+REPORT_LATE_DIR = $(REPORT_DELAY_DIR)/late
+REPORT_LATE_FILES = $(patsubst $(PROJECT_DIR)/rtl/%,$(abspath $(REPORT_LATE_DIR))/rtl/%,$(SOURCES)) $(REPORT_DELAY_BENCH)
+
+.PHONY: report-delay report-delay-late
+
+report-delay:
+	mkdir -p $(REPORT_DELAY_DIR)
+	$(call simulate_report_delay,$(REPORT_DELAY_DIR),$(SOURCES) $(REPORT_DELAY_BENCH),0)
+	$(call simulate_report_delay,$(REPORT_DELAY_DIR),$(SOURCES) $(REPORT_DELAY_BENCH),1)
+	for phase in 0 1; do \
+	  test "$$(cat $(REPORT_DELAY_DIR)/sim_$$phase.status)" = 0 && grep -q '^BENCH PASS' $(REPORT_DELAY_DIR)/sim_$$phase.log || exit 1; \
+	done
+
+# a copy of the RTL with one more register on the store event must fail the delay check itself
+report-delay-late:
+	rm -rf $(REPORT_LATE_DIR) && mkdir -p $(REPORT_LATE_DIR)
+	cp -r rtl $(REPORT_LATE_DIR)/rtl
+	patch -d $(REPORT_LATE_DIR) -p1 < tests/faults/report_store_late.patch
+	$(call simulate_report_delay,$(REPORT_LATE_DIR),$(REPORT_LATE_FILES),0)
+	test "$$(cat $(REPORT_LATE_DIR)/sim_0.status)" != 0
+	grep -q 'irq set at t + 4, expected t + 2: FAIL' $(REPORT_LATE_DIR)/sim_0.log
+	grep -q '^BENCH FAIL' $(REPORT_LATE_DIR)/sim_0.log
+
 SCAN_SHIFT_DIR = $(OWN_DIR)/scan_shift
 SCAN_SHIFT_REPORT ?= runs/scan_shift.txt
 SCAN_SHIFT_MODELS = $(addprefix $(PROJECT_DIR)/tb/models/,ICGx2_ASAP7_75t_R.sv fakeram7_128x64.sv fakeram_256x64.sv)

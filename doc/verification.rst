@@ -819,11 +819,176 @@ Not checked in release 1.1:
 - The lag of two core cycles from the last profile write at the bank pins to
   the edge that sets SLOT_VALID, which was measured once by reading the slot
   valid bits inside the block and is held as a constant.
-- The edge at which REPORT is set after a store. The earlier of the two
-  ``irq`` offsets puts it at t + 3 after the edge t that sets SLOT_VALID, so
-  in the other core phase it comes at t + 4 or later, where the interface
-  gives t + 2 or t + 3. The monitor allows 1 to 12 cycles after the last write.
+- The edge at which REPORT is set after a store. The monitor allows 1 to 12
+  cycles after the last write. The edge is now checked by the report delay
+  bench (section Report delay bench), which also shows that the reading of the
+  earlier offset as t + 3 was one core cycle late.
 - Two store events in one register cycle. Ingests are at least 2,012 cycles
   apart at two units, so the event's pending count never exceeds one.
 - The testbench on the ECO netlists (sign-off's gatesim check) and in the
   team's simulator.
+
+Report delay bench
+------------------
+
+The testbench ``bfr_report_delay_tb`` (tb_extra/bfr_report_delay_tb.sv) checks
+the rule of "Courante-BFR resampler: interface", section Interrupt: if
+SLOT_VALID is set at core_clk edge t, REPORT and ``irq`` are set at whichever
+of edges t + 2 and t + 3 is a reg_clk edge. It drives ``bfr_top`` at its ports,
+with the clocks, register master and MAC model built as in the top-level
+testbench, and sends cb0 (slot 1) again and again with REPORT_IRQ_EN as the
+only enable, so that ``irq`` follows REPORT. After each store it clears REPORT
+and checks that ``irq`` falls. Like the top-level testbench, its only view
+inside the block is the pins of the profile bank macro models.
+
+Edge t is found through the register port. A STATUS read taken at reg_clk edge
+e shows SLOT_VALID[1] as 1 exactly when the bit was set at an edge before e.
+Every reg_clk edge has the same core parity, so one store can place t only
+within two core cycles. The bench therefore times its reads from the first
+profile write of each ingest, which the bank pins show to the core cycle, and
+takes the lag from that write to t as fixed. The first store polls STATUS to
+bracket the lag within four cycles, and each later store reads at one offset
+inside the bracket until it is one cycle wide. Stores whose first write falls
+in either core phase are needed for that. The rest is judged at the ports:
+
+- ``irq`` is sampled in every core cycle, and the edge at which it rises must be
+  exactly t + 2 or t + 3 as the rule gives. It must also change only at reg_clk
+  edges.
+- Once the lag is known, one IRQ_STATUS read per store is taken either at the
+  expected edge of REPORT, where it must still read 0, or one reg_clk cycle
+  later, where it must read 1. Together the reads fix the edge at which bit 2
+  is set, through the register port.
+- STATUS then reads SLOT_VALID[1] as 1, and every ingest takes as many cycles
+  from its first profile write to its last as the first one.
+
+The store falls on either side of a reg_clk edge as the MAC clock drifts. The
+run goes on until the lag is fixed and each phase has had both IRQ_STATUS
+reads, at most 24 stores, and fails otherwise. The plusarg ``+reg_phase``
+chooses whether ``reg_clk_en`` starts low (0) or high (1). A failed check
+prints FAIL, and the run ends with BENCH FAIL and ``$error``, so the simulator
+exits with a nonzero status.
+
+Measured delays
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stores
+     - Delay, t + 2 a reg_clk edge
+     - Delay, t + 3 a reg_clk edge
+     - Checks
+     - Core cycles
+   * - ``+reg_phase=0``
+     - 12
+     - 2 (4 stores)
+     - 3 (8 stores)
+     - 75 passed
+     - 120,229
+   * - ``+reg_phase=1``
+     - 8
+     - 2 (4 stores)
+     - 3 (4 stores)
+     - 51 passed
+     - 80,168
+
+Delays are in core cycles from edge t. In both runs SLOT_VALID[1] was set
+2,014 core cycles after the first profile write of the ingest and 2 after the
+last. ``make report-delay`` (the simulator) and the coverage run
+``build/signoff/a1_function`` (Verilator) printed the same figures. The RTL
+meets the interface, and neither the interface nor the RTL was changed.
+
+Cause of the earlier one-cycle error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``release_valid`` is high in the first core cycle in which SLOT_VALID reads 1.
+It sets ``pending_profile_stored`` at edge t + 1, and the register side takes
+that flag at the next reg_clk edge, which is t + 2 or t + 3. The error lay in
+how the report_irq run's monitor was read. It samples ``irq`` at the falling
+core edge before each reg_clk edge and stamps a rise with that core cycle,
+which is one cycle after the reg_clk edge that set ``irq``. Its offset of 5
+cycles from the last profile write W was taken as the edge. With the lag of two
+cycles that put REPORT at t + 3, and in the second version of the core reset
+at the store it gave a lag of three cycles. Two stores of the ``+reg_phase=0``
+run show both cases. A copy of the bench (in build/, not committed) that
+also reads the net ``slot_valid`` inside the block and stamps ``irq`` as that
+monitor does gave the stamps below, and the same edge t as the register reads
+for every store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last write W
+     - SLOT_VALID set, t
+     - ``irq`` set
+     - report_irq's stamp
+   * - 10028
+     - 10030
+     - 10033 (t + 3)
+     - 10034 (W + 6)
+   * - 20043
+     - 20045
+     - 20047 (t + 2)
+     - 20048 (W + 5)
+
+So t = W + 2, as the constant ``STORE_LAG`` of the top-level testbench
+assumes, and the monitor's offsets are 5 and 6 cycles for delays of 2 and 3.
+
+Failing run
+~~~~~~~~~~~
+
+``make report-delay-late`` copies rtl/ into build/report_delay/late, applies
+tests/faults/report_store_late.patch, which puts one more register on
+``ev_profile_stored`` in bfr_transform.sv, and runs the bench with
+``+reg_phase=0``. The target passes only if the run exits nonzero with the
+delay check failed. It did::
+
+  check store 7: IRQ_STATUS read taken at t + 4 gives REPORT = 0, expected 1: FAIL
+  check store 1: first write 18031, last write 20043, SLOT_VALID[1] set at 20045, reg_clk edge at t + 2, irq set at t + 4, expected t + 2: FAIL
+  check store 4: first write 48073, last write 50085, SLOT_VALID[1] set at 50087, reg_clk edge at t + 2, irq set at t + 4, expected t + 2: FAIL
+  check store 6: first write 68105, last write 70117, SLOT_VALID[1] set at 70119, reg_clk edge at t + 2, irq set at t + 4, expected t + 2: FAIL
+  check store 7: first write 78119, last write 80131, SLOT_VALID[1] set at 80133, reg_clk edge at t + 2, irq set at t + 4, expected t + 2: FAIL
+  report delay, reg_clk edge at t + 2: 4 4 4 4 core cycles
+  report delay, reg_clk edge at t + 3: 3 3 3 3 3 core cycles
+  test report_delay: 56 checks, 5 failed, 9 stores, 90175 core cycles
+  BENCH FAIL
+
+The five stores with a reg_clk edge at t + 3 still pass, because the late flag
+reaches that same edge. A delay one cycle too long shows only in the other
+phase, which is why the run must see both.
+
+Sign-off
+~~~~~~~~
+
+The bench is an ``[[extra_bench]]`` of signoff/bfr.toml with the runs
+``+reg_phase=0`` and ``+reg_phase=1``. Sign-off runs an extra bench in its
+coverage and mutant checks, not in its bench check, so
+``signoff run signoff/bfr.toml --only lock,design,bench --out
+build/signoff/a1`` ran the twelve runs of the top-level testbench only::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  bench        16 of 16 items passed, 45 s
+
+``signoff run signoff/bfr.toml --only design,coverage,mutants --out
+build/signoff/a1_function`` ran both benches, and both new runs ended with
+BENCH PASS, also on the mutant check's flattened design with no mutant on::
+
+  PASS  coverage     3 of 3 items passed, 117 s
+  PASS  mutants      2 of 2 items passed, 342 s
+
+Lines reached were 1,551 of 1,554 and branches 819 of 822, and 30 of 30 and 20
+of 20 mutants were caught. No mutant was caught first by the new bench. A first
+version that took t from the net ``slot_valid`` inside the block did not build
+on that flattened design, which is why the bench finds t through the register
+port.
+
+Not checked:
+
+- The lock check, which found no locked files beside the checkout it ran in.
+- The bench on the synthesized and final netlists (sign-off's gatesim check).
+- The assumption that the lag from the first profile write to the store is
+  the same in every ingest. The bench checks only that the span from the first
+  write to the last is.
+- Other slots than slot 1, and store events closer together than one ingest.

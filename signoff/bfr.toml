@@ -22,6 +22,11 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+[[extra_bench]]
+top = "bfr_report_delay_tb"
+files = ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x64.sv", "tb_extra/bfr_report_delay_tb.sv"]
+plusargs = ["+reg_phase=0", "+reg_phase=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
