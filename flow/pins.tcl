@@ -1,27 +1,34 @@
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set height [expr {double([$die dy]) / $dbu}]
-set east_top [expr {$height - $::env(BFR_KEEPOUT) - 2.0}]
-
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] { get_name $port }
+# Every signal pin keeps release 1.1's layer, place and size, read from the outline and pins of that
+# release, so that the SoC floorplan does not change. place_pins then has nothing left to move.
+set dbu [[ord::get_db_block] getDefUnits]
+set channel [open $::env(BFR_PINS_DEF)]
+set text [read $channel]
+close $channel
+if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+  error "pins: no PINS section in $::env(BFR_PINS_DEF)"
 }
 
-# the register port and its neighbours stay west of the profile store
-set south_end [expr {double([$die xMax]) / $dbu}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set south_end [expr {min($south_end, double([[$inst getBBox] xMin]) / $dbu - 2.0)}]
+set placed 0
+foreach entry [regexp -all -inline {\- \S+ \+ NET [^;]*;} $pins] {
+  if {![regexp {^- (\S+) \+ NET} $entry -> name] || [regexp {USE (POWER|GROUND)} $entry]} {
+    continue
   }
+  if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $entry \
+        -> layer x_min y_min x_max y_max x y]} {
+    error "pins: unread pin entry for $name"
+  }
+  if {$x_min != -$x_max || $y_min != -$y_max} {
+    error "pins: the shape of $name is not centred on its place"
+  }
+  set name [string map {\\ {}} $name]
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -pin_size [list [expr {2.0 * $x_max / $dbu}] [expr {2.0 * $y_max / $dbu}]]
+  incr placed
 }
 
-# MAC stream enters from the west
-set_io_pin_constraint -pin_names [port_names fb_axis_*] -region left:*
-
-# precoder stream leaves east, below the keep-out
-set_io_pin_constraint -pin_names [port_names pc_axis_*] -region right:0-$east_top
-
-# register port, clocks, resets, interrupt and test on the south edge
-set_io_pin_constraint -pin_names [port_names {axil_* core_clk mac_clk reg_clk_en core_rst_n reg_rst_n mac_rst_n irq
-  test_mode scan_en scan_in* scan_out*}] -region bottom:0-$south_end
+set signal_ports [llength [lsearch -all -inline -not -regexp [lmap term [[ord::get_db_block] getBTerms] { $term getSigType }] {POWER|GROUND}]]
+if {$placed != $signal_ports} {
+  error "pins: $placed pins placed from $::env(BFR_PINS_DEF), the design has $signal_ports signal ports"
+}
+puts "pins: $placed pins placed as in $::env(BFR_PINS_DEF)"

@@ -14,7 +14,7 @@ STAGES = [
     ("floorplan", "2_1_floorplan.odb", ["LAYER_PARASITICS_FILE", "PRE_FLOORPLAN_TCL", "POST_FLOORPLAN_TCL",
                                         "MACRO_PLACEMENT_TCL", "PDN_TCL"]),
     ("place", "3_1_place_gp_skip_io.odb", ["POST_GLOBAL_PLACE_SKIP_IO_TCL", "PRE_IO_PLACEMENT_TCL",
-                                           "PRE_GLOBAL_PLACE_TCL", "PRE_DETAIL_PLACE_TCL"]),
+                                           "PRE_GLOBAL_PLACE_TCL", "PRE_DETAIL_PLACE_TCL", "BFR_PINS_DEF"]),
     ("cts", "4_1_cts.odb", ["PRE_CTS_TCL", "POST_CTS_TCL"]),
     ("route", "5_1_grt.odb", ["PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL", "PRE_DETAIL_ROUTE_TCL"]),
     ("finish", "5_3_fillcell.odb", ["PRE_FILLCELL_TCL", "PRE_FINAL_REPORT_TCL"]),
