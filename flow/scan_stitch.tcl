@@ -33,6 +33,33 @@ proc clock_root {iterm} {
   error "scan_stitch: no clock port behind [[$iterm getInst] getName]"
 }
 
+# the clock gate whose branch clocks a register, or none for a register on the free tree
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -61,6 +88,31 @@ proc serpentine {items band upward} {
   return $order
 }
 
+# A link between registers of two clock branches meets hold only by the skew between them, and most
+# hold buffers of the chains sat on such links. So the registers behind one clock gate stay together,
+# the gates' groups in a serpentine of their centres and each group in a serpentine of its own.
+proc gated_order {items band upward} {
+  set groups {}
+  foreach item $items {
+    dict lappend groups [lindex $item 3] $item
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach item $members {
+      set x [expr {$x + [lindex $item 1]}]
+      set y [expr {$y + [lindex $item 2]}]
+    }
+    lappend centres [list $gate [expr {int($x / [llength $members])}] [expr {int($y / [llength $members])}]]
+  }
+  set order {}
+  foreach centre [serpentine $centres [expr {4 * $band}] $upward] {
+    lappend order {*}[serpentine [dict get $groups [lindex $centre 0]] $band $upward]
+  }
+  return $order
+}
+
 # scan flip-flops by clock domain, with reg_clk and the gated branches under core_clk
 set domains {}
 set second_stage {}
@@ -76,7 +128,7 @@ foreach inst [$block getInsts] {
     dict set second_stage ${sync}.stage1$bit $inst
     continue
   }
-  dict lappend domains $root [list $inst {*}[location $inst]]
+  dict lappend domains $root [list $inst {*}[location $inst] [clock_gate [$inst findITerm CLK]]]
 }
 
 # Chains 0 to 6 take core_clk and chain 7 mac_clk, the split that the constraints give their ports.
@@ -98,8 +150,8 @@ foreach root [dict keys $shares] {
   for {set column 0} {$column < $share} {incr column} {
     set members [lrange $items [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]
     set half [expr {[llength $members] / 2}]
-    set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1] \
-      [serpentine [lrange $members $half end] $band 0]]
+    set order [concat [gated_order [lrange $members 0 [expr {$half - 1}]] $band 1] \
+      [gated_order [lrange $members $half end] $band 0]]
 
     set insts {}
     foreach item $order {
