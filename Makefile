@@ -216,7 +216,8 @@ early: $(PLACED_DEF)
 # the whole sign-off from a clean checkout, then the project's own checks, then the same for ECO 1
 # (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization margins-all slvt-routed check-views
+OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization margins-all slvt-routed check-views \
+  clock-report hold-buffers hold-margin standby-leakage crosstalk-check
 OWN_OPEN_ITEMS ?= signoff/pending
 # every row of the open items is one of this design's own checks
 OWN_KEYS ?= .
@@ -392,5 +393,31 @@ utilization:
 	BFR_ODB=$(ROUTED_ODB) BFR_CONFIG=flow/config.mk BFR_REPORT=$(UTILIZATION_REPORT) \
 	  $(PNR_RUN) checks/correlation/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; tail -14 $(OWN_DIR)/utilization.log; exit $$status
 
+# release 1.2's own targets: the macro clock schedule, hold buffers and standby leakage
+.PHONY: clock-report hold-buffers standby-leakage
+MACRO_LEAD_MIN_PS = 30
+HOLD_BUFFER_LIMIT = 2000
+STANDBY_LIMIT_MW = 0.33
+
+clock-report: $(FINAL_DEF)
+	mkdir -p $(OWN_DIR)/clock
+	for corner in SS FF; do \
+	  BFR_CORNER=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac) BFR_ODB=$(ROUTED_ODB) BFR_SDC=constraints/bfr_func.sdc \
+	    BFR_SPEF=$(FINAL_DIR)/bfr_top.spef BFR_LEAD_OUT=runs/macro_clock_$$corner.tsv BFR_LEAD_MIN=$(MACRO_LEAD_MIN_PS) \
+	    $(PNR_RUN) checks/clock_report.tcl > $(OWN_DIR)/clock/clock_$$corner.log 2>&1 \
+	    || { tail -20 $(OWN_DIR)/clock/clock_$$corner.log; exit 1; }; \
+	  grep '^clock_report:' $(OWN_DIR)/clock/clock_$$corner.log; \
+	done
+
+hold-buffers: $(FINAL_DEF)
+	python3 checks/hold_buffers/count.py $(ROUTED_NETLIST) $(HOLD_BUFFER_LIMIT) runs/hold_buffers.txt
+
+# leakage of the standard cells with no activity at SS, taps, fill and decap included
+standby-leakage: $(ANALYSIS_DIR)/standby_SS.tsv
+	awk -F '\t' '$$1 ~ /^leakage_(LVT|RVT|SLVT|physical)_mw$$/ {sum += $$2; parts++} \
+	  END {if (parts != 4) {print "standby leakage: " parts " of 4 parts in $<"; exit 1} \
+	  printf "standby leakage at SS: %.4f mW, limit $(STANDBY_LIMIT_MW) mW\n", sum; if (sum > $(STANDBY_LIMIT_MW)) exit 1}' $<
+
 include analysis.mk
 include views.mk
+include checks/hold_margin.mk

@@ -107,3 +107,12 @@ doc/images/units.png doc/images/clock_tree.png &: $(ANALYSIS_DEF) analysis/pictu
 	BFR_DEF=$(ANALYSIS_DEF) BFR_OUT_DIR=$(ANALYSIS_DIR) $(OPENROAD_RUN) analysis/pictures.tcl > $(ANALYSIS_DIR)/pictures.log 2>&1 \
 	  || (tail -20 $(ANALYSIS_DIR)/pictures.log; exit 1)
 	$(PYTHON_EXE) analysis/draw.py $(ANALYSIS_DIR)/cells.tsv $(ANALYSIS_DIR)/clock.tsv doc/images/units.png doc/images/clock_tree.png
+
+# setup at SS and hold at FF with neighbours timed, in both modes, must not be negative
+.PHONY: crosstalk-check
+crosstalk-check: $(ANALYSIS_DIR)/crosstalk.tsv
+	awk -F '\t' 'FNR == 1 {next} {rows++} \
+	  $$2 == "SS" && $$4 < 0 {print "crosstalk: setup " $$4 " ps in " $$1 " at SS"; bad++} \
+	  $$2 == "FF" && $$6 < 0 {print "crosstalk: hold " $$6 " ps in " $$1 " at FF"; bad++} \
+	  $$7 != 0 {print "crosstalk: " $$7 " clock pins without a clock in " $$1 " at " $$2; bad++} \
+	  END {if (rows != 4) {print "crosstalk: " rows " of 4 rows"; exit 1} if (bad) exit 1; print "crosstalk: setup at SS and hold at FF met in both modes"}' $<

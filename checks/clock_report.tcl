@@ -71,3 +71,59 @@ puts "\nslowest clock edges (pin, slew, arrival in ps)"
 foreach edge [lrange [lsort -real -decreasing -index 1 $edges] 0 11] {
   puts [format "%-70s %7.1f %7.1f" {*}$edge]
 }
+
+# each SRAM clock pin against the earliest of the registers that drive its inputs
+if {[info exists ::env(BFR_LEAD_OUT)]} {
+  set channel [open $::env(BFR_LEAD_OUT) w]
+  puts $channel "macro\tgate\tpin_ps\tearliest_register_ps\tlead_ps"
+  set short 0
+  set macros 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr macros
+    set gate NULL
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      puts "clock_report: the clock pin of [$inst getName] is not behind its gate"
+      incr short
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+        lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set registers {}
+    foreach cell [get_cells -quiet [get_fanin -to $inputs -flat -only_cells -startpoints_only]] {
+      set pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {[llength $pin]} {
+        lappend registers [get_property $pin arrival_max_rise]
+      }
+    }
+    if {![llength $registers]} {
+      puts "clock_report: no input register of [$inst getName]"
+      incr short
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$registers]
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set lead [expr {$earliest - $arrival}]
+    puts $channel [format "%s\t%s\t%.1f\t%.1f\t%.1f" [$inst getName] [$gate getName] $arrival $earliest $lead]
+    if {$lead < $::env(BFR_LEAD_MIN)} {
+      puts [format "clock_report: [$inst getName] leads its input registers by %.1f ps, under %s" $lead $::env(BFR_LEAD_MIN)]
+      incr short
+    }
+  }
+  close $channel
+  if {$macros != 12 || $short} {
+    error "clock_report: $short of $macros SRAM clock pins short of their lead or not behind a gate"
+  }
+  puts "clock_report: every one of $macros SRAM clock pins leads its input registers by $::env(BFR_LEAD_MIN) ps or more"
+}

@@ -1,7 +1,8 @@
 # hold slack lost from the repairing stages into the routed design, against the repair's hold margin
 HOLD_SLACK_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
-HOLD_NEAR_PS = 60
-HOLD_SPREAD_PS = 11.5
+# endpoints that a repair decides, and the largest difference of the loss between the layouts measured
+HOLD_NEAR_PS = 30
+HOLD_SPREAD_PS = 1.0
 HOLD_DIR = $(BUILD)/hold
 HOLD_REPORT ?= $(BUILD)/hold_margin.txt
 HOLD_LAYOUT ?= the current build

@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 """usage: hold_margin.py CTS.tsv ROUTE.tsv FINAL.tsv OUT.tsv MARGIN_PS [NEAR_PS] [SPREAD_PS]
 
-Hold slack that endpoints near critical lose from the repairing stages into the routed design, and the hold
-margin that the repair needs so that the routed design keeps zero."""
+Hold slack that the endpoints a repair decides lose from the repairing stages into the routed design, and the
+hold margin that the last repair before routing needs so that the routed design keeps zero.
+
+An endpoint is decided by a stage's repair when the stage times it under NEAR_PS. The repair at global route
+times every endpoint again after the one of the clock tree, so the margin covers its loss alone; the clock
+tree's loss is reported beside it."""
 import math
 import statistics
 import sys
@@ -61,20 +65,21 @@ def main(arguments):
     stages = {"cts": read_table(cts_path), "route": read_table(route_path)}
     final = read_table(final_path)
 
-    # endpoints near critical by their routed hold slack at FF on plain tables
-    critical = sorted(endpoint for endpoint, slacks in final.items() if slacks[2] < near)
-    if len(critical) < LEAST_ENDPOINTS:
-        raise Failure(f"{len(critical)} endpoints under {near:g} ps at FF, fewer than {LEAST_ENDPOINTS}")
-    for stage, table in stages.items():
-        missing = [endpoint for endpoint in critical if endpoint not in table]
-        if missing:
-            raise Failure(f"{len(missing)} endpoints near critical are not in the {stage} table, such as {missing[0]}")
+    missing = [endpoint for endpoint in final if any(endpoint not in table for table in stages.values())]
+    if missing:
+        raise Failure(f"{len(missing)} routed endpoints are not in every stage table, such as {missing[0]}")
 
     # loss: the stage's slack as its repair times it, with the crosstalk aim, less the routed slack on plain
     # tables; plain loss: the same from the stage on plain tables; share: what the aim holds at the stage
     rows = []
     for stage, table in stages.items():
         for corner, (flow_column, plain_column) in CORNERS.items():
+            critical = [endpoint for endpoint in final if table[endpoint][flow_column] < near]
+            if len(critical) < LEAST_ENDPOINTS and corner == "FF":
+                raise Failure(f"{len(critical)} endpoints under {near:g} ps at FF in the {stage} table, fewer than {LEAST_ENDPOINTS}")
+            if not critical:
+                print(f"hold_margin: {stage} {corner}, no endpoint under {near:g} ps")
+                continue
             losses = {endpoint: table[endpoint][flow_column] - final[endpoint][plain_column] for endpoint in critical}
             worst = max(losses, key=losses.get)
             ordered = sorted(losses.values())
@@ -106,8 +111,8 @@ def main(arguments):
               f"({row['stage_ps']:.2f} to {row['final_ps']:.2f} ps, plain loss {row['plain_loss_ps']:.1f}, "
               f"crosstalk share {row['crosstalk_share_ps']:.1f}), median {row['median_loss_ps']:.1f} ps, "
               f"99th percentile {row['p99_loss_ps']:.1f} ps, {row['losing']} of {row['endpoints']} lose")
-    derived = max(row["needed_margin_ps"] for row in rows)
-    print(f"hold_margin: {len(critical)} endpoints under {near:g} ps at FF, spread {spread:g} ps, "
+    derived = max(row["needed_margin_ps"] for row in rows if row["stage"] == "route")
+    print(f"hold_margin: endpoints under {near:g} ps at their stage, spread {spread:g} ps, "
           f"derived margin {derived} ps, configured {margin:g} ps")
     if derived > margin:
         raise Failure("the derived margin exceeds the configured one")

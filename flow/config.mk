@@ -58,7 +58,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export BFR_MACRO_CLOCK_LEAD = 45
 export BFR_MACRO_CLOCK_LEAD_MIN = 35
 export BFR_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# Endpoints that the repair at global route decides lose at most 2.3 ps into the routed design, and the
+# timing already holds the neighbours' share, so hold repair aims 5 ps above zero (make hold-margin).
+export HOLD_SLACK_MARGIN = 5
 # leakage recovery keeps the clock-tree stage's margin at every endpoint, in ps
 export BFR_RECOVERY_MARGIN = 35
 # The fitted estimates land within -7 to +12 ps of extraction, so setup repair aims 20 ps above zero.

@@ -61,3 +61,12 @@ built = "build/bfr/views/bfr_top.lef"
 [[rebuilt]]
 committed = "views/bfr_top_*.lib"
 built = "build/bfr/views/bfr_top_*.lib"
+
+# release 1.2 is a new layout of release 1.1's function within release 1.1's outline and pins
+[frozen]
+start = "signoff/bfr_release11_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "power_mw"
+max = 64
