@@ -393,6 +393,10 @@ utilization:
 	BFR_ODB=$(ROUTED_ODB) BFR_CONFIG=flow/config.mk BFR_REPORT=$(UTILIZATION_REPORT) \
 	  $(PNR_RUN) checks/correlation/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; tail -14 $(OWN_DIR)/utilization.log; exit $$status
 
+include analysis.mk
+include views.mk
+include checks/hold_margin.mk
+
 # release 1.2's own targets: the macro clock schedule, hold buffers and standby leakage
 .PHONY: clock-report hold-buffers standby-leakage
 MACRO_LEAD_MIN_PS = 30
@@ -417,7 +421,3 @@ standby-leakage: $(ANALYSIS_DIR)/standby_SS.tsv
 	awk -F '\t' '$$1 ~ /^leakage_(LVT|RVT|SLVT|physical)_mw$$/ {sum += $$2; parts++} \
 	  END {if (parts != 4) {print "standby leakage: " parts " of 4 parts in $<"; exit 1} \
 	  printf "standby leakage at SS: %.4f mW, limit $(STANDBY_LIMIT_MW) mW\n", sum; if (sum > $(STANDBY_LIMIT_MW)) exit 1}' $<
-
-include analysis.mk
-include views.mk
-include checks/hold_margin.mk

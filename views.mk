@@ -98,7 +98,7 @@ $(VIEWS_DIR)/bfr_top_%.sdc: $(VIEWS_FINAL) $(VIEW_SPEF) constraints/bfr_%.sdc co
 	test -s $@
 
 $(VIEW_SCAN): $(VIEWS_FINAL) flow/views/scan_chains.py
-	python3 flow/views/scan_chains.py $(FINAL_DIR)/scan_chains.tsv $(CHAIN_SUMMARY) $@
+	python3 flow/views/scan_chains.py $(FINAL_DIR)/scan_chains.tsv $(CHAIN_SUMMARY) $@ $(FINAL_DIR)/bfr_top.v
 
 # Power and drop come from sign-off's own power and ir checks, whose activity is the bench's
 # workload simulated on the final netlist, so the current per pin rests on the same run as the limit.

@@ -262,11 +262,10 @@ source $::env(BFR_SDC_FILE)
 
 repair_timing_helper
 
-# Leakage recovery: cells with slack to spare move to the next slower threshold voltage, SLVT to LVT
-# and LVT to RVT, in passes from the largest slack down. A pass that leaves an endpoint under the
-# clock-tree stage's margin takes back its own moves on the failing paths. Cells of the clock network
-# are not touched, so the tree and the macro clock schedule stay as built; routing and the final stage
-# keep every threshold voltage.
+# Leakage recovery: cells with slack to spare move to slower threshold voltages, SLVT to LVT and LVT to
+# RVT, and every endpoint keeps the clock-tree stage's margin, or what it had if that was less. Cells of
+# the clock network are not touched, so the tree and the macro clock schedule stay as built; routing and
+# the final stage keep every threshold voltage.
 proc threshold_counts {} {
   set counts [dict create L 0 R 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -325,27 +324,74 @@ set margin $::env(BFR_RECOVERY_MARGIN)
 set held [clock_cells]
 puts "post_cts: threshold voltages before recovery [threshold_counts], [dict size $held] clock cells held"
 puts [format "post_cts: before recovery, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-foreach floor {400 250 170 120 90 65 50} {
-  set moved [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $held [$inst getName]] || [$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM LOCKED}} {
-      continue
+# endpoints already under the margin before recovery keep the slack they had (path slacks in seconds)
+proc endpoint_slacks {limit} {
+  set slacks [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [[$end path] pin]]
+    set slack [$end slack]
+    if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+      dict set slacks $pin $slack
     }
-    set slower [slower_master [$inst getMaster]]
-    if {$slower eq "NULL" || [cell_slack $inst] < $floor} {
-      continue
-    }
-    set cell [get_cells [$inst getName]]
-    dict set moved [get_full_name $cell] [list [$inst getName] [[$inst getMaster] getName]]
-    replace_cell $cell [$slower getName]
   }
+  return $slacks
+}
+set before [endpoint_slacks $margin]
 
-  set taken_back 0
-  for {set round 0} {$round < 20 && [worst_slack -max] < $margin} {incr round} {
-    set undone 0
-    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
-      foreach pin [[$end path] pins] {
-        set name [get_full_name [get_cells -of_objects $pin]]
+# Cells are taken from the largest slack down, one step at a time, and a step stays only while every
+# path through the cell keeps the margin. Each step is timed on its own.
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $held [$inst getName]] || [$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM LOCKED}
+      || [slower_master [$inst getMaster]] eq "NULL"} {
+    continue
+  }
+  set slack [cell_slack $inst]
+  if {$slack >= $margin} {
+    lappend candidates [list $inst $slack]
+  }
+}
+
+set moved [dict create]
+set steps 0
+set refused 0
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+  set inst [lindex $candidate 0]
+  set cell [get_cells [$inst getName]]
+  set name [get_full_name $cell]
+  while {[set slower [slower_master [$inst getMaster]]] ne "NULL" && [cell_slack $inst] >= $margin} {
+    set master [[$inst getMaster] getName]
+    replace_cell $cell [$slower getName]
+    if {[cell_slack $inst] < $margin} {
+      replace_cell $cell $master
+      incr refused
+      break
+    }
+    if {![dict exists $moved $name]} {
+      dict set moved $name [list [$inst getName] $master]
+    }
+    incr steps
+  }
+}
+set count [dict size $moved]
+puts "post_cts: recovery took $steps steps on $count cells and refused $refused"
+
+# moves on a path that fell under the margin, or on the other loads of its nets, are taken back
+set taken_back 0
+for {set round 0} {$round < 20} {incr round} {
+  set undone 0
+  foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [[$end path] pin]]
+    if {[dict exists $before $endpoint] && [$end slack] >= [dict get $before $endpoint] - 0.5e-12} {
+      continue
+    }
+    foreach pin [[$end path] pins] {
+      set cells [get_cells -quiet -of_objects $pin]
+      if {[get_property $pin direction] eq "output"} {
+        set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]]
+      }
+      foreach cell $cells {
+        set name [get_full_name $cell]
         if {[dict exists $moved $name]} {
           lassign [dict get $moved $name] inst_name master_name
           replace_cell [get_cells $inst_name] $master_name
@@ -354,14 +400,13 @@ foreach floor {400 250 170 120 90 65 50} {
         }
       }
     }
-    incr taken_back $undone
-    if {!$undone} {
-      break
-    }
   }
-  puts [format "post_cts: recovery above %d ps, %d cells moved, %d taken back, worst setup %.1f ps" $floor \
-    [expr {[dict size $moved]}] $taken_back [worst_slack -max]]
+  incr taken_back $undone
+  if {!$undone} {
+    break
+  }
 }
+puts [format "post_cts: recovery moved %d cells, took %d back, worst setup %.1f ps" $count $taken_back [worst_slack -max]]
 puts "post_cts: threshold voltages after recovery [threshold_counts]"
 puts [format "post_cts: after recovery, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 detailed_placement

@@ -9,12 +9,27 @@ view_path, netlist, report_path = sys.argv[1:4]
 
 # the view, chain by chain
 view = {}
+view_spares = None
+view_spare_count = -1
 chain = None
+spare_section = False
 for number, line in enumerate(open(view_path), 1):
     line = line.strip()
     if not line or line.startswith("#"):
         continue
     key, _, value = line.partition(" ")
+    if spare_section:
+        if key == "end":
+            spare_section = False
+        elif key == "count":
+            view_spare_count = int(value)
+        else:
+            view_spares.append(line)
+        continue
+    if key == "unchained" and chain is None:
+        spare_section = True
+        view_spares = []
+        continue
     if key == "chain":
         chain = int(value)
         view[chain] = {"flops": []}
@@ -89,6 +104,12 @@ if listed & spares:
     misses.append(f"spare flip-flops in a chain of the view: {' '.join(sorted(listed & spares)[:10])}")
 print(f"scan view: {len(listed - spares)} of {len(set(flops) - spares)} scan flip-flops in the view, "
       f"{len(spares)} spare flip-flops ({chains.SPARE_PREFIX}*) left out, tied off and on no chain")
+
+# the view names every spare flip-flop as unchained, and nothing else
+if view_spares is None:
+    misses.append("the view names no unchained spare flip-flops")
+elif set(view_spares) != spares or view_spare_count != len(view_spares):
+    misses.append(f"the view names {len(view_spares)} unchained spare flip-flops, the netlist holds {len(spares)}")
 
 for miss in misses:
     print(f"scan view: {miss}")

@@ -1,7 +1,8 @@
 import csv
+import re
 import sys
 
-order_path, summary_path, out = sys.argv[1:4]
+order_path, summary_path, out, netlist_path = sys.argv[1:5]
 
 summary = {int(row["chain"]): row for row in csv.DictReader(open(summary_path), delimiter="\t")}
 members = {}
@@ -27,4 +28,13 @@ for chain in sorted(summary):
               f"polarity {row['polarity']}", f"scan_in {row['scan_in']}"]
     lines += [f"{position + 1} {name}" for position, name, _ in cells]
     lines += [f"scan_out {row['scan_out']}", "end"]
+# The spare flip-flops have their clock and data tied low and join no chain.
+chained = {name for cells in members.values() for _, name, _ in cells}
+flops = re.findall(r"^\s*SDFH\w*\s+\\?(\S+)\s*\(", open(netlist_path).read(), re.M)
+unchained = sorted(name for name in flops if name not in chained)
+strays = [name for name in unchained if not name.startswith("spare_")]
+if strays:
+    sys.exit(f"{netlist_path}: scan flip-flops on no chain that are not spares: {' '.join(strays[:5])}")
+lines += ["", "unchained spare flip-flops, clock and data tied low", f"count {len(unchained)}"]
+lines += unchained + ["end"]
 open(out, "w").write("\n".join(lines) + "\n")
