@@ -217,7 +217,7 @@ early: $(PLACED_DEF)
 # (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization margins-all slvt-routed check-views \
-  clock-report hold-buffers hold-margin standby-leakage crosstalk-check
+  clock-report hold-buffers hold-margin standby-leakage crosstalk-check spares-check
 OWN_OPEN_ITEMS ?= signoff/pending
 # every row of the open items is one of this design's own checks
 OWN_KEYS ?= .
@@ -398,7 +398,7 @@ include views.mk
 include checks/hold_margin.mk
 
 # release 1.2's own targets: the macro clock schedule, hold buffers and standby leakage
-.PHONY: clock-report hold-buffers standby-leakage
+.PHONY: clock-report hold-buffers standby-leakage spares-check
 MACRO_LEAD_MIN_PS = 30
 HOLD_BUFFER_LIMIT = 2000
 STANDBY_LIMIT_MW = 0.33
@@ -412,6 +412,12 @@ clock-report: $(FINAL_DEF)
 	    || { tail -20 $(OWN_DIR)/clock/clock_$$corner.log; exit 1; }; \
 	  grep '^clock_report:' $(OWN_DIR)/clock/clock_$$corner.log; \
 	done
+
+# the spare cells of the routed design by group, for the integration notes
+spares-check: $(FINAL_DEF)
+	mkdir -p $(OWN_DIR)
+	$(MAKE) --no-print-directory spares SPARE_ODB=$(ROUTED_ODB) SPARE_LIST=$(OWN_DIR)/spares.tsv
+	(echo '# spare cells of the routed design, written by make spares-check (flow/spare_list.tcl)'; cat $(OWN_DIR)/spares.tsv) > runs/spares.tsv
 
 hold-buffers: $(FINAL_DEF)
 	python3 checks/hold_buffers/count.py $(ROUTED_NETLIST) $(HOLD_BUFFER_LIMIT) runs/hold_buffers.txt

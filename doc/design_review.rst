@@ -224,3 +224,81 @@ results are given in the ECO's run record.
        priority, and REPORTS_OK holds the count.
      - bench run ``test=report_irq``: clear by a write of 1, and an event and a
        clear in the same reg_clk cycle
+
+Release 1.2 (power recovery)
+----------------------------
+
+The power recovery plan of release 1.2 was reviewed against the requirements
+and the whole plan in the same way. The review found P1 to P5. Release 1.2 is
+a new layout of release 1.1's function, and its sign-off runs are 021
+(``--record``) and 022 (``--release``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A threshold-voltage swap after routing slows the worst 500 endpoints at
+       global route against a 25 ps margin, and reverses the rule that repair
+       after global route keeps threshold voltages. Swapping by slack would
+       also move the LVT clock buffers and shift the planned macro skew.
+     - high
+     - Leakage recovery runs after the clock tree and before global route, and
+       every endpoint keeps the clock-tree stage's 35 ps margin. The clock
+       network is held. Routing and the final stage keep every threshold
+       voltage.
+     - ``make margins-all``, ``make standby-leakage`` and ``make
+       clock-report`` (macro leads after recovery) in runs 020 and 021
+   * - P2
+     - The clock-tree hooks unhooked each macro pin and looked for a register
+       leaf above its net, which is now the gate's output. Patched to hang the
+       pin on the tree, they would bypass the gate. Placed where other gates
+       sit, the gate and the macro pin would arrive late, not early.
+     - high
+     - Each gate and a drive buffer of its own hang on a trunk net, the gate
+       beside the macro pin. The hooks move the gate, never the pin, and stop
+       if a pin is not behind its gate or leads its input registers by less
+       than 35 ps at the fast corner.
+     - ``make clock-report`` (each pin against its input registers at SS and
+       FF, at least 30 ps at FF), ``make hold-buffers``, sign-off ``equiv``
+       and ``power``, runs 020 and 021
+   * - P3
+     - Spare scan flip-flops with tied clocks lie on no chain, so both scan
+       checks, which count every scan flip-flop, would fail. Free for the tree
+       builder with their clock tied contradicted itself.
+     - medium
+     - Spare flip-flops are not dont_touch, have clock and D tied low and join
+       no chain. The scan checks exclude them by name and still count every
+       other scan flip-flop.
+     - ``make check-scan``, ``make scan-shift`` and the views' scan check, and
+       ``make check-scan-unlisted``, ``make scan-shift-unlisted`` and ``make
+       check-views-scan-unlisted``, each of which fails on one unlisted
+       unchained flip-flop
+   * - P4
+     - Register-matching equivalence cannot show release 1.2 equal to release
+       1.1, because the macro clock pins and read registers gain enables, so a
+       dropped write cannot be told from a correct design.
+     - medium
+     - Each changed unit is proved sequentially equal to release 1.1's at its
+       own ports with the locked macro and clock-gate models, and assertions
+       in the RTL check in every bench run that the macro clock passes each
+       edge with ``ce`` high and that read data comes from a read at the edge
+       before.
+     - ``make unit-equiv`` and ``make unit-equiv-bad`` (each proof fails on a
+       gate that drops one write), and the assertions in every bench run,
+       each seen to fire on a mutant (verification plan)
+   * - P5
+     - With sign-off's shift constraints, a gate held open by its test enable
+       passes no edge in the place-and-route timer, so the macro-input hold
+       that only the new skew holds would never be checked in shift.
+     - medium
+     - Shift crosstalk is timed with ``scan_en`` and ``test_mode`` free at the
+       shift clocking, and the analysis fails if any register, gate or macro
+       clock pin has no clock.
+     - ``make crosstalk`` and ``make crosstalk-check`` in both modes, and
+       ``make crosstalk-bad``, which fails with one gate's output unclocked

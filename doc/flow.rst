@@ -87,12 +87,14 @@ Stages
      - outline, keep-out, scan flip-flops, macros, power grid
    * - placement
      - ``make place``
-     - ``scan_stitch.tcl``, ``pins.tcl``
-     - scan chains after the first global placement, pins by edge
+     - ``scan_stitch.tcl``, ``pins.tcl``, ``spares.tcl``
+     - scan chains after the first global placement, release 1.1's pins,
+       spare cells before detailed placement
    * - clock tree
      - ``make cts``
      - ``pre_cts.tcl``, ``post_cts.tcl``
-     - SRAM clocks, constraints read again, repair
+     - SRAM clock gates hung early on the trunk, constraints read again,
+       repair, leakage recovery
    * - global and detailed route
      - ``make route``
      - ``global_route.tcl``
@@ -227,11 +229,17 @@ router no room beside the top pin of the lower bank (run 005). Macros are
 locked, so the stock macro placer that runs after the hook finds nothing to
 place.
 
-``pins.tcl`` (``PRE_IO_PLACEMENT_TCL``) sets the pin regions: the MAC stream on
-the west edge, the precoder stream on the east edge below the keep-out, and
-the rest on the south edge west of the profile store. The stock pin placer
-then places each pin within its region, on M4 on the west and east edges and
-on M5 on the south edge.
+``pins.tcl`` (``PRE_IO_PLACEMENT_TCL``) places every signal pin with the layer,
+place and size that it has in release 1.1, read from the generated outline and
+pins of that release (``signoff/bfr_release11_pins.def``, written by
+``flow/frozen_pins.tcl`` from release 1.1's final database with ``make
+frozen-pins RELEASE11_ODB=...``), so that the SoC floorplan does not change.
+It stops if an entry cannot be read or if the count differs from the design's
+signal ports, and the stock pin placer then has nothing left to move. The MAC
+stream stays on the west edge, the precoder stream on the east edge below the
+keep-out, and the rest on the south edge west of the profile store, on M4 on
+the west and east edges and on M5 on the south edge. Sign-off's ``frozen``
+check holds the routed design to the same file.
 
 Power grid
 ~~~~~~~~~~
@@ -294,7 +302,13 @@ when locations are known, and stitches eight chains: chains 0 to 6 on core_clk
 (reg_clk and the gated branches count as core_clk) and chain 7 on mac_clk, the
 split that the constraints give the scan ports. Each chain runs up the west
 half of its column and back down the east half, so both of its ends lie near
-the south edge with the scan pins. A synchronizer's first stage is always
+the south edge with the scan pins. Within each half, the flip-flops behind one
+clock gate stay together: the gates' groups follow a serpentine of their
+centres, and each group a serpentine of its own. A link between two clock
+branches meets hold only by the skew between them, and in the first layout of
+release 1.2, 2,067 of the 2,210 chain links that needed hold buffers joined
+two branches. Grouped, the repair added 631 and 446 hold buffers at the clock
+tree and global route stages instead of 1,410 and 1,215. A synchronizer's first stage is always
 followed by its own second stage, so that no chain ends on it. The order is
 written to ``scan_chains.tsv`` and the figures to ``scan_chain_summary.tsv``.
 The SDFH cell has only an inverting output, so a chain of odd length returns
@@ -303,20 +317,57 @@ the complement of what was shifted in.
 Global placement is timing- and routability-driven at a density of 0.62. The
 stock resizing and detailed placement follow.
 
+Spare cells
+~~~~~~~~~~~
+
+``spares.tcl`` (``PRE_DETAIL_PLACE_TCL``) adds spare cells for metal-only ECOs
+after the last global placement, so that the detailed placement legalizes
+them and the scan stitching, which ran before, never sees them. Groups stand
+on a lattice of 9 x 6 points at 23.5 x 23.2 um over the standard-cell area. A
+point inside a macro, its halo or the keep-out moves to the nearest free spot
+within half a step or is dropped, and the script stops if any row site is
+left more than 20 um from a group. Each group holds eleven cells stacked three
+rows high: one SDFHx1 scan flip-flop, TIEHIx1 and TIELOx1, two INVx1, two
+NAND2x1, two NOR2x1, one AOI21x1 and one OAI21x1 (x1 because the don't-use
+list bars the smaller sizes). NAND2 and AOI21 inputs are tied high and the
+others low, and outputs are left open. The gates, ties and tie nets are
+dont_touch, so no repair removes or resizes them. The flip-flop is not,
+because the tree builder stops on a dont_touch sink. Its clock, D, SE and SI
+are tied low, so the tree skips it and it joins no chain. Every spare has the
+prefix ``spare_g<row>_<col>_``, by which the scan checks leave the spare
+flip-flops out, and ``make spares`` lists them by group (``spares.tsv``).
+
 Clock tree
 ~~~~~~~~~~
 
-``pre_cts.tcl`` takes the twelve SRAM clock pins off the tree, because the tree
-builder would otherwise give the macros a tree of their own, clocked well ahead
-of the read registers beside them. It also estimates clock wires with the M5
-RC, since the tree's trunks route on the upper layers and the platform's clock
-estimate overstates the insertion delay. The stock tree builder then builds
-both trees from the ten clock buffers of the technology set-up.
+Each SRAM's clock pin is driven by a clock gate of its own (the SRAM wrapper of
+the RTL), which passes only the edges of an access. The tree builder would
+clock these gates with the registers, so that the macro pins arrived after
+the registers that drive their inputs, and hold repair would pad every macro
+input. ``pre_cts.tcl`` therefore takes each SRAM's gate, never the macro pin,
+off the tree, and stops if a macro pin is not behind its gate. It also
+estimates clock wires with the M5 RC, since the tree's trunks route on the
+upper layers and the platform's clock estimate overstates the insertion
+delay. The stock tree builder then builds the trees from the ten clock buffers
+of the technology set-up.
 
-``post_cts.tcl`` gives each SRAM a buffer of its own beside its clock pin (the
-master of the nearest leaf buffer), fed from the net that feeds that leaf
-buffer. Hanging the SRAMs on leaf nets instead slowed the edge at the
-registers of a shared leaf to 118.6 ps, against the 60 ps limit (run 007).
+``post_cts.tcl`` schedules the macro clock early. Each gate is placed 3 um
+west of its macro's clock pin and hung by a drive buffer of its own
+(``BFR_MACRO_CLOCK_BUFFER``, BUFx12f) on a trunk net of the register tree, the
+nets from the root down through buffers and ahead of every gate. The buffer
+sits at the net's pin nearest the gate. Of the trunk nets whose predicted pin
+arrival leaves the macro pin ``BFR_MACRO_CLOCK_LEAD`` (45 ps) ahead of the
+earliest of its input registers at the fast corner, the latest is taken. The
+delay from trunk to pin is first taken as 30 ps plus 0.4 ps a micron and then
+fitted to what was measured, and a gate that lands short of its lead is hung
+again, up to four rounds. The hook stops if a macro pin is not behind its
+gate or leads its input registers by less than ``BFR_MACRO_CLOCK_LEAD_MIN``
+(35 ps) at the fast corner. The input paths of a macro are one register and a
+wire, so they pay the lead in setup, and the read paths gain it. In the layout
+of release 1.2 every gate hangs on the clock root net, which is the only trunk
+net early enough, and the leads after the tree are 35.7 to 54.0 ps at the fast
+corner and 51.4 to 80.6 ps at the slow one.
+
 The hook then removes the port delays, sets ``::clock_tree_built`` and reads
 ``constraints/bfr_flow.sdc`` again, so that port delays count from the mean
 clock arrival of the built tree rather than from the ideal edge. Read before
@@ -325,6 +376,21 @@ registers were 130 to 160 ps late, and hold repair added 1,273 buffers where
 195 were needed (run 003). The stock repair of the stage is skipped
 (``SKIP_CTS_REPAIR_TIMING``) for the same reason, and the hook runs it after
 the constraints.
+
+Leakage recovery follows the repair. Cells with slack to spare move to the
+next slower threshold voltage, SLVT to LVT and LVT to RVT, from the largest
+slack down and one step at a time. A step stays only while the cell's own
+slack, the worst of every path through it, keeps the clock-tree stage's
+margin (``BFR_RECOVERY_MARGIN``, 35 ps, see Stage margins). A last pass takes
+back every move on a path whose endpoint fell under the margin, or under its
+slack before recovery where that was less, and on the other loads of that
+path's nets. The cells of the clock network (every cell that drives a clock
+net or a clock pin) are held, so that the tree and the macro clock schedule
+stay as built. Routing and the final stage keep every threshold voltage, as
+the repair at global route already did, because the stage margins hold the
+worst endpoints there. In the layout of release 1.2 recovery took 12,259
+steps on 9,916 cells and 970 back, and the SLVT cells fell from 7,348 to
+3,965 and the LVT cells from 15,167 to 10,849.
 
 Crosstalk
 ~~~~~~~~~
@@ -360,9 +426,19 @@ route stages and by the clock tree hook, setup at the slow corner and hold at
 both corners once the tree exists. Setup repair aims 20 ps above zero
 (``SETUP_SLACK_MARGIN``), because the fitted wire estimates sit slightly on the
 optimistic side of extraction: with a margin of 0 the routed design kept
-3.7 ps, with 20 it kept 22.6 ps (run 008). Hold repair aims 10 ps above the
-8 ps hold uncertainty (``HOLD_SLACK_MARGIN``), which left +10.5 ps at FF in
-sign-off (run 013).
+3.7 ps, with 20 it kept 22.6 ps (run 008).
+
+Hold repair aims 5 ps above the 8 ps hold uncertainty (``HOLD_SLACK_MARGIN``).
+The margin is derived from the spread of hold slack against extraction, as
+the setup margins are, by ``make hold-margin``: the hold slack that each stage's
+repair timed, with the neighbours' share, is compared with the routed design
+timed as sign-off times it. The repair at global route times every endpoint
+again after the clock tree's, so the margin covers its loss alone. Endpoints
+under 30 ps at global route lose at most 2.3 ps at FF in release 1.2's layout
+and 2.2 ps in release 1.0's, and 1 ps is allowed for the difference between
+layouts, which rounds up to 5 ps. The neighbours' share stays in the timing,
+so the margin is paid once. Release 1.0 and 1.1 used 10 ps, which the tool
+reported as a margin paid twice.
 
 Repair at global route keeps every cell on its threshold voltage
 (``global_route.tcl``, ``PRE_GLOBAL_ROUTE_TCL``). Left free, it moved cells of
@@ -372,7 +448,7 @@ endpoints that the clock tree stage had closed, more than that stage's margin.
 .. list-table::
    :header-rows: 1
 
-   * - Repair in run 013
+   * - Repair in run 013 (release 1.0)
      - Clock tree stage
      - Global route stage
    * - hold buffers inserted
@@ -714,7 +790,11 @@ sets none, of the flow's defaults.
    * - ``PRE_IO_PLACEMENT_TCL``
      - pins anywhere
      - ``pins.tcl``
-     - pins by edge
+     - release 1.1's pins from ``BFR_PINS_DEF``
+   * - ``PRE_DETAIL_PLACE_TCL``
+     - none
+     - ``spares.tcl``
+     - spare cells
    * - ``PDN_TCL``
      - grid on M1, M2, M5 and M6
      - ``pdn.tcl``
@@ -727,11 +807,12 @@ sets none, of the flow's defaults.
    * - ``POST_GLOBAL_PLACE_SKIP_IO_TCL``
      - none
      - ``scan_stitch.tcl``
-     - scan chains by location
+     - scan chains by location, grouped by clock gate
    * - ``PRE_CTS_TCL``, ``POST_CTS_TCL``
      - none
      - ``pre_cts.tcl``, ``post_cts.tcl``
-     - SRAM clocks, clock wire RC, constraints read again
+     - SRAM clock gates on the trunk (``BFR_MACRO_CLOCK_*``), clock wire RC,
+       constraints read again, leakage recovery (``BFR_RECOVERY_MARGIN``)
    * - ``SKIP_CTS_REPAIR_TIMING``
      - 0
      - 1
@@ -746,7 +827,7 @@ sets none, of the flow's defaults.
      - see Repair
    * - ``HOLD_SLACK_MARGIN``
      - 0
-     - 10 ps
+     - 5 ps
      - see Repair
    * - ``PRE_FILLCELL_TCL``
      - none

@@ -25,7 +25,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     continue
   }
   if {![regexp {^spare_(g\d+_\d+[a-z]?)_(\w+)$} $name -> group kind]} {
-    incr cells
+    # fill, decap and taps are not logic cells
+    if {![string match {FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]
+        && ![string match {TAPCELL*} [$master getName]]} {
+      incr cells
+    }
     continue
   }
   incr spares
@@ -101,10 +105,13 @@ foreach row [$block getRows] {
   }
 }
 
+if {![dict size $members]} {
+  error "spares: no spare cell in $::env(BFR_ODB)"
+}
 set lines [list \
   "spare groups        [dict size $members]" \
   "spare cells         $spares ($flops flip-flops)" \
-  "other cells         $cells" \
+  "other logic cells   $cells" \
   [format "spare share         %.2f%%" [expr {100.0 * $spares / ($cells + $spares)}]] \
   [format "farthest site       %.1f um from a group, at (%s, %s)" [expr {$reach / $dbu}] [microns [lindex $farthest 0]] [microns [lindex $farthest 1]]] \
   [format "group spread        %.1f um at most from its centre" [expr {$spread / $dbu}]] \
@@ -113,3 +120,20 @@ set summary [open [file rootname $::env(BFR_OUT)].txt w]
 puts $summary [join $lines \n]
 close $summary
 puts [join $lines \n]
+
+# about 1% of the logic cells, every row site within about 20 um of a group, every spare gate held
+set share [expr {100.0 * $spares / ($cells + $spares)}]
+set faults {}
+if {$share < 0.8 || $share > 1.2} {
+  lappend faults [format "spare share %.2f%% outside 0.8 to 1.2%%" $share]
+}
+if {$reach > [expr {20.5 * $dbu}]} {
+  lappend faults [format "a row site %.1f um from the nearest group" [expr {$reach / $dbu}]]
+}
+if {[llength $untouched]} {
+  lappend faults "[llength $untouched] spare gates without dont_touch"
+}
+if {[llength $faults]} {
+  error "spares: [join $faults {; }]"
+}
+puts "spares: pass"
