@@ -19,7 +19,7 @@ check-views-netlist: $(VIEWS_EQ_NETLIST)
 	  --findings $(VIEWS_EQ_DIR)/in/findings.txt -o $(VIEWS_EQ_DIR)/in/ref.v $(VIEWS_RTL_FILES) > $(VIEWS_EQ_DIR)/ref.log 2>&1 \
 	  || (tail -20 $(VIEWS_EQ_DIR)/ref.log; exit 1)
 	python3 checks/views/eq_netlist.py $(VIEWS_EQ_NETLIST) $(VIEWS_EQ_DIR)/in/final.v
-	cp -r $(VIEWS_EQ_HINTS) $(VIEWS_EQ_DIR)/in/stages
+	$(if $(VIEWS_EQ_HINTS),cp -r $(VIEWS_EQ_HINTS) $(VIEWS_EQ_DIR)/in/stages)
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -35,7 +35,7 @@ check-views-netlist: $(VIEWS_EQ_NETLIST)
 	  "clock: ['core_clk', 'mac_clk']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
+	  $(if $(VIEWS_EQ_HINTS),"hints: ['in/stages']") \
 	  "threads: $(VIEWS_EQ_CORES)" \
 	  "budget_wall_s: 540" \
 	  "report_json: 'report.json'" "trace_vcd: 'difference.vcd'" > $(VIEWS_EQ_DIR)/job.yaml
@@ -43,9 +43,11 @@ check-views-netlist: $(VIEWS_EQ_NETLIST)
 
 # The same check on the netlist with one input of a register's D cone inverted must end with the
 # checker's exit 1, a difference found, and not with 2, a proof that ran out of budget.
+# It runs without the synthesis hints, which the checker first tries on every compare point: that
+# serves a proof and only delays the search for the difference.
 VIEWS_EQ_BAD_DIR = $(shell readlink -m $(BAD_NETLIST_DIR))/equivalence
 check-views-netlist-bad: $(BAD_NETLIST)
-	! $(MAKE) --no-print-directory check-views-netlist VIEWS_EQ_NETLIST=$(BAD_NETLIST) VIEWS_EQ_DIR=$(VIEWS_EQ_BAD_DIR)
+	! $(MAKE) --no-print-directory check-views-netlist VIEWS_EQ_NETLIST=$(BAD_NETLIST) VIEWS_EQ_DIR=$(VIEWS_EQ_BAD_DIR) VIEWS_EQ_HINTS=
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  first = (report.get("comparison", {}).get("differences") or [{}])[0]; \
 	  print("bad netlist: exit %s, difference at %s in frame %s, %.0f s" % (report["exit_code"], first.get("golden"), \
