@@ -68,3 +68,18 @@ doc/images/units.png doc/images/clock_tree.png &: $(ANALYSIS_DEF) analysis/pictu
 	BFR_DEF=$(ANALYSIS_DEF) BFR_OUT_DIR=$(ANALYSIS_DIR) $(OPENROAD_RUN) analysis/pictures.tcl > $(ANALYSIS_DIR)/pictures.log 2>&1 \
 	  || (tail -20 $(ANALYSIS_DIR)/pictures.log; exit 1)
 	$(PYTHON_EXE) analysis/draw.py $(ANALYSIS_DIR)/cells.tsv $(ANALYSIS_DIR)/clock.tsv doc/images/units.png doc/images/clock_tree.png
+
+# sign-off's workload power of each instance, by kind of cell, unit and threshold voltage, with
+# the standby leakage at SS and the place of every hold buffer
+POWER_SPLIT_CONFIG ?= signoff/bfr.toml
+POWER_SPLIT_SIGNOFF = build/signoff/power_split
+$(POWER_SPLIT_SIGNOFF)/power/instances.tsv: $(ANALYSIS_DEF)
+	signoff run $(POWER_SPLIT_CONFIG) --only power -j $(ANALYSIS_CORES) --out $(POWER_SPLIT_SIGNOFF) > $(POWER_SPLIT_SIGNOFF).log 2>&1 \
+	  || (tail -20 $(POWER_SPLIT_SIGNOFF).log; exit 1)
+
+$(ANALYSIS_DIR)/power_split.tsv $(ANALYSIS_DIR)/hold_buffers.tsv &: $(POWER_SPLIT_SIGNOFF)/power/instances.tsv analysis/power_split.tcl analysis/design.tcl
+	mkdir -p $(ANALYSIS_DIR)
+	BFR_DEF=$(ANALYSIS_DEF) BFR_SDC=$(ANALYSIS_SDC) BFR_CORNER=SS BFR_INSTANCES=$< \
+	  BFR_PIN_ACTIVITY=$(POWER_SPLIT_SIGNOFF)/activity/activity.tcl BFR_OUT=$(ANALYSIS_DIR)/power_split.tsv \
+	  BFR_HOLD_OUT=$(ANALYSIS_DIR)/hold_buffers.tsv $(OPENROAD_RUN) analysis/power_split.tcl > $(ANALYSIS_DIR)/power_split.log 2>&1 \
+	  || (tail -20 $(ANALYSIS_DIR)/power_split.log; exit 1)
