@@ -14,9 +14,15 @@ if {[info exists ::env(BFR_CUT_CLOCK)] && $::env(BFR_CUT_CLOCK) ne ""} {
   puts "clock pins: arcs of [get_full_name $cut] ([get_property $cut ref_name]) disabled"
 }
 
-# registers and macros by their Liberty clock pins, then macros and gates by cell
+# registers and macros by their Liberty clock pins, then macros and gates by cell. The spare
+# flip-flops (spare_*) have their clock tied low, so that the tree skips them, and are counted apart.
 set clock_pins [dict create]
+set spare_clock_pins 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spare_clock_pins
+    continue
+  }
   set kind [expr {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] ? "macro" : "register"}]
   dict set clock_pins [get_full_name $pin] [list $kind $pin]
 }
@@ -42,6 +48,7 @@ dict for {name entry} $clock_pins {
 dict for {kind count} $counts {
   puts [format "clock pins: %-8s %6d, %d without a clock" $kind $count [dict get $unclocked_counts $kind]]
 }
+puts "clock pins: $spare_clock_pins spare flip-flops with their clock tied low, left out"
 if {[dict get $counts macro] != 12} {
   error "clock pins: [dict get $counts macro] SRAM macro clock pins, not 12"
 }
