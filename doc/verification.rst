@@ -827,3 +827,253 @@ Not checked in release 1.1:
   apart at two units, so the event's pending count never exceeds one.
 - The testbench on the ECO netlists (sign-off's gatesim check) and in the
   team's simulator.
+
+Release 1.2: unit proofs and assertions
+---------------------------------------
+
+Release 1.2 gates the clock of every SRAM macro with its chip enable ``ce``,
+and the clock of the macro's 64-bit read-data register with ``read_done``, a
+flop that is set in the cycle after a read (``ce & ~we``). The domain reset and
+``test_en`` open both gates. The gates sit in the SRAM wrappers
+(``bfr_sram_128x64``, ``bfr_sram_256x64``), and the corner-turn and profile
+store pass ``rst_n`` and ``test_en`` to them. Register-matching equivalence
+cannot compare these units with release 1.1's, because the macro clock pins and
+the read registers gain enables. Each of the four units is therefore proved
+sequentially equal to its release 1.1 version (commit ac7018b) at its own
+ports, and assertions in the RTL check the gating in every bench run.
+
+Unit proofs
+~~~~~~~~~~~
+
+Each proof is a miter in ``checks/unit_equiv/``. It holds both releases of the
+unit with the locked macro and clock-gate models (tb/models), drives them with
+the same inputs and compares their outputs in every solver step. ``make
+unit-equiv-sources`` writes release 1.1's units from commit ac7018b into
+build/unit_equiv/src, with ``_release11`` appended to their module names, so
+that both releases stand in one design. SymbiYosys runs each miter with
+``multiclock on``, so the latch of the clock-gate model and the gated macro and
+read clocks are simulated edge by edge. The clock toggles in every solver step,
+and every unit input comes from a register of the miter on the unit clock, so
+it changes only after a rising edge, as the core registers that drive these
+units do.
+
+The engine is k-induction (``smtbmc`` with Yices) at a depth of eight steps,
+which is four clock cycles. The induction holds the equality of every register
+that both releases have, and of the macro word, macro output and read register
+of every bank where they came from the same word.
+
+The start state was chosen as follows:
+
+- Every register that both releases have, and every macro word, starts equal in
+  the two releases and otherwise arbitrary. Unreset registers and macro
+  contents power up arbitrary, and the claim is that release 1.2 does what
+  release 1.1 does from the same power-up.
+- The registers that only release 1.2 has (``read_done`` and the gate latches)
+  start arbitrary.
+- The domain reset (``rst_n``, and ``fe_rst_n`` in the corner-turn) is low for
+  the first four edges, since only the reset opens release 1.2's gates on an
+  unknown state. After that the resets and ``test_en`` are free inputs, so
+  resets in mid-traffic and shift cycles are covered.
+
+Each macro is compared at one address that the solver chooses. It is a miter
+register with no reset that holds its value, so its power-up value is the free
+choice, and a pass covers every address. The macro output and the read
+registers are compared when their word came from that address. With every
+address compared at once, the proof of ``bfr_sram_128x64`` took 23 minutes,
+most of it in the base case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Compared outputs
+     - Condition
+   * - ``bfr_sram_128x64``, ``bfr_sram_256x64``
+     - ``rdata``
+     - every cycle except from the edge after a write until the read register
+       loads again (the edge after a read, or an edge with the domain reset low
+       or ``test_en`` high)
+   * - ``bfr_profile_store``
+     - ``rd_data``
+     - every cycle
+   * - ``bfr_corner_turn`` (``LANES`` = 1)
+     - ``ct_wr_ready``, ``ct_free``, ``ct_report_done``, ``job_valid``,
+       ``job_buffer``, ``job_slot``, ``job_auto``
+     - every cycle
+   * - ``bfr_corner_turn``
+     - ``rd_lane_data``
+     - from the capture of a lane that was enabled at its request
+       (``rd_valid`` and ``rd_lane_enable``) until the lane register captures
+       again, with the constraint ``lane_read`` below assumed
+
+The locked macro model returns the old word on a write. Release 1.1's read
+register took that word in the next cycle, and release 1.2's keeps the last
+read word instead. Both users take a bank's read data only in the second cycle
+after a read of that bank: the corner-turn in the cycle that ``select_valid[2]``
+marks, and the profile store in the cycle that ``select_valid[1]`` marks, both
+of which follow the request through the same pipeline as the read. The
+assertions ``lane_read`` and ``slot_read`` check this in every bench run.
+
+In the corner-turn, a lane whose enable was low is not read, and its register
+still captures a bank's read data. The transform control loads a unit's data
+only while that unit is active (``ingest_active``), which is the same condition
+that sets the lane's enable (``lane_used``), so the data of a disabled lane is
+never used. Its assertion ``lane_enabled`` checks this in every bench run. The
+lane gate also opens in reset and in shift, and those captures are not used
+either. The corner-turn proof assumes the corner-turn's own
+assertion ``lane_read`` (turned into an assumption by ``chformal``): an
+enabled lane's bank was read, and not written, at the read edge. A write to that
+bank in the same cycle would mean that the write side fills the buffer that the
+transform is reading. The write side picks a buffer that is not full and the
+transform reads a full one, and the assertion checks the outcome in every bench
+run. The proofs are made with ``LANES`` = 1, the value of the configured design
+(``BFLY_UNITS`` = 2).
+
+The equivalence checker of the flow was tried first on the profile store. It
+reads the candidate as a synthesized netlist and refused release 1.2's RTL in
+the reference form (tools/excerpts/unit_equiv.txt), and with the macros as
+black boxes it compares them at their pins, which cannot show that a gated
+macro clock drops no write.
+
+Dropped-write mutants
+~~~~~~~~~~~~~~~~~~~~~
+
+``make unit-equiv-bad`` runs every proof on a wrapper whose macro gate enable is
+``ce & ~(we & addr == 0)``, which drops every write to address 0, as a bounded
+check of 30 steps. The target passes only if each proof fails. For the
+corner-turn and the profile store the mutant sits in each of their banks. The
+wrapper checks go on after the first failure (``--keep-going``), so that the
+failure of ``rdata`` at the port is also seen. The two larger units stop at the
+first step with a failing assertion, where the chosen macro word or the macro
+output of a bank differs.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``make unit-equiv``
+     - Run time
+     - ``make unit-equiv-bad``
+     - Run time
+   * - ``bfr_sram_128x64``
+     - pass, k-induction
+     - 1 s
+     - fail, macro word and output at step 9, ``macro_edge`` at step 10,
+       ``rdata`` at step 11
+     - 3 s
+   * - ``bfr_sram_256x64``
+     - pass, k-induction
+     - 1 s
+     - fail, macro word and output at step 9, ``macro_edge`` at step 10,
+       ``rdata`` at step 11
+     - 3 s
+   * - ``bfr_profile_store``
+     - pass, k-induction
+     - 46 s
+     - fail, macro word and output at step 11
+     - 110 s
+   * - ``bfr_corner_turn``
+     - pass, k-induction
+     - 7 min 12 s
+     - fail, macro output at step 11
+     - 16 min 29 s
+
+``make unit-equiv`` took 8 min 4 s in all, and ``make unit-equiv-bad`` 18 min
+29 s. The times are wall-clock times. Each proof runs its base case and its
+induction in two processes, and each bounded check in one. A step is half a
+clock cycle. The reset holds the macro gate open, so the mutant can drop a write
+only from the fifth rising edge on, which is step 9.
+
+Assertions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Unit
+     - Checks
+   * - ``macro_edge``
+     - both SRAM wrappers
+     - the macro clock passes every rising edge at which ``ce`` is high
+   * - ``read_edge``
+     - both SRAM wrappers
+     - the read-data clock passes every rising edge at which ``read_done`` is
+       high, so the register loads in the cycle after each read
+   * - ``lane_read``
+     - ``bfr_corner_turn``
+     - the bank that an enabled lane captures from was read, not written, two
+       edges before the capture
+   * - ``slot_read``
+     - ``bfr_profile_store``
+     - the bank that the output captures from was read, not written, two edges
+       before the capture
+   * - ``lane_enabled``
+     - ``bfr_xform_ctrl``
+     - a unit loads corner-turn data only from a lane whose enable was set at
+       its request
+
+Together, the wrapper and user assertions show that read data is taken only
+from a read at the edge before the read register loads. ``macro_edge`` and
+``read_edge`` are clocked on the falling edge. There the sampled gated clock
+shows whether the rising edge before it was passed, and the enable of one
+falling edge before is the one that rising edge saw. They hold in shift too,
+since ``test_en`` only opens the gates.
+
+The assertions are written as plain boolean properties (``!a || b`` and no
+implication), because Yosys's SystemVerilog front end, which reads the RTL for
+the proofs, accepts no other form. The antecedents use
+``!== 1'b1`` and the user checks wait until the domain was out of reset three
+edges before, so that the unknown start of the four-state simulation and the
+random start of the reset runs in Verilator raise no failure before the reset
+has acted. A first version without that wait failed resets_reg
+(``build/signoff/assert1``) in the third nanosecond, before the synchronized
+reset had reached the profile store. Synthesis leaves the assertions out: the
+netlists of the corner-turn, the profile store and the transform control,
+synthesized with and without them, are the same files.
+
+The bench passes with the assertions compiled in. Sign-off's bench gave 16 of
+16 in 45 s (``build/signoff/assert3``), and the eight tests in the four-state
+simulator (``make unit-bench``) end with BENCH PASS. A run of the workload in
+Verilator on the mutant ``read_edge_128`` below stopped at ``read_edge``.
+
+``make unit-assert-bad`` runs the workload test in the simulator on seven
+mutants, listed in checks/unit_equiv/assert_mutants.txt. Each one stopped at
+the assertion on the line that it targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Failed assertion
+   * - ``macro_edge_128``, ``macro_edge_256``
+     - macro gate enable ``ce & ~(we & addr == 0)``
+     - ``macro_edge`` of that wrapper
+   * - ``read_edge_128``, ``read_edge_256``
+     - read gate enable ``read_done & ~(addr == 0)``
+     - ``read_edge`` of that wrapper
+   * - ``lane_read``
+     - corner-turn bank read request also needs ``rd_tone != 5``
+     - ``lane_read``
+   * - ``slot_read``
+     - profile store bank enable of a read also needs ``addr_q != 0``
+     - ``slot_read``
+   * - ``lane_enabled``
+     - transform control lane enable also needs ``ingest_count != 5``
+     - ``lane_enabled``
+
+Not checked in release 1.2:
+
+- The proofs with ``LANES`` other than 1.
+- Sign-off's coverage and mutant checks with the new assertions.
+- A port-level failure of the dropped-write mutants of the corner-turn and the
+  profile store, since their bounded checks stop at the first failing
+  assertion.
+- A cover run showing that the corner-turn proof reaches the compared lane
+  data under its assumption.
+- The assertion mutants in the other bench tests, and in Verilator except for
+  ``read_edge_128``.

@@ -157,6 +157,7 @@ module bfr_corner_turn #(
 
   // banks
   logic [7:0][63:0] bank_rdata;
+  logic [7:0]       bank_read_done;
 
   for (genvar index = 0; index < 8; index++) begin : g_bank
     logic       write_hit;
@@ -164,6 +165,8 @@ module bfr_corner_turn #(
 
     assign write_hit = bank_write & (bank_write_select == 3'(index));
     assign read_hit  = bank_read[index % 4] & (read_buffer == 1'(index / 4));
+
+    assign bank_read_done[index] = read_hit & ~write_hit;
 
     bfr_sram_128x64 u_bank (
       .clk    (clk),
@@ -219,6 +222,24 @@ module bfr_corner_turn #(
       bank = 2'(lane + int'(select_rotation[2]));
       rd_lane_data[64*lane +: 64] <= bank_rdata[{select_buffer[2], bank}];
     end
+  end
+
+  // an enabled lane takes only the word its bank read two edges before
+  // A write to the bank in the read cycle would leave older data in the read register. The check
+  // needs a request made out of reset, and an unknown antecedent passes, so a start before the
+  // first reset raises nothing.
+  logic lane_capture;
+
+  assign lane_capture = select_valid[2];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
+    logic [2:0] lane_bank;
+
+    assign lane_bank = {select_buffer[2], 2'(lane + int'(select_rotation[2]))};
+
+    lane_read: assert property (@(posedge clk) disable iff (!rst_n)
+      lane_capture !== 1'b1 || $past(rst_n && rd_valid && lane_enable[lane], 3) !== 1'b1
+      || |($past(bank_read_done, 2) & (8'd1 << lane_bank)));
   end
 
 endmodule

@@ -44,11 +44,14 @@ module bfr_profile_store (
 
   // banks, one per slot
   logic [3:0][63:0] bank_rdata;
+  logic [3:0]       bank_read_done;
 
   for (genvar index = 0; index < 4; index++) begin : g_bank
     logic hit;
 
     assign hit = (write_q | read_q) & (slot_q == 2'(index));
+
+    assign bank_read_done[index] = hit & ~write_q;
 
     bfr_sram_256x64 u_bank (
       .clk    (clk),
@@ -81,5 +84,15 @@ module bfr_profile_store (
       rd_data <= bank_rdata[select_slot[1]];
     end
   end
+
+  // the output takes only the word its bank read two edges before
+  // The check needs the domain out of reset three edges before, and an unknown antecedent passes,
+  // so a start before the first reset raises nothing.
+  logic [1:0] capture_slot;
+
+  assign capture_slot = select_slot[1];
+
+  slot_read: assert property (@(posedge clk) disable iff (!rst_n)
+    select_valid[1] !== 1'b1 || $past(rst_n, 3) !== 1'b1 || |($past(bank_read_done, 2) & (4'd1 << capture_slot)));
 
 endmodule

@@ -51,4 +51,10 @@ module bfr_sram_128x64 (
     rdata <= macro_rdata;
   end
 
+  // each gated clock passes the edge that its enable asks for
+  // Sampled at the falling edge, a gated clock shows whether the rising edge before it was passed,
+  // and the past enable is the one that edge saw.
+  macro_edge: assert property (@(negedge clk) $past(ce) !== 1'b1 || macro_clk);
+  read_edge: assert property (@(negedge clk) $past(read_done) !== 1'b1 || read_clk);
+
 endmodule

@@ -733,4 +733,16 @@ module bfr_xform_ctrl #(
     end
   end
 
+  // a unit loads corner-turn data only from a lane that was enabled at its request
+  // The corner-turn still captures a disabled lane, whose data was never read from its bank.
+  logic tone_load;
+
+  assign tone_load = tone_valid[READ_LATENCY - 1];
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_lane_check
+    lane_enabled: assert property (@(posedge clk) disable iff (!rst_n)
+      (tone_load && ingest_active[unit]) !== 1'b1 || $past(rst_n, 4) !== 1'b1
+      || |($past(ct_rd_lane_enable, 4) & (GROUPS'(1) << ingest_lane[unit])));
+  end
+
 endmodule

@@ -1,0 +1,303 @@
+module corner_turn_miter (
+  input logic         reset_request,
+  input logic         front_reset_request,
+  input logic         test_request,
+  input logic         ct_wr_valid_request,
+  input logic [5:0]   ct_wr_index_request,
+  input logic [511:0] ct_wr_matrix_request,
+  input logic [1:0]   ct_wr_slot_request,
+  input logic         ct_wr_last_request,
+  input logic         ct_wr_abort_request,
+  input logic         auto_replay_request,
+  input logic         release_valid_request,
+  input logic         release_buffer_request,
+  input logic         rd_valid_request,
+  input logic         rd_buffer_request,
+  input logic [5:0]   rd_tone_request,
+  input logic         rd_lane_enable_request,
+  input logic [2:0]   rd_lane_word_request
+);
+
+  logic clk;
+
+  formal_clock u_clock (
+    .clk(clk)
+  );
+
+  // inputs change only after a rising edge, as they come from core registers
+  logic [1:0]   reset_count = 2'd0;
+  logic         rst_n = 1'b0;
+  logic         fe_rst_n = 1'b0;
+  logic         test_en;
+  logic         ct_wr_valid;
+  logic [5:0]   ct_wr_index;
+  logic [511:0] ct_wr_matrix;
+  logic [1:0]   ct_wr_slot;
+  logic         ct_wr_last;
+  logic         ct_wr_abort;
+  logic         auto_replay;
+  logic         release_valid;
+  logic         release_buffer;
+  logic         rd_valid;
+  logic         rd_buffer;
+  logic [5:0]   rd_tone;
+  logic         rd_lane_enable;
+  logic [2:0]   rd_lane_word;
+
+  always_ff @(posedge clk) begin
+    if (reset_count != 2'd3) begin
+      reset_count <= reset_count + 2'd1;
+    end
+    rst_n          <= reset_request & (reset_count == 2'd3);
+    fe_rst_n       <= front_reset_request & (reset_count == 2'd3);
+    test_en        <= test_request;
+    ct_wr_valid    <= ct_wr_valid_request;
+    ct_wr_index    <= ct_wr_index_request;
+    ct_wr_matrix   <= ct_wr_matrix_request;
+    ct_wr_slot     <= ct_wr_slot_request;
+    ct_wr_last     <= ct_wr_last_request;
+    ct_wr_abort    <= ct_wr_abort_request;
+    auto_replay    <= auto_replay_request;
+    release_valid  <= release_valid_request;
+    release_buffer <= release_buffer_request;
+    rd_valid       <= rd_valid_request;
+    rd_buffer      <= rd_buffer_request;
+    rd_tone        <= rd_tone_request;
+    rd_lane_enable <= rd_lane_enable_request;
+    rd_lane_word   <= rd_lane_word_request;
+  end
+
+  // both releases
+  logic        ct_wr_ready_before;
+  logic        ct_free_before;
+  logic        ct_report_done_before;
+  logic        job_valid_before;
+  logic        job_buffer_before;
+  logic [1:0]  job_slot_before;
+  logic        job_auto_before;
+  logic [63:0] rd_lane_data_before;
+
+  logic        ct_wr_ready_after;
+  logic        ct_free_after;
+  logic        ct_report_done_after;
+  logic        job_valid_after;
+  logic        job_buffer_after;
+  logic [1:0]  job_slot_after;
+  logic        job_auto_after;
+  logic [63:0] rd_lane_data_after;
+
+  bfr_corner_turn_release11 #(
+    .LANES(1)
+  ) u_before (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .fe_rst_n      (fe_rst_n),
+    .test_en       (test_en),
+    .ct_wr_valid   (ct_wr_valid),
+    .ct_wr_ready   (ct_wr_ready_before),
+    .ct_wr_index   (ct_wr_index),
+    .ct_wr_matrix  (ct_wr_matrix),
+    .ct_wr_slot    (ct_wr_slot),
+    .ct_wr_last    (ct_wr_last),
+    .ct_wr_abort   (ct_wr_abort),
+    .ct_free       (ct_free_before),
+    .ct_report_done(ct_report_done_before),
+    .auto_replay   (auto_replay),
+    .job_valid     (job_valid_before),
+    .job_buffer    (job_buffer_before),
+    .job_slot      (job_slot_before),
+    .job_auto      (job_auto_before),
+    .release_valid (release_valid),
+    .release_buffer(release_buffer),
+    .rd_valid      (rd_valid),
+    .rd_buffer     (rd_buffer),
+    .rd_tone       (rd_tone),
+    .rd_lane_enable(rd_lane_enable),
+    .rd_lane_word  (rd_lane_word),
+    .rd_lane_data  (rd_lane_data_before)
+  );
+
+  bfr_corner_turn #(
+    .LANES(1)
+  ) u_after (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .fe_rst_n      (fe_rst_n),
+    .test_en       (test_en),
+    .ct_wr_valid   (ct_wr_valid),
+    .ct_wr_ready   (ct_wr_ready_after),
+    .ct_wr_index   (ct_wr_index),
+    .ct_wr_matrix  (ct_wr_matrix),
+    .ct_wr_slot    (ct_wr_slot),
+    .ct_wr_last    (ct_wr_last),
+    .ct_wr_abort   (ct_wr_abort),
+    .ct_free       (ct_free_after),
+    .ct_report_done(ct_report_done_after),
+    .auto_replay   (auto_replay),
+    .job_valid     (job_valid_after),
+    .job_buffer    (job_buffer_after),
+    .job_slot      (job_slot_after),
+    .job_auto      (job_auto_after),
+    .release_valid (release_valid),
+    .release_buffer(release_buffer),
+    .rd_valid      (rd_valid),
+    .rd_buffer     (rd_buffer),
+    .rd_tone       (rd_tone),
+    .rd_lane_enable(rd_lane_enable),
+    .rd_lane_word  (rd_lane_word),
+    .rd_lane_data  (rd_lane_data_after)
+  );
+
+  // one word at an address that the solver chooses stands for every word of each bank
+  // The register has no reset and holds, so its power-up value is the free choice.
+  logic [6:0] address;
+
+  always_ff @(posedge clk) begin
+    address <= address;
+  end
+
+  // same power-up state for the state that both releases hold
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (u_after.writing == u_before.writing);
+      assume (u_after.write_buffer == u_before.write_buffer);
+      assume (u_after.word_count == u_before.word_count);
+      assume (u_after.full == u_before.full);
+      assume (u_after.job_valid == u_before.job_valid);
+      assume (u_after.ct_report_done == u_before.ct_report_done);
+      assume (u_after.job_buffer == u_before.job_buffer);
+      assume (u_after.job_slot == u_before.job_slot);
+      assume (u_after.job_auto == u_before.job_auto);
+      assume (u_after.bank_write == u_before.bank_write);
+      assume (u_after.bank_write_select == u_before.bank_write_select);
+      assume (u_after.bank_write_addr == u_before.bank_write_addr);
+      assume (u_after.bank_write_data == u_before.bank_write_data);
+      assume (u_after.bank_read == u_before.bank_read);
+      assume (u_after.bank_read_addr == u_before.bank_read_addr);
+      assume (u_after.read_buffer == u_before.read_buffer);
+      assume (rd_lane_data_after == rd_lane_data_before);
+    end
+  end
+
+  // the state that both releases hold stays equal
+  always_comb begin
+    assert (u_after.writing == u_before.writing);
+    assert (u_after.write_buffer == u_before.write_buffer);
+    assert (u_after.word_count == u_before.word_count);
+    assert (u_after.full == u_before.full);
+    assert (u_after.job_valid == u_before.job_valid);
+    assert (u_after.ct_report_done == u_before.ct_report_done);
+    assert (u_after.job_buffer == u_before.job_buffer);
+    assert (u_after.job_slot == u_before.job_slot);
+    assert (u_after.job_auto == u_before.job_auto);
+    assert (u_after.bank_write == u_before.bank_write);
+    assert (u_after.bank_write_select == u_before.bank_write_select);
+    assert (u_after.bank_write_addr == u_before.bank_write_addr);
+    assert (u_after.bank_write_data == u_before.bank_write_data);
+    assert (u_after.bank_read == u_before.bank_read);
+    assert (u_after.bank_read_addr == u_before.bank_read_addr);
+    assert (u_after.read_buffer == u_before.read_buffer);
+  end
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage
+    always_comb begin
+      if (!started) begin
+        assume (u_after.select_valid[stage] == u_before.select_valid[stage]);
+        assume (u_after.select_rotation[stage] == u_before.select_rotation[stage]);
+        assume (u_after.select_buffer[stage] == u_before.select_buffer[stage]);
+      end
+      assert (u_after.select_valid[stage] == u_before.select_valid[stage]);
+      assert (u_after.select_rotation[stage] == u_before.select_rotation[stage]);
+      assert (u_after.select_buffer[stage] == u_before.select_buffer[stage]);
+    end
+  end
+
+  // banks: where the macro output and the read register took their word from
+  logic [7:0] from_address_read;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic ce;
+    logic we;
+    logic read_before;
+    logic write_before;
+    logic stale = 1'b0;
+    logic load;
+    logic from_address_out = 1'b1;
+
+    assign ce   = u_before.g_bank[bank].u_bank.ce;
+    assign we   = u_before.g_bank[bank].u_bank.we;
+    assign load = read_before | ~rst_n | test_en;
+
+    initial from_address_read[bank] = 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (ce) begin
+        from_address_out <= (u_before.g_bank[bank].u_bank.addr == address);
+      end
+      if (load) begin
+        from_address_read[bank] <= from_address_out;
+      end
+      read_before  <= ce & ~we;
+      write_before <= ce & we;
+      if (load) begin
+        stale <= 1'b0;
+      end else if (write_before) begin
+        stale <= 1'b1;
+      end
+    end
+
+    always_comb begin
+      if (!started) begin
+        assume (u_after.g_bank[bank].u_bank.u_macro.mem[address] == u_before.g_bank[bank].u_bank.u_macro.mem[address]);
+        assume (u_after.g_bank[bank].u_bank.u_macro.rd_out == u_before.g_bank[bank].u_bank.u_macro.rd_out);
+        assume (u_after.g_bank[bank].u_bank.rdata == u_before.g_bank[bank].u_bank.rdata);
+      end
+      assert (u_after.g_bank[bank].u_bank.u_macro.mem[address] == u_before.g_bank[bank].u_bank.u_macro.mem[address]);
+      if (from_address_out) begin
+        assert (u_after.g_bank[bank].u_bank.u_macro.rd_out == u_before.g_bank[bank].u_bank.u_macro.rd_out);
+      end
+      if (from_address_read[bank] && !stale) begin
+        assert (u_after.g_bank[bank].u_bank.rdata == u_before.g_bank[bank].u_bank.rdata);
+      end
+    end
+  end
+
+  // lane data, from a capture of an enabled lane's read at the chosen address until the next capture
+  // Reset and shift also open the lane gate, and those captures are never used.
+  logic [2:0] request_enabled;
+  logic       lane_compared = 1'b0;
+  logic       from_address_lane = 1'b1;
+
+  always_ff @(posedge clk) begin
+    request_enabled <= {request_enabled[1:0], rd_lane_enable};
+    if (!rst_n || test_en) begin
+      lane_compared <= 1'b0;
+    end else if (u_before.select_valid[2]) begin
+      lane_compared <= request_enabled[2];
+    end
+    if (!rst_n || test_en || u_before.select_valid[2]) begin
+      from_address_lane <= from_address_read[{u_before.select_buffer[2], u_before.select_rotation[2]}];
+    end
+  end
+
+  // ports
+  always_comb begin
+    assert (ct_wr_ready_after == ct_wr_ready_before);
+    assert (ct_free_after == ct_free_before);
+    assert (ct_report_done_after == ct_report_done_before);
+    assert (job_valid_after == job_valid_before);
+    assert (job_buffer_after == job_buffer_before);
+    assert (job_slot_after == job_slot_before);
+    assert (job_auto_after == job_auto_before);
+    if (lane_compared && from_address_lane) begin
+      assert (rd_lane_data_after == rd_lane_data_before);
+    end
+  end
+
+endmodule
