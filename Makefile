@@ -217,7 +217,7 @@ early: $(PLACED_DEF)
 # (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization margins-all slvt-routed check-views \
-  clock-report hold-buffers hold-margin standby-leakage crosstalk-check spares-check
+  clock-report hold-buffers hold-margin standby-leakage crosstalk-check spares-check unit-equiv
 OWN_OPEN_ITEMS ?= signoff/pending
 # every row of the open items is one of this design's own checks
 OWN_KEYS ?= .

@@ -497,9 +497,82 @@ pin clocked, gave the same plain figures, and gave +454.9 ps of setup at SS
 and +3.4 ps of hold at FF with crosstalk, so the gates held open by case
 analysis did pass their edges in this version of the timer on release 1.1.
 
-The mainline gates each macro clock and each read-data register. The check
+Release 1.2 gates each macro clock and each read-data register. The check
 reads the macro pins and registers themselves, so those gates need nothing
-of their own, but no routed database of the mainline existed to run it on.
+of their own. The 53 spare flip-flops have their clock tied low, so that the
+tree skips them, and are counted apart. On release 1.2's routed design (run
+020, ``make crosstalk-check``), every one of 13,238 register, 12 macro and
+187 gate clock pins was clocked in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.2
+     - Setup, plain
+     - Setup, with crosstalk
+     - Hold, plain
+     - Hold, with crosstalk
+   * - func at SS
+     - +50.8 ps
+     - +28.8 ps
+     - +23.5 ps
+     - +22.1 ps
+   * - func at FF
+     - +271.1 ps
+     - +262.7 ps
+     - +8.7 ps
+     - +8.1 ps
+   * - shift at SS
+     - +487.8 ps
+     - +333.7 ps
+     - +23.5 ps
+     - +21.4 ps
+   * - shift at FF
+     - +697.4 ps
+     - +619.5 ps
+     - +8.7 ps
+     - +7.7 ps
+
+Setup at SS and hold at FF with crosstalk timed are met in both modes, which
+is release 1.2's target. The macro inputs hold without a hold buffer, because
+each macro pin leads its input registers by 48.2 to 66.8 ps at FF.
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power of release 1.2 at TT on the workload is 58.87 mW (run 020),
+against 94.85 mW for release 1.1 (run record 019 splits that figure). The
+specification's SRAM current of 36.0 mW stays as it was, and the macros'
+clock pins now draw only for the edges of an access. The standard cells'
+standby leakage at SS (``make standby-leakage``, the place-and-route tool's
+timer with no activity, taps, fill and decap included) fell from 0.4937 mW to
+0.3269 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standby leakage at SS (mW)
+     - Release 1.1
+     - Release 1.2
+   * - LVT
+     - 0.0871
+     - 0.0574
+   * - RVT
+     - 0.0701
+     - 0.0755
+   * - SLVT
+     - 0.3365
+     - 0.1940
+   * - total
+     - 0.4937
+     - 0.3269
+
+Leakage recovery after the clock tree moved 9,916 cells to slower threshold
+voltages (flow manual, section Clock tree). The SLVT cells left, 3,965, lie on
+paths within the clock-tree stage's 35 ps margin, so the target of 0.33 mW is
+met by 0.003 mW only. The OpenROAD timer reads the same cells of release 1.1
+at 0.548 mW, all of the difference in SLVT, and the cause was not found (run
+record 019).
 
 Power
 -----

@@ -563,6 +563,214 @@ keeps REPORT set. REPORT does not name the slot, and it is set once for any
 number of stores before the clear. SLOT_VALID shows which slots hold a
 profile, not which profiles are new.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function that recovers power.
+The outline, ports, pin positions, pin layers and pin order are those of
+release 1.1, and sign-off's ``frozen`` check holds them to a file written from
+release 1.1's final database, so the SoC floorplan and the top's wiring do not
+change. The figures below come from run 020 (commit c676bd0) and the whole
+sign-off of run 021.
+
+Power
+~~~~~
+
+Each SRAM macro's clock now passes only the edges of an access, and each
+macro's 64-bit read-data register is clocked only in the cycle after a read.
+In release 1.1 the macros' clock pins drew 36.2 mW of the 94.85 mW at TT on
+the workload, charged on every edge whether ``ce`` was high or not, at an
+access duty of 0.51% for a corner-turn bank and 8.40% for a profile bank (run
+record 019). Sign-off's power of release 1.2 on the same workload is given in
+the README and in run record 021. The specification's SRAM current (3 mA a
+macro, 36.0 mW) is added by sign-off for every macro whatever it does, so it
+stays in the figure unchanged. Cells' standby leakage at SS fell from
+0.494 mW to 0.327 mW, because leakage recovery moved cells with slack to spare
+to slower threshold voltages (SLVT cells from 7,348 to 3,965).
+
+The top's supply plan needs no change, since the block draws less than
+before. The power and IR summary of the views (``bfr_top_power.txt``) is
+rebuilt from release 1.2's layout.
+
+Macro clock schedule
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro's clock gate hangs by a drive buffer of its own on the clock root
+net of core_clk, so that the macro pin arrives ahead of the registers that
+drive its inputs. Measured on the routed design (``make clock-report``,
+``runs/macro_clock_SS.tsv`` and ``runs/macro_clock_FF.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Macro clock pins (ps)
+     - Earliest input register (ps)
+     - Lead of the macro pin (ps)
+   * - SS
+     - 212.0 to 236.5
+     - 294.7 to 295.5
+     - 58.2 to 83.5
+   * - FF
+     - 103.1 to 122.0
+     - 169.6 to 170.5
+     - 48.2 to 66.8
+
+The macro inputs pay the lead in setup, and the read paths gain it. For the
+top, the block's clock arrival at its registers and its port timing are those
+of the release 1.2 timing models, which must replace those of release 1.1.
+The 1,063 hold buffers of release 1.2 (release 1.1: 4,976) change the block's
+internal hold only. The top must not add its own skew between the block's
+clock port and the macros, since they sit inside the block.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 53 groups of spare cells for metal-only ECOs, 583 cells in
+all (1.08% of the 53,565 logic cells), and every row site lies within 18.2 um
+of a group. Each group holds eleven cells: one SDFHx1 scan flip-flop, TIEHIx1
+and TIELOx1, two INVx1, two NAND2x1, two NOR2x1, one AOI21x1 and one OAI21x1.
+Gate inputs are tied (NAND2 and AOI21 high, the rest low), outputs are open,
+and the gates are dont_touch. The flip-flop's clock, D, SE and SI are tied
+low, and it joins no scan chain, so the scan chain file names the 53 spare
+flip-flops as unchained. Every spare's name is ``spare_g<row>_<col>_<kind>``.
+The centres of the groups, from ``runs/spares.tsv`` (written by ``make
+spares-check`` from the routed design of run 020, with each cell's place):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Centre x, y (um)
+     - Group
+     - Centre x, y (um)
+     - Group
+     - Centre x, y (um)
+   * - g0_0
+     - 13.7, 14.1
+     - g0_1
+     - 37.4, 13.8
+     - g0_2
+     - 60.9, 14.0
+   * - g0_3
+     - 84.2, 14.0
+     - g0_4
+     - 107.7, 14.0
+     - g0_5
+     - 136.3, 14.0
+   * - g0_6
+     - 161.9, 14.0
+     - g0_7
+     - 187.5, 14.1
+     - g0_8
+     - 212.7, 14.0
+   * - g1_0
+     - 13.6, 37.2
+     - g1_1
+     - 37.2, 37.3
+     - g1_2
+     - 60.7, 37.2
+   * - g1_3
+     - 83.9, 37.3
+     - g1_4
+     - 107.4, 37.2
+     - g1_5
+     - 136.1, 37.2
+   * - g1_6
+     - 161.7, 37.4
+     - g1_7
+     - 187.1, 37.3
+     - g1_8
+     - 202.0, 46.3
+   * - g2_0
+     - 14.0, 60.6
+     - g2_1
+     - 37.0, 60.5
+     - g2_2
+     - 64.0, 60.4
+   * - g2_3
+     - 78.0, 60.5
+     - g2_4
+     - 107.8, 60.4
+     - g2_5
+     - 131.0, 60.5
+   * - g2_6
+     - 154.6, 60.5
+     - g2_7
+     - 178.3, 60.4
+     - g2_8
+     - 202.0, 60.5
+   * - g3_0
+     - 13.6, 83.8
+     - g3_1
+     - 37.0, 83.6
+     - g3_2
+     - 64.3, 83.7
+   * - g3_3
+     - 78.1, 83.7
+     - g3_4
+     - 107.8, 84.0
+     - g3_5
+     - 131.0, 83.7
+   * - g3_6
+     - 154.6, 83.7
+     - g3_7
+     - 178.2, 83.7
+     - g3_8
+     - 202.0, 83.7
+   * - g4_0
+     - 13.8, 106.9
+     - g4_1
+     - 37.2, 106.9
+     - g4_2
+     - 64.3, 107.0
+   * - g4_3
+     - 77.6, 106.7
+     - g4_4
+     - 107.6, 106.7
+     - g4_5
+     - 131.3, 106.9
+   * - g4_6
+     - 154.5, 107.0
+     - g4_7
+     - 178.3, 106.8
+     - g4_8
+     - 201.7, 106.9
+   * - g5_0
+     - 13.8, 130.2
+     - g5_1
+     - 36.9, 130.1
+     - g5_2
+     - 64.1, 130.2
+   * - g5_3
+     - 77.8, 130.2
+     - g5_4
+     - 107.8, 130.2
+     - g5_5
+     - 131.2, 130.1
+   * - g5_6
+     - 155.0, 130.1
+     - g5_7
+     - 178.5, 130.2
+     -
+     -
+
+What changes for the SoC top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing at the ports, pins, outline, supply pins or keep-out, so the top's
+  floorplan, wiring and budgets stay as they are.
+- The GDS, LEF abstract, netlist, SPEF, timing models, SDC files, scan chain
+  file and power summary are all rebuilt from release 1.2's routed design, and
+  the top must take every one of them from ``views/`` and the views of
+  release 1.2 together.
+- The scan chain file names the spare flip-flops as unchained. The chains
+  keep their number, ports and clocks, but their order and length differ
+  from release 1.1 (the registers behind one clock gate now stand together),
+  so the test program must take the order, length and polarity of every chain
+  from release 1.2's file.
+- ID still reads version 0x02, since the function is that of release 1.1.
+
 Not analysed
 ------------
 
@@ -575,9 +783,11 @@ Not analysed
   only. Dynamic drop and current density were not analysed (the kit's LEF
   gives no current limits, and sign-off does not judge them).
 - Sign-off times no crosstalk. The layout is repaired for it, and the
-  project's analysis of run 013 times it at SS and FF in mode ``func``
-  (setup +20.8 ps at SS, hold +9.6 ps at FF, no endpoint failing). Mode
-  ``shift`` and TT were not timed with it.
+  project's analysis of release 1.2 (run 020) times it at SS and FF in modes
+  ``func`` and ``shift``, with ``scan_en`` and ``test_mode`` free at the shift
+  clocking: setup at SS +28.8 ps (func) and +333.7 ps (shift), hold at FF
+  +8.1 and +7.7 ps, every register, gate and macro clock pin clocked. TT was
+  not timed with it.
 - The port skew of run 013 was not measured (see Clock arrival and port
   timing).
 - The fakeram macros have typical-only Liberty views and no layout, so every

@@ -8,7 +8,7 @@ matrices, aligns their phase from tone to tone, and interpolates them to all
 replayed to the precoder on request. The block is flat on ASAP7 with twelve SRAM
 macros and runs at 1.12 GHz.
 
-![Routed design, run 013](doc/images/final.png)
+![Routed design of release 1.2, run 020](doc/images/final.png)
 
 ## Releases
 
@@ -16,11 +16,12 @@ macros and runs at 1.12 GHz.
 |---|---|---|---|---|
 | 1.0 | 336c631 | run 013 (RTL frozen at 1c9592d) | run 014 (`--record`), run 015 (`--release`, clean checkout) | no |
 | 1.1 | 26cf622 | run 016 (ECO 1 on the routed database of run 013) | run 017 (`--record`), run 018 (`--release`, clean checkout) | no |
+| 1.2 | the commit that records run 021 | run 020 (new layout of release 1.1's function, layout of commit c676bd0) | run 021 (`--record`), run 022 (`--release`, clean checkout) | no |
 
-Neither release is signed off. By the specification, a design is signed off
+No release is signed off. By the specification, a design is signed off
 only when one `make signoff` gives SIGNOFF PASS at every level and the
-project's own checks pass. `signoff` itself gives SIGNOFF PASS for both
-releases, but the project's own correlation check misses its target (see
+project's own checks pass. `signoff` itself gives SIGNOFF PASS for every
+release, but the project's own correlation check misses its target (see
 Status), so the block goes to integration as not signed off.
 
 Release 1.1 is release 1.0 with ECO 1, the report interrupt, made on the
@@ -34,6 +35,34 @@ the run records stay. Each earlier release is rebuilt from its own commit:
 |---|---|---|
 | 1.0 | `git checkout 336c631 && make signoff` | release 1.0 from synthesis to GDS, its views and sign-off |
 | 1.1 | `git checkout 26cf622 && make signoff` | release 1.0 as above, then ECO 1 on its routed database (`build/eco1/final`), its views and the sign-off of both levels |
+| 1.2 | `make signoff` at the commit that records run 021 | release 1.2 from synthesis to GDS, its views, sign-off and own checks |
+
+## Release 1.2: power recovery
+
+Release 1.2 is a new layout of release 1.1's function, from synthesis on,
+in release 1.1's outline and with its ports, pins and pin order. Each SRAM
+macro's clock passes only the edges of an access, and each read-data
+register is clocked only in the cycle after a read (the rows "macro clock
+pins" and "read-data registers" of the power report, run record 019). The
+macro clock is scheduled ahead of the macros' input registers, leakage
+recovery moves cells with slack to slower threshold voltages after the clock
+tree, the scan chains keep the registers of one clock gate together, hold
+repair pays one derived margin, and spare cells stand in 53 groups over the
+block. The unit proofs show the changed units equal to release 1.1's at their
+ports. The run records are 019 (power report), 020 (layout) and 021 and 022
+(sign-off).
+
+| Target | Release 1.1 | Goal | Release 1.2 | Source |
+|---|---|---|---|---|
+| Sign-off power at TT on the workload (`power.macro_mw` unchanged) | 94.85 mW | at most 64 mW | 58.87 mW | sign-off goal `power_mw`, run 021 |
+| Standard cells' standby leakage at SS | 0.494 mW | at most 0.33 mW | 0.327 mW | `make standby-leakage`, run 021 |
+| Hold buffers | 4,976 | at most 2,000 | 1,063 (none at macro inputs) | `make hold-buffers`, run 021 |
+| Macro clock pin ahead of its input registers at FF | not planned | at least 30 ps | 48.2 to 66.8 ps (58.2 to 83.5 ps at SS) | `make clock-report`, run 021 |
+| Spare cells | none | about 1% of the cells, every site within about 20 um of a group | 583 cells in 53 groups, 1.08% of the logic cells, farthest site 18.2 um | `make spares-check`, run 021 |
+| Setup at SS and hold at FF with crosstalk timed | func only: +20.8 and +9.6 ps | at least 0 in `func` and `shift` | func +28.8 and +8.1 ps, shift +333.7 and +7.7 ps | `make crosstalk-check`, run 021 |
+| Outline, ports, pin positions and order | as routed | unchanged | unchanged | sign-off `frozen` against release 1.1's pins, run 021 |
+| Every other target of the specification | met | met, SIGNOFF PASS in both modes | SIGNOFF PASS | `signoff run`, run 021 |
+| Changed units equal to release 1.1's at their ports | none set | proved, each proof failing on a dropped write | 4 of 4 proved, 4 of 4 failing on their mutant | `make unit-equiv`, `make unit-equiv-bad` |
  Its figures come from
 run 017 (commits a841780 to 277d632) and the runs named in each row. Run 018
 rebuilt release 1.1 from a clean checkout of 26cf622 with the release bars:
@@ -102,57 +131,73 @@ run 017, unless a row names another source.
 
 ## Status
 
-Closed: the specification and interface of release 1.1, the reference model,
-the RTL at full size (frozen), the top-level testbench with coverage, mutants
-and the profile bank enable check, constraints by mode with the register
-clock's true waveform, the layout to GDS with scan, clock tree, routing and
-crosstalk repair, the stage margins derived from the runs, the hand-off views
-of both releases and their checks, the flow manual, the analyses of the known
-risks, the integration notes, ECO 1 with its own sign-off configuration, and
-whole sign-off runs in which `signoff` gives SIGNOFF PASS.
+Closed for release 1.2: ECO 1 folded into the mainline RTL, bench and
+documents; the power report of release 1.1 (run record 019); the gated SRAM
+clocks and read registers with their unit proofs and RTL assertions; the
+report delay bench, which found that the earlier aim was one cycle off
+because the top-level bench stamps an `irq` rise one core cycle late, with
+RTL and interface in agreement; the new layout in release 1.1's outline and
+pins with the early macro clock, leakage recovery, the derived hold margin,
+chains grouped by clock gate and spare cells; crosstalk in both modes; the
+hand-off views of release 1.2 and their checks; and sign-off runs in which
+`signoff` gives SIGNOFF PASS. The flow's own checks of release 1.2 rerun on
+the new layout: stage margins, correlation, SLVT share, utilization,
+floorplan, scan, scan shift, four-state and IR drop.
 
 Open items stand in `signoff/pending`, which `make signoff` reads. Sign-off's
 own rows are none. The project's own row is:
 
 - `correlation`: wire capacitance at global route against extraction. The
-  flow's own estimate puts 55.3% of the 4,401 nets over 20 um within 10%,
-  against 95% (run 013). The best of three attempts, a factor for each net
-  from global-route usage, pin access and its share of M2 and M3, reaches
-  67.4%, and it stays out of the flow because the router's estimator takes one
-  value per layer (flow manual, section on correlation). Even routed lengths
-  with each net's routed density reach only 67.1%, so the cause is the exact
-  shape of each net's neighbours, which no estimate before detailed routing
-  has. The slack part of the target is met: the worst 500 endpoint slacks
-  agree within 30 ps, the largest difference 7.1 ps.
+  flow's own estimate puts 59.9% of the 4,393 nets over 20 um within 10% on
+  release 1.2's layout, against 95% (run 020; 55.3% on release 1.0's layout,
+  run 013). The best of three attempts, a factor for each net from
+  global-route usage, pin access and its share of M2 and M3, reached 67.4% on
+  release 1.0's layout, and it stays out of the flow because the router's
+  estimator takes one value per layer (flow manual, section on correlation).
+  Even routed lengths with each net's routed density reach only 67.1%, so the
+  cause is the exact shape of each net's neighbours, which no estimate before
+  detailed routing has. The slack part of the target is met: the worst 500
+  endpoint slacks agree within 30 ps, the largest difference 6.8 ps.
 
-With that row present, `signoff run signoff/bfr.toml --release` on release
-1.0's build gave SIGNOFF PASS with 30 checks passed and its record within 2%
-(out folder `release_a1`, commit 3d8243d), since the command judges only its
-own checks.
+No locked limit misstates the specification, and no row starts with `tool:`.
 
-No locked limit misstates the specification.
+Findings of release 1.2 that differ from the plan:
+
+- About 4,400 of release 1.1's 4,976 hold buffers were thought to sit at the
+  macro inputs. Measured, 553 did and 3,763 sat on scan links between two
+  clock branches (run record 019), so the early macro clock alone could not
+  reach 2,000, and the chains were grouped by clock gate.
+- With sign-off's shift constraints the place-and-route timer still clocked
+  every gated register and macro on release 1.1, so the failing case of
+  review row P5 was not seen. The shift analysis leaves `scan_en` free
+  anyway, and fails on any unclocked clock pin.
+- Run 016's database of record was routed on 8 threads, not 4, because
+  `make signoff` passed the layout's thread count to the ECO. Its run record
+  now names the database and run of each figure.
 
 Known weaknesses, not targets:
 
-- Crosstalk was timed in mode `func` at SS and FF only, and with the
-  place-and-route tool's own extraction.
-- The views' equivalence check finds the difference in a changed register
-  cone in 418 s of its 540 s budget, so a slower machine could run out of time
-  first.
-- The bench checks the profile bank enables at two butterfly units only, and
-  the corner-turn banks have no enable rule.
-- The layout repeats exactly on one machine at the pinned thread counts, but
-  not from one machine to another (run 011).
-- The clock-tree margin is 9 ps above its worst counted loss, and the spread
-  between layouts rests on one pair of builds.
-- The store event's source in the transform controller lies 99 um from the
-  ECO's region, so its net is the one long wire that ECO 1 adds.
-- The bench does not check REPORT's delay after SLOT_VALID against the two or
-  three core cycles that the interface gives. An aim that the bench derived
-  from that delay came out one cycle off, and the cause was not found.
-- The bench's runs take 46 s in sign-off's count for release 1.1 (42 s for
-  release 1.0), over the 40 s that keeps gate-level runs and mutants quick.
-- Crosstalk was not timed on the ECO design.
+- TT was not timed with crosstalk.
+- The hold margin rests on two layouts (release 1.0's and 1.2's); the
+  difference of their losses (0.1 ps) stands in for a rebuild spread of hold.
+- The unit proofs cover the corner turn at one lane (two butterfly units),
+  and no cover run shows that its proof reaches a compared read. For the
+  corner turn and the profile store, the dropped-write mutants fail at the
+  macro's word, not yet at the unit's ports.
+- Release 1.1's netlist reads two corner-turn banks in some read cycles where
+  the RTL reads one (0.76% against 0.51% of cycles). The outputs agree and
+  sign-off's equivalence passed, so it costs power only; the cause in
+  synthesis was not found, and it was not measured on release 1.2.
+- The bench checks the profile bank enables at two butterfly units only.
+- The clock-tree margin (35 ps) is 18 ps above its worst counted loss (16.6 ps
+  in run 020).
+- The bench's runs take 45 s in sign-off's count, over the 40 s that keeps
+  gate-level runs and mutants quick.
+- Power and IR drop rest on the SRAMs' typical-only Liberty views and
+  sign-off's stated SRAM current, so they are estimates.
+- Releases 1.0 and 1.1 rebuilt byte for byte on a new machine of the same
+  kind (final DEFs 2e842b61... and 5fd8b336...); other kinds of machine were
+  not tried.
 
 ## Documents
 
@@ -191,7 +236,8 @@ The test command, which CI runs, is
 
 It runs the bench, coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants` (the bench of release 1.1 on the mainline
-RTL, which holds ECO 1), the reference model's self-tests, synthesis,
+RTL, and the report delay bench as an extra bench of coverage and mutants),
+the reference model's self-tests, synthesis,
 floorplan, scan replacement and placement with their checks, the equivalence
 check of the placed netlist against the RTL, and `signoff run --early` on the
 placed DEF.
@@ -214,6 +260,11 @@ Other targets:
 | `make commit-views` | copies the abstract and timing models into `views/` with their manifest |
 | `make analyses` | the known risks, crosstalk, power, IR drop and layout pictures |
 | `make margins-all`, `make correlation`, `make slvt-routed` | stage losses, estimates against extraction, SLVT share |
+| `make clock-report`, `make hold-buffers`, `make hold-margin`, `make standby-leakage`, `make spares-check` | release 1.2's own targets: macro clock leads at SS and FF, hold buffers, the hold margin against extraction, standby leakage at SS, spare cells |
+| `make crosstalk-check`, `make crosstalk-bad` | setup and hold with neighbours timed in both modes, and the shift analysis seen to fail with one gate unclocked |
+| `make unit-equiv`, `make unit-equiv-bad` | sequential proofs of the SRAM wrappers, corner turn and profile store against release 1.1's, and the same proofs failing on a gate that drops one write |
+| `make report-delay`, `make report-delay-late` | the report delay bench, and the same bench failing on one more register in the store event's path |
+| `make frozen-pins RELEASE11_ODB=...` | writes release 1.1's outline and pins from its final database, built at release 1.1's commit |
 
 The flow, its settings and how to rebuild the block are in the flow manual,
 the views in the views manual.
