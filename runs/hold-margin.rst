@@ -232,3 +232,41 @@ flow's constraints were used, with ``scan_en`` and ``test_mode`` free, and not
 sign-off's ``func`` and ``shift`` modes; TT was not timed. The number of hold
 buffers that a 35 ps margin would add, and its effect on the release 1.2 target
 of at most 2,000, were not measured, because the flow was not run with it.
+
+Revision for release 1.2
+------------------------
+
+The derivation above selected endpoints by their routed slack, so it counted
+losses at endpoints that no repair decides: the worst, on a corner-turn
+write-data pin, lost 20.0 ps from 78.64 ps after the clock tree, and still
+ended at 58.62 ps. A repair sets only the endpoints that it times under its
+margin plus some room, and the repair at global route times every endpoint
+again after the clock tree's, so the margin needs to cover only that last
+stage's loss. ``checks/hold_margin.py`` now selects, for each stage and
+corner, the endpoints that the stage times under 30 ps, and derives the
+margin from the global-route stage (the clock tree's loss is reported beside
+it). The spread is the difference between the layouts measured, in place of
+the setup spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Endpoints under 30 ps at global route (FF)
+     - Worst loss into the routed design
+     - Clock tree's worst loss, for reference
+   * - release 1.0 (this record's databases)
+     - 14,904
+     - 2.2 ps
+     - 6.8 ps
+   * - release 1.2 (run 020)
+     - 13,648
+     - 2.3 ps
+     - 2.5 ps
+
+The largest loss is 2.3 ps, the two layouts differ by 0.1 ps (1 ps is
+allowed), and the sum rounds up to 5 ps, which is release 1.2's
+``HOLD_SLACK_MARGIN``. The neighbours' share stays in the repair's timing, so
+the margin is paid once. ``make hold-margin`` on run 020 derives 5 ps and
+passes (``runs/hold_margin.txt``), and the same tables judged against a margin
+of 0 fail with ``the derived margin exceeds the configured one``.
