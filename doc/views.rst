@@ -181,6 +181,19 @@ means that ``scan_out`` gives back the values put in at ``scan_in``. Chains 0 to
 6 shift on core_clk, chain 7 on mac_clk. The file is written from the stitch
 record of the layout.
 
+From release 1.2 the file ends with the spare flip-flops, which join no chain:
+
+.. code-block:: text
+
+   unchained spare flip-flops, clock and data tied low
+   count 53
+   spare_g0_0_flop
+   ...
+   end
+
+The writer stops if a scan flip-flop of the final netlist is on no chain and
+is not a spare, and the views' scan check compares the list with the netlist.
+
 Power
 -----
 
@@ -410,3 +423,19 @@ For the SoC top the changes are these:
   now returns the complement of what is shifted in.
 - The power and drop summary of run 016 gives 94.85 mW and a worst drop of
   2.29% on VDD and 2.40% on VSS, as for release 1.0.
+
+Release 1.2
+-----------
+
+The views of release 1.2 are built by the same targets from release 1.2's
+routed design (run 020) and committed in ``views/``, and every check above
+passed on them in run 020. For the SoC top:
+
+- The abstract is the same as release 1.1's, byte for byte, since release 1.2
+  keeps every pin, the outline and the obstructions.
+- The timing models are new, and each is checked against its own block.
+- The scan file gives the chains in a new order and new lengths (registers of
+  one clock gate stand together), and names the 53 spare flip-flops as
+  unchained.
+- The power and drop summary of run 020 gives a worst drop of 1.32% on VDD
+  and VSS (release 1.1: 2.29% and 2.40%).

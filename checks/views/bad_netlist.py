@@ -20,10 +20,15 @@ flop = cells[0]
 data = connection(flop.group(3), "D")
 if not data:
     sys.exit(f"{netlist}: {flop.group(2)} has no D input")
-drivers = [found for found in re.finditer(instance, text, re.M | re.S) if connection(found.group(3), "Y") == data]
-if len(drivers) != 1:
-    sys.exit(f"{netlist}: {len(drivers)} gates drive {data}")
-gate = drivers[0]
+# hold buffers of the repair (hold<N>) between the gate and the D input are passed through
+for _ in range(32):
+    drivers = [found for found in re.finditer(instance, text, re.M | re.S) if connection(found.group(3), "Y") == data]
+    if len(drivers) != 1:
+        sys.exit(f"{netlist}: {len(drivers)} gates drive {data}")
+    gate = drivers[0]
+    if not re.fullmatch(r"hold\d+", gate.group(2).lstrip("\\").strip()):
+        break
+    data = connection(gate.group(3), "A")
 source = connection(gate.group(3), pin)
 if not source:
     sys.exit(f"{netlist}: {gate.group(2)} has no input {pin}")
