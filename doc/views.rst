@@ -333,7 +333,8 @@ that name the view under test:
        the NOR2 ``u_regs._1133_``, in the D cone of ``u_regs.axil_rvalid``,
        inverted
      - fail with a difference: ``axil_rvalid`` differs in frame 17 (exit 1),
-       found in 418 s of the 540 s budget
+       found in 212 s of the 540 s budget on release 1.2 (418 s on release
+       1.0, with the synthesis hints)
    * - ``check-views-scan``
      - ``CHECK_SCAN``: the chain file with the second and third flip-flops of
        chain 0 swapped
@@ -349,8 +350,18 @@ with no read. The two lines of the run were::
   build/bfr/views/bad_netlist/bfr_top.v: input B of \u_regs._1133_ (NOR2x1_ASAP7_75t_R), net \u_regs._0575_, inverted in the D cone of \u_regs.axil_rvalid$_SDFF_PP0_
   bad netlist: exit 1, difference at axil_rvalid in frame 17, 418 s
 
-The run was made twice, with the same result and time. It uses 77% of the
-budget, so a slower machine could see it end without a verdict. The check
+The run was made twice on release 1.0, with the same result and time, 77% of
+the budget. The checker first tried the synthesis hints on every compare
+point, a stage that serves a proof, and ended it undecided with 54,091 points
+open before its search found the difference (run record 019). The bad-netlist
+run therefore goes without the hints. On release 1.2's netlist, where the
+register's D input is now reached through the hold buffer ``hold6693``, which
+the generator passes through, the run found the same difference in 212 s on
+4 threads, 39% of the budget, with a whole sign-off running beside it::
+
+  build/bfr/views/bad_netlist/bfr_top.v: input B of \u_regs._1166_ (NOR2x1_ASAP7_75t_R), net \u_regs._0582_, inverted in the D cone of \u_regs.axil_rvalid$_SDFF_PP0_
+  bad netlist: exit 1, difference at axil_rvalid in frame 17, 212 s
+ The check
 names the inverter among its suspect cells but gives an input buffer of
 ``axil_araddr[2]`` first, and its waves (``difference.vcd``) are marked
 incomplete, so it shows that a changed register cone is found, not where.
