@@ -139,7 +139,9 @@ because the top-level bench stamps an `irq` rise one core cycle late, with
 RTL and interface in agreement; the new layout in release 1.1's outline and
 pins with the early macro clock, leakage recovery, the derived hold margin,
 chains grouped by clock gate and spare cells; crosstalk in both modes; the
-hand-off views of release 1.2 and their checks; and sign-off runs in which
+hand-off views of release 1.2 and their checks, with the bad-netlist
+demonstration of the views' equivalence deciding in 212 s of its 540 s budget
+without the synthesis hints (418 s on release 1.0); and sign-off runs in which
 `signoff` gives SIGNOFF PASS. The flow's own checks of release 1.2 rerun on
 the new layout: stage margins, correlation, SLVT share, utilization,
 floorplan, scan, scan shift, four-state and IR drop.
