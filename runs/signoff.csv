@@ -1,20 +1,20 @@
 name,figure,value
 bfr,bench_butterfly_units,2
 bfr,bench_segment_cycles,24142
-bfr,cell_area_um2,9444.47
+bfr,cell_area_um2,9274.18
 bfr,core_area_um2,29491.3
 bfr,die_area_um2,31026.2
 bfr,excepted_endpoints,340
 bfr,exceptions,8
-bfr,hold_slack_ns,0.010545
+bfr,hold_slack_ns,0.008485
 bfr,max_delays_ns,0.89
 bfr,period_ns,0.892857
-bfr,power_mw,94.8504
+bfr,power_mw,58.8675
 bfr,segment_cycles_at_4_units,12071
-bfr,setup_slack_ns,0.069668
-bfr,synth_cells,48146
-bfr,timed_endpoints,55028
-bfr,wire_length_um,320601
+bfr,setup_slack_ns,0.051873
+bfr,synth_cells,48198
+bfr,timed_endpoints,55136
+bfr,wire_length_um,328677
 bfr-eco1,bench_butterfly_units,2
 bfr-eco1,bench_segment_cycles,24142
 bfr-eco1,cell_area_um2,9448.57
