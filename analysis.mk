@@ -71,7 +71,7 @@ crosstalk-bad: $(CROSSTALK_INPUTS)
 	if BFR_CUT_CLOCK='$(CROSSTALK_BAD_GATE)' $(call crosstalk_run,shift_SS,$(ANALYSIS_DIR)/bad/crosstalk_shift_SS.tsv) \
 	  > $(ANALYSIS_DIR)/bad/crosstalk_shift_SS.log 2>&1; then \
 	  echo "crosstalk-bad: the shift analysis passed with $(CROSSTALK_BAD_GATE) cut"; exit 1; fi
-	grep -qF "arcs of $(CROSSTALK_BAD_GATE) (" $(ANALYSIS_DIR)/bad/crosstalk_shift_SS.log
+	grep -qF "arcs of $(subst \,,$(CROSSTALK_BAD_GATE)) (" $(ANALYSIS_DIR)/bad/crosstalk_shift_SS.log
 	grep "^clock pins:\|crosstalk: FAIL" $(ANALYSIS_DIR)/bad/crosstalk_shift_SS.log
 	grep -q "crosstalk: FAIL, [1-9][0-9]* register" $(ANALYSIS_DIR)/bad/crosstalk_shift_SS.log
 	echo "crosstalk-bad: the shift analysis failed as it must with $(CROSSTALK_BAD_GATE) cut"
