@@ -27,3 +27,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 019-power-report-release-1.1,2026-12-24,4ac654c (release 1.1; ECO 1 database of runs 017 and 018),sign-off power only (PASS; 94.855 mW) and power split,69.67,0.00,10.55,1 track (release 1.0),0,9449
 020-release-1.2-layout,2026-12-24,c676bd0 (release 1.2 layout of record),layout to GDS; whole sign-off without release 1.2's committed views (PASS but rebuilt and record) and own checks,51.87,0.00,8.49,not reported,0,9274
 021-record-release-1.2,2026-12-24,f388414 to 80bbef6 (release 1.2; layout of c676bd0),make signoff --record (PASS: 30 passed; own checks open on correlation),51.87,0.00,8.49,not reported,0,9274
+022-release-1.2-clean-checkout,2026-12-24,80bbef6 (release 1.2; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation),51.87,0.00,8.49,not reported,0,9274

@@ -16,7 +16,7 @@ macros and runs at 1.12 GHz.
 |---|---|---|---|---|
 | 1.0 | 336c631 | run 013 (RTL frozen at 1c9592d) | run 014 (`--record`), run 015 (`--release`, clean checkout) | no |
 | 1.1 | 26cf622 | run 016 (ECO 1 on the routed database of run 013) | run 017 (`--record`), run 018 (`--release`, clean checkout) | no |
-| 1.2 | the commit that records run 021 | run 020 (new layout of release 1.1's function, layout of commit c676bd0) | run 021 (`--record`), run 022 (`--release`, clean checkout) | no |
+| 1.2 | 80bbef6 | run 020 (new layout of release 1.1's function, layout of commit c676bd0) | run 021 (`--record`), run 022 (`--release`, clean checkout) | no |
 
 No release is signed off. By the specification, a design is signed off
 only when one `make signoff` gives SIGNOFF PASS at every level and the
@@ -35,7 +35,13 @@ the run records stay. Each earlier release is rebuilt from its own commit:
 |---|---|---|
 | 1.0 | `git checkout 336c631 && make signoff` | release 1.0 from synthesis to GDS, its views and sign-off |
 | 1.1 | `git checkout 26cf622 && make signoff` | release 1.0 as above, then ECO 1 on its routed database (`build/eco1/final`), its views and the sign-off of both levels |
-| 1.2 | `make signoff` at the commit that records run 021 | release 1.2 from synthesis to GDS, its views, sign-off and own checks |
+| 1.2 | `git checkout 80bbef6 && make signoff` | release 1.2 from synthesis to GDS, its views, sign-off and own checks |
+
+Release 1.2's figures come from runs 020 and 021. Run 022 rebuilt release
+1.2 from a clean checkout of 80bbef6 with the release bars: SIGNOFF PASS with
+31 checks passed and its record within 2%, every own check passing but the
+listed correlation, the final DEF the same byte for byte as run 020's, and CI
+passed on the same commit in 707 s.
 
 ## Release 1.2: power recovery
 
@@ -248,8 +254,9 @@ placed DEF.
 builds the abstract and timing models that sign-off compares with the
 committed ones, runs the whole `signoff run signoff/bfr.toml`, and then each
 of the project's own checks, judged against the rows of `signoff/pending`.
-It runs outside CI. At release 1.1's commit it also built ECO 1 and took
-about 85 minutes (run 017). `SIGNOFF_FLAGS=--record` writes the run's
+It runs outside CI and took 54 minutes from a clean checkout of release 1.2
+(run 022). At release 1.1's commit it also built ECO 1 and took about 85
+minutes (run 017). `SIGNOFF_FLAGS=--record` writes the run's
 figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars.
 
