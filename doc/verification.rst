@@ -965,9 +965,9 @@ The bench is an ``[[extra_bench]]`` of signoff/bfr.toml with the runs
 ``+reg_phase=0`` and ``+reg_phase=1``. Sign-off runs an extra bench in its
 coverage and mutant checks, not in its bench check, so
 ``signoff run signoff/bfr.toml --only lock,design,bench --out
-build/signoff/a1`` ran the twelve runs of the top-level testbench only::
+build/signoff/a1`` ran the twelve runs of the top-level testbench only (the
+lock check had no locked copy to compare with in that working folder)::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  design       14 of 14 items passed, 4 s
   PASS  bench        16 of 16 items passed, 45 s
 
