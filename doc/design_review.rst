@@ -228,8 +228,8 @@ results are given in the ECO's run record.
 Release 1.2 (power recovery)
 ----------------------------
 
-The power recovery plan of release 1.2 was reviewed against the requirements
-and the whole plan in the same way. The review found P1 to P5. Release 1.2 is
+The review of release 1.2's power recovery plan, against the requirements and
+the whole plan, found P1 to P5. Release 1.2 is
 a new layout of release 1.1's function, and its sign-off runs are 021
 (``--record``) and 022 (``--release``).
 
