@@ -410,7 +410,13 @@ budget 4 mW a bank on this rule, so a bank that is enabled in any other cycle is
 a fault even though no output shows it.
 
 All macros are single-port, and each macro's read data is registered beside its
-pins by its wrapper, so a read takes two cycles. The platform gives the macros
+pins by its wrapper, so a read takes two cycles. From release 1.2 the wrapper
+passes the macro's clock through a clock gate of its own, opened for the edge
+of an access (``ce``), and clocks the read-data register through a second
+gate, opened only in the cycle after a read (``ce`` without ``we``). The logic
+behind the register takes its data only in that cycle. The test enable and
+the domain reset open both gates, as for every other gate, so in shift every
+macro clock and read register runs. The platform gives the macros
 typical-only Liberty views, so figures that rest on them are estimates, and the
 macros carry a 10% timing derate.
 
