@@ -429,3 +429,4 @@ standby-leakage: $(ANALYSIS_DIR)/standby_SS.tsv
 	awk -F '\t' '$$1 ~ /^leakage_(LVT|RVT|SLVT|physical)_mw$$/ {sum += $$2; parts++} \
 	  END {if (parts != 4) {print "standby leakage: " parts " of 4 parts in $<"; exit 1} \
 	  printf "standby leakage at SS: %.4f mW, limit $(STANDBY_LIMIT_MW) mW\n", sum; if (sum > $(STANDBY_LIMIT_MW)) exit 1}' $<
+include eco2.mk

@@ -294,8 +294,8 @@ writes to it or to a read-only register are ignored; both answer OKAY.
    * - 0x00
      - ID
      - RO
-     - 31:16 0x4246, 15:8 version 0x02 (0x01 in release 1.0), 7:0 number of
-       butterfly units
+     - 31:16 0x4246, 15:8 version 0x03 (0x01 in release 1.0, 0x02 in releases
+       1.1 and 1.2), 7:0 number of butterfly units
    * - 0x04
      - CTRL
      - RW
@@ -310,7 +310,10 @@ writes to it or to a read-only register are ignored; both answer OKAY.
      - RO
      - 3:0 SLOT_VALID, 4 BUSY (a job runs or waits), 5 QUEUE_FULL (four replay
        commands wait), 6 CORE_RESET (the core is in reset), 7 FIFO_RESET (the
-       feedback FIFO's reset handshake is in progress)
+       feedback FIFO's reset handshake is in progress), 9:8 STORED_SLOT (the
+       slot of the latest profile store, reset to 0 by a register reset and
+       kept by a core reset, as given in section Interrupt; reads 0 before
+       release 1.3)
    * - 0x10
      - IRQ_STATUS
      - RW1C
@@ -423,7 +426,22 @@ that accepts it, so REPORT reads 1 one or two reg_clk cycles after SLOT_VALID
 first reads 1, and never before it. Software that reads REPORT as 1 and then
 reads STATUS therefore finds the slot valid, unless a core reset or a later
 ingest job into the same slot has cleared the bit since. REPORT does not name
-the slot.
+the slot; STATUS.STORED_SLOT does, from release 1.3.
+
+STORED_SLOT holds the slot of the latest profile store. It changes at the
+reg_clk edge that sets REPORT for the same store, never earlier or later, and a
+store whose event reaches the register side loads it even when REPORT is already
+1. A read that returns REPORT as 1 is therefore followed by reads of STATUS that
+name the slot of that store or of a later one. SLOT_VALID leads: it is a core
+register, set at core_clk edge t, while STORED_SLOT changes at t + 2 or t + 3
+with REPORT. For one or two reg_clk cycles a read of STATUS can show the new
+slot valid while STORED_SLOT still names the previous store. STORED_SLOT is
+current once REPORT reads 1; software that orders stores by STORED_SLOT reads it
+after REPORT, not from the same STATUS word that first shows the new valid bit.
+A register reset sets STORED_SLOT to 0. A core reset leaves it as it is;
+SLOT_VALID then tells whether that slot still holds a profile. Stores are at
+least one ingest job (thousands of core_clk cycles) apart, so at most one store
+reaches the register side at a reg_clk edge.
 
 REPORTS_OK counts a report when its ingest job is queued, which is earlier than
 the store. The ingest job runs only after the jobs queued ahead of it, so the
