@@ -42,6 +42,58 @@ eco2-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_SYNTH_NETLIST): $(ECO_JSON)
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR)/bfr DESIGN_JSON=$(ECO_JSON) RTL_FILES='$(ECO_SRC)/rtl/*.sv' synth
 
+# the layout change on the routed release 1.2 database, then the flow's final report and GDS merge
+ECO_RESULTS = $(ORFS_HOME)/results/asap7/bfr/eco2
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_FINAL_DEF = $(ECO_FINAL_DIR)/bfr_top.def
+ECO_SCRIPTS = $(wildcard flow/eco2/*.tcl flow/eco2/*.py)
+ECO_LAYOUT_ENV = BFR_OUT=$(ECO_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR)
+# the changed nets stay below M6, so that the masks of M6 to M9 and their vias keep release 1.2's wires
+ECO_ROUTE_LAYERS = M2-M5
+
+.PHONY: eco2 eco2-layout
+
+eco2: $(ECO_FINAL_DEF)
+
+eco2-layout: $(ECO_RESULTS)/6_1_fill.odb
+
+# Routing depends on the thread count, which is pinned like the flow's.
+ECO_CORES := 4
+$(ECO_RESULTS)/6_1_fill.odb: NUM_CORES = $(ECO_CORES)
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DEF) $(ECO_SCRIPTS) eco/stored_slot_rtl.patch constraints/bfr_flow.sdc constraints/bfr_common.sdc
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(ECO_LAYOUT_ENV) BFR_START_ODB=$(FINAL_DIR)/bfr_top.odb BFR_START_CHAINS=$(FINAL_DIR)/scan_chains.tsv BFR_ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) \
+	  $(PNR_RUN) flow/eco2/stored_slot.tcl > $(ECO_RESULTS)/eco2_edit.log 2>&1 || (tail -20 $(ECO_RESULTS)/eco2_edit.log; exit 1)
+	grep '^eco2:' $(ECO_RESULTS)/eco2_edit.log
+	$(ECO_LAYOUT_ENV) BFR_ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) \
+	  $(PNR_RUN) flow/eco2/route_changed.tcl > $(ECO_RESULTS)/eco2_route.log 2>&1 || (tail -20 $(ECO_RESULTS)/eco2_route.log; exit 1)
+	grep -E '^eco2:|Completing 100%' $(ECO_RESULTS)/eco2_route.log | tail -2
+	test ! -s $(ECO_RESULTS)/route_drc.rpt
+	python3 flow/eco2/splice_nets.py $(ECO_RESULTS)/eco2_edit.def $(ECO_RESULTS)/eco2_route.def \
+	  $(ECO_RESULTS)/changed_nets.txt $(ECO_RESULTS)/eco2_spliced.def
+	$(ECO_LAYOUT_ENV) $(PNR_RUN) flow/eco2/import.tcl > $(ECO_RESULTS)/eco2_import.log 2>&1 || (tail -20 $(ECO_RESULTS)/eco2_import.log; exit 1)
+	grep -v '^#' $(ECO_RESULTS)/eco2_spliced.def > $(ECO_RESULTS)/spliced.body
+	grep -v '^#' $(ECO_RESULTS)/eco2_routed.def > $(ECO_RESULTS)/routed.body
+	cmp $(ECO_RESULTS)/spliced.body $(ECO_RESULTS)/routed.body && rm $(ECO_RESULTS)/spliced.body $(ECO_RESULTS)/routed.body
+	$(ECO_LAYOUT_ENV) BFR_ODB=$(ECO_RESULTS)/eco2_routed.odb BFR_LAYER_RC=$(LAYER_RC) BFR_SDC=constraints/bfr_flow.sdc \
+	  $(PNR_RUN) flow/eco2/timing.tcl > $(ECO_RESULTS)/eco2_timing.log 2>&1 || (tail -20 $(ECO_RESULTS)/eco2_timing.log; exit 1)
+	grep '^eco2:' $(ECO_RESULTS)/eco2_timing.log
+	cp $(ECO_RESULTS)/eco2_routed.odb $@
+
+$(ECO_FINAL_DEF): $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DIR)/bfr_top.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/bfr_top.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/bfr_top.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/bfr_top.spef
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL_DIR)/bfr_top.sdc
+	cp $(ECO_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chain_summary.tsv $(ECO_RESULTS)/spares_used.tsv \
+	  $(ECO_RESULTS)/changed_nets.txt $(ECO_FINAL_DIR)/
+	cp $(ECO_RESULTS)/6_final.def $@
+
 # the patched benches on the patched RTL, in continuous integration
 ci-eco2: $(ECO_JSON)
 	signoff run signoff/bfr_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function

@@ -62,3 +62,42 @@ built = "build/eco2/views/bfr_top.lef"
 [[rebuilt]]
 committed = "views/eco2/bfr_top_*.lib"
 built = "build/eco2/views/bfr_top_*.lib"
+
+# release 1.2's routed layout is kept but for the metal and via layers below M6
+[frozen]
+start = "build/bfr/final/bfr_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_g0_4_flop", "spare_g0_3_flop", "spare_g1_4_flop", "spare_g0_5_flop"]
+reason = "the four spare flip-flops that hold the stored slot become sinks of the clock leaves of their neighbours in the register block, pending_profile_stored on core_clk and irq_report on reg_clk"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
+# power and static drop within 1% of release 1.2's (58.868 mW and 1.3196%, run 021)
+[[goal]]
+figure = "power_mw"
+min = 58.28
+max = 59.46
+
+[[goal]]
+figure = "ir_drop_pct"
+min = 1.306
+max = 1.333
