@@ -89,3 +89,7 @@ equivalence: $(PLACED_DEF)
 
 comma := ,
 space := $(empty) $(empty)
+
+# versions for the base-layer digest, given without the tools' names
+PNR_VERSION = $(shell $(LAYPNR) --version 2>/dev/null | head -1 | cut -d' ' -f2-)
+SYNTH_VERSION = $(shell $(GATESYN) --version 2>/dev/null | head -1 | cut -d' ' -f2-)
