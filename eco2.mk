@@ -47,3 +47,5 @@ ci-eco2: $(ECO_JSON)
 	signoff run signoff/bfr_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function
 
 endif
+
+include digest.mk
