@@ -6,7 +6,7 @@ BASE_DIGEST_DIR = $(BUILD)/base_digest
 # the ECO's rule takes this as a prerequisite, so a rebuild that differs stops it
 BASE_DIGEST_CHECK = base-digest-check
 
-.PHONY: base-digest base-digest-check
+.PHONY: base-digest base-digest-check base-digest-bad
 
 # instance list, rows and libraries of a final database
 define base_digest_list
@@ -28,3 +28,21 @@ base-digest:
 base-digest-check:
 	$(call base_digest_list,$(BASE_DIGEST_ODB),$(BASE_DIGEST_DIR)/check)
 	$(call base_digest_run,check,$(BASE_DIGEST_DIR)/check)
+
+# A copy of the database with one logic cell moved by one site must fail the check on that cell's row
+# and on nothing else.
+BASE_DIGEST_BAD_DIR = $(BASE_DIGEST_DIR)/bad
+
+base-digest-bad:
+	rm -rf $(BASE_DIGEST_BAD_DIR) && mkdir -p $(BASE_DIGEST_BAD_DIR)
+	BFR_ODB=$(BASE_DIGEST_ODB) BFR_OUT=$(BASE_DIGEST_BAD_DIR)/bfr_top.odb $(PNR_RUN) tests/faults/base_digest_move.tcl \
+	  > $(BASE_DIGEST_BAD_DIR)/move.log 2>&1 || (tail -20 $(BASE_DIGEST_BAD_DIR)/move.log; exit 1)
+	grep '^base_digest_move:' $(BASE_DIGEST_BAD_DIR)/move.log
+	$(call base_digest_list,$(BASE_DIGEST_BAD_DIR)/bfr_top.odb,$(BASE_DIGEST_BAD_DIR)/list)
+	if $(call base_digest_run,check,$(BASE_DIGEST_BAD_DIR)/list) > $(BASE_DIGEST_BAD_DIR)/check.txt; then \
+	  cat $(BASE_DIGEST_BAD_DIR)/check.txt; echo 'base-digest-bad: the check passed on a moved cell'; exit 1; fi
+	cat $(BASE_DIGEST_BAD_DIR)/check.txt
+	y=$$(sed -n 's/^base_digest_move: .* in the row at y \([0-9.]*\) um$$/\1/p' $(BASE_DIGEST_BAD_DIR)/move.log); \
+	  test -n "$$y" && grep -q "^base digest: row [0-9]* at y $$y um: .* contents differ$$" $(BASE_DIGEST_BAD_DIR)/check.txt
+	grep -q '^base digest: FAIL against .*: 1 row, 0 masters, 0 versions and 0 kit files differ$$' $(BASE_DIGEST_BAD_DIR)/check.txt
+	echo 'base-digest-bad: the check failed as it must, on the moved cell'"'"'s row alone'
