@@ -551,6 +551,112 @@ together. The ECO's own sign-off configuration keeps ports, pins, outline,
 placement and the clock tree through its ``[frozen]`` table, with the new
 sinks as its named exceptions.
 
+Base layers of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 changes only the metal and via layers of release 1.2, so it must start
+from the base layers as they were released. Routed databases are not
+committed, and ``make signoff`` rebuilds release 1.2 from source before the
+ECO. A rebuild with another kit, other tools or another generated set-up can
+place cells differently, and the ECO's ``[frozen]`` table compares the ECO only
+with that rebuild. The placement of release 1.2 is therefore kept as a digest
+in ``signoff/bfr_release12_base.digest``, and a rebuild that differs from it
+stops the ECO. The ECO's rule takes ``BASE_DIGEST_CHECK`` (``digest.mk``) as a
+prerequisite.
+
+``flow/base_digest.tcl`` reads a final database in the place-and-route tool
+and writes one line for every instance, fill, decap, taps, spares and macros
+included: name, master, x and y of the placed corner in database units,
+orientation and placement status, sorted by name. It also writes the rows and
+the technology and libraries that the database holds, which are named after
+the LEF files that the flow read. ``checks/base_digest.py`` builds the digest
+from these three files. The full list stays in ``build/bfr/base_digest``, and
+the committed digest holds the following lines (55 kB for release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Lines
+     - Content
+   * - ``version``
+     - versions of the place-and-route and synthesis tools, which the make
+       include in ``tools/`` reads from the installed tools, and the flow
+       scripts' commit. The installed flow scripts carry no commit or version
+       file, so a SHA-256 over their ``scripts`` folder and ``Makefile`` stands
+       for one.
+   * - ``kit``
+     - SHA-256 of the technology LEF, the cell LEFs and the macro LEFs that the
+       database names, and of the platform's ``config.mk``
+   * - ``dbu``, ``instances``, ``rows``, ``row_definitions``, ``bands``
+     - database unit, instance count, row count, a SHA-256 over the row
+       definitions and the number of row bands
+   * - ``master``
+     - number of instances of each master
+   * - ``row``
+     - one row band (the rows with the same bottom and top), numbered from 0
+       at the bottom as the flow numbers its rows: bottom, top, the number of
+       instances whose placed corner lies in the band, and the SHA-256 of their
+       lines
+   * - ``list``
+     - SHA-256 of the whole list
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Work
+   * - ``make base-digest``
+     - writes the digest of ``$(FINAL_DIR)/bfr_top.odb`` into the committed
+       file. This is the only way the file is made.
+   * - ``make base-digest-check``
+     - compares ``$(FINAL_DIR)/bfr_top.odb`` with the committed digest
+   * - ``make base-digest-bad``
+     - moves the first placed logic cell by name one site to the right in a
+       copy of the database, and passes only when the check fails on that
+       cell's row and nothing else
+
+The check prints every version, kit file, master and row band that differs
+(the first 20 masters and 20 bands, then their count), the hash of the whole
+list, and a summary, and then exits 1. A version or kit file that differs
+fails the check on its own, because the ECO would then start from a database
+of other tools or another kit. A list, row or library file that cannot be
+parsed, a version that cannot be read and a LEF file that cannot be found
+fail it too.
+
+The digest was made by ``make base-digest`` with ``FINAL_DIR`` set to the
+final folder of a rebuild of release 1.2. Its DEF has the SHA-256 of runs 020
+to 022 (0431c3586f22cdb31b81c0a78f2433d4768bea97e4b3fdff1db7963cf58bca8b). The
+digest holds 136,852 instances of 261 masters, and 1,880 rows in 516 bands.
+The tool versions in it are those installed when it was made, which are also
+the ones in the logs of that rebuild. On the same database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - ``make base-digest-check``
+     - ``base digest: pass``, 136,852 instances in 516 row bands, versions and
+       kit as in the digest
+   * - ``make base-digest-bad``
+     - cell ``_1965_`` moved from x 111834 to 111888. The check failed on
+       ``row 246 at y 68.580 um`` and on the whole list, with 1 row, 0
+       masters, 0 versions and 0 kit files differing.
+   * - ``make base-digest-check PNR_VERSION='0.26.0 ...'``
+     - failed on the version of the place-and-route tool alone
+   * - check against a copy of the platform with one macro LEF changed
+     - failed on ``lef/fakeram_256x64.lef`` alone
+
+The digest covers the placement of instances only. Wires, vias, the power
+grid and pins are metal, which the ECO's ``[frozen]`` table and its layer count
+cover. The Liberty files are not hashed, so a change in them is seen only
+through the placement that it changes. The versions are read from the tools
+installed when the check runs, which in ``make signoff`` are the tools that
+rebuilt the database, and not from the database itself.
+
 Wire RC
 -------
 
