@@ -69,11 +69,6 @@ ports. The run records are 019 (power report), 020 (layout) and 021 and 022
 | Outline, ports, pin positions and order | as routed | unchanged | unchanged | sign-off `frozen` against release 1.1's pins, run 021 |
 | Every other target of the specification | met | met, SIGNOFF PASS in both modes | SIGNOFF PASS | `signoff run`, run 021 |
 | Changed units equal to release 1.1's at their ports | none set | proved, each proof failing on a dropped write | 4 of 4 proved, 4 of 4 failing on their mutant | `make unit-equiv`, `make unit-equiv-bad` |
- Its figures come from
-run 017 (commits a841780 to 277d632) and the runs named in each row. Run 018
-rebuilt release 1.1 from a clean checkout of 26cf622 with the release bars:
-SIGNOFF PASS at both levels, records within 2%, release 1.0's final DEF the
-same byte for byte as before the ECO, and CI passed on the same commit.
 
 ## Release 1.1: ECO 1, the report interrupt
 
@@ -103,6 +98,12 @@ are kept. The run records are `runs/016-eco1-report-interrupt.rst` and
 
 Stage margins and correlation belong to the flow of release 1.0 and were not
 run again for the ECO.
+
+Release 1.1's figures come from run 017 (commits a841780 to 277d632) and the
+runs named in each row. Run 018 rebuilt release 1.1 from a clean checkout of
+26cf622 with the release bars: SIGNOFF PASS at both levels, records within 2%,
+release 1.0's final DEF the same byte for byte as before the ECO, and CI passed
+on the same commit.
 
 ## Release 1.0: targets
 
