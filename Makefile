@@ -48,11 +48,13 @@ floorplan: $(TECH_MK) flow-floorplan
 place: $(TECH_MK) flow-place
 placed: $(PLACED_DEF)
 
-# spare cells by group for the integration notes, from the placed database or, with SPARE_ODB, another
+# spare cells by group for the integration notes, from the placed database or, with SPARE_ODB, another;
+# an ECO names the spares that it used in USED_SPARES
+USED_SPARES ?=
 SPARE_ODB ?= $(ORFS_RESULTS)/3_place.odb
 SPARE_LIST ?= $(BUILD)/spares.tsv
 spares:
-	BFR_ODB=$(SPARE_ODB) BFR_OUT=$(SPARE_LIST) $(PNR_RUN) flow/spare_list.tcl > $(BUILD)/spare_list.log 2>&1 \
+	BFR_ODB=$(SPARE_ODB) BFR_OUT=$(SPARE_LIST) BFR_USED_SPARES=$(USED_SPARES) $(PNR_RUN) flow/spare_list.tcl > $(BUILD)/spare_list.log 2>&1 \
 	  || (tail -20 $(BUILD)/spare_list.log; exit 1)
 	cat $(SPARE_LIST:.tsv=.txt)
 
@@ -213,14 +215,14 @@ picture-final: $(FINAL_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/bfr.toml --early $(PLACED_DEF)
 
-# the whole sign-off from a clean checkout, then the project's own checks, then the same for ECO 1
+# the whole sign-off from a clean checkout, then the project's own checks, then the same for ECO 2
 # (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization margins-all slvt-routed check-views \
   clock-report hold-buffers hold-margin standby-leakage crosstalk-check spares-check unit-equiv
 OWN_OPEN_ITEMS ?= signoff/pending
-# every row of the open items is one of this design's own checks
-OWN_KEYS ?= .
+# rows of release 1.2's own checks; those of ECO 2 begin with eco2-
+OWN_KEYS ?= ^(?!eco2-)
 own-checks: SCAN_DEF = $(FINAL_DEF)
 own-checks: MARGINS_REPORT = runs/stage_margins.txt
 signoff:
@@ -232,7 +234,8 @@ signoff:
 	$(MAKE) final
 	$(MAKE) $(VIEW_LEF) $(VIEW_LIBS)
 	signoff run signoff/bfr.toml --out build/signoff/full $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) own-verdict || status=1; exit $$status
+	  $(MAKE) own-verdict || status=1; \
+	  $(MAKE) eco2-signoff || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
 

@@ -94,6 +94,92 @@ $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_1_fill.odb
 	  $(ECO_RESULTS)/changed_nets.txt $(ECO_FINAL_DIR)/
 	cp $(ECO_RESULTS)/6_final.def $@
 
+# ECO 2 after release 1.2: its start database's digest, patched sources, layout, views, sign-off and own checks
+.PHONY: eco2-signoff
+eco2-signoff:
+	$(MAKE) $(BASE_DIGEST_CHECK)
+	$(MAKE) eco2-sources
+	$(MAKE) eco2-synth
+	$(MAKE) eco2
+	$(MAKE) eco2-views-built
+	signoff run signoff/bfr_eco2.toml --out build/signoff/eco2 $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) eco2-own-verdict || status=1; exit $$status
+
+# hand-off views of the ECO design, built and checked by the rules of release 1.2's views
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_USED_SPARES = $(ECO_FINAL_DIR)/spares_used.tsv
+ECO_VIEWS_VARS = FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) COMMITTED_VIEWS_DIR=views/eco2 \
+  VIEWS_RTL_DIR=$(ECO_SRC)/rtl VIEWS_DESIGN_JSON=$(ECO_JSON) VIEWS_SIGNOFF_CONFIG=signoff/bfr_eco2.toml \
+  VIEWS_EQ_HINTS=$(ECO_DIR)/bfr/synth/stages USED_SPARES=$(ECO_USED_SPARES)
+.PHONY: eco2-views eco2-views-built eco2-check-views eco2-commit-views
+
+eco2-views-built: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) $(ECO_VIEWS_DIR)/bfr_top.lef $(foreach corner,SS TT FF,$(ECO_VIEWS_DIR)/bfr_top_$(corner).lib)
+
+eco2-views: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) views VIEWS_RUN='$(VIEWS_RUN)'
+
+eco2-check-views: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) check-views
+
+eco2-commit-views: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) commit-views VIEWS_RUN='$(VIEWS_RUN)'
+
+# the project's own checks on the ECO design; stage margins, correlation and the hold margin belong
+# to release 1.2's flow, whose routed design the ECO keeps
+ECO_OWN_DIR = $(ECO_DIR)/own
+ECO_REPORTS = runs/eco2
+ECO_OWN_CHECKS = eco2-base-digest eco2-check-floorplan eco2-check-scan eco2-scan-shift eco2-four-state eco2-utilization \
+  eco2-slvt-routed eco2-check-views eco2-crosstalk eco2-hold-buffers eco2-standby-leakage eco2-spares-check
+.PHONY: eco2-own-checks eco2-own-verdict eco2-base-digest eco2-check-floorplan eco2-four-state eco2-utilization \
+  eco2-slvt-routed eco2-hold-buffers eco2-standby-leakage eco2-spares-check
+
+eco2-own-checks: $(ECO_OWN_CHECKS)
+
+eco2-own-verdict:
+	$(MAKE) --no-print-directory own-verdict OWN_CHECKS="$(ECO_OWN_CHECKS)" OWN_DIR=$(ECO_OWN_DIR) OWN_KEYS='^eco2-'
+
+# release 1.2's rebuilt database is the one that the digest describes
+eco2-base-digest: $(FINAL_DEF)
+	mkdir -p $(ECO_REPORTS)
+	$(MAKE) --no-print-directory base-digest-check | tee $(ECO_REPORTS)/base_digest.txt
+
+eco2-check-floorplan: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_OWN_DIR) $(ECO_REPORTS)
+	BFR_DEF=$(ECO_FINAL_DEF) BFR_CONFIG=flow/config.mk BFR_REPORT=$(ECO_REPORTS)/floorplan_check.txt \
+	  $(call run_check,checks/check_floorplan.tcl,$(ECO_OWN_DIR)/check_floorplan.log)
+
+eco2-four-state: $(ECO_JSON)
+	mkdir -p $(ECO_REPORTS)
+	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL=$(abspath $(ECO_SRC)/rtl) FOUR_STATE_BENCH=$(abspath $(ECO_SRC)/checks/four_state) \
+	  FOUR_STATE_DIR=$(ECO_OWN_DIR)/four_state FOUR_STATE_REPORT=$(ECO_REPORTS)/four_state.txt DESIGN_JSON=$(ECO_JSON)
+
+eco2-utilization: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_REPORTS)
+	$(MAKE) --no-print-directory utilization ROUTED_ODB=$(ECO_FINAL_DIR)/bfr_top.odb OWN_DIR=$(ECO_OWN_DIR) UTILIZATION_REPORT=$(ECO_REPORTS)/utilization.txt
+
+eco2-slvt-routed: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_REPORTS)
+	python3 checks/slvt_share.py $(ECO_FINAL_DEF) $(ECO_REPORTS)/slvt_share.txt
+
+# no new hold buffer: the count must equal release 1.2's
+eco2-hold-buffers: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_REPORTS)
+	python3 checks/hold_buffers/count.py $(ECO_FINAL_DIR)/bfr_top.v $(HOLD_BUFFER_LIMIT) $(ECO_REPORTS)/hold_buffers.txt
+	python3 checks/hold_buffers/count.py $(FINAL_DIR)/bfr_top.v $(HOLD_BUFFER_LIMIT) $(ECO_OWN_DIR)/hold_buffers_release12.txt
+	eco=$$(sed -n '1s/.*: \([0-9]*\), limit.*/\1/p' $(ECO_REPORTS)/hold_buffers.txt); \
+	  release=$$(sed -n '1s/.*: \([0-9]*\), limit.*/\1/p' $(ECO_OWN_DIR)/hold_buffers_release12.txt); \
+	  echo "hold buffers: $$eco in the ECO design, $$release in release 1.2"; test -n "$$eco" && test "$$eco" = "$$release"
+
+eco2-standby-leakage: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory standby-leakage FINAL_DIR=$(ECO_FINAL_DIR) ANALYSIS_DIR=$(ECO_DIR)/analysis
+
+# the spares that remain, by group, for the integration notes
+eco2-spares-check: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_OWN_DIR) $(ECO_REPORTS)
+	$(MAKE) --no-print-directory spares SPARE_ODB=$(ECO_FINAL_DIR)/bfr_top.odb SPARE_LIST=$(ECO_OWN_DIR)/spares.tsv USED_SPARES=$(ECO_USED_SPARES)
+	(echo '# spare cells of the ECO design, written by make eco2-spares-check (flow/spare_list.tcl)'; cat $(ECO_OWN_DIR)/spares.tsv) > $(ECO_REPORTS)/spares.tsv
+
 # the patched benches on the patched RTL, in continuous integration
 ci-eco2: $(ECO_JSON)
 	signoff run signoff/bfr_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function

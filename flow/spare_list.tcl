@@ -7,15 +7,30 @@ proc microns {value} {
   format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# spares that an ECO has taken, from its list of used cells
+set used {}
+if {[info exists ::env(BFR_USED_SPARES)] && $::env(BFR_USED_SPARES) ne ""} {
+  foreach line [lrange [split [string trim [read [open $::env(BFR_USED_SPARES)]]] \n] 1 end] {
+    set name [lindex [split $line \t] 0]
+    if {[$block findInst $name] eq "NULL"} {
+      error "spares: used spare $name is not in the design"
+    }
+    dict set used $name 1
+  }
+}
+
 # spare list
 set list [open $::env(BFR_OUT) w]
-puts $list "group\tcell\tmaster\tx\ty"
+puts $list "group\tcell\tmaster\tx\ty\tused"
 set members {}
 set cells 0
 set spares 0
 set flops 0
 set untouched {}
 set obstacles {}
+set used_kinds {}
+set free_flops {}
+set free_gates {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -35,11 +50,21 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr spares
   set box [$inst getBBox]
   lassign [$inst getLocation] x y
-  puts $list "$group\t$name\t[$master getName]\t[microns $x]\t[microns $y]"
-  dict lappend members $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set taken [dict exists $used $name]
+  puts $list "$group\t$name\t[$master getName]\t[microns $x]\t[microns $y]\t[expr {$taken ? "yes" : "no"}]"
+  set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  dict lappend members $group $centre
+  regsub {_\d$} $kind {} kind
+  if {$taken} {
+    dict incr used_kinds $kind
+  } elseif {$kind eq "flop"} {
+    lappend free_flops $centre
+  } elseif {$kind ni {tiehi tielo}} {
+    dict lappend free_gates $group $centre
+  }
   if {$kind eq "flop"} {
     incr flops
-  } elseif {![$inst isDoNotTouch]} {
+  } elseif {$taken == [$inst isDoNotTouch]} {
     lappend untouched $name
   }
 }
@@ -67,10 +92,35 @@ dict for {group points} $members {
   }
 }
 
+# centres of the free gates of each group
+set gate_centres {}
+dict for {group points} $free_gates {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  lappend gate_centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc nearest {x y points} {
+  set nearest {}
+  foreach point $points {
+    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
 # every row sampled each micron and at its ends, outside macros and blockages
 set step $dbu
 set reach 0
 set farthest {}
+set flop_reach 0
+set gate_reach 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -91,16 +141,14 @@ foreach row [$block getRows] {
     if {$blocked} {
       continue
     }
-    set nearest {}
-    foreach centre $centres {
-      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
-      if {$nearest eq {} || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
+    set nearest [nearest $x $y $centres]
     if {$nearest ne {} && $nearest > $reach} {
       set reach $nearest
       set farthest [list $x $y]
+    }
+    if {[dict size $used]} {
+      set flop_reach [expr {max($flop_reach, [nearest $x $y $free_flops])}]
+      set gate_reach [expr {max($gate_reach, [nearest $x $y $gate_centres])}]
     }
   }
 }
@@ -115,13 +163,23 @@ set lines [list \
   [format "spare share         %.2f%%" [expr {100.0 * $spares / ($cells + $spares)}]] \
   [format "farthest site       %.1f um from a group, at (%s, %s)" [expr {$reach / $dbu}] [microns [lindex $farthest 0]] [microns [lindex $farthest 1]]] \
   [format "group spread        %.1f um at most from its centre" [expr {$spread / $dbu}]] \
-  "spare gates without dont_touch: [expr {[llength $untouched] ? [join $untouched] : "none"}]"]
+  "spare gates whose dont_touch mark is wrong: [expr {[llength $untouched] ? [join $untouched] : "none"}]"]
+if {[dict size $used]} {
+  set kinds [lmap {kind count} $used_kinds {string cat "$count $kind"}]
+  lappend lines "spares used          [dict size $used] ([join $kinds {, }])" \
+    "groups left whole   [expr {[dict size $members] - [llength [lsort -unique [lmap name [dict keys $used] {regsub {^spare_(g\d+_\d+[a-z]?)_.*} $name {\1}}]]]}]" \
+    "free flip-flops     [llength $free_flops]" \
+    "groups with a free gate [dict size $free_gates]" \
+    [format "farthest site       %.1f um from a free flip-flop, %.1f um from a group with free gates" \
+      [expr {$flop_reach / $dbu}] [expr {$gate_reach / $dbu}]]
+}
 set summary [open [file rootname $::env(BFR_OUT)].txt w]
 puts $summary [join $lines \n]
 close $summary
 puts [join $lines \n]
 
 # about 1% of the logic cells, every row site within about 20 um of a group, every spare gate held
+# but those that an ECO has used
 set share [expr {100.0 * $spares / ($cells + $spares)}]
 set faults {}
 if {$share < 0.8 || $share > 1.2} {
@@ -131,7 +189,7 @@ if {$reach > [expr {20.5 * $dbu}]} {
   lappend faults [format "a row site %.1f um from the nearest group" [expr {$reach / $dbu}]]
 }
 if {[llength $untouched]} {
-  lappend faults "[llength $untouched] spare gates without dont_touch"
+  lappend faults "[llength $untouched] spare gates whose dont_touch mark is wrong"
 }
 if {[llength $faults]} {
   error "spares: [join $faults {; }]"
