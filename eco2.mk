@@ -94,6 +94,16 @@ $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_1_fill.odb
 	  $(ECO_RESULTS)/changed_nets.txt $(ECO_FINAL_DIR)/
 	cp $(ECO_RESULTS)/6_final.def $@
 
+# picture of the used spares (yellow), the free ones (blue) and the nets routed again (red), over the
+# whole block and around the register block
+.PHONY: eco2-picture
+eco2-picture: $(ECO_FINAL_DEF) flow/eco2/picture.tcl flow/eco2/draw.py
+	mkdir -p doc/images
+	BFR_DEF=$(abspath $(ECO_FINAL_DEF)) BFR_CHANGED=$(abspath $(ECO_FINAL_DIR)/changed_nets.txt) BFR_USED=$(abspath $(ECO_USED_SPARES)) \
+	  BFR_OUT=$(abspath $(ECO_DIR))/picture.tsv $(PNR_RUN) flow/eco2/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/picture.log; exit 1)
+	$(PYTHON_EXE) flow/eco2/draw.py $(ECO_DIR)/picture.tsv doc/images/eco2.png doc/images/eco2_registers.png 70 0 150 50
+
 # ECO 2 after release 1.2: its start database's digest, patched sources, layout, views, sign-off and own checks
 .PHONY: eco2-signoff
 eco2-signoff:

@@ -281,7 +281,12 @@ set near_core [centre [inst {u_regs.pending_profile_stored$_DFF_P_}]]
 set near_regs [centre [inst {u_regs.irq_report$_SDFF_PP0_}]]
 set near_read [centre [inst {u_regs.axil_rdata[8]$_DFFE_PP_}]]
 set store_n [signal {u_transform.u_xform_ctrl.release_valid$_SDFF_PP0_} 1 $near_core]
-set pending_n [signal {u_regs.pending_profile_stored$_DFF_P_} 1 $near_regs]
+# The register's QN already runs to its loads in the register block at the slew limit, so the new
+# gates take the event from a spare inverter on the true copy.
+set pending [signal {u_regs.pending_profile_stored$_DFF_P_} 0 $near_regs]
+if {$pending eq {}} {
+  error "eco2: no true copy of u_regs.pending_profile_stored"
+}
 set read_ready_n [signal {u_regs.read_ready$_SDFF_PP0_} 1 $near_read]
 set reg_reset_n [signal {u_reset_ctrl.reg_rst_n$_DFF_P_} 0 $near_regs]
 foreach bit {2 3 4 5 6 7} {
@@ -308,6 +313,8 @@ foreach bit {0 1} {
   set d [gate pending_d_$bit aoi21 A1 $store_n A2 [flop_qn pending_slot_$bit] B $take]
   [[flop_inst pending_slot_$bit] findITerm D] connect $d
 }
+
+set pending_n [gate pending_n inv A $pending]
 
 # register side: loaded with the pending event, cleared by a register reset
 # D = AOI21(pending_n & held_n | reset | pending & slot_n), the last two terms from one OAI21

@@ -44,3 +44,7 @@ report_checks -path_delay min -corner fast -through $new_pins -group_path_count 
 report_checks -path_delay min -corner slow -through $new_pins -group_path_count 10 -format end -digits 2
 report_checks -path_delay max -corner slow -through $new_pins -digits 2 -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -through $new_pins -digits 2 -fields {slew cap fanout}
+
+# slew, load and fanout limits of the whole design at both corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+puts "eco2: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
