@@ -98,9 +98,12 @@ check-floorplan: $(PLACED_DEF)
 
 # scan chains as stitched, on the placed design or, with SCAN_DEF, the final one
 SCAN_DEF ?= $(PLACED_DEF)
+# spare cells that an ECO uses as registers (its spares_used.tsv); the scan checks and the clock pin
+# count take the flip-flops among them as ordinary ones, and no spare is used on the mainline
+USED_SPARES ?=
 check-scan: $(SCAN_DEF)
 	BFR_DEF=$(SCAN_DEF) BFR_CHAINS=$(ORFS_RESULTS)/scan_chains.tsv BFR_CHAIN_SUMMARY=$(ORFS_RESULTS)/scan_chain_summary.tsv \
-	  BFR_REPORT=$(BUILD)/scan_check.txt $(call run_check,checks/check_scan.tcl,$(BUILD)/check_scan.log)
+	  BFR_USED_SPARES=$(USED_SPARES) BFR_REPORT=$(BUILD)/scan_check.txt $(call run_check,checks/check_scan.tcl,$(BUILD)/check_scan.log)
 
 # each scan check must fail on a copy of its input in which one spare flip-flop is renamed, so that
 # it is an unchained flip-flop that no exclusion covers
@@ -112,7 +115,7 @@ check-scan-unlisted: $(SCAN_DEF)
 	mkdir -p $(UNLISTED_DIR)
 	$(call unlisted_copy,$(SCAN_DEF),$(UNLISTED_DIR)/design.def)
 	BFR_DEF=$(UNLISTED_DIR)/design.def BFR_CHAINS=$(ORFS_RESULTS)/scan_chains.tsv BFR_CHAIN_SUMMARY=$(ORFS_RESULTS)/scan_chain_summary.tsv \
-	  BFR_REPORT=$(UNLISTED_DIR)/scan_check.txt $(PNR_RUN) checks/check_scan.tcl > $(UNLISTED_DIR)/check_scan.log 2>&1; \
+	  BFR_USED_SPARES=$(USED_SPARES) BFR_REPORT=$(UNLISTED_DIR)/scan_check.txt $(PNR_RUN) checks/check_scan.tcl > $(UNLISTED_DIR)/check_scan.log 2>&1; \
 	  status=$$?; cat $(UNLISTED_DIR)/scan_check.txt; test $$status -ne 0 && grep -q '^all_flops  *MISS' $(UNLISTED_DIR)/scan_check.txt
 
 scan-shift-unlisted:
@@ -334,7 +337,7 @@ scan-shift:
 	rm -f $(SCAN_SHIFT_REPORT)
 	rm -rf $(SCAN_SHIFT_DIR) && mkdir -p $(SCAN_SHIFT_DIR)
 	python3 checks/scan_shift/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(SCAN_SHIFT_DIR)/models ICGx2_ASAP7_75t_R
-	python3 checks/scan_shift/chains.py trace $(ROUTED_NETLIST) $(SCAN_SHIFT_DIR)
+	BFR_USED_SPARES=$(USED_SPARES) python3 checks/scan_shift/chains.py trace $(ROUTED_NETLIST) $(SCAN_SHIFT_DIR)
 	$(call simulate_scan_shift,$(SCAN_SHIFT_DIR),$(ROUTED_NETLIST))
 	python3 checks/scan_shift/chains.py judge $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_DIR)/sim.log $(SCAN_SHIFT_REPORT) $(CHAIN_SUMMARY)
 

@@ -42,23 +42,28 @@ crosstalk_mode = $(word 1,$(subst _, ,$(1)))
 crosstalk_corner = $(word 2,$(subst _, ,$(1)))
 define crosstalk_run
 	BFR_ODB=$(ANALYSIS_ODB) BFR_SPEF=$(ANALYSIS_SPEF) BFR_SDC=$(CROSSTALK_SDC_$(call crosstalk_mode,$(1))) \
-	  BFR_MODE=$(call crosstalk_mode,$(1)) BFR_CORNER=$(call crosstalk_corner,$(1)) BFR_OUT=$(2) $(PNR_RUN) $(CROSSTALK_SCRIPT)
+	  BFR_MODE=$(call crosstalk_mode,$(1)) BFR_CORNER=$(call crosstalk_corner,$(1)) BFR_USED_SPARES=$(USED_SPARES) \
+	  BFR_OUT=$(2) $(PNR_RUN) $(CROSSTALK_SCRIPT)
 endef
 
 $(ANALYSIS_DIR)/crosstalk_%.tsv: $(CROSSTALK_INPUTS)
 	mkdir -p $(@D)
 	$(call crosstalk_run,$*,$@) > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); rm -f $@; exit 1)
 
-# worst setup and hold of each mode and corner, on plain tables and with neighbours
-$(ANALYSIS_DIR)/crosstalk.tsv: $(CROSSTALK_RUNS)
+# worst setup and hold of each mode and corner, on plain tables and with neighbours, from the runs $(1) into $(2)
+define crosstalk_table
 	awk -F '\t' 'BEGIN {OFS = "\t"; checks["setup"]; checks["hold"]; print "mode", "corner", "setup_plain_ps", "setup_crosstalk_ps", "hold_plain_ps", "hold_crosstalk_ps", "unclocked_clock_pins"} \
 	  FNR == 1 {next} {key = $$1 "\t" $$2; if (!(key in order)) {order[key] = ++count; names[count] = key} value[key, $$3, $$4] = $$5; unclocked[key] = $$13} \
 	  END {if (count != 4) {print "crosstalk: " count " of 4 mode and corner tables" > "/dev/stderr"; exit 1} \
 	  for (i = 1; i <= count; i++) {key = names[i]; split("tables neighbours", analyses, " "); \
 	  for (a in analyses) for (check in checks) if (!((key, analyses[a], check) in value)) {print "crosstalk: no " analyses[a] " " check " row for " key > "/dev/stderr"; exit 1} \
 	  print key, value[key, "tables", "setup"], value[key, "neighbours", "setup"], \
-	  value[key, "tables", "hold"], value[key, "neighbours", "hold"], unclocked[key]}}' $^ > $@ || (rm -f $@; exit 1)
-	column -t -s "$$(printf '\t')" $@
+	  value[key, "tables", "hold"], value[key, "neighbours", "hold"], unclocked[key]}}' $(1) > $(2) || (rm -f $(2); exit 1)
+	column -t -s "$$(printf '\t')" $(2)
+endef
+
+$(ANALYSIS_DIR)/crosstalk.tsv: $(CROSSTALK_RUNS)
+	$(call crosstalk_table,$^,$@)
 
 # The same shift run with one clock gate's arcs disabled must fail on its unclocked registers. The gate
 # is named by CROSSTALK_BAD_GATE.
@@ -109,13 +114,17 @@ doc/images/units.png doc/images/clock_tree.png &: $(ANALYSIS_DEF) analysis/pictu
 	$(PYTHON_EXE) analysis/draw.py $(ANALYSIS_DIR)/cells.tsv $(ANALYSIS_DIR)/clock.tsv doc/images/units.png doc/images/clock_tree.png
 
 # setup at SS and hold at FF with neighbours timed, in both modes, must not be negative
-.PHONY: crosstalk-check
-crosstalk-check: $(ANALYSIS_DIR)/crosstalk.tsv
+define crosstalk_limits
 	awk -F '\t' 'FNR == 1 {next} {rows++} \
 	  $$2 == "SS" && $$4 < 0 {print "crosstalk: setup " $$4 " ps in " $$1 " at SS"; bad++} \
 	  $$2 == "FF" && $$6 < 0 {print "crosstalk: hold " $$6 " ps in " $$1 " at FF"; bad++} \
 	  $$7 != 0 {print "crosstalk: " $$7 " clock pins without a clock in " $$1 " at " $$2; bad++} \
-	  END {if (rows != 4) {print "crosstalk: " rows " of 4 rows"; exit 1} if (bad) exit 1; print "crosstalk: setup at SS and hold at FF met in both modes"}' $<
+	  END {if (rows != 4) {print "crosstalk: " rows " of 4 rows"; exit 1} if (bad) exit 1; print "crosstalk: setup at SS and hold at FF met in both modes"}' $(1)
+endef
+
+.PHONY: crosstalk-check
+crosstalk-check: $(ANALYSIS_DIR)/crosstalk.tsv
+	$(call crosstalk_limits,$<)
 
 # sign-off's workload power of each instance, by kind of cell, unit and threshold voltage, with
 # the standby leakage at SS and the place of every hold buffer

@@ -98,7 +98,7 @@ $(VIEWS_DIR)/bfr_top_%.sdc: $(VIEWS_FINAL) $(VIEW_SPEF) constraints/bfr_%.sdc co
 	test -s $@
 
 $(VIEW_SCAN): $(VIEWS_FINAL) flow/views/scan_chains.py
-	python3 flow/views/scan_chains.py $(FINAL_DIR)/scan_chains.tsv $(CHAIN_SUMMARY) $@ $(FINAL_DIR)/bfr_top.v
+	BFR_USED_SPARES=$(USED_SPARES) python3 flow/views/scan_chains.py $(FINAL_DIR)/scan_chains.tsv $(CHAIN_SUMMARY) $@ $(FINAL_DIR)/bfr_top.v
 
 # Power and drop come from sign-off's own power and ir checks, whose activity is the bench's
 # workload simulated on the final netlist, so the current per pin rests on the same run as the limit.
@@ -167,13 +167,13 @@ $(CHECK_DIR)/liberty_%.txt: $(CHECK_LIB_DIR)/bfr_top_%.lib $(CHECK_DIR)/block_%.
 CHECK_SCAN ?= $(VIEW_SCAN)
 check-views-scan: $(CHECK_SCAN) $(VIEW_NETLIST)
 	$(MAKE) --no-print-directory scan-shift NUM_CORES=$(NUM_CORES) ROUTED_NETLIST=$(VIEW_NETLIST) OWN_DIR=$(CHECK_DIR) SCAN_SHIFT_REPORT=$(CHECK_DIR)/scan_shift.txt
-	python3 checks/views/check_scan.py $(CHECK_SCAN) $(VIEW_NETLIST) $(CHECK_DIR)/scan_shift.txt
+	BFR_USED_SPARES=$(USED_SPARES) python3 checks/views/check_scan.py $(CHECK_SCAN) $(VIEW_NETLIST) $(CHECK_DIR)/scan_shift.txt
 
 # the chain file against a copy of the netlist in which one spare flip-flop is renamed, which must fail
 check-views-scan-unlisted: $(CHECK_SCAN) $(VIEW_NETLIST) $(CHECK_DIR)/scan_shift.txt
 	mkdir -p $(CHECK_DIR)/unlisted_spare
 	$(call unlisted_copy,$(VIEW_NETLIST),$(CHECK_DIR)/unlisted_spare/netlist.v)
-	! python3 checks/views/check_scan.py $(CHECK_SCAN) $(CHECK_DIR)/unlisted_spare/netlist.v $(CHECK_DIR)/scan_shift.txt \
+	! BFR_USED_SPARES=$(USED_SPARES) python3 checks/views/check_scan.py $(CHECK_SCAN) $(CHECK_DIR)/unlisted_spare/netlist.v $(CHECK_DIR)/scan_shift.txt \
 	  > $(CHECK_DIR)/unlisted_spare/check_scan.txt
 	cat $(CHECK_DIR)/unlisted_spare/check_scan.txt
 	grep -q '^scan view: 1 scan flip-flops of the netlist in no chain of the view: $(UNLISTED_NAME)' $(CHECK_DIR)/unlisted_spare/check_scan.txt

@@ -100,8 +100,34 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# spares that an ECO uses as registers, listed by cell in the first column
+set used_spares {}
+set used_path [expr {[info exists ::env(BFR_USED_SPARES)] ? $::env(BFR_USED_SPARES) : ""}]
+if {$used_path ne ""} {
+  set channel [open $used_path r]
+  gets $channel header
+  if {[lindex [split $header \t] 0] ne "cell"} {
+    error "check_scan: $used_path has no header with a first column cell"
+  }
+  while {[gets $channel line] >= 0} {
+    set name [lindex [split $line \t] 0]
+    if {$name eq ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {![string match spare_* $name] || $inst eq "NULL"} {
+      error "check_scan: $name of $used_path is no spare cell of the design"
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set used_spares $name "on no chain"
+    }
+  }
+  close $channel
+}
+
 # Spare flip-flops (spare_*) join no chain by design, so they are left out of the count by name,
-# each with its clock tied low; any other unchained flip-flop is a miss.
+# each with its clock tied low; any other unchained flip-flop is a miss. Used spares are counted
+# as ordinary flip-flops.
 set flops 0
 set spares 0
 set live_spares {}
@@ -109,7 +135,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {![string match spare_* [$inst getName]]} {
+  if {![string match spare_* [$inst getName]] || [dict exists $used_spares [$inst getName]]} {
     incr flops
     continue
   }
@@ -130,9 +156,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set clocks {}
   set fault ""
   lassign [scan_source [$scan_out getNet] inversions] kind source
+  set off_clock {}
+  lassign [dict get $summary $chain] clock length polarity
   while {$kind eq "flop"} {
-    set order [linsert $order 0 [string map {\\ {}} [$source getName]]]
-    dict incr clocks [clock_root [[$source findITerm CLK] getNet]]
+    set name [string map {\\ {}} [$source getName]]
+    set order [linsert $order 0 $name]
+    set root [clock_root [[$source findITerm CLK] getNet]]
+    dict incr clocks $root
+    if {$root ne $clock} {
+      lappend off_clock "$name ($root)"
+    }
+    if {[dict exists $used_spares $name]} {
+      dict set used_spares $name [expr {$root eq $clock ? "" : "clock $root on chain $chain"}]
+    }
     if {[llength $order] > $flops} {
       set fault "loop"
       break
@@ -144,20 +180,33 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set fault "starts at $kind $source"
   }
   incr on_chain [llength $order]
-  lassign [dict get $summary $chain] clock length polarity
   set measured [expr {$inversions % 2 ? "inverted" : "true"}]
   set last [lindex $order end]
 
   set ok [expr {$fault eq "" && [dict keys $clocks] eq [list $clock] && [llength $order] == $length
     && $measured eq $polarity && $order eq [dict get $expected $chain]
     && ![regexp {_sync\.stage1} $last]}]
-  result chain_$chain $ok [format "%d flip-flops on %s, %s; %s" [llength $order] [join [dict keys $clocks] /] $measured \
-    [expr {$fault eq "" ? "ends on $last" : $fault}]]
+  result chain_$chain $ok [format "%d flip-flops on %s, %s; %s%s" [llength $order] [join [dict keys $clocks] /] $measured \
+    [expr {$fault eq "" ? "ends on $last" : $fault}] \
+    [expr {[llength $off_clock] ? "; not on $clock: [join [lrange $off_clock 0 9] {, }]" : ""}]]
 }
 result all_flops [expr {$on_chain == $flops}] "$on_chain of $flops scan flip-flops on a chain"
 result spare_flops [expr {![llength $live_spares]}] [expr {[llength $live_spares]
   ? "spare flip-flops with a clock not tied low: [join [lrange $live_spares 0 9]]"
   : "$spares spare flip-flops (spare_*) left out, clock tied low and on no chain"}]
+
+# each used spare on a chain and clocked from that chain's clock port
+if {$used_path ne ""} {
+  set stray_used {}
+  dict for {name fault} $used_spares {
+    if {$fault ne ""} {
+      lappend stray_used "$name ($fault)"
+    }
+  }
+  result used_spares [expr {![llength $stray_used]}] [expr {[llength $stray_used]
+    ? "used spare flip-flops off a chain or its clock: [join $stray_used {, }]"
+    : "[dict size $used_spares] used spare flip-flops of $used_path on a chain and its clock, counted with the others"}]
+}
 
 set channel [open $::env(BFR_REPORT) w]
 puts $channel [join $lines \n]

@@ -6,7 +6,9 @@ chains.py judge OUT_DIR SIM_LOG REPORT [CHAIN_SUMMARY]
 The chain summary of the stitch, where given, must agree in length and polarity.
 Its polarity "true" means that a chain passes its data uninverted, and "inverted" that it returns the complement.
 """
+import csv
 import json
+import os
 import pathlib
 import re
 import sys
@@ -15,6 +17,11 @@ CHAINS = 8
 WINDOW = 256
 # spare flip-flops have clock and data tied low and join no chain, so they are counted apart by name
 SPARE_PREFIX = "spare_"
+# An ECO that turns spares into registers lists them here (a TSV whose first column is "cell"). The
+# flip-flops among them are counted as ordinary ones, so a used spare left unclocked or unchained fails.
+USED_SPARES = os.environ.get("BFR_USED_SPARES", "")
+CLOCK_PASSES = ("BUF", "HB", "INV", "CKINV")
+CLOCK_PORTS = ("core_clk", "mac_clk")
 
 instance_pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 pin_pattern = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
@@ -24,7 +31,7 @@ def net_name(text):
     return text[1:] if text.startswith("\\") else text
 
 
-def read_netlist(path):
+def read_netlist(path, cells=None, drivers=None):
     flops = {}
     passes = {}
     sinks = {}
@@ -33,6 +40,10 @@ def read_netlist(path):
         if cell in ("module", "input", "output", "wire"):
             continue
         pins = {pin: net_name(net) for pin, net in pin_pattern.findall(body)}
+        if cells is not None:
+            cells[name] = cell
+        if drivers is not None:
+            clock_driver(cell, name, pins, drivers)
         if cell.startswith("SDFH"):
             flops[name] = pins
             sinks.setdefault(pins.get("SI"), []).append(("flop", name))
@@ -41,6 +52,55 @@ def read_netlist(path):
             passes[name] = (pins["A"], pins["Y"], inverting)
             sinks.setdefault(pins["A"], []).append(("pass", name))
     return flops, passes, sinks
+
+
+def clock_driver(cell, name, pins, drivers):
+    """Records the cells that a clock passes through (buffers, inverters, gates) and the tie cells."""
+    if cell.startswith(CLOCK_PASSES) and "Y" in pins:
+        drivers[pins["Y"]] = (cell, name, pins.get("A"))
+    elif cell.startswith("ICG") and "GCLK" in pins:
+        drivers[pins["GCLK"]] = (cell, name, pins.get("CLK"))
+    elif cell.startswith("TIELO") and "L" in pins:
+        drivers[pins["L"]] = (cell, name, None)
+    elif cell.startswith("TIEHI") and "H" in pins:
+        drivers[pins["H"]] = (cell, name, None)
+
+
+def clock_source(net, drivers, ports):
+    """The input port behind a clock pin's net, or why there is none."""
+    for _ in range(64):
+        if net in ports:
+            return net, ""
+        if net not in drivers:
+            return None, f"net {net} has no driver through the clock tree"
+        cell, name, source = drivers[net]
+        if source is None:
+            return None, f"net {net} tied by {name} ({cell})"
+        net = source
+    return None, f"net {net} over 64 cells from a port"
+
+
+def read_used_spares(path, cells):
+    """Used spare flip-flops of the list and the number of other used spares. Every name must be a spare."""
+    if not path:
+        return set(), 0
+    with open(path) as handle:
+        rows = list(csv.reader(handle, delimiter="\t"))
+    if not rows or not rows[0] or rows[0][0] != "cell":
+        raise SystemExit(f"{path}: no header with a first column 'cell'")
+    flops = set()
+    others = 0
+    for number, row in enumerate(rows[1:], 2):
+        if not row or not row[0]:
+            continue
+        name = row[0]
+        if not name.startswith(SPARE_PREFIX) or name not in cells:
+            raise SystemExit(f"{path}:{number}: {name} is no spare cell of the netlist")
+        if cells[name].startswith("SDFH"):
+            flops.add(name)
+        else:
+            others += 1
+    return flops, others
 
 
 def next_link(net, passes, sinks):
@@ -66,7 +126,10 @@ def next_link(net, passes, sinks):
 
 
 def trace(netlist, out_dir):
-    flops, passes, sinks = read_netlist(netlist)
+    cells = {}
+    drivers = {}
+    flops, passes, sinks = read_netlist(netlist, cells, drivers)
+    used, used_others = read_used_spares(USED_SPARES, cells)
     chains = []
     placed = set()
     for chain in range(CHAINS):
@@ -93,9 +156,24 @@ def trace(netlist, out_dir):
             inversions += 1
             net = flops[target]["QN"]
         chains.append({"chain": chain, "length": length, "polarity": inversions % 2, "fault": fault})
-    spares = sorted(name for name in flops if name.startswith(SPARE_PREFIX))
+    spares = sorted(name for name in flops if name.startswith(SPARE_PREFIX) and name not in used)
+
+    # every counted flip-flop clocked from a clock port, and every spare left out tied
+    unclocked = []
+    clocked_spares = []
+    for name in sorted(flops):
+        source, reason = clock_source(flops[name].get("CLK"), drivers, CLOCK_PORTS)
+        if name in spares:
+            if source is not None:
+                clocked_spares.append(name)
+        elif source is None:
+            unclocked.append(f"{name} ({reason})")
+
     summary = {"flops": len(flops) - len(spares), "on_chains": len(placed - set(spares)), "spares": len(spares),
-               "spares_on_chains": sorted(placed & set(spares)), "chains": chains}
+               "spares_on_chains": sorted(placed & set(spares)), "unclocked": unclocked,
+               "clocked_spares": clocked_spares, "chains": chains}
+    if USED_SPARES:
+        summary.update({"used_spares": USED_SPARES, "used_flops": sorted(used), "used_others": used_others})
     out = pathlib.Path(out_dir)
     out.mkdir(parents=True, exist_ok=True)
     (out / "trace.json").write_text(json.dumps(summary, indent=1))
@@ -104,7 +182,10 @@ def trace(netlist, out_dir):
     for entry in chains:
         print(f"chains: chain {entry['chain']} length {entry['length']} polarity {entry['polarity']} {entry['fault']}")
     print(f"chains: {summary['on_chains']} of {summary['flops']} scan flip-flops on a chain, "
-          f"{len(spares)} spare flip-flops ({SPARE_PREFIX}*) left out")
+          + (f"{len(used)} used spare flip-flops taken in, " if USED_SPARES else "")
+          + f"{len(spares)} spare flip-flops ({SPARE_PREFIX}*) left out")
+    for entry in unclocked[:10]:
+        print(f"chains: no clock at {entry}")
 
 
 def read_stitch(path):
@@ -162,6 +243,10 @@ def judge(out_dir, sim_log, report_path, summary_path=None):
         misses.append(f"{summary['flops'] - summary['on_chains']} scan flip-flops on no chain")
     if summary["spares_on_chains"]:
         misses.append(f"spare flip-flops on a chain: {' '.join(summary['spares_on_chains'][:10])}")
+    if summary["unclocked"]:
+        misses.append(f"{len(summary['unclocked'])} scan flip-flops without a clock: {', '.join(summary['unclocked'][:10])}")
+    if summary["clocked_spares"]:
+        misses.append(f"spare flip-flops left out but clocked: {' '.join(summary['clocked_spares'][:10])}")
     if cycles is None:
         misses.append("the simulation did not finish")
     status = pathlib.Path(sim_log).with_name("sim.status")
@@ -175,6 +260,8 @@ def judge(out_dir, sim_log, report_path, summary_path=None):
         f"Chain summary: {summary_path}" if summary_path else "Chain summary: none given",
         f"test_mode = scan_en = 1, both shift clocks at 100 MHz, {cycles} cycles, the last {WINDOW} outputs compared.",
         f"{summary['on_chains']} of {summary['flops']} scan flip-flops lie on a chain.",
+        *([f"{len(summary['used_flops'])} spare flip-flops named in {summary['used_spares']} are counted as ordinary ones; "
+           f"its {summary['used_others']} other cells are gates."] if "used_spares" in summary else []),
         f"{summary['spares']} spare flip-flops ({SPARE_PREFIX}*) are left out by name: clock and data tied low, on no chain.",
         "",
         "chain  netlist   netlist   shifted shifted    stitch stitch",

@@ -55,7 +55,10 @@ for found in re.finditer(r"^\s*(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", report, r
     shifted[int(found.group(1))] = (int(found.group(4)), int(found.group(5)))
 
 # the order in the netlist, traced as the shift simulation's testbench expects it
-flops, passes, sinks = chains.read_netlist(netlist)
+cells = {}
+drivers = {}
+flops, passes, sinks = chains.read_netlist(netlist, cells, drivers)
+used, _ = chains.read_used_spares(chains.USED_SPARES, cells)
 misses = []
 if sorted(view) != list(range(chains.CHAINS)) or sorted(shifted) != list(range(chains.CHAINS)):
     misses.append(f"chains in the view {sorted(view)}, in the simulation {sorted(shifted)}")
@@ -92,18 +95,31 @@ for chain in sorted(view):
         misses.append(f"chain {chain}: view {len(entry['flops'])}, {entry.get('polarity')}; shifted {shifted[chain]}")
     if entry.get("polarity") != polarity:
         misses.append(f"chain {chain}: polarity {entry.get('polarity')}, netlist {polarity}")
+    off_clock = []
+    for name in entry["flops"]:
+        if name not in flops:
+            continue
+        source, reason = chains.clock_source(flops[name].get("CLK"), drivers, chains.CLOCK_PORTS)
+        if source != entry.get("clock"):
+            off_clock.append(f"{name} ({reason or 'on ' + source})")
+    if off_clock:
+        misses.append(f"chain {chain}: {len(off_clock)} flip-flops not clocked by {entry.get('clock')}: {', '.join(off_clock[:10])}")
     print(f"scan view: chain {chain} {entry.get('clock')} length {len(entry['flops'])} polarity {entry.get('polarity')}")
 
 # every scan flip-flop of the netlist in the view, the spares apart
 listed = {name for entry in view.values() for name in entry["flops"]}
-spares = {name for name in flops if name.startswith(chains.SPARE_PREFIX)}
+spares = {name for name in flops if name.startswith(chains.SPARE_PREFIX) and name not in used}
 unlisted = sorted(set(flops) - spares - listed)
 if unlisted:
     misses.append(f"{len(unlisted)} scan flip-flops of the netlist in no chain of the view: {' '.join(unlisted[:10])}")
 if listed & spares:
     misses.append(f"spare flip-flops in a chain of the view: {' '.join(sorted(listed & spares)[:10])}")
+clocked_spares = sorted(name for name in spares if chains.clock_source(flops[name].get("CLK"), drivers, chains.CLOCK_PORTS)[0])
+if clocked_spares:
+    misses.append(f"spare flip-flops left out but clocked: {' '.join(clocked_spares[:10])}")
 print(f"scan view: {len(listed - spares)} of {len(set(flops) - spares)} scan flip-flops in the view, "
-      f"{len(spares)} spare flip-flops ({chains.SPARE_PREFIX}*) left out, tied off and on no chain")
+      + (f"{len(used)} of them used spares of {chains.USED_SPARES}, " if chains.USED_SPARES else "")
+      + f"{len(spares)} spare flip-flops ({chains.SPARE_PREFIX}*) left out, tied off and on no chain")
 
 # the view names every spare flip-flop as unchained, and nothing else
 if view_spares is None:

@@ -1,4 +1,5 @@
 import csv
+import os
 import re
 import sys
 
@@ -28,13 +29,25 @@ for chain in sorted(summary):
               f"polarity {row['polarity']}", f"scan_in {row['scan_in']}"]
     lines += [f"{position + 1} {name}" for position, name, _ in cells]
     lines += [f"scan_out {row['scan_out']}", "end"]
-# The spare flip-flops have their clock and data tied low and join no chain.
+# The spare flip-flops have their clock and data tied low and join no chain, except those that an
+# ECO uses as registers (BFR_USED_SPARES), which must stand in a chain like any other flip-flop.
 chained = {name for cells in members.values() for _, name, _ in cells}
-flops = re.findall(r"^\s*SDFH\w*\s+\\?(\S+)\s*\(", open(netlist_path).read(), re.M)
+instances = dict((name, cell) for cell, name in re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\(", open(netlist_path).read(), re.M))
+flops = [name for name, cell in instances.items() if cell.startswith("SDFH")]
+used = set()
+used_path = os.environ.get("BFR_USED_SPARES", "")
+if used_path:
+    for row in csv.DictReader(open(used_path), delimiter="\t"):
+        if not row["cell"].startswith("spare_") or row["cell"] not in instances:
+            sys.exit(f"{used_path}: {row['cell']} is no spare cell of {netlist_path}")
+        if instances[row["cell"]].startswith("SDFH"):
+            used.add(row["cell"])
 unchained = sorted(name for name in flops if name not in chained)
-strays = [name for name in unchained if not name.startswith("spare_")]
+strays = [name for name in unchained if not name.startswith("spare_") or name in used]
 if strays:
-    sys.exit(f"{netlist_path}: scan flip-flops on no chain that are not spares: {' '.join(strays[:5])}")
+    sys.exit(f"{netlist_path}: scan flip-flops on no chain that are not unused spares: {' '.join(strays[:5])}")
+if used:
+    lines[3:3] = [f"# {len(used)} spare flip-flops named in {os.path.basename(used_path)} are registers and stand in their chains."]
 lines += ["", "unchained spare flip-flops, clock and data tied low", f"count {len(unchained)}"]
 lines += unchained + ["end"]
 open(out, "w").write("\n".join(lines) + "\n")
