@@ -335,7 +335,9 @@ dont_touch, so no repair removes or resizes them. The flip-flop is not,
 because the tree builder stops on a dont_touch sink. Its clock, D, SE and SI
 are tied low, so the tree skips it and it joins no chain. Every spare has the
 prefix ``spare_g<row>_<col>_``, by which the scan checks leave the spare
-flip-flops out, and ``make spares`` lists them by group (``spares.tsv``).
+flip-flops out, and ``make spares`` lists them by group (``spares.tsv``). The
+spare flip-flops that an ECO uses are counted as ordinary ones ("Courante-BFR
+resampler: verification", section ECO 2: used spare flip-flops).
 
 Clock tree
 ~~~~~~~~~~

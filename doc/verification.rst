@@ -1242,3 +1242,54 @@ Not checked in release 1.2:
   data under its assumption.
 - The assertion mutants in the other bench tests, and in Verilator except for
   ``read_edge_128``.
+
+ECO 2: used spare flip-flops
+----------------------------
+
+ECO 2 makes four of release 1.2's spare flip-flops into registers
+(``u_regs.pending_slot`` and ``u_regs.stored_slot``), each clocked from a leaf
+of the core_clk tree and stitched into chain 2. The scan checks and the clock
+pin count of the crosstalk analysis leave the spare flip-flops out by their
+prefix ``spare_``, so a used spare left with its clock tied low would pass
+them unseen. They therefore read the ECO's list of used spares
+(``spares_used.tsv``, given as ``USED_SPARES``, which is empty for release
+1.2) and count the flip-flops in it as ordinary ones: each must lie on a chain
+and be clocked from that chain's clock port. The spares that stay unused are
+still left out, and each check fails if one of them is clocked. A name in the
+list that is not a spare cell of the design stops the check. The scan shift
+simulation and the views' scan check also trace the clock of every counted
+flip-flop back through the tree's buffers and gates to its port. Release 1.2's
+reports are unchanged by this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on ECO 2 (report)
+     - Result
+     - The same with the first used spare's clock on its group's tie-low net
+   * - scan chains against the stitch (``make eco2-check-scan``,
+       ``runs/eco2/scan_check.txt``)
+     - pass, 13,189 of 13,189 flip-flops on a chain, 4 used spares taken in,
+       49 left out
+     - ``make eco2-check-scan-tied``: chain 2 and the used spares fail on
+       ``spare_g0_4_flop``
+   * - scan shift (``make eco2-scan-shift``, ``runs/eco2/scan_shift.txt``)
+     - pass, 8 of 8 chains, chain 2 of 1,716
+     - ``make eco2-scan-shift-tied``: chain 2 does not shift, and the flip-flop
+       is named without a clock
+   * - scan file of the views (``make eco2-check-views-scan``,
+       ``runs/eco2/views_scan.txt``)
+     - pass
+     - ``make eco2-check-views-scan-tied``: the flip-flop is named as not
+       clocked by core_clk
+   * - clock pins of the crosstalk analysis (``make eco2-crosstalk``,
+       ``runs/eco2/crosstalk.tsv``)
+     - 13,189 register, 12 macro and 187 gate clock pins clocked in both
+       modes at SS and FF
+     - ``make eco2-crosstalk-tied`` (shift at SS): fails on
+       ``spare_g0_4_flop/CLK`` alone
+
+Without the list, each of these checks fails on ECO 2's design, because its
+four used spares are clocked and lie on chain 2. The clock pin count of release
+1.2, which did not look at the spares that it left out, passed even the copy
+with the tied clock.
