@@ -190,6 +190,8 @@ eco2-spares-check: $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory spares SPARE_ODB=$(ECO_FINAL_DIR)/bfr_top.odb SPARE_LIST=$(ECO_OWN_DIR)/spares.tsv USED_SPARES=$(ECO_USED_SPARES)
 	(echo '# spare cells of the ECO design, written by make eco2-spares-check (flow/spare_list.tcl)'; cat $(ECO_OWN_DIR)/spares.tsv) > $(ECO_REPORTS)/spares.tsv
 
+include eco2_checks.mk
+
 # the patched benches on the patched RTL, in continuous integration
 ci-eco2: $(ECO_JSON)
 	signoff run signoff/bfr_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function

@@ -3,12 +3,12 @@
 ECO_RUNS = runs/eco2
 ECO_CHECK_DIR = $(ECO_DIR)/checks
 ECO_ANALYSIS_DIR = $(ECO_DIR)/analysis
-ECO_VIEWS_DIR = $(ECO_DIR)/views
+
 ECO_TIED_DIR = $(ECO_DIR)/tied_spare
 ECO_CHAINS = $(ECO_FINAL_DIR)/scan_chains.tsv
 ECO_CHAIN_SUMMARY = $(ECO_FINAL_DIR)/scan_chain_summary.tsv
 ECO_NETLIST = $(ECO_FINAL_DIR)/bfr_top.v
-ECO_USED_SPARES = $(ECO_FINAL_DIR)/spares_used.tsv
+
 
 ECO2_CHECKS = eco2-check-scan eco2-scan-shift eco2-crosstalk eco2-check-views-scan
 ECO2_FAULTS = eco2-check-scan-tied eco2-scan-shift-tied eco2-crosstalk-tied eco2-check-views-scan-tied

@@ -63,21 +63,12 @@ proc port_net {name} {
   return $net
 }
 
-# spare cells by group and kind
-set spares {}
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_(g\d+_\d+[a-z]?)_(\w+?)(?:_\d)?$} [$inst getName] -> group kind]} {
-    dict lappend spares $kind $inst
-  }
-}
-set used {}
-
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# the point that a new cell serves: the mean of the driver and loads it joins
+# the pins of an existing net: its driver and loads
 proc net_points {net} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -88,39 +79,6 @@ proc net_points {net} {
     lappend points [list [$box xMin] [$box yMin]]
   }
   return $points
-}
-
-proc mean {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    lassign $point px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-}
-
-# nearest free spare of a kind to a point
-proc take_spare {kind point} {
-  lassign $point x y
-  set best {}
-  foreach inst [dict get $::spares $kind] {
-    if {[dict exists $::used [$inst getName]]} {
-      continue
-    }
-    lassign [centre $inst] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $inst]
-    }
-  }
-  if {$best eq {}} {
-    error "eco2: no free spare $kind"
-  }
-  set inst [lindex $best 1]
-  dict set ::used [$inst getName] 1
-  return $inst
 }
 
 # a cut tie: the spare's input leaves its group's tie net
@@ -137,24 +95,6 @@ proc free_input {inst pin} {
   return $iterm
 }
 
-# a gate from a spare: kind, output net name, then input pins and nets
-set cells {}
-proc gate {name kind args} {
-  set points {}
-  foreach {pin net} $args {
-    lappend points {*}[net_points $net]
-  }
-  set inst [take_spare $kind [mean $points]]
-  $inst setDoNotTouch 0
-  set output [odb::dbNet_create $::block "u_regs.eco2_$name"]
-  foreach {pin net} $args {
-    [free_input $inst $pin] connect $net
-  }
-  [$inst findITerm Y] connect $output
-  lappend ::cells [list $name $inst]
-  return $output
-}
-
 # a flip-flop's D pin moves to a new net, and its old net becomes a gate input
 proc take_d {name} {
   set iterm [[inst $name] findITerm D]
@@ -163,8 +103,7 @@ proc take_d {name} {
   return $old
 }
 
-# the inverted or true copy of a register nearest to its loads' mean, from its QN net and the
-# buffers and inverters behind it; empty if there is none of that polarity
+# the inverted or true copies of a register, from its QN net and the buffers and inverters behind it
 proc copy_of {name inverted} {
   set queue [list [pin_net $name QN] 1]
   set found {}
@@ -221,6 +160,7 @@ proc upper_wire {net} {
   return 0
 }
 
+# the copy of a register of the given polarity whose driver lies nearest a point, or empty
 proc signal {name inverted near} {
   set best {}
   lassign $near x y
@@ -246,36 +186,6 @@ proc signal {name inverted near} {
   return [lindex $best 1]
 }
 
-# new flip-flops: spare scan flops on the clock leaf of a neighbour in the register block, and
-# beside it in its scan chain
-set flops {
-  pending_slot_0 {u_regs.pending_slot[0]$_DFFE_PP_}           {u_regs.pending_profile_stored$_DFF_P_}
-  pending_slot_1 {u_regs.pending_slot[1]$_DFFE_PP_}           {u_regs.pending_profile_stored$_DFF_P_}
-  stored_slot_0  {u_regs.stored_slot[0]$_SDFFE_PP0P_}         {u_regs.irq_report$_SDFF_PP0_}
-  stored_slot_1  {u_regs.stored_slot[1]$_SDFFE_PP0P_}         {u_regs.irq_report$_SDFF_PP0_}
-}
-set new_flop {}
-foreach {key register neighbour} $flops {
-  set points [list [centre [inst $neighbour]]]
-  set inst [take_spare flop [mean $points]]
-  $inst setDoNotTouch 0
-  foreach pin {CLK SE} {
-    [free_input $inst $pin] connect [pin_net $neighbour $pin]
-  }
-  free_input $inst D
-  free_input $inst SI
-  set qn [odb::dbNet_create $block "u_regs.eco2_${key}_n"]
-  [$inst findITerm QN] connect $qn
-  dict set new_flop $key [list $inst $qn $register $neighbour]
-  puts "eco2: [$inst getName] serves $register on [[pin_net $neighbour CLK] getName]"
-}
-proc flop_qn {key} {
-  lindex [dict get $::new_flop $key] 1
-}
-proc flop_inst {key} {
-  lindex [dict get $::new_flop $key] 0
-}
-
 # nets of release 1.2 that the new logic reads
 set near_core [centre [inst {u_regs.pending_profile_stored$_DFF_P_}]]
 set near_regs [centre [inst {u_regs.irq_report$_SDFF_PP0_}]]
@@ -284,70 +194,329 @@ set store_n [signal {u_transform.u_xform_ctrl.release_valid$_SDFF_PP0_} 1 $near_
 # The register's QN already runs to its loads in the register block at the slew limit, so the new
 # gates take the event from a spare inverter on the true copy.
 set pending [signal {u_regs.pending_profile_stored$_DFF_P_} 0 $near_regs]
-if {$pending eq {}} {
-  error "eco2: no true copy of u_regs.pending_profile_stored"
-}
 set read_ready_n [signal {u_regs.read_ready$_SDFF_PP0_} 1 $near_read]
+set read_ready [signal {u_regs.read_ready$_SDFF_PP0_} 0 $near_read]
 set reg_reset_n [signal {u_reset_ctrl.reg_rst_n$_DFF_P_} 0 $near_regs]
+foreach bit {0 1} {
+  set slot($bit) [signal "u_transform.u_xform_ctrl.active_slot\[$bit\]\$_DFFE_PP_" 0 $near_core]
+}
+foreach {name value} [list store_n $store_n pending $pending read_ready_n $read_ready_n reg_reset_n $reg_reset_n \
+  slot_0 $slot(0) slot_1 $slot(1)] {
+  if {$value eq {}} {
+    error "eco2: no net for $name"
+  }
+}
 foreach bit {2 3 4 5 6 7} {
   set address($bit) [port_net "axil_araddr\[$bit\]"]
 }
 set arvalid [port_net axil_arvalid]
+set data8 [take_d {u_regs.axil_rdata[8]$_DFFE_PP_}]
+set data9 [take_d {u_regs.axil_rdata[9]$_DFFE_PP_}]
 
-# active slot of the store, true polarity, from the layout or a spare inverter
-foreach bit {0 1} {
-  set register "u_transform.u_xform_ctrl.active_slot\[$bit\]\$_DFFE_PP_"
-  set slot($bit) [signal $register 0 $near_core]
-  if {$slot($bit) eq {}} {
-    set slot($bit) [gate active_slot_$bit inv A [pin_net $register QN]]
-  }
+# The new logic, as cells of a kind with inputs a, b and c, each an existing net or a new one (n:NAME).
+# Weight 3 marks the read path from the address ports, which arrives half a reg_clk period late.
+set cells {}
+proc cell {name type weight args} {
+  lappend ::cells [list $name $type $weight $args]
 }
-if {$reg_reset_n eq {}} {
-  set reg_reset_n [gate reg_reset_n inv A [pin_net {u_reset_ctrl.reg_rst_n$_DFF_P_} QN]]
+set new_flops {pending_slot_0 pending_slot_1 stored_slot_0 stored_slot_1}
+
+# read data: STORED_SLOT in STATUS 9:8, version 0x03 in ID 15:8 (bit 9 is set already)
+# select = accepted read with address bits 7:4 zero; D9 |= select & STATUS & slot 1;
+# D8 |= select & (ID | STATUS & slot 0)
+cell read_data9 inv 3 a n:read_data9_n
+cell read_data9_n aoi21 3 a n:read_select b n:read_term9 c $data9
+cell read_data8 inv 3 a n:read_data8_n
+cell read_data8_n aoi21 3 a n:read_select b n:read_term8 c $data8
+cell read_select nor2 3 a n:read_high_n b n:read_accept_n
+cell read_term9 nor2 3 a n:read_low_n b n:stored_slot_1_n
+cell read_term8 oai21 3 a n:read_low_n b n:stored_slot_0_n c n:read_low_some
+cell read_high_n nand2 3 a n:read_high_67 b n:read_high_45
+cell read_high_67 nor2 3 a $address(7) b $address(6)
+cell read_high_45 nor2 3 a $address(5) b $address(4)
+cell read_accept_n nand2 3 a $arvalid b [expr {$read_ready eq {} ? "n:read_ready" : $read_ready}]
+if {$read_ready eq {}} {
+  cell read_ready inv 1 a $read_ready_n
+}
+cell read_low_n nand2 3 a $address(3) b $address(2)
+cell read_low_some inv 3 a n:read_low_zero
+cell read_low_zero nor2 3 a $address(3) b $address(2)
+
+# register side: loaded with the pending event, cleared by a register reset
+# D = AOI21(pending_n & held_n | reset | pending & slot_n), the last two terms from one OAI21
+cell pending_n inv 1 a $pending
+foreach bit {0 1} {
+  cell stored_d_$bit aoi21 1 a n:pending_n b n:stored_slot_${bit}_n c n:stored_clear_$bit
+  cell stored_clear_$bit oai21 1 a n:pending_n b n:stored_source_$bit c $reg_reset_n
+  cell stored_source_$bit inv 1 a n:pending_slot_${bit}_n
 }
 
 # core side: the slot is taken in the cycle of the store event and held
 # D = store ? slot : held, from AOI21 (store_n & held_n | store & slot_n)
 foreach bit {0 1} {
-  set take [gate pending_take_$bit nor2 A $store_n B $slot($bit)]
-  set d [gate pending_d_$bit aoi21 A1 $store_n A2 [flop_qn pending_slot_$bit] B $take]
-  [[flop_inst pending_slot_$bit] findITerm D] connect $d
+  cell pending_d_$bit aoi21 1 a $store_n b n:pending_slot_${bit}_n c n:pending_take_$bit
+  cell pending_take_$bit nor2 1 a $store_n b $slot($bit)
 }
 
-set pending_n [gate pending_n inv A $pending]
-
-# register side: loaded with the pending event, cleared by a register reset
-# D = AOI21(pending_n & held_n | reset | pending & slot_n), the last two terms from one OAI21
-foreach bit {0 1} {
-  set slot_value [gate stored_source_$bit inv A [flop_qn pending_slot_$bit]]
-  set clear [gate stored_clear_$bit oai21 A1 $pending_n A2 $slot_value B $reg_reset_n]
-  set d [gate stored_d_$bit aoi21 A1 $pending_n A2 [flop_qn stored_slot_$bit] B $clear]
-  [[flop_inst stored_slot_$bit] findITerm D] connect $d
+# new flip-flops on the clock leaf and scan enable of a neighbour in the register block
+set flops {
+  pending_slot_0 {u_regs.pending_slot[0]$_DFFE_PP_}   {u_regs.pending_profile_stored$_DFF_P_}
+  pending_slot_1 {u_regs.pending_slot[1]$_DFFE_PP_}   {u_regs.pending_profile_stored$_DFF_P_}
+  stored_slot_0  {u_regs.stored_slot[0]$_SDFFE_PP0P_} {u_regs.irq_report$_SDFF_PP0_}
+  stored_slot_1  {u_regs.stored_slot[1]$_SDFFE_PP0P_} {u_regs.irq_report$_SDFF_PP0_}
+}
+foreach {key register neighbour} $flops {
+  regexp {^(\w+)_slot_(\d)$} $key -> side bit
+  cell $key flop 1 d n:${side}_d_$bit clock [pin_net $neighbour CLK]
 }
 
-# read selects of ID and STATUS, each including the read's acceptance
-set high_01 [gate read_high_01 nor2 A $address(7) B $address(6)]
-set high_23 [gate read_high_23 nor2 A $address(5) B $address(4)]
-set high_n [gate read_high_n nand2 A $high_01 B $high_23]
-set ready_low [gate read_ready_low nor2 A $high_n B $read_ready_n]
-set accept_n [gate read_accept_n nand2 A $ready_low B $arvalid]
-set status_low_n [gate read_status_low_n nand2 A $address(3) B $address(2)]
-set select_status [gate select_status nor2 A $accept_n B $status_low_n]
-set id_low [gate read_id_low nor2 A $address(3) B $address(2)]
-set id_low_n [gate read_id_low_n inv A $id_low]
-set select_id [gate select_id nor2 A $accept_n B $id_low_n]
+# Spares are chosen for the whole logic at once: each cell first takes the free spare that adds the
+# least weighted wire to what is placed, then moves and swaps go on while they shorten it.
+# Wire is the half perimeter of each new net, and the distance from a cell to the nearest pin of
+# each existing net that it reads. A gate may stand in for another kind with inputs tied together,
+# at a small price, so that scarce kinds near the register block go to the read path.
+set options {
+  nor2  {nor2 {A a B b} aoi21 {A1 a A2 a B b}}
+  nand2 {nand2 {A a B b} oai21 {A1 a A2 a B b}}
+  inv   {inv {A a} nand2 {A a B a} nor2 {A a B a}}
+  aoi21 {aoi21 {A1 a A2 b B c}}
+  oai21 {oai21 {A1 a A2 b B c}}
+  flop  {flop {}}
+}
+set stand_in_price [expr {3 * $dbu}]
 
-# read data: STORED_SLOT in STATUS 9:8, version 0x03 in ID 15:8 (bit 9 is set already)
-set stored_0 [gate stored_value_0 inv A [flop_qn stored_slot_0]]
-set stored_1 [gate stored_value_1 inv A [flop_qn stored_slot_1]]
-set data8 [take_d {u_regs.axil_rdata[8]$_DFFE_PP_}]
-set data9 [take_d {u_regs.axil_rdata[9]$_DFFE_PP_}]
-set new8_n [gate read_data8_new_n aoi21 A1 $select_status A2 $stored_0 B $select_id]
-set old8_n [gate read_data8_old_n inv A $data8]
-[[inst {u_regs.axil_rdata[8]$_DFFE_PP_}] findITerm D] connect [gate read_data8 nand2 A $new8_n B $old8_n]
-set new9_n [gate read_data9_new_n nand2 A $select_status B $stored_1]
-set old9_n [gate read_data9_old_n inv A $data9]
-[[inst {u_regs.axil_rdata[9]$_DFFE_PP_}] findITerm D] connect [gate read_data9 nand2 A $new9_n B $old9_n]
+set spare_kind {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g\d+_\d+[a-z]?_([a-z]+\d*)(?:_\d)?$} [$inst getName] -> kind] && $kind ni {tiehi tielo}} {
+    dict set spare_kind $inst $kind
+    set spare_at($inst) [centre $inst]
+  }
+}
+
+# nets of the new logic: driver and loads by cell, and the existing pins that they drive
+set sinks [dict create n:read_data8 [list [centre [inst {u_regs.axil_rdata[8]$_DFFE_PP_}]]] \
+  n:read_data9 [list [centre [inst {u_regs.axil_rdata[9]$_DFFE_PP_}]]]]
+set members {}
+set reads {}
+set weight {}
+set type {}
+foreach entry $cells {
+  lassign $entry name kind cell_weight inputs
+  dict set type $name $kind
+  dict set weight $name $cell_weight
+  set output [expr {$kind eq "flop" ? "n:${name}_n" : "n:$name"}]
+  dict lappend members $output $name
+  foreach {pin value} $inputs {
+    if {[string match n:* $value]} {
+      dict lappend members $value $name
+    } else {
+      dict lappend reads $name $value
+      if {![info exists points_of($value)]} {
+        set points_of($value) [net_points $value]
+      }
+    }
+  }
+}
+set cell_nets {}
+dict for {net names} $members {
+  set net_weight 1
+  foreach name $names {
+    set net_weight [expr {max($net_weight, [dict get $weight $name])}]
+  }
+  dict set net_weight_of $net $net_weight
+  foreach name [lsort -unique $names] {
+    dict lappend cell_nets $name $net
+  }
+}
+
+proc half_perimeter {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# cost of the terms that touch the given cells, with the spares as now assigned
+proc local_cost {names} {
+  set total 0
+  set nets {}
+  foreach name $names {
+    if {![info exists ::placed($name)]} {
+      continue
+    }
+    lassign $::spare_at($::placed($name)) x y
+    foreach net [dict get $::cell_nets $name] {
+      dict set nets $net 1
+    }
+    if {[dict exists $::reads $name]} {
+      foreach net [dict get $::reads $name] {
+        set nearest {}
+        foreach point $::points_of($net) {
+          set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+          if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        set total [expr {$total + [dict get $::weight $name] * $nearest}]
+      }
+    }
+    if {$::physical($name) ne [lindex [dict get $::options [dict get $::type $name]] 0]} {
+      set total [expr {$total + $::stand_in_price}]
+    }
+  }
+  dict for {net flag} $nets {
+    set points [expr {[dict exists $::sinks $net] ? [dict get $::sinks $net] : {}}]
+    foreach member [dict get $::members $net] {
+      if {[info exists ::placed($member)]} {
+        lappend points $::spare_at($::placed($member))
+      }
+    }
+    if {[llength $points] > 1} {
+      set total [expr {$total + [dict get $::net_weight_of $net] * [half_perimeter $points]}]
+    }
+  }
+  return $total
+}
+
+proc assign {name inst} {
+  set ::placed($name) $inst
+  set ::physical($name) [dict get $::spare_kind $inst]
+  set ::holder($inst) $name
+}
+proc release {name} {
+  unset ::holder($::placed($name))
+  unset ::placed($name)
+}
+proc allowed {name inst} {
+  dict exists [dict get $::options [dict get $::type $name]] [dict get $::spare_kind $inst]
+}
+
+foreach entry $cells {
+  set name [lindex $entry 0]
+  set best {}
+  dict for {inst kind} $spare_kind {
+    if {[info exists holder($inst)] || ![allowed $name $inst]} {
+      continue
+    }
+    assign $name $inst
+    set cost [local_cost [list $name]]
+    release $name
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $inst]
+    }
+  }
+  if {$best eq {}} {
+    error "eco2: no free spare for $name"
+  }
+  assign $name [lindex $best 1]
+}
+set names [lmap entry $cells {lindex $entry 0}]
+set start_cost [local_cost $names]
+
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set gained 0
+  foreach name $names {
+    set here $placed($name)
+    set was [local_cost [list $name]]
+    set best {}
+    dict for {inst kind} $spare_kind {
+      if {[info exists holder($inst)] || ![allowed $name $inst]} {
+        continue
+      }
+      release $name
+      assign $name $inst
+      set cost [local_cost [list $name]]
+      if {$cost < $was && ($best eq {} || $cost < [lindex $best 0])} {
+        set best [list $cost $inst]
+      }
+    }
+    release $name
+    assign $name [expr {$best eq {} ? $here : [lindex $best 1]}]
+    if {$best ne {}} {
+      incr gained
+    }
+  }
+  foreach first $names {
+    foreach second $names {
+      if {$first eq $second} {
+        continue
+      }
+      set one $placed($first)
+      set two $placed($second)
+      if {![allowed $first $two] || ![allowed $second $one]} {
+        continue
+      }
+      set was [local_cost [list $first $second]]
+      release $first
+      release $second
+      assign $first $two
+      assign $second $one
+      if {[local_cost [list $first $second]] < $was} {
+        incr gained
+      } else {
+        release $first
+        release $second
+        assign $first $one
+        assign $second $two
+      }
+    }
+  }
+  if {!$gained} {
+    break
+  }
+}
+puts [format "eco2: spares chosen in %d passes, weighted wire %.1f um from %.1f um at the first choice" \
+  $pass [expr {[local_cost $names] / double($dbu)}] [expr {$start_cost / double($dbu)}]]
+
+# the cells as chosen: dont_touch off, ties cut, and each pin on its net
+set made {}
+foreach entry $cells {
+  lassign $entry name kind
+  set output [expr {$kind eq "flop" ? "n:${name}_n" : "n:$name"}]
+  dict set made $output [odb::dbNet_create $block "u_regs.eco2_[string range $output 2 end]"]
+}
+proc net_of {value} {
+  expr {[string match n:* $value] ? [dict get $::made $value] : $value}
+}
+set new_flop {}
+set gates {}
+foreach entry $cells {
+  lassign $entry name kind cell_weight inputs
+  set inst $placed($name)
+  set pins [dict get [dict get $options $kind] $physical($name)]
+  if {$kind eq "flop"} {
+    set register [lindex $flops [expr {[lsearch -exact $flops $name] + 1}]]
+    set neighbour [lindex $flops [expr {[lsearch -exact $flops $name] + 2}]]
+    foreach pin {CLK SE D SI} {
+      free_input $inst $pin
+    }
+    [$inst findITerm CLK] connect [dict get $inputs clock]
+    [$inst findITerm SE] connect [pin_net $neighbour SE]
+    [$inst findITerm D] connect [net_of [dict get $inputs d]]
+    [$inst findITerm QN] connect [dict get $made n:${name}_n]
+    dict set new_flop $name [list $inst [dict get $made n:${name}_n] $register $neighbour]
+    puts "eco2: [$inst getName] serves $register on [[pin_net $neighbour CLK] getName]"
+    continue
+  }
+  $inst setDoNotTouch 0
+  foreach {pin letter} $pins {
+    [free_input $inst $pin] connect [net_of [dict get $inputs $letter]]
+  }
+  [$inst findITerm Y] connect [dict get $made n:$name]
+  lappend gates [list $name $inst]
+  if {$physical($name) ne $kind} {
+    puts "eco2: [$inst getName] stands in for $kind $name"
+  }
+}
+[[inst {u_regs.axil_rdata[8]$_DFFE_PP_}] findITerm D] connect [dict get $made n:read_data8]
+[[inst {u_regs.axil_rdata[9]$_DFFE_PP_}] findITerm D] connect [dict get $made n:read_data9]
+set cells $gates
+
+proc flop_qn {key} {
+  lindex [dict get $::new_flop $key] 1
+}
+proc flop_inst {key} {
+  lindex [dict get $::new_flop $key] 0
+}
 
 # scan: the new flops follow their neighbour in its chain, in the order of the table above
 set chains [split [string trim [read [open $::env(BFR_START_CHAINS)]]] \n]
