@@ -104,6 +104,12 @@ eco2-picture: $(ECO_FINAL_DEF) flow/eco2/picture.tcl flow/eco2/draw.py
 	  || (tail -20 $(ECO_DIR)/picture.log; exit 1)
 	$(PYTHON_EXE) flow/eco2/draw.py $(ECO_DIR)/picture.tsv doc/images/eco2.png doc/images/eco2_registers.png 70 0 150 50
 
+# metal and via layers whose wiring the ECO changed
+.PHONY: eco2-layers
+eco2-layers: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_REPORTS)
+	python3 flow/eco2/layers.py $(FINAL_DEF) $(ECO_FINAL_DEF) $(ECO_REPORTS)/layers.txt
+
 # ECO 2 after release 1.2: its start database's digest, patched sources, layout, views, sign-off and own checks
 .PHONY: eco2-signoff
 eco2-signoff:
@@ -112,6 +118,7 @@ eco2-signoff:
 	$(MAKE) eco2-synth
 	$(MAKE) eco2
 	$(MAKE) eco2-views-built
+	$(MAKE) eco2-layers
 	signoff run signoff/bfr_eco2.toml --out build/signoff/eco2 $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) eco2-own-verdict || status=1; exit $$status
 
