@@ -302,3 +302,65 @@ a new layout of release 1.1's function, and its sign-off runs are 021
        clock pin has no clock.
      - ``make crosstalk`` and ``make crosstalk-check`` in both modes, and
        ``make crosstalk-bad``, which fails with one gate's output unclocked
+
+Release 1.3 (ECO 2, stored slot, metal-only)
+--------------------------------------------
+
+The review of ECO 2's plan found S1 to S4. Release 1.3 is release 1.2 with
+ECO 2 made on its routed database by metal and via layers alone. Its layout
+is run 023, and its sign-off runs are 024 (``--record``) and 025
+(``--release``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - SLOT_VALID is set at core edge t and STORED_SLOT changes with REPORT at
+       t + 2 or t + 3. A STATUS read accepted in between shows the new slot
+       valid while STORED_SLOT still names the previous store, so software
+       that reads one STATUS word takes the wrong order of stores.
+     - medium
+     - The interface states that STORED_SLOT follows SLOT_VALID by up to two
+       reg_clk cycles and is current once REPORT reads 1.
+     - the patched bench's reads of STATUS in each reg_clk cycle from the
+       store to REPORT in both reg_clk phases, and the report delay bench's
+       check that STORED_SLOT changes at the edge that sets REPORT (failing
+       with one register more on the slot's path, ``make
+       eco2-report-delay-late``), runs 024 and 025
+   * - S2
+     - Routed databases are not committed, so ``make signoff`` rebuilds
+       release 1.2 and ``[frozen]`` compares the ECO only with that rebuild.
+       A rebuild with another kit, other tools or another set-up would give an
+       ECO whose metal masks do not fit release 1.2's wafers.
+     - high
+     - A digest of release 1.2's final database with the tool and kit
+       versions is committed with its generator, and the ECO stops when the
+       rebuilt database differs from it.
+     - ``make base-digest-check`` ahead of the ECO in ``make signoff``, and
+       ``make base-digest-bad``, which fails on one cell moved by one site
+   * - S3
+     - Every spare gate and its group's tie nets are dont_touch, so the
+       database refuses to cut a tie and the ECO cannot start.
+     - low
+     - Only the spares that the ECO uses lose dont_touch; a tie net is opened
+       for the cut alone.
+     - ``make eco2-spares-check`` (every unused spare gate still dont_touch,
+       every used one not), ``runs/eco2/spares.tsv`` and sign-off ``frozen``
+       base layers, run 023
+   * - S4
+     - Spare flip-flops have their clocks tied low. A clock-pin check that
+       keeps excluding a used spare by name would hide a new flip-flop left
+       unclocked.
+     - low
+     - The crosstalk analysis keeps counting unused spares apart, and the
+       scan checks, the scan chain file and that analysis take the used spares
+       as registers.
+     - ``make eco2-check-scan``, ``eco2-scan-shift``, ``eco2-check-views-scan``
+       and ``eco2-crosstalk``, and their ``-tied`` faults, each of which fails
+       on a used spare flip-flop with its clock tied low again

@@ -553,6 +553,84 @@ together. The ECO's own sign-off configuration keeps ports, pins, outline,
 placement and the clock tree through its ``[frozen]`` table, with the new
 sinks as its named exceptions.
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+ECO 2 (release 1.3) changes release 1.2's routed database on its metal and
+via layers alone, with the spare cells of that layout. The RTL, bench and
+four-state bench changes are patches in ``eco/``; ``make eco2-sources``
+applies them to a copy in ``build/eco2/src`` and ``make eco2-synth``
+synthesizes it as release 1.2 was. ``make eco2`` runs the steps below in the
+flow variant ``eco2``, then the flow's final report and GDS merge, and copies
+the results to ``build/eco2/final``. Each step is a session of its own that
+writes what the next one reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Step
+     - What it does
+   * - ``flow/eco2/stored_slot.tcl``
+     - chooses the spares, cuts their ties, connects the new logic and the
+       scan links, writes the chain table, the used spares and the list of
+       nets whose connections changed, and destroys those nets' wires
+       (``eco2_edit.odb`` and ``.def``)
+   * - ``flow/eco2/route_changed.tcl``
+     - scratch session: every other routed net becomes a special net with its
+       shapes as special wires, and the changed nets alone are routed
+       globally and in detail on M2 to M5 (``eco2_route.def``)
+   * - ``flow/eco2/splice_nets.py``
+     - puts the changed nets' new wiring into the edited DEF in place of their
+       entries; every other net keeps release 1.2's text
+   * - ``flow/eco2/import.tcl``
+     - reads the spliced DEF into a database with the libraries in release
+       1.2's order and restores the dont_touch marks, which a DEF does not
+       carry; the rule checks that the database writes the same DEF back
+   * - ``flow/eco2/timing.tcl``
+     - times the whole design at both corners on extracted wires, with the
+       paths through the new cells, and counts slew and load violations
+
+The router moves routed nets to make way, so routed in place it would change
+wires far from the edit. Held as special wires, release 1.2's nets are only
+obstacles to it. The changed nets are routed no higher than M5, and the edit
+step stops if any net whose connections change has wire above M5, so that the
+masks of V5 and M6 to M9 stay as they are. A register copy with wire above M5
+is therefore not tapped: the active slot is taken from the D nets of
+``ps_rd_slot`` rather than of ``drain_slot``, whose wires reach M6.
+
+Every spare gate and its group's tie nets are dont_touch, so the database
+refuses to cut a tie (review item S3). The edit clears the mark of a used gate
+for good and that of a tie net only for the cut. Spare flip-flops carry no
+mark, since the tree builder stops on a dont_touch register.
+
+Spares are chosen for the whole logic at once. Each new cell first takes the
+free spare that adds the least weighted wire to what is already chosen; moves
+and swaps then go on while they shorten it. Wire is the half perimeter of each
+new net and the distance from a cell to the nearest pin of each existing net
+that it reads. The read path from the address ports, which arrives half a
+reg_clk period late, weighs three times as much. A NOR2 or NAND2 may be served
+by an AOI21 or OAI21 with two inputs joined, and an inverter by a NAND2 or
+NOR2, at a price of 3 um, so that scarce kinds near the register block can go
+to the read path. A first version that took the nearest spare of each kind in
+turn spread the read path over four groups, and with neighbours timed it
+missed setup at SS by 246 ps on ``u_regs.axil_rdata[9]`` (run 023).
+
+The new flip-flops take their clock and scan enable from a neighbour in the
+register block, so each sits on the ungated branch of its domain, as the
+patched RTL gives it, and each follows that neighbour in its scan chain.
+Their synchronous reset and hold are gates in the D path. The used spares are
+listed in ``spares_used.tsv`` beside the final files, and the scan checks, the
+scan chain file and the crosstalk analysis take them as registers through
+``USED_SPARES`` (verification plan, section ECO 2: used spare flip-flops).
+
+``make eco2-signoff`` (part of ``make signoff``) checks release 1.2's rebuilt
+database against its digest first, then builds the ECO, its views and the
+layer report (``make eco2-layers``, ``runs/eco2/layers.txt``), and runs
+sign-off with ``signoff/bfr_eco2.toml`` and the ECO's own checks
+(``make eco2-own-verdict``). ``make eco2-picture`` draws the used spares and
+the nets routed again (``doc/images/eco2.png``).
+
 Base layers of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -771,6 +771,97 @@ What changes for the SoC top
   from release 1.2's file.
 - ID still reads version 0x02, since the function is that of release 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 2, the stored slot, made on the metal and
+via layers of release 1.2's routed database with the spare cells of that
+layout. A chip built from release 1.2's base layers takes release 1.3 with new
+masks for M1 to M5 and V1 to V4 only. No cell is added, removed, moved or
+resized, fill and decap included, and the wires and vias of V5 and M6 to M9
+are those of release 1.2 (sign-off's ``frozen`` check of the ECO holds base
+layers, placement, clock tree, ports, pins, pin order, outline and these
+layers against release 1.2's final database). Figures come from the ECO's
+layout, run 023.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Release 1.3 against release 1.2
+   * - Base layers, cells, fill and decap
+     - unchanged
+   * - M1, V1, M2, V2, M3, V3, M4, V4, M5
+     - changed: 62 nets routed again (``runs/eco2/layers.txt``)
+   * - V5, M6, V6, M7, V7, M8, V8, M9
+     - unchanged
+
+Register change
+~~~~~~~~~~~~~~~
+
+ID reads version 0x03 in bits 15:8. STATUS bits 9:8 (STORED_SLOT) give the
+slot of the latest profile store (interface, sections Registers and
+Interrupt). STORED_SLOT changes at the reg_clk edge that sets REPORT for the
+same store, so it is current once REPORT reads 1. SLOT_VALID leads it by one or
+two reg_clk cycles, so software that orders stores by STORED_SLOT reads it
+after REPORT, not from the STATUS word that first shows the new valid bit.
+A register reset clears STORED_SLOT and a core reset keeps it.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO uses 29 spare cells of six groups around the register block: four
+flip-flops, six AOI21, three OAI21, seven NOR2, three NAND2 and six INV.
+Only these lost their dont_touch mark. Their tie connections were cut, and
+every input of a used gate carries a signal, so none stays tied. The spares that remain (``runs/eco2/spares.tsv``, written
+by ``make eco2-spares-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+   * - Groups left whole
+     - 47 of 53
+   * - Free flip-flops
+     - 49
+   * - Groups with at least one free gate
+     - 52 (g0_4 has none left)
+   * - Farthest row site from a free flip-flop
+     - 28.7 um
+   * - Farthest row site from a group with free gates
+     - 28.6 um
+
+The used cells by group are g0_3 (4), g0_4 (8), g0_5 (3), g1_3 (3), g1_4 (7)
+and g1_5 (4). A later ECO near the register block must reach about 29 um for
+its first flip-flop, against 18.2 um in release 1.2.
+
+Scan and test program
+~~~~~~~~~~~~~~~~~~~~~
+
+The four new registers are the spare flip-flops ``spare_g1_3_flop`` and
+``spare_g1_5_flop`` (the slot held in the core_clk domain) and
+``spare_g1_4_flop`` and ``spare_g0_5_flop`` (STORED_SLOT, reg_clk). Each is
+clocked from the clock leaf of its neighbour in the register block, and is
+stitched into scan chain 2 beside it: the first two follow
+``u_regs.pending_profile_stored``, the other two follow ``u_regs.irq_report``.
+Chain 2 grows from 1,712 to 1,716 flip-flops and stays even, so its polarity
+at ``scan_out[2]`` is unchanged, and the longest chain (chain 1, 1,718) is
+unchanged. The scan chain file of release 1.3 gives the new order and names
+the 49 spare flip-flops that stay unchained. The test program must take the
+order of chain 2 from that file.
+
+What changes for the SoC top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing at the ports, pins, outline, supply pins or keep-out.
+- The LEF abstract is that of release 1.2. The GDS, netlist, SPEF, timing
+  models, SDC files, scan chain file and power summary are rebuilt from the
+  ECO's routed database; the committed LEF and Liberty views stand in
+  ``views/eco2/``. Two clock leaves gained two sinks each, and 62 nets were
+  routed again, so the top takes release 1.3's timing models.
+- Software tells release 1.3 by ID version 0x03.
+
 Not analysed
 ------------
 
