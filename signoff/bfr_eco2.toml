@@ -68,8 +68,8 @@ built = "build/eco2/views/bfr_top_*.lib"
 start = "build/bfr/final/bfr_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_g1_3_flop", "spare_g1_5_flop", "spare_g1_4_flop", "spare_g0_5_flop"]
-reason = "the four spare flip-flops that hold the stored slot become sinks of the clock leaves of their neighbours in the register block, pending_profile_stored on core_clk and irq_report on reg_clk"
+except = ["spare_g1_3_flop", "spare_g2_5_flop", "spare_g0_4_flop", "spare_g0_3_flop"]
+reason = "the four spare flip-flops that hold the stored slot become new sinks of the clock tree, each on the leaf nearest it of the ungated core_clk branch (pending slot) or of reg_clk (STORED_SLOT), as the patched RTL gives them"
 
 [[goal]]
 figure = "cells_added"

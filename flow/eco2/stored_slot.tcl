@@ -265,9 +265,28 @@ set flops {
   stored_slot_0  {u_regs.stored_slot[0]$_SDFFE_PP0P_} {u_regs.irq_report$_SDFF_PP0_}
   stored_slot_1  {u_regs.stored_slot[1]$_SDFFE_PP0P_} {u_regs.irq_report$_SDFF_PP0_}
 }
+# Any leaf of the neighbour's branch serves, and the one nearest the chosen spare is taken. A leaf
+# stretched to a spare about 40 um away broke the clock slew limit at TT (63.8 ps against 60), so a
+# spare flop more than 20 um from every leaf pin of its branch is not taken.
+set clock_reach [expr {20 * $dbu}]
 foreach {key register neighbour} $flops {
   regexp {^(\w+)_slot_(\d)$} $key -> side bit
-  cell $key flop 1 d n:${side}_d_$bit clock [pin_net $neighbour CLK]
+  set leaf [[pin_net $neighbour CLK] getName]
+  if {![regexp {^clknet_leaf_\d+_(.*)$} $leaf -> branch]} {
+    error "eco2: $neighbour is clocked by $leaf, which is no leaf of the tree"
+  }
+  if {![info exists leaves($branch)]} {
+    set leaves($branch) {}
+    set points_of(leaves:$branch) {}
+    foreach net [$block getNets] {
+      if {[regexp "^clknet_leaf_\\d+_$branch\$" [$net getName]] && ![upper_wire $net]} {
+        lappend leaves($branch) $net
+        lappend points_of(leaves:$branch) {*}[net_points $net]
+      }
+    }
+    puts "eco2: [llength $leaves($branch)] leaves of the branch of $leaf without wire above $top_layer"
+  }
+  cell $key flop 1 d n:${side}_d_$bit clock leaves:$branch
 }
 
 # Spares are chosen for the whole logic at once: each cell first takes the free spare that adds the
@@ -349,6 +368,7 @@ proc local_cost {names} {
     }
     if {[dict exists $::reads $name]} {
       foreach net [dict get $::reads $name] {
+        set factor [expr {[string match leaves:* $net] ? 10 : 1}]
         set nearest {}
         foreach point $::points_of($net) {
           set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
@@ -356,7 +376,10 @@ proc local_cost {names} {
             set nearest $distance
           }
         }
-        set total [expr {$total + [dict get $::weight $name] * $nearest}]
+        set total [expr {$total + $factor * [dict get $::weight $name] * $nearest}]
+        if {$factor > 1 && $nearest > $::clock_reach} {
+          set total [expr {$total + 1000 * $::dbu * $::dbu}]
+        }
       }
     }
     if {$::physical($name) ne [lindex [dict get $::options [dict get $::type $name]] 0]} {
@@ -489,12 +512,23 @@ foreach entry $cells {
     foreach pin {CLK SE D SI} {
       free_input $inst $pin
     }
-    [$inst findITerm CLK] connect [dict get $inputs clock]
+    lassign $spare_at($inst) x y
+    set best {}
+    foreach net $leaves([string range [dict get $inputs clock] 7 end]) {
+      foreach point [net_points $net] {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $net]
+        }
+      }
+    }
+    [$inst findITerm CLK] connect [lindex $best 1]
     [$inst findITerm SE] connect [pin_net $neighbour SE]
     [$inst findITerm D] connect [net_of [dict get $inputs d]]
     [$inst findITerm QN] connect [dict get $made n:${name}_n]
     dict set new_flop $name [list $inst [dict get $made n:${name}_n] $register $neighbour]
-    puts "eco2: [$inst getName] serves $register on [[pin_net $neighbour CLK] getName]"
+    puts [format "eco2: %s serves %s on %s, %.1f um from its nearest pin" [$inst getName] $register \
+      [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
     continue
   }
   $inst setDoNotTouch 0
