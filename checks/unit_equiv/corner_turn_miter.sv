@@ -288,16 +288,75 @@ module corner_turn_miter (
 
   // ports
   always_comb begin
-    assert (ct_wr_ready_after == ct_wr_ready_before);
-    assert (ct_free_after == ct_free_before);
-    assert (ct_report_done_after == ct_report_done_before);
-    assert (job_valid_after == job_valid_before);
-    assert (job_buffer_after == job_buffer_before);
-    assert (job_slot_after == job_slot_before);
-    assert (job_auto_after == job_auto_before);
+    port_ct_wr_ready: assert (ct_wr_ready_after == ct_wr_ready_before);
+    port_ct_free: assert (ct_free_after == ct_free_before);
+    port_ct_report_done: assert (ct_report_done_after == ct_report_done_before);
+    port_job_valid: assert (job_valid_after == job_valid_before);
+    port_job_buffer: assert (job_buffer_after == job_buffer_before);
+    port_job_slot: assert (job_slot_after == job_slot_before);
+    port_job_auto: assert (job_auto_after == job_auto_before);
     if (lane_compared && from_address_lane) begin
-      assert (rd_lane_data_after == rd_lane_data_before);
+      port_rd_lane_data: assert (rd_lane_data_after == rd_lane_data_before);
     end
   end
+
+`ifdef COVER
+  // a word written at the port comes back at the lane data of both releases
+  // The bank is a free choice like the address, and the word must differ from the one that the
+  // location held at power-up, so that only the write can have put it there.
+  logic [2:0]  cover_bank;
+  logic [63:0] power_up_word;
+
+  always_ff @(posedge clk) begin
+    cover_bank    <= cover_bank;
+    power_up_word <= power_up_word;
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_power_up
+    always_comb begin
+      if (!started && cover_bank == 3'(bank)) begin
+        assume (power_up_word == u_before.g_bank[bank].u_bank.u_macro.mem[address]);
+      end
+    end
+  end
+
+  // the write side places word word_count of tone ct_wr_index in the buffer that it fills
+  logic [2:0] write_count;
+  logic       write_target;
+  logic       write_taken;
+  logic       read_taken;
+
+  assign write_count  = u_before.word_count;
+  assign write_target = u_before.target_buffer;
+
+  assign write_taken = rst_n & fe_rst_n & ct_wr_valid & ~ct_wr_abort
+    & ({write_target, ct_wr_index[2:1]} == cover_bank)
+    & ({ct_wr_index[5:3], ct_wr_index[0], write_count} == address);
+  assign read_taken  = rst_n & rd_valid & rd_lane_enable
+    & ({rd_buffer, rd_tone[2:1]} == cover_bank)
+    & ({rd_tone[5:3], rd_tone[0], rd_lane_word} == address);
+
+  // the read reaches rd_lane_data at the third edge after it is taken
+  logic        written = 1'b0;
+  logic [63:0] written_word;
+  logic [3:0]  read_pending = 4'b0000;
+
+  always_ff @(posedge clk) begin
+    if (write_taken) begin
+      written      <= 1'b1;
+      written_word <= ct_wr_matrix[64*write_count +: 64];
+    end
+    if (!rst_n) begin
+      read_pending <= 4'b0000;
+    end else begin
+      read_pending <= {read_pending[2:0], read_taken & written};
+    end
+  end
+
+  always_comb begin
+    written_read: cover (read_pending[3] && written_word != power_up_word
+      && rd_lane_data_before == written_word && rd_lane_data_after == written_word);
+  end
+`endif
 
 endmodule

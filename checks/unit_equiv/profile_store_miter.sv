@@ -176,8 +176,57 @@ module profile_store_miter (
 
   always_comb begin
     if (from_address_data) begin
-      assert (rd_data_after == rd_data_before);
+      port_rd_data: assert (rd_data_after == rd_data_before);
     end
   end
+
+`ifdef COVER
+  // a word written at the port comes back at the read-data port of both releases
+  // The slot is a free choice like the address, and the word must differ from the one that the
+  // location held at power-up, so that only the write can have put it there.
+  logic [1:0]  cover_slot;
+  logic [63:0] power_up_word;
+
+  always_ff @(posedge clk) begin
+    cover_slot    <= cover_slot;
+    power_up_word <= power_up_word;
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_power_up
+    always_comb begin
+      if (!started && cover_slot == 2'(bank)) begin
+        assume (power_up_word == u_before.g_bank[bank].u_bank.u_macro.mem[address]);
+      end
+    end
+  end
+
+  logic write_taken;
+  logic read_taken;
+
+  assign write_taken = rst_n & wr_valid & (wr_slot == cover_slot) & (wr_addr == address);
+  assign read_taken  = rst_n & rd_valid & ~wr_valid & (rd_slot == cover_slot) & (rd_addr == address);
+
+  // the read reaches rd_data at the third edge after it is taken
+  logic        written = 1'b0;
+  logic [63:0] written_word;
+  logic [3:0]  read_pending = 4'b0000;
+
+  always_ff @(posedge clk) begin
+    if (write_taken) begin
+      written      <= 1'b1;
+      written_word <= wr_data;
+    end
+    if (!rst_n) begin
+      read_pending <= 4'b0000;
+    end else begin
+      read_pending <= {read_pending[2:0], read_taken & written};
+    end
+  end
+
+  always_comb begin
+    written_read: cover (read_pending[3] && written_word != power_up_word
+      && rd_data_before == written_word && rd_data_after == written_word);
+  end
+`endif
 
 endmodule
