@@ -7,7 +7,7 @@ UNIT_EQUIV_MODULES = bfr_clock_gate bfr_sram_128x64 bfr_sram_256x64 bfr_corner_t
 UNIT_EQUIV_PATTERN = bfr_clock_gate|bfr_sram_128x64|bfr_sram_256x64|bfr_corner_turn|bfr_profile_store
 UNIT_EQUIV_TIMEOUT = 3600
 
-.PHONY: unit-equiv unit-equiv-bad unit-equiv-sources
+.PHONY: unit-equiv unit-equiv-bad unit-equiv-sources unit-equiv-corner-turn unit-equiv-others
 
 # release 1.1's units, renamed so that both releases stand in one design
 $(UNIT_EQUIV_SOURCES)/release11.sv:
@@ -25,21 +25,33 @@ $(UNIT_EQUIV_SOURCES)/dropped_write/bfr_sram_%.sv: rtl/bfr_sram_%.sv
 unit-equiv-sources: $(UNIT_EQUIV_SOURCES)/release11.sv \
   $(UNIT_EQUIV_SOURCES)/dropped_write/bfr_sram_128x64.sv $(UNIT_EQUIV_SOURCES)/dropped_write/bfr_sram_256x64.sv
 
-# one proof task of one unit: $(1) unit, $(2) task
-# Only the status that the task must end with passes, so an error, a time-out or an undecided
-# run fails the target.
+# one task of one unit: $(1) unit, $(2) task, $(3) status that passes
+# Only the status that the task must end with passes, so an error, a time-out, an undecided
+# run or an unreached cover fails the target.
 define unit_equiv_task
 	rm -rf $(UNIT_EQUIV_RUNS)/$(1)_$(2)
 	cd checks/unit_equiv && timeout $(UNIT_EQUIV_TIMEOUT) sby -f -d $(UNIT_EQUIV_RUNS)/$(1)_$(2) $(1).sby $(2) \
 	  > /dev/null 2>&1 || true
-	grep -E "summary: (Elapsed clock|.*failed assertion|successful)|DONE" $(UNIT_EQUIV_RUNS)/$(1)_$(2)/logfile.txt \
+	grep -E "summary: (Elapsed clock|.*failed assertion|.*reached cover|successful)|DONE" $(UNIT_EQUIV_RUNS)/$(1)_$(2)/logfile.txt \
 	  | sed 's/^.*\] //'
 	test -e $(UNIT_EQUIV_RUNS)/$(1)_$(2)/$(3)
 
 endef
 
+# The corner turn's proof (two solver processes) runs beside the other tasks (at most two), so
+# that the whole check takes about eight minutes on four threads.
 unit-equiv: unit-equiv-sources
-	$(foreach unit,$(UNIT_EQUIV_UNITS),$(call unit_equiv_task,$(unit),proof,PASS))
+	$(MAKE) --no-print-directory -j 2 -O unit-equiv-corner-turn unit-equiv-others
+
+unit-equiv-corner-turn: unit-equiv-sources
+	$(call unit_equiv_task,corner_turn,proof,PASS)
+
+unit-equiv-others: unit-equiv-sources
+	$(call unit_equiv_task,corner_turn,cover,PASS)
+	$(call unit_equiv_task,sram_128x64,proof,PASS)
+	$(call unit_equiv_task,sram_256x64,proof,PASS)
+	$(call unit_equiv_task,profile_store,proof,PASS)
+	$(call unit_equiv_task,profile_store,cover,PASS)
 
 unit-equiv-bad: unit-equiv-sources
 	$(foreach unit,$(UNIT_EQUIV_UNITS),$(call unit_equiv_task,$(unit),dropped_write,FAIL))
