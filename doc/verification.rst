@@ -1060,7 +1060,7 @@ most of it in the base case.
        or ``test_en`` high)
    * - ``bfr_profile_store``
      - ``rd_data``
-     - every cycle
+     - whenever the word that it last captured came from the chosen address
    * - ``bfr_corner_turn`` (``LANES`` = 1)
      - ``ct_wr_ready``, ``ct_free``, ``ct_report_done``, ``job_valid``,
        ``job_buffer``, ``job_slot``, ``job_auto``
@@ -1100,20 +1100,86 @@ the reference form (tools/excerpts/unit_equiv.txt), and with the macros as
 black boxes it compares them at their pins, which cannot show that a gated
 macro clock drops no write.
 
+Covers
+~~~~~~
+
+A pass says nothing about the traces that the assumptions exclude, so the
+miters of the corner-turn and the profile store each have a cover
+``written_read``, which ``make unit-equiv`` runs as the task ``cover`` with
+the assumptions of the proof. For this task the miter is read with ``COVER``
+defined, which adds a bank (the slot, in the profile store) chosen by the
+solver and held like the address, and the word that this location held at
+power-up. The cover is reached when a read of the location, taken at the
+unit's read port after a write to it was taken at the write port, brings the
+written word to the read-data port of both releases (``rd_data``, or
+``rd_lane_data`` of an enabled lane), and that word differs from the one held
+at power-up. The task runs to 18 steps and fails if the cover is not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Reached
+     - Trace
+   * - ``bfr_profile_store``
+     - step 17
+     - write taken at the fifth rising edge (step 9), read of that word at the
+       sixth (step 11), ``rd_data`` of both releases equal to it from the
+       ninth (step 17)
+   * - ``bfr_corner_turn``
+     - step 17
+     - word 0 of tone 58 written into bank 1 at the fifth rising edge, read on
+       the enabled lane at the sixth, ``rd_lane_data`` of both releases equal
+       to it from the ninth
+
+Step 17 is the earliest possible. The reset is low for the first four edges, a
+write taken at the fifth reaches the macro at the sixth, and a read taken at
+the sixth reaches the read-data port three edges later. The proofs' base case
+of eight steps therefore ends in the reset and reaches no such read. The
+induction step holds for any eight steps that start in a state where the
+assertions hold, so the pass also covers these traces, but the depth does not
+reach them from reset. The profile-store proof with a depth of 18 steps passed,
+and its base case took 11 min 26 s (the induction step 33 s), which is more
+than ``make unit-equiv`` may take. At eight steps the corner-turn's base case
+takes 3 min 5 s against the profile store's 36 s, and each further step costs
+it more, so both proofs stay at eight steps.
+
+The check was seen to fail once. Run by the same make rule with its depth cut
+to 17 steps, the profile-store cover task ended with ``DONE (FAIL, rc=2)`` and
+``written_read`` unreached, and make stopped with an error.
+
 Dropped-write mutants
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make unit-equiv-bad`` runs every proof on a wrapper whose macro gate enable is
 ``ce & ~(we & addr == 0)``, which drops every write to address 0, as a bounded
-check of 30 steps. The target passes only if each proof fails. For the
-corner-turn and the profile store the mutant sits in each of their banks. The
-wrapper checks go on after the first failure (``--keep-going``), so that the
-failure of ``rdata`` at the port is also seen. The two larger units stop at the
-first step with a failing assertion, where the chosen macro word or the macro
-output of a bank differs.
+check of 30 steps. The target passes only if each proof fails. The reset holds
+the macro gate open, so the mutant can drop a write only from the fifth rising
+edge on, which is step 9.
+
+The wrapper checks go on after the first failure (``--keep-going``), so that
+the failure of ``rdata`` at the port is also seen. In the corner-turn and the
+profile store the mutant sits in every bank, and their checks keep only the
+comparisons of the unit's outputs (the assertions named ``port_*``). The
+equality of internal registers and macro words, and the wrappers' own
+assertions, are removed from these runs, because they fail first
+(``macro_edge`` at step 10, the macro word at step 11) and end the check
+before the dropped word can reach a port. The corner-turn's ``lane_read``
+remains an assumption. Each run then fails at step 17, the step at which the
+cover is reached, on the read-data port.
+
+The corner-turn run checks its assertions from step 17 on (the option
+``skip``). In this mutant no output can differ earlier, for the reason given
+with the covers. A trial that checked every step took 6 min to reach step 14,
+each step taking longer than the one before, so it would have overrun the time
+of the target.
 
 Results
 ~~~~~~~
+
+The runs below were made on commit dfae44f, on a machine with a load of about
+20 on 15 cores. ``make unit-equiv`` runs the corner-turn proof beside the other
+tasks (four solver processes at most).
 
 .. list-table::
    :header-rows: 1
@@ -1134,23 +1200,23 @@ Results
      - 1 s
      - fail, macro word and output at step 9, ``macro_edge`` at step 10,
        ``rdata`` at step 11
-     - 3 s
+     - 4 s
    * - ``bfr_profile_store``
-     - pass, k-induction
-     - 46 s
-     - fail, macro word and output at step 11
-     - 110 s
+     - pass, k-induction; cover reached at step 17
+     - 70 s; 21 s
+     - fail, ``port_rd_data`` at step 17
+     - 81 s
    * - ``bfr_corner_turn``
-     - pass, k-induction
-     - 7 min 12 s
-     - fail, macro output at step 11
-     - 16 min 29 s
+     - pass, k-induction; cover reached at step 17
+     - 8 min 53 s; 7 min 14 s
+     - fail, ``port_rd_lane_data`` at step 17 (checked from step 17)
+     - 10 min 6 s
 
-``make unit-equiv`` took 8 min 4 s in all, and ``make unit-equiv-bad`` 18 min
-29 s. The times are wall-clock times. Each proof runs its base case and its
-induction in two processes, and each bounded check in one. A step is half a
-clock cycle. The reset holds the macro gate open, so the mutant can drop a write
-only from the fifth rising edge on, which is step 9.
+``make unit-equiv`` took 8 min 54 s in all, and ``make unit-equiv-bad`` 11 min
+37 s. The times are wall-clock times. Each proof runs its base case and its
+induction in two processes, and each cover and bounded check in one. A step is
+half a clock cycle. On a lightly loaded machine, the corner-turn proof took
+7 min 12 s and its cover 6 min 34 s.
 
 Assertions
 ~~~~~~~~~~
@@ -1235,10 +1301,9 @@ Not checked in release 1.2:
 
 - The proofs with ``LANES`` other than 1.
 - Sign-off's coverage and mutant checks with the new assertions.
-- A port-level failure of the dropped-write mutants of the corner-turn and the
-  profile store, since their bounded checks stop at the first failing
-  assertion.
-- A cover run showing that the corner-turn proof reaches the compared lane
-  data under its assumption.
+- A base case of the corner-turn and profile-store proofs deep enough to reach
+  a read of a written word at the read-data port (step 17, against a depth of
+  8 steps). The covers show that their assumptions allow it.
+- The corner-turn mutant's port comparisons in steps 0 to 16.
 - The assertion mutants in the other bench tests, and in Verilator except for
   ``read_edge_128``.
