@@ -188,10 +188,12 @@ Known weaknesses, not targets:
 - TT was not timed with crosstalk.
 - The hold margin rests on two layouts (release 1.0's and 1.2's); the
   difference of their losses (0.1 ps) stands in for a rebuild spread of hold.
-- The unit proofs cover the corner turn at one lane (two butterfly units),
-  and no cover run shows that its proof reaches a compared read. For the
-  corner turn and the profile store, the dropped-write mutants fail at the
-  macro's word, not yet at the unit's ports.
+- The unit proofs cover the corner turn at one lane (two butterfly units).
+  Their depth of eight steps ends inside the reset, while a written word
+  first reaches the read-data port of the corner turn or the profile store at
+  step 17, where the covers reach it. A base case that deep took 11 minutes
+  for the profile store alone. The corner turn's dropped-write run checks its
+  ports only from that step on.
 - Release 1.1's netlist reads two corner-turn banks in some read cycles where
   the RTL reads one (0.76% against 0.51% of cycles). The outputs agree and
   sign-off's equivalence passed, so it costs power only; the cause in
