@@ -13,3 +13,14 @@ define simulate_workload
 	$(1)/obj/Vbfr_power_tb +test=workload +saif=$(2) > $(1)/run.log 2>&1 || (tail -20 $(1)/run.log; exit 1)
 	grep -q '^BENCH PASS' $(1)/run.log || (tail -20 $(1)/run.log; exit 1)
 endef
+
+# the same run on netlist $(2), with the cell models in $(1)/models, into SAIF $(3)
+# The models carry no timescale, so one is given: their flip-flops switch 0.02 ns after the clock.
+define simulate_netlist_workload
+	printf '%s\n' $(abspath $(1))/models/*.v $(addprefix $(PROJECT_DIR)/,tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_128x64.sv \
+	  tb/models/fakeram_256x64.sv) $(abspath $(2)) $(addprefix $(PROJECT_DIR)/,tb/bfr_tb.sv analysis/bfr_power_tb.sv) > $(1)/files.f
+	$(POPPY) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal --timescale 1ns/1ps \
+	  --top-module bfr_power_tb -f $(1)/files.f -j $(ANALYSIS_CORES) --Mdir $(1)/obj > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+	$(1)/obj/Vbfr_power_tb +test=workload +saif=$(3) > $(1)/run.log 2>&1 || (tail -20 $(1)/run.log; exit 1)
+	grep -q '^BENCH PASS' $(1)/run.log || (tail -20 $(1)/run.log; exit 1)
+endef
