@@ -27,6 +27,23 @@ $(ACTIVITY): $(RTL_FILES) tb/bfr_tb.sv analysis/bfr_power_tb.sv analysis/saif_bi
 	$(call simulate_workload,$(@D),$(@D)/workload.saif)
 	python3 analysis/saif_bits.py $(@D)/workload.saif bfr_power_tb/bench/dut $@
 
+# the same workload on the routed netlist, and each macro's access there and in the RTL
+ACCESS_NETLIST ?= $(FINAL_DIR)/bfr_top.v
+NETLIST_ACTIVITY = $(ANALYSIS_DIR)/netlist_activity/workload_bits.tsv
+
+$(NETLIST_ACTIVITY): $(ACCESS_NETLIST) tb/bfr_tb.sv analysis/bfr_power_tb.sv analysis/saif_bits.py checks/scan_shift/cell_models.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 checks/scan_shift/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(@D)/models ICGx2_ASAP7_75t_R > /dev/null
+	$(call simulate_netlist_workload,$(@D),$(ACCESS_NETLIST),$(@D)/workload.saif)
+	python3 analysis/saif_bits.py $(@D)/workload.saif bfr_power_tb/bench/dut $@
+
+$(ANALYSIS_DIR)/macro_access.tsv: $(ACTIVITY) $(NETLIST_ACTIVITY) analysis/macro_access.py
+	python3 analysis/macro_access.py $(ACTIVITY) $(NETLIST_ACTIVITY) $@
+	column -t -s "$$(printf '\t')" $@
+
+.PHONY: macro-access
+macro-access: $(ANALYSIS_DIR)/macro_access.tsv
+
 # slack of the known risks and the SLVT share, at SS and FF
 $(ANALYSIS_DIR)/risks_%.tsv: $(ANALYSIS_DEF) analysis/risks.tcl analysis/load.tcl
 	mkdir -p $(@D)

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""usage: macro_access.py RTL_BITS NETLIST_BITS TABLE"""
+import json
+import pathlib
+import re
+import sys
+
+rtl_path, netlist_path, table_path = (pathlib.Path(argument) for argument in sys.argv[1:4])
+
+clocks = json.loads(pathlib.Path("design.json").read_text())["clocks"]
+period_ps = 1000 * next(clock["period_ns"] for clock in clocks if clock["port"] == "core_clk")
+
+macros = [f"u_transform.u_corner_turn.g_bank[{bank}].u_bank.u_macro" for bank in range(8)]
+macros += [f"u_transform.u_profile_store.g_bank[{bank}].u_bank.u_macro" for bank in range(4)]
+
+
+def read_run(bits_path):
+    log_path = bits_path.parent / "run.log"
+    match = re.search(r"^test workload: .* (\d+) core cycles$", log_path.read_text(), re.M)
+    if match is None:
+        sys.exit(f"macro_access: no core cycle count of the workload in {log_path}")
+    bits = {}
+    with open(bits_path) as table:
+        for line in table:
+            if line.startswith("#"):
+                continue
+            name, toggles, high = line.rstrip("\n").split("\t")
+            bits[name] = (int(toggles), int(high))
+    return int(match.group(1)), bits
+
+
+rtl_cycles, rtl_bits = read_run(rtl_path)
+netlist_cycles, netlist_bits = read_run(netlist_path)
+if rtl_cycles != netlist_cycles:
+    sys.exit(f"macro_access: the workload ran {rtl_cycles} core cycles on the RTL and {netlist_cycles} on the netlist")
+
+# the high time of ce counts the cycles of an access, and the macro clock rises once for each edge it passes
+rows = []
+for macro in macros:
+    row = [macro]
+    for bits, source in ((rtl_bits, rtl_path), (netlist_bits, netlist_path)):
+        for pin in ("ce_in", "clk"):
+            if f"{macro}.{pin}" not in bits:
+                sys.exit(f"macro_access: no {macro}.{pin} in {source}")
+        access_cycles = round(bits[f"{macro}.ce_in"][1] / period_ps)
+        row += [access_cycles, f"{100 * access_cycles / rtl_cycles:.3f}", bits[f"{macro}.clk"][0] // 2]
+    rows.append(row)
+
+with open(table_path, "w") as table:
+    table.write("\t".join(["macro", "access_cycles_rtl", "duty_rtl_pct", "clock_edges_rtl",
+                           "access_cycles_netlist", "duty_netlist_pct", "clock_edges_netlist"]) + "\n")
+    for row in rows:
+        table.write("\t".join(str(value) for value in row) + "\n")
+print(f"macro_access: {len(rows)} macros over {rtl_cycles} core cycles")
