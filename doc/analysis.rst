@@ -679,6 +679,169 @@ extra SLVT cells taken from RVT, the cells would leak about 0.88 mW. The
 SRAMs' leakage comes from their typical view at every corner and is three
 times that of all the cells.
 
+Macro access
+~~~~~~~~~~~~
+
+From release 1.2 on, each macro's clock passes only the edges of an access,
+so a macro's Liberty power follows the cycles in which its ``ce`` is high.
+``make macro-access`` runs the workload above on the RTL and on a routed
+netlist (``ACCESS_NETLIST``, by default the final netlist), the netlist with
+the kit's cell models and no delay but the 20 ps clock-to-output of the
+flip-flop models. ``analysis/macro_access.py`` counts for each macro the
+cycles with ``ce_in`` high and the edges that its clock passed, and stops
+when a macro is missing from either run or the two runs differ in length. On
+release 1.2's final netlist (the final DEF of runs 020 to 022) the bench
+passed, and both runs took 201,248 core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros (figures for each)
+     - Cycles with ``ce`` high, RTL
+     - Cycles with ``ce`` high, netlist
+     - Duty, RTL
+     - Duty, netlist
+     - Clock edges, RTL
+     - Clock edges, netlist
+   * - corner-turn banks 0 to 3
+     - 1,024
+     - 1,536
+     - 0.509%
+     - 0.763%
+     - 1,051
+     - 1,561
+   * - corner-turn banks 4 to 7
+     - 1,024
+     - 1,538 to 1,539
+     - 0.509%
+     - 0.764 to 0.765%
+     - 1,051
+     - 1,562 to 1,563
+   * - profile-store banks 0 to 2
+     - 16,896
+     - 16,896
+     - 8.396%
+     - 8.396%
+     - 16,923
+     - 16,921
+   * - profile-store bank 3
+     - 16,896
+     - 16,900
+     - 8.396%
+     - 8.398%
+     - 16,923
+     - 16,923
+
+In the RTL a corner-turn bank takes 512 writes and 512 reads, and a
+profile-store bank 512 writes and 16,384 reads. The netlist reads each
+corner-turn bank 1,024 times. Each clock passes 25 to 27 edges more than its
+accesses, in the core reset at the start, which holds every functional clock
+gate open. The netlist's few extra cycles on banks 4 to 7 and profile-store
+bank 3 fall in the first 4 ns, before the reset reaches their registers,
+because its flip-flops start from other values than the RTL's (seen in a
+short run with every net dumped). Release 1.1 gave the same duties (run
+record 019), and sign-off's own netlist run of release 1.2 gives the
+corner-turn banks 0.763% as well.
+
+Each corner-turn bank's read request is set from the lane that reads it
+(``rtl/bfr_corner_turn.sv``, line 140)::
+
+    bank_read[bank] <= rd_valid & lane_enable[2'(bank - int'(rd_tone[2:1]))];
+
+A size cast keeps the signedness of its operand (IEEE 1800-2017, 6.24.1), and
+``bank - int'(rd_tone[2:1])`` is a signed ``int``, so the index is a signed
+2-bit value from -2 to 1. For two of the four rotations of each bank it is
+negative, and the read lies outside ``[3:0]`` and gives x. The bench's
+two-state simulator reads 0 there (the four-state simulator gives x), so the
+RTL requests bank b only when ``rd_tone[2:1]`` equals b. Synthesis takes the x
+as a free value, warns at this line, and from its first stage on reads
+``lane_enable`` through bit 0 of the index alone. With two butterfly units the
+corner turn has one lane, and each request then depends on ``rd_tone[1]``
+alone. Bank b is also requested when ``rd_tone[2:1]`` equals b xor 2, one of
+its two rotations with x. Release 1.2's final netlist holds these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flops (``u_transform.u_corner_turn``)
+     - D net
+     - Driver
+     - Function
+   * - ``bank_read[0]$_SDFF_PP0_``, ``bank_read[2]$_SDFF_PP0_``
+     - ``_2139_``
+     - AND3x1 ``_3131_``
+     - ``rd_valid & lane_enable[0] & rst_n & ~rd_tone[1]``
+   * - ``bank_read[1]$_SDFF_PP0_``, ``bank_read[3]$_SDFF_PP0_``
+     - ``_2140_``
+     - AND3x1 ``_3132_``
+     - ``rd_valid & lane_enable[0] & rst_n & rd_tone[1]``
+
+Both gates take net ``_2138_`` (AND2x2 ``_3130_`` of ``ct_rd_valid`` and the
+core reset register) and net ``_1936_`` (``ct_rd_lane_enable``). Gate
+``_3132_`` takes ``ct_rd_tone[1]`` through net ``net869``, and ``_3131_`` its
+inverse through INVx2 ``_2416_``. No cone holds ``ct_rd_tone[2]``. The four
+flip-flops remain only because synthesis keeps every register by name. The
+corner turn synthesized alone keeps two.
+
+Every read cycle thus reads two banks of the read buffer (b and b xor 2)
+where the RTL reads one. The outputs do not change, because the lane select
+behind the read registers takes only bank ``{select_buffer,
+select_rotation}``, the one that the RTL reads. The other word loads its own
+bank's read-data register and is never taken, and a write to that bank in the
+same cycle still wins its ``ce``. The lane-read assertion asks only that the
+addressed bank was read. The equivalence check cannot see the difference,
+because the reference of the RTL is written by the synthesis tool's own
+reader, which reads the index through its bit 0 in the same way and lists the
+place among its findings as an x.
+
+An unsigned index at line 140 removes the extra reads, for example
+``lane_enable[2'(unsigned'(bank - int'(rd_tone[2:1])))]``, or a ``logic
+[1:0]`` lane as in the address loop below it. Synthesized alone at one lane,
+the corner turn with that line keeps four requests, each with ``rd_tone[2]``
+in its cone, and synthesis gives no warning. A synthesis setting that reads
+such short signed indexes as unsigned does the same on the line as released.
+Either way the netlist changes, so the fix waits for the next layout. Two
+other reads that synthesis flags past an end (``bfr_angle_decode.sv`` line
+173, ``bfr_pc_egress.sv`` line 71) were not examined.
+
+The fix would save the power of the extra reads. From sign-off's instance
+table of release 1.2 at TT (run 020):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner-turn part
+     - Power
+     - Share due to the extra reads
+     - Saving
+   * - macro clock pins (2.69 pJ for each edge that a gate passes)
+     - 0.188 mW
+     - 512 of 1,561 passed edges
+     - 0.062 mW
+   * - read-data registers and their clock gates
+     - 0.010 mW
+     - half of the register loads
+     - about 0.003 mW
+   * - outputs of the macro clock gates
+     - 0.001 mW
+     - a third
+     - below 0.001 mW
+   * - lane select and other logic
+     - 0.016 mW
+     - not separated
+     - not counted
+   * - total
+     -
+     -
+     - about 0.065 mW
+
+That is 0.11% of the 58.87 mW. Sign-off adds the specification's SRAM current
+whatever a macro does, so its figure holds no array current for the extra
+reads. Taken as the current at one access each cycle (2.5 mW at 1.12 GHz,
+2.23 pJ an access), the 4,096 extra reads of the workload would draw another
+0.051 mW, so the fix saves at most about 0.12 mW on this workload. The SRAM
+figures rest on the typical-only Liberty view and are estimates.
+
 IR drop
 -------
 
