@@ -192,10 +192,15 @@ Known weaknesses, not targets:
   and no cover run shows that its proof reaches a compared read. For the
   corner turn and the profile store, the dropped-write mutants fail at the
   macro's word, not yet at the unit's ports.
-- Release 1.1's netlist reads two corner-turn banks in some read cycles where
-  the RTL reads one (0.76% against 0.51% of cycles). The outputs agree and
-  sign-off's equivalence passed, so it costs power only; the cause in
-  synthesis was not found, and it was not measured on release 1.2.
+- Release 1.2's netlist, as release 1.1's, reads two corner-turn banks in each
+  read cycle where the RTL reads one (0.763% against 0.509% of cycles, `make
+  macro-access`). The bank read request at `rtl/bfr_corner_turn.sv` line 140
+  has a signed index that reads past the end of `lane_enable` for two of the
+  four rotations, and synthesis took that unknown value as free. The outputs
+  agree and sign-off's equivalence passed. The project's own equivalence check
+  cannot see it, because its reference of the RTL makes the same choice. An
+  unsigned index would save about 0.065 mW in sign-off's count and waits for
+  the next layout (analysis of the routed design, section Macro access).
 - The bench checks the profile bank enables at two butterfly units only.
 - The clock-tree margin (35 ps) is 18 ps above its worst counted loss (16.6 ps
   in run 020).
