@@ -25,3 +25,8 @@ define simulate_report_delay
 	  +reg_phase=$(3) > $(1)/sim_$(3).log 2>&1; echo $$? > $(1)/sim_$(3).status
 	grep -E '^(check .*FAIL|report delay|test report_delay|BENCH)' $(1)/sim_$(3).log || true
 endef
+
+# top-level bench on the files listed in $(1)/files.f with plusargs $(2), from the project root
+# one shell line, so that a loop can run it, leaving the exit status in $(1)/sim.status
+simulate_bench = $(POPPY) sim -f $(1)/files.f --top bfr_tb --threads 1 --build-threads $(NUM_CORES) $(2) \
+  > $(1)/sim.log 2>&1; echo $$? > $(1)/sim.status
