@@ -46,4 +46,68 @@ $(ECO_SYNTH_NETLIST): $(ECO_JSON)
 ci-eco2: $(ECO_JSON)
 	signoff run signoff/bfr_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function
 
+# own checks of the stored slot on the patched copy
+# the report delay bench in both reg_clk phases; a copy with one more register on the slot's path,
+# which that bench must fail on STORED_SLOT read one reg_clk cycle after REPORT's edge; and mutants of
+# the new logic, each of which the top-level bench's report_irq run must fail
+ECO_RTL_LIST = python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(ECO_JSON)
+ECO_MODELS = $(addprefix $(ECO_SRC)/tb/models/,ICGx2_ASAP7_75t_R.sv fakeram7_128x64.sv fakeram_256x64.sv)
+ECO_DELAY_BENCH = $(ECO_MODELS) $(ECO_SRC)/tb_extra/bfr_report_delay_tb.sv
+ECO_DELAY_DIR = $(ECO_DIR)/report_delay
+ECO_LATE_DIR = $(ECO_DIR)/slot_late
+ECO_LATE_PATCH ?= eco/faults/slot_late.patch
+ECO_LATE_SAYS = STATUS read taken at t \+ [45] gives STORED_SLOT = (1, expected 2|2, expected 1): FAIL
+ECO_MUTANT_DIR = $(ECO_DIR)/mutants
+ECO_MUTANTS ?= $(sort $(wildcard eco/mutants/*.patch))
+ECO_MUTANT_SUMMARY = $(ECO_MUTANT_DIR)/summary.txt
+
+.PHONY: eco2-report-delay eco2-report-delay-late eco2-mutants
+
+eco2-report-delay: $(ECO_JSON)
+	rm -rf $(ECO_DELAY_DIR) && mkdir -p $(ECO_DELAY_DIR)
+	$(call simulate_report_delay,$(ECO_DELAY_DIR),$$($(ECO_RTL_LIST) $(ECO_SRC)) $(ECO_DELAY_BENCH),0)
+	$(call simulate_report_delay,$(ECO_DELAY_DIR),$$($(ECO_RTL_LIST) $(ECO_SRC)) $(ECO_DELAY_BENCH),1)
+	for phase in 0 1; do \
+	  test "$$(cat $(ECO_DELAY_DIR)/sim_$$phase.status)" = 0 && grep -q '^BENCH PASS' $(ECO_DELAY_DIR)/sim_$$phase.log || exit 1; \
+	done
+
+eco2-report-delay-late: $(ECO_JSON)
+	rm -rf $(ECO_LATE_DIR) && mkdir -p $(ECO_LATE_DIR)
+	cp -r $(ECO_SRC)/rtl $(ECO_LATE_DIR)/rtl
+	patch -d $(ECO_LATE_DIR) -p1 < $(ECO_LATE_PATCH)
+	$(call simulate_report_delay,$(ECO_LATE_DIR),$$($(ECO_RTL_LIST) $(ECO_LATE_DIR)) $(ECO_DELAY_BENCH),0)
+	$(call simulate_report_delay,$(ECO_LATE_DIR),$$($(ECO_RTL_LIST) $(ECO_LATE_DIR)) $(ECO_DELAY_BENCH),1)
+	for phase in 0 1; do \
+	  test "$$(cat $(ECO_LATE_DIR)/sim_$$phase.status)" != 0 \
+	    && grep -qE '$(ECO_LATE_SAYS)' $(ECO_LATE_DIR)/sim_$$phase.log \
+	    && grep -q '^BENCH FAIL' $(ECO_LATE_DIR)/sim_$$phase.log || exit 1; \
+	done
+
+# a mutant is caught when the run reached the bench's checks and did not pass; a patch that does
+# not apply or a run that never reached a check leaves the mutant without a verdict
+eco2-mutants: $(ECO_JSON)
+	rm -rf $(ECO_MUTANT_DIR) && mkdir -p $(ECO_MUTANT_DIR)
+	test -n "$(ECO_MUTANTS)"
+	for patch in $(ECO_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(ECO_MUTANT_DIR)/$$name; \
+	  mkdir -p $$dir && cp -r $(ECO_SRC)/rtl $$dir/rtl || exit 1; \
+	  if ! patch -s -d $$dir -p1 < $$patch > $$dir/patch.log 2>&1; then \
+	    echo "$$name: no verdict, the patch does not apply" >> $(ECO_MUTANT_SUMMARY); continue; \
+	  fi; \
+	  printf '%s\n' $$($(ECO_RTL_LIST) $$dir) $(ECO_MODELS) $(ECO_SRC)/tb/bfr_tb.sv > $$dir/files.f; \
+	  $(call simulate_bench,$$dir,+test=report_irq); \
+	  if ! grep -q '^check ' $$dir/sim.log; then \
+	    verdict="no verdict, the run reached no check"; \
+	  elif test "$$(cat $$dir/sim.status)" = 0 && grep -q '^BENCH PASS' $$dir/sim.log && ! grep -q 'FAIL' $$dir/sim.log; then \
+	    verdict="survived"; \
+	  else \
+	    verdict="caught, $$(grep -m1 -E 'FAIL|[Ee]rror' $$dir/sim.log)"; \
+	  fi; \
+	  echo "$$name: $$verdict" >> $(ECO_MUTANT_SUMMARY); \
+	done
+	echo "eco2-mutants: $$(grep -c ': caught' $(ECO_MUTANT_SUMMARY)) of $(words $(ECO_MUTANTS)) caught" >> $(ECO_MUTANT_SUMMARY)
+	cat $(ECO_MUTANT_SUMMARY)
+	test "$$(grep -c ': caught' $(ECO_MUTANT_SUMMARY))" = "$(words $(ECO_MUTANTS))"
+
 endif
