@@ -1242,3 +1242,335 @@ Not checked in release 1.2:
   data under its assumption.
 - The assertion mutants in the other bench tests, and in Verilator except for
   ``read_edge_128``.
+
+Release 1.3 (ECO 2)
+-------------------
+
+Release 1.3 adds STATUS.STORED_SLOT (bits 9:8) and ID version 0x03, as given in
+"Courante-BFR resampler: interface", sections Registers and Interrupt. The
+testbench and run list of release 1.2 stay as they are. The changes are the
+patches ``eco/stored_slot_tb.patch`` (the top-level testbench) and
+``eco/stored_slot_report_delay.patch`` (the report delay bench), which ``make
+eco2-sources`` applies with the RTL and four-state patches to a copy in
+build/eco2/src. ``signoff/bfr_eco2.toml`` runs that copy. The run list is not
+patched, because it already holds the twelve runs that sign-off allows, so the
+new checks are placed in three existing runs. The checks were written from the
+interface. The RTL patch was read for the mutants below and for the assertion
+named under Not checked.
+
+Changes to the twelve runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Check
+     - Runs
+     - Release 1.3
+   * - ID bits 15:8
+     - every run, and ordering's reads at 0x00 and 0x02
+     - 0x03 in place of 0x02
+   * - STORED_SLOT after the power-up reset from a random start
+     - resets_reg (both seeds)
+     - reads 0
+   * - STORED_SLOT after a store inside a register reset
+     - report_irq
+     - reads 0, so the reset cleared the slot 1 of the store before it and the
+       dropped store loaded nothing
+   * - stored slot steps
+     - report_irq, after its release 1.1 steps
+     - described below
+
+The stored slot steps
+~~~~~~~~~~~~~~~~~~~~~
+
+Each store is judged by reads of STATUS aimed around it. The bench predicts the
+store edge t from the bank pins, as the core reset at the store does: t is
+``STORE_LAG`` (2) core cycles after the last profile write, and the last write
+comes the measured span after the first. REPORT is set at whichever of t + 2 and
+t + 3 is a reg_clk edge. A read accepted at edge e returns the values from
+before e, so it must show the new slot's SLOT_VALID bit exactly when e > t, and
+STORED_SLOT must name the new slot exactly when e is later than REPORT's edge,
+and the previous store's slot before it. This covers the lag that the design
+review found for ECO 2: the read at REPORT's edge itself, and for REPORT at
+t + 3 also the read at t + 1, show the new slot valid with the previous
+STORED_SLOT. The bench also checks that ``irq``, with REPORT_IRQ_EN as the only
+enable, rises at REPORT's edge.
+
+The register port takes a read in every second reg_clk cycle only, so one store
+is read at four edges 4 core cycles apart, from REPORT's edge - 8 to + 4 or from
+- 6 to + 6. Each phase (REPORT at t + 2 or t + 3) must be read on both
+alignments, which together cover every reg_clk edge from 8 core cycles before
+REPORT's edge to 6 after it. Consecutive stores always go to different slots.
+
+Stores one ingest apart are made behind a replay. A replay of a valid slot is
+queued, then two reports, and both ingests wait until the replay ends. The
+transform ends the replay a fixed number of cycles after the precoder takes
+beats again, so the precoder stalls each replay from beat 7,168 for at least
+400 cycles and releases it in the core phase that the pair's number gives.
+Successive pairs therefore put their stores in opposite phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Step
+     - Stimulus
+     - Checks
+   * - start
+     - REPORT_IRQ_EN alone, IRQ_STATUS cleared
+     - STORED_SLOT reads 1, the slot of the release 1.1 steps' last store
+       that set REPORT
+   * - first store
+     - wl3 (slot 3)
+     - reads around the store, then STORED_SLOT 3
+   * - four pairs
+     - replay of slot 3, 3, 0 and 0 in turn, each followed by stores into slots
+       0 and 1, 0 and 1, 2 and 3, 2 and 3, one ingest apart
+     - reads around every store, ``irq`` at REPORT's edge, STORED_SLOT after
+       each store. Every slot is stored in both phases, and the second store of
+       a pair comes from the ingest queued right behind the first
+   * - core reset
+     - four core_clk cycles after the last pair, with REPORT left at 1
+     - STATUS bits 9:8 and 3:0 read 0x300 (STORED_SLOT kept, SLOT_VALID
+       cleared), REPORT still 1
+   * - store after the core reset
+     - cb0 (slot 1) while REPORT reads 1
+     - reads around the store, which must load STORED_SLOT although REPORT
+       is already set
+   * - register reset
+     - three reg_clk cycles
+     - STATUS bits 9:8 and 3:0 read 0x002 (STORED_SLOT 0, SLOT_VALID[1] kept)
+   * - store after the register reset
+     - wl2 (slot 2)
+     - reads around the store, ``irq`` at REPORT's edge, STORED_SLOT 2
+   * - coverage
+     -
+     - fails unless every slot was judged in both phases and each phase on
+       both read alignments
+
+Two lines of the function run, for REPORT at t + 3 on the two alignments::
+
+  check slot 1 one ingest after slot 0: STATUS at t -3 +1 +5 +9, REPORT at t + 3, gives SLOT_VALID[1] 0 1 1 1 and STORED_SLOT 0 0 1 1: ok
+  check slot 0 behind a replay: STATUS at t -5 -1 +3 +7, REPORT at t + 3, gives SLOT_VALID[0] 0 0 1 1 and STORED_SLOT 1 1 1 0: ok
+
+The report delay bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+The report delay bench now sets the header's slot field of cb0 to 1 and 2 in
+turn, watches the bank of the store in progress, and checks STORED_SLOT after
+each store. Once the store lag is known, each store takes one read at REPORT's
+expected edge or one reg_clk cycle later, either of IRQ_STATUS as before or of
+STATUS. A STATUS read must show the previous store's slot at REPORT's edge and
+this store's one cycle later, with the new slot valid at both. Each store takes
+the read of its phase that was taken least often, and the run goes on until
+each phase has had all four reads, at most 24 stores. The ``+reg_phase=0`` run
+took 16 stores and the ``+reg_phase=1`` run 12, against 12 and 8 before.
+
+``make eco2-report-delay`` runs the patched bench on the patched RTL in the
+simulator in both phases. ``make eco2-report-delay-late`` applies
+``eco/faults/slot_late.patch`` to a copy of the patched RTL, which passes
+STORED_SLOT through one more reg_clk register before the read multiplexer, and
+passes only if both runs exit nonzero with a STATUS read one cycle after
+REPORT's edge that gives the previous slot, and end with BENCH FAIL. They did::
+
+  check store 8: STATUS read taken at t + 5 gives STORED_SLOT = 2, expected 1: FAIL
+  check store 14: STATUS read taken at t + 5 gives STORED_SLOT = 2, expected 1: FAIL
+  check store 15: STATUS read taken at t + 4 gives STORED_SLOT = 1, expected 2: FAIL
+  test report_delay: 121 checks, 3 failed, 16 stores, 160297 core cycles
+  check store 9: STATUS read taken at t + 5 gives STORED_SLOT = 1, expected 2: FAIL
+  check store 11: STATUS read taken at t + 4 gives STORED_SLOT = 1, expected 2: FAIL
+  test report_delay: 91 checks, 2 failed, 12 stores, 120234 core cycles
+
+With ``ECO_LATE_PATCH=eco/mutants/id_version.patch``, a change that the report
+delay bench does not read, both runs passed and the target failed, as it must.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws its mutants over the whole design, and its default draw has
+none on the new lines. ``make eco2-mutants`` applies each patch in
+``eco/mutants/`` to a copy of the patched RTL and runs report_irq in the
+simulator. A mutant counts as caught when the run reached the bench's checks
+and did not pass. The target fails on a survivor, on a patch that does not
+apply and on a run that reached no check. Each of the ten was caught, at the
+first failing check below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mutant
+     - Change
+     - First failing check
+   * - ``id_version``
+     - ID version 0x02
+     - ID identifier and version
+   * - ``reset_lost``
+     - no register reset of STORED_SLOT
+     - STORED_SLOT after a store inside a register reset reads 1
+   * - ``read_bit_stuck``
+     - STATUS bit 9 reads 0
+     - reads around the first store into slot 3
+   * - ``core_reset_clears``
+     - a core reset also clears STORED_SLOT
+     - STORED_SLOT reads 0 at the start of the steps
+   * - ``load_always``
+     - STORED_SLOT loads the core side's slot at every reg_clk edge
+     - STORED_SLOT after a store inside a register reset reads 1
+   * - ``capture_always``
+     - the core side takes the transform's slot in every cycle
+     - reads around the first store of the first pair, where the next ingest
+       has already taken the transform
+   * - ``capture_late``
+     - the core side takes the slot one core cycle after the store event
+     - reads around the first store of the first pair
+   * - ``load_late``
+     - STORED_SLOT loads one reg_clk cycle after the store event is taken
+     - reads around the second store of the first pair, the first read one
+       cycle after REPORT's edge
+   * - ``slot_bits_swapped``
+     - the slot leaves the transform with its bits swapped
+     - STORED_SLOT reads 2 at the start of the steps
+   * - ``release_bit_stuck``
+     - bit 0 of the released slot stuck at 0
+     - STORED_SLOT reads 0 at the start of the steps
+
+The target was seen to fail once with ``ECO_MUTANTS`` set to a patch that only
+rewords a comment, ``eco/stored_slot_four_state.patch`` (which does not apply
+to rtl/) and ``id_version``::
+
+  comment_only: survived
+  stored_slot_four_state: no verdict, the patch does not apply
+  id_version: caught, check ID identifier and version = 0x42460200, expected 0x42460300: FAIL
+  eco2-mutants: 1 of 3 caught
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+From commit c785bd9. The function run is ``signoff run signoff/bfr_eco2.toml
+--only lock,design,bench,coverage,mutants --out build/signoff/eco2_function``
+(``make ci-eco2``), and the bench run, repeated on a quiet machine, ``--only
+lock,design,bench --out build/signoff/eco2_bench``. The lock check found no
+locked copy beside the working folder, so nothing was compared. CPU seconds are
+Verilator's own figure for each run on one thread, with the runs of the
+function run's binary repeated one after another from their ``.cmd`` files on
+a quiet machine. The release 1.2 column is the unchanged testbench on the same
+patched RTL, which fails only its ID checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Checks
+     - Core cycles
+     - CPU (s), release 1.2 bench
+     - CPU (s)
+   * - workload
+     - pass
+     - 20
+     - 201,246
+     - 2.8
+     - 2.8
+   * - ordering (two seeds)
+     - pass
+     - 87
+     - 237,173 and 237,171
+     - 3.4 and 3.3
+     - 3.3 and 3.4
+   * - backpressure
+     - pass
+     - 11
+     - 67,195
+     - 1.0
+     - 1.0
+   * - malformed
+     - pass
+     - 17
+     - 81,135
+     - 1.2
+     - 1.2
+   * - resets_core (two seeds)
+     - pass
+     - 36
+     - 67,851 and 67,853
+     - 1.0 and 1.0
+     - 1.0 and 1.0
+   * - resets_mac (two seeds)
+     - pass
+     - 58
+     - 179,029 and 179,033
+     - 2.5 and 2.5
+     - 2.5 and 2.5
+   * - resets_reg (two seeds)
+     - pass
+     - 41
+     - 145,443 and 145,445
+     - 2.0 and 2.1
+     - 2.1 and 2.1
+   * - report_irq
+     - pass
+     - 113
+     - 283,747
+     - 2.0
+     - 4.0
+
+The twelve runs take 26.8 s together against 24.8 s for the release 1.2 bench,
+so the new checks add 2.0 s, all in report_irq, whose run grows from 146,578
+to 283,747 core cycles. The bench run gave ``rtl_simulation_s`` 27.1 s and
+passed 16 of 16 items in 43 s, and the function run, on a machine shared with
+other work, 35.7 s. Both report delay runs passed in the function run's
+coverage and mutant checks and in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lines
+     - 1,559 of 1,562 (99.8%), the same three not reached as in release 1.2
+   * - branches
+     - 824 of 827 (99.6%), the same three
+   * - mutants, default draw
+     - 30 of 30 over all modules and 20 of 20 in control logic, none on the
+       new lines
+   * - mutants, ``--seed 1``
+     - 26 of 30 and 18 of 20, none on the new lines
+   * - mutants, ``--seed 2``
+     - 29 of 30 and 16 of 20. One mutant on the new lines (bit 0 of the value
+       loaded into STORED_SLOT stuck at 1) was caught by resets_reg
+   * - own mutants (``make eco2-mutants``, 15 s)
+     - 10 of 10
+   * - late slot (``make eco2-report-delay-late``)
+     - fails as it must, in both phases
+
+The survivors of the two extra draws are all in release 1.2 logic:
+bfr_bfly_unit.sv:508 and :44, bfr_pc_egress.sv:27, bfr_profile_store.sv:25 and
+:39 and bfr_phase_align.sv:58 with seed 1, and bfr_xform_ctrl.sv:186 (bit 2 of
+slot 2's window start copy) and :640, bfr_corner_turn.sv:47,
+bfr_bfly_unit.sv:261 and bfr_angle_decode.sv:127 with seed 2. No better test
+was written for them in this release.
+
+The twelve runs also pass in the team's simulator in four-state mode, with the
+reset runs started from random register values in ``bfr_top``.
+
+Not checked, and known weaknesses:
+
+- The assertion ``store_single`` of the RTL patch is not held off until the
+  reset has acted. From a random start it can fail at the first core_clk edge
+  (2 ns), before the synchronized resets reach the register block: the
+  function run's binary with ``+verilator+rand+reset+2`` failed there with
+  seeds 27 and 58 of 1 to 60, and so did the release 1.2 bench on the patched
+  RTL. The seeds in the run list do not hit it. An earlier state of the patched
+  bench, with other bench variables and so another random draw, failed
+  resets_mac with seed 22 this way.
+- The bench on the synthesized and final netlists (sign-off's gatesim check).
+- A store inside a core reset at the store edge with a slot other than the one
+  STORED_SLOT already names. The release 1.1 steps do this with slot 1 only.
+- The phases of the pairs rest on the transform being held by the stalled
+  precoder. The coverage check fails if they do not alternate.
+- ``STORE_LAG`` is the constant of the release 1.1 bench. A design whose lag
+  differs fails the reads around every store, which does not tell that cause
+  from a wrong SLOT_VALID.
