@@ -251,8 +251,9 @@ own-verdict:
 	done
 	python3 checks/own_verdict.py $(OWN_DIR)/status.tsv $(OWN_OPEN_ITEMS) '$(OWN_KEYS)'
 
-# continuous integration: bench and mutants, the model's self-tests, then the flow
-ci: ci-function ci-model ci-flow
+# continuous integration: bench and mutants, the same for ECO 2's patched sources, the model's
+# self-tests, then the flow
+ci: ci-function ci-eco2 ci-model ci-flow
 
 ci-function:
 	signoff run signoff/bfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function

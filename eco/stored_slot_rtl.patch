@@ -11,7 +11,7 @@ diff -ruN a/rtl/bfr_regs.sv b/rtl/bfr_regs.sv
  );
  
    localparam logic [5:0] ADDR_ID              = 6'h00;
-@@ -80,6 +81,23 @@
+@@ -80,6 +81,25 @@
      pending_profile_stored <= (reg_edge ? 1'b0 : pending_profile_stored) | (ev_profile_stored & core_rst_n);
    end
  
@@ -28,14 +28,16 @@ diff -ruN a/rtl/bfr_regs.sv b/rtl/bfr_regs.sv
 +  end
 +
 +  // Stores are at least one ingest job apart, so at most one store event waits for the register
-+  // side: a new event never meets one that no reg_clk edge has taken yet.
-+  store_single: assert property (@(posedge core_clk)
-+    (ev_profile_stored & core_rst_n) !== 1'b1 || (pending_profile_stored & ~reg_edge) !== 1'b1);
++  // side: a new event never meets one that no reg_clk edge has taken yet. The pending event has no
++  // reset of its own, so the check waits four edges after the core reset.
++  store_single: assert property (@(posedge core_clk) disable iff (!core_rst_n)
++    (ev_profile_stored & core_rst_n) !== 1'b1 || $past(core_rst_n, 4) !== 1'b1
++    || (pending_profile_stored & ~reg_edge) !== 1'b1);
 +
    // write channel
    logic       write_ready;
    logic       write_accept;
-@@ -136,6 +154,17 @@
+@@ -136,6 +156,17 @@
  
    assign replay_cmd_valid = replay_pending && !reg_edge;
  
@@ -53,7 +55,7 @@ diff -ruN a/rtl/bfr_regs.sv b/rtl/bfr_regs.sv
    // control and window start
    logic [3:0] ctrl;
    logic [3:0] ctrl_next;
-@@ -244,9 +273,9 @@
+@@ -244,9 +275,9 @@
    always_comb begin
      read_value = '0;
      case (axil_araddr[7:2])
