@@ -616,9 +616,12 @@ to the read path. A first version that took the nearest spare of each kind in
 turn spread the read path over four groups, and with neighbours timed it
 missed setup at SS by 246 ps on ``u_regs.axil_rdata[9]`` (run 023).
 
-The new flip-flops take their clock and scan enable from a neighbour in the
-register block, so each sits on the ungated branch of its domain, as the
-patched RTL gives it, and each follows that neighbour in its scan chain.
+Each new flip-flop takes the leaf nearest it of its neighbour's branch in the
+register block (ungated core_clk, or reg_clk), as the patched RTL gives it,
+the neighbour's scan enable, and follows the neighbour in its scan chain. A
+spare flip-flop more than 20 um from every leaf pin of its branch is not
+taken: a core_clk leaf stretched to a spare about 40 um away broke the clock
+slew limit at TT (63.8 ps against 60, run 023).
 Their synchronous reset and hold are gates in the D path. The used spares are
 listed in ``spares_used.tsv`` beside the final files, and the scan checks, the
 scan chain file and the crosstalk analysis take them as registers through

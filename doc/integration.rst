@@ -792,7 +792,7 @@ layout, run 023.
    * - Base layers, cells, fill and decap
      - unchanged
    * - M1, V1, M2, V2, M3, V3, M4, V4, M5
-     - changed: 62 nets routed again (``runs/eco2/layers.txt``)
+     - changed: 65 nets routed again (``runs/eco2/layers.txt``)
    * - V5, M6, V6, M7, V7, M8, V8, M9
      - unchanged
 
@@ -810,7 +810,7 @@ A register reset clears STORED_SLOT and a core reset keeps it.
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
 
-The ECO uses 29 spare cells of six groups around the register block: four
+The ECO uses 29 spare cells of seven groups around the register block: four
 flip-flops, six AOI21, three OAI21, seven NOR2, three NAND2 and six INV.
 Only these lost their dont_touch mark. Their tie connections were cut, and
 every input of a used gate carries a signal, so none stays tied. The spares that remain (``runs/eco2/spares.tsv``, written
@@ -822,28 +822,30 @@ by ``make eco2-spares-check``):
    * - Figure
      - Release 1.3
    * - Groups left whole
-     - 47 of 53
+     - 46 of 53
    * - Free flip-flops
      - 49
    * - Groups with at least one free gate
      - 52 (g0_4 has none left)
    * - Farthest row site from a free flip-flop
-     - 28.7 um
+     - 36.4 um
    * - Farthest row site from a group with free gates
      - 28.6 um
 
-The used cells by group are g0_3 (4), g0_4 (8), g0_5 (3), g1_3 (3), g1_4 (7)
-and g1_5 (4). A later ECO near the register block must reach about 29 um for
-its first flip-flop, against 18.2 um in release 1.2.
+The used cells by group are g0_3 (5), g0_4 (9), g0_5 (2), g1_3 (3), g1_4 (6),
+g1_5 (3) and g2_5 (1). The free flip-flops nearest the register block are
+taken, so a later ECO there must reach up to 36.4 um for a flip-flop, against
+18.2 um in release 1.2. Only g0_3 and g0_4 lie within 20 um of a reg_clk leaf,
+and both are used.
 
 Scan and test program
 ~~~~~~~~~~~~~~~~~~~~~
 
 The four new registers are the spare flip-flops ``spare_g1_3_flop`` and
-``spare_g1_5_flop`` (the slot held in the core_clk domain) and
-``spare_g1_4_flop`` and ``spare_g0_5_flop`` (STORED_SLOT, reg_clk). Each is
-clocked from the clock leaf of its neighbour in the register block, and is
-stitched into scan chain 2 beside it: the first two follow
+``spare_g2_5_flop`` (the slot held in the core_clk domain) and
+``spare_g0_4_flop`` and ``spare_g0_3_flop`` (STORED_SLOT, reg_clk). Each is
+clocked from the nearest leaf of its branch (ungated core_clk, or reg_clk),
+and is stitched into scan chain 2 beside a register of the register block: the first two follow
 ``u_regs.pending_profile_stored``, the other two follow ``u_regs.irq_report``.
 Chain 2 grows from 1,712 to 1,716 flip-flops and stays even, so its polarity
 at ``scan_out[2]`` is unchanged, and the longest chain (chain 1, 1,718) is
@@ -855,10 +857,11 @@ What changes for the SoC top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Nothing at the ports, pins, outline, supply pins or keep-out.
-- The LEF abstract is that of release 1.2. The GDS, netlist, SPEF, timing
+- The LEF abstract holds release 1.2's pins and obstructions; only the order
+  of the pins in the file differs (the supply pins come first). The GDS, netlist, SPEF, timing
   models, SDC files, scan chain file and power summary are rebuilt from the
   ECO's routed database; the committed LEF and Liberty views stand in
-  ``views/eco2/``. Two clock leaves gained two sinks each, and 62 nets were
+  ``views/eco2/``. Four clock leaves gained a sink each, and 65 nets were
   routed again, so the top takes release 1.3's timing models.
 - Software tells release 1.3 by ID version 0x03.
 

@@ -17,6 +17,7 @@ macros and runs at 1.12 GHz.
 | 1.0 | 336c631 | run 013 (RTL frozen at 1c9592d) | run 014 (`--record`), run 015 (`--release`, clean checkout) | no |
 | 1.1 | 26cf622 | run 016 (ECO 1 on the routed database of run 013) | run 017 (`--record`), run 018 (`--release`, clean checkout) | no |
 | 1.2 | 80bbef6 | run 020 (new layout of release 1.1's function, layout of commit c676bd0) | run 021 (`--record`), run 022 (`--release`, clean checkout) | no |
+| 1.3 | RELEASE13 | run 023 (ECO 2 on the routed database of run 020, metal and via layers only) | run 024 (`--record`), run 025 (`--release`, clean checkout) | no |
 
 No release is signed off. By the specification, a design is signed off
 only when one `make signoff` gives SIGNOFF PASS at every level and the
@@ -36,12 +37,54 @@ the run records stay. Each earlier release is rebuilt from its own commit:
 | 1.0 | `git checkout 336c631 && make signoff` | release 1.0 from synthesis to GDS, its views and sign-off |
 | 1.1 | `git checkout 26cf622 && make signoff` | release 1.0 as above, then ECO 1 on its routed database (`build/eco1/final`), its views and the sign-off of both levels |
 | 1.2 | `git checkout 80bbef6 && make signoff` | release 1.2 from synthesis to GDS, its views, sign-off and own checks |
+| 1.3 | `git checkout RELEASE13 && make signoff` | release 1.2 as above, then ECO 2 on its routed database (`build/eco2/final`) after the base-layer digest check, its views and the sign-off and own checks of both levels |
 
 Release 1.2's figures come from runs 020 and 021. Run 022 rebuilt release
 1.2 from a clean checkout of 80bbef6 with the release bars: SIGNOFF PASS with
 31 checks passed and its record within 2%, every own check passing but the
 listed correlation, the final DEF the same byte for byte as run 020's, and CI
 passed on the same commit in 707 s.
+
+## Release 1.3: ECO 2, the stored slot, metal-only
+
+STATUS bits 9:8 (STORED_SLOT) give the slot of the latest profile store and
+change at the reg_clk edge that sets REPORT for that store; ID reads version
+0x03. SLOT_VALID leads STORED_SLOT by one or two reg_clk cycles, so STORED_SLOT
+is current once REPORT reads 1 (interface, section Interrupt). The change is
+made on release 1.2's routed database with its spare cells, on the metal and
+via layers M1 to M5 and V1 to V4 alone, so a chip built from release 1.2's
+base layers takes it with new masks for those layers. Release 1.2's RTL, bench
+and scripts stay as they are; the RTL and bench changes are patches in `eco/`
+that make applies to a copy, and `make eco2` changes the routed database by
+the scripts in `flow/eco2/` (flow manual, section Metal-only ECO). Before the
+ECO, `make signoff` checks the rebuilt release 1.2 against the committed
+digest of its base layers (`signoff/bfr_release12_base.digest`). The run
+records are 023 (layout), 024 and 025 (sign-off).
+
+![ECO 2: used spares (yellow) and the 65 nets routed again (red), run 023](doc/images/eco2.png)
+
+| Target of ECO 2 | Goal | Release 1.3 | Source |
+|---|---|---|---|
+| Cells added, removed, moved or resized, fill and decap included | 0 | 0, 0, 0, 0 | sign-off `frozen` (base layers, placement, clock tree), run 023 |
+| Spare cells used | counted, with what remains | 29 of 583: 4 flip-flops, 6 AOI21, 3 OAI21, 7 NOR2, 3 NAND2, 6 INV, in 7 groups; 46 groups whole, 49 free flip-flops, farthest site 36.4 um from a free flip-flop and 28.6 um from a group with free gates | `make eco2-spares-check`, run 023 |
+| Nets routed again | at most 150 | 65 | sign-off `frozen`, run 023 |
+| Metal and via layers changed | none of M6 to M9 and their vias | M1 to M5 and V1 to V4; V5 and M6 to M9 unchanged | sign-off `frozen` layers, `make eco2-layers`, run 023 |
+| Setup at SS and hold at FF, with crosstalk, in `func` and `shift` | at least 0 | func +27.2 and +8.1 ps, shift +332.9 and +7.7 ps | `make eco2-crosstalk`, run 023 |
+| New flip-flops on a scan chain, scan shift through every chain | all | 4 of 4 on chain 2 (1,716 flip-flops), shift passes through all 8 chains | `make eco2-check-scan`, `make eco2-scan-shift`, run 023 |
+| Power, IR drop, hold buffers | within 1% of release 1.2, no new hold buffer | 58.875 mW (+0.01%), 1.3196% (same), 1,063 (same) | sign-off goals `power_mw` and `ir_drop_pct`, `make eco2-hold-buffers`, run 023 |
+| Standard cells' standby leakage at SS | at most 0.33 mW | 0.3269 mW | `make eco2-standby-leakage`, run 023 |
+| Equivalence of the ECO netlist with the patched RTL | proved | proved, 6 of 6 items | sign-off `equiv`, run 023 |
+| Sign-off of release 1.2 and of ECO 2 | SIGNOFF PASS in both modes | ECO 2: 29 checks passed with setup +51.4 ps and hold +8.5 ps, `rebuilt` and `record` waiting for the committed views and record | `signoff run signoff/bfr_eco2.toml`, run 023 |
+
+The patched bench checks STORED_SLOT after stores into each slot in both
+reg_clk phases, reads STATUS at every reg_clk edge from the store to REPORT,
+core and register resets with stores before and after, a read at the edge of
+the update and ID's version; the report delay bench checks that STORED_SLOT
+changes at REPORT's edge and fails with one register more on the slot's path
+(`make eco2-report-delay-late`), and ten mutants of the new logic are caught
+(`make eco2-mutants`). The scan checks, the scan chain file and the crosstalk
+analysis take the used spares as registers, and each fails with a used spare's
+clock tied low again (`make eco2-faults`).
 
 ## Release 1.2: power recovery
 
