@@ -181,6 +181,16 @@ run 017, unless a row names another source.
 
 ## Status
 
+Closed for release 1.3: the release 1.2 review's findings (release 1.1's
+sentence on its figures back in its section; covers that reach a written
+word at the read-data port of the corner-turn and profile-store proofs, and
+their dropped-write mutants failing at that port; the corner-turn double read
+measured on release 1.2 and traced to a signed index in the bank read
+request); ECO 2 with its patched benches, own mutants and late-slot fault, the
+base-layer digest of release 1.2 and its check, the metal-only layout from
+spare cells, the scan and clock-pin checks that take the used spares as
+registers with their tied-clock faults, the ECO's views, and its sign-off.
+
 Closed for release 1.2: ECO 1 folded into the mainline RTL, bench and
 documents; the power report of release 1.1 (run record 019); the gated SRAM
 clocks and read registers with their unit proofs and RTL assertions; the
@@ -229,6 +239,16 @@ Findings of release 1.2 that differ from the plan:
 
 Known weaknesses, not targets:
 
+- ECO 2 took the spare flip-flops nearest the register block; the farthest
+  row site from a free flip-flop is now 36.4 um (18.2 um in release 1.2), and
+  no free spare flip-flop lies within 20 um of a reg_clk leaf.
+- ECO 2's new registers keep the spare cells' names (`spare_g0_4_flop` and
+  so on); the scan chain file and `runs/eco2/spares.tsv` map them to
+  `u_regs.pending_slot` and `u_regs.stored_slot`.
+- The ECO's `store_single` assertion waits four edges after the register
+  block's core reset; a random start whose synchronized reset reads released
+  for those edges before the port reset reaches it is not excluded (60 of 60
+  seeds passed).
 - TT was not timed with crosstalk.
 - The hold margin rests on two layouts (release 1.0's and 1.2's); the
   difference of their losses (0.1 ps) stands in for a rebuild spread of hold.
@@ -296,7 +316,8 @@ The test command, which CI runs, is
 It runs the bench, coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants` (the bench of release 1.1 on the mainline
 RTL, and the report delay bench as an extra bench of coverage and mutants),
-the reference model's self-tests, synthesis,
+the same for ECO 2's patched sources with `signoff/bfr_eco2.toml`, the
+reference model's self-tests, synthesis,
 floorplan, scan replacement and placement with their checks, the equivalence
 check of the placed netlist against the RTL, and `signoff run --early` on the
 placed DEF.
@@ -305,6 +326,9 @@ placed DEF.
 builds the abstract and timing models that sign-off compares with the
 committed ones, runs the whole `signoff run signoff/bfr.toml`, and then each
 of the project's own checks, judged against the rows of `signoff/pending`.
+It then checks the rebuilt database against release 1.2's base-layer digest,
+builds ECO 2 on it and runs `signoff run signoff/bfr_eco2.toml` and the ECO's
+own checks (`make eco2-signoff`).
 It runs outside CI and took 54 minutes from a clean checkout of release 1.2
 (run 022). At release 1.1's commit it also built ECO 1 and took about 85
 minutes (run 017). `SIGNOFF_FLAGS=--record` writes the run's
@@ -320,6 +344,8 @@ Other targets:
 | `make commit-views` | copies the abstract and timing models into `views/` with their manifest |
 | `make analyses` | the known risks, crosstalk, power, IR drop and layout pictures |
 | `make margins-all`, `make correlation`, `make slvt-routed` | stage losses, estimates against extraction, SLVT share |
+| `make eco2`, `make eco2-views`, `make eco2-own-checks`, `make eco2-faults`, `make eco2-mutants`, `make eco2-report-delay-late`, `make eco2-picture` | ECO 2's layout into `build/eco2/final`, its views, own checks, tied-clock faults, own mutants, late-slot fault and picture |
+| `make base-digest-check`, `make base-digest-bad` | release 1.2's rebuilt database against its committed digest, and the check failing on one cell moved |
 | `make clock-report`, `make hold-buffers`, `make hold-margin`, `make standby-leakage`, `make spares-check` | release 1.2's own targets: macro clock leads at SS and FF, hold buffers, the hold margin against extraction, standby leakage at SS, spare cells |
 | `make crosstalk-check`, `make crosstalk-bad` | setup and hold with neighbours timed in both modes, and the shift analysis seen to fail with one gate unclocked |
 | `make unit-equiv`, `make unit-equiv-bad` | sequential proofs of the SRAM wrappers, corner turn and profile store against release 1.1's, and the same proofs failing on a gate that drops one write |
