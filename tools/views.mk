@@ -18,7 +18,7 @@ check-views-netlist: $(VIEWS_EQ_NETLIST)
 	$(GATESYN) ref --top bfr_top $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(VIEWS_EQ_DIR)/in/findings.txt -o $(VIEWS_EQ_DIR)/in/ref.v $(VIEWS_RTL_FILES) > $(VIEWS_EQ_DIR)/ref.log 2>&1 \
 	  || (tail -20 $(VIEWS_EQ_DIR)/ref.log; exit 1)
-	python3 checks/views/eq_netlist.py $(VIEWS_EQ_NETLIST) $(VIEWS_EQ_DIR)/in/final.v
+	python3 checks/views/eq_netlist.py $(VIEWS_EQ_NETLIST) $(VIEWS_EQ_DIR)/in/final.v $(USED_SPARES)
 	$(if $(VIEWS_EQ_HINTS),cp -r $(VIEWS_EQ_HINTS) $(VIEWS_EQ_DIR)/in/stages)
 	printf '%s\n' \
 	  "input_paths:" \
