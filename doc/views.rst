@@ -450,3 +450,28 @@ passed on them in run 020. For the SoC top:
   unchained.
 - The power and drop summary of run 020 gives a worst drop of 1.32% on VDD
   and VSS (release 1.1: 2.29% and 2.40%).
+
+Release 1.3
+-----------
+
+The views of release 1.3 are built from ECO 2's routed design (run 023) by
+``make eco2-views VIEWS_RUN='run 023'`` into ``build/eco2/views``, checked by
+``make eco2-check-views`` (the netlist against the patched RTL in
+``build/eco2/src/rtl``) and committed in ``views/eco2/`` by ``make
+eco2-commit-views``. Every check above passed on them. For the SoC top:
+
+- The abstract holds release 1.2's pins and obstructions. Only the order of
+  the pins in the file differs, the supply pins first, because the ECO's
+  database is read back from its DEF.
+- The timing models are new, since four clock leaves gained a sink and 65
+  nets were routed again.
+- The scan file gives chain 2 with the four used spare flip-flops and names
+  the 49 unused ones as unchained.
+- The power and drop summary gives 58.88 mW and a worst drop of 1.32% on VDD
+  and VSS, as for release 1.2.
+
+The used spare flip-flops keep their spare names in the layout. For the
+netlist's equivalence check, the copy that the checker reads gives each the
+name that synthesis of the patched RTL gives its register, from the ECO's
+list of used spares. With the spare names the checker found no partner for
+the four registers and stopped undecided at its 540 s budget.
