@@ -147,7 +147,8 @@ eco2-commit-views: $(ECO_FINAL_DEF)
 ECO_OWN_DIR = $(ECO_DIR)/own
 ECO_REPORTS = runs/eco2
 ECO_OWN_CHECKS = eco2-base-digest eco2-check-floorplan eco2-check-scan eco2-scan-shift eco2-four-state eco2-utilization \
-  eco2-slvt-routed eco2-check-views eco2-crosstalk eco2-hold-buffers eco2-standby-leakage eco2-spares-check
+  eco2-slvt-routed eco2-check-views eco2-crosstalk eco2-hold-buffers eco2-standby-leakage eco2-spares-check \
+  eco2-report-delay eco2-mutants
 .PHONY: eco2-own-checks eco2-own-verdict eco2-base-digest eco2-check-floorplan eco2-four-state eco2-utilization \
   eco2-slvt-routed eco2-hold-buffers eco2-standby-leakage eco2-spares-check
 

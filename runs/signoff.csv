@@ -32,3 +32,19 @@ bfr-eco1,setup_slack_ns,0.069667
 bfr-eco1,synth_cells,47638
 bfr-eco1,timed_endpoints,55040
 bfr-eco1,wire_length_um,321124
+bfr-eco2,bench_butterfly_units,2
+bfr-eco2,bench_segment_cycles,24142
+bfr-eco2,cell_area_um2,9274.18
+bfr-eco2,core_area_um2,29491.3
+bfr-eco2,die_area_um2,31026.2
+bfr-eco2,excepted_endpoints,340
+bfr-eco2,exceptions,8
+bfr-eco2,hold_slack_ns,0.008485
+bfr-eco2,max_delays_ns,0.89
+bfr-eco2,period_ns,0.892857
+bfr-eco2,power_mw,58.8754
+bfr-eco2,segment_cycles_at_4_units,12071
+bfr-eco2,setup_slack_ns,0.051378
+bfr-eco2,synth_cells,48196
+bfr-eco2,timed_endpoints,55152
+bfr-eco2,wire_length_um,330022
