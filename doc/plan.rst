@@ -301,6 +301,16 @@ Registers and core
   taken.
   ``ev_report_ok`` is not the source of REPORT, because it comes when the
   ingest job is queued, which can be several replay jobs before the store.
+- ``ev_profile_slot`` (release 1.3): the slot of the store, which is the
+  transform control's active slot in the cycle of ``ev_profile_stored``; it
+  changes at the next queue pop at the earliest, the edge that ends that
+  cycle. The core register ``pending_slot`` takes it in the cycle of the event
+  and holds it. At the reg_clk edge that takes ``pending_profile_stored`` and
+  sets REPORT, STORED_SLOT loads ``pending_slot``, so STORED_SLOT changes with
+  REPORT, two or three core cycles after the slot's valid bit, and follows
+  SLOT_VALID by up to two reg_clk cycles (interface, section Interrupt). A
+  register reset clears STORED_SLOT and a core reset keeps it. An assertion
+  checks that no store event meets one that a reg_clk edge has not taken yet.
 - ``auto_replay`` and ``window_start`` (slot s at bits 6s+5 to 6s): register
   outputs, read by the core when it queues or starts a job.
 
@@ -470,7 +480,9 @@ The store event of release 1.1 passes each reset as the other events do.
   ingest job alone, which stores its profile and sets REPORT.
 
 The flag is emptied at the same edges as the event accumulators, so the
-minimum reset lengths are those of release 1.0.
+minimum reset lengths are those of release 1.0. In release 1.3 ``pending_slot``
+has no reset, since only a store that sets the flag makes it visible, and
+STORED_SLOT takes the register reset alone.
 
 Modes are ``func`` and ``shift``. In ``shift`` both ``test_mode`` and ``scan_en``
 are 1, every clock gate is held open through its test enable, core_clk and mac_clk
@@ -480,7 +492,9 @@ a link between gated branches gets hold margin for their skew, and no chain ends
 on a synchronizer's first stage. Chains 0 to 6 hold the core_clk flip-flops and
 chain 7 those of mac_clk. In release 1.1 the three flip-flops that the ECO adds
 (REPORT, REPORT_IRQ_EN and ``pending_profile_stored``) are stitched into
-chain 2 beside the register block's own flip-flops. The flow's own
+chain 2 beside the register block's own flip-flops, and in release 1.3 the
+four spare flip-flops that hold ``pending_slot`` and STORED_SLOT join the same
+chain (integration notes, section Release 1.3). The flow's own
 constraints leave ``scan_en`` and ``test_mode`` free, so shift paths through
 the open gates are timed and hold-repaired during layout; the sign-off modes set them by case analysis.
 
