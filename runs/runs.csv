@@ -30,3 +30,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 022-release-1.2-clean-checkout,2026-12-24,80bbef6 (release 1.2; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation),51.87,0.00,8.49,not reported,0,9274
 023-eco2-stored-slot-layout,2026-12-24,6bf24ff (layout of record; DEF 121e2cfb..., same at fc984f0),ECO 2 on release 1.2's routed database; whole ECO sign-off without committed views and record row (29 passed; rebuilt and record open),51.38,0.00,8.49,not run (incremental),0,9274
 024-record-release-1.3,2026-12-24,85e2783 to 429d6b1 (release 1.3; layouts of runs 020 and 023),make signoff --record (PASS at both levels: 30 and 30 passed; own checks open on correlation for release 1.2 and pass for ECO 2),51.38,0.00,8.49,not reported,0,9274
+025-release-1.3-clean-checkout,2026-12-24,9b1c87f (release 1.3; clean checkout),make signoff --release (PASS at both levels: 31 and 31 passed; own checks open on correlation for release 1.2 and pass for ECO 2),51.38,0.00,8.49,not reported,0,9274

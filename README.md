@@ -17,7 +17,7 @@ macros and runs at 1.12 GHz.
 | 1.0 | 336c631 | run 013 (RTL frozen at 1c9592d) | run 014 (`--record`), run 015 (`--release`, clean checkout) | no |
 | 1.1 | 26cf622 | run 016 (ECO 1 on the routed database of run 013) | run 017 (`--record`), run 018 (`--release`, clean checkout) | no |
 | 1.2 | 80bbef6 | run 020 (new layout of release 1.1's function, layout of commit c676bd0) | run 021 (`--record`), run 022 (`--release`, clean checkout) | no |
-| 1.3 | the commit that adds run record 024 | run 023 (ECO 2 on the routed database of run 020, metal and via layers only) | run 024 (`--record`), run 025 (`--release`, clean checkout) | no |
+| 1.3 | 9b1c87f | run 023 (ECO 2 on the routed database of run 020, metal and via layers only) | run 024 (`--record`), run 025 (`--release`, clean checkout) | no |
 
 No release is signed off. By the specification, a design is signed off
 only when one `make signoff` gives SIGNOFF PASS at every level and the
@@ -37,7 +37,7 @@ the run records stay. Each earlier release is rebuilt from its own commit:
 | 1.0 | `git checkout 336c631 && make signoff` | release 1.0 from synthesis to GDS, its views and sign-off |
 | 1.1 | `git checkout 26cf622 && make signoff` | release 1.0 as above, then ECO 1 on its routed database (`build/eco1/final`), its views and the sign-off of both levels |
 | 1.2 | `git checkout 80bbef6 && make signoff` | release 1.2 from synthesis to GDS, its views, sign-off and own checks |
-| 1.3 | `make signoff` at the commit that adds run record 024 | release 1.2 as above, then ECO 2 on its routed database (`build/eco2/final`) after the base-layer digest check, its views and the sign-off and own checks of both levels |
+| 1.3 | `git checkout 9b1c87f && make signoff` | release 1.2 as above, then ECO 2 on its routed database (`build/eco2/final`) after the base-layer digest check, its views and the sign-off and own checks of both levels |
 
 Release 1.2's figures come from runs 020 and 021. Run 022 rebuilt release
 1.2 from a clean checkout of 80bbef6 with the release bars: SIGNOFF PASS with
@@ -77,8 +77,12 @@ records are 023 (layout), 024 and 025 (sign-off).
 | Sign-off of release 1.2 and of ECO 2 | SIGNOFF PASS in both modes | SIGNOFF PASS at both levels, 30 checks passed each; ECO 2 setup +51.4 ps and hold +8.5 ps | `make signoff SIGNOFF_FLAGS=--record`, run 024 |
 
 The whole sign-off of run 024 (`--record`) gave the same figures at both
-levels as run 023, and every own check of ECO 2 passed; run 025 rebuilds
-release 1.3 from a clean checkout with the release bars.
+levels as run 023, and every own check of ECO 2 passed. Run 025 rebuilt
+release 1.3 from a clean checkout of 9b1c87f with the release bars: SIGNOFF
+PASS at both levels with 31 checks passed each and the records within 2%,
+release 1.2's own checks passing but the listed correlation and ECO 2's all
+passing, both final DEFs the same byte for byte as runs 020 and 023, in 81
+minutes.
 
 The patched bench checks STORED_SLOT after stores into each slot in both
 reg_clk phases, reads STATUS at every reg_clk edge from the store to REPORT,
