@@ -39,7 +39,8 @@ module bfr_regs #(
   input  logic        ev_report_dropped,
   input  logic        ev_replay_done,
   input  logic        ev_replay_refused,
-  input  logic        ev_profile_stored
+  input  logic        ev_profile_stored,
+  input  logic [1:0]  ev_profile_slot
 );
 
   localparam logic [5:0] ADDR_ID              = 6'h00;
@@ -79,6 +80,25 @@ module bfr_regs #(
     pending_replay_refused <= (reg_edge ? 2'd0 : pending_replay_refused) + 2'(ev_replay_refused & core_rst_n);
     pending_profile_stored <= (reg_edge ? 1'b0 : pending_profile_stored) | (ev_profile_stored & core_rst_n);
   end
+
+  // slot of the latest store, taken in the core domain in the cycle of the store event and held
+  // until the next one; the register side loads it into STORED_SLOT at the edge that takes the
+  // event, so STORED_SLOT and REPORT change together. A store event during a core reset loads it
+  // too, but sets no pending event, and the next store loads it again before any edge takes it.
+  logic [1:0] pending_slot;
+
+  always_ff @(posedge core_clk) begin
+    if (ev_profile_stored) begin
+      pending_slot <= ev_profile_slot;
+    end
+  end
+
+  // Stores are at least one ingest job apart, so at most one store event waits for the register
+  // side: a new event never meets one that no reg_clk edge has taken yet. The pending event has no
+  // reset of its own, so the check waits four edges after the core reset.
+  store_single: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    (ev_profile_stored & core_rst_n) !== 1'b1 || $past(core_rst_n, 4) !== 1'b1
+    || (pending_profile_stored & ~reg_edge) !== 1'b1);
 
   // write channel
   logic       write_ready;
@@ -135,6 +155,17 @@ module bfr_regs #(
   end
 
   assign replay_cmd_valid = replay_pending && !reg_edge;
+
+  // slot of the latest profile store, loaded with REPORT's event; a core reset leaves it
+  logic [1:0] stored_slot;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      stored_slot <= 2'd0;
+    end else if (pending_profile_stored) begin
+      stored_slot <= pending_slot;
+    end
+  end
 
   // control and window start
   logic [3:0] ctrl;
@@ -244,9 +275,9 @@ module bfr_regs #(
   always_comb begin
     read_value = '0;
     case (axil_araddr[7:2])
-      ADDR_ID:              read_value = {16'h4246, 8'h02, 8'(BFLY_UNITS)};
+      ADDR_ID:              read_value = {16'h4246, 8'h03, 8'(BFLY_UNITS)};
       ADDR_CTRL:            read_value = {28'd0, ctrl};
-      ADDR_STATUS:          read_value = {24'd0, fifo_resetting, core_in_reset, replay_queue_full, busy, slot_valid};
+      ADDR_STATUS:          read_value = {22'd0, stored_slot, fifo_resetting, core_in_reset, replay_queue_full, busy, slot_valid};
       ADDR_IRQ_STATUS:      read_value = {29'd0, irq_report, irq_error, irq_done};
       ADDR_REPORTS_OK:      read_value = {16'd0, reports_ok};
       ADDR_REPORTS_DROPPED: read_value = {16'd0, reports_dropped};

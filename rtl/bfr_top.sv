@@ -89,6 +89,7 @@ module bfr_top #(
   logic        ev_replay_done;
   logic        ev_replay_refused;
   logic        ev_profile_stored;
+  logic [1:0]  ev_profile_slot;
 
   bfr_regs #(
     .BFLY_UNITS (BFLY_UNITS)
@@ -129,7 +130,8 @@ module bfr_top #(
     .ev_report_dropped(ev_report_dropped),
     .ev_replay_done   (ev_replay_done),
     .ev_replay_refused(ev_replay_refused),
-    .ev_profile_stored(ev_profile_stored)
+    .ev_profile_stored(ev_profile_stored),
+    .ev_profile_slot  (ev_profile_slot)
   );
 
   // feedback ingress
@@ -276,6 +278,7 @@ module bfr_top #(
     .ev_replay_done   (ev_replay_done),
     .ev_replay_refused(ev_replay_refused),
     .ev_profile_stored(ev_profile_stored),
+    .ev_profile_slot  (ev_profile_slot),
     .pc_axis_tdata    (pc_axis_tdata),
     .pc_axis_tuser    (pc_axis_tuser),
     .pc_axis_tlast    (pc_axis_tlast),

@@ -26,6 +26,7 @@ module bfr_transform #(
   output logic         ev_replay_done,
   output logic         ev_replay_refused,
   output logic         ev_profile_stored,
+  output logic [1:0]   ev_profile_slot,
 
   output logic [63:0]  pc_axis_tdata,
   output logic [15:0]  pc_axis_tuser,
@@ -42,6 +43,7 @@ module bfr_transform #(
   logic [1:0]   job_slot;
   logic         job_auto;
   logic         release_valid;
+  logic [1:0]   release_slot;
   logic         release_buffer;
   logic         ct_rd_valid;
   logic         ct_rd_buffer;
@@ -154,6 +156,7 @@ module bfr_transform #(
     .job_slot         (job_slot),
     .job_auto         (job_auto),
     .release_valid    (release_valid),
+    .release_slot     (release_slot),
     .release_buffer   (release_buffer),
     .ct_rd_valid      (ct_rd_valid),
     .ct_rd_buffer     (ct_rd_buffer),
@@ -253,5 +256,6 @@ module bfr_transform #(
 
   // the buffer is released in the first cycle that the stored slot reads valid
   assign ev_profile_stored = release_valid;
+  assign ev_profile_slot   = release_slot;
 
 endmodule

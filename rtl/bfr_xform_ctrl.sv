@@ -18,6 +18,7 @@ module bfr_xform_ctrl #(
   input  logic [1:0]                   job_slot,
   input  logic                         job_auto,
   output logic                         release_valid,
+  output logic [1:0]                   release_slot,
   output logic                         release_buffer,
 
   output logic                         ct_rd_valid,
@@ -194,6 +195,10 @@ module bfr_xform_ctrl #(
     end
     release_buffer <= active_buffer;
   end
+
+  // slot of the store event: release_valid is high in the cycle after the ingest's last write, and
+  // active_slot changes at the next queue pop at the earliest, which is the edge that ends that cycle
+  assign release_slot = active_slot;
 
   assign busy = (job_state != JOB_IDLE) | (queue_count != 4'd0) | egress_pending;
 
