@@ -137,7 +137,11 @@ module bfr_corner_turn #(
       bank_read <= 4'b0000;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        bank_read[bank] <= rd_valid & lane_enable[2'(bank - int'(rd_tone[2:1]))];
+        // the lane is taken as an unsigned index, so that no rotation reads past the end of
+        // lane_enable (a size cast of a signed value stays signed)
+        logic [1:0] read_lane;
+        read_lane = 2'(bank - int'(rd_tone[2:1]));
+        bank_read[bank] <= rd_valid & lane_enable[read_lane];
       end
     end
   end
