@@ -38,9 +38,74 @@ run 013. ``make signoff`` runs the same steps, builds the abstract and timing
 models that sign-off compares, then runs the whole
 ``signoff run signoff/bfr.toml`` and the project's own checks
 (``make own-checks``). It took 20 min 14 s in run 010, most of it in
-sign-off. ``make views`` then builds the hand-off views (views document). ``make ci`` runs what CI runs: the bench, coverage and mutants,
-the reference model's self-tests, and the flow through placement with its
-checks, the equivalence check and the early sign-off.
+sign-off. ``make views`` then builds the hand-off views (views document).
+
+``make signoff`` judges the project's own checks against the rows of
+``signoff/pending``. It runs outside CI and took 54 minutes from a clean
+checkout of release 1.2 (run 022). At release 1.1's commit it also built
+ECO 1 and took about 85 minutes (run 017). Since release 1.3 it then checks
+the rebuilt database against release 1.2's base-layer digest, builds ECO 2 on
+it and runs ``signoff run signoff/bfr_eco2.toml`` and the ECO's own checks
+(``make eco2-signoff``). ``SIGNOFF_FLAGS=--record`` writes the run's figures
+to ``runs/signoff.csv``, and ``SIGNOFF_FLAGS=--release`` applies the release
+bars.
+
+``make ci`` runs what CI runs. It runs the bench, coverage and mutants through
+``signoff run --only lock,design,bench,coverage,mutants`` (the bench of record
+on the mainline RTL, and the report delay bench as an extra bench of coverage
+and mutants), the same for ECO 2's patched sources with
+``signoff/bfr_eco2.toml``, the reference model's self-tests, synthesis,
+floorplan, scan replacement and placement with their checks, the equivalence
+check of the placed netlist against the RTL, and ``signoff run --early`` on
+the placed DEF.
+
+Other targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make views VIEWS_RUN='run N'``
+     - hand-off views of the routed design into ``build/bfr/views`` (GDS,
+       DEF, abstract, timing models at SS, TT and FF, netlist, SPEF, SDC of
+       each mode, scan chains, power and IR summary, manifest)
+   * - ``make check-views``
+     - each view against the design it came from
+   * - ``make commit-views``
+     - copies the abstract and timing models into ``views/`` with their
+       manifest
+   * - ``make analyses``
+     - the known risks, crosstalk, power, IR drop and layout pictures
+   * - ``make margins-all``, ``make correlation``, ``make slvt-routed``
+     - stage losses, estimates against extraction, SLVT share
+   * - ``make eco2``, ``make eco2-views``, ``make eco2-own-checks``,
+       ``make eco2-faults``, ``make eco2-mutants``,
+       ``make eco2-report-delay-late``, ``make eco2-picture``
+     - ECO 2's layout into ``build/eco2/final``, its views, own checks,
+       tied-clock faults, own mutants, late-slot fault and picture
+   * - ``make base-digest-check``, ``make base-digest-bad``
+     - release 1.2's rebuilt database against its committed digest, and the
+       check failing on one cell moved
+   * - ``make clock-report``, ``make hold-buffers``, ``make hold-margin``,
+       ``make standby-leakage``, ``make spares-check``
+     - release 1.2's own targets: macro clock leads at SS and FF, hold
+       buffers, the hold margin against extraction, standby leakage at SS,
+       spare cells
+   * - ``make crosstalk-check``, ``make crosstalk-bad``
+     - setup and hold with neighbours timed in both modes, and the shift
+       analysis seen to fail with one gate unclocked
+   * - ``make unit-equiv``, ``make unit-equiv-bad``
+     - sequential proofs of the SRAM wrappers, corner turn and profile store
+       against release 1.1's, and the same proofs failing on a gate that drops
+       one write
+   * - ``make report-delay``, ``make report-delay-late``
+     - the report delay bench, and the same bench failing on one more register
+       in the store event's path
+   * - ``make frozen-pins RELEASE11_ODB=...``
+     - writes release 1.1's outline and pins from its final database, built at
+       release 1.1's commit
 
 Thread counts are pinned, because the results depend on them. The same RTL
 and scripts synthesized to 48,296 cells on 4 threads and to 47,991 on 8 in one

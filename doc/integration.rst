@@ -582,7 +582,7 @@ In release 1.1 the macros' clock pins drew 36.2 mW of the 94.85 mW at TT on
 the workload, charged on every edge whether ``ce`` was high or not, at an
 access duty of 0.51% for a corner-turn bank and 8.40% for a profile bank (run
 record 019). Sign-off's power of release 1.2 on the same workload is given in
-the README and in run record 021. The specification's SRAM current (3 mA a
+the release history (section Release 1.2) and in run record 021. The specification's SRAM current (3 mA a
 macro, 36.0 mW) is added by sign-off for every macro whatever it does, so it
 stays in the figure unchanged. Cells' standby leakage at SS fell from
 0.494 mW to 0.327 mW, because leakage recovery moved cells with slack to spare
