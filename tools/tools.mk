@@ -11,7 +11,7 @@ export TOOL_FORECAST_TCL = $(PROJECT_DIR)/tools/hooks/forecast.tcl
 PNR_RUN = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
 
 # synthesis
-$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256 $(TECH_MK)
+$(SYNTH_NETLIST): $(SHARED_STAMP_DIR)/synth.sha256 $(TECH_MK)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(DESIGN_JSON) constraints/bfr_flow.sdc $(PLATFORM_DIR) $(TECH_DIR) $(SYNTH_DIR) \
 	  $(SYNTH_CORES) $(WIRE_LOAD) $(VT_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -21,7 +21,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256 $(TECH_MK)
 # place and route through the stock flow, with the synthesized netlist in place of its own synthesis
 ORFS_RESULTS = $(ORFS_HOME)/results/asap7/bfr/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(ORFS_HOME) \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
@@ -40,7 +40,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	echo 'source $(PROJECT_DIR)/constraints/bfr_flow.sdc' > $(ORFS_RESULTS)/1_2_yosys.sdc
 
 flow-%: $(ORFS_RESULTS)/1_2_yosys.v
-	python3 flow/restart.py flow/config.mk $(ORFS_RESULTS) $(STAMP_DIR) $(wildcard constraints/*.sdc) tools/hooks/floorplan.tcl
+	python3 flow/restart.py $(FLOW_CONFIG) $(ORFS_RESULTS) $(STAMP_DIR) $(wildcard constraints/*.sdc) tools/hooks/floorplan.tcl
 	$(ORFS) $*
 
 # placed database as DEF and netlists for the checks
