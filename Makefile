@@ -1,16 +1,40 @@
 PROJECT_DIR := $(abspath .)
-BUILD ?= build/bfr
 DESIGN_JSON ?= design.json
 NUM_CORES ?= 4
 # synthesis and layout results depend on the thread count, so both are pinned
 SYNTH_CORES := 4
+
+# sign-off levels: the single-radio block bfr and the tri-band derivative bfr-tri, one synthesis
+LEVEL ?= bfr
+LEVELS = bfr bfr-tri
+SHARED_BUILD = build/bfr
+ifeq ($(LEVEL),bfr)
+BUILD ?= build/bfr
+FLOW_CONFIG = flow/config.mk
+SIGNOFF_CONFIG = signoff/bfr.toml
+LEVEL_RUNS = runs
+LEVEL_MAKE =
+LEVEL_IMAGE =
+COMMITTED_VIEWS_DIR ?= views
 LAYOUT_CORES := 8
+else ifeq ($(LEVEL),bfr-tri)
+BUILD ?= build/bfr-tri
+FLOW_CONFIG = flow/config_tri.mk
+SIGNOFF_CONFIG = signoff/bfr_tri.toml
+LEVEL_RUNS = runs/bfr-tri
+LEVEL_MAKE = LEVEL=bfr-tri 
+LEVEL_IMAGE = tri_
+COMMITTED_VIEWS_DIR ?= views/bfr-tri
+LAYOUT_CORES := 6
+else
+$(error LEVEL is bfr or bfr-tri, not $(LEVEL))
+endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_LIST = LVT RVT SLVT
 
-TECH_DIR = $(BUILD)/tech
+TECH_DIR = $(SHARED_BUILD)/tech
 TECH_MK = $(TECH_DIR)/tech.mk
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(SHARED_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bfr_top.v
 WIRE_LOAD = checks/wire_load/wire_load.tsv
 ORFS_HOME = $(abspath $(BUILD))/orfs
@@ -23,13 +47,14 @@ all: ci-flow
 # a stage is redone when its inputs change in content: each stamp is rewritten only then, through a
 # file of its own shell, since several makes may run side by side
 STAMP_DIR = $(BUILD)/stamps
+SHARED_STAMP_DIR = $(SHARED_BUILD)/stamps
 SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) tools/synth.tcl $(WIRE_LOAD)
 TECH_INPUTS = flow/tech_setup.tcl
 .PHONY: always
-$(STAMP_DIR)/synth.sha256: always
+$(SHARED_STAMP_DIR)/synth.sha256: always
 	mkdir -p $(@D)
 	sha256sum $(SYNTH_INPUTS) > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
-$(STAMP_DIR)/tech.sha256: always
+$(SHARED_STAMP_DIR)/tech.sha256: always
 	mkdir -p $(@D)
 	sha256sum $(TECH_INPUTS) > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 
@@ -39,7 +64,7 @@ include tools/tools.mk
 
 # technology set-up from the installed kit
 tech: $(TECH_MK)
-$(TECH_MK): $(STAMP_DIR)/tech.sha256
+$(TECH_MK): $(SHARED_STAMP_DIR)/tech.sha256
 	tclsh flow/tech_setup.tcl $(PLATFORM_DIR) $(TECH_DIR) $(VT_LIST)
 
 # synthesis, floorplan and placement
@@ -54,7 +79,8 @@ USED_SPARES ?=
 SPARE_ODB ?= $(ORFS_RESULTS)/3_place.odb
 SPARE_LIST ?= $(BUILD)/spares.tsv
 spares:
-	BFR_ODB=$(SPARE_ODB) BFR_OUT=$(SPARE_LIST) BFR_USED_SPARES=$(USED_SPARES) $(PNR_RUN) flow/spare_list.tcl > $(BUILD)/spare_list.log 2>&1 \
+	BFR_ODB=$(SPARE_ODB) BFR_OUT=$(SPARE_LIST) BFR_USED_SPARES=$(USED_SPARES) \
+	  BFR_SPARE_REGISTER_CLOCKS='$(shell python3 flow/config_value.py $(FLOW_CONFIG) BFR_SPARE_REGISTER_CLOCKS)' $(PNR_RUN) flow/spare_list.tcl > $(BUILD)/spare_list.log 2>&1 \
 	  || (tail -20 $(BUILD)/spare_list.log; exit 1)
 	cat $(SPARE_LIST:.tsv=.txt)
 
@@ -95,8 +121,23 @@ check-constraints: $(PLACED_DEF)
 	  $(call run_check,checks/check_constraints.tcl,$(BUILD)/check_constraints.log)
 
 check-floorplan: $(PLACED_DEF)
-	BFR_DEF=$(PLACED_DEF) BFR_CONFIG=flow/config.mk BFR_REPORT=$(BUILD)/floorplan_check.txt \
+	BFR_DEF=$(PLACED_DEF) BFR_CONFIG=$(FLOW_CONFIG) BFR_REPORT=$(BUILD)/floorplan_check.txt \
 	  $(call run_check,checks/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+
+# every pin on release 1.1's edge, each edge in release 1.1's order, on the placed design or, with
+# PIN_ORDER_DEF, another; the check must fail on a copy with two neighbouring pins swapped
+PIN_ORDER_DEF ?= $(PLACED_DEF)
+PIN_ORDER_REPORT ?= $(BUILD)/pin_order.txt
+PIN_ORDER_BAD_DIR = $(BUILD)/pin_order_bad
+.PHONY: pin-order pin-order-bad
+pin-order: $(PIN_ORDER_DEF)
+	python3 checks/pin_order.py $(FROZEN_PINS) $(PIN_ORDER_DEF) $(PIN_ORDER_REPORT)
+
+pin-order-bad: $(PIN_ORDER_DEF)
+	mkdir -p $(PIN_ORDER_BAD_DIR)
+	python3 tests/faults/swap_pins.py $(PIN_ORDER_DEF) $(PIN_ORDER_BAD_DIR)/design.def 'fb_axis_tdata[0]' 'fb_axis_tdata[1]'
+	! python3 checks/pin_order.py $(FROZEN_PINS) $(PIN_ORDER_BAD_DIR)/design.def $(PIN_ORDER_BAD_DIR)/pin_order.txt
+	grep -q '^west   MISS  .*first difference' $(PIN_ORDER_BAD_DIR)/pin_order.txt
 
 # scan chains as stitched, on the placed design or, with SCAN_DEF, the final one
 SCAN_DEF ?= $(PLACED_DEF)
@@ -130,14 +171,14 @@ scan-shift-unlisted:
 slvt: $(PLACED_DEF)
 	python3 checks/slvt_share.py $(PLACED_DEF) $(BUILD)/slvt_share.txt
 
-SLVT_REPORT ?= runs/slvt_share.txt
+SLVT_REPORT ?= $(LEVEL_RUNS)/slvt_share.txt
 
 slvt-routed: $(FINAL_DEF)
 	python3 checks/slvt_share.py $(FINAL_DEF) $(SLVT_REPORT)
 
 # wire load by fanout for the synthesis stage, fitted to the placed design; only this target replaces it
 WIRE_LOAD_DIR = $(BUILD)/wire_load
-WIRE_LOAD_REPORT ?= runs/wire_load.txt
+WIRE_LOAD_REPORT ?= $(LEVEL_RUNS)/wire_load.txt
 
 wire-load:
 	mkdir -p $(WIRE_LOAD_DIR)
@@ -206,39 +247,55 @@ margins-all: $(foreach stage,$(STAGES),$(BUILD)/slack_$(stage).tsv)
 # layout picture of the placed design
 picture: $(PLACED_DEF)
 	mkdir -p doc/images
-	BFR_DEF=$(abspath $(PLACED_DEF)) BFR_IMAGE=$(PROJECT_DIR)/doc/images/placed.png QT_QPA_PLATFORM=offscreen \
+	BFR_DEF=$(abspath $(PLACED_DEF)) BFR_IMAGE=$(PROJECT_DIR)/doc/images/$(LEVEL_IMAGE)placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 1 flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
 
 # picture of the final layout, power straps hidden
 picture-final: $(FINAL_DEF)
 	mkdir -p doc/images
-	BFR_DEF=$(abspath $(FINAL_DEF)) BFR_IMAGE=$(PROJECT_DIR)/doc/images/final.png BFR_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	BFR_DEF=$(abspath $(FINAL_DEF)) BFR_IMAGE=$(PROJECT_DIR)/doc/images/$(LEVEL_IMAGE)final.png BFR_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 1 flow/picture.tcl > $(BUILD)/picture_final.log 2>&1 || (tail -20 $(BUILD)/picture_final.log; exit 1)
 
 early: $(PLACED_DEF)
-	signoff run signoff/bfr.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# the whole sign-off from a clean checkout, then the project's own checks, then the same for ECO 2
+# the whole sign-off from a clean checkout: the shared synthesis, then each level from its layout to
+# sign-off, its own checks and its base-layer digest, both levels side by side
 # (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS ?= check-floorplan check-scan four-state scan-shift rc-fit correlation utilization margins-all slvt-routed check-views \
-  clock-report hold-buffers hold-margin standby-leakage crosstalk-check spares-check unit-equiv
+OWN_CHECKS_bfr = four-state unit-equiv
+OWN_CHECKS ?= check-floorplan pin-order check-scan scan-shift rc-fit correlation utilization margins-all slvt-routed check-views \
+  clock-report hold-buffers hold-margin standby-leakage crosstalk-check spares-check macro-access-check base-digest-check \
+  $(OWN_CHECKS_$(LEVEL))
 OWN_OPEN_ITEMS ?= signoff/pending
-# rows of release 1.2's own checks; those of ECO 2 begin with eco2-
-OWN_KEYS ?= ^(?!eco2-)
+# the open items of bfr-tri's own checks carry its prefix
+OWN_PREFIX_bfr =
+OWN_PREFIX_bfr-tri = tri-
+OWN_PREFIX = $(OWN_PREFIX_$(LEVEL))
+OWN_KEYS_bfr = ^(?!tri-)
+OWN_KEYS_bfr-tri = ^tri-
+OWN_KEYS ?= $(OWN_KEYS_$(LEVEL))
 own-checks: SCAN_DEF = $(FINAL_DEF)
-own-checks: MARGINS_REPORT = runs/stage_margins.txt
+own-checks: PIN_ORDER_DEF = $(FINAL_DEF)
+own-checks: MARGINS_REPORT = $(LEVEL_RUNS)/stage_margins.txt
+.PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 signoff:
 	$(MAKE) tech
 	$(MAKE) synth
+	status=0; $(MAKE) -j 2 $(addprefix signoff-,$(LEVELS)) || status=1; exit $$status
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(MAKE) --no-print-directory LEVEL=$* signoff-level > $(dir $(SHARED_BUILD))signoff-$*.log 2>&1; status=$$?; \
+	  grep -E '^(SIGNOFF|OWN CHECKS|  (pass|open|FAIL) )' $(dir $(SHARED_BUILD))signoff-$*.log | sed 's/^/$*: /'; exit $$status
+
+signoff-level:
 	$(MAKE) NUM_CORES=$(LAYOUT_CORES) place
 	$(MAKE) NUM_CORES=$(LAYOUT_CORES) route
 	$(MAKE) NUM_CORES=$(LAYOUT_CORES) finish
 	$(MAKE) final
 	$(MAKE) $(VIEW_LEF) $(VIEW_LIBS)
-	signoff run signoff/bfr.toml --out build/signoff/full $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) own-verdict || status=1; \
-	  $(MAKE) eco2-signoff || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL) $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) own-verdict || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
 
@@ -247,19 +304,22 @@ own-verdict:
 	mkdir -p $(OWN_DIR)
 	rm -f $(OWN_DIR)/status.tsv
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory SCAN_DEF=$(FINAL_DEF) $$check > $(OWN_DIR)/$$check.log 2>&1; echo "$$check	$$?" >> $(OWN_DIR)/status.tsv; \
+	  $(MAKE) --no-print-directory SCAN_DEF=$(FINAL_DEF) PIN_ORDER_DEF=$(FINAL_DEF) $$check > $(OWN_DIR)/$$check.log 2>&1; \
+	  echo "$(OWN_PREFIX)$$check	$$?" >> $(OWN_DIR)/status.tsv; \
 	done
 	python3 checks/own_verdict.py $(OWN_DIR)/status.tsv $(OWN_OPEN_ITEMS) '$(OWN_KEYS)'
 
-# continuous integration: bench and mutants, the same for ECO 2's patched sources, the model's
-# self-tests, then the flow
-ci: ci-function ci-eco2 ci-model ci-flow
+# continuous integration: bench, coverage and mutants, the model's self-tests, then each level's flow
+ci: ci-function ci-model ci-flow ci-flow-tri
 
 ci-function:
 	signoff run signoff/bfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci-model:
 	python3 model/test_model.py
+
+ci-flow-tri:
+	$(MAKE) LEVEL=bfr-tri ci-flow
 
 # placement, its checks, equivalence and the early sign-off
 ci-flow:
@@ -269,6 +329,7 @@ ci-flow:
 	$(MAKE) placed
 	$(MAKE) check-constraints
 	$(MAKE) check-floorplan
+	$(MAKE) pin-order
 	$(MAKE) check-scan
 	$(MAKE) slvt
 	$(MAKE) equivalence
@@ -278,7 +339,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # own checks beyond sign-off: four-state reset, scan shift, RC fit, correlation, utilization
-OWN_DIR ?= build/ownchecks
+OWN_DIR ?= $(BUILD)/ownchecks
 ROUTED_ODB ?= $(FINAL_DIR)/bfr_top.odb
 ROUTED_NETLIST ?= $(FINAL_DIR)/bfr_top.v
 CHAIN_SUMMARY ?= $(FINAL_DIR)/scan_chain_summary.tsv
@@ -293,7 +354,7 @@ ROUTE_MARGIN_PS = $(GLOBAL_ROUTE_MARGIN_PS)
 include tools/own_checks.mk
 
 FOUR_STATE_DIR = $(OWN_DIR)/four_state
-FOUR_STATE_REPORT ?= runs/four_state.txt
+FOUR_STATE_REPORT ?= $(LEVEL_RUNS)/four_state.txt
 FOUR_STATE_RTL ?= $(PROJECT_DIR)/rtl
 FOUR_STATE_BENCH ?= $(PROJECT_DIR)/checks/four_state
 FOUR_STATE_FILES = $(patsubst $(PROJECT_DIR)/rtl/%,$(FOUR_STATE_RTL)/%,$(SOURCES)) \
@@ -334,7 +395,7 @@ report-delay-late:
 	grep -q '^BENCH FAIL' $(REPORT_LATE_DIR)/sim_0.log
 
 SCAN_SHIFT_DIR = $(OWN_DIR)/scan_shift
-SCAN_SHIFT_REPORT ?= runs/scan_shift.txt
+SCAN_SHIFT_REPORT ?= $(LEVEL_RUNS)/scan_shift.txt
 SCAN_SHIFT_MODELS = $(addprefix $(PROJECT_DIR)/tb/models/,ICGx2_ASAP7_75t_R.sv fakeram7_128x64.sv fakeram_256x64.sv)
 
 scan-shift:
@@ -346,7 +407,7 @@ scan-shift:
 	python3 checks/scan_shift/chains.py judge $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_DIR)/sim.log $(SCAN_SHIFT_REPORT) $(CHAIN_SUMMARY)
 
 RC_FIT_DIR = $(OWN_DIR)/rc_fit
-RC_FIT_REPORT ?= runs/rc_fit.txt
+RC_FIT_REPORT ?= $(LEVEL_RUNS)/rc_fit.txt
 
 # extraction with OpenRCX in the open tool, as sign-off runs it
 rc-fit: $(FINAL_DEF)
@@ -357,13 +418,13 @@ rc-fit: $(FINAL_DEF)
 	python3 checks/rc_fit/fit_rc.py $(FINAL_DEF) $(RC_FIT_DIR)/routed.spef $(PLATFORM_DIR)/setRC.tcl $(FITTED_RC) $(RC_FIT_REPORT)
 
 CORRELATION_DIR = $(OWN_DIR)/correlation
-CORRELATION_REPORT ?= runs/correlation.txt
+CORRELATION_REPORT ?= $(LEVEL_RUNS)/correlation.txt
 CORRELATION_SPEF ?= $(RC_FIT_DIR)/routed.spef
 
 # the estimates use the RC just fitted to the same routed design, and the capacitance error is split
 # into its length and per-length parts, with the estimates tried against it
-CORRELATION_TABLE ?= runs/correlation_table.txt
-CORRELATION_ATTEMPTS ?= runs/correlation_attempts.txt
+CORRELATION_TABLE ?= $(LEVEL_RUNS)/correlation_table.txt
+CORRELATION_ATTEMPTS ?= $(LEVEL_RUNS)/correlation_attempts.txt
 
 correlation: rc-fit
 	rm -f $(CORRELATION_REPORT)
@@ -392,12 +453,12 @@ correlation: rc-fit
 layer-rc: rc-fit
 	cp $(FITTED_RC) $(LAYER_RC)
 
-UTILIZATION_REPORT ?= runs/utilization.txt
+UTILIZATION_REPORT ?= $(LEVEL_RUNS)/utilization.txt
 
 utilization:
 	rm -f $(UTILIZATION_REPORT)
 	mkdir -p $(OWN_DIR)
-	BFR_ODB=$(ROUTED_ODB) BFR_CONFIG=flow/config.mk BFR_REPORT=$(UTILIZATION_REPORT) \
+	BFR_ODB=$(ROUTED_ODB) BFR_CONFIG=$(FLOW_CONFIG) BFR_REPORT=$(UTILIZATION_REPORT) \
 	  $(PNR_RUN) checks/correlation/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1; status=$$?; tail -14 $(OWN_DIR)/utilization.log; exit $$status
 
 include analysis.mk
@@ -407,7 +468,7 @@ include checks/unit_equiv/unit_equiv.mk
 include tools/unit_equiv.mk
 
 # release 1.2's own targets: the macro clock schedule, hold buffers and standby leakage
-.PHONY: clock-report hold-buffers standby-leakage spares-check
+.PHONY: clock-report hold-buffers standby-leakage spares-check spares-register-bad
 MACRO_LEAD_MIN_PS = 30
 HOLD_BUFFER_LIMIT = 2000
 STANDBY_LIMIT_MW = 0.33
@@ -416,7 +477,7 @@ clock-report: $(FINAL_DEF)
 	mkdir -p $(OWN_DIR)/clock
 	for corner in SS FF; do \
 	  BFR_CORNER=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac) BFR_ODB=$(ROUTED_ODB) BFR_SDC=constraints/bfr_func.sdc \
-	    BFR_SPEF=$(FINAL_DIR)/bfr_top.spef BFR_LEAD_OUT=runs/macro_clock_$$corner.tsv BFR_LEAD_MIN=$(MACRO_LEAD_MIN_PS) \
+	    BFR_SPEF=$(FINAL_DIR)/bfr_top.spef BFR_LEAD_OUT=$(LEVEL_RUNS)/macro_clock_$$corner.tsv BFR_LEAD_MIN=$(MACRO_LEAD_MIN_PS) \
 	    $(PNR_RUN) checks/clock_report.tcl > $(OWN_DIR)/clock/clock_$$corner.log 2>&1 \
 	    || { tail -20 $(OWN_DIR)/clock/clock_$$corner.log; exit 1; }; \
 	  grep '^clock_report:' $(OWN_DIR)/clock/clock_$$corner.log; \
@@ -426,14 +487,26 @@ clock-report: $(FINAL_DEF)
 spares-check: $(FINAL_DEF)
 	mkdir -p $(OWN_DIR)
 	$(MAKE) --no-print-directory spares SPARE_ODB=$(ROUTED_ODB) SPARE_LIST=$(OWN_DIR)/spares.tsv
-	(echo '# spare cells of the routed design, written by make spares-check (flow/spare_list.tcl)'; cat $(OWN_DIR)/spares.tsv) > runs/spares.tsv
+	(echo '# spare cells of the routed design, written by make spares-check (flow/spare_list.tcl)'; cat $(OWN_DIR)/spares.tsv) > $(LEVEL_RUNS)/spares.tsv
+
+# the same list with every spare flip-flop taken, as by an ECO, must fail on the flip-flops beside the
+# register block
+SPARES_BAD_DIR = $(OWN_DIR)/spares_bad
+spares-register-bad: $(FINAL_DEF)
+	mkdir -p $(SPARES_BAD_DIR)
+	$(MAKE) --no-print-directory spares SPARE_ODB=$(ROUTED_ODB) SPARE_LIST=$(SPARES_BAD_DIR)/all.tsv > /dev/null
+	awk -F '\t' 'NR == 1 || $$3 ~ /^SDFH/ {print $$2 "\tspare flip-flop"}' $(SPARES_BAD_DIR)/all.tsv > $(SPARES_BAD_DIR)/used.tsv
+	! $(MAKE) --no-print-directory spares SPARE_ODB=$(ROUTED_ODB) SPARE_LIST=$(SPARES_BAD_DIR)/taken.tsv USED_SPARES=$(abspath $(SPARES_BAD_DIR))/used.tsv \
+	  > $(SPARES_BAD_DIR)/taken.log 2>&1
+	grep 'free flip-flops within 20 um of the register block' $(SPARES_BAD_DIR)/taken.log
+	grep -q '0 free flip-flops within 20 um of the register block.s reg_clk leaf pins, 4 needed' $(SPARES_BAD_DIR)/taken.log
 
 hold-buffers: $(FINAL_DEF)
-	python3 checks/hold_buffers/count.py $(ROUTED_NETLIST) $(HOLD_BUFFER_LIMIT) runs/hold_buffers.txt
+	python3 checks/hold_buffers/count.py $(ROUTED_NETLIST) $(HOLD_BUFFER_LIMIT) $(LEVEL_RUNS)/hold_buffers.txt
 
 # leakage of the standard cells with no activity at SS, taps, fill and decap included
 standby-leakage: $(ANALYSIS_DIR)/standby_SS.tsv
 	awk -F '\t' '$$1 ~ /^leakage_(LVT|RVT|SLVT|physical)_mw$$/ {sum += $$2; parts++} \
 	  END {if (parts != 4) {print "standby leakage: " parts " of 4 parts in $<"; exit 1} \
 	  printf "standby leakage at SS: %.4f mW, limit $(STANDBY_LIMIT_MW) mW\n", sum; if (sum > $(STANDBY_LIMIT_MW)) exit 1}' $<
-include eco2.mk
+include digest.mk

@@ -1,10 +1,10 @@
-# base layers of release 1.2, which ECO 2 must start from
+# base layers of each level's final database, which a later metal-only ECO must start from
 
-BASE_DIGEST = signoff/bfr_release12_base.digest
+BASE_DIGEST_bfr = signoff/bfr_base.digest
+BASE_DIGEST_bfr-tri = signoff/bfr_tri_base.digest
+BASE_DIGEST = $(BASE_DIGEST_$(LEVEL))
 BASE_DIGEST_ODB ?= $(FINAL_DIR)/bfr_top.odb
 BASE_DIGEST_DIR = $(BUILD)/base_digest
-# the ECO's rule takes this as a prerequisite, so a rebuild that differs stops it
-BASE_DIGEST_CHECK = base-digest-check
 
 .PHONY: base-digest base-digest-check base-digest-bad
 
@@ -18,7 +18,7 @@ endef
 # digest built from a list, then written or compared
 define base_digest_run
 	python3 checks/base_digest.py $(1) $(2) $(BASE_DIGEST) --pnr-version '$(PNR_VERSION)' --synth-version '$(SYNTH_VERSION)' \
-	  --flow-home '$(FLOW_HOME)' --platform-dir $(PLATFORM_DIR) --title "release 1.2's final database" --rule base-digest
+	  --flow-home '$(FLOW_HOME)' --platform-dir $(PLATFORM_DIR) --title "release 1.4's final database of $(LEVEL)" --rule '$(LEVEL_MAKE)base-digest'
 endef
 
 base-digest:

@@ -6,14 +6,14 @@ VIEWS_DIR ?= $(BUILD)/views
 COMMITTED_VIEWS_DIR ?= views
 VIEWS_DESIGN_JSON ?= $(DESIGN_JSON)
 VIEWS_RTL_DIR ?= rtl
-VIEWS_SIGNOFF_CONFIG ?= signoff/bfr.toml
+VIEWS_SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG)
 VIEW_LOGS = $(VIEWS_DIR)/logs
 VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_CORES ?= 1
 STA ?= sta
-KEEPOUT_UM = $(shell sed -n 's/^export BFR_KEEPOUT = //p' flow/config.mk)
+KEEPOUT_UM = $(shell python3 flow/config_value.py $(FLOW_CONFIG) BFR_KEEPOUT)
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 RCX_MODELS = $(shell awk '$$1 == "DensityModel" { print $$2 }' $(RCX_RULES))
 
@@ -65,7 +65,7 @@ $(VIEWS_DIR)/bfr_top_rc%.spef: $(VIEWS_FINAL) flow/views/extract.tcl
 	  $(PNR_RUN) flow/views/extract.tcl > $(VIEW_LOGS)/extract_rc$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/extract_rc$*.log; exit 1)
 
 # abstract with the keep-out open on M1 to M4 and the M8 straps as supply pins
-$(VIEW_LEF): $(VIEWS_FINAL) flow/views/abstract.tcl flow/views/abstract.py flow/config.mk
+$(VIEW_LEF): $(VIEWS_FINAL) flow/views/abstract.tcl flow/views/abstract.py $(FLOW_CONFIG)
 	mkdir -p $(VIEW_LOGS) $(VIEW_WORK)
 	BFR_ODB=$(ROUTED_ODB) BFR_OUT=$(VIEW_WORK)/bfr_top.raw.lef \
 	  $(PNR_RUN) flow/views/abstract.tcl > $(VIEW_LOGS)/abstract.log 2>&1 || (tail -20 $(VIEW_LOGS)/abstract.log; exit 1)

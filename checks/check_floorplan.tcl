@@ -32,21 +32,24 @@ proc result {name ok text} {
 }
 
 # flow settings
-set settings {}
-set channel [open $config r]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
-}
-close $channel
+source [file join [file dirname [info script]] flow_settings.tcl]
+set settings [flow_settings $config]
 set keepout [dict get $settings BFR_KEEPOUT]
 set target [dict get $settings BFR_UTILIZATION]
 
 # die shape
 set width [microns [$die dx]]
 set height [microns [$die dy]]
-result die_aspect [expr {abs($width / $height - 1.5) < 0.01}] "[format %.2f $width] x [format %.2f $height] um"
+set aspect [dict get $settings BFR_ASPECT]
+result die_aspect [expr {abs($width / $height - $aspect) < 0.01}] "[format %.2f $width] x [format %.2f $height] um, aspect $aspect"
+if {[dict exists $settings BFR_DIE_WIDTH] && [dict get $settings BFR_DIE_WIDTH] ne ""} {
+  set fixed_width [dict get $settings BFR_DIE_WIDTH]
+  set fixed_height [dict get $settings BFR_DIE_HEIGHT]
+  result die_outline [expr {abs($width - $fixed_width) < 0.001 && abs($height - $fixed_height) < 0.001}] \
+    "fixed at $fixed_width x $fixed_height um"
+} else {
+  result die_outline 0 "no fixed outline in the flow settings"
+}
 
 # keep-out region inside the die
 set keepout_box [list [expr {[$die xMax] - round($keepout * $dbu)}] [expr {[$die yMax] - round($keepout * $dbu)}] [$die xMax] [$die yMax]]

@@ -1,5 +1,5 @@
 # hold slack lost from the repairing stages into the routed design, against the repair's hold margin
-HOLD_SLACK_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+HOLD_SLACK_MARGIN ?= $(shell python3 flow/config_value.py $(FLOW_CONFIG) HOLD_SLACK_MARGIN)
 # endpoints that a repair decides, and the largest difference of the loss between the layouts measured
 HOLD_NEAR_PS = 30
 HOLD_SPREAD_PS = 1.0

@@ -21,14 +21,33 @@ STAGES = [
 ]
 
 
+def config_files(config):
+    """The configuration and the files that it includes, included ones first."""
+    files = []
+    for line in config.read_text().splitlines():
+        found = re.match(r"include \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)$", line)
+        if found:
+            files += config_files(config.parent / found.group(1))
+    return files + [config]
+
+
+def sourced(script):
+    """A hook script and the scripts beside it that it sources."""
+    files = [script]
+    for name in re.findall(r"source \[file join \[file dirname \[info script\]\] (\S+)\]", script.read_text()):
+        files += sourced(script.parent / name)
+    return files
+
+
 def hook_files(config):
     """Project files named by the flow variables of the configuration, by variable."""
     project = config.parent.parent
     files = {}
-    for line in config.read_text().splitlines():
-        found = re.match(r"export (\w+)\s*[?:]?=\s*\$\(PROJECT_DIR\)/(\S+)$", line)
-        if found:
-            files[found.group(1)] = project / found.group(2)
+    for path in config_files(config):
+        for line in path.read_text().splitlines():
+            found = re.match(r"export (\w+)\s*[?:]?=\s*\$\(PROJECT_DIR\)/(\S+)$", line)
+            if found:
+                files[found.group(1)] = project / found.group(2)
     return files
 
 
@@ -54,9 +73,9 @@ def main(config, results, stamps, *common):
     stamps.mkdir(parents=True, exist_ok=True)
     restart = None
     for index, (stage, first, variables) in enumerate(STAGES):
-        inputs = [hooks[variable] for variable in variables if variable in hooks]
+        inputs = [path for variable in variables if variable in hooks for path in sourced(hooks[variable])]
         if index == 0:
-            inputs = [config, *map(pathlib.Path, common), *inputs]
+            inputs = [*config_files(config), *map(pathlib.Path, common), *inputs]
         stamp = stamps / f"{stage}.sha256"
         value = digest(inputs)
         changed = not stamp.exists() or stamp.read_text().strip() != value

@@ -62,7 +62,7 @@ built = "build/bfr/views/bfr_top.lef"
 committed = "views/bfr_top_*.lib"
 built = "build/bfr/views/bfr_top_*.lib"
 
-# release 1.2 is a new layout of release 1.1's function within release 1.1's outline and pins
+# each new layout of the single-radio block keeps release 1.1's outline, pins and pin order
 [frozen]
 start = "signoff/bfr_release11_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -1,14 +1,8 @@
 read_db $::env(BFR_ODB)
 
 # target and keep-out from the flow settings
-set settings {}
-set channel [open $::env(BFR_CONFIG) r]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*export\s+(BFR_\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
-}
-close $channel
+source [file join [file dirname [info script]] .. flow_settings.tcl]
+set settings [flow_settings $::env(BFR_CONFIG)]
 set target [dict get $settings BFR_UTILIZATION]
 set keepout [dict get $settings BFR_KEEPOUT]
 
