@@ -49,6 +49,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
+# four spare flip-flops beside the register block's ungated clock pins of each of these clocks
+export BFR_SPARE_REGISTER_CLOCKS = reg_clk=u_reset_ctrl.u_reg_clk_gate.u_icg core_clk
 
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
@@ -56,7 +58,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # lead of each SRAM clock pin over its earliest input register at the fast corner, in ps
 export BFR_MACRO_CLOCK_LEAD = 45
-export BFR_MACRO_CLOCK_LEAD_MIN = 35
+# The routed lead came out 8.2 to 13.4 ps over the tree stage's estimate on the twelve banks of
+# release 1.2, so the tree stage accepts 24 ps against the routed target of 30 (make clock-report).
+export BFR_MACRO_CLOCK_LEAD_MIN = 24
 export BFR_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # Endpoints that the repair at global route decides lose at most 2.3 ps into the routed design, and the
 # timing already holds the neighbours' share, so hold repair aims 5 ps above zero (make hold-margin).

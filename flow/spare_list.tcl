@@ -173,6 +173,39 @@ if {[dict size $used]} {
     [format "farthest site       %.1f um from a free flip-flop, %.1f um from a group with free gates" \
       [expr {$flop_reach / $dbu}] [expr {$gate_reach / $dbu}]]
 }
+# free spare flip-flops near the register block's clock pins that the tree leaves ungated on each
+# named clock, traced back through the tree's buffers and inverters to the clock port
+source [file join [file dirname [info script]] clock_source.tcl]
+
+set register_faults {}
+if {[info exists ::env(BFR_SPARE_REGISTER_CLOCKS)] && $::env(BFR_SPARE_REGISTER_CLOCKS) ne ""} {
+  foreach clock [register_clocks] {
+    set leaves {}
+    foreach inst [$block getInsts] {
+      if {![string match u_regs.* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set pin [$inst findITerm CLK]
+      if {$pin ne "NULL" && [clock_source $pin] eq $clock} {
+        set box [$pin getBBox]
+        lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    set near 0
+    foreach flop $free_flops {
+      set distance [nearest {*}$flop $leaves]
+      if {$distance ne {} && $distance <= 20.0 * $dbu} {
+        incr near
+      }
+    }
+    lappend lines "free flip-flops within 20 um of the register block's $clock leaf pins: $near ([llength $leaves] leaf pins)"
+    if {![llength $leaves]} {
+      lappend register_faults "no register block clock pin on $clock"
+    } elseif {$near < 4} {
+      lappend register_faults "$near free flip-flops within 20 um of the register block's $clock leaf pins, 4 needed"
+    }
+  }
+}
 set summary [open [file rootname $::env(BFR_OUT)].txt w]
 puts $summary [join $lines \n]
 close $summary
@@ -191,6 +224,7 @@ if {$reach > [expr {20.5 * $dbu}]} {
 if {[llength $untouched]} {
   lappend faults "[llength $untouched] spare gates whose dont_touch mark is wrong"
 }
+lappend faults {*}$register_faults
 if {[llength $faults]} {
   error "spares: [join $faults {; }]"
 }

@@ -230,14 +230,81 @@ while {1} {
   incr added
 }
 
+# Flip-flop groups beside the register block: the register block's clock pins on each named clock
+# port's own net, which the tree leaves ungated, get four spare flip-flops at the nearest free place
+# to their median, for a later metal-only ECO that adds registers there.
+proc shelf_layout {contents shelf_limit} {
+  set layout {}
+  set shelf 0
+  set offset 0
+  set width 0
+  foreach {kind master_name tie} $contents {
+    set cell_width [[find_master $master_name] getWidth]
+    if {$offset + $cell_width > $shelf_limit} {
+      incr shelf
+      set offset 0
+    }
+    lappend layout $kind $master_name $tie $offset $shelf
+    incr offset $cell_width
+    set width [expr {max($width, $offset)}]
+  }
+  list $layout $width [expr {$shelf + 1}]
+}
+
+set register_contents [list tielo TIELOx1_ASAP7_75t_R {}]
+foreach index {0 1 2 3} {
+  lappend register_contents flop_$index SDFHx1_ASAP7_75t_$flop_vt low
+}
+lassign [shelf_layout $register_contents $shelf_limit] register_layout register_width register_shelves
+set register_floor [dict replace $floor width $register_width shelves $register_shelves]
+set group_layouts {}
+source [file join [file dirname [info script]] clock_source.tcl]
+set register_pins {}
+foreach inst [$block getInsts] {
+  if {[string match u_regs.* [$inst getName]] && [[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+    dict lappend register_pins [clock_source [$inst findITerm CLK]] [$inst getLocation]
+  }
+}
+foreach clock [register_clocks] letter {y z} {
+  set xs {}
+  set ys {}
+  if {[dict exists $register_pins $clock]} {
+    foreach location [dict get $register_pins $clock] {
+      lassign $location x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    error "spares: no register of the register block on $clock"
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set spot [nearest_free $register_floor $x $y [expr {round(20.0 * $dbu)}] $search_step]
+  if {$spot eq {}} {
+    error [format "spares: no free place within 20 um of the register block's %s registers at (%.2f, %.2f)" $clock \
+      [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  set lattice_row [expr {int(([lindex $spot 1] - [$core yMin]) / $step_y)}]
+  set column [expr {int(([lindex $spot 0] - [$core xMin]) / $step_x)}]
+  set name g${lattice_row}_${column}$letter
+  lappend groups [list $name {*}$spot]
+  dict set group_layouts $name $register_layout
+  puts [format "spares: four flip-flops in group %s beside the register block's %d registers on %s" $name [llength $xs] $clock]
+}
+
 # cells on their shelves, inputs on the group's tie cells
 set placed 0
 foreach group $groups {
   lassign $group group_name x y orients
   set prefix spare_$group_name
+  set group_layout [expr {[dict exists $group_layouts $group_name] ? [dict get $group_layouts $group_name] : $layout}]
   set low [odb::dbNet_create $block ${prefix}_low]
-  set high [odb::dbNet_create $block ${prefix}_high]
-  foreach {kind master_name tie offset shelf} $layout {
+  set high NULL
+  if {"tiehi" in $group_layout} {
+    set high [odb::dbNet_create $block ${prefix}_high]
+  }
+  foreach {kind master_name tie offset shelf} $group_layout {
     set inst [odb::dbInst_create $block [find_master $master_name] ${prefix}_$kind]
     $inst setOrient [lindex $orients $shelf]
     $inst setLocation [expr {$x + $offset}] [expr {$y + $shelf * $row_height}]
@@ -255,15 +322,17 @@ foreach group $groups {
     }
 
     # The flip-flop stays free of dont_touch, because the tree builder stops on a dont_touch register.
-    if {$kind ne "flop"} {
+    if {![string match flop* $kind]} {
       $inst setDoNotTouch 1
     }
   }
   $low setDoNotTouch 1
-  $high setDoNotTouch 1
+  if {$high ne "NULL"} {
+    $high setDoNotTouch 1
+  }
 }
 global_connect
 
-puts [format "spares: %d groups of %d cells on a %.1f x %.1f um lattice (%d added for reach), %d cells, %.2f%% of the %d placed cells, every site within %.1f um of a group" \
+puts [format "spares: %d groups of mostly %d cells on a %.1f x %.1f um lattice (%d added for reach), %d cells, %.2f%% of the %d placed cells, every site within %.1f um of a group" \
   [llength $groups] [expr {[llength $layout] / 5}] [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $added \
   $placed [expr {100.0 * $placed / $cells}] $cells [expr {[lindex [farthest_site $floor $centres $dbu] 0] / $dbu}]]
