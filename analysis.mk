@@ -13,7 +13,7 @@ IMAGES = doc/images/units.png doc/images/clock_tree.png doc/images/congestion.pn
 
 include tools/analysis.mk
 
-.PHONY: analyses
+.PHONY: analyses placed-ir placed-paths
 analyses: $(ANALYSIS_DIR)/risks_SS.tsv $(ANALYSIS_DIR)/risks_FF.tsv $(ANALYSIS_DIR)/crosstalk.tsv $(ANALYSIS_DIR)/congestion.tsv $(ANALYSIS_DIR)/ir.tsv \
   $(foreach corner,SS TT FF,$(ANALYSIS_DIR)/power_$(corner).tsv) $(ANALYSIS_DIR)/standby_SS.tsv $(IMAGES)
 	@for table in $(filter %.tsv,$^); do echo "== $$table"; column -t -s "$$(printf '\t')" $$table; done
@@ -41,8 +41,27 @@ $(ANALYSIS_DIR)/macro_access.tsv: $(ACTIVITY) $(NETLIST_ACTIVITY) analysis/macro
 	python3 analysis/macro_access.py $(ACTIVITY) $(NETLIST_ACTIVITY) $@
 	column -t -s "$$(printf '\t')" $@
 
-.PHONY: macro-access
+.PHONY: macro-access macro-access-check macro-access-bad
 macro-access: $(ANALYSIS_DIR)/macro_access.tsv
+
+# every macro accessed in as many cycles on the routed netlist as on the RTL
+macro-access-check: $(ACTIVITY) $(NETLIST_ACTIVITY) analysis/macro_access.py
+	python3 analysis/macro_access.py $(ACTIVITY) $(NETLIST_ACTIVITY) $(ANALYSIS_DIR)/macro_access.tsv --check
+
+# a copy of the RTL whose bank read request also enables the next lane's bank must fail the check
+MACRO_ACCESS_BAD_DIR = $(ANALYSIS_DIR)/macro_access_bad
+MACRO_ACCESS_BAD_RTL = $(abspath $(MACRO_ACCESS_BAD_DIR))/rtl
+macro-access-bad: $(NETLIST_ACTIVITY)
+	rm -rf $(MACRO_ACCESS_BAD_DIR) && mkdir -p $(MACRO_ACCESS_BAD_DIR)
+	cp -r rtl $(MACRO_ACCESS_BAD_DIR)/rtl
+	patch -s -d $(MACRO_ACCESS_BAD_DIR) -p1 < tests/faults/corner_turn_double_read.patch
+	$(MAKE) --no-print-directory ACTIVITY=$(MACRO_ACCESS_BAD_DIR)/activity/workload_bits.tsv \
+	  SOURCES='$(patsubst $(PROJECT_DIR)/rtl/%,$(MACRO_ACCESS_BAD_RTL)/%,$(SOURCES))' RTL_FILES= \
+	  $(MACRO_ACCESS_BAD_DIR)/activity/workload_bits.tsv
+	! python3 analysis/macro_access.py $(MACRO_ACCESS_BAD_DIR)/activity/workload_bits.tsv $(NETLIST_ACTIVITY) \
+	  $(MACRO_ACCESS_BAD_DIR)/macro_access.tsv --check > $(MACRO_ACCESS_BAD_DIR)/check.txt
+	cat $(MACRO_ACCESS_BAD_DIR)/check.txt
+	grep -q '^macro_access: FAIL, [1-9]' $(MACRO_ACCESS_BAD_DIR)/check.txt
 
 # slack of the known risks and the SLVT share, at SS and FF
 $(ANALYSIS_DIR)/risks_%.tsv: $(ANALYSIS_DEF) analysis/risks.tcl analysis/load.tcl
@@ -122,6 +141,21 @@ $(ANALYSIS_DIR)/ir.tsv doc/images/ir_drop.png &: $(ANALYSIS_DEF) $(ACTIVITY) ana
 	  BFR_OUT=$(ANALYSIS_DIR)/ir.tsv BFR_IMAGE=$(ANALYSIS_DIR)/ir_drop.png \
 	  $(OPENROAD_RUN) analysis/ir_map.tcl > $(ANALYSIS_DIR)/ir.log 2>&1 || (tail -20 $(ANALYSIS_DIR)/ir.log; exit 1)
 	convert $(ANALYSIS_DIR)/ir_drop.png -colors 64 doc/images/ir_drop.png
+
+# static IR drop of the placed design, before its outline is fixed
+PLACED_IR_DIR = $(BUILD)/placed_ir
+placed-ir: $(PLACED_DEF) $(ACTIVITY) analysis/ir_map.tcl analysis/activity.tcl analysis/design.tcl
+	mkdir -p $(PLACED_IR_DIR)
+	BFR_DEF=$(PLACED_DEF) BFR_SDC=constraints/bfr_func.sdc BFR_SPEF= BFR_LAYER_RC=$(LAYER_RC) BFR_ACTIVITY=$(ACTIVITY) \
+	  BFR_OUT_DIR=$(PLACED_IR_DIR) BFR_OUT=$(PLACED_IR_DIR)/ir.tsv BFR_IMAGE=$(PLACED_IR_DIR)/ir_drop.png \
+	  $(OPENROAD_RUN) analysis/ir_map.tcl > $(PLACED_IR_DIR)/ir.log 2>&1 || (tail -20 $(PLACED_IR_DIR)/ir.log; exit 1)
+	column -t -s "$$(printf '\t')" $(PLACED_IR_DIR)/ir.tsv
+
+# the paths that the floorplan lengthens, timed at placement
+placed-paths: $(ORFS_RESULTS)/3_place.odb analysis/placed_paths.tcl checks/stage_design.tcl
+	BFR_ODB=$(ORFS_RESULTS)/3_place.odb BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(LAYER_RC) BFR_OUT=$(LEVEL_RUNS)/placed_paths.tsv \
+	  $(PNR_RUN) analysis/placed_paths.tcl > $(BUILD)/placed_paths.log 2>&1 || (tail -20 $(BUILD)/placed_paths.log; exit 1)
+	grep '^placed_paths:' $(BUILD)/placed_paths.log
 
 # placement by unit and the clock trees
 doc/images/units.png doc/images/clock_tree.png &: $(ANALYSIS_DEF) analysis/pictures.tcl analysis/design.tcl analysis/draw.py

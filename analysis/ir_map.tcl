@@ -9,9 +9,15 @@ foreach macro {fakeram7_128x64 fakeram_256x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 source [file join [file dirname [info script]] design.tcl]
-set ::clock_tree_built 1
 source $::env(BFR_SDC)
-read_spef $::env(BFR_SPEF)
+# a placed design, before the outline is fixed, is judged on placement wires and ideal clocks
+if {$::env(BFR_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_spef $::env(BFR_SPEF)
+} else {
+  source $::env(BFR_LAYER_RC)
+  estimate_parasitics -placement
+}
 
 set activity_out [open $::env(BFR_OUT_DIR)/ir_activity.tsv w]
 source [file join [file dirname [info script]] activity.tcl]

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""usage: macro_access.py RTL_BITS NETLIST_BITS TABLE"""
+"""usage: macro_access.py RTL_BITS NETLIST_BITS TABLE [--check]
+
+With --check, every macro must be accessed in as many cycles on the netlist as on the RTL."""
 import json
 import pathlib
 import re
 import sys
 
 rtl_path, netlist_path, table_path = (pathlib.Path(argument) for argument in sys.argv[1:4])
+check = sys.argv[4:] == ["--check"]
 
 clocks = json.loads(pathlib.Path("design.json").read_text())["clocks"]
 period_ps = 1000 * next(clock["period_ns"] for clock in clocks if clock["port"] == "core_clk")
@@ -52,3 +55,16 @@ with open(table_path, "w") as table:
     for row in rows:
         table.write("\t".join(str(value) for value in row) + "\n")
 print(f"macro_access: {len(rows)} macros over {rtl_cycles} core cycles")
+
+corner_turn = [row for row in rows if "u_corner_turn" in row[0]]
+rtl_total = sum(row[1] for row in corner_turn)
+netlist_total = sum(row[4] for row in corner_turn)
+print(f"macro_access: corner-turn bank access cycles per core cycle, RTL {rtl_total / rtl_cycles:.5f}, "
+      f"netlist {netlist_total / rtl_cycles:.5f}")
+if check:
+    differ = [row[0] for row in rows if row[1] != row[4]]
+    for macro in differ:
+        print(f"macro_access: {macro} accessed in a different number of cycles on the netlist")
+    print(f"macro_access: {'FAIL' if differ else 'PASS'}, {len(differ)} of {len(rows)} macros differ")
+    sys.exit(1 if differ else 0)
+
