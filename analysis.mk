@@ -13,7 +13,7 @@ IMAGES = doc/images/units.png doc/images/clock_tree.png doc/images/congestion.pn
 
 include tools/analysis.mk
 
-.PHONY: analyses placed-ir placed-paths
+.PHONY: analyses placed-ir placed-paths zone-budget
 analyses: $(ANALYSIS_DIR)/risks_SS.tsv $(ANALYSIS_DIR)/risks_FF.tsv $(ANALYSIS_DIR)/crosstalk.tsv $(ANALYSIS_DIR)/congestion.tsv $(ANALYSIS_DIR)/ir.tsv \
   $(foreach corner,SS TT FF,$(ANALYSIS_DIR)/power_$(corner).tsv) $(ANALYSIS_DIR)/standby_SS.tsv $(IMAGES)
 	@for table in $(filter %.tsv,$^); do echo "== $$table"; column -t -s "$$(printf '\t')" $$table; done
@@ -150,6 +150,14 @@ placed-ir: $(PLACED_DEF) $(ACTIVITY) analysis/ir_map.tcl analysis/activity.tcl a
 	  BFR_OUT_DIR=$(PLACED_IR_DIR) BFR_OUT=$(PLACED_IR_DIR)/ir.tsv BFR_IMAGE=$(PLACED_IR_DIR)/ir_drop.png \
 	  $(OPENROAD_RUN) analysis/ir_map.tcl > $(PLACED_IR_DIR)/ir.log 2>&1 || (tail -20 $(PLACED_IR_DIR)/ir.log; exit 1)
 	column -t -s "$$(printf '\t')" $(PLACED_IR_DIR)/ir.tsv
+
+# zone budget of the floorplan: each unit's area grown to its routed size, against the free rows of
+# its zone; release 1.2 grew from 8,622 um2 at the floorplan to 9,274 um2 routed
+ZONE_GROWTH = 1.0756
+zone-budget: $(ORFS_RESULTS)/2_floorplan.odb analysis/zone_budget.tcl
+	BFR_ODB=$(ORFS_RESULTS)/2_floorplan.odb BFR_GROWTH=$(ZONE_GROWTH) BFR_OUT=$(LEVEL_RUNS)/zone_budget.tsv \
+	  $(PNR_RUN) analysis/zone_budget.tcl > $(BUILD)/zone_budget.log 2>&1 || (tail -20 $(BUILD)/zone_budget.log; exit 1)
+	grep '^zone_budget:' $(BUILD)/zone_budget.log
 
 # the paths that the floorplan lengthens, timed at placement
 placed-paths: $(ORFS_RESULTS)/3_place.odb analysis/placed_paths.tcl checks/stage_design.tcl

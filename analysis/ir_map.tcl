@@ -9,10 +9,10 @@ foreach macro {fakeram7_128x64 fakeram_256x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 source [file join [file dirname [info script]] design.tcl]
+set ::clock_tree_built 1
 source $::env(BFR_SDC)
-# a placed design, before the outline is fixed, is judged on placement wires and ideal clocks
+# a placed design, before the outline is fixed, is judged on placement wires
 if {$::env(BFR_SPEF) ne ""} {
-  set ::clock_tree_built 1
   read_spef $::env(BFR_SPEF)
 } else {
   source $::env(BFR_LAYER_RC)

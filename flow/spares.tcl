@@ -266,6 +266,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach clock [register_clocks] letter {y z} {
+  if {$clock eq ""} {
+    break
+  }
   set xs {}
   set ys {}
   if {[dict exists $register_pins $clock]} {

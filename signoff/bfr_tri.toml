@@ -66,3 +66,9 @@ built = "build/bfr-tri/views/bfr_top_*.lib"
 [[goal]]
 figure = "power_mw"
 max = 64
+
+# the outline fixed after the first placement and its static IR drop, 159.30 um square
+[[goal]]
+figure = "die_area_um2"
+min = 25376.48
+max = 25376.50
