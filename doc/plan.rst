@@ -742,3 +742,302 @@ Release 1.1 adds the report interrupt as a functional ECO on the routed
 database of release 1.0. The frozen RTL and scripts stay as they are and
 rebuild that database. The RTL change is a patch that make applies to a copy,
 and the ECO's run record gives its figures.
+
+Release 1.4
+-----------
+
+Release 1.4 lays out one RTL and one synthesized netlist as two sign-off
+levels. ``bfr`` is the single-radio block: a new layout from synthesis with
+release 1.2's flow, in release 1.1's outline (216.00 x 143.64 um) with its
+pins and pin order, at 53% utilization. Its base layers are new masks for the
+single-radio chip's next revision. ``bfr-tri`` is the derivative for the
+tri-band chip, which carries three instances, one per radio, and gives each a
+square slot. It is the same netlist in a square outline at 65% utilization,
+which takes 18% less area than ``bfr`` (25,376 against 31,026 um2 an
+instance).
+
+The RTL differs from release 1.2's in two places.
+
+- ECO 2 is folded in. STATUS bits 9:8 hold STORED_SLOT and ID reads version
+  0x03, as in release 1.3. ``pending_slot`` and ``stored_slot`` are
+  synthesized registers under their own names (see Registers and core), and
+  the scan stitching places them by location like every other flip-flop.
+- The corner-turn's bank read request indexes ``lane_enable`` with an
+  unsigned value, so no rotation reads past its end. Each read cycle then
+  enables one bank for each lane, in the RTL and in the netlist alike.
+
+Floorplan of bfr-tri
+~~~~~~~~~~~~~~~~~~~~
+
+The die is square and sized for 65 +/- 1% utilization by the measure of the
+Floorplan section (standard cells with taps, without fill and decap, plus the
+macros, over the core less the keep-out), with the core inset of ``bfr``
+(2.16 um). From release 1.2's routed areas:
+
+- standard cells 9,274 um2, taps 144 um2 and macros 5,698 um2, 15,116 um2 in
+  all;
+- at 65%, 23,255 um2 of core less the keep-out, and 24,030 um2 of core with the
+  775 um2 (27.84 x 27.84 um) of the keep-out that lies inside it;
+- a core side of 155.0 um and a die side of about 159.3 um.
+
+``flow/die_area.tcl``, which grows the synthesized netlist to its routed area
+as for ``bfr``, gave 159.30 um on the 0.54 um grid. The die is 159.30 x 159.30
+um (25,376.49 um2) and the core 154.98 um square, which release 1.2's routed
+cells would fill to 65.0%.
+The macros take 24% of the core (19% in ``bfr``), and the standard cells
+about 54% of what the macros and the keep-out leave (41% in ``bfr``). The
+locked limits hold the die area between 24,580 and 26,220 um2, which is 64 to
+66% at release 1.2's cell area +/- 3%. Once the outline was fixed (see Outline
+of bfr-tri), the sign-off configuration of ``bfr-tri`` added a goal of
+25,376.48 to 25,376.50 um2.
+
+The edges are those of ``bfr``: the MAC stream on the west edge, the
+precoder stream on the east edge below the keep-out, and the register port,
+clocks, resets and scan on the south edge. Every pin keeps release 1.1's layer
+(M4 on the west and east edges, M5 on the south edge) and size, and its offset
+from the south-west end of its edge. The west and south pins therefore stand
+at the same coordinates as in ``bfr``, and the east pins at the same heights
+on the east edge at x = 159.30 um (2.22 to 87.95 um, below the keep-out).
+Each edge keeps ``bfr``'s pin order (west 75 pins, south 123, east 83), so the
+SoC wires each instance as it would wire ``bfr``.
+
+The keep-out is 30 x 30 um at the north-east corner of the die (x and y from
+129.30 to 159.30 um): a hard placement blockage with obstructions on M1 to
+M4, and rows cut at its edges. Signals and clocks route on M2 to M7, and M8
+and M9 carry power. The power grid is that of ``bfr`` (the Floorplan section),
+with the same layers, widths and pitches, laid on the new outline.
+
+.. code-block:: text
+
+        N +------------------------------------------------------------+
+          |            | CT A |       | CT B |             | keep-out  |
+          |            |bank 0|       |bank 4|             | 30 x 30   |
+          |            |      |       |      |             +-----------+
+        W |  front     |bank 1|       |bank 5|                         |
+       MAC|  end       |      |channel|      |  butterfly units,       |
+          |            |bank 2|       |bank 6|  twiddle tables         |
+          |            |      |       |      |                         |
+          |            |bank 3|       |bank 7|                         | E
+          |            | (MY) |       | (R0) |                  egress | precoder
+          |            +------+-------+------+                         |
+          |              transform control                             |
+          |            +--+-----+--+-----+--+-----+--+-----+           |
+          |            |ch| PS0 |ch| PS1 |ch| PS2 |ch| PS3 |           |
+          |            |  |     |  |     |  |     |  |     |           |
+        S +------------------------------------------------------------+
+            register port, clocks, resets, scan
+
+The places of the macros (``flow/macros_tri.tcl``):
+
+- The front end stands in the west, beside the MAC stream pins, so corner-turn
+  column A (banks 0 to 3, MY) starts 34 um east of the core's west edge, at
+  x = 36.13 um.
+- The corner turn stands between the front end and the butterfly units, so
+  that writes come from the west and reads leave to the east over the macros,
+  as in ``bfr``. Column B (banks 4 to 7, R0) stands 20 um east of column A
+  across the bank channel. Both columns hang from the top of the core with the
+  banks one macro step apart (pitch 23.76 um), exactly as in ``bfr``, from
+  y = 62.64 to 155.52 um.
+- The profile store is a row of four 256x64 banks (R0) on the south edge,
+  starting under column A's west edge, each bank with a 7 um pin channel on its
+  west side (pitch 23.72 um, ``ch`` in the drawing), so the row reaches from
+  x = 36.13 to 131.04 um. With the row there rather than in the south-east, the butterfly units and
+  the egress get the east part of the die below the keep-out, next to the
+  precoder pins (review finding T1).
+- The transform control sits in the band between the row and the columns
+  (y = 44.2 to 62.6 um), next to the profile banks that it writes and reads and
+  below the corner turn.
+
+Zone budget
+~~~~~~~~~~~
+
+The arrangement is chosen from a zone budget, because the average fill hides
+the zones. With the profile banks as a 2 x 2 block in the south-east, beside a
+front-end column and the corner-turn columns, the butterfly units would fill
+about 90% of what is left east of the columns, and the placer would spread
+them under the columns. ``make LEVEL=bfr-tri zone-budget``
+(``analysis/zone_budget.tcl``) reads the floorplan database and gives each
+unit's area in the netlist with its scan flip-flops, grown by release 1.2's
+growth from floorplan to routing (8,622 to 9,274 um2, a factor of 1.0756),
+against the free rows of its zone. Every zone must stay under 70%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Units
+     - Box x, y (um)
+     - Cells (um2)
+     - At routing (um2)
+     - Free rows (um2)
+     - Fill
+   * - front_end
+     - ingress, unpacker, decoder, aligner
+     - 2.2 to 36.1, 2.2 to 157.1
+     - 2,843
+     - 3,058
+     - 5,066
+     - 60.4%
+   * - corner_turn
+     - corner turn
+     - 36.1 to 89.6, 62.6 to 157.1
+     - 374
+     - 402
+     - 1,505
+     - 26.7%
+   * - control
+     - transform control, profile store, registers, reset control
+     - 36.1 to 89.6, 2.2 to 62.6
+     - 643
+     - 691
+     - 1,274
+     - 54.2%
+   * - butterflies
+     - two butterfly units, egress
+     - 89.6 to 157.1, 2.2 to 157.1, less the keep-out
+     - 4,758
+     - 5,118
+     - 7,712
+     - 66.4%
+
+The free rows are cut around the macros and the keep-out, so profile banks 2
+and 3, which lie in the box of the butterflies, are not counted as free.
+
+Against ``bfr``, the arrangement lengthens the corner-turn read and the
+broadcast to the butterfly units and shortens the profile replay. These paths
+are timed at placement at their placed lengths (``make placed-paths``,
+``analysis/placed_paths.tcl``), at SS on plain tables with the fitted wire
+estimates, on the placements of run 026. Each row gives the worst setup slack
+of the group and the longest path among its worst 100. Every group keeps at
+least +94 ps at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths (run 026)
+     - ``bfr-tri``
+     - ``bfr``
+   * - corner-turn read to the transform control and the butterfly units
+     - +255.4 ps, 119.8 um
+     - +224.0 ps, 82.2 um
+   * - broadcast from the transform control to the butterfly units
+     - +94.4 ps, 127.1 um
+     - +108.0 ps, 67.6 um
+   * - profile replay to the transform control and the egress
+     - +470.0 ps, 90.7 um
+     - +439.9 ps, 147.0 um
+   * - egress feed from the transform control
+     - +671.4 ps, 27.5 um
+     - +673.5 ps, 26.6 um
+
+Outline of bfr-tri
+~~~~~~~~~~~~~~~~~~
+
+The outline is fixed once, after the first placement and its static IR drop
+and before the first full route, and it does not change after that.
+
+1. The first placement used the outline that ``flow/die_area.tcl`` estimated
+   from the netlist at 65% and an aspect of 1: 159.30 um square, 65.0% at
+   routing by release 1.2's growth.
+2. Static IR was run on that placement (``make LEVEL=bfr-tri placed-ir``).
+   The worst drop was 7.77% on VDD and 7.18% on VSS, against 5.77% and 6.54%
+   for ``bfr``'s placement by the same analysis. That analysis times the
+   placement's estimated wires with the workload's activity and is pessimistic
+   against the routed one. The ratio on VDD, 1.35, applied to release 1.2's
+   sign-off drop of 1.32% gives about 1.78%, under the 3% limit.
+3. The outline was then fixed in ``flow/config_tri.mk`` (``BFR_DIE_WIDTH`` and
+   ``BFR_DIE_HEIGHT``, 159.30 um), and the sign-off configuration of
+   ``bfr-tri`` took its goal on the exact die area.
+
+The floorplan check holds each level to its aspect and its fixed outline, and
+the utilization check to its target +/- 1%. The three instances on the
+tri-band chip are one layout, so the SoC gets one outline.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of eleven spare cells on a lattice of about 25 um,
+each with one spare flip-flop, as in release 1.2 (flow manual, section Spare
+cells): about 1% of the cells, with every row site within about 20 um of a
+group.
+
+``bfr`` also keeps spare flip-flops by the register block, for a later
+metal-only ECO that adds registers there. ECO 2 took the spare flip-flops nearest the
+register block, and a flip-flop more than 20 um from every leaf pin of its
+clock cannot be used, since a leaf stretched about 40 um broke the clock slew
+limit (run 023). ``bfr`` therefore has one group of four spare flip-flops at
+the nearest free place to the median of the register block's reg_clk
+registers, and one at the median of its ungated core_clk registers. reg_clk
+is taken as the output of the clock gate ``u_reset_ctrl.u_reg_clk_gate.u_icg``.
+At least four free spare flip-flops must lie within 20 um of the register
+block's reg_clk leaf pins, and four within 20 um of its ungated core_clk leaf
+pins. ``bfr-tri`` has the lattice groups alone.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level has its own sign-off configuration: ``signoff/bfr.toml`` with the
+locked ``bfr.limits.toml``, and ``signoff/bfr_tri.toml`` (name ``bfr-tri``)
+with the locked ``bfr_tri.limits.toml``, which is ``bfr``'s limits with the
+derivative's die area. Both levels are held to the targets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 28 18
+
+   * - Target
+     - ``bfr``
+     - ``bfr-tri``
+     - Checked by
+   * - outline and utilization
+     - release 1.1's outline, pins and pin order, 53 +/- 1%
+     - 159.30 um square, 65 +/- 1%, die area 25,376.48 to 25,376.50 um2,
+       ``bfr``'s pin order on each edge
+     - sign-off ``frozen`` (``bfr``) and goal (``bfr-tri``), make
+       ``check-floorplan``, ``utilization``, ``pin-order``
+   * - every target of the specification: setup at SS with OCV and 27 ps,
+       hold at SS and FF with 8 ps, port budgets, SLVT at most 28%, static IR
+       drop at most 3% per rail, stage losses under their margins
+     - met, SIGNOFF PASS in ``func`` and ``shift``
+     - the same
+     - sign-off, ``slvt-routed``, ``margins-all``
+   * - setup and hold with crosstalk in ``func`` and ``shift``
+     - at least 0 at SS and FF, TT timed
+     - the same
+     - ``crosstalk-check``
+   * - sign-off power at TT on the workload
+     - at most 64 mW
+     - at most 64 mW
+     - sign-off goal
+   * - standard cells' standby leakage at SS
+     - at most 0.33 mW
+     - the same
+     - ``standby-leakage``
+   * - hold buffers
+     - at most 2,000
+     - the same
+     - ``hold-buffers``
+   * - macro clock pin ahead of its input registers at FF
+     - at least 30 ps
+     - the same
+     - ``clock-report``
+   * - spare cells
+     - about 1%, every site within about 20 um of a group, at least four
+       free flip-flops within 20 um of the register block's reg_clk leaf pins
+       and four of its ungated core_clk leaf pins
+     - about 1%, every site within about 20 um of a group
+     - ``spares-check``
+   * - wire capacitance and worst 500 endpoint slacks against extraction
+     - within 10% on 95% of nets over 20 um, and within 30 ps, with ``bfr``'s
+       RC fit
+     - the same, with an RC fit to ``bfr-tri``'s own extraction where
+       ``bfr``'s misses
+     - ``correlation``
+   * - macro accesses, RTL against netlist
+     - equal for every macro
+     - the same
+     - ``macro-access-check``
+   * - base layers
+     - the final database equal to its committed digest
+     - the same
+     - ``base-digest-check``
