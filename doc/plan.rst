@@ -958,8 +958,8 @@ Spare cells
 
 Both levels carry groups of eleven spare cells on a lattice of about 25 um,
 each with one spare flip-flop, as in release 1.2 (flow manual, section Spare
-cells): about 1% of the cells, with every row site within about 20 um of a
-group.
+cells). Spares are 0.8 to 1.2% of the logic cells, and every row site lies
+within 20.5 um of a group's centre.
 
 ``bfr`` also keeps spare flip-flops by the register block, for a later
 metal-only ECO that adds registers there. ECO 2 took the spare flip-flops nearest the
