@@ -32,34 +32,66 @@ The build needs ``FLOW_HOME`` set, the four tools and ``signoff`` on the path,
    make finish
    make final
 
-``make final`` copies the routed database, GDS, netlist, SPEF, SDC and scan
-chain files into ``build/bfr/final``. These steps took about 5 minutes in
-run 013. ``make signoff`` runs the same steps, builds the abstract and timing
-models that sign-off compares, then runs the whole
-``signoff run signoff/bfr.toml`` and the project's own checks
-(``make own-checks``). It took 20 min 14 s in run 010, most of it in
-sign-off. ``make views`` then builds the hand-off views (views document).
+One synthesized netlist is laid out as two sign-off levels, chosen by
+``LEVEL`` on every target of the layout, the checks and the views.
 
-``make signoff`` judges the project's own checks against the rows of
-``signoff/pending``. It runs outside CI and took 54 minutes from a clean
-checkout of release 1.2 (run 022). At release 1.1's commit it also built
-ECO 1 and took about 85 minutes (run 017). Since release 1.3 it then checks
-the rebuilt database against release 1.2's base-layer digest, builds ECO 2 on
-it and runs ``signoff run signoff/bfr_eco2.toml`` and the ECO's own checks
-(``make eco2-signoff``). ``SIGNOFF_FLAGS=--record`` writes the run's figures
-to ``runs/signoff.csv``, and ``SIGNOFF_FLAGS=--release`` applies the release
-bars.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 36
+
+   * - Level
+     - Build folder
+     - Flow settings
+     - Sign-off configuration and reports
+   * - ``bfr`` (default), the single-radio block
+     - ``build/bfr``
+     - ``flow/config.mk``
+     - ``signoff/bfr.toml``, reports in ``runs/``, views in ``views/``
+   * - ``bfr-tri``, the tri-band derivative
+     - ``build/bfr-tri``
+     - ``flow/config_tri.mk``, which includes ``config.mk`` and changes only
+       the outline, utilization, macro placement and spare groups
+     - ``signoff/bfr_tri.toml`` (name ``bfr-tri``, limits
+       ``bfr_tri.limits.toml``), reports in ``runs/bfr-tri/``, views in
+       ``views/bfr-tri/``
+
+The technology set-up and synthesis always write ``build/bfr/tech`` and
+``build/bfr/synth``, so ``make LEVEL=bfr-tri place`` lays out the same netlist
+as ``make place``. The pictures of ``bfr-tri`` take the prefix ``tri_`` in
+``doc/images``.
+
+``make final`` copies the routed database, GDS, netlist, SPEF, SDC and scan
+chain files into the level's ``final`` folder (``build/bfr/final``). These
+steps took about 5 minutes for ``bfr`` in run 013. ``make views`` then builds
+the hand-off views (views document).
+
+``make signoff`` runs outside CI. It builds the technology set-up and the
+synthesis once, then both levels side by side (``make signoff-bfr`` and
+``make signoff-bfr-tri``, each logged in ``build/signoff-<level>.log``). For
+each level it places, routes and finishes the layout, builds the abstract and
+timing models that sign-off compares, runs ``signoff run`` with the level's
+configuration into ``build/signoff/<level>``, and then the level's own checks
+(``make own-verdict``). The own checks are judged against ``signoff/pending``,
+where the open items of ``bfr-tri`` carry the key prefix ``tri-`` and those of
+``bfr`` none. Each level's own checks end with its base-layer digest check
+(see Base-layer digests). The four-state simulation and the unit proofs read
+the RTL alone, which both levels share, so they run with ``bfr``'s checks
+only. ``SIGNOFF_FLAGS=--record`` writes the run's figures to
+``runs/signoff.csv``, and ``SIGNOFF_FLAGS=--release`` applies the release
+bars. One level took 54 minutes from a clean checkout of release 1.2
+(run 022).
 
 ``make ci`` runs what CI runs. It runs the bench, coverage and mutants through
-``signoff run --only lock,design,bench,coverage,mutants`` (the bench of record
-on the mainline RTL, and the report delay bench as an extra bench of coverage
-and mutants), the same for ECO 2's patched sources with
-``signoff/bfr_eco2.toml``, the reference model's self-tests, synthesis,
-floorplan, scan replacement and placement with their checks, the equivalence
-check of the placed netlist against the RTL, and ``signoff run --early`` on
-the placed DEF.
+``signoff run signoff/bfr.toml --only lock,design,bench,coverage,mutants``
+(the bench of record, and the report delay bench as an extra bench of
+coverage and mutants), and the reference model's self-tests. Then, for
+``bfr`` and for ``bfr-tri`` (``make ci-flow`` and ``make ci-flow-tri``), it
+runs synthesis, the floorplan, scan replacement and placement, the checks of
+the placed design (constraints, floorplan, pin order, scan chains, SLVT share),
+the equivalence check of the placed netlist against the RTL, and ``signoff run
+--early`` on the placed DEF with the level's configuration.
 
-Other targets:
+Other targets, each for the level that ``LEVEL`` names:
 
 .. list-table::
    :header-rows: 1
@@ -68,31 +100,42 @@ Other targets:
    * - Command
      - What it does
    * - ``make views VIEWS_RUN='run N'``
-     - hand-off views of the routed design into ``build/bfr/views`` (GDS,
-       DEF, abstract, timing models at SS, TT and FF, netlist, SPEF, SDC of
-       each mode, scan chains, power and IR summary, manifest)
+     - hand-off views of the routed design into the level's ``views`` folder
+       (GDS, DEF, abstract, timing models at SS, TT and FF, netlist, SPEF, SDC
+       of each mode, scan chains, power and IR summary, manifest)
    * - ``make check-views``
      - each view against the design it came from
    * - ``make commit-views``
-     - copies the abstract and timing models into ``views/`` with their
-       manifest
+     - copies the abstract and timing models into ``views/`` or
+       ``views/bfr-tri/`` with their manifest
    * - ``make analyses``
      - the known risks, crosstalk, power, IR drop and layout pictures
-   * - ``make margins-all``, ``make correlation``, ``make slvt-routed``
-     - stage losses, estimates against extraction, SLVT share
-   * - ``make eco2``, ``make eco2-views``, ``make eco2-own-checks``,
-       ``make eco2-faults``, ``make eco2-mutants``,
-       ``make eco2-report-delay-late``, ``make eco2-picture``
-     - ECO 2's layout into ``build/eco2/final``, its views, own checks,
-       tied-clock faults, own mutants, late-slot fault and picture
-   * - ``make base-digest-check``, ``make base-digest-bad``
-     - release 1.2's rebuilt database against its committed digest, and the
-       check failing on one cell moved
+   * - ``make margins-all``, ``make correlation``, ``make slvt-routed``,
+       ``make utilization``
+     - stage losses, estimates against extraction, SLVT share, utilization
+       against the level's target
+   * - ``make pin-order``, ``make pin-order-bad``
+     - each edge's pin order against release 1.1's pins, and the check failing
+       on a copy with ``fb_axis_tdata[0]`` and ``fb_axis_tdata[1]`` swapped
+   * - ``make zone-budget``, ``make placed-paths``, ``make placed-ir``
+     - the zone budget of the floorplan, the paths that the floorplan
+       lengthens timed at placement, and static IR drop of the placed design
+       (see Floorplan of bfr-tri)
+   * - ``make macro-access``, ``make macro-access-check``,
+       ``make macro-access-bad``
+     - each macro's accesses on the workload in the RTL and the routed
+       netlist, the check that they are equal, and the check failing on a copy
+       of the RTL whose bank read request also enables the next lane's bank
+   * - ``make base-digest``, ``make base-digest-check``,
+       ``make base-digest-bad``
+     - the level's base-layer digest, written or checked, and the check
+       failing on one cell moved
    * - ``make clock-report``, ``make hold-buffers``, ``make hold-margin``,
-       ``make standby-leakage``, ``make spares-check``
-     - release 1.2's own targets: macro clock leads at SS and FF, hold
-       buffers, the hold margin against extraction, standby leakage at SS,
-       spare cells
+       ``make standby-leakage``, ``make spares-check``,
+       ``make spares-register-bad``
+     - macro clock leads at SS and FF, hold buffers, the hold margin against
+       extraction, standby leakage at SS, spare cells, and the spare check
+       failing when every spare flip-flop is taken
    * - ``make crosstalk-check``, ``make crosstalk-bad``
      - setup and hold with neighbours timed in both modes, and the shift
        analysis seen to fail with one gate unclocked
@@ -111,19 +154,21 @@ Thread counts are pinned, because the results depend on them. The same RTL
 and scripts synthesized to 48,296 cells on 4 threads and to 47,991 on 8 in one
 rebuild of commit 92afdcd, and the layout then differs too. The Makefile
 therefore fixes synthesis at 4 threads (``SYNTH_CORES``) and every layout
-stage at 8 (``LAYOUT_CORES``), whatever target calls them. ``NUM_CORES`` sets
+stage at 8 threads for ``bfr`` and 6 for ``bfr-tri`` (``LAYOUT_CORES``),
+whatever target calls them. ``NUM_CORES`` sets
 only the threads of the checks and analyses (4 by default). At these counts
 the layout repeats exactly on one machine (a restart of run 013 from the
 floorplan gave the same final DEF), but not from one machine to the next
 (run 011), so every figure names the run that made it.
 
-Each layout stage saves its database in ``build/bfr/orfs``. Each stage is
+Each layout stage saves its database in the level's ``orfs`` folder
+(``build/bfr/orfs``). Each stage is
 redone when its inputs change in content: ``flow/restart.py`` compares the
-hooks and settings that each stage reads, the constraints and the tools'
-floorplan hook with the
+hooks and settings that each stage reads (with the files that the level's
+settings include), the constraints and the tools' floorplan hook with the
 stamps of the last run and removes the first result of the first stage that
 changed, so the flow redoes that stage and every later one. A new synthesized
-netlist deletes ``build/bfr/orfs`` and starts the layout afresh, since the
+netlist deletes the level's ``orfs`` folder and starts the layout afresh, since the
 flow's make is told (with ``-o``) that its input never changes. Editing the
 constraints, the RTL or the wire load therefore rebuilds from synthesis.
 
@@ -148,7 +193,8 @@ Stages
      - netlist at the slow corner with the don't-use list, registers kept by name
    * - floorplan
      - ``make floorplan``
-     - ``die_area.tcl``, ``floorplan.tcl``, ``scan_swap.tcl``, ``macros.tcl``, ``pdn.tcl``
+     - ``die_area.tcl``, ``floorplan.tcl``, ``scan_swap.tcl``, ``macros.tcl``
+       (``macros_tri.tcl``), ``pdn.tcl``
      - outline, keep-out, scan flip-flops, macros, power grid
    * - placement
      - ``make place``
@@ -353,6 +399,56 @@ a cut pitch (0.078 um from M6 to M8, 0.114 um from M8 to M9), because the
 default arrays break the deck's cut spacing. The M7 straps take their tracks
 from signal routing on M7.
 
+Floorplan of bfr-tri
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/config_tri.mk`` includes ``flow/config.mk`` and changes four things:
+65% utilization and an aspect of 1 for ``die_area.tcl``, the fixed outline of
+159.30 um square (``BFR_DIE_WIDTH``, ``BFR_DIE_HEIGHT``), the macro placement
+(``macros_tri.tcl``), and no spare groups by the register block
+(``BFR_SPARE_REGISTER_CLOCKS`` empty). The core inset, keep-out, pins, power
+grid, layers and every later stage are those of ``bfr``. The floorplan is
+that of the specification, section Floorplan of bfr-tri.
+
+``macros.tcl`` and ``macros_tri.tcl`` both source ``macro_banks.tcl``, which
+finds the banks by master and index, snaps a place to the placement grid and
+places the two corner-turn columns from the left edge of column A, hung from
+the top of the core with one macro step between banks. ``macros_tri.tcl``
+starts column A 34 um east of the core's west edge, so the front end keeps
+the west zone, and places the profile store as a row on the south edge from
+column A's west edge, each bank with a 7 um pin channel on its west side. It
+locks all twelve macros.
+
+``pins.tcl`` reads the same file of release 1.1's pins. In an outline other
+than release 1.1's, a pin keeps its offset from the south-west end of its
+edge: a pin on the east edge moves with that edge, and the west and south
+pins keep their coordinates. ``make pin-order`` holds each edge of the placed
+or routed design to release 1.1's order (``checks/pin_order.py``), and ``make
+pin-order-bad`` swaps ``fb_axis_tdata[0]`` and ``fb_axis_tdata[1]`` in a copy
+and passes only when the check fails on the west edge. ``pdn.tcl`` lays
+``bfr``'s grid, with its layers, widths and pitches, over the new outline.
+
+The outline of a level is fixed once, after its first placement and static IR
+and before its first full route:
+
+1. Leave ``BFR_DIE_WIDTH`` and ``BFR_DIE_HEIGHT`` empty in the level's
+   settings, so that ``die_area.tcl`` sizes the die from the netlist at
+   ``BFR_UTILIZATION`` and ``BFR_ASPECT``. The floorplan check fails while
+   no outline is fixed.
+2. Run ``make LEVEL=bfr-tri place``, then ``zone-budget``, ``placed-paths``,
+   ``picture`` and ``placed-ir`` on it. Every zone must stay under 70%.
+3. Run ``make placed-ir`` on ``bfr``'s placement too. The placed analysis
+   times placement wires and is pessimistic against the routed one, so only
+   the ratio of the two levels' drops is used: it scales release 1.2's
+   sign-off drop, and the result must stay under the 3% limit.
+4. Write the outline into the level's settings and a goal on
+   ``die_area_um2`` into its sign-off configuration, a window of 0.02 um2
+   around the fixed area.
+
+For ``bfr-tri`` this gave 159.30 um square, and the figures are those of the
+specification (section Outline of bfr-tri). The outline does not change after
+that.
+
 Placement and scan
 ~~~~~~~~~~~~~~~~~~
 
@@ -388,7 +484,8 @@ Spare cells
 ``spares.tcl`` (``PRE_DETAIL_PLACE_TCL``) adds spare cells for metal-only ECOs
 after the last global placement, so that the detailed placement legalizes
 them and the scan stitching, which ran before, never sees them. Groups stand
-on a lattice of 9 x 6 points at 23.5 x 23.2 um over the standard-cell area. A
+on a lattice of about 25 um over the core: 9 x 6 points at 23.5 x 23.2 um in
+``bfr`` and 7 x 7 points at 22.1 um in ``bfr-tri``. A
 point inside a macro, its halo or the keep-out moves to the nearest free spot
 within half a step or is dropped, and the script stops if any row site is
 left more than 20 um from a group. Each group holds eleven cells stacked three
@@ -403,6 +500,31 @@ prefix ``spare_g<row>_<col>_``, by which the scan checks leave the spare
 flip-flops out, and ``make spares`` lists them by group (``spares.tsv``). The
 spare flip-flops that an ECO uses are counted as ordinary ones ("Courante-BFR
 resampler: verification", section ECO 2: used spare flip-flops).
+
+``bfr`` also gets spare flip-flops by the register block, because ECO 2 used
+the ones nearest it and a later ECO that adds registers there needs a
+flip-flop within 20 um of a leaf pin of its clock (see Metal-only ECO).
+``BFR_SPARE_REGISTER_CLOCKS`` in ``flow/config.mk`` names the clocks:
+reg_clk, taken as the output of the clock gate
+``u_reset_ctrl.u_reg_clk_gate.u_icg``, and core_clk. For each, the script
+takes the register block's registers whose clock pin is on that clock
+ungated, and places a group of four SDFHx1 flip-flops and a TIELOx1 at the
+nearest free place to the median of their places, within 20 um, or stops.
+The groups take the name of their lattice cell with the letter ``y`` (reg_clk)
+or ``z`` (core_clk). ``bfr-tri`` leaves the variable empty and has no such
+groups.
+
+``make spares-check`` lists the spares of the routed design by group into the
+level's ``spares.tsv`` and fails unless the share of spares and the reach of
+the groups meet the specification (section Spare cells) and every spare gate
+is still dont_touch. For ``bfr`` it also counts the free spare flip-flops
+within 20 um of the register block's reg_clk leaf pins and of its ungated
+core_clk leaf pins, and fails on fewer than four of either. ``make
+spares-register-bad`` marks every spare flip-flop as taken, as an ECO would,
+and passes only when the check fails with no free flip-flop by the reg_clk
+leaf pins. A trial routed layout of ``bfr``, not yet a recorded run, had
+1.07% spares, the farthest row site 18.4 um from a group, and 10 and 11 free
+flip-flops near the reg_clk and core_clk leaf pins.
 
 Clock tree
 ~~~~~~~~~~
@@ -429,7 +551,10 @@ delay from trunk to pin is first taken as 30 ps plus 0.4 ps a micron and then
 fitted to what was measured, and a gate that lands short of its lead is hung
 again, up to four rounds. The hook stops if a macro pin is not behind its
 gate or leads its input registers by less than ``BFR_MACRO_CLOCK_LEAD_MIN``
-(35 ps) at the fast corner. The input paths of a macro are one register and a
+(24 ps) at the fast corner. This guard is below the routed target of 30 ps
+(``make clock-report``), because the routed lead of release 1.2 came out 8.2
+to 13.4 ps over the tree stage's estimate on all twelve banks, so a bank that
+the tree stage puts at 24 ps still reaches the target once routed. The input paths of a macro are one register and a
 wire, so they pay the lead in setup, and the read paths gain it. In the layout
 of release 1.2 every gate hangs on the clock root net, which is the only trunk
 net early enough, and the leads after the tree are 35.7 to 54.0 ps at the fast
@@ -621,6 +746,15 @@ sinks as its named exceptions.
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
+This section describes the metal-only procedure as made for ECO 2 at release
+1.3's commit (9b1c87f). Since release 1.4, ECO 2 is folded into the mainline
+RTL and bench, and its patches, scripts (``flow/eco2/``), make rules
+(``eco2.mk``), sign-off configuration and release 1.2's digest are retired
+from the mainline. Its scripts run at that commit: ``git checkout 9b1c87f &&
+make signoff`` rebuilds release 1.2, checks it against its digest and builds
+ECO 2 on it. A later metal-only ECO on either level of release 1.4 follows the
+same steps on that level's released base layers (see Base-layer digests).
+
 ECO 2 (release 1.3) changes release 1.2's routed database on its metal and
 via layers alone, with the spare cells of that layout. The RTL, bench and
 four-state bench changes are patches in ``eco/``; ``make eco2-sources``
@@ -692,25 +826,30 @@ listed in ``spares_used.tsv`` beside the final files, and the scan checks, the
 scan chain file and the crosstalk analysis take them as registers through
 ``USED_SPARES`` (verification plan, section ECO 2: used spare flip-flops).
 
-``make eco2-signoff`` (part of ``make signoff``) checks release 1.2's rebuilt
+At 9b1c87f, ``make eco2-signoff`` (part of ``make signoff``) checks release 1.2's rebuilt
 database against its digest first, then builds the ECO, its views and the
 layer report (``make eco2-layers``, ``runs/eco2/layers.txt``), and runs
 sign-off with ``signoff/bfr_eco2.toml`` and the ECO's own checks
 (``make eco2-own-verdict``). ``make eco2-picture`` draws the used spares and
 the nets routed again (``doc/images/eco2.png``).
 
-Base layers of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Base-layer digests
+~~~~~~~~~~~~~~~~~~
 
-ECO 2 changes only the metal and via layers of release 1.2, so it must start
-from the base layers as they were released. Routed databases are not
-committed, and ``make signoff`` rebuilds release 1.2 from source before the
-ECO. A rebuild with another kit, other tools or another generated set-up can
-place cells differently, and the ECO's ``[frozen]`` table compares the ECO only
-with that rebuild. The placement of release 1.2 is therefore kept as a digest
-in ``signoff/bfr_release12_base.digest``, and a rebuild that differs from it
-stops the ECO. The ECO's rule takes ``BASE_DIGEST_CHECK`` (``digest.mk``) as a
-prerequisite.
+A metal-only ECO changes only the metal and via layers of a released layout,
+so it must start from the base layers as they were released. Routed databases
+are not committed, and ``make signoff`` rebuilds each level from source. A
+rebuild with another kit, other tools or another generated set-up can place
+cells differently, and an ECO's ``[frozen]`` table compares the ECO only with
+that rebuild (review findings S2 and T5). The placement of each level's final
+database of release 1.4 is therefore kept as a digest, ``signoff/bfr_base.digest``
+for ``bfr`` and ``signoff/bfr_tri_base.digest`` for ``bfr-tri``, written by
+``make base-digest`` and ``make LEVEL=bfr-tri base-digest`` from the databases
+of record (run 027). Each level's own checks in ``make signoff`` end with
+``base-digest-check``, so a rebuild that differs from its digest fails the
+sign-off of that level, and a later ECO starts only from released base
+layers. Until a digest is committed its check fails, since a missing digest
+file is an error.
 
 ``flow/base_digest.tcl`` reads a final database in the place-and-route tool
 and writes one line for every instance, fill, decap, taps, spares and macros
@@ -718,8 +857,10 @@ included: name, master, x and y of the placed corner in database units,
 orientation and placement status, sorted by name. It also writes the rows and
 the technology and libraries that the database holds, which are named after
 the LEF files that the flow read. ``checks/base_digest.py`` builds the digest
-from these three files. The full list stays in ``build/bfr/base_digest``, and
-the committed digest holds the following lines (55 kB for release 1.2).
+from these three files. The full list stays in the level's ``base_digest``
+folder (``build/bfr/base_digest``), and the committed digest holds the
+following lines (55 kB for release 1.2). Its header names the level and the
+make rule that wrote it.
 
 .. list-table::
    :header-rows: 1
@@ -773,8 +914,9 @@ of other tools or another kit. A list, row or library file that cannot be
 parsed, a version that cannot be read and a LEF file that cannot be found
 fail it too.
 
-The digest was made by ``make base-digest`` with ``FINAL_DIR`` set to the
-final folder of a rebuild of release 1.2. Its DEF has the SHA-256 of runs 020
+The check was first made for release 1.2, at 9b1c87f. Its digest was made by
+``make base-digest`` with ``FINAL_DIR`` set to the final folder of a rebuild
+of release 1.2. Its DEF has the SHA-256 of runs 020
 to 022 (0431c3586f22cdb31b81c0a78f2433d4768bea97e4b3fdff1db7963cf58bca8b). The
 digest holds 136,852 instances of 261 masters, and 1,880 rows in 516 bands.
 The tool versions in it are those installed when it was made, which are also
@@ -799,7 +941,7 @@ the ones in the logs of that rebuild. On the same database:
      - failed on ``lef/fakeram_256x64.lef`` alone
 
 The digest covers the placement of instances only. Wires, vias, the power
-grid and pins are metal, which the ECO's ``[frozen]`` table and its layer count
+grid and pins are metal, which an ECO's ``[frozen]`` table and its layer count
 cover. The Liberty files are not hashed, so a change in them is seen only
 through the placement that it changes. The versions are read from the tools
 installed when the check runs, which in ``make signoff`` are the tools that
@@ -1027,14 +1169,15 @@ sets none, of the flow's defaults.
    * - ``PRE_FLOORPLAN_TCL``
      - outline from ``CORE_UTILIZATION``
      - ``die_area.tcl``
-     - outline derived from the netlist, fixed at RTL freeze
+     - outline derived from the netlist, fixed at RTL freeze (``bfr``) and
+       after the first placement (``bfr-tri``)
    * - ``POST_FLOORPLAN_TCL``
      - none
      - ``floorplan.tcl``
      - keep-out, rows cut at it, scan swap
    * - ``MACRO_PLACEMENT_TCL``
      - automatic macro placement
-     - ``macros.tcl``
+     - ``macros.tcl``, ``macros_tri.tcl`` for ``bfr-tri``
      - corner-turn columns and profile store row by query
    * - ``MACRO_PLACE_HALO``
      - 10 10
@@ -1044,7 +1187,8 @@ sets none, of the flow's defaults.
    * - ``PRE_IO_PLACEMENT_TCL``
      - pins anywhere
      - ``pins.tcl``
-     - release 1.1's pins from ``BFR_PINS_DEF``
+     - release 1.1's pins from ``BFR_PINS_DEF``, at their offsets along each
+       edge
    * - ``PRE_DETAIL_PLACE_TCL``
      - none
      - ``spares.tcl``
@@ -1112,7 +1256,11 @@ sets none, of the flow's defaults.
 and ``_Y`` (2 um), ``GPL_TIMING_DRIVEN`` and ``GPL_ROUTABILITY_DRIVEN`` (1)
 keep their stock values. They stand in ``flow/config.mk`` because the floorplan
 check reads the routing layers from it. The ``BFR_`` variables are the
-project's own and feed the floorplan hooks.
+project's own and feed the hooks. ``flow/config_tri.mk`` sets
+``BFR_UTILIZATION`` (65), ``BFR_ASPECT`` (1.0), ``BFR_DIE_WIDTH`` and
+``BFR_DIE_HEIGHT`` (159.30), ``MACRO_PLACEMENT_TCL`` and
+``BFR_SPARE_REGISTER_CLOCKS`` (empty) for ``bfr-tri`` and keeps every other
+value of ``flow/config.mk``.
 
 Run time
 --------
