@@ -3,7 +3,8 @@ Courante-BFR resampler: integration notes
 
 The resampler is a hard block of 216.00 x 143.64 um on ASAP7, laid out flat
 with twelve SRAM macros. One instance serves each radio, so the tri-band chip
-holds three. Its signal pins lie on M4 (west and east edges) and M5 (south
+holds three. From release 1.4 the tri-band chip takes the derivative
+``bfr-tri``, the same design in a square of 159.30 um (section Release 1.4). Its signal pins lie on M4 (west and east edges) and M5 (south
 edge), its supply pins are straps on M9, and a 30 x 30 um area at its
 northeast corner is left free for the process and thermal monitor. Inside the
 block, signals and clocks route on M2 to M7, and M5 to M9 carry its power
@@ -864,6 +865,174 @@ What changes for the SoC top
   ``views/eco2/``. Four clock leaves gained a sink each, and 65 nets were
   routed again, so the top takes release 1.3's timing models.
 - Software tells release 1.3 by ID version 0x03.
+
+Release 1.4
+-----------
+
+Release 1.4 lays out one RTL as two blocks: ``bfr`` for the single-radio chip,
+in release 1.1's outline, and the derivative ``bfr-tri`` for the tri-band
+chip, 159.30 um square. Both have the ports, the register map and the
+behaviour of release 1.3 (ID version 0x03, STORED_SLOT in STATUS bits 9:8),
+so software treats them as release 1.3. Every view of both is new. Figures
+marked (run 027) are taken from the record run of release 1.4 and are not
+measured yet.
+
+Single-radio block
+~~~~~~~~~~~~~~~~~~
+
+``bfr`` is a new layout from synthesis with release 1.2's flow. For the SoC
+top of the single-radio chip:
+
+- Nothing changes at the ports, pins, pin order, outline, supply pins or
+  keep-out. Sign-off's ``frozen`` check holds the outline, ports, pins and pin
+  order to release 1.1's, so the top's floorplan, wiring and budgets stay as
+  they are.
+- Every mask is new, base layers included, since the layout is new from
+  synthesis. A chip revision on release 1.4 cannot reuse release 1.2's or
+  1.3's base layers.
+- The GDS, LEF abstract, netlist, SPEF, timing models, SDC files, scan chain
+  file and power summary are rebuilt from release 1.4's routed design, and
+  the committed LEF and Liberty views stand in ``views/``.
+- The registers of the stored slot are ordinary registers now, stitched by
+  location like the others, and the spare groups by the register block add
+  eight spare flip-flops, which the scan chain file names as unchained with
+  the other spares. The test program must take the order, length and polarity
+  of every chain from release 1.4's file (run 027).
+
+Tri-band chip
+~~~~~~~~~~~~~
+
+The three instances on the tri-band chip are one layout, ``bfr-tri``, so the
+SoC gets one outline, one pin map and one set of views (``views/bfr-tri/``
+and the level's built views). An instance differs from the others only by its
+place and orientation on the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``bfr-tri``
+   * - die
+     - 159.30 x 159.30 um (25,376.49 um2), core inset 2.16 um
+   * - keep-out
+     - x and y from 129.30 to 159.30 um: no cell, row or rail, and no wire of
+       the block on M1 to M4
+   * - signal pins
+     - M4 on the west and east edges, M5 on the south edge, release 1.1's size
+       (0.024 x 0.084 um)
+   * - supply pins
+     - VDD and VSS straps on M9 (positions: run 027)
+   * - routing inside the block
+     - signals and clocks on M2 to M7, power on M5 to M9
+
+Every pin keeps release 1.1's offset from the south-west end of its edge. The
+west pins therefore stand at ``bfr``'s heights (y = 105.900 to 139.020 um) and
+the south pins at its x positions (0.780 to 114.636 um), and the east pins at
+``bfr``'s heights (y = 2.220 to 87.948 um) on the east edge at x = 159.30 um.
+The tables of section Pins and budgets by edge apply pin by pin, with the east
+edge at x = 159.30 um, and with them every budget. Each edge keeps ``bfr``'s
+pin order (west 75 pins, south 123, east 83), so the three instances are
+wired the same way as a ``bfr`` would be.
+
+A copy may only be mirrored, as for ``bfr`` (see Orientations). The pins lie
+0.012 um plus a multiple of 0.048 um from the block's origin, and 159.30 um is
+not a whole number of half pitches (3,318.75 pitches), so a mirrored copy
+needs its origin 0.036 um off the top's 0.048 um grid in the mirrored
+direction to keep its pins on track:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - MAC stream
+     - Precoder stream
+     - Register port, clocks, test
+     - Keep-out
+     - Origin on the top's tracks
+   * - R0
+     - west
+     - east
+     - south
+     - northeast
+     - x and y on multiples of 0.048 um
+   * - MY
+     - east
+     - west
+     - south
+     - northwest
+     - x on 0.036 um plus a multiple of 0.048 um, y on a multiple of 0.048 um
+   * - MX
+     - west
+     - east
+     - north
+     - southeast
+     - x on a multiple of 0.048 um, y on 0.036 um plus a multiple of 0.048 um
+   * - R180
+     - east
+     - west
+     - north
+     - southwest
+     - x and y on 0.036 um plus a multiple of 0.048 um
+
+The offsets follow from the pin grid and the outline. They have not been
+checked on a top.
+
+Each instance needs the following of the top. The rules of the sections
+above (Clocks and the register port, Clock arrival and port timing, Resets,
+Test) hold for each instance on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - What the instance needs
+   * - ``core_clk``
+     - 1.12 GHz (892.857 ps), the top's registers on port paths balanced to
+       the instance's mean arrival (run 027)
+   * - ``mac_clk``
+     - 640 MHz (1,562.5 ps), asynchronous to core_clk, with its MAC's stream
+   * - ``reg_clk_en``
+     - from a core_clk register, high in alternate cycles at all times, with
+       the register master clocked on the core_clk edges at which reg_clk
+       rises
+   * - ``core_rst_n``, ``reg_rst_n``, ``mac_rst_n``
+     - each from a register of its own domain, at least the minimum lengths of
+       the interface document, and each shared as ARESETn with the partner of
+       its interface
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - held at 0 (``test_mode``, ``scan_en``) in functional mode; eight chains
+       shifted at 100 MHz on core_clk (chains 0 to 6) and mac_clk (chain 7),
+       lengths from the instance's scan chain file (run 027)
+   * - VDD, VSS
+     - every M9 strap joined along its length; current per instance (run 027)
+   * - the keep-out
+     - the chip's process and thermal monitor placed in it, with its wiring
+       on M1 to M4 through the keep-out's two outer edges, and a routing
+       channel of the top along them
+
+For each instance, the figures below come from the views of the record run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of one instance
+     - ``bfr-tri``
+   * - sign-off power at TT on the workload
+     - (run 027)
+   * - current on VDD and on VSS at TT
+     - (run 027)
+   * - worst static drop on VDD and on VSS at TT
+     - (run 027); the estimate from the first placement is about 1.78%
+       (specification, section Outline of bfr-tri)
+   * - mean clock arrival at the registers, SS, TT and FF
+     - (run 027)
+   * - macro clock lead at FF
+     - (run 027)
+
+The drops of the levels add, as for ``bfr`` (see Supply): the top's share of
+the chip's IR budget is that budget less the block's 3%, measured from the
+top's supply sources to each instance's M9 straps.
 
 Not analysed
 ------------
