@@ -1,10 +1,13 @@
 Hand-off views
 ==============
 
-The SoC top places three instances of ``bfr_top``, one for each radio, as a
-hard block. It receives the block as the views below, all made from the routed
-and filled design in ``build/bfr/final`` and the flow's results, so that every
-view describes the same layout. No view is made from an earlier stage.
+The SoC top places ``bfr_top`` as a hard block, one instance for each radio.
+It receives the block as the views below, all made from the routed and filled
+design in the level's final folder (``build/bfr/final``) and the flow's
+results, so that every view describes the same layout. No view is made from
+an earlier stage. From release 1.4 the tri-band chip takes three instances of
+the derivative ``bfr-tri``, whose views are built in the same way (section
+Release 1.4).
 
 Views
 -----
@@ -361,8 +364,8 @@ the generator passes through, the run found the same difference in 212 s on
 
   build/bfr/views/bad_netlist/bfr_top.v: input B of \u_regs._1166_ (NOR2x1_ASAP7_75t_R), net \u_regs._0582_, inverted in the D cone of \u_regs.axil_rvalid$_SDFF_PP0_
   bad netlist: exit 1, difference at axil_rvalid in frame 17, 212 s
- The check
-names the inverter among its suspect cells but gives an input buffer of
+
+The check names the inverter among its suspect cells but gives an input buffer of
 ``axil_araddr[2]`` first, and its waves (``difference.vcd``) are marked
 incomplete, so it shows that a changed register cone is found, not where.
 The tools' notes hold the checker's own lines. An earlier bad input, one AND2
@@ -475,3 +478,55 @@ netlist's equivalence check, the copy that the checker reads gives each the
 name that synthesis of the patched RTL gives its register, from the ECO's
 list of used spares. With the spare names the checker found no partner for
 the four registers and stopped undecided at its 540 s budget.
+
+At release 1.4 the ECO's views and its make targets are retired from the
+mainline with the rest of ECO 2, and release 1.3's commit (9b1c87f) rebuilds
+them.
+
+Release 1.4
+-----------
+
+Each level of release 1.4 has its own views, built from its own routed design
+by the same targets with ``LEVEL`` set. The variables of section Views of
+another database follow the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built by
+     - Built into
+     - Committed in
+   * - ``bfr``
+     - ``make views``
+     - ``build/bfr/views``
+     - ``views/``
+   * - ``bfr-tri``
+     - ``make LEVEL=bfr-tri views``
+     - ``build/bfr-tri/views``
+     - ``views/bfr-tri/``
+
+``make check-views`` and ``make LEVEL=bfr-tri check-views`` run every check
+above on the level's views, the netlist against the mainline RTL, which both
+levels share. The check is one of each level's own checks in ``make
+signoff``, and each level's sign-off configuration compares its committed
+abstract and models with the ones that the run builds (``[[rebuilt]]`` in
+``signoff/bfr.toml`` and ``signoff/bfr_tri.toml``). ``make commit-views``
+with the same ``LEVEL`` copies them into the level's committed folder. The
+power and drop summary of each level comes from sign-off's power and ir
+checks with that level's configuration.
+
+For the SoC top:
+
+- The abstract of ``bfr`` keeps release 1.1's outline, pins and obstructions
+  over the keep-out. Its timing models, netlist, parasitics, scan file and
+  power summary are new, since the layout is new from synthesis.
+- ``bfr-tri`` has an abstract of its own, 159.30 um square, with the 281
+  signal pins of ``bfr`` at their offsets along each edge and M1 to M4 open
+  over the keep-out (x and y from 129.30 to 159.30 um). The three instances
+  on the tri-band chip take these views alike.
+- Both scan files name the spare flip-flops as unchained. In ``bfr`` they
+  include the eight of the groups by the register block.
+
+The checks and figures of both levels' views are those of the record run of
+release 1.4 (run 027).
