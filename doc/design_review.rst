@@ -309,7 +309,8 @@ Release 1.3 (ECO 2, stored slot, metal-only)
 The review of ECO 2's plan found S1 to S4. Release 1.3 is release 1.2 with
 ECO 2 made on its routed database by metal and via layers alone. Its layout
 is run 023, and its sign-off runs are 024 (``--record``) and 025
-(``--release``).
+(``--release``). Since release 1.4 the ECO's make targets named below run at
+release 1.3's commit (9b1c87f).
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +365,94 @@ is run 023, and its sign-off runs are 024 (``--record``) and 025
      - ``make eco2-check-scan``, ``eco2-scan-shift``, ``eco2-check-views-scan``
        and ``eco2-crosstalk``, and their ``-tied`` faults, each of which fails
        on a used spare flip-flop with its clock tied low again
+
+Release 1.4 (tri-band derivative, single-radio base layers)
+-----------------------------------------------------------
+
+The review of release 1.4's plan, against the requirements and the whole plan,
+found T1 to T5. It recomputed the derivative's die, the share of the macros,
+the average fill, the locked die-area range, the sizes of the corner-turn
+columns and the profile row, and the corner-turn read saving, and found them
+sound. Release 1.4 lays out one RTL as ``bfr`` and ``bfr-tri``. Its placement
+record is run 026 and its record run is run 027.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With a front-end column, the corner-turn columns and a 2 x 2 profile
+       block in the south-east, the butterfly units get only the strip east of
+       the columns less the keep-out, the profile block and the egress, and
+       fill about 90% of it against an average of 54%. The placer spreads them
+       under the columns, which lengthens the corner-turn read and broadcast
+       paths, and the outline is fixed from that placement.
+     - medium
+     - The arrangement is chosen from a zone budget with every zone under
+       70%. The profile banks stand as a row of four on the south edge from
+       corner-turn column A's west edge, and the butterfly units and the
+       egress take the east part below the keep-out (66.4%). The lengthened
+       paths are timed at placement at their placed lengths.
+     - the zone budget table in the specification (section Zone budget,
+       ``make LEVEL=bfr-tri zone-budget``); the placement record, run 026,
+       with its congestion map, worst paths (``make placed-paths``) and
+       picture
+   * - T2
+     - The plan's table of release 1.4 turned the correlation targets (10% on
+       95% of nets over 20 um, worst 500 slacks within 30 ps) into "measured,
+       listed", for ``bfr-tri`` not even against 95%. At 1.3 times ``bfr``'s
+       fill nets have more neighbours, and any figure would have passed.
+     - medium
+     - Both levels are judged against both parts of the target. ``bfr-tri``
+       gets an RC fit to its own extraction where ``bfr``'s misses, and a miss
+       stays in ``signoff/pending`` (``tri-correlation`` for ``bfr-tri``).
+     - ``make correlation`` and ``make LEVEL=bfr-tri correlation``, each among
+       its level's own checks in ``make signoff``, run 027
+   * - T3
+     - The outline was to be fixed from the first placement with no point
+       after which it stays, and the locked range of 24,580 to 26,220 um2
+       lets the side move by 5 um. A further case, that the locked limits
+       carry ``bfr``'s utilization and aspect, does not hold: they carry
+       neither, and the project's own checks hold both.
+     - low
+     - The outline is fixed after the first placement and its static IR,
+       before the first full route (159.30 um square), and does not change
+       after that. The sign-off configuration of ``bfr-tri`` adds a goal on
+       its exact die area, 25,376.48 to 25,376.50 um2, and the floorplan check
+       holds each level to its aspect and fixed outline. The three instances
+       are one layout.
+     - sign-off goal on ``die_area_um2`` in ``signoff/bfr_tri.toml``; ``make
+       LEVEL=bfr-tri utilization`` at 65 +/- 1% and ``check-floorplan``,
+       run 027
+   * - T4
+     - The static drop was scaled by the average power density (+22%), but
+       the macro current stays in the macros' footprints while the standard
+       cells' current falls on 31% less free area, so the drop where the
+       cells are densest is nearer 1.7% than 1.6%.
+     - low
+     - Static IR is run on the first placement, with its map by region,
+       before the outline is fixed. Its worst drop on VDD is 1.35 times
+       ``bfr``'s by the same placed analysis, which gives about 1.78% from
+       release 1.2's sign-off drop of 1.32%.
+     - ``make LEVEL=bfr-tri placed-ir`` on the first placement (specification,
+       section Outline of bfr-tri); sign-off ``ir`` on the routed design,
+       run 027
+   * - T5
+     - Release 1.4 makes new base layers for both levels and keeps spare
+       flip-flops for a later metal-only ECO, but commits no digest of either
+       final database, so a later ECO would start from a rebuild that nothing
+       ties to the released masks.
+     - low
+     - A digest of each level's final database (``signoff/bfr_base.digest``,
+       ``signoff/bfr_tri_base.digest``) is committed with its generator and
+       the tool and kit versions, and each level's own checks in ``make
+       signoff`` compare the rebuild with it.
+     - ``make base-digest-check`` at both levels in ``make signoff``, run 027;
+       ``make base-digest-bad``, which fails on one cell moved by one site
+       (seen on release 1.2's database, flow manual, section Base-layer
+       digests)
