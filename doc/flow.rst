@@ -73,7 +73,7 @@ timing models that sign-off compares, runs ``signoff run`` with the level's
 configuration into ``build/signoff/<level>``, and then the level's own checks
 (``make own-verdict``). The own checks are judged against ``signoff/pending``,
 where the open items of ``bfr-tri`` carry the key prefix ``tri-`` and those of
-``bfr`` none. Each level's own checks end with its base-layer digest check
+``bfr`` none. Each level's own checks include its base-layer digest check
 (see Base-layer digests). The four-state simulation and the unit proofs read
 the RTL alone, which both levels share, so they run with ``bfr``'s checks
 only. ``SIGNOFF_FLAGS=--record`` writes the run's figures to
@@ -155,21 +155,20 @@ and scripts synthesized to 48,296 cells on 4 threads and to 47,991 on 8 in one
 rebuild of commit 92afdcd, and the layout then differs too. The Makefile
 therefore fixes synthesis at 4 threads (``SYNTH_CORES``) and every layout
 stage at 8 threads for ``bfr`` and 6 for ``bfr-tri`` (``LAYOUT_CORES``),
-whatever target calls them. ``NUM_CORES`` sets
-only the threads of the checks and analyses (4 by default). At these counts
+whatever target calls them. ``NUM_CORES`` sets only the threads of the checks
+and analyses (4 by default). At these counts
 the layout repeats exactly on one machine (a restart of run 013 from the
 floorplan gave the same final DEF), but not from one machine to the next
 (run 011), so every figure names the run that made it.
 
 Each layout stage saves its database in the level's ``orfs`` folder
-(``build/bfr/orfs``). Each stage is
-redone when its inputs change in content: ``flow/restart.py`` compares the
+(``build/bfr/orfs``). Each stage is redone when its inputs change in content: ``flow/restart.py`` compares the
 hooks and settings that each stage reads (with the files that the level's
 settings include), the constraints and the tools' floorplan hook with the
 stamps of the last run and removes the first result of the first stage that
 changed, so the flow redoes that stage and every later one. A new synthesized
-netlist deletes the level's ``orfs`` folder and starts the layout afresh, since the
-flow's make is told (with ``-o``) that its input never changes. Editing the
+netlist deletes the level's ``orfs`` folder and starts the layout afresh,
+since the flow's make is told (with ``-o``) that its input never changes. Editing the
 constraints, the RTL or the wire load therefore rebuilds from synthesis.
 
 Stages
@@ -485,10 +484,10 @@ Spare cells
 after the last global placement, so that the detailed placement legalizes
 them and the scan stitching, which ran before, never sees them. Groups stand
 on a lattice of about 25 um over the core: 9 x 6 points at 23.5 x 23.2 um in
-``bfr`` and 7 x 7 points at 22.1 um in ``bfr-tri``. A
-point inside a macro, its halo or the keep-out moves to the nearest free spot
-within half a step or is dropped, and the script stops if any row site is
-left more than 20 um from a group. Each group holds eleven cells stacked three
+``bfr`` and 7 x 7 points at 22.1 um in ``bfr-tri``. A point inside a macro,
+its halo or the keep-out moves to the nearest free spot within half a step or
+is dropped, and the script adds a group where a row site is left more than
+20 um from every group, or stops. Each group holds eleven cells stacked three
 rows high: one SDFHx1 scan flip-flop, TIEHIx1 and TIELOx1, two INVx1, two
 NAND2x1, two NOR2x1, one AOI21x1 and one OAI21x1 (x1 because the don't-use
 list bars the smaller sizes). NAND2 and AOI21 inputs are tied high and the
@@ -551,11 +550,11 @@ delay from trunk to pin is first taken as 30 ps plus 0.4 ps a micron and then
 fitted to what was measured, and a gate that lands short of its lead is hung
 again, up to four rounds. The hook stops if a macro pin is not behind its
 gate or leads its input registers by less than ``BFR_MACRO_CLOCK_LEAD_MIN``
-(24 ps) at the fast corner. This guard is below the routed target of 30 ps
+(24 ps) at the fast corner. The guard is below the routed target of 30 ps
 (``make clock-report``), because the routed lead of release 1.2 came out 8.2
-to 13.4 ps over the tree stage's estimate on all twelve banks, so a bank that
-the tree stage puts at 24 ps still reaches the target once routed. The input paths of a macro are one register and a
-wire, so they pay the lead in setup, and the read paths gain it. In the layout
+to 13.4 ps over the tree stage's estimate on all twelve banks, so a lead of
+24 ps at the tree stage would have routed to at least 32 ps there. The input
+paths of a macro are one register and a wire, so they pay the lead in setup, and the read paths gain it. In the layout
 of release 1.2 every gate hangs on the clock root net, which is the only trunk
 net early enough, and the leads after the tree are 35.7 to 54.0 ps at the fast
 corner and 51.4 to 80.6 ps at the slow one.
@@ -826,8 +825,8 @@ listed in ``spares_used.tsv`` beside the final files, and the scan checks, the
 scan chain file and the crosstalk analysis take them as registers through
 ``USED_SPARES`` (verification plan, section ECO 2: used spare flip-flops).
 
-At 9b1c87f, ``make eco2-signoff`` (part of ``make signoff``) checks release 1.2's rebuilt
-database against its digest first, then builds the ECO, its views and the
+At 9b1c87f, ``make eco2-signoff`` (part of ``make signoff``) checks release
+1.2's rebuilt database against its digest first, then builds the ECO, its views and the
 layer report (``make eco2-layers``, ``runs/eco2/layers.txt``), and runs
 sign-off with ``signoff/bfr_eco2.toml`` and the ECO's own checks
 (``make eco2-own-verdict``). ``make eco2-picture`` draws the used spares and
@@ -842,10 +841,10 @@ are not committed, and ``make signoff`` rebuilds each level from source. A
 rebuild with another kit, other tools or another generated set-up can place
 cells differently, and an ECO's ``[frozen]`` table compares the ECO only with
 that rebuild (review findings S2 and T5). The placement of each level's final
-database of release 1.4 is therefore kept as a digest, ``signoff/bfr_base.digest``
-for ``bfr`` and ``signoff/bfr_tri_base.digest`` for ``bfr-tri``, written by
+database of release 1.4 is therefore kept as a digest,
+``signoff/bfr_base.digest`` for ``bfr`` and ``signoff/bfr_tri_base.digest`` for ``bfr-tri``, written by
 ``make base-digest`` and ``make LEVEL=bfr-tri base-digest`` from the databases
-of record (run 027). Each level's own checks in ``make signoff`` end with
+of record (run 027). Each level's own checks in ``make signoff`` include
 ``base-digest-check``, so a rebuild that differs from its digest fails the
 sign-off of that level, and a later ECO starts only from released base
 layers. Until a digest is committed its check fails, since a missing digest
