@@ -208,3 +208,15 @@ Outputs
 The GDS keeps the platform's pin and label data types, which the ASAP7
 sign-off reads as they are. The fakeram macros have no layout, so their cells
 are empty in the GDS.
+
+Release 1.4
+-----------
+
+Release 1.4 lays out the same synthesized netlist twice with this flow:
+``bfr`` in the outline above, and ``bfr-tri``, 159.30 um square at 65%
+utilization, with its own flow settings (``flow/config_tri.mk``) and
+macro placement (``flow/macros_tri.tcl``). Its floorplan is that of the
+specification, section Floorplan of bfr-tri, and every stage after the
+floorplan runs with the same hooks and settings as ``bfr``. The figures in
+this document are those of release 1.0. The cell counts, chain lengths and
+clock arrivals of both release 1.4 layouts come from the record run (run 027).
