@@ -217,6 +217,7 @@ Release 1.4 lays out the same synthesized netlist twice with this flow:
 utilization, with its own flow settings (``flow/config_tri.mk``) and
 macro placement (``flow/macros_tri.tcl``). Its floorplan is that of the
 specification, section Floorplan of bfr-tri, and every stage after the
-floorplan runs with the same hooks and settings as ``bfr``. The figures in
+floorplan runs with the same hooks and settings as ``bfr``, except that it
+has no spare groups by the register block. The figures in
 this document are those of release 1.0. The cell counts, chain lengths and
 clock arrivals of both release 1.4 layouts come from the record run (run 027).
