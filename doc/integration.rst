@@ -195,12 +195,12 @@ domain, and constrain mac_clk as asynchronous to core_clk.
 Pins and budgets by edge
 ------------------------
 
-``flow/pins.tcl`` fixes the region of each group of pins, and the flow's pin
-placer chooses each pin's place within it. Positions below are pin centres in
-the abstract of the design of record (run 013, commit fb8d3f6), in um along the
-edge from the block's southwest corner. Every pin keeps its edge, layer and
-region from the earlier design, and only its place within the region moved. The LEF abstract is the reference for the exact places. Each
-pin is 0.024 um wide and 0.084 um deep, on a track of its layer. Budgets are
+Positions below are pin centres in the abstract of the design of record of
+release 1.0 (run 013, commit fb8d3f6), in um along the edge from the block's
+southwest corner. Release 1.1 kept every pin, and from release 1.2
+``flow/pins.tcl`` places each pin at its place in release 1.1, so the
+positions hold for every later release. The LEF abstract is the reference for
+the exact places. Each pin is 0.024 um wide and 0.084 um deep, on a track of its layer. Budgets are
 the time outside the block, maximum delay, with a minimum of 0. Every port is
 characterized with a BUFx4_ASAP7_75t_R driver and a 5 fF load.
 
@@ -919,7 +919,7 @@ place and orientation on the chip.
        the block on M1 to M4
    * - signal pins
      - M4 on the west and east edges, M5 on the south edge, release 1.1's size
-       (0.024 x 0.084 um)
+       (0.024 um wide, 0.084 um deep)
    * - supply pins
      - VDD and VSS straps on M9 (positions: run 027)
    * - routing inside the block
