@@ -844,12 +844,13 @@ The places of the macros (``flow/macros_tri.tcl``):
   x = 36.13 to 131.04 um. With the row there rather than in the south-east, the butterfly units and
   the egress get the east part of the die below the keep-out, next to the
   precoder pins (review finding T1).
-- The south pins keep ``bfr``'s places (x = 0.78 to 114.64 um), so most of
-  them lie under the profile row. The banks obstruct M1 to M4 only, and the
-  wires from these pins cross them on the layers above.
 - The transform control sits in the band between the row and the columns
   (y = 44.2 to 62.6 um), next to the profile banks that it writes and reads and
   below the corner turn.
+
+The south pins keep ``bfr``'s places (x = 0.78 to 114.64 um), so most of them
+lie under the profile row. The banks obstruct M1 to M4 only, and the wires
+from these pins cross them on the layers above.
 
 Zone budget
 ~~~~~~~~~~~
