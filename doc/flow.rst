@@ -554,9 +554,9 @@ gate or leads its input registers by less than ``BFR_MACRO_CLOCK_LEAD_MIN``
 (``make clock-report``), because the routed lead of release 1.2 came out 8.2
 to 13.4 ps over the tree stage's estimate on all twelve banks, so a lead of
 24 ps at the tree stage would have routed to at least 32 ps there. The input
-paths of a macro are one register and a wire, so they pay the lead in setup, and the read paths gain it. In the layout
-of release 1.2 every gate hangs on the clock root net, which is the only trunk
-net early enough, and the leads after the tree are 35.7 to 54.0 ps at the fast
+paths of a macro are one register and a wire, so they pay the lead in setup,
+and the read paths gain it. In the layout of release 1.2 every gate hangs on
+the clock root net, which is the only trunk net early enough, and the leads after the tree are 35.7 to 54.0 ps at the fast
 corner and 51.4 to 80.6 ps at the slow one.
 
 The hook then removes the port delays, sets ``::clock_tree_built`` and reads
