@@ -9,7 +9,7 @@ ANALYSIS_SDC = constraints/bfr_func.sdc
 ACTIVITY = $(ANALYSIS_DIR)/activity/workload_bits.tsv
 PYTHON_EXE ?= python3
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(ANALYSIS_CORES)
-IMAGES = doc/images/units.png doc/images/clock_tree.png doc/images/congestion.png doc/images/ir_drop.png
+IMAGES = doc/images/$(LEVEL_IMAGE)units.png doc/images/$(LEVEL_IMAGE)clock_tree.png doc/images/$(LEVEL_IMAGE)congestion.png doc/images/$(LEVEL_IMAGE)ir_drop.png
 
 include tools/analysis.mk
 
@@ -128,19 +128,19 @@ $(ANALYSIS_DIR)/standby_%.tsv: $(ANALYSIS_DEF) analysis/power.tcl analysis/load.
 	$(ANALYSIS_TIMING) BFR_CORNER=$* BFR_ACTIVITY= BFR_OUT=$@ $(PNR_RUN) analysis/power.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
 # global-route usage and its map
-$(ANALYSIS_DIR)/congestion.tsv doc/images/congestion.png &: $(ANALYSIS_DEF) analysis/congestion.tcl analysis/design.tcl
+$(ANALYSIS_DIR)/congestion.tsv doc/images/$(LEVEL_IMAGE)congestion.png &: $(ANALYSIS_DEF) analysis/congestion.tcl analysis/design.tcl
 	mkdir -p $(ANALYSIS_DIR) doc/images
 	BFR_DEF=$(ANALYSIS_DEF) BFR_OUT_DIR=$(ANALYSIS_DIR) BFR_OUT=$(ANALYSIS_DIR)/congestion.tsv BFR_IMAGE=$(ANALYSIS_DIR)/congestion.png \
 	  $(OPENROAD_RUN) analysis/congestion.tcl > $(ANALYSIS_DIR)/congestion.log 2>&1 || (tail -20 $(ANALYSIS_DIR)/congestion.log; exit 1)
-	convert $(ANALYSIS_DIR)/congestion.png -colors 64 doc/images/congestion.png
+	convert $(ANALYSIS_DIR)/congestion.png -colors 64 doc/images/$(LEVEL_IMAGE)congestion.png
 
 # static IR drop at TT and its map
-$(ANALYSIS_DIR)/ir.tsv doc/images/ir_drop.png &: $(ANALYSIS_DEF) $(ACTIVITY) analysis/ir_map.tcl analysis/activity.tcl analysis/design.tcl
+$(ANALYSIS_DIR)/ir.tsv doc/images/$(LEVEL_IMAGE)ir_drop.png &: $(ANALYSIS_DEF) $(ACTIVITY) analysis/ir_map.tcl analysis/activity.tcl analysis/design.tcl
 	mkdir -p $(ANALYSIS_DIR) doc/images
 	BFR_DEF=$(ANALYSIS_DEF) BFR_SDC=$(ANALYSIS_SDC) BFR_SPEF=$(ANALYSIS_SPEF) BFR_ACTIVITY=$(ACTIVITY) BFR_OUT_DIR=$(ANALYSIS_DIR) \
 	  BFR_OUT=$(ANALYSIS_DIR)/ir.tsv BFR_IMAGE=$(ANALYSIS_DIR)/ir_drop.png \
 	  $(OPENROAD_RUN) analysis/ir_map.tcl > $(ANALYSIS_DIR)/ir.log 2>&1 || (tail -20 $(ANALYSIS_DIR)/ir.log; exit 1)
-	convert $(ANALYSIS_DIR)/ir_drop.png -colors 64 doc/images/ir_drop.png
+	convert $(ANALYSIS_DIR)/ir_drop.png -colors 64 doc/images/$(LEVEL_IMAGE)ir_drop.png
 
 # static IR drop of the placed design, before its outline is fixed
 PLACED_IR_DIR = $(BUILD)/placed_ir
@@ -166,11 +166,11 @@ placed-paths: $(ORFS_RESULTS)/3_place.odb analysis/placed_paths.tcl checks/stage
 	grep '^placed_paths:' $(BUILD)/placed_paths.log
 
 # placement by unit and the clock trees
-doc/images/units.png doc/images/clock_tree.png &: $(ANALYSIS_DEF) analysis/pictures.tcl analysis/design.tcl analysis/draw.py
+doc/images/$(LEVEL_IMAGE)units.png doc/images/$(LEVEL_IMAGE)clock_tree.png &: $(ANALYSIS_DEF) analysis/pictures.tcl analysis/design.tcl analysis/draw.py
 	mkdir -p $(ANALYSIS_DIR) doc/images
 	BFR_DEF=$(ANALYSIS_DEF) BFR_OUT_DIR=$(ANALYSIS_DIR) $(OPENROAD_RUN) analysis/pictures.tcl > $(ANALYSIS_DIR)/pictures.log 2>&1 \
 	  || (tail -20 $(ANALYSIS_DIR)/pictures.log; exit 1)
-	$(PYTHON_EXE) analysis/draw.py $(ANALYSIS_DIR)/cells.tsv $(ANALYSIS_DIR)/clock.tsv doc/images/units.png doc/images/clock_tree.png
+	$(PYTHON_EXE) analysis/draw.py $(ANALYSIS_DIR)/cells.tsv $(ANALYSIS_DIR)/clock.tsv doc/images/$(LEVEL_IMAGE)units.png doc/images/$(LEVEL_IMAGE)clock_tree.png
 
 # setup at SS and hold at FF with neighbours timed, in both modes, must not be negative
 define crosstalk_limits

@@ -231,6 +231,27 @@ for {set round 0} {$round < 4} {incr round} {
   }
   estimate_parasitics -placement
 }
+# A buffer at the root drives the whole wire to a far gate, and the gate then switches on a slow
+# edge. With the buffer part of the way along, the root net's own wire carries the first stretch;
+# on a routed bfr-tri the top corner-turn bank's pin then timed up to 4 ps earlier. Each buffer takes
+# the place along the line to its gate that gives its macro pin the earliest arrival.
+foreach entry $hung {
+  lassign $entry macro buffer registers x y
+  lassign [$buffer getLocation] tap_x tap_y
+  set pin [sta_pin [$macro findITerm clk]]
+  set best [list [clock_arrival $pin] $tap_x $tap_y]
+  foreach fraction {0.2 0.35 0.5} {
+    $buffer setLocation [expr {round($tap_x + $fraction * ($x - $tap_x))}] [expr {round($tap_y + $fraction * ($y - $tap_y))}]
+    estimate_parasitics -placement
+    set arrival [clock_arrival $pin]
+    if {$arrival < [lindex $best 0]} {
+      set best [list $arrival {*}[$buffer getLocation]]
+    }
+  }
+  $buffer setLocation [lindex $best 1] [lindex $best 2]
+  estimate_parasitics -placement
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
