@@ -94,11 +94,13 @@ module bfr_regs #(
   end
 
   // Stores are at least one ingest job apart, so at most one store event waits for the register
-  // side: a new event never meets one that no reg_clk edge has taken yet. The pending event has no
-  // reset of its own, so the check waits four edges after the core reset.
-  store_single: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (ev_profile_stored & core_rst_n) !== 1'b1 || $past(core_rst_n, 4) !== 1'b1
-    || (pending_profile_stored & ~reg_edge) !== 1'b1);
+  // side: a new event never meets one that no reg_clk edge has taken yet.
+  // The check looks one edge back and is held off while core_in_reset is set. The reset controller
+  // sets it from the port at the first edge that samples core_rst_n low, so no power-up value of the
+  // synchronizers or of the pending event is judged. A register reset takes no part, because every
+  // reg_clk edge clears the pending event, in reset or not.
+  store_single: assert property (@(posedge core_clk) disable iff (core_in_reset !== 1'b0)
+    $past(ev_profile_stored & core_rst_n & pending_profile_stored & ~reg_edge) !== 1'b1);
 
   // write channel
   logic       write_ready;
