@@ -405,6 +405,7 @@ include views.mk
 include checks/hold_margin.mk
 include checks/unit_equiv/unit_equiv.mk
 include tools/unit_equiv.mk
+include tests/tests.mk
 
 # release 1.2's own targets: the macro clock schedule, hold buffers and standby leakage
 .PHONY: clock-report hold-buffers standby-leakage spares-check

@@ -1,0 +1,48 @@
+# top-level bench in Verilator, built as sign-off builds it
+TESTS_DIR = build/tests
+TESTS_JOBS ?= 4
+BENCH_MODELS = $(addprefix tb/models/,ICGx2_ASAP7_75t_R.sv fakeram7_128x64.sv fakeram_256x64.sv)
+VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+  -j $(TESTS_JOBS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' --top-module bfr_tb
+
+# bench binary $(1)/obj/bench from the RTL in folder $(2)
+define build_bench
+	rm -rf $(1)/obj && mkdir -p $(1)
+	$(VERILATOR_BENCH) -Mdir $(1)/obj -o bench $(patsubst $(PROJECT_DIR)/rtl/%,$(2)/%,$(SOURCES)) $(BENCH_MODELS) tb/bfr_tb.sv \
+	  > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+endef
+
+.PHONY: random-start store-single-bad
+
+# reset runs and malformed from random register values, seeds 1 to 60, four runs at a time
+RANDOM_START_DIR = $(TESTS_DIR)/random_start
+RANDOM_START_TESTS = resets_core resets_mac resets_reg malformed
+RANDOM_START_SEEDS = $(shell seq 1 60)
+
+random-start:
+	$(call build_bench,$(RANDOM_START_DIR),rtl)
+	rm -rf $(RANDOM_START_DIR)/runs && mkdir -p $(RANDOM_START_DIR)/runs
+	for test in $(RANDOM_START_TESTS); do for seed in $(RANDOM_START_SEEDS); do echo "$$test $$seed"; done; done \
+	  | xargs -P $(TESTS_JOBS) -L 1 sh -c 'echo "$$0 seed $$1: $$(tests/bench_verdict.sh $(RANDOM_START_DIR)/obj/bench \
+	    $(RANDOM_START_DIR)/runs/$$0.$$1.log +test=$$0 +verilator+rand+reset+2 +verilator+seed+$$1)" > $(RANDOM_START_DIR)/runs/$$0.$$1.verdict'
+	cat $(RANDOM_START_DIR)/runs/*.verdict | sort -k1,1 -k3n > $(RANDOM_START_DIR)/summary.txt
+	grep -v ': pass$$' $(RANDOM_START_DIR)/summary.txt || true
+	runs=$$(( $(words $(RANDOM_START_TESTS)) * $(words $(RANDOM_START_SEEDS)) )); \
+	  passed=$$(grep -c ': pass$$' $(RANDOM_START_DIR)/summary.txt); \
+	  echo "random-start: $$passed of $$runs runs pass"; test "$$passed" = "$$runs"
+
+# the pending store event is never cleared in a copy of the RTL, so the second store of report_irq
+# meets it and store_single must stop the run
+STORE_SINGLE_DIR = $(TESTS_DIR)/store_single_bad
+
+store-single-bad:
+	rm -rf $(STORE_SINGLE_DIR) && mkdir -p $(STORE_SINGLE_DIR)
+	cp -r rtl $(STORE_SINGLE_DIR)/rtl
+	sed -i 's/^\(\s*pending_profile_stored <= \)(reg_edge ? 1.b0 : pending_profile_stored) |/\1pending_profile_stored |/' \
+	  $(STORE_SINGLE_DIR)/rtl/bfr_regs.sv
+	! cmp -s rtl/bfr_regs.sv $(STORE_SINGLE_DIR)/rtl/bfr_regs.sv
+	$(call build_bench,$(STORE_SINGLE_DIR),$(STORE_SINGLE_DIR)/rtl)
+	echo "store-single-bad: $$(tests/bench_verdict.sh $(STORE_SINGLE_DIR)/obj/bench $(STORE_SINGLE_DIR)/run.log +test=report_irq)"
+	grep -m1 'Assertion failed in .*u_regs\.store_single' $(STORE_SINGLE_DIR)/run.log
+
