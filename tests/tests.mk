@@ -46,3 +46,56 @@ store-single-bad:
 	echo "store-single-bad: $$(tests/bench_verdict.sh $(STORE_SINGLE_DIR)/obj/bench $(STORE_SINGLE_DIR)/run.log +test=report_irq)"
 	grep -m1 'Assertion failed in .*u_regs\.store_single' $(STORE_SINGLE_DIR)/run.log
 
+# report delay bench on a copy of the RTL whose STORED_SLOT changes one reg_clk cycle late; both
+# phases must fail on the STATUS read one cycle after REPORT's edge
+SLOT_LATE_DIR = $(TESTS_DIR)/slot_late
+SLOT_LATE_PATCH ?= tests/faults/slot_late.patch
+SLOT_LATE_SAYS = STATUS read taken at t \+ [45] gives STORED_SLOT = (1, expected 2|2, expected 1): FAIL
+SLOT_LATE_FILES = $(patsubst $(PROJECT_DIR)/rtl/%,$(abspath $(SLOT_LATE_DIR))/rtl/%,$(SOURCES)) $(REPORT_DELAY_BENCH)
+
+.PHONY: report-delay-slot-late slot-mutants
+
+report-delay-slot-late:
+	rm -rf $(SLOT_LATE_DIR) && mkdir -p $(SLOT_LATE_DIR)
+	cp -r rtl $(SLOT_LATE_DIR)/rtl
+	patch -d $(SLOT_LATE_DIR) -p1 < $(SLOT_LATE_PATCH)
+	$(call simulate_report_delay,$(SLOT_LATE_DIR),$(SLOT_LATE_FILES),0)
+	$(call simulate_report_delay,$(SLOT_LATE_DIR),$(SLOT_LATE_FILES),1)
+	for phase in 0 1; do \
+	  test "$$(cat $(SLOT_LATE_DIR)/sim_$$phase.status)" != 0 \
+	    && grep -qE '$(SLOT_LATE_SAYS)' $(SLOT_LATE_DIR)/sim_$$phase.log \
+	    && grep -q '^BENCH FAIL' $(SLOT_LATE_DIR)/sim_$$phase.log || exit 1; \
+	done
+
+# mutants of the stored slot logic, each run in report_irq
+# A mutant is caught when the run reached the bench's checks and did not pass. A patch that does not
+# apply, or a run that reached no check, leaves it without a verdict, which fails the target.
+SLOT_MUTANT_DIR = $(TESTS_DIR)/slot_mutants
+SLOT_MUTANTS ?= $(sort $(wildcard tests/mutants/*.patch))
+SLOT_MUTANT_SUMMARY = $(SLOT_MUTANT_DIR)/summary.txt
+
+slot-mutants:
+	rm -rf $(SLOT_MUTANT_DIR) && mkdir -p $(SLOT_MUTANT_DIR)
+	test -n "$(SLOT_MUTANTS)"
+	for patch in $(SLOT_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(SLOT_MUTANT_DIR)/$$name; \
+	  mkdir -p $$dir && cp -r rtl $$dir/rtl || exit 1; \
+	  if ! patch -s -d $$dir -p1 < $$patch > $$dir/patch.log 2>&1; then \
+	    echo "$$name: no verdict, the patch does not apply" >> $(SLOT_MUTANT_SUMMARY); continue; \
+	  fi; \
+	  printf '%s\n' $(patsubst $(PROJECT_DIR)/rtl/%,$(abspath $(SLOT_MUTANT_DIR))/$$name/rtl/%,$(SOURCES)) \
+	    $(abspath $(BENCH_MODELS) tb/bfr_tb.sv) > $$dir/files.f; \
+	  $(call simulate_bench,$$dir,+test=report_irq); \
+	  if ! grep -q '^check ' $$dir/sim.log; then \
+	    verdict="no verdict, the run reached no check"; \
+	  elif test "$$(cat $$dir/sim.status)" = 0 && grep -q '^BENCH PASS' $$dir/sim.log && ! grep -q 'FAIL' $$dir/sim.log; then \
+	    verdict="survived"; \
+	  else \
+	    verdict="caught, $$(grep -m1 -E 'FAIL|[Ee]rror' $$dir/sim.log)"; \
+	  fi; \
+	  echo "$$name: $$verdict" >> $(SLOT_MUTANT_SUMMARY); \
+	done
+	echo "slot-mutants: $$(grep -c ': caught' $(SLOT_MUTANT_SUMMARY)) of $(words $(SLOT_MUTANTS)) caught" >> $(SLOT_MUTANT_SUMMARY)
+	cat $(SLOT_MUTANT_SUMMARY)
+	test "$$(grep -c ': caught' $(SLOT_MUTANT_SUMMARY))" = "$(words $(SLOT_MUTANTS))"
