@@ -86,7 +86,7 @@ module corner_turn_miter (
   logic        job_auto_after;
   logic [63:0] rd_lane_data_after;
 
-  bfr_corner_turn_release11 #(
+  bfr_corner_turn_release12 #(
     .LANES(1)
   ) u_before (
     .clk           (clk),
@@ -200,7 +200,8 @@ module corner_turn_miter (
     assert (u_after.bank_write_select == u_before.bank_write_select);
     assert (u_after.bank_write_addr == u_before.bank_write_addr);
     assert (u_after.bank_write_data == u_before.bank_write_data);
-    assert (u_after.bank_read == u_before.bank_read);
+    // release 1.2 may read a second bank, never fewer
+    assert ((u_after.bank_read & ~u_before.bank_read) == 4'b0000);
     assert (u_after.bank_read_addr == u_before.bank_read_addr);
     assert (u_after.read_buffer == u_before.read_buffer);
   end
@@ -218,37 +219,36 @@ module corner_turn_miter (
     end
   end
 
-  // banks: where the macro output and the read register took their word from
+  // banks: where the macro output and the read register took their word from, and whether both
+  // releases loaded them at the same edge
+  // A second bank that release 1.2 reads loads its macro output and read register alone, so these
+  // are compared only after both releases have loaded them together again.
   logic [7:0] from_address_read;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    logic ce;
-    logic we;
-    logic read_before;
-    logic write_before;
-    logic stale = 1'b0;
-    logic load;
+    logic ce_before;
+    logic ce_after;
+    logic load_before;
+    logic load_after;
     logic from_address_out = 1'b1;
+    logic out_together = 1'b1;
+    logic read_together = 1'b1;
 
-    assign ce   = u_before.g_bank[bank].u_bank.ce;
-    assign we   = u_before.g_bank[bank].u_bank.we;
-    assign load = read_before | ~rst_n | test_en;
+    assign ce_before   = u_before.g_bank[bank].u_bank.ce;
+    assign ce_after    = u_after.g_bank[bank].u_bank.ce;
+    assign load_before = u_before.g_bank[bank].u_bank.read_done | ~rst_n | test_en;
+    assign load_after  = u_after.g_bank[bank].u_bank.read_done | ~rst_n | test_en;
 
     initial from_address_read[bank] = 1'b1;
 
     always_ff @(posedge clk) begin
-      if (ce) begin
+      if (ce_before | ce_after) begin
         from_address_out <= (u_before.g_bank[bank].u_bank.addr == address);
+        out_together     <= ce_before & ce_after;
       end
-      if (load) begin
+      if (load_before | load_after) begin
         from_address_read[bank] <= from_address_out;
-      end
-      read_before  <= ce & ~we;
-      write_before <= ce & we;
-      if (load) begin
-        stale <= 1'b0;
-      end else if (write_before) begin
-        stale <= 1'b1;
+        read_together           <= load_before & load_after & out_together;
       end
     end
 
@@ -257,12 +257,14 @@ module corner_turn_miter (
         assume (u_after.g_bank[bank].u_bank.u_macro.mem[address] == u_before.g_bank[bank].u_bank.u_macro.mem[address]);
         assume (u_after.g_bank[bank].u_bank.u_macro.rd_out == u_before.g_bank[bank].u_bank.u_macro.rd_out);
         assume (u_after.g_bank[bank].u_bank.rdata == u_before.g_bank[bank].u_bank.rdata);
+        assume (u_after.g_bank[bank].u_bank.read_done == u_before.g_bank[bank].u_bank.read_done);
       end
       assert (u_after.g_bank[bank].u_bank.u_macro.mem[address] == u_before.g_bank[bank].u_bank.u_macro.mem[address]);
-      if (from_address_out) begin
+      assert (!ce_after || ce_before);
+      if (from_address_out && out_together) begin
         assert (u_after.g_bank[bank].u_bank.u_macro.rd_out == u_before.g_bank[bank].u_bank.u_macro.rd_out);
       end
-      if (from_address_read[bank] && !stale) begin
+      if (from_address_read[bank] && read_together) begin
         assert (u_after.g_bank[bank].u_bank.rdata == u_before.g_bank[bank].u_bank.rdata);
       end
     end
@@ -356,6 +358,7 @@ module corner_turn_miter (
   always_comb begin
     written_read: cover (read_pending[3] && written_word != power_up_word
       && rd_lane_data_before == written_word && rd_lane_data_after == written_word);
+    second_bank_read: cover (rst_n && (u_before.bank_read & ~u_after.bank_read) != 4'b0000);
   end
 `endif
 

@@ -1,4 +1,5 @@
 UNIT_EQUIV_RELEASE = ac7018b
+CORNER_TURN_RELEASE = 80bbef6
 UNIT_EQUIV_BUILD = build/unit_equiv
 UNIT_EQUIV_SOURCES = $(UNIT_EQUIV_BUILD)/src
 UNIT_EQUIV_RUNS = $(abspath $(UNIT_EQUIV_BUILD))/runs
@@ -16,13 +17,27 @@ $(UNIT_EQUIV_SOURCES)/release11.sv:
 	  | sed -E 's/\b($(UNIT_EQUIV_PATTERN))\b/\1_release11/g' > $@.new
 	mv $@.new $@
 
+# release 1.2's corner turn, renamed in the same way
+# Its bank read request indexes lane_enable with a signed value, which lies past the end for two
+# rotations. The simulator reads 0 there and synthesis bit 0 of the index, so the copy reads x,
+# which the proof takes as a free value in every step, and the proof covers both.
+RELEASE12_INDEX = lane_enable\[2'\(bank - int'\(rd_tone\[2:1\]\)\)\]
+
+$(UNIT_EQUIV_SOURCES)/release12.sv:
+	mkdir -p $(@D)
+	for module in bfr_clock_gate bfr_sram_128x64 bfr_corner_turn; do git show $(CORNER_TURN_RELEASE):rtl/$$module.sv || exit 1; echo; done \
+	  | sed -E 's/\b($(UNIT_EQUIV_PATTERN))\b/\1_release12/g' \
+	  | sed -E "s/$(RELEASE12_INDEX)/(2'(bank - int'(rd_tone[2:1])) < 0 ? 1'bx : \0)/" > $@.new
+	test "$$(grep -c "< 0 ? 1'bx : lane_enable" $@.new)" = 1
+	mv $@.new $@
+
 # wrappers whose macro gate drops every write to address 0
 $(UNIT_EQUIV_SOURCES)/dropped_write/bfr_sram_%.sv: rtl/bfr_sram_%.sv
 	mkdir -p $(@D)
 	sed 's/^\(\s*\.enable\s*\)(ce),/\1(ce \& ~(we \& addr == 0)),/' $< > $@
 	! cmp -s $< $@
 
-unit-equiv-sources: $(UNIT_EQUIV_SOURCES)/release11.sv \
+unit-equiv-sources: $(UNIT_EQUIV_SOURCES)/release11.sv $(UNIT_EQUIV_SOURCES)/release12.sv \
   $(UNIT_EQUIV_SOURCES)/dropped_write/bfr_sram_128x64.sv $(UNIT_EQUIV_SOURCES)/dropped_write/bfr_sram_256x64.sv
 
 # one task of one unit: $(1) unit, $(2) task, $(3) status that passes
