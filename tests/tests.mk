@@ -16,12 +16,13 @@ endef
 .PHONY: random-start store-single-bad
 
 # reset runs and malformed from random register values, seeds 1 to 60, four runs at a time
-RANDOM_START_DIR = $(TESTS_DIR)/random_start
-RANDOM_START_TESTS = resets_core resets_mac resets_reg malformed
-RANDOM_START_SEEDS = $(shell seq 1 60)
+RANDOM_START_DIR ?= $(TESTS_DIR)/random_start
+RANDOM_START_RTL ?= rtl
+RANDOM_START_TESTS ?= resets_core resets_mac resets_reg malformed
+RANDOM_START_SEEDS ?= $(shell seq 1 60)
 
 random-start:
-	$(call build_bench,$(RANDOM_START_DIR),rtl)
+	$(call build_bench,$(RANDOM_START_DIR),$(RANDOM_START_RTL))
 	rm -rf $(RANDOM_START_DIR)/runs && mkdir -p $(RANDOM_START_DIR)/runs
 	for test in $(RANDOM_START_TESTS); do for seed in $(RANDOM_START_SEEDS); do echo "$$test $$seed"; done; done \
 	  | xargs -P $(TESTS_JOBS) -L 1 sh -c 'echo "$$0 seed $$1: $$(tests/bench_verdict.sh $(RANDOM_START_DIR)/obj/bench \
@@ -99,3 +100,36 @@ slot-mutants:
 	echo "slot-mutants: $$(grep -c ': caught' $(SLOT_MUTANT_SUMMARY)) of $(words $(SLOT_MUTANTS)) caught" >> $(SLOT_MUTANT_SUMMARY)
 	cat $(SLOT_MUTANT_SUMMARY)
 	test "$$(grep -c ': caught' $(SLOT_MUTANT_SUMMARY))" = "$(words $(SLOT_MUTANTS))"
+
+# the same runs in the team's simulator from random register values, one at a time
+RANDOM_START_SIM_DIR ?= $(TESTS_DIR)/random_start_simulator
+RANDOM_START_FILES ?= $(UNIT_BENCH_BUILD)/files.f
+
+.PHONY: random-start-simulator
+
+random-start-simulator: $(RANDOM_START_FILES)
+	rm -rf $(RANDOM_START_SIM_DIR) && mkdir -p $(RANDOM_START_SIM_DIR)
+	for test in $(RANDOM_START_TESTS); do for seed in $(RANDOM_START_SEEDS); do \
+	  log=$(RANDOM_START_SIM_DIR)/$$test.$$seed.log; \
+	  $(call simulate_bench_random,$<,$$seed,+test=$$test,$$log); status=$$?; \
+	  if test $$status = 0 && tail -n 1 $$log | grep -q '^BENCH PASS'; then verdict=pass; \
+	  else verdict="fail, exit $$status, $$(grep -m1 -E 'ERROR|Error|FAIL' $$log)"; fi; \
+	  echo "$$test seed $$seed: $$verdict" >> $(RANDOM_START_SIM_DIR)/summary.txt; \
+	done; done
+	grep -v ': pass$$' $(RANDOM_START_SIM_DIR)/summary.txt || true
+	runs=$$(( $(words $(RANDOM_START_TESTS)) * $(words $(RANDOM_START_SEEDS)) )); \
+	  passed=$$(grep -c ': pass$$' $(RANDOM_START_SIM_DIR)/summary.txt); \
+	  echo "random-start-simulator: $$passed of $$runs runs pass"; test "$$passed" = "$$runs"
+
+# the sweep must fail on the assertion as first written, which judges the power-up state
+UNHELD_DIR = $(TESTS_DIR)/store_single_unheld
+
+.PHONY: random-start-unheld
+
+random-start-unheld:
+	rm -rf $(UNHELD_DIR) && mkdir -p $(UNHELD_DIR)
+	cp -r rtl $(UNHELD_DIR)/rtl
+	patch -d $(UNHELD_DIR) -p1 < tests/faults/store_single_unheld.patch
+	! $(MAKE) --no-print-directory random-start RANDOM_START_RTL=$(UNHELD_DIR)/rtl RANDOM_START_DIR=$(UNHELD_DIR) \
+	  RANDOM_START_TESTS=malformed > $(UNHELD_DIR)/make.log 2>&1
+	grep ': fail, .*Assertion failed in .*u_regs\.store_single' $(UNHELD_DIR)/summary.txt
