@@ -1,6 +1,5 @@
 #!/bin/sh
-# bench_verdict.sh BENCH LOG PLUSARGS...: one run of the top-level bench from the repository root,
-# judged as sign-off judges it; prints pass or the first failing line
+# usage: bench_verdict.sh BENCH LOG PLUSARGS...
 bench=$1
 log=$2
 shift 2
