@@ -15,6 +15,7 @@ SIGNOFF_CONFIG = signoff/bfr.toml
 LEVEL_RUNS = runs
 LEVEL_MAKE =
 LEVEL_IMAGE =
+LAYER_RC ?= flow/layer_rc.tcl
 COMMITTED_VIEWS_DIR ?= views
 LAYOUT_CORES := 8
 else ifeq ($(LEVEL),bfr-tri)
@@ -24,6 +25,7 @@ SIGNOFF_CONFIG = signoff/bfr_tri.toml
 LEVEL_RUNS = runs/bfr-tri
 LEVEL_MAKE = LEVEL=bfr-tri 
 LEVEL_IMAGE = tri_
+LAYER_RC ?= flow/layer_rc_tri.tcl
 COMMITTED_VIEWS_DIR ?= views/bfr-tri
 LAYOUT_CORES := 6
 else
@@ -263,7 +265,10 @@ early: $(PLACED_DEF)
 # sign-off, its own checks and its base-layer digest, both levels side by side
 # (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS_bfr = four-state unit-equiv
+# checks of the shared RTL run at bfr's level alone
+OWN_CHECKS_bfr = four-state unit-equiv report-delay report-delay-late report-delay-slot-late slot-mutants random-start \
+  store-single-bad pin-order-bad spares-register-bad base-digest-bad macro-access-bad
+OWN_CHECKS_bfr-tri = pin-order-bad base-digest-bad
 OWN_CHECKS ?= check-floorplan pin-order check-scan scan-shift rc-fit correlation utilization margins-all slvt-routed check-views \
   clock-report hold-buffers hold-margin standby-leakage crosstalk-check spares-check macro-access-check base-digest-check \
   $(OWN_CHECKS_$(LEVEL))
@@ -449,7 +454,7 @@ correlation: rc-fit
 	  > $(CORRELATION_DIR)/margin.txt; echo $$? >> $(CORRELATION_DIR)/margin.txt
 	python3 checks/correlation/compare.py $(CORRELATION_DIR) $(CORRELATION_REPORT)
 
-# the flow reads flow/layer_rc.tcl; a new fit replaces it only by this target
+# the flow reads the level's fit (flow/layer_rc.tcl, flow/layer_rc_tri.tcl); a new fit replaces it only by this target
 layer-rc: rc-fit
 	cp $(FITTED_RC) $(LAYER_RC)
 

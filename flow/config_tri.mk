@@ -10,3 +10,6 @@ export BFR_DIE_WIDTH = 159.30
 export BFR_DIE_HEIGHT = 159.30
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros_tri.tcl
 export BFR_SPARE_REGISTER_CLOCKS =
+# wire estimates fitted to extraction of the routed derivative (make LEVEL=bfr-tri layer-rc); against
+# bfr's fit its M3 capacitance is 5.1% higher
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc_tri.tcl
