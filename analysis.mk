@@ -68,8 +68,10 @@ $(ANALYSIS_DIR)/risks_%.tsv: $(ANALYSIS_DEF) analysis/risks.tcl analysis/load.tc
 	mkdir -p $(@D)
 	$(ANALYSIS_TIMING) BFR_CORNER=$* BFR_OUT=$@ $(PNR_RUN) analysis/risks.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
-# setup and hold with switching neighbours timed, in both modes at SS and FF (crosstalk_func_SS.tsv)
-CROSSTALK_RUNS = $(foreach mode,func shift,$(foreach corner,SS FF,$(ANALYSIS_DIR)/crosstalk_$(mode)_$(corner).tsv))
+# setup and hold with switching neighbours timed, in both modes at SS, TT and FF (crosstalk_func_TT.tsv)
+CROSSTALK_MODES = func shift
+CROSSTALK_CORNERS = SS TT FF
+CROSSTALK_RUNS = $(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),$(ANALYSIS_DIR)/crosstalk_$(mode)_$(corner).tsv))
 CROSSTALK_SDC_func = constraints/bfr_func.sdc
 CROSSTALK_SDC_shift = analysis/shift_timing.sdc
 CROSSTALK_INPUTS = $(ANALYSIS_DEF) $(CROSSTALK_SCRIPT) analysis/clock_pins.tcl analysis/risks.tcl analysis/load.tcl \
@@ -90,7 +92,7 @@ $(ANALYSIS_DIR)/crosstalk_%.tsv: $(CROSSTALK_INPUTS)
 define crosstalk_table
 	awk -F '\t' 'BEGIN {OFS = "\t"; checks["setup"]; checks["hold"]; print "mode", "corner", "setup_plain_ps", "setup_crosstalk_ps", "hold_plain_ps", "hold_crosstalk_ps", "unclocked_clock_pins"} \
 	  FNR == 1 {next} {key = $$1 "\t" $$2; if (!(key in order)) {order[key] = ++count; names[count] = key} value[key, $$3, $$4] = $$5; unclocked[key] = $$13} \
-	  END {if (count != 4) {print "crosstalk: " count " of 4 mode and corner tables" > "/dev/stderr"; exit 1} \
+	  END {if (count != $(words $(1))) {print "crosstalk: " count " of $(words $(1)) mode and corner tables" > "/dev/stderr"; exit 1} \
 	  for (i = 1; i <= count; i++) {key = names[i]; split("tables neighbours", analyses, " "); \
 	  for (a in analyses) for (check in checks) if (!((key, analyses[a], check) in value)) {print "crosstalk: no " analyses[a] " " check " row for " key > "/dev/stderr"; exit 1} \
 	  print key, value[key, "tables", "setup"], value[key, "neighbours", "setup"], \
@@ -164,18 +166,32 @@ doc/images/units.png doc/images/clock_tree.png &: $(ANALYSIS_DEF) analysis/pictu
 	  || (tail -20 $(ANALYSIS_DIR)/pictures.log; exit 1)
 	$(PYTHON_EXE) analysis/draw.py $(ANALYSIS_DIR)/cells.tsv $(ANALYSIS_DIR)/clock.tsv doc/images/units.png doc/images/clock_tree.png
 
-# setup at SS and hold at FF with neighbours timed, in both modes, must not be negative
-define crosstalk_limits
-	awk -F '\t' 'FNR == 1 {next} {rows++} \
-	  $$2 == "SS" && $$4 < 0 {print "crosstalk: setup " $$4 " ps in " $$1 " at SS"; bad++} \
-	  $$2 == "FF" && $$6 < 0 {print "crosstalk: hold " $$6 " ps in " $$1 " at FF"; bad++} \
-	  $$7 != 0 {print "crosstalk: " $$7 " clock pins without a clock in " $$1 " at " $$2; bad++} \
-	  END {if (rows != 4) {print "crosstalk: " rows " of 4 rows"; exit 1} if (bad) exit 1; print "crosstalk: setup at SS and hold at FF met in both modes"}' $(1)
-endef
+# setup at SS and hold at SS and FF with neighbours timed, in both modes, must not be negative
+# TT is timed and reported with no limit of its own, for the reason given in the analysis document
+CROSSTALK_REPORT ?= $(LEVEL_RUNS)/crosstalk.txt
+CROSSTALK_LAYOUT ?= the current build
+crosstalk_limits = python3 analysis/crosstalk_limits.py $(1) '$(CROSSTALK_MODES)' '$(CROSSTALK_CORNERS)'
 
-.PHONY: crosstalk-check
-crosstalk-check: $(ANALYSIS_DIR)/crosstalk.tsv
-	$(call crosstalk_limits,$<)
+.PHONY: crosstalk-check crosstalk-limits-bad
+crosstalk-check: $(ANALYSIS_DIR)/crosstalk.tsv analysis/crosstalk_limits.py
+	mkdir -p $(dir $(CROSSTALK_REPORT))
+	printf 'Crosstalk in both modes at SS, TT and FF (make crosstalk-check)\n\nDatabase: %s\nLayout: %s\nCommit: %s\n\n' \
+	  $(ANALYSIS_ODB) '$(CROSSTALK_LAYOUT)' "$$(git describe --always --dirty 2>/dev/null || echo 'not a git checkout')" > $(CROSSTALK_REPORT)
+	column -t -s "$$(printf '\t')" $< >> $(CROSSTALK_REPORT)
+	echo >> $(CROSSTALK_REPORT)
+	$(call crosstalk_limits,$<) >> $(CROSSTALK_REPORT); status=$$?; cat $(CROSSTALK_REPORT); exit $$status
+
+# each of these tables breaks one limit and must fail the check
+CROSSTALK_BAD_TABLES = $(wildcard tests/faults/crosstalk_*.tsv)
+crosstalk-limits-bad: analysis/crosstalk_limits.py $(CROSSTALK_BAD_TABLES)
+	test -n "$(CROSSTALK_BAD_TABLES)"
+	mkdir -p $(ANALYSIS_DIR)
+	for table in $(CROSSTALK_BAD_TABLES); do \
+	  if $(call crosstalk_limits,$$table) > $(ANALYSIS_DIR)/limits_bad.txt; then \
+	    echo "crosstalk-limits-bad: $$table passed"; exit 1; fi; \
+	  line=$$(grep -m1 'MISS\|rows missing\|without a clock' $(ANALYSIS_DIR)/limits_bad.txt) || exit 1; \
+	  echo "$$table: $$line"; \
+	done
 
 # sign-off's workload power of each instance, by kind of cell, unit and threshold voltage, with
 # the standby leakage at SS and the place of every hold buffer
