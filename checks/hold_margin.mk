@@ -33,3 +33,46 @@ hold-margin: $(HOLD_DIR)/hold_cts.tsv $(HOLD_DIR)/hold_route.tsv $(HOLD_DIR)/hol
 	python3 checks/hold_margin.py $(HOLD_DIR)/hold_cts.tsv $(HOLD_DIR)/hold_route.tsv $(HOLD_DIR)/hold_final.tsv \
 	  $(BUILD)/hold_margin.tsv $(HOLD_SLACK_MARGIN) $(HOLD_NEAR_PS) $(HOLD_SPREAD_PS) >> $(HOLD_REPORT); \
 	  status=$$?; cat $(HOLD_REPORT); exit $$status
+
+# the same derivation over several layouts, each timed from its own stage databases, with the spread
+# measured between them; a layout is named, with its commit, by HOLD_NAME_x and HOLD_COMMIT_x
+HOLD_LAYOUTS ?= release-1.0 release-1.2 bfr bfr-tri
+HOLD_LAYOUTS_DIR ?= build/hold_layouts
+HOLD_LAYOUTS_REPORT ?= runs/hold_margin_layouts.txt
+RELEASE_BUILDS ?= build/releases
+HOLD_NAME_release-1.0 = release 1.0
+HOLD_COMMIT_release-1.0 = 336c631
+HOLD_RESULTS_release-1.0 ?= $(RELEASE_BUILDS)/1.0/orfs/results/asap7/bfr/base
+HOLD_NAME_release-1.2 = release 1.2
+HOLD_COMMIT_release-1.2 = 80bbef6
+HOLD_RESULTS_release-1.2 ?= $(RELEASE_BUILDS)/1.2/orfs/results/asap7/bfr/base
+HOLD_NAME_bfr = release 1.4 bfr
+HOLD_COMMIT_bfr ?= $(shell git rev-parse --short HEAD)
+HOLD_RESULTS_bfr ?= build/bfr/orfs/results/asap7/bfr/base
+HOLD_NAME_bfr-tri = release 1.4 bfr-tri
+HOLD_COMMIT_bfr-tri ?= $(HOLD_COMMIT_bfr)
+HOLD_RESULTS_bfr-tri ?= build/bfr-tri/orfs/results/asap7/bfr/base
+HOLD_STAGE_ODB_cts = 4_cts.odb
+HOLD_STAGE_ODB_route = 5_1_grt.odb
+HOLD_STAGE_ODB_final = 6_final.odb
+HOLD_LAYOUT_TABLES = $(foreach layout,$(HOLD_LAYOUTS),$(foreach stage,cts route final,$(HOLD_LAYOUTS_DIR)/$(layout)/hold_$(stage).tsv))
+
+HOLD_LAYOUT_CORES = 2
+
+define hold_layout_rule
+$(HOLD_LAYOUTS_DIR)/$(1)/hold_$(2).tsv: NUM_CORES = $(HOLD_LAYOUT_CORES)
+$(HOLD_LAYOUTS_DIR)/$(1)/hold_$(2).tsv: $(HOLD_RESULTS_$(1))/$(HOLD_STAGE_ODB_$(2)) $(HOLD_RESULTS_$(1))/6_final.spef \
+  checks/stage_hold.tcl constraints/bfr_flow.sdc constraints/bfr_common.sdc $(LAYER_RC)
+	mkdir -p $$(@D)
+	BFR_ODB=$(HOLD_RESULTS_$(1))/$(HOLD_STAGE_ODB_$(2)) BFR_STAGE=$(2) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(LAYER_RC) \
+	  BFR_SPEF=$(HOLD_RESULTS_$(1))/6_final.spef BFR_OUT=$$@ TOOL_AIM_TCL=$(TOOL_AIM_TCL) \
+	  $$(PNR_RUN) checks/stage_hold.tcl > $$(@:.tsv=.log) 2>&1 || (tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1)
+endef
+$(foreach layout,$(HOLD_LAYOUTS),$(foreach stage,cts route final,$(eval $(call hold_layout_rule,$(layout),$(stage)))))
+
+.PHONY: hold-margin-layouts
+hold-margin-layouts: $(HOLD_LAYOUT_TABLES) checks/hold_margin_layouts.py checks/hold_margin.py
+	rm -f $(HOLD_LAYOUTS_REPORT)
+	python3 checks/hold_margin_layouts.py $(HOLD_SLACK_MARGIN) $(HOLD_NEAR_PS) $(HOLD_SPREAD_PS) $(HOLD_LAYOUTS_REPORT) \
+	  $(HOLD_LAYOUTS_DIR)/hold_margin_layouts.tsv \
+	  $(foreach layout,$(HOLD_LAYOUTS),'$(HOLD_NAME_$(layout))' '$(HOLD_COMMIT_$(layout))' $(HOLD_RESULTS_$(layout)) $(HOLD_LAYOUTS_DIR)/$(layout))

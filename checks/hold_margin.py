@@ -54,17 +54,7 @@ def histogram(losses):
     return ", ".join(f"{label}: {count}" for label, count in zip(labels, counts))
 
 
-def main(arguments):
-    if len(arguments) not in (5, 6, 7):
-        raise Failure("usage: hold_margin.py CTS.tsv ROUTE.tsv FINAL.tsv OUT.tsv MARGIN_PS [NEAR_PS] [SPREAD_PS]")
-    cts_path, route_path, final_path, out_path = arguments[:4]
-    try:
-        margin, near, spread = (float(value) for value in (arguments[4:] + ["60", "11.5"])[:3])
-    except ValueError:
-        raise Failure(f"margin, near and spread must be numbers: {' '.join(arguments[4:])}")
-    stages = {"cts": read_table(cts_path), "route": read_table(route_path)}
-    final = read_table(final_path)
-
+def stage_losses(stages, final, near, spread):
     missing = [endpoint for endpoint in final if any(endpoint not in table for table in stages.values())]
     if missing:
         raise Failure(f"{len(missing)} routed endpoints are not in every stage table, such as {missing[0]}")
@@ -72,13 +62,14 @@ def main(arguments):
     # loss: the stage's slack as its repair times it, with the crosstalk aim, less the routed slack on plain
     # tables; plain loss: the same from the stage on plain tables; share: what the aim holds at the stage
     rows = []
+    histograms = []
     for stage, table in stages.items():
         for corner, (flow_column, plain_column) in CORNERS.items():
             critical = [endpoint for endpoint in final if table[endpoint][flow_column] < near]
             if len(critical) < LEAST_ENDPOINTS and corner == "FF":
                 raise Failure(f"{len(critical)} endpoints under {near:g} ps at FF in the {stage} table, fewer than {LEAST_ENDPOINTS}")
             if not critical:
-                print(f"hold_margin: {stage} {corner}, no endpoint under {near:g} ps")
+                histograms.append(f"{stage} {corner}, no endpoint under {near:g} ps")
                 continue
             losses = {endpoint: table[endpoint][flow_column] - final[endpoint][plain_column] for endpoint in critical}
             worst = max(losses, key=losses.get)
@@ -97,7 +88,23 @@ def main(arguments):
                 "losing": sum(1 for loss in ordered if loss > 0),
                 "needed_margin_ps": needed,
             })
-            print(f"hold_margin: {stage} {corner}, {histogram(ordered)}")
+            histograms.append(f"{stage} {corner}, {histogram(ordered)}")
+    return rows, histograms
+
+
+def main(arguments):
+    if len(arguments) not in (5, 6, 7):
+        raise Failure("usage: hold_margin.py CTS.tsv ROUTE.tsv FINAL.tsv OUT.tsv MARGIN_PS [NEAR_PS] [SPREAD_PS]")
+    cts_path, route_path, final_path, out_path = arguments[:4]
+    try:
+        margin, near, spread = (float(value) for value in (arguments[4:] + ["60", "11.5"])[:3])
+    except ValueError:
+        raise Failure(f"margin, near and spread must be numbers: {' '.join(arguments[4:])}")
+    stages = {"cts": read_table(cts_path), "route": read_table(route_path)}
+    final = read_table(final_path)
+    rows, histograms = stage_losses(stages, final, near, spread)
+    for line in histograms:
+        print(f"hold_margin: {line}")
 
     columns = list(rows[0])
     with open(out_path, "w") as out:
