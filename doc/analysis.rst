@@ -413,10 +413,11 @@ For the risks the change is as follows.
 Crosstalk in both modes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make crosstalk`` times the routed design with its neighbours in both
-modes, at SS for setup and FF for hold, and writes one table for each mode
+``make crosstalk`` times setup and hold of the routed design with its
+neighbours in both modes at SS, TT and FF, and writes one table for each mode
 and corner (``crosstalk_func_SS.tsv`` to ``crosstalk_shift_FF.tsv``) and a
-summary of the four (``crosstalk.tsv``). Mode ``func`` uses sign-off's
+summary of the six (``crosstalk.tsv``). Releases 1.1 and 1.2 were timed at SS
+and FF only, and TT was added for release 1.4. Mode ``func`` uses sign-off's
 functional constraints. Mode ``shift`` uses ``analysis/shift_timing.sdc``,
 which takes sign-off's shift clocking (10 ns, reg_clk divided by 1, 3 ns port
 delays) but leaves ``test_mode`` and ``scan_en`` free. Sign-off's own shift
@@ -447,6 +448,21 @@ with 64 register clock pins (the read lane registers behind that gate)
 without a clock. With the macro clock buffer ``sram_clock_buffer_0`` named
 instead, it failed on the one macro pin behind it
 (``u_transform.u_corner_turn.g_bank[0].u_bank.u_macro/clk``).
+
+``make crosstalk-check`` holds the summary to the specification's corners.
+With neighbours timed, setup at SS and hold at SS and FF must be at least 0
+in both modes, and every clock pin must carry a clock. The check writes the
+table and its verdict to ``runs/crosstalk.txt`` (``runs/bfr-tri/crosstalk.txt``
+with ``LEVEL=bfr-tri``) and fails on any miss, on a missing mode or corner and
+on a line that it cannot read. Setup at FF and both checks at TT are timed and
+reported, with no limit of their own. The specification sets no timing target
+at TT, and the two other corners bound it, because every cell is faster at
+TT than at SS and slower than at FF. In every layout timed here TT
+setup stands above SS setup and TT hold above FF hold, in both modes (tables
+below), so a TT figure under zero would come with a miss at SS or FF.
+``make crosstalk-limits-bad`` runs the check on three tables in
+``tests/faults`` (setup at SS below zero, hold at SS below zero, no TT row in
+``func``) and passes only when each of them fails.
 
 The figures below are those of release 1.1, its final design of record (runs
 017 and 018), timed by ``make crosstalk`` with ``FINAL_DIR`` set to that
@@ -517,6 +533,11 @@ tree skips them, and are counted apart. On release 1.2's routed design (run
      - +28.8 ps
      - +23.5 ps
      - +22.1 ps
+   * - func at TT
+     - +197.7 ps
+     - +186.9 ps
+     - +15.9 ps
+     - +15.0 ps
    * - func at FF
      - +271.1 ps
      - +262.7 ps
@@ -527,6 +548,11 @@ tree skips them, and are counted apart. On release 1.2's routed design (run
      - +333.7 ps
      - +23.5 ps
      - +21.4 ps
+   * - shift at TT
+     - +625.4 ps
+     - +522.9 ps
+     - +15.9 ps
+     - +14.5 ps
    * - shift at FF
      - +697.4 ps
      - +619.5 ps
@@ -535,7 +561,68 @@ tree skips them, and are counted apart. On release 1.2's routed design (run
 
 Setup at SS and hold at FF with crosstalk timed are met in both modes, which
 is release 1.2's target. The macro inputs hold without a hold buffer, because
-each macro pin leads its input registers by 48.2 to 66.8 ps at FF.
+each macro pin leads its input registers by 48.2 to 66.8 ps at FF. The TT rows
+were timed later, on release 1.2's layout as rebuilt at release 1.3's commit
+(run 025, final DEF the same as run 020's), where the SS and FF rows came out
+as above.
+
+Release 1.4's two levels were timed by ``make crosstalk-check`` on their
+routed designs (run 026, layouts of commit 78a4e34). At both levels every one
+of 13,189 register, 12 macro and 187 gate clock pins was clocked in both
+modes, with the unused spare flip-flops counted apart (61 in ``bfr``, 48 in
+``bfr-tri``). Figures are with neighbours timed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.4
+     - ``bfr`` setup
+     - ``bfr`` hold
+     - ``bfr-tri`` setup
+     - ``bfr-tri`` hold
+   * - func at SS
+     - +20.7 ps
+     - +33.6 ps
+     - +16.3 ps
+     - +27.8 ps
+   * - func at TT
+     - +183.3 ps
+     - +20.4 ps
+     - +191.9 ps
+     - +17.4 ps
+   * - func at FF
+     - +256.9 ps
+     - +11.2 ps
+     - +270.1 ps
+     - +9.5 ps
+   * - shift at SS
+     - +399.7 ps
+     - +33.0 ps
+     - +394.5 ps
+     - +27.5 ps
+   * - shift at TT
+     - +562.8 ps
+     - +20.0 ps
+     - +559.0 ps
+     - +17.2 ps
+   * - shift at FF
+     - +647.5 ps
+     - +10.4 ps
+     - +642.0 ps
+     - +9.4 ps
+
+Both levels meet setup at SS and hold at SS and FF in both modes. On plain
+tables ``bfr`` keeps +43.4 ps of setup at SS and +12.2 ps of hold at FF in
+``func``, and ``bfr-tri`` +48.0 ps and +11.2 ps. The neighbours take 22.7 ps
+and 1.0 ps of these in ``bfr`` and 31.7 ps and 1.7 ps in ``bfr-tri``, in
+line with the derivative's denser placement. The worst ``func`` setup path at SS ends
+in the load product stage of a butterfly unit at both levels
+(``load_product_common_low_s4``), the stage that was worst in run 013 as well.
+The closest hold at FF ends at a scan input of a butterfly unit's working
+store in ``bfr`` and at ``u_regs.axil_rvalid`` in ``bfr-tri``. The tables and
+verdicts stand in ``runs/crosstalk.txt`` and ``runs/bfr-tri/crosstalk.txt``.
+``make crosstalk-bad`` failed as it must at both levels, with the same 64
+read lane registers unclocked.
 
 Power of release 1.2
 ~~~~~~~~~~~~~~~~~~~~
@@ -905,8 +992,9 @@ Limits of these figures
 -----------------------
 
 - Timing with crosstalk was run at SS and FF in mode ``func`` only on run
-  013. Both modes were timed on release 1.1 only (see Crosstalk in both
-  modes). The TT corner was not analysed with it.
+  013. Both modes were timed at SS and FF on releases 1.1 and 1.2, and at
+  SS, TT and FF on release 1.2's rebuild and on release 1.4 (see Crosstalk in
+  both modes).
 - Power rests on RTL activity carried through the logic by the timer, and the
   combinational part is overstated (see Power). Glitches are not counted.
 - The SRAM figures (bank paths, macro power and leakage) rest on typical-only

@@ -93,9 +93,14 @@ Other targets:
      - release 1.2's own targets: macro clock leads at SS and FF, hold
        buffers, the hold margin against extraction, standby leakage at SS,
        spare cells
-   * - ``make crosstalk-check``, ``make crosstalk-bad``
-     - setup and hold with neighbours timed in both modes, and the shift
-       analysis seen to fail with one gate unclocked
+   * - ``make crosstalk-check``, ``make crosstalk-bad``,
+       ``make crosstalk-limits-bad``
+     - setup and hold with neighbours timed in both modes at SS, TT and FF
+       against their limits, the shift analysis seen to fail with one gate
+       unclocked, and the limits seen to fail on three bad tables
+   * - ``make hold-margin-layouts``
+     - the hold margin derived again over several layouts, each from its own
+       stage databases, into ``runs/hold_margin_layouts.txt``
    * - ``make unit-equiv``, ``make unit-equiv-bad``
      - sequential proofs of the SRAM wrappers, corner turn and profile store
        against release 1.1's, and the same proofs failing on a gate that drops
@@ -500,12 +505,48 @@ The margin is derived from the spread of hold slack against extraction, as
 the setup margins are, by ``make hold-margin``: the hold slack that each stage's
 repair timed, with the neighbours' share, is compared with the routed design
 timed as sign-off times it. The repair at global route times every endpoint
-again after the clock tree's, so the margin covers its loss alone. Endpoints
-under 30 ps at global route lose at most 2.3 ps at FF in release 1.2's layout
-and 2.2 ps in release 1.0's, and 1 ps is allowed for the difference between
-layouts, which rounds up to 5 ps. The neighbours' share stays in the timing,
-so the margin is paid once. Release 1.0 and 1.1 used 10 ps, which the tool
-reported as a margin paid twice.
+again after the clock tree's, so the margin covers its loss alone. The margin
+is the largest loss of the endpoints under 30 ps at global route, plus the
+spread of that loss between layouts, rounded up to 5 ps. The neighbours' share
+stays in the timing, so the margin is paid once. Release 1.0 and 1.1 used
+10 ps, which the tool reported as a margin paid twice.
+
+``make hold-margin-layouts`` derives the margin over several layouts at once.
+Each layout is named by ``HOLD_LAYOUTS`` with its stage databases
+(``HOLD_RESULTS_<layout>``) and its commit, and the report
+(``runs/hold_margin_layouts.txt``) gives each layout's commit and the SHA-256
+of its final DEF. The spread is measured there, as the difference between the
+largest and the least worst loss of the layouts. ``make hold-margin`` on one
+layout takes 1 ps for it (``HOLD_SPREAD_PS``). Both rules fail when the derived
+margin exceeds ``HOLD_SLACK_MARGIN``. Over four layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Endpoints under 30 ps at global route (FF)
+     - Worst loss into the routed design (FF)
+   * - release 1.0 (336c631, run 013, rebuilt in run 018)
+     - 14,904
+     - 2.22 ps
+   * - release 1.2 (80bbef6, run 020, rebuilt in run 022)
+     - 14,090
+     - 1.17 ps
+   * - release 1.4 ``bfr`` (78a4e34, run 026)
+     - 13,928
+     - 1.38 ps
+   * - release 1.4 ``bfr-tri`` (78a4e34, run 026)
+     - 13,942
+     - 1.28 ps
+
+No endpoint loses hold at SS at global route in any of them. The loss spreads
+by 1.05 ps between layouts (release 1.0 against release 1.2), a little over
+the 1 ps that a single layout's derivation assumes. With the largest loss of
+2.22 ps that stands for 3.27 ps, which rounds up to 5 ps, so the configured
+5 ps still holds, with 1.73 ps to spare. A further layout can lose more: an
+earlier layout of ``bfr``, replaced by run 026, lost 3.50 ps, and beside
+releases 1.0 and 1.2 it gave a spread of 2.33 ps and a derived margin of 10 ps
+(run record of the hold margin).
 
 Repair at global route keeps every cell on its threshold voltage
 (``global_route.tcl``, ``PRE_GLOBAL_ROUTE_TCL``). Left free, it moved cells of

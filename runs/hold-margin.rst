@@ -270,3 +270,93 @@ allowed), and the sum rounds up to 5 ps, which is release 1.2's
 the margin is paid once. ``make hold-margin`` on run 020 derives 5 ps and
 passes (``runs/hold_margin.txt``), and the same tables judged against a margin
 of 0 fail with ``the derived margin exceeds the configured one``.
+
+Four layouts (release 1.4)
+--------------------------
+
+``make hold-margin-layouts`` times the stage databases of several layouts with
+the same scripts and derives the margin with the spread measured between them.
+It was run on four layouts, whose final DEFs it identifies by SHA-256
+(``runs/hold_margin_layouts.txt``, which also names the commit of the
+scripts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Endpoints under 30 ps at global route (FF)
+     - Worst loss into the routed design (FF)
+     - Endpoint of the worst loss
+     - Clock tree's worst loss, for reference
+   * - release 1.0 (336c631), rebuilt in run 018
+     - 14,904
+     - 2.22 ps
+     - ``g_unit[1].u_unit.product_re_low_s3[23]/SI``
+     - 6.84 ps
+   * - release 1.2 (80bbef6), rebuilt in run 022
+     - 14,090
+     - 1.17 ps
+     - a scan input of ``g_unit[1]``'s working store
+     - 2.76 ps
+   * - release 1.4 ``bfr`` (78a4e34, run 026)
+     - 13,928
+     - 1.38 ps
+     - ``u_fb_ingress.u_fifo.g_entry[7].beat[28]/SI``
+     - 3.08 ps
+   * - release 1.4 ``bfr-tri`` (78a4e34, run 026)
+     - 13,942
+     - 1.28 ps
+     - ``u_phase_align.second_low_3[5]/SI``
+     - 2.54 ps
+
+No endpoint under 30 ps loses hold at SS at global route in any layout. The
+worst loss spreads by 1.05 ps between the layouts, and the largest, 2.22 ps,
+with that spread rounds up to 5 ps::
+
+  hold_margin_layouts: spread 1.05 ps between release 1.0 (+2.22 ps) and release 1.2 (+1.17 ps), against the 1 ps that make hold-margin allows
+  hold_margin_layouts: derived margin 5 ps (largest loss and spread, 2.22 + 1.05 ps, rounded up to 5 ps), configured 5 ps
+  hold_margin_layouts: within the configured margin
+
+The 5 ps of ``HOLD_SLACK_MARGIN`` holds over the four layouts with 1.73 ps to
+spare. The measured spread is 0.05 ps over the 1 ps that ``make hold-margin``
+takes for one layout (``HOLD_SPREAD_PS``), which changes nothing at a 5 ps
+rounding.
+
+The revision above gave release 1.2 as 13,648 endpoints and 2.3 ps, and a
+spread of 0.1 ps. The committed script does not reproduce that row: on the
+same databases (run 020's and the rebuilds of runs 022 and 025, whose final
+DEFs are the same) it gives 14,090 endpoints and 1.17 ps, as does
+``runs/hold_margin.txt`` of run 020. The release 1.0 row is reproduced
+exactly.
+
+An earlier layout of ``bfr`` (final DEF SHA-256 37daf413...), which run 026
+replaced within minutes from a new floorplan, lost 3.50 ps at FF at global
+route, on a scan input of ``g_unit[0]``'s working store that stood at
+22.98 ps there. With that layout beside releases 1.0 and 1.2, the spread was
+2.33 ps and the derived margin 10 ps, and the rule failed against 5 ps. Its
+databases are gone, so the figure cannot be timed again. Endpoints under 20 ps
+at global route lost at most 0.68 ps in that layout.
+
+How the check was seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Outcome
+   * - releases 1.0 and 1.2, ``HOLD_SLACK_MARGIN=0``
+     - ``the derived margin exceeds the configured one``, exit 2
+   * - release 1.2's databases not given (the default folder is empty)
+     - no rule to make ``4_cts.odb``, exit 2
+   * - releases 1.0 and 1.2 with the replaced ``bfr`` layout
+     - derived margin 10 ps against 5 ps, exit 2
+
+Not measured
+~~~~~~~~~~~~
+
+The global-route tables still come from routes made again, as above. TT was
+not timed. Release 1.1's layout is release 1.0's with ECO 1 and was not taken
+as a layout of its own. Four layouts give a spread, not a distribution, so the
+next layout can lose more than any of them, as the replaced ``bfr`` layout
+did.
