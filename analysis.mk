@@ -175,8 +175,9 @@ crosstalk_limits = python3 analysis/crosstalk_limits.py $(1) '$(CROSSTALK_MODES)
 .PHONY: crosstalk-check crosstalk-limits-bad
 crosstalk-check: $(ANALYSIS_DIR)/crosstalk.tsv analysis/crosstalk_limits.py
 	mkdir -p $(dir $(CROSSTALK_REPORT))
-	printf 'Crosstalk in both modes at SS, TT and FF (make crosstalk-check)\n\nDatabase: %s\nLayout: %s\nCommit: %s\n\n' \
-	  $(ANALYSIS_ODB) '$(CROSSTALK_LAYOUT)' "$$(git describe --always --dirty 2>/dev/null || echo 'not a git checkout')" > $(CROSSTALK_REPORT)
+	printf 'Crosstalk in both modes at SS, TT and FF (make crosstalk-check)\n\nDatabase: %s\nFinal DEF SHA-256: %s\nLayout: %s\nCommit: %s\n\n' \
+	  $(ANALYSIS_ODB) "$$(sha256sum < $(ANALYSIS_DEF) | cut -d ' ' -f 1)" '$(CROSSTALK_LAYOUT)' \
+	  "$$(git describe --always --dirty 2>/dev/null || echo 'not a git checkout')" > $(CROSSTALK_REPORT)
 	column -t -s "$$(printf '\t')" $< >> $(CROSSTALK_REPORT)
 	echo >> $(CROSSTALK_REPORT)
 	$(call crosstalk_limits,$<) >> $(CROSSTALK_REPORT); status=$$?; cat $(CROSSTALK_REPORT); exit $$status
