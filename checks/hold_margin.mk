@@ -52,6 +52,12 @@ HOLD_RESULTS_bfr ?= build/bfr/orfs/results/asap7/bfr/base
 HOLD_NAME_bfr-tri = release 1.4 bfr-tri
 HOLD_COMMIT_bfr-tri ?= $(HOLD_COMMIT_bfr)
 HOLD_RESULTS_bfr-tri ?= build/bfr-tri/orfs/results/asap7/bfr/base
+# the stage estimates use the wire RC that each layout was laid out with
+flow_layer_rc = $(subst $$(PROJECT_DIR)/,,$(shell python3 flow/config_value.py $(1) LAYER_PARASITICS_FILE))
+HOLD_LAYER_RC_release-1.0 ?= $(LAYER_RC)
+HOLD_LAYER_RC_release-1.2 ?= $(LAYER_RC)
+HOLD_LAYER_RC_bfr ?= $(call flow_layer_rc,flow/config.mk)
+HOLD_LAYER_RC_bfr-tri ?= $(call flow_layer_rc,flow/config_tri.mk)
 HOLD_STAGE_ODB_cts = 4_cts.odb
 HOLD_STAGE_ODB_route = 5_1_grt.odb
 HOLD_STAGE_ODB_final = 6_final.odb
@@ -62,9 +68,9 @@ HOLD_LAYOUT_CORES = 2
 define hold_layout_rule
 $(HOLD_LAYOUTS_DIR)/$(1)/hold_$(2).tsv: NUM_CORES = $(HOLD_LAYOUT_CORES)
 $(HOLD_LAYOUTS_DIR)/$(1)/hold_$(2).tsv: $(HOLD_RESULTS_$(1))/$(HOLD_STAGE_ODB_$(2)) $(HOLD_RESULTS_$(1))/6_final.spef \
-  checks/stage_hold.tcl constraints/bfr_flow.sdc constraints/bfr_common.sdc $(LAYER_RC)
+  checks/stage_hold.tcl constraints/bfr_flow.sdc constraints/bfr_common.sdc $(HOLD_LAYER_RC_$(1))
 	mkdir -p $$(@D)
-	BFR_ODB=$(HOLD_RESULTS_$(1))/$(HOLD_STAGE_ODB_$(2)) BFR_STAGE=$(2) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(LAYER_RC) \
+	BFR_ODB=$(HOLD_RESULTS_$(1))/$(HOLD_STAGE_ODB_$(2)) BFR_STAGE=$(2) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(HOLD_LAYER_RC_$(1)) \
 	  BFR_SPEF=$(HOLD_RESULTS_$(1))/6_final.spef BFR_OUT=$$@ TOOL_AIM_TCL=$(TOOL_AIM_TCL) \
 	  $$(PNR_RUN) checks/stage_hold.tcl > $$(@:.tsv=.log) 2>&1 || (tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1)
 endef
@@ -75,4 +81,5 @@ hold-margin-layouts: $(HOLD_LAYOUT_TABLES) checks/hold_margin_layouts.py checks/
 	rm -f $(HOLD_LAYOUTS_REPORT)
 	python3 checks/hold_margin_layouts.py $(HOLD_SLACK_MARGIN) $(HOLD_NEAR_PS) $(HOLD_SPREAD_PS) $(HOLD_LAYOUTS_REPORT) \
 	  $(HOLD_LAYOUTS_DIR)/hold_margin_layouts.tsv \
-	  $(foreach layout,$(HOLD_LAYOUTS),'$(HOLD_NAME_$(layout))' '$(HOLD_COMMIT_$(layout))' $(HOLD_RESULTS_$(layout)) $(HOLD_LAYOUTS_DIR)/$(layout))
+	  $(foreach layout,$(HOLD_LAYOUTS),'$(HOLD_NAME_$(layout))' '$(HOLD_COMMIT_$(layout))' $(HOLD_RESULTS_$(layout)) \
+	  $(HOLD_LAYOUTS_DIR)/$(layout) $(HOLD_LAYER_RC_$(layout)))

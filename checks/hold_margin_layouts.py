@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""usage: hold_margin_layouts.py MARGIN_PS NEAR_PS SPREAD_PS REPORT OUT.tsv NAME COMMIT RESULTS TABLES [NAME COMMIT RESULTS TABLES ...]
+"""usage: hold_margin_layouts.py MARGIN_PS NEAR_PS SPREAD_PS REPORT OUT.tsv NAME COMMIT RESULTS TABLES RC [NAME COMMIT RESULTS TABLES RC ...]
 
 The hold margin of the repair derived over several layouts. Each layout is named with its commit, the folder
 of its stage databases (RESULTS, whose 6_final.def identifies it) and the folder of its stage_hold.tcl tables
-(TABLES, hold_cts.tsv, hold_route.tsv and hold_final.tsv with their logs). The spread is the difference
+(TABLES, hold_cts.tsv, hold_route.tsv and hold_final.tsv with their logs), timed with the wire RC file RC
+at the tree and global-route stages. The spread is the difference
 between the largest and the least worst loss from global route into the routed design, and the margin is that
 largest loss and the spread, rounded up to 5 ps."""
 import hashlib
@@ -41,27 +42,27 @@ def stage_lines(tables):
 
 
 def main(arguments):
-    if len(arguments) < 9 or (len(arguments) - 5) % 4:
+    if len(arguments) < 10 or (len(arguments) - 5) % 5:
         raise Failure(__doc__.splitlines()[0])
     try:
         margin, near, allowed = (float(value) for value in arguments[:3])
     except ValueError:
         raise Failure(f"margin, near and spread must be numbers: {' '.join(arguments[:3])}")
     report_path, table_path = arguments[3:5]
-    layouts = [arguments[index:index + 4] for index in range(5, len(arguments), 4)]
+    layouts = [arguments[index:index + 5] for index in range(5, len(arguments), 5)]
     if len(layouts) < 2:
         raise Failure("a spread needs two layouts or more")
 
     report = []
     rows = []
-    for name, commit, results, tables in layouts:
+    for name, commit, results, tables, wire_rc in layouts:
         stages = {stage: read_table(os.path.join(tables, f"hold_{stage}.tsv")) for stage in ("cts", "route")}
         final = read_table(os.path.join(tables, "hold_final.tsv"))
         layout_rows, histograms = stage_losses(stages, final, near, 0.0)
         for row in layout_rows:
             row["layout"] = name
         rows.extend(layout_rows)
-        report.append(f"{name}: commit {commit}, databases {results}")
+        report.append(f"{name}: commit {commit}, databases {results}, wire RC {wire_rc}")
         report.append(f"{name}: 6_final.def SHA-256 {digest(os.path.join(results, '6_final.def'))}, "
                       f"{len(final)} endpoints")
         report.extend(f"{name}: {line}" for line in stage_lines(tables))
