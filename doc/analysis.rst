@@ -567,10 +567,10 @@ were timed later, on release 1.2's layout as rebuilt at release 1.3's commit
 as above.
 
 Release 1.4's two levels were timed by ``make crosstalk-check`` on their
-routed designs (run 026, layouts of commit 78a4e34). At both levels every one
-of 13,189 register, 12 macro and 187 gate clock pins was clocked in both
-modes, with the unused spare flip-flops counted apart (61 in ``bfr``, 48 in
-``bfr-tri``). Figures are with neighbours timed:
+routed designs (run 026, layouts of commit 2177449, ``bfr-tri`` with its own
+RC fit). At both levels every one of 13,189 register, 12 macro and 187 gate
+clock pins was clocked in both modes, with the unused spare flip-flops counted
+apart (61 in ``bfr``, 48 in ``bfr-tri``). Figures are with neighbours timed:
 
 .. list-table::
    :header-rows: 1
@@ -581,48 +581,49 @@ modes, with the unused spare flip-flops counted apart (61 in ``bfr``, 48 in
      - ``bfr-tri`` setup
      - ``bfr-tri`` hold
    * - func at SS
-     - +20.7 ps
-     - +33.6 ps
-     - +16.3 ps
-     - +27.8 ps
+     - +28.4 ps
+     - +32.9 ps
+     - +35.8 ps
+     - +31.4 ps
    * - func at TT
-     - +183.3 ps
-     - +20.4 ps
-     - +191.9 ps
-     - +17.4 ps
+     - +176.4 ps
+     - +19.8 ps
+     - +194.9 ps
+     - +18.0 ps
    * - func at FF
-     - +256.9 ps
-     - +11.2 ps
-     - +270.1 ps
-     - +9.5 ps
-   * - shift at SS
-     - +399.7 ps
-     - +33.0 ps
-     - +394.5 ps
-     - +27.5 ps
-   * - shift at TT
-     - +562.8 ps
-     - +20.0 ps
-     - +559.0 ps
-     - +17.2 ps
-   * - shift at FF
-     - +647.5 ps
+     - +245.9 ps
      - +10.4 ps
-     - +642.0 ps
-     - +9.4 ps
+     - +257.1 ps
+     - +10.9 ps
+   * - shift at SS
+     - +401.1 ps
+     - +31.4 ps
+     - +402.7 ps
+     - +31.0 ps
+   * - shift at TT
+     - +564.6 ps
+     - +19.3 ps
+     - +561.9 ps
+     - +17.7 ps
+   * - shift at FF
+     - +648.3 ps
+     - +10.4 ps
+     - +644.1 ps
+     - +9.9 ps
 
 Both levels meet setup at SS and hold at SS and FF in both modes. On plain
-tables ``bfr`` keeps +43.4 ps of setup at SS and +12.2 ps of hold at FF in
-``func``, and ``bfr-tri`` +48.0 ps and +11.2 ps. The neighbours take 22.7 ps
-and 1.0 ps of these in ``bfr`` and 31.7 ps and 1.7 ps in ``bfr-tri``, in
-line with the derivative's denser placement. The worst ``func`` setup path at SS ends
-in the load product stage of a butterfly unit at both levels
-(``load_product_common_low_s4``), the stage that was worst in run 013 as well.
-The closest hold at FF ends at a scan input of a butterfly unit's working
-store in ``bfr`` and at ``u_regs.axil_rvalid`` in ``bfr-tri``. The tables and
-verdicts stand in ``runs/crosstalk.txt`` and ``runs/bfr-tri/crosstalk.txt``.
-``make crosstalk-bad`` failed as it must at both levels, with the same 64
-read lane registers unclocked.
+tables ``bfr`` keeps +50.2 ps of setup at SS and +12.2 ps of hold at FF in
+``func``, and ``bfr-tri`` +67.5 ps and +11.5 ps. The neighbours take 21.8 ps
+and 1.8 ps of these in ``bfr``, and 31.7 ps and 0.6 ps in ``bfr-tri``, whose
+denser placement loses more setup to them. The worst ``func`` setup path at SS
+with neighbours ends in the egress beat counter (``u_pc_egress.beat_count[12]``)
+in ``bfr`` and in the operand difference stage of ``g_unit[0]``
+(``operand_difference_s2[11]``) in ``bfr-tri``. The closest hold at FF ends
+at ``u_regs.window_start[8]`` in ``bfr`` and at ``u_regs.axil_rvalid``
+(``func``) and ``u_regs.irq_report`` (``shift``) in ``bfr-tri``. The tables
+and verdicts stand in ``runs/crosstalk.txt`` and ``runs/bfr-tri/crosstalk.txt``
+with the SHA-256 of each final DEF. ``make crosstalk-bad`` failed as it must at
+both levels, with the same 64 read lane registers unclocked.
 
 Power of release 1.2
 ~~~~~~~~~~~~~~~~~~~~

@@ -532,21 +532,21 @@ margin exceeds ``HOLD_SLACK_MARGIN``. Over four layouts:
    * - release 1.2 (80bbef6, run 020, rebuilt in run 022)
      - 14,090
      - 1.17 ps
-   * - release 1.4 ``bfr`` (78a4e34, run 026)
-     - 13,928
-     - 1.38 ps
-   * - release 1.4 ``bfr-tri`` (78a4e34, run 026)
-     - 13,942
-     - 1.28 ps
+   * - release 1.4 ``bfr`` (2177449, run 026)
+     - 13,895
+     - 1.81 ps
+   * - release 1.4 ``bfr-tri`` (2177449, run 026, its own RC fit)
+     - 13,841
+     - 1.62 ps
 
 No endpoint loses hold at SS at global route in any of them. The loss spreads
 by 1.05 ps between layouts (release 1.0 against release 1.2), a little over
 the 1 ps that a single layout's derivation assumes. With the largest loss of
 2.22 ps that stands for 3.27 ps, which rounds up to 5 ps, so the configured
-5 ps still holds, with 1.73 ps to spare. A further layout can lose more: an
-earlier layout of ``bfr``, replaced by run 026, lost 3.50 ps, and beside
-releases 1.0 and 1.2 it gave a spread of 2.33 ps and a derived margin of 10 ps
-(run record of the hold margin).
+5 ps still holds, with 1.73 ps to spare. A further layout can lose more: of
+three layouts of ``bfr`` timed on the way to run 026, one lost 3.50 ps, and
+beside releases 1.0 and 1.2 it gave a spread of 2.33 ps and a derived margin of
+10 ps (run record of the hold margin).
 
 Repair at global route keeps every cell on its threshold voltage
 (``global_route.tcl``, ``PRE_GLOBAL_ROUTE_TCL``). Left free, it moved cells of

@@ -298,20 +298,22 @@ scripts):
      - 1.17 ps
      - a scan input of ``g_unit[1]``'s working store
      - 2.76 ps
-   * - release 1.4 ``bfr`` (78a4e34, run 026)
-     - 13,928
-     - 1.38 ps
+   * - release 1.4 ``bfr`` (2177449, run 026)
+     - 13,895
+     - 1.81 ps
      - ``u_fb_ingress.u_fifo.g_entry[7].beat[28]/SI``
-     - 3.08 ps
-   * - release 1.4 ``bfr-tri`` (78a4e34, run 026)
-     - 13,942
-     - 1.28 ps
-     - ``u_phase_align.second_low_3[5]/SI``
-     - 2.54 ps
+     - 5.37 ps
+   * - release 1.4 ``bfr-tri`` (2177449, run 026)
+     - 13,841
+     - 1.62 ps
+     - a scan input of ``g_unit[0]``'s working store
+     - 5.15 ps
 
-No endpoint under 30 ps loses hold at SS at global route in any layout. The
-worst loss spreads by 1.05 ps between the layouts, and the largest, 2.22 ps,
-with that spread rounds up to 5 ps::
+The tree and global-route stages of ``bfr-tri`` are timed with its own RC fit
+(``HOLD_LAYER_RC_bfr-tri``), which its layout used, and the others with
+``flow/layer_rc.tcl``. No endpoint under 30 ps loses hold at SS at global
+route in any layout. The worst loss spreads by 1.05 ps between the layouts,
+and the largest, 2.22 ps, with that spread rounds up to 5 ps::
 
   hold_margin_layouts: spread 1.05 ps between release 1.0 (+2.22 ps) and release 1.2 (+1.17 ps), against the 1 ps that make hold-margin allows
   hold_margin_layouts: derived margin 5 ps (largest loss and spread, 2.22 + 1.05 ps, rounded up to 5 ps), configured 5 ps
@@ -329,13 +331,15 @@ DEFs are the same) it gives 14,090 endpoints and 1.17 ps, as does
 ``runs/hold_margin.txt`` of run 020. The release 1.0 row is reproduced
 exactly.
 
-An earlier layout of ``bfr`` (final DEF SHA-256 37daf413...), which run 026
-replaced within minutes from a new floorplan, lost 3.50 ps at FF at global
-route, on a scan input of ``g_unit[0]``'s working store that stood at
-22.98 ps there. With that layout beside releases 1.0 and 1.2, the spread was
-2.33 ps and the derived margin 10 ps, and the rule failed against 5 ps. Its
-databases are gone, so the figure cannot be timed again. Endpoints under 20 ps
-at global route lost at most 0.68 ps in that layout.
+Three layouts of ``bfr`` and two of ``bfr-tri`` were timed on the way to run
+026, while the flow settings of both levels were still changing. Their worst
+losses at global route were 3.50, 1.38 and 1.81 ps (``bfr``) and 1.28 and
+1.62 ps (``bfr-tri``). The first ``bfr`` layout (final
+DEF SHA-256 37daf413...) lost its 3.50 ps on a scan input of ``g_unit[0]``'s
+working store that stood at 22.98 ps at global route. Beside releases 1.0 and
+1.2 it gave a spread of 2.33 ps and a derived margin of 10 ps, and the rule
+failed against 5 ps. Its databases are gone, so that figure cannot be timed
+again. Endpoints under 20 ps at global route lost at most 0.68 ps in it.
 
 How the check was seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,7 +353,7 @@ How the check was seen to fail
      - ``the derived margin exceeds the configured one``, exit 2
    * - release 1.2's databases not given (the default folder is empty)
      - no rule to make ``4_cts.odb``, exit 2
-   * - releases 1.0 and 1.2 with the replaced ``bfr`` layout
+   * - releases 1.0 and 1.2 with the first ``bfr`` layout above
      - derived margin 10 ps against 5 ps, exit 2
 
 Not measured
@@ -358,5 +362,5 @@ Not measured
 The global-route tables still come from routes made again, as above. TT was
 not timed. Release 1.1's layout is release 1.0's with ECO 1 and was not taken
 as a layout of its own. Four layouts give a spread, not a distribution, so the
-next layout can lose more than any of them, as the replaced ``bfr`` layout
-did.
+next layout can lose more than any of them, as the first ``bfr`` layout
+above did.
