@@ -265,6 +265,8 @@ early: $(PLACED_DEF)
 # sign-off, its own checks and its base-layer digest, both levels side by side
 # (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
 SIGNOFF_FLAGS ?=
+# both levels are signed off side by side, so each run takes part of the machine
+SIGNOFF_JOBS ?= 6
 # checks of the shared RTL run at bfr's level alone
 OWN_CHECKS_bfr = four-state unit-equiv report-delay report-delay-late report-delay-slot-late slot-mutants random-start \
   store-single-bad pin-order-bad spares-register-bad base-digest-bad macro-access-bad
@@ -299,7 +301,7 @@ signoff-level:
 	$(MAKE) NUM_CORES=$(LAYOUT_CORES) finish
 	$(MAKE) final
 	$(MAKE) $(VIEW_LEF) $(VIEW_LIBS)
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) own-verdict || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -56,7 +56,7 @@ foreach line [split $setup_report \n] {
     set listing 0
   }
 }
-set spare_clocks [llength [lsearch -all -glob $unclocked {spare_*_flop/CLK}]]
+set spare_clocks [llength [lsearch -all -regexp $unclocked {^spare_g\d+_\d+[a-z]?_flop(_\d)?/CLK$}]]
 if {[llength $unclocked] && $spare_clocks == [llength $unclocked]} {
   regsub {There are [0-9]+ unclocked register/latch pins} $setup_report {spare clock pins} setup_report
   puts "check_constraints: $spare_clocks spare flip-flop clock pins (spare_*) tied low, left out"
