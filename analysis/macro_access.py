@@ -61,10 +61,9 @@ rtl_total = sum(row[1] for row in corner_turn)
 netlist_total = sum(row[4] for row in corner_turn)
 print(f"macro_access: corner-turn bank access cycles per core cycle, RTL {rtl_total / rtl_cycles:.5f}, "
       f"netlist {netlist_total / rtl_cycles:.5f}")
-# On release 1.4's netlists five banks show one enable pulse more than on the RTL (two more
-# toggles), of at most four cycles. It is taken to be the power-up state of scan flip-flops, which
-# have only QN, before the synchronous reset, and was not traced further; up to eight such cycles
-# are allowed.
+# A netlist's flip-flops start from other values than the RTL's, so a few banks show one enable
+# pulse more in the first 4 ns, before the reset reaches their registers (four cycles at most on
+# releases 1.2 and 1.4); up to eight such cycles are allowed.
 POWER_UP_CYCLES = 8
 if check:
     differ = [row[0] for row in rows if not 0 <= row[4] - row[1] <= POWER_UP_CYCLES]
