@@ -1,20 +1,20 @@
 name,figure,value
 bfr,bench_butterfly_units,2
 bfr,bench_segment_cycles,24142
-bfr,cell_area_um2,9274.18
+bfr,cell_area_um2,9397.17
 bfr,core_area_um2,29491.3
 bfr,die_area_um2,31026.2
 bfr,excepted_endpoints,340
 bfr,exceptions,8
-bfr,hold_slack_ns,0.008485
+bfr,hold_slack_ns,0.012424
 bfr,max_delays_ns,0.89
 bfr,period_ns,0.892857
-bfr,power_mw,58.8675
+bfr,power_mw,58.7949
 bfr,segment_cycles_at_4_units,12071
-bfr,setup_slack_ns,0.051873
-bfr,synth_cells,48198
-bfr,timed_endpoints,55136
-bfr,wire_length_um,328677
+bfr,setup_slack_ns,0.052765
+bfr,synth_cells,48278
+bfr,timed_endpoints,55152
+bfr,wire_length_um,332254
 bfr-eco1,bench_butterfly_units,2
 bfr-eco1,bench_segment_cycles,24142
 bfr-eco1,cell_area_um2,9448.57
@@ -48,3 +48,19 @@ bfr-eco2,setup_slack_ns,0.051378
 bfr-eco2,synth_cells,48196
 bfr-eco2,timed_endpoints,55152
 bfr-eco2,wire_length_um,330022
+bfr-tri,bench_butterfly_units,2
+bfr-tri,bench_segment_cycles,24142
+bfr-tri,cell_area_um2,9446.16
+bfr-tri,core_area_um2,24018.8
+bfr-tri,die_area_um2,25376.5
+bfr-tri,excepted_endpoints,340
+bfr-tri,exceptions,8
+bfr-tri,hold_slack_ns,0.011122
+bfr-tri,max_delays_ns,0.89
+bfr-tri,period_ns,0.892857
+bfr-tri,power_mw,59.0265
+bfr-tri,segment_cycles_at_4_units,12071
+bfr-tri,setup_slack_ns,0.072201
+bfr-tri,synth_cells,48278
+bfr-tri,timed_endpoints,55152
+bfr-tri,wire_length_um,352569
