@@ -291,8 +291,10 @@ signoff:
 	$(MAKE) synth
 	status=0; $(MAKE) -j 2 $(addprefix signoff-,$(LEVELS)) || status=1; exit $$status
 
+# The stock flow's make is not safe in parallel from a clean build (a stage's SDC comes with its
+# database), so each level runs its own steps one at a time.
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	$(MAKE) --no-print-directory LEVEL=$* signoff-level > $(dir $(SHARED_BUILD))signoff-$*.log 2>&1; status=$$?; \
+	$(MAKE) -j 1 --no-print-directory LEVEL=$* signoff-level > $(dir $(SHARED_BUILD))signoff-$*.log 2>&1; status=$$?; \
 	  grep -E '^(SIGNOFF|OWN CHECKS|  (pass|open|FAIL) )' $(dir $(SHARED_BUILD))signoff-$*.log | sed 's/^/$*: /'; exit $$status
 
 signoff-level:

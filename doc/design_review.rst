@@ -412,7 +412,8 @@ record is run 026 and its record run is run 027.
        gets an RC fit to its own extraction where ``bfr``'s misses, and a miss
        stays in ``signoff/pending`` (``tri-correlation`` for ``bfr-tri``).
      - ``make correlation`` and ``make LEVEL=bfr-tri correlation``, each among
-       its level's own checks in ``make signoff``, run 027
+       its level's own checks in ``make signoff``, run 027: capacitance 60.5% and
+       61.8% (open), slacks 500 of 500 at both
    * - T3
      - The outline was to be fixed from the first placement with no point
        after which it stays, and the locked range of 24,580 to 26,220 um2
@@ -428,7 +429,7 @@ record is run 026 and its record run is run 027.
        are one layout.
      - sign-off goal on ``die_area_um2`` in ``signoff/bfr_tri.toml``; ``make
        LEVEL=bfr-tri utilization`` at 65 +/- 1% and ``check-floorplan``,
-       run 027
+       run 027 (65.73%, die area 25,376.49 um2)
    * - T4
      - The static drop was scaled by the average power density (+22%), but
        the macro current stays in the macros' footprints while the standard
@@ -441,7 +442,7 @@ record is run 026 and its record run is run 027.
        release 1.2's sign-off drop of 1.32%.
      - ``make LEVEL=bfr-tri placed-ir`` on the first placement (specification,
        section Outline of bfr-tri); sign-off ``ir`` on the routed design,
-       run 027
+       run 027 (1.80%)
    * - T5
      - Release 1.4 makes new base layers for both levels and keeps spare
        flip-flops for a later metal-only ECO, but commits no digest of either
@@ -454,5 +455,4 @@ record is run 026 and its record run is run 027.
        signoff`` compare the rebuild with it.
      - ``make base-digest-check`` at both levels in ``make signoff``, run 027;
        ``make base-digest-bad``, which fails on one cell moved by one site
-       (seen on release 1.2's database, flow manual, section Base-layer
-       digests)
+       on each level's database, among the own checks of run 027

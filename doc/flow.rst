@@ -885,11 +885,11 @@ that rebuild (review findings S2 and T5). The placement of each level's final
 database of release 1.4 is therefore kept as a digest,
 ``signoff/bfr_base.digest`` for ``bfr`` and ``signoff/bfr_tri_base.digest`` for ``bfr-tri``, written by
 ``make base-digest`` and ``make LEVEL=bfr-tri base-digest`` from the databases
-of record (run 027). Each level's own checks in ``make signoff`` include
+of record of run 026 (137,425 and 118,495 instances), which run 027 checked
+again. Each level's own checks in ``make signoff`` include
 ``base-digest-check``, so a rebuild that differs from its digest fails the
 sign-off of that level, and a later ECO starts only from released base
-layers. Until a digest is committed its check fails, since a missing digest
-file is an error.
+layers. A missing digest file is an error, so the check fails without one.
 
 ``flow/base_digest.tcl`` reads a final database in the place-and-route tool
 and writes one line for every instance, fill, decap, taps, spares and macros

@@ -873,9 +873,8 @@ Release 1.4 lays out one RTL as two blocks: ``bfr`` for the single-radio chip,
 in release 1.1's outline, and the derivative ``bfr-tri`` for the tri-band
 chip, 159.30 um square. Both have the ports, the register map and the
 behaviour of release 1.3 (ID version 0x03, STORED_SLOT in STATUS bits 9:8),
-so software treats them as release 1.3. Every view of both is new. Figures
-marked (run 027) are taken from the record run of release 1.4 and are not
-measured yet.
+so software treats them as release 1.3. Every view of both is new. The
+figures below are those of run 027, the record run of release 1.4.
 
 Single-radio block
 ~~~~~~~~~~~~~~~~~~
@@ -897,7 +896,8 @@ top of the single-radio chip:
   location like the others, and the spare groups by the register block add
   eight spare flip-flops, which the scan chain file names as unchained with
   the other spares. The test program must take the order, length and polarity
-  of every chain from release 1.4's file (run 027).
+  of every chain from release 1.4's file: eight chains of 1,709 to 1,719
+flip-flops on core_clk (inverted) and 1,196 on mac_clk (run 027).
 
 Tri-band chip
 ~~~~~~~~~~~~~
@@ -921,7 +921,8 @@ place and orientation on the chip.
      - M4 on the west and east edges, M5 on the south edge, release 1.1's size
        (0.024 um wide, 0.084 um deep)
    * - supply pins
-     - VDD and VSS straps on M9 (positions: run 027)
+     - VDD and VSS straps on M9, seven of each, 1.6 um wide and 21.6 um apart,
+       the VDD straps at x = 15.36 to 144.96 um (left edges, run 027)
    * - routing inside the block
      - signals and clocks on M2 to M7, power on M5 to M9
 
@@ -989,7 +990,7 @@ Test) hold for each instance on its own.
      - What the instance needs
    * - ``core_clk``
      - 1.12 GHz (892.857 ps), the top's registers on port paths balanced to
-       the instance's mean arrival (run 027)
+       the instance's mean arrival, which the timing models give at each corner
    * - ``mac_clk``
      - 640 MHz (1,562.5 ps), asynchronous to core_clk, with its MAC's stream
    * - ``reg_clk_en``
@@ -1003,9 +1004,10 @@ Test) hold for each instance on its own.
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - held at 0 (``test_mode``, ``scan_en``) in functional mode; eight chains
        shifted at 100 MHz on core_clk (chains 0 to 6) and mac_clk (chain 7),
-       lengths from the instance's scan chain file (run 027)
+       lengths from the instance's scan chain file (1,709 to 1,719 and 1,196)
    * - VDD, VSS
-     - every M9 strap joined along its length; current per instance (run 027)
+     - every M9 strap joined along its length; 84.3 mA on each rail at TT on
+       the workload (run 027)
    * - the keep-out
      - the chip's process and thermal monitor placed in it, with its wiring
        on M1 to M4 through the keep-out's two outer edges, and a routing
@@ -1019,16 +1021,17 @@ For each instance, the figures below come from the views of the record run.
    * - Figure of one instance
      - ``bfr-tri``
    * - sign-off power at TT on the workload
-     - (run 027)
+     - 59.03 mW (SRAMs 38.69 mW, an estimate on their typical-only views)
    * - current on VDD and on VSS at TT
-     - (run 027)
+     - 84.3 mA each, 7.2 to 16.8 mA a strap
    * - worst static drop on VDD and on VSS at TT
-     - (run 027); the estimate from the first placement is about 1.78%
-       (specification, section Outline of bfr-tri)
+     - 1.80% and 1.43%, against about 1.78% estimated from the first
+       placement (specification, section Outline of bfr-tri)
    * - mean clock arrival at the registers, SS, TT and FF
-     - (run 027)
+     - in the timing models ``views/bfr-tri/bfr_top_SS.lib``, ``_TT`` and
+       ``_FF``, which carry the insertion of each clock
    * - macro clock lead at FF
-     - (run 027)
+     - 34.6 ps at the least (top corner-turn bank), against 30 ps
 
 The drops of the levels add, as for ``bfr`` (see Supply): the top's share of
 the chip's IR budget is that budget less the block's 3%, measured from the

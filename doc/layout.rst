@@ -219,5 +219,7 @@ macro placement (``flow/macros_tri.tcl``). Its floorplan is that of the
 specification, section Floorplan of bfr-tri, and every stage after the
 floorplan runs with the same hooks and settings as ``bfr``, except that it
 has no spare groups by the register block. The figures in
-this document are those of release 1.0. The cell counts, chain lengths and
-clock arrivals of both release 1.4 layouts come from the record run (run 027).
+this document are those of release 1.0. In run 027, ``bfr`` has 55,548
+standard cells and ``bfr-tri`` 55,839 (fill, decap and taps left out), each
+with eight chains of 1,709 to 1,719 flip-flops on core_clk and 1,196 on
+mac_clk, and the clock arrivals of both are in their timing models.

@@ -528,5 +528,8 @@ For the SoC top:
 - Both scan files name the spare flip-flops as unchained. In ``bfr`` they
   include the eight of the groups by the register block.
 
-The checks and figures of both levels' views are those of the record run of
-release 1.4 (run 027).
+The views of both levels were built from the layouts of run 026 (``make
+views VIEWS_RUN='run 026'``) and passed ``check-views`` among each level's own
+checks in run 027. Their power summaries give 58.79 mW and 1.18% and 1.30% of
+drop on VDD and VSS for ``bfr``, and 59.03 mW, 1.80% and 1.43% for
+``bfr-tri``, at TT on the workload.
