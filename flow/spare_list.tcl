@@ -146,9 +146,12 @@ foreach row [$block getRows] {
       set reach $nearest
       set farthest [list $x $y]
     }
+    # with none left free, a kind is out of reach everywhere
     if {[dict size $used]} {
-      set flop_reach [expr {max($flop_reach, [nearest $x $y $free_flops])}]
-      set gate_reach [expr {max($gate_reach, [nearest $x $y $gate_centres])}]
+      foreach {name points} [list flop_reach $free_flops gate_reach $gate_centres] {
+        set distance [nearest $x $y $points]
+        set $name [expr {$distance eq {} ? Inf : max([set $name], $distance)}]
+      }
     }
   }
 }
