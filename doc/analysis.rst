@@ -930,6 +930,19 @@ reads. Taken as the current at one access each cycle (2.5 mW at 1.12 GHz,
 0.051 mW, so the fix saves at most about 0.12 mW on this workload. The SRAM
 figures rest on the typical-only Liberty view and are estimates.
 
+Release 1.4 reads the lane as an unsigned index (a ``logic [1:0]`` lane, as
+in the address loop). On ``bfr``'s final netlist of run 026 every corner-turn
+bank is accessed in 1,024 to 1,027 cycles against 1,024 on the RTL, the few
+more again in the first 4 ns, so the duty is 0.509% on both and the netlist
+reads one bank in each read cycle. ``make macro-access-check`` compares every
+bank, allowing eight such power-up cycles, and ``make macro-access-bad`` shows
+it failing on a copy of the RTL whose read request also enables the next
+lane's bank. Sign-off's power of the macros at TT fell from 38.753 mW
+(release 1.2, run 021) to 38.691 mW (``bfr``, run 027), 0.062 mW, as
+estimated above for the macro clock pins. The whole block gives 58.795 mW
+against 58.868 mW, 0.073 mW less, the rest of the difference being the new
+layout. ``bfr-tri`` gives 38.691 mW for the macros and 59.027 mW in all.
+
 IR drop
 -------
 

@@ -31,3 +31,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 023-eco2-stored-slot-layout,2026-12-24,6bf24ff (layout of record; DEF 121e2cfb..., same at fc984f0),ECO 2 on release 1.2's routed database; whole ECO sign-off without committed views and record row (29 passed; rebuilt and record open),51.38,0.00,8.49,not run (incremental),0,9274
 024-record-release-1.3,2026-12-24,85e2783 to 429d6b1 (release 1.3; layouts of runs 020 and 023),make signoff --record (PASS at both levels: 30 and 30 passed; own checks open on correlation for release 1.2 and pass for ECO 2),51.38,0.00,8.49,not reported,0,9274
 025-release-1.3-clean-checkout,2026-12-24,9b1c87f (release 1.3; clean checkout),make signoff --release (PASS at both levels: 31 and 31 passed; own checks open on correlation for release 1.2 and pass for ECO 2),51.38,0.00,8.49,not reported,0,9274
+026-release-1.4-layouts bfr,2026-12-24,2177449 (layout of record; DEF 22bf8611...),routed and finished (flow's final report),13.04,0.00,not reported,10 tracks on 10 edges,0,9397
+026-release-1.4-layouts bfr-tri,2026-12-24,2177449 (layout of record; DEF fcfac0da...),routed and finished (flow's final report),18.14,0.00,not reported,1 track on 1 edge,0,9446
+027-record-release-1.4 bfr,2026-12-24,e679e1f (layouts of run 026),make signoff --record (PASS: 30 passed; own checks fail on spares-register-bad's crash and open on correlation),52.8,0.00,12.4,not reported,0,9397
+027-record-release-1.4 bfr-tri,2026-12-24,e679e1f (layouts of run 026),make signoff --record (PASS: 29 passed; own checks open on tri-correlation),72.2,0.00,11.1,not reported,0,9446
