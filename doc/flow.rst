@@ -526,8 +526,7 @@ within 20 um of the register block's reg_clk leaf pins and of its ungated
 core_clk leaf pins, and fails on fewer than four of either. ``make
 spares-register-bad`` marks every spare flip-flop as taken, as an ECO would,
 and passes only when the check fails with no free flip-flop by the reg_clk
-leaf pins. A trial routed layout of ``bfr``, not yet a recorded run, had
-1.07% spares, the farthest row site 18.4 um from a group, and 10 and 11 free
+leaf pins. ``bfr``'s layout of record (runs 026 and 027) has 1.07% spares, the farthest row site 18.4 um from a group, and 10 and 11 free
 flip-flops near the reg_clk and core_clk leaf pins.
 
 Clock tree
