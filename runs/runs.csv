@@ -35,3 +35,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 026-release-1.4-layouts bfr-tri,2026-12-24,2177449 (layout of record; DEF fcfac0da...),routed and finished (flow's final report),18.14,0.00,not reported,1 track on 1 edge,0,9446
 027-record-release-1.4 bfr,2026-12-24,e679e1f (layouts of run 026),make signoff --record (PASS: 30 passed; own checks fail on spares-register-bad's crash and open on correlation),52.8,0.00,12.4,not reported,0,9397
 027-record-release-1.4 bfr-tri,2026-12-24,e679e1f (layouts of run 026),make signoff --record (PASS: 29 passed; own checks open on tri-correlation),72.2,0.00,11.1,not reported,0,9446
+028-release-1.4-clean-checkout bfr,2026-12-24,8b72b3b (release 1.4; clean checkout),make signoff --release (PASS: 31 passed; own checks fail on spares-register-bad's crash and open on correlation),52.8,0.00,12.4,not reported,0,9397
+028-release-1.4-clean-checkout bfr-tri,2026-12-24,8b72b3b (release 1.4; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),72.2,0.00,11.1,not reported,0,9446

@@ -61,8 +61,11 @@ starts with `tool:`. The project's own rows are `correlation` and
 against 95%. The slack part is met at both levels. In run 027 the own
 check `spares-register-bad` of `bfr` stopped with an error on an empty list
 instead of failing by its rule; commit 3cb5803, after the release commit,
-mends the spare list, and the run then fails as it must. Run 028 runs the
-release commit, so it meets the same error. `bfr-tri`'s flow reads an
+mends the spare list, and the run then fails as it must. Run 028 ran the
+release commit from a clean checkout: SIGNOFF PASS at both levels with the
+release bars (31 and 30 passed, record 18 of 18), the same final DEFs, and the
+own checks as in run 027 (`bfr` fails on that error, `bfr-tri` is open on
+correlation). `bfr-tri`'s flow reads an
 RC fit to its own extraction, which misses as `bfr`'s does; the cause is the
 shape of each net's neighbours, which no estimate before detailed routing has
 (flow manual, section Wire RC).
