@@ -22,6 +22,10 @@ tri-band derivative in a square outline.
 | 1.3 | 9b1c87f | run 023, ECO 2 (stored slot) on release 1.2, metal only | 024, 025 | `git checkout 9b1c87f && make signoff` |
 | 1.4 | 8b72b3b | run 026, `bfr` and `bfr-tri` from one synthesis | 027, 028 | `git checkout 8b72b3b && make signoff` |
 
+Release 1.4.1 is release 1.4's design with the spare list's empty-set fix
+(3cb5803) and the locked limits of the faster grade `bfr-fast` copied in. It
+changes no layout, and run 029 rebuilds it from a clean checkout.
+
 No release is signed off. A design is signed off only when one `make signoff`
 gives SIGNOFF PASS at every level and the project's own checks pass.
 `signoff` gives SIGNOFF PASS for every release and, at release 1.4, for both levels, but the project's own correlation checks miss their target at both levels (see Status), so the blocks go to integration as not signed off. The targets, figures, runs and weaknesses of releases 1.0 to
