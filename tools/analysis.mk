@@ -10,7 +10,7 @@ define simulate_workload
 	  tb/models/fakeram_256x64.sv tb/bfr_tb.sv analysis/bfr_power_tb.sv) > $(1)/files.f
 	$(POPPY) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal --top-module bfr_power_tb \
 	  -f $(1)/files.f -j $(ANALYSIS_CORES) --Mdir $(1)/obj > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
-	$(1)/obj/Vbfr_power_tb +test=workload +saif=$(2) > $(1)/run.log 2>&1 || (tail -20 $(1)/run.log; exit 1)
+	$(1)/obj/Vbfr_power_tb +test=workload +period_ns=$(CORE_PERIOD_NS) +saif=$(2) > $(1)/run.log 2>&1 || (tail -20 $(1)/run.log; exit 1)
 	grep -q '^BENCH PASS' $(1)/run.log || (tail -20 $(1)/run.log; exit 1)
 endef
 
@@ -21,6 +21,6 @@ define simulate_netlist_workload
 	  tb/models/fakeram_256x64.sv) $(abspath $(2)) $(addprefix $(PROJECT_DIR)/,tb/bfr_tb.sv analysis/bfr_power_tb.sv) > $(1)/files.f
 	$(POPPY) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal --timescale 1ns/1ps \
 	  --top-module bfr_power_tb -f $(1)/files.f -j $(ANALYSIS_CORES) --Mdir $(1)/obj > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
-	$(1)/obj/Vbfr_power_tb +test=workload +saif=$(3) > $(1)/run.log 2>&1 || (tail -20 $(1)/run.log; exit 1)
+	$(1)/obj/Vbfr_power_tb +test=workload +period_ns=$(CORE_PERIOD_NS) +saif=$(3) > $(1)/run.log 2>&1 || (tail -20 $(1)/run.log; exit 1)
 	grep -q '^BENCH PASS' $(1)/run.log || (tail -20 $(1)/run.log; exit 1)
 endef

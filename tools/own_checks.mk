@@ -34,4 +34,4 @@ simulate_bench = $(POPPY) sim -f $(1)/files.f --top bfr_tb --threads 1 --build-t
 # top-level bench on the files listed in $(1) from random register values in bfr_top, with seed $(2)
 # and plusargs $(3), from the project root, into log $(4); one shell line for loops
 simulate_bench_random = $(POPPY) sim -f $(1) --top bfr_tb --threads 1 --build-threads 1 --timescale 1ns/1ps --seed $(2) \
-  --two-state=random:$(2) --two-state-module bfr_top $(3) +period_ns=0.892857 > $(4) 2>&1
+  --two-state=random:$(2) --two-state-module bfr_top $(3) +period_ns=$(CORE_PERIOD_NS) > $(4) 2>&1

@@ -13,7 +13,7 @@ PNR_RUN = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
 # synthesis
 $(SYNTH_NETLIST): $(SHARED_STAMP_DIR)/synth.sha256 $(TECH_MK)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(DESIGN_JSON) constraints/bfr_flow.sdc $(PLATFORM_DIR) $(TECH_DIR) $(SYNTH_DIR) \
+	$(GATESYN) tools/synth.tcl $(DESIGN_JSON) $(FLOW_SDC) $(PLATFORM_DIR) $(TECH_DIR) $(SYNTH_DIR) \
 	  $(SYNTH_CORES) $(WIRE_LOAD) $(VT_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046|cells in all" $(SYNTH_DIR)/synth.log
 	grep -A1 "^Module bfr_top" $(SYNTH_DIR)/synth.log
@@ -37,10 +37,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	if cmp -s $(SYNTH_NETLIST) $@; then touch $@; else \
 	  rm -rf $(ORFS_HOME) && mkdir -p $(ORFS_RESULTS) && cp $(SYNTH_NETLIST) $@; fi
-	echo 'source $(PROJECT_DIR)/constraints/bfr_flow.sdc' > $(ORFS_RESULTS)/1_2_yosys.sdc
+	echo 'source $(PROJECT_DIR)/$(FLOW_SDC)' > $(ORFS_RESULTS)/1_2_yosys.sdc
 
 flow-%: $(ORFS_RESULTS)/1_2_yosys.v
-	python3 flow/restart.py $(FLOW_CONFIG) $(ORFS_RESULTS) $(STAMP_DIR) $(wildcard constraints/*.sdc) tools/hooks/floorplan.tcl
+	python3 flow/restart.py $(FLOW_CONFIG) $(ORFS_RESULTS) $(STAMP_DIR) $(LEVEL_SDC_FILES) tools/hooks/floorplan.tcl
 	$(ORFS) $*
 
 # placed database as DEF and netlists for the checks
