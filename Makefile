@@ -4,11 +4,12 @@ NUM_CORES ?= 4
 # synthesis and layout results depend on the thread count, so both are pinned
 SYNTH_CORES := 4
 
-# sign-off levels: the single-radio block bfr and the tri-band derivative bfr-tri, one synthesis
+# sign-off levels: the single-radio block bfr and the tri-band derivative bfr-tri from one synthesis
+# at 1.12 GHz, and the faster grade bfr-fast from its own at 1.28 GHz
 LEVEL ?= bfr
-LEVELS = bfr bfr-tri
-SHARED_BUILD = build/bfr
+LEVELS = bfr bfr-tri bfr-fast
 ifeq ($(LEVEL),bfr)
+SHARED_BUILD = build/bfr
 BUILD ?= build/bfr
 FLOW_CONFIG = flow/config.mk
 SIGNOFF_CONFIG = signoff/bfr.toml
@@ -19,6 +20,7 @@ LAYER_RC ?= flow/layer_rc.tcl
 COMMITTED_VIEWS_DIR ?= views
 LAYOUT_CORES := 8
 else ifeq ($(LEVEL),bfr-tri)
+SHARED_BUILD = build/bfr
 BUILD ?= build/bfr-tri
 FLOW_CONFIG = flow/config_tri.mk
 SIGNOFF_CONFIG = signoff/bfr_tri.toml
@@ -28,9 +30,31 @@ LEVEL_IMAGE = tri_
 LAYER_RC ?= flow/layer_rc_tri.tcl
 COMMITTED_VIEWS_DIR ?= views/bfr-tri
 LAYOUT_CORES := 6
+else ifeq ($(LEVEL),bfr-fast)
+SHARED_BUILD = build/bfr-fast
+BUILD ?= build/bfr-fast
+DESIGN_JSON = design_fast.json
+FLOW_CONFIG = flow/config_fast.mk
+SIGNOFF_CONFIG = signoff/bfr_fast.toml
+LEVEL_RUNS = runs/bfr-fast
+LEVEL_MAKE = LEVEL=bfr-fast 
+LEVEL_IMAGE = fast_
+LAYER_RC ?= flow/layer_rc.tcl
+COMMITTED_VIEWS_DIR ?= views/bfr-fast
+LAYOUT_CORES := 5
+SDC_PREFIX = bfr_fast_
+CORE_PERIOD_NS = 0.78125
 else
-$(error LEVEL is bfr or bfr-tri, not $(LEVEL))
+$(error LEVEL is bfr, bfr-tri or bfr-fast, not $(LEVEL))
 endif
+# each level's constraints by mode, and the core period that its benches drive
+SDC_PREFIX ?= bfr_
+CORE_PERIOD_NS ?= 0.892857
+FLOW_SDC = constraints/$(SDC_PREFIX)flow.sdc
+FUNC_SDC = constraints/$(SDC_PREFIX)func.sdc
+SHIFT_SDC = constraints/$(SDC_PREFIX)shift.sdc
+LEVEL_SDC_FILES = $(sort constraints/bfr_common.sdc constraints/bfr_flow.sdc constraints/bfr_func.sdc constraints/bfr_shift.sdc \
+  $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_LIST = LVT RVT SLVT
 
@@ -50,7 +74,7 @@ all: ci-flow
 # file of its own shell, since several makes may run side by side
 STAMP_DIR = $(BUILD)/stamps
 SHARED_STAMP_DIR = $(SHARED_BUILD)/stamps
-SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) tools/synth.tcl $(WIRE_LOAD)
+SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(LEVEL_SDC_FILES) tools/synth.tcl $(WIRE_LOAD)
 TECH_INPUTS = flow/tech_setup.tcl
 .PHONY: always
 $(SHARED_STAMP_DIR)/synth.sha256: always
@@ -119,7 +143,7 @@ frozen-pins:
 
 # checks of the placed design
 check-constraints: $(PLACED_DEF)
-	BFR_DEF=$(PLACED_DEF) BFR_SDC=constraints/bfr_flow.sdc \
+	BFR_DEF=$(PLACED_DEF) BFR_SDC=$(FLOW_SDC) \
 	  $(call run_check,checks/check_constraints.tcl,$(BUILD)/check_constraints.log)
 
 check-floorplan: $(PLACED_DEF)
@@ -184,7 +208,7 @@ WIRE_LOAD_REPORT ?= $(LEVEL_RUNS)/wire_load.txt
 
 wire-load:
 	mkdir -p $(WIRE_LOAD_DIR)
-	BFR_ODB=$(ORFS_RESULTS)/3_place.odb BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(LAYER_RC) BFR_NETS_OUT=$(WIRE_LOAD_DIR)/placed_nets.tsv \
+	BFR_ODB=$(ORFS_RESULTS)/3_place.odb BFR_SDC=$(FLOW_SDC) BFR_LAYER_RC=$(LAYER_RC) BFR_NETS_OUT=$(WIRE_LOAD_DIR)/placed_nets.tsv \
 	  $(PNR_RUN) checks/wire_load/placed_nets.tcl > $(WIRE_LOAD_DIR)/placed_nets.log 2>&1 || (tail -20 $(WIRE_LOAD_DIR)/placed_nets.log; exit 1)
 	python3 checks/wire_load/fit_wire_load.py $(WIRE_LOAD_DIR)/placed_nets.tsv $(WIRE_LOAD) $(WIRE_LOAD_REPORT)
 
@@ -214,8 +238,8 @@ $(BUILD)/slack_final.tsv: $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sp
 $(BUILD)/slack_final.tsv: STAGE_ODB = 6_final.odb
 $(BUILD)/slack_final.tsv: CLOCK_TREE = 1
 $(BUILD)/slack_final.tsv: SPEF = $(ORFS_RESULTS)/6_final.spef
-$(BUILD)/slack_%.tsv: checks/stage_slack.tcl checks/stage_design.tcl checks/wire_load/apply.tcl constraints/bfr_flow.sdc constraints/bfr_common.sdc
-	BFR_ODB=$(ORFS_RESULTS)/$(STAGE_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_CLOCK_TREE=$(CLOCK_TREE) BFR_GLOBAL_ROUTE=$(GLOBAL_ROUTE) \
+$(BUILD)/slack_%.tsv: checks/stage_slack.tcl checks/stage_design.tcl checks/wire_load/apply.tcl $(LEVEL_SDC_FILES)
+	BFR_ODB=$(ORFS_RESULTS)/$(STAGE_ODB) BFR_SDC=$(FLOW_SDC) BFR_CLOCK_TREE=$(CLOCK_TREE) BFR_GLOBAL_ROUTE=$(GLOBAL_ROUTE) \
 	  BFR_SPEF=$(SPEF) BFR_LAYER_RC=$(LAYER_RC) BFR_WIRE_LOAD=$(STAGE_WIRE_LOAD) BFR_OUT=$@ \
 	  $(PNR_RUN) checks/stage_slack.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
@@ -265,12 +289,13 @@ early: $(PLACED_DEF)
 # sign-off, its own checks and its base-layer digest, both levels side by side
 # (SIGNOFF_FLAGS=--record writes the run's figures to the record, --release applies the release bars)
 SIGNOFF_FLAGS ?=
-# both levels are signed off side by side, so each run takes part of the machine
-SIGNOFF_JOBS ?= 6
+# the three levels are signed off side by side, so each run takes part of the machine
+SIGNOFF_JOBS ?= 4
 # checks of the shared RTL run at bfr's level alone
 OWN_CHECKS_bfr = four-state unit-equiv report-delay report-delay-late report-delay-slot-late slot-mutants random-start \
   store-single-bad pin-order-bad spares-register-bad base-digest-bad macro-access-bad
 OWN_CHECKS_bfr-tri = pin-order-bad base-digest-bad
+OWN_CHECKS_bfr-fast = pin-order-bad base-digest-bad abstract-footprint abstract-footprint-bad power-period-bad
 OWN_CHECKS ?= check-floorplan pin-order check-scan scan-shift rc-fit correlation utilization margins-all slvt-routed check-views \
   clock-report hold-buffers hold-margin standby-leakage crosstalk-check spares-check macro-access-check base-digest-check \
   $(OWN_CHECKS_$(LEVEL))
@@ -278,9 +303,11 @@ OWN_OPEN_ITEMS ?= signoff/pending
 # the open items of bfr-tri's own checks carry its prefix
 OWN_PREFIX_bfr =
 OWN_PREFIX_bfr-tri = tri-
+OWN_PREFIX_bfr-fast = fast-
 OWN_PREFIX = $(OWN_PREFIX_$(LEVEL))
-OWN_KEYS_bfr = ^(?!tri-)
+OWN_KEYS_bfr = ^(?!tri-|fast-)
 OWN_KEYS_bfr-tri = ^tri-
+OWN_KEYS_bfr-fast = ^fast-
 OWN_KEYS ?= $(OWN_KEYS_$(LEVEL))
 own-checks: SCAN_DEF = $(FINAL_DEF)
 own-checks: PIN_ORDER_DEF = $(FINAL_DEF)
@@ -288,8 +315,16 @@ own-checks: MARGINS_REPORT = $(LEVEL_RUNS)/stage_margins.txt
 .PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 signoff:
 	$(MAKE) tech
-	$(MAKE) synth
-	status=0; $(MAKE) -j 2 $(addprefix signoff-,$(LEVELS)) || status=1; exit $$status
+	$(MAKE) LEVEL=bfr-fast tech
+	$(MAKE) -j 2 synth-bfr synth-bfr-fast
+	status=0; $(MAKE) -j 3 $(addprefix signoff-,$(LEVELS)) || status=1; exit $$status
+
+# the two syntheses, one for each clock
+.PHONY: synth-bfr synth-bfr-fast
+synth-bfr:
+	$(MAKE) --no-print-directory synth
+synth-bfr-fast:
+	$(MAKE) --no-print-directory LEVEL=bfr-fast synth
 
 # The stock flow's make is not safe in parallel from a clean build (a stage's SDC comes with its
 # database), so each level runs its own steps one at a time.
@@ -319,7 +354,7 @@ own-verdict:
 	python3 checks/own_verdict.py $(OWN_DIR)/status.tsv $(OWN_OPEN_ITEMS) '$(OWN_KEYS)'
 
 # continuous integration: bench, coverage and mutants, the model's self-tests, then each level's flow
-ci: ci-function ci-model ci-flow ci-flow-tri
+ci: ci-function ci-model ci-flow ci-flow-tri ci-flow-fast
 
 ci-function:
 	signoff run signoff/bfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -329,6 +364,9 @@ ci-model:
 
 ci-flow-tri:
 	$(MAKE) LEVEL=bfr-tri ci-flow
+
+ci-flow-fast:
+	$(MAKE) LEVEL=bfr-fast ci-flow
 
 # placement, its checks, equivalence and the early sign-off
 ci-flow:
@@ -438,16 +476,16 @@ CORRELATION_ATTEMPTS ?= $(LEVEL_RUNS)/correlation_attempts.txt
 correlation: rc-fit
 	rm -f $(CORRELATION_REPORT)
 	mkdir -p $(CORRELATION_DIR)
-	BFR_ODB=$(GROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(FITTED_RC) \
+	BFR_ODB=$(GROUTED_ODB) BFR_SDC=$(FLOW_SDC) BFR_LAYER_RC=$(FITTED_RC) \
 	  BFR_NETS_OUT=$(CORRELATION_DIR)/estimated_nets.tsv BFR_SLACK_OUT=$(CORRELATION_DIR)/estimated_slack.tsv \
 	  $(PNR_RUN) checks/correlation/parasitics.tcl > $(CORRELATION_DIR)/estimated.log 2>&1 || (tail -20 $(CORRELATION_DIR)/estimated.log; exit 1)
-	BFR_ODB=$(ROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_SPEF=$(CORRELATION_SPEF) \
+	BFR_ODB=$(ROUTED_ODB) BFR_SDC=$(FLOW_SDC) BFR_SPEF=$(CORRELATION_SPEF) \
 	  BFR_NETS_OUT=$(CORRELATION_DIR)/extracted_nets.tsv BFR_SLACK_OUT=$(CORRELATION_DIR)/extracted_slack.tsv \
 	  $(PNR_RUN) checks/correlation/parasitics.tcl > $(CORRELATION_DIR)/extracted.log 2>&1 || (tail -20 $(CORRELATION_DIR)/extracted.log; exit 1)
 	rm -f $(CORRELATION_TABLE) $(CORRELATION_ATTEMPTS)
-	BFR_ODB=$(GROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(FITTED_RC) BFR_OUT=$(CORRELATION_DIR)/gr_lengths.tsv \
+	BFR_ODB=$(GROUTED_ODB) BFR_SDC=$(FLOW_SDC) BFR_LAYER_RC=$(FITTED_RC) BFR_OUT=$(CORRELATION_DIR)/gr_lengths.tsv \
 	  $(PNR_RUN) checks/correlation/gr_lengths.tcl > $(CORRELATION_DIR)/gr_lengths.log 2>&1 || (tail -20 $(CORRELATION_DIR)/gr_lengths.log; exit 1)
-	BFR_ODB=$(GROUTED_ODB) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(FITTED_RC) BFR_FORECAST=1 \
+	BFR_ODB=$(GROUTED_ODB) BFR_SDC=$(FLOW_SDC) BFR_LAYER_RC=$(FITTED_RC) BFR_FORECAST=1 \
 	  BFR_NETS_OUT=$(CORRELATION_DIR)/forecast_nets.tsv BFR_SLACK_OUT=$(CORRELATION_DIR)/forecast_slack.tsv \
 	  $(PNR_RUN) checks/correlation/parasitics.tcl > $(CORRELATION_DIR)/forecast.log 2>&1 || (tail -20 $(CORRELATION_DIR)/forecast.log; exit 1)
 	python3 checks/correlation/decompose.py $(FINAL_DEF) $(FITTED_RC) $(CORRELATION_DIR)/gr_lengths.tsv \
@@ -481,12 +519,12 @@ include tests/tests.mk
 .PHONY: clock-report hold-buffers standby-leakage spares-check spares-register-bad
 MACRO_LEAD_MIN_PS = 30
 HOLD_BUFFER_LIMIT = 2000
-STANDBY_LIMIT_MW = 0.33
+STANDBY_LIMIT_MW = $(if $(filter bfr-fast,$(LEVEL)),0.50,0.33)
 
 clock-report: $(FINAL_DEF)
 	mkdir -p $(OWN_DIR)/clock
 	for corner in SS FF; do \
-	  BFR_CORNER=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac) BFR_ODB=$(ROUTED_ODB) BFR_SDC=constraints/bfr_func.sdc \
+	  BFR_CORNER=$$(case $$corner in SS) echo slow;; FF) echo fast;; esac) BFR_ODB=$(ROUTED_ODB) BFR_SDC=$(FUNC_SDC) \
 	    BFR_SPEF=$(FINAL_DIR)/bfr_top.spef BFR_LEAD_OUT=$(LEVEL_RUNS)/macro_clock_$$corner.tsv BFR_LEAD_MIN=$(MACRO_LEAD_MIN_PS) \
 	    $(PNR_RUN) checks/clock_report.tcl > $(OWN_DIR)/clock/clock_$$corner.log 2>&1 \
 	    || { tail -20 $(OWN_DIR)/clock/clock_$$corner.log; exit 1; }; \

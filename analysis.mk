@@ -5,7 +5,7 @@ ANALYSIS_CORES ?= 2
 ANALYSIS_DEF = $(FINAL_DIR)/bfr_top.def
 ANALYSIS_ODB = $(FINAL_DIR)/bfr_top.odb
 ANALYSIS_SPEF = $(FINAL_DIR)/bfr_top.spef
-ANALYSIS_SDC = constraints/bfr_func.sdc
+ANALYSIS_SDC = $(FUNC_SDC)
 ACTIVITY = $(ANALYSIS_DIR)/activity/workload_bits.tsv
 PYTHON_EXE ?= python3
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(ANALYSIS_CORES)
@@ -72,8 +72,8 @@ $(ANALYSIS_DIR)/risks_%.tsv: $(ANALYSIS_DEF) analysis/risks.tcl analysis/load.tc
 CROSSTALK_MODES = func shift
 CROSSTALK_CORNERS = SS TT FF
 CROSSTALK_RUNS = $(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),$(ANALYSIS_DIR)/crosstalk_$(mode)_$(corner).tsv))
-CROSSTALK_SDC_func = constraints/bfr_func.sdc
-CROSSTALK_SDC_shift = analysis/shift_timing.sdc
+CROSSTALK_SDC_func = $(FUNC_SDC)
+CROSSTALK_SDC_shift = $(if $(filter bfr-fast,$(LEVEL)),analysis/fast_shift_timing.sdc,analysis/shift_timing.sdc)
 CROSSTALK_INPUTS = $(ANALYSIS_DEF) $(CROSSTALK_SCRIPT) analysis/clock_pins.tcl analysis/risks.tcl analysis/load.tcl \
   analysis/shift_timing.sdc $(wildcard constraints/*.sdc)
 crosstalk_mode = $(word 1,$(subst _, ,$(1)))
@@ -129,6 +129,22 @@ $(ANALYSIS_DIR)/standby_%.tsv: $(ANALYSIS_DEF) analysis/power.tcl analysis/load.
 	mkdir -p $(@D)
 	$(ANALYSIS_TIMING) BFR_CORNER=$* BFR_ACTIVITY= BFR_OUT=$@ $(PNR_RUN) analysis/power.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
+# The power analysis must stop on a workload that ran the other grade's core period, since its activity
+# would then be that grade's.
+POWER_PERIOD_BAD_DIR = $(ANALYSIS_DIR)/power_period_bad
+POWER_PERIOD_BAD_NS = $(if $(filter bfr-fast,$(LEVEL)),0.892857,0.78125)
+.PHONY: power-period-bad
+power-period-bad: NUM_CORES = $(ANALYSIS_CORES)
+power-period-bad: $(ANALYSIS_DEF)
+	rm -rf $(POWER_PERIOD_BAD_DIR) && mkdir -p $(POWER_PERIOD_BAD_DIR)
+	$(MAKE) --no-print-directory CORE_PERIOD_NS=$(POWER_PERIOD_BAD_NS) ACTIVITY=$(POWER_PERIOD_BAD_DIR)/activity/workload_bits.tsv \
+	  $(POWER_PERIOD_BAD_DIR)/activity/workload_bits.tsv
+	if $(ANALYSIS_TIMING) BFR_CORNER=TT BFR_ACTIVITY=$(POWER_PERIOD_BAD_DIR)/activity/workload_bits.tsv BFR_OUT=$(POWER_PERIOD_BAD_DIR)/power_TT.tsv \
+	  $(PNR_RUN) analysis/power.tcl > $(POWER_PERIOD_BAD_DIR)/power.log 2>&1; then \
+	  echo 'power-period-bad: the analysis passed on a workload at $(POWER_PERIOD_BAD_NS) ns'; exit 1; fi
+	grep 'activity: the workload ran core_clk' $(POWER_PERIOD_BAD_DIR)/power.log
+	grep -q 'activity: the workload ran core_clk at .* ps, the constraints give .* ps' $(POWER_PERIOD_BAD_DIR)/power.log
+
 # global-route usage and its map
 $(ANALYSIS_DIR)/congestion.tsv doc/images/$(LEVEL_IMAGE)congestion.png &: $(ANALYSIS_DEF) analysis/congestion.tcl analysis/design.tcl
 	mkdir -p $(ANALYSIS_DIR) doc/images
@@ -148,7 +164,7 @@ $(ANALYSIS_DIR)/ir.tsv doc/images/$(LEVEL_IMAGE)ir_drop.png &: $(ANALYSIS_DEF) $
 PLACED_IR_DIR = $(BUILD)/placed_ir
 placed-ir: $(PLACED_DEF) $(ACTIVITY) analysis/ir_map.tcl analysis/activity.tcl analysis/design.tcl
 	mkdir -p $(PLACED_IR_DIR)
-	BFR_DEF=$(PLACED_DEF) BFR_SDC=constraints/bfr_func.sdc BFR_SPEF= BFR_LAYER_RC=$(LAYER_RC) BFR_ACTIVITY=$(ACTIVITY) \
+	BFR_DEF=$(PLACED_DEF) BFR_SDC=$(FUNC_SDC) BFR_SPEF= BFR_LAYER_RC=$(LAYER_RC) BFR_ACTIVITY=$(ACTIVITY) \
 	  BFR_OUT_DIR=$(PLACED_IR_DIR) BFR_OUT=$(PLACED_IR_DIR)/ir.tsv BFR_IMAGE=$(PLACED_IR_DIR)/ir_drop.png \
 	  $(OPENROAD_RUN) analysis/ir_map.tcl > $(PLACED_IR_DIR)/ir.log 2>&1 || (tail -20 $(PLACED_IR_DIR)/ir.log; exit 1)
 	column -t -s "$$(printf '\t')" $(PLACED_IR_DIR)/ir.tsv
@@ -163,7 +179,7 @@ zone-budget: $(ORFS_RESULTS)/2_floorplan.odb analysis/zone_budget.tcl
 
 # the paths that the floorplan lengthens, timed at placement
 placed-paths: $(ORFS_RESULTS)/3_place.odb analysis/placed_paths.tcl checks/stage_design.tcl
-	BFR_ODB=$(ORFS_RESULTS)/3_place.odb BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(LAYER_RC) BFR_OUT=$(LEVEL_RUNS)/placed_paths.tsv \
+	BFR_ODB=$(ORFS_RESULTS)/3_place.odb BFR_SDC=$(FLOW_SDC) BFR_LAYER_RC=$(LAYER_RC) BFR_OUT=$(LEVEL_RUNS)/placed_paths.tsv \
 	  $(PNR_RUN) analysis/placed_paths.tcl > $(BUILD)/placed_paths.log 2>&1 || (tail -20 $(BUILD)/placed_paths.log; exit 1)
 	grep '^placed_paths:' $(BUILD)/placed_paths.log
 

@@ -2,7 +2,10 @@
 
 BASE_DIGEST_bfr = signoff/bfr_base.digest
 BASE_DIGEST_bfr-tri = signoff/bfr_tri_base.digest
+BASE_DIGEST_bfr-fast = signoff/bfr_fast_base.digest
 BASE_DIGEST = $(BASE_DIGEST_$(LEVEL))
+# the release whose final database each digest was written from
+BASE_DIGEST_RELEASE = $(if $(filter bfr-fast,$(LEVEL)),1.5,1.4)
 BASE_DIGEST_ODB ?= $(FINAL_DIR)/bfr_top.odb
 BASE_DIGEST_DIR = $(BUILD)/base_digest
 
@@ -18,7 +21,7 @@ endef
 # digest built from a list, then written or compared
 define base_digest_run
 	python3 checks/base_digest.py $(1) $(2) $(BASE_DIGEST) --pnr-version '$(PNR_VERSION)' --synth-version '$(SYNTH_VERSION)' \
-	  --flow-home '$(FLOW_HOME)' --platform-dir $(PLATFORM_DIR) --title "release 1.4's final database of $(LEVEL)" --rule '$(LEVEL_MAKE)base-digest'
+	  --flow-home '$(FLOW_HOME)' --platform-dir $(PLATFORM_DIR) --title "release $(BASE_DIGEST_RELEASE)'s final database of $(LEVEL)" --rule '$(LEVEL_MAKE)base-digest'
 endef
 
 base-digest:

@@ -73,13 +73,13 @@ $(VIEW_LEF): $(VIEWS_FINAL) flow/views/abstract.tcl flow/views/abstract.py $(FLO
 
 # The models are written from the functional constraints without the port drivers, because
 # write_timing_model would count the driver of the clock port into every arc.
-MODEL_SDC = $(VIEW_WORK)/model_sdc/bfr_func.sdc
-$(MODEL_SDC): constraints/bfr_func.sdc constraints/bfr_common.sdc
+MODEL_SDC = $(VIEW_WORK)/model_sdc/$(notdir $(FUNC_SDC))
+$(MODEL_SDC): $(LEVEL_SDC_FILES)
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' constraints/bfr_common.sdc > $(@D)/bfr_common.sdc
 	test $$(grep -c '^set_driving_cell' constraints/bfr_common.sdc) -gt 0
 	! grep -q set_driving_cell $(@D)/bfr_common.sdc
-	cp constraints/bfr_func.sdc $@
+	cp $(sort constraints/bfr_func.sdc $(FUNC_SDC)) $(@D)/
 
 # one session for each corner, with only that corner's libraries loaded
 $(VIEWS_DIR)/bfr_top_%.lib: $(VIEWS_FINAL) $(VIEW_SPEF) $(MODEL_SDC) flow/views/timing_model.tcl flow/views/libraries.tcl flow/views/insertion.py
@@ -90,10 +90,10 @@ $(VIEWS_DIR)/bfr_top_%.lib: $(VIEWS_FINAL) $(VIEW_SPEF) $(MODEL_SDC) flow/views/
 	python3 flow/views/insertion.py $(VIEW_WORK)/bfr_top_$*.raw.lib $(VIEW_WORK)/bfr_top_$*.insertion.tsv $@
 
 # each mode's constraints with the reference pins of the slow corner written out
-$(VIEWS_DIR)/bfr_top_%.sdc: $(VIEWS_FINAL) $(VIEW_SPEF) constraints/bfr_%.sdc constraints/bfr_common.sdc flow/views/write_sdc.tcl flow/views/libraries.tcl
+$(VIEWS_DIR)/bfr_top_%.sdc: $(VIEWS_FINAL) $(VIEW_SPEF) $(LEVEL_SDC_FILES) flow/views/write_sdc.tcl flow/views/libraries.tcl
 	mkdir -p $(VIEW_LOGS)
 	PLATFORM_DIR=$(PLATFORM_DIR) BFR_CORNER=SS BFR_NETLIST=$(ROUTED_NETLIST) BFR_SPEF=$(VIEW_SPEF) \
-	  BFR_SDC=constraints/bfr_$*.sdc BFR_OUT=$@ $(STA) -no_splash -exit flow/views/write_sdc.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 \
+	  BFR_SDC=constraints/$(SDC_PREFIX)$*.sdc BFR_OUT=$@ $(STA) -no_splash -exit flow/views/write_sdc.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 \
 	  || (tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1)
 	test -s $@
 
@@ -182,3 +182,20 @@ check-views-scan-unlisted: $(CHECK_SCAN) $(VIEW_NETLIST) $(CHECK_DIR)/scan_shift
 FORCE:
 
 include tools/views.mk
+
+# The faster grade takes bfr's place, so its abstract must keep bfr's committed footprint, pins and pin
+# positions; the check must fail on a copy with one pin moved by 0.144 um.
+FOOTPRINT_REFERENCE = views/bfr_top.lef
+FOOTPRINT_REPORT ?= $(LEVEL_RUNS)/abstract_footprint.txt
+FOOTPRINT_BAD_DIR = $(CHECK_DIR)/footprint_bad
+.PHONY: abstract-footprint abstract-footprint-bad
+
+abstract-footprint: $(VIEW_LEF)
+	python3 checks/views/footprint.py $(FOOTPRINT_REFERENCE) $(VIEW_LEF) $(FOOTPRINT_REPORT)
+
+abstract-footprint-bad: $(VIEW_LEF)
+	mkdir -p $(FOOTPRINT_BAD_DIR)
+	python3 tests/faults/move_lef_pin.py $(VIEW_LEF) $(FOOTPRINT_BAD_DIR)/bfr_top.lef pc_axis_tready 0 0.144
+	! python3 checks/views/footprint.py $(FOOTPRINT_REFERENCE) $(FOOTPRINT_BAD_DIR)/bfr_top.lef $(FOOTPRINT_BAD_DIR)/report.txt
+	grep -q '^pin pc_axis_tready: shapes differs$$' $(FOOTPRINT_BAD_DIR)/report.txt
+	grep -q '^footprint: FAIL, 1 differences' $(FOOTPRINT_BAD_DIR)/report.txt

@@ -13,6 +13,17 @@ close $table
 set period [get_property [get_clocks core_clk] period]
 set cycles [expr {$duration / $period}]
 
+# the workload must have run core_clk at the constraints' period, or its activity is another grade's
+if {![dict exists $bits core_clk]} {
+  error "activity: $::env(BFR_ACTIVITY) has no core_clk row"
+}
+set workload_period [expr {2.0 * $duration / [lindex [dict get $bits core_clk] 0]}]
+if {abs($workload_period - $period) > 0.01 * $period} {
+  error [format "activity: the workload ran core_clk at %.2f ps, the constraints give %.2f ps" $workload_period $period]
+}
+puts $::activity_out [format "workload_core_period_ps\t%.2f" $workload_period]
+puts $::activity_out [format "constraint_core_period_ps\t%.2f" $period]
+
 proc annotate {pin toggles high invert} {
   set duty [expr {double($high) / $::duration}]
   if {$invert} {

@@ -6,5 +6,5 @@ set bfr_mode shift
 source [file join [file dirname [info script]] .. constraints bfr_common.sdc]
 
 # Both enables stay at 1 for the whole of shift, so no path starts at them in this mode. Their own
-# 3 ns port delay would otherwise meet the 890 ps bound between mac_clk and core_clk.
+# 3 ns port delay would otherwise meet the crossing bound between mac_clk and core_clk.
 set_false_path -from [get_ports {test_mode scan_en}]

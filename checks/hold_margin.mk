@@ -18,9 +18,9 @@ $(HOLD_DIR)/hold_route.tsv: $(ORFS_RESULTS)/5_1_grt.odb
 $(HOLD_DIR)/hold_route.tsv: HOLD_ODB = 5_1_grt.odb
 $(HOLD_DIR)/hold_final.tsv: $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef
 $(HOLD_DIR)/hold_final.tsv: HOLD_ODB = 6_final.odb
-$(HOLD_DIR)/hold_%.tsv: checks/stage_hold.tcl constraints/bfr_flow.sdc constraints/bfr_common.sdc $(LAYER_RC)
+$(HOLD_DIR)/hold_%.tsv: checks/stage_hold.tcl $(LEVEL_SDC_FILES) $(LAYER_RC)
 	mkdir -p $(@D)
-	BFR_ODB=$(ORFS_RESULTS)/$(HOLD_ODB) BFR_STAGE=$* BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(LAYER_RC) \
+	BFR_ODB=$(ORFS_RESULTS)/$(HOLD_ODB) BFR_STAGE=$* BFR_SDC=$(FLOW_SDC) BFR_LAYER_RC=$(LAYER_RC) \
 	  BFR_SPEF=$(ORFS_RESULTS)/6_final.spef BFR_OUT=$@ TOOL_AIM_TCL=$(TOOL_AIM_TCL) \
 	  $(PNR_RUN) checks/stage_hold.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
@@ -36,7 +36,7 @@ hold-margin: $(HOLD_DIR)/hold_cts.tsv $(HOLD_DIR)/hold_route.tsv $(HOLD_DIR)/hol
 
 # the same derivation over several layouts, each timed from its own stage databases, with the spread
 # measured between them; a layout is named, with its commit, by HOLD_NAME_x and HOLD_COMMIT_x
-HOLD_LAYOUTS ?= release-1.0 release-1.2 bfr bfr-tri
+HOLD_LAYOUTS ?= release-1.0 release-1.2 bfr bfr-tri bfr-fast
 HOLD_LAYOUTS_DIR ?= build/hold_layouts
 HOLD_LAYOUTS_REPORT ?= runs/hold_margin_layouts.txt
 RELEASE_BUILDS ?= build/releases
@@ -52,12 +52,19 @@ HOLD_RESULTS_bfr ?= build/bfr/orfs/results/asap7/bfr/base
 HOLD_NAME_bfr-tri = release 1.4 bfr-tri
 HOLD_COMMIT_bfr-tri ?= $(HOLD_COMMIT_bfr)
 HOLD_RESULTS_bfr-tri ?= build/bfr-tri/orfs/results/asap7/bfr/base
+HOLD_NAME_bfr-fast = release 1.5 bfr-fast
+HOLD_COMMIT_bfr-fast ?= $(HOLD_COMMIT_bfr)
+HOLD_RESULTS_bfr-fast ?= build/bfr-fast/orfs/results/asap7/bfr/base
 # the stage estimates use the wire RC that each layout was laid out with
 flow_layer_rc = $(subst $$(PROJECT_DIR)/,,$(shell python3 flow/config_value.py $(1) LAYER_PARASITICS_FILE))
 HOLD_LAYER_RC_release-1.0 ?= $(LAYER_RC)
 HOLD_LAYER_RC_release-1.2 ?= $(LAYER_RC)
 HOLD_LAYER_RC_bfr ?= $(call flow_layer_rc,flow/config.mk)
 HOLD_LAYER_RC_bfr-tri ?= $(call flow_layer_rc,flow/config_tri.mk)
+HOLD_LAYER_RC_bfr-fast ?= $(call flow_layer_rc,flow/config_fast.mk)
+# each layout is timed with its own level's flow constraints
+HOLD_SDC_bfr-fast = constraints/bfr_fast_flow.sdc
+hold_sdc = $(or $(HOLD_SDC_$(1)),constraints/bfr_flow.sdc)
 HOLD_STAGE_ODB_cts = 4_cts.odb
 HOLD_STAGE_ODB_route = 5_1_grt.odb
 HOLD_STAGE_ODB_final = 6_final.odb
@@ -68,9 +75,9 @@ HOLD_LAYOUT_CORES = 2
 define hold_layout_rule
 $(HOLD_LAYOUTS_DIR)/$(1)/hold_$(2).tsv: NUM_CORES = $(HOLD_LAYOUT_CORES)
 $(HOLD_LAYOUTS_DIR)/$(1)/hold_$(2).tsv: $(HOLD_RESULTS_$(1))/$(HOLD_STAGE_ODB_$(2)) $(HOLD_RESULTS_$(1))/6_final.spef \
-  checks/stage_hold.tcl constraints/bfr_flow.sdc constraints/bfr_common.sdc $(HOLD_LAYER_RC_$(1))
+  checks/stage_hold.tcl $(call hold_sdc,$(1)) constraints/bfr_flow.sdc constraints/bfr_common.sdc $(HOLD_LAYER_RC_$(1))
 	mkdir -p $$(@D)
-	BFR_ODB=$(HOLD_RESULTS_$(1))/$(HOLD_STAGE_ODB_$(2)) BFR_STAGE=$(2) BFR_SDC=constraints/bfr_flow.sdc BFR_LAYER_RC=$(HOLD_LAYER_RC_$(1)) \
+	BFR_ODB=$(HOLD_RESULTS_$(1))/$(HOLD_STAGE_ODB_$(2)) BFR_STAGE=$(2) BFR_SDC=$(call hold_sdc,$(1)) BFR_LAYER_RC=$(HOLD_LAYER_RC_$(1)) \
 	  BFR_SPEF=$(HOLD_RESULTS_$(1))/6_final.spef BFR_OUT=$$@ TOOL_AIM_TCL=$(TOOL_AIM_TCL) \
 	  $$(PNR_RUN) checks/stage_hold.tcl > $$(@:.tsv=.log) 2>&1 || (tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1)
 endef

@@ -1,10 +1,18 @@
+# level clocks
+# The faster grade's mode files set its core period before they source this file.
+if {![info exists bfr_core_period]} {
+  set bfr_core_period 892.857
+}
+# one core period, rounded down to 10 ps
+set crossing_bound [expr {10 * int($bfr_core_period / 10)}]
+
 if {$bfr_mode eq "shift"} {
   set core_period 10000.0
   set mac_period 10000.0
   set reg_divide 1
   set reg_edges {1 2 3}
 } else {
-  set core_period 892.857
+  set core_period $bfr_core_period
   set mac_period 1562.5
   set reg_divide 2
   set reg_edges {1 2 5}
@@ -120,9 +128,9 @@ if {$bfr_mode eq "shift"} {
 # mac_clk is asynchronous to core_clk. Gray pointers and the reset handshake pass two-stage
 # synchronizers, and a FIFO word is read only after its pointer has passed them. The bound keeps
 # each crossing within one core period, so that a Gray pointer never shows two changes at once.
-set_max_delay -ignore_clock_latency 890 -from [get_clocks mac_clk] -to [get_clocks {core_clk reg_clk}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks mac_clk] -to [get_clocks {core_clk reg_clk}]
 # the same bound for the read pointer and the reset acknowledge going back to mac_clk
-set_max_delay -ignore_clock_latency 890 -from [get_clocks {core_clk reg_clk}] -to [get_clocks mac_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks {core_clk reg_clk}] -to [get_clocks mac_clk]
 # hold has no meaning between asynchronous clocks, and the maximum delays above keep the bound
 set_false_path -hold -from [get_clocks mac_clk] -to [get_clocks {core_clk reg_clk}]
 # the same for the way back to mac_clk

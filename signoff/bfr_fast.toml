@@ -1,0 +1,73 @@
+include = "signoff/bfr_fast.limits.toml"
+name = "bfr-fast"
+design = "design_fast.json"
+
+[files]
+synth = "build/bfr-fast/synth/bfr_top.v"
+def = "build/bfr-fast/final/bfr_top.def"
+gds = "build/bfr-fast/final/bfr_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfr_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfr_fast_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[extra_bench]]
+top = "bfr_report_delay_tb"
+files = ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x64.sv", "tb_extra/bfr_report_delay_tb.sv"]
+plusargs = ["+reg_phase=0 +period_ns=0.78125", "+reg_phase=1 +period_ns=0.78125"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fb_ingress.u_fifo.rd_ack", "u_fb_ingress.u_fifo.rd_gray", "u_fb_ingress.u_fifo.wr_gray", "u_fb_ingress.u_fifo.wr_state[2]"]
+reason = "Gray pointers of the feedback FIFO and the request and acknowledge of its reset handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fb_ingress.u_fifo.g_entry[*].beat"]
+to = ["u_fb_ingress.u_fifo.rd_data"]
+reason = "FIFO words, read only once the write pointer that covers them has passed its synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_rresp"]
+reason = "the register port answers every read with OKAY, as the interface gives it"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wstrb[0]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "byte-address bits 1:0 and the write strobes are ignored by the interface (full-word writes), and no register field above bit 5 is writable"
+
+[[rebuilt]]
+committed = "views/bfr-fast/bfr_top.lef"
+built = "build/bfr-fast/views/bfr_top.lef"
+
+[[rebuilt]]
+committed = "views/bfr-fast/bfr_top_*.lib"
+built = "build/bfr-fast/views/bfr_top_*.lib"
+
+# the faster grade takes the single-radio block's place, so it keeps release 1.1's outline, pins and pin order
+[frozen]
+start = "signoff/bfr_release11_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "power_mw"
+max = 65
