@@ -15,6 +15,12 @@ proc worst_slacks {} {
 
 define_process_corner -ext_model_index 0 X
 extract_corners 5_2_eco_before
+
+# leakage recovery on extracted wires, for a level that asks for it
+if {[info exists ::env(BFR_ROUTED_RECOVERY_MARGIN)] && $::env(BFR_ROUTED_RECOVERY_MARGIN) ne ""} {
+  source [file join [file dirname [info script]] recovery.tcl]
+  recover_leakage eco $::env(BFR_ROUTED_RECOVERY_MARGIN)
+}
 lassign [worst_slacks] setup hold_slow hold_fast
 puts [format "eco: before, setup %.2f ps at slow, hold %.2f ps at slow and %.2f ps at fast" $setup $hold_slow $hold_fast]
 report_tns -digits 2
