@@ -90,3 +90,23 @@ hold-margin-layouts: $(HOLD_LAYOUT_TABLES) checks/hold_margin_layouts.py checks/
 	  $(HOLD_LAYOUTS_DIR)/hold_margin_layouts.tsv \
 	  $(foreach layout,$(HOLD_LAYOUTS),'$(HOLD_NAME_$(layout))' '$(HOLD_COMMIT_$(layout))' $(HOLD_RESULTS_$(layout)) \
 	  $(HOLD_LAYOUTS_DIR)/$(layout) $(HOLD_LAYER_RC_$(layout)))
+
+# the routed gain of each SRAM clock lead over the tree stage's estimate, over the layouts that hang
+# the macro clock gates (release 1.2 on), against the tree stage's guard and the routed target
+LEAD_LAYOUTS ?= release-1.2 bfr bfr-tri bfr-fast
+LEAD_REPORT ?= runs/macro_lead_gain.txt
+LEAD_TABLE_release-1.2 = $(HOLD_LAYOUTS_DIR)/release-1.2/macro_clock_FF.tsv
+LEAD_TABLE_bfr = runs/macro_clock_FF.tsv
+LEAD_TABLE_bfr-tri = runs/bfr-tri/macro_clock_FF.tsv
+LEAD_TABLE_bfr-fast = runs/bfr-fast/macro_clock_FF.tsv
+LEAD_GUARD_PS = $(shell python3 flow/config_value.py flow/config.mk BFR_MACRO_CLOCK_LEAD_MIN)
+.PHONY: macro-lead-gain
+
+$(HOLD_LAYOUTS_DIR)/release-1.2/macro_clock_FF.tsv:
+	mkdir -p $(@D)
+	git show $(HOLD_COMMIT_release-1.2):runs/macro_clock_FF.tsv > $@
+
+macro-lead-gain: $(foreach layout,$(LEAD_LAYOUTS),$(LEAD_TABLE_$(layout))) checks/macro_lead_gain.py
+	python3 checks/macro_lead_gain.py $(MACRO_LEAD_MIN_PS) $(LEAD_GUARD_PS) $(LEAD_REPORT) \
+	  $(foreach layout,$(LEAD_LAYOUTS),'$(HOLD_NAME_$(layout))' $(subst /results/,/logs/,$(HOLD_RESULTS_$(layout)))/4_1_cts.log \
+	  $(LEAD_TABLE_$(layout)))

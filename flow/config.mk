@@ -58,9 +58,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # lead of each SRAM clock pin over its earliest input register at the fast corner, in ps
 export BFR_MACRO_CLOCK_LEAD = 45
-# The routed lead came out 8.2 to 13.4 ps over the tree stage's estimate on the twelve banks of
-# release 1.2, so the tree stage accepts 24 ps against the routed target of 30 (make clock-report).
-export BFR_MACRO_CLOCK_LEAD_MIN = 24
+# The routed lead came out 4.5 to 13.4 ps over the tree stage's estimate on the 48 banks of release
+# 1.2, both levels of release 1.4 and bfr-fast, so the tree stage accepts 25.5 ps against the routed
+# target of 30 (make macro-lead-gain); make clock-report holds every routed lead to that target.
+export BFR_MACRO_CLOCK_LEAD_MIN = 25.5
 export BFR_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # Endpoints that the repair at global route decides lose at most 2.3 ps into the routed design, and the
 # timing already holds the neighbours' share, so hold repair aims 5 ps above zero (make hold-margin).
