@@ -9,3 +9,7 @@ export BFR_SDC_FILE = $(SDC_FILE)
 # stage recovers again on extracted wires, with the flow's crosstalk aim, and keeps 10 ps at every
 # endpoint: sign-off extracts with the same rules, so only that aim's neighbours differ from it.
 export BFR_ROUTED_RECOVERY_MARGIN = 10
+# Unbounded, that recovery took up to 37.1 ps from an endpoint between global route and the routed
+# design, over the 25 ps margin of that stage, where routing alone lost 9.7 ps. Each endpoint may lose
+# at most 10 ps to it, so the stage stays within its margin.
+export BFR_ROUTED_RECOVERY_LOSS = 10

@@ -19,7 +19,9 @@ extract_corners 5_2_eco_before
 # leakage recovery on extracted wires, for a level that asks for it
 if {[info exists ::env(BFR_ROUTED_RECOVERY_MARGIN)] && $::env(BFR_ROUTED_RECOVERY_MARGIN) ne ""} {
   source [file join [file dirname [info script]] recovery.tcl]
-  recover_leakage eco $::env(BFR_ROUTED_RECOVERY_MARGIN)
+  # every endpoint under 200 ps also loses at most BFR_ROUTED_RECOVERY_LOSS, so the stage stays
+  # within its margin from global route
+  recover_leakage eco $::env(BFR_ROUTED_RECOVERY_MARGIN) $::env(BFR_ROUTED_RECOVERY_LOSS) 200
 }
 lassign [worst_slacks] setup hold_slow hold_fast
 puts [format "eco: before, setup %.2f ps at slow, hold %.2f ps at slow and %.2f ps at fast" $setup $hold_slow $hold_fast]

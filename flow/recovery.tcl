@@ -70,12 +70,15 @@ proc endpoint_slacks {limit} {
   return $slacks
 }
 
-proc recover_leakage {stage margin} {
+proc recover_leakage {stage margin {loss {}} {reference_limit {}}} {
   set held [clock_cells]
   puts "$stage: threshold voltages before recovery [threshold_counts], [dict size $held] clock cells held"
   puts [format "$stage: before recovery, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
   # endpoints already under the margin before recovery keep the slack they had (path slacks in seconds)
   set before [endpoint_slacks $margin]
+  if {$loss ne ""} {
+    set reference [endpoint_slacks $reference_limit]
+  }
 
   # Cells are taken from the largest slack down, one step at a time, and a step stays only while every
   # path through the cell keeps the margin. Each step is timed on its own.
@@ -95,13 +98,15 @@ proc recover_leakage {stage margin} {
   set steps 0
   set refused 0
   foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-    set inst [lindex $candidate 0]
+    lassign $candidate inst start
     set cell [get_cells [$inst getName]]
     set name [get_full_name $cell]
-    while {[set slower [slower_master [$inst getMaster]]] ne "NULL" && [cell_slack $inst] >= $margin} {
+    # with a bound on the loss, a cell's worst path also keeps its slack before recovery less the bound
+    set floor [expr {$loss eq "" ? $margin : max($margin, $start - $loss)}]
+    while {[set slower [slower_master [$inst getMaster]]] ne "NULL" && [cell_slack $inst] >= $floor} {
       set master [[$inst getMaster] getName]
       replace_cell $cell [$slower getName]
-      if {[cell_slack $inst] < $margin} {
+      if {[cell_slack $inst] < $floor} {
         replace_cell $cell $master
         incr refused
         break
@@ -143,6 +148,44 @@ proc recover_leakage {stage margin} {
     incr taken_back $undone
     if {!$undone} {
       break
+    }
+  }
+
+  # with a bound on the loss, moves on a path whose endpoint, among those under the reference limit before
+  # recovery, lost more than the bound are taken back too
+  if {$loss ne ""} {
+    for {set round 0} {$round < 20} {incr round} {
+      set undone 0
+      dict for {endpoint slack} $reference {
+        set pin [get_pins -quiet $endpoint]
+        if {$pin eq ""} {
+          set pin [get_ports $endpoint]
+        }
+        if {[get_property $pin slack_max] >= $slack * 1e12 - $loss - 0.5} {
+          continue
+        }
+        foreach end [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+          foreach path_pin [[$end path] pins] {
+            set cells [get_cells -quiet -of_objects $path_pin]
+            if {[get_property $path_pin direction] eq "output"} {
+              set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet -of_objects $path_pin]]]
+            }
+            foreach cell $cells {
+              set name [get_full_name $cell]
+              if {[dict exists $moved $name]} {
+                lassign [dict get $moved $name] inst_name master_name
+                replace_cell [get_cells $inst_name] $master_name
+                dict unset moved $name
+                incr undone
+              }
+            }
+          }
+        }
+      }
+      incr taken_back $undone
+      if {!$undone} {
+        break
+      }
     }
   }
   puts [format "$stage: recovery moved %d cells, took %d back, worst setup %.1f ps" $count $taken_back [worst_slack -max]]
