@@ -213,10 +213,18 @@ wire-load:
 	python3 checks/wire_load/fit_wire_load.py $(WIRE_LOAD_DIR)/placed_nets.tsv $(WIRE_LOAD) $(WIRE_LOAD_REPORT)
 
 # slack that the worst 500 endpoints lose from each stage into the next, against the stage margins
+ifeq ($(LEVEL),bfr-fast)
+# the faster grade's own, from its layouts and never above bfr's (flow manual, section Stage margins)
+SYNTH_MARGIN_PS = 5
+PLACE_MARGIN_PS = 15
+CTS_MARGIN_PS = 35
+GLOBAL_ROUTE_MARGIN_PS = 25
+else
 SYNTH_MARGIN_PS = 55
 PLACE_MARGIN_PS = 60
 CTS_MARGIN_PS = 35
 GLOBAL_ROUTE_MARGIN_PS = 25
+endif
 STAGES = synth place cts route final
 STAGE_PAIRS = synth:place:$(SYNTH_MARGIN_PS) place:cts:$(PLACE_MARGIN_PS) cts:route:$(CTS_MARGIN_PS) route:final:$(GLOBAL_ROUTE_MARGIN_PS)
 MARGINS_REPORT ?= $(BUILD)/stage_margins.txt
@@ -348,7 +356,8 @@ own-verdict:
 	mkdir -p $(OWN_DIR)
 	rm -f $(OWN_DIR)/status.tsv
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory SCAN_DEF=$(FINAL_DEF) PIN_ORDER_DEF=$(FINAL_DEF) $$check > $(OWN_DIR)/$$check.log 2>&1; \
+	  $(MAKE) --no-print-directory SCAN_DEF=$(FINAL_DEF) PIN_ORDER_DEF=$(FINAL_DEF) MARGINS_REPORT=$(LEVEL_RUNS)/stage_margins.txt \
+	    $$check > $(OWN_DIR)/$$check.log 2>&1; \
 	  echo "$(OWN_PREFIX)$$check	$$?" >> $(OWN_DIR)/status.tsv; \
 	done
 	python3 checks/own_verdict.py $(OWN_DIR)/status.tsv $(OWN_OPEN_ITEMS) '$(OWN_KEYS)'

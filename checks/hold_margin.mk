@@ -1,8 +1,9 @@
 # hold slack lost from the repairing stages into the routed design, against the repair's hold margin
 HOLD_SLACK_MARGIN ?= $(shell python3 flow/config_value.py $(FLOW_CONFIG) HOLD_SLACK_MARGIN)
 # endpoints that a repair decides, and the largest difference of the loss between the layouts measured
+# (1.07 ps over releases 1.0, 1.2, both levels of 1.4 and bfr-fast, make hold-margin-layouts)
 HOLD_NEAR_PS = 30
-HOLD_SPREAD_PS = 1.0
+HOLD_SPREAD_PS = 1.1
 HOLD_DIR = $(BUILD)/hold
 HOLD_REPORT ?= $(BUILD)/hold_margin.txt
 HOLD_LAYOUT ?= the current build
