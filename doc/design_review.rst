@@ -456,3 +456,84 @@ record is run 026 and its record run is run 027.
      - ``make base-digest-check`` at both levels in ``make signoff``, run 027;
        ``make base-digest-bad``, which fails on one cell moved by one site
        on each level's database, among the own checks of run 027
+
+Release 1.5 (faster grade ``bfr-fast`` at 1.28 GHz)
+---------------------------------------------------
+
+The review of release 1.5's plan, against the requirements and the whole plan,
+found G1 to G5. It recomputed the segment time (18.9 us), the time left on
+register-port and precoder paths (645 and 394 ps), the power estimate
+(62.1 mW), the leakage of each 1% of SLVT cells (0.024 mW) and the reset
+handshake's length in MAC cycles, and found them sound. The timing of
+release 1.4's database at the faster clocks is run 030, and the layouts of
+``bfr-fast`` are run 031.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan took the deficit from the worst slack without crosstalk
+       (+52.8 ps) and put it at about 60 ps. Setup with crosstalk, where
+       ``bfr`` keeps +28.4 ps, lacks 83 ps at 781.25 ps, every endpoint under
+       +111.6 ps fails, and ``pc_axis_tready`` into the egress, with about
+       438 ps used after its 360 ps budget against 394 ps left, fails by
+       44 ps before crosstalk.
+     - high
+     - Release 1.4's routed ``bfr`` is timed at the faster clocks with
+       crosstalk before any layout, its failing paths are grouped by unit,
+       depth and cause, and the RTL changes only where sizing, threshold
+       voltage and placement at the faster clock cannot close a group.
+     - run 030 (1,413 endpoints, worst -134.0 ps, grouped); run 031, whose
+       layout at 781.25 ps meets all of them with crosstalk, so the RTL
+       stays as release 1.4's
+   * - G2
+     - The plan closed timing with SLVT cells up to the cap of 28%. At 28%
+       the standby leakage is about 0.83 mW against the target of 0.50 mW,
+       which allows only about 14% SLVT, fewer with upsized cells.
+     - high
+     - The specification states that the leakage target binds first. The
+       flow recovers leakage at the tree stage and again on the routed,
+       extracted design, keeping 10 ps at every endpoint.
+     - ``make LEVEL=bfr-fast standby-leakage`` and ``slvt-routed`` among the
+       level's own checks; run 031 (first layout 0.504 mW at 13.7% SLVT,
+       before the routed recovery)
+   * - G3
+     - Sign-off's power comes from the workload, which drives core_clk at
+       892.857 ps unless told otherwise, so ``bfr-fast``'s power would come
+       from 1.12 GHz activity and the cycle count would never see the 2:1
+       ratio of core to MAC clock.
+     - medium
+     - ``bfr-fast`` has its own design description (core_clk 781.25 ps),
+       whose period every bench run of the level drives, and its own
+       constraint mode files. The project's power analysis reads the
+       workload's core period from its clock's toggles, names it beside the
+       constraints' period, and stops if they differ.
+     - sign-off's bench and power at the level; ``make LEVEL=bfr-fast
+       power-period-bad``, which fails on a workload run at 892.857 ps
+   * - G4
+     - The plan called the grade a drop-in that differs only in timing
+       models and clocks, while it draws more power, may leak 52% more and
+       needs a 640 MHz register bus, and it raised utilization to at most
+       57%, a relaxation of the specification's 53%.
+     - medium
+     - Utilization stays 53 +/- 1% in the fixed outline. The integration
+       notes give the SoC's changes: clocks, register bus, reset lengths in
+       nanoseconds, power, standby leakage and IR drop.
+     - ``make LEVEL=bfr-fast utilization``; ``abstract-footprint`` and its
+       moved-pin fault; integration notes, section Faster grade
+   * - G5
+     - An RTL change for speed would go into the shared RTL, so ``bfr`` and
+       ``bfr-tri`` would get new masks, while the plan said they stay as
+       released in 1.4.
+     - medium
+     - The RTL changes were to be decided from run 030 before any layout.
+       None was needed, so the RTL is frozen as release 1.4's and the layouts
+       of ``bfr`` and ``bfr-tri`` are rebuilt unchanged.
+     - ``make base-digest-check`` of ``bfr`` and ``bfr-tri`` in ``make
+       signoff``, against release 1.4's digests

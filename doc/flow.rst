@@ -32,8 +32,9 @@ The build needs ``FLOW_HOME`` set, the four tools and ``signoff`` on the path,
    make finish
    make final
 
-One synthesized netlist is laid out as two sign-off levels, chosen by
-``LEVEL`` on every target of the layout, the checks and the views.
+One RTL is laid out as three sign-off levels, chosen by ``LEVEL`` on every
+target of the layout, the checks and the views. ``bfr`` and ``bfr-tri`` share
+one synthesis at 1.12 GHz, and ``bfr-fast`` has its own at 1.28 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -54,26 +55,35 @@ One synthesized netlist is laid out as two sign-off levels, chosen by
      - ``signoff/bfr_tri.toml`` (name ``bfr-tri``, limits
        ``bfr_tri.limits.toml``), reports in ``runs/bfr-tri/``, views in
        ``views/bfr-tri/``
+   * - ``bfr-fast``, the faster grade of the single-radio block
+     - ``build/bfr-fast``
+     - ``flow/config_fast.mk``, which includes ``config.mk`` and changes only
+       the constraints and the routed leakage recovery
+     - ``signoff/bfr_fast.toml`` (name ``bfr-fast``, limits
+       ``bfr_fast.limits.toml``, design description ``design_fast.json``),
+       reports in ``runs/bfr-fast/``, views in ``views/bfr-fast/``
 
-The technology set-up and synthesis always write ``build/bfr/tech`` and
-``build/bfr/synth``, so ``make LEVEL=bfr-tri place`` lays out the same netlist
-as ``make place``. The pictures of ``bfr-tri`` take the prefix ``tri_`` in
-``doc/images``.
+The technology set-up and synthesis of ``bfr`` and ``bfr-tri`` write
+``build/bfr/tech`` and ``build/bfr/synth``, so ``make LEVEL=bfr-tri place``
+lays out the same netlist as ``make place``. ``bfr-fast`` writes its own in
+``build/bfr-fast``. The pictures of ``bfr-tri`` take the prefix ``tri_`` in
+``doc/images``, and those of ``bfr-fast`` the prefix ``fast_``.
 
 ``make final`` copies the routed database, GDS, netlist, SPEF, SDC and scan
 chain files into the level's ``final`` folder (``build/bfr/final``). These
 steps took about 5 minutes for ``bfr`` in run 013. ``make views`` then builds
 the hand-off views (views document).
 
-``make signoff`` runs outside CI. It builds the technology set-up and the
-synthesis once, then both levels side by side (``make signoff-bfr`` and
-``make signoff-bfr-tri``, each logged in ``build/signoff-<level>.log``). For
+``make signoff`` runs outside CI. It builds the technology set-up and both
+syntheses, then the three levels side by side (``make signoff-bfr``,
+``signoff-bfr-tri`` and ``signoff-bfr-fast``, each logged in
+``build/signoff-<level>.log``). For
 each level it places, routes and finishes the layout, builds the abstract and
 timing models that sign-off compares, runs ``signoff run`` with the level's
 configuration into ``build/signoff/<level>``, and then the level's own checks
 (``make own-verdict``). The own checks are judged against ``signoff/pending``,
-where the open items of ``bfr-tri`` carry the key prefix ``tri-`` and those of
-``bfr`` none. Each level's own checks include its base-layer digest check
+where the open items of ``bfr-tri`` carry the key prefix ``tri-``, those of
+``bfr-fast`` the prefix ``fast-`` and those of ``bfr`` none. Each level's own checks include its base-layer digest check
 (see Base-layer digests). The four-state simulation and the unit proofs read
 the RTL alone, which both levels share, so they run with ``bfr``'s checks
 only. ``SIGNOFF_FLAGS=--record`` writes the run's figures to
@@ -453,6 +463,38 @@ For ``bfr-tri`` this gave 159.30 um square, and the figures are those of the
 specification (section Outline of bfr-tri). The outline does not change after
 that.
 
+Faster grade
+~~~~~~~~~~~~
+
+``flow/config_fast.mk`` includes ``flow/config.mk`` and changes two things:
+the constraints (``constraints/bfr_fast_flow.sdc``, which sets the core period
+to 781.25 ps before the shared constraints) and a second leakage recovery on
+the routed design. Outline, pins, macros, power grid, spare groups, layers
+and every repair margin are ``bfr``'s, and the layout runs on 5 threads.
+``make LEVEL=bfr-fast synth`` synthesizes the shared RTL at 781.25 ps from
+``design_fast.json``. Synthesis estimated the faster netlist 81 ps short with
+ideal clocks and 4 ps short with the tree (48,938 cells, against 48,290 cells
+and 31 ps for ``bfr``), and placement with repair left +3.7 ps at 11.7% SLVT.
+
+The tree stage recovers leakage as for ``bfr``, keeping 35 ps at every
+endpoint on estimated wires. On the first routed layout that left 13.7% SLVT
+and 0.504 mW of standby leakage against the target of 0.50 mW, while 5,750
+of the 7,763 SLVT cells had 40 ps or more on extracted wires. The ECO stage
+therefore runs the same recovery again on the routed and extracted design
+(``flow/recovery.tcl``, called from ``flow/eco.tcl``), with two bounds:
+
+- every endpoint keeps 10 ps under the flow's crosstalk aim
+  (``BFR_ROUTED_RECOVERY_MARGIN``), since sign-off extracts with the same
+  rules;
+- every endpoint under 200 ps loses at most 10 ps to the recovery
+  (``BFR_ROUTED_RECOVERY_LOSS``). Unbounded, the recovery took 37.1 ps from
+  an endpoint between global route and the routed design, over that stage's
+  25 ps margin, where routing alone lost 9.7 ps.
+
+A swap between threshold voltages keeps the cell's footprint and pins, so
+the routed wires stay and only the GDS is new. Cells of the clock network are
+never swapped, so the macro clock schedule stays as the tree stage built it.
+
 Placement and scan
 ~~~~~~~~~~~~~~~~~~
 
@@ -554,10 +596,13 @@ delay from trunk to pin is first taken as 30 ps plus 0.4 ps a micron and then
 fitted to what was measured, and a gate that lands short of its lead is hung
 again, up to four rounds. The hook stops if a macro pin is not behind its
 gate or leads its input registers by less than ``BFR_MACRO_CLOCK_LEAD_MIN``
-(24 ps) at the fast corner. The guard is below the routed target of 30 ps
-(``make clock-report``), because the routed lead of release 1.2 came out 8.2
-to 13.4 ps over the tree stage's estimate on all twelve banks, so a lead of
-24 ps at the tree stage would have routed to at least 32 ps there. The input
+(25.5 ps) at the fast corner. The guard is below the routed target of 30 ps
+(``make clock-report``), because the routed lead comes out over the tree
+stage's estimate: by 8.2 to 13.4 ps on the twelve banks of release 1.2, and
+by 4.5 to 13.4 ps on the 48 banks of release 1.2, both levels of release 1.4
+and ``bfr-fast`` (``make macro-lead-gain``, ``runs/macro_lead_gain.txt``). A
+lead of 25.5 ps at the tree stage routes to at least 30 ps at the least gain
+seen, and ``make clock-report`` holds every routed lead to 30 ps. The input
 paths of a macro are one register and a wire, so they pay the lead in setup,
 and the read paths gain it. In the layout of release 1.2 every gate hangs on
 the clock root net, which is the only trunk net early enough, and the leads after the tree are 35.7 to 54.0 ps at the fast
@@ -640,8 +685,9 @@ Each layout is named by ``HOLD_LAYOUTS`` with its stage databases
 (``runs/hold_margin_layouts.txt``) gives each layout's commit and the SHA-256
 of its final DEF. The spread is measured there, as the difference between the
 largest and the least worst loss of the layouts. ``make hold-margin`` on one
-layout takes 1 ps for it (``HOLD_SPREAD_PS``). Both rules fail when the derived
-margin exceeds ``HOLD_SLACK_MARGIN``. Over four layouts:
+layout takes 1.1 ps for it (``HOLD_SPREAD_PS``), the spread measured over the
+five layouts below. Both rules fail when the derived margin exceeds
+``HOLD_SLACK_MARGIN``. Over five layouts:
 
 .. list-table::
    :header-rows: 1
@@ -661,12 +707,15 @@ margin exceeds ``HOLD_SLACK_MARGIN``. Over four layouts:
    * - release 1.4 ``bfr-tri`` (2177449, run 026, its own RC fit)
      - 13,841
      - 1.62 ps
+   * - release 1.5 ``bfr-fast`` (61b228a, run 031)
+     - 14,215
+     - 1.15 ps
 
 No endpoint loses hold at SS at global route in any of them. The loss spreads
-by 1.05 ps between layouts (release 1.0 against release 1.2), a little over
-the 1 ps that a single layout's derivation assumes. With the largest loss of
-2.22 ps that stands for 3.27 ps, which rounds up to 5 ps, so the configured
-5 ps still holds, with 1.73 ps to spare. A further layout can lose more: of
+by 1.07 ps between layouts (release 1.0 against ``bfr-fast``), against 1.05 ps
+over the first four, so a single layout's derivation now takes 1.1 ps. With
+the largest loss of 2.22 ps that stands for 3.29 ps, which rounds up to 5 ps,
+so the configured 5 ps still holds, with 1.71 ps to spare. A further layout can lose more: of
 three layouts of ``bfr`` timed on the way to run 026, one lost 3.50 ps, and
 beside releases 1.0 and 1.2 it gave a spread of 2.33 ps and a derived margin of
 10 ps (run record of the hold margin).
@@ -1160,6 +1209,38 @@ where repair closes the 56.5 ps that it misses. Run 009 lost 127.3 ps from
 synthesis, timed without wires, and 45.0 ps from the clock tree, both over the
 first estimates of 120 and 35 ps. No run measured since the wire load and the
 repair that keeps threshold voltages at global route has lost as much.
+
+The faster grade has margins of its own, derived by the same rule from its
+three layouts of run 031, which are one layout up to global route and differ
+only in the routed recovery: the worst loss plus the spread of 11.5 ps,
+rounded up to a multiple of 5 ps, at least 5 ps, and never above ``bfr``'s
+margin, so that its budgets are at least as tight. The unbounded routed
+recovery of the second layout (37.1 ps from global route) is listed but not
+counted, since the loss bound removed its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of ``bfr-fast`` (run 031)
+     - Worst loss
+     - Rule
+     - Margin
+   * - synthesis
+     - -22.6 ps
+     - 5 ps (floor)
+     - 5 ps
+   * - placement
+     - 0.2 ps
+     - 15 ps
+     - 15 ps
+   * - clock tree
+     - 22.5 ps
+     - 35 ps
+     - 35 ps
+   * - global route
+     - 9.7 ps (no routed recovery), 18.7 ps (recovery bounded at 10 ps)
+     - 35 ps, held to the first estimate of 30 ps
+     - 25 ps (``bfr``'s)
 
 Settings that differ from the stock flow
 ----------------------------------------

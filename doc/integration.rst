@@ -1037,6 +1037,56 @@ The drops of the levels add, as for ``bfr`` (see Supply): the top's share of
 the chip's IR budget is that budget less the block's 3%, measured from the
 top's supply sources to each instance's M9 straps.
 
+Release 1.5: faster grade
+-------------------------
+
+``bfr-fast`` replaces ``bfr`` on the single-radio chip where the chip runs the
+core at 1.28 GHz. It has ``bfr``'s ports, register map and behaviour (ID
+version 0x03), its outline, pins, pin order, supply pins and keep-out, and its
+abstract's footprint and pin rectangles equal ``bfr``'s (``make LEVEL=bfr-fast
+abstract-footprint``). The top's floorplan and wiring therefore stay, and its
+clocks, register bus and budgets change as below. The figures are those of
+the record run of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - What the SoC supplies or budgets
+     - ``bfr``
+     - ``bfr-fast``
+   * - ``core_clk``
+     - 1.12 GHz (892.857 ps)
+     - 1.28 GHz (781.25 ps)
+   * - register bus, clocked on the core_clk edges at which reg_clk rises
+     - 560 MHz
+     - 640 MHz
+   * - ``mac_clk``
+     - 640 MHz, asynchronous
+     - 640 MHz, asynchronous
+   * - ``core_rst_n`` low for at least 4 core_clk cycles
+     - 3.571 ns
+     - 3.125 ns
+   * - ``reg_rst_n`` low for at least 3 reg_clk cycles (6 core_clk)
+     - 5.357 ns
+     - 4.688 ns
+   * - ``mac_rst_n`` low for at least 4 mac_clk cycles, core_clk running
+     - 6.25 ns
+     - 6.25 ns
+   * - port budgets (precoder 360 ps, MAC stream 700 ps, register port 890 ps,
+       resets and ``irq`` half their clock's period)
+     - as the interface document
+     - the same in ps; the resets' and ``irq``'s half periods are 390.6 ps
+       (core_clk) and 781.25 ps (reg_clk)
+
+Everything else at the ports is as for ``bfr``: ``reg_clk_en`` from a
+core_clk register, high in alternate cycles; the resets from registers of
+their own domains, each shared as ARESETn with its partner; the test ports,
+chains and shift clocking. The scan chain file, timing models, SDC files,
+power summary and every other view are the faster grade's own (``views/bfr-fast``
+holds the committed LEF and Liberty views), and the test program takes the
+chains' order, length and polarity from its scan chain file.
+
 Not analysed
 ------------
 

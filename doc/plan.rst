@@ -460,7 +460,8 @@ for 1,339.3 ps. The constraints give it as edges 1, 2 and 5 of core_clk rather
 than a division by two, which would give it a 50% duty cycle. The only asynchronous
 crossing is the feedback FIFO: Gray pointers and the reset handshake pass
 two-stage synchronizers (``bfr_sync``), and the constraints bound each crossing
-by a maximum delay of 890 ps.
+by a maximum delay of one core period, rounded down to 10 ps (890 ps, and 780 ps
+for the faster grade of release 1.5).
 
 The reset rules seen at the ports are those of the interface document. Inside,
 each reset passes a two-register pipeline of its own clock, and the
@@ -1045,3 +1046,66 @@ derivative's die area. Both levels are held to the targets below.
      - the final database equal to its committed digest
      - the same
      - ``base-digest-check``
+
+Release 1.5
+-----------
+
+Release 1.5 adds a faster grade of the single-radio block, sign-off level
+``bfr-fast``, which runs core_clk at 1.28 GHz, eight times the 160 MHz sample
+rate. It is the same RTL as ``bfr`` and ``bfr-tri``, synthesized at its own
+clock and laid out with ``bfr``'s flow in ``bfr``'s outline, pins and pin
+order, so it takes ``bfr``'s place on the single-radio chip. A segment takes
+the same number of cycles as on ``bfr`` and so 12.5% less time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``bfr``, ``bfr-tri``
+     - ``bfr-fast``
+   * - core_clk
+     - 892.857 ps (1.12 GHz)
+     - 781.25 ps (1.28 GHz)
+   * - reg_clk, core_clk through its gate every other cycle
+     - 1,785.714 ps (560 MHz)
+     - 1,562.5 ps (640 MHz)
+   * - mac_clk, asynchronous
+     - 1,562.5 ps
+     - 1,562.5 ps
+   * - every clock in ``shift``
+     - 10 ns
+     - 10 ns
+   * - crossing bound of the feedback FIFO
+     - 890 ps
+     - 780 ps
+
+reg_clk stays half of core_clk, so the register side's handshakes and the
+reset lengths in cycles are those of ``bfr``. Port budgets, uncertainty,
+derates, the SLVT cap, IR drop, layers and the keep-out are ``bfr``'s. With
+the 890 ps register-port budget, 645 ps remain inside the block on each
+register-port path, and with the 360 ps precoder budget 394 ps remain on each
+egress output and on ``pc_axis_tready``.
+
+The RTL is release 1.4's. Release 1.4's routed ``bfr``, timed at the faster
+clocks with crosstalk at SS, missed setup by up to 134 ps on 1,413 endpoints
+(run 030): the register port into the refused-replay counter, ``tready`` into
+the egress, the butterfly and decoder multiplies and the phase aligner. The
+shared RTL synthesized at 781.25 ps and laid out with ``bfr``'s flow met every
+one of them with crosstalk (run 031), so none needed a change of the RTL, and
+``bfr`` and ``bfr-tri`` keep their release 1.4 layouts.
+
+Each level has its own constraint mode files, which set the core period before
+the shared constraints (``constraints/bfr_fast_func.sdc``, ``_shift`` and
+``_flow``), and its own design description, whose core period every bench run
+of the level drives (``design_fast.json``). The workload that gives the power
+of ``bfr-fast`` therefore runs at 781.25 ps with mac_clk at 1,562.5 ps, and the
+power analysis stops unless the workload's core period equals the
+constraints'.
+
+Two targets bind before the specification's caps. Standby leakage at SS may
+reach 0.50 mW, which allows about 14% SLVT cells at 46 nW each against 2 nW for
+RVT, fewer with upsized cells; and utilization stays 53 +/- 1% in the fixed
+outline, about 268 um2 of cells more than ``bfr``'s. The flow therefore
+recovers leakage twice, at the tree stage as for ``bfr`` and again on the routed
+and extracted design (flow manual, section Faster grade).
+
