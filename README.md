@@ -6,11 +6,12 @@ access point. From one 802.11 compressed beamforming report that the MAC sends
 the matrices, aligns their phase from tone to tone, interpolates them to all
 1,024 tones through a 32-tap delay profile, and keeps four slots of profiles
 that are replayed to the precoder on request. The block is flat on ASAP7 with
-twelve SRAM macros and runs at 1.12 GHz. From release 1.4 one RTL is laid out
-at two sign-off levels: `bfr`, the single-radio block, and `bfr-tri`, the
-tri-band derivative in a square outline.
+twelve SRAM macros. One RTL is laid out at three sign-off levels: `bfr`, the
+single-radio block at 1.12 GHz, `bfr-tri`, the tri-band derivative in a
+square outline at 1.12 GHz, and, from release 1.5, `bfr-fast`, the
+single-radio block's faster grade at 1.28 GHz in `bfr`'s outline and pins.
 
-![Routed bfr-tri of release 1.4, run 026](doc/images/tri_final.png)
+![Routed bfr-fast, run 031](doc/images/fast_final.png)
 
 ## Releases
 
@@ -21,15 +22,41 @@ tri-band derivative in a square outline.
 | 1.2 | 80bbef6 | run 020, power recovery, new layout | 021, 022 | `git checkout 80bbef6 && make signoff` |
 | 1.3 | 9b1c87f | run 023, ECO 2 (stored slot) on release 1.2, metal only | 024, 025 | `git checkout 9b1c87f && make signoff` |
 | 1.4 | 8b72b3b | run 026, `bfr` and `bfr-tri` from one synthesis | 027, 028 | `git checkout 8b72b3b && make signoff` |
+| 1.4.1 | 973a9b4 | release 1.4's layouts, with the spare list's empty-set fix (3cb5803) and the faster grade's locked limits | 029 | `git checkout 973a9b4 && make signoff` |
 
-Release 1.4.1 is release 1.4's design with the spare list's empty-set fix
-(3cb5803) and the locked limits of the faster grade `bfr-fast` copied in. It
-changes no layout, and run 029 rebuilds it from a clean checkout.
+Release 1.5 is in progress: `bfr-fast` is laid out (run 031), and its record
+and release runs are still to come.
 
 No release is signed off. A design is signed off only when one `make signoff`
 gives SIGNOFF PASS at every level and the project's own checks pass.
 `signoff` gives SIGNOFF PASS for every release and, at release 1.4, for both levels, but the project's own correlation checks miss their target at both levels (see Status), so the blocks go to integration as not signed off. The targets, figures, runs and weaknesses of releases 1.0 to
 1.3 are kept in the release history.
+
+## Release 1.5
+
+Release 1.5 adds `bfr-fast`: core_clk at 781.25 ps (1.28 GHz), reg_clk at
+1,562.5 ps, mac_clk and shift as `bfr`'s, in `bfr`'s outline, pins and pin
+order, so that it takes `bfr`'s place on the single-radio chip. Release 1.4's
+routed `bfr`, timed at those clocks with crosstalk, missed setup by up to
+134 ps on 1,413 endpoints (run 030); the shared RTL synthesized and laid out
+at the faster clock met them all, so the RTL is release 1.4's, and `bfr` and
+`bfr-tri` rebuild release 1.4's layouts unchanged (same final DEFs and
+base-layer digests, run 031). The figures of `bfr-fast` below are from its
+layout of record in run 031 (scripts of commit 61b228a), timed and analysed
+by the project's own checks; sign-off as a whole has not yet run on it.
+
+| Target | Goal | `bfr-fast` (run 031) |
+|---|---|---|
+| Clocks | core_clk 781.25 ps, reg_clk 1,562.5 ps, mac_clk 1,562.5 ps, shift 10 ns | constraints and design description of the level; every bench run drives 781.25 ps |
+| Outline, pins, utilization | `bfr`'s outline, pins and pin order, 53 +/- 1% | `bfr`'s floorplan and pins, 53.65%; the abstract's footprint is judged in the record run |
+| Every target of the specification, SIGNOFF PASS in `func` and `shift` | met | sign-off's timing groups pass on the first layout (setup +55.0 ps, hold +11.7 ps); the whole run is open |
+| Setup and hold with crosstalk, `func` and `shift` | at least 0 at SS and FF, TT timed | func +18.5 / +6.9 ps, shift +303.6 / +5.7 ps (setup SS / hold FF); TT func +139.2 / +18.1 |
+| Sign-off power at TT on the workload | at most 65 mW (estimate 62.1 mW) | open, record run |
+| Standard cells' standby leakage at SS | at most 0.50 mW | 0.4405 mW at 10.7% SLVT |
+| Hold buffers; macro clock lead at FF | at most 2,000; at least 30 ps | 1,094; 55.5 ps |
+| Stage losses | under the level's margins (5, 15, 35, 25 ps) | -22.6, 0.2, 22.5 and 18.7 ps |
+| Correlation | both parts with `bfr`'s RC fit, or a listed miss | 59.4% (open, `fast-correlation`), 500 of 500 |
+| `bfr` and `bfr-tri` | release 1.4's layouts and digests | DEFs `22bf8611...` and `fcfac0da...` rebuilt, digests pass |
 
 ## Release 1.4
 
@@ -59,20 +86,19 @@ in 32bae6d). Release 1.4 is commit 8b72b3b, which holds that record, and run
 
 Open items stand in `signoff/pending`, which `make signoff` reads. Sign-off's
 own rows are none, no locked limit misstates the specification, and no row
-starts with `tool:`. The project's own rows are `correlation` and
-`tri-correlation`: wire capacitance at global route against extraction puts
-60.5% of `bfr`'s nets over 20 um and 61.8% of `bfr-tri`'s within 10%,
-against 95%. The slack part is met at both levels. In run 027 the own
-check `spares-register-bad` of `bfr` stopped with an error on an empty list
-instead of failing by its rule; commit 3cb5803, after the release commit,
-mends the spare list, and the run then fails as it must. Run 028 ran the
-release commit from a clean checkout: SIGNOFF PASS at both levels with the
-release bars (31 and 30 passed, record 18 of 18), the same final DEFs, and the
-own checks as in run 027 (`bfr` fails on that error, `bfr-tri` is open on
-correlation). `bfr-tri`'s flow reads an
-RC fit to its own extraction, which misses as `bfr`'s does; the cause is the
-shape of each net's neighbours, which no estimate before detailed routing has
-(flow manual, section Wire RC).
+starts with `tool:`. The project's own rows are `correlation`,
+`tri-correlation` and `fast-correlation`: wire capacitance at global route
+against extraction puts 60.5% of `bfr`'s nets over 20 um, 61.8% of
+`bfr-tri`'s and 59.4% of `bfr-fast`'s within 10%, against 95%. The slack part
+is met at every level. The cause is the shape of each net's neighbours, which
+no estimate before detailed routing has (flow manual, section Wire RC).
+
+Release 1.4.1 (run 029, a clean checkout of 973a9b4 with the release bars) is
+recorded in its run record. Release 1.5's record run (`make signoff
+SIGNOFF_FLAGS=--record` at all three levels) and its release run are still
+to come, so `bfr-fast` has no SIGNOFF PASS yet, and its sign-off power, IR
+drop, bench at 781.25 ps, abstract footprint and workload cycle count are
+open.
 
 Known weaknesses, not targets:
 
@@ -83,11 +109,15 @@ Known weaknesses, not targets:
   clock under the tree stage's lead guard, so the layout keeps bfr's density
   (run 026).
 - The top corner-turn bank of `bfr-tri` has the smallest macro clock lead
-  (34.6 ps at FF), and the tree stage accepts 24 ps on the strength of
-  release 1.2's routed gain of 8.2 to 13.4 ps.
-- The hold margin (5 ps) now rests on four layouts, whose worst losses spread
-  by 1.05 ps and stand for 3.27 ps. An earlier `bfr` layout of this release,
-  not released, lost 3.50 ps, and with it the rule would have asked 10 ps.
+  (34.6 ps at FF). The tree stage accepts 25.5 ps on the strength of the
+  least routed gain seen, 4.5 ps over 48 banks of four layouts; a layout with
+  a smaller gain would miss 30 ps only at `make clock-report`.
+- `bfr-fast` recovers leakage again on the routed design, which takes up to
+  10 ps from endpoints that the repair had closed; its worst setup with
+  crosstalk is +18.5 ps at SS.
+- The hold margin (5 ps) now rests on five layouts, whose worst losses spread
+  by 1.07 ps and stand for 3.29 ps. An unreleased `bfr` layout of release 1.4
+  lost 3.50 ps, and with it the rule would have asked 10 ps.
 - The `store_single` assertion is held off by the design's own reset state,
   but its first core_clk edge, where every register still holds its power-up
   value, is left out only by the simulator's start value of `$past`.
@@ -125,13 +155,14 @@ that is specific to the team's tools and says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early` |
-| `make signoff` | outside CI: the shared synthesis, then both levels side by side from a clean checkout to GDS, their abstracts and timing models, the whole `signoff run` of each and the project's own checks against `signoff/pending`. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the model's self-tests, and at each of the three levels the flow through placement with its checks, equivalence and `signoff run --early` |
+| `make signoff` | outside CI: both syntheses, then the three levels side by side from a clean checkout to GDS, their abstracts and timing models, the whole `signoff run` of each and the project's own checks against `signoff/pending`. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make LEVEL=bfr-tri ...` | any target at the derivative's level (build folder `build/bfr-tri`, reports in `runs/bfr-tri`) |
+| `make LEVEL=bfr-fast ...` | any target at the faster grade's level (its own synthesis at 1.28 GHz, build folder `build/bfr-fast`, reports in `runs/bfr-fast`) |
 | `make views VIEWS_RUN='run N'`, `make check-views` | hand-off views of the level's routed design, and each view against its design |
 | `make analyses` | the known risks, crosstalk, power, IR drop and layout pictures |
 
 The other targets are listed in the flow manual, section Building the block.
 
 Every figure names its run, and `runs/runs.csv` gives the commit of each run.
-The picture is `bfr-tri`'s layout of run 026 (commit 2177449).
+The picture is `bfr-fast`'s layout of record of run 031 (scripts of commit 61b228a). The README's figures come from the runs named beside them; CI's time on this commit is not yet measured.
