@@ -1045,8 +1045,7 @@ core at 1.28 GHz. It has ``bfr``'s ports, register map and behaviour (ID
 version 0x03), its outline, pins, pin order, supply pins and keep-out, and its
 abstract's footprint and pin rectangles equal ``bfr``'s (``make LEVEL=bfr-fast
 abstract-footprint``). The top's floorplan and wiring therefore stay, and its
-clocks, register bus and budgets change as below. The figures are those of
-the record run of release 1.5.
+clocks, register bus and budgets change as below.
 
 .. list-table::
    :header-rows: 1
@@ -1078,6 +1077,32 @@ the record run of release 1.5.
      - as the interface document
      - the same in ps; the resets' and ``irq``'s half periods are 390.6 ps
        (core_clk) and 781.25 ps (reg_clk)
+
+The faster grade draws more and leaks more than ``bfr``, so the chip's power,
+leakage and IR budgets for the block change as below (``bfr`` from run 027,
+``bfr-fast`` from the views of run 031).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the block
+     - ``bfr``
+     - ``bfr-fast``
+   * - sign-off power at TT on the workload
+     - 58.79 mW
+     - 62.52 mW (SRAMs 38.85 mW, an estimate on their typical-only views)
+   * - current on VDD and on VSS at TT
+     - 83.99 mA each
+     - 89.31 mA each, 4.98 to 10.93 mA a strap
+   * - worst static drop on VDD and on VSS at TT
+     - 1.18% and 1.30%
+     - 1.36% and 1.32%
+   * - standard cells' standby leakage at SS
+     - 0.316 mW
+     - 0.441 mW (10.7% SLVT cells)
+   * - macro clock lead at FF
+     - 40.9 ps
+     - 55.5 ps at the least
 
 Everything else at the ports is as for ``bfr``: ``reg_clk_en`` from a
 core_clk register, high in alternate cycles; the resets from registers of

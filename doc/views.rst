@@ -533,3 +533,28 @@ views VIEWS_RUN='run 026'``) and passed ``check-views`` among each level's own
 checks in run 027. Their power summaries give 58.79 mW and 1.18% and 1.30% of
 drop on VDD and VSS for ``bfr``, and 59.03 mW, 1.80% and 1.43% for
 ``bfr-tri``, at TT on the workload.
+
+Release 1.5
+-----------
+
+``bfr-fast`` has views of its own, built by ``make LEVEL=bfr-fast views`` into
+``build/bfr-fast/views`` and committed in ``views/bfr-fast/`` by ``make
+LEVEL=bfr-fast commit-views``. Its timing models are written from its own
+functional constraints (core_clk at 781.25 ps), its SDC files are its own mode
+files with the reference pins written out, and its power summary comes from
+the workload run at 781.25 ps.
+
+The faster grade takes ``bfr``'s place, so its abstract must keep ``bfr``'s
+footprint. ``make LEVEL=bfr-fast abstract-footprint`` compares it with
+``bfr``'s committed abstract (``checks/views/footprint.py``): macro name,
+size, origin and class, and every pin's direction, use, layers and port
+rectangles. Obstructions may differ. ``make LEVEL=bfr-fast
+abstract-footprint-bad`` moves the port of ``pc_axis_tready`` by 0.144 um in
+a copy and passes only when the check fails on that pin alone. Both are among
+the level's own checks.
+
+The views of ``bfr-fast`` were built from the layout of record of run 031
+(``make LEVEL=bfr-fast views VIEWS_RUN='run 031'``). The abstract equals
+``bfr``'s in its 283 pins and 315 port rectangles, and the power summary gives
+62.52 mW, 89.31 mA on each rail and 1.36% and 1.32% of drop on VDD and VSS at
+TT on the workload. ``bfr`` and ``bfr-tri`` keep release 1.4's views.
