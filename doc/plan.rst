@@ -1109,3 +1109,56 @@ outline, about 268 um2 of cells more than ``bfr``'s. The flow therefore
 recovers leakage twice, at the tree stage as for ``bfr`` and again on the routed
 and extracted design (flow manual, section Faster grade).
 
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+``bfr-fast`` has its own sign-off configuration, ``signoff/bfr_fast.toml``
+(name ``bfr-fast``), with the locked ``bfr_fast.limits.toml``, which is
+``bfr``'s limits with the faster clocks, the 0.78 ns crossing bound and
+``bfr``'s die area. ``bfr`` and ``bfr-tri`` keep every target of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Target
+     - ``bfr-fast``
+     - Checked by
+   * - outline, pins and utilization
+     - release 1.1's outline, pins and pin order, 53 +/- 1%, abstract equal
+       to ``bfr``'s footprint and pins
+     - sign-off ``frozen``, make ``utilization``, ``pin-order``,
+       ``abstract-footprint``
+   * - every target of the specification at the faster clocks
+     - met, SIGNOFF PASS in ``func`` and ``shift``, stage losses under the
+       level's own margins (5, 15, 35 and 25 ps)
+     - sign-off, ``slvt-routed``, ``margins-all``
+   * - setup and hold with crosstalk in ``func`` and ``shift``
+     - at least 0 at SS and FF, TT timed
+     - ``crosstalk-check``
+   * - sign-off power at TT on the workload at 781.25 ps
+     - at most 65 mW
+     - sign-off goal; the power analysis's period check
+       (``power-period-bad``)
+   * - standard cells' standby leakage at SS
+     - at most 0.50 mW
+     - ``standby-leakage``
+   * - hold buffers; macro clock pin ahead of its input registers at FF
+     - at most 2,000; at least 30 ps
+     - ``hold-buffers``, ``clock-report``
+   * - spare cells
+     - as ``bfr``'s
+     - ``spares-check``
+   * - correlation
+     - both parts with ``bfr``'s RC fit, or a listed miss
+     - ``correlation``
+   * - cycles per segment on the workload at 781.25 ps
+     - at most ``bfr``'s, and the segment goal met
+     - sign-off's bench figures and goal
+   * - corner-turn reads, RTL against netlist
+     - equal
+     - ``macro-access-check``
+   * - base layers
+     - the final database equal to its committed digest
+     - ``base-digest-check``
