@@ -939,6 +939,16 @@ again. Each level's own checks in ``make signoff`` include
 sign-off of that level, and a later ECO starts only from released base
 layers. A missing digest file is an error, so the check fails without one.
 
+Release 1.5 changes no RTL and no script that ``bfr`` or ``bfr-tri`` runs, so
+``make signoff`` rebuilds release 1.4's layouts of both levels unchanged, and
+their release 1.4 digests stay: run 031 rebuilt both from the release 1.5
+scripts with the same final DEFs (``22bf8611...`` and ``fcfac0da...``), and
+each passed its digest check. ``bfr-fast``'s digest,
+``signoff/bfr_fast_base.digest``, was written by ``make LEVEL=bfr-fast
+base-digest`` from its layout of record of run 031 (final DEF
+``1be76ea2...``), and its own checks include ``base-digest-check`` and
+``base-digest-bad`` as the other levels'.
+
 ``flow/base_digest.tcl`` reads a final database in the place-and-route tool
 and writes one line for every instance, fill, decap, taps, spares and macros
 included: name, master, x and y of the placed corner in database units,

@@ -1,7 +1,7 @@
 Courante-BFR resampler: release history
 =======================================
 
-Releases 1.0 to 1.3 of the resampler are kept here with their targets, the
+Releases 1.0 to 1.4.1 of the resampler are kept here with their targets, the
 figures measured against them, the runs that made those figures, and the
 weaknesses known at each release. Every figure names its run, and the table of
 runs gives the commit of each run.
@@ -37,6 +37,17 @@ runs gives the commit of each run.
        only)
      - run 024 (``--record``), run 025 (``--release``, clean checkout)
      - no
+   * - 1.4
+     - 8b72b3b
+     - run 026 (``bfr`` and ``bfr-tri``, new layouts from one synthesis)
+     - run 027 (``--record``), run 028 (``--release``, clean checkout)
+     - no
+   * - 1.4.1
+     - 973a9b4
+     - release 1.4's layouts, with the spare list's empty-set fix (3cb5803)
+       and the faster grade's locked limits
+     - run 029 (``--release``, clean checkout)
+     - no
 
 No release is signed off. By the specification, a design is signed off only
 when one ``make signoff`` gives SIGNOFF PASS at every level and the project's
@@ -71,6 +82,13 @@ Each release is rebuilt from its own commit.
      - release 1.2 as above, then ECO 2 on its routed database
        (``build/eco2/final``) after the base-layer digest check, its views and
        the sign-off and own checks of both levels
+   * - 1.4
+     - ``git checkout 8b72b3b && make signoff``
+     - ``bfr`` and ``bfr-tri`` from one synthesis to GDS, side by side, their
+       views, the base-layer digest check of each, sign-off and own checks
+   * - 1.4.1
+     - ``git checkout 973a9b4 && make signoff``
+     - release 1.4's two layouts as above, unchanged
 
 Release 1.1 is release 1.0 with ECO 1, the report interrupt, made on the
 routed database of release 1.0. Since release 1.1, ECO 1 is folded into the
@@ -80,11 +98,81 @@ make rules) are retired from the mainline. The run records stay.
 
 ``make signoff`` took 54 minutes from a clean checkout of release 1.2
 (run 022). At release 1.1's commit it also built ECO 1 and took about 85
-minutes (run 017).
+minutes (run 017). At release 1.4's commit, with two levels and their own
+checks, it took 2 h 13 min (run 028), most of it the own checks' netlist
+simulations.
 
 Releases 1.0 and 1.1 rebuilt byte for byte on a new machine of the same kind
 (final DEFs 2e842b61... and 5fd8b336...). Other kinds of machine were not
 tried.
+
+Release 1.4: bfr and bfr-tri from one synthesis
+-----------------------------------------------
+
+Release 1.4 folds ECO 2 (the stored slot, ID 0x03) into the RTL, reads the
+corner-turn lane enable by an unsigned index, and lays the design out twice:
+``bfr`` gets new base layers in release 1.1's outline, pins and pin order, and
+``bfr-tri`` is the same netlist in a 159.30 um square at 65%, which the tri-band
+chip places three times. Figures are from run 027 (``make signoff
+SIGNOFF_FLAGS=--record`` on the layouts of run 026, commit e679e1f, recorded
+in 32bae6d). Release 1.4 is commit 8b72b3b, which holds that record, and run
+028 rebuilds it from a clean checkout with the release bars (see its record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Target
+     - Goal
+     - ``bfr``
+     - ``bfr-tri``
+   * - Outline, utilization
+     - ``bfr``: release 1.1's outline, pins and pin order, 53 +/- 1%; ``bfr-tri``: square, 65 +/- 1%, die area within 24,580 to 26,220 um2, then its own goal, ``bfr``'s pin order on each edge
+     - 216.00 x 143.64 um, sign-off ``frozen`` passes, 53.07%
+     - 159.30 um square, 25,376.49 um2 (goal), 65.73%, pin order as ``bfr`` on every edge
+   * - Every target of the specification (setup at SS with OCV and 27 ps, hold at SS and FF with 8 ps, port budgets, SLVT at most 28%, IR at most 3%, stage losses, keep-out, layers)
+     - SIGNOFF PASS in ``func`` and ``shift``
+     - SIGNOFF PASS, 30 passed; setup +52.8 ps, hold +12.4 ps; SLVT 6.8%; IR 1.30%
+     - SIGNOFF PASS, 29 passed; setup +72.2 ps, hold +11.1 ps; SLVT 6.9%; IR 1.80%
+   * - Setup and hold with crosstalk
+     - at least 0 at SS and FF, TT timed
+     - func +28.4 / +10.4 ps, shift +401.1 / +10.4 ps (setup SS / hold FF); TT func +176.4 / +19.8, shift +564.6 / +19.3
+     - func +35.8 / +10.9 ps, shift +402.7 / +9.9 ps; TT func +194.9 / +18.0, shift +561.9 / +17.7
+   * - Sign-off power at TT on the workload
+     - at most 64 mW
+     - 58.79 mW
+     - 59.03 mW
+   * - Standard cells' standby leakage at SS
+     - at most 0.33 mW
+     - 0.3160 mW
+     - 0.3235 mW
+   * - Hold buffers
+     - at most 2,000
+     - 1,179
+     - 1,240
+   * - Macro clock pin ahead of its input registers at FF
+     - at least 30 ps
+     - 40.9 ps
+     - 34.6 ps
+   * - Spare cells
+     - about 1%, every site within about 20 um; ``bfr`` also four free flip-flops within 20 um of the register block's reg_clk and ungated core_clk leaf pins
+     - 1.07%, 18.4 um, 10 and 11 flip-flops
+     - 0.95%, 15.8 um
+   * - Correlation: wire capacitance within 10% on 95% of nets over 20 um, worst 500 slacks within 30 ps
+     - both parts, or a listed miss
+     - 60.5% (open), 500 of 500
+     - 61.8% (open), 500 of 500
+   * - Corner-turn reads per read cycle, RTL against netlist
+     - equal
+     - 0.04071 and 0.04075 bank accesses per core cycle; every bank equal but for at most four power-up cycles
+     - 0.04071 and 0.04075, as ``bfr``
+
+Release 1.4.1 (973a9b4) is release 1.4 with the spare list's fix for an
+empty set of free flip-flops (3cb5803), which made release 1.4's own checks
+fail on ``spares-register-bad``, and with the locked limits of the faster
+grade copied in. It changes no layout: run 029 rebuilt both levels from a
+clean checkout with release 1.4's final DEFs and digests and SIGNOFF PASS at
+both (see its record).
 
 Release 1.3: ECO 2, the stored slot, metal-only
 -----------------------------------------------
