@@ -30,10 +30,26 @@ runs (the four-state reset, unit equivalence, the report delay benches, the
 slot mutants, the random start, ``store-single-bad``, ``pin-order-bad``,
 ``spares-register-bad``, ``base-digest-bad`` and ``macro-access-bad``) were
 still running when the machine was replaced. The build folder and the run's
-log went with it, so their results were not seen and are not recorded
-here: ``spares-register-bad``, whose crash made release 1.4's own checks
-fail, was not seen to pass at this commit. Run 032 runs the same checks on
-the same ``bfr`` layout (DEF ``22bf8611...``) from the release 1.5 mainline.
+log went with it.
+
+On the new machine, ``make signoff SIGNOFF_FLAGS=--release`` was started
+again on the same clone of 973a9b4 with an empty build folder. Both levels'
+final DEFs were again ``22bf8611...`` and ``fcfac0da...``. During its sign-off
+runs it was stopped, since beside run 032 the machine ran out of memory (see
+that record), so this second run gave no sign-off verdict. The ``bfr``-only
+own checks were then run on its ``bfr`` build alone::
+
+    make LEVEL=bfr own-verdict OWN_CHECKS="four-state unit-equiv report-delay report-delay-late
+      report-delay-slot-late slot-mutants random-start store-single-bad pin-order-bad
+      spares-register-bad base-digest-bad macro-access-bad"
+
+All 12 passed, ``spares-register-bad`` among them, which fails by its rule
+(0 of 4 free flip-flops needed) where release 1.4's crashed. The verdict
+line of that call reads OWN CHECKS FAIL only because ``correlation``, an
+open item, was not in the list it ran (``correlation: listed as open but not
+run``). So at release 1.4.1 every own check was seen to pass but
+``correlation`` and ``tri-correlation``, the checks common to both levels in
+the first run and the ``bfr``-only ones in this call.
 
 The crosstalk reports that the run wrote equal release 1.4's but for the
 commit named in them (func at SS: setup +50.2 ps plain, +28.4 ps with

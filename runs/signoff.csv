@@ -48,6 +48,22 @@ bfr-eco2,setup_slack_ns,0.051378
 bfr-eco2,synth_cells,48196
 bfr-eco2,timed_endpoints,55152
 bfr-eco2,wire_length_um,330022
+bfr-fast,bench_butterfly_units,2
+bfr-fast,bench_segment_cycles,24142
+bfr-fast,cell_area_um2,9565.69
+bfr-fast,core_area_um2,29491.3
+bfr-fast,die_area_um2,31026.2
+bfr-fast,excepted_endpoints,340
+bfr-fast,exceptions,8
+bfr-fast,hold_slack_ns,0.011597
+bfr-fast,max_delays_ns,0.78
+bfr-fast,period_ns,0.78125
+bfr-fast,power_mw,62.5163
+bfr-fast,segment_cycles_at_4_units,12071
+bfr-fast,setup_slack_ns,0.05322
+bfr-fast,synth_cells,48926
+bfr-fast,timed_endpoints,55152
+bfr-fast,wire_length_um,341468
 bfr-tri,bench_butterfly_units,2
 bfr-tri,bench_segment_cycles,24142
 bfr-tri,cell_area_um2,9446.16
