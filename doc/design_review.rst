@@ -465,8 +465,8 @@ found G1 to G5. It recomputed the segment time (18.9 us), the time left on
 register-port and precoder paths (645 and 394 ps), the power estimate
 (62.1 mW), the leakage of each 1% of SLVT cells (0.024 mW) and the reset
 handshake's length in MAC cycles, and found them sound. The timing of
-release 1.4's database at the faster clocks is run 030, and the layouts of
-``bfr-fast`` are run 031.
+release 1.4's database at the faster clocks is run 030, the layouts of
+``bfr-fast`` are run 031, and release 1.5's record run is run 032.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +515,9 @@ release 1.4's database at the faster clocks is run 030, and the layouts of
        workload's core period from its clock's toggles, names it beside the
        constraints' period, and stops if they differ.
      - sign-off's bench and power at the level; ``make LEVEL=bfr-fast
-       power-period-bad``, which fails on a workload run at 892.857 ps
+       power-period-bad``, which fails on a workload run at 892.857 ps; run
+       032 (the runs applied 0.7812 ns, sign-off's power report names
+       0.78125 ns for the workload and the mode)
    * - G4
      - The plan called the grade a drop-in that differs only in timing
        models and clocks, while it draws more power, may leak 52% more and
@@ -536,4 +538,4 @@ release 1.4's database at the faster clocks is run 030, and the layouts of
        None was needed, so the RTL is frozen as release 1.4's and the layouts
        of ``bfr`` and ``bfr-tri`` are rebuilt unchanged.
      - ``make base-digest-check`` of ``bfr`` and ``bfr-tri`` in ``make
-       signoff``, against release 1.4's digests
+       signoff``, against release 1.4's digests; passed in runs 031 and 032
