@@ -44,3 +44,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 032-record-release-1.5 bfr-fast,2026-12-25,62e9c5e (layout of run 031 rebuilt; DEF 1be76ea2...),make signoff --record (PASS: 30 passed in sign-off run again alone after an out-of-memory kill; own checks open on fast-correlation),53.2,0.00,11.6,not reported,0,9566
 032-record-release-1.5 bfr,2026-12-25,62e9c5e (release 1.4's layout rebuilt; DEF 22bf8611...),make signoff --record (PASS: 30 passed; own checks open on correlation),52.8,0.00,12.4,not reported,0,9397
 032-record-release-1.5 bfr-tri,2026-12-25,62e9c5e (release 1.4's layout rebuilt; DEF fcfac0da...),make signoff --record (PASS: 29 passed in sign-off run again alone after a netlist run timed out; own checks open on tri-correlation),72.2,0.00,11.1,not reported,0,9446
+033-release-1.5-clean-checkout bfr-fast,2026-12-25,c47d8ee (release 1.5; clean checkout),make signoff --release (PASS: 31 passed; own checks open on fast-correlation),53.2,0.00,11.6,not reported,0,9566
+033-release-1.5-clean-checkout bfr,2026-12-25,c47d8ee (release 1.5; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation),52.8,0.00,12.4,not reported,0,9397
+033-release-1.5-clean-checkout bfr-tri,2026-12-25,c47d8ee (release 1.5; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),72.2,0.00,11.1,not reported,0,9446

@@ -23,7 +23,11 @@ single-radio block's faster grade at 1.28 GHz in `bfr`'s outline and pins.
 | 1.3 | 9b1c87f | run 023, ECO 2 (stored slot) on release 1.2, metal only | 024, 025 | `git checkout 9b1c87f && make signoff` |
 | 1.4 | 8b72b3b | run 026, `bfr` and `bfr-tri` from one synthesis | 027, 028 | `git checkout 8b72b3b && make signoff` |
 | 1.4.1 | 973a9b4 | release 1.4's layouts, with the spare list's empty-set fix (3cb5803) and the faster grade's locked limits | 029 | `git checkout 973a9b4 && make signoff` |
-| 1.5 | the commit of this row, titled "Release 1.5" | run 031, `bfr-fast` at 1.28 GHz; release 1.4's layouts of `bfr` and `bfr-tri`, unchanged | 032; the release run follows | `make signoff` at that commit |
+| 1.5 | c47d8ee | run 031, `bfr-fast` at 1.28 GHz; release 1.4's layouts of `bfr` and `bfr-tri`, unchanged | 032, 033 | `git checkout c47d8ee && make signoff` |
+
+Each level's stage losses against its margins are excerpted in the run
+records: release 1.4.1's (`bfr`, `bfr-tri`) in run 029's, release 1.5's
+(all three levels) in run 032's and in the table below.
 
 No release is signed off. A design is signed off only when one `make signoff`
 gives SIGNOFF PASS at every level and the project's own checks pass.
@@ -43,8 +47,10 @@ at the faster clock met them all, so the RTL is release 1.4's, and `bfr` and
 `bfr-tri` rebuild release 1.4's layouts unchanged. Figures are from run 032
 (`make signoff SIGNOFF_FLAGS=--record` at all three levels from an empty
 build folder, commit 62e9c5e; final DEFs `1be76ea2...`, `22bf8611...` and
-`fcfac0da...`, as runs 031 and 028). The release run, from a clean
-checkout of the release commit with the release bars, follows it.
+`fcfac0da...`, as runs 031 and 028). Release 1.5 is commit c47d8ee, and
+run 033 rebuilt it from a clean checkout with the release bars: the same
+three final DEFs, SIGNOFF PASS at each level (31, 31 and 30 passed, record
+18 of 18), and own checks open on the correlation rows alone.
 
 | Target | Goal | `bfr-fast` | `bfr` | `bfr-tri` |
 |---|---|---|---|---|
@@ -152,4 +158,4 @@ that is specific to the team's tools and says which tool runs each step.
 The other targets are listed in the flow manual, section Building the block.
 
 Every figure names its run, and `runs/runs.csv` gives the commit of each run.
-The picture is `bfr-fast`'s layout of record of run 031 (scripts of commit 61b228a), which run 032 rebuilt with the same final DEF. The README's figures come from the runs named beside them; CI's time on the release commit is measured beside its release run.
+The picture is `bfr-fast`'s layout of record of run 031 (scripts of commit 61b228a), which run 032 rebuilt with the same final DEF. The README's figures come from the runs named beside them. CI (`.ci/run` with an empty HOME on a clean clone of the release commit c47d8ee) passed in 927 s (15.5 minutes), beside run 033's layouts.
