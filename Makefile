@@ -304,7 +304,7 @@ OWN_CHECKS_bfr = four-state unit-equiv report-delay report-delay-late report-del
   store-single-bad pin-order-bad spares-register-bad base-digest-bad macro-access-bad
 OWN_CHECKS_bfr-tri = pin-order-bad base-digest-bad
 OWN_CHECKS_bfr-fast = pin-order-bad base-digest-bad abstract-footprint abstract-footprint-bad power-period-bad
-OWN_CHECKS ?= check-floorplan pin-order check-scan scan-shift rc-fit correlation utilization margins-all slvt-routed check-views \
+OWN_CHECKS ?= check-floorplan pin-order check-scan scan-shift rc-fit correlation utilization margins-all slvt-routed check-views check-views-liberty-mixed \
   clock-report hold-buffers hold-margin standby-leakage crosstalk-check spares-check macro-access-check base-digest-check \
   $(OWN_CHECKS_$(LEVEL))
 OWN_OPEN_ITEMS ?= signoff/pending

@@ -199,3 +199,24 @@ abstract-footprint-bad: $(VIEW_LEF)
 	! python3 checks/views/footprint.py $(FOOTPRINT_REFERENCE) $(FOOTPRINT_BAD_DIR)/bfr_top.lef $(FOOTPRINT_BAD_DIR)/report.txt
 	grep -q '^pin pc_axis_tready: shapes differs$$' $(FOOTPRINT_BAD_DIR)/report.txt
 	grep -q '^footprint: FAIL, 1 differences' $(FOOTPRINT_BAD_DIR)/report.txt
+
+# A bad input of check-views-liberty: the FF model written in one session with the SS and FF libraries
+# loaded as two corners, where a divided or forwarded clock can take the slow corner's latency. The
+# check must miss it.
+MIXED_DIR = $(VIEWS_DIR)/mixed_corners
+MIXED_MODEL = $(MIXED_DIR)/bfr_top_FF.lib
+.PHONY: check-views-liberty-mixed
+$(MIXED_MODEL): $(VIEWS_FINAL) $(VIEW_SPEF) $(MODEL_SDC) checks/views/mixed_corner_model.tcl flow/views/insertion.py tools/hooks/views_timing.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) BFR_ODB=$(ROUTED_ODB) BFR_SPEF=$(VIEW_SPEF) BFR_SDC=$(MODEL_SDC) BFR_OUT=$(MIXED_DIR)/bfr_top_FF \
+	  $(PNR_RUN) checks/views/mixed_corner_model.tcl > $(MIXED_DIR)/model_FF.log 2>&1 || (tail -20 $(MIXED_DIR)/model_FF.log; exit 1)
+	python3 flow/views/insertion.py $(MIXED_DIR)/bfr_top_FF.raw.lib $(MIXED_DIR)/bfr_top_FF.insertion.tsv $@
+
+check-views-liberty-mixed: $(MIXED_MODEL) $(CHECK_DIR)/block_FF.tsv checks/views/wrapper.py checks/views/compare_arcs.py
+	python3 checks/views/wrapper.py $(VIEW_NETLIST) $< $(MIXED_DIR)/wrapper_FF.v $(MIXED_DIR)/wrapper_FF.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) BFR_SIDE=model BFR_CORNER=FF BFR_MODEL=$< BFR_WRAPPER=$(MIXED_DIR)/wrapper_FF.v \
+	  BFR_WRAPPER_SDC=$(MIXED_DIR)/wrapper_FF.sdc BFR_OUT=$(MIXED_DIR)/model_FF.tsv \
+	  $(STA) -no_splash -exit checks/views/port_timing.tcl > $(MIXED_DIR)/timing_FF.log 2>&1 || (tail -20 $(MIXED_DIR)/timing_FF.log; exit 1)
+	! python3 checks/views/compare_arcs.py $(CHECK_DIR)/block_FF.tsv $(MIXED_DIR)/model_FF.tsv $(MIXED_DIR)/bfr_top_FF.insertion.tsv \
+	  $< $(OPTIMISTIC_PS) $(PESSIMISTIC_PS) FF $(MIXED_DIR)/liberty_FF.txt
+	grep -q '^result: MISS$$' $(MIXED_DIR)/liberty_FF.txt

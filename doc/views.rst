@@ -331,6 +331,12 @@ that name the view under test:
        inputs
      - miss at 2 ps: six arcs, the largest the setup of ``axil_arvalid``,
        16.34 ps pessimistic
+   * - ``check-views-liberty``
+     - ``make check-views-liberty-mixed``: the FF model written in one
+       session with the SS and FF libraries loaded as two corners
+     - miss at every level: the clock tree paths' late insertion is the SS
+       one; at ``bfr-fast`` also the setup of ``fb_axis_tvalid``, 7.23 ps
+       optimistic (see below)
    * - ``check-views-netlist``
      - ``make check-views-netlist-bad``: the final netlist with input B of
        the NOR2 ``u_regs._1133_``, in the D cone of ``u_regs.axil_rvalid``,
@@ -342,6 +348,41 @@ that name the view under test:
      - ``CHECK_SCAN``: the chain file with the second and third flip-flops of
        chain 0 swapped
      - miss: the order differs from the netlist at position 2
+
+A flow that writes the views of several corners from one session can put
+the slow corner's delays into the fast view. ``make check-views-liberty-mixed`` writes such an
+FF model from ``checks/views/mixed_corner_model.tcl``, which is the model
+writer's session with the SS and FF libraries loaded as two corners and the
+model written with ``-corner FF``, and runs the model check on it. It passes
+only where the check misses the model, and it is one of each level's own
+checks. On release 1.5's layouts (run 034):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock tree path, late (mixed session; own session)
+     - Arcs beyond 2 ps
+   * - ``bfr-fast``
+     - core_clk 240.58 ps (148.21), mac_clk 181.63 ps (111.04)
+     - setup of ``fb_axis_tvalid``: model 155.29 ps, block 162.52 ps,
+       7.23 ps optimistic
+   * - ``bfr``
+     - core_clk 229.92 ps (140.62), mac_clk 192.18 ps (114.70)
+     - none
+   * - ``bfr-tri``
+     - core_clk 227.54 ps (147.76), mac_clk 197.63 ps (122.69)
+     - none
+
+The registers' latest clock arrival in a session of two corners is the
+latest over both, so the model states the SS insertion at FF, 71 to 92 ps
+late, and a top balanced to it would clock the block's registers early. The
+early insertion and every output arc stay those of FF. The setup path of
+``fb_axis_tvalid`` at ``bfr-fast`` runs through three RVT XOR2x2 and XNOR2x2
+gates of ``u_fb_ingress``, and the log of the mixed session says that it
+leaves out the A-to-Y arcs of the FF libraries' RVT XOR2 and XNOR2 cells, so
+that input's FF requirement comes out short. The models of record are written one corner a session and pass the
+check within 0.5 ps.
 
 ``make check-views-netlist-bad`` writes the changed copy into
 ``build/bfr/views/bad_netlist`` and runs the netlist check on it in a folder

@@ -85,6 +85,13 @@ second `make signoff` beside them took the machine's memory (see its
 record). The own checks of each level gave OWN CHECKS OPEN, on its
 correlation row alone.
 
+The timing-model check is seen to miss an FF model written in one session
+with the SS and FF libraries loaded, at every level: its late clock
+insertion is the slow corner's, and at `bfr-fast` one input's setup arc is
+7.23 ps optimistic (run 034, on run 032's layouts). Since then
+`check-views-liberty-mixed` is one of each level's own checks; runs 032 and
+033 did not include it.
+
 Known weaknesses, not targets:
 
 - `bfr-fast`'s worst setup with crosstalk is +18.5 ps at SS, against
