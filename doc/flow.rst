@@ -51,7 +51,7 @@ one synthesis at 1.12 GHz, and ``bfr-fast`` has its own at 1.28 GHz.
    * - ``bfr-tri``, the tri-band derivative
      - ``build/bfr-tri``
      - ``flow/config_tri.mk``, which includes ``config.mk`` and changes only
-       the outline, utilization, macro placement and spare groups
+       the outline, utilization, macro placement, spare groups and wire RC
      - ``signoff/bfr_tri.toml`` (name ``bfr-tri``, limits
        ``bfr_tri.limits.toml``), reports in ``runs/bfr-tri/``, views in
        ``views/bfr-tri/``
@@ -70,36 +70,39 @@ lays out the same netlist as ``make place``. ``bfr-fast`` writes its own in
 ``doc/images``, and those of ``bfr-fast`` the prefix ``fast_``.
 
 ``make final`` copies the routed database, GDS, netlist, SPEF, SDC and scan
-chain files into the level's ``final`` folder (``build/bfr/final``). These
-steps took about 5 minutes for ``bfr`` in run 013. ``make views`` then builds
-the hand-off views (views document).
+chain files into the level's ``final`` folder (``build/bfr/final``). The three
+layouts took 8 to 15 minutes side by side in run 032. ``make views`` then
+builds the hand-off views (views document).
 
 ``make signoff`` runs outside CI. It builds the technology set-up and both
 syntheses, then the three levels side by side (``make signoff-bfr``,
 ``signoff-bfr-tri`` and ``signoff-bfr-fast``, each logged in
-``build/signoff-<level>.log``). For
-each level it places, routes and finishes the layout, builds the abstract and
-timing models that sign-off compares, runs ``signoff run`` with the level's
-configuration into ``build/signoff/<level>``, and then the level's own checks
-(``make own-verdict``). The own checks are judged against ``signoff/pending``,
-where the open items of ``bfr-tri`` carry the key prefix ``tri-``, those of
-``bfr-fast`` the prefix ``fast-`` and those of ``bfr`` none. Each level's own checks include its base-layer digest check
-(see Base-layer digests). The four-state simulation and the unit proofs read
-the RTL alone, which both levels share, so they run with ``bfr``'s checks
-only. ``SIGNOFF_FLAGS=--record`` writes the run's figures to
+``build/signoff-<level>.log``). For each level it places, routes and finishes
+the layout, builds the abstract and timing models that sign-off compares, runs
+``signoff run`` with the level's configuration into ``build/signoff/<level>``,
+and then the level's own checks (``make own-verdict``). The own checks are
+judged against ``signoff/pending``, where the open items of ``bfr-tri`` carry
+the key prefix ``tri-``, those of ``bfr-fast`` the prefix ``fast-`` and those
+of ``bfr`` none. Each level's own checks include its base-layer digest check
+(see Base-layer digests). The four-state simulation, the unit proofs and the
+other checks of the RTL alone, which the three levels share, run with
+``bfr``'s checks only. ``SIGNOFF_FLAGS=--record`` writes the run's figures to
 ``runs/signoff.csv``, and ``SIGNOFF_FLAGS=--release`` applies the release
-bars. One level took 54 minutes from a clean checkout of release 1.2
-(run 022).
+bars. From a clean checkout the whole target took 2 h 40 min (run 033), the
+own checks' netlist workloads taking most of the last 85 minutes. The three
+sign-off runs and their own checks need most of the machine's memory, so only
+one ``make signoff`` may run on a machine at a time (run 032).
 
 ``make ci`` runs what CI runs. It runs the bench, coverage and mutants through
 ``signoff run signoff/bfr.toml --only lock,design,bench,coverage,mutants``
 (the bench of record, and the report delay bench as an extra bench of
-coverage and mutants), and the reference model's self-tests. Then, for
-``bfr`` and for ``bfr-tri`` (``make ci-flow`` and ``make ci-flow-tri``), it
-runs synthesis, the floorplan, scan replacement and placement, the checks of
-the placed design (constraints, floorplan, pin order, scan chains, SLVT share),
+coverage and mutants), and the reference model's self-tests. Then, at each
+level (``make ci-flow``, ``ci-flow-tri`` and ``ci-flow-fast``), it runs
+synthesis, the floorplan, scan replacement and placement, the checks of the
+placed design (constraints, floorplan, pin order, scan chains, SLVT share),
 the equivalence check of the placed netlist against the RTL, and ``signoff run
---early`` on the placed DEF with the level's configuration.
+--early`` on the placed DEF with the level's configuration. On a clean clone
+of the release commit it passed in 927 s (run 033).
 
 Other targets, each for the level that ``LEVEL`` names:
 
@@ -113,11 +116,12 @@ Other targets, each for the level that ``LEVEL`` names:
      - hand-off views of the routed design into the level's ``views`` folder
        (GDS, DEF, abstract, timing models at SS, TT and FF, netlist, SPEF, SDC
        of each mode, scan chains, power and IR summary, manifest)
-   * - ``make check-views``
-     - each view against the design it came from
+   * - ``make check-views``, ``make check-views-liberty-mixed``
+     - each view against the design it came from, and the timing-model check
+       seen to miss an FF model written in one session with SS and FF loaded
    * - ``make commit-views``
-     - copies the abstract and timing models into ``views/`` or
-       ``views/bfr-tri/`` with their manifest
+     - copies the abstract and timing models into the level's committed
+       ``views`` folder with their manifest
    * - ``make analyses``
      - the known risks, crosstalk, power, IR drop and layout pictures
    * - ``make margins-all``, ``make correlation``, ``make slvt-routed``,
@@ -127,10 +131,13 @@ Other targets, each for the level that ``LEVEL`` names:
    * - ``make pin-order``, ``make pin-order-bad``
      - each edge's pin order against release 1.1's pins, and the check failing
        on a copy with ``fb_axis_tdata[0]`` and ``fb_axis_tdata[1]`` swapped
+   * - ``make abstract-footprint``, ``make abstract-footprint-bad``
+     - the level's abstract against ``bfr``'s footprint and pins, and the
+       check failing on a copy with one pin moved
    * - ``make zone-budget``, ``make placed-paths``, ``make placed-ir``
      - the zone budget of the floorplan, the paths that the floorplan
        lengthens timed at placement, and static IR drop of the placed design
-       (see Floorplan of bfr-tri)
+       (see Floorplan)
    * - ``make macro-access``, ``make macro-access-check``,
        ``make macro-access-bad``
      - each macro's accesses on the workload in the RTL and the routed
@@ -146,6 +153,13 @@ Other targets, each for the level that ``LEVEL`` names:
      - macro clock leads at SS and FF, hold buffers, the hold margin against
        extraction, standby leakage at SS, spare cells, and the spare check
        failing when every spare flip-flop is taken
+   * - ``make route-counts``
+     - the level's global-route overflow and detailed-route violations, read
+       from its own layout logs into ``runs/`` (the log lines go to the
+       tools' excerpts); it fails on a missing log, line or count
+   * - ``make macro-lead-gain``
+     - the routed macro clock lead against the tree stage's estimate, bank by
+       bank, into ``runs/macro_lead_gain.txt``
    * - ``make crosstalk-check``, ``make crosstalk-bad``,
        ``make crosstalk-limits-bad``
      - setup and hold with neighbours timed in both modes at SS, TT and FF
@@ -161,6 +175,9 @@ Other targets, each for the level that ``LEVEL`` names:
    * - ``make report-delay``, ``make report-delay-late``
      - the report delay bench, and the same bench failing on one more register
        in the store event's path
+   * - ``make power-period-bad``
+     - the power analysis seen to stop on a workload whose core period
+       differs from the level's constraints
    * - ``make frozen-pins RELEASE11_ODB=...``
      - writes release 1.1's outline and pins from its final database, built at
        release 1.1's commit
@@ -169,22 +186,24 @@ Thread counts are pinned, because the results depend on them. The same RTL
 and scripts synthesized to 48,296 cells on 4 threads and to 47,991 on 8 in one
 rebuild of commit 92afdcd, and the layout then differs too. The Makefile
 therefore fixes synthesis at 4 threads (``SYNTH_CORES``) and every layout
-stage at 8 threads for ``bfr`` and 6 for ``bfr-tri`` (``LAYOUT_CORES``),
-whatever target calls them. ``NUM_CORES`` sets only the threads of the checks
-and analyses (4 by default). At these counts
-the layout repeats exactly on one machine (a restart of run 013 from the
-floorplan gave the same final DEF), but not from one machine to the next
-(run 011), so every figure names the run that made it.
+stage at 8 threads for ``bfr``, 6 for ``bfr-tri`` and 5 for ``bfr-fast``
+(``LAYOUT_CORES``), whatever target calls them. ``NUM_CORES`` sets only the
+threads of the checks and analyses (4 by default). At these counts the layout
+repeats exactly on one machine, but not always from one machine to the next
+(run 011), so every figure names the run that made it. The final DEFs of the
+three levels came out the same on the machine that replaced run 031's
+(runs 032 and 033).
 
 Each layout stage saves its database in the level's ``orfs`` folder
-(``build/bfr/orfs``). Each stage is redone when its inputs change in content: ``flow/restart.py`` compares the
-hooks and settings that each stage reads (with the files that the level's
-settings include), the constraints and the tools' floorplan hook with the
-stamps of the last run and removes the first result of the first stage that
-changed, so the flow redoes that stage and every later one. A new synthesized
-netlist deletes the level's ``orfs`` folder and starts the layout afresh,
-since the flow's make is told (with ``-o``) that its input never changes. Editing the
-constraints, the RTL or the wire load therefore rebuilds from synthesis.
+(``build/bfr/orfs``). Each stage is redone when its inputs change in content:
+``flow/restart.py`` compares the hooks and settings that each stage reads
+(with the files that the level's settings include), the level's constraints
+and the tools' floorplan hook with the stamps of the last run and removes the
+first result of the first stage that changed, so the flow redoes that stage
+and every later one. A new synthesized netlist deletes the level's ``orfs``
+folder and starts the layout afresh, since the flow's make is told (with
+``-o``) that its input never changes. Editing the constraints, the RTL or the
+wire load therefore rebuilds from synthesis.
 
 Stages
 ------
@@ -204,7 +223,8 @@ Stages
    * - synthesis
      - ``make synth``
      - the synthesis script in ``tools/``
-     - netlist at the slow corner with the don't-use list, registers kept by name
+     - netlist at the slow corner with the don't-use list, registers kept by
+       name, at the level's core period
    * - floorplan
      - ``make floorplan``
      - ``die_area.tcl``, ``floorplan.tcl``, ``scan_swap.tcl``, ``macros.tcl``
@@ -217,7 +237,7 @@ Stages
        spare cells before detailed placement
    * - clock tree
      - ``make cts``
-     - ``pre_cts.tcl``, ``post_cts.tcl``
+     - ``pre_cts.tcl``, ``post_cts.tcl``, ``recovery.tcl``
      - SRAM clock gates hung early on the trunk, constraints read again,
        repair, leakage recovery
    * - global and detailed route
@@ -226,8 +246,9 @@ Stages
      - repair on global-route parasitics, thresholds kept
    * - last repair and fill
      - ``make route``
-     - ``eco.tcl``
-     - timing on extracted wires at both corners
+     - ``eco.tcl``, ``recovery.tcl``
+     - timing on extracted wires at both corners, and for ``bfr-fast`` a
+       second leakage recovery
    * - final
      - ``make finish``, ``make final``
      - ``final_report.tcl``
@@ -297,30 +318,53 @@ Synthesis
 ~~~~~~~~~
 
 The synthesis script reads the slow-corner Liberty of LVT, RVT and SLVT with
-the SRAM views last, the technology and cell LEF, the don't-use list and
-``constraints/bfr_flow.sdc``, and writes a flat netlist. Registers keep their
+the SRAM views last, the technology and cell LEF, the don't-use list and the
+level's flow constraints, and writes a flat netlist. Registers keep their
 names and polarity, so that the equivalence check and sign-off's RTL check can
 pair them, and the instantiated clock gates are kept as written. The units keep
 their borders only to count cells by unit (``unit_counts.tsv``). The netlist
 is copied into the flow as ``1_2_yosys.v``, and the flow's SDC copy only
-sources ``constraints/bfr_flow.sdc``, so that the clock tree stage can read the
-original again.
+sources the level's flow constraints, so that the clock tree stage can read
+the original again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Synthesis (run 031)
+     - ``bfr`` and ``bfr-tri``
+     - ``bfr-fast``
+   * - design description, flow constraints
+     - ``design.json``, ``constraints/bfr_flow.sdc``
+     - ``design_fast.json``, ``constraints/bfr_fast_flow.sdc``, which sets the
+       core period before the shared constraints
+   * - core period
+     - 892.857 ps
+     - 781.25 ps
+   * - cells
+     - 48,290
+     - 48,938 (13,189 registers)
+   * - estimated setup slack with the tree
+     - -31 ps
+     - -4 ps (-81 ps with ideal clocks, latest path in the phase aligner's
+       CORDIC)
+
+Placement and repair close what synthesis estimates short: placement left
++21.8 ps at 8.9% SLVT for ``bfr`` and +3.7 ps at 11.7% SLVT for ``bfr-fast``
+(run 031).
 
 Synthesis times its netlist with a wire load by fanout
 (``checks/wire_load/wire_load.tsv``), which ``make wire-load`` fits to the
 estimated wires of the placed design and is the only target that replaces.
-The table was fitted again in commit fb8d3f6 to the placement of run 013a,
+The table in use was fitted in commit fb8d3f6 to the placement of run 013a,
 laid out with the OpenRCX layer RC and the crosstalk cures
 (``runs/wire_load.txt``)::
 
   wire_load: fanout 1, 2, 4, 8, 16: 0.31, 0.47, 1.33, 2.50, 3.31 fF
   wire_load: total wire 37551 fF placed, 37774 fF by the table
 
-The refit gives 38% less wire at fanout 8 and 11% less in total than the table
-that run 011 used, which was fitted before the OpenRCX layer RC and the cures. Above
-fanout 47, where fewer than 30 nets give a mean, the load is 0.191 fF plus
-0.168 fF a sink. In run 013 synthesis gave 48,158 cells and estimated that
-the clock is missed by 14 ps, which placement and repair then closed.
+Above fanout 47, where fewer than 30 nets give a mean, the load is 0.191 fF
+plus 0.168 fF a sink. The three levels read the same table.
 
 Floorplan
 ~~~~~~~~~
@@ -328,31 +372,64 @@ Floorplan
 ``die_area.tcl`` (``PRE_FLOORPLAN_TCL``) computes the outline from the
 synthesized netlist: synthesized cells, 0.073 um2 of scan per flip-flop, five
 hold buffers per SRAM input, 5% for the tree and repair, taps, macros and the
-keep-out, at 53% utilization and 3:2. The derivation is that of the Floorplan
-section of the specification. Since RTL freeze the outline is fixed at
-216.00 x 143.64 um (``BFR_DIE_WIDTH``, ``BFR_DIE_HEIGHT``), and the script only
-prints its estimate beside it. In run 013::
+keep-out, at the level's utilization and aspect (``BFR_UTILIZATION``,
+``BFR_ASPECT``). The derivation is that of the Floorplan section of the
+specification. Once a level's outline is fixed (``BFR_DIE_WIDTH``,
+``BFR_DIE_HEIGHT``), the script only prints its estimate beside it.
 
-  die_area: synthesized cells 7642.1 um2, 13170 flip-flops, macros 5698.2 um2
-  die_area: tree and repair 5%, cells at routing 9235.8 um2
-  die_area: utilization at routing 52.6%, now 46.5%
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
 
-``floorplan.tcl`` (``POST_FLOORPLAN_TCL``) draws the 30 x 30 um keep-out at the
-northeast corner as a hard placement blockage with routing obstructions on M1
-to M4, and cuts the rows at its west edge, so that rails and taps stop there.
-It then swaps the flip-flops for scan flip-flops (see Placement and scan) and
-sources the place-and-route tool's own floorplan hook from ``tools/``, which
-sets the crosstalk timing of the layout (see Crosstalk).
+   * - Floorplan
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - die
+     - 216.00 x 143.64 um, fixed at RTL freeze
+     - ``bfr``'s
+     - 159.30 um square, fixed after the first placement and static IR
+   * - utilization, target and routed (run 032)
+     - 53 +/- 1%, 53.07%
+     - 53 +/- 1%, 53.65%
+     - 65 +/- 1%, 65.73%
+   * - core inset, keep-out, power grid, layers
+     - 2.16 um, 30 x 30 um at the northeast corner, grid below, M2 to M7
+     - ``bfr``'s
+     - ``bfr``'s, the grid laid over the new outline
+   * - corner-turn columns (``macros.tcl``, ``macros_tri.tcl``)
+     - two columns of four banks with a 20 um channel
+     - ``bfr``'s
+     - the same columns, column A 34 um east of the core's west edge
+   * - profile store
+     - a row on the south edge, a pin channel west of each bank
+     - ``bfr``'s
+     - a row on the south edge from column A's west edge, a 7 um pin channel
+       west of each bank
+   * - pins
+     - release 1.1's, by layer, place and size
+     - ``bfr``'s
+     - release 1.1's order, each pin at its offset along its edge
 
-``macros.tcl`` (``MACRO_PLACEMENT_TCL``) finds the twelve SRAMs by master and
-bank index and places them on the placement grid: the corner-turn in two
-columns of four banks, buffer 0 mirrored (MY) and buffer 1 in R0, with a 20 um
-channel between them that faces both columns' pins, and the profile store in
-a row on the south edge with a pin channel west of each bank. The banks of a
-column stand one macro step (2.16 um) apart, because abutted banks left the
-router no room beside the top pin of the lower bank (run 005). Macros are
-locked, so the stock macro placer that runs after the hook finds nothing to
-place.
+The floorplans are those of the specification, sections Floorplan and
+Floorplan of bfr-tri. ``floorplan.tcl`` (``POST_FLOORPLAN_TCL``) draws the
+30 x 30 um keep-out at the northeast corner as a hard placement blockage with
+routing obstructions on M1 to M4, and cuts the rows at its west edge, so that
+rails and taps stop there. It then swaps the flip-flops for scan flip-flops
+(see Placement and scan) and sources the place-and-route tool's own floorplan
+hook from ``tools/``, which sets the crosstalk timing of the layout (see
+Crosstalk).
+
+``macros.tcl`` and ``macros_tri.tcl`` (``MACRO_PLACEMENT_TCL``) both source
+``macro_banks.tcl``, which finds the twelve SRAMs by master and bank index,
+snaps a place to the placement grid and places the two corner-turn columns
+from the left edge of column A, hung from the top of the core. Buffer 0 is
+mirrored (MY) and buffer 1 is in R0, so both columns face their pins into the
+channel between them. The banks of a column stand one macro step (2.16 um)
+apart, because abutted banks left the router no room beside the top pin of
+the lower bank (run 005). ``macros_tri.tcl`` starts column A 34 um east of the
+core's west edge, so the front end keeps the west zone. Macros are locked, so
+the stock macro placer that runs after the hook finds nothing to place.
 
 ``pins.tcl`` (``PRE_IO_PLACEMENT_TCL``) places every signal pin with the layer,
 place and size that it has in release 1.1, read from the generated outline and
@@ -364,7 +441,34 @@ signal ports, and the stock pin placer then has nothing left to move. The MAC
 stream stays on the west edge, the precoder stream on the east edge below the
 keep-out, and the rest on the south edge west of the profile store, on M4 on
 the west and east edges and on M5 on the south edge. Sign-off's ``frozen``
-check holds the routed design to the same file.
+check holds ``bfr`` and ``bfr-fast`` to the same file. In an outline other
+than release 1.1's, a pin keeps its offset from the south-west end of its
+edge: a pin on the east edge moves with that edge, and the west and south
+pins keep their coordinates. ``make pin-order`` holds each edge of the placed
+or routed design to release 1.1's order (``checks/pin_order.py``), and ``make
+pin-order-bad`` swaps ``fb_axis_tdata[0]`` and ``fb_axis_tdata[1]`` in a copy
+and passes only when the check fails on the west edge.
+
+A new outline is fixed once, after the level's first placement and static IR
+and before its first full route:
+
+1. Leave ``BFR_DIE_WIDTH`` and ``BFR_DIE_HEIGHT`` empty in the level's
+   settings, so that ``die_area.tcl`` sizes the die from the netlist at
+   ``BFR_UTILIZATION`` and ``BFR_ASPECT``. The floorplan check fails while
+   no outline is fixed.
+2. Run ``make LEVEL=<level> place``, then ``zone-budget``, ``placed-paths``,
+   ``picture`` and ``placed-ir`` on it. Every zone must stay under 70%.
+3. Run ``make placed-ir`` on ``bfr``'s placement too. The placed analysis
+   times placement wires and is pessimistic against the routed one, so only
+   the ratio of the two levels' drops is used: it scales ``bfr``'s sign-off
+   drop, and the result must stay under the 3% limit.
+4. Write the outline into the level's settings and a goal on
+   ``die_area_um2`` into its sign-off configuration, a window of 0.02 um2
+   around the fixed area.
+
+For ``bfr-tri`` this gave 159.30 um square (run 026, figures in the
+specification, section Outline of bfr-tri). The outline does not change after
+that.
 
 Power grid
 ~~~~~~~~~~
@@ -413,88 +517,6 @@ a cut pitch (0.078 um from M6 to M8, 0.114 um from M8 to M9), because the
 default arrays break the deck's cut spacing. The M7 straps take their tracks
 from signal routing on M7.
 
-Floorplan of bfr-tri
-~~~~~~~~~~~~~~~~~~~~
-
-``flow/config_tri.mk`` includes ``flow/config.mk`` and changes four things:
-65% utilization and an aspect of 1 for ``die_area.tcl``, the fixed outline of
-159.30 um square (``BFR_DIE_WIDTH``, ``BFR_DIE_HEIGHT``), the macro placement
-(``macros_tri.tcl``), and no spare groups by the register block
-(``BFR_SPARE_REGISTER_CLOCKS`` empty). The core inset, keep-out, pins, power
-grid, layers and every later stage are those of ``bfr``. The floorplan is
-that of the specification, section Floorplan of bfr-tri.
-
-``macros.tcl`` and ``macros_tri.tcl`` both source ``macro_banks.tcl``, which
-finds the banks by master and index, snaps a place to the placement grid and
-places the two corner-turn columns from the left edge of column A, hung from
-the top of the core with one macro step between banks. ``macros_tri.tcl``
-starts column A 34 um east of the core's west edge, so the front end keeps
-the west zone, and places the profile store as a row on the south edge from
-column A's west edge, each bank with a 7 um pin channel on its west side. It
-locks all twelve macros.
-
-``pins.tcl`` reads the same file of release 1.1's pins. In an outline other
-than release 1.1's, a pin keeps its offset from the south-west end of its
-edge: a pin on the east edge moves with that edge, and the west and south
-pins keep their coordinates. ``make pin-order`` holds each edge of the placed
-or routed design to release 1.1's order (``checks/pin_order.py``), and ``make
-pin-order-bad`` swaps ``fb_axis_tdata[0]`` and ``fb_axis_tdata[1]`` in a copy
-and passes only when the check fails on the west edge. ``pdn.tcl`` lays
-``bfr``'s grid, with its layers, widths and pitches, over the new outline.
-
-The outline of a level is fixed once, after its first placement and static IR
-and before its first full route:
-
-1. Leave ``BFR_DIE_WIDTH`` and ``BFR_DIE_HEIGHT`` empty in the level's
-   settings, so that ``die_area.tcl`` sizes the die from the netlist at
-   ``BFR_UTILIZATION`` and ``BFR_ASPECT``. The floorplan check fails while
-   no outline is fixed.
-2. Run ``make LEVEL=bfr-tri place``, then ``zone-budget``, ``placed-paths``,
-   ``picture`` and ``placed-ir`` on it. Every zone must stay under 70%.
-3. Run ``make placed-ir`` on ``bfr``'s placement too. The placed analysis
-   times placement wires and is pessimistic against the routed one, so only
-   the ratio of the two levels' drops is used: it scales release 1.2's
-   sign-off drop, and the result must stay under the 3% limit.
-4. Write the outline into the level's settings and a goal on
-   ``die_area_um2`` into its sign-off configuration, a window of 0.02 um2
-   around the fixed area.
-
-For ``bfr-tri`` this gave 159.30 um square, and the figures are those of the
-specification (section Outline of bfr-tri). The outline does not change after
-that.
-
-Faster grade
-~~~~~~~~~~~~
-
-``flow/config_fast.mk`` includes ``flow/config.mk`` and changes two things:
-the constraints (``constraints/bfr_fast_flow.sdc``, which sets the core period
-to 781.25 ps before the shared constraints) and a second leakage recovery on
-the routed design. Outline, pins, macros, power grid, spare groups, layers
-and every repair margin are ``bfr``'s, and the layout runs on 5 threads.
-``make LEVEL=bfr-fast synth`` synthesizes the shared RTL at 781.25 ps from
-``design_fast.json``. Synthesis estimated the faster netlist 81 ps short with
-ideal clocks and 4 ps short with the tree (48,938 cells, against 48,290 cells
-and 31 ps for ``bfr``), and placement with repair left +3.7 ps at 11.7% SLVT.
-
-The tree stage recovers leakage as for ``bfr``, keeping 35 ps at every
-endpoint on estimated wires. On the first routed layout that left 13.7% SLVT
-and 0.504 mW of standby leakage against the target of 0.50 mW, while 5,750
-of the 7,763 SLVT cells had 40 ps or more on extracted wires. The ECO stage
-therefore runs the same recovery again on the routed and extracted design
-(``flow/recovery.tcl``, called from ``flow/eco.tcl``), with two bounds:
-
-- every endpoint keeps 10 ps under the flow's crosstalk aim
-  (``BFR_ROUTED_RECOVERY_MARGIN``), since sign-off extracts with the same
-  rules;
-- every endpoint under 200 ps loses at most 10 ps to the recovery
-  (``BFR_ROUTED_RECOVERY_LOSS``). Unbounded, the recovery took 37.1 ps from
-  an endpoint between global route and the routed design, over that stage's
-  25 ps margin, where routing alone lost 9.7 ps.
-
-A swap between threshold voltages keeps the cell's footprint and pins, so
-the routed wires stay and only the GDS is new. Cells of the clock network are
-never swapped, so the macro clock schedule stays as the tree stage built it.
-
 Placement and scan
 ~~~~~~~~~~~~~~~~~~
 
@@ -512,17 +534,18 @@ half of its column and back down the east half, so both of its ends lie near
 the south edge with the scan pins. Within each half, the flip-flops behind one
 clock gate stay together: the gates' groups follow a serpentine of their
 centres, and each group a serpentine of its own. A link between two clock
-branches meets hold only by the skew between them, and in the first layout of
-release 1.2, 2,067 of the 2,210 chain links that needed hold buffers joined
-two branches. Grouped, the repair added 631 and 446 hold buffers at the clock
-tree and global route stages instead of 1,410 and 1,215. A synchronizer's first stage is always
-followed by its own second stage, so that no chain ends on it. The order is
-written to ``scan_chains.tsv`` and the figures to ``scan_chain_summary.tsv``.
-The SDFH cell has only an inverting output, so a chain of odd length returns
-the complement of what was shifted in.
+branches meets hold only by the skew between them. Ungrouped, 2,067 of the
+2,210 chain links that needed hold buffers joined two branches, and grouping
+cut the hold buffers that the repair added at the clock tree and global route
+stages from 1,410 and 1,215 to 631 and 446 (run 020). A synchronizer's first
+stage is always followed by its own second stage, so that no chain ends on
+it. The order is written to ``scan_chains.tsv`` and the figures to
+``scan_chain_summary.tsv``. The SDFH cell has only an inverting output, so a
+chain of odd length returns the complement of what was shifted in. The
+chains of each level are given in the layout document.
 
-Global placement is timing- and routability-driven at a density of 0.62. The
-stock resizing and detailed placement follow.
+Global placement is timing- and routability-driven at a density of 0.62 at
+every level. The stock resizing and detailed placement follow.
 
 Spare cells
 ~~~~~~~~~~~
@@ -531,28 +554,29 @@ Spare cells
 after the last global placement, so that the detailed placement legalizes
 them and the scan stitching, which ran before, never sees them. Groups stand
 on a lattice of about 25 um over the core: 9 x 6 points at 23.5 x 23.2 um in
-``bfr`` and 7 x 7 points at 22.1 um in ``bfr-tri``. A point inside a macro,
-its halo or the keep-out moves to the nearest free spot within half a step or
-is dropped, and the script adds a group where a row site is left more than
-20 um from every group, or stops. Each group holds eleven cells stacked three
-rows high: one SDFHx1 scan flip-flop, TIEHIx1 and TIELOx1, two INVx1, two
-NAND2x1, two NOR2x1, one AOI21x1 and one OAI21x1 (x1 because the don't-use
-list bars the smaller sizes). NAND2 and AOI21 inputs are tied high and the
-others low, and outputs are left open. The gates, ties and tie nets are
+``bfr`` and ``bfr-fast`` and 7 x 7 points at 22.1 um in ``bfr-tri``. A point
+inside a macro, its halo or the keep-out moves to the nearest free spot within
+half a step or is dropped, and the script adds a group where a row site is
+left more than 20 um from every group, or stops. Each group holds eleven cells
+stacked three rows high: one SDFHx1 scan flip-flop, TIEHIx1 and TIELOx1, two
+INVx1, two NAND2x1, two NOR2x1, one AOI21x1 and one OAI21x1 (x1 because the
+don't-use list bars the smaller sizes). NAND2 and AOI21 inputs are tied high
+and the others low, and outputs are left open. The gates, ties and tie nets are
 dont_touch, so no repair removes or resizes them. The flip-flop is not,
 because the tree builder stops on a dont_touch sink. Its clock, D, SE and SI
 are tied low, so the tree skips it and it joins no chain. Every spare has the
 prefix ``spare_g<row>_<col>_``, by which the scan checks leave the spare
-flip-flops out, and ``make spares`` lists them by group (``spares.tsv``). The
-spare flip-flops that an ECO uses are counted as ordinary ones ("Courante-BFR
-resampler: verification", section ECO 2: used spare flip-flops).
+flip-flops out, and ``make spares`` lists them by group (``spares.tsv``). An
+ECO names the spares that it uses in ``USED_SPARES``, and the scan checks and
+the clock pin count then take the used flip-flops as ordinary ones
+(verification plan, section Spare flip-flops). No spare is used in any released layout.
 
-``bfr`` also gets spare flip-flops by the register block, because ECO 2 used
-the ones nearest it and a later ECO that adds registers there needs a
-flip-flop within 20 um of a leaf pin of its clock (see Metal-only ECO).
-``BFR_SPARE_REGISTER_CLOCKS`` in ``flow/config.mk`` names the clocks:
-reg_clk, taken as the output of the clock gate
-``u_reset_ctrl.u_reg_clk_gate.u_icg``, and core_clk. For each, the script
+``bfr`` and ``bfr-fast`` also get spare flip-flops by the register block,
+because a metal-only ECO that adds registers there needs a free flip-flop
+within 20 um of a leaf pin of its clock, and the lattice alone left none
+there once ECO 2 had taken the nearest ones. ``BFR_SPARE_REGISTER_CLOCKS`` in
+``flow/config.mk`` names the clocks: reg_clk, taken as the output of the clock
+gate ``u_reset_ctrl.u_reg_clk_gate.u_icg``, and core_clk. For each, the script
 takes the register block's registers whose clock pin is on that clock
 ungated, and places a group of four SDFHx1 flip-flops and a TIELOx1 at the
 nearest free place to the median of their places, within 20 um, or stops.
@@ -563,13 +587,37 @@ groups.
 ``make spares-check`` lists the spares of the routed design by group into the
 level's ``spares.tsv`` and fails unless the share of spares and the reach of
 the groups meet the specification (section Spare cells) and every spare gate
-is still dont_touch. For ``bfr`` it also counts the free spare flip-flops
-within 20 um of the register block's reg_clk leaf pins and of its ungated
-core_clk leaf pins, and fails on fewer than four of either. ``make
+is still dont_touch. For ``bfr`` and ``bfr-fast`` it also counts the free
+spare flip-flops within 20 um of the register block's reg_clk leaf pins and of
+its ungated core_clk leaf pins, and fails on fewer than four of either. ``make
 spares-register-bad`` marks every spare flip-flop as taken, as an ECO would,
 and passes only when the check fails with no free flip-flop by the reg_clk
-leaf pins. ``bfr``'s layout of record (runs 026 and 027) has 1.07% spares, the farthest row site 18.4 um from a group, and 10 and 11 free
-flip-flops near the reg_clk and core_clk leaf pins.
+leaf pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cells of the routed design (run 032)
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - share of the standard cells
+     - 1.07%
+     - 1.05% (593 cells)
+     - 0.95%
+   * - spare flip-flops
+     - 61
+     - 61
+     - 48
+   * - farthest row site from a group
+     - 18.4 um
+     - 18.5 um
+     - 15.8 um
+   * - free flip-flops within 20 um of the register block's reg_clk and
+       ungated core_clk leaf pins
+     - 10 and 11
+     - 10 and 10
+     - no such groups
 
 Clock tree
 ~~~~~~~~~~
@@ -589,27 +637,40 @@ of the technology set-up.
 west of its macro's clock pin and hung by a drive buffer of its own
 (``BFR_MACRO_CLOCK_BUFFER``, BUFx12f) on a trunk net of the register tree, the
 nets from the root down through buffers and ahead of every gate. The buffer
-sits at the net's pin nearest the gate. Of the trunk nets whose predicted pin
-arrival leaves the macro pin ``BFR_MACRO_CLOCK_LEAD`` (45 ps) ahead of the
-earliest of its input registers at the fast corner, the latest is taken. The
-delay from trunk to pin is first taken as 30 ps plus 0.4 ps a micron and then
-fitted to what was measured, and a gate that lands short of its lead is hung
-again, up to four rounds. The hook stops if a macro pin is not behind its
-gate or leads its input registers by less than ``BFR_MACRO_CLOCK_LEAD_MIN``
-(25.5 ps) at the fast corner. The guard is below the routed target of 30 ps
-(``make clock-report``), because the routed lead comes out over the tree
-stage's estimate: by 8.2 to 13.4 ps on the twelve banks of release 1.2, and
-by 4.5 to 13.4 ps on the 48 banks of release 1.2, both levels of release 1.4
-and ``bfr-fast`` (``make macro-lead-gain``, ``runs/macro_lead_gain.txt``). A
-lead of 25.5 ps at the tree stage routes to at least 30 ps at the least gain
-seen, and ``make clock-report`` holds every routed lead to 30 ps. The input
-paths of a macro are one register and a wire, so they pay the lead in setup,
-and the read paths gain it. In the layout of release 1.2 every gate hangs on
-the clock root net, which is the only trunk net early enough, and the leads after the tree are 35.7 to 54.0 ps at the fast
-corner and 51.4 to 80.6 ps at the slow one.
+takes the place on the line to its gate where the macro pin times earliest.
+Of the trunk nets whose predicted pin arrival leaves the macro pin
+``BFR_MACRO_CLOCK_LEAD`` (45 ps) ahead of the earliest of its input registers
+at the fast corner, the latest is taken. The delay from trunk to pin is first
+taken as 30 ps plus 0.4 ps a micron and then fitted to what was measured, and
+a gate that lands short of its lead is hung again, up to four rounds. The hook
+stops if a macro pin is not behind its gate or leads its input registers by
+less than ``BFR_MACRO_CLOCK_LEAD_MIN`` (25.5 ps) at the fast corner. The guard
+is below the routed target of 30 ps (``make clock-report``), because the
+routed lead comes out over the tree stage's estimate, by 4.5 to 13.4 ps on the
+48 banks of four layouts (``make macro-lead-gain``,
+``runs/macro_lead_gain.txt``). A lead of 25.5 ps at the tree stage routes to
+at least 30 ps at the least gain seen, and ``make clock-report`` holds every
+routed lead to 30 ps. The input paths of a macro are one register and a wire,
+so they pay the lead in setup, and the read paths gain it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Least macro clock lead at FF
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - tree stage (``runs/macro_lead_gain.txt``, runs 026 and 031)
+     - 35.3 ps
+     - 44.5 ps
+     - 26.0 ps
+   * - routed (``make clock-report``, run 032)
+     - 40.9 ps
+     - 55.5 ps
+     - 34.6 ps
 
 The hook then removes the port delays, sets ``::clock_tree_built`` and reads
-``constraints/bfr_flow.sdc`` again, so that port delays count from the mean
+the level's flow constraints again, so that port delays count from the mean
 clock arrival of the built tree rather than from the ideal edge. Read before
 the tree, every input kept a delay of 0 from the ideal edge while the
 registers were 130 to 160 ps late, and hold repair added 1,273 buffers where
@@ -617,20 +678,18 @@ registers were 130 to 160 ps late, and hold repair added 1,273 buffers where
 (``SKIP_CTS_REPAIR_TIMING``) for the same reason, and the hook runs it after
 the constraints.
 
-Leakage recovery follows the repair. Cells with slack to spare move to the
-next slower threshold voltage, SLVT to LVT and LVT to RVT, from the largest
-slack down and one step at a time. A step stays only while the cell's own
-slack, the worst of every path through it, keeps the clock-tree stage's
-margin (``BFR_RECOVERY_MARGIN``, 35 ps, see Stage margins). A last pass takes
-back every move on a path whose endpoint fell under the margin, or under its
-slack before recovery where that was less, and on the other loads of that
-path's nets. The cells of the clock network (every cell that drives a clock
-net or a clock pin) are held, so that the tree and the macro clock schedule
-stay as built. Routing and the final stage keep every threshold voltage, as
-the repair at global route already did, because the stage margins hold the
-worst endpoints there. In the layout of release 1.2 recovery took 12,259
-steps on 9,916 cells and 970 back, and the SLVT cells fell from 7,348 to
-3,965 and the LVT cells from 15,167 to 10,849.
+Leakage recovery (``flow/recovery.tcl``) follows the repair. Cells with slack
+to spare move to the next slower threshold voltage, SLVT to LVT and LVT to
+RVT, from the largest slack down and one step at a time. A step stays only
+while the cell's own slack, the worst of every path through it, keeps the
+clock-tree stage's margin (``BFR_RECOVERY_MARGIN``, 35 ps, see Stage margins)
+on estimated wires. A last pass takes back every move on a path whose
+endpoint fell under the margin, or under its slack before recovery where that
+was less, and on the other loads of that path's nets. The cells of the clock
+network (every cell that drives a clock net or a clock pin) are held, so that
+the tree and the macro clock schedule stay as built. Global route keeps every
+threshold voltage, as the stage margins assume. Only ``bfr-fast`` recovers
+again, once, on the routed design (see Last repair).
 
 Crosstalk
 ~~~~~~~~~
@@ -644,19 +703,16 @@ nothing else: the late and early factors stay at one, the tool's fitted terms
 are off, and the other layout steps that the same setting would turn on keep
 the stock flow's behaviour.
 
-Sign-off times plain tables. Without the cures, the design before run 013 met
-sign-off but failed by 28.4 ps of setup at SS on 166 endpoints and by 11.9 ps
-of hold at FF on 479 once its neighbours were timed. Laid out with them, run
-013 keeps +20.8 ps and +9.6 ps with neighbours and +69.7 ps and +10.5 ps at
-sign-off. The scripts that report sign-off's figures from these databases
-(stage margins, correlation, clock arrivals, the analyses and the timing
-models) source the plain-timing hook of ``tools/``, which turns the setting off
-for their session, so they time plain tables as sign-off does.
-
-Hold repair pays its 10 ps margin on top of the neighbours' share, which the
-tool reports as a margin paid twice. The margin covers the spread of estimates
-against extraction, not crosstalk, so it stays. The cures made the layout
-about three times longer than before (see Run time).
+Sign-off times plain tables, and a layout repaired on plain tables alone met
+sign-off but failed by 28.4 ps of setup at SS and 11.9 ps of hold at FF once
+its neighbours were timed (commit 92afdcd, run 013). The layouts of record
+keep setup at SS and hold at FF with neighbours timed in both modes (analysis
+of the routed design, section Crosstalk in both modes). The scripts that
+report sign-off's figures from these databases (stage margins, correlation,
+clock arrivals, the analyses and the timing models) source the plain-timing
+hook of ``tools/``, which turns the setting off for their session, so they time
+plain tables as sign-off does. The neighbours' timing makes the layout about
+three times longer (see Run time).
 
 Repair
 ~~~~~~
@@ -676,8 +732,15 @@ timed as sign-off times it. The repair at global route times every endpoint
 again after the clock tree's, so the margin covers its loss alone. The margin
 is the largest loss of the endpoints under 30 ps at global route, plus the
 spread of that loss between layouts, rounded up to 5 ps. The neighbours' share
-stays in the timing, so the margin is paid once. Release 1.0 and 1.1 used
-10 ps, which the tool reported as a margin paid twice.
+stays in the timing, so the margin is paid once.
+
+Every stage loads the SS and FF libraries in one session. In such a session
+the place-and-route tool leaves out the FF libraries' A-to-Y arcs of four RVT
+cells (XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2), so the stages' FF hold figures do
+not time those arcs with their FF tables. ``make hold-margin`` loads both
+corners in one session too, so the stage and routed figures that the margin
+is derived from both leave them out. Sign-off loads one corner a session and
+times them (specification, section Known limitations).
 
 ``make hold-margin-layouts`` derives the margin over several layouts at once.
 Each layout is named by ``HOLD_LAYOUTS`` with its stage databases
@@ -701,24 +764,24 @@ five layouts below. Both rules fail when the derived margin exceeds
    * - release 1.2 (80bbef6, run 020, rebuilt in run 022)
      - 14,090
      - 1.17 ps
-   * - release 1.4 ``bfr`` (2177449, run 026)
+   * - ``bfr`` (2177449, run 026)
      - 13,895
      - 1.81 ps
-   * - release 1.4 ``bfr-tri`` (2177449, run 026, its own RC fit)
+   * - ``bfr-tri`` (2177449, run 026, its own RC fit)
      - 13,841
      - 1.62 ps
-   * - release 1.5 ``bfr-fast`` (61b228a, run 031)
+   * - ``bfr-fast`` (61b228a, run 031)
      - 14,215
      - 1.15 ps
 
 No endpoint loses hold at SS at global route in any of them. The loss spreads
-by 1.07 ps between layouts (release 1.0 against ``bfr-fast``), against 1.05 ps
-over the first four, so a single layout's derivation now takes 1.1 ps. With
-the largest loss of 2.22 ps that stands for 3.29 ps, which rounds up to 5 ps,
-so the configured 5 ps still holds, with 1.71 ps to spare. A further layout can lose more: of
-three layouts of ``bfr`` timed on the way to run 026, one lost 3.50 ps, and
-beside releases 1.0 and 1.2 it gave a spread of 2.33 ps and a derived margin of
-10 ps (run record of the hold margin).
+by 1.07 ps between layouts (release 1.0 against ``bfr-fast``), so a single
+layout's derivation takes 1.1 ps. With the largest loss of 2.22 ps that stands
+for 3.29 ps, which rounds up to 5 ps, so the configured 5 ps holds with
+1.71 ps to spare. A further layout can lose more: of three layouts of ``bfr``
+timed on the way to run 026, one lost 3.50 ps, and beside releases 1.0 and 1.2
+it gave a spread of 2.33 ps and a derived margin of 10 ps (run record of the
+hold margin).
 
 Repair at global route keeps every cell on its threshold voltage
 (``global_route.tcl``, ``PRE_GLOBAL_ROUTE_TCL``). Left free, it moved cells of
@@ -728,18 +791,37 @@ endpoints that the clock tree stage had closed, more than that stage's margin.
 .. list-table::
    :header-rows: 1
 
-   * - Repair in run 013 (release 1.0)
-     - Clock tree stage
-     - Global route stage
-   * - hold buffers inserted
-     - 3,676
-     - 1,300
-   * - cells resized
-     - 18,022 (15,101 by threshold voltage)
-     - 2,604 (none by threshold voltage)
-   * - buffers inserted and removed for setup
-     - 966 and 657
-     - none
+   * - Hold buffers of the routed design (``make hold-buffers``, run 032)
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - on scan inputs
+     - 624
+     - 574
+     - 569
+   * - on logic
+     - 304
+     - 260
+     - 323
+   * - on register data
+     - 248
+     - 256
+     - 271
+   * - on SRAM inputs
+     - 0
+     - 1
+     - 68
+   * - on logic and scan inputs together, and scan enable
+     - 3
+     - 3
+     - 9
+   * - in all (limit 2,000)
+     - 1,179
+     - 1,094
+     - 1,240
+
+The SRAM inputs need almost none, because each macro clock pin leads its
+input registers (see Clock tree).
 
 Last repair
 ~~~~~~~~~~~
@@ -749,16 +831,37 @@ OpenRCX rules, reads them at both corners and times setup at SS and hold at SS
 and FF. When all three are met it changes nothing. Otherwise it repairs setup
 and then hold with no margin, since the timing is now on extracted wires,
 reroutes only the nets whose pins changed or moved, and extracts and times the
-result again. Like every layout step it times with the neighbours. In
-run 013::
+result again. Like every layout step it times with the neighbours. The repair
+branch was tried on a copy of a routed database with the setup uncertainty
+raised to 60 ps: from -10.4 ps it resized 54 cells, added 12 hold buffers,
+rerouted 29 nets without a router marker and ended at +0.2 ps (run 009).
 
-  eco: before, setup 6.59 ps at slow, hold 27.94 ps at slow and 8.97 ps at fast
-  eco: nothing to repair
+For a level that sets ``BFR_ROUTED_RECOVERY_MARGIN``, which only ``bfr-fast``
+does, the hook then runs the leakage recovery of the clock tree stage again on
+the routed and extracted design, with two bounds:
 
-The repair branch was tried once, on a copy of the routed database with the
-setup uncertainty raised to 60 ps: from -10.4 ps it resized 54 cells, added
-12 hold buffers, rerouted 29 nets without a router marker and ended at
-+0.2 ps (run 009). Fill cells are placed after the hook.
+- every endpoint keeps 10 ps under the flow's crosstalk aim
+  (``BFR_ROUTED_RECOVERY_MARGIN``), since sign-off extracts with the same
+  rules;
+- every endpoint under 200 ps loses at most 10 ps to the recovery
+  (``BFR_ROUTED_RECOVERY_LOSS``), so that the stage from global route keeps
+  its 25 ps margin.
+
+The recovery is needed because the tree stage keeps 35 ps on estimated wires,
+which left ``bfr-fast`` with 0.504 mW of standby leakage against its target of
+0.50 mW while 5,750 of its 7,763 SLVT cells had 40 ps or more on extracted
+wires. Without the loss bound it took 37.1 ps from one endpoint between global
+route and the routed design, where routing alone lost 9.7 ps (run 031). On the
+layout of record::
+
+    eco: threshold voltages before recovery L 12579 R 41246 SL 7763, 909 clock cells held
+    eco: recovery moved 3031 cells, took 725 back, worst setup 3.8 ps
+    eco: threshold voltages after recovery L 13526 R 41982 SL 6080
+
+A swap between threshold voltages keeps the cell's footprint and pins, so
+the routed wires stay and only the GDS is new. Cells of the clock network are
+never swapped, so the macro clock schedule stays as the tree stage built it.
+Fill cells are placed after the hook.
 
 Final
 ~~~~~
@@ -769,160 +872,16 @@ none, which stops the flow's drop analysis. The stock final stage then writes
 the database, netlist, SPEF and DEF, and KLayout merges the GDS. The fakeram
 macros have no layout, so their cells are empty in the GDS.
 
-Functional ECO
---------------
-
-This section describes ECO 1 as made at release 1.1's commit (26cf622). Since
-release 1.1, ECO 1 is folded into the mainline RTL and bench, and its patches,
-layout script, sign-off configuration and make rules are retired from the
-mainline; ``git checkout 26cf622 && make signoff`` rebuilds it.
-
-A functional change to a routed release is made on its database, so that the
-release's RTL, bench and scripts stay as they were and still rebuild it. The
-RTL and bench changes are patches in ``eco/``. ``make eco-sources`` applies
-them to a copy in ``build/eco1/src`` and ``make eco-synth`` synthesizes that
-copy as the release was synthesized, which is the netlist that sign-off
-proves the ECO equal to. ``make eco1`` runs ``flow/eco1/report_irq.tcl`` on
-the routed database and then the flow's final report and GDS merge in the
-flow variant ``eco1``. The script saves a database after each step:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Database
-     - Step
-   * - ``eco1_1_region``
-     - every release instance locked, and the fill and decap cells inside the
-       named region removed
-   * - ``eco1_2_logic``
-     - the new gates and flip-flops made from the patch, with the read and
-       write decodes and the corrections at existing D pins
-   * - ``eco1_3_scan``
-     - each new flip-flop stitched after its neighbour on that neighbour's
-       chain, with the chain table and summary written again
-   * - ``eco1_4_placed``
-     - the new cells legalized into the free sites of the region
-   * - ``eco1_5_routed``
-     - incremental global routing and detailed routing of the nets whose pins
-       changed
-   * - ``eco1_6_repairN``
-     - only where an endpoint fails at either corner: repair, legalization and
-       incremental routing again, at most three rounds
-   * - ``6_1_fill``
-     - the region filled again, the held placement status restored, and the
-       figures timed on plain tables
-
-No tool computes a functional patch, so the gates are written in the script
-from the patched RTL, and the registers take the names that synthesis gives
-them. The flip-flops of the kit have only an inverting output, so each
-register that the patch reads is taken as its inverse. Each such signal is
-taken from the copy that the layout buffered nearest the region, found by a
-walk through the buffers and inverters behind the register. Tapped at the
-core reset's own flip-flop instead, the new load lengthened a net that already
-crossed 65 um of the die and cost 120 ps on a path into the FIFO (run 016).
-
-Each new flip-flop takes its clock and scan enable from the nets of its
-neighbour in the register block, so it sits on the same branch of the tree,
-gated or not, as the patched RTL gives it. The whole design is then timed at
-both corners on extracted wires with the flow's constraints, which leave
-``scan_en`` and ``test_mode`` free, so functional and shift paths are timed
-together. The ECO's own sign-off configuration keeps ports, pins, outline,
-placement and the clock tree through its ``[frozen]`` table, with the new
-sinks as its named exceptions.
-
-Metal-only ECO
-~~~~~~~~~~~~~~
-
-This section describes the metal-only procedure as made for ECO 2 at release
-1.3's commit (9b1c87f). Since release 1.4, ECO 2 is folded into the mainline
-RTL and bench, and its patches, scripts (``flow/eco2/``), make rules
-(``eco2.mk``), sign-off configuration and release 1.2's digest are retired
-from the mainline. Its scripts run at that commit: ``git checkout 9b1c87f &&
-make signoff`` rebuilds release 1.2, checks it against its digest and builds
-ECO 2 on it. A later metal-only ECO on either level of release 1.4 follows the
-same steps on that level's released base layers (see Base-layer digests).
-
-ECO 2 (release 1.3) changes release 1.2's routed database on its metal and
-via layers alone, with the spare cells of that layout. The RTL, bench and
-four-state bench changes are patches in ``eco/``; ``make eco2-sources``
-applies them to a copy in ``build/eco2/src`` and ``make eco2-synth``
-synthesizes it as release 1.2 was. ``make eco2`` runs the steps below in the
-flow variant ``eco2``, then the flow's final report and GDS merge, and copies
-the results to ``build/eco2/final``. Each step is a session of its own that
-writes what the next one reads.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Step
-     - What it does
-   * - ``flow/eco2/stored_slot.tcl``
-     - chooses the spares, cuts their ties, connects the new logic and the
-       scan links, writes the chain table, the used spares and the list of
-       nets whose connections changed, and destroys those nets' wires
-       (``eco2_edit.odb`` and ``.def``)
-   * - ``flow/eco2/route_changed.tcl``
-     - scratch session: every other routed net becomes a special net with its
-       shapes as special wires, and the changed nets alone are routed
-       globally and in detail on M2 to M5 (``eco2_route.def``)
-   * - ``flow/eco2/splice_nets.py``
-     - puts the changed nets' new wiring into the edited DEF in place of their
-       entries; every other net keeps release 1.2's text
-   * - ``flow/eco2/import.tcl``
-     - reads the spliced DEF into a database with the libraries in release
-       1.2's order and restores the dont_touch marks, which a DEF does not
-       carry; the rule checks that the database writes the same DEF back
-   * - ``flow/eco2/timing.tcl``
-     - times the whole design at both corners on extracted wires, with the
-       paths through the new cells, and counts slew and load violations
-
-The router moves routed nets to make way, so routed in place it would change
-wires far from the edit. Held as special wires, release 1.2's nets are only
-obstacles to it. The changed nets are routed no higher than M5, and the edit
-step stops if any net whose connections change has wire above M5, so that the
-masks of V5 and M6 to M9 stay as they are. A register copy with wire above M5
-is therefore not tapped: the active slot is taken from the D nets of
-``ps_rd_slot`` rather than of ``drain_slot``, whose wires reach M6.
-
-Every spare gate and its group's tie nets are dont_touch, so the database
-refuses to cut a tie (review item S3). The edit clears the mark of a used gate
-for good and that of a tie net only for the cut. Spare flip-flops carry no
-mark, since the tree builder stops on a dont_touch register.
-
-Spares are chosen for the whole logic at once. Each new cell first takes the
-free spare that adds the least weighted wire to what is already chosen; moves
-and swaps then go on while they shorten it. Wire is the half perimeter of each
-new net and the distance from a cell to the nearest pin of each existing net
-that it reads. The read path from the address ports, which arrives half a
-reg_clk period late, weighs three times as much. A NOR2 or NAND2 may be served
-by an AOI21 or OAI21 with two inputs joined, and an inverter by a NAND2 or
-NOR2, at a price of 3 um, so that scarce kinds near the register block can go
-to the read path. A first version that took the nearest spare of each kind in
-turn spread the read path over four groups, and with neighbours timed it
-missed setup at SS by 246 ps on ``u_regs.axil_rdata[9]`` (run 023).
-
-Each new flip-flop takes the leaf nearest it of its neighbour's branch in the
-register block (ungated core_clk, or reg_clk), as the patched RTL gives it,
-the neighbour's scan enable, and follows the neighbour in its scan chain. A
-spare flip-flop more than 20 um from every leaf pin of its branch is not
-taken: a core_clk leaf stretched to a spare about 40 um away broke the clock
-slew limit at TT (63.8 ps against 60, run 023).
-Their synchronous reset and hold are gates in the D path. The used spares are
-listed in ``spares_used.tsv`` beside the final files, and the scan checks, the
-scan chain file and the crosstalk analysis take them as registers through
-``USED_SPARES`` (verification plan, section ECO 2: used spare flip-flops).
-
-At 9b1c87f, ``make eco2-signoff`` (part of ``make signoff``) checks release
-1.2's rebuilt database against its digest first, then builds the ECO, its views and the
-layer report (``make eco2-layers``, ``runs/eco2/layers.txt``), and runs
-sign-off with ``signoff/bfr_eco2.toml`` and the ECO's own checks
-(``make eco2-own-verdict``). ``make eco2-picture`` draws the used spares and
-the nets routed again (``doc/images/eco2.png``).
-
 Base-layer digests
-~~~~~~~~~~~~~~~~~~
+------------------
+
+No ECO flow is built at the current commit. The two ECOs of the project's
+history were folded into the RTL and bench, and their patches, scripts, make
+rules and sign-off configurations were retired from the mainline; each is
+rebuilt from its own release commit (release history). What the flow keeps
+for a later metal-only ECO is the spare cells of every layout (see Spare
+cells), the ``USED_SPARES`` list that the scan and clock-pin checks read, and
+a digest of each level's base layers, which ``make signoff`` checks.
 
 A metal-only ECO changes only the metal and via layers of a released layout,
 so it must start from the base layers as they were released. Routed databases
@@ -930,24 +889,34 @@ are not committed, and ``make signoff`` rebuilds each level from source. A
 rebuild with another kit, other tools or another generated set-up can place
 cells differently, and an ECO's ``[frozen]`` table compares the ECO only with
 that rebuild (review findings S2 and T5). The placement of each level's final
-database of release 1.4 is therefore kept as a digest,
-``signoff/bfr_base.digest`` for ``bfr`` and ``signoff/bfr_tri_base.digest`` for ``bfr-tri``, written by
-``make base-digest`` and ``make LEVEL=bfr-tri base-digest`` from the databases
-of record of run 026 (137,425 and 118,495 instances), which run 027 checked
-again. Each level's own checks in ``make signoff`` include
-``base-digest-check``, so a rebuild that differs from its digest fails the
-sign-off of that level, and a later ECO starts only from released base
-layers. A missing digest file is an error, so the check fails without one.
+database of record is therefore kept as a digest:
 
-Release 1.5 changes no RTL and no script that ``bfr`` or ``bfr-tri`` runs, so
-``make signoff`` rebuilds release 1.4's layouts of both levels unchanged, and
-their release 1.4 digests stay: run 031 rebuilt both from the release 1.5
-scripts with the same final DEFs (``22bf8611...`` and ``fcfac0da...``), and
-each passed its digest check. ``bfr-fast``'s digest,
-``signoff/bfr_fast_base.digest``, was written by ``make LEVEL=bfr-fast
-base-digest`` from its layout of record of run 031 (final DEF
-``1be76ea2...``), and its own checks include ``base-digest-check`` and
-``base-digest-bad`` as the other levels'.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Digest
+     - Written from
+     - Instances
+   * - ``bfr``
+     - ``signoff/bfr_base.digest``
+     - run 026 (final DEF ``22bf8611...``)
+     - 137,425
+   * - ``bfr-fast``
+     - ``signoff/bfr_fast_base.digest``
+     - run 031 (final DEF ``1be76ea2...``)
+     - 138,147
+   * - ``bfr-tri``
+     - ``signoff/bfr_tri_base.digest``
+     - run 026 (final DEF ``fcfac0da...``)
+     - 118,495
+
+Each is written by ``make base-digest`` with the level's ``LEVEL``. Each
+level's own checks in ``make signoff`` include ``base-digest-check`` and
+``base-digest-bad``, so a rebuild that differs from its digest fails the
+sign-off of that level, and a later ECO starts only from released base
+layers. Runs 032 and 033 rebuilt all three levels and passed every digest
+check. A missing digest file is an error, so the check fails without one.
 
 ``flow/base_digest.tcl`` reads a final database in the place-and-route tool
 and writes one line for every instance, fill, decap, taps, spares and macros
@@ -957,7 +926,7 @@ the technology and libraries that the database holds, which are named after
 the LEF files that the flow read. ``checks/base_digest.py`` builds the digest
 from these three files. The full list stays in the level's ``base_digest``
 folder (``build/bfr/base_digest``), and the committed digest holds the
-following lines (55 kB for release 1.2). Its header names the level and the
+following lines (55 to 61 kB). Its header names the level and the
 make rule that wrote it.
 
 .. list-table::
@@ -1012,31 +981,8 @@ of other tools or another kit. A list, row or library file that cannot be
 parsed, a version that cannot be read and a LEF file that cannot be found
 fail it too.
 
-The check was first made for release 1.2, at 9b1c87f. Its digest was made by
-``make base-digest`` with ``FINAL_DIR`` set to the final folder of a rebuild
-of release 1.2. Its DEF has the SHA-256 of runs 020
-to 022 (0431c3586f22cdb31b81c0a78f2433d4768bea97e4b3fdff1db7963cf58bca8b). The
-digest holds 136,852 instances of 261 masters, and 1,880 rows in 516 bands.
-The tool versions in it are those installed when it was made, which are also
-the ones in the logs of that rebuild. On the same database:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Run
-     - Result
-   * - ``make base-digest-check``
-     - ``base digest: pass``, 136,852 instances in 516 row bands, versions and
-       kit as in the digest
-   * - ``make base-digest-bad``
-     - cell ``_1965_`` moved from x 111834 to 111888. The check failed on
-       ``row 246 at y 68.580 um`` and on the whole list, with 1 row, 0
-       masters, 0 versions and 0 kit files differing.
-   * - ``make base-digest-check PNR_VERSION='0.26.0 ...'``
-     - failed on the version of the place-and-route tool alone
-   * - check against a copy of the platform with one macro LEF changed
-     - failed on ``lef/fakeram_256x64.lef`` alone
+The check was also seen to fail on a changed version of the place-and-route
+tool alone and on one changed macro LEF alone (release history).
 
 The digest covers the placement of instances only. Wires, vias, the power
 grid and pins are metal, which an ECO's ``[frozen]`` table and its layer count
@@ -1048,98 +994,130 @@ rebuilt the database, and not from the database itself.
 Wire RC
 -------
 
-Every stage estimates wires with the per-layer RC in ``flow/layer_rc.tcl``
-(``LAYER_PARASITICS_FILE``), in place of the platform's ``setRC.tcl``, which was
-fitted to other designs. The committed values were fitted to OpenRCX
-extraction, which sign-off runs, of the routed design of run 012. Before that
-run they were fitted to the place-and-route tool's own extraction, which reads
-about 11% more capacitance at the median. Resistance is in ohm/um and
-capacitance in fF/um.
+Every stage estimates wires with the per-layer RC of the level
+(``LAYER_PARASITICS_FILE``), in place of the platform's ``setRC.tcl``, which
+was fitted to other designs. ``bfr`` and ``bfr-fast`` read
+``flow/layer_rc.tcl``, fitted to OpenRCX extraction, which sign-off runs, of
+the routed ``bfr`` of run 012. ``bfr-tri`` reads ``flow/layer_rc_tri.tcl``,
+fitted to the extraction of its own routed design (run 026), because the
+specification asks for an RC fit to its own extraction where ``bfr``'s misses.
+Resistance is in ohm/um and capacitance in fF/um.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Fitted R
-     - Fitted C
+     - Fitted R, ``bfr``
+     - Fitted C, ``bfr``
+     - Fitted C, ``bfr-tri``
      - Platform R
      - Platform C
    * - M1
      - 70.42
+     - 0 (held)
      - 0 (held)
      - 70.42
      - 0
    * - M2
      - 29.72
      - 0.1430
+     - 0.1411
      - 46.23
      - 0.1845
    * - M3
      - 31.28
      - 0.1324
+     - 0.1391
      - 36.33
      - 0.1540
    * - M4
      - 18.03
      - 0.1376
+     - 0.1347
      - 20.31
      - 0.1894
    * - M5
      - 18.98
      - 0.1252
+     - 0.1262
      - 19.30
      - 0.1716
    * - M6
      - 11.88
      - 0.1327
+     - 0.1345
      - 11.86
      - 0.1761
    * - M7
      - 12.51
      - 0.1383
+     - 0.1419
      - 12.53
      - 0.1470
    * - signal wire (routed mix)
      - 36.64
      - 0.1337
+     - 0.1349
      - 32.32
      - 0.1733
    * - clock wire (routed mix)
      - 49.05
      - 0.1340
+     - 0.1351
      - 51.40
      - 0.1445
 
+The two fits differ by at most 5.1% in capacitance (M3) and 0.1% in
+resistance, except the clock wire's routed mix (46.96 ohm/um for ``bfr-tri``).
 Vias V1 to V6 were fitted within 2% of the platform's values. M1 carries no
 signal wire (signals route on M2 to M7), so it keeps the platform's values.
 The capacitance that the fit gives is lower than the platform's on every
-layer, most on M4 to M6. On run 013, estimated from global routes and
-compared with OpenRCX extraction of the routed result (``make correlation``),
-the fitted RC puts 55.3% of the 4,401 nets over 20 um within 10% of their
-capacitance, and the worst 500 endpoint slacks agree within -5.8 to +7.1 ps,
-against 30 ps. The specification's 95% is not met and stands as an open item.
-Even routed lengths with the routed density of each net reach only 67.1%, so
-the rest is the exact shape of the neighbours, which no estimate before
-routing has.
+layer, most on M4 to M6.
 
-The best estimate tried reaches 67.4% (``runs/correlation_attempts.txt``). It
-scales the flow's estimate of each net by a factor fitted to extraction, from
-the global-route usage of the gcells that the net crosses, its pins and via
-stacks per micron, and its share of M2 and M3. The flow does not use it,
-because the place-and-route tool's estimator takes one resistance and
-capacitance per layer and corner (``set_layer_rc``, ``set_wire_rc``) and
-applies them to the layer lengths of each global route
+``make correlation`` estimates each net from global routes with the level's
+fitted RC and compares it with OpenRCX extraction of the routed result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Correlation (run 032)
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - nets over 20 um within 10% of their capacitance (target 95%)
+     - 60.5% of 4,658
+     - 59.4% of 4,639
+     - 61.8% of 4,994
+   * - worst 500 endpoint slacks within 30 ps, estimate less extraction
+     - 500 of 500, -7.7 to +4.4 ps
+     - 500 of 500, -2.8 to +23.2 ps
+     - 500 of 500, -6.5 to +5.8 ps
+
+The capacitance part of the specification's target is missed at every level
+and stands as an open item (``correlation``, ``fast-correlation``,
+``tri-correlation``). Even routed lengths with the routed density of each net
+reach only 71.1%, 69.7% and 64.5% (``correlation_attempts.txt`` of each
+level), so the rest is the exact shape of the neighbours, which no estimate
+before detailed routing has.
+
+The best estimates tried reach 71.6%, 70.0% and 68.1% (attempt 3 of the same
+reports). They scale the flow's estimate of each net by a factor fitted to
+extraction, from the global-route usage of the gcells that the net crosses,
+its pins and via stacks per micron, and its share of M2 and M3. The flow does
+not use them, because the place-and-route tool's estimator takes one
+resistance and capacitance per layer and corner (``set_layer_rc``,
+``set_wire_rc``) and applies them to the layer lengths of each global route
 (``estimate_parasitics -global_routing``). A factor for each net would reach
 the timing only as written parasitics, read in place of the estimate before
-the repair at global route. That changes what the global-route stage reads,
-and with it the layout of release 1.0. The factors are also fitted to the
+the repair at global route, which changes what the global-route stage reads
+and with it every released layout. The factors are also fitted to the
 extraction of the same routed design that they are judged on, so a flow would
 have to carry them over from an earlier layout, which was not tried, and at
-67.4% it would still miss the 95%. The correlation check therefore reports the
-flow's own estimate, the fitted per-layer RC on the global routes, with the
-attempts beside it. The tool's own
-estimate from the kit's extraction rules (attempt 1, 46.1%) can take separate
-factors for lone and crowded wires, and these were not tried.
+about 70% they would still miss the 95%. The correlation check therefore
+reports the flow's own estimate, the fitted per-layer RC on the global routes,
+with the attempts beside it. The tool's own estimate from the kit's extraction
+rules (attempt 1, about 44%) can take separate factors for lone and crowded
+wires, and these were not tried.
 
 To fit the RC to another block:
 
@@ -1167,90 +1145,110 @@ Stage margins
 -------------
 
 Each stage has a setup margin, the slack that the worst 500 endpoints of that
-stage may lose by the next one. The flow's first release sets them to 55 ps for
-synthesis, 60 ps for placement, 35 ps for the clock tree and 25 ps for global
-route (``SYNTH_MARGIN_PS``, ``PLACE_MARGIN_PS``, ``CTS_MARGIN_PS`` and
-``GLOBAL_ROUTE_MARGIN_PS`` in the Makefile). They are derived from the losses
-of runs 009 to 015 in the specification, section Timing. The correlation check
-holds global route to the same margin. ``make margins-all`` measures every pair
-and fails on any miss, and ``make margins``, ``make margins-cts`` and
-``make margins-route`` measure them one at a time. Each stage's database is
-timed at SS on plain tables, as sign-off reads them, with the parasitics of
-that stage: the wire load by fanout for the synthesized netlist, placement
-estimates for placement and the tree, global routes for global route, and the
-final SPEF for the routed design. A loss below zero is a gain.
+stage may lose by the next one. The margins stand in the Makefile
+(``SYNTH_MARGIN_PS``, ``PLACE_MARGIN_PS``, ``CTS_MARGIN_PS`` and
+``GLOBAL_ROUTE_MARGIN_PS``), and the correlation check holds global route to
+the same margin. ``make margins-all`` measures every pair and fails on any
+miss, and ``make margins``, ``make margins-cts`` and ``make margins-route``
+measure them one at a time. Each stage's database is timed at SS on plain
+tables, as sign-off reads them, with the parasitics of that stage: the wire
+load by fanout for the synthesized netlist, placement estimates for placement
+and the tree, global routes for global route, and the final SPEF for the
+routed design. A loss below zero is a gain.
+
+``bfr`` and ``bfr-tri`` take the flow's first margins, derived from the losses
+of runs 009 to 015 in the specification, section Timing. ``bfr-fast`` has
+margins of its own, derived by the same rule from its three layouts of
+run 031, which are one layout up to global route and differ only in the
+routed recovery: the worst loss plus the spread of 11.5 ps, rounded up to a
+multiple of 5 ps, at least 5 ps, and never above ``bfr``'s margin, so that its
+budgets are at least as tight. The unbounded routed recovery of run 031's
+second layout (37.1 ps from global route) is not counted, since the loss bound
+removed its cause.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage (run 013)
-     - Margin
-     - Worst loss
-     - Median loss
-     - Endpoint of the worst loss
+   * - Stage, into the next
+     - Margin, ``bfr`` and ``bfr-tri``
+     - Margin, ``bfr-fast``
+     - Rule for ``bfr-fast`` (worst loss in run 031)
    * - synthesis
      - 55 ps
-     - -5.8 ps
-     - -74.6 ps
-     - ``g_unit[0].u_unit.load_product_common_low_s4[20]``
+     - 5 ps
+     - floor of 5 ps (-22.6 ps)
    * - placement
      - 60 ps
-     - 33.9 ps
-     - -21.2 ps
-     - ``u_angle_decode.first_low_3[16]``
+     - 15 ps
+     - 15 ps (0.2 ps)
    * - clock tree
      - 35 ps
-     - 17.4 ps
-     - -4.4 ps
-     - ``u_pc_egress.pc_axis_tdata[38]``
+     - 35 ps
+     - 35 ps (22.5 ps)
    * - global route
      - 25 ps
-     - 11.0 ps
-     - 3.9 ps
-     - ``g_unit[0].u_unit.operand_sum_s2[16]``
+     - 25 ps
+     - 35 ps, held to ``bfr``'s 25 ps (9.7 ps without routed recovery,
+       18.7 ps with it bounded at 10 ps)
 
-Every loss of run 013 is within its margin (``runs/stage_margins.txt``, made
-again with these margins on the layout of release 1.0). The worst slack of each
-stage was -56.5 ps after synthesis, +42.3 ps after placement, +65.8 ps after
-the clock tree, +69.6 ps after global route and +64.5 ps routed. Synthesis
-times with the wire load, so it does not overstate the slack of the placed
-design, and its worst 500 endpoints gain 75 ps at the median into placement,
-where repair closes the 56.5 ps that it misses. Run 009 lost 127.3 ps from
-synthesis, timed without wires, and 45.0 ps from the clock tree, both over the
-first estimates of 120 and 35 ps. No run measured since the wire load and the
-repair that keeps threshold voltages at global route has lost as much.
-
-The faster grade has margins of its own, derived by the same rule from its
-three layouts of run 031, which are one layout up to global route and differ
-only in the routed recovery: the worst loss plus the spread of 11.5 ps,
-rounded up to a multiple of 5 ps, at least 5 ps, and never above ``bfr``'s
-margin, so that its budgets are at least as tight. The unbounded routed
-recovery of the second layout (37.1 ps from global route) is listed but not
-counted, since the loss bound removed its cause.
+Every loss of the layouts of record is within its margin (run 032,
+``stage_margins.txt`` of each level):
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage of ``bfr-fast`` (run 031)
-     - Worst loss
-     - Rule
-     - Margin
-   * - synthesis
+   * - Worst loss of the worst 500 (run 032)
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - synthesis to placement
+     - 3.3 ps
      - -22.6 ps
-     - 5 ps (floor)
-     - 5 ps
-   * - placement
+     - -18.3 ps
+   * - placement to clock tree
+     - 22.6 ps
      - 0.2 ps
-     - 15 ps
-     - 15 ps
-   * - clock tree
+     - 41.6 ps
+   * - clock tree to global route
+     - 14.3 ps
      - 22.5 ps
-     - 35 ps
-     - 35 ps
+     - 11.7 ps
+   * - global route to routed design
+     - 12.8 ps
+     - 18.7 ps
+     - 11.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack of each stage at SS (run 032)
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - synthesis (wire load)
+     - -37.6 ps
+     - -122.2 ps
+     - -37.6 ps
+   * - placement
+     - +21.8 ps
+     - +3.7 ps
+     - +15.4 ps
+   * - clock tree
+     - +52.9 ps
+     - +55.1 ps
+     - +71.8 ps
    * - global route
-     - 9.7 ps (no routed recovery), 18.7 ps (recovery bounded at 10 ps)
-     - 35 ps, held to the first estimate of 30 ps
-     - 25 ps (``bfr``'s)
+     - +55.0 ps
+     - +57.7 ps
+     - +69.2 ps
+   * - routed
+     - +50.2 ps
+     - +49.7 ps
+     - +67.6 ps
+
+Synthesis times with the wire load, so it does not overstate the slack of the
+placed design, and its worst 500 endpoints gain at the median into placement
+(91.3, 313.7 and 124.0 ps), where repair closes what synthesis misses.
 
 Settings that differ from the stock flow
 ----------------------------------------
@@ -1269,9 +1267,10 @@ sets none, of the flow's defaults.
    * - ``ASAP7_USE_VT``
      - RVT
      - LVT RVT SLVT
-     - 1.12 GHz at SS needs the faster cells, within the specification's SLVT
-       cap of 28% (12.8% routed, run 013). LVT comes first, so flip-flops,
-       clock buffers, ties, taps and fill are LVT
+     - 1.12 and 1.28 GHz at SS need the faster cells, within the
+       specification's SLVT cap of 28% (routed ``bfr`` 6.8%, ``bfr-tri`` 6.9%,
+       ``bfr-fast`` 10.7%, run 032). LVT comes first, so flip-flops, clock
+       buffers, ties, taps and fill are LVT
    * - ``CORNER``
      - BC
      - WC
@@ -1294,13 +1293,13 @@ sets none, of the flow's defaults.
      - see Technology set-up
    * - ``LAYER_PARASITICS_FILE``
      - platform ``setRC.tcl``
-     - ``flow/layer_rc.tcl``
+     - ``flow/layer_rc.tcl``, ``flow/layer_rc_tri.tcl`` for ``bfr-tri``
      - see Wire RC
    * - ``PRE_FLOORPLAN_TCL``
      - outline from ``CORE_UTILIZATION``
      - ``die_area.tcl``
-     - outline derived from the netlist, fixed at RTL freeze (``bfr``) and
-       after the first placement (``bfr-tri``)
+     - outline derived from the netlist, fixed at RTL freeze (``bfr``,
+       ``bfr-fast``) and after the first placement (``bfr-tri``)
    * - ``POST_FLOORPLAN_TCL``
      - none
      - ``floorplan.tcl``
@@ -1331,7 +1330,9 @@ sets none, of the flow's defaults.
      - 0.60
      - 0.62
      - no run records why it was raised. Lowered to 0.56 (run 012), it gave
-       no gain in routed slack, so it stays
+       no gain in routed slack, so it stays. For ``bfr-tri``, 0.70 kept the
+       units in their zones but left the top corner-turn bank's clock under
+       the tree stage's lead guard, so it keeps 0.62 too (run 026)
    * - ``POST_GLOBAL_PLACE_SKIP_IO_TCL``
      - none
      - ``scan_stitch.tcl``
@@ -1360,14 +1361,16 @@ sets none, of the flow's defaults.
    * - ``PRE_FILLCELL_TCL``
      - none
      - ``eco.tcl``
-     - last repair on extracted wires
+     - last repair on extracted wires, and for ``bfr-fast`` leakage recovery
+       (``BFR_ROUTED_RECOVERY_*``)
    * - ``PRE_FINAL_REPORT_TCL``
      - none
      - ``final_report.tcl``
      - M8 and M9 resistance
    * - ``SDC_FILE``, and the SDC copy of the flow
      - the synthesis SDC
-     - ``constraints/bfr_flow.sdc``, sourced
+     - ``constraints/bfr_flow.sdc``, ``constraints/bfr_fast_flow.sdc`` for
+       ``bfr-fast``, sourced
      - the original must stay readable after the tree (``BFR_SDC_FILE``)
    * - synthesis
      - the flow's own
@@ -1386,17 +1389,43 @@ sets none, of the flow's defaults.
 and ``_Y`` (2 um), ``GPL_TIMING_DRIVEN`` and ``GPL_ROUTABILITY_DRIVEN`` (1)
 keep their stock values. They stand in ``flow/config.mk`` because the floorplan
 check reads the routing layers from it. The ``BFR_`` variables are the
-project's own and feed the hooks. ``flow/config_tri.mk`` sets
-``BFR_UTILIZATION`` (65), ``BFR_ASPECT`` (1.0), ``BFR_DIE_WIDTH`` and
-``BFR_DIE_HEIGHT`` (159.30), ``MACRO_PLACEMENT_TCL`` and
-``BFR_SPARE_REGISTER_CLOCKS`` (empty) for ``bfr-tri`` and keeps every other
-value of ``flow/config.mk``.
+project's own and feed the hooks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Settings of the other levels
+     - ``flow/config_tri.mk`` (``bfr-tri``)
+     - ``flow/config_fast.mk`` (``bfr-fast``)
+   * - outline
+     - ``BFR_UTILIZATION`` 65, ``BFR_ASPECT`` 1.0, ``BFR_DIE_WIDTH`` and
+       ``BFR_DIE_HEIGHT`` 159.30
+     - ``bfr``'s
+   * - macros
+     - ``MACRO_PLACEMENT_TCL`` ``macros_tri.tcl``
+     - ``bfr``'s
+   * - spare groups by the register block
+     - none (``BFR_SPARE_REGISTER_CLOCKS`` empty)
+     - ``bfr``'s
+   * - wire RC
+     - ``LAYER_PARASITICS_FILE`` ``flow/layer_rc_tri.tcl``
+     - ``bfr``'s
+   * - constraints
+     - ``bfr``'s
+     - ``SDC_FILE`` and ``BFR_SDC_FILE`` ``constraints/bfr_fast_flow.sdc``
+   * - routed leakage recovery
+     - none
+     - ``BFR_ROUTED_RECOVERY_MARGIN`` 10, ``BFR_ROUTED_RECOVERY_LOSS`` 10
+
+Every other value is that of ``flow/config.mk``.
 
 Run time
 --------
 
-Wall time of each stage in run 013, with synthesis on 4 threads and the
-layout on 8, from the flow's logs. The synthesis log gives no time. By the
+Wall time of each stage of ``bfr`` in run 013 (release 1.0's layout, the
+last run whose stages were timed one by one), with synthesis on 4 threads and
+the layout on 8, from the flow's logs. The synthesis log gives no time. By the
 times of its files, it took about 25 s.
 
 .. list-table::
@@ -1448,8 +1477,13 @@ times of its files, it took about 25 s.
      - 202 s
      -
 
-The layout took 65 s before the crosstalk cures (commit 92afdcd, on another
-machine). Timing the neighbours in every repair makes global placement, the
-clock tree and global route two and a half to four times longer. Sign-off takes far
-longer than the layout: 19 to 23 minutes for a whole run (run 009), and
-11 minutes for the slack and electrical checks alone (run 013).
+Timing the neighbours in every repair makes global placement, the clock tree
+and global route two and a half to four times longer (the layout took 65 s
+without it, commit 92afdcd, on another machine). In run 032 the three layouts
+took 8 to 15 minutes side by side, each on its pinned thread count.
+
+Sign-off takes far longer than the layout. In run 033 the whole ``make
+signoff`` ran from 03:39 to 06:19, the three sign-off runs, side by side with
+four jobs each, finished between 05:00 and 05:06, and the own checks took the
+rest. The gate-level runs are the longest check of sign-off (``gatesim``
+4,048 to 6,030 s a level in run 032).

@@ -1,21 +1,57 @@
 Courante-BFR resampler: integration notes
 =========================================
 
-The resampler is a hard block of 216.00 x 143.64 um on ASAP7, laid out flat
-with twelve SRAM macros. One instance serves each radio, so the tri-band chip
-holds three. From release 1.4 the tri-band chip takes the derivative
-``bfr-tri``, the same design in a square of 159.30 um (section Release 1.4). Its signal pins lie on M4 (west and east edges) and M5 (south
-edge), its supply pins are straps on M9, and a 30 x 30 um area at its
+The resampler is a hard block on ASAP7, laid out flat with twelve SRAM macros,
+one instance for each radio. One RTL is laid out at three sign-off levels, and
+each chip takes the levels of its own part below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chip
+     - Outline
+     - core_clk
+     - Final DEF (SHA-256 prefix)
+   * - ``bfr``
+     - single-radio, one instance
+     - 216.00 x 143.64 um
+     - 1.12 GHz
+     - ``22bf8611``, release 1.4's layout
+   * - ``bfr-fast``
+     - single-radio, one instance, in ``bfr``'s place
+     - 216.00 x 143.64 um, ``bfr``'s footprint
+     - 1.28 GHz
+     - ``1be76ea2``
+   * - ``bfr-tri``
+     - tri-band, three instances of one layout
+     - 159.30 x 159.30 um
+     - 1.12 GHz
+     - ``fcfac0da``, release 1.4's layout
+
+Runs 032 and 033 rebuilt these three DEFs from source and gave SIGNOFF PASS at
+every level. The project's own correlation checks miss their target at every
+level (specification, section Known limitations), so the blocks go to integration as not signed
+off. Every
+level has the same ports, register map and behaviour (ID version 0x03), which
+the interface document gives. Signal pins lie on M4 (west and east edges) and
+M5 (south edge), supply pins on M8 and M9, and a 30 x 30 um area at the
 northeast corner is left free for the process and thermal monitor. Inside the
-block, signals and clocks route on M2 to M7, and M5 to M9 carry its power
-grid. The ports and the behaviour seen at them are given in the interface
-document. These notes give what the SoC top must do around the block.
+block, signals and clocks route on M2 to M7, and M5 to M9 carry the power grid.
+These notes give what the SoC top must do around the block.
+
+Common to both chips
+--------------------
 
 Views
------
+~~~~~
 
-``make views`` builds the hand-off views from the routed database that
-``make final`` leaves in ``build/bfr/final``.
+Each level hands over the views below, all made from its routed and filled
+design by ``make views`` with the level's ``LEVEL``. The folders of each
+level are given in its chip's part. ``make commit-views`` copies the abstract
+and the three timing models into the level's committed folder with a manifest
+of every view's size, SHA-256 and run, and each level's sign-off compares the
+committed abstract and models with those that it builds again.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +65,13 @@ Views
        layout in the kit, so their cells are empty
      - KLayout's merge in the flow
    * - LEF abstract
-     - outline, signal pins on M4 and M5, supply pins on M9, obstructions, and
-       the keep-out open on M1 to M4
+     - outline, signal pins on M4 and M5, supply pins on M8 and M9,
+       obstructions, and the keep-out open on M1 to M4
      - the routed database
    * - Liberty timing models at SS, TT and FF
      - port timing against the block's clock pins, with the clock insertion
        delay that the top balances
-     - the routed database and its extracted wires, a model per corner
+     - the routed database and its extracted wires, one session a corner
    * - netlist
      - the routed netlist without physical cells
      - the final stage of the flow
@@ -43,33 +79,38 @@ Views
      - the routed wires' parasitics
      - OpenRCX with the kit's single rule set
    * - SDC
-     - the block's constraints by mode (``func``, ``shift``)
-     - ``constraints/``
+     - the level's constraints by mode (``func``, ``shift``)
+     - ``constraints/``, as the timer read them
    * - scan chain file
-     - each chain's order from ``scan_in`` (chain, position, instance, clock),
-       its length and its polarity
+     - each chain's order from ``scan_in`` (chain, position, instance,
+       clock), its length and its polarity, and the unchained spare
+       flip-flops
      - the scan stitching step of the flow
    * - power and drop summary
      - the block's power, supply current and static drop on each rail
-     - the power and drop analysis of the routed design
+     - sign-off's power and ir checks on the routed design
 
-A timing model written with several corners loaded carries the slow corner's
-clock-to-output in every corner, and one written with the constraints'
-driving cell on the clock port counts that driver into every arc. Either
-hides hold misses at the top, so the top should compare a model's FF
-clock-to-output and clock pin latency with the figures below before it relies
-on it.
+A timing model written in one session with the SS and FF libraries loaded
+states the slow corner's late clock insertion at FF, 71 to 92 ps over FF's at
+these levels, and it can leave out arcs of the fast libraries (at ``bfr-fast``
+the setup of ``fb_axis_tvalid`` came out 7.23 ps optimistic, run 034). A model
+written with the constraints' driving cell on a clock port counts that driver
+into every arc. Either hides hold misses at the top. The models of record are
+written one corner a session without port drivers, and a top that writes its
+own models should compare their FF clock tree paths with the table in section
+Clock arrival and port timing.
 
 Clocks and the register port
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``core_clk`` (1.12 GHz) and ``mac_clk`` (640 MHz) are independent inputs.
-reg_clk is made inside the block by a clock gate on core_clk, whose enable is a
-core_clk register that samples ``reg_clk_en``. If ``reg_clk_en`` is sampled high
-at core_clk edge k, reg_clk rises at core_clk edge k + 1 (interface, section
-Clocks). The gate passes one high phase of core_clk every other cycle, so
-reg_clk is high for 446.4 ps and low for 1,339.3 ps, and the constraints give
-it as edges 1, 2 and 5 of core_clk.
+``core_clk`` and ``mac_clk`` are independent inputs. reg_clk is made inside
+the block by a clock gate on core_clk, whose enable is a core_clk register that
+samples ``reg_clk_en``. If ``reg_clk_en`` is sampled high at core_clk edge k,
+reg_clk rises at core_clk edge k + 1 (interface, section Clocks). The gate
+passes one high phase of core_clk every other cycle, so reg_clk has twice the
+core period and is high for half a core period. The constraints give it as
+edges 1, 2 and 5 of core_clk. The periods of each level are given in its
+chip's part.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +142,12 @@ The top must do three things:
 - Keep core_clk running while any domain is out of reset, and during
   ``mac_rst_n``, whose handshake runs on core_clk.
 
+The timing models carry the register port's arcs on ``core_clk``, against the
+core_clk edge at which reg_clk rises, so the top times the register port with
+two core_clk cycles for setup.
+
 Clock arrival and port timing
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port delay of the block counts from the mean arrival of its clock at the
 block's registers. For an input, data that the top launches on an edge
@@ -111,56 +156,70 @@ and must not change at the pin before that edge, since the minimum delays are
 0. For an output, the top has the budget from the pin to its capturing
 register, clocked at the same time. The top therefore balances its tree so
 that its registers on these paths see their clock when the block's registers
-do. Sign-off holds the registers on port paths within 30 ps of their clock's
-mean arrival at every corner. It measured a port skew of 5.4 ps in run 009 and
-0.68 ps on reg_clk in run 012. Its ``clocks`` check was not run on run 013, so
-the port skew of the design of record is not measured.
+do. Sign-off's clock check holds the registers on port paths within 30 ps of
+their clock's mean arrival at every corner, and it passed at every level in
+runs 032 and 033. The run records do not give the measured skew.
 
-The table gives the mean arrival at the registers, midway between the mean
-early and the mean late arrival, from the clock pin at zero input slew and
-without a port driver. The figures are those of the timing models of run 013
-(commit fb8d3f6), which carry them as the clock tree paths of each clock pin.
-The top's own driver adds its delay to them.
+The timing models give the mean early and the mean late arrival at the
+registers as the clock tree paths of each clock pin, from the pin at zero
+input slew and without a port driver. Port delays count from the midpoint of
+the two. The top's own driver adds its delay to them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock (run 013)
-     - Registers
+   * - Clock pin, early / late (ps)
      - SS
      - TT
      - FF
-   * - core_clk
-     - 11,986
-     - 200.1 ps
-     - 150.3 ps
-     - 122.9 ps
-   * - reg_clk (from the core_clk pin)
-     - 137
-     - 195.6 ps
-     - 145.8 ps
-     - 117.8 ps
-   * - mac_clk
-     - 1,196
-     - 179.1 ps
-     - 133.3 ps
-     - 107.3 ps
+   * - ``bfr`` core_clk
+     - 194.01 / 229.92
+     - 146.74 / 172.86
+     - 120.10 / 140.62
+   * - ``bfr`` mac_clk
+     - 160.29 / 192.18
+     - 119.86 / 142.99
+     - 96.83 / 114.70
+   * - ``bfr-fast`` core_clk
+     - 203.36 / 240.58
+     - 154.20 / 181.43
+     - 126.70 / 148.21
+   * - ``bfr-fast`` mac_clk
+     - 152.18 / 181.63
+     - 115.34 / 136.82
+     - 94.16 / 111.04
+   * - ``bfr-tri`` core_clk
+     - 189.20 / 227.54
+     - 147.29 / 176.25
+     - 124.17 / 147.76
+   * - ``bfr-tri`` mac_clk
+     - 166.24 / 197.63
+     - 126.94 / 149.86
+     - 104.53 / 122.69
 
-The early and late arrivals of each clock are given in the views document.
-Each SRAM hangs on its own buffer beside the register leaves. The arrival at
-the SRAM clock pins was not measured on run 013.
+The figures are those of the committed models of each level, the views of
+run 026 (``bfr``, ``bfr-tri``) and run 031 (``bfr-fast``), which runs 032 and
+033 built again and sign-off compared with them. The FF figures are also those
+that run 034 read from the models of run 032's build. reg_clk has no pin of its
+own. Its mean arrival at the register block at FF, through the core_clk pin,
+is 126.36 ps at ``bfr``, 137.67 ps at ``bfr-fast`` and 136.12 ps at
+``bfr-tri`` (run 034).
+
+Each SRAM macro's clock is gated inside the block and scheduled ahead of the
+registers that drive its inputs, by at least 30 ps at FF (the least leads of
+each level are in its chip's part). The macros sit inside the block, so the top
+adds no skew of its own between the block's clock port and them.
 
 Resets
-------
+~~~~~~
 
 The three resets are synchronous and active low, each an input of its own
-clock domain, timed at half a period against that clock. The top drives each
-from a register of that domain, such as the output of its reset synchronizer.
-At power-up all three are asserted together, with both clocks running and
-``reg_clk_en`` toggling, for at least the minimum lengths of the interface
-document (section Resets). Each AXI partner takes the reset of its domain as
-ARESETn, so that its VALID outputs are low while the block's side is in
-reset.
+clock domain, timed at half a period of that clock. The top drives each from
+a register of that domain, such as the output of its reset synchronizer. At
+power-up all three are asserted together, with both clocks running and
+``reg_clk_en`` toggling, for at least the minimum lengths. Each AXI partner
+takes the reset of its domain as ARESETn, so that its VALID outputs are low
+while the block's side is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -168,43 +227,54 @@ reset.
    * - Reset
      - Clock
      - Shared as ARESETn with
-     - Port budget
+     - Minimum length, in cycles of that clock
    * - ``core_rst_n``
      - core_clk
      - the precoder
-     - 446.4 ps
+     - 4 core_clk cycles
    * - ``reg_rst_n``
      - reg_clk
      - the register master
-     - 892.9 ps
+     - 3 reg_clk cycles (6 core_clk cycles)
    * - ``mac_rst_n``
      - mac_clk
      - the MAC
-     - 781.25 ps
+     - 4 mac_clk cycles, with core_clk running
+
+The lengths and what each covers are derived in "Resets and the feedback FIFO
+handshake", section Minimum reset lengths. Each chip's part gives them in ns
+at its levels' clocks. ``reg_clk_en`` keeps its pattern through every reset.
 
 Crossings
----------
+~~~~~~~~~
 
 The only asynchronous crossing is the feedback FIFO inside the block, between
 mac_clk and core_clk, with Gray pointers and its reset handshake through
-two-stage synchronizers, each path bounded at 890 ps. The top adds none. The
-MAC stream ports belong to mac_clk and every other functional port to core_clk
-or reg_clk, so the top must drive and capture each port in its own clock
-domain, and constrain mac_clk as asynchronous to core_clk.
+two-stage synchronizers. Each crossing path is bounded by one core period
+rounded down to 10 ps: 890 ps at ``bfr`` and ``bfr-tri``, 780 ps at
+``bfr-fast``. The top adds none. The MAC stream ports belong to mac_clk and
+every other functional port to core_clk or reg_clk, so the top must drive and
+capture each port in its own clock domain, and constrain mac_clk as
+asynchronous to core_clk.
 
 Pins and budgets by edge
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Positions below are pin centres in the abstract of the design of record of
-release 1.0 (run 013, commit fb8d3f6), in um along the edge from the block's
-southwest corner. Release 1.1 kept every pin, and from release 1.2
-``flow/pins.tcl`` places each pin at its place in release 1.1, so the
-positions hold for every later release. The LEF abstract is the reference for
-the exact places. Each pin is 0.024 um wide and 0.084 um deep, on a track of its layer. Budgets are
-the time outside the block, maximum delay, with a minimum of 0. Every port is
-characterized with a BUFx4_ASAP7_75t_R driver and a 5 fF load.
+Every level has the same 281 signal pins at the same offsets from the
+southwest end of each edge, in the same order (west 75 pins, south 123, east
+83). ``bfr`` and ``bfr-fast`` keep release 1.1's pins by sign-off's ``frozen``
+check, and ``bfr-tri`` has them at the same offsets on its own outline.
+Positions below are pin centres in um along the edge from the block's
+southwest corner, read from the committed abstracts of release 1.5, which are
+the reference for the exact places. The east edge is at x = 216.00 um in
+``bfr`` and ``bfr-fast`` and at x = 159.30 um in ``bfr-tri``. Each pin is
+0.024 um wide and 0.084 um deep, on a track of its layer. Budgets are the time
+outside the block, maximum delay, with a minimum of 0. Every port is
+characterized with a BUFx4_ASAP7_75t_R driver and a 5 fF load. A budget of
+half a period depends on the level's clocks, and its value at each level is
+given in its chip's part.
 
-West edge (x = 0), M4, the whole edge allowed:
+West edge (x = 0), M4:
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +310,7 @@ West edge (x = 0), M4, the whole edge allowed:
      - 700 ps
      - 130.764 to 138.828
 
-East edge (x = 216.00), M4, from 0 to 111.64 um, below the keep-out:
+East edge, M4, below the keep-out:
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +346,7 @@ East edge (x = 216.00), M4, from 0 to 111.64 um, below the keep-out:
      - 360 ps
      - 85.740
 
-South edge (y = 0), M5, from 0 to 114.64 um, west of the profile store:
+South edge (y = 0), M5, from 0 to 114.64 um:
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +384,7 @@ South edge (y = 0), M5, from 0 to 114.64 um, west of the profile store:
    * - ``irq``
      - out
      - reg_clk
-     - 892.9 ps
+     - half a reg_clk period
      - 105.324
    * - ``core_clk``
      - in
@@ -329,93 +399,69 @@ South edge (y = 0), M5, from 0 to 114.64 um, west of the profile store:
    * - ``reg_clk_en``, ``core_rst_n``
      - in
      - core_clk
-     - 446.4 ps
+     - half a core_clk period
      - 101.004, 84.684
    * - ``reg_rst_n``
      - in
      - reg_clk
-     - 892.9 ps
+     - half a reg_clk period
      - 100.620
    * - ``mac_rst_n``
      - in
      - mac_clk
-     - 781.25 ps
+     - half a mac_clk period
      - 72.300
    * - ``test_mode``, ``scan_en``
      - in
      - core_clk and mac_clk
-     - 3 ns in shift
+     - 3 ns in shift, half a period in ``func``
      - 113.196, 107.628
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - in, out
      - core_clk
-     - 3 ns in shift
+     - 3 ns in shift, half a period in ``func``
      - 14.892 to 114.636
    * - ``scan_in[7]``, ``scan_out[7]``
      - in, out
      - mac_clk
-     - 3 ns in shift
+     - 3 ns in shift, half a period in ``func``
      - 41.100, 72.492
 
 In functional mode ``test_mode`` and ``scan_en`` are held at 0, and the scan
 ports carry a budget of half a period of their chain's clock.
 
-Supply
-------
+Supply and IR budget
+~~~~~~~~~~~~~~~~~~~~
 
-VDD and VSS are pins on M9, ten vertical straps each, 1.6 um wide, at a pitch
-of 21.6 um, running from y = 2.15 to 141.49 um. The VDD straps are centred at
-x = 16.16 + 21.6 n um and the VSS straps at x = 12.96 + 21.6 n um, for n = 0
-to 9. The top joins every strap along its length, from the pad layer above or
-with its own straps, because the block's drop is measured with each rail fed
-over all of its M9 straps.
+VDD and VSS are pins on M9 straps 1.6 um wide at a pitch of 21.6 um, which run
+the height of the core, with M8 straps under them on which the top may also
+land. Each chip's part gives their places. The top joins every M9 strap along
+its length, from the pad layer above or with its own straps, because the
+block's drop is measured with each rail fed over all of its M9 straps. The
+current of a strap is that of the M8 to M9 vias under it.
 
-The power summary of the views gives the block's power and supply current
-from sign-off's power and ir checks on run 013: the typical corner (0.70 V),
-mode ``func``, the testbench's workload run simulated on the final netlist,
-and the SRAMs at their Liberty power and the specification's 2.5 mW (128x64)
-and 4 mW (256x64) each. The SRAM figures make the totals estimates.
+The specification holds the block's own static drop to 3% of the supply on
+each rail. The drops of the levels add, so the top's share of the chip's IR
+budget is that budget less the block's 3%, measured from the top's supply
+sources to the block's M9 straps. The chip's budget is not part of this
+block's specification.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (run 013, TT)
-     - VDD
-     - VSS
-   * - current
-     - 135.50 mA
-     - 135.50 mA
-   * - current of one M9 strap
-     - 6.45 to 18.86 mA
-     - 7.18 to 19.10 mA
-   * - worst static drop
-     - 2.29%
-     - 2.40%
-
-The block draws 94.85 mW in all, of which 73.71 mW are the macros, 4.45 mW the
-clock tree and 1.64 mW leakage. The current of a strap is that of the M8 to M9
-vias under it. The specification holds the block's own static drop to 3% of
-the supply on each rail. The drops of the levels add, so the top's share of
-the chip's IR budget is that budget less the block's 3%, measured from the
-top's supply sources to the block's M9 straps. The chip's budget is not part
-of this block's specification.
-
-Sign-off measures power at TT only. The project's own analysis of run 013,
-with the RTL's activity carried through the logic by the timer, gives
-66.99 mW at SS, 72.22 mW at TT and 82.85 mW at FF, with the SRAMs at their
-Liberty power alone (37.71 mW) and the logic overstated. These are analysis
-figures, not sign-off's, and are given for the spread between corners. Its
-static drop at TT is 2.22% on VDD and 2.33% on VSS. The drop at SS and FF was
-not analysed.
+Sign-off measures power and drop at TT (0.70 V) only, in mode ``func``, on the
+testbench's workload run simulated on the final netlist at the level's own
+clock periods. It takes the SRAMs at their Liberty power, which their
+typical-only views give, and adds the specification's SRAM current (2.5 mW
+for each 128x64 and 4 mW for each 256x64) for every macro whatever it does.
+The power, current and drop of every level are therefore estimates. The
+standby leakage at SS is that of the standard cells alone, by the
+place-and-route tool's timer with no activity.
 
 Keep-out and monitor
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
-The keep-out spans x = 186.00 to 216.00 um and y = 113.64 to 143.64 um of the
-block. It holds no standard cell, row, tap or rail, and no wire of the block
-on M1 to M4. The block's VDD and VSS mesh crosses it on M5 to M9, and the router
-may use M5 to M7 over it. In run 013 four signal nets of butterfly unit 1 run
-on M5 and M6 inside it. The
+The keep-out is the 30 x 30 um square at the block's northeast corner (its
+place at each level is in the chip's part). It holds no standard cell, row,
+tap or rail, and no wire of the block on M1 to M4. The block's VDD and VSS
+mesh crosses it on M5 to M9, and the router may use M5 to M7 over it. The
 monitor is an instance of the top, placed inside the keep-out, and must use
 M1 to M4 only. Its supply and its signals must reach it on M1 to M4 through
 the keep-out's north and east sides, which are the block's outer edges. The
@@ -424,12 +470,22 @@ pin in the keep-out, so the M5 to M9 straps above the monitor cannot feed it.
 The top must leave a routing channel along those two edges.
 
 Orientations
-------------
+~~~~~~~~~~~~
 
 The rows are horizontal, and ASAP7 alternates layer directions, so a copy may
 only be mirrored, never turned by 90 degrees. A turned copy would put its M4
 pins on horizontal edges and its M9 straps across the top's M9 direction. The
 keep-out and the monitor turn with the copy.
+
+The pins lie on the block's M4 and M5 tracks, 0.012 um plus a multiple of
+0.048 um from its origin. The width of ``bfr`` and ``bfr-fast``, 216.00 um, is
+a whole number of track pitches (4,500), so a copy mirrored about the y axis
+has its south pins half a pitch (0.024 um) off the tracks unless its origin
+moves by that much. Their height, 143.64 um, is an odd number of half pitches,
+which keeps the M4 pins of a copy mirrored about the x axis on track. The side
+of ``bfr-tri``, 159.30 um, is not a whole number of half pitches (3,318.75
+pitches), so a mirrored copy needs its origin 0.036 um off the top's 0.048 um
+grid in the mirrored direction.
 
 .. list-table::
    :header-rows: 1
@@ -439,12 +495,14 @@ keep-out and the monitor turn with the copy.
      - Precoder stream
      - Register port, clocks, test
      - Keep-out
-     - Origin on the top's tracks
+     - Origin on the top's tracks, ``bfr`` and ``bfr-fast``
+     - Origin on the top's tracks, ``bfr-tri``
    * - R0
      - west
      - east
      - south
      - northeast
+     - x and y on multiples of 0.048 um
      - x and y on multiples of 0.048 um
    * - MY
      - east
@@ -452,460 +510,362 @@ keep-out and the monitor turn with the copy.
      - south
      - northwest
      - x on 0.024 um plus a multiple of 0.048 um, y on a multiple of 0.048 um
+     - x on 0.036 um plus a multiple of 0.048 um, y on a multiple of 0.048 um
    * - MX
      - west
      - east
      - north
      - southeast
      - x and y on multiples of 0.048 um
+     - x on a multiple of 0.048 um, y on 0.036 um plus a multiple of 0.048 um
    * - R180
      - east
      - west
      - north
      - southwest
      - x on 0.024 um plus a multiple of 0.048 um, y on a multiple of 0.048 um
+     - x and y on 0.036 um plus a multiple of 0.048 um
 
-The pins lie on the block's M4 and M5 tracks, 0.012 um plus a multiple of
-0.048 um from its origin. The width, 216.00 um, is a whole number of track
-pitches (4,500), so a copy mirrored about the y axis has its south pins half a
-pitch (0.024 um) off the tracks unless its origin moves by that much. The
-height, 143.64 um, is an odd number of half pitches, which keeps the M4 pins
-of a copy mirrored about the x axis on track.
+A copy may take any of these, as long as its precoder stream faces its
+adjacent precoder (360 ps), its MAC stream has its 700 ps path to the MAC, and
+its keep-out keeps a free edge of the top for the monitor's wiring.
 
-The three copies may take any of these, as long as each precoder stream faces
-its adjacent precoder (360 ps), each MAC stream has its 700 ps path to the MAC,
-and each keep-out keeps a free edge of the top for the monitor's wiring.
-
-Test
-----
+Test modes and pins
+~~~~~~~~~~~~~~~~~~~
 
 Every flip-flop is a scan flip-flop on one of eight chains, ``scan_in[i]`` to
-``scan_out[i]``. A chain never mixes clocks, so no lockup latch is needed.
+``scan_out[i]``. Chains 0 to 6 shift on core_clk and chain 7 on mac_clk. A
+chain never mixes clocks, so no lockup latch is needed. In shift mode
+``test_mode`` and ``scan_en`` are 1, core_clk and mac_clk run at 100 MHz
+(10 ns), every clock gate is held open, and reg_clk is core_clk passed through
+its gate. Every scan flip-flop is an SDFH cell, whose output is QN, so every
+stage inverts. A chain of even length gives back at ``scan_out`` the values
+shifted in, and a chain of odd length gives their complement. The test program
+takes the order, length and polarity of every chain from the level's own scan
+chain file, which also names the spare flip-flops that join no chain. The
+chains of each level are given in its chip's part.
+
+Register software
+~~~~~~~~~~~~~~~~~
+
+Software that replays a profile on its own command, rather than by
+AUTO_REPLAY, can wait for the report interrupt instead of polling SLOT_VALID:
+
+1. Set REPORT_IRQ_EN in CTRL, keeping the other bits of CTRL.
+2. When ``irq`` rises, read IRQ_STATUS.
+3. If REPORT is 1, write 1 to bit 2 of IRQ_STATUS to clear it.
+4. Read STATUS. Each slot whose SLOT_VALID bit is 1 holds a stored profile,
+   and STORED_SLOT names the slot of the latest store.
+
+REPORT is cleared before STATUS is read, so a profile stored after the clear
+sets REPORT again and raises ``irq`` once more, even if the STATUS read has
+already shown it. A store that comes in the same reg_clk cycle as the clear
+keeps REPORT set. REPORT is set once for any number of stores before the
+clear. SLOT_VALID leads STORED_SLOT by one or two reg_clk cycles, so software
+that orders stores by STORED_SLOT reads it after REPORT, not from the STATUS
+word that first shows the new valid bit (interface, section Interrupt).
+
+Single-radio chip: bfr and bfr-fast
+-----------------------------------
+
+The single-radio chip takes ``bfr`` or ``bfr-fast`` in one footprint. Both have
+the same outline, pins, pin order, supply pins and keep-out. Sign-off's
+``frozen`` check holds both to release 1.1's outline, ports, pins and pin
+order (runs 032 and 033), and ``bfr-fast``'s abstract equals ``bfr``'s in its
+footprint, its 283 pins and their 315 port rectangles (``make LEVEL=bfr-fast
+abstract-footprint``, run 032). The top's floorplan and wiring are therefore
+the same for both. ``bfr`` runs core_clk at 1.12 GHz and ``bfr-fast`` at
+1.28 GHz, and the two differ in their clocks, budgets, power and views.
+
+Views and masks
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built by
+     - Built into
+     - Committed in
+     - Views of
+   * - ``bfr``
+     - ``make views``
+     - ``build/bfr/views``
+     - ``views/``
+     - run 026
+   * - ``bfr-fast``
+     - ``make LEVEL=bfr-fast views``
+     - ``build/bfr-fast/views``
+     - ``views/bfr-fast/``
+     - run 031
+
+Each level's views come from its own routed design in ``build/<level>/final``,
+which ``make final`` leaves there. ``bfr-fast``'s timing models and SDC files
+are written from its own constraints (core_clk at 781.25 ps), and its power
+summary from the workload run at that period. The LEF of one level does not
+stand in for the other's either, because the footprint check lets their
+obstructions differ.
+
+``bfr`` is release 1.4's layout, rebuilt unchanged, so the masks of release
+1.4's ``bfr`` are those of release 1.5. ``bfr-fast`` is a layout of its own
+from synthesis at 1.28 GHz, with masks of its own, base layers included. The
+base layers of each level are recorded in its committed base-layer digest,
+from which any later metal-only ECO starts (flow manual, section Base-layer
+digests).
+
+Outline, pins and keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 216.00 x 143.64 um at both levels. The west edge (x = 0) takes the
+MAC stream over its whole length, the east edge (x = 216.00 um) the precoder
+stream from 0 to 111.64 um, below the keep-out, and the south edge (y = 0) the
+register port, clocks, resets and scan from 0 to 114.64 um, west of the
+profile store. The pins and their budgets are those of section Pins and
+budgets by edge. The keep-out spans x = 186.00 to 216.00 um and y = 113.64 to
+143.64 um.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``bfr``
+     - ``bfr-fast``
+   * - ``core_clk``
+     - 892.857 ps (1.12 GHz)
+     - 781.25 ps (1.28 GHz)
+   * - reg_clk, core_clk divided by two in the gate
+     - 1,785.7 ps (560 MHz), high 446.4 ps, low 1,339.3 ps
+     - 1,562.5 ps (640 MHz), high 390.6 ps, low 1,171.9 ps
+   * - register bus, clocked on the core_clk edges at which reg_clk rises
+     - 560 MHz
+     - 640 MHz
+   * - ``mac_clk``, asynchronous
+     - 1,562.5 ps (640 MHz)
+     - 1,562.5 ps (640 MHz)
+   * - every clock in ``shift``
+     - 10 ns
+     - 10 ns
+
+Every bench run of ``bfr-fast`` drives core_clk at 781.25 ps and mac_clk at
+1,562.5 ps, and its sign-off power names the 0.78125 ns period (run 032).
+
+Reset lengths
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - ``bfr``
+     - ``bfr-fast``
+   * - ``core_rst_n``
+     - 4 core_clk cycles
+     - 3.571 ns
+     - 3.125 ns
+   * - ``reg_rst_n``
+     - 3 reg_clk cycles (6 core_clk cycles)
+     - 5.357 ns
+     - 4.688 ns
+   * - ``mac_rst_n``
+     - 4 mac_clk cycles, core_clk running
+     - 6.250 ns
+     - 6.250 ns
+
+Budgets
+~~~~~~~
+
+The precoder (360 ps), MAC stream (700 ps) and register port (890 ps) keep
+their budgets in ps at both levels. The budgets of half a period are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``bfr``
+     - ``bfr-fast``
+   * - ``reg_clk_en``, ``core_rst_n``, and in ``func`` the test enables and
+       the core_clk scan ports
+     - 446.4 ps
+     - 390.6 ps
+   * - ``reg_rst_n``, ``irq``
+     - 892.9 ps
+     - 781.25 ps
+   * - ``mac_rst_n``, and in ``func`` the mac_clk scan ports
+     - 781.25 ps
+     - 781.25 ps
+
+Supply, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rail has ten M9 straps from y = 2.15 to 141.49 um, centred at
+x = 16.16 + 21.6 n um (VDD) and x = 12.96 + 21.6 n um (VSS) for n = 0 to 9,
+and seven M8 straps across the core (committed abstracts of both levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the block
+     - ``bfr``
+     - ``bfr-fast``
+   * - sign-off power at TT on the workload, estimate (of it the SRAMs)
+     - 58.79 mW (38.69 mW); limit 64 mW
+     - 62.52 mW (38.86 mW); limit 65 mW
+   * - current on VDD and on VSS at TT, estimate
+     - 83.99 mA each
+     - 89.31 mA each, 4.98 to 10.93 mA a strap
+   * - worst static drop on VDD and on VSS at TT, estimate
+     - 1.18% and 1.30%
+     - 1.36% and 1.32%
+   * - standard cells' standby leakage at SS, SLVT share
+     - 0.3160 mW (limit 0.33 mW), 6.8%
+     - 0.4405 mW (limit 0.50 mW), 10.7%
+   * - least macro clock lead at FF
+     - 40.9 ps
+     - 55.5 ps
+
+Power, leakage, SLVT share, the worst drop and the macro clock lead are run
+032's. The currents and the drop of each rail are those of the power summary
+of each level's views (run 026 for ``bfr``, run 031 for ``bfr-fast``), whose
+power equals run 032's. The run records give no strap currents for ``bfr``.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds 593 spare cells for metal-only ECOs (1.07% of the logic
+cells at ``bfr``, 1.05% at ``bfr-fast``), in 55 groups, none of them used:
+
+- 53 groups on a lattice of about 23.5 x 23.2 um, each of eleven cells: one
+  SDFHx1 scan flip-flop, TIEHIx1 and TIELOx1, two INVx1, two NAND2x1, two
+  NOR2x1, one AOI21x1 and one OAI21x1.
+- Two groups by the register block, each of four SDFHx1 flip-flops and a
+  TIELOx1: ``g0_4y`` by its reg_clk registers and ``g0_4z`` by its ungated
+  core_clk registers.
+
+Gate inputs are tied (NAND2 and AOI21 high, the rest low), outputs are open,
+and the gates are dont_touch. Each flip-flop's clock, D, SE and SI are tied
+low, and it joins no scan chain, so the scan chain file names the 61 spare
+flip-flops as unchained. Every spare's name begins with ``spare_g<row>_<col>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bfr``
+     - ``bfr-fast``
+   * - spare cells used
+     - none
+     - none
+   * - farthest row site from a group
+     - 18.4 um
+     - 18.5 um
+   * - free flip-flops within 20 um of the register block's reg_clk and
+       ungated core_clk leaf pins
+     - 10 and 11
+     - 10 and 10
+
+The share, reach and free flip-flops are run 032's. The spare lists, which
+give every spare's place and mark none as used, are ``runs/spares.tsv``
+(``bfr``, run 027, the same layout) and ``runs/bfr-fast/spares.tsv``
+(run 032). No ECO has been made on either layout, since ECO 1 and ECO 2 are
+part of the RTL.
+
+Test program
+~~~~~~~~~~~~
+
+Each level has 13,189 scan flip-flops on its eight chains. The chains of the
+two levels differ in length and polarity, so the test program of one does not
+serve the other.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Length
-     - Polarity at ``scan_out``
-   * - 0, 2, 3, 4, 5
+     - ``bfr``: length, polarity
+     - ``bfr-fast``: length, polarity
+   * - 0
      - core_clk
-     - 1,710
-     - true
+     - 1,713, inverted
+     - 1,713, inverted
    * - 1
      - core_clk
-     - 1,716
-     - true
+     - 1,719, inverted
+     - 1,718, true
+   * - 2
+     - core_clk
+     - 1,713, inverted
+     - 1,714, true
+   * - 3, 4, 5
+     - core_clk
+     - 1,713, inverted
+     - 1,713, inverted
    * - 6
      - core_clk
-     - 1,708
-     - true
+     - 1,709, inverted
+     - 1,709, inverted
    * - 7
      - mac_clk
-     - 1,196
-     - true
+     - 1,196, true
+     - 1,196, true
 
-Lengths are those of the design of record of release 1.0 (run 013), 13,170
-flip-flops in all, and the scan chain file gives the order. Every chain of
-release 1.0 has an even length, so ``scan_out`` returns the values shifted in.
-In shift mode ``test_mode`` and ``scan_en`` are 1, core_clk and mac_clk run at
-100 MHz, every clock gate is held open, and reg_clk is core_clk passed through
-its gate.
-Loading the longest chain takes 1,716 shift cycles, 17.2 us. The project's
-scan shift simulation passes through every chain of the final netlist of
-run 013 (``make check-views-scan``).
+Loading the longest chain takes 1,719 shift cycles (17.19 us) at ``bfr`` and
+1,718 (17.18 us) at ``bfr-fast``. The project's scan shift simulation passes
+through every chain of each level's final netlist, with lengths and
+polarities equal in the netlist, the simulation and the stitch record
+(``runs/scan_shift.txt``, run 027, the same layout as ``bfr``'s of release
+1.5; ``runs/bfr-fast/scan_shift.txt``, run 032).
 
-Release 1.1
------------
+Replacing bfr by bfr-fast
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is the routed layout of release 1.0 changed by a functional ECO
-that adds the report interrupt. Ports, pins, pin order, outline, the placement
-of every existing cell and the clock tree are kept. The new logic and three
-scan flip-flops are placed in one region beside the register block. The
-figures in these notes are those of release 1.0, and those of release 1.1 are
-given in the ECO's run record.
+``bfr-fast`` takes ``bfr``'s place where the chip runs the core at 1.28 GHz.
+The top's floorplan, wiring, supply straps and keep-out stay as they are, and
+software sees the same register map. The SoC changes the following:
 
-For the SoC top the change is as follows.
+- core_clk goes from 1.12 to 1.28 GHz, and the register bus from 560 to
+  640 MHz. mac_clk stays at 640 MHz.
+- The reset lengths in ns and the half-period budgets shorten as in the
+  tables above. Every other budget keeps its value in ps, so it is a larger
+  share of the shorter period.
+- The block draws 3.72 mW more at TT on the workload (62.516 against
+  58.795 mW) and 5.32 mA more on each rail, and its standby leakage rises from
+  0.316 to 0.441 mW. The chip's power, current and leakage budgets for the
+  block change by that much. Its drop stays under 3%, so the top's share of
+  the IR budget does not change.
+- A segment takes the same 24,142 core_clk cycles on the workload (run 032),
+  18.9 us at 1.28 GHz against 21.6 us at 1.12 GHz.
+- Every view is ``bfr-fast``'s own: timing models, SDC files, netlist, SPEF,
+  GDS, power summary and scan chain file. The clock arrival at the registers
+  is 7 to 11 ps later on core_clk and 3 to 11 ps earlier on mac_clk (see
+  Clock arrival and port timing), so the top's tree is balanced again.
+- The test program takes the chains of ``bfr-fast``'s scan chain file, in
+  which chains 1 and 2 have other lengths and polarity.
+- The chip's masks are ``bfr-fast``'s, base layers included.
 
-- No port is added or changed, and every pin keeps its place, so the wiring
-  and the budgets of the top stay as they are.
-- The LEF abstract is that of release 1.0.
-- The GDS, the netlist, the SPEF, the scan chain file and the timing models
-  are built again from the ECO's routed database. At release 1.1's commit
-  its views were kept in ``views/eco1/``; since ECO 1 was folded into the
-  mainline they stand in ``views/`` until release 1.2's views replace them. The top
-  must use these timing models, because the ECO's new clock sinks and
-  rerouted nets can change the block's clock arrival and port timing. The
-  constraints by mode are those of release 1.0, since no port or clock
-  changes.
-- ID reads version 0x02 in bits 15:8, against 0x01 in release 1.0, so software
-  can tell the releases apart.
-- CTRL bit 3 (REPORT_IRQ_EN) and IRQ_STATUS bit 2 (REPORT) are new, and
-  ``irq`` has REPORT as a third source (interface, section Interrupt).
-- Scan chain 2 holds three more flip-flops than in release 1.0 and stays
-  shorter than chain 1, so loading the chains takes as long as before. Every
-  stage inverts, so the chain's polarity at ``scan_out`` depends on its
-  length. The test program must take the order, length and polarity of every
-  chain from the scan chain file of release 1.1.
-
-Software that replays a profile on its own command, rather than by
-AUTO_REPLAY, can wait for the interrupt instead of polling SLOT_VALID:
-
-1. Set REPORT_IRQ_EN in CTRL, keeping the other bits of CTRL.
-2. When ``irq`` rises, read IRQ_STATUS.
-3. If REPORT is 1, write 1 to bit 2 of IRQ_STATUS to clear it.
-4. Read STATUS. Each slot whose SLOT_VALID bit is 1 holds a stored profile.
-
-REPORT is cleared before STATUS is read, so a profile stored after the clear
-sets REPORT again and raises ``irq`` once more, even if the STATUS read has
-already shown it. A store that comes in the same reg_clk cycle as the clear
-keeps REPORT set. REPORT does not name the slot, and it is set once for any
-number of stores before the clear. SLOT_VALID shows which slots hold a
-profile, not which profiles are new.
-
-Release 1.2
------------
-
-Release 1.2 is a new layout of release 1.1's function that recovers power.
-The outline, ports, pin positions, pin layers and pin order are those of
-release 1.1, and sign-off's ``frozen`` check holds them to a file written from
-release 1.1's final database, so the SoC floorplan and the top's wiring do not
-change. The figures below come from run 020 (commit c676bd0) and the whole
-sign-off of run 021.
-
-Power
-~~~~~
-
-Each SRAM macro's clock now passes only the edges of an access, and each
-macro's 64-bit read-data register is clocked only in the cycle after a read.
-In release 1.1 the macros' clock pins drew 36.2 mW of the 94.85 mW at TT on
-the workload, charged on every edge whether ``ce`` was high or not, at an
-access duty of 0.51% for a corner-turn bank and 8.40% for a profile bank (run
-record 019). Sign-off's power of release 1.2 on the same workload is given in
-the release history (section Release 1.2) and in run record 021. The specification's SRAM current (3 mA a
-macro, 36.0 mW) is added by sign-off for every macro whatever it does, so it
-stays in the figure unchanged. Cells' standby leakage at SS fell from
-0.494 mW to 0.327 mW, because leakage recovery moved cells with slack to spare
-to slower threshold voltages (SLVT cells from 7,348 to 3,965).
-
-The top's supply plan needs no change, since the block draws less than
-before. The power and IR summary of the views (``bfr_top_power.txt``) is
-rebuilt from release 1.2's layout.
-
-Macro clock schedule
-~~~~~~~~~~~~~~~~~~~~
-
-Each macro's clock gate hangs by a drive buffer of its own on the clock root
-net of core_clk, so that the macro pin arrives ahead of the registers that
-drive its inputs. Measured on the routed design (``make clock-report``,
-``runs/macro_clock_SS.tsv`` and ``runs/macro_clock_FF.tsv``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Macro clock pins (ps)
-     - Earliest input register (ps)
-     - Lead of the macro pin (ps)
-   * - SS
-     - 212.0 to 236.5
-     - 294.7 to 295.5
-     - 58.2 to 83.5
-   * - FF
-     - 103.1 to 122.0
-     - 169.6 to 170.5
-     - 48.2 to 66.8
-
-The macro inputs pay the lead in setup, and the read paths gain it. For the
-top, the block's clock arrival at its registers and its port timing are those
-of the release 1.2 timing models, which must replace those of release 1.1.
-The 1,063 hold buffers of release 1.2 (release 1.1: 4,976) change the block's
-internal hold only. The top must not add its own skew between the block's
-clock port and the macros, since they sit inside the block.
-
-Spare cells
-~~~~~~~~~~~
-
-The block holds 53 groups of spare cells for metal-only ECOs, 583 cells in
-all (1.08% of the 53,565 logic cells), and every row site lies within 18.2 um
-of a group. Each group holds eleven cells: one SDFHx1 scan flip-flop, TIEHIx1
-and TIELOx1, two INVx1, two NAND2x1, two NOR2x1, one AOI21x1 and one OAI21x1.
-Gate inputs are tied (NAND2 and AOI21 high, the rest low), outputs are open,
-and the gates are dont_touch. The flip-flop's clock, D, SE and SI are tied
-low, and it joins no scan chain, so the scan chain file names the 53 spare
-flip-flops as unchained. Every spare's name is ``spare_g<row>_<col>_<kind>``.
-The centres of the groups, from ``runs/spares.tsv`` (written by ``make
-spares-check`` from the routed design of run 020, with each cell's place):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Centre x, y (um)
-     - Group
-     - Centre x, y (um)
-     - Group
-     - Centre x, y (um)
-   * - g0_0
-     - 13.7, 14.1
-     - g0_1
-     - 37.4, 13.8
-     - g0_2
-     - 60.9, 14.0
-   * - g0_3
-     - 84.2, 14.0
-     - g0_4
-     - 107.7, 14.0
-     - g0_5
-     - 136.3, 14.0
-   * - g0_6
-     - 161.9, 14.0
-     - g0_7
-     - 187.5, 14.1
-     - g0_8
-     - 212.7, 14.0
-   * - g1_0
-     - 13.6, 37.2
-     - g1_1
-     - 37.2, 37.3
-     - g1_2
-     - 60.7, 37.2
-   * - g1_3
-     - 83.9, 37.3
-     - g1_4
-     - 107.4, 37.2
-     - g1_5
-     - 136.1, 37.2
-   * - g1_6
-     - 161.7, 37.4
-     - g1_7
-     - 187.1, 37.3
-     - g1_8
-     - 202.0, 46.3
-   * - g2_0
-     - 14.0, 60.6
-     - g2_1
-     - 37.0, 60.5
-     - g2_2
-     - 64.0, 60.4
-   * - g2_3
-     - 78.0, 60.5
-     - g2_4
-     - 107.8, 60.4
-     - g2_5
-     - 131.0, 60.5
-   * - g2_6
-     - 154.6, 60.5
-     - g2_7
-     - 178.3, 60.4
-     - g2_8
-     - 202.0, 60.5
-   * - g3_0
-     - 13.6, 83.8
-     - g3_1
-     - 37.0, 83.6
-     - g3_2
-     - 64.3, 83.7
-   * - g3_3
-     - 78.1, 83.7
-     - g3_4
-     - 107.8, 84.0
-     - g3_5
-     - 131.0, 83.7
-   * - g3_6
-     - 154.6, 83.7
-     - g3_7
-     - 178.2, 83.7
-     - g3_8
-     - 202.0, 83.7
-   * - g4_0
-     - 13.8, 106.9
-     - g4_1
-     - 37.2, 106.9
-     - g4_2
-     - 64.3, 107.0
-   * - g4_3
-     - 77.6, 106.7
-     - g4_4
-     - 107.6, 106.7
-     - g4_5
-     - 131.3, 106.9
-   * - g4_6
-     - 154.5, 107.0
-     - g4_7
-     - 178.3, 106.8
-     - g4_8
-     - 201.7, 106.9
-   * - g5_0
-     - 13.8, 130.2
-     - g5_1
-     - 36.9, 130.1
-     - g5_2
-     - 64.1, 130.2
-   * - g5_3
-     - 77.8, 130.2
-     - g5_4
-     - 107.8, 130.2
-     - g5_5
-     - 131.2, 130.1
-   * - g5_6
-     - 155.0, 130.1
-     - g5_7
-     - 178.5, 130.2
-     -
-     -
-
-What changes for the SoC top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- Nothing at the ports, pins, outline, supply pins or keep-out, so the top's
-  floorplan, wiring and budgets stay as they are.
-- The GDS, LEF abstract, netlist, SPEF, timing models, SDC files, scan chain
-  file and power summary are all rebuilt from release 1.2's routed design, and
-  the top must take every one of them from ``views/`` and the views of
-  release 1.2 together.
-- The scan chain file names the spare flip-flops as unchained. The chains
-  keep their number, ports and clocks, but their order and length differ
-  from release 1.1 (the registers behind one clock gate now stand together),
-  so the test program must take the order, length and polarity of every chain
-  from release 1.2's file.
-- ID still reads version 0x02, since the function is that of release 1.1.
-
-Release 1.3
------------
-
-Release 1.3 is release 1.2 with ECO 2, the stored slot, made on the metal and
-via layers of release 1.2's routed database with the spare cells of that
-layout. A chip built from release 1.2's base layers takes release 1.3 with new
-masks for M1 to M5 and V1 to V4 only. No cell is added, removed, moved or
-resized, fill and decap included, and the wires and vias of V5 and M6 to M9
-are those of release 1.2 (sign-off's ``frozen`` check of the ECO holds base
-layers, placement, clock tree, ports, pins, pin order, outline and these
-layers against release 1.2's final database). Figures come from the ECO's
-layout, run 023.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layers
-     - Release 1.3 against release 1.2
-   * - Base layers, cells, fill and decap
-     - unchanged
-   * - M1, V1, M2, V2, M3, V3, M4, V4, M5
-     - changed: 65 nets routed again (``runs/eco2/layers.txt``)
-   * - V5, M6, V6, M7, V7, M8, V8, M9
-     - unchanged
-
-Register change
-~~~~~~~~~~~~~~~
-
-ID reads version 0x03 in bits 15:8. STATUS bits 9:8 (STORED_SLOT) give the
-slot of the latest profile store (interface, sections Registers and
-Interrupt). STORED_SLOT changes at the reg_clk edge that sets REPORT for the
-same store, so it is current once REPORT reads 1. SLOT_VALID leads it by one or
-two reg_clk cycles, so software that orders stores by STORED_SLOT reads it
-after REPORT, not from the STATUS word that first shows the new valid bit.
-A register reset clears STORED_SLOT and a core reset keeps it.
-
-Spares used and left
-~~~~~~~~~~~~~~~~~~~~
-
-The ECO uses 29 spare cells of seven groups around the register block: four
-flip-flops, six AOI21, three OAI21, seven NOR2, three NAND2 and six INV.
-Only these lost their dont_touch mark. Their tie connections were cut, and
-every input of a used gate carries a signal, so none stays tied. The spares that remain (``runs/eco2/spares.tsv``, written
-by ``make eco2-spares-check``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.3
-   * - Groups left whole
-     - 46 of 53
-   * - Free flip-flops
-     - 49
-   * - Groups with at least one free gate
-     - 52 (g0_4 has none left)
-   * - Farthest row site from a free flip-flop
-     - 36.4 um
-   * - Farthest row site from a group with free gates
-     - 28.6 um
-
-The used cells by group are g0_3 (5), g0_4 (9), g0_5 (2), g1_3 (3), g1_4 (6),
-g1_5 (3) and g2_5 (1). The free flip-flops nearest the register block are
-taken, so a later ECO there must reach up to 36.4 um for a flip-flop, against
-18.2 um in release 1.2. Only g0_3 and g0_4 lie within 20 um of a reg_clk leaf,
-and both are used.
-
-Scan and test program
-~~~~~~~~~~~~~~~~~~~~~
-
-The four new registers are the spare flip-flops ``spare_g1_3_flop`` and
-``spare_g2_5_flop`` (the slot held in the core_clk domain) and
-``spare_g0_4_flop`` and ``spare_g0_3_flop`` (STORED_SLOT, reg_clk). Each is
-clocked from the nearest leaf of its branch (ungated core_clk, or reg_clk),
-and is stitched into scan chain 2 beside a register of the register block: the first two follow
-``u_regs.pending_profile_stored``, the other two follow ``u_regs.irq_report``.
-Chain 2 grows from 1,712 to 1,716 flip-flops and stays even, so its polarity
-at ``scan_out[2]`` is unchanged, and the longest chain (chain 1, 1,718) is
-unchanged. The scan chain file of release 1.3 gives the new order and names
-the 49 spare flip-flops that stay unchained. The test program must take the
-order of chain 2 from that file.
-
-What changes for the SoC top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- Nothing at the ports, pins, outline, supply pins or keep-out.
-- The LEF abstract holds release 1.2's pins and obstructions; only the order
-  of the pins in the file differs (the supply pins come first). The GDS, netlist, SPEF, timing
-  models, SDC files, scan chain file and power summary are rebuilt from the
-  ECO's routed database; the committed LEF and Liberty views stand in
-  ``views/eco2/``. Four clock leaves gained a sink each, and 65 nets were
-  routed again, so the top takes release 1.3's timing models.
-- Software tells release 1.3 by ID version 0x03.
-
-Release 1.4
------------
-
-Release 1.4 lays out one RTL as two blocks: ``bfr`` for the single-radio chip,
-in release 1.1's outline, and the derivative ``bfr-tri`` for the tri-band
-chip, 159.30 um square. Both have the ports, the register map and the
-behaviour of release 1.3 (ID version 0x03, STORED_SLOT in STATUS bits 9:8),
-so software treats them as release 1.3. Every view of both is new. The
-figures below are those of run 027, the record run of release 1.4.
-
-Single-radio block
-~~~~~~~~~~~~~~~~~~
-
-``bfr`` is a new layout from synthesis with release 1.2's flow. For the SoC
-top of the single-radio chip:
-
-- Nothing changes at the ports, pins, pin order, outline, supply pins or
-  keep-out. Sign-off's ``frozen`` check holds the outline, ports, pins and pin
-  order to release 1.1's, so the top's floorplan, wiring and budgets stay as
-  they are.
-- Every mask is new, base layers included, since the layout is new from
-  synthesis. A chip revision on release 1.4 cannot reuse release 1.2's or
-  1.3's base layers.
-- The GDS, LEF abstract, netlist, SPEF, timing models, SDC files, scan chain
-  file and power summary are rebuilt from release 1.4's routed design, and
-  the committed LEF and Liberty views stand in ``views/``.
-- The registers of the stored slot are ordinary registers now, stitched by
-  location like the others, and the spare groups by the register block add
-  eight spare flip-flops, which the scan chain file names as unchained with
-  the other spares. The test program must take the order, length and polarity
-  of every chain from release 1.4's file: eight chains of 1,709 to 1,719
-flip-flops on core_clk (inverted) and 1,196 on mac_clk (run 027).
-
-Tri-band chip
-~~~~~~~~~~~~~
+Tri-band chip: bfr-tri
+----------------------
 
 The three instances on the tri-band chip are one layout, ``bfr-tri``, so the
-SoC gets one outline, one pin map and one set of views (``views/bfr-tri/``
-and the level's built views). An instance differs from the others only by its
-place and orientation on the chip.
+SoC gets one outline, one pin map and one set of views. An instance differs
+from the others only by its place and orientation on the chip, and the rules
+of section Common to both chips hold for each instance on its own.
+
+Views and masks
+~~~~~~~~~~~~~~~
+
+``make LEVEL=bfr-tri views`` builds the views from the routed design in
+``build/bfr-tri/final`` into ``build/bfr-tri/views``, and ``make LEVEL=bfr-tri
+commit-views`` copies the abstract and timing models into ``views/bfr-tri/``.
+The views of record are those of run 026. ``bfr-tri`` is release 1.4's layout,
+rebuilt unchanged, so release 1.4's masks of ``bfr-tri`` are those of release
+1.5, and its base layers are recorded in its committed base-layer digest.
+
+Outline, pins and keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -915,72 +875,119 @@ place and orientation on the chip.
    * - die
      - 159.30 x 159.30 um (25,376.49 um2), core inset 2.16 um
    * - keep-out
-     - x and y from 129.30 to 159.30 um: no cell, row or rail, and no wire of
-       the block on M1 to M4
+     - x and y from 129.30 to 159.30 um
    * - signal pins
-     - M4 on the west and east edges, M5 on the south edge, release 1.1's size
-       (0.024 um wide, 0.084 um deep)
+     - M4 on the west and east edges, M5 on the south edge, at ``bfr``'s
+       offsets and in its order, the east edge at x = 159.30 um
    * - supply pins
-     - VDD and VSS straps on M9, seven of each, 1.6 um wide and 21.6 um apart,
-       the VDD straps at x = 15.36 to 144.96 um (left edges, run 027)
+     - seven M9 straps on each rail, from y = 2.15 to 157.15 um, centred at
+       x = 16.16 + 21.6 n um (VDD) and x = 12.96 + 21.6 n um (VSS) for n = 0
+       to 6; seven M8 straps of VDD and eight of VSS across the core
    * - routing inside the block
      - signals and clocks on M2 to M7, power on M5 to M9
 
-Every pin keeps release 1.1's offset from the south-west end of its edge. The
-west pins therefore stand at ``bfr``'s heights (y = 105.900 to 139.020 um) and
-the south pins at its x positions (0.780 to 114.636 um), and the east pins at
-``bfr``'s heights (y = 2.220 to 87.948 um) on the east edge at x = 159.30 um.
-The tables of section Pins and budgets by edge apply pin by pin, with the east
-edge at x = 159.30 um, and with them every budget. Each edge keeps ``bfr``'s
-pin order (west 75 pins, south 123, east 83), so the three instances are
-wired the same way as a ``bfr`` would be.
+The pins and budgets of section Pins and budgets by edge apply pin by pin, so
+the three instances are wired as a ``bfr`` would be. The origin of a mirrored
+copy is given in section Orientations.
 
-A copy may only be mirrored, as for ``bfr`` (see Orientations). The pins lie
-0.012 um plus a multiple of 0.048 um from the block's origin, and 159.30 um is
-not a whole number of half pitches (3,318.75 pitches), so a mirrored copy
-needs its origin 0.036 um off the top's 0.048 um grid in the mirrored
-direction to keep its pins on track:
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The clocks are ``bfr``'s: core_clk at 892.857 ps (1.12 GHz), reg_clk at
+1,785.7 ps (560 MHz, high 446.4 ps), mac_clk at 1,562.5 ps (640 MHz,
+asynchronous), every clock at 10 ns in ``shift``. The register bus runs at
+560 MHz.
 
 .. list-table::
    :header-rows: 1
 
-   * - Orientation
-     - MAC stream
-     - Precoder stream
-     - Register port, clocks, test
-     - Keep-out
-     - Origin on the top's tracks
-   * - R0
-     - west
-     - east
-     - south
-     - northeast
-     - x and y on multiples of 0.048 um
-   * - MY
-     - east
-     - west
-     - south
-     - northwest
-     - x on 0.036 um plus a multiple of 0.048 um, y on a multiple of 0.048 um
-   * - MX
-     - west
-     - east
-     - north
-     - southeast
-     - x on a multiple of 0.048 um, y on 0.036 um plus a multiple of 0.048 um
-   * - R180
-     - east
-     - west
-     - north
-     - southwest
-     - x and y on 0.036 um plus a multiple of 0.048 um
+   * - Reset
+     - Minimum length
+     - ``bfr-tri``
+     - Port budget
+   * - ``core_rst_n``
+     - 4 core_clk cycles
+     - 3.571 ns
+     - 446.4 ps
+   * - ``reg_rst_n``
+     - 3 reg_clk cycles (6 core_clk cycles)
+     - 5.357 ns
+     - 892.9 ps
+   * - ``mac_rst_n``
+     - 4 mac_clk cycles, core_clk running
+     - 6.250 ns
+     - 781.25 ps
 
-The offsets follow from the pin grid and the outline. They have not been
-checked on a top.
+``reg_clk_en`` and the core_clk scan ports in ``func`` have 446.4 ps, ``irq``
+892.9 ps and the mac_clk scan ports 781.25 ps, as for ``bfr``.
 
-Each instance needs the following of the top. The rules of the sections
-above (Clocks and the register port, Clock arrival and port timing, Resets,
-Test) hold for each instance on its own.
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The figures are those of one instance. The chip's budgets count three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of one instance
+     - ``bfr-tri``
+   * - sign-off power at TT on the workload, estimate (of it the SRAMs)
+     - 59.03 mW (38.69 mW); limit 64 mW
+   * - current on VDD and on VSS at TT, estimate
+     - 84.3 mA each, 7.2 to 16.8 mA a strap
+   * - worst static drop on VDD and on VSS at TT, estimate
+     - 1.80% and 1.43%
+   * - standard cells' standby leakage at SS, SLVT share
+     - 0.3235 mW (limit 0.33 mW), 6.9%
+   * - least macro clock lead at FF
+     - 34.6 ps (top corner-turn bank), against 30 ps
+
+Power, leakage, SLVT share, the worst drop and the macro clock lead are run
+032's. The currents and the drop of each rail are those of the power summary
+of the views of run 026, whose power equals run 032's.
+
+Spare cells
+~~~~~~~~~~~
+
+``bfr-tri`` holds 528 spare cells (0.95% of the logic cells), in 48 groups of
+eleven on a lattice of about 22.1 um, each group as in ``bfr``'s lattice: one
+SDFHx1 scan flip-flop, TIEHIx1 and TIELOx1, two INVx1, two NAND2x1, two NOR2x1,
+one AOI21x1 and one OAI21x1, tied and unchained in the same way. It has no
+groups by the register block. The farthest row site lies 15.8 um from a group
+(run 032). The spare list ``runs/bfr-tri/spares.tsv`` (run 027, the same
+layout) gives every spare's place and marks none as used.
+
+Test program
+~~~~~~~~~~~~
+
+``bfr-tri`` has 13,189 scan flip-flops on its eight chains, and its scan chain
+file names the 48 spare flip-flops as unchained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length, polarity
+   * - 0, 1, 2, 3, 5
+     - core_clk
+     - 1,713, inverted
+   * - 4
+     - core_clk
+     - 1,719, inverted
+   * - 6
+     - core_clk
+     - 1,709, inverted
+   * - 7
+     - mac_clk
+     - 1,196, true
+
+Loading the longest chain takes 1,719 shift cycles (17.19 us). The project's
+scan shift simulation passes through every chain of the final netlist
+(``runs/bfr-tri/scan_shift.txt``, run 027, the same layout).
+
+What each instance needs
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -998,119 +1005,19 @@ Test) hold for each instance on its own.
        the register master clocked on the core_clk edges at which reg_clk
        rises
    * - ``core_rst_n``, ``reg_rst_n``, ``mac_rst_n``
-     - each from a register of its own domain, at least the minimum lengths of
-       the interface document, and each shared as ARESETn with the partner of
-       its interface
+     - each from a register of its own domain, at least the minimum lengths
+       above, and each shared as ARESETn with the partner of its interface
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - held at 0 (``test_mode``, ``scan_en``) in functional mode; eight chains
        shifted at 100 MHz on core_clk (chains 0 to 6) and mac_clk (chain 7),
-       lengths from the instance's scan chain file (1,709 to 1,719 and 1,196)
+       as the instance's scan chain file gives them
    * - VDD, VSS
-     - every M9 strap joined along its length; 84.3 mA on each rail at TT on
-       the workload (run 027)
+     - every M9 strap joined along its length, 84.3 mA on each rail at TT on
+       the workload
    * - the keep-out
      - the chip's process and thermal monitor placed in it, with its wiring
        on M1 to M4 through the keep-out's two outer edges, and a routing
        channel of the top along them
-
-For each instance, the figures below come from the views of the record run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure of one instance
-     - ``bfr-tri``
-   * - sign-off power at TT on the workload
-     - 59.03 mW (SRAMs 38.69 mW, an estimate on their typical-only views)
-   * - current on VDD and on VSS at TT
-     - 84.3 mA each, 7.2 to 16.8 mA a strap
-   * - worst static drop on VDD and on VSS at TT
-     - 1.80% and 1.43%, against about 1.78% estimated from the first
-       placement (specification, section Outline of bfr-tri)
-   * - mean clock arrival at the registers, SS, TT and FF
-     - in the timing models ``views/bfr-tri/bfr_top_SS.lib``, ``_TT`` and
-       ``_FF``, which carry the insertion of each clock
-   * - macro clock lead at FF
-     - 34.6 ps at the least (top corner-turn bank), against 30 ps
-
-The drops of the levels add, as for ``bfr`` (see Supply): the top's share of
-the chip's IR budget is that budget less the block's 3%, measured from the
-top's supply sources to each instance's M9 straps.
-
-Release 1.5: faster grade
--------------------------
-
-``bfr-fast`` replaces ``bfr`` on the single-radio chip where the chip runs the
-core at 1.28 GHz. It has ``bfr``'s ports, register map and behaviour (ID
-version 0x03), its outline, pins, pin order, supply pins and keep-out, and its
-abstract's footprint and pin rectangles equal ``bfr``'s (``make LEVEL=bfr-fast
-abstract-footprint``). The top's floorplan and wiring therefore stay, and its
-clocks, register bus and budgets change as below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - What the SoC supplies or budgets
-     - ``bfr``
-     - ``bfr-fast``
-   * - ``core_clk``
-     - 1.12 GHz (892.857 ps)
-     - 1.28 GHz (781.25 ps)
-   * - register bus, clocked on the core_clk edges at which reg_clk rises
-     - 560 MHz
-     - 640 MHz
-   * - ``mac_clk``
-     - 640 MHz, asynchronous
-     - 640 MHz, asynchronous
-   * - ``core_rst_n`` low for at least 4 core_clk cycles
-     - 3.571 ns
-     - 3.125 ns
-   * - ``reg_rst_n`` low for at least 3 reg_clk cycles (6 core_clk)
-     - 5.357 ns
-     - 4.688 ns
-   * - ``mac_rst_n`` low for at least 4 mac_clk cycles, core_clk running
-     - 6.25 ns
-     - 6.25 ns
-   * - port budgets (precoder 360 ps, MAC stream 700 ps, register port 890 ps,
-       resets and ``irq`` half their clock's period)
-     - as the interface document
-     - the same in ps; the resets' and ``irq``'s half periods are 390.6 ps
-       (core_clk) and 781.25 ps (reg_clk)
-
-The faster grade draws more and leaks more than ``bfr``, so the chip's power,
-leakage and IR budgets for the block change as below (``bfr`` from run 027,
-``bfr-fast`` from the views of run 031).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure of the block
-     - ``bfr``
-     - ``bfr-fast``
-   * - sign-off power at TT on the workload
-     - 58.79 mW
-     - 62.52 mW (SRAMs 38.85 mW, an estimate on their typical-only views)
-   * - current on VDD and on VSS at TT
-     - 83.99 mA each
-     - 89.31 mA each, 4.98 to 10.93 mA a strap
-   * - worst static drop on VDD and on VSS at TT
-     - 1.18% and 1.30%
-     - 1.36% and 1.32%
-   * - standard cells' standby leakage at SS
-     - 0.316 mW
-     - 0.441 mW (10.7% SLVT cells)
-   * - macro clock lead at FF
-     - 40.9 ps
-     - 55.5 ps at the least
-
-Everything else at the ports is as for ``bfr``: ``reg_clk_en`` from a
-core_clk register, high in alternate cycles; the resets from registers of
-their own domains, each shared as ARESETn with its partner; the test ports,
-chains and shift clocking. The scan chain file, timing models, SDC files,
-power summary and every other view are the faster grade's own (``views/bfr-fast``
-holds the committed LEF and Liberty views), and the test program takes the
-chains' order, length and polarity from its scan chain file.
 
 Not analysed
 ------------
@@ -1119,26 +1026,52 @@ Not analysed
   capture or at-speed test mode is timed.
 - No test patterns were generated, so the fault coverage of the chains is
   unknown.
-- Sign-off's power and drop are at the typical corner only. Power at SS and
-  FF comes from the project's own analysis, and the drop was analysed at TT
-  only. Dynamic drop and current density were not analysed (the kit's LEF
-  gives no current limits, and sign-off does not judge them).
+- Sign-off's power and drop are at the typical corner only, and no power or
+  drop at SS or FF was analysed on release 1.5's layouts. Dynamic drop and
+  current density were not analysed (the kit's LEF gives no current limits,
+  and sign-off does not judge them).
 - Sign-off times no crosstalk. The layout is repaired for it, and the
-  project's analysis of release 1.2 (run 020) times it at SS and FF in modes
-  ``func`` and ``shift``, with ``scan_en`` and ``test_mode`` free at the shift
-  clocking: setup at SS +28.8 ps (func) and +333.7 ps (shift), hold at FF
-  +8.1 and +7.7 ps, every register, gate and macro clock pin clocked. TT was
-  not timed with it.
-- The port skew of run 013 was not measured (see Clock arrival and port
-  timing).
+  project's own analysis times it with ``scan_en`` and ``test_mode`` free at
+  the shift clocking, every register, gate and macro clock pin clocked
+  (run 032, ``runs/crosstalk.txt`` and the levels' own copies):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Crosstalk, setup at SS / hold at FF
+       - ``bfr``
+       - ``bfr-fast``
+       - ``bfr-tri``
+     * - ``func``
+       - +28.4 / +10.4 ps
+       - +18.5 / +6.9 ps
+       - +35.8 / +10.9 ps
+     * - ``shift``
+       - +401.1 / +10.4 ps
+       - +303.6 / +5.7 ps
+       - +402.7 / +9.9 ps
+     * - ``func`` at TT, setup / hold
+       - +176.4 / +19.8 ps
+       - +139.2 / +18.1 ps
+       - +194.9 / +18.0 ps
+     * - ``shift`` at TT, setup / hold
+       - +564.6 / +19.3 ps
+       - +463.6 / +17.0 ps
+       - +561.9 / +17.7 ps
+
+- The port skew that sign-off's clock check measured is not in the run
+  records of release 1.5 (see Clock arrival and port timing).
 - The fakeram macros have typical-only Liberty views and no layout, so every
   figure that rests on them is an estimate, and their paths carry a 10%
   derate.
 - Each Liberty model is compared with the routed block at its corner (views
-  document, section Checks). The models of run 013 now agree with the block
-  within 0.5 ps at SS, TT and FF. The models committed with release 1.0 were
-  16.3 ps pessimistic at SS on the setup of ``axil_arvalid``, because the
-  model writer timed two inputs of one gate on a shared net as switching
-  together. There is no flat timing of the block with the top's tree.
+  document, section Checks), and every level's models passed within 2 ps among
+  the own checks of runs 032 and 033. At FF the largest difference is 0.44 ps
+  at ``bfr-fast``, 0.40 ps at ``bfr`` and 0.49 ps at ``bfr-tri`` (run 034).
+  The check that it misses a model written with two corners loaded joined the
+  own checks after runs 032 and 033, and ran on run 032's build in run 034.
+  There is no flat timing of the block with the top's tree.
+- The origins of mirrored copies (section Orientations) follow from the pin
+  grid and the outlines. They have not been checked on a top.
 - The top's routing to the monitor and the monitor's own needs are outside
   this analysis.

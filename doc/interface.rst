@@ -6,9 +6,8 @@ slave, ``fb_axis_``), the precoder stream (AXI4-Stream master, ``pc_axis_``) and
 the register port (AXI4-Lite slave, ``axil_``). Each interface takes the reset of
 its own clock domain as ARESETn, shared with its partner.
 
-This document describes release 1.1. It differs from release 1.0 only in the
-report interrupt (sections Registers and Interrupt), and the values of
-release 1.0 are given where they differ.
+The interface is the same at the three sign-off levels (``bfr``, ``bfr-tri``
+and ``bfr-fast``). Only the clock periods differ between them (section Clocks).
 
 Ports
 -----
@@ -26,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.12 GHz
+     - core clock, 1.12 GHz (``bfr``, ``bfr-tri``) or 1.28 GHz (``bfr-fast``)
    * - ``mac_clk``
      - in
      - 1
@@ -191,6 +190,25 @@ Ports
 Clocks
 ------
 
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``bfr``, ``bfr-tri``
+     - ``bfr-fast``
+   * - core_clk
+     - 892.857 ps (1.12 GHz)
+     - 781.25 ps (1.28 GHz)
+   * - reg_clk, core_clk through its gate every other cycle
+     - 1,785.714 ps (560 MHz)
+     - 1,562.5 ps (640 MHz)
+   * - mac_clk, asynchronous to core_clk
+     - 1,562.5 ps (640 MHz)
+     - 1,562.5 ps (640 MHz)
+   * - every clock in scan shift
+     - 10 ns
+     - 10 ns
+
 ``reg_clk`` is made inside the block from ``core_clk`` by a clock gate. The gate's
 enable is a core_clk register that samples ``reg_clk_en``. If ``reg_clk_en`` is
 sampled high at core_clk edge k, reg_clk rises at core_clk edge k + 1. The
@@ -294,13 +312,12 @@ writes to it or to a read-only register are ignored; both answer OKAY.
    * - 0x00
      - ID
      - RO
-     - 31:16 0x4246, 15:8 version 0x03 (0x01 in release 1.0, 0x02 in releases
-       1.1 and 1.2), 7:0 number of butterfly units
+     - 31:16 0x4246, 15:8 version 0x03, 7:0 number of butterfly units (2)
    * - 0x04
      - CTRL
      - RW
-     - 0 AUTO_REPLAY, 1 DONE_IRQ_EN, 2 ERROR_IRQ_EN, 3 REPORT_IRQ_EN (reads 0
-       in release 1.0), all reset to 0
+     - 0 AUTO_REPLAY, 1 DONE_IRQ_EN, 2 ERROR_IRQ_EN, 3 REPORT_IRQ_EN, all
+       reset to 0
    * - 0x08
      - REPLAY
      - WO
@@ -312,13 +329,11 @@ writes to it or to a read-only register are ignored; both answer OKAY.
        commands wait), 6 CORE_RESET (the core is in reset), 7 FIFO_RESET (the
        feedback FIFO's reset handshake is in progress), 9:8 STORED_SLOT (the
        slot of the latest profile store, reset to 0 by a register reset and
-       kept by a core reset, as given in section Interrupt; reads 0 before
-       release 1.3)
+       kept by a core reset, as given in section Interrupt)
    * - 0x10
      - IRQ_STATUS
      - RW1C
-     - 0 DONE, 1 ERROR, 2 REPORT (reads 0 in release 1.0), as given in
-       section Interrupt
+     - 0 DONE, 1 ERROR, 2 REPORT, as given in section Interrupt
    * - 0x14
      - REPORTS_OK
      - RO
@@ -384,10 +399,9 @@ Interrupt
 ---------
 
 ``irq`` is high while (DONE and DONE_IRQ_EN) or (ERROR and ERROR_IRQ_EN) or
-(REPORT and REPORT_IRQ_EN). Release 1.0 has the first two terms only. ``irq``
-is a reg_clk register. It changes at the reg_clk edge at which a bit of
-IRQ_STATUS is set or cleared or an enable in CTRL is written, not one cycle
-later.
+(REPORT and REPORT_IRQ_EN). ``irq`` is a reg_clk register. It changes at the
+reg_clk edge at which a bit of IRQ_STATUS is set or cleared or an enable in
+CTRL is written, not one cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +421,7 @@ later.
      - REPORTS_DROPPED, REPLAYS_REFUSED
    * - 2
      - REPORT
-     - an ingest job has stored a profile in its slot (release 1.1)
+     - an ingest job has stored a profile in its slot
      - REPORTS_OK, as explained below
 
 Each bit of IRQ_STATUS stays 1 until a write of 1 to that bit or a register
@@ -426,7 +440,7 @@ that accepts it, so REPORT reads 1 one or two reg_clk cycles after SLOT_VALID
 first reads 1, and never before it. Software that reads REPORT as 1 and then
 reads STATUS therefore finds the slot valid, unless a core reset or a later
 ingest job into the same slot has cleared the bit since. REPORT does not name
-the slot; STATUS.STORED_SLOT does, from release 1.3.
+the slot; STATUS.STORED_SLOT does.
 
 STORED_SLOT holds the slot of the latest profile store. It changes at the
 reg_clk edge that sets REPORT for the same store, never earlier or later, and a
@@ -455,18 +469,37 @@ Resets
 
 Resets are synchronous and active low. Each passes a two-stage register pipeline
 in its own domain, so the logic behind it enters and leaves reset two clock edges
-after the port. Minimum lengths:
+after the port. Each reset must be held low for at least the length below,
+given in cycles of the clock named and in nanoseconds at each level's clocks.
+The lengths are derived in the document Resets and the feedback FIFO
+handshake, section Minimum reset lengths.
 
-=============  ==================================  ====================================================
-Reset          Minimum length                      Reason
-=============  ==================================  ====================================================
-core_rst_n     4 core_clk cycles                   two pipeline stages, then one reg_clk period so that
-                                                   the register port sees the core in reset
-reg_rst_n      3 reg_clk cycles (6 core_clk)       two pipeline stages and one edge with the reset
-                                                   applied
-mac_rst_n      4 mac_clk cycles, core_clk running  two pipeline stages and the crossing of the FIFO
-                                                   reset request into the core domain
-=============  ==================================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 14 32
+
+   * - Reset
+     - Minimum length
+     - ``bfr``, ``bfr-tri``
+     - ``bfr-fast``
+     - Reason
+   * - ``core_rst_n``
+     - 4 core_clk cycles
+     - 3.571 ns
+     - 3.125 ns
+     - two pipeline stages, then one reg_clk period so that the register port
+       sees the core in reset
+   * - ``reg_rst_n``
+     - 3 reg_clk cycles (6 core_clk cycles)
+     - 5.357 ns
+     - 4.688 ns
+     - two pipeline stages and one edge with the reset applied
+   * - ``mac_rst_n``
+     - 4 mac_clk cycles, with core_clk running
+     - 6.25 ns
+     - 6.25 ns
+     - two pipeline stages and the crossing of the FIFO reset request into
+       the core domain
 
 ``mac_rst_n`` alone resets the FIFO's write side. The FIFO's read side follows
 through a request and acknowledge handshake with the write side frozen; the
@@ -490,8 +523,7 @@ after ``core_rst_n`` is sampled low.
 finishes its current job and the queued ones. A register write during the reset
 is not accepted.
 
-The report interrupt of release 1.1 behaves as follows in each reset applied
-alone.
+The report interrupt behaves as follows in each reset applied alone.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +557,7 @@ sets REPORT. A store whose bit is set at the next edge sets nothing, because its
 store event falls in the cycle in which the core logic is in reset, and the
 reset clears the bit at the edge after. A store event waits in the core domain
 only until the next reg_clk edge, as the other events do, so the minimum reset
-lengths above hold for release 1.1 unchanged.
+lengths above cover it.
 
 At power-up all three resets are asserted together, with both clocks running and
 ``reg_clk_en`` toggling.

@@ -2,15 +2,61 @@ Layout
 ======
 
 The block is laid out flat on ASAP7 by the stock flow with the project's
-settings (``flow/config.mk``) and hook scripts (``flow/*.tcl``). The die is
-216.00 x 143.64 um with a core margin of 2.16 um, fixed at RTL freeze, and
-holds the twelve SRAM macros, the keep-out and 54,303 standard cells besides
-taps and fill. Signals and clocks route on M2 to M7. The floorplan, pins and
-power grid are those of the Floorplan section of the specification.
+settings (``flow/config.mk``, with ``flow/config_tri.mk`` and
+``flow/config_fast.mk`` for the other levels) and hook scripts
+(``flow/*.tcl``). One RTL gives three layouts. ``bfr`` and ``bfr-fast`` share
+the outline, pins and floorplan of the specification's Floorplan section,
+``bfr-tri`` has the square floorplan of its section Floorplan of bfr-tri, and
+each holds the twelve SRAM macros and the 30 x 30 um keep-out. Signals and
+clocks route on M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Layout of record
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - final DEF (SHA-256 prefix), layout run
+     - ``22bf8611``, run 026
+     - ``1be76ea2``, run 031
+     - ``fcfac0da``, run 026
+   * - core clock
+     - 892.857 ps
+     - 781.25 ps
+     - 892.857 ps
+   * - die, core inset
+     - 216.00 x 143.64 um, 2.16 um
+     - 216.00 x 143.64 um, 2.16 um
+     - 159.30 x 159.30 um, 2.16 um
+   * - standard cells, fill, decap and taps left out
+     - 55,548
+     - 56,665
+     - 55,839
+   * - SLVT share
+     - 6.8%
+     - 10.7%
+     - 6.9%
+   * - utilization by the project's measure
+     - 53.07%
+     - 53.65%
+     - 65.73%
+
+The figures are from run 032, which rebuilt the three final DEFs, as run 033
+did from a clean checkout.
 
 .. figure:: images/final.png
 
-   Routed layout, supply straps and fill cells hidden.
+   Routed ``bfr``, supply straps and fill cells hidden (run 026).
+
+.. figure:: images/fast_final.png
+
+   Routed ``bfr-fast`` (run 031).
+
+.. figure:: images/tri_final.png
+
+   Routed ``bfr-tri`` (run 026).
 
 Flow
 ----
@@ -18,7 +64,8 @@ Flow
 ``make route`` takes the synthesized netlist through every stage to the
 routed and filled database, and ``make finish final`` writes the final
 database, GDS, netlist and SPEF. Each stage saves its database, so a change is
-run again from the first stage that it touches.
+run again from the first stage that it touches. The stages and hooks are the
+same at every level; the levels differ only where the table below says.
 
 .. list-table::
    :header-rows: 1
@@ -27,37 +74,82 @@ run again from the first stage that it touches.
      - Script
      - Work of the project's own
    * - floorplan
-     - ``die_area.tcl``, ``floorplan.tcl``, ``macros.tcl``, ``pins.tcl``, ``pdn.tcl``
+     - ``die_area.tcl``, ``floorplan.tcl``, ``macros.tcl`` (``macros_tri.tcl``
+       for ``bfr-tri``), ``pins.tcl``, ``pdn.tcl``
      - outline, keep-out, macros and pins by query, power grid, scan flip-flops
    * - first global placement
      - ``scan_stitch.tcl``
      - eight scan chains stitched by location
    * - placement
-     - stock
-     - timing-driven global placement, repair, detailed placement
+     - ``spares.tcl``, then stock
+     - timing-driven global placement, repair, spare cells, detailed placement
    * - clock tree
      - ``pre_cts.tcl``, ``post_cts.tcl``
-     - SRAM clock pins off the tree and back on buffers of their own, constraints read again, repair
+     - SRAM clock gates off the tree and hung early on a trunk net,
+       constraints read again, repair, leakage recovery
    * - global route
-     - stock
-     - repair on global-route parasitics
+     - ``global_route.tcl``
+     - repair on global-route parasitics, threshold voltages kept
    * - detailed route
      - stock
      - routing on M2 to M7
    * - last repair and fill
      - ``eco.tcl``
-     - timing on extracted wires at both corners, repair of what still fails
+     - timing on extracted wires at both corners, repair of what still fails,
+       and for ``bfr-fast`` a second leakage recovery
    * - final
      - ``final_report.tcl``
      - M8 and M9 resistance for the drop analysis, extraction, GDS merge
 
-Every stage estimates wires with the per-layer RC in ``flow/layer_rc.tcl``,
-which is fitted to OpenRCX extraction of the routed block. Against
-extraction, the estimate after global route is within -7 to +12 ps on the
-worst 500 endpoints (-23 to +6 ps with the platform's RC). Because the fitted
-estimate sits slightly on the optimistic side, setup repair aims 20 ps above
-zero (``SETUP_SLACK_MARGIN``). Hold repair keeps 10 ps above the 8 ps hold
-uncertainty at both corners.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Where the levels differ
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - constraints
+     - ``constraints/bfr_flow.sdc``
+     - ``constraints/bfr_fast_flow.sdc``
+     - ``constraints/bfr_flow.sdc``
+   * - synthesis
+     - shared with ``bfr-tri``
+     - its own, at 781.25 ps
+     - shared with ``bfr``
+   * - macro placement
+     - ``macros.tcl``
+     - ``macros.tcl``
+     - ``macros_tri.tcl``
+   * - wire RC of every stage
+     - ``flow/layer_rc.tcl``
+     - ``flow/layer_rc.tcl``
+     - ``flow/layer_rc_tri.tcl``
+   * - spare groups by the register block
+     - yes
+     - yes
+     - none
+   * - leakage recovery on the routed design
+     - none
+     - keeps 10 ps, at most 10 ps lost an endpoint
+     - none
+   * - stage margins (synthesis, placement, tree, global route)
+     - 55, 60, 35, 25 ps
+     - 5, 15, 35, 25 ps
+     - 55, 60, 35, 25 ps
+   * - layout threads
+     - 8
+     - 5
+     - 6
+
+Every stage estimates wires with the level's per-layer RC, fitted to OpenRCX
+extraction of the routed block. Against extraction, the estimate after global
+route keeps the worst 500 endpoint slacks within -7.7 to +4.4 ps for ``bfr``,
+-2.8 to +23.2 ps for ``bfr-fast`` and -6.5 to +5.8 ps for ``bfr-tri``
+(run 032). Because the fitted estimate sits slightly on the optimistic side,
+setup repair aims 20 ps above zero (``SETUP_SLACK_MARGIN``). Hold repair keeps
+5 ps above the 8 ps hold uncertainty at both corners (``HOLD_SLACK_MARGIN``).
+The settings and their reasons are in the flow manual.
 
 Scan chains
 -----------
@@ -77,117 +169,192 @@ free.
 .. list-table::
    :header-rows: 1
 
-   * - Chain
-     - Clock
-     - Flip-flops
-     - Polarity
-   * - 0 to 6
-     - core_clk
-     - 1,708 to 1,716 (11,974 in all)
-     - true
-   * - 7
-     - mac_clk
-     - 1,196
-     - true
+   * - Chain (clock)
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - 0 (core_clk)
+     - 1,713, inverted
+     - 1,713, inverted
+     - 1,713, inverted
+   * - 1 (core_clk)
+     - 1,719, inverted
+     - 1,718, true
+     - 1,713, inverted
+   * - 2 (core_clk)
+     - 1,713, inverted
+     - 1,714, true
+     - 1,713, inverted
+   * - 3 (core_clk)
+     - 1,713, inverted
+     - 1,713, inverted
+     - 1,713, inverted
+   * - 4 (core_clk)
+     - 1,713, inverted
+     - 1,713, inverted
+     - 1,719, inverted
+   * - 5 (core_clk)
+     - 1,713, inverted
+     - 1,713, inverted
+     - 1,713, inverted
+   * - 6 (core_clk)
+     - 1,709, inverted
+     - 1,709, inverted
+     - 1,709, inverted
+   * - 7 (mac_clk)
+     - 1,196, true
+     - 1,196, true
+     - 1,196, true
+   * - spare flip-flops on no chain
+     - 61
+     - 61
+     - 48
 
-The SDFH cell has only an inverting output, so every stage inverts. A chain
-of even length gives back at ``scan_out`` the values shifted in, and one of
-odd length their complement. The constraints time the ports of chains 0 to 6
+Every level has 13,189 scan flip-flops, 11,993 of them on core_clk, and every
+one lies on a chain (``make scan-shift``, ``scan_shift.txt`` of each level,
+written on the final DEFs of run 032). The SDFH cell has only an inverting
+output, so every stage inverts. A chain of even length gives back at
+``scan_out`` the values shifted in ("true"), and one of odd length their
+complement ("inverted"). The constraints time the ports of chains 0 to 6
 against core_clk and those of chain 7 against mac_clk, so the split by clock
-is fixed in ``scan_stitch.tcl``.
+is fixed in ``scan_stitch.tcl``. The spare flip-flops have their clock and
+data tied low and are left out by name.
 
 The stitched order is written to ``scan_chains.tsv`` (chain, position from
 ``scan_in``, instance, clock) and the chain figures to
 ``scan_chain_summary.tsv``. ``make check-scan`` traces every chain back from
-its scan output through the netlist and holds it to both files.
+its scan output through the netlist and holds it to both files, and
+``make scan-shift`` shifts through every chain of the routed netlist at
+100 MHz and compares the last 256 outputs.
 
 Clock tree
 ----------
 
 Both trees are built by the stock tree builder from the clock ports on the
-south edge. core_clk drives 11,837 registers, the reg_clk gate with its 137
-registers, 146 functional clock gates (the 128 working-store word gates among
-them) and the twelve SRAMs. mac_clk drives 1,196 registers and the 16 FIFO
-entry gates.
+south edge. core_clk drives the core registers, the reg_clk gate with its
+registers, the functional clock gates (the 128 working-store word gates among
+them) and the twelve SRAM clock gates with the read-data gates behind them.
+mac_clk drives 1,196 registers and the 16 FIFO entry gates. At every level the
+crosstalk analysis finds 13,189 register, 12 macro and 187 clock gate pins,
+each of them clocked, with the unused spare flip-flops counted apart.
 
 Insertion delay and skew are planned as follows.
 
 - The tree is estimated with the M5 wire RC, since its trunks route on the
   upper layers. The platform's clock estimate is that of the thin layers and
   overstates the insertion delay.
-- Insertion delay at the registers stays near 240 ps at SS. The ports'
-  budgets count from the mean arrival, so the constraints are read again after
-  the tree and the port delays follow it.
-- Registers on port paths lie within 30 ps of their clock's mean arrival at
-  every corner. Registers of one clock lie within 40 ps of each other at SS,
-  which the 27 ps setup uncertainty and the hold repair cover.
-- Clock gates are reached about 70 ps ahead of the registers, which leaves
-  their enable paths that much less time and needs no balancing.
-- The SRAMs are taken off the tree before it is built. Otherwise the tree
-  builder gives them a macro tree of their own, clocked well ahead of the read
-  registers beside them. After the tree each SRAM gets a buffer of its own
-  beside its clock pin, fed from the net that feeds its nearest leaf buffer, so
-  that it is clocked with the registers around it without loading their leaf.
+- The ports' budgets count from the mean arrival at the registers, so the
+  constraints are read again after the tree and the port delays follow it.
+- Registers of one clock lie close enough to each other at SS that the 27 ps
+  setup uncertainty and the hold repair cover their skew.
+- Clock gates are reached ahead of the registers, which leaves their enable
+  paths that much less time and needs no balancing.
+- Each SRAM's clock gate is taken off the tree before it is built, and after
+  the tree it is hung by a buffer of its own on a trunk net, so that the
+  macro pin leads its input registers by at least 30 ps at FF on the routed
+  design. The macro inputs then need almost no hold buffers.
 - Clock pin slew stays under 60 ps at TT.
 
-Measured on the routed design (``checks/clock_report.tcl``, extracted wires):
+Measured on the routed design (``make clock-report``, extracted wires, run
+032; the earliest input register of each macro against its clock pin):
 
 .. list-table::
    :header-rows: 1
 
-   * - Pins
-     - SS: min, mean, max
-     - TT: min, mean, max
-     - FF: min, mean, max
-     - Worst slew, TT
-   * - core_clk registers
-     - 228, 235, 247 ps
-     - 169, 176, 184 ps
-     - 135, 142, 150 ps
-     - 36 ps
-   * - reg_clk registers
-     - 233, 236, 237 ps
-     - 172, 174, 175 ps
-     - 137, 139, 140 ps
-     - 34 ps
-   * - SRAM clock pins
-     - 240, 249, 260 ps
-     - 179, 185, 192 ps
-     - 144, 149, 154 ps
-     - 36 ps
-   * - core_clk clock gates, the reg_clk gate included
-     - 130, 163, 175 ps
-     - 99, 123, 133 ps
-     - 82, 102, 110 ps
-     - 51 ps
-   * - mac_clk registers
-     - 199, 202, 205 ps
-     - 149, 151, 153 ps
-     - 120, 122, 124 ps
-     - 20 ps
-   * - mac_clk clock gates
-     - 109, 113, 113 ps
-     - 83, 87, 88 ps
-     - 69, 72, 73 ps
-     - 13 ps
+   * - Macro clock lead over its input registers
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - FF, least and largest of the twelve macros
+     - 40.9 to 64.4 ps
+     - 55.5 to 72.0 ps
+     - 34.6 to 57.9 ps
+   * - SS, least and largest
+     - 58.3 to 83.1 ps
+     - 69.8 to 97.1 ps
+     - 43.5 to 71.1 ps
+   * - hold buffers on SRAM inputs
+     - 0
+     - 1
+     - 68
+
+The least lead at FF is that of corner-turn bank 0 in ``bfr`` and
+``bfr-tri`` and of bank 1 in ``bfr-fast``. The mean clock arrival at the registers of each level stands in its
+timing models (hand-off views document). The spread of the register clock
+arrivals was not measured on these layouts.
 
 Routing and the last repair
 ---------------------------
 
-Global routing must end without overflow before detailed routing starts. The
-corner-turn banks of a column stand one macro step (2.16 um) apart, because
-abutted banks left the router no room beside the top pin of the lower bank.
+Global routing is followed by detailed routing on M2 to M7. Global routing
+ends with no overflow at every level, after extra passes that clear the few
+edges left short by its main passes, and detailed routing ends with no
+violation. ``make route-counts`` reads both counts from the level's own
+layout logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route counts (runs 032 and 033, the same at each)
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - global-route overflow after the main passes
+     - 10 tracks on 10 edges
+     - 14 tracks on 14 edges
+     - 13 tracks on 13 edges
+   * - global-route overflow, final
+     - 0
+     - 0
+     - 0
+   * - detailed-route violations, final
+     - 0
+     - 0
+     - 0
+   * - wires changed by the last repair
+     - none
+     - none
+     - none
+ The corner-turn banks of a column stand one macro step (2.16 um) apart,
+because abutted banks left the router no room beside the top pin of the lower
+bank.
 
 After detailed routing, ``flow/eco.tcl`` extracts the routed wires, reads
 them at both corners and times setup at SS and hold at SS and FF. When all
 three are met it changes nothing. Otherwise it repairs setup and then hold on
 the routed database, reroutes only the nets whose pins changed or moved, and
-times the result again. Fill cells are placed after it.
+times the result again. For ``bfr-fast`` it then moves cells with slack to
+spare to slower threshold voltages on the extracted design, keeping 10 ps at
+every endpoint and taking at most 10 ps from any endpoint under 200 ps
+(3,031 cells moved and 725 taken back, SLVT cells from 7,763 to 6,080,
+run 031). A swap keeps the footprint, so no wire moves. Fill cells are placed
+after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed design (run 032)
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - wire length
+     - 332,254 um
+     - 341,468 um
+     - 352,569 um
+   * - worst setup and hold, sign-off (every mode and corner)
+     - +52.8 ps, +12.4 ps
+     - +53.2 ps, +11.6 ps
+     - +72.2 ps, +11.1 ps
+   * - hold buffers (limit 2,000)
+     - 1,179
+     - 1,094
+     - 1,240
 
 Outputs
 -------
 
-``make final`` copies the results into ``build/bfr/final``.
+``make final`` copies the results into the level's ``final`` folder
+(``build/bfr/final``, ``build/bfr-fast/final``, ``build/bfr-tri/final``).
 
 .. list-table::
    :header-rows: 1
@@ -202,24 +369,13 @@ Outputs
      - final netlist, without physical cells
    * - ``bfr_top.spef``
      - OpenRCX extraction
+   * - ``bfr_top.sdc``
+     - the flow's constraints as the final stage wrote them
    * - ``scan_chains.tsv``, ``scan_chain_summary.tsv``
      - scan chain order and figures
 
 The GDS keeps the platform's pin and label data types, which the ASAP7
 sign-off reads as they are. The fakeram macros have no layout, so their cells
-are empty in the GDS.
-
-Release 1.4
------------
-
-Release 1.4 lays out the same synthesized netlist twice with this flow:
-``bfr`` in the outline above, and ``bfr-tri``, 159.30 um square at 65%
-utilization, with its own flow settings (``flow/config_tri.mk``) and
-macro placement (``flow/macros_tri.tcl``). Its floorplan is that of the
-specification, section Floorplan of bfr-tri, and every stage after the
-floorplan runs with the same hooks and settings as ``bfr``, except that it
-has no spare groups by the register block. The figures in
-this document are those of release 1.0. In run 027, ``bfr`` has 55,548
-standard cells and ``bfr-tri`` 55,839 (fill, decap and taps left out), each
-with eight chains of 1,709 to 1,719 flip-flops on core_clk and 1,196 on
-mac_clk, and the clock arrivals of both are in their timing models.
+are empty in the GDS. Each level's base layers are also kept as a committed
+digest, which every ``make signoff`` checks (flow manual, section Base-layer
+digests).

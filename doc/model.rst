@@ -279,9 +279,9 @@ array written out row by row takes 1,014.
 The worst case is always ``wl2``. Up to L = 11 the outputs stay within -40 dB of
 exact arithmetic, and L = 12 fails. Against the synthesis tool's own multiplier,
 L = 10 saves about 126 cells a multiplier, about 1,000 cells in the eight real
-multipliers of a butterfly unit. The multipliers stay exact. The saving does not
-change the choice of ``BFLY_UNITS`` (3 units remain nearest 48,000 cells), the
-error is biased (the OR never exceeds the sum), and the margin to -40 dB at the
+multipliers of a butterfly unit. The multipliers stay exact. The saving, about
+2,000 cells at the design's two units, does not change the choice of
+``BFLY_UNITS`` (specification, section Size), the error is biased (the OR never exceeds the sum), and the margin to -40 dB at the
 larger L is only 4 to 6 dB on the worst case. The model keeps the approximate
 product for evaluation only. Every file in ``tests/cases/`` and every dump uses
 exact arithmetic.
@@ -349,7 +349,9 @@ units.
      - 4.6%
 
 At 6 units the egress sets the round, so the margin there depends on the
-precoder never holding ``pc_axis_tready`` low.
+precoder never holding ``pc_axis_tready`` low. The design is built with two
+units (specification, section Size). A segment takes the same number of cycles
+at every level, since the levels differ only in their clock periods (run 032).
 
 Running
 -------

@@ -13,7 +13,7 @@ Clock phase
 ``reg_edge`` is a core_clk register that samples ``reg_clk_en``. It drives the
 enable of the reg_clk gate, so it is high in exactly the core cycles that end with
 a reg_clk edge. The core cycle that follows a reg_clk edge is the one with
-``reg_edge`` low. ``bfr_regs`` uses this in two ways:
+``reg_edge`` low. ``bfr_regs`` uses this in three ways:
 
 - ``replay_cmd_valid`` is the register-side pulse ``replay_pending`` gated with
   the inverted ``reg_edge``. It is high only in the core cycle after the reg_clk
@@ -22,10 +22,10 @@ a reg_clk edge. The core cycle that follows a reg_clk edge is the one with
   also a reg_clk edge the counter takes that register and the register restarts
   from the event of that cycle. At most two events arrive between reg_clk edges,
   so none is lost or counted twice.
-- Release 1.1 adds the store event, which only sets the REPORT bit, so a one-bit
-  core register holds it in the same way: it is cleared at the core edge that is
-  also a reg_clk edge, where the register side takes it, and it takes no event
-  while the core is in reset.
+- The store event only sets the REPORT bit, so a one-bit core register holds
+  it in the same way: it is cleared at the core edge that is also a reg_clk
+  edge, where the register side takes it, and it takes no event while the core
+  is in reset.
 
 Paths from core_clk registers into reg_clk registers are timed as synchronous
 paths of one core period.
@@ -89,13 +89,14 @@ pointer paths.
 Handshake duration
 ------------------
 
-The bound below uses M = 1,562.5 ps (mac_clk), C = 892.857 ps (core_clk) and
-d = 0.89 ns, the maximum delay of a crossing path. A synchronizer output follows
-its input within d + 3 periods of its own clock: the next edge, one edge lost to
-metastability and the second stage. Time is counted from the first mac_clk edge
-that samples the reset port high, with the reset at its minimum length, so the
-request rises one mac_clk cycle before it (REDO at the third edge of the reset,
-REQUEST at the fourth).
+The bound below uses M, the mac_clk period, C, the core_clk period, and d, the
+maximum delay of a crossing path, which the constraints set to one core period
+rounded down to 10 ps. A synchronizer output follows its input within d + 3
+periods of its own clock: the next edge, one edge lost to metastability and
+the second stage. Time is counted from the first mac_clk edge that samples the
+reset port high, with the reset at its minimum length, so the request rises one
+mac_clk cycle before it (REDO at the third edge of the reset, REQUEST at the
+fourth).
 
 .. list-table::
    :header-rows: 1
@@ -114,12 +115,35 @@ REQUEST at the fourth).
    * - read side sees it, acknowledge falls
      - 3d + 8C + 4M
    * - write side sees it, OPEN, ``fb_axis_tready`` high
-     - 4d + 8C + 8M = 23.2 ns
+     - 4d + 8C + 8M
 
-The handshake therefore completes within 14 mac_clk cycles after the reset ends,
-and within 12 with no wire delay on the crossing. The specification's bound of 16
-cycles holds with a margin of two cycles. The unit testbench measures at most 11
-cycles, because its synchronizers never lose an edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - M
+     - C
+     - d
+     - 4d + 8C + 8M
+     - 8C + 8M (no wire delay)
+   * - ``bfr``, ``bfr-tri``
+     - 1,562.5 ps
+     - 892.857 ps
+     - 0.89 ns
+     - 23.2 ns, within 14 mac_clk cycles
+     - 19.6 ns, within 12 cycles
+   * - ``bfr-fast``
+     - 1,562.5 ps
+     - 781.25 ps
+     - 0.78 ns
+     - 21.9 ns, within 14 mac_clk cycles
+     - 18.75 ns, within 12 cycles
+
+The handshake therefore completes within 14 mac_clk cycles after the reset
+ends at every level, and within 12 with no wire delay on the crossing. The
+specification's bound of 16 cycles holds with a margin of two cycles. The unit
+testbench, which runs at ``bfr``'s clocks, measures at most 11 cycles, because
+its synchronizers never lose an edge.
 
 A reset in REQUEST or HELD extends the same handshake. A reset that falls in DROP
 waits for the acknowledge to fall before it raises the next request, so the write
@@ -132,25 +156,37 @@ Each reset must be applied for at least one edge of its own clock to every regis
 behind it. The pipelines keep the length of the port pulse, so one cycle would
 reach every register of every domain, also from a random power-up state, because
 the handshake runs on state registers and not on the length of the reset. The
-specified minimum lengths are longer and cover the following.
+specified minimum lengths are longer and cover the following. They are counted
+in cycles of the reset's own clock, and reg_clk is half of core_clk at every
+level, so the lengths in cycles are the same at the three levels and only the
+times differ.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 14 18 11 11 46
 
    * - Reset
      - Minimum length
+     - ``bfr``, ``bfr-tri``
+     - ``bfr-fast``
      - Covered by the length
    * - core_rst_n
      - 4 core_clk cycles
+     - 3.571 ns
+     - 3.125 ns
      - ``core_in_reset`` is high for six core cycles, so the register port samples
        it at three reg_clk edges and refuses writes at the edge after each sample
    * - reg_rst_n
-     - 3 reg_clk cycles
+     - 3 reg_clk cycles (6 core_clk cycles)
+     - 5.357 ns
+     - 4.688 ns
      - the register file, both AXI4-Lite channels and ``irq`` see the reset at
-       three edges, and the event registers in the core are emptied at each of them
+       three edges, and the event registers in the core are emptied at each of
+       them
    * - mac_rst_n
      - 4 mac_clk cycles
+     - 6.25 ns
+     - 6.25 ns
      - the write side enters REDO or REQUEST at the third edge and the MAC, reset
        by the same port, drops ``fb_axis_tvalid``. The handshake then runs to its
        end as derived above, also from a random state.

@@ -1,24 +1,22 @@
 Hand-off views
 ==============
 
-The SoC top places ``bfr_top`` as a hard block, one instance for each radio.
-It receives the block as the views below, all made from the routed and filled
-design in the level's final folder (``build/bfr/final``) and the flow's
-results, so that every view describes the same layout. No view is made from
-an earlier stage. From release 1.4 the tri-band chip takes three instances of
-the derivative ``bfr-tri``, whose views are built in the same way (section
-Release 1.4).
+The SoC top places ``bfr_top`` as a hard block. The single-radio chip takes
+one instance of ``bfr`` (1.12 GHz) or of its faster grade ``bfr-fast``
+(1.28 GHz, in ``bfr``'s outline and pins), and the tri-band chip three
+instances of ``bfr-tri``. Each level hands over the views below, all made from
+its own routed and filled design in its final folder (``build/LEVEL/final``)
+and from the flow's results, so that every view of a level describes the same
+layout. No view is made from an earlier stage.
 
 Views
 -----
 
-``make views`` writes the views into ``build/bfr/views``. ``make
-commit-views`` then copies the abstract and the three timing models into
-``views/`` and writes ``views/manifest.tsv``, which gives every committed and
-built file with its size, SHA-256 and the commit and make target of the run
-that built it. Sign-off compares the committed abstract and models with the
-built ones (``[[rebuilt]]`` in ``signoff/bfr.toml``), so a layout that changes
-without new committed views fails there.
+``make views`` writes a level's views into its views folder, and ``make
+commit-views`` copies the abstract and the three timing models into the
+level's committed folder and writes its ``manifest.tsv``, which gives every
+committed and built file with its size, SHA-256 and the commit and make target
+of the run that built it. ``LEVEL`` selects the level in every target below.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +43,7 @@ without new committed views fails there.
      - constraints of each mode, as the timer read them
      - ``flow/views/write_sdc.tcl``
    * - ``bfr_top.scan``
-     - scan chains in shift order
+     - scan chains in shift order, and the unchained spare flip-flops
      - ``flow/views/scan_chains.py``
    * - ``bfr_top_power.txt``
      - power and static drop, current of each supply pin
@@ -54,38 +52,102 @@ without new committed views fails there.
      - size, SHA-256 and run of each built view
      - ``flow/views/manifest.py``
 
-``make views`` took about 22 minutes on run 013, most of it in sign-off's
-power and ir checks, which run side by side (883 s and 1,078 s on 3 threads,
-``SIGNOFF_CORES``). The timing models, abstract and parasitics take a few
-minutes.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``bfr``
+     - ``bfr-tri``
+     - ``bfr-fast``
+   * - built by
+     - ``make views``
+     - ``make LEVEL=bfr-tri views``
+     - ``make LEVEL=bfr-fast views``
+   * - built into
+     - ``build/bfr/views``
+     - ``build/bfr-tri/views``
+     - ``build/bfr-fast/views``
+   * - committed in
+     - ``views/``
+     - ``views/bfr-tri/``
+     - ``views/bfr-fast/``
+   * - committed views made from
+     - the layout of run 026
+     - the layout of run 026
+     - the layout of record of run 031
+   * - constraints of the models and SDC files (core_clk)
+     - ``bfr_func.sdc``, ``bfr_shift.sdc`` (892.857 ps)
+     - ``bfr_func.sdc``, ``bfr_shift.sdc`` (892.857 ps)
+     - ``bfr_fast_func.sdc``, ``bfr_fast_shift.sdc`` (781.25 ps)
+   * - sign-off configuration of the power summary and the rebuilt check
+     - ``signoff/bfr.toml``
+     - ``signoff/bfr_tri.toml``
+     - ``signoff/bfr_fast.toml``
+
+Each level's sign-off configuration compares its committed abstract and models
+with the ones that the run builds (``[[rebuilt]]``), so a layout that changes
+without new committed views fails sign-off. Runs 032 and 033 built the views of
+all three levels again from the same final DEFs, and sign-off passed at every
+level. The committed abstract of ``bfr-fast`` is byte for byte that of ``bfr``
+(the same SHA-256 in both manifests).
+
+``make views`` took about 22 minutes on release 1.0's layout (run 013), most
+of it in sign-off's power and ir checks, which run side by side (883 s and
+1,078 s on 3 threads, ``SIGNOFF_CORES``). The timing models, abstract and
+parasitics take a few minutes. No later run record gives the time.
 
 Abstract
 --------
 
-The abstract is 216.00 x 143.64 um. Its 281 signal pins are the routed design's
-own pin shapes, on M4 on the west and east edges and on M5 on the south edge.
-Each supply pin (``VDD``, ``VSS``) has its ten M9 straps, which are the block's
-pins in the DEF, and its seven M8 straps, on which the top may also land.
+The signal pins are the routed design's own pin shapes, on M4 on the west and
+east edges and on M5 on the south edge. Each supply pin (``VDD``, ``VSS``)
+holds its M9 straps, which are the block's pins in the DEF, and its M8
+straps, on which the top may also land.
 
 Every layer that the layout uses is obstructed over the whole die, except that
-M1 to M4 are left open over the 30 x 30 um keep-out at the northeast corner
-(x from 186.00 to 216.00 um, y from 113.64 to 143.64 um). The process and
-thermal monitor of the top goes there. The keep-out holds no cell and no shape
-of M1 to M4, and the block's M5 to M9 wires and straps still cross it.
+M1 to M4 are left open over the 30 x 30 um keep-out at the northeast corner.
+The process and thermal monitor of the top goes there. The keep-out holds no
+cell and no shape of M1 to M4, and the block's M5 to M9 wires and straps still
+cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - ``bfr``, ``bfr-fast``
+     - ``bfr-tri``
+   * - size
+     - 216.00 x 143.64 um
+     - 159.30 x 159.30 um
+   * - pins
+     - 281 signal pins and ``VDD``, ``VSS`` (283 pins, 315 port rectangles)
+     - the 281 signal pins of ``bfr`` at their offsets along each edge, and
+       ``VDD``, ``VSS``
+   * - supply straps
+     - ten on M9 and seven on M8 for each rail
+     - seven on M9 for each rail, seven on M8 for ``VDD`` and eight for
+       ``VSS``
+   * - keep-out, open on M1 to M4
+     - x from 186.00 to 216.00 um, y from 113.64 to 143.64 um
+     - x and y from 129.30 to 159.30 um
+
+The pin and strap counts are those of the committed abstracts (views of
+run 026). The three ``bfr-tri`` instances on the tri-band chip take one
+abstract. ``bfr-fast`` takes ``bfr``'s place, so its abstract must keep
+``bfr``'s footprint (section Checks).
 
 Timing models
 -------------
 
 Each model is written in a session of its own, in which only the libraries of
-its corner are loaded, from the functional constraints less the
+its corner are loaded, from the level's functional constraints less the
 ``set_driving_cell`` lines. A port driver in the constraints would be counted
-into every arc of the model, and the top drives the ports itself.
+into every arc of the model, and the top drives the ports itself. A session
+with two corners loaded gives a wrong fast model (section Checks).
 
 The place-and-route tool times the inputs of a gate that share one net as
 switching together, unless told otherwise. OpenSTA, in sign-off and in the
-check below, times them one at a time, so the models' sessions do the same.
-Timed together, the AO332x1 ``u_regs._0806_`` on the ``axil_arvalid`` path,
-whose A1 and B1 are on one net, is 16.9 ps slower at SS for a falling output.
+model check, times them one at a time, so the models' sessions do the same.
 
 .. list-table::
    :header-rows: 1
@@ -112,40 +174,18 @@ already carry the block's derates. The model has two clock pins. ``core_clk``
 also carries the arcs of the register port, because reg_clk is made inside the
 block from core_clk. These arcs are against the core_clk edge on which reg_clk
 rises, and reg_clk rises only on every other edge, so the top must time the
-register port with two core_clk cycles for setup (see the Clocks section of
-the interface document).
+register port with two core_clk cycles for setup (interface, section Clocks).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers. The model's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` are therefore set to the mean early and the mean late
 arrival at the registers of each clock pin, at zero input slew, so that the
-top's tree is balanced to the same point. The spread of the registers about
-that mean is in the layout document.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - SS early, late
-     - TT early, late
-     - FF early, late
-   * - core_clk (11,986 registers)
-     - 182.7, 217.4 ps
-     - 137.6, 162.8 ps
-     - 112.8, 132.8 ps
-   * - reg_clk, through core_clk (137 registers)
-     - 179.4, 211.7 ps
-     - 134.0, 157.5 ps
-     - 108.6, 127.1 ps
-   * - mac_clk (1,196 registers)
-     - 164.4, 193.7 ps
-     - 122.8, 143.8 ps
-     - 99.2, 115.4 ps
-
-The figures are those of run 013 (``work/bfr_top_*.insertion.tsv``). These
-arrivals have no port driver, so they are shorter than those of the clock
-table in the layout document, which include the BUFx4 driver of the
-constraints.
+top's tree is balanced to the same point. These arrivals have no port driver,
+so they are shorter than those of the layout document's clock figures, which
+include the BUFx4 driver of the constraints. The clock tree paths of each
+level and corner are tabulated in the integration notes, section Clock arrival
+and port timing, and the spread of the registers about the mean in the layout
+document, section Clock tree.
 
 Parasitics and constraints
 --------------------------
@@ -155,11 +195,12 @@ each model in the rules. The ASAP7 rules hold one model, which sign-off also
 uses at SS, TT and FF, so there is one file. The technology LEF gives no via
 resistance, so vias count as shorts here, as in the flow's own extraction.
 
-The constraint files are written by the timer after it has read
-``constraints/bfr_func.sdc`` or ``constraints/bfr_shift.sdc`` on the routed
-netlist at SS. The port delays in them refer to the register whose clock
-arrival at SS lies nearest the mean, as the constraints choose it, and they
-keep the drivers and loads of the specification.
+The constraint files are written by the timer after it has read the level's
+mode files (``constraints/bfr_func.sdc`` and ``bfr_shift.sdc``, or
+``bfr_fast_func.sdc`` and ``bfr_fast_shift.sdc`` at ``bfr-fast``) on the
+routed netlist at SS. The port delays in them refer to the register whose
+clock arrival at SS lies nearest the mean, as the constraints choose it, and
+they keep the drivers and loads of the specification.
 
 Scan chains
 -----------
@@ -170,51 +211,134 @@ Scan chains
 
    chain 0
    clock core_clk
-   length 1710
-   polarity true
+   length 1713
+   polarity inverted
    scan_in scan_in[0]
-   1 u_angle_decode.second_low_3[13]$_DFF_P_
+   1 u_phase_align.first_high_3[21]$_DFF_P_
    ...
    scan_out scan_out[0]
    end
 
 Position 1 is the flip-flop next to ``scan_in``. Every flip-flop is an SDFH cell
-(scan data at SI, output at QN), so every stage inverts, and ``polarity true``
-means that ``scan_out`` gives back the values put in at ``scan_in``. Chains 0 to
-6 shift on core_clk, chain 7 on mac_clk. The file is written from the stitch
-record of the layout.
-
-From release 1.2 the file ends with the spare flip-flops, which join no chain:
+(scan data at SI, output at QN), so every stage inverts. ``polarity true``
+means that ``scan_out`` gives back the values put in at ``scan_in``, and
+``polarity inverted`` that it gives their complement, as for a chain of odd
+length. Chains 0 to 6 shift on core_clk, chain 7 on mac_clk. The file is
+written from the stitch record of the layout, and ends with the spare
+flip-flops, which join no chain:
 
 .. code-block:: text
 
    unchained spare flip-flops, clock and data tied low
-   count 53
+   count 61
    spare_g0_0_flop
    ...
    end
 
 The writer stops if a scan flip-flop of the final netlist is on no chain and
-is not a spare, and the views' scan check compares the list with the netlist.
+is not a spare. The chains of each level, from the scan shift simulation of
+run 032 (``runs/scan_shift.txt``, ``runs/bfr-tri/scan_shift.txt`` and
+``runs/bfr-fast/scan_shift.txt``), are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``bfr``
+     - ``bfr-tri``
+     - ``bfr-fast``
+   * - 0
+     - 1,713, inverted
+     - 1,713, inverted
+     - 1,713, inverted
+   * - 1
+     - 1,719, inverted
+     - 1,713, inverted
+     - 1,718, true
+   * - 2
+     - 1,713, inverted
+     - 1,713, inverted
+     - 1,714, true
+   * - 3
+     - 1,713, inverted
+     - 1,713, inverted
+     - 1,713, inverted
+   * - 4
+     - 1,713, inverted
+     - 1,719, inverted
+     - 1,713, inverted
+   * - 5
+     - 1,713, inverted
+     - 1,713, inverted
+     - 1,713, inverted
+   * - 6
+     - 1,709, inverted
+     - 1,709, inverted
+     - 1,709, inverted
+   * - 7 (mac_clk)
+     - 1,196, true
+     - 1,196, true
+     - 1,196, true
+   * - scan flip-flops on a chain
+     - 13,189 of 13,189
+     - 13,189 of 13,189
+     - 13,189 of 13,189
+   * - unchained spare flip-flops
+     - 61
+     - 48
+     - 61
+   * - shift cycles of the simulation
+     - 2,039
+     - 2,039
+     - 2,038
+
+The test program takes each level's order, lengths and polarities from that
+level's own file, since the chains differ between the levels.
 
 Power
 -----
 
 ``bfr_top_power.txt`` is taken from sign-off's power and ir checks, run on the
-same layout by ``make views``: the typical corner, mode ``func``, with the
-activity of the bench's workload run simulated on the final netlist, and the
-SRAMs at their Liberty power and the specification's 2.5 mW and 4 mW. Each rail
-is fed over its M9 pins. The current of each supply pin is the current of the
-M8 to M9 vias under its straps. On run 013 it gives 94.85 mW, 135.50 mA on
-each rail and a worst drop of 2.29% on VDD and 2.40% on VSS (integration
-notes, section Supply).
+same layout by ``make views`` with the level's sign-off configuration: the
+typical corner, mode ``func``, with the activity of the bench's workload run
+simulated on the final netlist at the level's core_clk period, and the SRAMs at
+their Liberty power and the specification's 2.5 mW and 4 mW. Each rail is fed
+over its M9 pins. The current of each supply pin is the current of the M8 to
+M9 vias under its straps (integration notes, section Supply and IR budget). The figures rest
+on the SRAMs' typical-only views and sign-off's stated SRAM current, so they
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at TT on the workload
+     - ``bfr``
+     - ``bfr-tri``
+     - ``bfr-fast``
+   * - sign-off power, of it the SRAMs (run 032)
+     - 58.795 mW (38.691 mW)
+     - 59.027 mW (38.691 mW)
+     - 62.516 mW (38.855 mW)
+   * - worst static drop, VDD and VSS
+     - 1.18% and 1.30% (views of run 026)
+     - 1.80% and 1.43% (views of run 026)
+     - 1.357% and 1.322% (run 032)
+   * - current on each rail
+     - see the integration notes
+     - see the integration notes
+     - 89.31 mA (views of run 031)
+
+Run 032 gave the same worst rail as the views of run 026 at ``bfr`` (1.30%)
+and ``bfr-tri`` (1.80%).
 
 Checks
 ------
 
-``make check-views`` holds each view to the design that it came from. Its
-reports go to ``build/bfr/views/checks``, and the equivalence job to
-``build/bfr/views/equivalence``.
+``make check-views`` holds each view of a level to the design that it came
+from. Its reports go to the level's ``views/checks`` folder, and the
+equivalence job to ``views/equivalence``. It is one of each level's own checks
+in ``make signoff``, with the netlist proved against the mainline RTL, which
+the three levels share.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +353,11 @@ reports go to ``build/bfr/views/checks``, and the equivalence job to
        with the DEF's M9 shapes; every pin shape drawn in the GDS; every drawn
        metal covered by an obstruction or a pin; no obstruction of M1 to M4 and
        no shape of M1 to M4 in the GDS inside the keep-out
+   * - ``abstract-footprint`` (``bfr-fast`` only)
+     - abstract against ``bfr``'s committed one
+     - macro name, size, origin and class, and every pin's direction, use,
+       layers and port rectangles equal (``checks/views/footprint.py``);
+       obstructions may differ
    * - ``check-views-liberty``
      - timing models
      - each model, in a wrapper of the block's ports, against the routed
@@ -236,6 +365,10 @@ reports go to ``build/bfr/views/checks``, and the equivalence job to
        OpenSTA: the setup and hold requirement of every input and the latest
        and earliest output arrival, within 2 ps of the block's figure either
        way; and the clock tree paths equal to the registers' mean arrival
+   * - ``check-views-liberty-mixed``
+     - the timing-model check itself
+     - an FF model written in one session with the SS and FF libraries
+       loaded must make ``check-views-liberty`` report MISS
    * - ``check-views-netlist``
      - final netlist
      - equivalence with the RTL, scan outputs apart and ``scan_en`` at 0
@@ -243,119 +376,58 @@ reports go to ``build/bfr/views/checks``, and the equivalence job to
      - scan chains
      - ``make scan-shift`` on the final netlist passes; each chain's ports and
        flip-flop order equal the order traced through the netlist; length and
-       polarity equal those shifted in the simulation
+       polarity equal those shifted in the simulation; the unchained spares
+       equal those of the netlist
 
-Results on run 013 (views of commit 691ce5e):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-     - Figures
-   * - abstract
-     - pass
-     - 216.0 x 143.64 um, 281 signal pins, 17 shapes on each of VDD and VSS
-   * - model at SS
-     - pass
-     - most pessimistic 0.48 ps (``scan_out[0]``, latest output), most
-       optimistic 0.14 ps; setup of ``axil_arvalid`` 207.51 ps against the
-       block's 207.42 ps
-   * - model at TT
-     - pass
-     - most pessimistic 0.35 ps, most optimistic 0.14 ps
-   * - model at FF
-     - pass
-     - most pessimistic 0.32 ps, most optimistic 0.11 ps
-   * - final netlist
-     - equivalent
-     - proved in 46 s on 4 threads
-   * - scan chains
-     - pass
-     - 13,170 of 13,170 flip-flops on the eight chains, 2,036 shift cycles,
-       lengths and polarities equal in the netlist, the simulation and the
-       stitch record
-
-Before the models were written with inputs timed one at a time, the SS model
-failed the check. Its setup arc of ``axil_arvalid`` was 16.34 ps above the
-block's (223.76 ps against 207.42 ps), while the clock arrival at the
-capturing register ``u_regs.axil_rdata[2]`` was the same in the model's
-session and the block's (179.67 and 179.70 ps at SS). The data path differed
-at one gate. The falling edge through ``u_regs._0806_`` took 82.01 ps in the
-model's session and 65.07 ps in OpenSTA, because both A1 and B1 of that
-AO332x1 hang on the net from ``rebuffer1047``. The rising edge differed by
-5.6 ps, and the hold arcs of ``axil_awaddr[6]`` and ``axil_awaddr[7]`` and the
-setup arc of ``axil_wdata[0]`` had the same cause. Those hold arcs had been
-taken as a property of the model writer, and pessimism was allowed up to
-12 ps for them. Every arc now agrees within 0.5 ps, so the check allows 2 ps
-either way.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Model
-     - Most pessimistic arc, run 013 models of commit 6cfb3e9
-     - Most pessimistic arc, now
-   * - SS
-     - 16.34 ps (setup of ``axil_arvalid``), hold 8.48 ps (``axil_awaddr[6]``)
-     - 0.48 ps (``scan_out[0]``), setup 0.44 ps, hold 0.04 ps
-   * - TT
-     - 10.52 ps (setup of ``axil_arvalid``)
-     - 0.35 ps (``scan_out[2]``)
-   * - FF
-     - 7.16 ps (setup of ``axil_arvalid``)
-     - 0.32 ps (``scan_out[3]``)
-
-The abstract and the clock tree paths came out unchanged.
-
-Each check was seen to fail on a bad input, given through the make variables
-that name the view under test:
+Results
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Bad input
-     - Result
-   * - ``check-views-lef``
-     - ``CHECK_LEF``: the abstract with ``pc_axis_tdata[0]`` moved 1 um
-       inside the die
-     - miss: the pin is not on the edge, differs from the DEF and is not
-       drawn in the GDS there
-   * - ``check-views-liberty``
-     - ``CHECK_LIB_DIR``: the FF model with every setup value of
-       ``fb_axis_tdata[25]`` lowered by 10 ps
-     - miss: 10.00 ps optimistic (model 4.10 ps, block 14.10 ps)
-   * - ``check-views-liberty``
-     - ``CHECK_LIB_DIR``: the SS model of commit 6cfb3e9, written with joint
-       inputs
-     - miss at 2 ps: six arcs, the largest the setup of ``axil_arvalid``,
-       16.34 ps pessimistic
-   * - ``check-views-liberty``
-     - ``make check-views-liberty-mixed``: the FF model written in one
-       session with the SS and FF libraries loaded as two corners
-     - miss at every level: the clock tree paths' late insertion is the SS
-       one; at ``bfr-fast`` also the setup of ``fb_axis_tvalid``, 7.23 ps
-       optimistic (see below)
-   * - ``check-views-netlist``
-     - ``make check-views-netlist-bad``: the final netlist with input B of
-       the NOR2 ``u_regs._1133_``, in the D cone of ``u_regs.axil_rvalid``,
-       inverted
-     - fail with a difference: ``axil_rvalid`` differs in frame 17 (exit 1),
-       found in 212 s of the 540 s budget on release 1.2 (418 s on release
-       1.0, with the synthesis hints)
-   * - ``check-views-scan``
-     - ``CHECK_SCAN``: the chain file with the second and third flip-flops of
-       chain 0 swapped
-     - miss: the order differs from the netlist at position 2
+     - ``bfr``
+     - ``bfr-tri``
+     - ``bfr-fast``
+   * - ``check-views`` (abstract, models at SS, TT and FF, netlist, scan
+       chains), runs 032 and 033
+     - pass
+     - pass
+     - pass
+   * - FF model of record, largest difference from the block (run 034)
+     - 0.40 ps
+     - 0.49 ps
+     - 0.44 ps
+   * - ``check-views-liberty-mixed`` (run 034)
+     - MISS, as required
+     - MISS, as required
+     - MISS, as required
+   * - ``abstract-footprint`` and its moved-pin fault, runs 032 and 033
+     - the reference
+     - not compared
+     - footprint, 283 pins and 315 port rectangles equal; the copy with
+       ``pc_axis_tready`` moved fails on that pin
 
-A flow that writes the views of several corners from one session can put
-the slow corner's delays into the fast view. ``make check-views-liberty-mixed`` writes such an
-FF model from ``checks/views/mixed_corner_model.tcl``, which is the model
-writer's session with the SS and FF libraries loaded as two corners and the
-model written with ``-corner FF``, and runs the model check on it. It passes
-only where the check misses the model, and it is one of each level's own
-checks. On release 1.5's layouts (run 034):
+``check-views-liberty-mixed`` joined the own checks after release 1.5's
+record and release runs, so runs 032 and 033 did not include it. The run
+records give the differences of the SS and TT models of record only as a pass
+within 2 ps.
+
+Timing models
+~~~~~~~~~~~~~
+
+The FF models of record agree with the block within 0.5 ps at every level
+(run 034), and the check allows 2 ps either way. A model written with the
+inputs of a gate on one net timed as switching together misses it (the SS
+model of commit 6cfb3e9 in the table of failing inputs below).
+
+A flow that writes the views of several corners from one session can put the
+slow corner's delays into the fast view. ``make check-views-liberty-mixed``
+writes such an FF model from ``checks/views/mixed_corner_model.tcl``, which is
+the model writer's session with the SS and FF libraries loaded as two corners
+and the model written for the FF corner, and runs the model check on it. It
+passes only where the check misses the model. On release 1.5's layouts, in
+run 032's build (run 034):
 
 .. list-table::
    :header-rows: 1
@@ -377,225 +449,134 @@ checks. On release 1.5's layouts (run 034):
 The registers' latest clock arrival in a session of two corners is the
 latest over both, so the model states the SS insertion at FF, 71 to 92 ps
 late, and a top balanced to it would clock the block's registers early. The
-early insertion and every output arc stay those of FF. The setup path of
-``fb_axis_tvalid`` at ``bfr-fast`` runs through three RVT XOR2x2 and XNOR2x2
-gates of ``u_fb_ingress``, and the log of the mixed session says that it
-leaves out the A-to-Y arcs of the FF libraries' RVT XOR2 and XNOR2 cells, so
-that input's FF requirement comes out short. The models of record are written one corner a session and pass the
-check within 0.5 ps.
+early insertion and every output arc stay those of FF. The check finds it
+where the mean of the model's early and late insertion departs from the mean
+arrival at FF. The setup path of ``fb_axis_tvalid`` at ``bfr-fast`` runs
+through three RVT XOR2x2 and XNOR2x2 gates of ``u_fb_ingress``, and the log of
+the mixed session shows that it leaves out the A-to-Y arcs of the FF
+libraries' RVT XOR2 and XNOR2 cells, so that input's FF requirement comes out
+short. The session of record leaves out no arc, and its model's arc is
+162.54 ps. Not run: a session with all three corners loaded, and a model
+written without naming its corner.
 
-``make check-views-netlist-bad`` writes the changed copy into
-``build/bfr/views/bad_netlist`` and runs the netlist check on it in a folder
-of its own there. It passes only where the check fails with a difference. A
-proof that ends without a verdict fails it. The inverter sits between the
-net ``u_regs._0575_`` and the gate, so ``axil_rvalid`` rises after the reset
-with no read. The two lines of the run were::
+Netlist
+~~~~~~~
 
-  build/bfr/views/bad_netlist/bfr_top.v: input B of \u_regs._1133_ (NOR2x1_ASAP7_75t_R), net \u_regs._0575_, inverted in the D cone of \u_regs.axil_rvalid$_SDFF_PP0_
-  bad netlist: exit 1, difference at axil_rvalid in frame 17, 418 s
+``make check-views-netlist-bad`` writes a copy of the final netlist with input
+B of the NOR2 in the D cone of ``u_regs.axil_rvalid`` inverted into the views
+folder's ``bad_netlist``, and runs the netlist check on it in a folder of its
+own there. It passes only where the check fails with a difference. A proof
+that ends without a verdict fails it. The generator passes through the
+repair's hold buffers to the gate that drives the register's D input, and the
+inverter makes ``axil_rvalid`` rise after the reset with no read. The run goes
+without the synthesis hints, which the checker would first try on every
+compare point.
 
-The run was made twice on release 1.0, with the same result and time, 77% of
-the budget. The checker first tried the synthesis hints on every compare
-point, a stage that serves a proof, and ended it undecided with 54,091 points
-open before its search found the difference (run record 019). The bad-netlist
-run therefore goes without the hints. On release 1.2's netlist, where the
-register's D input is now reached through the hold buffer ``hold6693``, which
-the generator passes through, the run found the same difference in 212 s on
-4 threads, 39% of the budget, with a whole sign-off running beside it::
-
-  build/bfr/views/bad_netlist/bfr_top.v: input B of \u_regs._1166_ (NOR2x1_ASAP7_75t_R), net \u_regs._0582_, inverted in the D cone of \u_regs.axil_rvalid$_SDFF_PP0_
-  bad netlist: exit 1, difference at axil_rvalid in frame 17, 212 s
-
-The check names the inverter among its suspect cells but gives an input buffer of
+It was last run on release 1.2's netlist, where it found the difference
+(``axil_rvalid`` in frame 17, exit 1) in 212 s on 4 threads, 39% of the 540 s
+budget, with a whole sign-off running beside it. It is not one of the own
+checks, and the run records of releases 1.4 and 1.5 do not include it. The
+check names the inverter among its suspect cells but gives an input buffer of
 ``axil_araddr[2]`` first, and its waves (``difference.vcd``) are marked
-incomplete, so it shows that a changed register cone is found, not where.
-The tools' notes hold the checker's own lines. An earlier bad input, one AND2
-of butterfly unit 1 replaced by an OR2, ended without a verdict within the
-budget.
+incomplete, so it shows that a changed register cone is found, not where. The
+tools' notes hold the checker's own lines.
+
+For an ECO's database, the copy of the netlist that the checker reads gives
+each used spare flip-flop the name that synthesis of the patched RTL gives its
+register, from the ECO's list of used spares, because with the spare names the
+checker finds no partner for those registers.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each check was seen to fail on a bad input, given through the make variables
+that name the view under test or by a target of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+     - Seen on
+   * - ``check-views-lef``
+     - ``CHECK_LEF``: the abstract with ``pc_axis_tdata[0]`` moved 1 um
+       inside the die
+     - miss: the pin is not on the edge, differs from the DEF and is not
+       drawn in the GDS there
+     - views of release 1.0 (run 013)
+   * - ``abstract-footprint``
+     - ``make LEVEL=bfr-fast abstract-footprint-bad``: the port of
+       ``pc_axis_tready`` moved by 0.144 um in a copy
+     - fails on that pin alone
+     - runs 032 and 033
+   * - ``check-views-liberty``
+     - ``CHECK_LIB_DIR``: the FF model with every setup value of
+       ``fb_axis_tdata[25]`` lowered by 10 ps
+     - miss: 10.00 ps optimistic (model 4.10 ps, block 14.10 ps)
+     - views of release 1.0 (run 013)
+   * - ``check-views-liberty``
+     - ``CHECK_LIB_DIR``: the SS model of commit 6cfb3e9, written with joint
+       inputs
+     - miss at 2 ps: six arcs, the largest the setup of ``axil_arvalid``,
+       16.34 ps pessimistic
+     - views of release 1.0 (run 013)
+   * - ``check-views-liberty``
+     - ``make check-views-liberty-mixed``: the FF model written in one
+       session with the SS and FF libraries loaded as two corners
+     - miss at every level (above)
+     - run 034
+   * - ``check-views-netlist``
+     - ``make check-views-netlist-bad`` (above)
+     - fail with a difference at ``axil_rvalid`` in frame 17
+     - release 1.2's netlist (212 s)
+   * - ``check-views-scan``
+     - ``CHECK_SCAN``: the chain file with the second and third flip-flops of
+       chain 0 swapped
+     - miss: the order differs from the netlist at position 2
+     - views of release 1.0 (run 013)
+
+Only the footprint fault and the mixed-corner model were run on release 1.5's
+layouts. The other bad inputs are not among the own checks.
 
 Views of another database
 -------------------------
 
 The same targets build, check and commit the views of another routed database,
-such as that of an ECO, when it is named by these make variables:
+such as that of an ECO, when it is named by these make variables. Their
+defaults follow ``LEVEL``.
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
-     - Release 1.0
+     - Default
      - Meaning
    * - ``FINAL_DIR``
-     - ``build/bfr/final``
+     - ``build/LEVEL/final``
      - final DEF, database, GDS, netlist and chain files
    * - ``VIEWS_DIR``
-     - ``build/bfr/views``
+     - ``build/LEVEL/views``
      - built views, checks and the equivalence job
    * - ``COMMITTED_VIEWS_DIR``
-     - ``views``
+     - ``views``, ``views/bfr-tri`` or ``views/bfr-fast``
      - committed abstract, models and manifest
    * - ``VIEWS_RTL_DIR``
      - ``rtl``
      - folder of the RTL that the netlist is proved against
    * - ``VIEWS_DESIGN_JSON``
-     - ``design.json``
+     - ``design.json``, or ``design_fast.json`` at ``bfr-fast``
      - design list whose files are taken from ``VIEWS_RTL_DIR``
    * - ``VIEWS_SIGNOFF_CONFIG``
-     - ``signoff/bfr.toml``
+     - the level's sign-off configuration
      - sign-off configuration of the power and ir checks
    * - ``VIEWS_RUN``
-     - ``run 013``
-     - run named in the manifest
+     - empty
+     - run named in the manifest, such as ``VIEWS_RUN='run 031'``
 
 Only the flow's own final folder is built by ``make final``. Any other must
 exist, and make stops where it does not, so the views of a missing database
-are never built from release 1.0's files. The constraints stay those of
-``constraints/``, and the equivalence job keeps the hints of release 1.0's
+are never built from the level's own files. The constraints stay those of
+``constraints/``, and the equivalence job keeps the hints of the level's
 synthesis unless ``VIEWS_EQ_HINTS`` names others. The power and ir run goes to
 ``build/signoff/views_power_`` followed by the views folder's name.
-
-Release 1.1
------------
-
-At release 1.1's commit (26cf622), the views of release 1.1 describe the ECO
-design in ``build/eco1/final``; these targets are retired from the mainline
-and that commit rebuilds them.
-``make eco1-views VIEWS_RUN='run 016'`` builds them into ``build/eco1/views``
-with the variables above, ``make eco1-check-views`` runs the same checks on
-them (the netlist against the patched RTL in ``build/eco1/src/rtl``), and
-``make eco1-commit-views`` copies the abstract and the models into
-``views/eco1/`` with their manifest. The ECO's sign-off configuration compares
-those copies with the views that ``make signoff`` builds.
-
-For the SoC top the changes are these:
-
-- The abstract is the same as release 1.0's, byte for byte, since the ECO kept
-  every pin, the outline and the obstructions.
-- The timing models are new, written from the ECO design with the same
-  scripts. They were not compared arc by arc with release 1.0's models; each
-  is checked against its own block as above.
-- The scan file gives chain 2 three more flip-flops (1,713), and that chain
-  now returns the complement of what is shifted in.
-- The power and drop summary of run 016 gives 94.85 mW and a worst drop of
-  2.29% on VDD and 2.40% on VSS, as for release 1.0.
-
-Release 1.2
------------
-
-The views of release 1.2 are built by the same targets from release 1.2's
-routed design (run 020) and committed in ``views/``, and every check above
-passed on them in run 020. For the SoC top:
-
-- The abstract is the same as release 1.1's, byte for byte, since release 1.2
-  keeps every pin, the outline and the obstructions.
-- The timing models are new, and each is checked against its own block.
-- The scan file gives the chains in a new order and new lengths (registers of
-  one clock gate stand together), and names the 53 spare flip-flops as
-  unchained.
-- The power and drop summary of run 020 gives a worst drop of 1.32% on VDD
-  and VSS (release 1.1: 2.29% and 2.40%).
-
-Release 1.3
------------
-
-The views of release 1.3 are built from ECO 2's routed design (run 023) by
-``make eco2-views VIEWS_RUN='run 023'`` into ``build/eco2/views``, checked by
-``make eco2-check-views`` (the netlist against the patched RTL in
-``build/eco2/src/rtl``) and committed in ``views/eco2/`` by ``make
-eco2-commit-views``. Every check above passed on them. For the SoC top:
-
-- The abstract holds release 1.2's pins and obstructions. Only the order of
-  the pins in the file differs, the supply pins first, because the ECO's
-  database is read back from its DEF.
-- The timing models are new, since four clock leaves gained a sink and 65
-  nets were routed again.
-- The scan file gives chain 2 with the four used spare flip-flops and names
-  the 49 unused ones as unchained.
-- The power and drop summary gives 58.88 mW and a worst drop of 1.32% on VDD
-  and VSS, as for release 1.2.
-
-The used spare flip-flops keep their spare names in the layout. For the
-netlist's equivalence check, the copy that the checker reads gives each the
-name that synthesis of the patched RTL gives its register, from the ECO's
-list of used spares. With the spare names the checker found no partner for
-the four registers and stopped undecided at its 540 s budget.
-
-At release 1.4 the ECO's views and its make targets are retired from the
-mainline with the rest of ECO 2, and release 1.3's commit (9b1c87f) rebuilds
-them.
-
-Release 1.4
------------
-
-Each level of release 1.4 has its own views, built from its own routed design
-by the same targets with ``LEVEL`` set. The variables of section Views of
-another database follow the level.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Built by
-     - Built into
-     - Committed in
-   * - ``bfr``
-     - ``make views``
-     - ``build/bfr/views``
-     - ``views/``
-   * - ``bfr-tri``
-     - ``make LEVEL=bfr-tri views``
-     - ``build/bfr-tri/views``
-     - ``views/bfr-tri/``
-
-``make check-views`` and ``make LEVEL=bfr-tri check-views`` run every check
-above on the level's views, the netlist against the mainline RTL, which both
-levels share. The check is one of each level's own checks in ``make
-signoff``, and each level's sign-off configuration compares its committed
-abstract and models with the ones that the run builds (``[[rebuilt]]`` in
-``signoff/bfr.toml`` and ``signoff/bfr_tri.toml``). ``make commit-views``
-with the same ``LEVEL`` copies them into the level's committed folder. The
-power and drop summary of each level comes from sign-off's power and ir
-checks with that level's configuration.
-
-For the SoC top:
-
-- The abstract of ``bfr`` keeps release 1.1's outline, pins and obstructions
-  over the keep-out. Its timing models, netlist, parasitics, scan file and
-  power summary are new, since the layout is new from synthesis.
-- ``bfr-tri`` has an abstract of its own, 159.30 um square, with the 281
-  signal pins of ``bfr`` at their offsets along each edge and M1 to M4 open
-  over the keep-out (x and y from 129.30 to 159.30 um). The three instances
-  on the tri-band chip take these views alike.
-- Both scan files name the spare flip-flops as unchained. In ``bfr`` they
-  include the eight of the groups by the register block.
-
-The views of both levels were built from the layouts of run 026 (``make
-views VIEWS_RUN='run 026'``) and passed ``check-views`` among each level's own
-checks in run 027. Their power summaries give 58.79 mW and 1.18% and 1.30% of
-drop on VDD and VSS for ``bfr``, and 59.03 mW, 1.80% and 1.43% for
-``bfr-tri``, at TT on the workload.
-
-Release 1.5
------------
-
-``bfr-fast`` has views of its own, built by ``make LEVEL=bfr-fast views`` into
-``build/bfr-fast/views`` and committed in ``views/bfr-fast/`` by ``make
-LEVEL=bfr-fast commit-views``. Its timing models are written from its own
-functional constraints (core_clk at 781.25 ps), its SDC files are its own mode
-files with the reference pins written out, and its power summary comes from
-the workload run at 781.25 ps.
-
-The faster grade takes ``bfr``'s place, so its abstract must keep ``bfr``'s
-footprint. ``make LEVEL=bfr-fast abstract-footprint`` compares it with
-``bfr``'s committed abstract (``checks/views/footprint.py``): macro name,
-size, origin and class, and every pin's direction, use, layers and port
-rectangles. Obstructions may differ. ``make LEVEL=bfr-fast
-abstract-footprint-bad`` moves the port of ``pc_axis_tready`` by 0.144 um in
-a copy and passes only when the check fails on that pin alone. Both are among
-the level's own checks.
-
-The views of ``bfr-fast`` were built from the layout of record of run 031
-(``make LEVEL=bfr-fast views VIEWS_RUN='run 031'``). The abstract equals
-``bfr``'s in its 283 pins and 315 port rectangles, and the power summary gives
-62.52 mW, 89.31 mA on each rail and 1.36% and 1.32% of drop on VDD and VSS at
-TT on the workload. ``bfr`` and ``bfr-tri`` keep release 1.4's views.

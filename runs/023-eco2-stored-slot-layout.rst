@@ -6,7 +6,7 @@ and via layers of release 1.2's routed database, with its spare cells. The
 patched RTL (``eco/stored_slot_rtl.patch``) adds two core_clk registers that
 take the slot in the cycle of the store event and two reg_clk registers that
 load it with REPORT's event. ``make eco2`` builds the layout in about a
-minute on 4 threads (``flow/eco2/``, flow manual, section Metal-only ECO).
+minute on 4 threads (``flow/eco2/``, release history, Release 1.3, section Metal-only ECO procedure).
 The layout of record is that of commit 6bf24ff. Its sign-off runs are 024
 and 025.
 

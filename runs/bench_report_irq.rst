@@ -5,7 +5,7 @@ The bench changes for release 1.1 are ``eco/report_irq_tb.patch`` and
 ``eco/report_irq_design.patch``. They were written from the ECO 1 section of the
 design specification, findings E1 to E5 of the design review and the interface
 of release 1.0. The RTL patch was read only after report_irq was written, to
-diagnose the surviving mutant and to make the bad inputs below. The verification plan (section Release 1.1) describes the new run
+diagnose the surviving mutant and to make the bad inputs below. The verification plan (section The run report_irq) describes the new run
 report_irq and the changes to the eleven runs.
 
 Sign-off read the release 1.0 sources
