@@ -491,4 +491,4 @@ Limits of these figures
   typical-only views and sign-off's stated SRAM current and are estimates.
 - Layouts of the same inputs can differ from one machine to the next
   (run 011). The figures hold for the layouts of record, whose final DEFs runs
-  031 to 033 rebuilt unchanged.
+  032 and 033 rebuilt.

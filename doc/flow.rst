@@ -569,7 +569,8 @@ prefix ``spare_g<row>_<col>_``, by which the scan checks leave the spare
 flip-flops out, and ``make spares`` lists them by group (``spares.tsv``). An
 ECO names the spares that it uses in ``USED_SPARES``, and the scan checks and
 the clock pin count then take the used flip-flops as ordinary ones
-(verification plan, section Spare flip-flops). No spare is used in any released layout.
+(verification plan, section Spare flip-flops). No spare is used in the
+layouts of record of release 1.5.
 
 ``bfr`` and ``bfr-fast`` also get spare flip-flops by the register block,
 because a metal-only ECO that adds registers there needs a free flip-flop

@@ -199,10 +199,12 @@ the two. The top's own driver adds its delay to them.
 
 The figures are those of the committed models of each level, the views of
 run 026 (``bfr``, ``bfr-tri``) and run 031 (``bfr-fast``), which runs 032 and
-033 built again and sign-off compared with them. The FF figures are also those
-that run 034 read from the models of run 032's build. reg_clk has no pin of its
-own. Its mean arrival at the register block at FF, through the core_clk pin,
-is 126.36 ps at ``bfr``, 137.67 ps at ``bfr-fast`` and 136.12 ps at
+033 built again and sign-off compared with them. Run 034 read only the
+mixed-corner FF models, written from run 032's build in a session with the SS
+and FF libraries loaded. Their early arrivals equal the FF figures of the
+table, and their late arrivals are those of the SS column. reg_clk has no pin
+of its own. Its mean arrival at the register block at FF, through the core_clk
+pin, is 126.36 ps at ``bfr``, 137.67 ps at ``bfr-fast`` and 136.12 ps at
 ``bfr-tri`` (run 034).
 
 Each SRAM macro's clock is gated inside the block and scheduled ahead of the
@@ -728,9 +730,13 @@ and seven M8 straps across the core (committed abstracts of both levels).
      - 55.5 ps
 
 Power, leakage, SLVT share, the worst drop and the macro clock lead are run
-032's. The currents and the drop of each rail are those of the power summary
-of each level's views (run 026 for ``bfr``, run 031 for ``bfr-fast``), whose
-power equals run 032's. The run records give no strap currents for ``bfr``.
+032's, as is ``bfr-fast``'s drop on each rail. The rail currents,
+``bfr-fast``'s strap currents and ``bfr``'s drop on VDD (1.18%) come from the
+power summary of each level's views (built from the layouts of run 026 for
+``bfr`` and run 031 for ``bfr-fast``), whose power equals run 032's. That
+summary is not committed, and no run record gives these figures. They rest on
+the SRAMs' typical-only views and sign-off's stated SRAM current, so they are
+estimates. No strap currents are given for ``bfr``.
 
 Spare cells
 ~~~~~~~~~~~
@@ -943,8 +949,11 @@ The figures are those of one instance. The chip's budgets count three.
      - 34.6 ps (top corner-turn bank), against 30 ps
 
 Power, leakage, SLVT share, the worst drop and the macro clock lead are run
-032's. The currents and the drop of each rail are those of the power summary
-of the views of run 026, whose power equals run 032's.
+032's. The rail and strap currents and the drop on VSS (1.43%) come from the
+power summary of the views built from the layout of run 026, whose power
+equals run 032's. That summary is not committed, and no run record gives these
+figures. They rest on the SRAMs' typical-only views and sign-off's stated SRAM
+current, so they are estimates.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1013,7 +1022,8 @@ What each instance needs
        as the instance's scan chain file gives them
    * - VDD, VSS
      - every M9 strap joined along its length, 84.3 mA on each rail at TT on
-       the workload
+       the workload (an estimate from the views' power summary, see Power
+       and IR drop)
    * - the keep-out
      - the chip's process and thermal monitor placed in it, with its wiring
        on M1 to M4 through the keep-out's two outer edges, and a routing

@@ -279,9 +279,10 @@ Measured on the routed design (``make clock-report``, extracted wires, run
      - 68
 
 The least lead at FF is that of corner-turn bank 0 in ``bfr`` and
-``bfr-tri`` and of bank 1 in ``bfr-fast``. The mean clock arrival at the registers of each level stands in its
-timing models (hand-off views document). The spread of the register clock
-arrivals was not measured on these layouts.
+``bfr-tri`` and of bank 1 in ``bfr-fast``. The mean clock arrival at the
+registers of each level is tabulated in the integration notes, section Clock
+arrival and port timing. The spread of the register clock arrivals was not
+measured on these layouts.
 
 Routing and the last repair
 ---------------------------
@@ -315,9 +316,9 @@ layout logs:
      - none
      - none
      - none
- The corner-turn banks of a column stand one macro step (2.16 um) apart,
-because abutted banks left the router no room beside the top pin of the lower
-bank.
+
+The corner-turn banks of a column are spaced to leave the router room beside
+each bank's top pin (flow manual, section Floorplan).
 
 After detailed routing, ``flow/eco.tcl`` extracts the routed wires, reads
 them at both corners and times setup at SS and hold at SS and FF. When all

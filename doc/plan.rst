@@ -292,7 +292,11 @@ Registers and core
 ``bfr_regs`` holds both sides of the crossing between reg_clk and core_clk. Its
 register map, with the report interrupt (IRQ_STATUS.REPORT and
 CTRL.REPORT_IRQ_EN), the stored slot (STATUS.STORED_SLOT) and the version that
-ID reads, is given in the interface, section Registers.
+ID reads, is given in the interface, section Registers. The report interrupt
+is ECO 1, made after the RTL freeze and folded into the RTL since (release
+history, section Release 1.1: ECO 1, the report interrupt). The stored slot,
+with ID version 0x03, is ECO 2, likewise (release history, section
+Release 1.3: ECO 2, the stored slot, metal-only).
 
 - ``replay_cmd_valid`` and ``replay_cmd_slot``: a one-cycle core pulse for each
   REPLAY write answered OKAY, in the core cycle after the reg_clk edge that took
@@ -376,7 +380,8 @@ different banks. Each bank's read request takes its lane as an unsigned
 two-bit index (the bank less the rotation ``rd_tone[2:1]``, modulo 4), so no
 rotation reads past the end of the lane enables. A read cycle therefore
 enables exactly one bank for each enabled lane, in the RTL and in the netlist
-alike.
+alike. The unsigned index is the corner-turn read fix of release 1.4 (release
+history, section Release 1.4: bfr and bfr-tri from one synthesis).
 
 Butterfly unit
 ~~~~~~~~~~~~~~
@@ -576,7 +581,8 @@ lanes. Both inverse kernels then run back to back, and unit pairs combine one
 cycle apart so that the profile bank takes one word a cycle.
 
 Cycles per segment, measured on the transform's unit bench with auto-replay and
-no back-pressure:
+no back-pressure (commit 0b71a76, no run recorded; the reference model,
+section Cycle estimate, gives the estimate from the schedule):
 
 =====  =======  =======  ========  ==========================
 Units  Ingest   Replay   Segment   Scaled to four units
@@ -592,9 +598,17 @@ The specification's limit is 16,000 cycles scaled to four units. At five and six
 units the egress (16U + 26 cycles a period) sets the rate and the limit is
 missed, so the design is built for two to four units. The top-level workload
 gives 24,142 cycles a segment at two units (12,071 scaled) at every level, in
-each level's own clocks (run 032). The front end takes about 7,700 cycles a
-report (97 cycles a tone in the decoder, 104 in the aligner), within its budget
-of 8,000, so it never limits.
+each level's own clocks (run 032).
+
+The front end takes 7,687 to 7,716 cycles a report on its unit bench, with
+report beats at 640/1120 of the core rate and no back-pressure, within its
+budget of 8,000, so it never limits (commit ce1f73f, no run recorded). Alone
+on their benches, the decoder takes 97 cycles a tone and the aligner 104. A
+report takes more than its 64 tones at the aligner's rate (6,656 cycles),
+because the unpacker takes the next header only when the last tone of the
+report before it is written. Each report therefore also waits for its header,
+its first beats and the decoder's first tone. How the remaining 1,000 cycles
+or so divide among these was not measured.
 
 Size
 ----
@@ -1015,12 +1029,13 @@ measurement.
      - 22.7 ps rounded up
 
 Each loss runs from that stage into the next. The stage-margin run is the run
-record "Stage margins" (``runs/margins.rst``), made on the build of run 011 with
-the wire load and the repair that keeps threshold voltages. Run 013 is its
-variant 013b. Runs 010, 012 and 013a did not measure the stage losses, and
-runs 014 and 015 passed their stage checks without recording the losses apart.
-The clock tree margin leaves only 9 ps above its worst counted loss, less than
-the spread, and only two runs count for it.
+record "Stage margins: a wire load for synthesis, thresholds kept at global
+route", made on the build of run 011 with the wire load and the repair that
+keeps threshold voltages. Run 013 is its variant 013b. Runs 010, 012 and 013a
+did not measure the stage losses, and runs 014 and 015 passed their stage
+checks without recording the losses apart. The clock tree margin leaves only
+9 ps above its worst counted loss, less than the spread, and only two runs
+count for it.
 
 ``bfr-fast`` has margins of its own, 5, 15, 35 and 25 ps, derived by the same
 rule from its three layouts of run 031, at least 5 ps and never above
@@ -1131,7 +1146,8 @@ those of runs 032 and 033.
      - as ``bfr``
      - sign-off goal ``segment_cycles_at_4_units``
    * - sign-off: setup at SS with 5% OCV and 27 ps, hold at SS and FF with
-       8 ps, port budgets and crossing bound (section Timing), slew,
+       8 ps, port budgets (section Timing) and crossing bound (section
+       Clocks, resets and modes), slew,
        capacitance, fanout, bench on RTL and netlists, coverage, mutants,
        equivalence, DRC and LVS
      - SIGNOFF PASS in ``func`` and ``shift``
@@ -1292,8 +1308,9 @@ Other weaknesses, which are not targets:
   losses at global route spread by 1.07 ps, with 2.22 ps the largest, so
   3.29 ps in all (run 031, ``runs/hold_margin_layouts.txt``). An unreleased
   ``bfr`` layout made on the way to run 026 lost 3.50 ps, and with it the rule
-  would have asked 10 ps (run record "Hold margin of the repair"). Its
-  databases are gone, so that figure cannot be timed again.
+  would have asked 10 ps (run record "Hold margin of the repair, measured on
+  the layout of release 1.0"). Its databases are gone, so that figure cannot
+  be timed again.
 - Every layout stage loads the SS and FF libraries in one session, and the
   place-and-route tool then leaves out the FF libraries' A-to-Y arcs of the
   RVT XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 cells, 885 of ``bfr``'s cells,

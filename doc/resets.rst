@@ -139,6 +139,10 @@ fourth).
      - 21.9 ns, within 14 mac_clk cycles
      - 18.75 ns, within 12 cycles
 
+Both ends of the count are mac_clk edges, so the handshake takes the whole
+number of mac_clk cycles that fit in the time given (23.2 ns holds 14 cycles
+of 1,562.5 ps, and 19.6 ns holds 12).
+
 The handshake therefore completes within 14 mac_clk cycles after the reset
 ends at every level, and within 12 with no wire delay on the crossing. The
 specification's bound of 16 cycles holds with a margin of two cycles. The unit
@@ -159,34 +163,27 @@ the handshake runs on state registers and not on the length of the reset. The
 specified minimum lengths are longer and cover the following. They are counted
 in cycles of the reset's own clock, and reg_clk is half of core_clk at every
 level, so the lengths in cycles are the same at the three levels and only the
-times differ.
+times differ. The lengths in nanoseconds at each level's clocks are given in
+the interface, section Resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 11 11 46
+   :widths: 16 24 60
 
    * - Reset
      - Minimum length
-     - ``bfr``, ``bfr-tri``
-     - ``bfr-fast``
      - Covered by the length
    * - core_rst_n
      - 4 core_clk cycles
-     - 3.571 ns
-     - 3.125 ns
      - ``core_in_reset`` is high for six core cycles, so the register port samples
        it at three reg_clk edges and refuses writes at the edge after each sample
    * - reg_rst_n
      - 3 reg_clk cycles (6 core_clk cycles)
-     - 5.357 ns
-     - 4.688 ns
      - the register file, both AXI4-Lite channels and ``irq`` see the reset at
        three edges, and the event registers in the core are emptied at each of
        them
    * - mac_rst_n
      - 4 mac_clk cycles
-     - 6.25 ns
-     - 6.25 ns
      - the write side enters REDO or REQUEST at the third edge and the MAC, reset
        by the same port, drops ``fb_axis_tvalid``. The handshake then runs to its
        end as derived above, also from a random state.

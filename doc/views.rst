@@ -180,12 +180,10 @@ The port budgets of the constraints count from the mean clock arrival at the
 block's registers. The model's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` are therefore set to the mean early and the mean late
 arrival at the registers of each clock pin, at zero input slew, so that the
-top's tree is balanced to the same point. These arrivals have no port driver,
-so they are shorter than those of the layout document's clock figures, which
-include the BUFx4 driver of the constraints. The clock tree paths of each
-level and corner are tabulated in the integration notes, section Clock arrival
-and port timing, and the spread of the registers about the mean in the layout
-document, section Clock tree.
+top's tree is balanced to the same point. These arrivals have no port driver.
+The clock tree paths of each level and corner are tabulated in the integration
+notes, section Clock arrival and port timing. The spread of the register clock
+arrivals about the mean was not measured on the layouts of record.
 
 Parasitics and constraints
 --------------------------
@@ -304,9 +302,9 @@ typical corner, mode ``func``, with the activity of the bench's workload run
 simulated on the final netlist at the level's core_clk period, and the SRAMs at
 their Liberty power and the specification's 2.5 mW and 4 mW. Each rail is fed
 over its M9 pins. The current of each supply pin is the current of the M8 to
-M9 vias under its straps (integration notes, section Supply and IR budget). The figures rest
-on the SRAMs' typical-only views and sign-off's stated SRAM current, so they
-are estimates.
+M9 vias under its straps (integration notes, section Supply and IR budget).
+The figures rest on the SRAMs' typical-only views and sign-off's stated SRAM
+current, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -320,16 +318,20 @@ are estimates.
      - 59.027 mW (38.691 mW)
      - 62.516 mW (38.855 mW)
    * - worst static drop, VDD and VSS
-     - 1.18% and 1.30% (views of run 026)
-     - 1.80% and 1.43% (views of run 026)
+     - 1.18% and 1.30% (views built from run 026's layouts, checked in
+       run 027)
+     - 1.80% and 1.43% (views built from run 026's layouts, checked in
+       run 027)
      - 1.357% and 1.322% (run 032)
    * - current on each rail
      - see the integration notes
      - see the integration notes
-     - 89.31 mA (views of run 031)
+     - 89.31 mA (views built from run 031's layout)
 
-Run 032 gave the same worst rail as the views of run 026 at ``bfr`` (1.30%)
-and ``bfr-tri`` (1.80%).
+Run 032 gave the same worst rail as those views at ``bfr`` (1.30%) and
+``bfr-tri`` (1.80%). The drop of the other rail at ``bfr`` and ``bfr-tri``
+and the rail currents come from the power summary of the level's views, which
+is not committed, and no run record gives them.
 
 Checks
 ------
@@ -413,8 +415,8 @@ record and release runs, so runs 032 and 033 did not include it. The run
 records give the differences of the SS and TT models of record only as a pass
 within 2 ps.
 
-Timing models
-~~~~~~~~~~~~~
+Timing-model results
+~~~~~~~~~~~~~~~~~~~~
 
 The FF models of record agree with the block within 0.5 ps at every level
 (run 034), and the check allows 2 ps either way. A model written with the

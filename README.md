@@ -55,9 +55,11 @@ verification plan's results table gives every check with its run.
 
 ## What is closed and what is open
 
-Sign-off gives SIGNOFF PASS at every level, and every project check passes but
-the three correlation rows in `signoff/pending` (`correlation`,
-`fast-correlation`, `tri-correlation`): the flow's wire estimate before
+Sign-off gives SIGNOFF PASS at every level. In runs 032 and 033 every own
+check passed but the three correlation rows in `signoff/pending`
+(`correlation`, `fast-correlation`, `tri-correlation`), and the mixed-corner
+timing-model check added since gave its required MISS in run 034. The flow's
+wire estimate before
 detailed routing cannot follow the shape of each net's neighbours (flow
 manual, section Wire RC), while the slack part of the target is met. A design is
 signed off only when one `make signoff` gives SIGNOFF PASS at every level and
