@@ -37,8 +37,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 027-record-release-1.4 bfr-tri,2026-12-24,e679e1f (layouts of run 026),make signoff --record (PASS: 29 passed; own checks open on tri-correlation),72.2,0.00,11.1,not reported,0,9446
 028-release-1.4-clean-checkout bfr,2026-12-24,8b72b3b (release 1.4; clean checkout),make signoff --release (PASS: 31 passed; own checks fail on spares-register-bad's crash and open on correlation),52.8,0.00,12.4,not reported,0,9397
 028-release-1.4-clean-checkout bfr-tri,2026-12-24,8b72b3b (release 1.4; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),72.2,0.00,11.1,not reported,0,9446
-029-release-1.4.1-clean-checkout bfr,2026-12-24,973a9b4 (release 1.4.1; clean checkout),make signoff --release (PASS: 31 passed; own checks of both levels passed up to the base-layer digest with correlation open; bfr-only checks ended unseen by the machine's replacement),not recorded (DEF of run 028),not recorded,not recorded,not reported,not recorded,9397
-029-release-1.4.1-clean-checkout bfr-tri,2026-12-24,973a9b4 (release 1.4.1; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),not recorded (DEF of run 028),not recorded,not recorded,not reported,not recorded,9446
+029-release-1.4.1-clean-checkout bfr,2026-12-24,973a9b4 (release 1.4.1; clean checkout),make signoff --release (PASS: 31 passed; own checks of both levels passed up to the base-layer digest with correlation open; bfr-only checks ended unseen by the machine's replacement),not recorded (DEF of run 028),not recorded,not recorded,0 (10 tracks on 10 edges before the extra passes),0 (read from its kept logs),9397
+029-release-1.4.1-clean-checkout bfr-tri,2026-12-24,973a9b4 (release 1.4.1; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),not recorded (DEF of run 028),not recorded,not recorded,0 (13 tracks on 13 edges before the extra passes),0 (read from its kept logs),9446
 030-release-1.4-at-1.28-ghz bfr,2026-12-24,5c777c6 (release 1.4's routed bfr; DEF 22bf8611...),routed timed at 781.25 ps (func SS; crosstalk -134.0 ps on 1413 endpoints),-102.0,not reported,33.8,not reported,not routed again,not measured
 031-bfr-fast-layouts bfr-fast,2026-12-24,61b228a (third layout of record; DEF 1be76ea2...),routed and finished (crosstalk analysis: setup SS +18.5 ps),49.6,0.00,11.7,not reported,0,not measured
 032-record-release-1.5 bfr-fast,2026-12-25,62e9c5e (layout of run 031 rebuilt; DEF 1be76ea2...),make signoff --record (PASS: 30 passed in sign-off run again alone after an out-of-memory kill; own checks open on fast-correlation),53.2,0.00,11.6,0 (14 tracks on 14 edges before the extra passes),0,9566
