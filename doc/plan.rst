@@ -1246,10 +1246,11 @@ at every level and the project's own checks pass.
 Known limitations
 -----------------
 
-No release is signed off. Run 032 (the record run, commit 62e9c5e) and run 033
-(a clean checkout of the release commit c47d8ee with the release bars) gave
-SIGNOFF PASS at every level, run 033 with 31 checks passed at ``bfr``, 31 at
-``bfr-fast`` and 30 at ``bfr-tri``. The project's own checks stay open at
+No release is signed off. Run 032 (the record run, commit 62e9c5e), run 033
+(a clean checkout of release 1.5, c47d8ee, with the release bars) and run 035
+(the same for release 1.5.1, cc06d6b) gave SIGNOFF PASS at every level, runs
+033 and 035 with 31 checks passed at ``bfr``, 31 at ``bfr-fast`` and 30 at
+``bfr-tri``. The project's own checks stay open at
 every level on the capacitance part of the correlation target, which three
 rows of ``signoff/pending`` list:
 
@@ -1283,8 +1284,9 @@ net's routed density reach only 67.1% (run 013; flow manual, section Wire RC).
 
 The timing-model check on an FF model written in one session with the SS and
 FF libraries loaded (``check-views-liberty-mixed``) joined every level's own
-checks after run 033. It ran in run 034 on run 032's layouts and gave its MISS
-at every level, as it must, but runs 032 and 033 did not include it.
+checks after run 033. It gave its MISS at every level, as it must, in run 034
+on run 032's layouts and again in run 035, the first whole run to include
+it.
 
 Other weaknesses, which are not targets:
 
@@ -1343,12 +1345,14 @@ Other weaknesses, which are not targets:
   which the covers reach at step 17 (verification plan, section Depth and its
   limits). The proofs passed so in runs 032 and 033. The corner turn is compared with release 1.2's RTL, not its
   netlist.
-- The bench's runs take 38 to 41 s of RTL simulation in sign-off's count:
-  41.3 s at ``bfr``, 38.8 s at ``bfr-tri`` and 38.0 s at ``bfr-fast`` in the
-  sign-off runs of run 032 that passed, and 35.9 and 37.5 s at ``bfr-tri``
-  and ``bfr-fast`` in that run's first attempts. That is around the 40 s that
-  keeps gate-level runs and mutants quick, and the figure moves with the
-  machine's load.
+- The bench's twelve runs take about 30 to 41 s of RTL simulation in
+  sign-off's count, around the 40 s that keeps gate-level runs and mutants
+  quick, and the figure moves with the machine's load: 32.1 s at ``bfr``,
+  31.3 s at ``bfr-fast`` and 29.7 s at ``bfr-tri`` in run 035, 33.2, 33.8 and
+  30.7 s in run 033, and 41.3, 38.0 and 38.8 s in run 032's sign-off runs
+  that passed (35.9 and 37.5 s at ``bfr-tri`` and ``bfr-fast`` in that run's
+  first attempts), as each run's sign-off report gives them; run 035's record
+  lists its own.
 - Power and IR drop rest on the SRAMs' typical-only Liberty views and
   sign-off's stated SRAM current, so they are estimates. The macros give
   38.691 mW of ``bfr``'s 58.795 mW, 38.855 mW of ``bfr-fast``'s 62.516 mW and

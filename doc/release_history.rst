@@ -56,10 +56,10 @@ gives the commit of each run.
      - run 032 (``--record``), run 033 (``--release``, clean checkout)
      - no
    * - 1.5.1
-     - the commit titled "Release 1.5.1"
+     - cc06d6b
      - release 1.5's three layouts, with the mixed-corner timing-model check
        among the own checks and the documents rewritten by subject
-     - the release run follows that commit
+     - run 035 (``--release``, clean checkout)
      - no
 
 No release is signed off. By the specification, a design is signed off only
@@ -107,7 +107,7 @@ Each release is rebuilt from its own commit.
      - both syntheses, ``bfr-fast``'s new layout and release 1.4's two layouts,
        their views, digest checks, sign-off and own checks
    * - 1.5.1
-     - ``make signoff`` at the commit titled "Release 1.5.1"
+     - ``git checkout cc06d6b && make signoff``
      - release 1.5's three layouts as above, with the mixed-corner timing-model
        check among the own checks
 
@@ -121,7 +121,8 @@ make rules) are retired from the mainline. The run records stay.
 (run 022). At release 1.1's commit it also built ECO 1 and took about 85
 minutes (run 017). At release 1.4's commit, with two levels and their own
 checks, it took 2 h 13 min (run 028), most of it the own checks' netlist
-simulations, and at release 1.5's, with three levels, 2 h 40 min (run 033).
+simulations, and at release 1.5's and 1.5.1's, with three levels, 2 h 40 min
+and 2 h 50 min (runs 033 and 035).
 
 Releases 1.0 and 1.1 rebuilt byte for byte on a new machine of the same kind
 (final DEFs 2e842b61... and 5fd8b336...). Other kinds of machine were not
@@ -151,11 +152,22 @@ limitations.
 The table of runs gave the global-route overflow as not reported on nineteen
 rows of runs 020 to 033, though each of those runs made a global route at
 every level. ``make route-counts`` now reads a level's overflow and detailed-route
-violations from its own layout logs. The rows of runs 032 and 033 carry the
+violations from its own layout logs. The rows of runs 029, 032 and 033 carry the
 figures read from their kept build folders (0 after the extra passes at every
 level, with 10, 14 and 13 tracks before them at ``bfr``, ``bfr-fast`` and
-``bfr-tri``, and no violation). The logs of runs 020 to 031 are no longer
-kept, so their thirteen rows stay as recorded.
+``bfr-tri``, and no violation), as do run 035's. The logs of the other runs
+from 020 to 031 are no longer kept, so their eleven rows stay as recorded.
+
+Release 1.5.1 is commit cc06d6b. Run 035 rebuilt it from a clean checkout
+with the release bars: release 1.5's three final DEFs, SIGNOFF PASS at each
+level (31, 31 and 30 passed, lock 3 of 3, record 18 of 18), and own checks
+open on the three correlation rows alone, ``check-views-liberty-mixed``
+passing at each level on its required MISS. CI passed in 914 s on a clean
+clone of cc06d6b. Reading the rewritten documents against the run records
+then found a table that did not parse, references to figures that had moved
+and claims stronger than their runs, which commit 5ed3705 corrects; the
+verification plan's results were then taken from run 035's reports, so that
+each figure has a run record.
 
 The same logs show that every layout stage loads the SS and FF libraries in one
 session and passes by the FF arcs of four RVT XOR2 and XNOR2 cells, as the

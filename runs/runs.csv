@@ -48,3 +48,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 033-release-1.5-clean-checkout bfr,2026-12-25,c47d8ee (release 1.5; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation),52.8,0.00,12.4,0 (10 tracks on 10 edges before the extra passes),0,9397
 033-release-1.5-clean-checkout bfr-tri,2026-12-25,c47d8ee (release 1.5; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),72.2,0.00,11.1,0 (13 tracks on 13 edges before the extra passes),0,9446
 034-mixed-corner-models,2026-12-25,065257e with the mixed-corner model check (views of run 032's build),timing-model check on an FF model from a session of SS and FF at each level (MISS at each as required; not a layout run),not measured,not measured,not measured,not measured,not routed again,not measured
+035-release-1.5.1-clean-checkout bfr-fast,2026-12-25,cc06d6b (release 1.5.1; clean checkout),make signoff --release (PASS: 31 passed; own checks open on fast-correlation),53.2,0.00,11.6,0 (14 tracks on 14 edges before the extra passes),0,9566
+035-release-1.5.1-clean-checkout bfr,2026-12-25,cc06d6b (release 1.5.1; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation),52.8,0.00,12.4,0 (10 tracks on 10 edges before the extra passes),0,9397
+035-release-1.5.1-clean-checkout bfr-tri,2026-12-25,cc06d6b (release 1.5.1; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),72.2,0.00,11.1,0 (13 tracks on 13 edges before the extra passes),0,9446

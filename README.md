@@ -23,24 +23,24 @@ pins; and `bfr-tri`, the tri-band derivative in a square outline at 1.12 GHz.
 | 1.4 | 8b72b3b | run 026, `bfr` and `bfr-tri` from one synthesis | 027, 028 |
 | 1.4.1 | 973a9b4 | release 1.4's layouts, spare list fix, the faster grade's limits | 029 |
 | 1.5 | c47d8ee | run 031, `bfr-fast`; release 1.4's `bfr` and `bfr-tri` | 032, 033 |
-| 1.5.1 | the commit of this row, titled "Release 1.5.1" | release 1.5's layouts, with the mixed-corner timing-model check and the documents rewritten | the release run follows |
+| 1.5.1 | cc06d6b | release 1.5's layouts, with the mixed-corner timing-model check and the documents rewritten | 035 |
 
 A release is rebuilt with `git checkout COMMIT && make signoff`. The release
 history gives what changed in each release, why, and its runs.
 
 ## Targets and figures
 
-Figures are release 1.5's, from run 032 (`make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder, commit 62e9c5e) and run 033 (the release bars on a
-clean checkout of c47d8ee), which rebuilt the same final DEFs (`1be76ea2...`,
-`22bf8611...`, `fcfac0da...`). Power and IR drop rest on the SRAMs'
+Figures are release 1.5.1's, from run 035 (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of cc06d6b), which rebuilt
+release 1.5's three final DEFs (`22bf8611...`, `1be76ea2...`, `fcfac0da...`)
+and met run 032's recorded figures, as run 033 did. Power and IR drop rest on the SRAMs'
 typical-only views and sign-off's stated SRAM current, so they are estimates.
 
 | Target | Goal | `bfr` | `bfr-fast` | `bfr-tri` |
 |---|---|---|---|---|
-| Sign-off, modes func and shift | SIGNOFF PASS | PASS, 31 passed (run 033) | PASS, 31 passed (run 033) | PASS, 30 passed (run 033) |
+| Sign-off, modes func and shift | SIGNOFF PASS | PASS, 31 passed | PASS, 31 passed | PASS, 30 passed |
 | Setup / hold | at least 0 | +52.8 / +12.4 ps | +53.2 / +11.6 ps | +72.2 / +11.1 ps |
-| Crosstalk, func setup SS / hold FF | at least 0 | +28.4 / +10.4 ps | +18.5 / +6.9 ps | +35.8 / +10.9 ps |
+| Crosstalk, func setup SS / hold FF (own check) | at least 0 | +28.4 / +10.4 ps | +18.5 / +6.9 ps | +35.8 / +10.9 ps |
 | Power at TT on the workload | 64, 65, 64 mW at most | 58.79 mW | 62.52 mW | 59.03 mW |
 | Standby leakage at SS | 0.33, 0.50, 0.33 mW at most | 0.3160 mW | 0.4405 mW | 0.3235 mW |
 | Utilization | 53 +/- 1%, 53 +/- 1%, 65 +/- 1% | 53.07% | 53.65% | 65.73% |
@@ -55,13 +55,12 @@ verification plan's results table gives every check with its run.
 
 ## What is closed and what is open
 
-Sign-off gives SIGNOFF PASS at every level. In runs 032 and 033 every own
-check passed but the three correlation rows in `signoff/pending`
-(`correlation`, `fast-correlation`, `tri-correlation`), and the mixed-corner
-timing-model check added since gave its required MISS in run 034. The flow's
-wire estimate before
-detailed routing cannot follow the shape of each net's neighbours (flow
-manual, section Wire RC), while the slack part of the target is met. A design is
+Run 035 gave SIGNOFF PASS at every level, and every own check passed (the
+mixed-corner timing-model check on its required MISS) but the three
+correlation rows in `signoff/pending` (`correlation`, `fast-correlation`,
+`tri-correlation`). The flow's wire estimate before detailed routing cannot
+follow the shape of each net's neighbours (flow manual, section Wire RC),
+while the slack part of the target is met. A design is
 signed off only when one `make signoff` gives SIGNOFF PASS at every level and
 the project's own checks pass, so no release is signed off, and the blocks go
 to integration on that footing. No locked limit misstates the specification,
@@ -72,8 +71,8 @@ figure and run, are listed in the specification, section Known limitations.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only`, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early`; 927 s on c47d8ee (run 033) |
-| `make signoff` | both syntheses, the three levels to GDS, their views, each level's whole `signoff run` and the project's own checks; about 2 h 40 min from a clean checkout (run 033); `SIGNOFF_FLAGS=--record` or `--release` |
+| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only`, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early`; 914 s on cc06d6b (run 035) |
+| `make signoff` | both syntheses, the three levels to GDS, their views, each level's whole `signoff run` and the project's own checks; about 2 h 50 min from a clean checkout (run 035); `SIGNOFF_FLAGS=--record` or `--release` |
 | `make LEVEL=bfr-fast ...`, `make LEVEL=bfr-tri ...` | any target at another level (build folder `build/LEVEL`, reports in `runs/LEVEL`) |
 | `make views`, `make check-views` | hand-off views of the level's routed design, and each view against its design |
 | `make route-counts` | the level's global-route overflow and detailed-route violations from its layout logs |
