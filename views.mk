@@ -100,17 +100,45 @@ $(VIEWS_DIR)/bfr_top_%.sdc: $(VIEWS_FINAL) $(VIEW_SPEF) $(LEVEL_SDC_FILES) flow/
 $(VIEW_SCAN): $(VIEWS_FINAL) flow/views/scan_chains.py
 	BFR_USED_SPARES=$(USED_SPARES) python3 flow/views/scan_chains.py $(FINAL_DIR)/scan_chains.tsv $(CHAIN_SUMMARY) $@ $(FINAL_DIR)/bfr_top.v
 
-# Power and drop come from sign-off's own power and ir checks, whose activity is the bench's
-# workload simulated on the final netlist, so the current per pin rests on the same run as the limit.
-SIGNOFF_POWER_DIR ?= build/signoff/views_power_$(subst /,_,$(patsubst build/%,%,$(VIEWS_DIR)))
-SIGNOFF_CORES ?= 3
-$(SIGNOFF_POWER_DIR)/report.json: $(VIEWS_FINAL)
-	mkdir -p $(VIEWS_DIR)
-	signoff run $(VIEWS_SIGNOFF_CONFIG) --only power,ir -j $(SIGNOFF_CORES) --out $(SIGNOFF_POWER_DIR) > $(VIEWS_DIR)/signoff_power.log 2>&1 \
-	  || (tail -20 $(VIEWS_DIR)/signoff_power.log; exit 1)
+# Power and drop come from the level's own sign-off run (make signoff), whose power and ir checks
+# take the bench's workload simulated on the final netlist, so the current per pin and strap rests on
+# the same run as the limits. There is no rule for the report: a summary without its run stops here.
+SIGNOFF_POWER_DIR ?= $(SIGNOFF_OUT)
+POWER_SUMMARY_DEF ?= $(FINAL_DEF)
+$(SIGNOFF_POWER_DIR)/report.json:
+	@echo "power summary: no sign-off report $@; make signoff runs it"; exit 1
 
-$(VIEW_POWER): $(SIGNOFF_POWER_DIR)/report.json $(VIEW_DEF) flow/views/power_summary.py
-	python3 flow/views/power_summary.py $(SIGNOFF_POWER_DIR) $(VIEW_DEF) $@
+$(VIEW_POWER): $(SIGNOFF_POWER_DIR)/report.json $(POWER_SUMMARY_DEF) flow/views/power_summary.py
+	mkdir -p $(@D)
+	python3 flow/views/power_summary.py $(SIGNOFF_POWER_DIR) $(POWER_SUMMARY_DEF) $@ > /dev/null
+
+# The committed summary, beside the level's committed views, must equal the one built from this
+# checkout's sign-off run and stand in the committed manifest with its SHA-256.
+COMMITTED_POWER = $(COMMITTED_VIEWS_DIR)/bfr_top_power.txt
+CHECK_POWER ?= $(COMMITTED_POWER)
+POWER_REPORT ?= $(CHECK_DIR)/power_summary.txt
+.PHONY: power-summary power-summary-bad commit-power-summary
+power-summary: $(VIEW_POWER) checks/views/check_power_summary.py
+	mkdir -p $(dir $(POWER_REPORT))
+	python3 checks/views/check_power_summary.py $(CHECK_POWER) $(VIEW_POWER) $(COMMITTED_VIEWS_DIR)/manifest.tsv \
+	  $(COMMITTED_POWER) > $(POWER_REPORT); status=$$?; cat $(POWER_REPORT); exit $$status
+
+# a copy of the committed summary with one strap current raised by 0.01 mA must fail the check
+POWER_BAD_DIR = $(CHECK_DIR)/power_bad
+power-summary-bad: $(VIEW_POWER) checks/views/check_power_summary.py
+	mkdir -p $(POWER_BAD_DIR)
+	python3 tests/faults/power_summary_current.py $(COMMITTED_POWER) VSS 3 0.01 $(POWER_BAD_DIR)/bfr_top_power.txt
+	! $(MAKE) --no-print-directory power-summary CHECK_POWER=$(POWER_BAD_DIR)/bfr_top_power.txt POWER_REPORT=$(POWER_BAD_DIR)/report.txt
+	grep -q '^power summary: FAIL, 1 lines differ$$' $(POWER_BAD_DIR)/report.txt
+
+# the built summary into the committed folder, listed in its manifest with the run that made it
+# (POWER_RUN, such as POWER_RUN='run 035')
+POWER_RUN ?=
+commit-power-summary: $(VIEW_POWER)
+	test -n "$(POWER_RUN)"
+	cp $(VIEW_POWER) $(COMMITTED_POWER)
+	python3 flow/views/manifest.py add $(COMMITTED_VIEWS_DIR)/manifest.tsv $(COMMITTED_POWER) \
+	  "make power-summary from the sign-off run of $(POWER_RUN)"
 
 # committed views, taken from a finished build
 commit-views: $(VIEW_MANIFEST)
