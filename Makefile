@@ -299,14 +299,16 @@ early: $(PLACED_DEF)
 SIGNOFF_FLAGS ?=
 # the three levels are signed off side by side, so each run takes part of the machine
 SIGNOFF_JOBS ?= 4
+# each level's signoff run writes its reports here
+SIGNOFF_OUT = build/signoff/$(LEVEL)
 # checks of the shared RTL run at bfr's level alone
 OWN_CHECKS_bfr = four-state unit-equiv report-delay report-delay-late report-delay-slot-late slot-mutants random-start \
-  store-single-bad pin-order-bad spares-register-bad base-digest-bad macro-access-bad
+  store-single-bad pin-order-bad spares-register-bad base-digest-bad macro-access-bad corner-hold-bad
 OWN_CHECKS_bfr-tri = pin-order-bad base-digest-bad
 OWN_CHECKS_bfr-fast = pin-order-bad base-digest-bad abstract-footprint abstract-footprint-bad power-period-bad
 OWN_CHECKS ?= check-floorplan pin-order check-scan scan-shift rc-fit correlation utilization margins-all slvt-routed check-views check-views-liberty-mixed \
-  clock-report hold-buffers hold-margin standby-leakage crosstalk-check spares-check macro-access-check base-digest-check \
-  $(OWN_CHECKS_$(LEVEL))
+  clock-report hold-buffers hold-margin corner-hold standby-leakage crosstalk-check spares-check macro-access-check base-digest-check \
+  power-summary power-summary-bad $(OWN_CHECKS_$(LEVEL))
 OWN_OPEN_ITEMS ?= signoff/pending
 # the open items of bfr-tri's own checks carry its prefix
 OWN_PREFIX_bfr =
@@ -346,7 +348,7 @@ signoff-level:
 	$(MAKE) NUM_CORES=$(LAYOUT_CORES) finish
 	$(MAKE) final
 	$(MAKE) $(VIEW_LEF) $(VIEW_LIBS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) own-verdict || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -111,3 +111,59 @@ macro-lead-gain: $(foreach layout,$(LEAD_LAYOUTS),$(LEAD_TABLE_$(layout))) check
 	python3 checks/macro_lead_gain.py $(MACRO_LEAD_MIN_PS) $(LEAD_GUARD_PS) $(LEAD_REPORT) \
 	  $(foreach layout,$(LEAD_LAYOUTS),'$(HOLD_NAME_$(layout))' $(subst /results/,/logs/,$(HOLD_RESULTS_$(layout)))/4_1_cts.log \
 	  $(LEAD_TABLE_$(layout)))
+
+# Hold at FF with one corner's libraries a session, as sign-off times, against the layout's sessions,
+# which load SS and FF together and then time some cells' FF arcs on other tables (the cells listed
+# here, named in the tools' notes). Each stage of the hold-margin derivation is timed in three
+# sessions: SS and FF together, FF alone and SS alone.
+CORNER_HOLD_DIR = $(BUILD)/corner_hold
+CORNER_HOLD_REPORT ?= $(LEVEL_RUNS)/corner_hold.txt
+CORNER_HOLD_CELLS = XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+CORNER_HOLD_LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+CORNER_HOLD_RESULTS ?= $(ORFS_RESULTS)
+# the routed design's hold target: the last repair on the routed database repairs hold to zero
+CORNER_HOLD_TARGET_PS = 0
+CORNER_HOLD_LOAD_both = slow fast
+CORNER_HOLD_LOAD_fast = fast
+CORNER_HOLD_LOAD_slow = slow
+CORNER_HOLD_TABLES = $(foreach stage,cts route final,$(foreach session,both fast slow,$(CORNER_HOLD_DIR)/$(stage)_$(session).tsv))
+.PHONY: corner-hold corner-hold-bad
+
+define corner_hold_rule
+$(CORNER_HOLD_DIR)/$(1)_$(2).tsv: $(CORNER_HOLD_RESULTS)/$(HOLD_STAGE_ODB_$(1)) $(CORNER_HOLD_RESULTS)/6_final.spef \
+  checks/corner_hold.tcl $(LEVEL_SDC_FILES) $(LAYER_RC)
+	mkdir -p $$(@D)
+	BFR_CORNERS='$(CORNER_HOLD_LOAD_$(2))' BFR_LIB_DIR=$(CORNER_HOLD_LIB_DIR) BFR_ODB=$(CORNER_HOLD_RESULTS)/$(HOLD_STAGE_ODB_$(1)) \
+	  BFR_STAGE=$(1) BFR_SDC=$(FLOW_SDC) BFR_LAYER_RC=$(LAYER_RC) BFR_SPEF=$(CORNER_HOLD_RESULTS)/6_final.spef \
+	  BFR_PATH_CELLS='$(CORNER_HOLD_CELLS)' BFR_OUT=$$@ TOOL_AIM_TCL=$(TOOL_AIM_TCL) \
+	  $$(PNR_RUN) checks/corner_hold.tcl > $$(@:.tsv=.log) 2>&1 || (tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1)
+endef
+$(foreach stage,cts route final,$(foreach session,both fast slow,$(eval $(call corner_hold_rule,$(stage),$(session)))))
+
+corner-hold: $(CORNER_HOLD_TABLES) checks/corner_hold.py checks/hold_margin.py
+	mkdir -p $(dir $(CORNER_HOLD_REPORT))
+	printf 'Hold at FF with one corner a session against the layout sessions (make corner-hold)\n\nDatabases: %s\nFinal DEF SHA-256: %s\nCommit: %s\nListed cells: %s\n\n' \
+	  $(patsubst $(PROJECT_DIR)/%,%,$(CORNER_HOLD_RESULTS)) "$$(sha256sum < $(CORNER_HOLD_RESULTS)/6_final.def | cut -c1-64)" \
+	  "$$(git describe --always --dirty 2>/dev/null || echo 'not a git checkout')" '$(CORNER_HOLD_CELLS)' > $(CORNER_HOLD_REPORT)
+	for table in $(CORNER_HOLD_TABLES); do grep -h '^corner_hold: ' $${table%.tsv}.log >> $(CORNER_HOLD_REPORT); done
+	echo >> $(CORNER_HOLD_REPORT)
+	python3 checks/corner_hold.py $(CORNER_HOLD_TARGET_PS) $(HOLD_SLACK_MARGIN) $(HOLD_NEAR_PS) $(HOLD_SPREAD_PS) \
+	  $(CORNER_HOLD_REPORT) $(CORNER_HOLD_DIR)
+
+# Bad inputs of make corner-hold, each of which must stop it: a library folder without the FF
+# libraries, a listed cell that the design does not hold, and a table with one line cut short.
+CORNER_HOLD_BAD_DIR = $(BUILD)/corner_hold_bad
+corner-hold-bad: $(CORNER_HOLD_TABLES)
+	rm -rf $(CORNER_HOLD_BAD_DIR) && mkdir -p $(CORNER_HOLD_BAD_DIR)/libs $(CORNER_HOLD_BAD_DIR)/tables
+	ln -s $(abspath $(CORNER_HOLD_LIB_DIR))/*_SS_* $(abspath $(CORNER_HOLD_LIB_DIR))/fakeram*.lib $(CORNER_HOLD_BAD_DIR)/libs/
+	! $(MAKE) --no-print-directory CORNER_HOLD_DIR=$(CORNER_HOLD_BAD_DIR) \
+	  CORNER_HOLD_LIB_DIR=$(CORNER_HOLD_BAD_DIR)/libs $(CORNER_HOLD_BAD_DIR)/final_fast.tsv > $(CORNER_HOLD_BAD_DIR)/libs.txt 2>&1
+	grep -h '0 files for the .* library at FF' $(CORNER_HOLD_BAD_DIR)/final_fast.log
+	! $(MAKE) --no-print-directory CORNER_HOLD_DIR=$(CORNER_HOLD_BAD_DIR)/cells CORNER_HOLD_CELLS=XOR2x9_ASAP7_75t_R \
+	  $(CORNER_HOLD_BAD_DIR)/cells/final_fast.tsv > $(CORNER_HOLD_BAD_DIR)/cells.txt 2>&1
+	grep -h 'no instance of XOR2x9_ASAP7_75t_R' $(CORNER_HOLD_BAD_DIR)/cells/final_fast.log
+	cp $(CORNER_HOLD_TABLES) $(CORNER_HOLD_BAD_DIR)/tables/
+	sed -i '100s/\t[^\t]*$$//' $(CORNER_HOLD_BAD_DIR)/tables/final_fast.tsv
+	! python3 checks/corner_hold.py $(CORNER_HOLD_TARGET_PS) $(HOLD_SLACK_MARGIN) $(HOLD_NEAR_PS) $(HOLD_SPREAD_PS) \
+	  $(CORNER_HOLD_BAD_DIR)/report.txt $(CORNER_HOLD_BAD_DIR)/tables > $(CORNER_HOLD_BAD_DIR)/tables.txt
+	grep -h '^corner_hold: unread line 100 in ' $(CORNER_HOLD_BAD_DIR)/tables.txt
