@@ -28,7 +28,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 020-release-1.2-layout,2026-12-24,c676bd0 (release 1.2 layout of record),layout to GDS; whole sign-off without release 1.2's committed views (PASS but rebuilt and record) and own checks,51.87,0.00,8.49,not reported,0,9274
 021-record-release-1.2,2026-12-24,f388414 to 80bbef6 (release 1.2; layout of c676bd0),make signoff --record (PASS: 30 passed; own checks open on correlation),51.87,0.00,8.49,not reported,0,9274
 022-release-1.2-clean-checkout,2026-12-24,80bbef6 (release 1.2; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation),51.87,0.00,8.49,not reported,0,9274
-023-eco2-stored-slot-layout,2026-12-24,6bf24ff (layout of record; DEF 121e2cfb..., same at fc984f0),ECO 2 on release 1.2's routed database; whole ECO sign-off without committed views and record row (29 passed; rebuilt and record open),51.38,0.00,8.49,not run (incremental),0,9274
+023-eco2-stored-slot-layout,2026-12-24,6bf24ff (layout of record; DEF 121e2cfb... and the same at fc984f0),ECO 2 on release 1.2's routed database; whole ECO sign-off without committed views and record row (29 passed; rebuilt and record open),51.38,0.00,8.49,not run (incremental),0,9274
 024-record-release-1.3,2026-12-24,85e2783 to 429d6b1 (release 1.3; layouts of runs 020 and 023),make signoff --record (PASS at both levels: 30 and 30 passed; own checks open on correlation for release 1.2 and pass for ECO 2),51.38,0.00,8.49,not reported,0,9274
 025-release-1.3-clean-checkout,2026-12-24,9b1c87f (release 1.3; clean checkout),make signoff --release (PASS at both levels: 31 and 31 passed; own checks open on correlation for release 1.2 and pass for ECO 2),51.38,0.00,8.49,not reported,0,9274
 026-release-1.4-layouts bfr,2026-12-24,2177449 (layout of record; DEF 22bf8611...),routed and finished (flow's final report),13.04,0.00,not reported,10 tracks on 10 edges,0,9397
@@ -51,3 +51,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 035-release-1.5.1-clean-checkout bfr-fast,2026-12-25,cc06d6b (release 1.5.1; clean checkout),make signoff --release (PASS: 31 passed; own checks open on fast-correlation),53.2,0.00,11.6,0 (14 tracks on 14 edges before the extra passes),0,9566
 035-release-1.5.1-clean-checkout bfr,2026-12-25,cc06d6b (release 1.5.1; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation),52.8,0.00,12.4,0 (10 tracks on 10 edges before the extra passes),0,9397
 035-release-1.5.1-clean-checkout bfr-tri,2026-12-25,cc06d6b (release 1.5.1; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),72.2,0.00,11.1,0 (13 tracks on 13 edges before the extra passes),0,9446
+036-one-corner-hold-and-power-summaries,2026-12-25,d4fcb4f on run 035's build,make corner-hold and make power-summary at each level (not a layout run; corner-hold PASS at each; FF-alone routed hold 10.38 / 5.69 / 10.38 ps at bfr / bfr-fast / bfr-tri),not measured,not measured,not measured,not routed again,not routed again,not measured
