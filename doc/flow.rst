@@ -739,9 +739,71 @@ Every stage loads the SS and FF libraries in one session. In such a session
 the place-and-route tool leaves out the FF libraries' A-to-Y arcs of four RVT
 cells (XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2), so the stages' FF hold figures do
 not time those arcs with their FF tables. ``make hold-margin`` loads both
-corners in one session too, so the stage and routed figures that the margin
-is derived from both leave them out. Sign-off loads one corner a session and
-times them (specification, section Known limitations).
+corners in one session too. Sign-off loads one corner a session and times
+them.
+
+``make corner-hold`` measures what that costs. It times the clock tree, global
+route and routed databases of the level in three sessions each (SS and FF
+together as the stages load them, FF alone and SS alone, with the flow's
+constraints, wire estimates and extraction), compares the routed FF hold of the
+two kinds of session endpoint by endpoint, finds the endpoints whose worst
+hold path passes through one of those cells, and derives the margin again
+from the one-corner sessions. It fails when a session cannot load its
+libraries or finds none of the cells, when a table line does not parse, when
+the FF-alone session shows an endpoint under the routed hold target (0 ps,
+the last repair's) or when the margin derived from one corner a session
+exceeds ``HOLD_SLACK_MARGIN``. It is one of each level's own checks, and
+``corner-hold-bad`` fails it on a library folder without the FF libraries, a
+cell that the design does not hold and a table line cut short. On release
+1.5's layouts (run 036, on run 035's databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, FF, flow's crosstalk aim
+     - ``bfr``
+     - ``bfr-fast``
+     - ``bfr-tri``
+   * - worst hold, SS and FF loaded / FF alone
+     - 10.38 / 10.38 ps
+     - 4.40 / 5.69 ps
+     - 10.38 / 10.38 ps
+   * - endpoints whose worst FF-alone hold path passes through one of the
+       cells (instances of them)
+     - 467 (885)
+     - 465 (1,011)
+     - 462 (884)
+   * - largest difference on those endpoints (SS and FF less FF alone)
+     - +8.02 ps
+     - +9.51 ps
+     - +9.20 ps
+   * - worst FF-alone hold of those endpoints
+     - 31.16 ps
+     - 30.68 ps
+     - 24.68 ps
+   * - margin derived, SS and FF loaded / one corner a session
+     - 5 / 5 ps
+     - 5 / 5 ps
+     - 5 / 5 ps
+
+The two-corner session reads those endpoints up to 9.5 ps better than the FF
+libraries do, but at every stage they keep at least 17.6 ps with FF alone
+(``bfr-tri``'s clock tree stage; 24.7 ps routed), far above the repair's
+5 ps, so no hold repair is decided by those arcs, and the worst hold of each
+level is the same endpoint in both sessions. The derived margin stays 5 ps at
+every level, and no endpoint is under the routed target with FF alone, so the
+flow of the next layout keeps its sessions and margin. ``make corner-hold`` in
+each ``make signoff`` shows it again for every new layout.
+
+The other endpoints differ between the sessions too, from -4.08 to +8.26 ps at
+FF (``bfr-tri``), and at ``bfr-fast`` and ``bfr-tri`` even the SS figures move,
+by up to 16.7 ps on output ports. The constraints pick each clock's reference
+pin for the port budgets from the clock arrivals of the session, and with SS
+and FF loaded the core_clk reference is another register pin than with either
+alone (read at ``bfr-tri``). These differences were not traced endpoint by
+endpoint. The ports keep at least 25.7 ps of hold and the scan enable's
+endpoints at least 23.0 ps, in every session and at every stage (tables of
+run 036).
 
 ``make hold-margin-layouts`` derives the margin over several layouts at once.
 Each layout is named by ``HOLD_LAYOUTS`` with its stage databases

@@ -715,13 +715,16 @@ and seven M8 straps across the core (committed abstracts of both levels).
      - ``bfr-fast``
    * - sign-off power at TT on the workload, estimate (of it the SRAMs)
      - 58.79 mW (38.69 mW); limit 64 mW
-     - 62.52 mW (38.86 mW); limit 65 mW
+     - 62.52 mW (38.85 mW); limit 65 mW
    * - current on VDD and on VSS at TT, estimate
      - 83.99 mA each
-     - 89.31 mA each, 4.98 to 10.93 mA a strap
+     - 89.31 mA each
+   * - current of one M9 strap at TT, least and most, estimate
+     - VDD 4.53 to 10.09 mA, VSS 5.36 to 10.50 mA
+     - VDD 4.98 to 10.53 mA, VSS 5.88 to 10.93 mA
    * - worst static drop on VDD and on VSS at TT, estimate
-     - 1.18% and 1.30%
-     - 1.36% and 1.32%
+     - 1.18% (8.24 mV) and 1.30% (9.09 mV)
+     - 1.36% (9.50 mV) and 1.32% (9.26 mV)
    * - standard cells' standby leakage at SS, SLVT share
      - 0.3160 mW (limit 0.33 mW), 6.8%
      - 0.4405 mW (limit 0.50 mW), 10.7%
@@ -729,14 +732,16 @@ and seven M8 straps across the core (committed abstracts of both levels).
      - 40.9 ps
      - 55.5 ps
 
-Power, leakage, SLVT share, the worst drop and the macro clock lead are run
-032's, as is ``bfr-fast``'s drop on each rail. The rail currents,
-``bfr-fast``'s strap currents and ``bfr``'s drop on VDD (1.18%) come from the
-power summary of each level's views (built from the layouts of run 026 for
-``bfr`` and run 031 for ``bfr-fast``), whose power equals run 032's. That
-summary is not committed, and no run record gives these figures. They rest on
-the SRAMs' typical-only views and sign-off's stated SRAM current, so they are
-estimates. No strap currents are given for ``bfr``.
+Power, rail and strap currents and both rails' drops are those of the level's
+committed power summary (``views/bfr_top_power.txt`` and
+``views/bfr-fast/bfr_top_power.txt``), which ``make power-summary`` builds from
+the level's own sign-off run on its final DEF and which lists the current of
+each strap. The committed summaries were built from run 035's sign-off
+reports, and every ``make signoff`` holds them to the ones that its run builds
+(own check ``power-summary``). The outer straps, at the core's east and west
+edges, carry the least current. Leakage, SLVT share and the macro clock lead
+are run 035's. Every supply figure rests on the SRAMs' typical-only views and
+sign-off's stated SRAM current, so they are estimates.
 
 Spare cells
 ~~~~~~~~~~~
@@ -940,20 +945,24 @@ The figures are those of one instance. The chip's budgets count three.
    * - sign-off power at TT on the workload, estimate (of it the SRAMs)
      - 59.03 mW (38.69 mW); limit 64 mW
    * - current on VDD and on VSS at TT, estimate
-     - 84.3 mA each, 7.2 to 16.8 mA a strap
+     - 84.32 mA each
+   * - current of one M9 strap at TT, least and most, estimate
+     - VDD 7.24 to 16.80 mA, VSS 7.44 to 16.73 mA
    * - worst static drop on VDD and on VSS at TT, estimate
-     - 1.80% and 1.43%
+     - 1.80% (12.60 mV) and 1.43% (9.98 mV)
    * - standard cells' standby leakage at SS, SLVT share
      - 0.3235 mW (limit 0.33 mW), 6.9%
    * - least macro clock lead at FF
      - 34.6 ps (top corner-turn bank), against 30 ps
 
-Power, leakage, SLVT share, the worst drop and the macro clock lead are run
-032's. The rail and strap currents and the drop on VSS (1.43%) come from the
-power summary of the views built from the layout of run 026, whose power
-equals run 032's. That summary is not committed, and no run record gives these
-figures. They rest on the SRAMs' typical-only views and sign-off's stated SRAM
-current, so they are estimates.
+Power, rail and strap currents and both rails' drops are those of the committed
+power summary (``views/bfr-tri/bfr_top_power.txt``), which ``make LEVEL=bfr-tri
+power-summary`` builds from the level's own sign-off run on its final DEF and
+which lists the current of each strap. It was built from run 035's sign-off
+reports, and every ``make signoff`` holds it to the one that its run builds.
+Leakage, SLVT share and the macro clock lead are run 035's. Every supply figure
+rests on the SRAMs' typical-only views and sign-off's stated SRAM current, so
+they are estimates.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1021,8 +1030,8 @@ What each instance needs
        shifted at 100 MHz on core_clk (chains 0 to 6) and mac_clk (chain 7),
        as the instance's scan chain file gives them
    * - VDD, VSS
-     - every M9 strap joined along its length, 84.3 mA on each rail at TT on
-       the workload (an estimate from the views' power summary, see Power
+     - every M9 strap joined along its length, 84.32 mA on each rail at TT on
+       the workload (an estimate from the committed power summary, see Power
        and IR drop)
    * - the keep-out
      - the chip's process and thermal monitor placed in it, with its wiring

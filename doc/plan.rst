@@ -1318,12 +1318,26 @@ Other weaknesses, which are not targets:
   RVT XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2 cells, 885 of ``bfr``'s cells,
   1,011 of ``bfr-fast``'s and 884 of ``bfr-tri``'s (run 033's layout logs
   and final netlists). The flow's own FF figures (the hold repair, the last
-  repair's fast-corner hold) and the stage and routed figures of ``make
-  hold-margin``, from which the hold margin is derived, are therefore not
-  timed with those arcs' FF tables. Sign-off times each corner
-  in a session of its own, its FF timing has those arcs, and hold passes at
-  every level (runs 032 and 033). How far the flow's FF figures differ from
-  sign-off's on paths through these cells was not measured.
+  repair's fast-corner hold) and ``make hold-margin`` therefore time those
+  arcs on other tables. Measured on release 1.5's routed databases against a
+  session of the FF libraries alone (run 036, ``make corner-hold``, flow
+  manual, section Repair): 467, 465 and 462 endpoints at ``bfr``,
+  ``bfr-fast`` and ``bfr-tri`` have their worst FF hold path through one of
+  these cells, and the two-corner session reads them up to 8.0, 9.5 and
+  9.2 ps too well, but the worst of them keeps 31.2, 30.7 and 24.7 ps with FF
+  alone. The worst routed FF hold is the same in both sessions at ``bfr`` and
+  ``bfr-tri`` (10.38 ps) and better with FF alone at ``bfr-fast`` (5.69
+  against 4.40 ps), no endpoint is under zero with FF alone, and the hold
+  margin derived from one corner a session is still 5 ps at every level. The
+  flow keeps its sessions, and ``make corner-hold`` is one of every level's own
+  checks.
+- With SS and FF in one session the constraints also pick another core_clk
+  reference pin for the port budgets than with either corner alone, so port
+  and scan-enable paths time differently: at ``bfr-fast`` and ``bfr-tri`` by up
+  to 16.7 ps at SS on output ports, and at FF the endpoints not through those
+  cells differ by -4.08 to +8.26 ps (``bfr-tri``, run 036). The ports keep at
+  least 25.7 ps of hold and the scan enable's endpoints 23.0 ps in every
+  session. The differences were not traced endpoint by endpoint.
 - Sign-off of the three levels side by side with a second ``make signoff`` on
   the same machine ran out of its 47 GB of memory in run 032: the router's
   process was killed and a gate-level workload timed out. Run again alone on

@@ -61,6 +61,13 @@ gives the commit of each run.
        among the own checks and the documents rewritten by subject
      - run 035 (``--release``, clean checkout)
      - no
+   * - 1.5.2
+     - the commit titled "Release 1.5.2"
+     - release 1.5's three layouts, with the power summaries committed from a
+       run and the flow's fast-corner hold measured against one corner a
+       session
+     - the release run follows
+     - no
 
 No release is signed off. By the specification, a design is signed off only
 when one ``make signoff`` gives SIGNOFF PASS at every level and the project's
@@ -110,6 +117,11 @@ Each release is rebuilt from its own commit.
      - ``git checkout cc06d6b && make signoff``
      - release 1.5's three layouts as above, with the mixed-corner timing-model
        check among the own checks
+   * - 1.5.2
+     - ``make signoff`` at the commit titled "Release 1.5.2"
+     - release 1.5's three layouts as above, with each level's power summary
+       built from its sign-off run and held to the committed one, and the
+       one-corner hold check among the own checks
 
 Release 1.1 is release 1.0 with ECO 1, the report interrupt, made on the
 routed database of release 1.0. Since release 1.1, ECO 1 is folded into the
@@ -127,6 +139,47 @@ and 2 h 50 min (runs 033 and 035).
 Releases 1.0 and 1.1 rebuilt byte for byte on a new machine of the same kind
 (final DEFs 2e842b61... and 5fd8b336...). Other kinds of machine were not
 tried.
+
+Release 1.5.2: supply figures from a run, fast-corner hold in one corner
+--------------------------------------------------------------------------
+
+Release 1.5.2 is release 1.5's three layouts with no change of the RTL,
+constraints, floorplan, flow stages, sign-off configuration or limits.
+
+The integration notes gave the rail and strap currents and some drops from
+the views' power summary, which was not committed, came from a separate power
+and ir run of ``make views`` and had no run record, and they gave no strap
+current for ``bfr``. ``make power-summary`` now reads each level's summary
+from the power and ir checks of that level's own sign-off run in ``make
+signoff``, after checking that the final DEF is the one that the run signed
+off, and lists the power, each rail's current and worst static drop and the
+current of each M9 strap. The summaries are committed beside each level's
+views and listed in its manifest, built from run 035's sign-off reports (run
+036), and the own check ``power-summary`` holds them line by line to the ones
+that each ``make signoff`` builds. ``power-summary-bad`` fails it, as it must,
+on a copy with one strap current raised by 0.01 mA. The integration notes and
+the views document take every supply figure from these summaries: ``bfr``
+58.79 mW, 83.99 mA a rail, 4.53 to 10.50 mA a strap, 1.18% and 1.30%;
+``bfr-fast`` 62.52 mW, 89.31 mA, 4.98 to 10.93 mA, 1.36% and 1.32%;
+``bfr-tri`` 59.03 mW, 84.32 mA, 7.24 to 16.80 mA, 1.80% and 1.43%, all
+estimates on the SRAMs' typical-only views.
+
+Every layout stage loads the SS and FF libraries in one session, which passes
+by the FF arcs of four RVT XOR2 and XNOR2 cells, and how far that moved the
+flow's FF hold figures had not been measured. ``make corner-hold`` times the
+clock tree, global route and routed databases with both corners, with FF
+alone and with SS alone, and derives the hold margin from each kind of
+session. On release 1.5's databases (run 036) the 467, 465 and 462 endpoints
+whose worst FF hold path passes through those cells read up to 8.0, 9.5 and
+9.2 ps too well with both corners loaded, but keep at least 31.2, 30.7 and
+24.7 ps routed with FF alone; the worst routed FF hold is 10.38, 5.69 and
+10.38 ps with FF alone (10.38, 4.40 and 10.38 ps with both), and the margin
+derived from one corner a session stays 5 ps at every level. The check joined
+every level's own checks, with ``corner-hold-bad`` at ``bfr``. Run 036 also
+showed that with both corners loaded the constraints pick another core_clk
+reference pin for the port budgets, which moves port and scan-enable paths by
+up to 16.7 ps at SS at ``bfr-tri`` (specification, section Known
+limitations).
 
 Release 1.5.1: the documents by subject
 ---------------------------------------

@@ -14,7 +14,9 @@ Views
 
 ``make views`` writes a level's views into its views folder, and ``make
 commit-views`` copies the abstract and the three timing models into the
-level's committed folder and writes its ``manifest.tsv``, which gives every
+level's committed folder and writes its ``manifest.tsv``. ``make
+commit-power-summary POWER_RUN='run NNN'`` copies the power summary there and
+adds its row to that manifest. The manifest gives every
 committed and built file with its size, SHA-256 and the commit and make target
 of the run that built it. ``LEVEL`` selects the level in every target below.
 
@@ -46,8 +48,9 @@ of the run that built it. ``LEVEL`` selects the level in every target below.
      - scan chains in shift order, and the unchained spare flip-flops
      - ``flow/views/scan_chains.py``
    * - ``bfr_top_power.txt``
-     - power and static drop, current of each supply pin
-     - ``flow/views/power_summary.py``
+     - power, each rail's current and worst static drop, the current of each
+       M9 strap; committed
+     - ``flow/views/power_summary.py`` (``make power-summary``)
    * - ``manifest.tsv``
      - size, SHA-256 and run of each built view
      - ``flow/views/manifest.py``
@@ -79,6 +82,10 @@ of the run that built it. ``LEVEL`` selects the level in every target below.
      - ``bfr_func.sdc``, ``bfr_shift.sdc`` (892.857 ps)
      - ``bfr_func.sdc``, ``bfr_shift.sdc`` (892.857 ps)
      - ``bfr_fast_func.sdc``, ``bfr_fast_shift.sdc`` (781.25 ps)
+   * - committed power summary made from
+     - run 035's sign-off reports
+     - run 035's sign-off reports
+     - run 035's sign-off reports
    * - sign-off configuration of the power summary and the rebuilt check
      - ``signoff/bfr.toml``
      - ``signoff/bfr_tri.toml``
@@ -92,9 +99,11 @@ level. The committed abstract of ``bfr-fast`` is byte for byte that of ``bfr``
 (the same SHA-256 in both manifests).
 
 ``make views`` took about 22 minutes on release 1.0's layout (run 013), most
-of it in sign-off's power and ir checks, which run side by side (883 s and
-1,078 s on 3 threads, ``SIGNOFF_CORES``). The timing models, abstract and
-parasitics take a few minutes. No later run record gives the time.
+of it in a power and ir run of sign-off of its own (883 s and 1,078 s on 3
+threads). Since release 1.5.2 the power summary is read from the level's own
+sign-off run instead, so ``make views`` needs that run's reports
+(``build/signoff/LEVEL``) and stops without them. The timing models, abstract
+and parasitics take a few minutes. No later run record gives the time.
 
 Abstract
 --------
@@ -296,42 +305,56 @@ level's own file, since the chains differ between the levels.
 Power
 -----
 
-``bfr_top_power.txt`` is taken from sign-off's power and ir checks, run on the
-same layout by ``make views`` with the level's sign-off configuration: the
-typical corner, mode ``func``, with the activity of the bench's workload run
-simulated on the final netlist at the level's core_clk period, and the SRAMs at
-their Liberty power and the specification's 2.5 mW and 4 mW. Each rail is fed
-over its M9 pins. The current of each supply pin is the current of the M8 to
-M9 vias under its straps (integration notes, section Supply and IR budget).
-The figures rest on the SRAMs' typical-only views and sign-off's stated SRAM
-current, so they are estimates.
+``bfr_top_power.txt`` is read by ``make power-summary`` from the power and ir
+checks of the level's own sign-off run in ``make signoff``, and from the final
+DEF that the run signed off, whose SHA-256 it checks against the run's inputs
+and names. The checks time the typical corner, mode ``func``, with the
+activity of the bench's workload run simulated on the final netlist at the
+level's core_clk period, and the SRAMs at their Liberty power and the
+specification's 2.5 mW and 4 mW. Each rail is fed at its M9 straps, the
+block's supply pins. The current of a strap is the current of the M8 to M9
+vias under it, and the file lists every strap with its x extent (integration
+notes, section Supply and IR budget). The figures rest on the SRAMs'
+typical-only views and sign-off's stated SRAM current, so they are estimates.
+
+The summary is committed beside the level's abstract and models and listed in
+its manifest. The own check ``power-summary`` holds the committed file, line by
+line, to the one that the run builds and to its manifest row. It failed, as it
+must, on a copy with one strap current raised by 0.01 mA
+(``power-summary-bad``, one of the own checks).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at TT on the workload
+   * - Figure at TT on the workload (committed summaries, run 035's reports)
      - ``bfr``
      - ``bfr-tri``
      - ``bfr-fast``
-   * - sign-off power, of it the SRAMs (run 032)
-     - 58.795 mW (38.691 mW)
-     - 59.027 mW (38.691 mW)
-     - 62.516 mW (38.855 mW)
-   * - worst static drop, VDD and VSS
-     - 1.18% and 1.30% (views built from run 026's layouts, checked in
-       run 027)
-     - 1.80% and 1.43% (views built from run 026's layouts, checked in
-       run 027)
-     - 1.357% and 1.322% (run 032)
+   * - sign-off power, of it the SRAMs
+     - 58.79 mW (38.69 mW)
+     - 59.03 mW (38.69 mW)
+     - 62.52 mW (38.85 mW)
+   * - clock and leakage power
+     - 4.28 and 1.60 mW
+     - 4.40 and 1.60 mW
+     - 5.19 and 1.63 mW
    * - current on each rail
-     - see the integration notes
-     - see the integration notes
-     - 89.31 mA (views built from run 031's layout)
+     - 83.99 mA
+     - 84.32 mA
+     - 89.31 mA
+   * - M9 straps on each rail; current of one, least and most
+     - 10; VDD 4.53 to 10.09 mA, VSS 5.36 to 10.50 mA
+     - 7; VDD 7.24 to 16.80 mA, VSS 7.44 to 16.73 mA
+     - 10; VDD 4.98 to 10.53 mA, VSS 5.88 to 10.93 mA
+   * - worst static drop, VDD and VSS
+     - 1.18% (8.24 mV) and 1.30% (9.09 mV)
+     - 1.80% (12.60 mV) and 1.43% (9.98 mV)
+     - 1.36% (9.50 mV) and 1.32% (9.26 mV)
 
-Run 032 gave the same worst rail as those views at ``bfr`` (1.30%) and
-``bfr-tri`` (1.80%). The drop of the other rail at ``bfr`` and ``bfr-tri``
-and the rail currents come from the power summary of the level's views, which
-is not committed, and no run record gives them.
+Before release 1.5.2 the summary came from a separate power and ir run of
+``make views`` and was not committed. The earlier generator, run on the
+sign-off reports of runs 032 and 035 (the same final DEFs), gave the same
+figures from both, and the same ones as the new generator.
 
 Checks
 ------

@@ -24,6 +24,7 @@ pins; and `bfr-tri`, the tri-band derivative in a square outline at 1.12 GHz.
 | 1.4.1 | 973a9b4 | release 1.4's layouts, spare list fix, the faster grade's limits | 029 |
 | 1.5 | c47d8ee | run 031, `bfr-fast`; release 1.4's `bfr` and `bfr-tri` | 032, 033 |
 | 1.5.1 | cc06d6b | release 1.5's layouts, with the mixed-corner timing-model check and the documents rewritten | 035 |
+| 1.5.2 | the commit titled "Release 1.5.2" | release 1.5's layouts; supply figures from a run; the fast-corner hold measured | the release run follows |
 
 A release is rebuilt with `git checkout COMMIT && make signoff`. The release
 history gives what changed in each release, why, and its runs.
@@ -35,6 +36,10 @@ SIGNOFF_FLAGS=--release` on a clean checkout of cc06d6b), which rebuilt
 release 1.5's three final DEFs (`22bf8611...`, `1be76ea2...`, `fcfac0da...`)
 and met run 032's recorded figures, as run 033 did. Power and IR drop rest on the SRAMs'
 typical-only views and sign-off's stated SRAM current, so they are estimates.
+Each level's committed power summary (`views/`, `views/bfr-fast/`,
+`views/bfr-tri/`) gives its power, the current and worst drop of each rail and
+the current of each M9 strap; `make power-summary` builds it from the level's
+own sign-off run, and the committed ones come from run 035's reports (run 036).
 
 | Target | Goal | `bfr` | `bfr-fast` | `bfr-tri` |
 |---|---|---|---|---|
@@ -63,7 +68,17 @@ follow the shape of each net's neighbours (flow manual, section Wire RC),
 while the slack part of the target is met. A design is
 signed off only when one `make signoff` gives SIGNOFF PASS at every level and
 the project's own checks pass, so no release is signed off, and the blocks go
-to integration on that footing. No locked limit misstates the specification,
+to integration on that footing. Release 1.5.2 adds four own checks (35, 27
+and 24 at `bfr`, `bfr-fast` and `bfr-tri`): the committed power summary
+against the built one, with its bad copy, and `corner-hold`, which times hold
+at FF with the SS and FF libraries loaded together, as the layout stages do,
+against the FF libraries alone, as sign-off does. On release 1.5's layouts
+(run 036) the endpoints whose worst hold path passes through the XOR2/XNOR2
+arcs that the two-corner session passes by read up to 9.5 ps too well there,
+but keep at least 24.7 ps routed; the worst routed FF hold alone is 10.38,
+5.69 and 10.38 ps, and the hold margin derived from one corner a session is
+still 5 ps. Run 036 ran the new checks on run 035's build; the release run of
+1.5.2 runs them in a whole `make signoff`. No locked limit misstates the specification,
 and no pending row starts with `tool:`. The known limitations, each with its
 figure and run, are listed in the specification, section Known limitations.
 
@@ -76,6 +91,8 @@ figure and run, are listed in the specification, section Known limitations.
 | `make LEVEL=bfr-fast ...`, `make LEVEL=bfr-tri ...` | any target at another level (build folder `build/LEVEL`, reports in `runs/LEVEL`) |
 | `make views`, `make check-views` | hand-off views of the level's routed design, and each view against its design |
 | `make route-counts` | the level's global-route overflow and detailed-route violations from its layout logs |
+| `make power-summary` | the level's power summary from its sign-off run, against the committed one |
+| `make corner-hold` | hold at FF with SS and FF loaded together against FF alone, and the hold margin derived from each |
 | `make analyses` | crosstalk, power, IR drop and the layout pictures |
 
 Run one `make signoff` at a time: two side by side ran out of the machine's
