@@ -738,9 +738,10 @@ committed power summary (``views/bfr_top_power.txt`` and
 the level's own sign-off run on its final DEF and which lists the current of
 each strap. The committed summaries were built from run 035's sign-off
 reports, and every ``make signoff`` holds them to the ones that its run builds
-(own check ``power-summary``). The outer straps, at the core's east and west
-edges, carry the least current. Leakage, SLVT share and the macro clock lead
-are run 035's. Every supply figure rests on the SRAMs' typical-only views and
+(own check ``power-summary``): run 037, the release run of release 1.5.2,
+built them again byte for byte, so they are run 037's figures. The outer
+straps, at the core's east and west edges, carry the least current. Leakage,
+SLVT share and the macro clock lead are run 037's, the same as run 035's. Every supply figure rests on the SRAMs' typical-only views and
 sign-off's stated SRAM current, so they are estimates.
 
 Spare cells
@@ -959,8 +960,10 @@ Power, rail and strap currents and both rails' drops are those of the committed
 power summary (``views/bfr-tri/bfr_top_power.txt``), which ``make LEVEL=bfr-tri
 power-summary`` builds from the level's own sign-off run on its final DEF and
 which lists the current of each strap. It was built from run 035's sign-off
-reports, and every ``make signoff`` holds it to the one that its run builds.
-Leakage, SLVT share and the macro clock lead are run 035's. Every supply figure
+reports, and every ``make signoff`` holds it to the one that its run builds:
+run 037, the release run of release 1.5.2, built it again byte for byte.
+Leakage, SLVT share and the macro clock lead are run 037's, the same as run
+035's. Every supply figure
 rests on the SRAMs' typical-only views and sign-off's stated SRAM current, so
 they are estimates.
 

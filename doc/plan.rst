@@ -1247,10 +1247,10 @@ Known limitations
 -----------------
 
 No release is signed off. Run 032 (the record run, commit 62e9c5e), run 033
-(a clean checkout of release 1.5, c47d8ee, with the release bars) and run 035
-(the same for release 1.5.1, cc06d6b) gave SIGNOFF PASS at every level, runs
-033 and 035 with 31 checks passed at ``bfr``, 31 at ``bfr-fast`` and 30 at
-``bfr-tri``. The project's own checks stay open at
+(a clean checkout of release 1.5, c47d8ee, with the release bars), run 035
+(the same for release 1.5.1, cc06d6b) and run 037 (the same for release
+1.5.2, a536bf5) gave SIGNOFF PASS at every level, runs 033, 035 and 037 with
+31 checks passed at ``bfr``, 31 at ``bfr-fast`` and 30 at ``bfr-tri``. The project's own checks stay open at
 every level on the capacitance part of the correlation target, which three
 rows of ``signoff/pending`` list:
 

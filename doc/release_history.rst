@@ -62,11 +62,11 @@ gives the commit of each run.
      - run 035 (``--release``, clean checkout)
      - no
    * - 1.5.2
-     - the commit titled "Release 1.5.2"
+     - a536bf5
      - release 1.5's three layouts, with the power summaries committed from a
        run and the flow's fast-corner hold measured against one corner a
        session
-     - the release run follows
+     - run 037 (``--release``, clean checkout)
      - no
 
 No release is signed off. By the specification, a design is signed off only
@@ -118,7 +118,7 @@ Each release is rebuilt from its own commit.
      - release 1.5's three layouts as above, with the mixed-corner timing-model
        check among the own checks
    * - 1.5.2
-     - ``make signoff`` at the commit titled "Release 1.5.2"
+     - ``git checkout a536bf5 && make signoff``
      - release 1.5's three layouts as above, with each level's power summary
        built from its sign-off run and held to the committed one, and the
        one-corner hold check among the own checks
@@ -133,8 +133,8 @@ make rules) are retired from the mainline. The run records stay.
 (run 022). At release 1.1's commit it also built ECO 1 and took about 85
 minutes (run 017). At release 1.4's commit, with two levels and their own
 checks, it took 2 h 13 min (run 028), most of it the own checks' netlist
-simulations, and at release 1.5's and 1.5.1's, with three levels, 2 h 40 min
-and 2 h 50 min (runs 033 and 035).
+simulations, and at release 1.5's, 1.5.1's and 1.5.2's, with three levels,
+2 h 40 min, 2 h 50 min and 2 h 25 min (runs 033, 035 and 037).
 
 Releases 1.0 and 1.1 rebuilt byte for byte on a new machine of the same kind
 (final DEFs 2e842b61... and 5fd8b336...). Other kinds of machine were not
@@ -180,6 +180,15 @@ showed that with both corners loaded the constraints pick another core_clk
 reference pin for the port budgets, which moves port and scan-enable paths by
 up to 16.7 ps at SS at ``bfr-tri`` (specification, section Known
 limitations).
+
+Release 1.5.2 is commit a536bf5. Run 037 rebuilt it from a clean checkout
+with the release bars: release 1.5's three final DEFs, SIGNOFF PASS at each
+level (31, 31 and 30 passed, lock 3 of 3, record 18 of 18), every sign-off
+figure as in run 035 but the bench's simulation time, and own checks open on
+the three correlation rows alone (34 of 35, 26 of 27 and 23 of 24 passed).
+The power summaries that it built from its own sign-off reports equalled the
+committed ones byte for byte, and ``corner-hold`` gave run 036's figures
+again. CI passed in 1,026 s on a clean clone of a536bf5.
 
 Release 1.5.1: the documents by subject
 ---------------------------------------

@@ -83,9 +83,9 @@ of the run that built it. ``LEVEL`` selects the level in every target below.
      - ``bfr_func.sdc``, ``bfr_shift.sdc`` (892.857 ps)
      - ``bfr_fast_func.sdc``, ``bfr_fast_shift.sdc`` (781.25 ps)
    * - committed power summary made from
-     - run 035's sign-off reports
-     - run 035's sign-off reports
-     - run 035's sign-off reports
+     - run 035's sign-off reports, rebuilt byte for byte by run 037
+     - run 035's sign-off reports, rebuilt byte for byte by run 037
+     - run 035's sign-off reports, rebuilt byte for byte by run 037
    * - sign-off configuration of the power summary and the rebuilt check
      - ``signoff/bfr.toml``
      - ``signoff/bfr_tri.toml``
@@ -321,12 +321,15 @@ The summary is committed beside the level's abstract and models and listed in
 its manifest. The own check ``power-summary`` holds the committed file, line by
 line, to the one that the run builds and to its manifest row. It failed, as it
 must, on a copy with one strap current raised by 0.01 mA
-(``power-summary-bad``, one of the own checks).
+(``power-summary-bad``, one of the own checks). Both ran in run 036 on run
+035's reports and in run 037, the release run of release 1.5.2, where the
+summaries built from its own sign-off reports equalled the committed ones byte
+for byte.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at TT on the workload (committed summaries, run 035's reports)
+   * - Figure at TT on the workload (committed summaries; runs 035 and 037)
      - ``bfr``
      - ``bfr-tri``
      - ``bfr-fast``

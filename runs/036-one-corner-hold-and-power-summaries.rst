@@ -14,8 +14,9 @@ are release 1.5's (``22bf8611...``, ``1be76ea2...``, ``fcfac0da...``).
 Scripts at commits e40acb3 (``make corner-hold``, ``make power-summary``) and
 d4fcb4f (committed summaries), 4 threads a session, three levels side by side,
 about 2 minutes in all. The tables are kept in the machine's cache, not in the
-repository. The reports are committed: ``runs/corner_hold.txt``,
-``runs/bfr-fast/corner_hold.txt`` and ``runs/bfr-tri/corner_hold.txt``.
+repository. The reports were committed in 50d8517 as ``runs/corner_hold.txt``,
+``runs/bfr-fast/corner_hold.txt`` and ``runs/bfr-tri/corner_hold.txt``; run
+037 wrote them again with the same figures.
 
 Hold at FF: SS and FF loaded against FF alone
 ---------------------------------------------

@@ -52,3 +52,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 035-release-1.5.1-clean-checkout bfr,2026-12-25,cc06d6b (release 1.5.1; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation),52.8,0.00,12.4,0 (10 tracks on 10 edges before the extra passes),0,9397
 035-release-1.5.1-clean-checkout bfr-tri,2026-12-25,cc06d6b (release 1.5.1; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),72.2,0.00,11.1,0 (13 tracks on 13 edges before the extra passes),0,9446
 036-one-corner-hold-and-power-summaries,2026-12-25,d4fcb4f on run 035's build,make corner-hold and make power-summary at each level (not a layout run; corner-hold PASS at each; FF-alone routed hold 10.38 / 5.69 / 10.38 ps at bfr / bfr-fast / bfr-tri),not measured,not measured,not measured,not routed again,not routed again,not measured
+037-release-1.5.2-clean-checkout bfr-fast,2026-12-25,a536bf5 (release 1.5.2; clean checkout),make signoff --release (PASS: 31 passed; own checks open on fast-correlation),53.2,0.00,11.6,0 (14 tracks on 14 edges before the extra passes),0,9566
+037-release-1.5.2-clean-checkout bfr,2026-12-25,a536bf5 (release 1.5.2; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation),52.8,0.00,12.4,0 (10 tracks on 10 edges before the extra passes),0,9397
+037-release-1.5.2-clean-checkout bfr-tri,2026-12-25,a536bf5 (release 1.5.2; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),72.2,0.00,11.1,0 (13 tracks on 13 edges before the extra passes),0,9446

@@ -24,22 +24,24 @@ pins; and `bfr-tri`, the tri-band derivative in a square outline at 1.12 GHz.
 | 1.4.1 | 973a9b4 | release 1.4's layouts, spare list fix, the faster grade's limits | 029 |
 | 1.5 | c47d8ee | run 031, `bfr-fast`; release 1.4's `bfr` and `bfr-tri` | 032, 033 |
 | 1.5.1 | cc06d6b | release 1.5's layouts, with the mixed-corner timing-model check and the documents rewritten | 035 |
-| 1.5.2 | the commit titled "Release 1.5.2" | release 1.5's layouts; supply figures from a run; the fast-corner hold measured | the release run follows |
+| 1.5.2 | a536bf5 | release 1.5's layouts; supply figures from a run; the fast-corner hold measured | 037 |
 
 A release is rebuilt with `git checkout COMMIT && make signoff`. The release
 history gives what changed in each release, why, and its runs.
 
 ## Targets and figures
 
-Figures are release 1.5.1's, from run 035 (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of cc06d6b), which rebuilt
+Figures are release 1.5.2's, from run 037 (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of a536bf5), which rebuilt
 release 1.5's three final DEFs (`22bf8611...`, `1be76ea2...`, `fcfac0da...`)
-and met run 032's recorded figures, as run 033 did. Power and IR drop rest on the SRAMs'
+and gave every sign-off figure of run 035 again but the bench's simulation
+time; both met run 032's recorded figures. Power and IR drop rest on the SRAMs'
 typical-only views and sign-off's stated SRAM current, so they are estimates.
 Each level's committed power summary (`views/`, `views/bfr-fast/`,
 `views/bfr-tri/`) gives its power, the current and worst drop of each rail and
 the current of each M9 strap; `make power-summary` builds it from the level's
-own sign-off run, and the committed ones come from run 035's reports (run 036).
+own sign-off run. The committed ones come from run 035's reports (run 036),
+and run 037 built them again byte for byte from its own.
 
 | Target | Goal | `bfr` | `bfr-fast` | `bfr-tri` |
 |---|---|---|---|---|
@@ -60,7 +62,7 @@ verification plan's results table gives every check with its run.
 
 ## What is closed and what is open
 
-Run 035 gave SIGNOFF PASS at every level, and every own check passed (the
+Run 037 gave SIGNOFF PASS at every level, and every own check passed (the
 mixed-corner timing-model check on its required MISS) but the three
 correlation rows in `signoff/pending` (`correlation`, `fast-correlation`,
 `tri-correlation`). The flow's wire estimate before detailed routing cannot
@@ -77,8 +79,9 @@ against the FF libraries alone, as sign-off does. On release 1.5's layouts
 arcs that the two-corner session passes by read up to 9.5 ps too well there,
 but keep at least 24.7 ps routed; the worst routed FF hold alone is 10.38,
 5.69 and 10.38 ps, and the hold margin derived from one corner a session is
-still 5 ps. Run 036 ran the new checks on run 035's build; the release run of
-1.5.2 runs them in a whole `make signoff`. No locked limit misstates the specification,
+still 5 ps. Run 036 ran the new checks on run 035's build, and run 037 ran
+them in a whole `make signoff`, with the same figures: every own check passed
+there but the correlation row of each level (34 of 35, 26 of 27, 23 of 24). No locked limit misstates the specification,
 and no pending row starts with `tool:`. The known limitations, each with its
 figure and run, are listed in the specification, section Known limitations.
 
@@ -86,8 +89,8 @@ figure and run, are listed in the specification, section Known limitations.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only`, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early`; 914 s on cc06d6b (run 035) |
-| `make signoff` | both syntheses, the three levels to GDS, their views, each level's whole `signoff run` and the project's own checks; about 2 h 50 min from a clean checkout (run 035); `SIGNOFF_FLAGS=--record` or `--release` |
+| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only`, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early`; 1,026 s on a536bf5 (beside run 037) |
+| `make signoff` | both syntheses, the three levels to GDS, their views, each level's whole `signoff run` and the project's own checks; about 2 h 25 min from a clean checkout (run 037, alone but for CI); `SIGNOFF_FLAGS=--record` or `--release` |
 | `make LEVEL=bfr-fast ...`, `make LEVEL=bfr-tri ...` | any target at another level (build folder `build/LEVEL`, reports in `runs/LEVEL`) |
 | `make views`, `make check-views` | hand-off views of the level's routed design, and each view against its design |
 | `make route-counts` | the level's global-route overflow and detailed-route violations from its layout logs |
