@@ -741,8 +741,9 @@ reports, and every ``make signoff`` holds them to the ones that its run builds
 (own check ``power-summary``): run 037, the release run of release 1.5.2,
 built them again byte for byte, so they are run 037's figures. The outer
 straps, at the core's east and west edges, carry the least current. Leakage,
-SLVT share and the macro clock lead are run 037's, the same as run 035's. Every supply figure rests on the SRAMs' typical-only views and
-sign-off's stated SRAM current, so they are estimates.
+SLVT share and the macro clock lead are run 037's, the same as run 035's.
+Every supply figure rests on the SRAMs' typical-only views and sign-off's
+stated SRAM current, so they are estimates.
 
 Spare cells
 ~~~~~~~~~~~
@@ -963,9 +964,8 @@ which lists the current of each strap. It was built from run 035's sign-off
 reports, and every ``make signoff`` holds it to the one that its run builds:
 run 037, the release run of release 1.5.2, built it again byte for byte.
 Leakage, SLVT share and the macro clock lead are run 037's, the same as run
-035's. Every supply figure
-rests on the SRAMs' typical-only views and sign-off's stated SRAM current, so
-they are estimates.
+035's. Every supply figure rests on the SRAMs' typical-only views and
+sign-off's stated SRAM current, so they are estimates.
 
 Spare cells
 ~~~~~~~~~~~
