@@ -70,9 +70,10 @@ follow the shape of each net's neighbours (flow manual, section Wire RC),
 while the slack part of the target is met. A design is
 signed off only when one `make signoff` gives SIGNOFF PASS at every level and
 the project's own checks pass, so no release is signed off, and the blocks go
-to integration on that footing. Release 1.5.2 adds four own checks (35, 27
-and 24 at `bfr`, `bfr-fast` and `bfr-tri`): the committed power summary
-against the built one, with its bad copy, and `corner-hold`, which times hold
+to integration on that footing. Release 1.5.2 brings the own checks to 35, 27
+and 24 at `bfr`, `bfr-fast` and `bfr-tri`: at every level the committed power
+summary against the built one, with its bad copy, and `corner-hold` (its bad
+inputs at `bfr`), which times hold
 at FF with the SS and FF libraries loaded together, as the layout stages do,
 against the FF libraries alone, as sign-off does. On release 1.5's layouts
 (run 036) the endpoints whose worst hold path passes through the XOR2/XNOR2
@@ -81,8 +82,9 @@ but keep at least 24.7 ps routed; the worst routed FF hold alone is 10.38,
 5.69 and 10.38 ps, and the hold margin derived from one corner a session is
 still 5 ps. Run 036 ran the new checks on run 035's build, and run 037 ran
 them in a whole `make signoff`, with the same figures: every own check passed
-there but the correlation row of each level (34 of 35, 26 of 27, 23 of 24). No locked limit misstates the specification,
-and no pending row starts with `tool:`. The known limitations, each with its
+there but the correlation row of each level (34 of 35, 26 of 27, 23 of 24).
+No locked limit misstates the specification, and no pending row starts with
+`tool:`. The known limitations, each with its
 figure and run, are listed in the specification, section Known limitations.
 
 ## Building and testing
