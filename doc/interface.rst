@@ -261,8 +261,9 @@ A report with a wrong header field, a ``tkeep`` other than 0xFF on any beat, a
 ``tlast`` before its last beat, or no ``tlast`` on its last beat is dropped. A
 dropped report ends at its ``tlast``, so beats are discarded up to and including
 the next ``tlast``. It counts once in REPORTS_DROPPED and raises the error
-interrupt. A complete report counts in REPORTS_OK and queues an ingest job for
-its slot.
+interrupt. The count is made when the core reads the first beat that breaks a
+rule (for a missing ``tlast``, the report's last beat). A complete report counts
+in REPORTS_OK and queues an ingest job for its slot.
 
 The feedback port accepts beats whenever the 16-beat FIFO has room. The core reads
 a report's header only once a corner-turn buffer is free, so a MAC that sends
@@ -299,7 +300,8 @@ Registers
 ---------
 
 Addresses are byte addresses. Reads of an undefined address return zero, and
-writes to it or to a read-only register are ignored; both answer OKAY.
+writes to it or to a read-only register are ignored; both answer OKAY. Bits
+outside the listed fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +415,7 @@ CTRL is written, not one cycle later.
      - Number of events in
    * - 0
      - DONE
-     - a replay job has ended
+     - the last beat of a replay job (``pc_axis_tlast``) has been taken
      - REPLAYS_DONE
    * - 1
      - ERROR
@@ -504,7 +506,8 @@ handshake, section Minimum reset lengths.
 ``mac_rst_n`` alone resets the FIFO's write side. The FIFO's read side follows
 through a request and acknowledge handshake with the write side frozen; the
 handshake also aborts the unpacker, the decoder, the aligner and a partly written
-corner-turn buffer. ``fb_axis_tready`` stays low until the handshake has
+corner-turn buffer. ``fb_axis_tready`` goes low after the second mac_clk edge
+that samples ``mac_rst_n`` low, and stays low until the handshake has
 completed, at most 16 mac_clk cycles after the reset ends. A report cut by the
 reset after its header was read counts in REPORTS_DROPPED; a report whose
 header had not been read from the FIFO is discarded without a count.

@@ -65,7 +65,8 @@ The read side raises its acknowledge in the core cycle after it sees the request
 and in the same cycle clears its pointer and drops ``beat_valid``. It holds the
 read side (``fifo_resetting``) while it sees the request and for one more cycle
 after it drops the acknowledge. ``fb_axis_tready`` is low in every state but OPEN
-and while ``mac_rst_n`` is low.
+and while the write side's reset (``mac_rst_n`` after its two-register pipeline) is
+low.
 
 Three rules keep the pointers from jumping under the side that uses them:
 
