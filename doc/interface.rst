@@ -360,12 +360,21 @@ outside the listed fields read 0, and writes to them are ignored.
 The four counters count events since the last register reset and wrap from
 65,535 to 0.
 
-The port handles one write and one read at a time. A write is accepted when
-``axil_awvalid`` and ``axil_wvalid`` are both high, in one cycle for both channels,
-and answered on B in the reg_clk cycle after the one in which it is accepted. A
-read is answered on R in the reg_clk cycle after it is accepted. No write is accepted while the core is in reset (STATUS.CORE_RESET);
-reads are. A write accepted at the reg_clk edge at which the core enters reset
-is answered OKAY and has no effect on the core.
+The port handles one write and one read at a time. The write address and write
+data channels are independent: each transfers at the reg_clk edge at which its
+own VALID and READY are both high, and AW may come before W, after it or in the
+same cycle. The port keeps the channel that transfers first and holds its READY
+low. The write is accepted at the reg_clk edge at which the second channel
+transfers, or both together, and answered on B in the reg_clk cycle after that
+edge. Both READY signals are low from then until the B handshake. A read is
+answered on R in the reg_clk cycle after it is accepted.
+
+No write is accepted while the core is in reset (STATUS.CORE_RESET), because
+both READY signals are low then; reads are. A channel that transferred before
+the core entered reset is kept, and the write is accepted when the other
+channel transfers after the reset. A register reset discards a channel that
+transferred alone. A write accepted at the reg_clk edge at which the core
+enters reset is answered OKAY and has no effect on the core.
 
 Jobs and their order
 --------------------
@@ -509,16 +518,18 @@ handshake also aborts the unpacker, the decoder, the aligner and a partly writte
 corner-turn buffer. ``fb_axis_tready`` goes low after the second mac_clk edge
 that samples ``mac_rst_n`` low, and stays low until the handshake has
 completed, at most 16 mac_clk cycles after the reset ends. A report cut by the
-reset after its header was read counts in REPORTS_DROPPED; a report whose
-header had not been read from the FIFO is discarded without a count.
+reset after its header was read counts in REPORTS_DROPPED, unless it had
+already been counted as dropped. A report whose header had not been read from
+the FIFO is discarded without a count.
 
 ``core_rst_n`` alone clears the core's jobs, the queue, the slot valid bits, the
 front end and the precoder stream, and leaves the FIFO and its contents intact, so
 the MAC port keeps accepting beats until the FIFO is full (up to 17 beats: 16 in
-the FIFO and one held in the read register). If the reset fell
-inside a report (a beat without ``tlast`` had been read from the FIFO), the
-unpacker drops beats up to and including the next ``tlast`` and counts a dropped
-report; otherwise the next report is processed normally.
+the FIFO and one held in the read register). If the reset fell inside a report
+(a beat without ``tlast`` had been read from the FIFO), the unpacker drops beats
+up to and including the next ``tlast`` and counts a dropped report, unless that
+report had already been counted as dropped. Otherwise the next report is
+processed normally.
 ``pc_axis_tvalid`` and ``pc_axis_tlast`` are low from the second core_clk edge
 after ``core_rst_n`` is sampled low.
 
@@ -563,4 +574,7 @@ only until the next reg_clk edge, as the other events do, so the minimum reset
 lengths above cover it.
 
 At power-up all three resets are asserted together, with both clocks running and
-``reg_clk_en`` toggling.
+``reg_clk_en`` toggling. When a MAC reset meets a core reset, as at power-up,
+the unpacker stays in reset until the FIFO handshake of that MAC reset has
+completed, so the core reads no beat and counts no report before the FIFO is
+cleared. The unpacker leaves reset before that handshake ends.

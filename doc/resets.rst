@@ -61,6 +61,9 @@ crossing through ``bfr_sync``.
      - 0
      - waits for the acknowledge to fall, returns to REDO on a new reset
 
+The codes 011, 110 and 111 are unused and lead to REDO. The last two raise
+the request, so they also clear the write pointer as they leave.
+
 The read side raises its acknowledge in the core cycle after it sees the request,
 and in the same cycle clears its pointer and drops ``beat_valid``. It holds the
 read side (``fifo_resetting``) while it sees the request and for one more cycle
@@ -79,8 +82,16 @@ Three rules keep the pointers from jumping under the side that uses them:
 - The request is raised only when the previous acknowledge is low (state REDO),
   so a stale acknowledge is never taken for a new one.
 
-A core reset does not touch the FIFO, its pointers, the handshake or
-``in_report``. ``in_report`` is cleared only while ``fifo_resetting`` is high.
+A core reset does not touch the FIFO, its pointers, the handshake,
+``in_report`` or ``report_counted``. ``report_counted`` tells that the open
+report has been counted as dropped. It is set one core cycle after the unpacker
+counts the drop, from the same event that the register side's event register
+takes, so a drop that a core reset keeps from the counters is not marked. It is
+cleared when the report's ``tlast`` is read. Both registers are also cleared
+while ``fifo_resetting`` is high. After a core reset the unpacker starts in
+RESUME, which counts a dropped report only when ``in_report`` is set and
+``report_counted`` is not, and discards the rest of an open report in either
+case.
 
 The FIFO array is written on mac_clk and read into the output register on core_clk.
 An entry is written at least one mac_clk cycle before the write pointer that
@@ -158,10 +169,12 @@ Minimum reset lengths
 ---------------------
 
 Each reset must be applied for at least one edge of its own clock to every register
-behind it. The pipelines keep the length of the port pulse, so one cycle would
-reach every register of every domain, also from a random power-up state, because
-the handshake runs on state registers and not on the length of the reset. The
-specified minimum lengths are longer and cover the following. They are counted
+behind it. The pipelines keep the length of the port pulse, so one cycle reaches
+every register that a reset clears. The FIFO's read side, its write pointer,
+``in_report`` and ``report_counted`` have no reset and are cleared by the
+handshake, which runs on state registers and not on the length of the reset.
+Power-up, below, covers the random state that they start from. The specified
+minimum lengths are longer than one cycle and cover the following. They are counted
 in cycles of the reset's own clock, and reg_clk is half of core_clk at every
 level, so the lengths in cycles are the same at the three levels and only the
 times differ. The lengths in nanoseconds at each level's clocks are given in
@@ -191,6 +204,56 @@ the interface, section Resets.
 
 ``reg_clk_en`` must keep its pattern through every reset, and core_clk must run
 during ``mac_rst_n`` because the read side of the handshake runs on it.
+
+Power-up
+--------
+
+At power-up the three resets are asserted together at their minimum lengths,
+and every register starts at a random value. The core can leave reset after
+about six core cycles, while the FIFO handshake ends up to 14 mac_clk cycles
+after ``mac_rst_n`` (section Handshake duration). Until then the read side can
+hold random pointers and ``in_report`` a random value, and an unpacker left
+free would pop words between the pointers and count each as a dropped report.
+
+The reset controller therefore takes the write side's first reset register
+(``mac_rst_stage1_n``) into the core domain through ``bfr_sync`` and sets
+``fifo_unsettled`` at a core edge at which it sees the MAC reset while
+``core_in_reset`` is high. ``fifo_unsettled`` holds the unpacker in reset. It
+is cleared at a core edge at which ``fifo_resetting`` is high and the MAC reset
+is seen released, which is during the hold of the handshake that the MAC reset
+started, after the read pointer, ``in_report`` and ``report_counted`` have been
+cleared and the write pointer has been cleared in HELD. A core reset alone, or
+a MAC reset alone, does not set it. The unpacker leaves every core reset one
+core cycle after the rest of the core (``core_rst_late_n``), which gives the
+synchronizer the time it needs at the minimum lengths.
+
+The set is in time at the minimum lengths. Count core edges from e1, the
+first that samples ``core_rst_n`` low, with C the core_clk period, M the
+mac_clk period and d the bound of the crossing, at most C. Both ports fall
+before e1. The first mac_clk edge takes the MAC reset into
+``mac_rst_stage1_n`` by M, the crossing delivers it by M + d, and the
+synchronizer shows it three core edges later at the latest (the next edge,
+one edge lost to metastability and the second stage). With M = 2C and d = C at
+``bfr-fast`` that is after e6, and earlier at ``bfr``, where M is 1.75C.
+``core_in_reset`` is high after e1 to e6, so ``fifo_unsettled`` is set by e7.
+``core_rst_n`` is low after e2 to e5 and ``core_rst_late_n`` after e3 to e6,
+so the unpacker is in reset from e2 and stays there from e7 on. The last step
+has no spare edge at ``bfr-fast`` with every delay at its bound.
+
+A hold that the random state itself starts must not clear ``fifo_unsettled``
+with the pointers still random:
+
+- A random synchronizer value shows a request for at most two core cycles after
+  power-up, and its hold ends by the fourth core edge, before the
+  released MAC reset can be seen, at least 4M after e1.
+- The unused codes 110 and 111, and HELD, clear the write pointer themselves,
+  and the read side clears its own pointer in the hold, so the pointers agree
+  when such a hold ends.
+- A hold from REQUEST leads to HELD, which clears the write pointer.
+
+After ``fifo_unsettled`` is cleared the unpacker starts in RESUME, finds
+``in_report`` cleared and waits for a header. The handshake of the MAC reset
+then runs to its end as for a MAC reset alone.
 
 Writes at the start of a core reset
 -----------------------------------

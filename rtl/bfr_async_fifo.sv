@@ -95,8 +95,9 @@ module bfr_async_fifo #(
   end
 
   // the pointer is cleared on entry to HELD, one cycle before the request can drop,
-  // so the read side sees the cleared pointer before it sees the request fall.
-  assign wr_clear = (wr_state == REQUEST && ack_at_wr) || wr_state == HELD;
+  // so the read side sees the cleared pointer before it sees the request fall. The unused
+  // states also raise the request, so they clear it as they leave for REDO.
+  assign wr_clear = (wr_state == REQUEST && ack_at_wr) || wr_state == HELD || wr_state[2:1] == 2'b11;
 
   always_comb begin
     if (wr_clear) begin

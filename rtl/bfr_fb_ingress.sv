@@ -15,6 +15,8 @@ module bfr_fb_ingress (
   output logic [7:0]  beat_keep,
   output logic        beat_last,
   output logic        in_report,
+  output logic        report_counted,
+  input  logic        report_dropped,
   output logic        fifo_resetting,
 
   input  logic        test_en
@@ -36,12 +38,22 @@ module bfr_fb_ingress (
     .test_en     (test_en)
   );
 
-  // report open at the read side
+  // report open at the read side, and whether its drop has been counted
+  // report_dropped is the count as the register side takes it, one cycle after the unpacker decides,
+  // so a drop that a core reset keeps from the counters is not marked as counted.
   always_ff @(posedge core_clk) begin
     if (fifo_resetting) begin
-      in_report <= 1'b0;
-    end else if (beat_valid && beat_ready) begin
-      in_report <= !beat_last;
+      in_report      <= 1'b0;
+      report_counted <= 1'b0;
+    end else begin
+      if (beat_valid && beat_ready) begin
+        in_report <= !beat_last;
+      end
+      if (beat_valid && beat_ready && beat_last) begin
+        report_counted <= 1'b0;
+      end else if (report_dropped && in_report) begin
+        report_counted <= 1'b1;
+      end
     end
   end
 

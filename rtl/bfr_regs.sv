@@ -103,29 +103,61 @@ module bfr_regs #(
     $past(ev_profile_stored & core_rst_n & pending_profile_stored & ~reg_edge) !== 1'b1);
 
   // write channel
-  logic       write_ready;
+  // AW and W transfer on their own handshakes, in either order or together. The first to arrive is
+  // held and its ready dropped, and the write takes effect at the edge that takes the second.
+  logic       aw_ready;
+  logic       w_ready;
+  logic       aw_taken;
+  logic       w_taken;
+  logic       aw_held;
+  logic       w_held;
+  logic       aw_held_next;
+  logic       w_held_next;
+  logic [5:0] aw_index_held;
+  logic [5:0] w_data_held;
   logic       write_accept;
   logic [5:0] write_index;
+  logic [5:0] write_data;
   logic       replay_write;
   logic       replay_refused;
   logic       bvalid_next;
 
-  assign axil_awready   = write_ready;
-  assign axil_wready    = write_ready;
-  assign write_accept   = axil_awvalid && axil_wvalid && write_ready;
-  assign write_index    = axil_awaddr[7:2];
+  assign axil_awready   = aw_ready;
+  assign axil_wready    = w_ready;
+  assign aw_taken       = axil_awvalid && aw_ready;
+  assign w_taken        = axil_wvalid && w_ready;
+  assign write_accept   = (aw_held || aw_taken) && (w_held || w_taken);
+  assign write_index    = aw_held ? aw_index_held : axil_awaddr[7:2];
+  assign write_data     = w_held ? w_data_held : axil_wdata[5:0];
   assign replay_write   = write_accept && write_index == ADDR_REPLAY;
   assign replay_refused = replay_write && replay_queue_full;
   assign bvalid_next    = write_accept || (axil_bvalid && !axil_bready);
+  assign aw_held_next   = (aw_held || aw_taken) && !write_accept;
+  assign w_held_next    = (w_held || w_taken) && !write_accept;
 
   // core_in_reset is a core_clk register, timed to reg_clk as a synchronous path
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      write_ready <= 1'b0;
+      aw_ready    <= 1'b0;
+      w_ready     <= 1'b0;
+      aw_held     <= 1'b0;
+      w_held      <= 1'b0;
       axil_bvalid <= 1'b0;
     end else begin
-      write_ready <= !bvalid_next && !core_in_reset;
+      aw_held     <= aw_held_next;
+      w_held      <= w_held_next;
+      aw_ready    <= !bvalid_next && !core_in_reset && !aw_held_next;
+      w_ready     <= !bvalid_next && !core_in_reset && !w_held_next;
       axil_bvalid <= bvalid_next;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (aw_taken) begin
+      aw_index_held <= axil_awaddr[7:2];
+    end
+    if (w_taken) begin
+      w_data_held <= axil_wdata[5:0];
     end
   end
 
@@ -152,7 +184,7 @@ module bfr_regs #(
 
   always_ff @(posedge reg_clk) begin
     if (replay_write) begin
-      replay_cmd_slot <= axil_wdata[1:0];
+      replay_cmd_slot <= write_data[1:0];
     end
   end
 
@@ -176,7 +208,7 @@ module bfr_regs #(
   always_comb begin
     ctrl_next = ctrl;
     if (write_accept && write_index == ADDR_CTRL) begin
-      ctrl_next = axil_wdata[3:0];
+      ctrl_next = write_data[3:0];
     end
   end
 
@@ -196,7 +228,7 @@ module bfr_regs #(
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         if (write_accept && write_index == ADDR_WINDOW_START0 + 6'(slot)) begin
-          window_start[6*slot +: 6] <= axil_wdata[5:0];
+          window_start[6*slot +: 6] <= write_data;
         end
       end
     end
@@ -235,9 +267,9 @@ module bfr_regs #(
   assign irq_clear_write = write_accept && write_index == ADDR_IRQ_STATUS;
 
   always_comb begin
-    irq_done_next   = irq_done && !(irq_clear_write && axil_wdata[0]);
-    irq_error_next  = irq_error && !(irq_clear_write && axil_wdata[1]);
-    irq_report_next = irq_report && !(irq_clear_write && axil_wdata[2]);
+    irq_done_next   = irq_done && !(irq_clear_write && write_data[0]);
+    irq_error_next  = irq_error && !(irq_clear_write && write_data[1]);
+    irq_report_next = irq_report && !(irq_clear_write && write_data[2]);
     if (pending_replay_done != 2'd0) begin
       irq_done_next = 1'b1;
     end

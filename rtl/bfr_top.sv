@@ -51,6 +51,7 @@ module bfr_top #(
   logic reg_rst_q_n;
   logic mac_rst_q_n;
   logic fe_rst_n;
+  logic unpack_rst_n;
   logic core_in_reset;
   logic reg_edge;
   logic test_en;
@@ -71,6 +72,7 @@ module bfr_top #(
     .reg_rst_n     (reg_rst_q_n),
     .mac_rst_n     (mac_rst_q_n),
     .fe_rst_n      (fe_rst_n),
+    .unpack_rst_n  (unpack_rst_n),
     .core_in_reset (core_in_reset),
     .reg_edge      (reg_edge),
     .test_en       (test_en)
@@ -141,6 +143,7 @@ module bfr_top #(
   logic [7:0]  beat_keep;
   logic        beat_last;
   logic        in_report;
+  logic        report_counted;
 
   bfr_fb_ingress u_fb_ingress (
     .mac_clk       (mac_clk),
@@ -157,6 +160,8 @@ module bfr_top #(
     .beat_keep     (beat_keep),
     .beat_last     (beat_last),
     .in_report     (in_report),
+    .report_counted(report_counted),
+    .report_dropped(ev_report_dropped & core_rst_q_n),
     .fifo_resetting(fifo_resetting),
     .test_en       (test_en)
   );
@@ -174,13 +179,14 @@ module bfr_top #(
 
   bfr_unpack u_unpack (
     .clk              (core_clk),
-    .rst_n            (core_rst_q_n),
+    .rst_n            (unpack_rst_n),
     .beat_valid       (beat_valid),
     .beat_ready       (beat_ready),
     .beat_data        (beat_data),
     .beat_keep        (beat_keep),
     .beat_last        (beat_last),
     .in_report        (in_report),
+    .report_counted   (report_counted),
     .fifo_resetting   (fifo_resetting),
     .ct_free          (ct_free),
     .ct_report_done   (ct_report_done),

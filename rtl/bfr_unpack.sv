@@ -8,6 +8,7 @@ module bfr_unpack (
   input  logic [7:0]   beat_keep,
   input  logic         beat_last,
   input  logic         in_report,
+  input  logic         report_counted,
   input  logic         fifo_resetting,
 
   input  logic         ct_free,
@@ -137,13 +138,13 @@ module bfr_unpack (
         // the FIFO reset also resets everything downstream, so no abort is sent
         state             <= IDLE;
         tone_valid        <= 1'b0;
-        ev_report_dropped <= state == DATA || (state == WAIT && !ct_report_done) || (state == RESUME && in_report);
+        ev_report_dropped <= state == DATA || (state == WAIT && !ct_report_done) || (state == RESUME && in_report && !report_counted);
         ev_report_ok      <= state == WAIT && ct_report_done;
       end else begin
         case (state)
           RESUME: begin
-            // a core reset inside a report drops the rest of it
-            ev_report_dropped <= in_report;
+            // a core reset inside a report drops the rest of it, counted once
+            ev_report_dropped <= in_report && !report_counted;
             state             <= in_report ? SKIP : IDLE;
           end
           IDLE: begin

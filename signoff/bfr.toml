@@ -27,6 +27,21 @@ top = "bfr_report_delay_tb"
 files = ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x64.sv", "tb_extra/bfr_report_delay_tb.sv"]
 plusargs = ["+reg_phase=0", "+reg_phase=1"]
 
+[[extra_bench]]
+top = "bfr_axil_order_tb"
+files = ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x64.sv", "tb_extra/bfr_axil_order_tb.sv"]
+plusargs = ["+order=aw_first", "+order=w_first", "+order=together", "+order=aw_first +gap=1 +reg_phase=1", "+order=w_first +gap=1 +reg_phase=1", "+order=together +reg_phase=1"]
+
+[[extra_bench]]
+top = "bfr_discard_reset_tb"
+files = ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x64.sv", "tb_extra/bfr_discard_reset_tb.sv"]
+plusargs = ["+case=keep", "+case=header", "+case=twice", "+case=keep +reg_phase=1 +mac_start_ns=2.9", "+case=header +reg_phase=1 +mac_start_ns=3.1", "+case=twice +reg_phase=1 +mac_start_ns=2.6"]
+
+[[extra_bench]]
+top = "bfr_powerup_tb"
+files = ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x64.sv", "tb_extra/bfr_powerup_tb.sv"]
+plusargs = ["+verilator+rand+reset+2 +verilator+seed+6 +mac_phase_ps=195", "+verilator+rand+reset+2 +verilator+seed+24 +mac_phase_ps=0", "+verilator+rand+reset+2 +verilator+seed+26 +mac_phase_ps=488", "+verilator+rand+reset+2 +verilator+seed+31 +mac_phase_ps=1074", "+verilator+rand+reset+2 +verilator+seed+34 +mac_phase_ps=878", "+verilator+rand+reset+2 +verilator+seed+41 +mac_phase_ps=390", "+verilator+rand+reset+2 +verilator+seed+46 +mac_phase_ps=1367", "+verilator+rand+reset+2 +verilator+seed+53 +mac_phase_ps=585 +reg_phase=1", "+verilator+rand+reset+2 +verilator+seed+63 +mac_phase_ps=1171 +reg_phase=1", "+verilator+rand+reset+2 +verilator+seed+79 +mac_phase_ps=292 +reg_phase=1", "+verilator+rand+reset+2 +verilator+seed+3 +mac_phase_ps=0 +reg_phase=1", "+verilator+rand+reset+2 +verilator+seed+35 +mac_phase_ps=1269 +reg_phase=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -35,8 +50,8 @@ reason = "scan chains are stitched after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fb_ingress.u_fifo.rd_ack", "u_fb_ingress.u_fifo.rd_gray", "u_fb_ingress.u_fifo.wr_gray", "u_fb_ingress.u_fifo.wr_state[2]"]
-reason = "Gray pointers of the feedback FIFO and the request and acknowledge of its reset handshake, each through a two-stage synchronizer"
+from = ["u_fb_ingress.u_fifo.rd_ack", "u_fb_ingress.u_fifo.rd_gray", "u_fb_ingress.u_fifo.wr_gray", "u_fb_ingress.u_fifo.wr_state[2]", "u_reset_ctrl.mac_rst_stage1_n"]
+reason = "Gray pointers of the feedback FIFO, the request and acknowledge of its reset handshake, and the MAC reset into the core domain, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
