@@ -235,12 +235,11 @@ for {set round 0} {$round < 4} {incr round} {
 # edge. With the buffer part of the way along, the root net's own wire carries the first stretch;
 # on a routed bfr-tri the top corner-turn bank's pin then timed up to 4 ps earlier. Each buffer takes
 # the place along the line to its gate that gives its macro pin the earliest arrival.
-foreach entry $hung {
-  lassign $entry macro buffer registers x y
-  lassign [$buffer getLocation] tap_x tap_y
+proc place_along {entry fractions} {
+  lassign $entry macro buffer registers x y tap_x tap_y
   set pin [sta_pin [$macro findITerm clk]]
-  set best [list [clock_arrival $pin] $tap_x $tap_y]
-  foreach fraction {0.2 0.35 0.5} {
+  set best [list [clock_arrival $pin] {*}[$buffer getLocation]]
+  foreach fraction $fractions {
     $buffer setLocation [expr {round($tap_x + $fraction * ($x - $tap_x))}] [expr {round($tap_y + $fraction * ($y - $tap_y))}]
     estimate_parasitics -placement
     set arrival [clock_arrival $pin]
@@ -250,6 +249,38 @@ foreach entry $hung {
   }
   $buffer setLocation [lindex $best 1] [lindex $best 2]
   estimate_parasitics -placement
+}
+
+proc short_macros {hung} {
+  set short {}
+  foreach entry $hung {
+    lassign $entry macro buffer registers
+    if {[earliest_arrival $registers] - [clock_arrival [sta_pin [$macro findITerm clk]]] < $::env(BFR_MACRO_CLOCK_LEAD_MIN)} {
+      lappend short [$macro getName]
+    }
+  }
+  return $short
+}
+
+set placed {}
+foreach entry $hung {
+  lappend placed [list {*}$entry {*}[[lindex $entry 1] getLocation]]
+}
+foreach entry $placed {
+  place_along $entry {0.2 0.35 0.5}
+}
+
+# Each buffer moved along its line loads the root net for the others, so while a macro is short of
+# its lead every buffer goes through its line again, the far half included, up to three times.
+for {set pass 1} {$pass < 4} {incr pass} {
+  set short [short_macros $hung]
+  if {![llength $short]} {
+    break
+  }
+  puts "post_cts: short of the lead before pass $pass: $short"
+  foreach entry $placed {
+    place_along $entry {0.0 0.2 0.35 0.5 0.65 0.8}
+  }
 }
 
 global_connect
