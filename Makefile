@@ -306,7 +306,7 @@ OWN_CHECKS_bfr = four-state unit-equiv report-delay report-delay-late report-del
   store-single-bad pin-order-bad spares-register-bad base-digest-bad macro-access-bad corner-hold-bad
 OWN_CHECKS_bfr-tri = pin-order-bad base-digest-bad
 OWN_CHECKS_bfr-fast = pin-order-bad base-digest-bad abstract-footprint abstract-footprint-bad power-period-bad
-OWN_CHECKS ?= check-floorplan pin-order check-scan scan-shift rc-fit correlation utilization margins-all slvt-routed check-views check-views-liberty-mixed \
+OWN_CHECKS ?= check-floorplan pin-order check-scan scan-shift rc-fit correlation correlation-capacitance utilization margins-all slvt-routed check-views check-views-liberty-mixed \
   clock-report hold-buffers hold-margin corner-hold standby-leakage crosstalk-check spares-check macro-access-check base-digest-check \
   power-summary power-summary-bad $(OWN_CHECKS_$(LEVEL))
 OWN_OPEN_ITEMS ?= signoff/pending
@@ -407,7 +407,7 @@ FITTED_RC = $(OWN_DIR)/rc_fit/layer_rc.tcl
 # global route into the routed design, the same margin as the stage check
 ROUTE_MARGIN_PS = $(GLOBAL_ROUTE_MARGIN_PS)
 
-.PHONY: own-verdict four-state scan-shift rc-fit correlation utilization
+.PHONY: own-verdict four-state scan-shift rc-fit correlation-tables correlation correlation-capacitance utilization
 
 include tools/own_checks.mk
 
@@ -477,6 +477,7 @@ rc-fit: $(FINAL_DEF)
 
 CORRELATION_DIR = $(OWN_DIR)/correlation
 CORRELATION_REPORT ?= $(LEVEL_RUNS)/correlation.txt
+CORRELATION_CAPACITANCE_REPORT ?= $(LEVEL_RUNS)/correlation_capacitance.txt
 CORRELATION_SPEF ?= $(RC_FIT_DIR)/routed.spef
 
 # the estimates use the RC just fitted to the same routed design, and the capacitance error is split
@@ -484,8 +485,8 @@ CORRELATION_SPEF ?= $(RC_FIT_DIR)/routed.spef
 CORRELATION_TABLE ?= $(LEVEL_RUNS)/correlation_table.txt
 CORRELATION_ATTEMPTS ?= $(LEVEL_RUNS)/correlation_attempts.txt
 
-correlation: rc-fit
-	rm -f $(CORRELATION_REPORT)
+correlation-tables: rc-fit
+	rm -rf $(CORRELATION_DIR)
 	mkdir -p $(CORRELATION_DIR)
 	BFR_ODB=$(GROUTED_ODB) BFR_SDC=$(FLOW_SDC) BFR_LAYER_RC=$(FITTED_RC) \
 	  BFR_NETS_OUT=$(CORRELATION_DIR)/estimated_nets.tsv BFR_SLACK_OUT=$(CORRELATION_DIR)/estimated_slack.tsv \
@@ -505,7 +506,17 @@ correlation: rc-fit
 	  $(ORFS_RESULTS)/route.guide $(FITTED_RC) $(CORRELATION_DIR)/forecast_nets.tsv $(CORRELATION_ATTEMPTS)
 	tclsh checks/stage_margin.tcl $(CORRELATION_DIR)/estimated_slack.tsv $(CORRELATION_DIR)/extracted_slack.tsv $(ROUTE_MARGIN_PS) \
 	  > $(CORRELATION_DIR)/margin.txt; echo $$? >> $(CORRELATION_DIR)/margin.txt
-	python3 checks/correlation/compare.py $(CORRELATION_DIR) $(CORRELATION_REPORT)
+	sha256sum $(FINAL_DEF) > $(CORRELATION_DIR)/final_def.sha256
+
+# the slack agreement, the estimates' coverage and the stage margin, then the capacitance share alone
+correlation: correlation-tables
+	rm -f $(CORRELATION_REPORT)
+	python3 checks/correlation/compare.py $(CORRELATION_DIR) $(CORRELATION_REPORT) agreement $(FINAL_DEF)
+
+correlation-capacitance:
+	rm -f $(CORRELATION_CAPACITANCE_REPORT)
+	python3 checks/correlation/compare.py $(CORRELATION_DIR) $(CORRELATION_CAPACITANCE_REPORT) capacitance $(FINAL_DEF)
+
 
 # the flow reads the level's fit (flow/layer_rc.tcl, flow/layer_rc_tri.tcl); a new fit replaces it only by this target
 layer-rc: rc-fit

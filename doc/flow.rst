@@ -1138,32 +1138,36 @@ The capacitance that the fit gives is lower than the platform's on every
 layer, most on M4 to M6.
 
 ``make correlation`` estimates each net from global routes with the level's
-fitted RC and compares it with OpenRCX extraction of the routed result:
+fitted RC and compares it with OpenRCX extraction of the routed result. It
+holds the worst 500 endpoint slacks to 30 ps, every net over 20 um to an
+estimate and global route to its stage margin. ``make
+correlation-capacitance`` judges the capacitance share from the same tables,
+after checking that they come from the final DEF judged:
 
 .. list-table::
    :header-rows: 1
 
-   * - Correlation (run 032)
+   * - Correlation (run 038)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - nets over 20 um within 10% of their capacitance (target 95%)
-     - 60.5% of 4,658
-     - 59.4% of 4,639
-     - 61.8% of 4,994
+     - 57.9% of 4,499
+     - 59.7% of 4,460
+     - 63.7% of 4,926
    * - worst 500 endpoint slacks within 30 ps, estimate less extraction
-     - 500 of 500, -7.7 to +4.4 ps
-     - 500 of 500, -2.8 to +23.2 ps
-     - 500 of 500, -6.5 to +5.8 ps
+     - 500 of 500, -11.7 to +11.3 ps
+     - 500 of 500, -8.0 to +14.3 ps
+     - 500 of 500, -6.8 to +6.0 ps
 
-The capacitance part of the specification's target is missed at every level
-and stands as an open item (``correlation``, ``fast-correlation``,
-``tri-correlation``). Even routed lengths with the routed density of each net
-reach only 71.1%, 69.7% and 64.5% (``correlation_attempts.txt`` of each
+The capacitance share is missed at every level and stands as an open item
+(``correlation-capacitance``, ``fast-correlation-capacitance``,
+``tri-correlation-capacitance``). Even routed lengths with the routed density
+of each net reach only 64.7%, 67.1% and 67.3% (``correlation_attempts.txt`` of each
 level), so the rest is the exact shape of the neighbours, which no estimate
 before detailed routing has.
 
-The best estimates tried reach 71.6%, 70.0% and 68.1% (attempt 3 of the same
+The best estimates tried reach 66.9%, 69.1% and 68.0% (attempt 3 of the same
 reports). They scale the flow's estimate of each net by a factor fitted to
 extraction, from the global-route usage of the gcells that the net crosses,
 its pins and via stacks per micron, and its share of M2 and M3. The flow does

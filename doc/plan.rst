@@ -1219,8 +1219,9 @@ those of runs 032 and 033.
        500 endpoint slacks within 30 ps, with ``bfr``'s RC fit
      - the same, with ``bfr``'s RC fit
      - the same, with its own RC fit
-     - ``correlation`` (open items ``correlation``, ``fast-correlation``,
-       ``tri-correlation``)
+     - ``correlation`` for the slacks, ``correlation-capacitance`` for the
+       capacitance share (open items ``correlation-capacitance``,
+       ``fast-correlation-capacitance``, ``tri-correlation-capacitance``)
    * - macro accesses, RTL against netlist
      - equal for every macro, within eight power-up cycles a bank
      - the same
@@ -1246,41 +1247,40 @@ at every level and the project's own checks pass.
 Known limitations
 -----------------
 
-No release is signed off. Run 032 (the record run, commit 62e9c5e), run 033
-(a clean checkout of release 1.5, c47d8ee, with the release bars), run 035
-(the same for release 1.5.1, cc06d6b) and run 037 (the same for release
-1.5.2, a536bf5) gave SIGNOFF PASS at every level, runs 033, 035 and 037 with
-31 checks passed at ``bfr``, 31 at ``bfr-fast`` and 30 at ``bfr-tri``. The project's own checks stay open at
-every level on the capacitance part of the correlation target, which three
-rows of ``signoff/pending`` list:
+No release is signed off. The project's own checks stay open at every level
+on one check, ``correlation-capacitance``, the capacitance share of the
+correlation target, which three rows of ``signoff/pending`` list. The other
+part of the target, the worst 500 endpoint slacks within 30 ps, is the own
+check ``correlation``, which must pass at every level, together with an
+estimate for every net over 20 um and the global-route stage margin.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 30 24 32
 
    * - Level
-     - Nets over 20 um within 10% (target 95%)
-     - Worst 500 endpoint slacks within 30 ps
-     - Runs
+     - Nets over 20 um within 10% (target 95%), open
+     - Worst 500 endpoint slacks within 30 ps, ``correlation``
+     - Run
    * - ``bfr``
-     - 60.5% of 4,658
-     - 500 of 500
-     - runs 026 and 027, again in runs 032 and 033
+     - 57.9% of 4,499
+     - 500 of 500, -11.7 to +11.3 ps
+     - 038, release 1.6's layout
    * - ``bfr-fast``
-     - 59.4% of 4,639
-     - 500 of 500
-     - run 031's layout of record, again in runs 032 and 033
+     - 59.7% of 4,460
+     - 500 of 500, -8.0 to +14.3 ps
+     - 038
    * - ``bfr-tri``
-     - 61.8% of 4,994, with its own RC fit
-     - 500 of 500
-     - run 027, again in runs 032 and 033
+     - 63.7% of 4,926, with its own RC fit
+     - 500 of 500, -6.8 to +6.0 ps
+     - 038
 
-The slack part of the target is met at every level. The cause is the shape of
-each net's neighbours, which no estimate before detailed routing has. The best
-of three attempts, a factor for each net from global-route usage, pin access
-and its share of M2 and M3, reached 67.4% on release 1.0's layout, but the
-router's estimator takes one value per layer. Even routed lengths with each
-net's routed density reach only 67.1% (run 013; flow manual, section Wire RC).
+The cause of the capacitance miss is the shape of each net's neighbours, which
+no estimate before detailed routing has. The best of three attempts, a factor
+for each net from global-route usage, pin access and its share of M2 and M3,
+reached 67.4% on release 1.0's layout, but the router's estimator takes one
+value per layer. Even routed lengths with each net's routed density reach
+only 67.1% (run 013; flow manual, section Wire RC).
 
 The timing-model check on an FF model written in one session with the SS and
 FF libraries loaded (``check-views-liberty-mixed``) joined every level's own
