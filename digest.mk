@@ -5,7 +5,7 @@ BASE_DIGEST_bfr-tri = signoff/bfr_tri_base.digest
 BASE_DIGEST_bfr-fast = signoff/bfr_fast_base.digest
 BASE_DIGEST = $(BASE_DIGEST_$(LEVEL))
 # the release whose final database each digest was written from
-BASE_DIGEST_RELEASE = $(if $(filter bfr-fast,$(LEVEL)),1.5,1.4)
+BASE_DIGEST_RELEASE = 1.6
 BASE_DIGEST_ODB ?= $(FINAL_DIR)/bfr_top.odb
 BASE_DIGEST_DIR = $(BUILD)/base_digest
 

@@ -638,7 +638,13 @@ of the technology set-up.
 west of its macro's clock pin and hung by a drive buffer of its own
 (``BFR_MACRO_CLOCK_BUFFER``, BUFx12f) on a trunk net of the register tree, the
 nets from the root down through buffers and ahead of every gate. The buffer
-takes the place on the line to its gate where the macro pin times earliest.
+takes the place on the line to its gate where the macro pin times earliest,
+trying 0.2, 0.35 and 0.5 of the way. Each buffer moved along its line loads
+the root net of the others, so while a macro is short of
+``BFR_MACRO_CLOCK_LEAD_MIN`` after that, every buffer goes through its line
+again with the others in place, from its tap to 0.8 of the way, up to three
+times. Release 1.6's ``bfr-tri`` needed two such passes, from 22.3 to 27.3 ps
+at corner-turn bank 0 (run 038).
 Of the trunk nets whose predicted pin arrival leaves the macro pin
 ``BFR_MACRO_CLOCK_LEAD`` (45 ps) ahead of the earliest of its input registers
 at the fast corner, the latest is taken. The delay from trunk to pin is first
