@@ -55,3 +55,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 037-release-1.5.2-clean-checkout bfr-fast,2026-12-25,a536bf5 (release 1.5.2; clean checkout),make signoff --release (PASS: 31 passed; own checks open on fast-correlation),53.2,0.00,11.6,0 (14 tracks on 14 edges before the extra passes),0,9566
 037-release-1.5.2-clean-checkout bfr,2026-12-25,a536bf5 (release 1.5.2; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation),52.8,0.00,12.4,0 (10 tracks on 10 edges before the extra passes),0,9397
 037-release-1.5.2-clean-checkout bfr-tri,2026-12-25,a536bf5 (release 1.5.2; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation),72.2,0.00,11.1,0 (13 tracks on 13 edges before the extra passes),0,9446
+038-release-1.6-layouts bfr,2026-12-26,fb88b25 with uncommitted configuration (committed in 852a076),make signoff --record (FAIL on rebuilt alone: 29 passed; own checks rc-fit and correlation only),82.4,0.00,11.4,0 (12 tracks on 12 edges before the extra passes),0,9384
+038-release-1.6-layouts bfr-fast,2026-12-26,fb88b25 with uncommitted configuration (committed in 852a076),make signoff --record (FAIL on rebuilt alone: 29 passed; own checks rc-fit and correlation only),59.4,0.00,9.1,0 (17 tracks on 16 edges before the extra passes),0,9587
+038-release-1.6-layouts bfr-tri,2026-12-26,f33a711 with uncommitted configuration (committed in 852a076),make signoff-level --record after the tree stage stopped short of a macro lead (FAIL on rebuilt alone: 28 passed; own checks rc-fit and correlation only),65.8,0.00,10.3,0 (20 tracks on 20 edges before the extra passes),0,9377
