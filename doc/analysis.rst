@@ -10,9 +10,9 @@ precoder stream. This document gives what the routed layouts of record of
 ``bfr``, ``bfr-fast`` and ``bfr-tri`` show for each, their timing with
 crosstalk, their power and their IR drop.
 
-The layouts of record are those of runs 026 (``bfr``, ``bfr-tri``) and 031
-(``bfr-fast``), whose final DEFs runs 032 and 033 rebuilt unchanged. Unless a
-row names another run, the figures are from run 032's sign-off and own checks.
+The layouts of record are those of release 1.6, laid out at all three levels
+in run 038. Unless a row names another run, the figures are from run 038's
+sign-off and own checks.
 Power, IR drop and every figure of a path through an SRAM rest on the SRAMs'
 typical-only Liberty views and, for power and drop, on sign-off's stated SRAM
 current, so they are estimates.
@@ -26,11 +26,13 @@ prefix, and needs the level's final database, DEF and SPEF, which it builds
 first when they are missing. It takes about 11 minutes with its default of two
 threads (``ANALYSIS_CORES``) on one level (run 013). The own checks of every
 level run its timing with crosstalk (``make crosstalk-check``), its standby
-leakage and its macro access check. The path groups of the risks
-(``risks_SS.tsv``), the global-route usage and the timer's power and IR are
-not recorded for the layouts of record, and no pictures of ``bfr``'s and
-``bfr-fast``'s placement, clock tree, usage or drop were drawn from them. The
-last recorded figures, of release 1.0's layout, are in the release history.
+leakage and its macro access check, and the crosstalk timing logs the worst
+slack with neighbours of each risk's path group. The analysis's tables of
+those groups (``risks_SS.tsv``), the global-route usage and the timer's power
+and IR are not recorded for the layouts of record, and no pictures of
+``bfr``'s and ``bfr-fast``'s placement, clock tree, usage or drop were drawn
+from them. The last recorded figures, of release 1.0's layout, are in the
+release history.
 
 Timing is read in the place-and-route tool at SS (0.63 V, 100 C) with the
 functional constraints of the level's ``func`` mode, propagated clocks and the
@@ -48,21 +50,21 @@ differ by a few picoseconds:
      - ``bfr-fast``
      - ``bfr-tri``
    * - setup at SS, ``func``, the analysis
-     - +50.2 ps
-     - +49.6 ps
-     - +67.5 ps
+     - +75.3 ps
+     - +59.1 ps
+     - +60.5 ps
    * - setup, sign-off (every mode and corner)
-     - +52.8 ps
-     - +53.2 ps
-     - +72.2 ps
+     - +82.4 ps
+     - +59.4 ps
+     - +65.8 ps
    * - hold at FF, ``func``, the analysis
-     - +12.2 ps
-     - +11.7 ps
-     - +11.5 ps
-   * - hold, sign-off (every mode and corner)
-     - +12.4 ps
      - +11.6 ps
-     - +11.1 ps
+     - +9.3 ps
+     - +10.8 ps
+   * - hold, sign-off (every mode and corner)
+     - +11.4 ps
+     - +9.1 ps
+     - +10.3 ps
 
 The logic depth of a path is the number of cells between its launching
 register (or input port) and its capturing register, buffers included. A
@@ -78,13 +80,15 @@ sums feed one adder, so the loop holds the column select, the 16-bit adder and
 the write select in one cycle.
 
 At 1.12 GHz the loop lies off the critical path: every endpoint of ``bfr`` and
-``bfr-tri`` keeps +28.4 ps and +35.8 ps of setup at SS with crosstalk. The
+``bfr-tri`` keeps +31.7 ps and +27.7 ps of setup at SS with crosstalk, and the
+loop itself +59.2 ps and +70.4 ps (run 038). The
 netlist synthesized and repaired for 1.12 GHz misses the loop at 781.25 ps by
 60.3 ps with crosstalk, at a depth of 23 cells (``bfr``'s layout timed at the
 faster clocks, run 030), and the phase aligner's column sums miss by up to
 77.8 ps there. ``bfr-fast``'s own synthesis and layout at that period meet
-every endpoint with +18.5 ps or more with crosstalk, the loop included, so the
-loop closes in one core cycle at both clocks.
+every endpoint with +21.0 ps or more with crosstalk, and the loop with +33.9 ps
+at a depth of 19 cells (run 038), so the loop closes in one core cycle at both
+clocks.
 
 Butterfly multipliers
 ---------------------
@@ -95,10 +99,12 @@ products into the ``*product*`` registers, then the sum and rounding behind
 them (``load_result_s5``, ``twiddled_*_s4``).
 
 The multiplier stages hold most of the worst endpoints between stages: the
-worst losses into the routed design end in ``load_product_im_low_s4`` of
-``g_unit[0]`` (``bfr-fast``) and in ``operand_sum_s2`` of ``g_unit[0]``
-(``bfr-tri``), and ``bfr-tri``'s worst ``func`` setup with crosstalk ends in
-``operand_difference_s2[11]`` of ``g_unit[0]`` (run 026). At 781.25 ps the
+worst losses into the routed design end in ``twiddled_im_s4`` of ``g_unit[0]``
+(``bfr``) and in ``product_im_low_s3`` of ``g_unit[1]`` (``bfr-fast``), while
+``bfr-tri``'s ends in the angle decoder (``angle_1[9]``). The worst ``func``
+setup with crosstalk ends in a ``load_product_common`` register at every
+level, of ``g_unit[0]`` in ``bfr`` and of ``g_unit[1]`` in ``bfr-fast`` and
+``bfr-tri`` (run 038). At 781.25 ps the
 1.12 GHz netlist misses by up to 89.0 ps in unit 1 and 84.8 ps in unit 0, on
 the twiddle table into the partial products (run 030). ``bfr-fast`` closes
 them by synthesis and repair at its own clock within the SLVT cap and its
@@ -110,29 +116,31 @@ and tap cells and the macros are left out.
 .. list-table::
    :header-rows: 1
 
-   * - Standard cells (run 032)
+   * - Standard cells (run 038)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - all
-     - 55,548
-     - 56,665
-     - 55,839
+     - 55,217
+     - 57,112
+     - 55,539
    * - LVT
-     - 5,970
-     - 8,603
-     - 5,709
+     - 5,873
+     - 8,790
+     - 5,336
    * - RVT
-     - 45,823
-     - 41,982
-     - 46,294
+     - 45,644
+     - 41,615
+     - 46,355
    * - SLVT
-     - 3,755 (6.8%)
-     - 6,080 (10.7%)
-     - 3,836 (6.9%)
+     - 3,700 (6.7%)
+     - 6,707 (11.7%)
+     - 3,848 (6.9%)
 
-The specification's cap is 28% of instances. The share of the butterfly units
-alone was not measured on these layouts.
+The specification's cap is 28% of instances. The butterfly units have a
+larger share of SLVT cells than the block as a whole: 10.50% and 10.41% of
+the logic instances of units 0 and 1 in ``bfr``, 17.48% and 16.97% in
+``bfr-fast`` and 10.58% and 11.20% in ``bfr-tri`` (run 038).
 
 Corner-turn banks
 -----------------
@@ -146,13 +154,14 @@ derate of the constraints.
 
 Each macro clock pin leads its input registers (layout document, section Clock
 tree), so the input paths pay that lead in setup and the macro inputs hold
-without buffers. The least lead at FF is 40.9 ps in ``bfr``, 55.5 ps in
-``bfr-fast`` and 34.6 ps in ``bfr-tri``, against the target of 30 ps. The SRAM
-inputs take 0, 1 and 68 hold buffers.
+with few buffers. The least lead at FF is 41.4 ps in ``bfr``, 44.3 ps in
+``bfr-fast`` and 36.0 ps in ``bfr-tri``, against the target of 30 ps. The SRAM
+inputs take 1, 1 and 53 hold buffers.
 
 ``bfr-tri``'s floorplan lengthens the paths from the banks to the butterfly
 units, so they were timed at placement at their real lengths
-(``make placed-paths``, run 026):
+(``make placed-paths``, run 026, on release 1.5's layouts; not repeated on
+release 1.6's):
 
 .. list-table::
    :header-rows: 1
@@ -184,10 +193,9 @@ The precoder egress stands on the east edge below the keep-out, facing the
 east pins, and each output leaves through a port buffer beside its pin
 (specification, section Floorplan, at every level). The closest precoder path
 is from ``pc_axis_tready`` into the egress registers, which fans out to about
-112 endpoints. ``bfr``'s worst ``func`` setup with crosstalk ends in the
-egress beat counter (``u_pc_egress.beat_count[12]``, +28.4 ps at SS, run 026),
-and ``bfr-fast``'s worst loss from the tree to global route ends at
-``pc_axis_tdata[25]`` (22.5 ps against a margin of 35 ps). At 781.25 ps the
+112 endpoints. With crosstalk at SS those endpoints keep +57.4 ps in ``bfr``,
++37.7 ps in ``bfr-fast`` and +65.6 ps in ``bfr-tri`` (run 038), and the worst
+setup with crosstalk of each level lies in the butterfly units. At 781.25 ps the
 1.12 GHz netlist misses on 109 endpoints behind ``pc_axis_tready`` by up to
 86.1 ps, with 394 ps left after the 360 ps port budget (run 030), and
 ``bfr-fast``'s layout meets them without a change of the RTL.
@@ -234,16 +242,17 @@ the message ``crosstalk: FAIL``, and the pins are listed in
 ``crosstalk_<mode>_<corner>_unclocked.tsv``. A run that finds other than 12
 macro clock pins fails as well. The spare flip-flops have their clock tied
 low, so that the tree skips them, and are counted apart. At every level all
-13,189 register, 12 macro and 187 gate clock pins are clocked in both modes,
+13,209 register, 12 macro and 187 gate clock pins are clocked in both modes,
 with 61 spare flip-flops counted apart in ``bfr`` and ``bfr-fast`` and 48 in
-``bfr-tri``.
+``bfr-tri`` (run 038).
 
 ``make crosstalk-bad`` runs the shift analysis at SS with the arcs of one
 clock gate disabled, named by ``CROSSTALK_BAD_GATE``
 (``u_transform.u_corner_turn.u_lane_gate.u_icg`` by default), and passes only
-when that run fails on unclocked pins. It failed as it must on ``bfr`` and
-``bfr-tri``, with the 64 read lane registers behind that gate unclocked
-(run 026). It was not run on ``bfr-fast``.
+when that run fails on unclocked pins. It failed as it must on release 1.5's
+layouts of ``bfr`` and ``bfr-tri``, with the 64 read lane registers behind
+that gate unclocked (run 026). It was not run on ``bfr-fast``, nor on release
+1.6's layouts.
 
 ``make crosstalk-check`` holds the summary to the specification's corners.
 With neighbours timed, setup at SS and hold at SS and FF must be at least 0
@@ -263,44 +272,44 @@ TT row in ``func``) and passes only when each of them fails.
 .. list-table::
    :header-rows: 1
 
-   * - With crosstalk (run 032), setup / hold
+   * - With crosstalk (run 038), setup / hold
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - func at SS
-     - +28.4 / +32.9 ps
-     - +18.5 / +31.8 ps
-     - +35.8 / +31.4 ps
+     - +31.7 / +23.7 ps
+     - +21.0 / +23.1 ps
+     - +27.7 / +28.8 ps
    * - func at TT
-     - +176.4 / +19.8 ps
-     - +139.2 / +18.1 ps
-     - +194.9 / +18.0 ps
+     - +193.7 / +17.1 ps
+     - +148.4 / +14.3 ps
+     - +185.3 / +17.7 ps
    * - func at FF
-     - +245.9 / +10.4 ps
-     - +199.9 / +6.9 ps
-     - +257.1 / +10.9 ps
+     - +253.3 / +10.6 ps
+     - +202.3 / +8.1 ps
+     - +249.4 / +10.0 ps
    * - shift at SS
-     - +401.1 / +31.4 ps
-     - +303.6 / +27.8 ps
-     - +402.7 / +31.0 ps
+     - +360.5 / +22.7 ps
+     - +276.1 / +22.2 ps
+     - +382.0 / +28.6 ps
    * - shift at TT
-     - +564.6 / +19.3 ps
-     - +463.6 / +17.0 ps
-     - +561.9 / +17.7 ps
+     - +538.2 / +13.8 ps
+     - +446.8 / +13.8 ps
+     - +550.1 / +17.2 ps
    * - shift at FF
-     - +648.3 / +10.4 ps
-     - +545.0 / +5.7 ps
-     - +644.1 / +9.9 ps
+     - +630.3 / +5.2 ps
+     - +533.6 / +7.8 ps
+     - +638.2 / +8.0 ps
 
 Every level meets setup at SS and hold at SS and FF in both modes. On plain
-tables in ``func`` the three levels keep +50.2, +49.6 and +67.5 ps of setup at
-SS and +12.2, +11.7 and +11.5 ps of hold at FF, so the neighbours take 21.8,
-31.1 and 31.7 ps of setup and 1.8, 4.8 and 0.6 ps of hold. ``bfr-tri``'s
-denser placement and ``bfr-fast``'s faster clock lose the most setup to them.
-The closest hold at FF ends at ``u_regs.window_start[8]`` in ``bfr`` and at
-``u_regs.axil_rvalid`` (``func``) and ``u_regs.irq_report`` (``shift``) in
-``bfr-tri`` (run 026). The endpoints of ``bfr-fast``'s worst paths with
-crosstalk are not recorded.
+tables in ``func`` the three levels keep +75.3, +59.1 and +60.5 ps of setup at
+SS and +11.6, +9.3 and +10.8 ps of hold at FF, so the neighbours take 43.6,
+38.1 and 32.8 ps of setup and 1.0, 1.2 and 0.8 ps of hold. The closest hold
+at FF ends at ``u_phase_align.second_high_3[17]`` (``func``) and
+``u_regs.aw_ready`` (``shift``) in ``bfr``, at
+``g_unit[1].u_unit.operand_b_re_s2[0]`` in both modes in ``bfr-fast``, and at
+``u_angle_decode.u_sincos_rom.sin_value[5]`` (``func``) and ``u_regs.w_ready``
+(``shift``) in ``bfr-tri`` (run 038).
 
 Power
 -----
@@ -318,26 +327,26 @@ sign-off adds for every macro whatever it does. The figures are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Sign-off power at TT on the workload (run 032)
+   * - Sign-off power at TT on the workload (run 038)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - whole block (limit)
-     - 58.795 mW (64)
-     - 62.516 mW (65)
-     - 59.027 mW (64)
+     - 58.805 mW (64)
+     - 62.378 mW (65)
+     - 58.740 mW (64)
    * - macros, the stated SRAM current included
      - 38.691 mW
      - 38.855 mW
-     - 38.691 mW
+     - 38.693 mW
    * - macros' own Liberty power
      - 2.691 mW
      - 2.855 mW
-     - 2.691 mW
+     - 2.693 mW
    * - the rest (standard cells and clock tree)
-     - 20.104 mW
-     - 23.661 mW
-     - 20.336 mW
+     - 20.114 mW
+     - 23.523 mW
+     - 20.047 mW
 
 Each macro's clock passes only the edges of an access, and each read-data
 register is loaded only in the cycle after a read, so the macros' Liberty
@@ -353,22 +362,25 @@ activity, taps, fill and decap included, in the place-and-route tool's timer.
 .. list-table::
    :header-rows: 1
 
-   * - Standby leakage at SS (run 032)
+   * - Standby leakage at SS (run 038)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - standard cells
-     - 0.3160 mW
-     - 0.4405 mW
-     - 0.3235 mW
+     - 0.3136 mW
+     - 0.5046 mW, over the limit
+     - 0.3138 mW
    * - limit
      - 0.33 mW
      - 0.50 mW
      - 0.33 mW
    * - SLVT share
-     - 6.8%
-     - 10.7%
+     - 6.7%
+     - 11.7%
      - 6.9%
+
+``bfr-fast``'s standby leakage misses its 0.50 mW target by 0.0046 mW on this
+layout, and its own check ``standby-leakage`` fails. The miss is open.
 
 An SLVT instance leaks about 46 nW at SS, against 8 nW for LVT and 2 nW for
 RVT (run 013), so the SLVT cells give most of the standard cells' standby
@@ -397,7 +409,7 @@ lane's bank.
    :header-rows: 1
 
    * - Corner-turn bank access cycles per core cycle, summed over the eight
-       banks (run 032)
+       banks (run 032, release 1.5's layouts)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
@@ -415,9 +427,9 @@ lane's bank.
      - 0 of 12
 
 A corner-turn bank takes 512 writes and 512 reads on the workload, and each
-read cycle reads one bank. On ``bfr``'s netlist every corner-turn bank is
-accessed in 1,024 to 1,027 cycles against 1,024 on the RTL, a duty of 0.509%
-(run 026). At 781.25 ps the workload has the same MAC clock and the same
+read cycle reads one bank. On the netlist of release 1.5's ``bfr`` every
+corner-turn bank is accessed in 1,024 to 1,027 cycles against 1,024 on the
+RTL, a duty of 0.509% (run 026). At 781.25 ps the workload has the same MAC clock and the same
 reports, so its accesses fall into more core cycles and the share per core
 cycle is lower. The check exists because a signed index in the bank read
 request once made the netlist read two banks in each read cycle where the RTL
@@ -436,14 +448,14 @@ estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop (run 032)
+   * - Static IR drop (run 038)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - worst rail (limit 3%)
-     - 1.30%
-     - 1.357% (VDD), 1.322% (VSS)
-     - 1.80%
+     - 1.26% (VSS)
+     - 1.32% (VSS)
+     - 1.79% (VDD)
 
 ``bfr-tri``'s cells fall on less free area, so its drop is the highest, as the
 placed analysis had foreseen (specification, section Outline of bfr-tri).
@@ -454,8 +466,9 @@ extraction rules' values). That analysis was not run on the layouts of record.
 Pictures
 --------
 
-The pictures of ``bfr-tri``'s layout of record (run 026) are drawn by
-``make LEVEL=bfr-tri analyses``.
+The pictures below are of ``bfr-tri``'s layout of release 1.5 (run 026),
+drawn by ``make LEVEL=bfr-tri analyses``. They were not drawn again from
+release 1.6's layout.
 
 .. figure:: images/tri_units.png
 
@@ -472,23 +485,22 @@ The pictures of ``bfr-tri``'s layout of record (run 026) are drawn by
 
 The placer puts butterfly unit 1 in the west, below the front end, and part
 of the phase aligner north-east of the corner-turn columns, not in the zones
-of the zone budget (run 026). The routed pictures of the three levels are in
-the layout document.
+of the zone budget (run 026, release 1.5's layout). The routed pictures of
+the three levels are in the layout document.
 
 Limits of these figures
 -----------------------
 
-- The path groups of the four risks, the global-route usage and the timer's
-  power and IR drop are not recorded for the layouts of record, and the
+- The analysis's tables of the four risks' path groups, the global-route
+  usage and the timer's power and IR drop are not recorded for the layouts of record, and the
   analysis pictures of ``bfr`` and ``bfr-fast`` are not drawn from them. The risks are judged here from the worst
   endpoints, the stage losses, the placed paths and the timing of ``bfr``'s
   layout at the faster clocks (run 030).
-- The endpoints of ``bfr-fast``'s worst paths with crosstalk are not recorded,
-  and ``make crosstalk-bad`` was not run on it.
+- ``make crosstalk-bad`` was not run on ``bfr-fast``, nor on release 1.6's
+  layouts, and the macro access counts are those of release 1.5's layouts.
 - Power rests on the workload's activity in a simulation without cell
   delays, so glitches are not counted.
 - The SRAM figures (bank paths, macro power and leakage, IR drop) rest on
   typical-only views and sign-off's stated SRAM current and are estimates.
 - Layouts of the same inputs can differ from one machine to the next
-  (run 011). The figures hold for the layouts of record, whose final DEFs runs
-  032 and 033 rebuilt.
+  (run 011). The figures hold for the layouts of record of run 038.

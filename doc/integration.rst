@@ -17,22 +17,25 @@ each chip takes the levels of its own part below:
      - single-radio, one instance
      - 216.00 x 143.64 um
      - 1.12 GHz
-     - ``22bf8611``, release 1.4's layout
+     - ``b58444e7``
    * - ``bfr-fast``
      - single-radio, one instance, in ``bfr``'s place
      - 216.00 x 143.64 um, ``bfr``'s footprint
      - 1.28 GHz
-     - ``1be76ea2``
+     - ``1ccf553b``
    * - ``bfr-tri``
      - tri-band, three instances of one layout
      - 159.30 x 159.30 um
      - 1.12 GHz
-     - ``fcfac0da``, release 1.4's layout
+     - ``5643ac50``
 
-Runs 032 and 033 rebuilt these three DEFs from source and gave SIGNOFF PASS at
-every level. The project's own correlation checks miss their target at every
-level (specification, section Known limitations), so the blocks go to integration as not signed
-off. Every
+Run 038 laid out these three DEFs, the layouts of release 1.6. Its sign-off of
+each level failed only ``rebuilt``, which compared them with release 1.5.2's
+committed views, since replaced by run 038's own. The project's own check of
+the capacitance part of the correlation target misses at every level
+(specification, section Known limitations), and ``bfr-fast``'s standby leakage
+misses its target (0.5046 against 0.50 mW, run 038), so the blocks go to
+integration as not signed off. Every
 level has the same ports, register map and behaviour (ID version 0x03), which
 the interface document gives. Signal pins lie on M4 (west and east edges) and
 M5 (south edge), supply pins on M8 and M9, and a 30 x 30 um area at the
@@ -91,9 +94,10 @@ committed abstract and models with those that it builds again.
      - sign-off's power and ir checks on the routed design
 
 A timing model written in one session with the SS and FF libraries loaded
-states the slow corner's late clock insertion at FF, 71 to 92 ps over FF's at
-these levels, and it can leave out arcs of the fast libraries (at ``bfr-fast``
-the setup of ``fb_axis_tvalid`` came out 7.23 ps optimistic, run 034). A model
+states the slow corner's late clock insertion at FF, 70 to 91 ps over FF's at
+these levels (run 038), and it can leave out arcs of the fast libraries (at
+release 1.5's ``bfr-fast`` the setup of ``fb_axis_tvalid`` came out 7.23 ps
+optimistic, run 034). A model
 written with the constraints' driving cell on a clock port counts that driver
 into every arc. Either hides hold misses at the top. The models of record are
 written one corner a session without port drivers, and a top that writes its
@@ -144,7 +148,9 @@ The top must do three things:
 
 The timing models carry the register port's arcs on ``core_clk``, against the
 core_clk edge at which reg_clk rises, so the top times the register port with
-two core_clk cycles for setup.
+two core_clk cycles for setup. The master may present the AW and W channels of
+a write in either order or together, and the block holds the first until the
+second arrives (interface, section Registers).
 
 Clock arrival and port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,7 +164,8 @@ register, clocked at the same time. The top therefore balances its tree so
 that its registers on these paths see their clock when the block's registers
 do. Sign-off's clock check holds the registers on port paths within 30 ps of
 their clock's mean arrival at every corner, and it passed at every level in
-runs 032 and 033. The run records do not give the measured skew.
+run 038. The largest departure that it measured was 9.2 ps at ``bfr``, 5.3 ps
+at ``bfr-fast`` and 5.9 ps at ``bfr-tri``, each on core_clk at SS.
 
 The timing models give the mean early and the mean late arrival at the
 registers as the clock tree paths of each clock pin, from the pin at zero
@@ -173,39 +180,37 @@ the two. The top's own driver adds its delay to them.
      - TT
      - FF
    * - ``bfr`` core_clk
-     - 194.01 / 229.92
-     - 146.74 / 172.86
-     - 120.10 / 140.62
+     - 193.78 / 229.37
+     - 146.05 / 171.76
+     - 119.07 / 139.23
    * - ``bfr`` mac_clk
-     - 160.29 / 192.18
-     - 119.86 / 142.99
-     - 96.83 / 114.70
+     - 149.07 / 179.44
+     - 111.54 / 133.35
+     - 90.36 / 107.24
    * - ``bfr-fast`` core_clk
-     - 203.36 / 240.58
-     - 154.20 / 181.43
-     - 126.70 / 148.21
+     - 198.32 / 233.89
+     - 149.95 / 175.76
+     - 122.84 / 143.18
    * - ``bfr-fast`` mac_clk
-     - 152.18 / 181.63
-     - 115.34 / 136.82
-     - 94.16 / 111.04
+     - 154.26 / 184.29
+     - 116.67 / 138.41
+     - 95.03 / 112.11
    * - ``bfr-tri`` core_clk
-     - 189.20 / 227.54
-     - 147.29 / 176.25
-     - 124.17 / 147.76
+     - 185.67 / 221.25
+     - 139.81 / 165.67
+     - 114.42 / 134.75
    * - ``bfr-tri`` mac_clk
-     - 166.24 / 197.63
-     - 126.94 / 149.86
-     - 104.53 / 122.69
+     - 160.95 / 192.27
+     - 124.70 / 148.06
+     - 103.61 / 122.33
 
 The figures are those of the committed models of each level, the views of
-run 026 (``bfr``, ``bfr-tri``) and run 031 (``bfr-fast``), which runs 032 and
-033 built again and sign-off compared with them. Run 034 read only the
-mixed-corner FF models, written from run 032's build in a session with the SS
-and FF libraries loaded. Their early arrivals equal the FF figures of the
-table, and their late arrivals are those of the SS column. reg_clk has no pin
-of its own. Its mean arrival at the register block at FF, through the core_clk
-pin, is 126.36 ps at ``bfr``, 137.67 ps at ``bfr-fast`` and 136.12 ps at
-``bfr-tri`` (run 034).
+run 038. The mixed-corner FF models of run 038's own checks, written in a
+session with the SS and FF libraries loaded, have the early arrivals of the
+FF column and the late arrivals of the SS column. reg_clk has no pin of its
+own. Its mean arrival at the register block at FF, through the core_clk pin,
+is 128.51 ps at ``bfr``, 130.62 ps at ``bfr-fast`` and 125.25 ps at
+``bfr-tri`` (run 038).
 
 Each SRAM macro's clock is gated inside the block and scheduled ahead of the
 registers that drive its inputs, by at least 30 ps at FF (the least leads of
@@ -246,6 +251,9 @@ while the block's side is in reset.
 The lengths and what each covers are derived in "Resets and the feedback FIFO
 handshake", section Minimum reset lengths. Each chip's part gives them in ns
 at its levels' clocks. ``reg_clk_en`` keeps its pattern through every reset.
+When a MAC reset meets a core reset, as at power-up, the unpacker stays in
+reset until the hold of that MAC reset's handshake (same document, section
+Power-up).
 
 Crossings
 ~~~~~~~~~
@@ -267,8 +275,8 @@ southwest end of each edge, in the same order (west 75 pins, south 123, east
 83). ``bfr`` and ``bfr-fast`` keep release 1.1's pins by sign-off's ``frozen``
 check, and ``bfr-tri`` has them at the same offsets on its own outline.
 Positions below are pin centres in um along the edge from the block's
-southwest corner, read from the committed abstracts of release 1.5, which are
-the reference for the exact places. The east edge is at x = 216.00 um in
+southwest corner, read from the committed abstracts of release 1.6 (run 038),
+which are the reference for the exact places. The east edge is at x = 216.00 um in
 ``bfr`` and ``bfr-fast`` and at x = 159.30 um in ``bfr-tri``. Each pin is
 0.024 um wide and 0.084 um deep, on a track of its layer. Budgets are the time
 outside the block, maximum delay, with a minimum of 0. Every port is
@@ -573,11 +581,13 @@ Single-radio chip: bfr and bfr-fast
 The single-radio chip takes ``bfr`` or ``bfr-fast`` in one footprint. Both have
 the same outline, pins, pin order, supply pins and keep-out. Sign-off's
 ``frozen`` check holds both to release 1.1's outline, ports, pins and pin
-order (runs 032 and 033), and ``bfr-fast``'s abstract equals ``bfr``'s in its
-footprint, its 283 pins and their 315 port rectangles (``make LEVEL=bfr-fast
-abstract-footprint``, run 032). The top's floorplan and wiring are therefore
-the same for both. ``bfr`` runs core_clk at 1.12 GHz and ``bfr-fast`` at
-1.28 GHz, and the two differ in their clocks, budgets, power and views.
+order (run 038), and ``bfr-fast``'s committed abstract is byte for byte
+``bfr``'s (the same SHA-256 in both manifests of run 038). ``make
+LEVEL=bfr-fast abstract-footprint``, which compares the footprint, its 283
+pins and their 315 port rectangles, last ran on release 1.5's layouts
+(run 032). The top's floorplan and wiring are therefore the same for both.
+``bfr`` runs core_clk at 1.12 GHz and ``bfr-fast`` at 1.28 GHz, and the two
+differ in their clocks, budgets, power and views.
 
 Views and masks
 ~~~~~~~~~~~~~~~
@@ -594,12 +604,12 @@ Views and masks
      - ``make views``
      - ``build/bfr/views``
      - ``views/``
-     - run 026
+     - run 038
    * - ``bfr-fast``
      - ``make LEVEL=bfr-fast views``
      - ``build/bfr-fast/views``
      - ``views/bfr-fast/``
-     - run 031
+     - run 038
 
 Each level's views come from its own routed design in ``build/<level>/final``,
 which ``make final`` leaves there. ``bfr-fast``'s timing models and SDC files
@@ -608,9 +618,9 @@ summary from the workload run at that period. The LEF of one level does not
 stand in for the other's either, because the footprint check lets their
 obstructions differ.
 
-``bfr`` is release 1.4's layout, rebuilt unchanged, so the masks of release
-1.4's ``bfr`` are those of release 1.5. ``bfr-fast`` is a layout of its own
-from synthesis at 1.28 GHz, with masks of its own, base layers included. The
+Both levels are laid out anew in release 1.6 (run 038), ``bfr`` from
+synthesis at 1.12 GHz and ``bfr-fast`` from its own at 1.28 GHz, each with
+masks of its own, base layers included. The
 base layers of each level are recorded in its committed base-layer digest,
 from which any later metal-only ECO starts (flow manual, section Base-layer
 digests).
@@ -652,7 +662,7 @@ Clocks
      - 10 ns
 
 Every bench run of ``bfr-fast`` drives core_clk at 781.25 ps and mac_clk at
-1,562.5 ps, and its sign-off power names the 0.78125 ns period (run 032).
+1,562.5 ps, and its sign-off power names the 0.78125 ns period (run 038).
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -714,42 +724,41 @@ and seven M8 straps across the core (committed abstracts of both levels).
      - ``bfr``
      - ``bfr-fast``
    * - sign-off power at TT on the workload, estimate (of it the SRAMs)
-     - 58.79 mW (38.69 mW); limit 64 mW
-     - 62.52 mW (38.85 mW); limit 65 mW
+     - 58.81 mW (38.69 mW); limit 64 mW
+     - 62.38 mW (38.85 mW); limit 65 mW
    * - current on VDD and on VSS at TT, estimate
-     - 83.99 mA each
-     - 89.31 mA each
+     - 84.01 mA each
+     - 89.11 mA each
    * - current of one M9 strap at TT, least and most, estimate
-     - VDD 4.53 to 10.09 mA, VSS 5.36 to 10.50 mA
-     - VDD 4.98 to 10.53 mA, VSS 5.88 to 10.93 mA
+     - VDD 4.67 to 10.18 mA, VSS 5.29 to 10.57 mA
+     - VDD 4.47 to 10.65 mA, VSS 5.47 to 11.03 mA
    * - worst static drop on VDD and on VSS at TT, estimate
-     - 1.18% (8.24 mV) and 1.30% (9.09 mV)
-     - 1.36% (9.50 mV) and 1.32% (9.26 mV)
+     - 1.16% (8.10 mV) and 1.26% (8.79 mV)
+     - 1.19% (8.30 mV) and 1.32% (9.24 mV)
    * - standard cells' standby leakage at SS, SLVT share
-     - 0.3160 mW (limit 0.33 mW), 6.8%
-     - 0.4405 mW (limit 0.50 mW), 10.7%
+     - 0.3136 mW (limit 0.33 mW), 6.7%
+     - 0.5046 mW, over its limit of 0.50 mW, 11.7%
    * - least macro clock lead at FF
-     - 40.9 ps
-     - 55.5 ps
+     - 41.4 ps
+     - 44.3 ps
 
 Power, rail and strap currents and both rails' drops are those of the level's
 committed power summary (``views/bfr_top_power.txt`` and
 ``views/bfr-fast/bfr_top_power.txt``), which ``make power-summary`` builds from
 the level's own sign-off run on its final DEF and which lists the current of
-each strap. The committed summaries were built from run 035's sign-off
+each strap. The committed summaries were built from run 038's sign-off
 reports, and every ``make signoff`` holds them to the ones that its run builds
-(own check ``power-summary``): run 037, the release run of release 1.5.2,
-built them again byte for byte, so they are run 037's figures. The outer
-straps, at the core's east and west edges, carry the least current. Leakage,
-SLVT share and the macro clock lead are run 037's, the same as run 035's.
-Every supply figure rests on the SRAMs' typical-only views and sign-off's
-stated SRAM current, so they are estimates.
+(own check ``power-summary``). The outer straps, at the core's east and west
+edges, carry the least current. Leakage, SLVT share and the macro clock lead
+are run 038's. ``bfr-fast``'s standby leakage misses its 0.50 mW target on
+this layout, and the miss is open. Every supply figure rests on the SRAMs'
+typical-only views and sign-off's stated SRAM current, so they are estimates.
 
 Spare cells
 ~~~~~~~~~~~
 
 Each level holds 593 spare cells for metal-only ECOs (1.07% of the logic
-cells at ``bfr``, 1.05% at ``bfr-fast``), in 55 groups, none of them used:
+cells at ``bfr``, 1.04% at ``bfr-fast``), in 55 groups, none of them used:
 
 - 53 groups on a lattice of about 23.5 x 23.2 um, each of eleven cells: one
   SDFHx1 scan flip-flop, TIEHIx1 and TIELOx1, two INVx1, two NAND2x1, two
@@ -773,25 +782,24 @@ flip-flops as unchained. Every spare's name begins with ``spare_g<row>_<col>``.
      - none
      - none
    * - farthest row site from a group
-     - 18.4 um
-     - 18.5 um
+     - 18.3 um
+     - 18.2 um
    * - free flip-flops within 20 um of the register block's reg_clk and
        ungated core_clk leaf pins
-     - 10 and 11
-     - 10 and 10
+     - 12 and 10
+     - 11 and 11
 
-The share, reach and free flip-flops are run 032's. The spare lists, which
-give every spare's place and mark none as used, are ``runs/spares.tsv``
-(``bfr``, run 027, the same layout) and ``runs/bfr-fast/spares.tsv``
-(run 032). No ECO has been made on either layout, since ECO 1 and ECO 2 are
+The share, reach and free flip-flops are run 038's. The spare lists, which
+give every spare's place and mark none as used, are ``runs/spares.tsv`` and
+``runs/bfr-fast/spares.tsv`` (run 038). No ECO has been made on either layout, since ECO 1 and ECO 2 are
 part of the RTL.
 
 Test program
 ~~~~~~~~~~~~
 
-Each level has 13,189 scan flip-flops on its eight chains. The chains of the
-two levels differ in length and polarity, so the test program of one does not
-serve the other.
+Each level has 13,209 scan flip-flops on its eight chains. The chains of the
+two levels have the same lengths and polarities, but the levels' scan chain
+files differ, so the test program of one does not serve the other.
 
 .. list-table::
    :header-rows: 1
@@ -802,35 +810,30 @@ serve the other.
      - ``bfr-fast``: length, polarity
    * - 0
      - core_clk
-     - 1,713, inverted
-     - 1,713, inverted
+     - 1,716, true
+     - 1,716, true
    * - 1
      - core_clk
-     - 1,719, inverted
-     - 1,718, true
-   * - 2
+     - 1,723, inverted
+     - 1,723, inverted
+   * - 2, 3, 4, 5
      - core_clk
-     - 1,713, inverted
-     - 1,714, true
-   * - 3, 4, 5
-     - core_clk
-     - 1,713, inverted
-     - 1,713, inverted
+     - 1,716, true
+     - 1,716, true
    * - 6
      - core_clk
-     - 1,709, inverted
-     - 1,709, inverted
+     - 1,710, true
+     - 1,710, true
    * - 7
      - mac_clk
      - 1,196, true
      - 1,196, true
 
-Loading the longest chain takes 1,719 shift cycles (17.19 us) at ``bfr`` and
-1,718 (17.18 us) at ``bfr-fast``. The project's scan shift simulation passes
-through every chain of each level's final netlist, with lengths and
-polarities equal in the netlist, the simulation and the stitch record
-(``runs/scan_shift.txt``, run 027, the same layout as ``bfr``'s of release
-1.5; ``runs/bfr-fast/scan_shift.txt``, run 032).
+Loading the longest chain takes 1,723 shift cycles (17.23 us) at both levels.
+The project's scan shift simulation passes through every chain of each
+level's final netlist, with lengths and polarities equal in the netlist, the
+simulation and the stitch record (``runs/scan_shift.txt`` and
+``runs/bfr-fast/scan_shift.txt``, run 038).
 
 Replacing bfr by bfr-fast
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -844,19 +847,19 @@ software sees the same register map. The SoC changes the following:
 - The reset lengths in ns and the half-period budgets shorten as in the
   tables above. Every other budget keeps its value in ps, so it is a larger
   share of the shorter period.
-- The block draws 3.72 mW more at TT on the workload (62.516 against
-  58.795 mW) and 5.32 mA more on each rail, and its standby leakage rises from
-  0.316 to 0.441 mW. The chip's power, current and leakage budgets for the
-  block change by that much. Its drop stays under 3%, so the top's share of
-  the IR budget does not change.
-- A segment takes the same 24,142 core_clk cycles on the workload (run 032),
+- The block draws 3.57 mW more at TT on the workload (62.378 against
+  58.805 mW) and 5.10 mA more on each rail, and its standby leakage rises from
+  0.3136 to 0.5046 mW, which misses ``bfr-fast``'s 0.50 mW target (run 038).
+  The chip's power, current and leakage budgets for the block change by that
+  much. Its drop stays under 3%, so the top's share of the IR budget does not
+  change.
+- A segment takes the same 24,142 core_clk cycles on the workload (run 038),
   18.9 us at 1.28 GHz against 21.6 us at 1.12 GHz.
 - Every view is ``bfr-fast``'s own: timing models, SDC files, netlist, SPEF,
   GDS, power summary and scan chain file. The clock arrival at the registers
-  is 7 to 11 ps later on core_clk and 3 to 11 ps earlier on mac_clk (see
+  is 3.8 to 4.5 ps later on core_clk and 4.7 to 5.2 ps later on mac_clk (see
   Clock arrival and port timing), so the top's tree is balanced again.
-- The test program takes the chains of ``bfr-fast``'s scan chain file, in
-  which chains 1 and 2 have other lengths and polarity.
+- The test program takes the chains of ``bfr-fast``'s own scan chain file.
 - The chip's masks are ``bfr-fast``'s, base layers included.
 
 Tri-band chip: bfr-tri
@@ -873,9 +876,9 @@ Views and masks
 ``make LEVEL=bfr-tri views`` builds the views from the routed design in
 ``build/bfr-tri/final`` into ``build/bfr-tri/views``, and ``make LEVEL=bfr-tri
 commit-views`` copies the abstract and timing models into ``views/bfr-tri/``.
-The views of record are those of run 026. ``bfr-tri`` is release 1.4's layout,
-rebuilt unchanged, so release 1.4's masks of ``bfr-tri`` are those of release
-1.5, and its base layers are recorded in its committed base-layer digest.
+The views of record are those of run 038. ``bfr-tri`` is laid out anew in
+release 1.6, with masks of its own, and its base layers are recorded in its
+committed base-layer digest.
 
 Outline, pins and keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -945,26 +948,25 @@ The figures are those of one instance. The chip's budgets count three.
    * - Figure of one instance
      - ``bfr-tri``
    * - sign-off power at TT on the workload, estimate (of it the SRAMs)
-     - 59.03 mW (38.69 mW); limit 64 mW
+     - 58.74 mW (38.69 mW); limit 64 mW
    * - current on VDD and on VSS at TT, estimate
-     - 84.32 mA each
+     - 83.92 mA and 83.91 mA
    * - current of one M9 strap at TT, least and most, estimate
-     - VDD 7.24 to 16.80 mA, VSS 7.44 to 16.73 mA
+     - VDD 7.70 to 16.53 mA, VSS 7.53 to 16.47 mA
    * - worst static drop on VDD and on VSS at TT, estimate
-     - 1.80% (12.60 mV) and 1.43% (9.98 mV)
+     - 1.79% (12.50 mV) and 1.43% (10.00 mV)
    * - standard cells' standby leakage at SS, SLVT share
-     - 0.3235 mW (limit 0.33 mW), 6.9%
+     - 0.3138 mW (limit 0.33 mW), 6.9%
    * - least macro clock lead at FF
-     - 34.6 ps (top corner-turn bank), against 30 ps
+     - 36.0 ps (corner-turn bank 4), against 30 ps
 
 Power, rail and strap currents and both rails' drops are those of the committed
 power summary (``views/bfr-tri/bfr_top_power.txt``), which ``make LEVEL=bfr-tri
 power-summary`` builds from the level's own sign-off run on its final DEF and
-which lists the current of each strap. It was built from run 035's sign-off
-reports, and every ``make signoff`` holds it to the one that its run builds:
-run 037, the release run of release 1.5.2, built it again byte for byte.
-Leakage, SLVT share and the macro clock lead are run 037's, the same as run
-035's. Every supply figure rests on the SRAMs' typical-only views and
+which lists the current of each strap. It was built from run 038's sign-off
+reports, and every ``make signoff`` holds it to the one that its run builds.
+Leakage, SLVT share and the macro clock lead are run 038's. Every supply
+figure rests on the SRAMs' typical-only views and
 sign-off's stated SRAM current, so they are estimates.
 
 Spare cells
@@ -975,13 +977,13 @@ eleven on a lattice of about 22.1 um, each group as in ``bfr``'s lattice: one
 SDFHx1 scan flip-flop, TIEHIx1 and TIELOx1, two INVx1, two NAND2x1, two NOR2x1,
 one AOI21x1 and one OAI21x1, tied and unchained in the same way. It has no
 groups by the register block. The farthest row site lies 15.8 um from a group
-(run 032). The spare list ``runs/bfr-tri/spares.tsv`` (run 027, the same
-layout) gives every spare's place and marks none as used.
+(run 038). The spare list ``runs/bfr-tri/spares.tsv`` (run 038) gives every
+spare's place and marks none as used.
 
 Test program
 ~~~~~~~~~~~~
 
-``bfr-tri`` has 13,189 scan flip-flops on its eight chains, and its scan chain
+``bfr-tri`` has 13,209 scan flip-flops on its eight chains, and its scan chain
 file names the 48 spare flip-flops as unchained.
 
 .. list-table::
@@ -990,22 +992,22 @@ file names the 48 spare flip-flops as unchained.
    * - Chain
      - Clock
      - Length, polarity
-   * - 0, 1, 2, 3, 5
+   * - 0, 1, 2, 3, 4
      - core_clk
-     - 1,713, inverted
-   * - 4
+     - 1,716, true
+   * - 5
      - core_clk
-     - 1,719, inverted
+     - 1,722, true
    * - 6
      - core_clk
-     - 1,709, inverted
+     - 1,711, inverted
    * - 7
      - mac_clk
      - 1,196, true
 
-Loading the longest chain takes 1,719 shift cycles (17.19 us). The project's
+Loading the longest chain takes 1,722 shift cycles (17.22 us). The project's
 scan shift simulation passes through every chain of the final netlist
-(``runs/bfr-tri/scan_shift.txt``, run 027, the same layout).
+(``runs/bfr-tri/scan_shift.txt``, run 038).
 
 What each instance needs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1033,9 +1035,9 @@ What each instance needs
        shifted at 100 MHz on core_clk (chains 0 to 6) and mac_clk (chain 7),
        as the instance's scan chain file gives them
    * - VDD, VSS
-     - every M9 strap joined along its length, 84.32 mA on each rail at TT on
-       the workload (an estimate from the committed power summary, see Power
-       and IR drop)
+     - every M9 strap joined along its length, 83.92 mA on VDD and 83.91 mA on
+       VSS at TT on the workload (an estimate from the committed power
+       summary, see Power and IR drop)
    * - the keep-out
      - the chip's process and thermal monitor placed in it, with its wiring
        on M1 to M4 through the keep-out's two outer edges, and a routing
@@ -1049,13 +1051,13 @@ Not analysed
 - No test patterns were generated, so the fault coverage of the chains is
   unknown.
 - Sign-off's power and drop are at the typical corner only, and no power or
-  drop at SS or FF was analysed on release 1.5's layouts. Dynamic drop and
+  drop at SS or FF was analysed on release 1.6's layouts. Dynamic drop and
   current density were not analysed (the kit's LEF gives no current limits,
   and sign-off does not judge them).
 - Sign-off times no crosstalk. The layout is repaired for it, and the
   project's own analysis times it with ``scan_en`` and ``test_mode`` free at
   the shift clocking, every register, gate and macro clock pin clocked
-  (run 032, ``runs/crosstalk.txt`` and the levels' own copies):
+  (run 038, ``runs/crosstalk.txt`` and the levels' own copies):
 
   .. list-table::
      :header-rows: 1
@@ -1065,34 +1067,31 @@ Not analysed
        - ``bfr-fast``
        - ``bfr-tri``
      * - ``func``
-       - +28.4 / +10.4 ps
-       - +18.5 / +6.9 ps
-       - +35.8 / +10.9 ps
+       - +31.7 / +10.6 ps
+       - +21.0 / +8.1 ps
+       - +27.7 / +10.0 ps
      * - ``shift``
-       - +401.1 / +10.4 ps
-       - +303.6 / +5.7 ps
-       - +402.7 / +9.9 ps
+       - +360.5 / +5.2 ps
+       - +276.1 / +7.8 ps
+       - +382.0 / +8.0 ps
      * - ``func`` at TT, setup / hold
-       - +176.4 / +19.8 ps
-       - +139.2 / +18.1 ps
-       - +194.9 / +18.0 ps
+       - +193.7 / +17.1 ps
+       - +148.4 / +14.3 ps
+       - +185.3 / +17.7 ps
      * - ``shift`` at TT, setup / hold
-       - +564.6 / +19.3 ps
-       - +463.6 / +17.0 ps
-       - +561.9 / +17.7 ps
+       - +538.2 / +13.8 ps
+       - +446.8 / +13.8 ps
+       - +550.1 / +17.2 ps
 
-- The port skew that sign-off's clock check measured is not in the run
-  records of release 1.5 (see Clock arrival and port timing).
 - The fakeram macros have typical-only Liberty views and no layout, so every
   figure that rests on them is an estimate, and their paths carry a 10%
   derate.
 - Each Liberty model is compared with the routed block at its corner (views
   document, section Checks), and every level's models passed within 2 ps among
-  the own checks of runs 032 and 033. At FF the largest difference is 0.44 ps
-  at ``bfr-fast``, 0.40 ps at ``bfr`` and 0.49 ps at ``bfr-tri`` (run 034).
-  The check that it misses a model written with two corners loaded joined the
-  own checks after runs 032 and 033, and ran on run 032's build in run 034.
-  There is no flat timing of the block with the top's tree.
+  the own checks of run 038. At FF the largest difference is 0.57 ps at
+  ``bfr-fast``, 0.38 ps at ``bfr`` and 0.59 ps at ``bfr-tri``, and the check
+  missed the model written with two corners loaded at every level, as it must
+  (run 038). There is no flat timing of the block with the top's tree.
 - The origins of mirrored copies (section Orientations) follow from the pin
   grid and the outlines. They have not been checked on a top.
 - The top's routing to the monitor and the monitor's own needs are outside

@@ -19,9 +19,9 @@ clocks route on M2 to M7.
      - ``bfr-fast``
      - ``bfr-tri``
    * - final DEF (SHA-256 prefix), layout run
-     - ``22bf8611``, run 026
-     - ``1be76ea2``, run 031
-     - ``fcfac0da``, run 026
+     - ``b58444e7``, run 038
+     - ``1ccf553b``, run 038
+     - ``5643ac50``, run 038
    * - core clock
      - 892.857 ps
      - 781.25 ps
@@ -31,32 +31,33 @@ clocks route on M2 to M7.
      - 216.00 x 143.64 um, 2.16 um
      - 159.30 x 159.30 um, 2.16 um
    * - standard cells, fill, decap and taps left out
-     - 55,548
-     - 56,665
-     - 55,839
+     - 55,217
+     - 57,112
+     - 55,539
    * - SLVT share
-     - 6.8%
-     - 10.7%
+     - 6.7%
+     - 11.7%
      - 6.9%
    * - utilization by the project's measure
-     - 53.07%
-     - 53.65%
-     - 65.73%
+     - 53.02%
+     - 53.73%
+     - 65.44%
 
-The figures are from run 032, which rebuilt the three final DEFs, as run 033
-did from a clean checkout.
+The figures and pictures are from run 038, which laid out the three levels of
+release 1.6 (``make picture-final`` at each level).
 
 .. figure:: images/final.png
 
-   Routed ``bfr``, supply straps and fill cells hidden (run 026).
+   Routed ``bfr`` of release 1.6, supply straps and fill cells hidden
+   (run 038).
 
 .. figure:: images/fast_final.png
 
-   Routed ``bfr-fast`` (run 031).
+   Routed ``bfr-fast`` of release 1.6 (run 038).
 
 .. figure:: images/tri_final.png
 
-   Routed ``bfr-tri`` (run 026).
+   Routed ``bfr-tri`` of release 1.6 (run 038).
 
 Flow
 ----
@@ -144,9 +145,9 @@ same at every level; the levels differ only where the table below says.
 
 Every stage estimates wires with the level's per-layer RC, fitted to OpenRCX
 extraction of the routed block. Against extraction, the estimate after global
-route keeps the worst 500 endpoint slacks within -7.7 to +4.4 ps for ``bfr``,
--2.8 to +23.2 ps for ``bfr-fast`` and -6.5 to +5.8 ps for ``bfr-tri``
-(run 032). Because the fitted estimate sits slightly on the optimistic side,
+route keeps the worst 500 endpoint slacks within -11.7 to +11.3 ps for
+``bfr``, -8.0 to +14.3 ps for ``bfr-fast`` and -6.8 to +6.0 ps for ``bfr-tri``
+(run 038). Because the fitted estimate sits slightly on the optimistic side,
 setup repair aims 20 ps above zero (``SETUP_SLACK_MARGIN``). Hold repair keeps
 5 ps above the 8 ps hold uncertainty at both corners (``HOLD_SLACK_MARGIN``).
 The settings and their reasons are in the flow manual.
@@ -174,33 +175,33 @@ free.
      - ``bfr-fast``
      - ``bfr-tri``
    * - 0 (core_clk)
-     - 1,713, inverted
-     - 1,713, inverted
-     - 1,713, inverted
+     - 1,716, true
+     - 1,716, true
+     - 1,716, true
    * - 1 (core_clk)
-     - 1,719, inverted
-     - 1,718, true
-     - 1,713, inverted
+     - 1,723, inverted
+     - 1,723, inverted
+     - 1,716, true
    * - 2 (core_clk)
-     - 1,713, inverted
-     - 1,714, true
-     - 1,713, inverted
+     - 1,716, true
+     - 1,716, true
+     - 1,716, true
    * - 3 (core_clk)
-     - 1,713, inverted
-     - 1,713, inverted
-     - 1,713, inverted
+     - 1,716, true
+     - 1,716, true
+     - 1,716, true
    * - 4 (core_clk)
-     - 1,713, inverted
-     - 1,713, inverted
-     - 1,719, inverted
+     - 1,716, true
+     - 1,716, true
+     - 1,716, true
    * - 5 (core_clk)
-     - 1,713, inverted
-     - 1,713, inverted
-     - 1,713, inverted
+     - 1,716, true
+     - 1,716, true
+     - 1,722, true
    * - 6 (core_clk)
-     - 1,709, inverted
-     - 1,709, inverted
-     - 1,709, inverted
+     - 1,710, true
+     - 1,710, true
+     - 1,711, inverted
    * - 7 (mac_clk)
      - 1,196, true
      - 1,196, true
@@ -210,9 +211,9 @@ free.
      - 61
      - 48
 
-Every level has 13,189 scan flip-flops, 11,993 of them on core_clk, and every
+Every level has 13,209 scan flip-flops, 12,013 of them on core_clk, and every
 one lies on a chain (``make scan-shift``, ``scan_shift.txt`` of each level,
-written on the final DEFs of run 032). The SDFH cell has only an inverting
+written on the final DEFs of run 038). The SDFH cell has only an inverting
 output, so every stage inverts. A chain of even length gives back at
 ``scan_out`` the values shifted in ("true"), and one of odd length their
 complement ("inverted"). The constraints time the ports of chains 0 to 6
@@ -235,7 +236,7 @@ south edge. core_clk drives the core registers, the reg_clk gate with its
 registers, the functional clock gates (the 128 working-store word gates among
 them) and the twelve SRAM clock gates with the read-data gates behind them.
 mac_clk drives 1,196 registers and the 16 FIFO entry gates. At every level the
-crosstalk analysis finds 13,189 register, 12 macro and 187 clock gate pins,
+crosstalk analysis finds 13,209 register, 12 macro and 187 clock gate pins,
 each of them clocked, with the unused spare flip-flops counted apart.
 
 Insertion delay and skew are planned as follows.
@@ -252,11 +253,16 @@ Insertion delay and skew are planned as follows.
 - Each SRAM's clock gate is taken off the tree before it is built, and after
   the tree it is hung by a buffer of its own on a trunk net, so that the
   macro pin leads its input registers by at least 30 ps at FF on the routed
-  design. The macro inputs then need almost no hold buffers.
+  design. The macro inputs then need few hold buffers.
+- The buffers are placed one after another, each along its own line, and a
+  later buffer's move loads the net that an earlier one hangs on. While a
+  macro is short of its lead, every buffer therefore goes through its line
+  again with the others in place, up to three times. In run 038 ``bfr-tri``
+  needed two such passes and ``bfr`` and ``bfr-fast`` none.
 - Clock pin slew stays under 60 ps at TT.
 
 Measured on the routed design (``make clock-report``, extracted wires, run
-032; the earliest input register of each macro against its clock pin):
+038; the earliest input register of each macro against its clock pin):
 
 .. list-table::
    :header-rows: 1
@@ -266,20 +272,20 @@ Measured on the routed design (``make clock-report``, extracted wires, run
      - ``bfr-fast``
      - ``bfr-tri``
    * - FF, least and largest of the twelve macros
-     - 40.9 to 64.4 ps
-     - 55.5 to 72.0 ps
-     - 34.6 to 57.9 ps
+     - 41.4 to 66.8 ps
+     - 44.3 to 67.9 ps
+     - 36.0 to 68.0 ps
    * - SS, least and largest
-     - 58.3 to 83.1 ps
-     - 69.8 to 97.1 ps
-     - 43.5 to 71.1 ps
+     - 62.1 to 87.0 ps
+     - 59.3 to 89.4 ps
+     - 53.0 to 86.1 ps
    * - hold buffers on SRAM inputs
-     - 0
      - 1
-     - 68
+     - 1
+     - 53
 
 The least lead at FF is that of corner-turn bank 0 in ``bfr`` and
-``bfr-tri`` and of bank 1 in ``bfr-fast``. The mean clock arrival at the
+``bfr-fast`` and of bank 4 in ``bfr-tri``. The mean clock arrival at the
 registers of each level is tabulated in the integration notes, section Clock
 arrival and port timing. The spread of the register clock arrivals was not
 measured on these layouts.
@@ -296,14 +302,14 @@ layout logs:
 .. list-table::
    :header-rows: 1
 
-   * - Route counts (runs 032 and 033, the same at each)
+   * - Route counts (run 038)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - global-route overflow after the main passes
-     - 10 tracks on 10 edges
-     - 14 tracks on 14 edges
-     - 13 tracks on 13 edges
+     - 12 tracks on 12 edges
+     - 17 tracks on 16 edges
+     - 20 tracks on 20 edges
    * - global-route overflow, final
      - 0
      - 0
@@ -327,29 +333,29 @@ the routed database, reroutes only the nets whose pins changed or moved, and
 times the result again. For ``bfr-fast`` it then moves cells with slack to
 spare to slower threshold voltages on the extracted design, keeping 10 ps at
 every endpoint and taking at most 10 ps from any endpoint under 200 ps
-(3,031 cells moved and 725 taken back, SLVT cells from 7,763 to 6,080,
-run 031). A swap keeps the footprint, so no wire moves. Fill cells are placed
+(3,071 cells moved and 674 taken back, SLVT cells from 8,430 to 6,707,
+run 038). A swap keeps the footprint, so no wire moves. Fill cells are placed
 after it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Routed design (run 032)
+   * - Routed design (run 038)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - wire length
-     - 332,254 um
-     - 341,468 um
-     - 352,569 um
+     - 325,839 um
+     - 336,119 um
+     - 352,372 um
    * - worst setup and hold, sign-off (every mode and corner)
-     - +52.8 ps, +12.4 ps
-     - +53.2 ps, +11.6 ps
-     - +72.2 ps, +11.1 ps
+     - +82.4 ps, +11.4 ps
+     - +59.4 ps, +9.1 ps
+     - +65.8 ps, +10.3 ps
    * - hold buffers (limit 2,000)
-     - 1,179
-     - 1,094
-     - 1,240
+     - 976
+     - 1,153
+     - 1,136
 
 Outputs
 -------

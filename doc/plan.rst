@@ -1290,8 +1290,17 @@ it.
 
 Other weaknesses, which are not targets:
 
-- ``bfr-fast``'s worst setup with crosstalk is +18.5 ps at SS, against
-  +28.4 ps for ``bfr`` at its own clock (run 032). Its leakage is recovered a
+- ``bfr-fast``'s standby leakage at SS is 0.5046 mW on release 1.6's
+  layout, over its target of 0.50 mW, so its own check ``standby-leakage``
+  fails (run 038). The tree stage's recovery left 8,430 SLVT cells (7,763 on
+  release 1.5's layout), and the routed recovery brought them to 6,707 (11.7%
+  of the cells). Two attempts on the routed recovery stayed over the target:
+  the loss bound applied only to cells whose worst path is under 200 ps, as
+  the flow manual states the rule (6,696 SLVT cells), and a margin of 5 ps in
+  place of 10 (6,653 cells, 0.5017 mW). The target stays, and the next attempt
+  works on the tree stage.
+- ``bfr-fast``'s worst setup with crosstalk is +21.0 ps at SS, against
+  +31.7 ps for ``bfr`` at its own clock (run 038). Its leakage is recovered a
   second time on the routed design, which may take up to 10 ps from each
   endpoint under 200 ps, endpoints that the repair had closed (run 031).
 - ``bfr-tri``'s placer puts butterfly unit 1 in the west, below the front end,
@@ -1302,10 +1311,11 @@ Other weaknesses, which are not targets:
   corner-turn bank's clock 21.8 ps ahead of its registers, under the stage's
   lead guard, so the layout keeps ``bfr``'s density of 0.62 (run 026).
 - The top corner-turn bank of ``bfr-tri`` has the smallest macro clock lead,
-  34.6 ps at FF (run 032), from 27.3 ps at the tree stage. The tree stage
-  accepts 25.5 ps on the strength of the least routed gain seen, 4.5 ps over
-  48 banks of four layouts (run 031, ``runs/macro_lead_gain.txt``). A layout
-  with a smaller gain would miss the 30 ps only at ``make clock-report``.
+  36.0 ps at FF (run 038), from 27.3 ps at the tree stage, which needed the
+  macro clock step's second passes (flow manual). The tree stage accepts
+  25.5 ps on the strength of the least routed gain seen, 4.5 ps over 48 banks
+  of four layouts (run 031, ``runs/macro_lead_gain.txt``). A layout with a
+  smaller gain would miss the 30 ps only at ``make clock-report``.
 - The hold margin of the repair (5 ps) rests on five layouts, whose worst
   losses at global route spread by 1.07 ps, with 2.22 ps the largest, so
   3.29 ps in all (run 031, ``runs/hold_margin_layouts.txt``). An unreleased
@@ -1330,7 +1340,11 @@ Other weaknesses, which are not targets:
   against 4.40 ps), no endpoint is under zero with FF alone, and the hold
   margin derived from one corner a session is still 5 ps at every level. The
   flow keeps its sessions, and ``make corner-hold`` is one of every level's own
-  checks.
+  checks. On release 1.6's layouts (run 038) the cells number 857 at ``bfr``,
+  the endpoints through them read up to 7.85, 8.22 and 9.75 ps too well with
+  both corners loaded and keep at least 26.4, 26.0 and 30.9 ps with FF alone,
+  the worst routed FF hold is 9.20, 7.77 and 5.92 ps in both kinds of session,
+  and the derived margin is 5 ps at every level.
 - With SS and FF in one session the constraints also pick another core_clk
   reference pin for the port budgets than with either corner alone, so port
   and scan-enable paths time differently: at ``bfr-fast`` and ``bfr-tri`` by up

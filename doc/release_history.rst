@@ -68,6 +68,12 @@ gives the commit of each run.
        session
      - run 037 (``--release``, clean checkout)
      - no
+   * - 1.6
+     - 852a076
+     - run 038 (new layouts of the three levels from the mended RTL of
+       fb88b25)
+     - run 038 (``--record``), run 039 (``--release``, clean checkout)
+     - no
 
 No release is signed off. By the specification, a design is signed off only
 when one ``make signoff`` gives SIGNOFF PASS at every level and the project's
@@ -139,6 +145,46 @@ simulations, and at release 1.5's, 1.5.1's and 1.5.2's, with three levels,
 Releases 1.0 and 1.1 rebuilt byte for byte on a new machine of the same kind
 (final DEFs 2e842b61... and 5fd8b336...). Other kinds of machine were not
 tried.
+
+Release 1.6: three faults at the ports mended
+---------------------------------------------
+
+Release 1.6 changes the RTL at the ports and lays out the three levels anew.
+No constraint, floorplan, limit or port changed, and the ID register still
+reads version 0x03.
+
+- The register port took AW and W only in one cycle. A master that presented
+  them apart, as AXI allows, completed each handshake, lost the write and
+  waited for B for ever. Each channel is now held when it transfers alone, and
+  the write is accepted at the edge that takes the second (interface, section
+  Registers).
+- A core reset during the discard of a dropped report counted the report
+  again, once for each reset. ``report_counted`` now stands beside
+  ``in_report``, and a report already counted is not counted again.
+- At a power-up at the minimum reset lengths, about one random start state in
+  ten counted one to three dropped reports and set ERROR, because the unpacker
+  left reset before the FIFO handshake had cleared the read side and
+  ``in_report``. The unpacker now stays in reset after a MAC reset that meets a
+  core reset until that handshake clears them (resets document, section
+  Power-up). The resets document's claim that one cycle of reset reached a
+  random power-up state was not true of those registers and is restated.
+
+Three port benches, one for each fault, joined every level's sign-off
+configuration. Each of their runs fails on release 1.5.2's RTL and passes on
+release 1.6's (verification plan, section Port benches).
+
+The own check ``correlation`` now holds the slack part of the correlation
+target, the estimates' coverage and the stage margin, and only the capacitance
+share, ``correlation-capacitance``, stands open. Before, the whole check was
+listed as open, so a miss of the slack part would have passed as the known
+capacitance miss.
+
+The flow's macro clock step gained passes along each buffer's line, because
+``bfr-tri``'s new layout left corner-turn bank 0 at 22.3 ps at the tree stage
+against the 25.5 ps guard (run 038; flow manual).
+
+Release 1.6 is commit 852a076, built by run 038 with the record. Its release
+run, run 039, follows.
 
 Release 1.5.2: supply figures from a run, fast-corner hold in one corner
 --------------------------------------------------------------------------

@@ -75,17 +75,17 @@ of the run that built it. ``LEVEL`` selects the level in every target below.
      - ``views/bfr-tri/``
      - ``views/bfr-fast/``
    * - committed views made from
-     - the layout of run 026
-     - the layout of run 026
-     - the layout of record of run 031
+     - the layout of run 038
+     - the layout of run 038
+     - the layout of run 038
    * - constraints of the models and SDC files (core_clk)
      - ``bfr_func.sdc``, ``bfr_shift.sdc`` (892.857 ps)
      - ``bfr_func.sdc``, ``bfr_shift.sdc`` (892.857 ps)
      - ``bfr_fast_func.sdc``, ``bfr_fast_shift.sdc`` (781.25 ps)
    * - committed power summary made from
-     - run 035's sign-off reports, rebuilt byte for byte by run 037
-     - run 035's sign-off reports, rebuilt byte for byte by run 037
-     - run 035's sign-off reports, rebuilt byte for byte by run 037
+     - run 038's sign-off reports
+     - run 038's sign-off reports
+     - run 038's sign-off reports
    * - sign-off configuration of the power summary and the rebuilt check
      - ``signoff/bfr.toml``
      - ``signoff/bfr_tri.toml``
@@ -93,9 +93,10 @@ of the run that built it. ``LEVEL`` selects the level in every target below.
 
 Each level's sign-off configuration compares its committed abstract and models
 with the ones that the run builds (``[[rebuilt]]``), so a layout that changes
-without new committed views fails sign-off. Runs 032 and 033 built the views of
-all three levels again from the same final DEFs, and sign-off passed at every
-level. The committed abstract of ``bfr-fast`` is byte for byte that of ``bfr``
+without new committed views fails sign-off. In run 038 each level's sign-off
+failed this check alone, against release 1.5.2's committed views, and the
+views that run 038 built from the new layouts were then committed in their
+place. The committed abstract of ``bfr-fast`` is byte for byte that of ``bfr``
 (the same SHA-256 in both manifests).
 
 ``make views`` took about 22 minutes on release 1.0's layout (run 013), most
@@ -141,7 +142,7 @@ cross it.
      - x and y from 129.30 to 159.30 um
 
 The pin and strap counts are those of the committed abstracts (views of
-run 026). The three ``bfr-tri`` instances on the tri-band chip take one
+run 038). The three ``bfr-tri`` instances on the tri-band chip take one
 abstract. ``bfr-fast`` takes ``bfr``'s place, so its abstract must keep
 ``bfr``'s footprint (section Checks).
 
@@ -218,10 +219,10 @@ Scan chains
 
    chain 0
    clock core_clk
-   length 1713
-   polarity inverted
+   length 1716
+   polarity true
    scan_in scan_in[0]
-   1 u_phase_align.first_high_3[21]$_DFF_P_
+   1 u_phase_align.sum_real[1][6]$_DFFE_PP_
    ...
    scan_out scan_out[0]
    end
@@ -244,7 +245,7 @@ flip-flops, which join no chain:
 
 The writer stops if a scan flip-flop of the final netlist is on no chain and
 is not a spare. The chains of each level, from the scan shift simulation of
-run 032 (``runs/scan_shift.txt``, ``runs/bfr-tri/scan_shift.txt`` and
+run 038 (``runs/scan_shift.txt``, ``runs/bfr-tri/scan_shift.txt`` and
 ``runs/bfr-fast/scan_shift.txt``), are these:
 
 .. list-table::
@@ -255,52 +256,54 @@ run 032 (``runs/scan_shift.txt``, ``runs/bfr-tri/scan_shift.txt`` and
      - ``bfr-tri``
      - ``bfr-fast``
    * - 0
-     - 1,713, inverted
-     - 1,713, inverted
-     - 1,713, inverted
+     - 1,716, true
+     - 1,716, true
+     - 1,716, true
    * - 1
-     - 1,719, inverted
-     - 1,713, inverted
-     - 1,718, true
+     - 1,723, inverted
+     - 1,716, true
+     - 1,723, inverted
    * - 2
-     - 1,713, inverted
-     - 1,713, inverted
-     - 1,714, true
+     - 1,716, true
+     - 1,716, true
+     - 1,716, true
    * - 3
-     - 1,713, inverted
-     - 1,713, inverted
-     - 1,713, inverted
+     - 1,716, true
+     - 1,716, true
+     - 1,716, true
    * - 4
-     - 1,713, inverted
-     - 1,719, inverted
-     - 1,713, inverted
+     - 1,716, true
+     - 1,716, true
+     - 1,716, true
    * - 5
-     - 1,713, inverted
-     - 1,713, inverted
-     - 1,713, inverted
+     - 1,716, true
+     - 1,722, true
+     - 1,716, true
    * - 6
-     - 1,709, inverted
-     - 1,709, inverted
-     - 1,709, inverted
+     - 1,710, true
+     - 1,711, inverted
+     - 1,710, true
    * - 7 (mac_clk)
      - 1,196, true
      - 1,196, true
      - 1,196, true
    * - scan flip-flops on a chain
-     - 13,189 of 13,189
-     - 13,189 of 13,189
-     - 13,189 of 13,189
+     - 13,209 of 13,209
+     - 13,209 of 13,209
+     - 13,209 of 13,209
    * - unchained spare flip-flops
      - 61
      - 48
      - 61
    * - shift cycles of the simulation
-     - 2,039
-     - 2,039
-     - 2,038
+     - 2,043
+     - 2,042
+     - 2,043
 
 The test program takes each level's order, lengths and polarities from that
-level's own file, since the chains differ between the levels.
+level's own file, since the chains differ between the levels. ``bfr`` and
+``bfr-fast`` have chains of the same lengths and polarities, but their files
+differ.
 
 Power
 -----
@@ -321,38 +324,38 @@ The summary is committed beside the level's abstract and models and listed in
 its manifest. The own check ``power-summary`` holds the committed file, line by
 line, to the one that the run builds and to its manifest row. It failed, as it
 must, on a copy with one strap current raised by 0.01 mA
-(``power-summary-bad``, one of the own checks). Both ran in run 036 on run
-035's reports and in run 037, the release run of release 1.5.2, where the
-summaries built from its own sign-off reports equalled the committed ones byte
-for byte.
+(``power-summary-bad``, one of the own checks). Both ran on release 1.5's
+summaries, in run 036 on run 035's reports and in run 037, the release run of
+release 1.5.2. Neither ran in run 038, whose sign-off reports the committed
+summaries of release 1.6 were built from.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at TT on the workload (committed summaries; runs 035 and 037)
+   * - Figure at TT on the workload (committed summaries; run 038)
      - ``bfr``
      - ``bfr-tri``
      - ``bfr-fast``
    * - sign-off power, of it the SRAMs
-     - 58.79 mW (38.69 mW)
-     - 59.03 mW (38.69 mW)
-     - 62.52 mW (38.85 mW)
+     - 58.81 mW (38.69 mW)
+     - 58.74 mW (38.69 mW)
+     - 62.38 mW (38.85 mW)
    * - clock and leakage power
-     - 4.28 and 1.60 mW
-     - 4.40 and 1.60 mW
-     - 5.19 and 1.63 mW
+     - 4.30 and 1.60 mW
+     - 4.16 and 1.60 mW
+     - 4.95 and 1.64 mW
    * - current on each rail
-     - 83.99 mA
-     - 84.32 mA
-     - 89.31 mA
+     - 84.01 mA
+     - 83.92 mA (VDD), 83.91 mA (VSS)
+     - 89.11 mA
    * - M9 straps on each rail; current of one, least and most
-     - 10; VDD 4.53 to 10.09 mA, VSS 5.36 to 10.50 mA
-     - 7; VDD 7.24 to 16.80 mA, VSS 7.44 to 16.73 mA
-     - 10; VDD 4.98 to 10.53 mA, VSS 5.88 to 10.93 mA
+     - 10; VDD 4.67 to 10.18 mA, VSS 5.29 to 10.57 mA
+     - 7; VDD 7.70 to 16.53 mA, VSS 7.53 to 16.47 mA
+     - 10; VDD 4.47 to 10.65 mA, VSS 5.47 to 11.03 mA
    * - worst static drop, VDD and VSS
-     - 1.18% (8.24 mV) and 1.30% (9.09 mV)
-     - 1.80% (12.60 mV) and 1.43% (9.98 mV)
-     - 1.36% (9.50 mV) and 1.32% (9.26 mV)
+     - 1.16% (8.10 mV) and 1.26% (8.79 mV)
+     - 1.79% (12.50 mV) and 1.43% (10.00 mV)
+     - 1.19% (8.30 mV) and 1.32% (9.24 mV)
 
 Before release 1.5.2 the summary came from a separate power and ir run of
 ``make views`` and was not committed. The earlier generator, run on the
@@ -418,34 +421,35 @@ Results
      - ``bfr-tri``
      - ``bfr-fast``
    * - ``check-views`` (abstract, models at SS, TT and FF, netlist, scan
-       chains), runs 032 and 033
+       chains), run 038
      - pass
      - pass
      - pass
-   * - FF model of record, largest difference from the block (run 034)
-     - 0.40 ps
-     - 0.49 ps
-     - 0.44 ps
-   * - ``check-views-liberty-mixed`` (run 034)
+   * - FF model of record, largest difference from the block (run 038)
+     - 0.38 ps
+     - 0.59 ps
+     - 0.57 ps
+   * - ``check-views-liberty-mixed`` (run 038)
      - MISS, as required
      - MISS, as required
      - MISS, as required
    * - ``abstract-footprint`` and its moved-pin fault, runs 032 and 033
+       (release 1.5's layouts)
      - the reference
      - not compared
      - footprint, 283 pins and 315 port rectangles equal; the copy with
        ``pc_axis_tready`` moved fails on that pin
 
-``check-views-liberty-mixed`` joined the own checks after release 1.5's
-record and release runs, so runs 032 and 033 did not include it. The run
-records give the differences of the SS and TT models of record only as a pass
-within 2 ps.
+In run 038 the SS and TT models of record stay within 1.09 ps of the block at
+every level, the largest being the setup of ``axil_awaddr[7]`` in
+``bfr-tri``'s SS model. ``abstract-footprint`` did not run in run 038, whose
+abstracts of ``bfr`` and ``bfr-fast`` have the same SHA-256.
 
 Timing-model results
 ~~~~~~~~~~~~~~~~~~~~
 
-The FF models of record agree with the block within 0.5 ps at every level
-(run 034), and the check allows 2 ps either way. A model written with the
+The FF models of record agree with the block within 0.6 ps at every level
+(run 038), and the check allows 2 ps either way. A model written with the
 inputs of a gate on one net timed as switching together misses it (the SS
 model of commit 6cfb3e9 in the table of failing inputs below).
 
@@ -454,8 +458,10 @@ slow corner's delays into the fast view. ``make check-views-liberty-mixed``
 writes such an FF model from ``checks/views/mixed_corner_model.tcl``, which is
 the model writer's session with the SS and FF libraries loaded as two corners
 and the model written for the FF corner, and runs the model check on it. It
-passes only where the check misses the model. On release 1.5's layouts, in
-run 032's build (run 034):
+passes only where the check misses the model. On release 1.6's layouts
+(run 038) the check misses the model at every level by its clock tree paths
+alone, with no arc beyond 2 ps. On release 1.5's layouts, in run 032's build
+(run 034), it found these:
 
 .. list-table::
    :header-rows: 1
@@ -475,11 +481,13 @@ run 032's build (run 034):
      - none
 
 The registers' latest clock arrival in a session of two corners is the
-latest over both, so the model states the SS insertion at FF, 71 to 92 ps
-late, and a top balanced to it would clock the block's registers early. The
+latest over both, so the model states the SS insertion at FF, 70 to 91 ps
+late on release 1.6's layouts (run 038), and a top balanced to it would clock
+the block's registers early. The
 early insertion and every output arc stay those of FF. The check finds it
 where the mean of the model's early and late insertion departs from the mean
-arrival at FF. The setup path of ``fb_axis_tvalid`` at ``bfr-fast`` runs
+arrival at FF. The setup path of ``fb_axis_tvalid`` at release 1.5's
+``bfr-fast`` runs
 through three RVT XOR2x2 and XNOR2x2 gates of ``u_fb_ingress``, and the log of
 the mixed session shows that it leaves out the A-to-Y arcs of the FF
 libraries' RVT XOR2 and XNOR2 cells, so that input's FF requirement comes out
@@ -503,7 +511,7 @@ compare point.
 It was last run on release 1.2's netlist, where it found the difference
 (``axil_rvalid`` in frame 17, exit 1) in 212 s on 4 threads, 39% of the 540 s
 budget, with a whole sign-off running beside it. It is not one of the own
-checks, and the run records of releases 1.4 and 1.5 do not include it. The
+checks, and the run records of releases 1.4 to 1.6 do not include it. The
 check names the inverter among its suspect cells but gives an input buffer of
 ``axil_araddr[2]`` first, and its waves (``difference.vcd``) are marked
 incomplete, so it shows that a changed register cone is found, not where. The
@@ -553,7 +561,7 @@ that name the view under test or by a target of its own:
      - ``make check-views-liberty-mixed``: the FF model written in one
        session with the SS and FF libraries loaded as two corners
      - miss at every level (above)
-     - run 034
+     - runs 034 and 038
    * - ``check-views-netlist``
      - ``make check-views-netlist-bad`` (above)
      - fail with a difference at ``axil_rvalid`` in frame 17
@@ -564,8 +572,9 @@ that name the view under test or by a target of its own:
      - miss: the order differs from the netlist at position 2
      - views of release 1.0 (run 013)
 
-Only the footprint fault and the mixed-corner model were run on release 1.5's
-layouts. The other bad inputs are not among the own checks.
+The mixed-corner model was run on release 1.5's and release 1.6's layouts,
+and the footprint fault on release 1.5's. The other bad inputs are not among
+the own checks.
 
 Views of another database
 -------------------------

@@ -10,7 +10,7 @@ SRAM macros. One RTL is laid out at three levels: `bfr`, the single-radio block
 at 1.12 GHz; `bfr-fast`, its faster grade at 1.28 GHz in the same outline and
 pins; and `bfr-tri`, the tri-band derivative in a square outline at 1.12 GHz.
 
-![Routed bfr-fast, layout of record of run 031](doc/images/fast_final.png)
+![Routed bfr-fast, layout of release 1.6 (run 038)](doc/images/fast_final.png)
 
 ## Releases
 
@@ -25,74 +25,84 @@ pins; and `bfr-tri`, the tri-band derivative in a square outline at 1.12 GHz.
 | 1.5 | c47d8ee | run 031, `bfr-fast`; release 1.4's `bfr` and `bfr-tri` | 032, 033 |
 | 1.5.1 | cc06d6b | release 1.5's layouts, with the mixed-corner timing-model check and the documents rewritten | 035 |
 | 1.5.2 | a536bf5 | release 1.5's layouts; supply figures from a run; the fast-corner hold measured | 037 |
+| 1.6 | 852a076 | run 038, new layouts: AXI4-Lite channels apart, a dropped report counted once, power-up from random state | 038, 039 |
 
 A release is rebuilt with `git checkout COMMIT && make signoff`. The release
 history gives what changed in each release, why, and its runs.
 
 ## Targets and figures
 
-Figures are release 1.5.2's, from run 037 (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of a536bf5), which rebuilt
-release 1.5's three final DEFs (`22bf8611...`, `1be76ea2...`, `fcfac0da...`)
-and gave every sign-off figure of run 035 again but the bench's simulation
-time; both met run 032's recorded figures. Power and IR drop rest on the SRAMs'
-typical-only views and sign-off's stated SRAM current, so they are estimates.
-Each level's committed power summary (`views/`, `views/bfr-fast/`,
-`views/bfr-tri/`) gives its power, the current and worst drop of each rail and
-the current of each M9 strap; `make power-summary` builds it from the level's
-own sign-off run. The committed ones come from run 035's reports (run 036),
-and run 037 built them again byte for byte from its own.
+Figures are release 1.6's, from run 038 (`make signoff SIGNOFF_FLAGS=--record`
+on the RTL and scripts of 852a076, with the own checks run on its build
+afterwards), which laid out the three levels anew: final DEFs `b58444e7...`,
+`1ccf553b...` and `5643ac50...`. Run 039, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of 852a076, rebuilt the same
+three DEFs and gave every sign-off figure of run 038 again. Power and IR drop
+rest on the SRAMs' typical-only views and sign-off's stated SRAM current, so
+they are estimates. Each level's committed power summary (`views/`,
+`views/bfr-fast/`, `views/bfr-tri/`) gives its power, the current and worst
+drop of each rail and the current of each M9 strap; `make power-summary`
+builds it from the level's own sign-off run.
 
 | Target | Goal | `bfr` | `bfr-fast` | `bfr-tri` |
 |---|---|---|---|---|
-| Sign-off, modes func and shift | SIGNOFF PASS | PASS, 31 passed | PASS, 31 passed | PASS, 30 passed |
-| Setup / hold | at least 0 | +52.8 / +12.4 ps | +53.2 / +11.6 ps | +72.2 / +11.1 ps |
-| Crosstalk, func setup SS / hold FF (own check) | at least 0 | +28.4 / +10.4 ps | +18.5 / +6.9 ps | +35.8 / +10.9 ps |
-| Power at TT on the workload | 64, 65, 64 mW at most | 58.79 mW | 62.52 mW | 59.03 mW |
-| Standby leakage at SS | 0.33, 0.50, 0.33 mW at most | 0.3160 mW | 0.4405 mW | 0.3235 mW |
-| Utilization | 53 +/- 1%, 53 +/- 1%, 65 +/- 1% | 53.07% | 53.65% | 65.73% |
-| SLVT share; static IR drop | at most 28%; at most 3% | 6.8%; 1.30% | 10.7%; 1.36% | 6.9%; 1.80% |
-| Hold buffers; macro clock lead at FF | at most 2,000; at least 30 ps | 1,179; 40.9 ps | 1,094; 55.5 ps | 1,240; 34.6 ps |
-| Spare cells, farthest site | about 1%, within about 20 um | 1.07%, 18.4 um | 1.05%, 18.5 um | 0.95%, 15.8 um |
+| Sign-off, modes func and shift | SIGNOFF PASS | PASS, 31 passed (run 039) | PASS, 31 passed (run 039) | PASS, 30 passed (run 039) |
+| Setup / hold | at least 0 | +82.4 / +11.4 ps | +59.4 / +9.1 ps | +65.8 / +10.3 ps |
+| Crosstalk, func setup SS / hold FF (own check) | at least 0 | +31.7 / +10.6 ps | +21.0 / +8.1 ps | +27.7 / +10.0 ps |
+| Power at TT on the workload | 64, 65, 64 mW at most | 58.81 mW | 62.38 mW | 58.74 mW |
+| Standby leakage at SS | 0.33, 0.50, 0.33 mW at most | 0.3136 mW | **0.5046 mW (missed)** | 0.3138 mW |
+| Utilization | 53 +/- 1%, 53 +/- 1%, 65 +/- 1% | 53.02% | 53.73% | 65.44% |
+| SLVT share; static IR drop | at most 28%; at most 3% | 6.7%; 1.26% | 11.7%; 1.32% | 6.9%; 1.79% |
+| Hold buffers; macro clock lead at FF | at most 2,000; at least 30 ps | 976; 41.4 ps | 1,153; 44.3 ps | 1,136; 36.0 ps |
+| Spare cells, farthest site | about 1%, within about 20 um | 1.07%, 18.3 um | 1.04%, 18.2 um | 0.95%, 15.8 um |
 | Cycles per 80 MHz segment, scaled to four butterfly units | at most 16,000 | 12,071 | 12,071 | 12,071 |
-| Wire capacitance at global route within 10% of extraction | 95% of nets over 20 um | 60.5% (open) | 59.4% (open) | 61.8% (open) |
+| Wire capacitance at global route within 10% of extraction | 95% of nets over 20 um | 57.9% (open) | 59.7% (open) | 63.7% (open) |
+| Worst 500 endpoint slacks at global route within 30 ps of extraction | all | 500 of 500 | 500 of 500 | 500 of 500 |
 
 The specification's targets table gives every target at each level, and the
 verification plan's results table gives every check with its run.
 
 ## What is closed and what is open
 
-Run 037 gave SIGNOFF PASS at every level, and every own check passed (the
-mixed-corner timing-model check on its required MISS) but the three
-correlation rows in `signoff/pending` (`correlation`, `fast-correlation`,
-`tri-correlation`). The flow's wire estimate before detailed routing cannot
-follow the shape of each net's neighbours (flow manual, section Wire RC),
-while the slack part of the target is met. A design is
-signed off only when one `make signoff` gives SIGNOFF PASS at every level and
-the project's own checks pass, so no release is signed off, and the blocks go
-to integration on that footing. Release 1.5.2 brings the own checks to 35, 27
-and 24 at `bfr`, `bfr-fast` and `bfr-tri`: at every level the committed power
-summary against the built one, with its bad copy, and `corner-hold` (its bad
-inputs at `bfr`), which times hold
-at FF with the SS and FF libraries loaded together, as the layout stages do,
-against the FF libraries alone, as sign-off does. On release 1.5's layouts
-(run 036) the endpoints whose worst hold path passes through the XOR2/XNOR2
-arcs that the two-corner session passes by read up to 9.5 ps too well there,
-but keep at least 24.7 ps routed; the worst routed FF hold alone is 10.38,
-5.69 and 10.38 ps, and the hold margin derived from one corner a session is
-still 5 ps. Run 036 ran the new checks on run 035's build, and run 037 ran
-them in a whole `make signoff`, with the same figures: every own check passed
-there but the correlation row of each level (34 of 35, 26 of 27, 23 of 24).
-No locked limit misstates the specification, and no pending row starts with
-`tool:`. The known limitations, each with its
-figure and run, are listed in the specification, section Known limitations.
+Release 1.6 mends three faults at the ports: the register port lost a write
+whose AXI4-Lite address and data came in different cycles, a core reset
+during the discard of a dropped report counted it again, and a power-up at
+the minimum reset lengths from a random state could count dropped reports and
+set ERROR. Three port benches, each seen to fail on release 1.5.2's RTL,
+stand in every level's sign-off configuration (verification plan, section Port
+benches). The own check `correlation` now holds the slack part of the
+correlation target, and only the capacitance share, `correlation-capacitance`,
+stands in `signoff/pending` (`correlation-capacitance`,
+`fast-correlation-capacitance`, `tri-correlation-capacitance`). The flow's
+wire estimate before detailed routing cannot follow the shape of each net's
+neighbours (flow manual, section Wire RC).
+
+Open, besides the capacitance share:
+
+- `bfr-fast`'s standby leakage at SS is 0.5046 mW against 0.50 mW on release
+  1.6's layout, so its own check `standby-leakage` fails (runs 038 and 039).
+  The tree stage of this layout left 8,430 SLVT cells (7,763 on release 1.5's),
+  more than the routed recovery moves off SLVT within its bounds. Of three
+  bounds tried on the routed recovery (run 040), a loss bound only on cells
+  under 200 ps and a margin of 5 ps both stayed over the target, and a margin
+  of 5 ps with a loss of 15 ps gave 0.4871 mW with crosstalk setup +20.2 ps.
+  That layout is not yet signed off or released, so the miss stands at release
+  1.6. It is not in `signoff/pending`.
+
+A design is signed off only when one `make signoff` gives SIGNOFF PASS at every
+level and the project's own checks pass, so no release is signed off, and the
+blocks go to integration on that footing. No locked limit misstates the
+specification, and no pending row starts with `tool:`. The known limitations,
+each with its figure and run, are listed in the specification, section Known
+limitations.
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only`, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early`; 1,026 s on a536bf5 (beside run 037) |
+| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only`, with the port benches, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early`; 1,215 s on a clean clone of 852a076 (beside run 039) |
 | `make signoff` | both syntheses, the three levels to GDS, their views, each level's whole `signoff run` and the project's own checks; about 2 h 25 min from a clean checkout (run 037, alone but for CI); `SIGNOFF_FLAGS=--record` or `--release` |
+| `make correlation`, `make correlation-capacitance` | the slack part of the correlation target with the estimates' coverage and the stage margin, then the capacitance share from the same tables |
 | `make LEVEL=bfr-fast ...`, `make LEVEL=bfr-tri ...` | any target at another level (build folder `build/LEVEL`, reports in `runs/LEVEL`) |
 | `make views`, `make check-views` | hand-off views of the level's routed design, and each view against its design |
 | `make route-counts` | the level's global-route overflow and detailed-route violations from its layout logs |
