@@ -183,8 +183,15 @@ The flow's macro clock step gained passes along each buffer's line, because
 ``bfr-tri``'s new layout left corner-turn bank 0 at 22.3 ps at the tree stage
 against the 25.5 ps guard (run 038; flow manual).
 
-Release 1.6 is commit 852a076, built by run 038 with the record. Its release
-run, run 039, follows.
+Release 1.6 is commit 852a076, built by run 038 with the record. Run 039
+rebuilt it from a clean checkout with the release bars: run 038's three final
+DEFs and figures, SIGNOFF PASS at each level (31, 31 and 30 passed, lock 3 of
+3, record 18 of 18). Its own checks ended open at ``bfr`` and ``bfr-tri`` on
+the capacitance share alone. At ``bfr-fast`` ``standby-leakage`` fails on
+this layout, 0.5046 mW against 0.50 mW, so release 1.6 misses that target
+(specification, section Known limitations). Run 040 found routed recovery
+bounds that give 0.4871 mW, not yet laid out from a clean checkout. CI passed
+in 1,215 s on a clean clone of 852a076.
 
 Release 1.5.2: supply figures from a run, fast-corner hold in one corner
 --------------------------------------------------------------------------

@@ -48,7 +48,10 @@ committed.
 
 The third keeps the sign-off extraction's crosstalk setup 20 ps over zero and
 the stage loss within its 25 ps margin, so it is the candidate for the next
-layout of ``bfr-fast``. It was not laid out from a clean checkout, its views
-and power summary were not written, and its sign-off was started on the work
-tree's build only; release 1.6 keeps run 038's ``bfr-fast`` layout with the
-leakage miss.
+layout of ``bfr-fast``. A sign-off run on the work tree's build passed every
+check that it reached (25, slack, electrical, power, ir and coverage among
+them; ``rebuilt`` compared run 038's views, which that build still held) and
+was stopped before drc, gatesim, mutants and rtl to leave the machine to run
+039. The layout was not made from a clean checkout, and its views and power
+summary were not written. Release 1.6 keeps run 038's ``bfr-fast`` layout
+with the leakage miss.

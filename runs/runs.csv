@@ -58,3 +58,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 038-release-1.6-layouts bfr,2026-12-26,fb88b25 with uncommitted configuration (committed in 852a076),make signoff --record (FAIL on rebuilt alone: 29 passed; own checks rc-fit and correlation only),82.4,0.00,11.4,0 (12 tracks on 12 edges before the extra passes),0,9384
 038-release-1.6-layouts bfr-fast,2026-12-26,fb88b25 with uncommitted configuration (committed in 852a076),make signoff --record (FAIL on rebuilt alone: 29 passed; own checks rc-fit and correlation only),59.4,0.00,9.1,0 (17 tracks on 16 edges before the extra passes),0,9587
 038-release-1.6-layouts bfr-tri,2026-12-26,f33a711 with uncommitted configuration (committed in 852a076),make signoff-level --record after the tree stage stopped short of a macro lead (FAIL on rebuilt alone: 28 passed; own checks rc-fit and correlation only),65.8,0.00,10.3,0 (20 tracks on 20 edges before the extra passes),0,9377
+039-release-1.6-clean-checkout bfr,2026-12-26,852a076 (release 1.6; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation-capacitance),82.4,0.00,11.4,0 (12 tracks on 12 edges before the extra passes),0,9384
+039-release-1.6-clean-checkout bfr-fast,2026-12-26,852a076 (release 1.6; clean checkout),make signoff --release (PASS: 31 passed; own checks FAIL on fast-standby-leakage and open on fast-correlation-capacitance; stopped during macro-access-check),59.4,0.00,9.1,0 (17 tracks on 16 edges before the extra passes),0,9587
+039-release-1.6-clean-checkout bfr-tri,2026-12-26,852a076 (release 1.6; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation-capacitance),65.8,0.00,10.3,0 (20 tracks on 20 edges before the extra passes),0,9377
+040-bfr-fast-routed-recovery-bounds bfr-fast,2026-12-26,852a076 work tree with BFR_ROUTED_RECOVERY_MARGIN 5 and BFR_ROUTED_RECOVERY_LOSS 15 (not committed),layout and standby-leakage; sign-off stopped after 25 checks passed,not timed,not timed,not timed,0,not checked,not read

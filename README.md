@@ -89,6 +89,14 @@ Open, besides the capacitance share:
   That layout is not yet signed off or released, so the miss stands at release
   1.6. It is not in `signoff/pending`.
 
+Run 039 gave SIGNOFF PASS at every level (31, 31 and 30 passed, lock 3/3,
+record 18/18, rebuilt 4/4). Its own checks ended OPEN at `bfr` (35 of 36) and
+`bfr-tri` (24 of 25) on the capacitance share alone. At `bfr-fast` they
+failed on `fast-standby-leakage` besides the open capacitance share, and they
+were stopped by mistake during their 20th check; the rest was run on the
+run's build afterwards, but for `macro-access-check`, which passed on the same
+final DEF in run 038 (run record of run 039).
+
 A design is signed off only when one `make signoff` gives SIGNOFF PASS at every
 level and the project's own checks pass, so no release is signed off, and the
 blocks go to integration on that footing. No locked limit misstates the
