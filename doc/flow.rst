@@ -909,12 +909,12 @@ For a level that sets ``BFR_ROUTED_RECOVERY_MARGIN``, which only ``bfr-fast``
 does, the hook then runs the leakage recovery of the clock tree stage again on
 the routed and extracted design, with two bounds:
 
-- every endpoint keeps 10 ps under the flow's crosstalk aim
+- every endpoint keeps 5 ps under the flow's crosstalk aim
   (``BFR_ROUTED_RECOVERY_MARGIN``), since sign-off extracts with the same
   rules;
-- every endpoint under 200 ps loses at most 10 ps to the recovery
-  (``BFR_ROUTED_RECOVERY_LOSS``), so that the stage from global route keeps
-  its 25 ps margin.
+- every endpoint under 200 ps loses at most 15 ps to the recovery
+  (``BFR_ROUTED_RECOVERY_LOSS``), so that the stage from global route, in
+  which routing alone loses about 10 ps, keeps its 25 ps margin.
 
 The recovery is needed because the tree stage keeps 35 ps on estimated wires,
 which left ``bfr-fast`` with 0.504 mW of standby leakage against its target of
@@ -1489,7 +1489,7 @@ project's own and feed the hooks.
      - ``SDC_FILE`` and ``BFR_SDC_FILE`` ``constraints/bfr_fast_flow.sdc``
    * - routed leakage recovery
      - none
-     - ``BFR_ROUTED_RECOVERY_MARGIN`` 10, ``BFR_ROUTED_RECOVERY_LOSS`` 10
+     - ``BFR_ROUTED_RECOVERY_MARGIN`` 5, ``BFR_ROUTED_RECOVERY_LOSS`` 15
 
 Every other value is that of ``flow/config.mk``.
 
