@@ -575,6 +575,6 @@ lengths above cover it.
 
 At power-up all three resets are asserted together, with both clocks running and
 ``reg_clk_en`` toggling. When a MAC reset meets a core reset, as at power-up,
-the unpacker stays in reset until the FIFO handshake of that MAC reset has
-completed, so the core reads no beat and counts no report before the FIFO is
-cleared. The unpacker leaves reset before that handshake ends.
+the unpacker stays in reset until the hold of that MAC reset's FIFO handshake
+has cleared the read side, so the core reads no beat and counts no report
+before the FIFO is cleared.
