@@ -1,0 +1,15 @@
+mutant: a register reset leaves STORED_SLOT as it is
+
+--- a/rtl/bfr_regs.sv
++++ b/rtl/bfr_regs.sv
+@@ -158,9 +158,7 @@
+   logic [1:0] stored_slot;
+ 
+   always_ff @(posedge reg_clk) begin
+-    if (!reg_rst_n) begin
+-      stored_slot <= 2'd0;
+-    end else if (pending_profile_stored) begin
++    if (pending_profile_stored) begin
+       stored_slot <= pending_slot;
+     end
+   end

@@ -30,6 +30,12 @@ pins; and `bfr-tri`, the tri-band derivative in a square outline at 1.12 GHz.
 A release is rebuilt with `git checkout COMMIT && make signoff`. The release
 history gives what changed in each release, why, and its runs.
 
+`eco/` keeps the scripts, patches, make rules and sign-off configurations of
+the two ECOs, each under the paths it had in its release: ECO 1 (report
+interrupt, `eco/report_interrupt/`) runs at 26cf622, and ECO 2 (stored slot,
+`eco/stored_slot/`) at 9b1c87f. Both changes are part of the RTL and the
+layouts since, so neither make nor CI reads that folder.
+
 ## Targets and figures
 
 Figures are release 1.6's, from run 038 (`make signoff SIGNOFF_FLAGS=--record`
