@@ -5,7 +5,10 @@ BASE_DIGEST_bfr-tri = signoff/bfr_tri_base.digest
 BASE_DIGEST_bfr-fast = signoff/bfr_fast_base.digest
 BASE_DIGEST = $(BASE_DIGEST_$(LEVEL))
 # the release whose final database each digest was written from
-BASE_DIGEST_RELEASE = 1.6
+BASE_DIGEST_RELEASE_bfr = 1.6
+BASE_DIGEST_RELEASE_bfr-tri = 1.6
+BASE_DIGEST_RELEASE_bfr-fast = 1.7
+BASE_DIGEST_RELEASE = $(BASE_DIGEST_RELEASE_$(LEVEL))
 BASE_DIGEST_ODB ?= $(FINAL_DIR)/bfr_top.odb
 BASE_DIGEST_DIR = $(BUILD)/base_digest
 

@@ -58,9 +58,9 @@ bfr-fast,exceptions,8
 bfr-fast,hold_slack_ns,0.009087
 bfr-fast,max_delays_ns,0.78
 bfr-fast,period_ns,0.78125
-bfr-fast,power_mw,62.3777
+bfr-fast,power_mw,62.3493
 bfr-fast,segment_cycles_at_4_units,12071
-bfr-fast,setup_slack_ns,0.059367
+bfr-fast,setup_slack_ns,0.058882
 bfr-fast,synth_cells,48763
 bfr-fast,timed_endpoints,55232
 bfr-fast,wire_length_um,336119
