@@ -19,7 +19,8 @@ twice, and Found in tells them apart. Bench runs are named by their plusargs
 (see the verification plan). Runs of an ECO's own sign-off configuration are
 named by its checks, and their results are in the ECO's run record. The
 ``eco2-`` make targets of ECO 2's rows run at release 1.3's commit (9b1c87f),
-since ECO 2's targets left the mainline with release 1.4.
+since ECO 2's targets left the mainline with release 1.4. Their files stay in
+``eco/stored_slot/``.
 
 Reviews
 -------

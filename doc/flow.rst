@@ -921,11 +921,11 @@ which left ``bfr-fast`` with 0.504 mW of standby leakage against its target of
 0.50 mW while 5,750 of its 7,763 SLVT cells had 40 ps or more on extracted
 wires. Without the loss bound it took 37.1 ps from one endpoint between global
 route and the routed design, where routing alone lost 9.7 ps (run 031). On the
-layout of record::
+layout of record (run 041), the recovery leaves 0.4871 mW::
 
-    eco: threshold voltages before recovery L 12579 R 41246 SL 7763, 909 clock cells held
-    eco: recovery moved 3031 cells, took 725 back, worst setup 3.8 ps
-    eco: threshold voltages after recovery L 13526 R 41982 SL 6080
+    eco: threshold voltages before recovery L 12777 R 40828 SL 8430, 902 clock cells held
+    eco: recovery moved 4635 cells, took 1221 back, worst setup 3.3 ps
+    eco: threshold voltages after recovery L 13060 R 42545 SL 6430
 
 A swap between threshold voltages keeps the cell's footprint and pins, so
 the routed wires stay and only the GDS is new. Cells of the clock network are
@@ -945,9 +945,10 @@ Base-layer digests
 ------------------
 
 No ECO flow is built at the current commit. The two ECOs of the project's
-history were folded into the RTL and bench, and their patches, scripts, make
-rules and sign-off configurations were retired from the mainline; each is
-rebuilt from its own release commit (release history). What the flow keeps
+history were folded into the RTL and bench. Their patches, scripts, make rules
+and sign-off configurations stay in ``eco/report_interrupt/`` (ECO 1) and
+``eco/stored_slot/`` (ECO 2), each under the paths it had at its release's
+commit (26cf622 and 9b1c87f), where it runs; make and CI don't read them. What the flow keeps
 for a later metal-only ECO is the spare cells of every layout (see Spare
 cells), the ``USED_SPARES`` list that the scan and clock-pin checks read, and
 a digest of each level's base layers, which ``make signoff`` checks.
@@ -1153,7 +1154,7 @@ after checking that they come from the final DEF judged:
 .. list-table::
    :header-rows: 1
 
-   * - Correlation (run 038)
+   * - Correlation (run 038, ``bfr-fast`` run 041)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
@@ -1163,7 +1164,7 @@ after checking that they come from the final DEF judged:
      - 63.7% of 4,926
    * - worst 500 endpoint slacks within 30 ps, estimate less extraction
      - 500 of 500, -11.7 to +11.3 ps
-     - 500 of 500, -8.0 to +14.3 ps
+     - 500 of 500, -4.5 to +23.9 ps
      - 500 of 500, -6.8 to +6.0 ps
 
 The capacitance share is missed at every level and stands as an open item

@@ -146,8 +146,9 @@ same at every level; the levels differ only where the table below says.
 Every stage estimates wires with the level's per-layer RC, fitted to OpenRCX
 extraction of the routed block. Against extraction, the estimate after global
 route keeps the worst 500 endpoint slacks within -11.7 to +11.3 ps for
-``bfr``, -8.0 to +14.3 ps for ``bfr-fast`` and -6.8 to +6.0 ps for ``bfr-tri``
-(run 038). Because the fitted estimate sits slightly on the optimistic side,
+``bfr``, -4.5 to +23.9 ps for ``bfr-fast`` and -6.8 to +6.0 ps for ``bfr-tri``
+(runs 038 and 041). ``bfr-fast``'s upper figure includes up to 15 ps that its
+routed leakage recovery takes after global route. Because the fitted estimate sits slightly on the optimistic side,
 setup repair aims 20 ps above zero (``SETUP_SLACK_MARGIN``). Hold repair keeps
 5 ps above the 8 ps hold uncertainty at both corners (``HOLD_SLACK_MARGIN``).
 The settings and their reasons are in the flow manual.

@@ -1268,8 +1268,8 @@ estimate for every net over 20 um and the global-route stage margin.
      - 038, release 1.6's layout
    * - ``bfr-fast``
      - 59.7% of 4,460
-     - 500 of 500, -8.0 to +14.3 ps
-     - 038
+     - 500 of 500, -4.5 to +23.9 ps
+     - 041, release 1.7's layout
    * - ``bfr-tri``
      - 63.7% of 4,926, with its own RC fit
      - 500 of 500, -6.8 to +6.0 ps
@@ -1290,19 +1290,12 @@ it.
 
 Other weaknesses, which are not targets:
 
-- ``bfr-fast``'s standby leakage at SS is 0.5046 mW on release 1.6's
-  layout, over its target of 0.50 mW, so its own check ``standby-leakage``
-  fails (run 038). The tree stage's recovery left 8,430 SLVT cells (7,763 on
-  release 1.5's layout), and the routed recovery brought them to 6,707 (11.7%
-  of the cells). Two attempts on the routed recovery stayed over the target:
-  the loss bound applied only to cells whose worst path is under 200 ps, as
-  the flow manual states the rule (6,696 SLVT cells), and a margin of 5 ps in
-  place of 10 (6,653 cells, 0.5017 mW). The target stays, and the next attempt
-  works on the tree stage.
-- ``bfr-fast``'s worst setup with crosstalk is +21.0 ps at SS, against
-  +31.7 ps for ``bfr`` at its own clock (run 038). Its leakage is recovered a
-  second time on the routed design, which may take up to 10 ps from each
-  endpoint under 200 ps, endpoints that the repair had closed (run 031).
+- ``bfr-fast``'s worst setup with crosstalk is +20.2 ps at SS, against
+  +31.7 ps for ``bfr`` at its own clock (runs 041 and 038). Its leakage is
+  recovered a second time on the routed design, which may take up to 15 ps
+  from each endpoint under 200 ps, endpoints that the repair had closed, and
+  leaves 5 ps under the flow's crosstalk aim. Its standby leakage at SS,
+  0.4871 mW, is 2.6% under the target of 0.50 mW (run 041).
 - ``bfr-tri``'s placer puts butterfly unit 1 in the west, below the front end,
   and part of the phase aligner north-east of the corner-turn columns, outside
   the zones of the zone budget (run 026, layout of record). A placement
