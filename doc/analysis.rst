@@ -10,9 +10,11 @@ precoder stream. This document gives what the routed layouts of record of
 ``bfr``, ``bfr-fast`` and ``bfr-tri`` show for each, their timing with
 crosstalk, their power and their IR drop.
 
-The layouts of record are those of release 1.6, laid out at all three levels
-in run 038. Unless a row names another run, the figures are from run 038's
-sign-off and own checks.
+The layouts of record are release 1.6's of ``bfr`` and ``bfr-tri`` (run 038)
+and release 1.7's of ``bfr-fast`` (run 041). Unless a row names another run,
+the figures are from those runs' sign-off and own checks, and the analysis's
+own tables of ``bfr-fast`` from ``make LEVEL=bfr-fast analyses`` on run 041's
+layout.
 Power, IR drop and every figure of a path through an SRAM rest on the SRAMs'
 typical-only Liberty views and, for power and drop, on sign-off's stated SRAM
 current, so they are estimates.
@@ -29,9 +31,9 @@ level run its timing with crosstalk (``make crosstalk-check``), its standby
 leakage and its macro access check, and the crosstalk timing logs the worst
 slack with neighbours of each risk's path group. The analysis's tables of
 those groups (``risks_SS.tsv``), the global-route usage and the timer's power
-and IR are not recorded for the layouts of record, and no pictures of
-``bfr``'s and ``bfr-fast``'s placement, clock tree, usage or drop were drawn
-from them. The last recorded figures, of release 1.0's layout, are in the
+and IR were run on ``bfr-fast``'s layout of record alone (run 041) and are
+not recorded for the other two, and no pictures of ``bfr``'s and
+``bfr-fast``'s placement, clock tree, usage or drop were committed from them. The last recorded figures, of release 1.0's layout, are in the
 release history.
 
 Timing is read in the place-and-route tool at SS (0.63 V, 100 C) with the
@@ -51,11 +53,11 @@ differ by a few picoseconds:
      - ``bfr-tri``
    * - setup at SS, ``func``, the analysis
      - +75.3 ps
-     - +59.1 ps
+     - +58.5 ps
      - +60.5 ps
    * - setup, sign-off (every mode and corner)
      - +82.4 ps
-     - +59.4 ps
+     - +58.9 ps
      - +65.8 ps
    * - hold at FF, ``func``, the analysis
      - +11.6 ps
@@ -86,8 +88,8 @@ netlist synthesized and repaired for 1.12 GHz misses the loop at 781.25 ps by
 60.3 ps with crosstalk, at a depth of 23 cells (``bfr``'s layout timed at the
 faster clocks, run 030), and the phase aligner's column sums miss by up to
 77.8 ps there. ``bfr-fast``'s own synthesis and layout at that period meet
-every endpoint with +21.0 ps or more with crosstalk, and the loop with +33.9 ps
-at a depth of 19 cells (run 038), so the loop closes in one core cycle at both
+every endpoint with +20.2 ps or more with crosstalk, and the loop with +34.5 ps
+at a depth of 20 cells (run 041), so the loop closes in one core cycle at both
 clocks.
 
 Butterfly multipliers
@@ -98,13 +100,15 @@ the butterfly's own, each a three-product complex multiply in two stages: the
 products into the ``*product*`` registers, then the sum and rounding behind
 them (``load_result_s5``, ``twiddled_*_s4``).
 
-The multiplier stages hold most of the worst endpoints between stages: the
-worst losses into the routed design end in ``twiddled_im_s4`` of ``g_unit[0]``
-(``bfr``) and in ``product_im_low_s3`` of ``g_unit[1]`` (``bfr-fast``), while
-``bfr-tri``'s ends in the angle decoder (``angle_1[9]``). The worst ``func``
-setup with crosstalk ends in a ``load_product_common`` register at every
-level, of ``g_unit[0]`` in ``bfr`` and of ``g_unit[1]`` in ``bfr-fast`` and
-``bfr-tri`` (run 038). At 781.25 ps the
+The multiplier stages hold most of the worst endpoints between stages. The
+worst loss into the routed design ends in ``twiddled_im_s4`` of ``g_unit[0]``
+in ``bfr`` (run 038). In ``bfr-fast`` it ends in the phase aligner
+(``second_low_3[19]``, 21.0 ps, run 041), of which the routed leakage
+recovery may take up to 15 ps, and in ``bfr-tri`` in the angle decoder (``angle_1[9]``,
+run 038). The worst ``func`` setup with crosstalk ends in a
+``load_product_common`` register of ``g_unit[0]`` in ``bfr`` and of
+``g_unit[1]`` in ``bfr-tri`` (run 038), and in ``product_re_low_s3[13]`` of
+``g_unit[1]`` in ``bfr-fast`` (run 041). At 781.25 ps the
 1.12 GHz netlist misses by up to 89.0 ps in unit 1 and 84.8 ps in unit 0, on
 the twiddle table into the partial products (run 030). ``bfr-fast`` closes
 them by synthesis and repair at its own clock within the SLVT cap and its
@@ -116,7 +120,7 @@ and tap cells and the macros are left out.
 .. list-table::
    :header-rows: 1
 
-   * - Standard cells (run 038)
+   * - Standard cells (run 038, ``bfr-fast`` run 041)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
@@ -126,21 +130,21 @@ and tap cells and the macros are left out.
      - 55,539
    * - LVT
      - 5,873
-     - 8,790
+     - 8,137
      - 5,336
    * - RVT
      - 45,644
-     - 41,615
+     - 42,545
      - 46,355
    * - SLVT
      - 3,700 (6.7%)
-     - 6,707 (11.7%)
+     - 6,430 (11.3%)
      - 3,848 (6.9%)
 
 The specification's cap is 28% of instances. The butterfly units have a
 larger share of SLVT cells than the block as a whole: 10.50% and 10.41% of
-the logic instances of units 0 and 1 in ``bfr``, 17.48% and 16.97% in
-``bfr-fast`` and 10.58% and 11.20% in ``bfr-tri`` (run 038).
+the logic instances of units 0 and 1 in ``bfr``, 16.67% and 16.29% in
+``bfr-fast`` (run 041) and 10.58% and 11.20% in ``bfr-tri`` (run 038).
 
 Corner-turn banks
 -----------------
@@ -194,7 +198,7 @@ east pins, and each output leaves through a port buffer beside its pin
 (specification, section Floorplan, at every level). The closest precoder path
 is from ``pc_axis_tready`` into the egress registers, which fans out to about
 112 endpoints. With crosstalk at SS those endpoints keep +57.4 ps in ``bfr``,
-+37.7 ps in ``bfr-fast`` and +65.6 ps in ``bfr-tri`` (run 038), and the worst
++37.5 ps in ``bfr-fast`` (run 041) and +65.6 ps in ``bfr-tri`` (run 038), and the worst
 setup with crosstalk of each level lies in the butterfly units. At 781.25 ps the
 1.12 GHz netlist misses on 109 endpoints behind ``pc_axis_tready`` by up to
 86.1 ps, with 394 ps left after the 360 ps port budget (run 030), and
@@ -244,7 +248,7 @@ macro clock pins fails as well. The spare flip-flops have their clock tied
 low, so that the tree skips them, and are counted apart. At every level all
 13,209 register, 12 macro and 187 gate clock pins are clocked in both modes,
 with 61 spare flip-flops counted apart in ``bfr`` and ``bfr-fast`` and 48 in
-``bfr-tri`` (run 038).
+``bfr-tri`` (runs 038 and 041).
 
 ``make crosstalk-bad`` runs the shift analysis at SS with the arcs of one
 clock gate disabled, named by ``CROSSTALK_BAD_GATE``
@@ -272,21 +276,21 @@ TT row in ``func``) and passes only when each of them fails.
 .. list-table::
    :header-rows: 1
 
-   * - With crosstalk (run 038), setup / hold
+   * - With crosstalk (run 038, ``bfr-fast`` run 041), setup / hold
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - func at SS
      - +31.7 / +23.7 ps
-     - +21.0 / +23.1 ps
+     - +20.2 / +23.1 ps
      - +27.7 / +28.8 ps
    * - func at TT
      - +193.7 / +17.1 ps
-     - +148.4 / +14.3 ps
+     - +142.5 / +14.3 ps
      - +185.3 / +17.7 ps
    * - func at FF
      - +253.3 / +10.6 ps
-     - +202.3 / +8.1 ps
+     - +199.0 / +8.1 ps
      - +249.4 / +10.0 ps
    * - shift at SS
      - +360.5 / +22.7 ps
@@ -302,14 +306,15 @@ TT row in ``func``) and passes only when each of them fails.
      - +638.2 / +8.0 ps
 
 Every level meets setup at SS and hold at SS and FF in both modes. On plain
-tables in ``func`` the three levels keep +75.3, +59.1 and +60.5 ps of setup at
+tables in ``func`` the three levels keep +75.3, +58.5 and +60.5 ps of setup at
 SS and +11.6, +9.3 and +10.8 ps of hold at FF, so the neighbours take 43.6,
-38.1 and 32.8 ps of setup and 1.0, 1.2 and 0.8 ps of hold. The closest hold
+38.3 and 32.8 ps of setup and 1.0, 1.2 and 0.8 ps of hold. The closest hold
 at FF ends at ``u_phase_align.second_high_3[17]`` (``func``) and
-``u_regs.aw_ready`` (``shift``) in ``bfr``, at
-``g_unit[1].u_unit.operand_b_re_s2[0]`` in both modes in ``bfr-fast``, and at
+``u_regs.aw_ready`` (``shift``) in ``bfr``, and at
 ``u_angle_decode.u_sincos_rom.sin_value[5]`` (``func``) and ``u_regs.w_ready``
-(``shift``) in ``bfr-tri`` (run 038).
+(``shift``) in ``bfr-tri`` (run 038). In ``bfr-fast`` sign-off's closest hold
+runs from ``g_unit[1].u_unit.operand_b_re_s2[10]`` into the scan input of
+``operand_sum_s2[14]`` in both modes (run 041).
 
 Power
 -----
@@ -327,13 +332,13 @@ sign-off adds for every macro whatever it does. The figures are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Sign-off power at TT on the workload (run 038)
+   * - Sign-off power at TT on the workload (run 038, ``bfr-fast`` run 041)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - whole block (limit)
      - 58.805 mW (64)
-     - 62.378 mW (65)
+     - 62.349 mW (65)
      - 58.740 mW (64)
    * - macros, the stated SRAM current included
      - 38.691 mW
@@ -345,7 +350,7 @@ sign-off adds for every macro whatever it does. The figures are estimates.
      - 2.693 mW
    * - the rest (standard cells and clock tree)
      - 20.114 mW
-     - 23.523 mW
+     - 23.494 mW
      - 20.047 mW
 
 Each macro's clock passes only the edges of an access, and each read-data
@@ -362,13 +367,13 @@ activity, taps, fill and decap included, in the place-and-route tool's timer.
 .. list-table::
    :header-rows: 1
 
-   * - Standby leakage at SS (run 038)
+   * - Standby leakage at SS (run 038, ``bfr-fast`` run 041)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - standard cells
      - 0.3136 mW
-     - 0.5046 mW, over the limit
+     - 0.4871 mW
      - 0.3138 mW
    * - limit
      - 0.33 mW
@@ -376,11 +381,8 @@ activity, taps, fill and decap included, in the place-and-route tool's timer.
      - 0.33 mW
    * - SLVT share
      - 6.7%
-     - 11.7%
+     - 11.3%
      - 6.9%
-
-``bfr-fast``'s standby leakage misses its 0.50 mW target by 0.0046 mW on this
-layout, and its own check ``standby-leakage`` fails. The miss is open.
 
 An SLVT instance leaks about 46 nW at SS, against 8 nW for LVT and 2 nW for
 RVT (run 013), so the SLVT cells give most of the standard cells' standby
@@ -448,7 +450,7 @@ estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop (run 038)
+   * - Static IR drop (run 038, ``bfr-fast`` run 041)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
@@ -461,7 +463,9 @@ estimates.
 placed analysis had foreseen (specification, section Outline of bfr-tri).
 ``make analyses`` also computes the drop in the open tool's grid analysis at
 TT (0.70 V), with the platform's layer resistances (M8 and M9 at the
-extraction rules' values). That analysis was not run on the layouts of record.
+extraction rules' values). On ``bfr-fast``'s layout of record it gives a worst
+drop of 1.98% on VDD and 2.01% on VSS (run 041). It was not run on the other
+two layouts of record.
 
 Pictures
 --------
@@ -492,8 +496,9 @@ Limits of these figures
 -----------------------
 
 - The analysis's tables of the four risks' path groups, the global-route
-  usage and the timer's power and IR drop are not recorded for the layouts of record, and the
-  analysis pictures of ``bfr`` and ``bfr-fast`` are not drawn from them. The risks are judged here from the worst
+  usage and the timer's power and IR drop were run on ``bfr-fast``'s layout of
+  record alone (run 041), and no analysis picture of ``bfr`` or ``bfr-fast``
+  is committed. For ``bfr`` and ``bfr-tri`` the risks are judged here from the worst
   endpoints, the stage losses, the placed paths and the timing of ``bfr``'s
   layout at the faster clocks (run 030).
 - ``make crosstalk-bad`` was not run on ``bfr-fast``, nor on release 1.6's

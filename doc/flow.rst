@@ -1265,64 +1265,65 @@ removed its cause.
      - 35 ps, held to ``bfr``'s 25 ps (9.7 ps without routed recovery,
        18.7 ps with it bounded at 10 ps)
 
-Every loss of the layouts of record is within its margin (run 032,
-``stage_margins.txt`` of each level):
+Every loss of the layouts of record is within its margin (run 038 for ``bfr``
+and ``bfr-tri``, run 041 for ``bfr-fast``, ``stage_margins.txt`` of each
+level):
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst loss of the worst 500 (run 032)
+   * - Worst loss of the worst 500 (runs 038 and 041)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - synthesis to placement
-     - 3.3 ps
-     - -22.6 ps
-     - -18.3 ps
+     - 2.6 ps
+     - -12.0 ps
+     - 31.2 ps
    * - placement to clock tree
-     - 22.6 ps
-     - 0.2 ps
-     - 41.6 ps
+     - 21.4 ps
+     - -1.4 ps
+     - 29.5 ps
    * - clock tree to global route
-     - 14.3 ps
-     - 22.5 ps
-     - 11.7 ps
+     - 18.1 ps
+     - 14.7 ps
+     - 15.1 ps
    * - global route to routed design
-     - 12.8 ps
-     - 18.7 ps
-     - 11.3 ps
+     - 11.0 ps
+     - 21.0 ps
+     - 11.7 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst slack of each stage at SS (run 032)
+   * - Worst slack of each stage at SS (runs 038 and 041)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
    * - synthesis (wire load)
-     - -37.6 ps
-     - -122.2 ps
-     - -37.6 ps
+     - -91.2 ps
+     - -139.1 ps
+     - -91.2 ps
    * - placement
-     - +21.8 ps
-     - +3.7 ps
-     - +15.4 ps
+     - +30.2 ps
+     - +8.5 ps
+     - +3.4 ps
    * - clock tree
-     - +52.9 ps
-     - +55.1 ps
-     - +71.8 ps
+     - +80.9 ps
+     - +64.1 ps
+     - +69.4 ps
    * - global route
-     - +55.0 ps
-     - +57.7 ps
-     - +69.2 ps
+     - +81.3 ps
+     - +57.6 ps
+     - +65.4 ps
    * - routed
-     - +50.2 ps
-     - +49.7 ps
-     - +67.6 ps
+     - +75.3 ps
+     - +58.5 ps
+     - +60.5 ps
 
 Synthesis times with the wire load, so it does not overstate the slack of the
 placed design, and its worst 500 endpoints gain at the median into placement
-(91.3, 313.7 and 124.0 ps), where repair closes what synthesis misses.
+(57.0, 93.7 and 53.2 ps), where repair closes what synthesis misses.
 
 Settings that differ from the stock flow
 ----------------------------------------

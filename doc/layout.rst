@@ -20,7 +20,7 @@ clocks route on M2 to M7.
      - ``bfr-tri``
    * - final DEF (SHA-256 prefix), layout run
      - ``b58444e7``, run 038
-     - ``1ccf553b``, run 038
+     - ``c89d3165``, run 041
      - ``5643ac50``, run 038
    * - core clock
      - 892.857 ps
@@ -36,15 +36,16 @@ clocks route on M2 to M7.
      - 55,539
    * - SLVT share
      - 6.7%
-     - 11.7%
+     - 11.3%
      - 6.9%
    * - utilization by the project's measure
      - 53.02%
      - 53.73%
      - 65.44%
 
-The figures and pictures are from run 038, which laid out the three levels of
-release 1.6 (``make picture-final`` at each level).
+The figures and pictures are from run 038, which laid out ``bfr`` and
+``bfr-tri`` of release 1.6, and, for ``bfr-fast``, from run 041, which laid
+out its layout of release 1.7 (``make picture-final`` at each level).
 
 .. figure:: images/final.png
 
@@ -53,7 +54,7 @@ release 1.6 (``make picture-final`` at each level).
 
 .. figure:: images/fast_final.png
 
-   Routed ``bfr-fast`` of release 1.6 (run 038).
+   Routed ``bfr-fast`` of release 1.7 (run 041).
 
 .. figure:: images/tri_final.png
 
@@ -214,7 +215,7 @@ free.
 
 Every level has 13,209 scan flip-flops, 12,013 of them on core_clk, and every
 one lies on a chain (``make scan-shift``, ``scan_shift.txt`` of each level,
-written on the final DEFs of run 038). The SDFH cell has only an inverting
+written on the final DEFs of runs 038 and 041). The SDFH cell has only an inverting
 output, so every stage inverts. A chain of even length gives back at
 ``scan_out`` the values shifted in ("true"), and one of odd length their
 complement ("inverted"). The constraints time the ports of chains 0 to 6
@@ -258,12 +259,14 @@ Insertion delay and skew are planned as follows.
 - The buffers are placed one after another, each along its own line, and a
   later buffer's move loads the net that an earlier one hangs on. While a
   macro is short of its lead, every buffer therefore goes through its line
-  again with the others in place, up to three times. In run 038 ``bfr-tri``
-  needed two such passes and ``bfr`` and ``bfr-fast`` none.
+  again with the others in place, up to three times. ``bfr-tri`` needed two
+  such passes (run 038), and ``bfr`` and ``bfr-fast`` none (runs 038 and
+  041).
 - Clock pin slew stays under 60 ps at TT.
 
 Measured on the routed design (``make clock-report``, extracted wires, run
-038; the earliest input register of each macro against its clock pin):
+038, ``bfr-fast`` run 041; the earliest input register of each macro against
+its clock pin):
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +306,7 @@ layout logs:
 .. list-table::
    :header-rows: 1
 
-   * - Route counts (run 038)
+   * - Route counts (run 038, ``bfr-fast`` run 041)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
@@ -332,16 +335,16 @@ them at both corners and times setup at SS and hold at SS and FF. When all
 three are met it changes nothing. Otherwise it repairs setup and then hold on
 the routed database, reroutes only the nets whose pins changed or moved, and
 times the result again. For ``bfr-fast`` it then moves cells with slack to
-spare to slower threshold voltages on the extracted design, keeping 10 ps at
-every endpoint and taking at most 10 ps from any endpoint under 200 ps
-(3,071 cells moved and 674 taken back, SLVT cells from 8,430 to 6,707,
-run 038). A swap keeps the footprint, so no wire moves. Fill cells are placed
+spare to slower threshold voltages on the extracted design, keeping 5 ps at
+every endpoint and taking at most 15 ps from any endpoint under 200 ps
+(4,635 cells moved and 1,221 taken back, SLVT cells from 8,430 to 6,430,
+run 041). A swap keeps the footprint, so no wire moves. Fill cells are placed
 after it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Routed design (run 038)
+   * - Routed design (run 038, ``bfr-fast`` run 041)
      - ``bfr``
      - ``bfr-fast``
      - ``bfr-tri``
@@ -351,7 +354,7 @@ after it.
      - 352,372 um
    * - worst setup and hold, sign-off (every mode and corner)
      - +82.4 ps, +11.4 ps
-     - +59.4 ps, +9.1 ps
+     - +58.9 ps, +9.1 ps
      - +65.8 ps, +10.3 ps
    * - hold buffers (limit 2,000)
      - 976

@@ -77,7 +77,7 @@ of the run that built it. ``LEVEL`` selects the level in every target below.
    * - committed views made from
      - the layout of run 038
      - the layout of run 038
-     - the layout of run 038
+     - the layout of run 041
    * - constraints of the models and SDC files (core_clk)
      - ``bfr_func.sdc``, ``bfr_shift.sdc`` (892.857 ps)
      - ``bfr_func.sdc``, ``bfr_shift.sdc`` (892.857 ps)
@@ -85,7 +85,7 @@ of the run that built it. ``LEVEL`` selects the level in every target below.
    * - committed power summary made from
      - run 038's sign-off reports
      - run 038's sign-off reports
-     - run 038's sign-off reports
+     - run 041's sign-off reports
    * - sign-off configuration of the power summary and the rebuilt check
      - ``signoff/bfr.toml``
      - ``signoff/bfr_tri.toml``
@@ -96,8 +96,9 @@ with the ones that the run builds (``[[rebuilt]]``), so a layout that changes
 without new committed views fails sign-off. In run 038 each level's sign-off
 failed this check alone, against release 1.5.2's committed views, and the
 views that run 038 built from the new layouts were then committed in their
-place. The committed abstract of ``bfr-fast`` is byte for byte that of ``bfr``
-(the same SHA-256 in both manifests).
+place. Run 041 did the same for ``bfr-fast``'s layout of release 1.7. The
+committed abstract of ``bfr-fast`` is byte for byte that of ``bfr`` (the same
+SHA-256 in both manifests).
 
 ``make views`` took about 22 minutes on release 1.0's layout (run 013), most
 of it in a power and ir run of sign-off of its own (883 s and 1,078 s on 3
@@ -142,7 +143,7 @@ cross it.
      - x and y from 129.30 to 159.30 um
 
 The pin and strap counts are those of the committed abstracts (views of
-run 038). The three ``bfr-tri`` instances on the tri-band chip take one
+runs 038 and 041). The three ``bfr-tri`` instances on the tri-band chip take one
 abstract. ``bfr-fast`` takes ``bfr``'s place, so its abstract must keep
 ``bfr``'s footprint (section Checks).
 
@@ -245,8 +246,8 @@ flip-flops, which join no chain:
 
 The writer stops if a scan flip-flop of the final netlist is on no chain and
 is not a spare. The chains of each level, from the scan shift simulation of
-run 038 (``runs/scan_shift.txt``, ``runs/bfr-tri/scan_shift.txt`` and
-``runs/bfr-fast/scan_shift.txt``), are these:
+runs 038 and 041 (``runs/scan_shift.txt``, ``runs/bfr-tri/scan_shift.txt``
+and ``runs/bfr-fast/scan_shift.txt``), are these:
 
 .. list-table::
    :header-rows: 1
@@ -332,14 +333,14 @@ summaries of release 1.6 were built from.
 .. list-table::
    :header-rows: 1
 
-   * - Figure at TT on the workload (committed summaries; run 038)
+   * - Figure at TT on the workload (committed summaries; run 038, ``bfr-fast`` run 041)
      - ``bfr``
      - ``bfr-tri``
      - ``bfr-fast``
    * - sign-off power, of it the SRAMs
      - 58.81 mW (38.69 mW)
      - 58.74 mW (38.69 mW)
-     - 62.38 mW (38.85 mW)
+     - 62.35 mW (38.85 mW)
    * - clock and leakage power
      - 4.30 and 1.60 mW
      - 4.16 and 1.60 mW
@@ -347,15 +348,15 @@ summaries of release 1.6 were built from.
    * - current on each rail
      - 84.01 mA
      - 83.92 mA (VDD), 83.91 mA (VSS)
-     - 89.11 mA
+     - 89.07 mA
    * - M9 straps on each rail; current of one, least and most
      - 10; VDD 4.67 to 10.18 mA, VSS 5.29 to 10.57 mA
      - 7; VDD 7.70 to 16.53 mA, VSS 7.53 to 16.47 mA
-     - 10; VDD 4.47 to 10.65 mA, VSS 5.47 to 11.03 mA
+     - 10; VDD 4.47 to 10.64 mA, VSS 5.47 to 11.02 mA
    * - worst static drop, VDD and VSS
      - 1.16% (8.10 mV) and 1.26% (8.79 mV)
      - 1.79% (12.50 mV) and 1.43% (10.00 mV)
-     - 1.19% (8.30 mV) and 1.32% (9.24 mV)
+     - 1.18% (8.26 mV) and 1.32% (9.21 mV)
 
 Before release 1.5.2 the summary came from a separate power and ir run of
 ``make views`` and was not committed. The earlier generator, run on the
@@ -421,15 +422,16 @@ Results
      - ``bfr-tri``
      - ``bfr-fast``
    * - ``check-views`` (abstract, models at SS, TT and FF, netlist, scan
-       chains), run 038
+       chains), run 038, ``bfr-fast`` run 041
      - pass
      - pass
      - pass
-   * - FF model of record, largest difference from the block (run 038)
+   * - FF model of record, largest difference from the block (run 038,
+       ``bfr-fast`` run 041)
      - 0.38 ps
      - 0.59 ps
-     - 0.57 ps
-   * - ``check-views-liberty-mixed`` (run 038)
+     - 0.56 ps
+   * - ``check-views-liberty-mixed`` (run 038, ``bfr-fast`` run 041)
      - MISS, as required
      - MISS, as required
      - MISS, as required
@@ -440,16 +442,18 @@ Results
      - footprint, 283 pins and 315 port rectangles equal; the copy with
        ``pc_axis_tready`` moved fails on that pin
 
-In run 038 the SS and TT models of record stay within 1.09 ps of the block at
-every level, the largest being the setup of ``axil_awaddr[7]`` in
+In runs 038 and 041 the SS and TT models of record stay within 1.09 ps of the
+block at every level, the largest being the setup of ``axil_awaddr[7]`` in
 ``bfr-tri``'s SS model. ``abstract-footprint`` did not run in run 038, whose
-abstracts of ``bfr`` and ``bfr-fast`` have the same SHA-256.
+abstracts of ``bfr`` and ``bfr-fast`` have the same SHA-256. In run 041 it
+passed on ``bfr-fast``'s new abstract, byte for byte ``bfr``'s again, and its
+moved-pin fault failed as it must.
 
 Timing-model results
 ~~~~~~~~~~~~~~~~~~~~
 
 The FF models of record agree with the block within 0.6 ps at every level
-(run 038), and the check allows 2 ps either way. A model written with the
+(runs 038 and 041), and the check allows 2 ps either way. A model written with the
 inputs of a gate on one net timed as switching together misses it (the SS
 model of commit 6cfb3e9 in the table of failing inputs below).
 
