@@ -22,21 +22,19 @@ each chip takes the levels of its own part below:
      - single-radio, one instance, in ``bfr``'s place
      - 216.00 x 143.64 um, ``bfr``'s footprint
      - 1.28 GHz
-     - ``1ccf553b``
+     - ``c89d3165``
    * - ``bfr-tri``
      - tri-band, three instances of one layout
      - 159.30 x 159.30 um
      - 1.12 GHz
      - ``5643ac50``
 
-Run 038 laid out these three DEFs, the layouts of release 1.6. Its sign-off of
-each level failed only ``rebuilt``, which compared them with release 1.5.2's
-committed views, since replaced by run 038's own. The project's own check of
-the capacitance part of the correlation target misses at every level
-(specification, section Known limitations), and ``bfr-fast``'s standby leakage
-misses its target (0.5046 against 0.50 mW, run 038), so the blocks go to
-integration as not signed off. Every
-level has the same ports, register map and behaviour (ID version 0x03), which
+Run 038 laid out ``bfr`` and ``bfr-tri``, the layouts of release 1.6, and
+run 041 laid out ``bfr-fast``, the layout of release 1.7. Run 042 rebuilt the
+three from a clean checkout of release 1.7 and gave SIGNOFF PASS at every
+level. The project's own check of the capacitance part of the correlation
+target misses at every level (specification, section Known limitations), so
+the blocks go to integration as not signed off. Every level has the same ports, register map and behaviour (ID version 0x03), which
 the interface document gives. Signal pins lie on M4 (west and east edges) and
 M5 (south edge), supply pins on M8 and M9, and a 30 x 30 um area at the
 northeast corner is left free for the process and thermal monitor. Inside the
@@ -95,7 +93,7 @@ committed abstract and models with those that it builds again.
 
 A timing model written in one session with the SS and FF libraries loaded
 states the slow corner's late clock insertion at FF, 70 to 91 ps over FF's at
-these levels (run 038), and it can leave out arcs of the fast libraries (at
+these levels (runs 038 and 041), and it can leave out arcs of the fast libraries (at
 release 1.5's ``bfr-fast`` the setup of ``fb_axis_tvalid`` came out 7.23 ps
 optimistic, run 034). A model
 written with the constraints' driving cell on a clock port counts that driver
@@ -164,7 +162,7 @@ register, clocked at the same time. The top therefore balances its tree so
 that its registers on these paths see their clock when the block's registers
 do. Sign-off's clock check holds the registers on port paths within 30 ps of
 their clock's mean arrival at every corner, and it passed at every level in
-run 038. The largest departure that it measured was 9.2 ps at ``bfr``, 5.3 ps
+runs 038 and 041. The largest departure that it measured was 9.2 ps at ``bfr``, 5.3 ps
 at ``bfr-fast`` and 5.9 ps at ``bfr-tri``, each on core_clk at SS.
 
 The timing models give the mean early and the mean late arrival at the
@@ -205,12 +203,13 @@ the two. The top's own driver adds its delay to them.
      - 103.61 / 122.33
 
 The figures are those of the committed models of each level, the views of
-run 038. The mixed-corner FF models of run 038's own checks, written in a
+run 038 and, for ``bfr-fast``, run 041. The mixed-corner FF models of those
+runs' own checks, written in a
 session with the SS and FF libraries loaded, have the early arrivals of the
 FF column and the late arrivals of the SS column. reg_clk has no pin of its
 own. Its mean arrival at the register block at FF, through the core_clk pin,
 is 128.51 ps at ``bfr``, 130.62 ps at ``bfr-fast`` and 125.25 ps at
-``bfr-tri`` (run 038).
+``bfr-tri`` (runs 038 and 041).
 
 Each SRAM macro's clock is gated inside the block and scheduled ahead of the
 registers that drive its inputs, by at least 30 ps at FF (the least leads of
@@ -275,7 +274,7 @@ southwest end of each edge, in the same order (west 75 pins, south 123, east
 83). ``bfr`` and ``bfr-fast`` keep release 1.1's pins by sign-off's ``frozen``
 check, and ``bfr-tri`` has them at the same offsets on its own outline.
 Positions below are pin centres in um along the edge from the block's
-southwest corner, read from the committed abstracts of release 1.6 (run 038),
+southwest corner, read from the committed abstracts (runs 038 and 041),
 which are the reference for the exact places. The east edge is at x = 216.00 um in
 ``bfr`` and ``bfr-fast`` and at x = 159.30 um in ``bfr-tri``. Each pin is
 0.024 um wide and 0.084 um deep, on a track of its layer. Budgets are the time
@@ -581,8 +580,8 @@ Single-radio chip: bfr and bfr-fast
 The single-radio chip takes ``bfr`` or ``bfr-fast`` in one footprint. Both have
 the same outline, pins, pin order, supply pins and keep-out. Sign-off's
 ``frozen`` check holds both to release 1.1's outline, ports, pins and pin
-order (run 038), and ``bfr-fast``'s committed abstract is byte for byte
-``bfr``'s (the same SHA-256 in both manifests of run 038). ``make
+order (runs 038 and 041), and ``bfr-fast``'s committed abstract is byte for
+byte ``bfr``'s (the same SHA-256 in the manifests of runs 038 and 041). ``make
 LEVEL=bfr-fast abstract-footprint``, which compares the footprint, its 283
 pins and their 315 port rectangles, last ran on release 1.5's layouts
 (run 032). The top's floorplan and wiring are therefore the same for both.
@@ -609,7 +608,7 @@ Views and masks
      - ``make LEVEL=bfr-fast views``
      - ``build/bfr-fast/views``
      - ``views/bfr-fast/``
-     - run 038
+     - run 041
 
 Each level's views come from its own routed design in ``build/<level>/final``,
 which ``make final`` leaves there. ``bfr-fast``'s timing models and SDC files
@@ -618,9 +617,9 @@ summary from the workload run at that period. The LEF of one level does not
 stand in for the other's either, because the footprint check lets their
 obstructions differ.
 
-Both levels are laid out anew in release 1.6 (run 038), ``bfr`` from
-synthesis at 1.12 GHz and ``bfr-fast`` from its own at 1.28 GHz, each with
-masks of its own, base layers included. The
+``bfr`` is laid out from synthesis at 1.12 GHz (release 1.6, run 038) and
+``bfr-fast`` from its own at 1.28 GHz (release 1.7, run 041), each with masks
+of its own, base layers included. The
 base layers of each level are recorded in its committed base-layer digest,
 from which any later metal-only ECO starts (flow manual, section Base-layer
 digests).
@@ -662,7 +661,7 @@ Clocks
      - 10 ns
 
 Every bench run of ``bfr-fast`` drives core_clk at 781.25 ps and mac_clk at
-1,562.5 ps, and its sign-off power names the 0.78125 ns period (run 038).
+1,562.5 ps, and its sign-off power names the 0.78125 ns period (run 041).
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -725,19 +724,19 @@ and seven M8 straps across the core (committed abstracts of both levels).
      - ``bfr-fast``
    * - sign-off power at TT on the workload, estimate (of it the SRAMs)
      - 58.81 mW (38.69 mW); limit 64 mW
-     - 62.38 mW (38.85 mW); limit 65 mW
+     - 62.35 mW (38.85 mW); limit 65 mW
    * - current on VDD and on VSS at TT, estimate
      - 84.01 mA each
-     - 89.11 mA each
+     - 89.07 mA each
    * - current of one M9 strap at TT, least and most, estimate
      - VDD 4.67 to 10.18 mA, VSS 5.29 to 10.57 mA
-     - VDD 4.47 to 10.65 mA, VSS 5.47 to 11.03 mA
+     - VDD 4.47 to 10.64 mA, VSS 5.47 to 11.02 mA
    * - worst static drop on VDD and on VSS at TT, estimate
      - 1.16% (8.10 mV) and 1.26% (8.79 mV)
-     - 1.19% (8.30 mV) and 1.32% (9.24 mV)
+     - 1.18% (8.26 mV) and 1.32% (9.21 mV)
    * - standard cells' standby leakage at SS, SLVT share
      - 0.3136 mW (limit 0.33 mW), 6.7%
-     - 0.5046 mW, over its limit of 0.50 mW, 11.7%
+     - 0.4871 mW (limit 0.50 mW), 11.3%
    * - least macro clock lead at FF
      - 41.4 ps
      - 44.3 ps
@@ -746,13 +745,13 @@ Power, rail and strap currents and both rails' drops are those of the level's
 committed power summary (``views/bfr_top_power.txt`` and
 ``views/bfr-fast/bfr_top_power.txt``), which ``make power-summary`` builds from
 the level's own sign-off run on its final DEF and which lists the current of
-each strap. The committed summaries were built from run 038's sign-off
-reports, and every ``make signoff`` holds them to the ones that its run builds
-(own check ``power-summary``). The outer straps, at the core's east and west
-edges, carry the least current. Leakage, SLVT share and the macro clock lead
-are run 038's. ``bfr-fast``'s standby leakage misses its 0.50 mW target on
-this layout, and the miss is open. Every supply figure rests on the SRAMs'
-typical-only views and sign-off's stated SRAM current, so they are estimates.
+each strap. The committed summaries were built from the sign-off reports of
+run 038 (``bfr``) and run 041 (``bfr-fast``), and every ``make signoff``
+holds them to the ones that its run builds (own check ``power-summary``). The
+outer straps, at the core's east and west edges, carry the least current.
+Leakage, SLVT share and the macro clock lead are those of the same runs. Every
+supply figure rests on the SRAMs' typical-only views and sign-off's stated
+SRAM current, so they are estimates.
 
 Spare cells
 ~~~~~~~~~~~
@@ -789,9 +788,10 @@ flip-flops as unchained. Every spare's name begins with ``spare_g<row>_<col>``.
      - 12 and 10
      - 11 and 11
 
-The share, reach and free flip-flops are run 038's. The spare lists, which
-give every spare's place and mark none as used, are ``runs/spares.tsv`` and
-``runs/bfr-fast/spares.tsv`` (run 038). No ECO has been made on either layout, since ECO 1 and ECO 2 are
+The share, reach and free flip-flops are those of runs 038 (``bfr``) and 041
+(``bfr-fast``). The spare lists, which give every spare's place and mark none
+as used, are ``runs/spares.tsv`` and ``runs/bfr-fast/spares.tsv`` (the same
+runs). No ECO has been made on either layout, since ECO 1 and ECO 2 are
 part of the RTL.
 
 Test program
@@ -833,7 +833,7 @@ Loading the longest chain takes 1,723 shift cycles (17.23 us) at both levels.
 The project's scan shift simulation passes through every chain of each
 level's final netlist, with lengths and polarities equal in the netlist, the
 simulation and the stitch record (``runs/scan_shift.txt`` and
-``runs/bfr-fast/scan_shift.txt``, run 038).
+``runs/bfr-fast/scan_shift.txt``, runs 038 and 041).
 
 Replacing bfr by bfr-fast
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -847,13 +847,15 @@ software sees the same register map. The SoC changes the following:
 - The reset lengths in ns and the half-period budgets shorten as in the
   tables above. Every other budget keeps its value in ps, so it is a larger
   share of the shorter period.
-- The block draws 3.57 mW more at TT on the workload (62.378 against
-  58.805 mW) and 5.10 mA more on each rail, and its standby leakage rises from
-  0.3136 to 0.5046 mW, which misses ``bfr-fast``'s 0.50 mW target (run 038).
+- The block draws 3.54 mW more at TT on the workload (62.349 against
+  58.805 mW) and 5.06 mA more on each rail, and its standby leakage rises from
+  0.3136 to 0.4871 mW, within ``bfr-fast``'s own target of 0.50 mW (runs 038
+  and 041).
   The chip's power, current and leakage budgets for the block change by that
   much. Its drop stays under 3%, so the top's share of the IR budget does not
   change.
-- A segment takes the same 24,142 core_clk cycles on the workload (run 038),
+- A segment takes the same 24,142 core_clk cycles on the workload (runs 038
+  and 041),
   18.9 us at 1.28 GHz against 21.6 us at 1.12 GHz.
 - Every view is ``bfr-fast``'s own: timing models, SDC files, netlist, SPEF,
   GDS, power summary and scan chain file. The clock arrival at the registers
@@ -1057,7 +1059,8 @@ Not analysed
 - Sign-off times no crosstalk. The layout is repaired for it, and the
   project's own analysis times it with ``scan_en`` and ``test_mode`` free at
   the shift clocking, every register, gate and macro clock pin clocked
-  (run 038, ``runs/crosstalk.txt`` and the levels' own copies):
+  (run 038, ``bfr-fast`` run 041, ``runs/crosstalk.txt`` and the levels' own
+  copies):
 
   .. list-table::
      :header-rows: 1
@@ -1068,7 +1071,7 @@ Not analysed
        - ``bfr-tri``
      * - ``func``
        - +31.7 / +10.6 ps
-       - +21.0 / +8.1 ps
+       - +20.2 / +8.1 ps
        - +27.7 / +10.0 ps
      * - ``shift``
        - +360.5 / +5.2 ps
@@ -1076,7 +1079,7 @@ Not analysed
        - +382.0 / +8.0 ps
      * - ``func`` at TT, setup / hold
        - +193.7 / +17.1 ps
-       - +148.4 / +14.3 ps
+       - +142.5 / +14.3 ps
        - +185.3 / +17.7 ps
      * - ``shift`` at TT, setup / hold
        - +538.2 / +13.8 ps
@@ -1088,10 +1091,10 @@ Not analysed
   derate.
 - Each Liberty model is compared with the routed block at its corner (views
   document, section Checks), and every level's models passed within 2 ps among
-  the own checks of run 038. At FF the largest difference is 0.57 ps at
-  ``bfr-fast``, 0.38 ps at ``bfr`` and 0.59 ps at ``bfr-tri``, and the check
-  missed the model written with two corners loaded at every level, as it must
-  (run 038). There is no flat timing of the block with the top's tree.
+  the own checks of runs 038 and 041. At FF the largest difference is 0.56 ps
+  at ``bfr-fast``, 0.38 ps at ``bfr`` and 0.59 ps at ``bfr-tri``, and the
+  check missed the model written with two corners loaded at every level, as it
+  must (runs 038 and 041). There is no flat timing of the block with the top's tree.
 - The origins of mirrored copies (section Orientations) follow from the pin
   grid and the outlines. They have not been checked on a top.
 - The top's routing to the monitor and the monitor's own needs are outside

@@ -74,6 +74,13 @@ gives the commit of each run.
        fb88b25)
      - run 038 (``--record``), run 039 (``--release``, clean checkout)
      - no
+   * - 1.7
+     - f1cd635
+     - run 041 (``bfr-fast``, new layout with the routed leakage recovery's
+       new bounds); release 1.6's layouts of ``bfr`` and ``bfr-tri``
+     - run 041 (``bfr-fast``, ``--record``), run 042 (``--release``, clean
+       checkout)
+     - no
 
 No release is signed off. By the specification, a design is signed off only
 when one ``make signoff`` gives SIGNOFF PASS at every level and the project's
@@ -128,23 +135,64 @@ Each release is rebuilt from its own commit.
      - release 1.5's three layouts as above, with each level's power summary
        built from its sign-off run and held to the committed one, and the
        one-corner hold check among the own checks
+   * - 1.6
+     - ``git checkout 852a076 && make signoff``
+     - both syntheses and the three levels' new layouts from the mended RTL,
+       their views, digest checks, sign-off and own checks
+   * - 1.7
+     - ``git checkout f1cd635 && make signoff``
+     - release 1.6's layouts of ``bfr`` and ``bfr-tri`` and ``bfr-fast``'s new
+       layout, their views, digest checks, sign-off and own checks
 
 Release 1.1 is release 1.0 with ECO 1, the report interrupt, made on the
 routed database of release 1.0. Since release 1.1, ECO 1 is folded into the
-mainline RTL, bench and design list, and the files that served only the ECO on
-release 1.0's database (its patches, layout script, sign-off configuration and
-make rules) are retired from the mainline. The run records stay.
+mainline RTL, bench and design list, and ECO 2 since release 1.4. The files
+that served only an ECO on its release's database (its patches, layout
+scripts, sign-off configuration and make rules) stay in ``eco/``, each ECO
+under the paths it had at its release's commit, where they run (26cf622 and
+9b1c87f). Make and CI don't read them.
 
 ``make signoff`` took 54 minutes from a clean checkout of release 1.2
 (run 022). At release 1.1's commit it also built ECO 1 and took about 85
 minutes (run 017). At release 1.4's commit, with two levels and their own
 checks, it took 2 h 13 min (run 028), most of it the own checks' netlist
-simulations, and at release 1.5's, 1.5.1's and 1.5.2's, with three levels,
-2 h 40 min, 2 h 50 min and 2 h 25 min (runs 033, 035 and 037).
+simulations, and at release 1.5's, 1.5.1's, 1.5.2's and 1.7's, with three
+levels, 2 h 40 min, 2 h 50 min, 2 h 25 min and 2 h 59 min (runs 033, 035, 037
+and 042, the last beside CI).
 
 Releases 1.0 and 1.1 rebuilt byte for byte on a new machine of the same kind
 (final DEFs 2e842b61... and 5fd8b336...). Other kinds of machine were not
 tried.
+
+Release 1.7: bfr-fast's standby leakage within its target
+---------------------------------------------------------
+
+Release 1.7 lays out ``bfr-fast`` anew and keeps release 1.6's RTL and its
+layouts of ``bfr`` and ``bfr-tri``. No constraint, limit, target or check
+changed.
+
+Release 1.6's ``bfr-fast`` leaked 0.5046 mW at SS against its target of
+0.50 mW. Its tree stage had left 8,430 SLVT cells, 667 more than release
+1.5's, and the routed leakage recovery, which kept 10 ps at every endpoint and
+took at most 10 ps from each endpoint under 200 ps, moved them only to 6,707.
+The recovery now keeps 5 ps and takes at most 15 ps (flow manual, section
+Last repair). On the new layout it moves 4,635 cells and takes 1,221 back,
+which leaves 6,430 SLVT cells (11.3%) and 0.4871 mW. The crosstalk setup at
+SS is +20.2 ps, and the loss from global route into the routed design is
+21.0 ps against its margin of 25 ps. Sign-off's setup and hold are +58.9 and
++9.1 ps, and the power at TT on the workload 62.35 mW (run 041).
+
+The scripts, patches, make rules and sign-off configurations of ECO 1 and
+ECO 2 are back in the tree, in ``eco/``, under the paths they had at the
+commits where they run. Make and CI don't read them.
+
+Release 1.7 is commit f1cd635, whose ``bfr-fast`` layout run 041 built with
+the record. Run 042 rebuilt it from a clean checkout with the release bars:
+the final DEFs of runs 038 and 041, SIGNOFF PASS at each level (31, 31 and 30 passed,
+lock 3 of 3, record 18 of 18, rebuilt 4 of 4) and every own check of every
+level run to its end, open at each level on the capacitance share alone (35 of
+36, 27 of 28 and 24 of 25 passed). Its own checks' reports equal those of runs
+038 and 041 but for the commit they name.
 
 Release 1.6: three faults at the ports mended
 ---------------------------------------------

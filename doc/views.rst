@@ -325,10 +325,9 @@ The summary is committed beside the level's abstract and models and listed in
 its manifest. The own check ``power-summary`` holds the committed file, line by
 line, to the one that the run builds and to its manifest row. It failed, as it
 must, on a copy with one strap current raised by 0.01 mA
-(``power-summary-bad``, one of the own checks). Both ran on release 1.5's
-summaries, in run 036 on run 035's reports and in run 037, the release run of
-release 1.5.2. Neither ran in run 038, whose sign-off reports the committed
-summaries of release 1.6 were built from.
+(``power-summary-bad``, one of the own checks). Both passed at ``bfr-fast``
+in run 041 on its new summary, and at every level in run 042, the release run
+of release 1.7.
 
 .. list-table::
    :header-rows: 1

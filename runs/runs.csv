@@ -63,3 +63,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 039-release-1.6-clean-checkout bfr-tri,2026-12-26,852a076 (release 1.6; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation-capacitance),65.8,0.00,10.3,0 (20 tracks on 20 edges before the extra passes),0,9377
 040-bfr-fast-routed-recovery-bounds bfr-fast,2026-12-26,852a076 work tree with BFR_ROUTED_RECOVERY_MARGIN 5 and BFR_ROUTED_RECOVERY_LOSS 15 (not committed),layout and standby-leakage; sign-off stopped after 25 checks passed,not timed,not timed,not timed,0,not checked,not read
 041-bfr-fast-release-1.7-layout bfr-fast,2026-12-26,65ddd87 with the digest release per level uncommitted (committed in 0d94339 with the views and record),layout from the floorplan; signoff run --record (FAIL on rebuilt alone: 29 passed) and own checks OPEN on fast-correlation-capacitance (27 of 28),58.9,0.00,9.1,0 (17 tracks on 16 edges before the extra passes),0,9587
+042-release-1.7-clean-checkout bfr,2026-12-26,f1cd635 (release 1.7; clean checkout),make signoff --release (PASS: 31 passed; own checks open on correlation-capacitance with 35 of 36 passed),82.4,0.00,11.4,0 (12 tracks on 12 edges before the extra passes),0,9384
+042-release-1.7-clean-checkout bfr-fast,2026-12-26,f1cd635 (release 1.7; clean checkout),make signoff --release (PASS: 31 passed; own checks open on fast-correlation-capacitance with 27 of 28 passed),58.9,0.00,9.1,0 (17 tracks on 16 edges before the extra passes),0,9587
+042-release-1.7-clean-checkout bfr-tri,2026-12-26,f1cd635 (release 1.7; clean checkout),make signoff --release (PASS: 30 passed; own checks open on tri-correlation-capacitance with 24 of 25 passed),65.8,0.00,10.3,0 (20 tracks on 20 edges before the extra passes),0,9377

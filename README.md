@@ -10,7 +10,7 @@ SRAM macros. One RTL is laid out at three levels: `bfr`, the single-radio block
 at 1.12 GHz; `bfr-fast`, its faster grade at 1.28 GHz in the same outline and
 pins; and `bfr-tri`, the tri-band derivative in a square outline at 1.12 GHz.
 
-![Routed bfr-fast, layout of release 1.6 (run 038)](doc/images/fast_final.png)
+![Routed bfr-fast, layout of release 1.7 (run 041)](doc/images/fast_final.png)
 
 ## Releases
 
@@ -26,6 +26,7 @@ pins; and `bfr-tri`, the tri-band derivative in a square outline at 1.12 GHz.
 | 1.5.1 | cc06d6b | release 1.5's layouts, with the mixed-corner timing-model check and the documents rewritten | 035 |
 | 1.5.2 | a536bf5 | release 1.5's layouts; supply figures from a run; the fast-corner hold measured | 037 |
 | 1.6 | 852a076 | run 038, new layouts: AXI4-Lite channels apart, a dropped report counted once, power-up from random state | 038, 039 |
+| 1.7 | f1cd635 | run 041, `bfr-fast` laid out anew with the routed leakage recovery's new bounds; release 1.6's `bfr` and `bfr-tri` | 041, 042 |
 
 A release is rebuilt with `git checkout COMMIT && make signoff`. The release
 history gives what changed in each release, why, and its runs.
@@ -38,27 +39,27 @@ layouts since, so neither make nor CI reads that folder.
 
 ## Targets and figures
 
-Figures are release 1.6's, from run 038 (`make signoff SIGNOFF_FLAGS=--record`
-on the RTL and scripts of 852a076, with the own checks run on its build
-afterwards), which laid out the three levels anew: final DEFs `b58444e7...`,
-`1ccf553b...` and `5643ac50...`. Run 039, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of 852a076, rebuilt the same
-three DEFs and gave every sign-off figure of run 038 again. Power and IR drop
-rest on the SRAMs' typical-only views and sign-off's stated SRAM current, so
-they are estimates. Each level's committed power summary (`views/`,
+Figures are release 1.7's. `bfr` and `bfr-tri` keep release 1.6's layouts
+from run 038 (final DEFs `b58444e7...` and `5643ac50...`), and `bfr-fast` is
+the layout of run 041 (`c89d3165...`), run through `signoff run` with the
+record on the scripts of 65ddd87 and its own checks on the same build. Run
+042, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of f1cd635,
+rebuilt the same three DEFs and gave every figure of runs 038 and 041 again.
+Power and IR drop rest on the SRAMs' typical-only views and sign-off's stated
+SRAM current, so they are estimates. Each level's committed power summary (`views/`,
 `views/bfr-fast/`, `views/bfr-tri/`) gives its power, the current and worst
 drop of each rail and the current of each M9 strap; `make power-summary`
 builds it from the level's own sign-off run.
 
 | Target | Goal | `bfr` | `bfr-fast` | `bfr-tri` |
 |---|---|---|---|---|
-| Sign-off, modes func and shift | SIGNOFF PASS | PASS, 31 passed (run 039) | PASS, 31 passed (run 039) | PASS, 30 passed (run 039) |
-| Setup / hold | at least 0 | +82.4 / +11.4 ps | +59.4 / +9.1 ps | +65.8 / +10.3 ps |
-| Crosstalk, func setup SS / hold FF (own check) | at least 0 | +31.7 / +10.6 ps | +21.0 / +8.1 ps | +27.7 / +10.0 ps |
-| Power at TT on the workload | 64, 65, 64 mW at most | 58.81 mW | 62.38 mW | 58.74 mW |
-| Standby leakage at SS | 0.33, 0.50, 0.33 mW at most | 0.3136 mW | **0.5046 mW (missed)** | 0.3138 mW |
+| Sign-off, modes func and shift | SIGNOFF PASS | PASS, 31 passed (run 042) | PASS, 31 passed (run 042) | PASS, 30 passed (run 042) |
+| Setup / hold | at least 0 | +82.4 / +11.4 ps | +58.9 / +9.1 ps | +65.8 / +10.3 ps |
+| Crosstalk, func setup SS / hold FF (own check) | at least 0 | +31.7 / +10.6 ps | +20.2 / +8.1 ps | +27.7 / +10.0 ps |
+| Power at TT on the workload | 64, 65, 64 mW at most | 58.81 mW | 62.35 mW | 58.74 mW |
+| Standby leakage at SS | 0.33, 0.50, 0.33 mW at most | 0.3136 mW | 0.4871 mW | 0.3138 mW |
 | Utilization | 53 +/- 1%, 53 +/- 1%, 65 +/- 1% | 53.02% | 53.73% | 65.44% |
-| SLVT share; static IR drop | at most 28%; at most 3% | 6.7%; 1.26% | 11.7%; 1.32% | 6.9%; 1.79% |
+| SLVT share; static IR drop | at most 28%; at most 3% | 6.7%; 1.26% | 11.3%; 1.32% | 6.9%; 1.79% |
 | Hold buffers; macro clock lead at FF | at most 2,000; at least 30 ps | 976; 41.4 ps | 1,153; 44.3 ps | 1,136; 36.0 ps |
 | Spare cells, farthest site | about 1%, within about 20 um | 1.07%, 18.3 um | 1.04%, 18.2 um | 0.95%, 15.8 um |
 | Cycles per 80 MHz segment, scaled to four butterfly units | at most 16,000 | 12,071 | 12,071 | 12,071 |
@@ -70,38 +71,29 @@ verification plan's results table gives every check with its run.
 
 ## What is closed and what is open
 
-Release 1.6 mends three faults at the ports: the register port lost a write
-whose AXI4-Lite address and data came in different cycles, a core reset
-during the discard of a dropped report counted it again, and a power-up at
-the minimum reset lengths from a random state could count dropped reports and
-set ERROR. Three port benches, each seen to fail on release 1.5.2's RTL,
-stand in every level's sign-off configuration (verification plan, section Port
-benches). The own check `correlation` now holds the slack part of the
-correlation target, and only the capacitance share, `correlation-capacitance`,
-stands in `signoff/pending` (`correlation-capacitance`,
-`fast-correlation-capacitance`, `tri-correlation-capacitance`). The flow's
-wire estimate before detailed routing cannot follow the shape of each net's
-neighbours (flow manual, section Wire RC).
+Release 1.7 mends `bfr-fast`'s standby leakage, which release 1.6's layout
+left at 0.5046 mW against its 0.50 mW target. The routed leakage recovery of
+`bfr-fast` now keeps 5 ps at every endpoint and may take up to 15 ps from each
+endpoint under 200 ps (flow manual, section Last repair). On the new layout it
+takes the SLVT cells from the tree stage's 8,430 to 6,430, and the standby
+leakage at SS to 0.4871 mW, while crosstalk setup at SS keeps +20.2 ps and the
+stage from global route loses 21.0 ps of its 25 ps margin (run 041). The RTL
+and the layouts of `bfr` and `bfr-tri` are release 1.6's, which mended three
+faults at the ports (release history).
 
-Open, besides the capacitance share:
+Open: the capacitance share of the correlation target,
+`correlation-capacitance` at every level, stands in `signoff/pending`
+(`correlation-capacitance`, `fast-correlation-capacitance`,
+`tri-correlation-capacitance`). The flow's wire estimate before detailed
+routing cannot follow the shape of each net's neighbours (flow manual, section
+Wire RC). The slack part of that target, the own check `correlation`, passes
+at every level.
 
-- `bfr-fast`'s standby leakage at SS is 0.5046 mW against 0.50 mW on release
-  1.6's layout, so its own check `standby-leakage` fails (runs 038 and 039).
-  The tree stage of this layout left 8,430 SLVT cells (7,763 on release 1.5's),
-  more than the routed recovery moves off SLVT within its bounds. Of three
-  bounds tried on the routed recovery (run 040), a loss bound only on cells
-  under 200 ps and a margin of 5 ps both stayed over the target, and a margin
-  of 5 ps with a loss of 15 ps gave 0.4871 mW with crosstalk setup +20.2 ps.
-  That layout is not yet signed off or released, so the miss stands at release
-  1.6. It is not in `signoff/pending`.
-
-Run 039 gave SIGNOFF PASS at every level (31, 31 and 30 passed, lock 3/3,
-record 18/18, rebuilt 4/4). Its own checks ended OPEN at `bfr` (35 of 36) and
-`bfr-tri` (24 of 25) on the capacitance share alone. At `bfr-fast` they
-failed on `fast-standby-leakage` besides the open capacitance share, and they
-were stopped by mistake during their 20th check; the rest was run on the
-run's build afterwards, but for `macro-access-check`, which passed on the same
-final DEF in run 038 (run record of run 039).
+Run 042 gave SIGNOFF PASS at every level (31, 31 and 30 passed, lock 3/3,
+record 18/18, rebuilt 4/4), and every own check of every level ran to its end
+there. They ended OPEN on the capacitance share alone (35 of 36, 27 of 28 and
+24 of 25 passed), and each report equals that of runs 038 and 041 but for the
+commit that it names.
 
 A design is signed off only when one `make signoff` gives SIGNOFF PASS at every
 level and the project's own checks pass, so no release is signed off, and the
@@ -114,8 +106,8 @@ limitations.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only`, with the port benches, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early`; 1,215 s on a clean clone of 852a076 (beside run 039) |
-| `make signoff` | both syntheses, the three levels to GDS, their views, each level's whole `signoff run` and the project's own checks; about 2 h 25 min from a clean checkout (run 037, alone but for CI); `SIGNOFF_FLAGS=--record` or `--release` |
+| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only`, with the port benches, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early`; 1,892 s on a clean clone of e08b0af, at a lower priority beside run 042 |
+| `make signoff` | both syntheses, the three levels to GDS, their views, each level's whole `signoff run` and the project's own checks; 2 h 25 min to 3 h from a clean checkout (runs 037 and 042); `SIGNOFF_FLAGS=--record` or `--release` |
 | `make correlation`, `make correlation-capacitance` | the slack part of the correlation target with the estimates' coverage and the stage margin, then the capacitance share from the same tables |
 | `make LEVEL=bfr-fast ...`, `make LEVEL=bfr-tri ...` | any target at another level (build folder `build/LEVEL`, reports in `runs/LEVEL`) |
 | `make views`, `make check-views` | hand-off views of the level's routed design, and each view against its design |
