@@ -106,7 +106,7 @@ limitations.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only`, with the port benches, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early`; 1,892 s on a clean clone of e08b0af, at a lower priority beside run 042 |
+| `make ci` | what CI runs: bench, coverage and mutants through `signoff run --only`, with the port benches, the model's self-tests, and at each level the flow through placement with its checks, equivalence and `signoff run --early`; 1,024 s on a clean clone of 0c4bbf6, alone |
 | `make signoff` | both syntheses, the three levels to GDS, their views, each level's whole `signoff run` and the project's own checks; 2 h 25 min to 3 h from a clean checkout (runs 037 and 042); `SIGNOFF_FLAGS=--record` or `--release` |
 | `make correlation`, `make correlation-capacitance` | the slack part of the correlation target with the estimates' coverage and the stage margin, then the capacitance share from the same tables |
 | `make LEVEL=bfr-fast ...`, `make LEVEL=bfr-tri ...` | any target at another level (build folder `build/LEVEL`, reports in `runs/LEVEL`) |
